@@ -1,0 +1,155 @@
+// ============================================================================
+// clock_reset.sv : link divider, reset synchronizers, scan clock muxes
+// ============================================================================
+
+module clock_reset (
+  input  logic clk_core,
+  input  logic scan_clk,
+  input  logic scan_mode,
+  input  logic scan_en,
+  input  logic rst_core_n,
+  input  logic rst_link_n,
+  output logic clk_core_tree,
+  output logic clk_link_tree,
+  output logic clk_link_out,
+  output logic core_rst,
+  output logic link_rst,
+  output logic link_rst_core,
+  output logic div_clear,
+  output logic link_phase
+);
+
+  logic scan_mode_sync;
+  logic [7:0] noscan_clear_delay;
+  logic noscan_div_clear;
+  logic noscan_link_div_clear;
+  logic noscan_link_divider;
+  logic clk_link;
+  logic link_reset_input;
+  logic [1:0] link_edge_count;
+  logic link_reset_pending;
+
+  // Core reset and scan mode synchronizers
+  // These run on clk_core ahead of the scan mux and stay off the chains, so a
+  // shift pattern can never leave the dividers out of phase.
+  gsu_sync #(
+    .RESET_VALUE (1'b1)
+  ) noscan_core_reset_sync (
+    .clk   (clk_core),
+    .reset (1'b0),
+    .d     (~rst_core_n),
+    .q     (core_rst)
+  );
+
+  gsu_sync #(
+    .RESET_VALUE (1'b1)
+  ) noscan_scan_mode_sync (
+    .clk   (clk_core),
+    .reset (1'b0),
+    .d     (scan_mode),
+    .q     (scan_mode_sync)
+  );
+
+  // Divider clear source
+  // A core reset stops the divided clocks only nine clk_core cycles after it
+  // reaches core_rst. The link and vault domains take their resets on their
+  // own edges, and without the delay a stopped clock would hold their ready
+  // and valid outputs at pre-reset values for the whole reset.
+  always_ff @(posedge clk_core) begin
+    noscan_clear_delay <= {noscan_clear_delay[6:0], core_rst};
+  end
+
+  always_ff @(posedge clk_core) begin
+    noscan_div_clear <= (core_rst & noscan_clear_delay[7]) | scan_mode_sync;
+  end
+
+  assign div_clear = noscan_div_clear;
+
+  // Link divide-by-2
+  // The clear passes through exactly one register, as it does in front of
+  // each partition's divide-by-4, so all five dividers restart on one edge.
+  always_ff @(posedge clk_core) begin
+    noscan_link_div_clear <= noscan_div_clear;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (noscan_link_div_clear) begin
+      noscan_link_divider <= 1'b0;
+    end else begin
+      noscan_link_divider <= ~noscan_link_divider;
+    end
+  end
+
+  // The divider enables a clock gate on clk_core, and clk_link is defined on
+  // the gate output. A generated clock on the divider register stops the
+  // clock tree builder, and a clock taken from a register output would reach
+  // its flops one simulation step after clk_core and race the crossings.
+  gsu_clock_gate u_link_clock_gate (
+    .clk         (clk_core),
+    .enable      (noscan_link_divider),
+    .test_enable (1'b0),
+    .gated_clk   (clk_link)
+  );
+
+  assign clk_link_out = clk_link;
+
+  // Scan clock muxes
+  gsu_clock_mux u_core_clock_mux (
+    .clk_func    (clk_core),
+    .clk_scan    (scan_clk),
+    .select_scan (scan_mode),
+    .clk_out     (clk_core_tree)
+  );
+
+  gsu_clock_mux u_link_clock_mux (
+    .clk_func    (clk_link),
+    .clk_scan    (scan_clk),
+    .select_scan (scan_mode),
+    .clk_out     (clk_link_tree)
+  );
+
+  // Link phase
+  // A scanned copy of the divider, high in the cycle before each clk_link edge
+  always_ff @(posedge clk_core_tree) begin
+    link_phase <= ~noscan_link_div_clear & ~noscan_link_divider;
+  end
+
+  // Link reset request
+  gsu_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_link_reset_sync (
+    .clk   (clk_core_tree),
+    .reset (core_rst),
+    .d     (~rst_link_n),
+    .q     (link_reset_input)
+  );
+
+  // Link reset release
+  // The link clock is stopped while div_clear is high, so the link domain
+  // sees no reset edge then. The release waits for three clk_link edges
+  // after the clock restarts and falls on the fourth.
+  always_ff @(posedge clk_core_tree) begin
+    if (core_rst | noscan_div_clear | link_reset_input) begin
+      link_edge_count <= 2'd0;
+    end else if (link_phase & (link_edge_count != 2'd3)) begin
+      link_edge_count <= link_edge_count + 2'd1;
+    end
+  end
+
+  assign link_reset_pending = noscan_div_clear | link_reset_input | (link_edge_count != 2'd3);
+
+  // Both copies of the link reset change on a clk_link edge only, so the
+  // core side and the link side leave reset on the same edge.
+  always_ff @(posedge clk_core_tree) begin
+    if (core_rst | noscan_div_clear) begin
+      link_rst_core <= 1'b1;
+    end else if (link_phase) begin
+      link_rst_core <= link_reset_pending;
+    end
+  end
+
+  always_ff @(posedge clk_link_tree) begin
+    link_rst <= link_reset_pending;
+  end
+
+endmodule
