@@ -28,33 +28,33 @@ unit.
 
 .. table::
 
-   ================================ ===== ========= ============================================
-   Port                             Dir   Clock     Function
-   ================================ ===== ========= ============================================
-   ``clk_core``                     in    ..        1.0 GHz core clock
-   ``scan_clk``                     in    ..        100 MHz scan shift clock, asynchronous
-   ``rst_core_n``                   in    async     Core reset, whole unit, active low
-   ``rst_link_n``                   in    async     Link domain reset, active low
-   ``rst_vault0_n`` .. ``3``        in    async     Vault domain reset of partition N
-   ``scan_mode``                    in    static    Selects ``scan_clk`` for every scan flop
-   ``scan_en``                      in    scan_clk  Shift enable
-   ``scan_in[39:0]``                in    scan_clk  Chain inputs
-   ``scan_out[39:0]``               out   scan_clk  Chain outputs
-   ``clk_link_out``                 out   ..        Forwarded ``clk_link``, 500 MHz
-   ``link_req_valid``               in    clk_link  Request beat valid
-   ``link_req_ready``               out   clk_link  Request beat accepted
-   ``link_req_data[511:0]``         in    clk_link  Request beat
-   ``link_req_last``                in    clk_link  Last beat of a packet, as sent
-   ``link_rsp_valid``               out   clk_link  Response line valid
-   ``link_rsp_ready``               in    clk_link  Response line accepted
-   ``link_rsp_data[511:0]``         out   clk_link  Response line
-   ``link_rsp_last``                out   clk_link  Last line of a response
-   ``link_rsp_error``               out   clk_link  An element of this line failed
-   ``dsw_in[287:0]``                in    clk_core  Die-switch bus from the west neighbour
-   ``dsw_out[287:0]``               out   clk_core  Die-switch bus to the east neighbour
-   ``clk_vaultN_out``               out   ..        Vault clock of partition N, 250 MHz
-   ``vaultN_*``                     ..    clk_vaultN Vault N interface, section 7
-   ================================ ===== ========= ============================================
+   ================================ ===== =========== ============================================
+   Port                             Dir   Clock       Function
+   ================================ ===== =========== ============================================
+   ``clk_core``                     in    ..          1.0 GHz core clock
+   ``scan_clk``                     in    ..          100 MHz scan shift clock, asynchronous
+   ``rst_core_n``                   in    async       Core reset, whole unit, active low
+   ``rst_link_n``                   in    async       Link domain reset, active low
+   ``rst_vault0_n`` .. ``3``        in    async       Vault domain reset of partition N
+   ``scan_mode``                    in    static      Selects ``scan_clk`` for every scan flop
+   ``scan_en``                      in    scan_clk    Shift enable
+   ``scan_in[39:0]``                in    scan_clk    Chain inputs
+   ``scan_out[39:0]``               out   scan_clk    Chain outputs
+   ``clk_link_out``                 out   ..          Forwarded ``clk_link``, 500 MHz
+   ``link_req_valid``               in    clk_link    Request beat valid
+   ``link_req_ready``               out   clk_link    Request beat accepted
+   ``link_req_data[511:0]``         in    clk_link    Request beat
+   ``link_req_last``                in    clk_link    Last beat of a packet, as sent
+   ``link_rsp_valid``               out   clk_link    Response line valid
+   ``link_rsp_ready``               in    clk_link    Response line accepted
+   ``link_rsp_data[511:0]``         out   clk_link    Response line
+   ``link_rsp_last``                out   clk_link    Last line of a response
+   ``link_rsp_error``               out   clk_link    An element of this line failed
+   ``dsw_in[287:0]``                in    clk_core    Die-switch bus from the west neighbour
+   ``dsw_out[287:0]``               out   clk_core    Die-switch bus to the east neighbour
+   ``clk_vaultN_out``               out   ..          Vault clock of partition N, 250 MHz
+   ``vaultN_*``                     ..    clk_vaultN  Vault N interface, section 7
+   ================================ ===== =========== ============================================
 
 ``link_req_last`` is carried for the link controller's framing. The unit
 frames packets by opcode and count (section 4) and does not read it.

@@ -194,7 +194,7 @@ synthesized area.
    ================================================ =================================
    Partition cell area after synthesis              21,000 x 0.15 um2 = 3,150 um2
    Partition cell area after scan, tree and repair  3,650 um2 (plus 16%)
-   Partition outline at 58% of routed area         105 x 60 um = 6,300 um2
+   Partition outline at 58% of routed area          105 x 60 um = 6,300 um2
    SRAM area                                        7,736 um2
    Top cell area after repair                       16,000 x 0.18 um2 = 2,900 um2
    Die                                              468 x 150 um = 70,200 um2

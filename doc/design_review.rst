@@ -1,0 +1,86 @@
+.. ===========================================================================
+.. design_review.rst : review findings and the tests that cover them
+.. ===========================================================================
+
+============================
+Nakhodka-GSU design review
+============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was later found by
+reading the plan. Each finding is listed below with its failing case, its
+severity, the fix taken and the testbench run or flow check that covers it.
+Rows R1 to R13 come from the first review, rows S1 to S6 from the second, and
+rows D1 to D4 were found during the design work itself. Run names are those
+of the verification chapter, section 7.
+
+.. table::
+
+   ==== ============================================== ======== ============================================== ==============================
+   ID   Failing case                                   Severity Fix                                            Covered by
+   ==== ============================================== ======== ============================================== ==============================
+   R1   A unit-stride gather at 64-byte interleave     high     Full rate specified at 8 or 16-byte            workload (gather_gbps),
+        puts each line in one staging SRAM, whose port          interleave, one-line read-ahead per vault,     interleave64 (data and rate)
+        is already full, so lines leave at a quarter            fixed port priority; coarser interleave legal
+        rate                                                    at a measured rate
+   R2   Queue entries held through the vault round     high     Vault read latency fixed at three clk_vault    workload; return depth derived
+        trip cap the rate at depth over round trip              cycles, entries freed at issue, return buffer  in the partition chapter
+                                                                in allocation order one round trip deep
+   R3   A gather of count 9 leaves element 8 alone in  medium   Last element marked in the order FIFO, and a   strided (counts 1 to 9)
+        a holding register and the last line never              partial word written on the mark
+        ends
+   R4   A configuration changes the interleave while   medium   Configuration carried in the descriptor queue  config
+        an earlier gather still waits in the queue              and applied only when earlier elements have
+                                                                left the partition queues
+   R5   Four index returns in one cycle collide on the medium   Four-entry write queue before each regfile,    indexed (four vaults at once)
+        two regfile write ports                                 readable by address_gen
+   R6   Core reset stops the divided clocks, so their  high     Divided-domain resets held by the core reset   reset_all; four-state netlist
+        domains never see a reset edge                          and released three own edges after div_clear   simulation
+   R7   Scanned div_clear registers let a shift        high     Clock-control registers are ``noscan_`` flops  four-state netlist simulation
+        pattern leave the dividers out of phase                 on raw clk_core, kept out of the chains        of exit from shift
+   R8   A hot-bank indexed gather fills the index      high     Index fetches only against index buffer        hotbank
+        buffer and the return ports stop in a circular          credits
+        wait
+   R9   A vault reset loses read beats and in-order    medium   Vault reset fails issued elements with an      reset_vault, reset_link
+        retire stops; a link reset leaves the parser            error; link reset clears the parser and drops
+        expecting data                                          the partial packet
+   R10  Core reset or shift forced the die-switch bus  medium   dsw_pipe has no reset and no clock gate        reset_core (the die-switch
+        to zero                                                                                                check runs in every run)
+   R11  clk_vault made inside the partition without a  high     Divider output leaves on clk_vault_out and     early sign-off run of gsu_top,
+        port left the vault ports unconstrained                 returns on clk_vault, where the SDC creates    check constrained
+                                                                the clock
+   R12  The partition outline was sized from           high     Outline sized from routed area at 58%, re-     check_floorplan.py at each
+        synthesized area                                        derived from the first synthesis               level
+   R13  An M8 and M9 mesh broke the top's layer target medium   Top grid ends at M7, fed at the die grid's     sign-off routing check
+                                                                landing points                                 (top_supply_layer), IR run
+   S1   A lone element in a holding register waits for high     The egress takes the next element in order     strided (two-element gather),
+        a partner while the last-element mark sits              from a holding register when that vault's FIFO indexed (element 0 alone in
+        behind it in another vault, and the unit                is empty                                       vault 0)
+        deadlocks
+   S2   Index fetches are out, every queue is empty, a high     A configuration waits until every element and  config, ordering
+        new interleave is applied, and the returned             index fetch of earlier descriptors has left
+        indices are steered to the wrong vaults                 its partition queue
+   S3   Two index words a cycle into one regfile       high     Index returns pause while a write queue could  indexed
+        overflow its four-entry write queue                     overflow with the words still in flight
+   S4   A failed index fetch becomes an address, and a high     Error bit beside each index word and staging   reset_vault (fetches out in
+        failed gather element reaches the link as good          element; failed index elements make no access; the reset vault)
+        data                                                    link_rsp_error on the response bus
+   S5   A link reset alone shifts the rest of a gather medium   Responses of every descriptor received before  reset_link (gather half sent)
+        response by the partial line                            a link reset are discarded in the core domain
+   S6   The gearbox packs two same-bank commands 4 ns  medium   Busy time rounded up to whole clk_vault        busy (spacing checked at the
+        apart while the bank needs 6 ns                         periods before it loads the bank timer         vault port)
+   D1   A scatter packet limited to the 128-line       medium   Scatter data streams through the buffer while  workload (scatter_gbps)
+        scatter buffer needs a header every 64 lines,           its descriptor runs, so one packet can be any
+        which caps scatter at 31.5 GB/s                         length
+   D2   A divided clock taken from a register output   medium   clk_link is a clock gate enabled by its        every run (zero-delay RTL);
+        reaches its flops after clk_core in zero-delay          divider; the partition stages core data so     four-state netlist simulation
+        simulation, which then differs from hardware            nothing read by the vault domain changes on a
+                                                                clk_vault edge
+   D3   A stalled response lets the top send requests  medium   A credit is returned only while a free return  hotbank, reset_vault
+        that have no return slot                                slot not covered by a credit exists
+   D4   A core reset that stops the dividers at once   medium   div_clear rises only after the divided domains reset_core, reset_all
+        leaves the link and vault domains unreset               have taken the core reset
+   ==== ============================================== ======== ============================================== ==============================
