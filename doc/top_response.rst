@@ -1,0 +1,323 @@
+.. ===========================================================================
+.. top_response.rst : response side of gsu_top
+.. ===========================================================================
+
+=====================================
+Nakhodka-GSU top response path
+=====================================
+
+1 Design
+========
+
+The response side of ``gsu_top`` takes every return of the four partitions,
+keeps the gathered elements in the four staging SRAMs, merges them in element
+order into 64-byte lines and drives those lines on the link response bus. It
+also holds the scatter data lines between the link ingress and address
+generation. Three units make up the path, listed below in the order that data
+passes through them.
+
+.. table::
+
+   ============== =============================================================
+   Unit           Function
+   ============== =============================================================
+   pack_xbar      Input register at each partition return port, routing of
+                  index returns, read data and write completions
+   staging        The four 256x128 SRAMs with the four gather return FIFOs and
+                  the 128-line scatter buffer
+   link_egress    Order and response record FIFOs, read-ahead, line merge,
+                  crossing to ``clk_link`` and the ``link_rsp_*`` port
+   ============== =============================================================
+
+Every register of the path is on ``clk_core_tree`` except the line register
+behind ``link_rsp_*``, which is on ``clk_link_tree``. All resets are
+synchronous and active high.
+
+``gsu_top`` instantiates these units with the request side, ``clock_reset``
+(``u_clock_reset``), ``dsw_pipe`` (``u_dsw_pipe``) and the partitions
+``u_channel0`` to ``u_channel3``. Each partition's ``clk_vault_out`` drives
+both its own ``clk_vault`` input and the port ``clk_vaultN_out``. The vault
+ports are wires to the partition pins. The partitions take the port
+``clk_core`` directly, because each has its own scan clock mux. The top's
+``scan_out[7:0]`` is tied to zero in the RTL and the flow connects the top's
+own chains. ``link_req_last`` is not read.
+
+2 Return ports
+==============
+
+pack_xbar registers the returns of each partition in the first cycle of the
+index loop. A return is taken at an edge where ``rsp_valid`` and ``rsp_ready``
+are both high. In the next cycle an index return is presented to the index
+buffer on ``index_ret_*``, and read data or a write completion is presented to
+the staging FIFO of that vault as one element. A write completion is an
+element with no data. The data of a failed element and of a write completion
+is forced to zero at this point.
+
+``rsp_ready`` is a register, loaded with the inverse of ``index_ret_pause``
+for all four partitions. While the index buffer pauses, no return is taken
+from any partition. When the pause rises, an index return can still reach the
+index buffer in the first and second cycle after it, which is within the four
+cycles that the index buffer accepts. ``rsp_ready`` is low during a core reset.
+
+Returns of data elements are never stopped by the staging FIFOs. Every element
+that a partition returns has a record in the order FIFO of link_egress until
+the merge takes it, so a vault never holds more unmerged elements than the
+256 records of that FIFO. A gather FIFO holds 128 words of two elements, 256
+elements, so it cannot overflow. An assertion in staging checks this.
+
+3 Staging
+=========
+
+3.1 Gather return FIFOs
+-----------------------
+
+Words 0 to 127 of SRAM w form the gather return FIFO of vault w. Each word
+holds two elements, the older in bits 63:0. An element takes one 64-bit slot
+whatever its size, and a 4-byte element lies in bits 31:0 of its slot. The
+partition return carries no element size, so four 4-byte elements cannot be
+joined into one word without the order records. At one element a cycle a
+vault writes one word every other cycle for either size, which is within the
+port budget below, and the FIFO holds 256 elements for either size.
+
+Each FIFO has a holding register for one element and an error bit for each
+element. The error bits are held in a flop array of 128 by 2 bits beside the
+FIFO, because a failed element reads as zero and cannot be told apart by its
+data.
+
+An element is routed by the rules listed below. The read-ahead is the
+eight-element buffer of that vault in link_egress (section 4.3). Its room is
+taken from the registered fill, so the elements that the merge takes in the
+same cycle are not counted.
+
+.. table::
+
+   ================================= =========================================================
+   State                             Action
+   ================================= =========================================================
+   No word in the SRAM, no read      Held element and new element go to the read-ahead while
+   in flight                         it has room. With room for only the held element, the
+                                     new one is held. With no room, a held and a new element
+                                     are written to the SRAM as one word
+   Words in the SRAM or a read in    A new element is held. A held and a new element are
+   flight                            written as one word. A read is issued when there is no
+                                     gather write and the read-ahead has room for the word
+                                     and for any word still in flight
+   ================================= =========================================================
+
+A held element moves to the read-ahead as soon as the SRAM is empty and there
+is room. An element is therefore never kept waiting for a partner to complete
+its word. This covers the case of a gather whose element 0 is in vault 0 and
+whose following elements are all in vault 1. Vault 0 holds one element with
+no partner, and it reaches the merge through the read-ahead while vault 1
+streams behind it.
+
+3.2 Scatter line buffer
+-----------------------
+
+Words 128 to 255 of the four SRAMs form a buffer of 128 scatter data lines.
+Word w of a line lies in SRAM w. A line is written to all four SRAMs in one
+cycle and read from all four in one cycle. A line from link ingress is taken
+into an input register, written to the buffer in a later cycle, read back and
+placed in an output register that drives ``scatter_out_*``. Lines leave in the
+order in which they arrived. ``scatter_in_ready`` is high only while the input
+register is empty, so one line is taken every two cycles at most, which is the
+rate of the link.
+
+3.3 Port priority
+-----------------
+
+Each SRAM has one port. The port is granted in the fixed order listed below.
+
+.. table::
+
+   ========= ===================== ===============================================
+   Priority  Access                Condition
+   ========= ===================== ===============================================
+   1         Gather write          A word of two elements is ready
+   2         Gather read           As in section 3.1, with no gather write
+   3         Scatter line write    Input register full, buffer not full, no gather
+                                   access on any of the four SRAMs
+   4         Scatter line read     A line in the buffer, output register free, no
+                                   other access on any of the four SRAMs
+   ========= ===================== ===============================================
+
+A full-rate gather leaves no cycle for scatter lines. Scatter lines wait until
+the gather traffic stops, which it does once the read-ahead is full or the
+returns end, so no access waits forever.
+
+4 Link egress
+=============
+
+4.1 Order FIFO
+--------------
+
+The order FIFO holds 256 element order records of 3 bits (vault and last
+mark). Record n is stored in bank n mod 4, so four records can be written and
+four read in every cycle. The two rows at the head are copied in a window
+register that the merge reads. ``order_ready`` is a register that is high when
+at least four records are free after the current edge.
+
+The depth covers the time from steering to the merge at four elements a
+cycle. With a round trip of up to 64 ``clk_core`` cycles, 256 records keep the
+four vaults busy. The measured round trip of the partitions is not yet known,
+and the depth will be reviewed against it.
+
+``order_write`` is not stored. The direction of every element follows from its
+response record.
+
+4.2 Response record FIFO
+------------------------
+
+The response record FIFO holds 16 records of opcode, size, count and discard
+bit. ``resp_ready`` is a register that is high while a record is free after the
+current edge. A descriptor is loaded from the head of this FIFO when the
+previous one has ended, which costs one cycle between descriptors.
+
+4.3 Read-ahead
+--------------
+
+Each vault has a read-ahead of eight elements (one line of 8-byte elements),
+with the error bit of each. staging fills it with up to two elements a cycle
+and the merge takes up to two a cycle from its head. Element n of the
+read-ahead is kept in half n mod 2, so the two elements of a push or of a
+take always lie in different halves. Each entry is loaded through its own
+clock gate.
+
+4.4 Merge
+---------
+
+The merge takes up to four records a cycle from the head of the order FIFO in
+two stages. In the first stage it takes the longest run of records for which
+all of the following hold:
+
+* each record's element is among the first two of its vault's read-ahead,
+* no earlier record in the run is the last of its descriptor,
+* the elements fit in the current line,
+* a line entry is free, for a gather that is sent.
+
+In the second stage the chosen elements are written into the open line entry.
+Element j of a gather lies in line ``j / E`` at byte offset ``(j mod E) * size``,
+with E equal to 8 for 8-byte and 16 for 4-byte elements. The line closes when
+it is full or holds the last element of its descriptor. Bytes that were never
+written are sent as zero. ``link_rsp_error`` is set on a line that holds a
+failed element and ``link_rsp_last`` on the last line of each response.
+
+The elements of a scatter are consumed in the same way with no line written.
+Their error bits are collected, and once the last element's completion has
+been taken a status line is written with the opcode in bits 3:0 and the count
+in bits 31:16. It carries ``link_rsp_error`` if any element failed.
+
+The elements of a discarded descriptor are consumed at the same rate and
+write nothing.
+
+4.5 Line entries and crossing
+-----------------------------
+
+Lines are assembled in two entries of 512 bits. The completed entry at the
+head is offered to the link side. The link register loads it at a rising edge
+of ``clk_link`` when ``link_rsp_valid`` is low or ``link_rsp_ready`` is high.
+This is a path of one ``clk_core`` cycle from the core register to the link
+register. No multicycle path is used.
+
+The link side reports the load on ``link_took``, a register on
+``clk_link_tree``. The core frees the entry at the end of the one cycle after
+that edge in which ``link_phase`` is low. The stage that chooses elements
+already counts that entry as free in the same cycle, because its chunks are
+written two cycles later. Without this the two entries give one line every
+three ``clk_core`` cycles.
+
+The line register keeps its valid bit through the first ``clk_link`` cycle in
+which ``link_rst`` is high, so ``link_rsp_valid`` is the register masked by
+``link_rst``. No line is offered while the link domain is in reset.
+
+5 Resets
+========
+
+The behaviour of the path under each reset is listed below.
+
+.. table::
+
+   ================== ==========================================================
+   Reset              Response path
+   ================== ==========================================================
+   Core reset         Every FIFO, the scatter buffer, the read-ahead and both
+                      line entries are emptied. ``rsp_ready``, ``order_ready``,
+                      ``resp_ready`` and ``scatter_in_ready`` are low
+   Link reset alone   The scatter buffer and its registers are emptied. Both
+                      line entries and the partly sent line are dropped. Every
+                      response record held, and every record received while
+                      ``link_rst_core`` is high, is marked discard. The elements
+                      of those descriptors are still consumed in order
+   Vault reset alone  No action. Failed elements arrive with ``rsp_error`` and
+                      mark their lines
+   ================== ==========================================================
+
+A descriptor received after a link reset has its discard bit clear, so the
+first line after the reset belongs to it.
+
+6 Rates
+=======
+
+The rates measured in the unit test of the three units are listed below. The
+partitions were modelled as returning one element a cycle after a fixed 30
+cycles, with no stall on the link.
+
+.. table::
+
+   ===================================================== ==========================
+   Case                                                  Rate
+   ===================================================== ==========================
+   Gather, 8-byte elements, 8-byte vault interleave      1.00 line per clk_link cycle
+   Gather, 8-byte elements, 16-byte vault interleave     1.00 line per clk_link cycle
+   Gather draining full staging FIFOs after a link stall 1.00 line per clk_link cycle
+   Scatter lines through the buffer                      1 line per 2 clk_core cycles
+   ===================================================== ==========================
+
+A vault interleave of 32 bytes or more puts two or more words of a line in
+one SRAM, so the rate is bounded by that SRAM's port. The rate of such streams
+is measured by the top-level workload run.
+
+7 Decisions
+===========
+
+The interface specification leaves the points listed below to the design.
+
+.. table::
+
+   ===================================== ===================================================
+   Point                                 Decision
+   ===================================== ===================================================
+   Packing of 4-byte elements            One 64-bit slot per element, two per word, because
+                                         the return port carries no size
+   Write completions                     Pass through the vault's gather FIFO as elements
+                                         without data, so one record matches one element
+                                         for both directions
+   Back-pressure on data returns         None. The staging FIFO of a vault holds as many
+                                         elements as the order FIFO holds records
+   ``link_rsp_valid`` in link reset      Low from the ``clk_link`` edge at which
+                                         ``link_rst`` rises
+   Responses between link reset and      Every response record received while
+   its release                           ``link_rst_core`` is high is discarded
+   ===================================== ===================================================
+
+8 Size
+======
+
+A trial synthesis to ASAP7 cells at the slow corner, with ``gsu_channel`` as a
+black box, gives the counts listed below. They are taken before scan
+insertion, buffering and placement, and are estimates.
+
+.. table::
+
+   ============== ========= ======= ====================================================
+   Unit           Cells     Flops   Main contents
+   ============== ========= ======= ====================================================
+   pack_xbar      583       305     Four return port registers
+   staging        10,296    2,438   Error bit arrays (1,024), scatter line registers
+                                    (1,024)
+   link_egress    21,575    5,217   Read-ahead (2,080), line entries and link register
+                                    (1,539), order FIFO (792)
+   ============== ========= ======= ====================================================
+
+The read-ahead and the order FIFO, with their read multiplexers, account for
+most of link_egress.
