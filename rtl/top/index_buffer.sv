@@ -1,0 +1,340 @@
+// ============================================================================
+// index_buffer.sv : fetched index words in two regfiles
+// ============================================================================
+
+module index_buffer (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic [3:0]   index_ret_valid,
+  input  logic [31:0]  index_ret_tag,
+  input  logic [255:0] index_ret_data,
+  input  logic [3:0]   index_ret_error,
+  output logic         index_ret_pause,
+
+  output logic [1:0]   head_present,
+  output logic [1:0]   read_error,
+  input  logic [1:0]   read_take,
+  input  logic         read_hold,
+  output logic [127:0] read_data,
+  output logic [1:0]   credit_return
+);
+
+  localparam int RETURNS      = 4;
+  localparam int PAUSE_LEVEL  = 1;
+  localparam int PAUSE_WINDOW = 4;
+
+  // Write queue depth
+  // One cycle of returns lands before the pause rises, and PAUSE_WINDOW more
+  // follow it, each adding at most three words net of the drain.
+  localparam int QUEUE_DEPTH_WORDS = PAUSE_LEVEL + (RETURNS - 1) * (PAUSE_WINDOW + 1);
+
+  // Return fields
+  logic [7:0]  return_slot [RETURNS];
+  logic [63:0] return_word [RETURNS];
+
+  always_comb begin
+    for (int r = 0; r < RETURNS; r++) begin
+      return_slot[r] = index_ret_tag[8*r +: 8];
+      return_word[r] = index_ret_data[64*r +: 64];
+    end
+  end
+
+  // Word state
+  // One present and one failed bit for each slot, kept in flops beside the
+  // regfiles.
+  logic [255:0] present;
+  logic [255:0] failed;
+  logic [7:0]   read_pointer;
+  logic [7:0]   take_slot [2];
+  logic [1:0]   take_count;
+
+  assign take_slot[0] = read_pointer;
+  assign take_slot[1] = read_pointer + 8'd1;
+  assign take_count   = {1'b0, read_take[0]} + {1'b0, read_take[1]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      present      <= '0;
+      read_pointer <= '0;
+    end else begin
+      for (int x = 0; x < 256; x++) begin
+        logic captured;
+        captured = 1'b0;
+        for (int r = 0; r < RETURNS; r++) begin
+          captured = captured || (index_ret_valid[r] && (return_slot[r] == 8'(x)));
+        end
+        if (captured) begin
+          present[x] <= 1'b1;
+        end else if ((read_take[0] && (take_slot[0] == 8'(x))) || (read_take[1] && (take_slot[1] == 8'(x)))) begin
+          present[x] <= 1'b0;
+        end
+      end
+      if (read_take[1]) begin
+        read_pointer <= take_slot[1] + 8'd1;
+      end else if (read_take[0]) begin
+        read_pointer <= take_slot[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RETURNS; r++) begin
+      if (index_ret_valid[r]) begin
+        failed[return_slot[r]] <= index_ret_error[r];
+      end
+    end
+  end
+
+  // Head lookahead
+  // The present bits of the next four slots are looked up before the take
+  // is known and picked by it at the end, which keeps the late take signal
+  // off the 256-way lookup.
+  logic [3:0] candidate;
+  logic [1:0] head_present_next;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [7:0] slot;
+      slot         = read_pointer + 8'(c);
+      candidate[c] = present[slot];
+      for (int r = 0; r < RETURNS; r++) begin
+        candidate[c] = candidate[c] || (index_ret_valid[r] && (return_slot[r] == slot));
+      end
+    end
+    case (take_count)
+      2'd1:    head_present_next = candidate[2:1];
+      2'd2:    head_present_next = candidate[3:2];
+      default: head_present_next = candidate[1:0];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_present <= '0;
+    end else begin
+      head_present <= head_present_next;
+    end
+  end
+
+  // Write queues and regfiles
+  logic [1:0]  bank_take;
+  logic [6:0]  bank_word [2];
+  logic [1:0]  queue_hit;
+  logic [63:0] queue_hit_word [2];
+  logic [63:0] regfile_read_data [2];
+  logic [4:0]  queue_count [2];
+  logic [4:0]  queue_count_next [2];
+  logic [63:0] held_word [2];
+  logic [63:0] bank_data [2];
+  logic [1:0]  held_from_queue;
+  logic        held_swap;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic [QUEUE_DEPTH_WORDS-1:0] head_onehot;
+    logic [QUEUE_DEPTH_WORDS-1:0] tail_onehot;
+    logic [QUEUE_DEPTH_WORDS-1:0] live;
+    logic [6:0]                   entry_word_address [QUEUE_DEPTH_WORDS];
+    logic [63:0]                  entry_word [QUEUE_DEPTH_WORDS];
+    logic [RETURNS-1:0]           arrive;
+    logic [3:0]                   rank_onehot [RETURNS];
+    logic [2:0]                   arrive_total;
+    logic                         drain;
+    logic [6:0]                   drain_address;
+    logic [63:0]                  drain_word;
+    logic [QUEUE_DEPTH_WORDS-1:0] match;
+    logic [QUEUE_DEPTH_WORDS-1:0] write_select [RETURNS];
+
+    // Bank read port
+    // Bank b serves whichever of the two head slots has parity b.
+    assign bank_word[b] = (read_pointer[0] == 1'(b)) ? take_slot[0][7:1] : take_slot[1][7:1];
+    assign bank_take[b] = (read_pointer[0] == 1'(b)) ? read_take[0] : read_take[1];
+
+    // Arrivals
+    always_comb begin
+      arrive_total = 3'd0;
+      for (int r = 0; r < RETURNS; r++) begin
+        arrive[r]      = index_ret_valid[r] && (return_slot[r][0] == 1'(b));
+        rank_onehot[r] = 4'd1 << arrive_total;
+        arrive_total   = arrive_total + 3'(arrive[r]);
+      end
+      for (int r = 0; r < RETURNS; r++) begin
+        for (int e = 0; e < QUEUE_DEPTH_WORDS; e++) begin
+          write_select[r][e] = 1'b0;
+          for (int j = 0; j < RETURNS; j++) begin
+            write_select[r][e] = write_select[r][e] ||
+                                 (arrive[r] && rank_onehot[r][j] &&
+                                  tail_onehot[(e - j + QUEUE_DEPTH_WORDS) % QUEUE_DEPTH_WORDS]);
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < QUEUE_DEPTH_WORDS; e++) begin
+        for (int r = 0; r < RETURNS; r++) begin
+          if (write_select[r][e]) begin
+            entry_word_address[e] <= return_slot[r][7:1];
+            entry_word[e]         <= return_word[r];
+          end
+        end
+      end
+    end
+
+    // Search
+    // A word that is read from the queue is no longer matched, because its
+    // slot can be fetched again before the stale entry drains.
+    always_comb begin
+      queue_hit_word[b] = '0;
+      for (int e = 0; e < QUEUE_DEPTH_WORDS; e++) begin
+        match[e]          = live[e] && (entry_word_address[e] == bank_word[b]);
+        queue_hit_word[b] = queue_hit_word[b] | ({64{match[e]}} & entry_word[e]);
+      end
+      queue_hit[b] = match != '0;
+    end
+
+    // Drain
+    assign drain               = queue_count[b] != 5'd0;
+    assign queue_count_next[b] = queue_count[b] + 5'(arrive_total) - 5'(drain);
+
+    always_comb begin
+      drain_address = '0;
+      drain_word    = '0;
+      for (int e = 0; e < QUEUE_DEPTH_WORDS; e++) begin
+        drain_address = drain_address | ({7{head_onehot[e]}} & entry_word_address[e]);
+        drain_word    = drain_word | ({64{head_onehot[e]}} & entry_word[e]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_onehot    <= QUEUE_DEPTH_WORDS'(1);
+        tail_onehot    <= QUEUE_DEPTH_WORDS'(1);
+        live           <= '0;
+        queue_count[b] <= '0;
+      end else begin
+        if (drain) begin
+          head_onehot <= {head_onehot[QUEUE_DEPTH_WORDS-2:0], head_onehot[QUEUE_DEPTH_WORDS-1]};
+        end
+        case (arrive_total)
+          3'd1:    tail_onehot <= {tail_onehot[QUEUE_DEPTH_WORDS-2:0], tail_onehot[QUEUE_DEPTH_WORDS-1]};
+          3'd2:    tail_onehot <= {tail_onehot[QUEUE_DEPTH_WORDS-3:0], tail_onehot[QUEUE_DEPTH_WORDS-1:QUEUE_DEPTH_WORDS-2]};
+          3'd3:    tail_onehot <= {tail_onehot[QUEUE_DEPTH_WORDS-4:0], tail_onehot[QUEUE_DEPTH_WORDS-1:QUEUE_DEPTH_WORDS-3]};
+          3'd4:    tail_onehot <= {tail_onehot[QUEUE_DEPTH_WORDS-5:0], tail_onehot[QUEUE_DEPTH_WORDS-1:QUEUE_DEPTH_WORDS-4]};
+          default: tail_onehot <= tail_onehot;
+        endcase
+        for (int e = 0; e < QUEUE_DEPTH_WORDS; e++) begin
+          logic written;
+          written = 1'b0;
+          for (int r = 0; r < RETURNS; r++) begin
+            written = written || write_select[r][e];
+          end
+          if (written) begin
+            live[e] <= 1'b1;
+          end else if ((drain && head_onehot[e]) || (bank_take[b] && match[e])) begin
+            live[e] <= 1'b0;
+          end
+        end
+        queue_count[b] <= queue_count_next[b];
+      end
+    end
+
+    gsu_regfile_128x64 u_regfile (
+      .clk           (clk),
+      .write_enable  (drain),
+      .write_address (drain_address),
+      .write_data    (drain_word),
+      .read_enable   (bank_take[b] && !queue_hit[b]),
+      .read_address  (bank_word[b]),
+      .read_data     (regfile_read_data[b])
+    );
+
+    // Held words
+    // The regfile output lasts one cycle, so a word that address_gen can't
+    // use yet is copied here and shown again.
+    always_ff @(posedge clk) begin
+      if (read_hold) begin
+        held_word[b] <= bank_data[b];
+      end else if (bank_take[b] && queue_hit[b]) begin
+        held_word[b] <= queue_hit_word[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        held_from_queue[b] <= 1'b0;
+      end else begin
+        held_from_queue[b] <= read_hold || (bank_take[b] && queue_hit[b]);
+      end
+    end
+
+    assign bank_data[b] = held_from_queue[b] ? held_word[b] : regfile_read_data[b];
+  end
+
+  // Read data, oldest word low
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_swap     <= 1'b0;
+      credit_return <= '0;
+    end else begin
+      if (!read_hold) begin
+        held_swap <= read_pointer[0];
+      end
+      credit_return <= read_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!read_hold) begin
+      read_error[0] <= failed[take_slot[0]];
+      read_error[1] <= failed[take_slot[1]];
+    end
+  end
+
+  assign read_data = held_swap ? {bank_data[0], bank_data[1]} : {bank_data[1], bank_data[0]};
+
+  // Pause
+  // Up to sixteen returns can still land in one bank in the four cycles
+  // after the pause rises, so it rises as soon as a bank holds more than
+  // one word.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      index_ret_pause <= 1'b0;
+    end else begin
+      index_ret_pause <= (queue_count_next[0] > 5'(PAUSE_LEVEL)) || (queue_count_next[1] > 5'(PAUSE_LEVEL));
+    end
+  end
+
+  // Checks
+  // A word captured for the next head slot must show on head_present one
+  // cycle later, which holds the loop to cycle 3 for the read.
+  logic [7:0] next_head_slot;
+  logic       head_arrival;
+
+  assign next_head_slot = read_pointer + 8'(take_count);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_arrival <= 1'b0;
+    end else begin
+      head_arrival <= 1'b0;
+      for (int r = 0; r < RETURNS; r++) begin
+        if (index_ret_valid[r] && (return_slot[r] == next_head_slot)) begin
+          head_arrival <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!head_arrival || head_present[0]) else $error("index_buffer head word late");
+      assert (queue_count[0] <= 5'(QUEUE_DEPTH_WORDS)) else $error("index_buffer even write queue overflow");
+      assert (queue_count[1] <= 5'(QUEUE_DEPTH_WORDS)) else $error("index_buffer odd write queue overflow");
+      assert (!(read_take[0] && !head_present[0])) else $error("index_buffer read of an absent word");
+      assert (!(read_take[1] && !(head_present[1] && read_take[0]))) else $error("index_buffer read out of order");
+      assert (!(read_hold && (read_take != 2'd0))) else $error("index_buffer take during a hold");
+    end
+  end
+
+endmodule

@@ -1,0 +1,182 @@
+// ============================================================================
+// link_ingress.sv : request beat capture, crossing and packet parse
+// ============================================================================
+
+module link_ingress
+  import gsu_pkg::*;
+(
+  input  logic         clk_core,
+  input  logic         clk_link_tree,
+  input  logic         core_rst,
+  input  logic         link_rst,
+  input  logic         link_rst_core,
+  input  logic         link_phase,
+
+  input  logic         link_req_valid,
+  output logic         link_req_ready,
+  input  logic [511:0] link_req_data,
+
+  output logic         header_valid,
+  input  logic         header_ready,
+  output logic [161:0] header_data,
+
+  output logic         scatter_in_valid,
+  input  logic         scatter_in_ready,
+  output logic [511:0] scatter_in_data
+);
+
+  localparam int FIFO_DEPTH = 3;
+
+  // Link domain capture
+  logic         link_ready_reg;
+  logic         link_beat_valid;
+  logic [511:0] link_beat_data;
+  logic         accept_ok;
+
+  assign link_req_ready = link_ready_reg && !link_rst;
+
+  always_ff @(posedge clk_link_tree) begin
+    if (link_rst) begin
+      link_ready_reg  <= 1'b0;
+      link_beat_valid <= 1'b0;
+    end else begin
+      link_ready_reg  <= accept_ok;
+      link_beat_valid <= link_req_valid && link_req_ready;
+    end
+  end
+
+  always_ff @(posedge clk_link_tree) begin
+    if (link_req_valid && link_req_ready) begin
+      link_beat_data <= link_req_data;
+    end
+  end
+
+  // Packet parse
+  // The beat is read in the clk_core cycle after the clk_link edge that
+  // loaded it, so the crossing is a one-cycle path with link_phase low.
+  logic         capture;
+  logic [3:0]   beat_opcode;
+  logic         beat_size;
+  logic [15:0]  beat_count;
+  logic         opcode_known;
+  logic         opcode_scatter;
+  logic [13:0]  scatter_lines;
+  logic [13:0]  lines_remaining;
+  logic         beat_is_data;
+  logic         beat_is_header;
+
+  assign capture        = link_beat_valid && !link_phase && !link_rst_core && !core_rst;
+  assign beat_opcode    = link_beat_data[3:0];
+  assign beat_size      = link_beat_data[4];
+  assign beat_count     = link_beat_data[31:16];
+  assign opcode_scatter = (beat_opcode == OP_SCATTER_STRIDED) || (beat_opcode == OP_SCATTER_INDEXED);
+  assign opcode_known   = (beat_opcode == OP_GATHER_STRIDED) || (beat_opcode == OP_GATHER_INDEXED) ||
+                          opcode_scatter || (beat_opcode == OP_CONFIG);
+  assign beat_is_data   = lines_remaining != 14'd0;
+  assign beat_is_header = !beat_is_data && opcode_known && (beat_count != 16'd0);
+
+  // Lines of a scatter are count/8 rounded up for 8-byte elements and
+  // count/16 for 4-byte ones.
+  always_comb begin
+    if (beat_size) begin
+      scatter_lines = {1'b0, beat_count[15:3]} + {13'd0, beat_count[2:0] != 3'd0};
+    end else begin
+      scatter_lines = {2'b0, beat_count[15:4]} + {13'd0, beat_count[3:0] != 4'd0};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst || link_rst_core) begin
+      lines_remaining <= '0;
+    end else if (capture) begin
+      if (beat_is_data) begin
+        lines_remaining <= lines_remaining - 14'd1;
+      end else if (beat_is_header && opcode_scatter) begin
+        lines_remaining <= scatter_lines;
+      end
+    end
+  end
+
+  // Beat FIFO
+  // Entry 0 is the head, so the outputs come straight from flops.
+  logic [FIFO_DEPTH-1:0] entry_header;
+  logic [FIFO_DEPTH-1:0] entry_data;
+  logic [511:0]          entry_beat [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] entry_valid;
+  logic                  push;
+  logic                  pop;
+  logic [1:0]            occupancy;
+  logic [1:0]            push_slot;
+
+  assign entry_valid = entry_header | entry_data;
+  assign push        = capture && (beat_is_data || beat_is_header);
+  assign pop         = (entry_header[0] && header_ready) || (entry_data[0] && scatter_in_ready);
+
+  always_comb begin
+    occupancy = 2'd0;
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      occupancy = occupancy + 2'(entry_valid[i]);
+    end
+  end
+
+  assign push_slot = pop ? occupancy - 2'd1 : occupancy;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst || link_rst_core) begin
+      entry_header <= '0;
+      entry_data   <= '0;
+    end else begin
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        if (push && (push_slot == 2'(i))) begin
+          entry_header[i] <= !beat_is_data;
+          entry_data[i]   <= beat_is_data;
+        end else if (pop && (i < FIFO_DEPTH - 1)) begin
+          entry_header[i] <= entry_header[(i + 1) % FIFO_DEPTH];
+          entry_data[i]   <= entry_data[(i + 1) % FIFO_DEPTH];
+        end else if (pop) begin
+          entry_header[i] <= 1'b0;
+          entry_data[i]   <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      if (push && (push_slot == 2'(i))) begin
+        entry_beat[i] <= link_beat_data;
+      end else if (pop && (i < FIFO_DEPTH - 1)) begin
+        entry_beat[i] <= entry_beat[(i + 1) % FIFO_DEPTH];
+      end
+    end
+  end
+
+  // Link ready
+  // Two beats can still arrive after the one that this decision admits, so
+  // a beat is invited only while at most one entry will be held.
+  logic [1:0] occupancy_next;
+
+  assign occupancy_next = occupancy + 2'(push) - 2'(pop);
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst || link_rst_core) begin
+      accept_ok <= 1'b0;
+    end else begin
+      accept_ok <= occupancy_next <= 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst) begin
+      assert (!(push && !pop && (occupancy == 2'(FIFO_DEPTH))))
+        else $error("link_ingress beat FIFO overflow");
+    end
+  end
+
+  // Outputs
+  assign header_valid     = entry_header[0];
+  assign header_data      = entry_beat[0][161:0];
+  assign scatter_in_valid = entry_data[0];
+  assign scatter_in_data  = entry_beat[0];
+
+endmodule
