@@ -38,7 +38,7 @@ cycles after its command beat, never stalled. It must enforce no bank timing
 of its own beyond what the unit guarantees, which is the configured busy time
 rounded up to whole vault beats.
 
-Each vault controller must be reset together with its ``rst_vaultN_n``. The
+Each vault controller must be reset together with its ``rst_vaultN_n``, and must still execute the command beats of the three ``clk_vaultN`` edges that follow its fall. The
 unit completes every element issued to a vault in reset with an error, and a
 read beat from before the reset must never arrive after it.
 

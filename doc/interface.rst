@@ -293,6 +293,22 @@ the unit. The minimum assertion of each is listed below.
    ``rst_vaultN_n``  The vault domain of partition N     8 clk_vaultN cycles (32 ns)
    ================= =================================== ============================
 
+Each reset input is synchronized, so it takes effect a few edges after it is
+asserted. The latest edge at which a port can still transfer after its reset
+input falls is listed below. A transfer up to that edge belongs to the time
+before the reset.
+
+.. table::
+
+   ================= ======================================================
+   Reset             Last transfer after the reset input falls
+   ================= ======================================================
+   ``rst_core_n``    Fourth ``clk_link`` edge on the link ports, fourth
+                     ``clk_vaultN`` edge on the vault ports
+   ``rst_link_n``    Third ``clk_link`` edge on the link ports
+   ``rst_vaultN_n``  Third ``clk_vaultN`` edge on vault port N
+   ================= ======================================================
+
 No port accepts a transfer while the logic behind it is in reset.
 ``link_req_ready`` is low while the core or link domain is in reset. No command
 beat is sent, and read beats are ignored, while a vault domain is in reset. The
@@ -317,13 +333,15 @@ Partition N stops sending commands. Each element that was issued to vault N and
 has not returned fails: a read fails whether or not its command was sent, and a
 write fails if its command beat was not sent before the reset. Elements still
 queued wait and are sent after the reset ends. The vault controller must be
-reset together with its ``rst_vaultN_n``.
+reset together with its ``rst_vaultN_n``, and must still execute the command
+beats of the three ``clk_vaultN`` edges that follow the fall of
+``rst_vaultN_n``.
 
 9.4 Core reset
 --------------
 
 Every domain is cleared, and every descriptor and response in the unit is
-discarded. Vault contents are not changed by the unit after the reset begins.
+discarded. No command beat is sent after the edge given in section 9.1.
 
 10 Die-switch bus
 =================
@@ -361,7 +379,7 @@ registered in the partition.
    ``req_addr[31:0]``        in    clk_core   Vault byte address
    ``req_data[63:0]``        in    clk_core   Write data, 4-byte data in bits 31:0
    ``req_tag[7:0]``          in    clk_core   Returned unchanged on ``rsp_tag``
-   ``req_credit``            out   clk_core   One queue entry freed
+   ``req_credit``            out   clk_core   One queue entry and return slot freed
    ``req_empty``             out   clk_core   No entry queued or in the input register
    ``rsp_valid``             out   clk_core   Return valid
    ``rsp_ready``             in    clk_core   Return accepted
