@@ -1,0 +1,391 @@
+// ============================================================================
+// gsu_tb.sv : self-checking top-level testbench of gsu_top
+// ============================================================================
+
+module gsu_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Reset trigger kinds of a reset marker
+  localparam int AFTER_DELAY         = 0;
+  localparam int HALF_SENT_LINE      = 1;
+  localparam int VAULT_READ_IN_RANGE = 2;
+  localparam int REQUEST_BEATS       = 3;
+
+  // Minimum reset lengths in clk_core cycles
+  localparam int CORE_RESET_CYCLES  = 16;
+  localparam int LINK_RESET_CYCLES  = 16;
+  localparam int VAULT_RESET_CYCLES = 32;
+
+  // Clocks, resets and test inputs
+  logic          clk_core;
+  logic          scan_clk;
+  logic          rst_core_n;
+  logic          rst_link_n;
+  logic [3:0]    rst_vault_n;
+  logic          scan_mode;
+  logic          scan_en;
+  logic [39:0]   scan_in;
+  logic [39:0]   scan_out;
+  logic          clk_link_out;
+
+  // Link
+  logic          link_req_valid;
+  logic          link_req_ready;
+  logic [511:0]  link_req_data;
+  logic          link_req_last;
+  logic          link_rsp_valid;
+  logic          link_rsp_ready;
+  logic [511:0]  link_rsp_data;
+  logic          link_rsp_last;
+  logic          link_rsp_error;
+
+  // Die-switch bus
+  logic [287:0]  dsw_in;
+  logic [287:0]  dsw_out;
+
+  // Vaults
+  logic [3:0]    clk_vault_out;
+  logic [3:0]    vault_cmd_valid [4];
+  logic [3:0]    vault_cmd_write [4];
+  logic [3:0]    vault_cmd_size [4];
+  logic [127:0]  vault_cmd_addr [4];
+  logic [23:0]   vault_cmd_tag [4];
+  logic [255:0]  vault_wr_data [4];
+  logic [31:0]   vault_wr_strb [4];
+  logic          vault_rd_valid [4];
+  logic [255:0]  vault_rd_data [4];
+  logic [23:0]   vault_rd_tag [4];
+
+  // Bench control
+  real           period_ns;
+  logic [31:0]   seed;
+  logic          started;
+  int            reset_requests;
+  logic [511:0]  reset_marker;
+  int            reset_fired;
+  int            reset_completions;
+  int            section_beats;
+  int            section_lines;
+  int            limit_us;
+  logic          done;
+  logic          bank_check_enable;
+  logic [4:0]    bank_shift;
+  logic [5:0]    bank_beats;
+  logic [3:0]    range_arm;
+  logic [31:0]   range_low;
+  logic [31:0]   range_high;
+  logic [3:0]    range_hit;
+  int            read_commands [4];
+  int            write_commands [4];
+  longint        dsw_checked;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  gsu_top dut (
+    .clk_core            (clk_core),
+    .scan_clk            (scan_clk),
+    .rst_core_n          (rst_core_n),
+    .rst_link_n          (rst_link_n),
+    .rst_vault0_n        (rst_vault_n[0]),
+    .rst_vault1_n        (rst_vault_n[1]),
+    .rst_vault2_n        (rst_vault_n[2]),
+    .rst_vault3_n        (rst_vault_n[3]),
+    .scan_mode           (scan_mode),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .clk_link_out        (clk_link_out),
+    .link_req_valid      (link_req_valid),
+    .link_req_ready      (link_req_ready),
+    .link_req_data       (link_req_data),
+    .link_req_last       (link_req_last),
+    .link_rsp_valid      (link_rsp_valid),
+    .link_rsp_ready      (link_rsp_ready),
+    .link_rsp_data       (link_rsp_data),
+    .link_rsp_last       (link_rsp_last),
+    .link_rsp_error      (link_rsp_error),
+    .dsw_in              (dsw_in),
+    .dsw_out             (dsw_out),
+    .clk_vault0_out      (clk_vault_out[0]),
+    .vault0_cmd_valid    (vault_cmd_valid[0]),
+    .vault0_cmd_write    (vault_cmd_write[0]),
+    .vault0_cmd_size     (vault_cmd_size[0]),
+    .vault0_cmd_addr     (vault_cmd_addr[0]),
+    .vault0_cmd_tag      (vault_cmd_tag[0]),
+    .vault0_wr_data      (vault_wr_data[0]),
+    .vault0_wr_strb      (vault_wr_strb[0]),
+    .vault0_rd_valid     (vault_rd_valid[0]),
+    .vault0_rd_data      (vault_rd_data[0]),
+    .vault0_rd_tag       (vault_rd_tag[0]),
+    .clk_vault1_out      (clk_vault_out[1]),
+    .vault1_cmd_valid    (vault_cmd_valid[1]),
+    .vault1_cmd_write    (vault_cmd_write[1]),
+    .vault1_cmd_size     (vault_cmd_size[1]),
+    .vault1_cmd_addr     (vault_cmd_addr[1]),
+    .vault1_cmd_tag      (vault_cmd_tag[1]),
+    .vault1_wr_data      (vault_wr_data[1]),
+    .vault1_wr_strb      (vault_wr_strb[1]),
+    .vault1_rd_valid     (vault_rd_valid[1]),
+    .vault1_rd_data      (vault_rd_data[1]),
+    .vault1_rd_tag       (vault_rd_tag[1]),
+    .clk_vault2_out      (clk_vault_out[2]),
+    .vault2_cmd_valid    (vault_cmd_valid[2]),
+    .vault2_cmd_write    (vault_cmd_write[2]),
+    .vault2_cmd_size     (vault_cmd_size[2]),
+    .vault2_cmd_addr     (vault_cmd_addr[2]),
+    .vault2_cmd_tag      (vault_cmd_tag[2]),
+    .vault2_wr_data      (vault_wr_data[2]),
+    .vault2_wr_strb      (vault_wr_strb[2]),
+    .vault2_rd_valid     (vault_rd_valid[2]),
+    .vault2_rd_data      (vault_rd_data[2]),
+    .vault2_rd_tag       (vault_rd_tag[2]),
+    .clk_vault3_out      (clk_vault_out[3]),
+    .vault3_cmd_valid    (vault_cmd_valid[3]),
+    .vault3_cmd_write    (vault_cmd_write[3]),
+    .vault3_cmd_size     (vault_cmd_size[3]),
+    .vault3_cmd_addr     (vault_cmd_addr[3]),
+    .vault3_cmd_tag      (vault_cmd_tag[3]),
+    .vault3_wr_data      (vault_wr_data[3]),
+    .vault3_wr_strb      (vault_wr_strb[3]),
+    .vault3_rd_valid     (vault_rd_valid[3]),
+    .vault3_rd_data      (vault_rd_data[3]),
+    .vault3_rd_tag       (vault_rd_tag[3])
+  );
+
+  // ==========================================================================
+  // Bench models
+  // ==========================================================================
+
+  gsu_tb_link u_link (
+    .clk_core            (clk_core),
+    .clk_link            (clk_link_out),
+    .started             (started),
+    .seed                (seed),
+    .rst_core_n          (rst_core_n),
+    .rst_link_n          (rst_link_n),
+    .rst_vault_n         (rst_vault_n),
+    .link_req_valid      (link_req_valid),
+    .link_req_ready      (link_req_ready),
+    .link_req_data       (link_req_data),
+    .link_req_last       (link_req_last),
+    .link_rsp_valid      (link_rsp_valid),
+    .link_rsp_ready      (link_rsp_ready),
+    .link_rsp_data       (link_rsp_data),
+    .link_rsp_last       (link_rsp_last),
+    .link_rsp_error      (link_rsp_error),
+    .bank_check_enable   (bank_check_enable),
+    .bank_shift          (bank_shift),
+    .bank_beats          (bank_beats),
+    .reset_requests      (reset_requests),
+    .reset_marker        (reset_marker),
+    .reset_fired         (reset_fired),
+    .reset_completions   (reset_completions),
+    .section_beats       (section_beats),
+    .section_lines       (section_lines),
+    .limit_us            (limit_us),
+    .done                (done)
+  );
+
+  for (genvar v = 0; v < 4; v++) begin : g_vault
+    gsu_tb_vault #(
+      .VAULT (v)
+    ) u_vault (
+      .clk_core          (clk_core),
+      .clk_vault         (clk_vault_out[v]),
+      .started           (started),
+      .rst_core_n        (rst_core_n),
+      .rst_vault_n       (rst_vault_n[v]),
+      .cmd_valid         (vault_cmd_valid[v]),
+      .cmd_write         (vault_cmd_write[v]),
+      .cmd_size          (vault_cmd_size[v]),
+      .cmd_addr          (vault_cmd_addr[v]),
+      .cmd_tag           (vault_cmd_tag[v]),
+      .wr_data           (vault_wr_data[v]),
+      .wr_strb           (vault_wr_strb[v]),
+      .rd_valid          (vault_rd_valid[v]),
+      .rd_data           (vault_rd_data[v]),
+      .rd_tag            (vault_rd_tag[v]),
+      .bank_check_enable (bank_check_enable),
+      .bank_shift        (bank_shift),
+      .bank_beats        (bank_beats),
+      .range_arm         (range_arm[v]),
+      .range_low         (range_low),
+      .range_high        (range_high),
+      .range_hit         (range_hit[v]),
+      .read_commands     (read_commands[v]),
+      .write_commands    (write_commands[v])
+    );
+  end
+
+  gsu_tb_dsw u_dsw (
+    .clk_core            (clk_core),
+    .seed                (seed),
+    .dsw_in              (dsw_in),
+    .dsw_out             (dsw_out),
+    .checked             (dsw_checked)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 32'd1;
+    scan_clk = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    clk_core = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic fail(string reason);
+    $display("BENCH FAIL at %0t: %s", $time, reason);
+    $finish;
+  endtask
+
+  // Reset inputs change a quarter period after a rising edge, away from every sampling point
+  task automatic quarter_after_edge();
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic serve_reset(logic [511:0] marker);
+    logic [7:0] mask;
+    int         trigger;
+    int         delay;
+    int         vault;
+    int         lengths [6];
+    int         elapsed;
+    logic       pending;
+    mask = marker[15:8];
+    trigger = int'(marker[23:16]);
+    delay = int'(marker[63:32]);
+    vault = int'(marker[129:128]);
+
+    // Trigger
+    case (trigger)
+      AFTER_DELAY:
+        repeat (delay) @(posedge clk_core);
+      HALF_SENT_LINE:
+        while (section_lines < delay)
+          @(posedge clk_core);
+      VAULT_READ_IN_RANGE: begin
+        range_low = marker[95:64];
+        range_high = marker[127:96];
+        range_arm[vault] = 1'b1;
+        while (!range_hit[vault])
+          @(posedge clk_core);
+        range_arm = '0;
+      end
+      REQUEST_BEATS:
+        while (section_beats < delay)
+          @(posedge clk_core);
+      default:
+        fail($sformatf("unknown reset trigger %0d", trigger));
+    endcase
+
+    // Phase against clk_vault0 and clk_link
+    if (marker[31]) begin
+      @(posedge clk_vault_out[0]);
+      repeat (int'(marker[25:24])) @(posedge clk_core);
+    end
+    quarter_after_edge();
+
+    // Assert together, release each at its own length
+    lengths[0] = CORE_RESET_CYCLES;
+    lengths[1] = LINK_RESET_CYCLES;
+    for (int v = 0; v < 4; v++)
+      lengths[2 + v] = marker[191:160] > 32'(VAULT_RESET_CYCLES) ? int'(marker[191:160]) : VAULT_RESET_CYCLES;
+    if (mask[0])
+      rst_core_n = 1'b0;
+    if (mask[1])
+      rst_link_n = 1'b0;
+    for (int v = 0; v < 4; v++)
+      if (mask[2 + v])
+        rst_vault_n[v] = 1'b0;
+    reset_fired++;
+    $display("BENCH reset %b asserted at %0t", mask, $time);
+    elapsed = 0;
+    pending = 1'b1;
+    while (pending) begin
+      quarter_after_edge();
+      elapsed++;
+      pending = 1'b0;
+      if (mask[0] && elapsed >= lengths[0])
+        rst_core_n = 1'b1;
+      if (mask[1] && elapsed >= lengths[1])
+        rst_link_n = 1'b1;
+      for (int v = 0; v < 4; v++)
+        if (mask[2 + v] && elapsed >= lengths[2 + v])
+          rst_vault_n[v] = 1'b1;
+      for (int r = 0; r < 6; r++)
+        if (mask[r] && elapsed < lengths[r])
+          pending = 1'b1;
+    end
+    reset_completions++;
+  endtask
+
+  initial begin
+    started = 1'b0;
+    reset_fired = 0;
+    reset_completions = 0;
+    range_arm = '0;
+    range_low = '0;
+    range_high = '0;
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    rst_vault_n = '0;
+
+    // Power-on reset, then judge outputs only once it has acted
+    repeat (VAULT_RESET_CYCLES + 8) @(posedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_n = 1'b1;
+    rst_link_n = 1'b1;
+    rst_vault_n = '1;
+    repeat (48) @(posedge clk_core);
+    started = 1'b1;
+
+    // Reset markers from the request stream
+    forever begin
+      while (reset_requests == reset_fired)
+        @(posedge clk_core);
+      serve_reset(reset_marker);
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog and end of run
+  // ==========================================================================
+
+  initial begin
+    while (!done) begin
+      @(posedge clk_core);
+      if ($realtime > real'(limit_us) * 1000.0)
+        fail($sformatf("watchdog, run still busy after %0d us", limit_us));
+    end
+    for (int v = 0; v < 4; v++)
+      if (read_commands[v] == 0 && write_commands[v] == 0)
+        fail($sformatf("vault %0d received no command", v));
+    for (int v = 0; v < 4; v++)
+      $display("BENCH vault %0d reads %0d writes %0d", v, read_commands[v], write_commands[v]);
+    $display("BENCH dsw cycles checked %0d", dsw_checked);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
