@@ -89,10 +89,17 @@ clock and executes the slots in slot order. A read beat is driven in the third
 ``clk_vault`` cycle after the command beat, in command order, with the
 command's 24 tag bits. Read slots carry their data, and write and empty slots
 carry zero. The upper half of a 4-byte read lane carries the inverted element,
-which the unit must ignore. A vault reset clears the read pipeline and the bank
-history of that model, as the controller is reset with ``rst_vaultN_n``. A core
-reset alone does not reset the controller, so read beats still pending come out
-when the vault clock restarts.
+which the unit must ignore.
+
+The model follows the controller duty of the interface specification, section
+9.3. It executes the command beats of the first three ``clk_vault`` edges after
+``rst_vaultN_n`` falls, and each of them counts as sent. On the third edge the
+model is reset, which drops every read beat still pending and its bank
+history, so no read beat from before the reset arrives after it. A core reset
+alone does not reset the controller. The model executes the command beats of
+the first four ``clk_vault`` edges after ``rst_core_n`` falls, and read beats
+still pending come out on the following edges, also after the clock restarts,
+when the unit must ignore them.
 
 The protocol checks of the vault model are listed below.
 
@@ -107,11 +114,14 @@ The protocol checks of the vault model are listed below.
    Bank spacing                           Two commands to one bank are at least
                                           ``ceil(busy / 4)`` beats apart, and never in
                                           one beat
-   Vault reset                            No command beat at an edge where
-                                          ``rst_vaultN_n`` is low
-   Core reset                             No write beat at an edge where ``rst_core_n``
-                                          is low, and no command in the first three
-                                          vault clock edges after the clock restarts
+   Vault reset                            No command beat after the third ``clk_vault``
+                                          edge that follows the fall of
+                                          ``rst_vaultN_n``, while the input is low
+   Core reset                             No command beat after the fourth ``clk_vault``
+                                          edge that follows the fall of ``rst_core_n``,
+                                          while the input is low, and none in the first
+                                          three vault clock edges after the clock
+                                          restarts
    ====================================== =============================================
 
 The bank rule follows the configuration beats that the link model sees on the
@@ -161,23 +171,30 @@ with the next expected record in the order listed below.
    On a status line it is accepted only under the condition of rule 3.
 5. ``link_rsp_last`` must match the record.
 
-A core or link reset discards every expected line of the packets before the
-resume marker. The next line must then belong to the first packet after it.
-The driver drops a partly sent packet, offers the first beat after the resume
-marker four ``clk_link`` edges into the reset, and keeps it offered, so a beat
-is offered in the first cycle after the reset ends. A request taken or a line
-offered at an edge with the reset asserted, after those four edges, fails the
-run. After a core reset the same holds for the first three ``clk_link`` edges
-once the clock restarts.
+A request beat taken or a line sent at one of the first four ``clk_link`` edges
+after ``rst_core_n`` falls, or at one of the first three after ``rst_link_n``
+falls, belongs to the time before the reset. The driver keeps offering the
+beats of the cut section through this window, and a line sent in it is checked
+as usual. Where both inputs are low, the window closes at the earlier limit.
+When the window closes, or when the inputs rise if the clock stopped first,
+the driver drops the partly sent packet and offers the first beat after the
+resume marker. The checker then discards every expected line of the packets
+before that marker, and the next line must belong to the first packet after
+it. A request taken or a line sent at a later edge while a reset input is low
+fails the run, and so does one at the first three ``clk_link`` edges after the
+clock restarts from a core reset. The beat after the resume marker stays
+offered, so a beat is offered in the first cycle after the reset ends.
 
 ``gsu_tb_dsw`` drives a new random value onto ``dsw_in`` every cycle and
 checks from the third cycle on that ``dsw_out`` equals the value driven two
 rising edges earlier. It runs through every reset of every run.
 
 A run passes when every record has been matched, every reset marker has been
-served and the last line printed is ``BENCH PASS``. A watchdog fails the run
-when no beat or line moves for 20,000 ``clk_core`` cycles, and when the run
-passes the time limit of its setup marker.
+served and the last line printed is ``BENCH PASS``. That line is printed an
+eighth of a period after a ``clk_core`` rising edge, where no other process of
+the testbench or the unit runs, so only the simulator's own report follows it.
+A watchdog fails the run when no beat or line moves for 20,000 ``clk_core``
+cycles, and when the run passes the time limit of its setup marker.
 
 6 Resets
 ========
@@ -198,9 +215,35 @@ section 9.1, counted in ``clk_core`` cycles. These lengths are listed below.
 
 A reset marker fires after a delay in cycles, after a given number of response
 lines of its section, after a given number of request beats, or when a vault
-takes a read in a given address range. It can also be placed at a chosen
-``clk_core`` offset after a rising edge of ``clk_vault0``, which covers every
-phase of ``clk_link`` and ``clk_vault``.
+takes a read in a given address range. It can also be aligned to the divided
+clocks. The reset inputs then change a quarter period after the first, second,
+third or fourth ``clk_core`` rising edge that follows a rising edge of
+``clk_vault0``. Every vault clock has the phase of ``clk_vault0``, and the four
+offsets fall in both ``clk_core`` cycles of a ``clk_link`` cycle. The minimum
+lengths are whole ``clk_vault`` cycles, so a reset released while the divided
+clocks run is released at the offset of its assertion.
+
+The reset_all run covers the minimum lengths at every offset in the rounds
+listed below. Each round fires after a random delay of 30 to 199 cycles into a
+random mix of gathers and scatters under a random interleave and busy time.
+
+.. table::
+
+   ========= =============================== ==================================================
+   Rounds    Resets asserted together        Offsets covered
+   ========= =============================== ==================================================
+   1 to 4    ``rst_core_n``, ``rst_link_n``  Assertion of every reset at offsets 1 to 4. The
+             and the four ``rst_vaultN_n``   core reset stops the divided clocks, which restart
+                                             in their fixed phase, so the releases of the link
+                                             and vault resets fall at one offset
+   5 to 8    ``rst_link_n`` and the four     Assertion and release of every reset at offsets
+             ``rst_vaultN_n``                1 to 4, with the divided clocks running
+   ========= =============================== ==================================================
+
+The runs of single resets are aligned as well. In reset_vault, vault N is reset
+first at offset N + 1, and in reset_link the two resets fall at offsets 1 and
+2. The core reset alone is not aligned, because its assertion offsets are
+covered by rounds 1 to 4 and its release restarts the clocks in a fixed phase.
 
 7 Runs
 ======
@@ -235,11 +278,13 @@ reset_vault. The runs are listed below.
    reset_core     Core reset in mid-traffic, and again while a scatter is being
                   received
    reset_link     Link reset while a gather response is half sent, and again in the
-                  middle of a scatter packet
+                  middle of a scatter packet, in both clk_core cycles of clk_link
    reset_vault    Each vault reset alone in mid-traffic with traffic queued behind it,
-                  then each while index fetches are outstanding in that vault
+                  at four offsets, then each while index fetches are outstanding in
+                  that vault
    reset_all      All resets together at their minimum lengths from a random state,
-                  at each of four clk_core offsets against clk_vault0
+                  at each of four clk_core offsets against clk_vault0, then the link
+                  and vault resets together at the same offsets (section 6)
    ordering       Same-address scatter then gather and gather then scatter, repeated
                   indices in one descriptor, a new interleave right behind a strided
                   and an indexed gather, indexed gathers of 1 to 9 elements in
@@ -261,8 +306,7 @@ shows as wrong data, a hang or a lost rate.
    ================================================== ==========================
    Rate at 8-byte interleave (R1, R2)                 workload
    Rate and data at 64-byte interleave (R1)           interleave64
-   Counts 1 to 9, lone element in a holding register  strided, ordering
-   (R3, C5)
+   Lone element in a holding register (R3, C5)        strided, ordering
    Configuration behind queued descriptors (R4, C4)   config, ordering
    Four index returns in one cycle (R5, C7)           indexed, ordering
    Hot bank with link stalls (R8, C6)                 hotbank
@@ -270,8 +314,16 @@ shows as wrong data, a hang or a lost rate.
                                                       reset_vault, reset_all
    Die-switch bus through a core reset (R10)          every run
    Bank spacing for every busy time up to 8 (C1, C2)  busy
-   Return buffer under long response stalls (C3)      ordering
+   Credit held while returns are stalled (C3)         ordering
    ================================================== ==========================
+
+The lone elements of C5 are reached by the gathers of 1 to 9 elements in
+strided and by the indexed gathers whose elements each fall in another vault
+in ordering. C3 concerns ``req_credit``, which stands for one queue entry and
+return slot (the interface specification, section 11). The stalls of 150
+``clk_link`` cycles in ordering hold the return ports of every partition while
+the descriptor stream continues, so a credit returned early would overflow a
+return buffer and lose or reorder data.
 
 The hotbank run spreads its elements over bank 0 of all four vaults and sets
 the busy time to 3 (one vault beat). With every element in one bank, or at
@@ -312,17 +364,30 @@ specification leaves a point open.
    ==================================== =====================================================
    Point                                Position of the testbench
    ==================================== =====================================================
-   Command beat at the assertion of     A beat taken at an edge where the reset input is low
-   ``rst_vaultN_n``                     is a violation, because the controller is reset with
-                                        the input and would drop it
-   Write beat at the assertion of       Any write taken at an edge where the input is low
-   ``rst_core_n``                       changes vault contents after the reset began
+   Edges of a reset window              Rising edges of the port's clock after the input
+                                        falls, counted while the input stays low. With
+                                        several inputs low, a transfer must lie inside the
+                                        window of each
+   Window cut short by a stopped clock  A core reset stops ``clk_link`` and ``clk_vaultN``.
+                                        Edges that do not come before the release are not
+                                        owed, and the first three edges after the restart
+                                        must carry no transfer
+   Line sent inside the window          Checked as a line of the stream before the reset
+   Request beat inside the window       The driver keeps offering the cut section, and a
+                                        beat taken belongs to the packets before the reset
+   Read beats at a vault reset          The controller model drives pending read beats up
+                                        to the third edge of the window and drops the rest
+   Read beats at a core reset           The controller model is not reset and drives its
+                                        pending read beats as its clock runs, also after
+                                        the restart
+   Error flag of a cut scatter          Accepted whenever a reset of a vault of the scatter
+                                        overlaps it, because the ports do not show which
+                                        issued writes were left unsent
    Bank spacing across a configuration  The smaller of the old and new busy times applies
                                         until every earlier descriptor has completed
-   Bank timers across a core reset      Forgotten by the controller model
+   Bank timers across a reset           Forgotten by the controller model once the window
+                                        of the core or vault reset has closed
    Upper half of a 4-byte read lane     Driven with the inverted element
-   Synchronizer delay at a link reset   Transfers in the first four ``clk_link`` edges of a
-                                        reset are ignored, later ones fail
    Rate of a stream of descriptors      Stated per descriptor, so the window excludes the
                                         boundary between descriptors
    Unit of the figures                  GB/s, 10^9 bytes per second
@@ -333,26 +398,37 @@ specification leaves a point open.
 
 The runs were made on the RTL with Verilator 5.046 at ``+period_ns=1`` and
 ``+seed=1``. Their results are listed below. Run times are wall-clock seconds
-on one thread of a shared machine, 9.8 s for all twelve runs.
+on one thread of a loaded machine, 12.6 s for all twelve runs (10.4 s on a
+quieter machine), which leaves a margin of about three times under the 40 s
+that the sign-off allows.
 
 .. table::
 
-   ============== ======= ======= ==============================================================
-   Run            Time s  Result  First failure
-   ============== ======= ======= ==============================================================
-   workload       0.89    fail    ``scatter_gbps`` 23.00, below 32
-   strided        0.20    pass
-   indexed        0.31    pass
-   config         0.38    pass
-   interleave64   0.33    pass
-   busy           0.82    pass
-   hotbank        4.70    pass
-   reset_core     0.05    fail    Write beats at the first clk_vault edge after ``rst_core_n`` falls
-   reset_link     1.07    fail    No response line after a link reset with a half-sent gather
-   reset_vault    0.06    fail    Command beats in four clk_vault edges after ``rst_vault0_n`` falls
-   reset_all      0.04    fail    As reset_vault
-   ordering       0.95    pass
-   ============== ======= ======= ==============================================================
+   ============== ======= ======= ============== ===========================================
+   Run            Time s  Result  Simulated us   Note
+   ============== ======= ======= ============== ===========================================
+   workload       1.27    pass    13
+   strided        0.28    pass    3
+   indexed        0.42    pass    5
+   config         0.52    pass    7
+   interleave64   0.23    pass    3
+   busy           1.04    pass    15
+   hotbank        5.88    pass    78             Nearly half of the total time
+   reset_core     0.16    pass    1
+   reset_link     0.16    pass    2
+   reset_vault    0.76    pass    8              22 failed elements, 6 failed scatters
+   reset_all      0.33    pass    3
+   ordering       1.43    pass    17
+   ============== ======= ======= ============== ===========================================
+
+The time limit of each setup marker is at least 20 us and at least two and a
+half times the simulated time of its run. All limits together come to 490 us,
+so a unit that slows down in every run still ends in about 40 s. A unit that
+stops ends on the watchdog after 20,000 cycles, about 1.5 s.
+
+The sign-off bench check (``signoff run signoff/gsu_top.toml --only bench``)
+builds the same testbench with random initial values. It accepted all twelve
+runs and measured 13.9 s of simulation for them.
 
 The measured figures are listed below.
 
@@ -362,17 +438,20 @@ The measured figures are listed below.
    Figure            Measured  Required
    ================= ========= ==========
    ``gather_gbps``   32.00     32
-   ``scatter_gbps``  23.00     32
-   ``gather64_gbps`` 9.15      none
+   ``scatter_gbps``  32.00     32
+   ``gather64_gbps`` 14.23     none
    ================= ========= ==========
 
-In the scatter window the unit takes four request beats and then holds
-``link_req_ready`` low for two ``clk_link`` cycles, which repeats after the
-first 260 beats of the descriptor.
+The reset checks were seen to fail. On an earlier state of the RTL,
+reset_vault and reset_all stopped on a command beat at the fourth
+``clk_vault`` edge after ``rst_vaultN_n`` fell, and reset_link and reset_all
+stopped on the watchdog because no line followed a link reset. In scratch
+copies of the testbench with a window of zero edges, reset_core, reset_link
+and reset_all fail on a request beat taken at the first or second ``clk_link``
+edge and on a command beat at the first ``clk_vault`` edge after the reset
+input fell. With the exit rule lengthened to 60 edges, they fail on a command
+beat or a request beat taken at the sixth or seventh edge after the clocks
+restart.
 
-With the two vault-port reset checks turned into messages in a scratch copy,
-reset_core, reset_vault and reset_all pass. reset_vault then sees 69 failed
-gather elements and 6 failed scatters, each inside the rules of section 5. A
-link reset in the middle of a scatter packet passes the same way. The netlist
-runs, coverage and mutants of the sign-off have not been run on this
-testbench.
+The netlist runs, coverage and mutants of the sign-off have not been run on
+this testbench.

@@ -23,7 +23,7 @@ bench-build: $(BENCH_BINARY)
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES)
 	mkdir -p $(BENCH_OBJ)
 	verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module gsu_tb -Mdir $(BENCH_OBJ) \
+	  --timescale 1ns/1ps --top-module gsu_tb -Mdir $(BENCH_OBJ) \
 	  $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 

@@ -216,7 +216,7 @@ def response_record(line):
 
 
 def run_workload(s):
-    s.setup(gap=0, stall=0, limit_us=60)
+    s.setup(gap=0, stall=0, limit_us=40)
     count = 8192
     lines = count * 8 // 64
 
@@ -239,7 +239,7 @@ def run_workload(s):
 
 
 def run_strided(s):
-    s.setup(gap=30, stall=30, limit_us=80)
+    s.setup(gap=30, stall=30, limit_us=20)
     r = s.random
 
     # Two elements, the second the last one in vault 1
@@ -298,7 +298,7 @@ def run_strided(s):
 
 
 def run_indexed(s):
-    s.setup(gap=20, stall=30, limit_us=80)
+    s.setup(gap=20, stall=30, limit_us=20)
     r = s.random
 
     # Indices scattered through the unit, then used
@@ -356,7 +356,7 @@ def run_indexed(s):
 
 
 def run_config(s):
-    s.setup(gap=10, stall=20, limit_us=80)
+    s.setup(gap=10, stall=20, limit_us=20)
     r = s.random
 
     # An indexed gather, then a new interleave while it is queued
@@ -398,7 +398,7 @@ def run_config(s):
 
 
 def run_interleave64(s):
-    s.setup(gap=0, stall=0, limit_us=60)
+    s.setup(gap=0, stall=0, limit_us=20)
     count = 1024
     descriptors = 4
     lines = count * 8 // 64
@@ -414,7 +414,7 @@ def run_interleave64(s):
 
 
 def run_busy(s):
-    s.setup(gap=10, stall=10, limit_us=80)
+    s.setup(gap=10, stall=10, limit_us=40)
     for busy in (1, 2, 3, 4, 5, 6, 7, 8, 13, 63):
         for bank_shift in (3, 7):
             s.barrier()
@@ -437,7 +437,7 @@ HOTBANK_COUNT = 65535
 
 
 def run_hotbank(s, count=HOTBANK_COUNT):
-    s.setup(gap=0, stall=50, limit_us=1000)
+    s.setup(gap=0, stall=50, limit_us=200)
     r = s.random
 
     # A one-beat bank time keeps the maximum count inside the run-time budget
@@ -453,7 +453,7 @@ def run_hotbank(s, count=HOTBANK_COUNT):
 
 
 def run_reset_core(s):
-    s.setup(gap=20, stall=20, limit_us=80)
+    s.setup(gap=20, stall=20, limit_us=20)
 
     # Traffic cut by the reset
     s.scatter(region(24) + 0x80000, 64, 8)
@@ -491,13 +491,13 @@ def run_reset_core(s):
 
 
 def run_reset_link(s):
-    s.setup(gap=10, stall=60, limit_us=80)
+    s.setup(gap=10, stall=60, limit_us=20)
 
     # A gather response cut half way
     s.scatter(region(28), 256, 8)
     s.barrier()
     s.cut(0xF)
-    s.reset(RESET_LINK, HALF_SENT_LINE, delay=13)
+    s.reset(RESET_LINK, HALF_SENT_LINE, delay=13, align=0)
     s.gather(region(28), 256, 8)
     s.gather(region(29), 256, 4, 4)
     s.scatter(region(28) + 0x10000, 128, 8)
@@ -510,7 +510,7 @@ def run_reset_link(s):
     # A scatter packet cut half way
     s.barrier()
     s.cut(0xF)
-    s.reset(RESET_LINK, REQUEST_BEATS, delay=21)
+    s.reset(RESET_LINK, REQUEST_BEATS, delay=21, align=1)
     s.scatter(region(30), 512, 8)
     s.scatter(region(30) + 0x10000, 512, 8)
     s.resume()
@@ -522,7 +522,7 @@ def run_reset_link(s):
 
 
 def run_reset_vault(s):
-    s.setup(gap=10, stall=20, limit_us=120)
+    s.setup(gap=10, stall=20, limit_us=30)
     r = s.random
     for n in range(4):
         base = region(32 + n)
@@ -530,7 +530,7 @@ def run_reset_vault(s):
         # Mixed traffic, the vault reset lands in the middle of it
         s.barrier()
         s.cut(1 << n)
-        s.reset(reset_vault(n), AFTER_DELAY, delay=150 + 37 * n, vault_cycles=32 + 8 * n)
+        s.reset(reset_vault(n), AFTER_DELAY, delay=150 + 37 * n, align=n, vault_cycles=32 + 8 * n)
         for k in range(4):
             s.gather(base + 0x1000 * k, 150, 8)
             s.scatter(base + 0x100000 + 0x1000 * k, 150, 8)
@@ -567,8 +567,10 @@ def run_reset_vault(s):
 
 
 def run_reset_all(s):
-    s.setup(gap=20, stall=20, limit_us=100)
+    s.setup(gap=20, stall=20, limit_us=20)
     r = s.random
+
+    # Every reset together, asserted in each clk_core cycle of a clk_vault cycle
     for offset in range(4):
         base = region(40 + offset)
         s.barrier()
@@ -587,11 +589,34 @@ def run_reset_all(s):
         s.scatter(base + 0x300000, 80, 8)
         s.gather(base + 0x300000, 80, 8)
         s.gather(base, 160, 8)
+
+    # Link and vault resets without the core reset, so that the divided clocks keep
+    # running and each release also falls in every clk_core cycle of their periods.
+    # The configuration is sent ahead of the barrier, because a link reset leaves
+    # it undecided whether a configuration beat behind it was received.
+    for offset in range(4):
+        base = region(60 + offset)
+        s.configure(vault_shift=r.choice((3, 4, 6)), busy=r.choice((3, 8, 11)))
+        s.barrier()
+        s.cut(0xF)
+        s.reset(RESET_ALL & ~RESET_CORE, AFTER_DELAY, delay=r.randrange(30, 200), align=offset)
+        for k in range(3):
+            s.gather(base + 0x1000 * k, 160, 8)
+            s.scatter(base + 0x100000 + 0x1000 * k, 160, r.choice((4, 8)) * 2, 8)
+        s.resume()
+        s.cut(0)
+
+        # Offered in the first cycle after the resets
+        s.gather(base + 0x200000, 40, 8)
+        s.scatter(base + 0x300000, 80, 8)
+        s.gather(base + 0x300000, 80, 8)
+        s.gather(base + 0x100000, 160, 16, 8)
+    s.configure()
     s.end()
 
 
 def run_ordering(s):
-    s.setup(gap=30, stall=40, limit_us=80)
+    s.setup(gap=30, stall=40, limit_us=40)
     r = s.random
 
     # Scatter, then gather of one address, in many vault and bank pairs
@@ -652,12 +677,12 @@ def run_ordering(s):
 
     # Return ports held back by long response stalls under a continuous stream
     s.barrier()
-    s.setup(gap=0, stall=20, limit_us=80, stall_edges=150)
+    s.setup(gap=0, stall=20, limit_us=40, stall_edges=150)
     for k in range(4):
         s.gather(region(56) + 0x1000 * k, 256, 8)
         s.gather(region(56) + 0x8000 + 0x1000 * k, 64, 4096 + 8, 8)
     s.barrier()
-    s.setup(gap=30, stall=40, limit_us=80)
+    s.setup(gap=30, stall=40, limit_us=40)
 
     # One bank, many elements in order
     s.scatter(region(48), 32, 512, 8)

@@ -254,7 +254,7 @@ module gsu_tb;
   // ==========================================================================
 
   task automatic fail(string reason);
-    $display("BENCH FAIL at %0t: %s", $time, reason);
+    $display("BENCH FAIL at %0.2f ns: %s", $realtime, reason);
     $finish;
   endtask
 
@@ -319,13 +319,16 @@ module gsu_tb;
       if (mask[2 + v])
         rst_vault_n[v] = 1'b0;
     reset_fired++;
-    $display("BENCH reset %b asserted at %0t", mask, $time);
+    $display("BENCH reset %b asserted at %0.2f ns", mask, $realtime);
     elapsed = 0;
     pending = 1'b1;
     while (pending) begin
       quarter_after_edge();
       elapsed++;
       pending = 1'b0;
+      for (int r = 0; r < 6; r++)
+        if (mask[r] && elapsed == lengths[r])
+          $display("BENCH reset %b released at %0.2f ns", 8'(1 << r), $realtime);
       if (mask[0] && elapsed >= lengths[0])
         rst_core_n = 1'b1;
       if (mask[1] && elapsed >= lengths[1])
@@ -384,6 +387,10 @@ module gsu_tb;
     for (int v = 0; v < 4; v++)
       $display("BENCH vault %0d reads %0d writes %0d", v, read_commands[v], write_commands[v]);
     $display("BENCH dsw cycles checked %0d", dsw_checked);
+
+    // The verdict is printed an eighth of a period after the edge, where no other process of the
+    // testbench or the unit runs, so that it stays the last line before the simulator's own report
+    #(period_ns / 8.0);
     $display("BENCH PASS");
     $finish;
   end

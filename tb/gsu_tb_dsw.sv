@@ -40,7 +40,7 @@ module gsu_tb_dsw (
     // Output after two rising edges
     if (cycles >= 3) begin
       if (dsw_out !== driven_before) begin
-        $display("BENCH FAIL dsw_out at %0t is %h, expected %h", $time, dsw_out, driven_before);
+        $display("BENCH FAIL dsw_out at %0.2f ns is %h, expected %h", $realtime, dsw_out, driven_before);
         $finish;
       end
       checked++;

@@ -56,8 +56,11 @@ module gsu_tb_link (
   localparam int RESUME  = 4;
   localparam int END     = 5;
 
-  // Edges of the link clock checked after a reset is released
-  localparam int GRACE_EDGES = 4;
+  // Last clk_link edge after a reset input falls at which a port can still transfer
+  localparam int CORE_WINDOW_EDGES = 4;
+  localparam int LINK_WINDOW_EDGES = 3;
+
+  // Edges after the clock restarts from a core reset with no transfer
   localparam int CORE_EXIT_EDGES = 3;
 
   // Longest stretch in clk_core cycles with no transfer on either bus
@@ -118,7 +121,10 @@ module gsu_tb_link (
   logic         link_edge;
   logic         in_reset;
   logic         core_in_reset;
-  int           reset_edges;
+  logic         aborted;
+  int           core_edges;
+  int           link_edges;
+  logic         window_closed;
   int           exit_edges;
   logic [3:0]   vault_previous;
   int           interval_count [4];
@@ -127,7 +133,8 @@ module gsu_tb_link (
   int           section_packet;
 
   // Values held at the last rising edge
-  logic         sampled_in_reset;
+  logic         sampled_rst_core_n;
+  logic         sampled_rst_link_n;
   logic         sampled_ready;
   logic         sampled_rsp_valid;
   logic [511:0] sampled_rsp_data;
@@ -182,7 +189,10 @@ module gsu_tb_link (
     link_edge = 1'b0;
     in_reset = 1'b0;
     core_in_reset = 1'b0;
-    reset_edges = 0;
+    aborted = 1'b0;
+    core_edges = 0;
+    link_edges = 0;
+    window_closed = 1'b0;
     exit_edges = 0;
     vault_previous = 4'hF;
     for (int v = 0; v < 4; v++) begin
@@ -193,7 +203,8 @@ module gsu_tb_link (
       end
     end
     section_packet = 0;
-    sampled_in_reset = 1'b0;
+    sampled_rst_core_n = 1'b1;
+    sampled_rst_link_n = 1'b1;
     sampled_ready = 1'b0;
     sampled_rsp_valid = 1'b0;
     sampled_rsp_data = '0;
@@ -211,7 +222,7 @@ module gsu_tb_link (
   end
 
   task automatic fail(string reason);
-    $display("BENCH FAIL link at %0t: %s", $time, reason);
+    $display("BENCH FAIL link at %0.2f ns: %s", $realtime, reason);
     $finish;
   endtask
 
@@ -411,6 +422,10 @@ module gsu_tb_link (
               fail("reset trigger did not fire before the traffic drained");
             return;
           end
+
+          // Beats after the resume marker wait until the reset window has closed
+          if (in_reset && !aborted)
+            return;
         end
         END: begin
           ended = 1'b1;
@@ -428,6 +443,7 @@ module gsu_tb_link (
   // Core or link reset: drop the packet and everything up to the resume marker
   task automatic abort_packets();
     int index;
+    aborted = 1'b1;
     index = request_index;
     while (!(record_kind(index) == 1 && requests[index][7:0] == 8'(RESUME))) begin
       if (record_kind(index) != 0 && record_kind(index) != 1)
@@ -472,17 +488,19 @@ module gsu_tb_link (
 
       // Transfers at the rising edge just passed
       if (rose) begin
-        if (sampled_in_reset || exit_edges > 0) begin
-          if (sampled_in_reset)
-            reset_edges++;
-          else
+        core_edges = sampled_rst_core_n ? 0 : core_edges + 1;
+        link_edges = sampled_rst_link_n ? 0 : link_edges + 1;
+        window_closed = (!sampled_rst_core_n && core_edges > CORE_WINDOW_EDGES)
+                     || (!sampled_rst_link_n && link_edges > LINK_WINDOW_EDGES);
+        if (window_closed || exit_edges > 0) begin
+          if (link_req_valid && sampled_ready)
+            fail($sformatf("request beat accepted at clk_link edge %0d after rst_core_n fell, %0d after rst_link_n fell, %0d after the core reset exit",
+                           core_edges, link_edges, exit_edges > 0 ? CORE_EXIT_EDGES + 1 - exit_edges : 0));
+          if (sampled_rsp_valid && link_rsp_ready)
+            fail($sformatf("response line sent at clk_link edge %0d after rst_core_n fell, %0d after rst_link_n fell, %0d after the core reset exit",
+                           core_edges, link_edges, exit_edges > 0 ? CORE_EXIT_EDGES + 1 - exit_edges : 0));
+          if (exit_edges > 0 && sampled_rst_core_n && sampled_rst_link_n)
             exit_edges--;
-          if (reset_edges > GRACE_EDGES || !sampled_in_reset) begin
-            if (link_req_valid && sampled_ready)
-              fail("request beat accepted while the link domain is in reset");
-            if (sampled_rsp_valid && link_rsp_ready)
-              fail("response line offered while the link domain is in reset");
-          end
         end else begin
           if (link_req_valid && sampled_ready)
             take_request();
@@ -493,12 +511,11 @@ module gsu_tb_link (
         end
       end
 
-      // Reset entry and exit
+      // Reset entry, end of the transfer window, and exit
       if (!in_reset && (!rst_core_n || !rst_link_n)) begin
         in_reset = 1'b1;
-        core_in_reset = !rst_core_n;
-        reset_edges = 0;
-        abort_packets();
+        core_in_reset = 1'b0;
+        aborted = 1'b0;
       end
       if (in_reset && !rst_core_n) begin
         core_in_reset = 1'b1;
@@ -507,6 +524,8 @@ module gsu_tb_link (
         bank_shift = 5'd3;
         bank_beats = 6'd2;
       end
+      if (in_reset && !aborted && (window_closed || (rst_core_n && rst_link_n)))
+        abort_packets();
       if (in_reset && rst_core_n && rst_link_n) begin
         in_reset = 1'b0;
         exit_edges = core_in_reset ? CORE_EXIT_EDGES : 0;
@@ -525,8 +544,6 @@ module gsu_tb_link (
         serve_markers();
         offer = !ended && record_kind(request_index) == 0;
         if (offer && next_percent() < gap_percent)
-          offer = 1'b0;
-        if (in_reset && reset_edges <= GRACE_EDGES)
           offer = 1'b0;
         if (offer) begin
           link_req_valid = 1'b1;
@@ -553,7 +570,9 @@ module gsu_tb_link (
       end
 
       if (!done && cycle - progress_cycle > STALL_CYCLES)
-        fail($sformatf("no transfer for %0d cycles, %0d lines checked", STALL_CYCLES, lines_checked));
+        fail($sformatf("no transfer for %0d cycles, %0d lines checked, next line of packet %0d, last header sent of packet %0d, link_req_valid %b link_req_ready %b link_rsp_valid %b link_rsp_ready %b",
+                       STALL_CYCLES, lines_checked, response_packet(response_index), last_header_packet,
+                       link_req_valid, link_req_ready, link_rsp_valid, link_rsp_ready));
 
       // End of the run
       if (ended && !done && idle() && response_end(response_index) && reset_completions == reset_requests) begin
@@ -564,7 +583,8 @@ module gsu_tb_link (
 
     // Values held at the next rising edge
     #(period_ns / 4.0);
-    sampled_in_reset = !rst_core_n || !rst_link_n;
+    sampled_rst_core_n = rst_core_n;
+    sampled_rst_link_n = rst_link_n;
     sampled_ready = link_req_ready;
     sampled_rsp_valid = link_rsp_valid;
     sampled_rsp_data = link_rsp_data;

@@ -45,6 +45,13 @@ module gsu_tb_vault #(
 
   localparam int PRELOAD_MAX = 40000;
 
+  // Last clk_vault edge after a reset input falls at which a command beat still counts
+  localparam int CORE_WINDOW_EDGES  = 4;
+  localparam int VAULT_WINDOW_EDGES = 3;
+
+  // Edges after the clock restarts from a core reset with no command beat
+  localparam int CORE_EXIT_EDGES = 3;
+
   // Sparse memory of 8-byte words
   logic [63:0] words [logic [28:0]];
 
@@ -112,6 +119,10 @@ module gsu_tb_vault #(
   longint       beat;
   longint       bank_free [16];
   int           exit_edges;
+  int           core_edges;
+  int           vault_edges;
+  logic         window_closed;
+  logic         exit_pending;
 
   initial begin
     vault_edge = 1'b0;
@@ -132,6 +143,10 @@ module gsu_tb_vault #(
     stage2_tag = '0;
     beat = 0;
     exit_edges = 0;
+    core_edges = 0;
+    vault_edges = 0;
+    window_closed = 1'b0;
+    exit_pending = 1'b0;
     for (int b = 0; b < 16; b++)
       bank_free[b] = 0;
     rd_valid = 1'b0;
@@ -143,8 +158,13 @@ module gsu_tb_vault #(
   end
 
   task automatic fail(string reason);
-    $display("BENCH FAIL vault %0d at %0t: %s", VAULT, $time, reason);
+    $display("BENCH FAIL vault %0d at %0.2f ns: %s", VAULT, $realtime, reason);
     $finish;
+  endtask
+
+  task automatic forget_banks();
+    for (int b = 0; b < 16; b++)
+      bank_free[b] = 0;
   endtask
 
   task automatic clear_pipeline();
@@ -153,8 +173,7 @@ module gsu_tb_vault #(
     rd_valid = 1'b0;
     rd_data = '0;
     rd_tag = '0;
-    for (int b = 0; b < 16; b++)
-      bank_free[b] = 0;
+    forget_banks();
   endtask
 
   // One command beat, taken at a rising edge of clk_vault
@@ -240,6 +259,16 @@ module gsu_tb_vault #(
     if (started && rose) begin
       beat++;
 
+      // Edges since each reset input fell
+      core_edges = sampled_rst_core_n ? 0 : core_edges + 1;
+      vault_edges = sampled_rst_vault_n ? 0 : vault_edges + 1;
+      window_closed = (!sampled_rst_core_n && core_edges > CORE_WINDOW_EDGES)
+                   || (!sampled_rst_vault_n && vault_edges > VAULT_WINDOW_EDGES);
+      if (sampled_rst_core_n && exit_pending) begin
+        exit_pending = 1'b0;
+        exit_edges = CORE_EXIT_EDGES;
+      end
+
       // Read beat, three clk_vault cycles after its command
       rd_valid = stage2_valid;
       rd_data = stage2_valid ? stage2_data : '0;
@@ -249,17 +278,15 @@ module gsu_tb_vault #(
       stage2_tag = stage1_tag;
       stage1_valid = 1'b0;
 
-      if (!sampled_rst_vault_n) begin
+      // Command beat, executed up to the last edge of each reset window
+      if (window_closed) begin
         if (sampled_valid != '0)
-          fail($sformatf("command beat %b while rst_vault%0d_n is asserted", sampled_valid, VAULT));
-        clear_pipeline();
-      end else if (!sampled_rst_core_n) begin
-        if ((sampled_valid & sampled_write) != '0)
-          fail($sformatf("write command beat %b after rst_core_n was asserted", sampled_valid & sampled_write));
-        exit_edges = 3;
-      end else if (exit_edges > 0) begin
+          fail($sformatf("command beat %b at clk_vault edge %0d after rst_core_n fell, %0d after rst_vault%0d_n fell",
+                         sampled_valid, core_edges, vault_edges, VAULT));
+      end else if (sampled_rst_core_n && exit_edges > 0) begin
         if (sampled_valid != '0)
-          fail($sformatf("command beat %b within three clk_vault edges of the core reset exit", sampled_valid));
+          fail($sformatf("command beat %b at clk_vault edge %0d after the core reset exit",
+                         sampled_valid, CORE_EXIT_EDGES + 1 - exit_edges));
         exit_edges--;
       end else if (sampled_valid != '0) begin
         take_beat(reads, data);
@@ -267,17 +294,21 @@ module gsu_tb_vault #(
         stage1_data = data;
         stage1_tag = sampled_tag;
       end
+
+      // The controller is reset on the last edge of its window and drops every pending read beat
+      if (!sampled_rst_vault_n && vault_edges >= VAULT_WINDOW_EDGES)
+        clear_pipeline();
+
+      // The unit forgets its bank timers in a core reset, so the controller does too
+      if (!sampled_rst_core_n && core_edges >= CORE_WINDOW_EDGES)
+        forget_banks();
+      if (sampled_rst_core_n && exit_edges > 0)
+        forget_banks();
     end
 
-    if (!rst_vault_n)
-      clear_pipeline();
-
-    // The unit forgets its bank timers in a core reset, so the controller does too
-    if (!rst_core_n) begin
-      exit_edges = 3;
-      for (int b = 0; b < 16; b++)
-        bank_free[b] = 0;
-    end
+    // The clock may stop in a core reset, so the exit is armed on the input itself
+    if (!rst_core_n)
+      exit_pending = 1'b1;
     if (!range_arm)
       range_hit = 1'b0;
 
