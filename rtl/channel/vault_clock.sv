@@ -91,9 +91,10 @@ module vault_clock (
     .q     (vault_rst_n_sync)
   );
 
-  always_ff @(posedge vault_domain_clock) begin
-    vault_reset <= vault_hold || !vault_rst_n_sync;
-  end
+  // The reset is taken straight from the synchronizer, because a third
+  // register would let a command beat out on the fourth clk_vault edge after
+  // vault_rst_n falls, one edge past the allowed window.
+  assign vault_reset = vault_hold || !vault_rst_n_sync;
 
   // Vault reset seen from the core
   always_ff @(posedge core_domain_clock) begin

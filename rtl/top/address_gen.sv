@@ -13,6 +13,7 @@ module address_gen
   input  logic         job_valid,
   output logic         job_ready,
   input  logic         job_write,
+  input  logic         job_stale,
   input  logic         job_indexed,
   input  logic         job_size,
   input  logic [15:0]  job_count,
@@ -216,7 +217,7 @@ module address_gen
     end else begin
       if (job_take) begin
         job_active   <= 1'b1;
-        active_stale <= job_write && link_rst_core;
+        active_stale <= job_write && (job_stale || link_rst_core);
       end else begin
         if ((strided_go && strided_final) || (read_take[0] && take_final)) begin
           job_active <= 1'b0;
@@ -250,8 +251,10 @@ module address_gen
   logic [33:0] lane_offset [LANES];
   logic [33:0] lane_sum [LANES];
   logic [3:0]  word_error;
-  logic [3:0]  data_position [LANES];
-  logic [63:0] lane_line_data [LANES];
+  logic [3:0]   data_start;
+  logic [3:0]   rotate_amount;
+  logic [511:0] line_rotated;
+  logic [63:0]  lane_line_data [LANES];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -267,13 +270,24 @@ module address_gen
     end
   end
 
+  // Line rotate
+  // The line is turned once so that the group's first element sits in lane
+  // 0, which is cheaper than a separate element mux for each lane.
+  assign data_start    = active_indexed ? stage3_position : line_position;
+  assign rotate_amount = active_size ? {data_start[2:0], 1'b0} : data_start;
+
   always_comb begin
+    line_rotated = scatter_out_data;
+    for (int stage = 0; stage < 4; stage++) begin
+      if (rotate_amount[stage]) begin
+        line_rotated = 512'({line_rotated, line_rotated} >> (32 << stage));
+      end
+    end
     for (int k = 0; k < LANES; k++) begin
-      data_position[k] = (active_indexed ? stage3_position : line_position) + 4'(k);
       if (active_size) begin
-        lane_line_data[k] = scatter_out_data[64*data_position[k][2:0] +: 64];
+        lane_line_data[k] = line_rotated[64*k +: 64];
       end else begin
-        lane_line_data[k] = {32'd0, scatter_out_data[32*data_position[k] +: 32]};
+        lane_line_data[k] = {32'd0, line_rotated[32*k +: 32]};
       end
     end
   end

@@ -30,6 +30,7 @@ module descriptor_engine
   output logic         job_valid,
   input  logic         job_ready,
   output logic         job_write,
+  output logic         job_stale,
   output logic         job_indexed,
   output logic         job_size,
   output logic [15:0]  job_count,
@@ -196,6 +197,7 @@ module descriptor_engine
   // Job hand-over
   assign job_valid   = state == STATE_JOB;
   assign job_write   = opcode_scatter;
+  assign job_stale   = stale;
   assign job_indexed = opcode_indexed;
   assign job_size    = size;
   assign job_count   = count;

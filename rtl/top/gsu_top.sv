@@ -167,6 +167,7 @@ module gsu_top
   logic         job_valid;
   logic         job_ready;
   logic         job_write;
+  logic         job_stale;
   logic         job_indexed;
   logic         job_size;
   logic [15:0]  job_count;
@@ -277,6 +278,7 @@ module gsu_top
     .job_valid          (job_valid),
     .job_ready          (job_ready),
     .job_write          (job_write),
+    .job_stale          (job_stale),
     .job_indexed        (job_indexed),
     .job_size           (job_size),
     .job_count          (job_count),
@@ -329,6 +331,7 @@ module gsu_top
     .job_valid         (job_valid),
     .job_ready         (job_ready),
     .job_write         (job_write),
+    .job_stale         (job_stale),
     .job_indexed       (job_indexed),
     .job_size          (job_size),
     .job_count         (job_count),
@@ -363,6 +366,7 @@ module gsu_top
   steer_xbar u_steer_xbar (
     .clk          (clk_core_tree),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .vault_shift  (vault_shift),
     .lane_valid   (lane_valid),
     .lane_ready   (lane_ready),

@@ -20,14 +20,14 @@ module index_buffer (
   output logic [1:0]   credit_return
 );
 
-  localparam int RETURNS      = 4;
-  localparam int PAUSE_LEVEL  = 1;
-  localparam int PAUSE_WINDOW = 4;
+  localparam int RETURNS     = 4;
+  localparam int PAUSE_LEVEL = 1;
 
   // Write queue depth
-  // One cycle of returns lands before the pause rises, and PAUSE_WINDOW more
-  // follow it, each adding at most three words net of the drain.
-  localparam int QUEUE_DEPTH_WORDS = PAUSE_LEVEL + (RETURNS - 1) * (PAUSE_WINDOW + 1);
+  // A bank at PAUSE_LEVEL words can take four returns and drain one in each
+  // of the two cycles before the pause stops the return ports, which ends at
+  // PAUSE_LEVEL + 6 words.
+  localparam int QUEUE_DEPTH_WORDS = PAUSE_LEVEL + 2 * (RETURNS - 1);
 
   // Return fields
   logic [7:0]  return_slot [RETURNS];
@@ -53,23 +53,36 @@ module index_buffer (
   assign take_slot[1] = read_pointer + 8'd1;
   assign take_count   = {1'b0, read_take[0]} + {1'b0, read_take[1]};
 
+  // Slot decoders
+  // Each return and each take is decoded once, and every slot bit reads the
+  // decoded lines.
+  logic [255:0] return_hit [RETURNS];
+  logic [255:0] captured;
+  logic [255:0] taken;
+  logic [255:0] failed_next;
+
+  always_comb begin
+    captured    = '0;
+    failed_next = failed;
+    for (int r = 0; r < RETURNS; r++) begin
+      return_hit[r] = index_ret_valid[r] ? (256'(1) << return_slot[r]) : '0;
+      captured      = captured | return_hit[r];
+      for (int x = 0; x < 256; x++) begin
+        if (return_hit[r][x]) begin
+          failed_next[x] = index_ret_error[r];
+        end
+      end
+    end
+    taken = (read_take[0] ? (256'(1) << take_slot[0]) : '0) |
+            (read_take[1] ? (256'(1) << take_slot[1]) : '0);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       present      <= '0;
       read_pointer <= '0;
     end else begin
-      for (int x = 0; x < 256; x++) begin
-        logic captured;
-        captured = 1'b0;
-        for (int r = 0; r < RETURNS; r++) begin
-          captured = captured || (index_ret_valid[r] && (return_slot[r] == 8'(x)));
-        end
-        if (captured) begin
-          present[x] <= 1'b1;
-        end else if ((read_take[0] && (take_slot[0] == 8'(x))) || (read_take[1] && (take_slot[1] == 8'(x)))) begin
-          present[x] <= 1'b0;
-        end
-      end
+      present <= captured | (present & ~taken);
       if (read_take[1]) begin
         read_pointer <= take_slot[1] + 8'd1;
       end else if (read_take[0]) begin
@@ -79,11 +92,7 @@ module index_buffer (
   end
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < RETURNS; r++) begin
-      if (index_ret_valid[r]) begin
-        failed[return_slot[r]] <= index_ret_error[r];
-      end
-    end
+    failed <= failed_next;
   end
 
   // Head lookahead
@@ -294,9 +303,8 @@ module index_buffer (
   assign read_data = held_swap ? {bank_data[0], bank_data[1]} : {bank_data[1], bank_data[0]};
 
   // Pause
-  // Up to sixteen returns can still land in one bank in the four cycles
-  // after the pause rises, so it rises as soon as a bank holds more than
-  // one word.
+  // The returns accepted in the cycle before the pause rises still land, so
+  // it rises as soon as a bank holds more than one word.
   always_ff @(posedge clk) begin
     if (rst) begin
       index_ret_pause <= 1'b0;

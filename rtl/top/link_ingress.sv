@@ -60,6 +60,7 @@ module link_ingress
   logic [15:0]  beat_count;
   logic         opcode_known;
   logic         opcode_scatter;
+  logic         opcode_config;
   logic [13:0]  scatter_lines;
   logic [13:0]  lines_remaining;
   logic         beat_is_data;
@@ -70,10 +71,14 @@ module link_ingress
   assign beat_size      = link_beat_data[4];
   assign beat_count     = link_beat_data[31:16];
   assign opcode_scatter = (beat_opcode == OP_SCATTER_STRIDED) || (beat_opcode == OP_SCATTER_INDEXED);
+  assign opcode_config  = beat_opcode == OP_CONFIG;
   assign opcode_known   = (beat_opcode == OP_GATHER_STRIDED) || (beat_opcode == OP_GATHER_INDEXED) ||
-                          opcode_scatter || (beat_opcode == OP_CONFIG);
+                          opcode_scatter;
   assign beat_is_data   = lines_remaining != 14'd0;
-  assign beat_is_header = !beat_is_data && opcode_known && (beat_count != 16'd0);
+
+  // A configuration beat has no count field, so only descriptors are
+  // dropped for a count of zero.
+  assign beat_is_header = !beat_is_data && ((opcode_known && (beat_count != 16'd0)) || opcode_config);
 
   // Lines of a scatter are count/8 rounded up for 8-byte elements and
   // count/16 for 4-byte ones.

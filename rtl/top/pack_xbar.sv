@@ -39,13 +39,15 @@ module pack_xbar
   // Return port registers
   // The staging FIFO of a vault holds at least as many elements as the
   // order FIFO holds records, so only the index buffer can stop a return.
+  // rsp_ready is driven straight from the registered pause, so no return is
+  // accepted in the cycle after the pause rises.
+  assign rsp_ready = {VAULTS{!index_ret_pause && !rst}};
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      rsp_ready       <= '0;
       element_valid   <= '0;
       index_ret_valid <= '0;
     end else begin
-      rsp_ready       <= {VAULTS{!index_ret_pause}};
       element_valid   <= accept & ~rsp_index;
       index_ret_valid <= accept & rsp_index;
     end

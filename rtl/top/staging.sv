@@ -47,6 +47,9 @@ module staging
   logic              scatter_read;
   logic              scatter_take;
   logic              scatter_hold_next;
+  logic              scatter_pop;
+  logic              scatter_out_free;
+  logic              scatter_commit;
 
   // ==========================================================================
   // Gather return FIFOs
@@ -254,8 +257,17 @@ module staging
   assign scatter_write = scatter_hold_valid && (scatter_count != 8'(SCATTER_LINES)) &&
                          (gather_busy == '0);
 
+  // Speculative read
+  // The next line is read while the current one is still in use, because a
+  // read takes two cycles to reach the output register. The read data is
+  // kept only if the output register is free in the cycle it arrives, and
+  // the pointer moves only then, so a line that is not kept is read again.
+  assign scatter_pop      = scatter_out_valid && scatter_out_ready;
+  assign scatter_out_free = !scatter_out_valid || scatter_pop;
+  assign scatter_commit   = scatter_read_pending && scatter_out_free;
+
   assign scatter_read = (scatter_count != 8'd0) && !scatter_write && (gather_busy == '0) &&
-                        !scatter_read_pending && (!scatter_out_valid || scatter_out_ready);
+                        !scatter_read_pending;
 
   assign scatter_take      = scatter_in_valid && scatter_in_ready;
   assign scatter_hold_next = scatter_take || (scatter_hold_valid && !scatter_write);
@@ -275,18 +287,16 @@ module staging
     end else begin
       scatter_hold_valid   <= scatter_hold_next;
       scatter_in_ready     <= !scatter_hold_next;
-      scatter_count        <= scatter_count + 8'(scatter_write) - 8'(scatter_read);
+      scatter_count        <= scatter_count + 8'(scatter_write) - 8'(scatter_commit);
       scatter_read_pending <= scatter_read;
       if (scatter_write) begin
         scatter_write_pointer <= scatter_write_pointer + 7'd1;
       end
-      if (scatter_read) begin
+      if (scatter_commit) begin
         scatter_read_pointer <= scatter_read_pointer + 7'd1;
       end
-      if (scatter_read_pending) begin
-        scatter_out_valid <= 1'b1;
-      end else if (scatter_out_ready) begin
-        scatter_out_valid <= 1'b0;
+      if (scatter_out_free) begin
+        scatter_out_valid <= scatter_commit;
       end
     end
   end
@@ -308,7 +318,7 @@ module staging
 
   gsu_clock_gate u_scatter_out_gate (
     .clk         (clk),
-    .enable      (scatter_read_pending),
+    .enable      (scatter_commit),
     .test_enable (scan_en),
     .gated_clk   (scatter_out_clk)
   );

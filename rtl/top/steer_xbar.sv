@@ -7,6 +7,7 @@ module steer_xbar
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [3:0]   vault_shift,
 
   input  logic [3:0]   lane_valid,
@@ -39,9 +40,8 @@ module steer_xbar
   output logic         idle
 );
 
-  localparam int LANES      = 4;
-  localparam int SKID_DEPTH = 5;
-  localparam int ENTRY_W    = 100;
+  localparam int LANES   = 4;
+  localparam int ENTRY_W = 100;
 
   // Vault select
   // The decoded shift trails vault_shift by one cycle. A configuration is
@@ -88,128 +88,126 @@ module steer_xbar
     end
   end
 
-  // Flow control
-  logic [3:0] count [VAULTS];
-  logic [4:0] credit [VAULTS];
-  logic [VAULTS-1:0] send;
-  logic [VAULTS-1:0] room;
-  logic       order_free;
-  logic       lane_transfer;
-  logic       lane_has_data;
+  // Group buffer
+  // Two lane groups are held, and each partition takes its oldest waiting
+  // lane every cycle. Lanes of one vault leave in element order because the
+  // older group is always served first.
+  localparam int GROUPS = 2;
 
+  logic [LANES-1:0]   pending [GROUPS];
+  logic [1:0]         group_vault [GROUPS][LANES];
+  logic [ENTRY_W-1:0] group_entry [GROUPS][LANES];
+  logic               older;
+  logic [4:0]         credit [VAULTS];
+  logic [VAULTS-1:0]  send;
+  logic [LANES-1:0]   sent [GROUPS];
+  logic [LANES-1:0]   pending_after [GROUPS];
+  logic [GROUPS-1:0]  held_after;
+  logic               write_group;
+  logic               order_free;
+  logic               lane_transfer;
+  logic               lane_has_data;
+  logic [ENTRY_W-1:0] head_entry [VAULTS];
+
+  // Oldest waiting lane of each partition
   always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      sent[g] = '0;
+    end
     for (int p = 0; p < VAULTS; p++) begin
-      send[p] = (count[p] != 4'd0) && (credit[p] != 5'd0);
-      room[p] = (count[p] - 4'(send[p])) <= 4'(SKID_DEPTH - LANES);
+      logic found;
+      logic [0:0] group;
+      logic [1:0] lane;
+
+      found = 1'b0;
+      group = older;
+      lane  = 2'd0;
+      for (int age = 0; age < GROUPS; age++) begin
+        logic [0:0] g;
+
+        g = older ^ 1'(age);
+        for (int k = 0; k < LANES; k++) begin
+          if (!found && pending[g][k] && (group_vault[g][k] == 2'(p))) begin
+            found = 1'b1;
+            group = g;
+            lane  = 2'(k);
+          end
+        end
+      end
+
+      send[p]       = found && (credit[p] != 5'd0);
+      head_entry[p] = group_entry[group][lane];
+      if (send[p]) begin
+        sent[group][lane] = 1'b1;
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      pending_after[g] = pending[g] & ~sent[g];
+      held_after[g]    = pending_after[g] != '0;
     end
   end
 
+  // A new group goes into the register that is free after this cycle. When
+  // the older group leaves, the pointer moves to the other register first.
+  assign write_group   = held_after[older] ? !older : older;
   assign order_free    = (order_valid == 4'd0) || order_ready;
   assign lane_has_data = (lane_valid != 4'd0) && !lane_index;
-  assign lane_ready    = !rst && (&room) && (order_free || !lane_has_data);
+  assign lane_ready    = !rst && !(held_after[0] && held_after[1]) && (order_free || !lane_has_data);
   assign lane_transfer = (lane_valid != 4'd0) && lane_ready;
 
-  // Skid FIFOs
-  // Lane data is written into free entries whether or not the group is
-  // taken, and only the pointers wait for lane_ready, which arrives late.
-  logic [VAULTS-1:0] hit [LANES];
-  logic [3:0]        rank_onehot [LANES][VAULTS];
-  logic [2:0]        write_total [VAULTS];
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      for (int p = 0; p < VAULTS; p++) begin
-        hit[k][p] = lane_valid[k] && (lane_vault[k] == 2'(p));
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending[0] <= '0;
+      pending[1] <= '0;
+      older      <= 1'b0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (lane_transfer && (write_group == 1'(g))) begin
+          pending[g] <= lane_valid;
+        end else begin
+          pending[g] <= pending_after[g];
+        end
       end
-    end
-    for (int p = 0; p < VAULTS; p++) begin
-      write_total[p] = 3'd0;
-      for (int k = 0; k < LANES; k++) begin
-        rank_onehot[k][p] = 4'd1 << write_total[p];
-        write_total[p]    = write_total[p] + 3'(hit[k][p]);
+      if (!held_after[older] && held_after[!older]) begin
+        older <= !older;
       end
     end
   end
 
-  logic [SKID_DEPTH-1:0] head_onehot [VAULTS];
-  logic [SKID_DEPTH-1:0] tail_onehot [VAULTS];
-  logic [SKID_DEPTH-1:0] occupied [VAULTS];
-  logic [ENTRY_W-1:0]    skid_entry [VAULTS][SKID_DEPTH];
-  logic [ENTRY_W-1:0]    head_entry [VAULTS];
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic               group_clk;
+    logic [1:0]         vault_held [LANES];
+    logic [ENTRY_W-1:0] entry_held [LANES];
 
-  for (genvar p = 0; p < VAULTS; p++) begin : g_skid
+    gsu_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (lane_transfer && (write_group == 1'(g))),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
 
-    // Entry writes
-    // Entry e is the j-th free slot when the tail sits j places before it.
-    for (genvar e = 0; e < SKID_DEPTH; e++) begin : g_entry
-      logic [LANES-1:0] lane_select;
-
-      always_comb begin
-        for (int k = 0; k < LANES; k++) begin
-          lane_select[k] = 1'b0;
-          for (int j = 0; j < LANES; j++) begin
-            lane_select[k] = lane_select[k] ||
-                             (hit[k][p] && rank_onehot[k][p][j] && tail_onehot[p][(e - j + SKID_DEPTH) % SKID_DEPTH]);
-          end
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        for (int k = 0; k < LANES; k++) begin
-          if (lane_select[k] && !occupied[p][e]) begin
-            skid_entry[p][e] <= lane_entry[k];
-          end
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          occupied[p][e] <= 1'b0;
-        end else if (lane_transfer && (lane_select != '0)) begin
-          assert (!occupied[p][e]) else $error("steer_xbar write over a held entry");
-          occupied[p][e] <= 1'b1;
-        end else if (send[p] && head_onehot[p][e]) begin
-          occupied[p][e] <= 1'b0;
-        end
+    always_ff @(posedge group_clk) begin
+      for (int k = 0; k < LANES; k++) begin
+        vault_held[k] <= lane_vault[k];
+        entry_held[k] <= lane_entry[k];
       end
     end
 
-    // Head read
-    always_comb begin
-      head_entry[p] = '0;
-      for (int e = 0; e < SKID_DEPTH; e++) begin
-        head_entry[p] = head_entry[p] | ({ENTRY_W{head_onehot[p][e]}} & skid_entry[p][e]);
-      end
+    for (genvar k = 0; k < LANES; k++) begin : g_lane
+      assign group_vault[g][k] = vault_held[k];
+      assign group_entry[g][k] = entry_held[k];
     end
+  end
 
-    // Pointers, occupancy and credits
+  // Credits and wire stage
+  for (genvar p = 0; p < VAULTS; p++) begin : g_partition
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        head_onehot[p] <= SKID_DEPTH'(1);
-        tail_onehot[p] <= SKID_DEPTH'(1);
-        count[p]       <= '0;
-        credit[p]      <= 5'(QUEUE_DEPTH);
-      end else begin
-        if (send[p]) begin
-          head_onehot[p] <= {head_onehot[p][SKID_DEPTH-2:0], head_onehot[p][SKID_DEPTH-1]};
-        end
-        case (lane_transfer ? write_total[p] : 3'd0)
-          3'd1:    tail_onehot[p] <= {tail_onehot[p][SKID_DEPTH-2:0], tail_onehot[p][SKID_DEPTH-1]};
-          3'd2:    tail_onehot[p] <= {tail_onehot[p][SKID_DEPTH-3:0], tail_onehot[p][SKID_DEPTH-1:SKID_DEPTH-2]};
-          3'd3:    tail_onehot[p] <= {tail_onehot[p][SKID_DEPTH-4:0], tail_onehot[p][SKID_DEPTH-1:SKID_DEPTH-3]};
-          3'd4:    tail_onehot[p] <= {tail_onehot[p][SKID_DEPTH-5:0], tail_onehot[p][SKID_DEPTH-1:SKID_DEPTH-4]};
-          default: tail_onehot[p] <= tail_onehot[p];
-        endcase
-        count[p]  <= count[p] + (lane_transfer ? 4'(write_total[p]) : 4'd0) - 4'(send[p]);
-        credit[p] <= credit[p] - 5'(send[p]) + 5'(req_credit[p]);
-      end
-    end
-
-    // Wire stage
-    always_ff @(posedge clk) begin
-      if (rst) begin
+        credit[p]    <= 5'(QUEUE_DEPTH);
         req_valid[p] <= 1'b0;
       end else begin
+        credit[p]    <= credit[p] - 5'(send[p]) + 5'(req_credit[p]);
         req_valid[p] <= send[p];
       end
     end
@@ -250,20 +248,15 @@ module steer_xbar
   end
 
   // Drain status
-  always_comb begin
-    idle = (req_valid == 4'd0);
-    for (int p = 0; p < VAULTS; p++) begin
-      idle = idle && (count[p] == 4'd0);
-    end
-  end
+  assign idle = (req_valid == 4'd0) && (pending[0] == '0) && (pending[1] == '0);
 
   // Checks
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int p = 0; p < VAULTS; p++) begin
-        assert (count[p] <= 4'(SKID_DEPTH)) else $error("steer_xbar skid FIFO %0d overflow", p);
         assert (credit[p] <= 5'(QUEUE_DEPTH)) else $error("steer_xbar credit %0d above queue depth", p);
       end
+      assert (!(lane_transfer && held_after[write_group])) else $error("steer_xbar write over a held group");
     end
   end
 
