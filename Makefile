@@ -20,6 +20,7 @@ LEVELS       := gsu_channel gsu_top
 -include mk/bench.mk
 -include mk/model.mk
 -include mk/flow.mk
+-include mk/netlist.mk
 -include mk/signoff.mk
 
 .PHONY: help

@@ -1,0 +1,389 @@
+// ============================================================================
+// gsu_fourstate_tb.sv : four-state reset and divider phase testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module gsu_fourstate_tb;
+
+  localparam int WINDOW_EDGES = 64;
+  localparam int MAX_RISES    = 64;
+
+  // Clocks, resets and test
+  logic          clk_core = 1'b0;
+  logic          scan_clk = 1'b0;
+  logic          rst_core_n = 1'b0;
+  logic          rst_link_n = 1'b1;
+  logic          rst_vault0_n = 1'b1;
+  logic          rst_vault1_n = 1'b1;
+  logic          rst_vault2_n = 1'b1;
+  logic          rst_vault3_n = 1'b1;
+  logic          scan_mode = 1'b0;
+  logic          scan_en = 1'b0;
+  logic [39:0]   scan_in = '0;
+  wire  [39:0]   scan_out;
+
+  // Link
+  wire           clk_link_out;
+  logic          link_req_valid = 1'b0;
+  wire           link_req_ready;
+  logic [511:0]  link_req_data = '0;
+  logic          link_req_last = 1'b0;
+  wire           link_rsp_valid;
+  logic          link_rsp_ready = 1'b1;
+  wire  [511:0]  link_rsp_data;
+  wire           link_rsp_last;
+  wire           link_rsp_error;
+
+  // Die-switch bus
+  logic [287:0]  dsw_in = '0;
+  wire  [287:0]  dsw_out;
+
+  // Vaults
+  wire  [3:0]    clk_vault_out;
+  wire  [3:0]    vault_cmd_valid [4];
+  wire  [3:0]    vault_cmd_write [4];
+  wire  [3:0]    vault_cmd_size [4];
+  wire  [127:0]  vault_cmd_addr [4];
+  wire  [23:0]   vault_cmd_tag [4];
+  wire  [255:0]  vault_wr_data [4];
+  wire  [31:0]   vault_wr_strb [4];
+  logic          vault_rd_valid = 1'b0;
+  logic [255:0]  vault_rd_data = '0;
+  logic [23:0]   vault_rd_tag = '0;
+
+  gsu_top dut (
+    .clk_core         (clk_core),
+    .scan_clk         (scan_clk),
+    .rst_core_n       (rst_core_n),
+    .rst_link_n       (rst_link_n),
+    .rst_vault0_n     (rst_vault0_n),
+    .rst_vault1_n     (rst_vault1_n),
+    .rst_vault2_n     (rst_vault2_n),
+    .rst_vault3_n     (rst_vault3_n),
+    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .clk_link_out     (clk_link_out),
+    .link_req_valid   (link_req_valid),
+    .link_req_ready   (link_req_ready),
+    .link_req_data    (link_req_data),
+    .link_req_last    (link_req_last),
+    .link_rsp_valid   (link_rsp_valid),
+    .link_rsp_ready   (link_rsp_ready),
+    .link_rsp_data    (link_rsp_data),
+    .link_rsp_last    (link_rsp_last),
+    .link_rsp_error   (link_rsp_error),
+    .dsw_in           (dsw_in),
+    .dsw_out          (dsw_out),
+    .clk_vault0_out   (clk_vault_out[0]),
+    .vault0_cmd_valid (vault_cmd_valid[0]),
+    .vault0_cmd_write (vault_cmd_write[0]),
+    .vault0_cmd_size  (vault_cmd_size[0]),
+    .vault0_cmd_addr  (vault_cmd_addr[0]),
+    .vault0_cmd_tag   (vault_cmd_tag[0]),
+    .vault0_wr_data   (vault_wr_data[0]),
+    .vault0_wr_strb   (vault_wr_strb[0]),
+    .vault0_rd_valid  (vault_rd_valid),
+    .vault0_rd_data   (vault_rd_data),
+    .vault0_rd_tag    (vault_rd_tag),
+    .clk_vault1_out   (clk_vault_out[1]),
+    .vault1_cmd_valid (vault_cmd_valid[1]),
+    .vault1_cmd_write (vault_cmd_write[1]),
+    .vault1_cmd_size  (vault_cmd_size[1]),
+    .vault1_cmd_addr  (vault_cmd_addr[1]),
+    .vault1_cmd_tag   (vault_cmd_tag[1]),
+    .vault1_wr_data   (vault_wr_data[1]),
+    .vault1_wr_strb   (vault_wr_strb[1]),
+    .vault1_rd_valid  (vault_rd_valid),
+    .vault1_rd_data   (vault_rd_data),
+    .vault1_rd_tag    (vault_rd_tag),
+    .clk_vault2_out   (clk_vault_out[2]),
+    .vault2_cmd_valid (vault_cmd_valid[2]),
+    .vault2_cmd_write (vault_cmd_write[2]),
+    .vault2_cmd_size  (vault_cmd_size[2]),
+    .vault2_cmd_addr  (vault_cmd_addr[2]),
+    .vault2_cmd_tag   (vault_cmd_tag[2]),
+    .vault2_wr_data   (vault_wr_data[2]),
+    .vault2_wr_strb   (vault_wr_strb[2]),
+    .vault2_rd_valid  (vault_rd_valid),
+    .vault2_rd_data   (vault_rd_data),
+    .vault2_rd_tag    (vault_rd_tag),
+    .clk_vault3_out   (clk_vault_out[3]),
+    .vault3_cmd_valid (vault_cmd_valid[3]),
+    .vault3_cmd_write (vault_cmd_write[3]),
+    .vault3_cmd_size  (vault_cmd_size[3]),
+    .vault3_cmd_addr  (vault_cmd_addr[3]),
+    .vault3_cmd_tag   (vault_cmd_tag[3]),
+    .vault3_wr_data   (vault_wr_data[3]),
+    .vault3_wr_strb   (vault_wr_strb[3]),
+    .vault3_rd_valid  (vault_rd_valid),
+    .vault3_rd_data   (vault_rd_data),
+    .vault3_rd_tag    (vault_rd_tag)
+  );
+
+  always #0.5 clk_core = ~clk_core;
+
+  // Run settings
+  int     reset_cycles = 16;
+  int     scan_cycles  = 24;
+  int     seed         = 1;
+  bit     random_start = 1'b0;
+  string  event_name   = "none";
+  int     failures     = 0;
+
+  // Flop state control
+  // The included file is written by the run script from the netlists. It
+  // declares the bit vectors and the tasks that hold and free the data input
+  // of every flop.
+  `include "gsu_fourstate_state.svh"
+
+  // Edge count since the last release
+  int     core_edges = 0;
+  bit     observing = 1'b0;
+
+  always @(posedge clk_core) begin
+    core_edges <= core_edges + 1;
+  end
+
+  // Rising edges of the divided clocks
+  bit     link_rose = 1'b0;
+  bit     vault_rose [4];
+
+  always @(posedge clk_link_out) link_rose = 1'b1;
+  always @(posedge clk_vault_out[0]) vault_rose[0] = 1'b1;
+  always @(posedge clk_vault_out[1]) vault_rose[1] = 1'b1;
+  always @(posedge clk_vault_out[2]) vault_rose[2] = 1'b1;
+  always @(posedge clk_vault_out[3]) vault_rose[3] = 1'b1;
+
+  // Rise log, index 0 for clk_link_out and 1 to 4 for clk_vault0..3_out
+  int     rise_count [5];
+  int     rise_edge [5][MAX_RISES];
+
+  function automatic string clock_name(input int clock);
+    if (clock == 0) begin
+      return "clk_link_out";
+    end
+    return $sformatf("clk_vault%0d_out", clock - 1);
+  endfunction
+
+  task automatic log_rise(input int clock, input bit rose);
+    if (rose && rise_count[clock] < MAX_RISES) begin
+      rise_edge[clock][rise_count[clock]] = core_edges;
+      rise_count[clock] = rise_count[clock] + 1;
+    end
+  endtask
+
+  // Unknown output ports
+  // The fields of a response line are judged only while link_rsp_valid is
+  // high. Between lines they carry the staging read path, which the SRAM
+  // model sets to X in every cycle without a read.
+  localparam int PORT_GROUPS = 8 + 4 * 8;
+
+  string  port_name [PORT_GROUPS];
+  int     first_unknown [PORT_GROUPS];
+  int     last_unknown [PORT_GROUPS];
+  bit     checking_outputs = 1'b0;
+
+  task automatic report_unknown(input int group, input string port, input bit unknown);
+    port_name[group] = port;
+    if (unknown) begin
+      if (first_unknown[group] < 0) begin
+        first_unknown[group] = core_edges;
+      end
+      last_unknown[group] = core_edges;
+    end
+  endtask
+
+  task automatic report_outputs;
+    for (int g = 0; g < PORT_GROUPS; g++) begin
+      if (first_unknown[g] >= 0) begin
+        $display("UNKNOWN %s %s edges %0d to %0d", event_name, port_name[g], first_unknown[g], last_unknown[g]);
+        failures = failures + 1;
+      end
+    end
+  endtask
+
+  task automatic check_outputs;
+    report_unknown(0, "scan_out", $isunknown(scan_out));
+    report_unknown(1, "clk_link_out", $isunknown(clk_link_out));
+    report_unknown(2, "link_req_ready", $isunknown(link_req_ready));
+    report_unknown(3, "link_rsp_valid", $isunknown(link_rsp_valid));
+    report_unknown(4, "link_rsp_last", link_rsp_valid === 1'b1 && $isunknown(link_rsp_last));
+    report_unknown(5, "link_rsp_error", link_rsp_valid === 1'b1 && $isunknown(link_rsp_error));
+    report_unknown(6, "link_rsp_data", link_rsp_valid === 1'b1 && $isunknown(link_rsp_data));
+    report_unknown(7, "dsw_out", $isunknown(dsw_out));
+    for (int v = 0; v < 4; v++) begin
+      report_unknown(8 + 8 * v, $sformatf("clk_vault%0d_out", v), $isunknown(clk_vault_out[v]));
+      report_unknown(9 + 8 * v, $sformatf("vault%0d_cmd_valid", v), $isunknown(vault_cmd_valid[v]));
+      report_unknown(10 + 8 * v, $sformatf("vault%0d_cmd_write", v), $isunknown(vault_cmd_write[v]));
+      report_unknown(11 + 8 * v, $sformatf("vault%0d_cmd_size", v), $isunknown(vault_cmd_size[v]));
+      report_unknown(12 + 8 * v, $sformatf("vault%0d_cmd_addr", v), $isunknown(vault_cmd_addr[v]));
+      report_unknown(13 + 8 * v, $sformatf("vault%0d_cmd_tag", v), $isunknown(vault_cmd_tag[v]));
+      report_unknown(14 + 8 * v, $sformatf("vault%0d_wr_data", v), $isunknown(vault_wr_data[v]));
+      report_unknown(15 + 8 * v, $sformatf("vault%0d_wr_strb", v), $isunknown(vault_wr_strb[v]));
+    end
+  endtask
+
+  // Sampling at the falling clk_core edge
+  always @(negedge clk_core) begin
+    if (observing) begin
+      log_rise(0, link_rose);
+      for (int v = 0; v < 4; v++) begin
+        log_rise(v + 1, vault_rose[v]);
+      end
+      if (checking_outputs) begin
+        check_outputs();
+      end
+    end
+    link_rose = 1'b0;
+    for (int v = 0; v < 4; v++) begin
+      vault_rose[v] = 1'b0;
+    end
+  end
+
+  // Observation window after a release
+  task automatic observe(input string name, input bit check);
+    event_name = name;
+    checking_outputs = check;
+    for (int g = 0; g < PORT_GROUPS; g++) begin
+      first_unknown[g] = -1;
+    end
+    for (int c = 0; c < 5; c++) begin
+      rise_count[c] = 0;
+    end
+    core_edges = 0;
+    observing = 1'b1;
+    repeat (WINDOW_EDGES) @(negedge clk_core);
+    #0.1;
+    observing = 1'b0;
+    report_phase();
+    if (check) begin
+      report_outputs();
+    end
+  endtask
+
+  // First rising edge and steady period of each divided clock
+  task automatic report_phase;
+    int    period;
+    int    expected;
+    for (int c = 0; c < 5; c++) begin
+      period = (c == 0) ? 2 : 4;
+      if (rise_count[c] == 0) begin
+        $display("PHASE %s %s first none", event_name, clock_name(c));
+        failures = failures + 1;
+        continue;
+      end
+      expected = (WINDOW_EDGES - rise_edge[c][0]) / period + 1;
+      $display("PHASE %s %s first %0d rises %0d", event_name, clock_name(c), rise_edge[c][0], rise_count[c]);
+      if (rise_count[c] != expected) begin
+        $display("STEADY %s %s %0d rises where %0d were due", event_name, clock_name(c), rise_count[c], expected);
+        failures = failures + 1;
+      end
+      for (int k = 1; k < rise_count[c]; k++) begin
+        if (rise_edge[c][k] != rise_edge[c][0] + k * period) begin
+          $display("STEADY %s %s rise %0d at edge %0d, due at %0d", event_name, clock_name(c), k,
+                   rise_edge[c][k], rise_edge[c][0] + k * period);
+          failures = failures + 1;
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Random state
+  // Every flop takes a random value through its held data input, the scanned
+  // ones on one scan_clk pulse and the unscanned ones on one clk_core edge.
+  task automatic load_random_state;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    randomize_state_bits();
+    hold_scanned_flops();
+    hold_noscan_flops();
+    #0.1;
+    scan_clk = 1'b1;
+    #0.1;
+    scan_clk = 1'b0;
+    @(posedge clk_core);
+    #0.2;
+    free_scanned_flops();
+    free_noscan_flops();
+    @(negedge clk_core);
+    #0.1;
+    scan_en = 1'b0;
+    #0.1;
+    scan_mode = 1'b0;
+  endtask
+
+  // Scan shift with random chain contents
+  // The scanned flops are held to fresh random values in every scan_clk
+  // cycle, which stands for any chain data. Icarus evaluates the value of a
+  // force once, so the force is issued again after each draw. scan_mode
+  // changes only while both clocks are low, so the clock muxes make no edge
+  // of their own.
+  task automatic shift_random;
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+    repeat (4) @(negedge clk_core);
+    scan_en = 1'b1;
+    repeat (scan_cycles) begin
+      randomize_state_bits();
+      hold_scanned_flops();
+      scan_in = {$random(seed), $random(seed)};
+      #5 scan_clk = 1'b1;
+      #5 scan_clk = 1'b0;
+    end
+    free_scanned_flops();
+    #5 scan_en = 1'b0;
+    repeat (4) @(negedge clk_core);
+    scan_mode = 1'b0;
+  endtask
+
+  // Sequence
+  initial begin
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    void'($value$plusargs("scan_cycles=%d", scan_cycles));
+    void'($value$plusargs("seed=%d", seed));
+    random_start = $test$plusargs("random_start");
+    dsw_in = {9{$random(seed)}};
+    $display("RUN reset_cycles %0d scan_cycles %0d seed %0d start %s", reset_cycles, scan_cycles,
+             seed, random_start ? "random" : "unknown");
+
+    if (random_start) begin
+      load_random_state();
+    end
+
+    repeat (reset_cycles) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    observe("start", 1'b1);
+
+    // Outputs are not judged after the shift, because the unit leaves it
+    // with random state and SRAM contents that only a reset defines.
+    shift_random();
+    observe("shift", 1'b0);
+
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (reset_cycles) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    observe("reset", 1'b1);
+
+    if (failures == 0) begin
+      $display("FOURSTATE PASS");
+    end else begin
+      $display("FOURSTATE FAIL %0d", failures);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #100000;
+    $display("FOURSTATE FAIL watchdog");
+    $finish;
+  end
+
+endmodule
