@@ -337,17 +337,21 @@ depth and fits the 6-bit tag up to a queue depth of 38.
 registers have no reset. The core side holds the vault domain in reset from
 ``core_rst`` and from the divider clear, until one cycle after the first
 ``clk_vault`` edge that follows the restart of the divider. The vault domain
-sees the hold on that edge and is then reset on the next three edges, so it
-leaves reset on the fourth ``clk_vault`` edge after the clear register falls.
-The first command beat can leave on the fifth.
+sees the hold on that edge and is then reset on the next two edges, so it
+leaves reset on the third ``clk_vault`` edge after the clear register falls.
+The first command beat is loaded on the fourth.
 
 8.2 Vault reset
 ---------------
 
-``vault_rst_n`` is synchronized by two ``clk_vault`` flops and a reset register,
-so the vault domain enters and leaves reset three ``clk_vault`` edges after the
-input changes. The core side sees the vault reset one ``clk_core`` cycle after
-the vault domain. The minimum assertion is 8 ``clk_vault`` cycles.
+``vault_rst_n`` is synchronized by two ``clk_vault`` flops, and the vault
+domain reset is taken from the second flop with no further register. The vault
+domain therefore enters and leaves reset two ``clk_vault`` edges after the
+input changes, and the last beat that can still be sent is loaded on the second
+edge and taken by the controller on the third. This meets the window of the
+interface specification, section 9.1. The core side sees the vault reset one
+``clk_core`` cycle after the vault domain. The minimum assertion is 8
+``clk_vault`` cycles.
 
 While the vault domain is in reset, the command register sends empty beats and
 the read register ignores read beats. The pick stops, and queued entries wait
@@ -358,7 +362,7 @@ fails.
 A beat counts as sent when the command register loads it while the vault
 domain is out of reset. The vault controller must accept every beat until its
 own reset takes effect, which requires a reset path at least as slow as the
-three edges above.
+two edges above.
 
 9 Test and clock gating
 =======================

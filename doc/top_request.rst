@@ -60,8 +60,9 @@ path in both directions.
 The packet parser runs as the beat enters the FIFO. A beat is a header when no
 scatter lines are outstanding. A scatter header sets the number of lines to
 ``ceil(count / 8)`` for 8-byte elements and ``ceil(count / 16)`` for 4-byte
-elements. A header with a reserved opcode or a count of 0 is not written into
-the FIFO. The FIFO head drives ``header_valid`` or ``scatter_in_valid``
+elements. A header with a reserved opcode, or a descriptor header with a count
+of 0, is not written into the FIFO. A configuration beat has no count field and
+is always written. The FIFO head drives ``header_valid`` or ``scatter_in_valid``
 directly from flops, so one FIFO entry can leave every ``clk_core`` cycle.
 
 ``link_req_ready`` is loaded on each ``clk_link`` edge from a ``clk_core``
@@ -115,7 +116,7 @@ partition input register.
 
 * address_gen is idle, with no job and nothing in its stage 3 and lane
   registers.
-* steer_xbar is idle, with every skid FIFO and wire stage empty.
+* steer_xbar is idle, with no pending lane and an empty wire stage.
 * All 256 index credits are free, so no index fetch is outstanding and no
   fetched word is unread.
 * ``req_empty`` of all four partitions is high.
@@ -158,7 +159,7 @@ below the element size are cleared in steer_xbar.
 ----------------
 
 Slot s is kept in word ``s / 2`` of the even regfile for even s and of the odd
-regfile for odd s. Each regfile sits behind a 16-entry write queue that takes
+regfile for odd s. Each regfile sits behind a 7-entry write queue that takes
 up to four returns a cycle and writes one word a cycle into the regfile. A
 present bit and a failed bit are kept in flops for each slot.
 
@@ -170,33 +171,38 @@ because its slot can be fetched again before the entry drains. When address_gen
 can't use the words in the next cycle it raises ``read_hold``, and the words
 are copied into holding registers and shown again.
 
-The write queue depth follows from the pause rule. ``index_ret_pause`` rises
-one cycle after a queue passes one entry, with at most four entries held by
-then. In the four cycles after it rises up to 16 more returns can arrive while
-4 words drain. The queue must therefore hold 1 + 3 + 4 x 3 = 16 entries. The
-queues always drain into reserved words, so the pause can't deadlock.
+The write queue depth follows from the pause rule. ``index_ret_pause`` is a
+register that rises in the cycle after a queue passes one entry, and
+pack_xbar drives ``rsp_ready`` from it with no further register. A queue that
+holds one entry can therefore take four returns in the cycle that raises the
+pause and four more in the cycle after, while it drains one word in each. The
+queue must hold 1 + 2 x 3 = 7 entries. The queues always drain into reserved
+words, so the pause can't deadlock.
 
 2.7 Steering
 ------------
 
 The vault of a lane is ``address[v+1:v]`` and its vault address is
-``{address[33:v+2], address[v-1:0]}``, where v is ``vault_shift``. The lanes
-for partition p are written in lane order into the skid FIFO of p, so elements
-reach each partition in element order. Each FIFO has five entries of 100 bits
-and sends at most one entry a cycle into the wire stage register, and only
-against a partition credit. The credit count starts at ``QUEUE_DEPTH`` after
-``core_rst`` and grows by one for each ``req_credit``.
+``{address[33:v+2], address[v-1:0]}``, where v is ``vault_shift``. A lane
+group is held whole in one of two group registers, each lane with its vault
+and a pending bit. Every cycle each partition sends its oldest pending lane,
+taken from the older group first and in lane order inside a group, so
+elements reach each partition in element order. A partition sends at most one
+lane a cycle into the wire stage register, and only against a partition
+credit. The credit count starts at ``QUEUE_DEPTH`` after ``core_rst`` and grows
+by one for each ``req_credit``.
 
-A lane group is taken when every FIFO holds at most one entry after the
-current cycle's send, so four more lanes always fit. A vault interleave of 8 or
-16 bytes gives each partition at most two lanes a cycle and one a cycle on
-average. A FIFO then holds at most two entries at the start of a cycle and one
-after its send, so the full rate of four elements a cycle is kept.
+A new group is taken when at least one group register will hold no pending
+lane after the current cycle's sends. At a vault interleave of 8 bytes a group
+of 8-byte elements has one lane for each partition and leaves in one cycle.
+At 16 bytes two consecutive groups together have two lanes for each partition,
+so the two registers drain two groups every two cycles. Either way the full
+rate of four elements a cycle is kept.
 
 Each group of data elements loads one set of order records, lane 0 oldest. The
 record register must be empty or accepted by ``order_ready`` in the same
 cycle, which ties the lane flow to ``order_ready``. Index fetches make no
-records. An index fetch carries its slot in the data field of its FIFO entry,
+records. An index fetch carries its slot in the data field of its lane entry,
 and the wire stage drives it onto ``req_tag``. Data elements have a tag of 0.
 
 3 Pipeline
@@ -217,7 +223,7 @@ register that ends each cycle is listed below.
    3     Regfile output or holding register,              index_buffer,
          ``read_error``, stage 3 lane controls (stage3_*)     address_gen
    4     Lane registers (``lane_*``)                      address_gen
-   5     Skid FIFO entries, pointers and counts,          steer_xbar
+   5     Group registers and pending bits,                steer_xbar
          order records
    6     Wire stage (``req_*``)                           steer_xbar
    7     Partition input register                         gsu_channel
@@ -249,7 +255,10 @@ While ``link_rst_core`` is high the units act as listed below.
   register.
 * descriptor_engine marks the descriptor that it holds stale.
 * address_gen marks a running scatter job stale. Its remaining elements are sent
-  with ``req_error`` set and no data, and no further scatter line is taken.
+  with ``req_error`` set and no data, and no further scatter line is taken. A
+  scatter job that is handed over later carries the stale mark of its
+  descriptor on ``job_stale`` and runs the same way, because its lines were
+  emptied from the scatter buffer with the reset.
 * ``scatter_out_ready`` stays low while staging empties the scatter buffer.
 
 A stale gather runs normally, and its response record carries
@@ -337,6 +346,7 @@ The ports of descriptor_engine are listed below.
    ``job_valid``                out   Job for address_gen
    ``job_ready``                in    Job taken
    ``job_write``                out   Scatter
+   ``job_stale``                out   Descriptor received before a link reset
    ``job_indexed``              out   Indexed descriptor
    ``job_size``                 out   8-byte elements
    ``job_count[15:0]``          out   Element count
@@ -433,6 +443,7 @@ occupies the p-th slice.
    Port                         Dir   Function
    ============================ ===== ==================================================
    ``clk``, ``rst``             in    Core clock and ``core_rst``
+   ``scan_en``                  in    Clock gate test enable
    ``vault_shift[3:0]``         in    From config_regs
    ``lane_*``                   in    From address_gen, as above
    ``lane_ready``               out   To address_gen
@@ -450,7 +461,7 @@ occupies the p-th slice.
    ``req_data[255:0]``          out   Write data
    ``req_tag[31:0]``            out   Tag
    ``req_credit[3:0]``          in    Partition queue entry freed
-   ``idle``                     out   Skid FIFOs and wire stage empty
+   ``idle``                     out   No pending lane, wire stage empty
    ============================ ===== ==================================================
 
 6 Decisions
@@ -474,9 +485,12 @@ here.
   section 2.3 are first met together. steer_xbar uses a decoded copy of
   ``vault_shift`` that trails it by one cycle, which no lane can see because
   none is in flight when a configuration is applied.
-* Each index write queue holds 16 words rather than the four given in the
-  specification, section 4, because returns keep arriving for four cycles
-  after the pause rises (section 2.6).
+* Each index write queue holds 7 words rather than the four given in the
+  specification, section 4, because the returns taken in the cycle before the
+  pause rises still arrive (section 2.6).
+* A configuration beat is applied whatever its bits 31:16 hold. The interface
+  specification, section 4.1, drops a header with a count of 0, but the
+  configuration beat of section 4.3 has no count field.
 * Data elements carry a tag of 0.
 
 7 Results
@@ -510,35 +524,35 @@ Core resets in mid-traffic, link resets during a scatter and link resets in
 each cycle of a crossing were not run in this testbench.
 
 Synthesis in Yosys gives the cell counts below, with flops included and the
-SRAMs as black boxes. The generic count is taken after ``synth``. The ASAP7
-count and the depth are taken after mapping to the RVT cells with a 1 ns
-target, and the depth is the longest register-to-register path in cells. All
-figures are estimates until the flow has timed the top.
+SRAMs as black boxes. Each unit is read alone, flattened, mapped to the RVT
+cells of the slow corner and passed through ABC with a 1 ns target. The first
+column is the RTL before the changes of sections 2.6 and 2.7, the second is
+the current RTL. All figures are estimates until the flow has timed the top.
 
 .. table::
 
    ================== ============== ============== ===========
-   Unit               Generic cells  ASAP7 cells    Depth
+   Unit               Cells before   Cells now      Flops now
    ================== ============== ============== ===========
-   link_ingress       3,321          5,289          7
-   config_regs        34             26             2
-   descriptor_queue   670            559            7
-   descriptor_engine  615            560            10
-   index_buffer       27,915         22,338         11
-   address_gen        7,406          6,626          22
-   steer_xbar         13,670         12,896         11
-   Request side       not run        47,291         25
+   link_ingress       5,835          5,848          2,071
+   config_regs        67             67             15
+   descriptor_queue   588            588            249
+   descriptor_engine  616            610            194
+   index_buffer       27,381         12,403         1,704
+   address_gen        7,177          6,730          621
+   steer_xbar         16,345         5,295          1,280
+   Request side       58,009         31,541         6,134
    ================== ============== ============== ===========
 
-Two paths are deeper than 12 cells in this mapping. The index add of cycle 4
-runs from the index buffer read data through the 34-bit adder into the lane
-registers, at 25 cells across the units, because the mapper built the adder as
-a carry chain. The skid FIFO write of cycle 5 runs from the lane registers
-through the vault select and lane rank to the entry occupancy bits, at 21
-cells. Both are short in logical depth (an adder of about 8 levels and a
-select of about 12), and they must be confirmed by timing-driven synthesis of
-the top.
+The index write queues shrank from 16 to 7 entries once ``rsp_ready`` was
+driven from the registered pause (section 2.6), and each entry now loads
+through its own clock gate from an AND-OR of the four returns. The skid FIFOs of steer_xbar,
+which took four writes a cycle into five entries for each partition, were
+replaced by two group registers (section 2.7), with no loss of rate in any
+testbench run. address_gen turns the scatter line once instead of selecting
+each lane's element separately.
 
-The write queues of index_buffer take most of the area. Their depth of 16 comes
-from the four-cycle window after ``index_ret_pause`` (section 2.6). A window of
-one cycle would need 7 entries.
+The index add of cycle 4 runs from the index buffer read data through the
+34-bit adder into the lane registers and is the deepest path on the request
+side. Logic depth was not measured again after these changes, and every path
+must be confirmed by timing-driven synthesis of the top.

@@ -53,11 +53,12 @@ the staging FIFO of that vault as one element. A write completion is an
 element with no data. The data of a failed element and of a write completion
 is forced to zero at this point.
 
-``rsp_ready`` is a register, loaded with the inverse of ``index_ret_pause``
-for all four partitions. While the index buffer pauses, no return is taken
-from any partition. When the pause rises, an index return can still reach the
-index buffer in the first and second cycle after it, which is within the four
-cycles that the index buffer accepts. ``rsp_ready`` is low during a core reset.
+``rsp_ready`` is the inverse of ``index_ret_pause``, which is a register in
+the index buffer, and goes to all four partitions with no register of its own.
+While the index buffer pauses, no return is taken from any partition. When the
+pause rises, only the returns taken in the cycle before still reach the index
+buffer, in the first cycle after the rise. ``rsp_ready`` is low during a core
+reset.
 
 Returns of data elements are never stopped by the staging FIFOs. Every element
 that a partition returns has a record in the order FIFO of link_egress until
@@ -123,6 +124,14 @@ order in which they arrived. ``scatter_in_ready`` is high only while the input
 register is empty, so one line is taken every two cycles at most, which is the
 rate of the link.
 
+A read takes two cycles to reach the output register, and address_gen uses a
+line of 8-byte elements for two cycles. The next line is therefore read while
+the output register still holds the current one. The read data is loaded only
+if the output register is empty or released in the cycle that the data
+arrives. Otherwise it is dropped and the same line is read again, because the
+read pointer and the line count move only when a line is loaded. One line
+leaves every two cycles at full rate.
+
 3.3 Port priority
 -----------------
 
@@ -137,7 +146,7 @@ Each SRAM has one port. The port is granted in the fixed order listed below.
    2         Gather read           As in section 3.1, with no gather write
    3         Scatter line write    Input register full, buffer not full, no gather
                                    access on any of the four SRAMs
-   4         Scatter line read     A line in the buffer, output register free, no
+   4         Scatter line read     A line in the buffer, no read in flight, no
                                    other access on any of the four SRAMs
    ========= ===================== ===============================================
 
@@ -199,8 +208,10 @@ In the second stage the chosen elements are written into the open line entry.
 Element j of a gather lies in line ``j / E`` at byte offset ``(j mod E) * size``,
 with E equal to 8 for 8-byte and 16 for 4-byte elements. The line closes when
 it is full or holds the last element of its descriptor. Bytes that were never
-written are sent as zero. ``link_rsp_error`` is set on a line that holds a
-failed element and ``link_rsp_last`` on the last line of each response.
+written are sent as zero, because every 32-bit chunk that no element wrote is
+loaded with zero in the cycle that the line closes. ``link_rsp_error`` is set
+on a line that holds a failed element and ``link_rsp_last`` on the last line of
+each response.
 
 The elements of a scatter are consumed in the same way with no line written.
 Their error bits are collected, and once the last element's completion has
@@ -303,21 +314,24 @@ The interface specification leaves the points listed below to the design.
 8 Size
 ======
 
-A trial synthesis to ASAP7 cells at the slow corner, with ``gsu_channel`` as a
-black box, gives the counts listed below. They are taken before scan
-insertion, buffering and placement, and are estimates.
+A trial synthesis of each unit alone to the RVT cells of the slow corner, with
+the SRAMs as black boxes and ABC at a 1 ns target, gives the counts listed
+below. They are taken before scan insertion, buffering and placement, and are
+estimates.
 
 .. table::
 
    ============== ========= ======= ====================================================
    Unit           Cells     Flops   Main contents
    ============== ========= ======= ====================================================
-   pack_xbar      583       305     Four return port registers
-   staging        10,296    2,438   Error bit arrays (1,024), scatter line registers
+   pack_xbar      833       304     Four return port registers
+   staging        10,182    2,438   Error bit arrays (1,024), scatter line registers
                                     (1,024)
-   link_egress    21,575    5,217   Read-ahead (2,080), line entries and link register
+   link_egress    19,649    5,218   Read-ahead (2,080), line entries and link register
                                     (1,539), order FIFO (792)
    ============== ========= ======= ====================================================
 
 The read-ahead and the order FIFO, with their read multiplexers, account for
-most of link_egress.
+most of link_egress. Each read-ahead half reads its head through a decoded row
+select. With the zero fill of section 4.4 this brought link_egress from 22,170
+to 19,649 cells in the same synthesis.

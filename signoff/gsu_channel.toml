@@ -19,3 +19,45 @@ sdc  = ["constraints/gsu_channel_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/gsu_channel_shift.sdc"]
+
+# Port budgets derived from the top's floorplan (clocks, resets and
+# constraints chapter, section 9)
+[[timing.port]]
+name      = ["req_*", "rsp_*", "cfg_*", "core_rst", "div_clear", "clk_vault_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# Clock inputs
+[[timing.port]]
+name   = ["clk_core", "clk_vault"]
+modes  = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Static and asynchronous ports, bounded by set_max_delay
+[[timing.port]]
+name      = ["scan_*", "vault_rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = ["vault_rst_n", "clk_vault", "clk_vault_out"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# Scan shift, every other port against scan_clk
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5

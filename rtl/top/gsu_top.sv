@@ -310,6 +310,7 @@ module gsu_top
   index_buffer u_index_buffer (
     .clk             (clk_core_tree),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .index_ret_valid (index_ret_valid),
     .index_ret_tag   (index_ret_tag),
     .index_ret_data  (index_ret_data),

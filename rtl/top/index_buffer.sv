@@ -5,6 +5,7 @@
 module index_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic [3:0]   index_ret_valid,
   input  logic [31:0]  index_ret_tag,
@@ -53,36 +54,23 @@ module index_buffer (
   assign take_slot[1] = read_pointer + 8'd1;
   assign take_count   = {1'b0, read_take[0]} + {1'b0, read_take[1]};
 
-  // Slot decoders
-  // Each return and each take is decoded once, and every slot bit reads the
-  // decoded lines.
-  logic [255:0] return_hit [RETURNS];
-  logic [255:0] captured;
-  logic [255:0] taken;
-  logic [255:0] failed_next;
-
-  always_comb begin
-    captured    = '0;
-    failed_next = failed;
-    for (int r = 0; r < RETURNS; r++) begin
-      return_hit[r] = index_ret_valid[r] ? (256'(1) << return_slot[r]) : '0;
-      captured      = captured | return_hit[r];
-      for (int x = 0; x < 256; x++) begin
-        if (return_hit[r][x]) begin
-          failed_next[x] = index_ret_error[r];
-        end
-      end
-    end
-    taken = (read_take[0] ? (256'(1) << take_slot[0]) : '0) |
-            (read_take[1] ? (256'(1) << take_slot[1]) : '0);
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       present      <= '0;
       read_pointer <= '0;
     end else begin
-      present <= captured | (present & ~taken);
+      for (int x = 0; x < 256; x++) begin
+        logic captured;
+        captured = 1'b0;
+        for (int r = 0; r < RETURNS; r++) begin
+          captured = captured || (index_ret_valid[r] && (return_slot[r] == 8'(x)));
+        end
+        if (captured) begin
+          present[x] <= 1'b1;
+        end else if ((read_take[0] && (take_slot[0] == 8'(x))) || (read_take[1] && (take_slot[1] == 8'(x)))) begin
+          present[x] <= 1'b0;
+        end
+      end
       if (read_take[1]) begin
         read_pointer <= take_slot[1] + 8'd1;
       end else if (read_take[0]) begin
@@ -92,7 +80,11 @@ module index_buffer (
   end
 
   always_ff @(posedge clk) begin
-    failed <= failed_next;
+    for (int r = 0; r < RETURNS; r++) begin
+      if (index_ret_valid[r]) begin
+        failed[return_slot[r]] <= index_ret_error[r];
+      end
+    end
   end
 
   // Head lookahead
@@ -179,15 +171,36 @@ module index_buffer (
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int e = 0; e < QUEUE_DEPTH_WORDS; e++) begin
+    for (genvar e = 0; e < QUEUE_DEPTH_WORDS; e++) begin : g_entry
+      logic        entry_clk;
+      logic [6:0]  arrive_address;
+      logic [63:0] arrive_word;
+      logic [6:0]  held_address;
+      logic [63:0] held_entry_word;
+
+      always_comb begin
+        arrive_address = '0;
+        arrive_word    = '0;
         for (int r = 0; r < RETURNS; r++) begin
-          if (write_select[r][e]) begin
-            entry_word_address[e] <= return_slot[r][7:1];
-            entry_word[e]         <= return_word[r];
-          end
+          arrive_address = arrive_address | ({7{write_select[r][e]}} & return_slot[r][7:1]);
+          arrive_word    = arrive_word | ({64{write_select[r][e]}} & return_word[r]);
         end
       end
+
+      gsu_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (write_select[0][e] || write_select[1][e] || write_select[2][e] || write_select[3][e]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        held_address    <= arrive_address;
+        held_entry_word <= arrive_word;
+      end
+
+      assign entry_word_address[e] = held_address;
+      assign entry_word[e]         = held_entry_word;
     end
 
     // Search

@@ -221,6 +221,7 @@ module link_egress
     logic [64:0] push_newer;
     logic [2:0]  tail_next;
     logic [1:0]  head_row_next;
+    logic [HALF_ROWS-1:0] row_select [2];
     logic [64:0] half_input [2];
     logic [64:0] half_head [2];
 
@@ -229,6 +230,16 @@ module link_egress
     assign push_newer    = {ahead_error[2*w + 1], ahead_data[128*w + 64 +: 64]};
     assign tail_next     = ahead_tail[w] + 3'd1;
     assign head_row_next = ahead_head[w][2:1] + 2'd1;
+
+    // Row selects are decoded before the data, so each half reads its head
+    // through one AND-OR level instead of a pointer-indexed mux. Past an odd
+    // head, the even half's next element is one row further on.
+    always_comb begin
+      for (int r = 0; r < HALF_ROWS; r++) begin
+        row_select[0][r] = ahead_head[w][0] ? (head_row_next == 2'(r)) : (ahead_head[w][2:1] == 2'(r));
+        row_select[1][r] = ahead_head[w][2:1] == 2'(r);
+      end
+    end
 
     // Element n is kept in half n mod 2, so two elements pushed or taken in
     // one cycle always fall in different halves.
@@ -260,8 +271,13 @@ module link_egress
         assign entry[r] = stored;
       end
 
-      // Past an odd head, the even half's next element is one row further on
-      assign half_head[h] = ((h == 0) && ahead_head[w][0]) ? entry[head_row_next] : entry[ahead_head[w][2:1]];
+      // Head of the half
+      always_comb begin
+        half_head[h] = '0;
+        for (int r = 0; r < HALF_ROWS; r++) begin
+          half_head[h] = half_head[h] | ({65{row_select[h][r]}} & entry[r]);
+        end
+      end
     end
 
     assign ahead_first[w]  = ahead_head[w][0] ? half_head[1] : half_head[0];
@@ -489,7 +505,7 @@ module link_egress
   // ==========================================================================
 
   // Two line entries, one assembled while the other waits for the link.
-  // Chunks never written are masked to zero when the line is sent.
+  // Chunks that no element writes are filled with zero as the line closes.
   logic [511:0] entry_data [2];
   logic [15:0]  entry_written [2];
   logic [1:0]   entry_complete;
@@ -505,19 +521,30 @@ module link_egress
 
   assign stage_close = stage_line_end || stage_status;
 
+  // The lanes of a stage hold different slots, so at most one lane hits a
+  // chunk and the lanes are simply ORed.
   always_comb begin
     for (int c = 0; c < 16; c++) begin
+      logic [31:0] lane_value;
+
       chunk_write[c] = 1'b0;
-      chunk_value[c] = stage_status_word;
+      lane_value     = '0;
       for (int k = 0; k < 4; k++) begin
-        if (stage_lane[k] && (stage_size ? (stage_slot[k] == 4'(c / 2)) : (stage_slot[k] == 4'(c)))) begin
-          chunk_write[c] = 1'b1;
-          chunk_value[c] = (stage_size && (c % 2 == 1)) ? stage_data[k][63:32] : stage_data[k][31:0];
-        end
+        logic hit;
+
+        hit            = stage_lane[k] && (stage_size ? (stage_slot[k] == 4'(c / 2)) : (stage_slot[k] == 4'(c)));
+        chunk_write[c] = chunk_write[c] || hit;
+        lane_value     = lane_value | ({32{hit}} & ((stage_size && (c % 2 == 1)) ? stage_data[k][63:32] : stage_data[k][31:0]));
       end
+      chunk_value[c] = ((c == 0) && stage_status) ? stage_status_word : lane_value;
     end
     chunk_write[0] = chunk_write[0] || stage_status;
   end
+
+  // Zero fill at line close
+  logic [15:0] chunk_fill;
+
+  assign chunk_fill = {16{stage_close}} & ~entry_written[write_entry] & ~chunk_write;
 
   for (genvar e = 0; e < 2; e++) begin : g_line
     for (genvar c = 0; c < 16; c++) begin : g_chunk
@@ -526,7 +553,7 @@ module link_egress
 
       gsu_clock_gate u_chunk_gate (
         .clk         (clk_core),
-        .enable      (chunk_write[c] && (write_entry == 1'(e))),
+        .enable      ((chunk_write[c] || chunk_fill[c]) && (write_entry == 1'(e))),
         .test_enable (scan_en),
         .gated_clk   (chunk_clk)
       );
@@ -599,7 +626,7 @@ module link_egress
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      offer_data[32*c +: 32] = entry_data[read_entry][32*c +: 32] & {32{entry_written[read_entry][c]}};
+      offer_data[32*c +: 32] = entry_data[read_entry][32*c +: 32];
     end
   end
 
