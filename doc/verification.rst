@@ -12,8 +12,9 @@ Nakhodka-GSU verification
 The top-level testbench ``gsu_tb`` places ``gsu_top`` once, as ``dut``, with
 its default parameters. It drives ``clk_core`` itself and runs its link and
 vault models on the clocks that the unit forwards (``clk_link_out`` and
-``clk_vault0_out`` to ``clk_vault3_out``). ``scan_mode``, ``scan_en``,
-``scan_clk`` and ``scan_in`` are held at 0. Every run reads its request stream
+``clk_vault0_out`` to ``clk_vault3_out``). ``scan_mode``, ``scan_en`` and
+``scan_clk`` are held at 0, and ``scan_in`` carries random values, which the
+unit must ignore while shift is disabled. Every run reads its request stream
 and expected lines from vector files, which the Python reference model writes,
 so the expected data comes from the model and never from the RTL.
 
@@ -89,7 +90,8 @@ clock and executes the slots in slot order. A read beat is driven in the third
 ``clk_vault`` cycle after the command beat, in command order, with the
 command's 24 tag bits. Read slots carry their data, and write and empty slots
 carry zero. The upper half of a 4-byte read lane carries the inverted element,
-which the unit must ignore.
+which the unit must ignore. While ``vault_rd_valid`` is low, ``vault_rd_data``
+and ``vault_rd_tag`` carry new random values at every ``clk_vault`` edge.
 
 The model follows the controller duty of the interface specification, section
 9.3. It executes the command beats of the first three ``clk_vault`` edges after
@@ -153,7 +155,10 @@ indexed descriptor, or by preload when they are large.
 ============================
 
 The request driver offers the beats of the stream in order and holds valid and
-data until each is taken. Random gaps on ``link_req_valid`` and random stalls on
+data until each is taken. While no beat is offered, ``link_req_data`` and
+``link_req_last`` carry random values from a generator of their own, so a beat
+captured without ``link_req_valid`` shows as wrong data and the gap and stall
+sequence of a run does not change. Random gaps on ``link_req_valid`` and random stalls on
 ``link_rsp_ready`` come from a generator seeded by ``+seed`` (1 by default), at
 the rates that the run's setup markers give. A stall can be held for a
 given number of ``clk_link`` cycles, which backs the return ports of every
@@ -240,6 +245,27 @@ random mix of gathers and scatters under a random interleave and busy time.
              ``rst_vaultN_n``                1 to 4, with the divided clocks running
    ========= =============================== ==================================================
 
+After every release of ``rst_core_n``, at power-on and at each later core
+reset, the testbench times every rising edge of ``clk_link_out`` and of
+``clk_vault0_out`` to ``clk_vault3_out`` against ``clk_core``. Edge 0 is the
+``clk_core`` rising edge at which ``rst_core_n`` is first sampled high. The edge
+numbers measured on the RTL, which every run now requires, are listed below.
+Any other number fails the run. Edges while ``rst_core_n`` is low are not
+checked.
+
+.. table::
+
+   ============================== ============== ===================================
+   Clock                          First edge     Later edges
+   ============================== ============== ===================================
+   ``clk_link_out``               5              7, 9, 11 and every second edge on
+   ``clk_vault0_out`` to ``3``    5              9, 13, 17 and every fourth edge on
+   ============================== ============== ===================================
+
+In a simulation without delays a divided clock rises in the same time step as
+the ``clk_core`` edge that makes it. Its edge is therefore numbered from the
+time since edge 0 and not from the order of events in that step.
+
 The runs of single resets are aligned as well. In reset_vault, vault N is reset
 first at offset N + 1, and in reset_link the two resets fall at offsets 1 and
 2. The core reset alone is not aligned, because its assertion offsets are
@@ -265,14 +291,19 @@ reset_vault. The runs are listed below.
                   2^34, reserved opcodes and count 0, a random mix, and a gather of two
                   8-byte elements whose second is the last one in vault 1
    indexed        Indexed gathers and scatters with 4- and 8-byte indices, large
-                  indices that wrap, index words returned by four vaults at once, and
-                  element 0 in vault 0 with every later element in vault 1
+                  indices that wrap, index words returned by four vaults at once,
+                  element 0 in vault 0 with every later element in vault 1, index
+                  words of vaults 0 and 2 held back by busy banks at 8- and 16-byte
+                  interleave, and index words reused by descriptors back to back
    config         Configuration beats between queued descriptors, including an
                   indexed gather followed by a new interleave, scatters and gathers
                   under different interleaves, clamped values
    interleave64   Gathers at 64-byte interleave with a data check and a rate figure
    busy           Busy times 1 to 8, 13 and 63 with bank shifts 3 and 7, on one bank,
-                  two banks and unit stride
+                  two banks and unit stride, then 64 gathered elements and a scatter
+                  of 40 on one bank of vault 0 at busy time 63, around a unit-stride
+                  gather of 2048 elements, under response stalls of 400 clk_link
+                  cycles
    hotbank        Indexed gather of 65535 4-byte elements, all in bank 0 of their
                   vaults, with half the response cycles stalled
    reset_core     Core reset in mid-traffic, and again while a scatter is being
@@ -281,7 +312,11 @@ reset_vault. The runs are listed below.
                   middle of a scatter packet, in both clk_core cycles of clk_link
    reset_vault    Each vault reset alone in mid-traffic with traffic queued behind it,
                   at four offsets, then each while index fetches are outstanding in
-                  that vault
+                  that vault, then each again while index words of every vault are
+                  returning, with the index vector at each of four word alignments,
+                  and resets of vaults 2 and 3 while the index buffer is full. In the
+                  last two parts every element lies in a vault other than the one
+                  under reset
    reset_all      All resets together at their minimum lengths from a random state,
                   at each of four clk_core offsets against clk_vault0, then the link
                   and vault resets together at the same offsets (section 6)
@@ -290,7 +325,8 @@ reset_vault. The runs are listed below.
                   and an indexed gather, indexed gathers of 1 to 9 elements in
                   different vaults, index words from every partition at 16-byte
                   interleave, stalls of 150 clk_link cycles under a continuous
-                  stream, many elements on one bank
+                  stream, a request bus held back by a full descriptor queue and a
+                  full scatter buffer while it has gaps, many elements on one bank
    ============== =====================================================================
 
 The findings of the design review and the counterexamples of the ordering
@@ -313,8 +349,10 @@ shows as wrong data, a hang or a lost rate.
    Resets alone and together (R6, R9)                 reset_core, reset_link,
                                                       reset_vault, reset_all
    Die-switch bus through a core reset (R10)          every run
+   Divider phase after every core reset (R6, R7)      every run
    Bank spacing for every busy time up to 8 (C1, C2)  busy
-   Credit held while returns are stalled (C3)         ordering
+   Credit held while returns are stalled (C3)         ordering, busy
+   Index write queues under bunched returns (R5)      indexed
    ================================================== ==========================
 
 The lone elements of C5 are reached by the gathers of 1 to 9 elements in
@@ -323,7 +361,18 @@ in ordering. C3 concerns ``req_credit``, which stands for one queue entry and
 return slot (the interface specification, section 11). The stalls of 150
 ``clk_link`` cycles in ordering hold the return ports of every partition while
 the descriptor stream continues, so a credit returned early would overflow a
-return buffer and lose or reorder data.
+return buffer and lose or reorder data. In busy, 64 elements on one bank at a
+busy time of 63 fill the queue of partition 0 with entries that cannot issue,
+so every credit of that partition is in use while the other vaults run. A
+subrequest sent without a credit would overflow the queue itself.
+
+In the last two parts of reset_vault, every element of the indexed gathers
+lies in a vault other than the one under reset. An element may therefore read
+zero only when its index word came from that vault, and a failure marked on
+any other index word fails the run. The index vector is placed at each of the
+four word alignments against the vaults, and the reset is triggered at a
+different point of the vector in each round, so the failed words fall into
+every index slot position and return port.
 
 The hotbank run spreads its elements over bank 0 of all four vaults and sets
 the busy time to 3 (one vault beat). With every element in one bank, or at
@@ -387,6 +436,10 @@ specification leaves a point open.
                                         until every earlier descriptor has completed
    Bank timers across a reset           Forgotten by the controller model once the window
                                         of the core or vault reset has closed
+   Count of the fixed divider phase     Measured on the RTL and required in every run
+                                        (section 6)
+   Inputs while not valid               Random, on the link request bus, the read beat
+                                        and the scan chain inputs
    Upper half of a 4-byte read lane     Driven with the inverted element
    Rate of a stream of descriptors      Stated per descriptor, so the window excludes the
                                         boundary between descriptors
@@ -398,37 +451,38 @@ specification leaves a point open.
 
 The runs were made on the RTL with Verilator 5.046 at ``+period_ns=1`` and
 ``+seed=1``. Their results are listed below. Run times are wall-clock seconds
-on one thread of a loaded machine, 12.6 s for all twelve runs (10.4 s on a
-quieter machine), which leaves a margin of about three times under the 40 s
-that the sign-off allows.
+on one thread of a shared machine, 14.5 s for all twelve runs, which leaves a
+margin of more than two and a half times under the 40 s that the sign-off
+allows.
 
 .. table::
 
    ============== ======= ======= ============== ===========================================
    Run            Time s  Result  Simulated us   Note
    ============== ======= ======= ============== ===========================================
-   workload       1.27    pass    13
-   strided        0.28    pass    3
-   indexed        0.42    pass    5
-   config         0.52    pass    7
-   interleave64   0.23    pass    3
-   busy           1.04    pass    15
-   hotbank        5.88    pass    78             Nearly half of the total time
-   reset_core     0.16    pass    1
-   reset_link     0.16    pass    2
-   reset_vault    0.76    pass    8              22 failed elements, 6 failed scatters
-   reset_all      0.33    pass    3
-   ordering       1.43    pass    17
+   workload       0.73    pass    13
+   strided        0.24    pass    3
+   indexed        1.05    pass    14
+   config         0.49    pass    7
+   interleave64   0.24    pass    3
+   busy           2.47    pass    36
+   hotbank        4.82    pass    78             A third of the total time
+   reset_core     0.11    pass    1
+   reset_link     0.11    pass    2
+   reset_vault    2.06    pass    31             231 failed elements, 6 failed scatters
+   reset_all      0.26    pass    3
+   ordering       1.87    pass    28
    ============== ======= ======= ============== ===========================================
 
 The time limit of each setup marker is at least 20 us and at least two and a
-half times the simulated time of its run. All limits together come to 490 us,
-so a unit that slows down in every run still ends in about 40 s. A unit that
-stops ends on the watchdog after 20,000 cycles, about 1.5 s.
+half times the simulated time of its run. All limits together come to 645 us,
+about 45 s of simulation, so a unit that slows down in every run can pass the
+40 s budget before its limits end it. A unit that stops ends on the watchdog
+after 20,000 cycles, about 1.5 s.
 
 The sign-off bench check (``signoff run signoff/gsu_top.toml --only bench``)
 builds the same testbench with random initial values. It accepted all twelve
-runs and measured 13.9 s of simulation for them.
+runs on the RTL of the committed checkout.
 
 The measured figures are listed below.
 
@@ -453,5 +507,44 @@ input fell. With the exit rule lengthened to 60 edges, they fail on a command
 beat or a request beat taken at the sixth or seventh edge after the clocks
 restart.
 
-The netlist runs, coverage and mutants of the sign-off have not been run on
-this testbench.
+The divider phase check was seen to fail. With the first edge expected at 0,
+every run stops at the first edge of ``clk_link_out`` after the power-on
+reset, and the sign-off mutant that changes the clear value of the
+``clk_link`` divider stops reset_link at that edge.
+
+The mutant check of the sign-off (``signoff run signoff/gsu_top.toml --only
+bench,mutants``) was run on the committed RTL with this testbench. Its results
+are listed below.
+
+.. table::
+
+   ============== ========= ======= ========== ==========
+   Draw           Caught    Bar     Set aside  Equivalent
+   ============== ========= ======= ========== ==========
+   All modules    27 of 30  26      1          0
+   Control logic  20 of 20  14      0          1
+   ============== ========= ======= ========== ==========
+
+Three mutants survive. None of them changes data at the ports in any run, and
+the reason for each is listed below.
+
+.. table::
+
+   ================================== ==========================================================
+   Mutant                             Reason
+   ================================== ==========================================================
+   Credit count bit 0 inverted in     The unit stalls at one credit and so never reaches zero.
+   the send condition of steer_xbar   Only 23 of the 24 queue entries of a partition are used,
+                                      which costs time but never data, and no run depends on
+                                      the 24th entry for its rate
+   Beat capture of link_ingress       The beat register is overwritten while link_req_valid is
+   without link_req_valid             low, with random data in every gap of every run, and no
+                                      run shows the difference at the ports
+   Write clock of index regfile 0     Both ports of the regfile share one clock, so the write
+   inverted                           lands half a cycle early with the same values. The model
+                                      returns unknown data for a read of the word being
+                                      written in either case
+   ================================== ==========================================================
+
+The netlist runs and coverage of the sign-off have not been run on this
+testbench.

@@ -298,7 +298,7 @@ def run_strided(s):
 
 
 def run_indexed(s):
-    s.setup(gap=20, stall=30, limit_us=20)
+    s.setup(gap=20, stall=30, limit_us=40)
     r = s.random
 
     # Indices scattered through the unit, then used
@@ -339,6 +339,32 @@ def run_indexed(s):
     s.indexed_gather(region(11), index_base, len(indices), 8)
     s.indices(index_base + 0x2000, [0] + [2 + 8 * k for k in range(1, 160)], 4, through_unit=False)
     s.indexed_gather(region(11), index_base + 0x2000, 160, 4)
+
+    # Banks of vaults 0 and 2 held busy, so that their index words return in bursts
+    # while those of vaults 1 and 3 return at once
+    for size, shift in ((8, 3), (4, 3), (8, 4)):
+        s.barrier()
+        s.configure(vault_shift=shift, busy=63)
+        index_base = region(64) + 0x10000 * size + 0x1000 * shift
+        count = 256 if size == 8 else 512
+        s.indices(index_base, [r.randrange(0, 1 << 14) for _ in range(count)], size, through_unit=False)
+        s.gather(index_base + 0x100000, 32, 16, 8)
+        s.gather(index_base + 0x100000 + 0x400, 32, 16, 8)
+        s.indexed_gather(region(65), index_base, count, size)
+        s.indexed_gather(region(65) + 0x40000, index_base, count, size)
+        s.indexed_gather(region(65), index_base + 0x200, count // 2, size)
+    s.barrier()
+    s.configure()
+
+    # Index words reused by descriptors back to back, with no barrier between them
+    index_base = region(66)
+    s.indices(index_base, [r.randrange(0, 1 << 12) for _ in range(96)], 8, through_unit=False)
+    for k in range(4):
+        s.indexed_gather(region(67) + 0x1000 * k, index_base + 8 * k, 96 - 4 * k, 8)
+        s.indexed_gather(region(67), index_base, 3 + k, 8)
+    s.indices(index_base + 0x1000, [r.randrange(0, 1 << 12) for _ in range(200)], 4, through_unit=False)
+    for k in range(3):
+        s.indexed_gather(region(67) + 0x800 * k, index_base + 0x1000 + 4 * k, 200 - 8 * k, 4)
 
     # Random mix
     for k in range(30):
@@ -428,6 +454,17 @@ def run_busy(s):
             s.gather(region(21), count, 32 << bank_shift, 8)
             s.gather(region(20), count, 16 << bank_shift, 4)
             s.gather(region(20), 4 * count, 8, 8)
+
+    # Queue credits of partition 0 used up behind one bank, under long response stalls
+    s.barrier()
+    s.configure(busy=63)
+    s.barrier()
+    s.setup(gap=0, stall=2, limit_us=95, stall_edges=400)
+    s.gather(region(62), 64, 512, 8)
+    s.gather(region(63), 2048, 8, 8)
+    s.scatter(region(62) + 0x100000, 40, 512, 8)
+    s.gather(region(62) + 0x100000, 40, 512, 8)
+    s.gather(region(62), 64, 512, 8)
     s.barrier()
     s.configure()
     s.end()
@@ -522,7 +559,7 @@ def run_reset_link(s):
 
 
 def run_reset_vault(s):
-    s.setup(gap=10, stall=20, limit_us=30)
+    s.setup(gap=10, stall=20, limit_us=80)
     r = s.random
     for n in range(4):
         base = region(32 + n)
@@ -563,6 +600,46 @@ def run_reset_vault(s):
         s.indexed_gather(base, index_base, count, 8)
         s.gather(base + 0x240000, 64, 4, 4)
         s.indexed_gather(base + 0x240000, index_base + 0x10000, count, 4)
+
+    # Vault reset while index words of every vault are returning, with the vector at each
+    # word alignment and the reset at several points of it. Every element lies in another
+    # vault, so only an element whose index word came from the vault under reset may fail.
+    for n in range(4):
+        for alignment in range(4):
+            base = region(68 + n) + 0x1000000 * alignment
+            index_base = base + 0x400000 + 8 * alignment
+            offset = (64 * alignment + 16 * n + 8) % 256
+            count = 256
+            others = [v for v in range(4) if v != n]
+            indices = [4 * r.randrange(0, 1 << 12) + r.choice(others) for _ in range(count)]
+            s.indices(index_base, indices, 8, through_unit=False)
+            low = s.model.config.locate(index_base + 8 * offset)[1]
+            s.barrier()
+            s.cut(1 << n)
+            s.reset(reset_vault(n), VAULT_READ_IN_RANGE, vault=n, low=low, high=low + 0x100)
+            s.indexed_gather(base, index_base, count, 8)
+            s.indexed_gather(base + 0x100000, index_base, count, 8)
+            s.barrier()
+            s.cut(0)
+            s.indexed_gather(base, index_base, count, 8)
+
+    # The same with the index buffer full of unread words, behind elements on one bank
+    s.configure(busy=13)
+    for n in (2, 3):
+        base = region(72 + n)
+        index_base = base + 0x400000 + 8 * n
+        count = 600
+        others = [v for v in range(4) if v != n]
+        indices = [64 * r.randrange(0, 1 << 10) + r.choice(others) for _ in range(count)]
+        s.indices(index_base, indices, 8, through_unit=False)
+        s.barrier()
+        s.cut(1 << n)
+        s.reset(reset_vault(n), AFTER_DELAY, delay=700 + 90 * n, align=n)
+        s.indexed_gather(base, index_base, count, 8)
+        s.barrier()
+        s.cut(0)
+        s.indexed_gather(base, index_base, count // 4, 8)
+    s.configure()
     s.end()
 
 
@@ -616,7 +693,7 @@ def run_reset_all(s):
 
 
 def run_ordering(s):
-    s.setup(gap=30, stall=40, limit_us=40)
+    s.setup(gap=30, stall=40, limit_us=70)
     r = s.random
 
     # Scatter, then gather of one address, in many vault and bank pairs
@@ -682,7 +759,20 @@ def run_ordering(s):
         s.gather(region(56) + 0x1000 * k, 256, 8)
         s.gather(region(56) + 0x8000 + 0x1000 * k, 64, 4096 + 8, 8)
     s.barrier()
-    s.setup(gap=30, stall=40, limit_us=40)
+    s.setup(gap=30, stall=40, limit_us=70)
+
+    # Request bus held back by a full descriptor queue and a full scatter buffer, with gaps
+    s.barrier()
+    s.configure(busy=63)
+    for k in range(80):
+        s.gather(region(57) + 0x10000 * k, 1, 8)
+    s.scatter(region(58), 2048, 8, 8)
+    s.gather(region(57), 4, 8, 8)
+    for k in range(24):
+        s.scatter(region(58) + 0x40000 + 512 * k, 3, 8, 8)
+    s.gather(region(58), 2048, 8, 8)
+    s.barrier()
+    s.configure()
 
     # One bank, many elements in order
     s.scatter(region(48), 32, 512, 8)

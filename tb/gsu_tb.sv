@@ -249,6 +249,10 @@ module gsu_tb;
     end
   end
 
+  // Chain inputs carry noise, because shift is never enabled in these runs
+  always @(negedge clk_core)
+    scan_in = 40'({$urandom, $urandom});
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -368,6 +372,76 @@ module gsu_tb;
       while (reset_requests == reset_fired)
         @(posedge clk_core);
       serve_reset(reset_marker);
+    end
+  end
+
+  // ==========================================================================
+  // Divided clock phase
+  // ==========================================================================
+
+  // Divided clock edges are numbered by time from edge 0, the clk_core edge at which rst_core_n
+  // is first seen high, because without delays they rise in the same time step as clk_core.
+  localparam int LINK_FIRST_EDGE  = 5;
+  localparam int VAULT_FIRST_EDGE = 5;
+
+  logic          core_released;
+  realtime       release_time;
+  int            release_count;
+  int            link_edges_seen;
+  int            vault_edges_seen [4];
+
+  initial begin
+    core_released = 1'b0;
+    release_time = 0.0;
+    release_count = 0;
+    link_edges_seen = 0;
+    for (int v = 0; v < 4; v++)
+      vault_edges_seen[v] = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      core_released = 1'b0;
+    else if (!core_released) begin
+      core_released = 1'b1;
+      release_time = $realtime;
+      release_count++;
+      link_edges_seen = 0;
+      for (int v = 0; v < 4; v++)
+        vault_edges_seen[v] = 0;
+    end
+  end
+
+  function automatic int edge_number(realtime now);
+    return int'((now - release_time) / period_ns);
+  endfunction
+
+  task automatic check_phase(string name, int number, int seen, int first, int divide);
+    if (seen < 2)
+      $display("BENCH phase %s edge %0d at clk_core edge %0d after release %0d", name, seen, number,
+               release_count);
+    if (number < first || (number - first) % divide != 0)
+      fail($sformatf("%s rising edge at clk_core edge %0d after the core reset release, expected %0d plus a multiple of %0d",
+                     name, number, first, divide));
+    if (seen == 0 && number != first)
+      fail($sformatf("first %s rising edge at clk_core edge %0d after the core reset release, expected %0d",
+                     name, number, first));
+  endtask
+
+  always @(posedge clk_link_out) begin
+    if (release_count > 0 && core_released) begin
+      check_phase("clk_link_out", edge_number($realtime), link_edges_seen, LINK_FIRST_EDGE, 2);
+      link_edges_seen++;
+    end
+  end
+
+  for (genvar v = 0; v < 4; v++) begin : g_phase
+    always @(posedge clk_vault_out[v]) begin
+      if (release_count > 0 && core_released) begin
+        check_phase($sformatf("clk_vault%0d_out", v), edge_number($realtime), vault_edges_seen[v],
+                    VAULT_FIRST_EDGE, 4);
+        vault_edges_seen[v]++;
+      end
     end
   end
 

@@ -152,6 +152,7 @@ module gsu_tb_link (
   int           figure_count [4];
 
   logic [63:0]  random_state;
+  logic [63:0]  idle_state;
   longint       progress_cycle;
 
   initial begin
@@ -219,6 +220,7 @@ module gsu_tb_link (
       figure_count[f] = 0;
     end
     random_state = 64'h9E3779B97F4A7C15;
+    idle_state = 64'hD1B54A32D192ED03;
   end
 
   task automatic fail(string reason);
@@ -231,6 +233,21 @@ module gsu_tb_link (
     random_state = random_state ^ (random_state >> 7);
     random_state = random_state ^ (random_state << 17);
     return int'(random_state[31:0] % 100);
+  endfunction
+
+  // Idle bus contents, from a generator of their own so that gaps and stalls keep their sequence
+  function automatic logic [63:0] next_idle_word();
+    idle_state = idle_state ^ (idle_state << 13);
+    idle_state = idle_state ^ (idle_state >> 7);
+    idle_state = idle_state ^ (idle_state << 17);
+    return idle_state;
+  endfunction
+
+  function automatic logic [511:0] idle_beat();
+    logic [511:0] beat;
+    for (int k = 0; k < 8; k++)
+      beat[64*k +: 64] = next_idle_word();
+    return beat;
   endfunction
 
   // Record fields
@@ -464,8 +481,10 @@ module gsu_tb_link (
   always @(negedge clk_core) begin
     logic rose;
     logic offer;
-    if (cycle == 0)
+    if (cycle == 0) begin
       random_state = random_state ^ {32'd0, seed};
+      idle_state = idle_state ^ {seed, 32'd0};
+    end
     cycle++;
     rose = link_edge;
     link_edge = 1'b0;
@@ -552,8 +571,8 @@ module gsu_tb_link (
           holding = 1'b1;
         end else begin
           link_req_valid = 1'b0;
-          link_req_data = '0;
-          link_req_last = 1'b0;
+          link_req_data = idle_beat();
+          link_req_last = 1'(next_idle_word() >> 63);
         end
       end
 

@@ -162,6 +162,24 @@ module gsu_tb_vault #(
     $finish;
   endtask
 
+  // Idle read beat contents
+  logic [63:0] idle_state;
+  initial idle_state = 64'h2545F4914F6CDD1D + 64'(VAULT);
+
+  function automatic logic [63:0] next_idle_word();
+    idle_state = idle_state ^ (idle_state << 13);
+    idle_state = idle_state ^ (idle_state >> 7);
+    idle_state = idle_state ^ (idle_state << 17);
+    return idle_state;
+  endfunction
+
+  task automatic drive_idle();
+    rd_valid = 1'b0;
+    for (int k = 0; k < 4; k++)
+      rd_data[64*k +: 64] = next_idle_word();
+    rd_tag = 24'(next_idle_word());
+  endtask
+
   task automatic forget_banks();
     for (int b = 0; b < 16; b++)
       bank_free[b] = 0;
@@ -170,9 +188,7 @@ module gsu_tb_vault #(
   task automatic clear_pipeline();
     stage1_valid = 1'b0;
     stage2_valid = 1'b0;
-    rd_valid = 1'b0;
-    rd_data = '0;
-    rd_tag = '0;
+    drive_idle();
     forget_banks();
   endtask
 
@@ -270,9 +286,13 @@ module gsu_tb_vault #(
       end
 
       // Read beat, three clk_vault cycles after its command
-      rd_valid = stage2_valid;
-      rd_data = stage2_valid ? stage2_data : '0;
-      rd_tag = stage2_valid ? stage2_tag : '0;
+      if (stage2_valid) begin
+        rd_valid = 1'b1;
+        rd_data = stage2_data;
+        rd_tag = stage2_tag;
+      end else begin
+        drive_idle();
+      end
       stage2_valid = stage1_valid;
       stage2_data = stage1_data;
       stage2_tag = stage1_tag;
