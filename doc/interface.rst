@@ -76,9 +76,10 @@ The clocks are listed below.
    ============= ======== ===================================================
 
 After ``rst_core_n`` is released, and after ``scan_mode`` falls, the divided
-clocks start in one fixed phase. The first rising edge of ``clk_link`` and of
-every ``clk_vaultN`` follows one ``clk_core`` rising edge at a fixed count of
-core edges, identical in every simulation and for all five dividers.
+clocks start in one fixed phase, the same for all five dividers. Counting the
+``clk_core`` rising edge at which the released input is first sampled as edge
+0, ``clk_link_out`` first rises at edge 5 and then at every second edge, and
+every ``clk_vaultN_out`` first rises at edge 5 and then at every fourth edge.
 
 Every valid/ready interface transfers a beat at a rising edge of its clock on
 which both valid and ready are high. A source holds valid and data stable until
