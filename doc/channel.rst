@@ -341,6 +341,22 @@ sees the hold on that edge and is then reset on the next two edges, so it
 leaves reset on the third ``clk_vault`` edge after the clear register falls.
 The first command beat is loaded on the fourth.
 
+The vault domain sees no clock edge while the divider is cleared, so after a
+power-up its registers are unknown until the first ``clk_vault`` edge after
+the restart. A port hold register on the core side, ``u_vault_clock/port_hold``,
+forces ``vault_cmd_valid`` and ``vault_cmd_write`` low meanwhile. It is set by
+the clear register and cleared one cycle after the vault hold falls, which is
+before the next ``clk_vault`` edge. In functional mode it rises about ten
+``clk_core`` cycles into a core reset, after the vault domain has loaded empty
+beats on at least two edges, and it falls while the command register still
+holds the empty beat of the reset. It therefore never changes a port in
+operation, and its path to the vault ports carries no timing of its own. The
+path starts on ``clk_core`` and ends at ports timed against ``clk_vault``, so
+the constraints must exclude it from the 1600 ps vault output budget, which
+it can't meet as a one-cycle path. The other command fields are unknown until
+the first ``clk_vault`` edge and are zero from then on, as the empty slot
+requires.
+
 8.2 Vault reset
 ---------------
 
@@ -412,8 +428,9 @@ below.
    ============= ================ ================= ========= ===============
 
 Each queue entry adds about 700 mapped cells and 230 flops, because it also
-adds a return slot and a row of the pair matrices. A depth of 22 comes nearest
-the planned 21,000 instances.
+adds a return slot and a row of the pair matrices. A depth of 22 comes
+nearest the planned 21,000 instances. The port hold of section 8.1 came later
+and adds one flop and nine gates to every row.
 
 A static timing run of the mapped netlist at SS, with ideal clocks and no wire
 load, gives the figures listed below at a depth of 24. The required time is

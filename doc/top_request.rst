@@ -40,9 +40,12 @@ to staging and come back to address_gen in arrival order.
 Every unit except the link capture registers in link_ingress runs on
 ``clk_core`` and is reset by ``core_rst``. The clock gates are
 ``gsu_clock_gate`` instances with ``test_enable`` on ``scan_en``. They gate the
+link capture register and the three beat FIFO entries of link_ingress, the
 descriptor output register of descriptor_queue, the descriptor registers of
-descriptor_engine and the job registers of address_gen, which load once for
-each descriptor.
+descriptor_engine, the write queue entries and holding registers of
+index_buffer, and the job and lane registers of address_gen. The capture
+register's gate is on ``clk_link_tree`` and every other gate is on
+``clk_core``.
 
 2 Normal operation
 ==================
@@ -62,8 +65,10 @@ scatter lines are outstanding. A scatter header sets the number of lines to
 ``ceil(count / 8)`` for 8-byte elements and ``ceil(count / 16)`` for 4-byte
 elements. A header with a reserved opcode, or a descriptor header with a count
 of 0, is not written into the FIFO. A configuration beat has no count field and
-is always written. The FIFO head drives ``header_valid`` or ``scatter_in_valid``
-directly from flops, so one FIFO entry can leave every ``clk_core`` cycle.
+is always written. Each entry loads through its own clock gate and stays in
+place until it is read. One-hot write and read pointers select the entry, and
+the head reaches ``header_data`` and ``scatter_in_data`` through a three-way
+AND-OR. One entry can leave every ``clk_core`` cycle.
 
 ``link_req_ready`` is loaded on each ``clk_link`` edge from a ``clk_core``
 register that is high when the FIFO will hold at most one entry after the
@@ -71,7 +76,8 @@ current edge. When that register falls, two more beats can still arrive, one
 already in the capture register and one admitted by the previous ready. The
 third entry holds the last of these, so no beat is lost. With the FIFO emptied
 every cycle, the ready stays high and the link runs at one beat per
-``clk_link`` cycle.
+``clk_link`` cycle. ``gsu_top`` also holds the port low during a core reset,
+as described in the response side chapter, section 1.
 
 2.2 Descriptor queue
 --------------------
@@ -144,6 +150,10 @@ group holds element ``i + k`` at ``base + (i + k) * stride``, formed as the
 running address plus k times the stride. The four stride multiples are
 computed once when the job is taken.
 
+A scatter line is turned by the group's first element before it reaches the
+lanes. The rotate takes its largest step first, so each later step builds only
+the chunks that the four lanes can still reach.
+
 An indexed job reads the index words in slot order, up to two a cycle, one
 from each regfile. An 8-byte index gives one element for each word and a
 4-byte index gives two. The lane address is ``base + index * size``, and an
@@ -161,7 +171,10 @@ below the element size are cleared in steer_xbar.
 Slot s is kept in word ``s / 2`` of the even regfile for even s and of the odd
 regfile for odd s. Each regfile sits behind a 7-entry write queue that takes
 up to four returns a cycle and writes one word a cycle into the regfile. A
-present bit and a failed bit are kept in flops for each slot.
+present bit and a failed bit are kept in flops for each slot. Every slot
+lookup, whether for a return, a take or the head, goes through a predecoded
+one-hot select of 256 bits and an AND-OR. The select of the read pointer,
+shifted by one, serves the second head slot.
 
 address_gen sees the next two slots on ``head_present``, which is registered
 and already includes the returns captured in the same cycle. When it takes a
@@ -173,11 +186,21 @@ are copied into holding registers and shown again.
 
 The write queue depth follows from the pause rule. ``index_ret_pause`` is a
 register that rises in the cycle after a queue passes one entry, and
-pack_xbar drives ``rsp_ready`` from it with no further register. A queue that
-holds one entry can therefore take four returns in the cycle that raises the
-pause and four more in the cycle after, while it drains one word in each. The
-queue must hold 1 + 2 x 3 = 7 entries. The queues always drain into reserved
-words, so the pause can't deadlock.
+pack_xbar drives ``rsp_ready`` from it through one inverter, with no further
+register and no reset term. The pause window is therefore one cycle. Returns
+taken at the edge that raises the pause are still written, one cycle later,
+and none is taken after it. A queue that holds one entry can take four
+returns in the cycle that raises the pause and four more in the cycle after,
+while it drains one word in each. The queue must hold 1 + 2 x 3 = 7 entries.
+The queues always drain into reserved words, so the pause can't deadlock.
+
+The ``rsp_ready`` path crosses the strip from the index buffer at its centre
+to all four partitions. With the figures of the clocking chapter, section 9,
+it takes about 70 ps for the pause register, 15 ps for the inverter, 288 ps
+for the 240 um wire to partition 0 and 30 ps for the fan-out to four pins,
+about 400 ps in all. The partition input budget of 600 ps leaves about 200 ps
+of margin, so the path is not registered. A register at the return ports would
+widen the window to two cycles and the queues to 1 + 3 x 3 = 10 entries.
 
 2.7 Steering
 ------------
@@ -526,31 +549,49 @@ each cycle of a crossing were not run in this testbench.
 Synthesis in Yosys gives the cell counts below, with flops included and the
 SRAMs as black boxes. Each unit is read alone, flattened, mapped to the RVT
 cells of the slow corner and passed through ABC with a 1 ns target. The first
-column is the RTL before the changes of sections 2.6 and 2.7, the second is
-the current RTL. All figures are estimates until the flow has timed the top.
+column is the RTL before the changes listed after the table, the second is the
+current RTL. All figures are estimates until the flow has timed the top.
 
 .. table::
 
    ================== ============== ============== ===========
    Unit               Cells before   Cells now      Flops now
    ================== ============== ============== ===========
-   link_ingress       5,835          5,848          2,071
+   link_ingress       5,848          2,807          2,077
    config_regs        67             67             15
    descriptor_queue   588            588            249
-   descriptor_engine  616            610            194
-   index_buffer       27,381         12,403         1,704
-   address_gen        7,177          6,730          621
-   steer_xbar         16,345         5,295          1,280
-   Request side       58,009         31,541         6,134
+   descriptor_engine  610            610            194
+   index_buffer       12,403         10,421         1,704
+   address_gen        6,730          5,330          621
+   steer_xbar         5,295          5,295          1,280
+   Request side       31,541         25,118         6,140
    ================== ============== ============== ===========
 
-The index write queues shrank from 16 to 7 entries once ``rsp_ready`` was
-driven from the registered pause (section 2.6), and each entry now loads
-through its own clock gate from an AND-OR of the four returns. The skid FIFOs of steer_xbar,
-which took four writes a cycle into five entries for each partition, were
-replaced by two group registers (section 2.7), with no loss of rate in any
-testbench run. address_gen turns the scatter line once instead of selecting
-each lane's element separately.
+The savings come from the changes listed below, measured one after another in
+the same synthesis.
+
+.. table::
+
+   ============================================================ ===============
+   Change                                                       Cells saved
+   ============================================================ ===============
+   Beat FIFO entries of link_ingress held in place behind       1,521
+   clock gates, read through a one-hot pointer, instead of a
+   shifting FIFO
+   Link capture register of link_ingress behind a clock gate    1,520
+   on ``clk_link_tree``
+   Index buffer slot lookups through predecoded one-hot          994
+   selects, failed bits sharing the return decode
+   Index buffer failed bits written from an OR of the hits      793
+   Index buffer holding registers behind clock gates            195
+   Line rotate of address_gen with its largest step first       1,062
+   Lane registers of address_gen behind one clock gate          338
+   ============================================================ ===============
+
+Two trials gave no saving and were dropped. A one-hot pick of the steer_xbar
+lane entries grew that unit to 7,312 cells, and a clock gate on its wire stage
+grew it to 6,094, because ABC had already folded the load enable into the
+pick multiplexer.
 
 The index add of cycle 4 runs from the index buffer read data through the
 34-bit adder into the lane registers and is the deepest path on the request

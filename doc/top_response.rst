@@ -42,6 +42,20 @@ ports are wires to the partition pins. The partitions take the port
 ``scan_out[7:0]`` is tied to zero in the RTL and the flow connects the top's
 own chains. ``link_req_last`` is not read.
 
+The link domain sees no clock edge while the dividers are cleared, so after a
+power-up its registers are unknown until the third ``clk_link`` edge after the
+clocks restart. ``gsu_top`` therefore masks ``link_req_ready`` and
+``link_rsp_valid`` with a port hold register on ``clk_core_tree``, and
+``link_rsp_last`` and ``link_rsp_error`` with ``link_rsp_valid``. The hold is
+set in the third cycle of a core reset and cleared one cycle after
+``link_rst_core`` falls. By the time it rises, ``link_rst`` has already forced
+both ports low, and it falls before the next ``clk_link`` edge, at which the
+ports are still low from the reset. It therefore never changes a port in
+operation, and its path to the link ports carries no timing of its own. The
+path starts on ``clk_core`` and ends at a port timed against ``clk_link``, so
+the constraints must exclude it from the link output budget, where it would
+get 40 ps.
+
 2 Return ports
 ==============
 
@@ -57,8 +71,11 @@ is forced to zero at this point.
 the index buffer, and goes to all four partitions with no register of its own.
 While the index buffer pauses, no return is taken from any partition. When the
 pause rises, only the returns taken in the cycle before still reach the index
-buffer, in the first cycle after the rise. ``rsp_ready`` is low during a core
-reset.
+buffer, in the first cycle after the rise. ``rsp_ready`` has no reset term,
+because the path crosses the strip to all four partitions. It is high during a
+core reset, in which the partitions return nothing. The request side chapter,
+section 2.6, derives the queue depth from this one-cycle window and the path
+delay of about 400 ps against the 600 ps partition input budget.
 
 Returns of data elements are never stopped by the staging FIFOs. Every element
 that a partition returns has a record in the order FIFO of link_egress until
@@ -83,7 +100,8 @@ port budget below, and the FIFO holds 256 elements for either size.
 Each FIFO has a holding register for one element and an error bit for each
 element. The error bits are held in a flop array of 128 by 2 bits beside the
 FIFO, because a failed element reads as zero and cannot be told apart by its
-data.
+data. The array is read through a decoded read pointer and an AND-OR. The
+holding register loads through its own clock gate.
 
 An element is routed by the rules listed below. The read-ahead is the
 eight-element buffer of that vault in link_egress (section 4.3). Its room is
@@ -163,13 +181,16 @@ returns end, so no access waits forever.
 The order FIFO holds 256 element order records of 3 bits (vault and last
 mark). Record n is stored in bank n mod 4, so four records can be written and
 four read in every cycle. The two rows at the head are copied in a window
-register that the merge reads. ``order_ready`` is a register that is high when
-at least four records are free after the current edge.
+register that the merge reads. The row two past the head, which refills the
+window, is read through a one-hot row pointer that moves with the head.
+``order_ready`` is a register that is high when at least four records are
+free after the current edge.
 
 The depth covers the time from steering to the merge at four elements a
 cycle. With a round trip of up to 64 ``clk_core`` cycles, 256 records keep the
-four vaults busy. The measured round trip of the partitions is not yet known,
-and the depth will be reviewed against it.
+four vaults busy. With 128 records the workload run still measured
+32.00 GB/s in both directions, but the busy-bank run took 5% and the indexed
+run 3% more cycles, so the depth stays at 256.
 
 ``order_write`` is not stored. The direction of every element follows from its
 response record.
@@ -178,9 +199,11 @@ response record.
 ------------------------
 
 The response record FIFO holds 16 records of opcode, size, count and discard
-bit. ``resp_ready`` is a register that is high while a record is free after the
-current edge. A descriptor is loaded from the head of this FIFO when the
-previous one has ended, which costs one cycle between descriptors.
+bit. Each record loads through its own clock gate, and the head record is read
+through a decoded head pointer. ``resp_ready`` is a register that is high while
+a record is free after the current edge. A descriptor is loaded from the head
+of this FIFO when the previous one has ended, which costs one cycle between
+descriptors.
 
 4.3 Read-ahead
 --------------
@@ -190,7 +213,9 @@ with the error bit of each. staging fills it with up to two elements a cycle
 and the merge takes up to two a cycle from its head. Element n of the
 read-ahead is kept in half n mod 2, so the two elements of a push or of a
 take always lie in different halves. Each entry is loaded through its own
-clock gate.
+clock gate. Each merge lane takes its element from the eight half heads of the
+four vaults through one AND-OR under a one-hot select, which combines the
+choice of vault with the choice of first or second element.
 
 4.4 Merge
 ---------
@@ -252,8 +277,9 @@ The behaviour of the path under each reset is listed below.
    Reset              Response path
    ================== ==========================================================
    Core reset         Every FIFO, the scatter buffer, the read-ahead and both
-                      line entries are emptied. ``rsp_ready``, ``order_ready``,
-                      ``resp_ready`` and ``scatter_in_ready`` are low
+                      line entries are emptied. ``order_ready``,
+                      ``resp_ready`` and ``scatter_in_ready`` are low, and the
+                      link control ports are held low (section 1)
    Link reset alone   The scatter buffer and its registers are emptied. Both
                       line entries and the partly sent line are dropped. Every
                       response record held, and every record received while
@@ -309,6 +335,10 @@ The interface specification leaves the points listed below to the design.
                                          ``link_rst`` rises
    Responses between link reset and      Every response record received while
    its release                           ``link_rst_core`` is high is discarded
+   ``link_rsp_last`` and                 Low whenever ``link_rsp_valid`` is low
+   ``link_rsp_error`` between lines
+   Link control ports from power-up      Low from the third cycle of the first core reset,
+                                         although the link domain has seen no clock edge
    ===================================== ===================================================
 
 8 Size
@@ -321,17 +351,38 @@ estimates.
 
 .. table::
 
-   ============== ========= ======= ====================================================
-   Unit           Cells     Flops   Main contents
-   ============== ========= ======= ====================================================
-   pack_xbar      833       304     Four return port registers
-   staging        10,182    2,438   Error bit arrays (1,024), scatter line registers
-                                    (1,024)
-   link_egress    19,649    5,218   Read-ahead (2,080), line entries and link register
-                                    (1,539), order FIFO (792)
-   ============== ========= ======= ====================================================
+   ============== ============= ========== ======= ====================================================
+   Unit           Cells before  Cells now  Flops   Main contents
+   ============== ============= ========== ======= ====================================================
+   pack_xbar      833           834        304     Four return port registers
+   staging        10,182        9,224      2,438   Error bit arrays (1,024), scatter line registers
+                                                   (1,024)
+   link_egress    19,649        17,393     5,278   Read-ahead (2,080), line entries and link register
+                                                   (1,539), order FIFO (856)
+   ============== ============= ========== ======= ====================================================
 
-The read-ahead and the order FIFO, with their read multiplexers, account for
-most of link_egress. Each read-ahead half reads its head through a decoded row
-select. With the zero fill of section 4.4 this brought link_egress from 22,170
-to 19,649 cells in the same synthesis.
+The savings come from the changes listed below, measured one after another in
+the same synthesis.
+
+.. table::
+
+   ============================================================ ===============
+   Change                                                       Cells saved
+   ============================================================ ===============
+   Merge lanes of link_egress selecting among the eight half    826
+   heads under a one-hot select
+   Window refill of the order FIFO through a one-hot row        488
+   pointer
+   Response record FIFO read through a decoded head pointer     207
+   Response record rows behind clock gates                      735
+   Error bit arrays of staging read through a decoded pointer   397
+   Holding registers of staging behind clock gates              561
+   ============================================================ ===============
+
+A rotate of the four merge lanes into the line chunks, in place of the
+per-chunk AND-OR, was tried and dropped. The zero fill then needs its own AND
+on every chunk, and the unit did not shrink.
+
+With the request side chapter, section 7, the top's own logic comes to about
+53,200 cells, down from 62,800. The link port hold in ``gsu_top`` adds three
+flops and about six gates.

@@ -69,6 +69,9 @@ module gsu_channel #(
   logic [1:0]                  vault_phase;
   logic                        vault_reset;
   logic                        vault_down;
+  logic                        port_hold;
+  logic [3:0]                  command_valid;
+  logic [3:0]                  command_write;
 
   logic                        request_valid;
   logic                        request_write;
@@ -127,7 +130,8 @@ module gsu_channel #(
     .vault_domain_clock (vault_clock),
     .vault_phase        (vault_phase),
     .vault_reset        (vault_reset),
-    .vault_down         (vault_down)
+    .vault_down         (vault_down),
+    .port_hold          (port_hold)
   );
 
   // Input register
@@ -244,8 +248,8 @@ module gsu_channel #(
     .unpack_valid    (unpack_valid),
     .unpack_slot     (unpack_slot),
     .unpack_data     (unpack_data),
-    .vault_cmd_valid (vault_cmd_valid),
-    .vault_cmd_write (vault_cmd_write),
+    .vault_cmd_valid (command_valid),
+    .vault_cmd_write (command_write),
     .vault_cmd_size  (vault_cmd_size),
     .vault_cmd_addr  (vault_cmd_addr),
     .vault_cmd_tag   (vault_cmd_tag),
@@ -255,6 +259,9 @@ module gsu_channel #(
     .vault_rd_data   (vault_rd_data),
     .vault_rd_tag    (vault_rd_tag)
   );
+
+  assign vault_cmd_valid = command_valid & {4{!port_hold}};
+  assign vault_cmd_write = command_write & {4{!port_hold}};
 
   // Returns
   return_buffer #(

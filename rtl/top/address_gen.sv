@@ -272,13 +272,15 @@ module address_gen
 
   // Line rotate
   // The line is turned once so that the group's first element sits in lane
-  // 0, which is cheaper than a separate element mux for each lane.
+  // 0, which is cheaper than a separate element mux for each lane. The
+  // largest step goes first, so each later step only builds the chunks that
+  // the lanes can still reach.
   assign data_start    = active_indexed ? stage3_position : line_position;
   assign rotate_amount = active_size ? {data_start[2:0], 1'b0} : data_start;
 
   always_comb begin
     line_rotated = scatter_out_data;
-    for (int stage = 0; stage < 4; stage++) begin
+    for (int stage = 3; stage >= 0; stage--) begin
       if (rotate_amount[stage]) begin
         line_rotated = 512'({line_rotated, line_rotated} >> (32 << stage));
       end
@@ -332,8 +334,17 @@ module address_gen
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lane_ready && element_load) begin
+  logic lane_clk;
+
+  gsu_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_ready && (element_load || fetch_load)),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    if (element_load) begin
       lane_write <= active_write;
       lane_size  <= active_size;
       lane_index <= 1'b0;
@@ -344,7 +355,7 @@ module address_gen
         lane_data[64*k +: 64] <= (active_write && !active_stale) ? lane_line_data[k] : 64'd0;
         lane_tag[8*k +: 8]    <= 8'd0;
       end
-    end else if (lane_ready && fetch_load) begin
+    end else begin
       lane_write <= 1'b0;
       lane_size  <= 1'b1;
       lane_index <= 1'b1;

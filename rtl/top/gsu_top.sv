@@ -123,6 +123,22 @@ module gsu_top
     .link_phase    (link_phase)
   );
 
+  // Link port hold
+  // Holds the link control ports low through a core reset, because the link
+  // domain gets no clock edge until the dividers restart and starts unknown.
+  // It rises no earlier than link_rst and falls before the next clk_link
+  // edge, so in operation it never changes a port.
+  logic [1:0] core_reset_age;
+  logic       link_port_hold;
+
+  always_ff @(posedge clk_core_tree) begin
+    core_reset_age <= {core_reset_age[0], core_rst};
+  end
+
+  always_ff @(posedge clk_core_tree) begin
+    link_port_hold <= (core_rst & core_reset_age[1]) | (link_port_hold & link_rst_core);
+  end
+
   dsw_pipe u_dsw_pipe (
     .clk     (clk_core_tree),
     .dsw_in  (dsw_in),
@@ -204,6 +220,8 @@ module gsu_top
   logic [255:0] lane_data;
   logic [31:0]  lane_tag;
 
+  logic         ingress_ready;
+
   logic         address_gen_idle;
   logic         steer_idle;
 
@@ -231,8 +249,9 @@ module gsu_top
     .link_rst         (link_rst),
     .link_rst_core    (link_rst_core),
     .link_phase       (link_phase),
+    .scan_en          (scan_en),
     .link_req_valid   (link_req_valid),
-    .link_req_ready   (link_req_ready),
+    .link_req_ready   (ingress_ready),
     .link_req_data    (link_req_data),
     .header_valid     (header_valid),
     .header_ready     (header_ready),
@@ -412,6 +431,10 @@ module gsu_top
   logic [3:0]   element_error;
   logic [255:0] element_data;
 
+  logic         egress_valid;
+  logic         egress_last;
+  logic         egress_error;
+
   logic [15:0]  ahead_fill;
   logic [7:0]   ahead_push;
   logic [7:0]   ahead_error;
@@ -480,12 +503,18 @@ module gsu_top
     .ahead_push     (ahead_push),
     .ahead_error    (ahead_error),
     .ahead_data     (ahead_data),
-    .link_rsp_valid (link_rsp_valid),
+    .link_rsp_valid (egress_valid),
     .link_rsp_ready (link_rsp_ready),
     .link_rsp_data  (link_rsp_data),
-    .link_rsp_last  (link_rsp_last),
-    .link_rsp_error (link_rsp_error)
+    .link_rsp_last  (egress_last),
+    .link_rsp_error (egress_error)
   );
+
+  // Link control ports
+  assign link_req_ready = ingress_ready & !link_port_hold;
+  assign link_rsp_valid = egress_valid & !link_port_hold;
+  assign link_rsp_last  = egress_last & link_rsp_valid;
+  assign link_rsp_error = egress_error & link_rsp_valid;
 
   // ==========================================================================
   // Partitions

@@ -41,6 +41,22 @@ module index_buffer (
     end
   end
 
+  // Slot decodes
+  // Every slot lookup goes through a predecoded one-hot select and an AND-OR,
+  // and the second head slot uses the first slot's select shifted by one.
+  function automatic logic [255:0] slot_decode(input logic [7:0] slot);
+    logic [15:0] low;
+    logic [15:0] high;
+
+    for (int i = 0; i < 16; i++) begin
+      low[i]  = slot[3:0] == 4'(i);
+      high[i] = slot[7:4] == 4'(i);
+    end
+    for (int x = 0; x < 256; x++) begin
+      slot_decode[x] = low[x % 16] & high[x / 16];
+    end
+  endfunction
+
   // Word state
   // One present and one failed bit for each slot, kept in flops beside the
   // regfiles.
@@ -49,28 +65,32 @@ module index_buffer (
   logic [7:0]   read_pointer;
   logic [7:0]   take_slot [2];
   logic [1:0]   take_count;
+  logic [255:0] return_hit [RETURNS];
+  logic [255:0] pointer_select;
+  logic [255:0] captured;
+  logic [255:0] released;
 
   assign take_slot[0] = read_pointer;
   assign take_slot[1] = read_pointer + 8'd1;
   assign take_count   = {1'b0, read_take[0]} + {1'b0, read_take[1]};
+
+  always_comb begin
+    pointer_select = slot_decode(read_pointer);
+    captured       = '0;
+    for (int r = 0; r < RETURNS; r++) begin
+      return_hit[r] = slot_decode(return_slot[r]) & {256{index_ret_valid[r]}};
+      captured      = captured | return_hit[r];
+    end
+    released = ({256{read_take[0]}} & pointer_select) |
+               ({256{read_take[1]}} & {pointer_select[254:0], pointer_select[255]});
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       present      <= '0;
       read_pointer <= '0;
     end else begin
-      for (int x = 0; x < 256; x++) begin
-        logic captured;
-        captured = 1'b0;
-        for (int r = 0; r < RETURNS; r++) begin
-          captured = captured || (index_ret_valid[r] && (return_slot[r] == 8'(x)));
-        end
-        if (captured) begin
-          present[x] <= 1'b1;
-        end else if ((read_take[0] && (take_slot[0] == 8'(x))) || (read_take[1] && (take_slot[1] == 8'(x)))) begin
-          present[x] <= 1'b0;
-        end
-      end
+      present <= captured | (present & ~released);
       if (read_take[1]) begin
         read_pointer <= take_slot[1] + 8'd1;
       end else if (read_take[0]) begin
@@ -79,10 +99,21 @@ module index_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // No two returns of one cycle carry the same slot, so the error bits of
+  // the hits are simply ORed.
+  logic [255:0] failed_input;
+
+  always_comb begin
+    failed_input = '0;
     for (int r = 0; r < RETURNS; r++) begin
-      if (index_ret_valid[r]) begin
-        failed[return_slot[r]] <= index_ret_error[r];
+      failed_input = failed_input | (return_hit[r] & {256{index_ret_error[r]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 256; x++) begin
+      if (captured[x]) begin
+        failed[x] <= failed_input[x];
       end
     end
   end
@@ -93,14 +124,25 @@ module index_buffer (
   // off the 256-way lookup.
   logic [3:0] candidate;
   logic [1:0] head_present_next;
+  logic [1:0] failed_next;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       logic [7:0] slot;
+
       slot         = read_pointer + 8'(c);
-      candidate[c] = present[slot];
+      candidate[c] = 1'b0;
+      for (int x = 0; x < 256; x++) begin
+        candidate[c] = candidate[c] | (pointer_select[x] & present[(x + c) % 256]);
+      end
       for (int r = 0; r < RETURNS; r++) begin
         candidate[c] = candidate[c] || (index_ret_valid[r] && (return_slot[r] == slot));
+      end
+    end
+    for (int c = 0; c < 2; c++) begin
+      failed_next[c] = 1'b0;
+      for (int x = 0; x < 256; x++) begin
+        failed_next[c] = failed_next[c] | (pointer_select[x] & failed[(x + c) % 256]);
       end
     end
     case (take_count)
@@ -274,13 +316,21 @@ module index_buffer (
     // Held words
     // The regfile output lasts one cycle, so a word that address_gen can't
     // use yet is copied here and shown again.
-    always_ff @(posedge clk) begin
-      if (read_hold) begin
-        held_word[b] <= bank_data[b];
-      end else if (bank_take[b] && queue_hit[b]) begin
-        held_word[b] <= queue_hit_word[b];
-      end
+    logic        held_clk;
+    logic [63:0] held;
+
+    gsu_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (read_hold || (bank_take[b] && queue_hit[b])),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held <= read_hold ? bank_data[b] : queue_hit_word[b];
     end
+
+    assign held_word[b] = held;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -308,8 +358,7 @@ module index_buffer (
 
   always_ff @(posedge clk) begin
     if (!read_hold) begin
-      read_error[0] <= failed[take_slot[0]];
-      read_error[1] <= failed[take_slot[1]];
+      read_error <= failed_next;
     end
   end
 

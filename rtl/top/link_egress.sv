@@ -109,6 +109,29 @@ module link_egress
     end
   end
 
+  // Refill row
+  // The row two past the head is read through a one-hot row pointer, which
+  // moves by at most one row in a cycle.
+  logic [ORDER_ROWS-1:0] refill_row;
+  logic [2:0]            refill_record [4];
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      refill_row <= ORDER_ROWS'(4);
+    end else if (row_advance) begin
+      refill_row <= {refill_row[ORDER_ROWS-2:0], refill_row[ORDER_ROWS-1]};
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      refill_record[b] = '0;
+      for (int r = 0; r < ORDER_ROWS; r++) begin
+        refill_record[b] = refill_record[b] | ({3{refill_row[r]}} & order_store[b][r]);
+      end
+    end
+  end
+
   // Head window
   // A record written in this cycle to a row of the window is taken into the
   // window as well, because the window copied that row earlier.
@@ -124,7 +147,7 @@ module link_egress
         end else if (j == 0) begin
           kept = window[4 + b];
         end else begin
-          kept = order_store[b][head_row + 6'd2];
+          kept = refill_record[b];
         end
         window_next[4*j + b] = (bank_write[b] && (bank_row[b] == row)) ? bank_record[b] : kept;
       end
@@ -163,15 +186,53 @@ module link_egress
   logic [4:0]            resp_fill_next;
   logic                  resp_push;
 
+  logic [3:0]            head_opcode;
+  logic                  head_size;
+  logic [15:0]           head_count;
+  logic                  head_discard;
+
   assign resp_push      = resp_valid && resp_ready;
   assign resp_fill_next = resp_fill + 5'(resp_push) - 5'(resp_load);
 
-  always_ff @(posedge clk_core) begin
-    if (resp_push) begin
-      resp_store_opcode[resp_tail] <= resp_opcode;
-      resp_store_size[resp_tail]   <= resp_size;
-      resp_store_count[resp_tail]  <= resp_count;
+  // Head record, read through a decoded head pointer
+  always_comb begin
+    head_opcode  = '0;
+    head_size    = 1'b0;
+    head_count   = '0;
+    head_discard = 1'b0;
+    for (int i = 0; i < RESP_DEPTH; i++) begin
+      logic chosen;
+
+      chosen       = resp_head == 4'(i);
+      head_opcode  = head_opcode | ({4{chosen}} & resp_store_opcode[i]);
+      head_size    = head_size | (chosen & resp_store_size[i]);
+      head_count   = head_count | ({16{chosen}} & resp_store_count[i]);
+      head_discard = head_discard | (chosen & resp_store_discard[i]);
     end
+  end
+
+  for (genvar i = 0; i < RESP_DEPTH; i++) begin : g_record
+    logic        record_clk;
+    logic [3:0]  opcode_held;
+    logic        size_held;
+    logic [15:0] count_held;
+
+    gsu_clock_gate u_record_gate (
+      .clk         (clk_core),
+      .enable      (resp_push && (resp_tail == 4'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      opcode_held <= resp_opcode;
+      size_held   <= resp_size;
+      count_held  <= resp_count;
+    end
+
+    assign resp_store_opcode[i] = opcode_held;
+    assign resp_store_size[i]   = size_held;
+    assign resp_store_count[i]  = count_held;
   end
 
   // Every record held when the link domain enters reset, or received while
@@ -211,8 +272,7 @@ module link_egress
   logic [3:0]  ahead_count [VAULTS];
   logic [2:0]  ahead_head [VAULTS];
   logic [2:0]  ahead_tail [VAULTS];
-  logic [64:0] ahead_first [VAULTS];
-  logic [64:0] ahead_second [VAULTS];
+  logic [64:0] ahead_half [VAULTS][2];
 
   for (genvar w = 0; w < VAULTS; w++) begin : g_ahead
 
@@ -280,8 +340,8 @@ module link_egress
       end
     end
 
-    assign ahead_first[w]  = ahead_head[w][0] ? half_head[1] : half_head[0];
-    assign ahead_second[w] = ahead_head[w][0] ? half_head[0] : half_head[1];
+    assign ahead_half[w][0] = half_head[0];
+    assign ahead_half[w][1] = half_head[1];
 
     always_ff @(posedge clk_core) begin
       if (core_rst) begin
@@ -376,7 +436,23 @@ module link_egress
       lane_ready[k] = ((lane_rank[k] == 2'd0) && (count != 4'd0)) ||
                       ((lane_rank[k] == 2'd1) && (count >= 4'd2));
       lane_room[k]  = !writes_line || ((5'(line_position) + 5'(k)) < line_elements);
-      lane_element[k] = lane_rank[k][0] ? ahead_second[lane_vault[k]] : ahead_first[lane_vault[k]];
+    end
+  end
+
+  // Lane elements
+  // Each lane ORs the eight half heads under a one-hot select, so the
+  // vault choice and the first or second choice make one AND-OR level.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      lane_element[k] = '0;
+      for (int w = 0; w < VAULTS; w++) begin
+        for (int h = 0; h < 2; h++) begin
+          logic chosen;
+
+          chosen          = (lane_vault[k] == 2'(w)) && ((ahead_head[w][0] ^ lane_rank[k][0]) == 1'(h));
+          lane_element[k] = lane_element[k] | ({65{chosen}} & ahead_half[w][h]);
+        end
+      end
     end
   end
 
@@ -434,7 +510,7 @@ module link_egress
       line_credit <= line_credit - 2'(credit_take) + 2'(line_pop);
       if (resp_load) begin
         active         <= 1'b1;
-        active_discard <= resp_store_discard[resp_head];
+        active_discard <= head_discard;
       end else if (took_last) begin
         active         <= 1'b0;
         status_pending <= active_scatter && !active_discard;
@@ -453,11 +529,10 @@ module link_egress
 
   always_ff @(posedge clk_core) begin
     if (resp_load) begin
-      active_opcode  <= resp_store_opcode[resp_head];
-      active_size    <= resp_store_size[resp_head];
-      active_count   <= resp_store_count[resp_head];
-      active_scatter <= (resp_store_opcode[resp_head] == OP_SCATTER_STRIDED) ||
-                        (resp_store_opcode[resp_head] == OP_SCATTER_INDEXED);
+      active_opcode  <= head_opcode;
+      active_size    <= head_size;
+      active_count   <= head_count;
+      active_scatter <= (head_opcode == OP_SCATTER_STRIDED) || (head_opcode == OP_SCATTER_INDEXED);
     end
   end
 

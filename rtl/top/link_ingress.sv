@@ -11,6 +11,7 @@ module link_ingress
   input  logic         link_rst,
   input  logic         link_rst_core,
   input  logic         link_phase,
+  input  logic         scan_en,
 
   input  logic         link_req_valid,
   output logic         link_req_ready,
@@ -45,10 +46,17 @@ module link_ingress
     end
   end
 
-  always_ff @(posedge clk_link_tree) begin
-    if (link_req_valid && link_req_ready) begin
-      link_beat_data <= link_req_data;
-    end
+  logic capture_clk;
+
+  gsu_clock_gate u_capture_gate (
+    .clk         (clk_link_tree),
+    .enable      (link_req_valid && link_req_ready),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    link_beat_data <= link_req_data;
   end
 
   // Packet parse
@@ -103,19 +111,25 @@ module link_ingress
   end
 
   // Beat FIFO
-  // Entry 0 is the head, so the outputs come straight from flops.
+  // Entries stay in place and load through their own clock gates, and the
+  // head is picked by a one-hot read pointer.
   logic [FIFO_DEPTH-1:0] entry_header;
   logic [FIFO_DEPTH-1:0] entry_data;
   logic [511:0]          entry_beat [FIFO_DEPTH];
   logic [FIFO_DEPTH-1:0] entry_valid;
+  logic [FIFO_DEPTH-1:0] read_onehot;
+  logic [FIFO_DEPTH-1:0] write_onehot;
+  logic                  head_header;
+  logic                  head_data;
   logic                  push;
   logic                  pop;
   logic [1:0]            occupancy;
-  logic [1:0]            push_slot;
 
   assign entry_valid = entry_header | entry_data;
+  assign head_header = |(entry_header & read_onehot);
+  assign head_data   = |(entry_data & read_onehot);
   assign push        = capture && (beat_is_data || beat_is_header);
-  assign pop         = (entry_header[0] && header_ready) || (entry_data[0] && scatter_in_ready);
+  assign pop         = (head_header && header_ready) || (head_data && scatter_in_ready);
 
   always_comb begin
     occupancy = 2'd0;
@@ -124,35 +138,56 @@ module link_ingress
     end
   end
 
-  assign push_slot = pop ? occupancy - 2'd1 : occupancy;
-
   always_ff @(posedge clk_core) begin
     if (core_rst || link_rst_core) begin
-      entry_header <= '0;
-      entry_data   <= '0;
+      entry_header  <= '0;
+      entry_data    <= '0;
+      read_onehot   <= FIFO_DEPTH'(1);
+      write_onehot  <= FIFO_DEPTH'(1);
     end else begin
       for (int i = 0; i < FIFO_DEPTH; i++) begin
-        if (push && (push_slot == 2'(i))) begin
+        if (push && write_onehot[i]) begin
           entry_header[i] <= !beat_is_data;
           entry_data[i]   <= beat_is_data;
-        end else if (pop && (i < FIFO_DEPTH - 1)) begin
-          entry_header[i] <= entry_header[(i + 1) % FIFO_DEPTH];
-          entry_data[i]   <= entry_data[(i + 1) % FIFO_DEPTH];
-        end else if (pop) begin
+        end else if (pop && read_onehot[i]) begin
           entry_header[i] <= 1'b0;
           entry_data[i]   <= 1'b0;
         end
       end
+      if (push) begin
+        write_onehot <= {write_onehot[FIFO_DEPTH-2:0], write_onehot[FIFO_DEPTH-1]};
+      end
+      if (pop) begin
+        read_onehot <= {read_onehot[FIFO_DEPTH-2:0], read_onehot[FIFO_DEPTH-1]};
+      end
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
+    logic         entry_clk;
+    logic [511:0] stored;
+
+    gsu_clock_gate u_entry_gate (
+      .clk         (clk_core),
+      .enable      (push && write_onehot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= link_beat_data;
+    end
+
+    assign entry_beat[i] = stored;
+  end
+
+  // Head beat
+  logic [511:0] head_beat;
+
+  always_comb begin
+    head_beat = '0;
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      if (push && (push_slot == 2'(i))) begin
-        entry_beat[i] <= link_beat_data;
-      end else if (pop && (i < FIFO_DEPTH - 1)) begin
-        entry_beat[i] <= entry_beat[(i + 1) % FIFO_DEPTH];
-      end
+      head_beat = head_beat | ({512{read_onehot[i]}} & entry_beat[i]);
     end
   end
 
@@ -179,9 +214,9 @@ module link_ingress
   end
 
   // Outputs
-  assign header_valid     = entry_header[0];
-  assign header_data      = entry_beat[0][161:0];
-  assign scatter_in_valid = entry_data[0];
-  assign scatter_in_data  = entry_beat[0];
+  assign header_valid     = head_header;
+  assign header_data      = head_beat[161:0];
+  assign scatter_in_valid = head_data;
+  assign scatter_in_data  = head_beat;
 
 endmodule

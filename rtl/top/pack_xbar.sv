@@ -39,9 +39,10 @@ module pack_xbar
   // Return port registers
   // The staging FIFO of a vault holds at least as many elements as the
   // order FIFO holds records, so only the index buffer can stop a return.
-  // rsp_ready is driven straight from the registered pause, so no return is
-  // accepted in the cycle after the pause rises.
-  assign rsp_ready = {VAULTS{!index_ret_pause && !rst}};
+  // rsp_ready is the inverted pause register with no other term, because
+  // this path crosses the strip to all four partitions. The partitions
+  // share core_rst and return nothing while it is high.
+  assign rsp_ready = {VAULTS{!index_ret_pause}};
 
   always_ff @(posedge clk) begin
     if (rst) begin

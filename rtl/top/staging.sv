@@ -164,11 +164,18 @@ module staging
     end
 
     // Holding register
-    always_ff @(posedge clk) begin
-      if (hold_load) begin
-        hold_data  <= arrive_data;
-        hold_error <= arrive_error;
-      end
+    logic hold_clk;
+
+    gsu_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (hold_load),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_data  <= arrive_data;
+      hold_error <= arrive_error;
     end
 
     // FIFO pointers
@@ -203,9 +210,28 @@ module staging
       end
     end
 
+    // The read side ORs the rows under a decoded pointer instead of a
+    // 128-way multiplexer.
+    logic [15:0] read_low;
+    logic [7:0]  read_high;
+    logic [1:0]  read_word_error;
+
+    always_comb begin
+      for (int i = 0; i < 16; i++) begin
+        read_low[i] = read_pointer[3:0] == 4'(i);
+      end
+      for (int i = 0; i < 8; i++) begin
+        read_high[i] = read_pointer[6:4] == 3'(i);
+      end
+      read_word_error = '0;
+      for (int i = 0; i < GATHER_WORDS; i++) begin
+        read_word_error = read_word_error | ({2{read_low[i % 16] & read_high[i / 16]}} & word_error[i]);
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (gather_read) begin
-        read_pending_error <= word_error[read_pointer];
+        read_pending_error <= read_word_error;
       end
     end
 
