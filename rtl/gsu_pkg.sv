@@ -6,7 +6,7 @@ package gsu_pkg;
 
   // Sizes
   localparam int VAULTS       = 4;
-  localparam int QUEUE_DEPTH  = 24;
+  localparam int QUEUE_DEPTH  = 26;
   localparam int UNIT_AW      = 34;
   localparam int VAULT_AW     = 32;
   localparam int TAG_W        = 8;
