@@ -1,0 +1,456 @@
+.. ===========================================================================
+.. flow.rst : physical implementation of both levels
+.. ===========================================================================
+
+=========================================
+Nakhodka-GSU physical implementation
+=========================================
+
+1 Flow
+======
+
+Both levels are built by the same stage scripts in ``flow/scripts``, driven by
+``mk/flow.mk``. The partition ``gsu_channel`` is hardened first. Its placed
+database gives an abstract LEF and a slow-corner timing model, and
+``gsu_top`` places four copies of it as hard macros. Each level keeps its
+settings in ``flow/<level>.tcl``, arranged by stage, and writes its databases,
+logs and reports to ``build/<level>``.
+
+The stages are listed below. Each one reads the database of the stage before
+it and saves its own.
+
+.. table::
+
+   ================ ==================== ====================================================
+   Stage            Output               Work
+   ================ ==================== ====================================================
+   1 synth          ``1_synth.v``        Yosys: ``read_slang``, flat synthesis, flop and ABC
+                                         mapping against the SS Liberty, register names
+                                         kept
+   2 scan           ``2_scan.odb``       Every DFFHQN outside ``noscan_`` becomes an SDFH,
+                                         SE on ``scan_en``, SI left open
+   3 floorplan      ``3_floorplan.odb``  Die, rows, tracks, blockages, tie cells
+   4 pins           ``4_pins.odb``       Pins by interface and edge
+   5 macros         ``5_macros.odb``     Partitions and SRAMs, hold buffer rows, rows cut
+                                         at the halos, taps
+   6 pdn            ``6_pdn.odb``        Rails, straps, macro grids, supply feed points
+   7 global_place   ``7_global_place``   Timing-driven global placement, scan chains
+                                         stitched by location, timing report
+   8 detail_place   ``8_detail_place``   ``repair_design``, ``repair_timing``, fences,
+                                         legalization, timing report, DEF
+   9 abstract       ``9_abstract``       Abstract LEF and timing model of the partition
+   ================ ==================== ====================================================
+
+Make decides from content. Each stage has a key file that holds the hashes of
+its script, its upstream database and the section of the settings that it
+reads, and the key is rewritten only when that text changes. A change to the
+pin settings therefore restarts the flow at stage 4. The constraints enter the
+keys of stages 7 and 8, which are the first to time the design. OpenROAD runs
+with four threads in every stage.
+
+The make targets are listed below.
+
+.. table::
+
+   ================== ===================================================================
+   Target             Result
+   ================== ===================================================================
+   synth-channel      ``build/gsu_channel/2_scan.odb``
+   place-channel      ``build/gsu_channel/8_detail_place.odb``
+   abstract-channel   ``build/gsu_channel/9_abstract.lef`` and ``.lib``
+   synth-top          ``build/gsu_top/2_scan.odb``
+   place-top          ``build/gsu_top/8_detail_place.odb``
+   flow-pictures      ``placed.png`` of both levels
+   ci-flow            The partition through global placement, its checks in both modes
+                      and the floorplan check
+   check-floorplan    The floorplan check of both placed levels
+   ================== ===================================================================
+
+The stage times of one run of each level are given below. The machine had
+other work at the time, so they are a guide only.
+
+.. table::
+
+   ================ ============= =============
+   Stage            gsu_channel   gsu_top
+   ================ ============= =============
+   1 synth          16 s          2 min
+   2 scan           4 s           2 min
+   3 floorplan      4 s           7 s
+   4 pins           4 s           5 s
+   5 macros         3 s           5 s
+   6 pdn            21 s          13 s
+   7 global_place   75 s          6 min
+   8 detail_place   35 s          13 min
+   9 abstract       25 s          none
+   ci checks        40 s          none
+   ================ ============= =============
+
+2 Synthesis
+===========
+
+Synthesis reads ``rtl/gsu_pkg.sv``, ``rtl/lib`` and the level's own RTL with
+``read_slang`` and flattens the level. Unpacked arrays are read as flops
+(``--no-implicit-memories``), because several of the top's arrays have write
+ports that Yosys cannot map as one memory. At the top, ``gsu_channel`` is read from
+its own RTL and emptied to its ports, so the four partitions stay black boxes.
+Assertions are left out.
+
+Flops are mapped to the RVT DFFHQN cells. DFFHQx4 and every other flop
+without a scan twin are on the do-not-use list, as are the weak ``xp`` cells,
+SDF and ICG. ABC maps the logic for a 1000 ps target from RVT and LVT. SLVT is
+not loaded, so its share is 0 % at both levels, against a limit of 25 %.
+Before flop mapping, ``splitnets`` and ``rename -wire`` name each flop after
+the bit that it drives (``request_addr[29]_reg``), so that equivalence can
+pair registers by name.
+
+The partition size follows ``QUEUE_DEPTH``. The counts at the depths tried are
+given below. They were synthesized with a parameter override in a scratch
+folder only, before the partition RTL settled, and count instances after the
+scan swap.
+
+.. table::
+
+   ============= =========== ============= ================
+   QUEUE_DEPTH   Instances   Flops         Cell area (um2)
+   ============= =========== ============= ================
+   22            18,266      8,282         3,536
+   24            19,604      8,748         3,771
+   25            20,197      8,984         3,873
+   26            21,102      9,222         4,002
+   28            22,418      9,704         4,245
+   ============= =========== ============= ================
+
+A depth of 26 comes nearest 21,000 instances. The package default is 24, and
+the current RTL gives 19,705 instances there, so every partition figure below
+is at depth 24 unless it says otherwise. The floorplan is sized for 26.
+
+Flops make up two thirds of the partition's cell area. The plan's estimate of
+0.15 um2 a cell does not hold for it, which is why the outline below is half
+as large again as the first cut.
+
+The top's own logic first synthesized to 92,925 instances with 17,218 flops,
+and the top was sized from that run. The placed run below used a later RTL of
+64,475 instances, 14,619 scan flops and 10,351 um2 of cells after the scan
+swap. The plan expected 16,000 instances, and the top's limits allow 32,000.
+Most of the excess is in ``link_egress`` and ``staging``.
+
+3 Partition floorplan
+=====================
+
+3.1 Outline
+-----------
+
+The partition outline is derived below from the synthesis at depth 26.
+Utilization is the standard cell area over the core area.
+
+.. table::
+
+   =================================================== ==================
+   Quantity                                            Value
+   =================================================== ==================
+   Cell area after synthesis                           4,002 um2
+   Scan swap, 9,222 flops at 0.0729 um2 each           +672 um2
+   Cell area after scan                                4,675 um2
+   Clock tree and repair, as planned                   +16 %
+   Cell area expected after repair                     5,423 um2
+   Core area at 58 %                                   9,350 um2
+   Core chosen, 2,590 sites by 247 rows                139.86 x 66.69 um
+   Core margin, two rows on every side                 0.54 um
+   Die                                                 140.94 x 67.77 um
+   =================================================== ==================
+
+The core is 2.1 times as wide as it is high, rather than the plan's 1.75,
+because the width sets the partition row of the top and the height sets its
+die height. The wider outline keeps the top at about 3 to 1 (section 4.1) and
+gives the 733 vault pins 137 um of south edge.
+
+At depth 24 the placed partition uses 48.6 % of its core after repair and
+legalization, against 47.4 % for the scan netlist alone (4,420 um2). Repair
+and taps have so far added 2.5 % of cell area. The clock tree and hold repair are still
+to come.
+
+3.2 Pins
+--------
+
+The pins are placed by interface on M3 and M5 (vertical) for the north and
+south edges, as given below. Positions count from the west end of the edge.
+
+.. table::
+
+   ======================================================= ======= ===============
+   Ports                                                   Edge    Span (um)
+   ======================================================= ======= ===============
+   ``req_*``                                               North   50 to 68
+   ``clk_core``, ``scan_clk``, ``core_rst``,               North   68 to 73
+   ``div_clear``, ``vault_rst_n``, ``scan_mode``,
+   ``scan_en``
+   ``rsp_*``                                               North   73 to 87
+   ``cfg_*``, ``scan_in``, ``scan_out``                    North   87 to 91
+   ``vault_cmd_*``, ``vault_wr_*``                         South   4 to 69.5
+   ``clk_vault``, ``clk_vault_out``                        South   69.5 to 71.5
+   ``vault_rd_*``                                          South   71.5 to 137
+   ======================================================= ======= ===============
+
+The north group sits at the middle of the edge, under the top's steering and
+pack logic. The divided clock leaves and returns at the middle of the south
+edge, where the top closes the loop with a short wire and taps it for
+``clk_vaultN_out``. Signals route on M2 to M5.
+
+3.3 Power grid
+--------------
+
+The partition grid has M1 and M2 rails at the 0.54 um row pitch, and M5 straps
+of 0.12 um on a 5.4 um pitch. The M5 straps are the supply pins of the block,
+and the top joins them from its M6 straps. Taps (``TAPCELL_ASAP7_75t_R``)
+stand every 25 um in each row, which keeps every cell within 30 um of one.
+
+4 Top floorplan
+===============
+
+4.1 Outline
+-----------
+
+The top's outline is derived below. Top utilization is the top's own standard
+cells, its SRAMs and the four partition outlines over its core area.
+
+.. table::
+
+   =================================================== ==================
+   Quantity                                            Value
+   =================================================== ==================
+   Partition row: 9.018 + 4 x 140.94 + 3 x 10.044      611.928 um
+   + 9.018
+   Own cell area after scan, first synthesis           14,009 um2
+   Own cell area expected after repair (+10 %)         15,410 um2
+   SRAMs                                               7,736 um2
+   Partition outlines, 4 x 140.94 x 67.77              38,206 um2
+   Core area at 52 %                                   118,000 um2
+   Core height, 715 rows                               193.05 um
+   Die                                                 614.088 x 195.21 um
+   Aspect ratio                                        3.15 to 1
+   Strip above the partition row                       125.28 um
+   =================================================== ==================
+
+The channels are 10.044 um wide (186 sites) and the end columns 9.018 um. The
+strip is taller than the plan's 90 um because the top's own logic was about
+five times the planned area. With the current RTL the same die comes to about
+48 %, and the core can lose about 13 um of height at the next iteration.
+
+4.2 Macros
+----------
+
+The macros are found by master name and taken in instance name order. Their
+places are given below (lower left corner in um).
+
+.. table::
+
+   ========================================= =========== ========= ==============
+   Instance                                  x           y         Orientation
+   ========================================= =========== ========= ==============
+   ``u_channel0`` to ``u_channel3``          10.098 +    1.08      R0
+                                             150.984 k
+   ``u_staging.g_vault[0].u_sram.u_macro``   139.34      72.09     R0, pins west
+   ``u_staging.g_vault[1].u_sram.u_macro``   156.06      72.09     MY, pins east
+   ``u_staging.g_vault[2].u_sram.u_macro``   441.308     72.09     R0, pins west
+   ``u_staging.g_vault[3].u_sram.u_macro``   458.028     72.09     MY, pins east
+   ``u_index_buffer.g_bank[0]...u_macro``    278.684     114.75    MY, pins east
+   ``u_index_buffer.g_bank[1]...u_macro``    327.044     114.75    R0, pins west
+   ``u_descriptor_queue.u_sram.u_macro``     213.794     144.18    MY, pins east
+   ========================================= =========== ========= ==============
+
+Each staging pair is centred over the channel between its two partitions, 3 um
+above the partition row, with both pin edges facing outwards. The two
+regfiles face each other across the centre of the strip, where
+``address_gen`` is placed. The descriptor SRAM stands 3 um under the north
+edge, west of the centre, by ``link_ingress``. A soft blockage 6 um wide runs
+along every SRAM pin edge, so that hold buffers can be legalized there later.
+Rows are cut 2 um around every macro.
+
+``dsw_pipe`` stage 1 is fenced into the west end column and stage 2 into the
+east end column, both from 1.08 to 68.85 um in height. The second stage drives
+``dsw_out`` directly, so synthesis names its flops ``dsw_out[N]_reg``. The
+fences are applied before legalization only, because global placement with
+these narrow regions diverged (GPL-0305).
+
+4.3 Pins
+--------
+
+The top's pins are placed as given below, on M5 and M7 for the north and south
+edges and on M4 and M6 for the west and east edges.
+
+.. table::
+
+   ======================================================= ======= ===============
+   Ports                                                   Edge    Span (um)
+   ======================================================= ======= ===============
+   ``link_req_*``                                          North   160 to 300
+   ``clk_core``, ``scan_clk``, ``rst_*``, ``scan_mode``,    North   300 to 314
+   ``scan_en``, ``clk_link_out``
+   ``link_rsp_*``                                          North   314 to 454
+   ``scan_in``, ``scan_out``                               North   454 to 470
+   ``dsw_in``                                              West    2 to 66
+   ``dsw_out``                                             East    2 to 66
+   ``vaultN_*``, ``clk_vaultN_out``                        South   under partition N
+   ======================================================= ======= ===============
+
+4.4 Power grid
+--------------
+
+The top grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
+0.288 um on a 5.4 um pitch, and M7 straps of 0.288 um on a 10.8 um pitch. The
+M5 straps stop at the partitions, whose own M5 straps the M6 straps join
+through a macro grid. The SRAMs' M4 pins join the M5 straps. Vias from M6 to
+M7 use a cut pitch of 0.078 um to keep the deck's V6 spacing. Nothing is drawn
+above M7, and the supply pins are on the M7 straps.
+
+The supply is fed where the die grid lands on the M7 straps, on a 40 um pitch.
+The pdn stage writes these points, one for each net and landing, to
+``build/gsu_top/supply_sources.tsv`` for the IR-drop analysis.
+
+5 Scan
+======
+
+The scan swap rebuilds every DFFHQN flop as the SDFH flop of the same drive
+and threshold, because ``swapMaster`` needs equal pin lists. Flops whose names
+contain ``noscan_`` keep their DFFHQN. SE goes to ``scan_en``. SDFH has only
+QN, so each chain inverts at every flop.
+
+After global placement the flops are grouped by clock tree, the first driver
+on the clock path that is neither a buffer nor a clock gate. Each tree gets a
+share of the eight chains in proportion to its flops, and its flops are cut
+into vertical stripes of equal count and walked in bands of one row height,
+alternating direction. A ``DLLx1`` lockup latch is put between two flops of
+different trees, which happens only when a level has more trees than chains.
+``scan_in[k]`` starts chain k and ``scan_out[k]`` ends it. At the top, chains 0
+to 7 are the top's own.
+
+The chains of the placed partition are given below.
+
+.. table::
+
+   ======== ======= ============================
+   Chain    Flops   Clock tree
+   ======== ======= ============================
+   0 to 5   1,154   ``clk_core`` scan mux
+   6        1,149   ``clk_core`` scan mux
+   7        699     ``clk_vault`` scan mux
+   ======== ======= ============================
+
+Eight chains of at most 1,000 flops hold 8,000 flops, and the partition has
+8,772 at depth 24 (9,222 at 26), so seven chains exceed the limit. The top has
+14,619 scan flops for its own eight chains, 2,265 on the longest. Both levels need more
+chains or fewer flops.
+
+6 Placement
+===========
+
+Global placement is timing driven at a target density of 0.66 in the
+partition and 0.55 at the top. ``repair_design`` then works with 10 % slew and
+capacitance margins, ``repair_timing`` repairs setup up to 70 % utilization,
+and ``detailed_placement`` legalizes. Timing is reported at the slow corner
+with ideal clocks, the constraints of the level's functional mode, 5 % derates
+and the constraints' uncertainty. Wires are estimated from placement, with
+clock wires on M5.
+
+The results are given below.
+
+.. table::
+
+   ================================ =============== ===============
+   Figure                           gsu_channel     gsu_top
+   ================================ =============== ===============
+   clk_core, global placement       -12.0 ps        -473.5 ps
+   clk_core, detailed placement     4.9 ps          -2,325.5 ps
+   Worst slack, any clock           -750.8 ps       -2,325.5 ps
+   Total negative slack             -5,993 ps       -1,211,407 ps
+   Utilization (section 3.1, 4.1)   48.6 %          48.7 %
+   ================================ =============== ===============
+
+The latest partition RTL drives the vault command outputs from
+``port_hold_reg``, a ``clk_core`` register, through logic to the ports. These
+outputs carry 1.6 ns of output delay against ``clk_vault``, and the path from
+the last ``clk_core`` edge before a vault edge has only 1 ns, so the
+``vault_cmd_*`` and ``vault_wr_*`` ports miss by up to 750.8 ps. The vault
+ports must be driven from vault-domain registers. On ``clk_core`` the worst
+paths are inputs with 600 ps of input delay that fan out widely (``core_rst``
+and ``rsp_ready`` into ``u_return_buffer``), which ``repair_design`` brings
+from -12.0 ps to 4.9 ps. An earlier build of the partition, before this
+change, placed with 44.1 ps of slack on every clock and 144.4 ps between
+registers.
+
+The top misses by up to 473.5 ps at global placement, with 3,071 failing
+endpoints. After detailed placement the worst paths are ``dsw_out[N]_reg`` to
+``dsw_out[N]`` (-2,325.5 ps). The fences pulled the second die-switch stage
+into the east column after repair had buffered it where global placement left
+it, so the fences must be applied before ``repair_design``. The
+worst paths run from the read port of the index regfile
+``u_index_buffer.g_bank[1].u_regfile.u_macro`` through a ripple adder of MAJ
+cells into ``lane_address[*]_reg``. The read data must be registered before
+the address add, as the plan's index loop has it in cycles 3 and 4. The next
+group starts at ``core_rst_reg`` and reaches every entry of
+``u_link_ingress.entry_beat`` and ``scatter_in_data`` (-389 ps), a reset of
+several thousand flops that wants a reset tree or a local copy per unit.
+``clk_link`` has 140.9 ps and the vault clocks about 1.7 ns to spare.
+
+Hold is not repaired at this point. With ideal clocks, the 120 ps of source
+latency on ``clk_vault`` leaves the core-to-vault transfers in the partition's
+gearbox about 46 ps short of hold. The clock tree balance is expected to take
+most of it.
+
+7 Checks
+========
+
+``make ci-flow`` carries the partition through global placement and stops on
+any of the faults below, checked in a session of each mode:
+
+* an unconstrained endpoint (``check_setup``),
+* a constraint that matches nothing (a ``not found`` or ``no valid objects``
+  warning from ``read_sdc``),
+* a macro that is not fixed, lies outside the die or off the manufacturing
+  grid, or overlaps another,
+* a supply pin with no net, or a supply net whose shapes do not connect.
+
+With ``scan_en`` held at 1, OpenSTA passes no clock edge through an ICG, so
+the shift-mode check releases ``scan_en`` and times it as a ``scan_clk``
+input. Without that, 7,186 gated registers were reported as unconstrained.
+
+``scripts/check_floorplan.py`` reads a placed database and the level's settings
+and checks utilization against the band in the settings, the macro halos and
+hold buffer rows, every pin against its edge, span and layers, every macro
+against its planned place and orientation, the staging pairs' pin edges, the
+routing and supply layers against the level's limits, and the scan chains.
+Each chain is traced from ``scan_in[k]`` through the SI pins to
+``scan_out[k]``.
+
+Both checks were seen to fail on bad input. A constraints file without the
+``rsp_valid`` output delay and with a false path from a missing port gave 86
+unconstrained endpoints and the ``not found`` warning. A copy of the partition
+settings with ``req_*`` moved to the south edge and the top routing layer set
+to M6 failed both of those checks. The chain length check fails on the current
+partition.
+
+8 Open items
+============
+
+The items below are not met or not yet run.
+
+* The partition chains exceed 1,000 flops (section 5). So do the top's.
+* The top's own logic is 64,475 instances against a limit of 32,000.
+* ``QUEUE_DEPTH`` stays at 24 in the package, where 26 meets the count.
+* Hold is not repaired, and there is no clock tree, routing or extraction
+  yet. Slack figures rest on placement estimates.
+* The top's detailed placement stopped once on two repair buffers that could
+  not be legalized out of the die-switch fences (DPL-0036), and passed with a
+  larger displacement limit. Fencing after repair costs the die-switch
+  outputs 2.3 ns (section 6).
+* The top's ``core_rst_reg`` and ``div_clear_reg`` were swapped to scan
+  flops. In RTL they are ``noscan_`` registers behind output assignments, and
+  ``rename -wire`` named them after the assigned wire. The scan swap must also
+  skip flops whose clock does not pass a scan mux, or synthesis must keep the
+  ``noscan_`` name. They now form chain 7 of the top on the bare ``clk_core``.
+* The partition's vault outputs miss by 750.8 ps (section 6), and the top's
+  index regfile read path by 473.5 ps.
+* The timing model of the partition is written at the slow corner only. The
+  SRAM views are the kit's, and the regfile's model has not been checked
+  against its LEF.

@@ -1,0 +1,100 @@
+# ============================================================================
+# gsu_channel.tcl : implementation settings of the vault-channel partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set clock_period_ps     1000
+set synth_black_boxes   {}
+set synth_dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG*}
+set synth_tie_high      {TIEHIx1_ASAP7_75t_R H}
+set synth_tie_low       {TIELOx1_ASAP7_75t_R L}
+set synth_port_buffer   {BUFx2_ASAP7_75t_R A Y}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_exclude        *noscan_*
+set scan_chains         8
+set scan_chain_limit    1000
+set scan_lockup_cell    DLLx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Die 2610 sites by 251 rows, core inset by two rows on every side
+set site                asap7sc7p5t
+set die_width           140.94
+set die_height          67.77
+set core_margin         0.54
+set utilization_target  58.0
+# Placed utilization: scan, tree and repair must still fit under the target
+set utilization_band    {40.0 58.0}
+set tie_high_cell       TIEHIx1_ASAP7_75t_R/H
+set tie_low_cell        TIELOx1_ASAP7_75t_R/L
+set placement_blockages {}
+set min_routing_layer   M2
+set max_routing_layer   M5
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# {ports edge from to}, in microns along the edge from its lower end
+set pin_groups {
+  {{clk_core scan_clk core_rst div_clear vault_rst_n scan_mode scan_en} top 68.0 73.0}
+  {{req_*}                                                top 50.0 68.0}
+  {{rsp_*}                                                top 73.0 87.0}
+  {{cfg_* scan_in* scan_out*}                             top 87.0 91.0}
+  {{clk_vault clk_vault_out}                              bottom 69.5 71.5}
+  {{vault_cmd_* vault_wr_strb*}                           bottom 4.0 69.5}
+  {{vault_wr_data*}                                       bottom 4.0 69.5}
+  {{vault_rd_*}                                           bottom 71.5 137.0}
+}
+set pin_layers_vertical   {M5 M3}
+set pin_layers_horizontal {M4}
+set pin_min_distance      0.096
+set pin_corner_avoidance  2.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set macro_places        {}
+set hold_rows_masters   {}
+set hold_rows_width     6.0
+set macro_halo          2.0
+set tap_cell            TAPCELL_ASAP7_75t_R
+set tap_distance        25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width          0.018
+set rail_pitch          0.54
+set grid_pin_layer      M5
+# {layer width spacing pitch offset}
+set grid_straps {
+  {M5 0.12 0.072 5.4 1.5}
+}
+set grid_connects {
+  {M1 M2}
+  {M2 M5}
+}
+set macro_grids         {}
+# The partition is fed through its M5 pins from the level above
+set supply_feed_pitch   0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set placement_dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
+set place_density           0.66
+set place_padding           0
+set row_band                1.08
+set derate_percent          5
+set slew_margin_percent     10
+set cap_margin_percent      10
+set setup_margin_ps         0
+set max_utilization_percent 70
+set abstract_clock_ports    {clk_core clk_vault scan_clk}
+set fences                  {}

@@ -1,0 +1,144 @@
+# ============================================================================
+# gsu_top.tcl : implementation settings of the unit top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set clock_period_ps     1000
+set synth_black_boxes   {gsu_channel}
+set synth_dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG*}
+set synth_tie_high      {TIEHIx1_ASAP7_75t_R H}
+set synth_tie_low       {TIELOx1_ASAP7_75t_R L}
+set synth_port_buffer   {BUFx2_ASAP7_75t_R A Y}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_exclude        *noscan_*
+set scan_chains         8
+set scan_chain_limit    1000
+set scan_lockup_cell    DLLx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Partition row: 9.018 + 4 x 140.94 + 3 x 10.044 + 9.018 = 611.928 um of
+# core. Core height 193.05 um (715 rows) brings the top to 52 % by the plan's
+# definition. Die 614.088 x 195.21 um, 3.15 to 1.
+set site                asap7sc7p5t
+set die_width           614.088
+set die_height          195.21
+set core_margin         1.08
+set utilization_target  52.0
+set utilization_band    {47.0 55.0}
+set tie_high_cell       TIEHIx1_ASAP7_75t_R/H
+set tie_low_cell        TIELOx1_ASAP7_75t_R/L
+set placement_blockages {}
+set min_routing_layer   M2
+set max_routing_layer   M7
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# {ports edge from to}, in microns along the edge from its lower end
+set pin_groups {
+  {{link_req_*}                                                   top 160.0 300.0}
+  {{clk_core scan_clk rst_* scan_mode scan_en clk_link_out}        top 300.0 314.0}
+  {{link_rsp_*}                                                   top 314.0 454.0}
+  {{scan_in* scan_out*}                                           top 454.0 470.0}
+  {{dsw_in*}                                                      left 2.0 66.0}
+  {{dsw_out*}                                                     right 2.0 66.0}
+  {{vault0_* clk_vault0_out}                                      bottom 11.0 150.0}
+  {{vault1_* clk_vault1_out}                                      bottom 162.0 301.0}
+  {{vault2_* clk_vault2_out}                                      bottom 313.0 452.0}
+  {{vault3_* clk_vault3_out}                                      bottom 464.0 603.0}
+}
+set pin_layers_vertical   {M5 M7}
+set pin_layers_horizontal {M4 M6}
+set pin_min_distance      0.128
+set pin_corner_avoidance  2.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# {master {{x y orientation} ...}}, taken by instance name order. Staging
+# SRAM w is vault w's gather FIFO, so each pair sits over the channel between
+# its two partitions with both pin edges facing outwards.
+set macro_places {
+  {gsu_channel {
+    {10.098  1.08 R0}
+    {161.082 1.08 R0}
+    {312.066 1.08 R0}
+    {463.05  1.08 R0}
+  }}
+  {fakeram_256x128 {
+    {139.34  72.09 R0}
+    {156.06  72.09 MY}
+    {441.308 72.09 R0}
+    {458.028 72.09 MY}
+  }}
+  {fakeregfile_128x64 {
+    {278.684 114.75 MY}
+    {327.044 114.75 R0}
+  }}
+  {fakeram7_64x256 {
+    {213.794 144.18 MY}
+  }}
+}
+set sram_pairs {
+  {u_staging.g_vault[0].u_sram.u_macro u_staging.g_vault[1].u_sram.u_macro}
+  {u_staging.g_vault[2].u_sram.u_macro u_staging.g_vault[3].u_sram.u_macro}
+}
+set hold_rows_masters   {fakeram_256x128 fakeregfile_128x64 fakeram7_64x256}
+set hold_rows_width     6.0
+set macro_halo          2.0
+set tap_cell            TAPCELL_ASAP7_75t_R
+set tap_distance        25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width          0.018
+set rail_pitch          0.54
+set grid_pin_layer      M7
+# {layer width spacing pitch offset}
+set grid_straps {
+  {M5 0.12  0.072 5.4  1.5}
+  {M6 0.288 0.096 5.4  0.513}
+  {M7 0.288 0.096 10.8 2.0}
+}
+# {lower upper cut_pitch}. Vias from M6 to M7 are spaced out to the deck's
+# V6 spacing, which the default arrays break.
+set grid_connects {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+  {M6 M7 0.078}
+}
+# {name cells lower upper}
+set macro_grids {
+  {sram_grid  {fakeram_256x128 fakeregfile_128x64 fakeram7_64x256} M4 M5}
+  {block_grid {gsu_channel} M5 M6}
+}
+set supply_feed_pitch   40.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set placement_dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
+set place_density           0.55
+set place_padding           0
+set row_band                1.08
+set derate_percent          5
+set slew_margin_percent     10
+set cap_margin_percent      10
+set setup_margin_ps         0
+set max_utilization_percent 70
+set abstract_clock_ports    {clk_core scan_clk}
+# Die-switch stages in the end columns, clear of the partitions' halos. The
+# second stage drives the ports directly, so synthesis names it after them.
+set fences {
+  {dsw_west u_dsw_pipe.west_stage* {1.08 1.08 8.098 68.85}}
+  {dsw_east dsw_out*_reg {605.99 1.08 613.008 68.85}}
+}

@@ -1,0 +1,52 @@
+# ============================================================================
+# detail_place.tcl : placement repair and legalization
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+open_stage 7_global_place
+
+# Repair
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
+repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization_percent \
+  -skip_last_gasp
+
+# Fences
+# Each entry of fences is {name pattern box}. Legalization moves the
+# registers that match into the box. Global placement runs without them,
+# because a narrow region made it diverge (GPL-0305).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach fence $fences {
+  lassign $fence name pattern box
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "fence $name: no instance matches $pattern"
+  }
+  puts "fence $name holds $members instances"
+}
+
+# Legalization
+# Repair buffers on the die-switch nets land inside the fences, which they do
+# not belong to, and need more than the default reach to leave them.
+detailed_placement -max_displacement {2000 400}
+optimize_mirroring
+check_placement -verbose
+
+# Timing
+report_placed_timing
+
+save_stage
+write_def $results/8_detail_place.def

@@ -1,0 +1,219 @@
+# ============================================================================
+# global_place.tcl : global placement and scan stitching by location
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+open_stage 6_pdn
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Global placement
+global_placement -timing_driven -density $place_density \
+  -pad_left $place_padding -pad_right $place_padding
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Clock tree of a flop: the first driver on its clock path that is neither a
+# buffer nor a clock gate, which is a scan clock mux or a port.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "open"
+  }
+  set key [$net getName]
+  if {![info exists ::clock_roots($key)]} {
+    set ::clock_roots($key) [trace_clock_root $net]
+  }
+  return $::clock_roots($key)
+}
+
+# Clock nets have thousands of loads, so each net is traced once
+proc trace_clock_root {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return "port [$net getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return "open"
+}
+
+# Port names may carry escaped brackets, whichever way the netlist was written
+proc find_port {name} {
+  foreach bterm [$::block getBTerms] {
+    if {[string map {\\ ""} [$bterm getName]] eq $name} {
+      return $bterm
+    }
+  }
+  error "scan port $name not found"
+}
+
+proc port_net {name} {
+  set bterm [find_port $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_$pin"]
+    [$inst findITerm $pin] connect $net
+  }
+  return $net
+}
+
+# Scan flops by clock tree
+set domains {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict lappend domains [clock_root [$inst findITerm CLK]] $inst
+  }
+}
+set flop_count 0
+dict for {root flops} $domains {
+  incr flop_count [llength $flops]
+}
+
+# Chains per clock tree, in proportion to its flops
+set shares {}
+dict for {root flops} $domains {
+  lappend shares [list $root [llength $flops]]
+}
+set shares [lsort -integer -decreasing -index 1 $shares]
+set chain_plan {}
+set chains_left $scan_chains
+foreach share $shares {
+  lassign $share root count
+  set left_roots [expr {[llength $shares] - [llength $chain_plan]}]
+  set count_chains [expr {max(1, round(double($scan_chains) * $count / $flop_count))}]
+  set count_chains [expr {min($count_chains, $chains_left - $left_roots + 1)}]
+  if {$count_chains < 1} {
+    set count_chains 0
+  }
+  lappend chain_plan [list $root $count_chains]
+  incr chains_left -$count_chains
+}
+
+# Order by location
+# Each clock tree is cut into vertical stripes of equal flop count, one per
+# chain, and each stripe is walked in bands of one row height, alternating
+# direction, so that chain wires stay short.
+proc location_order {flops stripes} {
+  set band [expr {$::row_band * $::dbu}]
+  set by_x [lsort -integer -index 1 [lmap inst $flops {
+    set box [$inst getBBox]
+    list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }]]
+  set per_stripe [expr {int(ceil(double([llength $by_x]) / $stripes))}]
+  set result {}
+  for {set s 0} {$s < $stripes} {incr s} {
+    set stripe [lrange $by_x [expr {$s * $per_stripe}] [expr {($s + 1) * $per_stripe - 1}]]
+    set keyed [lmap item $stripe {
+      lassign $item inst x y
+      set row [expr {int($y / $band)}]
+      set key [expr {$row % 2 ? -$x : $x}]
+      list $inst $row $key
+    }]
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    lappend result [lmap item $keyed {lindex $item 0}]
+  }
+  return $result
+}
+
+set chains {}
+foreach plan $chain_plan {
+  lassign $plan root count_chains
+  set flops [dict get $domains $root]
+  if {$count_chains == 0} {
+    # More clock trees than chains: join the last chain through a lockup latch
+    set last [lindex $chains end]
+    lset chains end [concat $last [list lockup] [lindex [location_order $flops 1] 0]]
+  } else {
+    foreach chain [location_order $flops $count_chains] {
+      lappend chains $chain
+    }
+  }
+}
+
+# Stitching
+set scan_enable [port_net scan_en]
+set report [open $results/reports/scan_chains.txt w]
+set listing [open $results/scan_chains.tsv w]
+set latch_master [$db findMaster $scan_lockup_cell]
+set index 0
+foreach chain $chains {
+  set previous_net [port_net "scan_in\[$index\]"]
+  set previous_inst ""
+  set length 0
+  set lockups 0
+  foreach inst $chain {
+    if {$inst eq "lockup"} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$index\_$lockups"]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set box [$previous_inst getBBox]
+      $latch setLocation [$box xMin] [$box yMin]
+      $latch setPlacementStatus PLACED
+      set previous_net [output_net $latch Q]
+      incr lockups
+      continue
+    }
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous_net
+    puts $listing "$index\t$length\t[$inst getName]\t[clock_root [$inst findITerm CLK]]"
+    set previous_net [output_net $inst QN]
+    set previous_inst $inst
+    incr length
+  }
+  set out_bterm [find_port "scan_out\[$index\]"]
+  set old_net [$out_bterm getNet]
+  if {$old_net ne "NULL"} {
+    $out_bterm disconnect
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      if {[string match TIE* [[$driver getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $out_bterm connect $previous_net
+  puts $report [format "chain %d  %5d flops  %d lockup latches  root %s" $index $length $lockups \
+    [clock_root [[lindex $chain 0] findITerm CLK]]]
+  incr index
+}
+close $listing
+close $report
+
+# Timing
+report_placed_timing
+
+save_stage

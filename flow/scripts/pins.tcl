@@ -1,0 +1,49 @@
+# ============================================================================
+# pins.tcl : block pins by interface and edge
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+open_stage 3_floorplan
+
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_name $port]
+  }
+  return $names
+}
+
+# Pin groups
+# Each entry of pin_groups is {patterns edge from to}, in microns along the
+# edge. Groups are placed as sets in the order given, so a bus stays together.
+foreach group $pin_groups {
+  lassign $group patterns edge from to
+  set names [port_names $patterns]
+  if {[llength $names] == 0} {
+    error "pin group $patterns matches no port"
+  }
+  set_io_pin_constraint -pin_names $names -region $edge:$from-$to
+}
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+  -min_distance $pin_min_distance -corner_avoidance $pin_corner_avoidance
+
+# Every port must have a placed pin
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set placed 0
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "NONE"} {
+      set placed 1
+    }
+  }
+  if {!$placed} {
+    error "port [$bterm getName] has no placed pin"
+  }
+}
+
+save_stage

@@ -1,0 +1,74 @@
+# ============================================================================
+# synth.tcl : Yosys synthesis of one level to ASAP7 cells
+# ============================================================================
+
+source $::env(FLOW_SETTINGS)
+
+set design  $::env(FLOW_DESIGN)
+set results $::env(FLOW_RESULTS)
+
+# Cell libraries
+foreach liberty $::env(FLOW_LIBERTY) {
+  yosys read_liberty -lib $liberty
+}
+foreach liberty $::env(FLOW_MACRO_LIBERTY) {
+  yosys read_liberty -lib $liberty
+}
+
+# Hardened blocks
+# Each block is read from its own RTL and emptied to its ports, so that the
+# level above instantiates it as a black box.
+foreach module $synth_black_boxes {
+  yosys read_slang --top $module --ignore-assertions --no-implicit-memories {*}$::env(FLOW_BLOCK_RTL)
+  yosys blackbox $module
+}
+
+# RTL
+set slang_options [list --top $design --ignore-assertions --no-implicit-memories]
+foreach parameter $::env(FLOW_PARAMETERS) {
+  lappend slang_options -G $parameter
+}
+yosys read_slang {*}$slang_options {*}$::env(FLOW_RTL)
+yosys hierarchy -check -top $design
+
+# Generic synthesis
+yosys synth -top $design -flatten -noabc
+yosys memory_map
+yosys opt
+yosys techmap
+yosys opt -fast
+yosys opt_clean -purge
+
+# Register names
+# Flops are named after the bit that they drive, before mapping puts an
+# inverter behind each QN, so that equivalence can pair them by name.
+yosys splitnets
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
+# Flop mapping
+set dont_use_options {}
+foreach cell $synth_dont_use {
+  lappend dont_use_options -dont_use $cell
+}
+yosys dfflibmap -liberty $::env(FLOW_FLOP_LIBERTY) {*}$dont_use_options
+yosys opt
+
+# Logic mapping
+set abc_libraries {}
+foreach liberty $::env(FLOW_LIBERTY) {
+  lappend abc_libraries -liberty $liberty
+}
+yosys abc -D $clock_period_ps {*}$abc_libraries {*}$dont_use_options
+yosys opt_clean -purge
+
+# Constants and ports
+yosys setundef -zero
+yosys hilomap -singleton -hicell {*}$synth_tie_high -locell {*}$synth_tie_low
+yosys insbuf -buf {*}$synth_port_buffer
+yosys opt_clean -purge
+yosys check -assert -noinit -mapped
+
+# Reports
+yosys tee -o $results/synth_stat.txt stat {*}$abc_libraries
+
+yosys write_verilog -noattr -noexpr -nohex -nodec $results/1_synth.v

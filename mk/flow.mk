@@ -1,0 +1,193 @@
+# ============================================================================
+# flow.mk : physical design flow of gsu_channel and gsu_top
+# ============================================================================
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
+FLOW_THREADS := 4
+OPENROAD     := openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
+YOSYS        := yosys -q
+PYTHON_FLOW  := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+FLOW_VT_LIST  := RVT LVT
+FLOW_LIB_KIND := AO INVBUF OA SIMPLE
+kit_liberty    = $(foreach vt,$(FLOW_VT_LIST),$(foreach kind,$(FLOW_LIB_KIND),$(notdir $(basename $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_2*.lib.gz)))) asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+TECH_LEF      := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEF      := $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+SRAM_MACROS   := fakeram_256x128 fakeregfile_128x64 fakeram7_64x256
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+gsu_channel_RTL      := rtl/gsu_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/channel/*.sv)
+gsu_channel_MACROS   :=
+gsu_channel_BLOCKS   :=
+gsu_channel_BLOCK_RTL :=
+gsu_channel_SDC      ?= constraints/gsu_channel_func.sdc
+gsu_channel_SHIFT_SDC ?= constraints/gsu_channel_shift.sdc
+
+gsu_top_RTL          := rtl/gsu_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/top/*.sv)
+gsu_top_MACROS       := $(SRAM_MACROS)
+gsu_top_BLOCKS       := gsu_channel
+gsu_top_BLOCK_RTL    := $(gsu_channel_RTL)
+gsu_top_SDC          ?= constraints/gsu_top_func.sdc
+gsu_top_SHIFT_SDC    ?= constraints/gsu_top_shift.sdc
+
+# Trial depths only: the default of QUEUE_DEPTH stays in the package.
+gsu_channel_PARAMETERS ?=
+gsu_top_PARAMETERS     ?=
+
+FLOW_STAGES := 2_scan 3_floorplan 4_pins 5_macros 6_pdn 7_global_place 8_detail_place
+
+# Settings section that each stage reads
+section_1_synth          := Synthesis
+section_2_scan           := Scan
+section_3_floorplan      := Floorplan
+section_4_pins           := Pins
+section_5_macros         := Macros
+section_6_pdn            := Power grid
+section_7_global_place   := Placement
+section_8_detail_place   := Placement
+section_9_abstract       := Placement
+
+script_2_scan            := scan_swap
+script_3_floorplan       := floorplan
+script_4_pins            := pins
+script_5_macros          := macros
+script_6_pdn             := pdn
+script_7_global_place    := global_place
+script_8_detail_place    := detail_place
+
+upstream_2_scan          := 1_synth.v
+upstream_3_floorplan     := 2_scan.odb
+upstream_4_pins          := 3_floorplan.odb
+upstream_5_macros        := 4_pins.odb
+upstream_6_pdn           := 5_macros.odb
+upstream_7_global_place  := 6_pdn.odb
+upstream_8_detail_place  := 7_global_place.odb
+
+.PHONY: flow-always
+flow-always:
+
+# ----------------------------------------------------------------------------
+# Content keys
+# ----------------------------------------------------------------------------
+# A key holds the hashes of everything that a stage reads and is rewritten
+# only when that text changes, so make reruns a stage on content, not on date.
+# $(1) settings file, $(2) section, $(3) files, $(4) extra text
+define write_key
+	@mkdir -p $(@D)
+	@{ awk -v section="# $(2)" '/^# -+$$/ { getline title ; inside = (title == section) ; getline ; next } inside' $(1) ; \
+	   cd $(FLOW_ROOT) && sha256sum $(3) ; echo '$(4)' ; } > $@.new
+	@if cmp -s $@.new $@ ; then rm -f $@.new ; else mv $@.new $@ ; echo "key changed: $@" ; fi
+endef
+
+# $(1) level, $(2) stage, $(3) script, $(4) constraints if not the functional ones
+define run_openroad
+	cd $(FLOW_ROOT) && \
+	FLOW_DESIGN=$(1) \
+	FLOW_SETTINGS=$(FLOW_ROOT)/flow/$(1).tcl \
+	FLOW_RESULTS=$(FLOW_ROOT)/build/$(1) \
+	FLOW_SDC="$(abspath $(if $(4),$(4),$($(1)_SDC)))" \
+	FLOW_LIBERTY="$(addprefix $(FLOW_ROOT)/build/$(1)/lib/,$(kit_liberty))" \
+	FLOW_MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(FLOW_ROOT)/build/$(1)/lib/$(m).lib) $(foreach b,$($(1)_BLOCKS),$(FLOW_ROOT)/build/$(b)/9_abstract.lib)" \
+	FLOW_TECH_LEF=$(TECH_LEF) \
+	FLOW_CELL_LEF="$(CELL_LEF)" \
+	FLOW_MACRO_LEF="$(foreach m,$($(1)_MACROS),$(KIT_LEF_DIR)/$(m).lef) $(foreach b,$($(1)_BLOCKS),$(FLOW_ROOT)/build/$(b)/9_abstract.lef)" \
+	FLOW_PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_STAGE=$(2) \
+	$(OPENROAD) flow/scripts/$(3).tcl > build/$(1)/logs/$(2).log 2>&1 \
+	  || { grep -v STA-1212 build/$(1)/logs/$(2).log | tail -20 ; exit 1 ; }
+endef
+
+# ----------------------------------------------------------------------------
+# Stage rules of one level
+# ----------------------------------------------------------------------------
+define level_rules
+$(1)_OUT := build/$(1)
+
+$$($(1)_OUT)/lib/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $$(@D)
+	zcat $$< > $$@
+
+$$($(1)_OUT)/lib/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)_LIB_COPIES := $$(addprefix $$($(1)_OUT)/lib/,$$(kit_liberty) $$(addsuffix .lib,$$($(1)_MACROS)))
+$(1)_BLOCK_VIEWS := $$(foreach b,$$($(1)_BLOCKS),build/$$(b)/9_abstract.lef build/$$(b)/9_abstract.lib)
+
+$$($(1)_OUT)/1_synth.key: flow-always $$($(1)_LIB_COPIES)
+	$$(call write_key,flow/$(1).tcl,$$(section_1_synth),$$($(1)_RTL) $$($(1)_BLOCK_RTL) flow/scripts/synth.tcl,$$($(1)_PARAMETERS) $$(kit_liberty))
+
+$$($(1)_OUT)/1_synth.v: $$($(1)_OUT)/1_synth.key
+	@mkdir -p $$($(1)_OUT)/logs
+	cd $(FLOW_ROOT) && \
+	FLOW_DESIGN=$(1) \
+	FLOW_SETTINGS=$(FLOW_ROOT)/flow/$(1).tcl \
+	FLOW_RESULTS=$(FLOW_ROOT)/build/$(1) \
+	FLOW_RTL="$$($(1)_RTL)" \
+	FLOW_BLOCK_RTL="$$($(1)_BLOCK_RTL)" \
+	FLOW_PARAMETERS="$$($(1)_PARAMETERS)" \
+	FLOW_LIBERTY="$$(addprefix $(FLOW_ROOT)/build/$(1)/lib/,$$(kit_liberty))" \
+	FLOW_FLOP_LIBERTY=$(FLOW_ROOT)/build/$(1)/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	FLOW_MACRO_LIBERTY="$$(addprefix $(FLOW_ROOT)/build/$(1)/lib/,$$(addsuffix .lib,$$($(1)_MACROS)))" \
+	$(YOSYS) -l build/$(1)/logs/1_synth.log -c flow/scripts/synth.tcl > /dev/null
+
+$$($(1)_OUT)/%.key: flow-always $$($(1)_LIB_COPIES) $$($(1)_BLOCK_VIEWS)
+	$$(call write_key,flow/$(1).tcl,$$(section_$$*),$$($(1)_OUT)/$$(upstream_$$*) flow/scripts/$$(script_$$*).tcl flow/scripts/common.tcl $$($(1)_BLOCK_VIEWS) $$(if $$(filter 7_% 8_%,$$*),$$(wildcard $$($(1)_SDC))),$$($(1)_SDC))
+
+$(foreach stage,$(FLOW_STAGES),
+$$($(1)_OUT)/$(stage).key: $$($(1)_OUT)/$$(upstream_$(stage))
+$$($(1)_OUT)/$(stage).odb: $$($(1)_OUT)/$(stage).key
+	$$(call run_openroad,$(1),$(stage),$$(script_$(stage))))
+
+$$($(1)_OUT)/9_abstract.key: flow-always $$($(1)_OUT)/8_detail_place.odb
+	$$(call write_key,flow/$(1).tcl,$$(section_9_abstract),$$($(1)_OUT)/8_detail_place.odb flow/scripts/abstract.tcl flow/scripts/common.tcl,$$($(1)_SDC))
+
+$$($(1)_OUT)/9_abstract.lef $$($(1)_OUT)/9_abstract.lib &: $$($(1)_OUT)/9_abstract.key
+	$$(call run_openroad,$(1),9_abstract,abstract)
+
+# Both modes are checked, each in a session of its own
+$$($(1)_OUT)/ci.key: flow-always $$($(1)_OUT)/7_global_place.odb
+	$$(call write_key,flow/$(1).tcl,Placement,$$($(1)_OUT)/7_global_place.odb flow/scripts/ci_checks.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_SDC) $$($(1)_SHIFT_SDC)),$$($(1)_SDC) $$($(1)_SHIFT_SDC))
+
+$$($(1)_OUT)/ci.pass: $$($(1)_OUT)/ci.key
+	$$(call run_openroad,$(1),ci_func,ci_checks)
+	@! grep -E '^\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no match|no valid objects)' build/$(1)/logs/ci_func.log
+	$$(call run_openroad,$(1),ci_shift,ci_checks,$$($(1)_SHIFT_SDC))
+	@! grep -E '^\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no match|no valid objects)' build/$(1)/logs/ci_shift.log
+	touch $$@
+
+$$($(1)_OUT)/placed.key: flow-always $$($(1)_OUT)/8_detail_place.odb
+	$$(call write_key,flow/$(1).tcl,Placement,$$($(1)_OUT)/8_detail_place.def flow/scripts/picture.py,)
+
+$$($(1)_OUT)/placed.png: $$($(1)_OUT)/placed.key
+	$(PYTHON_FLOW) flow/scripts/picture.py $(1)
+endef
+
+$(eval $(call level_rules,gsu_channel))
+$(eval $(call level_rules,gsu_top))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: synth-channel place-channel abstract-channel synth-top place-top ci-flow check-floorplan flow-pictures
+
+synth-channel: build/gsu_channel/2_scan.odb
+place-channel: build/gsu_channel/8_detail_place.odb
+abstract-channel: build/gsu_channel/9_abstract.lef
+synth-top: build/gsu_top/2_scan.odb
+place-top: build/gsu_top/8_detail_place.odb
+flow-pictures: build/gsu_channel/placed.png build/gsu_top/placed.png
+
+ci-flow: build/gsu_channel/ci.pass
+
+check-floorplan:
+	$(PYTHON_FLOW) scripts/check_floorplan.py gsu_channel
+	$(PYTHON_FLOW) scripts/check_floorplan.py gsu_top
