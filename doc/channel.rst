@@ -342,20 +342,12 @@ leaves reset on the third ``clk_vault`` edge after the clear register falls.
 The first command beat is loaded on the fourth.
 
 The vault domain sees no clock edge while the divider is cleared, so after a
-power-up its registers are unknown until the first ``clk_vault`` edge after
-the restart. A port hold register on the core side, ``u_vault_clock/port_hold``,
-forces ``vault_cmd_valid`` and ``vault_cmd_write`` low meanwhile. It is set by
-the clear register and cleared one cycle after the vault hold falls, which is
-before the next ``clk_vault`` edge. In functional mode it rises about ten
-``clk_core`` cycles into a core reset, after the vault domain has loaded empty
-beats on at least two edges, and it falls while the command register still
-holds the empty beat of the reset. It therefore never changes a port in
-operation, and its path to the vault ports carries no timing of its own. The
-path starts on ``clk_core`` and ends at ports timed against ``clk_vault``, so
-the constraints must exclude it from the 1600 ps vault output budget, which
-it can't meet as a one-cycle path. The other command fields are unknown until
-the first ``clk_vault`` edge and are zero from then on, as the empty slot
-requires.
+power-up its registers, and the vault ports that they drive, are unknown until
+the first ``clk_vault`` edge after the restart. In hardware the divider runs
+and the domain takes its reset while the clock runs. A core-side hold on the
+vault ports was tried and removed, because a path from a ``clk_core`` register
+to ports timed against ``clk_vault`` cannot meet the 1600 ps output budget in
+one cycle.
 
 8.2 Vault reset
 ---------------

@@ -18,6 +18,28 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
+# Clock-control flops
+# Synthesis names a flop after the net it drives, so a noscan_ register that
+# drives a port loses its prefix. A flop clocked by clk_core through buffers
+# alone sits ahead of the scan muxes and is kept off the chains as well.
+proc on_raw_core_clock {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk_core"} {
+        return 1
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
 # Swap
 # SDFH has CLK, D and QN like DFFHQN, plus SE and SI. swapMaster needs equal
 # pin lists, so each flop is rebuilt under its own name. SI stays open until
@@ -30,7 +52,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[string match $scan_exclude $name]} {
+  if {[string match $scan_exclude $name] || [on_raw_core_clock [[$inst findITerm CLK] getNet]]} {
     lappend kept $name
     continue
   }

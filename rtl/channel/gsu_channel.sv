@@ -69,7 +69,6 @@ module gsu_channel #(
   logic [1:0]                  vault_phase;
   logic                        vault_reset;
   logic                        vault_down;
-  logic                        port_hold;
   logic [3:0]                  command_valid;
   logic [3:0]                  command_write;
 
@@ -130,8 +129,7 @@ module gsu_channel #(
     .vault_domain_clock (vault_clock),
     .vault_phase        (vault_phase),
     .vault_reset        (vault_reset),
-    .vault_down         (vault_down),
-    .port_hold          (port_hold)
+    .vault_down         (vault_down)
   );
 
   // Input register
@@ -260,8 +258,8 @@ module gsu_channel #(
     .vault_rd_tag    (vault_rd_tag)
   );
 
-  assign vault_cmd_valid = command_valid & {4{!port_hold}};
-  assign vault_cmd_write = command_write & {4{!port_hold}};
+  assign vault_cmd_valid = command_valid;
+  assign vault_cmd_write = command_write;
 
   // Returns
   return_buffer #(

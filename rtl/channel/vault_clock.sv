@@ -15,8 +15,7 @@ module vault_clock (
   output logic       vault_domain_clock,
   output logic [1:0] vault_phase,
   output logic       vault_reset,
-  output logic       vault_down,
-  output logic       port_hold
+  output logic       vault_down
 );
 
   logic       noscan_clear;
@@ -104,15 +103,6 @@ module vault_clock (
     end else begin
       vault_down <= vault_hold || vault_reset;
     end
-  end
-
-  // Vault port hold
-  // Holds the command valid and write ports low from the divider clear until
-  // the vault domain has loaded its reset, because that domain gets no clock
-  // edge before then and starts unknown. In functional mode it changes only
-  // while the command register holds an empty beat, so it never changes a port.
-  always_ff @(posedge core_domain_clock) begin
-    port_hold <= noscan_clear | (port_hold & vault_hold);
   end
 
 endmodule
