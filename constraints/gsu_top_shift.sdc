@@ -17,6 +17,10 @@ set_case_analysis 1 [get_ports scan_en]
 # muxes and would put clk_core on every scan flop. Cut the functional input.
 set_disable_timing -from B2 -to Y [get_cells {u_clock_reset.u_core_clock_mux.u_mux u_clock_reset.u_link_clock_mux.u_mux}]
 
+# Each partition's divider is held cleared while scan_mode is high, so its
+# clk_vault_out, looped back into its clk_vault pin, stays low in this mode
+set_case_analysis 0 [get_pins {u_channel0/clk_vault u_channel1/clk_vault u_channel2/clk_vault u_channel3/clk_vault}]
+
 # ----------------------------------------------------------------------------
 # scan_clk
 # ----------------------------------------------------------------------------
@@ -64,6 +68,12 @@ set_timing_derate -late  1.05 -net_delay
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64 */fakeram7_64x256}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# The partition's timing model exists for the slow corner only and stands in
+# at every corner, so its arcs carry the same doubled derate
+set partition_cells [get_lib_cells */gsu_channel]
+set_timing_derate -early 0.90 -cell_delay $partition_cells
+set_timing_derate -late  1.10 -cell_delay $partition_cells
 
 # ----------------------------------------------------------------------------
 # Scan chains on scan_clk
@@ -115,13 +125,8 @@ set_input_delay 0 -clock clk_core $static_inputs
 set_max_delay 1000 -ignore_clock_latency -from $static_inputs
 set_false_path -hold -from $static_inputs
 
-set_input_delay 0 -clock clk_core [get_ports rst_vault*_n]
-
-# The vault resets are asynchronous and pass straight to the partitions'
-# synchronizers. They keep a one-cycle bound to the partition pins with no
-# hold check.
-set_max_delay 1000 -ignore_clock_latency -to [get_pins u_channel*/vault_rst_n]
-set_false_path -hold -to [get_pins u_channel*/vault_rst_n]
+# The vault resets pass straight to the partitions' synchronizers, whose
+# clk_vault is held low in this mode, so they reach no timed check here.
 
 set forwarded_outputs [get_ports {clk_link_out clk_vault*_out}]
 set_output_delay 0 -clock clk_core $forwarded_outputs

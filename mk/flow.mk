@@ -177,7 +177,7 @@ $(eval $(call level_rules,gsu_top))
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth-channel place-channel abstract-channel synth-top place-top ci-flow check-floorplan flow-pictures
+.PHONY: synth-channel place-channel abstract-channel synth-top place-top ci-flow check-floorplan check-floorplan-ci flow-pictures
 
 synth-channel: build/gsu_channel/2_scan.odb
 place-channel: build/gsu_channel/8_detail_place.odb
@@ -191,3 +191,7 @@ ci-flow: build/gsu_channel/ci.pass
 check-floorplan:
 	$(PYTHON_FLOW) scripts/check_floorplan.py gsu_channel
 	$(PYTHON_FLOW) scripts/check_floorplan.py gsu_top
+
+# CI places the partition only as far as global placement
+check-floorplan-ci: build/gsu_channel/7_global_place.odb
+	$(PYTHON_FLOW) scripts/check_floorplan.py gsu_channel --stage 7_global_place

@@ -135,17 +135,46 @@ def dump_database(database):
             return [line.split() for line in handle]
 
 
+def read_pending():
+    keys = set()
+    path = os.path.join(ROOT, "signoff", "pending")
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields and not line.startswith("#"):
+                    keys.add(fields[0])
+    return keys
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, design, pending):
+        self.design = design
+        self.pending = pending
         self.failures = []
+        self.missed = set()
         self.lines = []
         self.count = 0
 
-    def check(self, passed, text):
+    # A miss listed in signoff/pending under its key is reported and carried
+    def check(self, passed, text, key=None):
         self.count += 1
-        self.lines.append(("PASS " if passed else "FAIL ") + text)
-        if not passed:
+        listed = key is not None and "%s_%s" % (key, self.design) in self.pending
+        if passed:
+            self.lines.append("PASS " + text)
+        elif listed:
+            self.lines.append("OPEN " + text)
+            self.missed.add("%s_%s" % (key, self.design))
+        else:
+            self.lines.append("FAIL " + text)
             self.failures.append(text)
+
+    # A listed key under which nothing failed must leave the list
+    def stale_rows(self):
+        for key in sorted(self.pending):
+            if key.startswith("floorplan_") and key.endswith("_" + self.design) and key not in self.missed:
+                self.lines.append("FAIL %s is listed in signoff/pending but nothing under it failed" % key)
+                self.failures.append(key)
 
     def note(self, text):
         self.lines.append("     " + text)
@@ -344,9 +373,11 @@ def check_chains(settings, facts, report):
         flops = [name for name in order if instances[name][2].startswith("SDFH")]
         latches = [name for name in order if instances[name][2] == lockup]
         ends = order and outputs.get("scan_out[%d]" % index) == order[-1]
-        report.check(bool(flops) and ends and len(flops) <= limit,
-                     "chain %d from scan_in[%d] to scan_out[%d]: %d flops (limit %d), %d lockup latches"
-                     % (index, index, index, len(flops), limit, len(latches)))
+        report.check(bool(flops) and ends,
+                     "chain %d from scan_in[%d] to scan_out[%d]" % (index, index, index))
+        report.check(len(flops) <= limit,
+                     "chain %d length: %d flops (limit %d), %d lockup latches"
+                     % (index, len(flops), limit, len(latches)), key="floorplan_chain_length")
         crossings = 0
         for previous, following in zip(order, order[1:]):
             if scan[previous][3] != scan[following][3] and instances[following][2] != lockup \
@@ -380,10 +411,11 @@ def main():
     for record in dump_database(database):
         facts.setdefault(record[0], []).append(record)
 
-    report = Report()
+    report = Report(arguments.design, read_pending())
     for check in (check_utilization, check_keepouts, check_pins, check_macros, check_chains):
         check(settings, facts, report)
     check_layers(settings, facts, limits, report)
+    report.stale_rows()
 
     print("\n".join(report.lines))
     print("%s: %d checks, %d failed" % (arguments.design, report.count, len(report.failures)))

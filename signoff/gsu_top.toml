@@ -20,6 +20,15 @@ sdc  = ["constraints/gsu_top_func.sdc"]
 name = "shift"
 sdc  = ["constraints/gsu_top_shift.sdc"]
 
+# Partition, hardened once and placed four times
+[[macro]]
+name = "gsu_channel"
+lef  = "build/gsu_channel/9_abstract.lef"
+gds  = "build/gsu_channel/final.gds"
+# The flow writes only the slow view so far, which stands in for the typical
+# and fast ones until a view is written for each corner
+lib  = { slow = "build/gsu_channel/9_abstract.lib", typical = "build/gsu_channel/9_abstract.lib", fast = "build/gsu_channel/9_abstract.lib" }
+
 # SRAMs
 [[macro]]
 name  = "fakeram_256x128"
@@ -32,3 +41,44 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+# Vault ports are wires to the partition pins, timed against clk_vaultN
+[[timing.port]]
+name      = ["vault*"]
+modes     = ["func"]
+input_ns  = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# Clock inputs
+[[timing.port]]
+name   = ["clk_core"]
+modes  = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Static and asynchronous ports, bounded by set_max_delay
+[[timing.port]]
+name      = ["scan_*", "rst_*", "clk_link_out", "clk_vault*_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = ["rst_*", "clk_core", "clk_link_out", "clk_vault*_out"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# Scan shift, every other port against scan_clk
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5

@@ -6,12 +6,6 @@ source [file dirname [info script]]/common.tcl
 
 open_stage 7_global_place
 
-# Repair
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
-repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization_percent \
-  -skip_last_gasp
-
 # Fences
 # Each entry of fences is {name pattern box}. Legalization moves the
 # registers that match into the box. Global placement runs without them,
@@ -37,6 +31,17 @@ foreach fence $fences {
   }
   puts "fence $name holds $members instances"
 }
+
+# First legalization
+# Moves the fenced registers into their boxes before repair, so that repair
+# buffers the die-switch nets from where the stages really stand.
+detailed_placement -max_displacement {2000 400}
+
+# Repair
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
+repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization_percent \
+  -skip_last_gasp
 
 # Legalization
 # Repair buffers on the die-switch nets land inside the fences, which they do
