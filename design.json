@@ -106,6 +106,7 @@
   "spec": "doc/specification.rst",
   "model": "model/gsu_model.py",
   "macros": [
+    "gsu_channel",
     "fakeram_256x128",
     "fakeregfile_128x64",
     "fakeram7_64x256"
