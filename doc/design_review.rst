@@ -10,12 +10,12 @@ Nakhodka-GSU design review
 ==========
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second set of cases was later found by
-reading the plan. Each finding is listed below with its failing case, its
-severity, the fix taken and the testbench run or flow check that covers it.
-Rows R1 to R13 come from the first review, rows S1 to S6 from the second, and
-rows D1 to D4 were found during the design work itself. Run names are those
-of the verification chapter, section 7.
+requirements and the plan, and a second set of cases was later found by reading
+the plan. Each finding is listed below with its failing case, its severity, the
+fix taken and the testbench run or flow check that covers it. Rows R1 to R13
+come from the first review, rows S1 to S6 from the second, and rows D1 to D8
+were found during the design work itself, D5 to D8 by changes and runs after
+the first RTL. Run names are those of the verification chapter, section 7.
 
 .. table::
 
@@ -83,4 +83,21 @@ of the verification chapter, section 7.
         that have no return slot                                slot not covered by a credit exists
    D4   A core reset that stops the dividers at once   medium   div_clear rises only after the divided domains reset_core, reset_all
         leaves the link and vault domains unreset               have taken the core reset
+   D5   Four-port skid FIFOs before each partition and medium   steer_xbar holds waiting lanes in two lane-    indexed, hotbank, strided (all
+        16-entry index write queues, sized for a four-          group registers and sends each partition its   twelve runs after the change)
+        cycle pause window, made the request side               oldest lane; rsp_ready follows the registered
+        about 47,000 cells                                      index pause directly, so the window is one
+                                                                cycle and each write queue holds seven words
+   D6   From an all-unknown start the dividers cannot  medium   link_req_ready and link_rsp_valid are held low make fourstate (vault ports
+        run from a known state during a core reset, so          by a core-side register from the third cycle   listed in signoff/pending)
+        the link and vault control ports are unknown            of a core reset; the same hold on the vault
+        for five cycles after it ends                           ports cannot meet the vault output budget and
+                                                                was removed, so the vault ports stay open
+   D7   9,245 partition scan flops and 14,600 top scan medium   None yet; more chains need wider scan ports or check_floorplan.py (listed in
+        flops on eight chains each exceed the                   a compressor                                   signoff/pending)
+        1,000-flop chain limit, while the 40-bit scan
+        port fixes eight chains a level
+   D8   Synthesis names a flop after the port net it   high     The scan swap also keeps off the chains every  check_floorplan.py (no noscan
+        drives, so two ``noscan_`` clock-control flops          flop clocked from clk_core through buffers     flop scanned, three kept off
+        became scan flops, the R7 hazard again                  alone                                          the partition chains)
    ==== ============================================== ======== ============================================== ==============================

@@ -134,8 +134,10 @@ budget given below.
 Index fetches are issued only against free index buffer words (256 credits),
 so a returned index can always be written. Each regfile writes one word a
 cycle while up to four words can return in one cycle, so each regfile has a
-four-entry write queue. The return ports pause while a write queue could
-overflow with the words still in flight. The queue always drains into its
+write queue in front of it. The return ports pause while a write queue could
+overflow with the words still in flight. The pause register drives the
+partitions' ``rsp_ready`` directly, so one cycle of returns is in flight when
+it rises, and each queue holds seven words. The queue always drains into its
 reserved words, so the pause cannot deadlock.
 
 5 Issue loop
