@@ -4,6 +4,7 @@
     "rtl/gsu_pkg.sv",
     "rtl/lib/gsu_clock_gate.sv",
     "rtl/lib/gsu_clock_mux.sv",
+    "rtl/lib/gsu_prefix_adder.sv",
     "rtl/lib/gsu_regfile_128x64.sv",
     "rtl/lib/gsu_sram_256x128.sv",
     "rtl/lib/gsu_sram_64x256.sv",

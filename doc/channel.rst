@@ -421,8 +421,7 @@ below.
 
 Each queue entry adds about 700 mapped cells and 230 flops, because it also
 adds a return slot and a row of the pair matrices. A depth of 22 comes
-nearest the planned 21,000 instances. The port hold of section 8.1 came later
-and adds one flop and nine gates to every row.
+nearest 21,000 in this count; the flow's count after the scan swap puts it at 26, which is the package default (implementation chapter, section 2).
 
 A static timing run of the mapped netlist at SS, with ideal clocks and no wire
 load, gives the figures listed below at a depth of 24. The required time is

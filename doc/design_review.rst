@@ -88,11 +88,11 @@ the first RTL. Run names are those of the verification chapter, section 7.
         cycle pause window, made the request side               oldest lane; rsp_ready follows the registered
         about 47,000 cells                                      index pause directly, so the window is one
                                                                 cycle and each write queue holds seven words
-   D6   From an all-unknown start the dividers cannot  medium   link_req_ready and link_rsp_valid are held low make fourstate (vault ports
-        run from a known state during a core reset, so          by a core-side register from the third cycle   listed in signoff/pending)
-        the link and vault control ports are unknown            of a core reset; the same hold on the vault
-        for five cycles after it ends                           ports cannot meet the vault output budget and
-                                                                was removed, so the vault ports stay open
+   D6   From an all-unknown start the dividers cannot  medium   A core-side hold on the link and vault control make fourstate (listed in
+        run from a known state during a core reset, so          ports was tried; its paths cannot meet the     signoff/pending)
+        the link and vault control ports are unknown            link (900 ps) and vault (1600 ps) output
+        for five cycles after it ends                           budgets and it was removed, so the item stays
+                                                                open
    D7   9,245 partition scan flops and 14,600 top scan medium   None yet; more chains need wider scan ports or check_floorplan.py (listed in
         flops on eight chains each exceed the                   a compressor                                   signoff/pending)
         1,000-flop chain limit, while the 40-bit scan

@@ -43,18 +43,12 @@ ports are wires to the partition pins. The partitions take the port
 own chains. ``link_req_last`` is not read.
 
 The link domain sees no clock edge while the dividers are cleared, so after a
-power-up its registers are unknown until the third ``clk_link`` edge after the
-clocks restart. ``gsu_top`` therefore masks ``link_req_ready`` and
-``link_rsp_valid`` with a port hold register on ``clk_core_tree``, and
-``link_rsp_last`` and ``link_rsp_error`` with ``link_rsp_valid``. The hold is
-set in the third cycle of a core reset and cleared one cycle after
-``link_rst_core`` falls. By the time it rises, ``link_rst`` has already forced
-both ports low, and it falls before the next ``clk_link`` edge, at which the
-ports are still low from the reset. It therefore never changes a port in
-operation, and its path to the link ports carries no timing of its own. The
-path starts on ``clk_core`` and ends at a port timed against ``clk_link``, so
-the constraints must exclude it from the link output budget, where it would
-get 40 ps.
+power-up its registers, and ``link_req_ready`` and ``link_rsp_valid`` with
+them, are unknown until the third ``clk_link`` edge after the clocks restart.
+A hold register on ``clk_core_tree`` that masked both ports was tried and
+removed, because its path to ports timed against ``clk_link`` with a 900 ps
+output delay missed by 249 ps after placement. ``link_rsp_last`` and
+``link_rsp_error`` are masked with ``link_rsp_valid``.
 
 2 Return ports
 ==============
@@ -278,8 +272,7 @@ The behaviour of the path under each reset is listed below.
    ================== ==========================================================
    Core reset         Every FIFO, the scatter buffer, the read-ahead and both
                       line entries are emptied. ``order_ready``,
-                      ``resp_ready`` and ``scatter_in_ready`` are low, and the
-                      link control ports are held low (section 1)
+                      ``resp_ready`` and ``scatter_in_ready`` are low
    Link reset alone   The scatter buffer and its registers are emptied. Both
                       line entries and the partly sent line are dropped. Every
                       response record held, and every record received while
@@ -384,5 +377,4 @@ per-chunk AND-OR, was tried and dropped. The zero fill then needs its own AND
 on every chunk, and the unit did not shrink.
 
 With the request side chapter, section 7, the top's own logic comes to about
-53,200 cells, down from 62,800. The link port hold in ``gsu_top`` adds three
-flops and about six gates.
+53,200 cells, down from 62,800.

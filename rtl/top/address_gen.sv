@@ -250,6 +250,7 @@ module address_gen
   // lanes add the scaled index to the base.
   logic [33:0] lane_offset [LANES];
   logic [33:0] lane_sum [LANES];
+  logic [33:0] lane_start;
   logic [3:0]  word_error;
   logic [3:0]   data_start;
   logic [3:0]   rotate_amount;
@@ -265,9 +266,21 @@ module address_gen
       end else begin
         lane_offset[k] = {read_data[32*k +: 32], 2'b00};
       end
-      lane_sum[k] = (active_indexed ? active_base : accumulator) + lane_offset[k];
       word_error[k] = active_size ? ((k < 2) && read_error[k % 2]) : read_error[k / 2];
     end
+  end
+
+  // Lane address adders
+  assign lane_start = active_indexed ? active_base : accumulator;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_adder
+    gsu_prefix_adder #(
+      .WIDTH (34)
+    ) u_adder (
+      .left  (lane_start),
+      .right (lane_offset[lane]),
+      .sum   (lane_sum[lane])
+    );
   end
 
   // Line rotate

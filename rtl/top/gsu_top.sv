@@ -123,22 +123,6 @@ module gsu_top
     .link_phase    (link_phase)
   );
 
-  // Link port hold
-  // Holds the link control ports low through a core reset, because the link
-  // domain gets no clock edge until the dividers restart and starts unknown.
-  // It rises no earlier than link_rst and falls before the next clk_link
-  // edge, so in operation it never changes a port.
-  logic [1:0] core_reset_age;
-  logic       link_port_hold;
-
-  always_ff @(posedge clk_core_tree) begin
-    core_reset_age <= {core_reset_age[0], core_rst};
-  end
-
-  always_ff @(posedge clk_core_tree) begin
-    link_port_hold <= (core_rst & core_reset_age[1]) | (link_port_hold & link_rst_core);
-  end
-
   dsw_pipe u_dsw_pipe (
     .clk     (clk_core_tree),
     .dsw_in  (dsw_in),
@@ -511,8 +495,8 @@ module gsu_top
   );
 
   // Link control ports
-  assign link_req_ready = ingress_ready & !link_port_hold;
-  assign link_rsp_valid = egress_valid & !link_port_hold;
+  assign link_req_ready = ingress_ready;
+  assign link_rsp_valid = egress_valid;
   assign link_rsp_last  = egress_last & link_rsp_valid;
   assign link_rsp_error = egress_error & link_rsp_valid;
 
