@@ -23,6 +23,10 @@ foreach fence $fences {
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
       $group addInst $inst
+      lassign [$inst getLocation] x y
+      set x [expr {max($x0, min($x, $x1 - [[$inst getMaster] getWidth]))}]
+      set y [expr {max($y0, min($y, $y1 - [[$inst getMaster] getHeight]))}]
+      $inst setLocation $x $y
       incr members
     }
   }
