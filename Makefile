@@ -28,5 +28,5 @@ help:
 	@echo "make test          testbench, every run"
 	@echo "make model         ordering models (rumur)"
 	@echo "make ci            what CI runs on every landing"
-	@echo "make place         both levels through detailed placement"
-	@echo "make signoff       every level to GDS, sign-off and own checks"
+	@echo "make place-top     both levels through detailed placement"
+	@echo "make fourstate     own four-state netlist simulation"

@@ -121,9 +121,9 @@ scan swap.
    28            22,418      9,704         4,245
    ============= =========== ============= ================
 
-A depth of 26 comes nearest 21,000 instances. The package default is 24, and
-the current RTL gives 19,705 instances there, so every partition figure below
-is at depth 24 unless it says otherwise. The floorplan is sized for 26.
+A depth of 26 comes nearest 21,000 instances, and it is the package default.
+The floorplan is sized for it. Figures below that were measured at depth 24
+say so.
 
 Flops make up two thirds of the partition's cell area. The plan's estimate of
 0.15 um2 a cell does not hold for it, which is why the outline below is half

@@ -14,6 +14,23 @@ set dbu   [$block getDbUnitsPerMicron]
 global_placement -timing_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 
+# Fenced registers
+# The die-switch stages are moved into their end columns now, so that the
+# chains are stitched from where they will stand. Stitched from their global
+# positions, the east stage's scan links ran back across the die.
+foreach fence $fences {
+  lassign $fence name pattern box
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      set x [expr {max($x0, min($x, $x1 - [[$inst getMaster] getWidth]))}]
+      set y [expr {max($y0, min($y, $y1 - [[$inst getMaster] getHeight]))}]
+      $inst setLocation $x $y
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
