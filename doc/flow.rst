@@ -353,45 +353,27 @@ with ideal clocks, the constraints of the level's functional mode, 5 % derates
 and the constraints' uncertainty. Wires are estimated from placement, with
 clock wires on M5.
 
-The results are given below.
+The results of the runs that decided the flow are recorded in ``runs/``,
+with the run table in ``runs/index.rst``. The latest figures are given below.
 
 .. table::
 
    ================================ =============== ===============
    Figure                           gsu_channel     gsu_top
    ================================ =============== ===============
-   clk_core, global placement       -12.0 ps        -473.5 ps
-   clk_core, detailed placement     4.9 ps          -2,325.5 ps
-   Worst slack, any clock           -750.8 ps       -2,325.5 ps
-   Total negative slack             -5,993 ps       -1,211,407 ps
-   Utilization (section 3.1, 4.1)   48.6 %          48.7 %
+   Run                              r02b            r03b
+   clk_core, global placement       -52.3 ps        -297.9 ps
+   clk_core, detailed placement     +2.0 ps         -589.1 ps
+   Utilization (section 3.1, 4.1)   51.6 %          48.6 %
    ================================ =============== ===============
 
-The latest partition RTL drives the vault command outputs from
-``port_hold_reg``, a ``clk_core`` register, through logic to the ports. These
-outputs carry 1.6 ns of output delay against ``clk_vault``, and the path from
-the last ``clk_core`` edge before a vault edge has only 1 ns, so the
-``vault_cmd_*`` and ``vault_wr_*`` ports miss by up to 750.8 ps. The vault
-ports must be driven from vault-domain registers. On ``clk_core`` the worst
-paths are inputs with 600 ps of input delay that fan out widely (``core_rst``
-and ``rsp_ready`` into ``u_return_buffer``), which ``repair_design`` brings
-from -12.0 ps to 4.9 ps. An earlier build of the partition, before this
-change, placed with 44.1 ps of slack on every clock and 144.4 ps between
-registers.
-
-The top misses by up to 473.5 ps at global placement, with 3,071 failing
-endpoints. After detailed placement the worst paths are ``dsw_out[N]_reg`` to
-``dsw_out[N]`` (-2,325.5 ps). The fences pulled the second die-switch stage
-into the east column after repair had buffered it where global placement left
-it, so the fences must be applied before ``repair_design``. The
-worst paths run from the read port of the index regfile
-``u_index_buffer.g_bank[1].u_regfile.u_macro`` through a ripple adder of MAJ
-cells into ``lane_address[*]_reg``. The read data must be registered before
-the address add, as the plan's index loop has it in cycles 3 and 4. The next
-group starts at ``core_rst_reg`` and reaches every entry of
-``u_link_ingress.entry_beat`` and ``scatter_in_data`` (-389 ps), a reset of
-several thousand flops that wants a reset tree or a local copy per unit.
-``clk_link`` has 140.9 ps and the vault clocks about 1.7 ns to spare.
+In the partition the worst paths are inputs with 600 ps of input delay that
+fan out widely (``core_rst`` and ``rsp_ready`` into ``u_return_buffer``),
+which ``repair_design`` brings to a positive slack. At the top the worst paths
+after detailed placement are the die-switch outputs, whose registers and
+output inverters are placed apart, and the lane-ready chain from
+``u_steer_xbar`` into the index write queues. The records give the paths and
+the fixes taken.
 
 Hold is not repaired at this point. With ideal clocks, the 120 ps of source
 latency on ``clk_vault`` leaves the core-to-vault transfers in the partition's
@@ -433,24 +415,12 @@ partition.
 8 Open items
 ============
 
-The items below are not met or not yet run.
+The items below are not met or not yet run. Each stands in signoff/pending.
 
-* The partition chains exceed 1,000 flops (section 5). So do the top's.
-* The top's own logic is 64,475 instances against a limit of 32,000.
-* ``QUEUE_DEPTH`` stays at 24 in the package, where 26 meets the count.
+* The chains exceed 1,000 flops at both levels (section 5).
+* The top's own logic is about 54,000 instances against a limit of 32,000.
+* Top timing misses at placement (section 6).
 * Hold is not repaired, and there is no clock tree, routing or extraction
   yet. Slack figures rest on placement estimates.
-* The top's detailed placement stopped once on two repair buffers that could
-  not be legalized out of the die-switch fences (DPL-0036), and passed with a
-  larger displacement limit. Fencing after repair costs the die-switch
-  outputs 2.3 ns (section 6).
-* The top's ``core_rst_reg`` and ``div_clear_reg`` were swapped to scan
-  flops. In RTL they are ``noscan_`` registers behind output assignments, and
-  ``rename -wire`` named them after the assigned wire. The scan swap must also
-  skip flops whose clock does not pass a scan mux, or synthesis must keep the
-  ``noscan_`` name. They now form chain 7 of the top on the bare ``clk_core``.
-* The partition's vault outputs miss by 750.8 ps (section 6), and the top's
-  index regfile read path by 473.5 ps.
-* The timing model of the partition is written at the slow corner only. The
-  SRAM views are the kit's, and the regfile's model has not been checked
-  against its LEF.
+* The timing model of the partition is written at the slow corner only and
+  stands in for the other corners with a doubled derate.

@@ -26,7 +26,7 @@ RTL commit.
    r02a  gsu_channel 7389f96*     detail place    -750.8     -5,993       n/a     n/a        n/a     19,604
    r02b  gsu_channel 3a96ec9      detail place    +2.0       0            n/a     n/a        n/a     21,105, 4,696 um2
    r03a  gsu_top     7389f96*     detail place    -2,325.5   -1,211,407   n/a     n/a        n/a     64,475, 10,351 um2
-   r03b  gsu_top     TOPB         detail place    TOPB_WNS   TOPB_TNS     n/a     n/a        n/a     TOPB_CELLS
+   r03b  gsu_top     5d4c973      detail place    -589.1     -269,178     n/a     n/a        n/a     54,104, 11,472 um2
    r04   gsu_top     edeb622      bench, mutants  n/a        n/a          n/a     n/a        n/a     n/a
    ===== =========== ============ =============== ========== ============ ======= ========== ======= ===============
 

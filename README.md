@@ -13,7 +13,7 @@ and placed on the designed floorplan. Clock trees, routing, GDS and the
 sign-off run are not done yet, and every open item stands in
 `signoff/pending`.
 
-![Placed top, run r03](runs/gsu_top_placed.png)
+![Placed top, run r03b](runs/gsu_top_placed.png)
 
 ## Targets and results
 
@@ -29,17 +29,17 @@ the kit's typical-only views and is an estimate too.
 | Gather at 64-byte interleave | measured | 14.23 GB/s | bench interleave64 | 3a96ec9 |
 | Bench runs | all pass | 12 of 12 | `make test` | 3a96ec9 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | r04 | edeb622 |
-| Partition instances | about 21,000 | 21,105 (depth 26) | r02 | 3a96ec9 |
-| Top own instances | about 16,000 (limit 32,000) | TOP_INSTANCES | r03 | TOP_COMMIT |
-| clk_core slack, partition placed | 0 (trial: -50 ps) | +2.0 ps | r02 | 3a96ec9 |
-| clk_core slack, top placed | 0 (trial: -50 ps) | TOP_SLACK | r03 | TOP_COMMIT |
-| Partition utilization | 58% | 51.6% | r02 | 3a96ec9 |
-| Top utilization | 52% | TOP_UTIL | r03 | TOP_COMMIT |
-| Outline | about 3:1 | 614.1 x 195.2 um, 3.15:1 | r03 | TOP_COMMIT |
-| Channels between partitions | 12 um at most | 10.04 um | r03 | TOP_COMMIT |
+| Partition instances | about 21,000 | 21,105 (depth 26) | r02b | 3a96ec9 |
+| Top own instances | about 16,000 (limit 32,000) | 54,104 | r03b | 5d4c973 |
+| clk_core slack, partition placed | 0 (trial: -50 ps) | -52.3 ps global, +2.0 ps detailed | r02b | 3a96ec9 |
+| clk_core slack, top placed | 0 (trial: -50 ps) | -297.9 ps global, -589.1 ps detailed (die-switch outputs) | r03b | 5d4c973 |
+| Partition utilization | 58% | 51.6% | r02b | 3a96ec9 |
+| Top utilization | 52% | 48.6% | r03b | 5d4c973 |
+| Outline | about 3:1 | 614.1 x 195.2 um, 3.15:1 | r03b | 5d4c973 |
+| Channels between partitions | 12 um at most | 10.04 um | r03b | 5d4c973 |
 | Routing layers | M5 partition, M7 top | M5, M7 (settings and pins) | check_floorplan | 3a96ec9 |
 | SLVT share | 25% at most | 0% (not loaded) | r02, r03 | 3a96ec9 |
-| Scan chains | 8 a level, 1,000 flops at most | 8, longest 1,221 | r02 | 3a96ec9 |
+| Scan chains | 8 a level, 1,000 flops at most | 8, longest 1,221 (partition), 1,951 (top) | r02b, r03b | 3a96ec9, 5d4c973 |
 | Divider phase after reset and shift | one fixed phase | edge 5 for all five | bench, `make fourstate` | edeb622 |
 | Insertion delay, skew, crossing skew | 600/700 ps, 100 ps, 80 ps | not measured (no tree) | | |
 | Static IR drop | 3% per rail | not measured | | |
