@@ -2,9 +2,9 @@
 .. r01_channel_depth.rst : partition size against QUEUE_DEPTH
 .. ===========================================================================
 
-==========================================
+===========================================
 Run r01: partition size against queue depth
-==========================================
+===========================================
 
 The partition was synthesized with the flow's synthesis and scan swap stages at
 five queue depths, with the depth overridden in a scratch folder only. The

@@ -13,7 +13,7 @@ The first placement ran at depth 24 on an RTL in which a core-side hold
 register gated the vault command valid and write ports. Slack is at SS with
 ideal clocks, 5% derates and the specified uncertainty.
 
-.. code-block:: none
+.. code-block:: text
 
    worst slack clk_core            4.9 ps
    worst slack clk_vault        -750.8 ps

@@ -14,7 +14,7 @@ netlist of 64,475 instances (the RTL of the working tree shortly after commit
 7389f96). Slack is at SS with ideal clocks, 5% derates and the specified
 uncertainty.
 
-.. code-block:: none
+.. code-block:: text
 
    global placement    worst slack clk_core   -473.5 ps
    detailed placement  worst slack clk_core  -2325.5 ps

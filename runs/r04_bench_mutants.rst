@@ -36,7 +36,7 @@ their bars with six survivors. Three of them were caught after the testbench
 gained a divided clock phase check, random data on idle buses and bunched
 index returns. The run on the testbench of commit edeb622 reported:
 
-.. code-block:: none
+.. code-block:: text
 
    PASS  mutants      all: 27 of 30 caught, control: 20 of 20 caught
    survivor 9:  steer_xbar credit bit 0 inverted in 'credit[p] != 0'
