@@ -27,6 +27,7 @@ RTL commit.
    r02b  gsu_channel 3a96ec9      detail place    +2.0       0            n/a     n/a        n/a     21,105, 4,696 um2
    r03a  gsu_top     7389f96*     detail place    -2,325.5   -1,211,407   n/a     n/a        n/a     64,475, 10,351 um2
    r03b  gsu_top     5d4c973      detail place    -589.1     -269,178     n/a     n/a        n/a     54,104, 11,472 um2
+   r03c  gsu_top     ae312d8      detail place    -606.1     -268,927     n/a     n/a        n/a     54,104
    r04   gsu_top     edeb622      bench, mutants  n/a        n/a          n/a     n/a        n/a     n/a
    ===== =========== ============ =============== ========== ============ ======= ========== ======= ===============
 

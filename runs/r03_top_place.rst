@@ -60,3 +60,21 @@ before the chains are stitched (r03c).
 
 The floorplan check passes every item but the chain lengths (1,951 flops on
 seven of the eight top chains), which are listed in signoff/pending.
+
+3 Third placement (r03c)
+========================
+
+The rerun on commit ae312d8 moved the fenced registers into their columns
+before the chains were stitched. It did not help.
+
+.. code-block:: text
+
+   global placement    worst slack clk_core  -1626.7 ps  dsw_out[6]_reg -> dsw_out[6]
+   detailed placement  worst slack clk_core   -606.1 ps
+   dsw_out[6]_reg/QN   462.0 ps into _49191_/A (INVx3), 555 ps of wire
+
+Each output register drives its port through the inverter that synthesis adds
+after QN, and the inverter and the placement buffers behind it stay where
+global placement put them, near the middle of the die. The next fix is to move
+the fenced registers' output inverters with them, or to run global placement
+with the die-switch stages fixed in their columns. It was not run.
