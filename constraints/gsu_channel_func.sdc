@@ -60,7 +60,7 @@ set_timing_derate -late  1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 
-set top_inputs [get_ports {core_rst div_clear req_valid req_write req_size req_index req_error req_addr* req_data* req_tag* rsp_ready cfg_*}]
+set top_inputs [get_ports {core_rst req_valid req_write req_size req_index req_error req_addr* req_data* req_tag* rsp_ready cfg_*}]
 set_input_delay {*}$core_outside -max 600 $top_inputs
 set_input_delay {*}$core_outside -min 0   $top_inputs
 
@@ -68,11 +68,22 @@ set top_outputs [get_ports {req_credit req_empty rsp_valid rsp_write rsp_index r
 set_output_delay {*}$core_outside -max 500 $top_outputs
 set_output_delay {*}$core_outside -min 0   $top_outputs
 
+# ----------------------------------------------------------------------------
+# Divider ports on clk_core
+# ----------------------------------------------------------------------------
+
+# The divider and its clear register are clocked from the clk_core port ahead
+# of the tree, and the top's div_clear source is clocked ahead of its tree
+# too. These two ports count from the clock port, not from the mean register
+# arrival.
+set_input_delay -clock clk_core -max 600 [get_ports div_clear]
+set_input_delay -clock clk_core -min 0   [get_ports div_clear]
+
 # The divider output is timed as a clk_core output, so that the timing model
 # carries the arc from clk_core to clk_vault_out from which the top derives
 # clk_vaultN
-set_output_delay {*}$core_outside -max 500 [get_ports clk_vault_out]
-set_output_delay {*}$core_outside -min 0   [get_ports clk_vault_out]
+set_output_delay -clock clk_core -max 500 [get_ports clk_vault_out]
+set_output_delay -clock clk_core -min 0   [get_ports clk_vault_out]
 
 # ----------------------------------------------------------------------------
 # Vault interface on clk_vault

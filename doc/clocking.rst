@@ -91,7 +91,8 @@ name does.
    ================================== ========= =================================================
    ``noscan_core_reset_sync``         Top       Two-stage synchronizer of ``rst_core_n``
    ``noscan_scan_mode_sync``          Top       Two-stage synchronizer of ``scan_mode``
-   ``noscan_clear_delay[7:0]``        Top       Delays the core reset's share of ``div_clear``
+   ``noscan_clear_delay[7:0]``        Top       Delays the synchronized core reset for ``div_clear``
+                                                and for the hold of ``core_rst``
    ``noscan_div_clear``               Top       ``div_clear`` source, sent to all four partitions
    ``noscan_link_div_clear``          Top       Clear register of the link divider
    ``noscan_link_divider``            Top       Link divide-by-2
@@ -147,10 +148,11 @@ high and synchronous.
    ================= ================= ==================================================================
    Signal            Clock             Behaviour
    ================= ================= ==================================================================
-   ``core_rst``      raw clk_core      ``rst_core_n`` through two stages, sent to every top unit and to the
-                                       partitions' ``core_rst``
+   ``core_rst``      raw clk_core      ``rst_core_n`` through two stages, held four cycles longer on
+                                       release, sent to every top unit and to the partitions' ``core_rst``
    ``div_clear``     raw clk_core      Set nine cycles after ``core_rst`` rises or three cycles after
-                                       ``scan_mode`` rises, cleared one cycle after both are low
+                                       ``scan_mode`` rises, cleared one cycle after the synchronized
+                                       ``rst_core_n`` and ``scan_mode`` are both released
    ``link_rst``      clk_link_tree     Link domain reset, changes only on ``clk_link`` edges
    ``link_rst_core`` clk_core_tree     Copy of ``link_rst`` for the core side, set at once by
                                        ``core_rst`` and ``div_clear``, cleared on the edge that clears
@@ -189,12 +191,40 @@ values from before the reset. The sequence is given below, counted in
    10, 11 The divider clear registers rise and the divided clocks stop low
    ====== ===========================================================================
 
-On release, ``core_rst`` falls first, ``div_clear`` falls on the next edge and
-the sequence of section 3 follows. ``link_rst`` is loaded high on the first
-``clk_link`` edge, so the link registers see it on the second, third and
-fourth edges (``clk_core`` edges 5, 7 and 9 after ``div_clear`` falls). It
-falls on edge 9, and the link domain runs from edge 11. Every ``clk_core``
-register with a reset is cleared on the first edge of ``core_rst``.
+Every ``clk_core`` register with a reset is cleared on the first edge of
+``core_rst``.
+
+The release is listed below, counted in ``clk_core`` edges from the edge at
+which the synchronizer first samples the released ``rst_core_n``, as in the
+interface specification, section 3. ``div_clear`` falls one edge after the
+synchronizer output, and the sequence of section 3 follows.
+
+.. table::
+
+   ====== ===========================================================================
+   Edge   Event
+   ====== ===========================================================================
+   1      Synchronizer output falls
+   2      ``div_clear`` falls
+   5      First rising edge of ``clk_link`` and of every ``clk_vaultN``, ``link_rst``
+          loaded high, vault registers reset by the vault hold, ``core_rst`` falls
+   7, 9   Link registers are reset by ``link_rst``
+   11     Link registers are reset once more, then ``link_rst`` and ``link_rst_core``
+          fall
+   13     First ``clk_link`` edge on which the link domain runs
+   ====== ===========================================================================
+
+``core_rst`` is held for four cycles after the synchronizer output falls, so
+the core reset ends on the edge on which every divided clock first rises. The
+link and vault domains therefore take that edge while the whole unit is still
+in reset. The hold matters after power-up, when every register starts
+undefined. The dividers are defined only once ``div_clear`` has stopped them,
+and the divided clocks then stay low until the release, so the link and vault
+domains take no defined edge before edge 5. A four-state simulation cannot
+show the dividers running earlier, because with every input static a register
+that starts unknown either stays unknown or settles to one constant value. The
+link reset count and the ``link_rst_core`` preset follow the synchronizer
+output rather than ``core_rst``, so the link ports keep their release timing.
 
 4.3 Minimum reset lengths
 -------------------------
@@ -221,9 +251,10 @@ The core reset must also cover the core pipelines and handshakes. Every
 control register on ``clk_core`` has a synchronous reset and is cleared on the
 first edge of ``core_rst``, and each partition registers ``core_rst`` once, so
 two edges clear both levels. The longest step is the ``div_clear`` delay,
-which the 16 cycles cover. After the release, ``link_rst`` and the partition's
-vault hold keep the divided domains in reset for at least three of their own
-edges, so the length of ``rst_core_n`` does not have to cover them.
+which the 16 cycles cover. After the release, the hold of ``core_rst``,
+``link_rst`` and the partition's vault hold keep the divided domains in reset
+for at least three of their own edges, so the length of ``rst_core_n`` does
+not have to cover them.
 
 A link reset that is captured at all holds ``link_rst`` and
 ``link_rst_core`` high until three ``clk_link`` edges after the synchronized

@@ -88,11 +88,12 @@ the first RTL. Run names are those of the verification chapter, section 7.
         cycle pause window, made the request side               oldest lane; rsp_ready follows the registered
         about 47,000 cells                                      index pause directly, so the window is one
                                                                 cycle and each write queue holds seven words
-   D6   From an all-unknown start the dividers cannot  medium   A core-side hold on the link and vault control make fourstate (listed in
-        run from a known state during a core reset, so          ports was tried; its paths cannot meet the     signoff/pending)
-        the link and vault control ports are unknown            link (900 ps) and vault (1600 ps) output
-        for five cycles after it ends                           budgets and it was removed, so the item stays
-                                                                open
+   D6   From an all-unknown start the dividers cannot  medium   ``core_rst`` is held four cycles past the      make fourstate (outputs known
+        run from a known state during a core reset, so          synchronized release, so the core reset ends   from the end of the core reset,
+        the link and vault control ports are unknown            on the first divided clock edge, which every   which it measures)
+        for five cycles after it ends                           domain takes in reset. A core-side hold on the
+                                                                ports, tried first, missed the link (900 ps)
+                                                                and vault (1600 ps) output budgets
    D7   9,245 partition scan flops and 14,600 top scan medium   None yet; more chains need wider scan ports or check_floorplan.py (listed in
         flops on eight chains each exceed the                   a compressor                                   signoff/pending)
         1,000-flop chain limit, while the 40-bit scan

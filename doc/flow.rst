@@ -38,7 +38,19 @@ it and saves its own.
                                          stitched by location, timing report
    8 detail_place   ``8_detail_place``   ``repair_design``, ``repair_timing``, fences,
                                          legalization, timing report, DEF
-   9 abstract       ``9_abstract``       Abstract LEF and timing model of the partition
+   9 cts            ``9_cts.odb``        Clock trees, dividers moved to the clock port, port
+                                         delays read again on the built tree, setup and
+                                         hold repair at SS and FF
+   10 global_route  ``10_global_route``  Global routing, repair on its parasitics,
+                                         incremental reroute
+   11 detail_route  ``11_detail_route``  Detailed routing, antenna check
+   12 finish        ``12_finish.odb``      Fillers, ``final.odb``, ``final.def``,
+                                         ``final.v``, extraction to ``final.spef``,
+                                         timing at both corners
+   views            ``abstract*``        Abstract LEF and one timing model a corner, each
+                                         corner in a session of its own
+   gds              ``final.gds``        KLayout merge of the DEF with the cell layouts
+                                         (and, at the top, the partition's GDS)
    ================ ==================== ====================================================
 
 Make decides from content. Each stage has a key file that holds the hashes of
@@ -46,7 +58,7 @@ its script, its upstream database and the section of the settings that it
 reads, and the key is rewritten only when that text changes. A change to the
 pin settings therefore restarts the flow at stage 4. The constraints enter the
 keys of stages 7 and 8, which are the first to time the design. OpenROAD runs
-with four threads in every stage.
+with four threads in every stage except detailed routing, which takes eight.
 
 The make targets are listed below.
 
@@ -57,9 +69,17 @@ The make targets are listed below.
    ================== ===================================================================
    synth-channel      ``build/gsu_channel/2_scan.odb``
    place-channel      ``build/gsu_channel/8_detail_place.odb``
-   abstract-channel   ``build/gsu_channel/9_abstract.lef`` and ``.lib``
+   route-channel      ``build/gsu_channel/12_finish.odb`` and the final views
+   abstract-channel   ``build/gsu_channel/abstract.lef`` and ``abstract_CORNER.lib``
+   gds-channel        ``build/gsu_channel/final.gds``
    synth-top          ``build/gsu_top/2_scan.odb``
    place-top          ``build/gsu_top/8_detail_place.odb``
+   route-top          ``build/gsu_top/12_finish.odb``
+   gds-top            ``build/gsu_top/final.gds``
+   signoff            Both levels to GDS, the sign-off runs, the own checks and
+                      the hand-off views
+   handoff            ``build/handoff``: GDS, LEF, Liberty, netlist, SPEF and SDC
+                      of each level
    flow-pictures      ``placed.png`` of both levels
    ci-flow            The partition through global placement, its checks in both modes
                       and the floorplan check
@@ -412,7 +432,167 @@ settings with ``req_*`` moved to the south edge and the top routing layer set
 to M6 failed both of those checks. The chain length check fails on the current
 partition.
 
-8 Open items
+8 Final checks
+==============
+
+The sign-off command does not measure the clock targets of the hierarchy,
+utilization by the specification's definition, the channels between
+partitions or the SLVT share. ``make own-checks`` (``mk/checks.mk``) measures
+them on the final files of both levels. Each script prints one ``PASS``,
+``FAIL`` or ``OPEN`` line for each item with its figure, writes its lines to
+``build/checks`` and exits non-zero on any failure. A miss whose key stands
+in signoff/pending is printed as ``OPEN``, and a listed key under which
+nothing failed is a failure, as in the floorplan check. A missing file, a
+session that stops early and an unreadable report all fail. The targets
+depend only on ``final.odb``, ``final.def``, ``final.v`` and ``final.spef`` of
+each level, which no rule makes, so they start no stage of the flow. The
+flat timing also reads the Liberty copies in ``build/gsu_top/lib``.
+
+The targets are listed below. ``CHECKS_BUILD`` points them at another build
+folder.
+
+.. table::
+
+   ======================= =========================================== =============================================
+   Target                  Script                                      Items
+   ======================= =========================================== =============================================
+   check-final-channel     ``check_floorplan.py gsu_channel``          Utilization, SLVT share, and the checks of
+                           ``--stage final``                           section 7 on the final database
+   check-final-top         ``check_floorplan.py gsu_top``              As above, and the channel widths
+                           ``--stage final``
+   check-flat-timing       ``check_flat_timing.py``, which runs        Setup and hold in both modes at the slow and
+                           ``flat_timing.tcl`` in ``sta``              fast corners, annotation, insertion delay,
+                                                                       skew, crossing skew, clock-path slew
+   ======================= =========================================== =============================================
+
+The items are listed below with their limits. Every figure is the
+specification's, and slack, warnings and annotation must be clean.
+
+.. table::
+
+   ==================================================== =========== =====================================
+   Item                                                 Limit       Keys in signoff/pending
+   ==================================================== =========== =====================================
+   Partition utilization                                58 %        floorplan_final_utilization_gsu_channel
+   Top utilization                                      52 %        floorplan_final_utilization_gsu_top
+   Channel between neighbouring partitions              12 um       floorplan_final_channels_gsu_top
+   SLVT cells, each level                               25 %        floorplan_final_slvt_LEVEL
+   Setup and hold slack, each mode and corner           0 ps        flat_setup_MODE_CORNER,
+                                                                    flat_hold_MODE_CORNER
+   Session warnings and parasitic annotation            none        flat_warnings_MODE_CORNER,
+                                                                    flat_parasitics_MODE_CORNER
+   clk_core insertion delay at partition registers      600 ps      flat_insertion_core_CORNER
+   clk_vault0..3 insertion delay                        700 ps      flat_insertion_vault_CORNER
+   Skew within clk_core, clk_link and each clk_vaultN   100 ps      flat_skew_CLOCK_CORNER
+   Skew between clk_core and a divided clock            80 ps       flat_crossing_CLOCK_CORNER
+   ==================================================== =========== =====================================
+
+8.1 Utilization, channels and SLVT
+----------------------------------
+
+Utilization is read from ``final.odb``. The partition's figure is its
+standard cells over its core area, and the top's is its own standard cells,
+its SRAMs and the four partition outlines over its core area. Fillers are left
+out. Taps are counted, because they hold sites that no logic can use, and the
+placed check of section 7 counts them in the same way. The target is taken as
+a ceiling, so a figure below it passes and is printed.
+
+A channel is the gap between the outlines of two neighbouring partitions,
+which must stand side by side. The SLVT share counts instances of the
+``_SL`` masters among all standard cells except taps and fillers.
+
+8.2 Flat timing
+---------------
+
+One ``sta`` session is run for each corner and mode, with the two corners of a
+mode in parallel. The slow corner reads the SS Liberty and the fast corner the
+FF Liberty, RVT and LVT, with the SRAMs' own views. The session links
+``build/gsu_top/final.v`` with ``build/gsu_channel/final.v``, so that the
+partition's netlist stands under each ``u_channelN``, reads the top's SPEF and
+the partition's SPEF once for each copy (``read_spef -path u_channelN``), sets
+``::clock_tree_built`` and reads a copy of the top's constraints with
+propagated clocks.
+
+The copy is written to ``build/checks/flat/gsu_top_MODE_flat.sdc`` and
+differs from the committed file in the points listed below. The committed
+files are not changed.
+
+.. table::
+
+   ================================================ ============================================================
+   Change                                           Reason
+   ================================================ ============================================================
+   The derates on ``*/gsu_channel`` are left out    No such library cell exists once the partition is linked
+                                                    from its netlist. Its cells keep the 5 % derates of every
+                                                    other cell.
+   ``-to [get_pins u_channel*/vault_rst_n]``        A partition pin is no endpoint in the flat netlist, so the
+   becomes ``-through``                             bound on the vault resets would be dropped
+   Shift mode only: B2 to Y disabled on the         Taken from the partition's shift file, which the top's file
+   partition's two clock muxes                      cannot name
+   ================================================ ============================================================
+
+A driver that has loads but no parasitics fails the annotation item, and
+drivers without a load are counted apart. Any warning of a session other than
+the two that the kit's Liberty gives on reading (1212 and 1140) fails it too,
+so that a SPEF or constraint that names a missing object cannot pass.
+
+The clock figures come from the functional sessions. The arrival at a
+register is the late arrival of the rising edge at its clock pin, less the
+clock's own edge time, with the 5 % late derate. A generated clock carries its
+latency from the ``clk_core`` port. Clock gates are not sinks. The divider
+registers that feed a generated clock's source are tapped near the clock
+entry on purpose and are left out of the skew, and the report names them.
+Insertion delay is the latest arrival at a partition register of the clock.
+Skew within a domain is the spread of arrivals over the domain's registers at
+both levels. Crossing registers are the capture registers of the paths from a
+register on one clock to a register on the other, and the registers in their
+fan-in on the launching clock. The crossing skew of partition N is the
+largest difference between a ``clk_core`` crossing register and a
+``clk_vaultN`` crossing register, either way round. The skew between
+``clk_core`` and ``clk_link`` at the top is found in the same way.
+
+No committed constraint file sets ``set_max_transition -clock_path``, so
+the script says so and measures no clock-path slew. It fails if a file
+gains such a limit, because it has no measurement for it.
+
+8.3 Runs
+--------
+
+The final files did not exist when the scripts were written. They were run on
+development copies in a scratch folder, with netlists and DEF written from the
+``8_detail_place`` databases of both levels and SPEF from placement
+estimates (``estimate_parasitics -placement -spef_file``). These have no clock
+tree, so their timing and clock figures fail by far and serve only to show
+that every item is measured. A functional session took about 3 minutes, of
+which reading the constraints took almost 2, and a shift session 2 minutes.
+``make own-checks`` took about 7 minutes in all. The figures that do not
+depend on the tree are listed below.
+
+.. table::
+
+   ====================================== =============== ===============
+   Figure                                 gsu_channel     gsu_top
+   ====================================== =============== ===============
+   Utilization (limit 58 %, 52 %)         51.6 %          48.4 %
+   Channels (limit 12 um)                                 10.044 um each
+   SLVT share (limit 25 %)                0 %             0 %
+   Crossing registers, clk_core side      485 a copy      2,774 (clk_link)
+   Crossing registers, divided side       699 a copy      1,031 (clk_link)
+   ====================================== =============== ===============
+
+Every check was seen to fail on bad input. A copy of the top's database with
+``u_channel1`` moved 4 um east and a third of its cells swapped to their SLVT
+twins failed the first channel at 14.044 um and the SLVT share at 33.3 %. A
+copy of the partition's database with 2,500 extra ``BUFx16f_ASAP7_75t_R``
+cells failed utilization at 60.2 %. The flat timing check failed with every
+final file missing, with a truncated partition SPEF, on which ``sta``
+stopped, and with a partition SPEF that names a net missing from the netlist,
+which gave 8 warnings in each session. A copy of the constraints with a
+clock-path limit added (``--constraints``) failed the clock-path slew item. On the development copies the 8 ``scan_out`` drivers of the top were
+only partly annotated, because the stitched ``scan_out`` ports keep their old
+drivers, as signoff/pending records.
+
+9 Open items
 ============
 
 The items below are not met or not yet run. Each stands in signoff/pending.

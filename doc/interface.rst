@@ -80,6 +80,8 @@ clocks start in one fixed phase, the same for all five dividers. Counting the
 ``clk_core`` rising edge at which the released input is first sampled as edge
 0, ``clk_link_out`` first rises at edge 5 and then at every second edge, and
 every ``clk_vaultN_out`` first rises at edge 5 and then at every fourth edge.
+After ``rst_core_n`` is released, edge 5 is also the edge on which the core
+reset ends.
 
 Every valid/ready interface transfers a beat at a rising edge of its clock on
 which both valid and ready are high. A source holds valid and data stable until
@@ -343,6 +345,25 @@ beats of the three ``clk_vaultN`` edges that follow the fall of
 
 Every domain is cleared, and every descriptor and response in the unit is
 discarded. No command beat is sent after the edge given in section 9.1.
+
+The core reset ends on edge 5 of section 3, on which the divided clocks first
+rise, and the link and vault domains take that edge in reset. From that edge
+on the outputs listed below are defined (0 or 1), after power-up as well as
+after a reset in operation. After power-up they can be undefined before it,
+because the divided clocks make no defined edge until the core reset ends.
+
+.. table::
+
+   ================================================= ==================================
+   Outputs                                           Defined
+   ================================================= ==================================
+   ``link_req_ready``, ``link_rsp_valid``            Always
+   ``link_rsp_data``, ``link_rsp_last``,             While ``link_rsp_valid`` is high
+   ``link_rsp_error``
+   ``clk_link_out``, ``clk_vaultN_out``              Always
+   ``vaultN_cmd_*``, ``vaultN_wr_data``,             Always
+   ``vaultN_wr_strb``
+   ================================================= ==================================
 
 10 Die-switch bus
 =================

@@ -19,6 +19,7 @@ set scan_exclude        *noscan_*
 set scan_chains         8
 set scan_chain_limit    1000
 set scan_lockup_cell    DLLx1_ASAP7_75t_R
+set scan_chain_end_avoid *sync_stage1*
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -98,3 +99,36 @@ set setup_margin_ps         0
 set max_utilization_percent 70
 set abstract_clock_ports    {clk_core clk_vault scan_clk}
 set fences                  {}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set cts_root_buffer       BUFx16f_ASAP7_75t_R
+set cts_buffers           {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set cts_cluster_size      20
+set cts_cluster_diameter  40
+# Registers clocked straight from the port: dividers and their clears
+set cts_root_port         clk_core
+set cts_root_sinks        {u_vault_clock.noscan_*}
+# Flat timing reads hold a few ps worse than the level alone
+set hold_margin_ps        5
+set hold_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_buffer_percent   40
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set min_clock_layer       M3
+# {layer adjustment}: share of each layer's tracks held back from global routing
+set route_adjustments {
+  {M2 0.5}
+  {M3 0.35}
+  {M4 0.2}
+  {M5 0.15}
+}
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set filler_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set verilog_skip_cells    {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -7,7 +7,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
 FLOW_THREADS := 4
+ROUTE_THREADS := 8
 OPENROAD     := openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
+$(foreach stage,2_scan 3_floorplan 4_pins 5_macros 6_pdn 7_global_place 8_detail_place 9_cts 10_global_route 12_finish abstract_placed abstract_slow abstract_fast abstract_typical ci_func ci_shift,$(eval OPENROAD_$(stage) := $(OPENROAD)))
+OPENROAD_11_detail_route := openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit
 YOSYS        := yosys -q
 PYTHON_FLOW  := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
@@ -17,6 +20,11 @@ PYTHON_FLOW  := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 FLOW_VT_LIST  := RVT LVT
 FLOW_LIB_KIND := AO INVBUF OA SIMPLE
 kit_liberty    = $(foreach vt,$(FLOW_VT_LIST),$(foreach kind,$(FLOW_LIB_KIND),$(notdir $(basename $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_2*.lib.gz)))) asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+kit_liberty_slow    = $(kit_liberty)
+kit_liberty_fast    = $(subst _SS_,_FF_,$(kit_liberty))
+kit_liberty_typical = $(subst _SS_,_TT_,$(kit_liberty))
+KIT_GDS       := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+KIT_LYT       := $(PLATFORM_DIR)/KLayout/asap7.lyt
 TECH_LEF      := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEF      := $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
 SRAM_MACROS   := fakeram_256x128 fakeregfile_128x64 fakeram7_64x256
@@ -42,7 +50,8 @@ gsu_top_SHIFT_SDC    ?= constraints/gsu_top_shift.sdc
 gsu_channel_PARAMETERS ?=
 gsu_top_PARAMETERS     ?=
 
-FLOW_STAGES := 2_scan 3_floorplan 4_pins 5_macros 6_pdn 7_global_place 8_detail_place
+FLOW_STAGES := 2_scan 3_floorplan 4_pins 5_macros 6_pdn 7_global_place 8_detail_place \
+               9_cts 10_global_route 11_detail_route 12_finish
 
 # Settings section that each stage reads
 section_1_synth          := Synthesis
@@ -53,7 +62,11 @@ section_5_macros         := Macros
 section_6_pdn            := Power grid
 section_7_global_place   := Placement
 section_8_detail_place   := Placement
-section_9_abstract       := Placement
+section_9_cts            := Clock tree
+section_10_global_route  := Routing
+section_11_detail_route  := Routing
+section_12_finish        := Finish
+section_abstract         := Finish
 
 script_2_scan            := scan_swap
 script_3_floorplan       := floorplan
@@ -62,6 +75,10 @@ script_5_macros          := macros
 script_6_pdn             := pdn
 script_7_global_place    := global_place
 script_8_detail_place    := detail_place
+script_9_cts             := cts
+script_10_global_route   := global_route
+script_11_detail_route   := detail_route
+script_12_finish         := finish
 
 upstream_2_scan          := 1_synth.v
 upstream_3_floorplan     := 2_scan.odb
@@ -70,6 +87,10 @@ upstream_5_macros        := 4_pins.odb
 upstream_6_pdn           := 5_macros.odb
 upstream_7_global_place  := 6_pdn.odb
 upstream_8_detail_place  := 7_global_place.odb
+upstream_9_cts           := 8_detail_place.odb
+upstream_10_global_route := 9_cts.odb
+upstream_11_detail_route := 10_global_route.odb
+upstream_12_finish       := 11_detail_route.odb
 
 .PHONY: flow-always
 flow-always:
@@ -94,14 +115,19 @@ define run_openroad
 	FLOW_SETTINGS=$(FLOW_ROOT)/flow/$(1).tcl \
 	FLOW_RESULTS=$(FLOW_ROOT)/build/$(1) \
 	FLOW_SDC="$(abspath $(if $(4),$(4),$($(1)_SDC)))" \
-	FLOW_LIBERTY="$(addprefix $(FLOW_ROOT)/build/$(1)/lib/,$(kit_liberty))" \
-	FLOW_MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(FLOW_ROOT)/build/$(1)/lib/$(m).lib) $(foreach b,$($(1)_BLOCKS),$(FLOW_ROOT)/build/$(b)/9_abstract.lib)" \
+	FLOW_CORNER=$(if $(5),$(5),slow) \
+	FLOW_ABSTRACT_FROM=$(if $(6),$(6),12_finish) \
+	FLOW_ABSTRACT_DIR=$(FLOW_ROOT)/build/$(1)$(if $(6),/placed) \
+	FLOW_LIBERTY="$(addprefix $(FLOW_ROOT)/build/$(1)/lib/,$(kit_liberty_$(if $(5),$(5),slow)))" \
+	FLOW_MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(FLOW_ROOT)/build/$(1)/lib/$(m).lib) $(foreach b,$($(1)_BLOCKS),$(FLOW_ROOT)/build/$(b)/abstract_$(if $(5),$(5),slow).lib)" \
+	FLOW_FAST_LIBERTY="$(addprefix $(FLOW_ROOT)/build/$(1)/lib/,$(kit_liberty_fast))" \
+	FLOW_FAST_MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(FLOW_ROOT)/build/$(1)/lib/$(m).lib) $(foreach b,$($(1)_BLOCKS),$(FLOW_ROOT)/build/$(b)/abstract_fast.lib)" \
 	FLOW_TECH_LEF=$(TECH_LEF) \
 	FLOW_CELL_LEF="$(CELL_LEF)" \
-	FLOW_MACRO_LEF="$(foreach m,$($(1)_MACROS),$(KIT_LEF_DIR)/$(m).lef) $(foreach b,$($(1)_BLOCKS),$(FLOW_ROOT)/build/$(b)/9_abstract.lef)" \
+	FLOW_MACRO_LEF="$(foreach m,$($(1)_MACROS),$(KIT_LEF_DIR)/$(m).lef) $(foreach b,$($(1)_BLOCKS),$(FLOW_ROOT)/build/$(b)/abstract.lef)" \
 	FLOW_PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_STAGE=$(2) \
-	$(OPENROAD) flow/scripts/$(3).tcl > build/$(1)/logs/$(2).log 2>&1 \
+	$(OPENROAD_$(2)) flow/scripts/$(3).tcl > build/$(1)/logs/$(2).log 2>&1 \
 	  || { grep -v STA-1212 build/$(1)/logs/$(2).log | tail -20 ; exit 1 ; }
 endef
 
@@ -119,8 +145,8 @@ $$($(1)_OUT)/lib/%.lib: $(KIT_LIB_DIR)/%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(1)_LIB_COPIES := $$(addprefix $$($(1)_OUT)/lib/,$$(kit_liberty) $$(addsuffix .lib,$$($(1)_MACROS)))
-$(1)_BLOCK_VIEWS := $$(foreach b,$$($(1)_BLOCKS),build/$$(b)/9_abstract.lef build/$$(b)/9_abstract.lib)
+$(1)_LIB_COPIES := $$(addprefix $$($(1)_OUT)/lib/,$$(kit_liberty) $$(kit_liberty_fast) $$(kit_liberty_typical) $$(addsuffix .lib,$$($(1)_MACROS)))
+$(1)_BLOCK_VIEWS := $$(foreach b,$$($(1)_BLOCKS),build/$$(b)/abstract.lef build/$$(b)/abstract_slow.lib build/$$(b)/abstract_fast.lib)
 
 $$($(1)_OUT)/1_synth.key: flow-always $$($(1)_LIB_COPIES)
 	$$(call write_key,flow/$(1).tcl,$$(section_1_synth),$$($(1)_RTL) $$($(1)_BLOCK_RTL) flow/scripts/synth.tcl,$$($(1)_PARAMETERS) $$(kit_liberty))
@@ -147,11 +173,34 @@ $$($(1)_OUT)/$(stage).key: $$($(1)_OUT)/$$(upstream_$(stage))
 $$($(1)_OUT)/$(stage).odb: $$($(1)_OUT)/$(stage).key
 	$$(call run_openroad,$(1),$(stage),$$(script_$(stage))))
 
-$$($(1)_OUT)/9_abstract.key: flow-always $$($(1)_OUT)/8_detail_place.odb
-	$$(call write_key,flow/$(1).tcl,$$(section_9_abstract),$$($(1)_OUT)/8_detail_place.odb flow/scripts/abstract.tcl flow/scripts/common.tcl,$$($(1)_SDC))
+# Views of a hardened block, one corner a session
+$$($(1)_OUT)/abstract.key: flow-always $$($(1)_OUT)/12_finish.odb
+	$$(call write_key,flow/$(1).tcl,$$(section_abstract),$$($(1)_OUT)/12_finish.odb $$($(1)_OUT)/final.spef flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_SDC)),$$($(1)_SDC))
 
-$$($(1)_OUT)/9_abstract.lef $$($(1)_OUT)/9_abstract.lib &: $$($(1)_OUT)/9_abstract.key
-	$$(call run_openroad,$(1),9_abstract,abstract)
+$$($(1)_OUT)/abstract.lef $$($(1)_OUT)/abstract_slow.lib &: $$($(1)_OUT)/abstract.key
+	$$(call run_openroad,$(1),abstract_slow,abstract,,slow)
+
+$$($(1)_OUT)/abstract_fast.lib: $$($(1)_OUT)/abstract.key
+	$$(call run_openroad,$(1),abstract_fast,abstract,,fast)
+
+$$($(1)_OUT)/abstract_typical.lib: $$($(1)_OUT)/abstract.key
+	$$(call run_openroad,$(1),abstract_typical,abstract,,typical)
+
+# Placed views for the early check of the level above, slow corner only
+$$($(1)_OUT)/placed.key_views: flow-always $$($(1)_OUT)/8_detail_place.odb
+	$$(call write_key,flow/$(1).tcl,$$(section_abstract),$$($(1)_OUT)/8_detail_place.odb flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_SDC)),$$($(1)_SDC))
+
+$$($(1)_OUT)/placed/abstract.lef $$($(1)_OUT)/placed/abstract_slow.lib &: $$($(1)_OUT)/placed.key_views
+	$$(call run_openroad,$(1),abstract_placed,abstract,,slow,8_detail_place)
+
+# GDS
+$$($(1)_OUT)/final.gds: $$($(1)_OUT)/12_finish.odb $(foreach b,$($(1)_BLOCKS),build/$(b)/final.gds)
+	$(PYTHON_FLOW) flow/scripts/stream.py --def $$($(1)_OUT)/final.def --top $(1) --tech $(KIT_LYT) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $$(foreach m,$$($(1)_MACROS),$(KIT_LEF_DIR)/$$(m).lef) $$(foreach b,$$($(1)_BLOCKS),build/$$(b)/abstract.lef) \
+	  --gds $(KIT_GDS) $$(foreach b,$$($(1)_BLOCKS),build/$$(b)/final.gds) \
+	  --allow-empty 'fake.*' --out $$@.new > $$($(1)_OUT)/logs/stream.log 2>&1 \
+	  || { tail -20 $$($(1)_OUT)/logs/stream.log ; exit 1 ; }
+	mv $$@.new $$@
 
 # Both modes are checked, each in a session of its own
 $$($(1)_OUT)/ci.key: flow-always $$($(1)_OUT)/7_global_place.odb
@@ -177,11 +226,15 @@ $(eval $(call level_rules,gsu_top))
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth-channel place-channel abstract-channel synth-top place-top ci-flow check-floorplan check-floorplan-ci flow-pictures
+.PHONY: synth-channel place-channel abstract-channel route-channel gds-channel synth-top place-top route-top gds-top ci-flow check-floorplan check-floorplan-ci flow-pictures
 
 synth-channel: build/gsu_channel/2_scan.odb
 place-channel: build/gsu_channel/8_detail_place.odb
-abstract-channel: build/gsu_channel/9_abstract.lef
+abstract-channel: build/gsu_channel/abstract.lef build/gsu_channel/abstract_fast.lib build/gsu_channel/abstract_typical.lib
+route-channel: build/gsu_channel/12_finish.odb
+gds-channel: build/gsu_channel/final.gds
+route-top: build/gsu_top/12_finish.odb
+gds-top: build/gsu_top/final.gds
 synth-top: build/gsu_top/2_scan.odb
 place-top: build/gsu_top/8_detail_place.odb
 flow-pictures: build/gsu_channel/placed.png build/gsu_top/placed.png

@@ -4,13 +4,19 @@
 
 NETLIST_SIM   := $(if $(PYTHON),$(PYTHON),python3) scripts/netlist_sim.py
 
-# The chains are stitched in global placement, which also writes their listing
-SCAN_STAGE    ?= 7_global_place
+.PHONY: fourstate fourstate-synth scan-flush
 
-.PHONY: fourstate scan-flush
+# Final netlists
+# The finish stage writes final.v beside 12_finish.odb and final.odb, with
+# tap and filler cells left out.
+fourstate: build/gsu_top/12_finish.odb build/gsu_channel/12_finish.odb
+	$(NETLIST_SIM) fourstate --top-netlist build/gsu_top/final.v --channel-netlist build/gsu_channel/final.v
 
-fourstate: build/gsu_top/1_synth.v build/gsu_channel/1_synth.v
-	$(NETLIST_SIM) fourstate
+# The chains are listed at global placement. Clock tree and repair keep their
+# order and may only add buffers on the scan nets.
+scan-flush: build/gsu_channel/12_finish.odb build/gsu_top/12_finish.odb
+	$(NETLIST_SIM) scan-flush --stage final
 
-scan-flush: build/gsu_channel/$(SCAN_STAGE).odb build/gsu_top/$(SCAN_STAGE).odb
-	$(NETLIST_SIM) scan-flush --stage $(SCAN_STAGE)
+# Synthesized netlists, for RTL changes ahead of a layout
+fourstate-synth: build/gsu_top/1_synth.v build/gsu_channel/1_synth.v
+	$(NETLIST_SIM) fourstate --top-netlist build/gsu_top/1_synth.v --channel-netlist build/gsu_channel/1_synth.v

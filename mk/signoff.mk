@@ -15,9 +15,61 @@ ci-lock:
 	$(SIGNOFF) lock
 
 ci-function:
-	$(SIGNOFF) run signoff/gsu_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/gsu_top.toml --only lock,design,bench,mutants,coverage
 	$(SIGNOFF) run signoff/gsu_channel.toml --only lock,design
 
-ci-early: build/gsu_channel/7_global_place.odb build/gsu_channel/9_abstract.lef build/gsu_top/1_synth.v
+# The top is checked against the partition's placed views, since CI does not
+# route the partition
+PLACED_VIEWS := -D channel_views=build/gsu_channel/placed -D channel_fast=slow -D channel_typical=slow
+
+ci-early: build/gsu_channel/7_global_place.odb build/gsu_channel/placed/abstract.lef build/gsu_top/1_synth.v
 	$(SIGNOFF) run signoff/gsu_channel.toml --early build/gsu_channel/7_global_place.odb
-	$(SIGNOFF) run signoff/gsu_top.toml --early build/gsu_top/1_synth.v
+	$(SIGNOFF) run signoff/gsu_top.toml --early build/gsu_top/1_synth.v $(PLACED_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level is rebuilt to GDS, each sign-off run and own check is made, and
+# the target fails at the end if any of them failed, so one miss does not
+# hide the others.
+SIGNOFF_JOBS := 8
+
+SIGNOFF_INPUTS := \
+  build/gsu_channel/final.gds build/gsu_channel/abstract.lef \
+  build/gsu_channel/abstract_slow.lib build/gsu_channel/abstract_fast.lib build/gsu_channel/abstract_typical.lib \
+  build/gsu_top/final.gds
+
+.PHONY: signoff signoff-runs handoff
+
+signoff: $(SIGNOFF_INPUTS)
+	@status=0 ; \
+	for level in gsu_channel gsu_top ; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1 ; \
+	done ; \
+	$(MAKE) own-checks || status=1 ; \
+	$(MAKE) fourstate || status=1 ; \
+	$(MAKE) scan-flush || status=1 ; \
+	$(MAKE) handoff || status=1 ; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+HANDOFF := build/handoff
+
+define handoff_level
+$(HANDOFF)/$(1)/.done: build/$(1)/final.gds build/$(1)/abstract.lef build/$(1)/abstract_slow.lib \
+                       build/$(1)/abstract_fast.lib build/$(1)/abstract_typical.lib
+	@mkdir -p $$(@D)
+	cp build/$(1)/final.gds $$(@D)/$(1).gds
+	cp build/$(1)/abstract.lef $$(@D)/$(1).lef
+	$$(foreach corner,slow fast typical,cp build/$(1)/abstract_$$(corner).lib $$(@D)/$(1)_$$(corner).lib ;)
+	cp build/$(1)/final.v $$(@D)/$(1).v
+	cp build/$(1)/final.spef $$(@D)/$(1).spef
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $$(@D)/
+	touch $$@
+endef
+
+$(foreach level,gsu_channel gsu_top,$(eval $(call handoff_level,$(level))))
+
+handoff: $(HANDOFF)/gsu_channel/.done $(HANDOFF)/gsu_top/.done

@@ -24,6 +24,11 @@ SRAM_MODELS = [ROOT / "tb" / "models" / f"{name}.sv"
 # two counts of the divider.
 EXPECTED_FIRST_EDGE = 6
 
+# The core reset is held until that same edge, so the link and vault domains
+# take their first clock edge while the whole unit is still in reset. Output
+# ports are judged from the edge on which core_rst is seen low.
+RESET_END_EDGE = 6
+
 COMPILE_SECONDS = 900
 RUN_SECONDS = 900
 JOBS = 4
@@ -173,8 +178,35 @@ def state_include(top_text, channel_text, path):
         width = 32 * ((len(group) + 31) // 32)
         lines.append(f"  for (int i = 0; i < {width}; i += 32) {kind}_bits[i +: 32] = $random(seed);")
     lines.append("endtask")
+    if channels:
+        lines.append(f"`define FOURSTATE_CORE_RESET dut.{channel_path(channels[0])}.core_rst")
     path.write_text("\n".join(lines) + "\n")
     return len(scanned), noscan, channels
+
+
+def channel_path(name):
+    return name + " " if name.startswith("\\") else name
+
+
+BUFFER = re.compile(r"^\s*(?:BUF|HB)\w*_ASAP7_75t_[RL]\s+(?:\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+
+
+# Clock tree and repair buffers are followed back to the net that feeds them
+def buffer_sources(text):
+    sources = {}
+    for pins in BUFFER.findall(text):
+        connections = dict(re.findall(r"\.(\w+)\(([^)]*)\)", pins))
+        if "A" in connections and "Y" in connections:
+            sources[connections["Y"].strip()] = connections["A"].strip()
+    return sources
+
+
+def clock_root(net, sources):
+    seen = set()
+    while net in sources and net not in seen:
+        seen.add(net)
+        net = sources[net]
+    return net
 
 
 # The registers that decide the divider phase run on the raw clk_core and
@@ -182,9 +214,10 @@ def state_include(top_text, channel_text, path):
 def unscanned_names(top, top_text, channel, channel_text):
     problems = []
     for path, text in ((top, top_text), (channel, channel_text)):
+        sources = buffer_sources(text)
         for name, clock in re.findall(r"^\s*(?:DFFHQN|SDFH)x\d_ASAP7_75t_[RL]\s+(\\\S+|\w+)\s*\(\s*"
                                       r"\.CLK\(([^)]*)\)", text, re.M):
-            raw = clock.strip() == "clk_core"
+            raw = clock_root(clock.strip(), sources) == "clk_core"
             if raw and "noscan_" not in name:
                 problems.append(f"{path.name} {name.strip()} is on the raw clk_core without the noscan_ name")
             if "noscan_" in name and not raw:
@@ -260,6 +293,7 @@ def fourstate(args):
 
     events = ("start", "shift", "reset")
     unknown = []
+    reset_ends = []
     incomplete = []
     phases = {event: [] for event in events}
     steady = {event: [] for event in events}
@@ -277,6 +311,8 @@ def fourstate(args):
             phases[event].append((seed, firsts[event]))
         for event, clock, message in re.findall(r"^STEADY (\w+) (\w+) (.*)$", text, re.M):
             steady[event].append(f"run {seed} {clock} {message}")
+        for event, edge in re.findall(r"^RESET_END (\w+) (?:edge )?(\w+)$", text, re.M):
+            reset_ends.append((seed, event, edge))
         run_unknown = re.findall(r"^UNKNOWN (\w+) (\w+) edges (\d+) to (\d+)$", text, re.M)
         unknown += [(random_start, event, f"run {seed} after {event} {port} at edges {first} to {last}")
                     for event, port, first, last in run_unknown]
@@ -292,8 +328,15 @@ def fourstate(args):
         found = [line for random_start, event, line in unknown
                  if (not random_start and event == "start") == from_x]
         verdict(label, not found and not incomplete,
-                "no X or Z on any judged output from the release on" if not found
+                "no X or Z on any judged output from the end of the core reset on" if not found
                 else f"{len(found)} unknown, " + "; ".join(found[:8]))
+    late = [f"run {seed} after {event} edge {edge}" for seed, event, edge in reset_ends
+            if edge != str(RESET_END_EDGE)]
+    complete = len(reset_ends) == 2 * len(FOURSTATE_RUNS) and not incomplete
+    verdict("fourstate core reset end", complete and not late,
+            f"core_rst falls on clk_core edge {RESET_END_EDGE} in {len(reset_ends)} releases" if complete and not late
+            else f"{len(reset_ends)} of {2 * len(FOURSTATE_RUNS)} releases seen, expected edge {RESET_END_EDGE}; "
+            + "; ".join(late[:6]))
     for chosen, label in ((("start", "reset"), "fourstate phase after reset"),
                           (("shift",), "fourstate phase after scan shift")):
         found = [firsts for event in chosen for _, firsts in phases[event]]
@@ -476,9 +519,9 @@ def scan_flush(args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("check", choices=["fourstate", "scan-flush"])
-    parser.add_argument("--top-netlist", default="build/gsu_top/1_synth.v")
-    parser.add_argument("--channel-netlist", default="build/gsu_channel/1_synth.v")
-    parser.add_argument("--stage", default="7_global_place", help="stitched database stage for the scan flush")
+    parser.add_argument("--top-netlist", default="build/gsu_top/final.v")
+    parser.add_argument("--channel-netlist", default="build/gsu_channel/final.v")
+    parser.add_argument("--stage", default="final", help="stitched database for the scan flush")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--inject", choices=["link-clear-register", "open-output", "short-chain"],
                         help="edit a scratch copy of the netlist so that a check must fail")

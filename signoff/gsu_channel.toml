@@ -23,12 +23,23 @@ sdc  = ["constraints/gsu_channel_shift.sdc"]
 # Port budgets derived from the top's floorplan (clocks, resets and
 # constraints chapter, section 9)
 [[timing.port]]
-name      = ["req_*", "rsp_*", "cfg_*", "core_rst", "div_clear", "clk_vault_out"]
+name      = ["req_*", "rsp_*", "cfg_*", "core_rst"]
 modes     = ["func"]
 input_ns  = [0.0, 0.6]
 output_ns = [0.0, 0.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
+
+# Divider clear and output, whose registers are clocked from the clk_core port
+# ahead of the tree, count from that port
+[[timing.port]]
+name      = ["div_clear", "clk_vault_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+against   = "pin"
 
 # Clock inputs
 [[timing.port]]

@@ -6,6 +6,13 @@ include = "signoff/gsu_top.limits.toml"
 design  = "design.json"
 patience = 4
 
+# Partition views: the routed ones by default. CI points these at the placed
+# views, which exist for the slow corner only.
+[vars]
+channel_views   = "build/gsu_channel"
+channel_typical = "typical"
+channel_fast    = "fast"
+
 [files]
 synth = "build/gsu_top/1_synth.v"
 odb   = "build/gsu_top/final.odb"
@@ -23,11 +30,9 @@ sdc  = ["constraints/gsu_top_shift.sdc"]
 # Partition, hardened once and placed four times
 [[macro]]
 name = "gsu_channel"
-lef  = "build/gsu_channel/9_abstract.lef"
+lef  = "$channel_views/abstract.lef"
 gds  = "build/gsu_channel/final.gds"
-# The flow writes only the slow view so far, which stands in for the typical
-# and fast ones until a view is written for each corner
-lib  = { slow = "build/gsu_channel/9_abstract.lib", typical = "build/gsu_channel/9_abstract.lib", fast = "build/gsu_channel/9_abstract.lib" }
+lib  = { slow = "$channel_views/abstract_slow.lib", typical = "$channel_views/abstract_$channel_typical.lib", fast = "$channel_views/abstract_$channel_fast.lib" }
 
 # SRAMs
 [[macro]]

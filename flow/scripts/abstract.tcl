@@ -1,22 +1,45 @@
 # ============================================================================
-# abstract.tcl : abstract LEF and slow-corner timing model of a block
+# abstract.tcl : abstract LEF and one-corner timing model of a block
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
 
-open_stage 8_detail_place
+# A placed view lets the level above be checked early, before the block
+# is routed
+set corner $::env(FLOW_CORNER)
+set source $::env(FLOW_ABSTRACT_FROM)
+set views  $::env(FLOW_ABSTRACT_DIR)
+file mkdir $views
+read_libraries
+read_db $results/$source.odb
 
-# Views are written from one corner in this session. The model leaves out the
-# clock port's driving cell, which would add to every arc.
-estimate_parasitics -placement
-foreach port [get_ports *] {
-  if {[get_property $port direction] eq "input"} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $port
+# Constraints without driving cells
+# The model would otherwise count the clock port's driving cell into every
+# arc, which makes hold at the level above look better than it is.
+set sdc_text [read [open $::env(FLOW_SDC)]]
+set model_sdc [open $views/abstract.sdc w]
+foreach line [split $sdc_text "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $model_sdc $line
   }
 }
-foreach clock_port $abstract_clock_ports {
-  set_drive 0 [get_ports $clock_port]
+close $model_sdc
+
+set ::clock_tree_built 1
+read_sdc $views/abstract.sdc
+source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
+if {$source eq "12_finish"} {
+  set_propagated_clock [all_clocks]
+  read_spef $results/final.spef
+} else {
+  estimate_parasitics -placement
 }
 
-write_abstract_lef -bloat_occupied_layers $results/9_abstract.lef
-write_timing_model -library_name ${design}_ss -cell_name $design $results/9_abstract.lib
+# Views
+# One corner is loaded in this session, so the model's arcs are that
+# corner's alone.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/abstract.lef.new
+  file rename -force $views/abstract.lef.new $views/abstract.lef
+}
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/abstract_$corner.lib

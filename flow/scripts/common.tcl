@@ -29,6 +29,27 @@ proc open_stage {upstream} {
   read_constraints
 }
 
+# Slow and fast corners, for the stages from the clock tree on
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach liberty [concat $::env(FLOW_LIBERTY) $::env(FLOW_MACRO_LIBERTY)] {
+    read_liberty -corner slow $liberty
+  }
+  foreach liberty [concat $::env(FLOW_FAST_LIBERTY) $::env(FLOW_FAST_MACRO_LIBERTY)] {
+    read_liberty -corner fast $liberty
+  }
+}
+
+# After the tree, the port budgets in the SDC count from the mean register
+# arrival, which the constraints find only with propagated clocks
+proc open_built_stage {upstream} {
+  read_corner_libraries
+  read_db $::results/$upstream.odb
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
 proc read_constraints {} {
   if {![file exists $::env(FLOW_SDC)]} {
     error "constraints $::env(FLOW_SDC) not found"
@@ -50,12 +71,20 @@ proc save_stage {} {
 # Timing at the slow corner with ideal clocks
 proc report_placed_timing {} {
   estimate_parasitics -placement
+  report_stage_timing
+}
+
+# Timing of every corner that the session has loaded, on the parasitics that
+# the caller estimated or read
+proc report_stage_timing {} {
   set report $::results/reports/$::stage.timing.rpt
   set worst [sta::worst_slack -max]
   set total [sta::total_negative_slack -max]
+  set hold  [sta::worst_slack -min]
   set file [open $report w]
   puts $file [format "%-24s %10.1f ps" "worst slack" $worst]
   puts $file [format "%-24s %10.1f ps" "total negative slack" $total]
+  puts $file [format "%-24s %10.1f ps" "worst hold slack" $hold]
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set path [lindex [find_timing_paths -path_group $name -sort_by_slack -group_path_count 1] 0]
@@ -68,5 +97,64 @@ proc report_placed_timing {} {
     -fields {fanout cap slew input_pins} -digits 1 >> $report
   report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
   report_design_area >> $report
-  puts "worst slack [format %.1f $worst] ps, total negative slack [format %.1f $total] ps"
+  puts "worst slack [format %.1f $worst] ps, total negative slack [format %.1f $total] ps,\
+    worst hold slack [format %.1f $hold] ps"
+}
+
+# Inverters and buffers that a fenced register drives and that drive only
+# ports. They belong in the fence with it: left at their global positions,
+# the die-switch output inverters stretched the path to the east edge.
+proc fence_followers {inst} {
+  set followers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set follower [$load getInst]
+      if {$follower eq $inst || ![regexp {^(INV|BUF)} [[$follower getMaster] getName]]} {
+        continue
+      }
+      set output [$follower findITerm Y]
+      if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] == 1 \
+          && [llength [[$output getNet] getBTerms]] > 0} {
+        lappend followers $follower
+      }
+    }
+  }
+  return $followers
+}
+
+# Buffers, inverters and tie cells left driving nothing are removed, from the
+# given net upwards. Left in place, a tie cell behind a stitched scan output
+# still drives the port in the written netlist.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      return
+    }
+    set next "NULL"
+    if {$driver ne ""} {
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(BUF|INV|TIE)} $master]} {
+        if {[regexp {^(BUF|INV)} $master]} {
+          set next [[$driver findITerm A] getNet]
+        }
+        odb::dbInst_destroy $driver
+      } else {
+        return
+      }
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
 }

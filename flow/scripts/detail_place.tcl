@@ -27,6 +27,10 @@ foreach fence $fences {
       set x [expr {max($x0, min($x, $x1 - [[$inst getMaster] getWidth]))}]
       set y [expr {max($y0, min($y, $y1 - [[$inst getMaster] getHeight]))}]
       $inst setLocation $x $y
+      foreach follower [fence_followers $inst] {
+        $group addInst $follower
+        $follower setLocation $x $y
+      }
       incr members
     }
   }

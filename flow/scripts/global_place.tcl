@@ -27,6 +27,9 @@ foreach fence $fences {
       set x [expr {max($x0, min($x, $x1 - [[$inst getMaster] getWidth]))}]
       set y [expr {max($y0, min($y, $y1 - [[$inst getMaster] getHeight]))}]
       $inst setLocation $x $y
+      foreach follower [fence_followers $inst] {
+        $follower setLocation $x $y
+      }
     }
   }
 }
@@ -177,6 +180,26 @@ foreach plan $chain_plan {
   }
 }
 
+# Chain ends
+# A chain must not end on a synchronizer's first stage, whose output would
+# then reach a scan port unsynchronized. Such a flop trades places with the
+# nearest flop before it in the chain.
+set chains [lmap chain $chains {
+  set last [expr {[llength $chain] - 1}]
+  set end [lindex $chain $last]
+  if {$end ne "lockup" && [string match $scan_chain_end_avoid [$end getName]]} {
+    for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+      set other [lindex $chain $i]
+      if {$other ne "lockup" && ![string match $scan_chain_end_avoid [$other getName]]} {
+        lset chain $last $other
+        lset chain $i $end
+        break
+      }
+    }
+  }
+  set chain
+}]
+
 # Stitching
 set scan_enable [port_net scan_en]
 set report [open $results/reports/scan_chains.txt w]
@@ -212,15 +235,7 @@ foreach chain $chains {
   set old_net [$out_bterm getNet]
   if {$old_net ne "NULL"} {
     $out_bterm disconnect
-    foreach iterm [$old_net getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
+    remove_dead_drivers $old_net
   }
   $out_bterm connect $previous_net
   puts $report [format "chain %d  %5d flops  %d lockup latches  root %s" $index $length $lockups \

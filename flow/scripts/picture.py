@@ -26,7 +26,7 @@ def main():
     ]
     lefs += [os.path.join(PLATFORM, "lef", name + ".lef") for name in MACROS[design]]
     if design == "gsu_top":
-        lefs.append(os.path.join(ROOT, "build", "gsu_channel", "9_abstract.lef"))
+        lefs.append(os.path.join(ROOT, "build", "gsu_channel", "abstract.lef"))
 
     technology = db.Technology()
     technology.load(os.path.join(PLATFORM, "KLayout", "asap7.lyt"))

@@ -19,9 +19,13 @@ module clock_reset (
   output logic link_phase
 );
 
+  logic noscan_core_reset_request;
   logic scan_mode_sync;
   logic [7:0] noscan_clear_delay;
-  logic noscan_div_clear;
+  // Synthesis names a flop after the net that it drives. The attribute keeps
+  // this register's own name rather than that of the div_clear port, so the
+  // scan swap leaves it off the chains by name.
+  (* keep *) logic noscan_div_clear;
   logic noscan_link_div_clear;
   logic noscan_link_divider;
   logic clk_link;
@@ -38,7 +42,7 @@ module clock_reset (
     .clk   (clk_core),
     .reset (1'b0),
     .d     (~rst_core_n),
-    .q     (core_rst)
+    .q     (noscan_core_reset_request)
   );
 
   gsu_sync #(
@@ -56,12 +60,19 @@ module clock_reset (
   // own edges, and without the delay a stopped clock would hold their ready
   // and valid outputs at pre-reset values for the whole reset.
   always_ff @(posedge clk_core) begin
-    noscan_clear_delay <= {noscan_clear_delay[6:0], core_rst};
+    noscan_clear_delay <= {noscan_clear_delay[6:0], noscan_core_reset_request};
   end
 
   always_ff @(posedge clk_core) begin
-    noscan_div_clear <= (core_rst & noscan_clear_delay[7]) | scan_mode_sync;
+    noscan_div_clear <= (noscan_core_reset_request & noscan_clear_delay[7]) | scan_mode_sync;
   end
+
+  // Core reset hold
+  // core_rst is held for four cycles after the synchronized release, so the
+  // core reset ends on the edge on which every divided clock first rises.
+  // From power-up the dividers are undefined until div_clear stops them, so
+  // no earlier edge can reset the link and vault domains.
+  assign core_rst = noscan_core_reset_request | (|noscan_clear_delay[3:0]);
 
   assign div_clear = noscan_div_clear;
 
@@ -119,7 +130,7 @@ module clock_reset (
     .RESET_VALUE (1'b1)
   ) u_link_reset_sync (
     .clk   (clk_core_tree),
-    .reset (core_rst),
+    .reset (noscan_core_reset_request),
     .d     (~rst_link_n),
     .q     (link_reset_input)
   );
@@ -127,9 +138,11 @@ module clock_reset (
   // Link reset release
   // The link clock is stopped while div_clear is high, so the link domain
   // sees no reset edge then. The release waits for three clk_link edges
-  // after the clock restarts and falls on the fourth.
+  // after the clock restarts and falls on the fourth. It counts from the
+  // synchronized release, not from the end of the core reset hold, so that
+  // the link ports keep their timing.
   always_ff @(posedge clk_core_tree) begin
-    if (core_rst | noscan_div_clear | link_reset_input) begin
+    if (noscan_core_reset_request | noscan_div_clear | link_reset_input) begin
       link_edge_count <= 2'd0;
     end else if (link_phase & (link_edge_count != 2'd3)) begin
       link_edge_count <= link_edge_count + 2'd1;
@@ -141,7 +154,7 @@ module clock_reset (
   // Both copies of the link reset change on a clk_link edge only, so the
   // core side and the link side leave reset on the same edge.
   always_ff @(posedge clk_core_tree) begin
-    if (core_rst | noscan_div_clear) begin
+    if (noscan_core_reset_request | noscan_div_clear) begin
       link_rst_core <= 1'b1;
     end else if (link_phase) begin
       link_rst_core <= link_reset_pending;

@@ -136,7 +136,7 @@ module gsu_fourstate_tb;
   // Flop state control
   // The included file is written by the run script from the netlists. It
   // declares the bit vectors and the tasks that hold and free the data input
-  // of every flop.
+  // of every flop, and names the core reset input of partition 0.
   `include "gsu_fourstate_state.svh"
 
   // Edge count since the last release
@@ -178,13 +178,18 @@ module gsu_fourstate_tb;
   // Unknown output ports
   // The fields of a response line are judged only while link_rsp_valid is
   // high. Between lines they carry the staging read path, which the SRAM
-  // model sets to X in every cycle without a read.
-  localparam int PORT_GROUPS = 8 + 4 * 8;
+  // model sets to X in every cycle without a read. scan_out is left to the
+  // scan flush, because once the chains are stitched it follows a chain's
+  // last flop, which can be a data register without a reset. Ports are
+  // judged from the sample on which core_rst, as partition 0 receives it, is
+  // first low.
+  localparam int PORT_GROUPS = 7 + 4 * 8;
 
   string  port_name [PORT_GROUPS];
   int     first_unknown [PORT_GROUPS];
   int     last_unknown [PORT_GROUPS];
   bit     checking_outputs = 1'b0;
+  int     reset_end_edge = -1;
 
   task automatic report_unknown(input int group, input string port, input bit unknown);
     port_name[group] = port;
@@ -206,23 +211,22 @@ module gsu_fourstate_tb;
   endtask
 
   task automatic check_outputs;
-    report_unknown(0, "scan_out", $isunknown(scan_out));
-    report_unknown(1, "clk_link_out", $isunknown(clk_link_out));
-    report_unknown(2, "link_req_ready", $isunknown(link_req_ready));
-    report_unknown(3, "link_rsp_valid", $isunknown(link_rsp_valid));
-    report_unknown(4, "link_rsp_last", link_rsp_valid === 1'b1 && $isunknown(link_rsp_last));
-    report_unknown(5, "link_rsp_error", link_rsp_valid === 1'b1 && $isunknown(link_rsp_error));
-    report_unknown(6, "link_rsp_data", link_rsp_valid === 1'b1 && $isunknown(link_rsp_data));
-    report_unknown(7, "dsw_out", $isunknown(dsw_out));
+    report_unknown(0, "clk_link_out", $isunknown(clk_link_out));
+    report_unknown(1, "link_req_ready", $isunknown(link_req_ready));
+    report_unknown(2, "link_rsp_valid", $isunknown(link_rsp_valid));
+    report_unknown(3, "link_rsp_last", link_rsp_valid === 1'b1 && $isunknown(link_rsp_last));
+    report_unknown(4, "link_rsp_error", link_rsp_valid === 1'b1 && $isunknown(link_rsp_error));
+    report_unknown(5, "link_rsp_data", link_rsp_valid === 1'b1 && $isunknown(link_rsp_data));
+    report_unknown(6, "dsw_out", $isunknown(dsw_out));
     for (int v = 0; v < 4; v++) begin
-      report_unknown(8 + 8 * v, $sformatf("clk_vault%0d_out", v), $isunknown(clk_vault_out[v]));
-      report_unknown(9 + 8 * v, $sformatf("vault%0d_cmd_valid", v), $isunknown(vault_cmd_valid[v]));
-      report_unknown(10 + 8 * v, $sformatf("vault%0d_cmd_write", v), $isunknown(vault_cmd_write[v]));
-      report_unknown(11 + 8 * v, $sformatf("vault%0d_cmd_size", v), $isunknown(vault_cmd_size[v]));
-      report_unknown(12 + 8 * v, $sformatf("vault%0d_cmd_addr", v), $isunknown(vault_cmd_addr[v]));
-      report_unknown(13 + 8 * v, $sformatf("vault%0d_cmd_tag", v), $isunknown(vault_cmd_tag[v]));
-      report_unknown(14 + 8 * v, $sformatf("vault%0d_wr_data", v), $isunknown(vault_wr_data[v]));
-      report_unknown(15 + 8 * v, $sformatf("vault%0d_wr_strb", v), $isunknown(vault_wr_strb[v]));
+      report_unknown(7 + 8 * v, $sformatf("clk_vault%0d_out", v), $isunknown(clk_vault_out[v]));
+      report_unknown(8 + 8 * v, $sformatf("vault%0d_cmd_valid", v), $isunknown(vault_cmd_valid[v]));
+      report_unknown(9 + 8 * v, $sformatf("vault%0d_cmd_write", v), $isunknown(vault_cmd_write[v]));
+      report_unknown(10 + 8 * v, $sformatf("vault%0d_cmd_size", v), $isunknown(vault_cmd_size[v]));
+      report_unknown(11 + 8 * v, $sformatf("vault%0d_cmd_addr", v), $isunknown(vault_cmd_addr[v]));
+      report_unknown(12 + 8 * v, $sformatf("vault%0d_cmd_tag", v), $isunknown(vault_cmd_tag[v]));
+      report_unknown(13 + 8 * v, $sformatf("vault%0d_wr_data", v), $isunknown(vault_wr_data[v]));
+      report_unknown(14 + 8 * v, $sformatf("vault%0d_wr_strb", v), $isunknown(vault_wr_strb[v]));
     end
   endtask
 
@@ -233,7 +237,10 @@ module gsu_fourstate_tb;
       for (int v = 0; v < 4; v++) begin
         log_rise(v + 1, vault_rose[v]);
       end
-      if (checking_outputs) begin
+      if (checking_outputs && reset_end_edge < 0 && `FOURSTATE_CORE_RESET === 1'b0) begin
+        reset_end_edge = core_edges;
+      end
+      if (checking_outputs && reset_end_edge >= 0) begin
         check_outputs();
       end
     end
@@ -253,6 +260,7 @@ module gsu_fourstate_tb;
     for (int c = 0; c < 5; c++) begin
       rise_count[c] = 0;
     end
+    reset_end_edge = -1;
     core_edges = 0;
     observing = 1'b1;
     repeat (WINDOW_EDGES) @(negedge clk_core);
@@ -260,7 +268,18 @@ module gsu_fourstate_tb;
     observing = 1'b0;
     report_phase();
     if (check) begin
+      report_reset_end();
       report_outputs();
+    end
+  endtask
+
+  // End of the core reset
+  task automatic report_reset_end;
+    if (reset_end_edge < 0) begin
+      $display("RESET_END %s none", event_name);
+      failures = failures + 1;
+    end else begin
+      $display("RESET_END %s edge %0d", event_name, reset_end_edge);
     end
   endtask
 

@@ -1,0 +1,70 @@
+# ============================================================================
+# cts.tcl : clock trees, port budgets and timing repair
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+read_corner_libraries
+read_db $results/8_detail_place.odb
+read_constraints
+
+# Clock trees
+# The scan clock muxes and the clock gates split each clock into the nets
+# below them, and each of those nets gets a tree of its own.
+repair_clock_inverters
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels
+repair_clock_nets
+
+# Divider clocks
+# The dividers and their clear registers are clocked from the clock port
+# itself, ahead of the tree. The tree builder would balance them to the
+# leaves, and the divided clocks would then start a whole insertion delay
+# late and arrive at the crossing registers after clk_core.
+set block [ord::get_db_block]
+set root_net [[$block findBTerm $cts_root_port] getNet]
+foreach inst [$block getInsts] {
+  foreach pattern $cts_root_sinks {
+    if {[string match $pattern [$inst getName]]} {
+      set clock_pin [$inst findITerm CLK]
+      set old_net [$clock_pin getNet]
+      if {$old_net ne $root_net} {
+        $clock_pin disconnect
+        $clock_pin connect $root_net
+        remove_dead_drivers $old_net
+        puts "[$inst getName] clocked from $cts_root_port"
+      }
+    }
+  }
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $results/reports/9_cts.skew.rpt
+report_clock_latency -digits 1 >> $results/reports/9_cts.skew.rpt
+
+# Port budgets
+# The SDC is read again with the tree built, so that every port delay counts
+# from the mean register arrival of its clock.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Timing repair
+repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
+repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization_percent \
+  -skip_last_gasp
+# The kit's delay cells are kept out of synthesis and setup repair, and are
+# released for hold, where each one replaces three or four buffers.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_utilization_percent \
+  -max_buffer_percent $hold_buffer_percent
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+report_placed_timing
+
+save_stage
