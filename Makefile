@@ -21,6 +21,7 @@ LEVELS       := gsu_channel gsu_top
 -include mk/model.mk
 -include mk/flow.mk
 -include mk/netlist.mk
+-include mk/checks.mk
 -include mk/signoff.mk
 
 .PHONY: help
@@ -29,4 +30,10 @@ help:
 	@echo "make model         ordering models (rumur)"
 	@echo "make ci            what CI runs on every landing"
 	@echo "make place-top     both levels through detailed placement"
-	@echo "make fourstate     own four-state netlist simulation"
+	@echo "make gds-top       both levels to GDS"
+	@echo "make signoff       every level from RTL to GDS, sign-off runs, own checks, hand-off"
+	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
+	@echo "make own-checks    own final checks: floorplan, flat timing, clocks"
+	@echo "make fourstate     own four-state simulation of the final netlists"
+	@echo "make fourstate-synth  the same on the synthesized netlists"
+	@echo "make scan-flush    own scan flush of the final netlists"

@@ -44,7 +44,7 @@ it and saves its own.
    10 global_route  ``10_global_route``  Global routing, repair on its parasitics,
                                          incremental reroute
    11 detail_route  ``11_detail_route``  Detailed routing, antenna check
-   12 finish        ``12_finish.odb``      Fillers, ``final.odb``, ``final.def``,
+   12 finish        ``12_finish.odb``    Fillers, ``final.odb``, ``final.def``,
                                          ``final.v``, extraction to ``final.spef``,
                                          timing at both corners
    views            ``abstract*``        Abstract LEF and one timing model a corner, each
@@ -57,7 +57,7 @@ Make decides from content. Each stage has a key file that holds the hashes of
 its script, its upstream database and the section of the settings that it
 reads, and the key is rewritten only when that text changes. A change to the
 pin settings therefore restarts the flow at stage 4. The constraints enter the
-keys of stages 7 and 8, which are the first to time the design. OpenROAD runs
+keys of stages 7 to 12, from the first that times the design. OpenROAD runs
 with four threads in every stage except detailed routing, which takes eight.
 
 The make targets are listed below.
@@ -579,6 +579,23 @@ depend on the tree are listed below.
    Crossing registers, clk_core side      485 a copy      2,774 (clk_link)
    Crossing registers, divided side       699 a copy      1,031 (clk_link)
    ====================================== =============== ===============
+
+A second copy took the partition from its ``10_global_route`` database,
+with its clock tree and placement estimates, and the top as before. The top's
+``clk_core`` has no tree there, so its own figures and the insertion delays
+still fail, but the figures inside each partition are those of the built
+tree. They are listed below. The same partition database reads 63.8 %
+utilization against the limit of 58 %.
+
+.. table::
+
+   ============================================== ================ ================
+   Figure (limit)                                 Slow             Fast
+   ============================================== ================ ================
+   Skew within each clk_vaultN (100 ps)           8.9 ps           5.8 ps
+   Crossing skew, clk_core and clk_vaultN (80 ps) 116.5 to 121.6   55.4 to 58.1
+                                                  ps               ps
+   ============================================== ================ ================
 
 Every check was seen to fail on bad input. A copy of the top's database with
 ``u_channel1`` moved 4 um east and a third of its cells swapped to their SLVT

@@ -176,5 +176,6 @@ set route_adjustments {
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
-set filler_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-set verilog_skip_cells    {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Both flavours, since the rows hold RVT and LVT cells
+set filler_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set verilog_skip_cells    {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -166,7 +166,7 @@ $$($(1)_OUT)/1_synth.v: $$($(1)_OUT)/1_synth.key
 	$(YOSYS) -l build/$(1)/logs/1_synth.log -c flow/scripts/synth.tcl > /dev/null
 
 $$($(1)_OUT)/%.key: flow-always $$($(1)_LIB_COPIES) $$($(1)_BLOCK_VIEWS)
-	$$(call write_key,flow/$(1).tcl,$$(section_$$*),$$($(1)_OUT)/$$(upstream_$$*) flow/scripts/$$(script_$$*).tcl flow/scripts/common.tcl $$($(1)_BLOCK_VIEWS) $$(if $$(filter 7_% 8_%,$$*),$$(wildcard $$($(1)_SDC))),$$($(1)_SDC))
+	$$(call write_key,flow/$(1).tcl,$$(section_$$*),$$($(1)_OUT)/$$(upstream_$$*) flow/scripts/$$(script_$$*).tcl flow/scripts/common.tcl $$($(1)_BLOCK_VIEWS) $$(if $$(filter 7_% 8_% 9_% 10_% 11_% 12_%,$$*),$$(wildcard $$($(1)_SDC))),$$($(1)_SDC))
 
 $(foreach stage,$(FLOW_STAGES),
 $$($(1)_OUT)/$(stage).key: $$($(1)_OUT)/$$(upstream_$(stage))

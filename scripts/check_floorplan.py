@@ -16,6 +16,12 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 EDGE_TOLERANCE = 0.5
 
+# Limits of the final layout, the specification's
+FINAL_UTILIZATION = {"gsu_channel": 58.0, "gsu_top": 52.0}
+CHANNEL_WIDTH = 12.0
+SLVT_SHARE = 25.0
+SLVT_SUFFIX = "_SL"
+
 # Facts of the database, one record a line
 DUMP = r"""
 read_db [lindex $argv 0]
@@ -151,31 +157,38 @@ def read_pending():
 
 
 class Report:
-    def __init__(self, design, pending):
+    def __init__(self, design, pending, prefix="floorplan_"):
         self.design = design
         self.pending = pending
+        self.prefix = prefix
         self.failures = []
         self.missed = set()
         self.lines = []
         self.count = 0
 
+    def row(self, key):
+        return key if self.design is None else "%s_%s" % (key, self.design)
+
     # A miss listed in signoff/pending under its key is reported and carried
     def check(self, passed, text, key=None):
         self.count += 1
-        listed = key is not None and "%s_%s" % (key, self.design) in self.pending
+        listed = key is not None and self.row(key) in self.pending
         if passed:
             self.lines.append("PASS " + text)
         elif listed:
             self.lines.append("OPEN " + text)
-            self.missed.add("%s_%s" % (key, self.design))
+            self.missed.add(self.row(key))
         else:
             self.lines.append("FAIL " + text)
             self.failures.append(text)
 
     # A listed key under which nothing failed must leave the list
-    def stale_rows(self):
+    def stale_rows(self, other_stage=None):
         for key in sorted(self.pending):
-            if key.startswith("floorplan_") and key.endswith("_" + self.design) and key not in self.missed:
+            ours = key.startswith(self.prefix) and (self.design is None or key.endswith("_" + self.design))
+            if other_stage and key.startswith(other_stage):
+                ours = False
+            if ours and key not in self.missed:
                 self.lines.append("FAIL %s is listed in signoff/pending but nothing under it failed" % key)
                 self.failures.append(key)
 
@@ -209,6 +222,62 @@ def check_utilization(settings, facts, report):
                 % (core_area, cells, macros))
     report.check(low <= utilization <= high,
                  "utilization %.1f%% within %.1f%% to %.1f%%" % (utilization, low, high))
+
+
+# Fillers are left out of the final figures. Taps stay in, because they hold
+# sites that no logic can use, as they do in the placed utilization.
+def physical_kind(record):
+    if record[10] == "CORE_SPACER":
+        return "filler"
+    if record[10] == "CORE_WELLTAP":
+        return "tap"
+    return None
+
+
+def check_final_utilization(settings, facts, report):
+    core = floats(facts["core"][0][1:5])
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    areas = {"cells": 0.0, "taps": 0.0, "fillers": 0.0, "macros": 0.0}
+    for record in facts["inst"]:
+        x0, y0, x1, y1 = floats(record[3:7])
+        area = (x1 - x0) * (y1 - y0)
+        if record[9] == "1":
+            areas["macros"] += area
+        elif physical_kind(record) == "filler":
+            areas["fillers"] += area
+        elif physical_kind(record) == "tap":
+            areas["taps"] += area
+        else:
+            areas["cells"] += area
+    limit = FINAL_UTILIZATION[report.design]
+    utilization = 100.0 * (areas["cells"] + areas["taps"] + areas["macros"]) / core_area
+    report.note("core %.1f um2, standard cells %.1f um2, taps %.1f um2, macros and partitions %.1f um2, "
+                "fillers %.1f um2 left out" % (core_area, areas["cells"], areas["taps"], areas["macros"], areas["fillers"]))
+    report.check(areas["cells"] > 0 and utilization <= limit,
+                 "final utilization %.1f%%, limit %.1f%%" % (utilization, limit), key="floorplan_final_utilization")
+
+
+def check_channels(settings, facts, report):
+    partitions = sorted((floats(record[3:7]), record[1]) for record in facts["inst"]
+                        if record[9] == "1" and record[2] == "gsu_channel")
+    if len(partitions) != 4:
+        report.check(False, "four gsu_channel instances in a row (%d found)" % len(partitions))
+        return
+    for (west, west_name), (east, east_name) in zip(partitions, partitions[1:]):
+        width = east[0] - west[2]
+        beside = west[1] < east[3] and east[1] < west[3]
+        report.check(beside and 0.0 < width <= CHANNEL_WIDTH,
+                     "channel %s to %s: %.3f um, limit %.1f um%s"
+                     % (west_name, east_name, width, CHANNEL_WIDTH, "" if beside else ", not side by side"),
+                     key="floorplan_final_channels")
+
+
+def check_slvt(settings, facts, report):
+    cells = [record for record in facts["inst"] if record[9] != "1" and physical_kind(record) is None]
+    slvt = [record for record in cells if record[2].endswith(SLVT_SUFFIX)]
+    share = 100.0 * len(slvt) / len(cells) if cells else 100.0
+    report.check(bool(cells) and share <= SLVT_SHARE, "SLVT share %.1f%% (%d of %d cells), limit %.0f%%"
+                 % (share, len(slvt), len(cells), SLVT_SHARE), key="floorplan_final_slvt")
 
 
 def check_keepouts(settings, facts, report):
@@ -399,11 +468,12 @@ def check_chains(settings, facts, report):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check a placed level against its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Check a placed or final level against its floorplan and scan targets.")
     parser.add_argument("design", choices=["gsu_channel", "gsu_top"])
-    parser.add_argument("--stage", default="8_detail_place")
+    parser.add_argument("--stage", default="8_detail_place", help="a stage's database, or final")
     parser.add_argument("--settings")
     parser.add_argument("--results")
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks"))
     arguments = parser.parse_args()
 
     settings_path = arguments.settings or os.path.join(ROOT, "flow", arguments.design + ".tcl")
@@ -420,13 +490,25 @@ def main():
         facts.setdefault(record[0], []).append(record)
 
     report = Report(arguments.design, read_pending())
-    for check in (check_utilization, check_keepouts, check_pins, check_macros, check_chains):
+    final = arguments.stage == "final"
+    checks = [check_keepouts, check_pins, check_macros, check_chains]
+    if final:
+        checks = [check_final_utilization, check_slvt] + checks
+        if arguments.design == "gsu_top":
+            checks.insert(1, check_channels)
+    else:
+        checks = [check_utilization] + checks
+    for check in checks:
         check(settings, facts, report)
     check_layers(settings, facts, limits, report)
-    report.stale_rows()
+    report.stale_rows(None if final else "floorplan_final_")
 
+    summary = "%s: %d checks, %d failed" % (arguments.design, report.count, len(report.failures))
     print("\n".join(report.lines))
-    print("%s: %d checks, %d failed" % (arguments.design, report.count, len(report.failures)))
+    print(summary)
+    os.makedirs(arguments.out, exist_ok=True)
+    with open(os.path.join(arguments.out, "floorplan_%s_%s.rpt" % (arguments.design, arguments.stage)), "w") as handle:
+        handle.write("database %s\n%s\n%s\n" % (database, "\n".join(report.lines), summary))
     return 1 if report.failures else 0
 
 

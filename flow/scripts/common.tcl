@@ -101,25 +101,41 @@ proc report_stage_timing {} {
     worst hold slack [format %.1f $hold] ps"
 }
 
-# Inverters and buffers that a fenced register drives and that drive only
-# ports. They belong in the fence with it: left at their global positions,
-# the die-switch output inverters stretched the path to the east edge.
+# Inverters and buffers that a fenced register drives, one after another,
+# on the way to a port. They belong in the fence with it: left at their
+# global positions, the die-switch output inverters and the buffers that
+# placement put behind them stretched the path to the east edge.
 proc fence_followers {inst} {
   set followers {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    foreach load [[$iterm getNet] getITerms] {
-      set follower [$load getInst]
-      if {$follower eq $inst || ![regexp {^(INV|BUF)} [[$follower getMaster] getName]]} {
-        continue
+    set chain {}
+    set net [$iterm getNet]
+    while {[llength [$net getBTerms]] == 0} {
+      set loads [lmap load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set load
+      }]
+      if {[llength $loads] != 1} {
+        set chain {}
+        break
       }
-      set output [$follower findITerm Y]
-      if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] == 1 \
-          && [llength [[$output getNet] getBTerms]] > 0} {
-        lappend followers $follower
+      set follower [[lindex $loads 0] getInst]
+      if {![regexp {^(INV|BUF)} [[$follower getMaster] getName]]} {
+        set chain {}
+        break
       }
+      lappend chain $follower
+      set net [[$follower findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        set chain {}
+        break
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      lappend followers {*}$chain
     }
   }
   return $followers

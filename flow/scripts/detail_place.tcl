@@ -20,6 +20,7 @@ foreach fence $fences {
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $name]
   set members 0
+  set followers 0
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
       $group addInst $inst
@@ -30,6 +31,7 @@ foreach fence $fences {
       foreach follower [fence_followers $inst] {
         $group addInst $follower
         $follower setLocation $x $y
+        incr followers
       }
       incr members
     }
@@ -37,7 +39,7 @@ foreach fence $fences {
   if {$members == 0} {
     error "fence $name: no instance matches $pattern"
   }
-  puts "fence $name holds $members instances"
+  puts "fence $name holds $members registers and $followers cells that they drive"
 }
 
 # First legalization
