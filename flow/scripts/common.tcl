@@ -115,7 +115,7 @@ proc fence_followers {inst} {
     set net [$iterm getNet]
     while {[llength [$net getBTerms]] == 0} {
       set loads [lmap load [$net getITerms] {
-        if {[$load isOutputSignal]} continue
+        if {[$load isOutputSignal] || [[$load getMTerm] getName] eq "SI"} continue
         set load
       }]
       if {[llength $loads] != 1} {
