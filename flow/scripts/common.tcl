@@ -101,10 +101,10 @@ proc report_stage_timing {} {
     worst hold slack [format %.1f $hold] ps"
 }
 
-# Inverters and buffers that a fenced register drives, one after another,
-# on the way to a port. They belong in the fence with it: left at their
-# global positions, the die-switch output inverters and the buffers that
-# placement put behind them stretched the path to the east edge.
+# Inverters and buffers between a fenced register and a port, on either
+# side. They belong in the fence with it: left at their global positions,
+# the die-switch output inverters and the buffers that placement put around
+# the stages stretched the paths to both edges.
 proc fence_followers {inst} {
   set followers {}
   foreach iterm [$inst getITerms] {
@@ -137,6 +137,30 @@ proc fence_followers {inst} {
     if {[llength [$net getBTerms]] > 0} {
       lappend followers {*}$chain
     }
+  }
+
+  # Input side: the buffers between a port and the register's data input
+  set chain {}
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || ![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      set chain {}
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+    lappend followers {*}$chain
   }
   return $followers
 }
