@@ -338,12 +338,22 @@ QN, so each chain inverts at every flop.
 
 After global placement the flops are grouped by clock tree, the first driver
 on the clock path that is neither a buffer nor a clock gate. Each tree gets a
-share of the eight chains in proportion to its flops, and its flops are cut
-into vertical stripes of equal count and walked in bands of one row height,
-alternating direction. A ``DLLx1`` lockup latch is put between two flops of
-different trees, which happens only when a level has more trees than chains.
-``scan_in[k]`` starts chain k and ``scan_out[k]`` ends it. At the top, chains 0
-to 7 are the top's own.
+share of the eight chains in proportion to its flops. Within a tree, flops
+that share a clock net (one clock gate, or the tree's ungated net) are kept
+together and walked in bands of one row height, alternating direction, and
+the groups follow one another from west to east. The order is then cut into
+chains of equal length. Neighbours on a chain therefore share a leaf of the
+clock tree. In the first clock tree run the chains were cut by location
+alone, and most scan links crossed between gated branches with up to 56 ps
+of skew at FF, which took 6,751 hold cells in the partition.
+
+A ``DLLx1`` lockup latch is put between two flops of different trees, which
+happens only when a level has more trees than chains. No chain ends on a
+synchronizer's first stage: such a flop trades places with the nearest flop
+before it. ``scan_in[k]`` starts chain k and ``scan_out[k]`` ends it. The
+synthesized netlist ties each scan output low through a port buffer, and the
+stitching removes that buffer and its tie cell. At the top, chains 0 to 7
+are the top's own.
 
 The chains of the placed partition are given below.
 

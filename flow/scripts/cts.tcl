@@ -8,6 +8,24 @@ read_corner_libraries
 read_db $results/8_detail_place.odb
 read_constraints
 
+# Divider clocks
+# The dividers and their clear registers are clocked from the clock port
+# itself, ahead of the tree. The tree builder would balance them to the
+# leaves, and the divided clocks would then start a whole insertion delay
+# late and arrive at the crossing registers after clk_core. Their clock pins
+# are taken off the net while the tree is built and put on the port's net
+# after it.
+set block [ord::get_db_block]
+set root_sinks {}
+foreach inst [$block getInsts] {
+  foreach pattern $cts_root_sinks {
+    if {[string match $pattern [$inst getName]]} {
+      [$inst findITerm CLK] disconnect
+      lappend root_sinks $inst
+    }
+  }
+}
+
 # Clock trees
 # The scan clock muxes and the clock gates split each clock into the nets
 # below them, and each of those nets gets a tree of its own.
@@ -17,26 +35,10 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels
 repair_clock_nets
 
-# Divider clocks
-# The dividers and their clear registers are clocked from the clock port
-# itself, ahead of the tree. The tree builder would balance them to the
-# leaves, and the divided clocks would then start a whole insertion delay
-# late and arrive at the crossing registers after clk_core.
-set block [ord::get_db_block]
 set root_net [[$block findBTerm $cts_root_port] getNet]
-foreach inst [$block getInsts] {
-  foreach pattern $cts_root_sinks {
-    if {[string match $pattern [$inst getName]]} {
-      set clock_pin [$inst findITerm CLK]
-      set old_net [$clock_pin getNet]
-      if {$old_net ne $root_net} {
-        $clock_pin disconnect
-        $clock_pin connect $root_net
-        remove_dead_drivers $old_net
-        puts "[$inst getName] clocked from $cts_root_port"
-      }
-    }
-  }
+foreach inst $root_sinks {
+  [$inst findITerm CLK] connect $root_net
+  puts "[$inst getName] clocked from $cts_root_port"
 }
 detailed_placement
 set_propagated_clock [all_clocks]
