@@ -69,12 +69,6 @@ set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64 */fakeram7
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 
-# The partition's timing model exists for the slow corner only and stands in
-# at every corner, so its arcs carry the same doubled derate
-set partition_cells [get_lib_cells */gsu_channel]
-set_timing_derate -early 0.90 -cell_delay $partition_cells
-set_timing_derate -late  1.10 -cell_delay $partition_cells
-
 # ----------------------------------------------------------------------------
 # Scan chains on scan_clk
 # ----------------------------------------------------------------------------

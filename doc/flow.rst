@@ -10,8 +10,8 @@ Nakhodka-GSU physical implementation
 ======
 
 Both levels are built by the same stage scripts in ``flow/scripts``, driven by
-``mk/flow.mk``. The partition ``gsu_channel`` is hardened first. Its placed
-database gives an abstract LEF and a slow-corner timing model, and
+``mk/flow.mk``. The partition ``gsu_channel`` is hardened first. Its routed
+database gives an abstract LEF and a timing model for each corner, and
 ``gsu_top`` places four copies of it as hard macros. Each level keeps its
 settings in ``flow/<level>.tcl``, arranged by stage, and writes its databases,
 logs and reports to ``build/<level>``.
@@ -629,5 +629,5 @@ The items below are not met or not yet run. Each stands in signoff/pending.
 * Top timing misses at placement (section 6).
 * Hold is not repaired, and there is no clock tree, routing or extraction
   yet. Slack figures rest on placement estimates.
-* The timing model of the partition is written at the slow corner only and
-  stands in for the other corners with a doubled derate.
+* The SRAM views are the kit's typical ones, so SRAM timing is an estimate at
+  every corner.
