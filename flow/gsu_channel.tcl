@@ -110,6 +110,8 @@ set cts_cluster_diameter  40
 # Registers clocked straight from the port: dividers and their clears
 set cts_root_port         clk_core
 set cts_root_sinks        {u_vault_clock.noscan_*}
+# Forwarded clocks left out while the tree is built
+set cts_deferred_clocks   {}
 # Flat timing reads hold a few ps worse than the level alone
 set hold_margin_ps        5
 set hold_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -26,6 +26,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Forwarded clocks on a net that the tree also serves stop the tree builder
+# (CTS-0114). They are removed here and come back when the constraints are
+# read again below.
+foreach clock $cts_deferred_clocks {
+  delete_clock [get_clocks $clock]
+}
+
 # Clock trees
 # The scan clock muxes and the clock gates split each clock into the nets
 # below them, and each of those nets gets a tree of its own.
