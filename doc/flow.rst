@@ -338,14 +338,13 @@ QN, so each chain inverts at every flop.
 
 After global placement the flops are grouped by clock tree, the first driver
 on the clock path that is neither a buffer nor a clock gate. Each tree gets a
-share of the eight chains in proportion to its flops. Within a tree, flops
-that share a clock net (one clock gate, or the tree's ungated net) are kept
-together and walked in bands of one row height, alternating direction, and
-the groups follow one another from west to east. The order is then cut into
-chains of equal length. Neighbours on a chain therefore share a leaf of the
-clock tree. In the first clock tree run the chains were cut by location
-alone, and most scan links crossed between gated branches with up to 56 ps
-of skew at FF, which took 6,751 hold cells in the partition.
+share of the eight chains in proportion to its flops, and its flops are cut
+into vertical stripes of equal count and walked in bands of one row height,
+alternating direction. Neighbours on a chain often hang on different clock
+gates, so scan links see the skew between gated branches and take hold
+cells. Keeping each clock gate's flops together was tried and given up,
+because the flops of a gated register are spread over the partition and the
+chain wires overflowed global routing (run r05).
 
 A ``DLLx1`` lockup latch is put between two flops of different trees, which
 happens only when a level has more trees than chains. No chain ends on a

@@ -138,39 +138,31 @@ foreach share $shares {
   incr chains_left -$count_chains
 }
 
-# Order by clock net and location
-# Flops that share a clock net (one clock gate, or the ungated net of a
-# tree) are kept together and walked in bands of one row height, alternating
-# direction. The groups follow one another from west to east, and the whole
-# order is cut into chains of equal length. Neighbours on a chain then share
-# a leaf of the clock tree, so a scan link sees no skew between gated
-# branches and needs no hold buffer.
+# Order by location
+# Each clock tree is cut into vertical stripes of equal flop count, one per
+# chain, and each stripe is walked in bands of one row height, alternating
+# direction, so that chain wires stay short. Keeping the flops of one clock
+# gate together instead made the scan links of sparse gated registers run
+# across the partition, and global routing overflowed.
 proc location_order {flops stripes} {
   set band [expr {$::row_band * $::dbu}]
-  set groups [dict create]
-  foreach inst $flops {
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
-  }
-  set walks {}
-  dict for {net members} $groups {
-    set total_x 0
-    set keyed [lmap inst $members {
-      set box [$inst getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr total_x $x
+  set by_x [lsort -integer -index 1 [lmap inst $flops {
+    set box [$inst getBBox]
+    list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }]]
+  set per_stripe [expr {int(ceil(double([llength $by_x]) / $stripes))}]
+  set result {}
+  for {set s 0} {$s < $stripes} {incr s} {
+    set stripe [lrange $by_x [expr {$s * $per_stripe}] [expr {($s + 1) * $per_stripe - 1}]]
+    set keyed [lmap item $stripe {
+      lassign $item inst x y
       set row [expr {int($y / $band)}]
-      list $inst $row [expr {$row % 2 ? -$x : $x}]
+      set key [expr {$row % 2 ? -$x : $x}]
+      list $inst $row $key
     }]
     set keyed [lsort -integer -index 2 $keyed]
     set keyed [lsort -integer -index 1 $keyed]
-    lappend walks [list [expr {$total_x / [llength $members]}] [lmap item $keyed {lindex $item 0}]]
-  }
-  set order [concat {*}[lmap walk [lsort -integer -index 0 $walks] {lindex $walk 1}]]
-  set per_chain [expr {int(ceil(double([llength $order]) / $stripes))}]
-  set result {}
-  for {set s 0} {$s < $stripes} {incr s} {
-    lappend result [lrange $order [expr {$s * $per_chain}] [expr {($s + 1) * $per_chain - 1}]]
+    lappend result [lmap item $keyed {lindex $item 0}]
   }
   return $result
 }
