@@ -409,7 +409,69 @@ latency on ``clk_vault`` leaves the core-to-vault transfers in the partition's
 gearbox about 46 ps short of hold. The clock tree balance is expected to take
 most of it.
 
-7 Checks
+7 Clock trees and routing
+=========================
+
+7.1 Clock trees
+---------------
+
+The tree stage builds one tree for each clock net below a scan mux or a clock
+gate, with ``BUFx16f`` at the root, ``BUFx8`` to ``BUFx16f`` in the tree,
+clusters of 20 sinks within 40 um and balanced levels. Clock wires are
+estimated on M5. The dividers, the divider clear registers and, at the top,
+the ``div_clear`` source are clocked from the ``clk_core`` port itself. Their
+clock pins are taken off the net while the tree is built and put on the
+port's net after it. Balanced to the leaves, they would start every divided
+clock a whole insertion delay late (run r05). At the top, ``clk_link_out``
+is removed while the tree is built, because a forwarded clock on a net that
+the tree also serves stops the tree builder, and it returns with the
+constraints.
+
+The constraints are read again once the tree is built, so that every port
+delay counts from the mean register arrival of its clock, and timing is then
+repaired at the slow and fast corners together. Setup is repaired first.
+Hold is repaired with a margin of 5 ps, because flat timing reads hold a few
+picoseconds worse than a level alone. The kit's delay cells ``HB1xp67`` to
+``HB4xp67`` are kept out of synthesis and setup repair and released for hold,
+where one cell replaces three or four buffers.
+
+Most hold cells sit on two kinds of path. Every input has a minimum input
+delay of 0 against the mean register arrival, so with 5 % derates on about
+400 ps of latency each input needs about 90 ps of delay at SS. Scan links run
+between flops on different clock gates, with up to 56 ps of skew at FF.
+
+7.2 Routing
+-----------
+
+Global routing holds back part of each layer's tracks (M2 0.5, M3 0.35, M4
+0.2, M5 0.15, and 0.15 on M6 and M7 at the top), routes clock nets from M3
+up, and repairs slew, capacitance, setup and hold again on its parasitics,
+with an incremental reroute. The tree builder's non-default rule on the clock
+nets is removed first, because the incremental reroute stopped on it
+(``GRT-0228``). Detailed routing runs with eight threads. The kit's
+technology LEF has no antenna rules, so the antenna check can only confirm
+that nothing is reported.
+
+The finish stage places ``FILLER`` cells of both flavours and no decap,
+since decap added after routing can break the spacing to wires. It writes
+``final.odb``, ``final.def`` and ``final.v`` ahead of extraction, which drops
+the router's patches, then extracts with the kit's rules into ``final.spef``
+and reports timing at both corners. ``flow/scripts/stream.py`` merges the DEF
+with the kit's cell layouts, and at the top with the partition's GDS, and
+fails on any cell without a layout other than the SRAM abstracts.
+
+7.3 Views
+---------
+
+The partition's abstract LEF and its timing models are written from the
+finished database and its SPEF, one corner in each OpenROAD session, since a
+session with several corners gives the fast model the slow clock-to-output
+delays. The constraints are read without ``set_driving_cell``, which would
+add the clock port's driver to every arc. CI has no routed partition, so it
+checks the top against views written from the placed partition at the slow
+corner (``make build/gsu_channel/placed/abstract.lef``).
+
+8 Checks
 ========
 
 ``make ci-flow`` carries the partition through global placement and stops on
@@ -441,7 +503,7 @@ settings with ``req_*`` moved to the south edge and the top routing layer set
 to M6 failed both of those checks. The chain length check fails on the current
 partition.
 
-8 Final checks
+9 Final checks
 ==============
 
 The sign-off command does not measure the clock targets of the hierarchy,
@@ -466,7 +528,7 @@ folder.
    Target                  Script                                      Items
    ======================= =========================================== =============================================
    check-final-channel     ``check_floorplan.py gsu_channel``          Utilization, SLVT share, and the checks of
-                           ``--stage final``                           section 7 on the final database
+                           ``--stage final``                           section 8 on the final database
    check-final-top         ``check_floorplan.py gsu_top``              As above, and the channel widths
                            ``--stage final``
    check-flat-timing       ``check_flat_timing.py``, which runs        Setup and hold in both modes at the slow and
@@ -618,8 +680,8 @@ clock-path limit added (``--constraints``) failed the clock-path slew item. On t
 only partly annotated, because the stitched ``scan_out`` ports keep their old
 drivers, as signoff/pending records.
 
-9 Open items
-============
+10 Open items
+=============
 
 The items below are not met or not yet run. Each stands in signoff/pending.
 
