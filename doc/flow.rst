@@ -565,7 +565,7 @@ Utilization is read from ``final.odb``. The partition's figure is its
 standard cells over its core area, and the top's is its own standard cells,
 its SRAMs and the four partition outlines over its core area. Fillers are left
 out. Taps are counted, because they hold sites that no logic can use, and the
-placed check of section 7 counts them in the same way. The target is taken as
+placed check of section 8 counts them in the same way. The target is taken as
 a ceiling, so a figure below it passes and is printed.
 
 A channel is the gap between the outlines of two neighbouring partitions,
