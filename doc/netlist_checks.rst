@@ -22,15 +22,17 @@ compile error or time-out. The make targets are listed below.
 
 .. table::
 
-   ================= ================================================== ====================
-   Target            Netlists                                           Run time
-   ================= ================================================== ====================
-   ``fourstate``     ``build/gsu_top/1_synth.v`` with four copies of    about 2 minutes
-                     ``build/gsu_channel/1_synth.v``
-   ``scan-flush``    Written from ``build/gsu_channel/7_global_place``  2 minutes for the
-                     and ``build/gsu_top/7_global_place``, with each    partition, about 10
-                     level's ``scan_chains.tsv``                        for the unit
-   ================= ================================================== ====================
+   ==================== ================================================== ====================
+   Target               Netlists                                           Run time
+   ==================== ================================================== ====================
+   ``fourstate``        ``build/gsu_top/final.v`` with four copies of      about 2 minutes
+                        ``build/gsu_channel/final.v``
+   ``fourstate-synth``  The same from each level's ``1_synth.v``, for      about 2 minutes
+                        RTL changes ahead of a layout
+   ``scan-flush``       Written from each level's ``final.odb``, with      2 minutes for the
+                        each level's ``scan_chains.tsv``                   partition, about 10
+                                                                           for the unit
+   ==================== ================================================== ====================
 
 The top netlist holds ``gsu_channel`` as a black box, so the partition's
 netlist is linked under ``u_channel0`` to ``u_channel3``. For the scan flush
@@ -192,59 +194,42 @@ and polarity, so a failure reports the length that was found.
 4 Results
 =========
 
-4.1 Current netlists
---------------------
+4.1 Synthesized netlists
+------------------------
 
-The results on the netlists that the flow built from the present RTL are
-listed below.
+The results of ``make fourstate-synth`` on the netlists synthesized from the
+RTL with the core reset hold (``clock_reset``), and of the scan flush on a
+partition placed from the same commit, are listed below. The core reset is
+held four cycles past the synchronized release, so it ends on the edge on
+which every divided clock first rises (edge 6 in the testbench's count, edge 5
+in the interface specification's), and outputs are judged from that edge.
 
 .. table::
 
    ============================================= ====== ===============================================
    Check                                         Result Figures
    ============================================= ====== ===============================================
-   ``fourstate unscanned registers``             FAIL   ``core_rst_reg`` and ``div_clear_reg`` in the top
-   ``fourstate outputs known, start from X``     FAIL   Link and vault outputs unknown on edges 1 to 5
+   ``fourstate unscanned registers``             PASS   ``noscan_`` names kept by synthesis
+   ``fourstate outputs known, start from X``     PASS   Known from the end of the core reset
    ``fourstate outputs known, other releases``   PASS   8 releases
+   ``fourstate reset end``                       PASS   Edge 6 in 10 of 10 releases
    ``fourstate phase after reset``               PASS   Edge 6 for all five clocks in 10 releases
    ``fourstate phase after scan shift``          PASS   Edge 6 for all five clocks in 5 releases
-   ``scan chains gsu_channel``                   FAIL   Every ``scan_out`` port has two drivers
-   ``scan flush gsu_channel``                    FAIL   No chain output matches its input
-   ``scan chains``, ``scan flush gsu_top``       FAIL   The top has no stitched database yet
+   ``scan chains``, ``scan flush gsu_channel``   PASS   8 chains, 699 to 1,221 flops, placed partition
    ============================================= ====== ===============================================
 
-Synthesis names each flop after the net that it drives, so the second stage
-of the core reset synchronizer became ``core_rst_reg`` and the ``div_clear``
-source became ``div_clear_reg``. Both lost ``noscan_`` and are swapped to scan
-flops by the flow (the scan report keeps 13 flops off the chains, not 15).
-In shift they would take chain data on the raw ``clk_core``. The phase checks
-still pass, because ``scan_en`` falls four cycles before ``scan_mode`` and both
-registers reload from their functional inputs in that time. The fix belongs to
-synthesis, which must keep the RTL names of these two registers.
+Before the hold, from a start with every register unknown, the link and
+vault control outputs were unknown through the core reset and on edges 1 to
+5 after its release, because the dividers have no reset of their own and the
+divided domains saw no defined clock edge during the reset. Synthesis had
+also renamed the second stage of the core reset synchronizer and the
+``div_clear`` source after the nets that they drive, so they lost
+``noscan_`` and became scan flops. The names are now kept.
 
-From a start with every register unknown, ``link_req_ready``,
-``link_rsp_valid`` and every ``vaultN_cmd_*`` and ``vaultN_wr_*`` port are
-unknown through the core reset and on edges 1 to 5 after its release. They
-become known on edge 6, when the first divided edge loads the link and vault
-resets. The dividers have no reset of their own, so they stay unknown until
-``div_clear`` stops them, and the divided domains never see a defined clock
-edge during the reset. From a random start the same outputs are known from
-the release, and ``link_req_ready`` stayed low through the reset also in six
-hand runs in which ``noscan_clear_delay`` and ``core_rst`` were loaded with
-ones, so that ``div_clear`` rose at once. The failure may therefore be
-pessimism of the unknown start, but that is not shown. A reset of the
-dividers, or ports gated by a reset state that is known from the first edge
-of ``core_rst``, would make this check pass.
-
-In the netlist written from ``build/gsu_channel/7_global_place.odb``, each
-``scan_out[k]`` is driven by the RTL's tie cell through its port buffer, on a
-net that still carries the port's name, and also by the chain's last flop
-through an ``assign``. Stitching moves the port to the last flop's net but
-leaves the old net, its buffer and its tie in place. The fix belongs to the
-stitching step, which must remove them. With those eight buffers deleted in a
-scratch copy, both checks pass on all 8 chains (699 to 1154 flops). The 32
-partition chains also flushed correctly through a synthesized top netlist,
-whose own chains are not stitched yet.
+The ``scan_out`` ports are no longer judged by the four-state run, because a
+stitched chain ends on a data register without a reset. The scan flush covers
+them. The stitching now removes the tie cell and port buffer that drove each
+``scan_out`` port in the synthesized netlist.
 
 4.2 Bad inputs
 --------------
