@@ -14,9 +14,10 @@ foreach adjustment $route_adjustments {
   set_global_routing_layer_adjustment $layer $value
 }
 
-# Clock nets route without the tree builder's wide-spacing rule. With it,
-# the incremental reroute after repair counted negative track usage and
-# stopped (GRT-0228).
+# Clock nets route without the tree builder's wide-spacing rule, and the
+# design is routed again in full after repair. The incremental reroute
+# counted negative track usage after repair and stopped (GRT-0228), with and
+# without the rule.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
@@ -28,10 +29,7 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $results/reports/10_global_route.congestion.rpt
 
 # Repair
-# Buffers and resized cells are routed again incrementally, and the cells
-# that they displace are legalized first.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization_percent \
   -skip_last_gasp
@@ -39,8 +37,11 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_utilization_percent \
   -max_buffer_percent $hold_buffer_percent
 detailed_placement
-global_route -end_incremental -congestion_report_file $results/reports/10_global_route.incremental.rpt
 check_placement -verbose
+
+# Routing after repair
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $results/reports/10_global_route.repaired.rpt
 
 # Timing on global-route parasitics
 estimate_parasitics -global_routing
