@@ -73,3 +73,11 @@ endef
 $(foreach level,gsu_channel gsu_top,$(eval $(call handoff_level,$(level))))
 
 handoff: $(HANDOFF)/gsu_channel/.done $(HANDOFF)/gsu_top/.done
+
+# ----------------------------------------------------------------------------
+# IR-drop feed points
+# ----------------------------------------------------------------------------
+.PHONY: power-sources
+
+power-sources: build/gsu_top/6_pdn.odb
+	$(PYTHON_FLOW) scripts/power_sources.py build/gsu_top/supply_sources.tsv --out signoff/gsu_top.sources.toml

@@ -2,7 +2,7 @@
 # gsu_top.toml : sign-off configuration of the top
 # ============================================================================
 
-include = "signoff/gsu_top.limits.toml"
+include = ["signoff/gsu_top.limits.toml", "signoff/gsu_top.sources.toml"]
 design  = "design.json"
 patience = 4
 
