@@ -218,6 +218,9 @@ $$($(1)_OUT)/placed.key: flow-always $$($(1)_OUT)/8_detail_place.odb
 
 $$($(1)_OUT)/placed.png: $$($(1)_OUT)/placed.key
 	$(PYTHON_FLOW) flow/scripts/picture.py $(1)
+
+$$($(1)_OUT)/final.png: $$($(1)_OUT)/12_finish.odb flow/scripts/picture.py
+	$(PYTHON_FLOW) flow/scripts/picture.py $(1) final
 endef
 
 $(eval $(call level_rules,gsu_channel))
@@ -226,7 +229,7 @@ $(eval $(call level_rules,gsu_top))
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth-channel place-channel abstract-channel route-channel gds-channel synth-top place-top route-top gds-top ci-flow check-floorplan check-floorplan-ci flow-pictures
+.PHONY: final-pictures synth-channel place-channel abstract-channel route-channel gds-channel synth-top place-top route-top gds-top ci-flow check-floorplan check-floorplan-ci flow-pictures
 
 synth-channel: build/gsu_channel/2_scan.odb
 place-channel: build/gsu_channel/8_detail_place.odb
@@ -238,6 +241,7 @@ gds-top: build/gsu_top/final.gds
 synth-top: build/gsu_top/2_scan.odb
 place-top: build/gsu_top/8_detail_place.odb
 flow-pictures: build/gsu_channel/placed.png build/gsu_top/placed.png
+final-pictures: build/gsu_channel/final.png build/gsu_top/final.png
 
 ci-flow: build/gsu_channel/ci.pass
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.py : PNG of a placed level from its DEF
+# picture.py : PNG of a placed or routed level from its DEF
 # ============================================================================
 
 import os
@@ -18,7 +18,9 @@ MACROS = {
 
 def main():
     design = sys.argv[1]
+    stage = sys.argv[2] if len(sys.argv) > 2 else "placed"
     results = os.path.join(ROOT, "build", design)
+    source = {"placed": "8_detail_place.def", "final": "final.def"}[stage]
     lefs = [
         os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef"),
         os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_R_1x_220121a.lef"),
@@ -41,7 +43,7 @@ def main():
     config.produce_lef_labels = False
 
     view = lay.LayoutView()
-    view.load_layout(os.path.join(results, "8_detail_place.def"), options, True)
+    view.load_layout(os.path.join(results, source), options, True)
     view.load_layer_props(os.path.join(PLATFORM, "KLayout", "asap7.lyp"))
     view.max_hier()
 
@@ -59,7 +61,7 @@ def main():
     view.set_config("ghost-cells-visible", "false")
     view.zoom_fit()
     box = view.active_cellview().cell.dbbox()
-    output = os.path.join(results, "placed.png")
+    output = os.path.join(results, stage + ".png")
     view.save_image(output, 1600, int(1600 * box.height() / box.width()))
     print(output)
 
