@@ -9,7 +9,7 @@ KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
 FLOW_THREADS := 4
 ROUTE_THREADS := 8
 OPENROAD     := openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
-$(foreach stage,2_scan 3_floorplan 4_pins 5_macros 6_pdn 7_global_place 8_detail_place 9_cts 10_global_route 12_finish abstract_placed abstract_slow abstract_fast abstract_typical ci_func ci_shift,$(eval OPENROAD_$(stage) := $(OPENROAD)))
+$(foreach stage,2_scan 3_floorplan 4_pins 5_macros 6_pdn 7_global_place 8_detail_place 9_cts 10_global_route 12_finish abstract_placed abstract_placed_fast abstract_placed_typical abstract_slow abstract_fast abstract_typical ci_func ci_shift,$(eval OPENROAD_$(stage) := $(OPENROAD)))
 OPENROAD_11_detail_route := openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit
 YOSYS        := yosys -q
 PYTHON_FLOW  := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -186,12 +186,18 @@ $$($(1)_OUT)/abstract_fast.lib: $$($(1)_OUT)/abstract.key
 $$($(1)_OUT)/abstract_typical.lib: $$($(1)_OUT)/abstract.key
 	$$(call run_openroad,$(1),abstract_typical,abstract,,typical)
 
-# Placed views for the early check of the level above, slow corner only
+# Placed views for the early check of the level above, one corner a session
 $$($(1)_OUT)/placed.key_views: flow-always $$($(1)_OUT)/8_detail_place.odb
 	$$(call write_key,flow/$(1).tcl,$$(section_abstract),$$($(1)_OUT)/8_detail_place.odb flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_SDC)),$$($(1)_SDC))
 
 $$($(1)_OUT)/placed/abstract.lef $$($(1)_OUT)/placed/abstract_slow.lib &: $$($(1)_OUT)/placed.key_views
 	$$(call run_openroad,$(1),abstract_placed,abstract,,slow,8_detail_place)
+
+$$($(1)_OUT)/placed/abstract_fast.lib: $$($(1)_OUT)/placed.key_views
+	$$(call run_openroad,$(1),abstract_placed_fast,abstract,,fast,8_detail_place)
+
+$$($(1)_OUT)/placed/abstract_typical.lib: $$($(1)_OUT)/placed.key_views
+	$$(call run_openroad,$(1),abstract_placed_typical,abstract,,typical,8_detail_place)
 
 # GDS
 $$($(1)_OUT)/final.gds: $$($(1)_OUT)/12_finish.odb $(foreach b,$($(1)_BLOCKS),build/$(b)/final.gds)

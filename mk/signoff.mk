@@ -20,9 +20,10 @@ ci-function:
 
 # The top is checked against the partition's placed views, since CI does not
 # route the partition
-PLACED_VIEWS := -D channel_views=build/gsu_channel/placed -D channel_fast=slow -D channel_typical=slow
+PLACED_VIEWS := -D channel_views=build/gsu_channel/placed
 
-ci-early: build/gsu_channel/7_global_place.odb build/gsu_channel/placed/abstract.lef build/gsu_top/1_synth.v
+ci-early: build/gsu_channel/7_global_place.odb build/gsu_channel/placed/abstract.lef \
+          build/gsu_channel/placed/abstract_fast.lib build/gsu_channel/placed/abstract_typical.lib build/gsu_top/1_synth.v
 	$(SIGNOFF) run signoff/gsu_channel.toml --early build/gsu_channel/7_global_place.odb
 	$(SIGNOFF) run signoff/gsu_top.toml --early build/gsu_top/1_synth.v $(PLACED_VIEWS)
 

@@ -6,12 +6,10 @@ include = ["signoff/gsu_top.limits.toml", "signoff/gsu_top.sources.toml"]
 design  = "design.json"
 patience = 4
 
-# Partition views: the routed ones by default. CI points these at the placed
-# views, which exist for the slow corner only.
+# Partition views: the routed ones by default. CI points these at the views
+# of the placed partition.
 [vars]
 channel_views   = "build/gsu_channel"
-channel_typical = "typical"
-channel_fast    = "fast"
 
 [files]
 synth = "build/gsu_top/1_synth.v"
@@ -32,7 +30,7 @@ sdc  = ["constraints/gsu_top_shift.sdc"]
 name = "gsu_channel"
 lef  = "$channel_views/abstract.lef"
 gds  = "build/gsu_channel/final.gds"
-lib  = { slow = "$channel_views/abstract_slow.lib", typical = "$channel_views/abstract_$channel_typical.lib", fast = "$channel_views/abstract_$channel_fast.lib" }
+lib  = { slow = "$channel_views/abstract_slow.lib", typical = "$channel_views/abstract_typical.lib", fast = "$channel_views/abstract_fast.lib" }
 
 # SRAMs
 [[macro]]
