@@ -101,4 +101,12 @@ the first RTL. Run names are those of the verification chapter, section 7.
    D8   Synthesis names a flop after the port net it   high     The scan swap also keeps off the chains every  check_floorplan.py (no noscan
         drives, so two ``noscan_`` clock-control flops          flop clocked from clk_core through buffers     flop scanned, three kept off
         became scan flops, the R7 hazard again                  alone                                          the partition chains)
+   D9   The tree builder balances the dividers to the  high     The dividers, their clear registers and the    make own-checks (crossing skew
+        leaves, so every divided clock starts one               top's div_clear source are clocked from the    per partition at both corners),
+        insertion delay late and the 4:1 crossings              clk_core port ahead of the tree, and their     run r05
+        miss the 80 ps crossing skew and hold at FF             ports count from the clock port
+   D10  Every input has a minimum delay of 0 against   medium   Hold cells on every input and on scan links,   run r05 (hold cells and
+        the mean register arrival, so 5% derates on             the kit's delay cells released for hold;       utilization), make own-checks
+        about 400 ps of latency ask about 90 ps of              partition utilization above 58% is listed      (utilization)
+        hold delay per input bit at SS
    ==== ============================================== ======== ============================================== ==============================
