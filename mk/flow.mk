@@ -9,7 +9,7 @@ KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
 FLOW_THREADS := 4
 ROUTE_THREADS := 8
 OPENROAD     := openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
-$(foreach stage,2_scan 3_floorplan 4_pins 5_macros 6_pdn 7_global_place 8_detail_place 9_cts 10_global_route 12_finish abstract_placed abstract_placed_fast abstract_placed_typical abstract_slow abstract_fast abstract_typical ci_func ci_shift,$(eval OPENROAD_$(stage) := $(OPENROAD)))
+$(foreach stage,2_scan 3_floorplan 4_pins 5_macros 6_pdn 7_global_place 8_detail_place 9_cts 10_global_route 12_finish abstract_placed abstract_placed_fast abstract_placed_typical abstract_early abstract_early_fast abstract_early_typical abstract_slow abstract_fast abstract_typical ci_func ci_shift,$(eval OPENROAD_$(stage) := $(OPENROAD)))
 OPENROAD_11_detail_route := openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit
 YOSYS        := yosys -q
 PYTHON_FLOW  := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -49,6 +49,12 @@ gsu_top_SHIFT_SDC    ?= constraints/gsu_top_shift.sdc
 # Trial depths only: the default of QUEUE_DEPTH stays in the package.
 gsu_channel_PARAMETERS ?=
 gsu_top_PARAMETERS     ?=
+
+# Views of the hardened blocks that the top is built on: the routed ones by
+# default. BLOCK_VIEWS_FROM=early takes views of the partition's global-route
+# database instead, so that the top can start while the partition routes.
+BLOCK_VIEWS_FROM ?=
+block_view_dir = build/$(1)$(if $(BLOCK_VIEWS_FROM),/$(BLOCK_VIEWS_FROM))
 
 FLOW_STAGES := 2_scan 3_floorplan 4_pins 5_macros 6_pdn 7_global_place 8_detail_place \
                9_cts 10_global_route 11_detail_route 12_finish
@@ -117,14 +123,14 @@ define run_openroad
 	FLOW_SDC="$(abspath $(if $(4),$(4),$($(1)_SDC)))" \
 	FLOW_CORNER=$(if $(5),$(5),slow) \
 	FLOW_ABSTRACT_FROM=$(if $(6),$(6),12_finish) \
-	FLOW_ABSTRACT_DIR=$(FLOW_ROOT)/build/$(1)$(if $(6),/placed) \
+	FLOW_ABSTRACT_DIR=$(FLOW_ROOT)/build/$(1)$(if $(6),/$(if $(filter 8_detail_place,$(6)),placed,early)) \
 	FLOW_LIBERTY="$(addprefix $(FLOW_ROOT)/build/$(1)/lib/,$(kit_liberty_$(if $(5),$(5),slow)))" \
-	FLOW_MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(FLOW_ROOT)/build/$(1)/lib/$(m).lib) $(foreach b,$($(1)_BLOCKS),$(FLOW_ROOT)/build/$(b)/abstract_$(if $(5),$(5),slow).lib)" \
+	FLOW_MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(FLOW_ROOT)/build/$(1)/lib/$(m).lib) $(foreach b,$($(1)_BLOCKS),$(FLOW_ROOT)/$(call block_view_dir,$(b))/abstract_$(if $(5),$(5),slow).lib)" \
 	FLOW_FAST_LIBERTY="$(addprefix $(FLOW_ROOT)/build/$(1)/lib/,$(kit_liberty_fast))" \
-	FLOW_FAST_MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(FLOW_ROOT)/build/$(1)/lib/$(m).lib) $(foreach b,$($(1)_BLOCKS),$(FLOW_ROOT)/build/$(b)/abstract_fast.lib)" \
+	FLOW_FAST_MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(FLOW_ROOT)/build/$(1)/lib/$(m).lib) $(foreach b,$($(1)_BLOCKS),$(FLOW_ROOT)/$(call block_view_dir,$(b))/abstract_fast.lib)" \
 	FLOW_TECH_LEF=$(TECH_LEF) \
 	FLOW_CELL_LEF="$(CELL_LEF)" \
-	FLOW_MACRO_LEF="$(foreach m,$($(1)_MACROS),$(KIT_LEF_DIR)/$(m).lef) $(foreach b,$($(1)_BLOCKS),$(FLOW_ROOT)/build/$(b)/abstract.lef)" \
+	FLOW_MACRO_LEF="$(foreach m,$($(1)_MACROS),$(KIT_LEF_DIR)/$(m).lef) $(foreach b,$($(1)_BLOCKS),$(FLOW_ROOT)/$(call block_view_dir,$(b))/abstract.lef)" \
 	FLOW_PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_STAGE=$(2) \
 	$(OPENROAD_$(2)) flow/scripts/$(3).tcl > build/$(1)/logs/$(2).log 2>&1 \
@@ -146,7 +152,7 @@ $$($(1)_OUT)/lib/%.lib: $(KIT_LIB_DIR)/%.lib
 	cp $$< $$@
 
 $(1)_LIB_COPIES := $$(addprefix $$($(1)_OUT)/lib/,$$(kit_liberty) $$(kit_liberty_fast) $$(kit_liberty_typical) $$(addsuffix .lib,$$($(1)_MACROS)))
-$(1)_BLOCK_VIEWS := $$(foreach b,$$($(1)_BLOCKS),build/$$(b)/abstract.lef build/$$(b)/abstract_slow.lib build/$$(b)/abstract_fast.lib)
+$(1)_BLOCK_VIEWS := $$(foreach b,$$($(1)_BLOCKS),$$(call block_view_dir,$$(b))/abstract.lef $$(call block_view_dir,$$(b))/abstract_slow.lib $$(call block_view_dir,$$(b))/abstract_fast.lib)
 
 $$($(1)_OUT)/1_synth.key: flow-always $$($(1)_LIB_COPIES)
 	$$(call write_key,flow/$(1).tcl,$$(section_1_synth),$$($(1)_RTL) $$($(1)_BLOCK_RTL) flow/scripts/synth.tcl,$$($(1)_PARAMETERS) $$(kit_liberty))
@@ -198,6 +204,19 @@ $$($(1)_OUT)/placed/abstract_fast.lib: $$($(1)_OUT)/placed.key_views
 
 $$($(1)_OUT)/placed/abstract_typical.lib: $$($(1)_OUT)/placed.key_views
 	$$(call run_openroad,$(1),abstract_placed_typical,abstract,,typical,8_detail_place)
+
+# Early views from the global-route database, with the built tree
+$$($(1)_OUT)/early.key_views: flow-always $$($(1)_OUT)/10_global_route.odb
+	$$(call write_key,flow/$(1).tcl,$$(section_abstract),$$($(1)_OUT)/10_global_route.odb flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_SDC)),$$($(1)_SDC))
+
+$$($(1)_OUT)/early/abstract.lef $$($(1)_OUT)/early/abstract_slow.lib &: $$($(1)_OUT)/early.key_views
+	$$(call run_openroad,$(1),abstract_early,abstract,,slow,10_global_route)
+
+$$($(1)_OUT)/early/abstract_fast.lib: $$($(1)_OUT)/early.key_views
+	$$(call run_openroad,$(1),abstract_early_fast,abstract,,fast,10_global_route)
+
+$$($(1)_OUT)/early/abstract_typical.lib: $$($(1)_OUT)/early.key_views
+	$$(call run_openroad,$(1),abstract_early_typical,abstract,,typical,10_global_route)
 
 # GDS
 $$($(1)_OUT)/final.gds: $$($(1)_OUT)/12_finish.odb $(foreach b,$($(1)_BLOCKS),build/$(b)/final.gds)

@@ -4,8 +4,8 @@
 
 source [file dirname [info script]]/common.tcl
 
-# A placed view lets the level above be checked early, before the block
-# is routed
+# A placed view lets the level above be checked early, and a view of the
+# global-route database lets it be built, before the block is routed
 set corner $::env(FLOW_CORNER)
 set source $::env(FLOW_ABSTRACT_FROM)
 set views  $::env(FLOW_ABSTRACT_DIR)
@@ -31,6 +31,9 @@ source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
 if {$source eq "12_finish"} {
   set_propagated_clock [all_clocks]
   read_spef $results/final.spef
+} elseif {$source eq "10_global_route"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } else {
   estimate_parasitics -placement
 }
