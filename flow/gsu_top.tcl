@@ -153,7 +153,7 @@ set cts_cluster_size      20
 set cts_cluster_diameter  40
 # Registers clocked straight from the port: dividers and their clears
 set cts_root_port         clk_core
-set cts_root_sinks        {u_clock_reset.noscan_link_div* u_clock_reset.noscan_div_clear*}
+set cts_root_sinks        {u_clock_reset.noscan_div_clear*}
 # Forwarded clocks left out while the tree is built
 set cts_deferred_clocks   {clk_link_out}
 # Flat timing reads hold a few ps worse than the level alone
