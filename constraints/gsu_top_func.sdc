@@ -26,17 +26,26 @@ set_clock_uncertainty -hold  10 [get_clocks clk_core]
 # ----------------------------------------------------------------------------
 
 set link_gate [get_pins u_clock_reset.u_link_clock_gate.u_icg/GCLK]
+set link_mux  [get_pins u_clock_reset.u_link_clock_mux.u_mux/Y]
 
 # The divide-by-2 register enables a clock gate on clk_core, so clk_link is
-# high in the first half of every other clk_core cycle. It is defined on the
-# gate output because a generated clock on the register stops the clock tree
-# builder.
-create_generated_clock -name clk_link -source [get_ports clk_core] -edges {1 2 5} $link_gate
+# high in the first half of every other clk_core cycle. A clock generated
+# straight from the port onto the gate output takes its latency through the
+# enable register as well, which put clk_link 570 ps late at SS. The gate
+# output therefore carries a combinational copy of clk_core, and clk_link is
+# divided from it at the scan mux output. A generated clock on the divider
+# register would stop the clock tree builder.
+create_generated_clock -name clk_link_gate -combinational -source [get_ports clk_core] $link_gate
+set_clock_uncertainty -setup 60 [get_clocks clk_link_gate]
+set_clock_uncertainty -hold  10 [get_clocks clk_link_gate]
+create_generated_clock -name clk_link -source $link_gate -master_clock clk_link_gate -edges {1 2 5} $link_mux
 set_clock_uncertainty -setup 60 [get_clocks clk_link]
 set_clock_uncertainty -hold  10 [get_clocks clk_link]
 
-# clk_link is forwarded to the link controller on its own port
-create_generated_clock -name clk_link_out -source $link_gate -divide_by 1 [get_ports clk_link_out]
+# clk_link is forwarded to the link controller on its own port, which the
+# gate output drives ahead of the scan mux
+create_generated_clock -name clk_link_out -source $link_gate -master_clock clk_link_gate -edges {1 2 5} \
+  [get_ports clk_link_out]
 set_clock_uncertainty -setup 60 [get_clocks clk_link_out]
 set_clock_uncertainty -hold  10 [get_clocks clk_link_out]
 
