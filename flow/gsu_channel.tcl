@@ -130,6 +130,14 @@ set route_adjustments {
 }
 
 # ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# The router's passes on the last few stubborn tiles took five minutes each
+# and cleared about one violation a pass, so the passes are capped and the
+# rest is left to the check
+set droute_end_iteration  6
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 # Both flavours, since the rows hold RVT and LVT cells

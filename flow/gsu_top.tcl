@@ -151,9 +151,11 @@ set cts_root_buffer       BUFx16f_ASAP7_75t_R
 set cts_buffers           {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set cts_cluster_size      20
 set cts_cluster_diameter  40
-# Registers clocked straight from the port: dividers and their clears
+# Cells clocked straight from the port: the div_clear source, and the link
+# clock gate, which the tree builder otherwise balanced to the partitions'
+# insertion delay with the link tree below it, 700 ps after clk_core
 set cts_root_port         clk_core
-set cts_root_sinks        {u_clock_reset.noscan_div_clear*}
+set cts_root_sinks        {u_clock_reset.noscan_div_clear* u_clock_reset.u_link_clock_gate.u_icg}
 # Forwarded clocks left out while the tree is built
 set cts_deferred_clocks   {clk_link_out}
 # Flat timing reads hold a few ps worse than the level alone
@@ -174,6 +176,14 @@ set route_adjustments {
   {M6 0.15}
   {M7 0.15}
 }
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# The router's passes on the last few stubborn tiles took five minutes each
+# and cleared about one violation a pass, so the passes are capped and the
+# rest is left to the check
+set droute_end_iteration  6
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -70,7 +70,7 @@ section_7_global_place   := Placement
 section_8_detail_place   := Placement
 section_9_cts            := Clock tree
 section_10_global_route  := Routing
-section_11_detail_route  := Routing
+section_11_detail_route  := Detailed routing
 section_12_finish        := Finish
 section_abstract         := Finish
 
