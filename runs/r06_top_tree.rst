@@ -46,19 +46,18 @@ repair left thousands of endpoints and legalization or the stage stopped.
 
 .. table::
 
-   ===== ========================================= =================================== ===========
-   Run   Change                                    Result                              Hold ends
-   ===== ========================================= =================================== ===========
-   r06b  Link divider and ``div_clear`` source     ``clk_link`` 525 to 1,097 ps of     7,259
-         clocked from the port                     source latency, link registers up
-                                                   to 1,451 ps; hold -1,240.9 ps at
-                                                   ``link_rst_reg``; 8,538 hold
-                                                   buffers, DPL-0036
-   r06c  Link divider back on the tree             The same to within a few ps         7,260
-   r06d  ``clk_link`` divided from a combinational Link registers 293 to 751 ps,       8,718
-         copy of ``clk_core`` on the gate output,  ``clk_core`` registers about 800 ps;
-         link clock gate clocked from the port     stopped during hold repair
-   ===== ========================================= =================================== ===========
+   ===== =========================================== ============================================ =========
+   Run   Change                                      Result                                       Hold ends
+   ===== =========================================== ============================================ =========
+   r06b  Link divider and ``div_clear`` source       ``clk_link`` 525 to 1,097 ps of source       7,259
+         clocked from the port                       latency, link registers up to 1,451 ps,
+                                                     hold -1,240.9 ps at ``link_rst_reg``,
+                                                     8,538 hold buffers, DPL-0036
+   r06c  Link divider back on the tree               The same to within a few ps                  7,260
+   r06d  ``clk_link`` divided from a combinational   Link registers 293 to 751 ps, ``clk_core``   8,718
+         copy of ``clk_core`` on the gate output,    registers about 800 ps, stopped during
+         link clock gate clocked from the port       hold repair
+   ===== =========================================== ============================================ =========
 
 The tree builder puts the four partition clock pins, the link clock gate and
 the scan clock mux on one net and balances them with the partitions'
