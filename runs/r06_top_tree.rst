@@ -41,7 +41,7 @@ into ``lane_address[31:33]``) and the link egress window.
 2 Clock trees
 =============
 
-Four tree runs were made on the placed top. None completed: in each, hold
+Three tree runs were made on the placed top. None completed: in each, hold
 repair left thousands of endpoints and legalization or the stage stopped.
 
 .. table::
