@@ -10,12 +10,12 @@ Nakhodka-GSU run table
 ======
 
 Every run that decided something is listed below, with the record that
-describes it. Slack is at SS with ideal clocks, 5% derates and the specified
-uncertainty, from the flow's own report at the stage reached. No run has
-reached global routing, so overflow and DRC counts are not available, and no
-hold figure exists before the clock tree. A commit marked with an asterisk
-means the RTL of the working tree shortly after that commit, before the next
-RTL commit.
+describes it. Slack is from the flow's own report at the stage reached, with
+5% derates and the specified uncertainty: at SS with ideal clocks up to
+detailed placement, and at SS and FF with propagated clocks from the clock
+tree on. Hold figures exist only from the clock tree on, overflow only from
+global routing, and DRC counts are the router's own. A commit marked with an
+asterisk means the working tree shortly after that commit.
 
 .. table::
 
@@ -29,6 +29,18 @@ RTL commit.
    r03b  gsu_top     5d4c973      detail place    -589.1     -269,178     n/a     n/a        n/a     54,104, 11,472 um2
    r03c  gsu_top     ae312d8      detail place    -606.1     -268,927     n/a     n/a        n/a     54,104
    r04   gsu_top     edeb622      bench, mutants  n/a        n/a          n/a     n/a        n/a     n/a
+   r05a  gsu_channel dd7619d*     clock tree      n/a        n/a          -99.1   n/a        n/a     4,985 hold
+                                  (stopped)                                                       buffers
+   r05b  gsu_channel d59f651*     global route    -54.0      -4,033       -26.5   0          15,286  63% util.
+   r05c  gsu_channel 3588689*     global route    n/a        n/a          n/a     14,885     n/a     58% util.
+   r05d  gsu_channel 05fa664      see r05                                                         
+   r06a  gsu_top     591db8b*     detail place    -154.5     -35,424      -8.7    n/a        n/a     48% util.
+   r06b  gsu_top     591db8b*     clock tree      n/a        n/a          -1240.9 n/a        n/a     8,538 hold
+                                  (stopped)                                                       buffers
+   r06c  gsu_top     6735c77      clock tree      n/a        n/a          -1239.5 n/a        n/a     8,526 hold
+                                  (stopped)                                                       buffers
+   r06d  gsu_top     05fa664      clock tree      n/a        n/a          -651.1  n/a        n/a     stopped in
+                                  (stopped)                                                       hold repair
    ===== =========== ============ =============== ========== ============ ======= ========== ======= ===============
 
 2 Records
@@ -46,4 +58,10 @@ The records are listed below.
    r03_top_place.rst         Die-switch fences before repair, prefix adders on the
                              index path, link port hold removed
    r04_bench_mutants.rst     RTL fixes from the bench; tests for surviving mutants
+   r05_channel_route.rst     Dividers clocked from the port, delay cells for hold,
+                             full reroute after repair, location order for chains,
+                             router passes capped
+   r06_top_tree.rst          Die-switch fences with their buffers, ``clk_link``
+                             from a combinational copy on the gate output; the
+                             top's tree needs a trunk of its own
    ========================= =====================================================
