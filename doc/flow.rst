@@ -390,24 +390,23 @@ with the run table in ``runs/index.rst``. The latest figures are given below.
    ================================ =============== ===============
    Figure                           gsu_channel     gsu_top
    ================================ =============== ===============
-   Run                              r02b            r03b
-   clk_core, global placement       -52.3 ps        -297.9 ps
-   clk_core, detailed placement     +2.0 ps         -589.1 ps
-   Utilization (section 3.1, 4.1)   51.6 %          48.6 %
+   Run                              r02b            r06a
+   clk_core, global placement       -52.3 ps        -962.2 ps
+   clk_core, detailed placement     +2.0 ps         -154.5 ps
+   Utilization (section 3.1, 4.1)   51.6 %          48 % (design area)
    ================================ =============== ===============
 
 In the partition the worst paths are inputs with 600 ps of input delay that
 fan out widely (``core_rst`` and ``rsp_ready`` into ``u_return_buffer``),
-which ``repair_design`` brings to a positive slack. At the top the worst paths
-after detailed placement are the die-switch outputs, whose registers and
-output inverters are placed apart, and the lane-ready chain from
-``u_steer_xbar`` into the index write queues. The records give the paths and
-the fixes taken.
+which ``repair_design`` brings to a positive slack. At the top the die-switch
+paths are closed once the fences take the inverters and buffers between the
+stage registers and their ports, and the worst paths after detailed
+placement are the index regfile read into the address add and the link
+egress window. The global figure at the top counts the 600 um between the
+two die-switch stages before repair buffers it. The records give the paths
+and the fixes taken.
 
-Hold is not repaired at this point. With ideal clocks, the 120 ps of source
-latency on ``clk_vault`` leaves the core-to-vault transfers in the partition's
-gearbox about 46 ps short of hold. The clock tree balance is expected to take
-most of it.
+Hold is repaired from the clock tree on (section 7).
 
 7 Clock trees and routing
 =========================
