@@ -223,9 +223,9 @@ $$($(1)_OUT)/final.gds: $$($(1)_OUT)/12_finish.odb $(foreach b,$($(1)_BLOCKS),bu
 	$(PYTHON_FLOW) flow/scripts/stream.py --def $$($(1)_OUT)/final.def --top $(1) --tech $(KIT_LYT) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $$(foreach m,$$($(1)_MACROS),$(KIT_LEF_DIR)/$$(m).lef) $$(foreach b,$$($(1)_BLOCKS),build/$$(b)/abstract.lef) \
 	  --gds $(KIT_GDS) $$(foreach b,$$($(1)_BLOCKS),build/$$(b)/final.gds) \
-	  --allow-empty 'fake.*' --out $$@.new > $$($(1)_OUT)/logs/stream.log 2>&1 \
+	  --allow-empty 'fake.*' --out $$($(1)_OUT)/partial.gds > $$($(1)_OUT)/logs/stream.log 2>&1 \
 	  || { tail -20 $$($(1)_OUT)/logs/stream.log ; exit 1 ; }
-	mv $$@.new $$@
+	mv $$($(1)_OUT)/partial.gds $$@
 
 # Both modes are checked, each in a session of its own
 $$($(1)_OUT)/ci.key: flow-always $$($(1)_OUT)/7_global_place.odb
