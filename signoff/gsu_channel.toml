@@ -11,6 +11,20 @@ synth = "build/gsu_channel/1_synth.v"
 odb   = "build/gsu_channel/final.odb"
 gds   = "build/gsu_channel/final.gds"
 
+# SRAM models, for the testbench of the whole unit in which the partition
+# is checked
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
 # Modes
 [[mode]]
 name = "func"
@@ -31,7 +45,7 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 # Divider clear and output, whose registers are clocked from the clk_core port
-# ahead of the tree, count from that port
+# ahead of the tree
 [[timing.port]]
 name      = ["div_clear", "clk_vault_out"]
 modes     = ["func"]
@@ -39,7 +53,6 @@ input_ns  = [0.0, 0.6]
 output_ns = [0.0, 0.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
-against   = "pin"
 
 # Clock inputs
 [[timing.port]]
