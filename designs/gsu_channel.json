@@ -92,7 +92,11 @@
   },
   "spec": "doc/channel.rst",
   "model": "model/gsu_model.py",
-  "macros": [],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/gsu_channel.tcl",
