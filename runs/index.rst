@@ -19,29 +19,25 @@ asterisk means the working tree shortly after that commit.
 
 .. table::
 
-   ===== =========== ============ =============== ========== ============ ======= ========== ======= ===============
-   Run   Level       Commit       Stage reached   WNS (ps)   TNS (ps)     Hold    Overflow   DRC     Cells, area
-   ===== =========== ============ =============== ========== ============ ======= ========== ======= ===============
-   r01   gsu_channel 5554df8      synthesis       n/a        n/a          n/a     n/a        n/a     18,266 to 22,418
-   r02a  gsu_channel 7389f96*     detail place    -750.8     -5,993       n/a     n/a        n/a     19,604
-   r02b  gsu_channel 3a96ec9      detail place    +2.0       0            n/a     n/a        n/a     21,105, 4,696 um2
-   r03a  gsu_top     7389f96*     detail place    -2,325.5   -1,211,407   n/a     n/a        n/a     64,475, 10,351 um2
-   r03b  gsu_top     5d4c973      detail place    -589.1     -269,178     n/a     n/a        n/a     54,104, 11,472 um2
-   r03c  gsu_top     ae312d8      detail place    -606.1     -268,927     n/a     n/a        n/a     54,104
-   r04   gsu_top     edeb622      bench, mutants  n/a        n/a          n/a     n/a        n/a     n/a
-   r05a  gsu_channel dd7619d*     clock tree      n/a        n/a          -99.1   n/a        n/a     4,985 hold
-                                  (stopped)                                                       buffers
-   r05b  gsu_channel d59f651*     global route    -54.0      -4,033       -26.5   0          15,286  63% util.
-   r05c  gsu_channel 3588689*     global route    n/a        n/a          n/a     14,885     n/a     58% util.
-   r05d  gsu_channel 05fa664      see r05                                                         
-   r06a  gsu_top     591db8b*     detail place    -154.5     -35,424      -8.7    n/a        n/a     48% util.
-   r06b  gsu_top     591db8b*     clock tree      n/a        n/a          -1240.9 n/a        n/a     8,538 hold
-                                  (stopped)                                                       buffers
-   r06c  gsu_top     6735c77      clock tree      n/a        n/a          -1239.5 n/a        n/a     8,526 hold
-                                  (stopped)                                                       buffers
-   r06d  gsu_top     05fa664      clock tree      n/a        n/a          -651.1  n/a        n/a     stopped in
-                                  (stopped)                                                       hold repair
-   ===== =========== ============ =============== ========== ============ ======= ========== ======= ===============
+   ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
+   Run  Level       Commit   Stage reached   WNS (ps) TNS (ps)   Hold     Overflow DRC    Cells, area
+   ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
+   r01  gsu_channel 5554df8  synthesis       n/a      n/a        n/a      n/a      n/a    18,266 to 22,418
+   r02a gsu_channel 7389f96* detail place    -750.8   -5,993     n/a      n/a      n/a    19,604
+   r02b gsu_channel 3a96ec9  detail place    +2.0     0          n/a      n/a      n/a    21,105, 4,696 um2
+   r03a gsu_top     7389f96* detail place    -2,325.5 -1,211,407 n/a      n/a      n/a    64,475, 10,351 um2
+   r03b gsu_top     5d4c973  detail place    -589.1   -269,178   n/a      n/a      n/a    54,104, 11,472 um2
+   r03c gsu_top     ae312d8  detail place    -606.1   -268,927   n/a      n/a      n/a    54,104
+   r04  gsu_top     edeb622  bench, mutants  n/a      n/a        n/a      n/a      n/a    n/a
+   r05a gsu_channel dd7619d* tree, stopped   n/a      n/a        -99.1    n/a      n/a    4,985 hold buffers
+   r05b gsu_channel d59f651* global route    -54.0    -4,033     -26.5    0        15,286 63% util.
+   r05c gsu_channel 3588689* global route    n/a      n/a        n/a      14,885   n/a    58% util.
+   r05d gsu_channel 05fa664  final, sign-off -36.0    -1,911     -16.6    0        58     64% util.
+   r06a gsu_top     591db8b* detail place    -154.5   -35,424    -8.7     n/a      n/a    48% util.
+   r06b gsu_top     591db8b* tree, stopped   n/a      n/a        -1,240.9 n/a      n/a    8,538 hold buffers
+   r06c gsu_top     6735c77  tree, stopped   n/a      n/a        -1,239.5 n/a      n/a    8,526 hold buffers
+   r06d gsu_top     05fa664  tree, stopped   n/a      n/a        -651.1   n/a      n/a    stopped in hold repair
+   ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
 =========

@@ -98,3 +98,55 @@ and 5% derates, on global-route parasitics.
 Run r05b was stopped during detailed routing, with 15,286 violations after
 the first of the router's passes (18 minutes on eight threads), to free the
 machine for the next run.
+
+5 Routed partition
+==================
+
+Run r05d is the partition at commit 05fa664: chains in location order with no
+chain ending on a synchronizer stage, a full reroute after repair and six
+router passes. The router passes went from 15,723 violations to 2,877, 2,318,
+179, 69 and 58. The layout is shown in ``runs/gsu_channel_routed.png``
+(written by ``flow/scripts/picture.py`` from ``final.def``).
+
+.. table::
+
+   ============================== ===================
+   Figure                         r05d
+   ============================== ===================
+   Global route overflow          0
+   Setup WNS, global route        -42.1 ps
+   Setup WNS, extracted (flow)    -36.0 ps
+   Hold WNS, extracted (flow)     -16.6 ps
+   Router violations              58
+   Utilization, final             64.0 %
+   Wire length                    224,059 um
+   ============================== ===================
+
+The sign-off run of this database (``signoff run signoff/gsu_channel.toml``)
+gave, among others:
+
+.. code-block:: text
+
+   FAIL  lock       timing.port.against set outside the locked files
+   OPEN  slack      setup/func/SS: -0.023371 ns, rsp_ready to u_return_buffer.done[16]_reg/D
+   OPEN  slack      hold/func/FF: -0.016583 ns, u_vault_gearbox.build_data[72]_reg/QN to ...build_data[8]_reg/SI
+   OPEN  clocks     tree/func: clk_core: drives 3 registers with no tree between
+   OPEN  clocks     port_skew/func/SS/clk_core: 0.35319 ns, u_vault_clock.noscan_clear_reg/CLK
+   OPEN  electrical slew/func/SS: 9382 pins over; worst entry_bank[101]_reg/SE 324.6 ns
+   OPEN  lvs        shorts: VDD to VSS to _05510_ to req_addr[12]
+   OPEN  drc        M4.S.2, M5.AUX.3, M5.S.1 at the south edge
+   OPEN  crossings  1535 crossings with no [[crossing]] entry
+   ERROR bench      fakeram7_64x256 not found (no SRAM models named)
+   PASS  sdc, constrained, exceptions, size, design
+
+The lock failure came from ``against = "pin"`` on the divider ports, which
+the lock check refuses outside the locked files; it was removed. The bench
+error came from a configuration that named no SRAM models for the unit
+testbench in which the partition is checked; with them named, bench passes
+17 of 17 items. Neither change was followed by another whole run. The
+remaining items stand in signoff/pending with their causes. Two of them
+follow from design review D9: the dividers clocked from the port have no
+tree, and their clear register is far from the mean arrival that the port
+budgets count from. The scan enable is unbuffered because ``repair_design``
+skips a net that case analysis holds constant, so the flow needs an explicit
+buffer tree on ``scan_en``.
