@@ -9,13 +9,16 @@ vault that owns it and returns gathered lines on a 512-bit response bus at
 times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 
 **The design is not signed off.** The partition `gsu_channel` is carried
-through clock tree, routing and extraction (runs r05), and the top
-`gsu_top` through placement on the partition's views, with its clock tree
-not yet closed (runs r06). The RTL is frozen at commit d59f651: later RTL
+through clock tree, routing, extraction and GDS, and one sign-off run of it
+was made (run r05d, result OPEN and FAIL items in `signoff/pending`). The
+top `gsu_top` is placed on the partition's views, and its clock tree is not
+yet closed (runs r06), so the top has no routing, GDS or sign-off run. The RTL is frozen at commit d59f651: later RTL
 changes need a reason from a report, a review or a failing test. Every open
 item stands in `signoff/pending`, and `runs/index.rst` lists every run.
 
 ![Placed top, run r06a](runs/gsu_top_placed.png)
+
+The routed partition of run r05d is in `runs/gsu_channel_routed.png`.
 
 ## Targets and results
 
@@ -34,10 +37,11 @@ typical-only views and is an estimate.
 | Coverage, lines and branches | 90% | passes (signoff coverage, 3 of 3 items) | CI | a962744 |
 | Partition instances | about 21,000 | 21,105 after scan (depth 26) | r02b | 3a96ec9 |
 | Top own instances | about 16,000 (limit 32,000) | 54,104 | r03b | 5d4c973 |
-| clk_core setup slack, partition | 0 | -42.1 ps at global route (`rsp_ready` input) | r05d | 05fa664 |
-| Hold slack, partition | 0 | -16.5 ps at global route | r05d | 05fa664 |
+| clk_core setup slack, partition | 0 | -23.4 ps at SS in sign-off, extracted (`rsp_ready` input) | r05d | 05fa664 |
+| Hold slack, partition | 0 | -16.6 ps at FF in sign-off (gearbox scan links) | r05d | 05fa664 |
+| Router violations, partition | 0 | 58 after six passes | r05d | 05fa664 |
 | clk_core setup slack, top | 0 | -154.5 ps placed (index regfile read), tree not closed | r06a | 591db8b |
-| Partition utilization | 58% | 64% after tree and repair (design area) | r05d | 05fa664 |
+| Partition utilization | 58% | 64.0% final (`check_floorplan.py --stage final`) | r05d | 05fa664 |
 | Top utilization | 52% | 48% placed (design area) | r06a | 591db8b |
 | Outline | about 3:1 | 614.1 x 195.2 um, 3.15:1 | r03b | 5d4c973 |
 | Channels between partitions | 12 um at most | 10.04 um | r03b | 5d4c973 |
@@ -99,7 +103,10 @@ The main ones are listed below. `signoff/pending` holds every row.
 - The partition is over its 58% utilization target, mainly through hold
   cells on every input (minimum input delay 0 against the mean register
   arrival) and on scan links between gated branches.
-- Partition setup misses by 42 ps on the `rsp_ready` input at global route.
+- The partition's sign-off run (r05d) leaves open items: setup -23.4 ps at SS
+  and hold -16.6 ps at FF, an unbuffered `scan_en`, the dividers without a
+  tree (design review D9), 58 router violations with one short, crossings,
+  scan insertion and constant outputs not yet declared in its configuration.
 - The top's own logic is about three times its planned size and above the
   sign-off bar of 48,000 cells.
 - Eight chains a level cannot hold every scan flop within 1,000 flops.
