@@ -6,10 +6,23 @@ include  = "signoff/gsu_channel.limits.toml"
 design   = "designs/gsu_channel.json"
 patience = 3
 
+# clk_vault is clk_core divided by 4 in the partition, cleared on one
+# clk_core edge, so the two keep a fixed phase and their crossings are timed
+# as synchronous paths
+related_clocks = [["clk_core", "clk_vault"]]
+
 [files]
 synth = "build/gsu_channel/1_synth.v"
 odb   = "build/gsu_channel/final.odb"
 gds   = "build/gsu_channel/final.gds"
+
+# Crossings
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["vault_rst_n"]
+modes    = ["func"]
+gated_by = ["u_vault_clock.u_vault_reset_sync.reset_reg"]
+reason   = "asynchronous vault reset into its two-flop synchronizer on clk_vault, which the core reset clears"
 
 # SRAM models, for the testbench of the whole unit in which the partition
 # is checked
