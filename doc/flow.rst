@@ -686,8 +686,15 @@ The items below are not met or not yet run. Each stands in signoff/pending.
 
 * The chains exceed 1,000 flops at both levels (section 5).
 * The top's own logic is about 54,000 instances against a limit of 32,000.
-* Top timing misses at placement (section 6).
-* Hold is not repaired, and there is no clock tree, routing or extraction
-  yet. Slack figures rest on placement estimates.
+* The top's clock tree is not closed (run r06). The tree builder balances
+  the top's registers to the partitions' insertion delay and leaves them at
+  about 800 ps at SS. A trunk of the top's own to the four partition pins,
+  with the top's registers balanced to it, is needed, and the top is not
+  routed.
+* The partition's final utilization is 64.0 % against 58 % (section 7.1).
+* ``scan_en`` is not buffered, because ``repair_design`` skips a net that case
+  analysis holds constant. The flow needs a buffer tree of its own for it.
+* Detailed routing is capped at six passes, and 58 violations remain in the
+  partition, mostly between vault pins on M4 at the south edge.
 * The SRAM views are the kit's typical ones, so SRAM timing is an estimate at
   every corner.

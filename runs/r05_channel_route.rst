@@ -136,6 +136,7 @@ gave, among others:
    OPEN  lvs        shorts: VDD to VSS to _05510_ to req_addr[12]
    OPEN  drc        M4.S.2, M5.AUX.3, M5.S.1 at the south edge
    OPEN  crossings  1535 crossings with no [[crossing]] entry
+   OPEN  routing    router checker: M4 end-of-line keep-out between vault pins at the south edge
    ERROR bench      fakeram7_64x256 not found (no SRAM models named)
    PASS  sdc, constrained, exceptions, size, design
 
@@ -143,7 +144,10 @@ The lock failure came from ``against = "pin"`` on the divider ports, which
 the lock check refuses outside the locked files; it was removed. The bench
 error came from a configuration that named no SRAM models for the unit
 testbench in which the partition is checked; with them named, bench passes
-17 of 17 items. Neither change was followed by another whole run. The
+17 of 17 items. The crossings were then declared (``clk_core`` and
+``clk_vault`` related, ``vault_rst_n`` a synchronizer input cleared by the
+core reset), and ``--only crossings`` passes. None of these changes was
+followed by another whole run. The
 remaining items stand in signoff/pending with their causes. Two of them
 follow from design review D9: the dividers clocked from the port have no
 tree, and their clear register is far from the mean arrival that the port
