@@ -546,5 +546,8 @@ the reason for each is listed below.
                                       written in either case
    ================================== ==========================================================
 
-The netlist runs and coverage of the sign-off have not been run on this
-testbench.
+Coverage of lines and branches (at least 90 %) is judged by the sign-off's
+coverage check, which CI runs on every landing, and it passes (3 of 3 items,
+72 s). The sign-off's netlist runs of this testbench (gatesim) have not
+passed: the partition's run (r05d) could not build the bench before its SRAM
+models were named, and the top has no final netlist.
