@@ -203,6 +203,15 @@ if {[info commands ::detailed_placement] ne "" && [info commands ::dpl_detailed_
     ::dpl_detailed_placement {*}$args
   }
 }
+# Die-switch bus (dsw_repeaters.tcl): each bit at one height from port to
+# port, with a repeater in the middle of each channel, 150 um apart
+set placement_prepare_script dsw_repeaters.tcl
+set dsw_bits            288
+set dsw_ports           {dsw_in dsw_out}
+set dsw_stages          {{u_dsw_pipe.west_stage\[%d\]_reg} {dsw_out\[%d\]_reg}}
+set dsw_repeater_x      {156.06 307.044 458.028}
+set dsw_repeater_cell   BUFx6f_ASAP7_75t_R
+set dsw_driver_cell     {INVx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 # Ports held by case analysis in the flow's SDC whose nets still need
 # buffering: the scan enable reaches every scan flop
 set repair_held_ports     {scan_en}

@@ -47,6 +47,8 @@ gsu_top_SDC          ?= constraints/gsu_top_flow.sdc
 gsu_top_SDC_SOURCES  := constraints/gsu_top_func.sdc
 gsu_top_SHIFT_SDC    ?= constraints/gsu_top_shift.sdc
 # Scripts that a stage of this level sources besides its own
+gsu_top_SCRIPTS_7_global_place := flow/scripts/dsw_repeaters.tcl
+gsu_top_SCRIPTS_8_detail_place := flow/scripts/dsw_repeaters.tcl
 gsu_top_SCRIPTS_9_cts := flow/scripts/clock_trunk.tcl
 
 # Trial depths only: the default of QUEUE_DEPTH stays in the package.

@@ -260,6 +260,104 @@ proc trunk_balance_branches {net_name} {
   }
 }
 
+# The tree builder balances the clock gates' pins, not the registers behind
+# them: in run r09h the mean arrival behind the 111 top gates spread from
+# 534 to 734 ps, against 613 ps at the registers that no gate drives. Each
+# gate whose registers are early by more than a step is delayed ahead of its
+# clock pin, all gates in one round and then again from the new arrivals.
+# A gate behind another gate waits until the outer one is settled.
+proc trunk_balance_gates {} {
+  global clock_trunk_link_gate clock_trunk_delay_cell
+  set block [ord::get_db_block]
+  set top_net [[[$block findInst clk_trunk_top] findITerm Y] getNet]
+  lassign [trunk_walk $top_net [list $clock_trunk_link_gate]] nets sinks
+  set gates {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"
+          && [$inst getName] ne $clock_trunk_link_gate} {
+        lappend gates $inst
+      }
+    }
+  }
+  set gates [lsort -unique $gates]
+  set gate_names [lmap gate $gates {$gate getName}]
+  lassign [trunk_walk $top_net [concat [list $clock_trunk_link_gate] $gate_names]] nets ungated
+  set target [trunk_mean_arrival $ungated]
+
+  # Registers and inner gates behind each gate
+  set plan {}
+  foreach gate $gates {
+    lassign [trunk_walk [[$gate findITerm GCLK] getNet] {}] gate_nets gate_sinks
+    if {[llength $gate_sinks] == 0} {
+      continue
+    }
+    set inner {}
+    foreach net $gate_nets {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] in $gate_names && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend inner [[$iterm getInst] getName]
+        }
+      }
+    }
+    lappend plan [list $gate $gate_sinks $inner]
+  }
+
+  set each 15.0
+  set total 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set padded {}
+    set moved {}
+    foreach entry $plan {
+      lassign $entry gate gate_sinks inner
+      if {[$gate getName] in $moved} {
+        continue
+      }
+      set mean [trunk_mean_arrival $gate_sinks]
+      set count [expr {min(12, int(($target - $mean) / $each))}]
+      if {$count < 1} {
+        continue
+      }
+      set load [$gate findITerm CLK]
+      lassign [$gate getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        incr total
+        set name clk_trunk_gate_delay$total
+        insert_buffer -buffer_cell $clock_trunk_delay_cell \
+          -load_pins [list [sta::find_pin [$load getName]]] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name $name -net_name $name
+      }
+      lappend padded [list $gate_sinks $mean $count]
+      set moved [concat $moved $inner]
+    }
+    puts [format "clock trunk: gate round %d, %d gates delayed toward %.1f ps" \
+      $round [llength $padded] $target]
+    if {[llength $padded] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set gained 0.0
+    set added 0
+    foreach entry $padded {
+      lassign $entry gate_sinks mean count
+      set gained [expr {$gained + [trunk_mean_arrival $gate_sinks] - $mean}]
+      incr added $count
+    }
+    set each [expr {max(5.0, $gained / $added)}]
+  }
+  set early 0
+  set late 0
+  foreach entry $plan {
+    set mean [trunk_mean_arrival [lindex $entry 1]]
+    set early [expr {min($early, $mean - $target)}]
+    set late [expr {max($late, $mean - $target)}]
+  }
+  puts [format "clock trunk: %d gate delay buffers; registers behind gates from %.1f to %.1f ps\
+    of the ungated registers' %.1f ps" $total $early $late $target]
+}
+
 proc balance_clock_trunk {} {
   global clock_trunk_block_drivers clock_trunk_link_pin clock_trunk_link_gate
   global clock_trunk_branch_nets
@@ -268,6 +366,7 @@ proc balance_clock_trunk {} {
   foreach net_name $clock_trunk_branch_nets {
     trunk_balance_branches $net_name
   }
+  trunk_balance_gates
 
   # Partition pins to the latest of them
   set pins {}

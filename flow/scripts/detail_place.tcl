@@ -42,6 +42,13 @@ foreach fence $fences {
   puts "fence $name holds $members registers and $followers cells that they drive"
 }
 
+# Cells that a level places itself
+# The script named in a level's settings for global placement runs here too,
+# to put the cells that it placed into the fences.
+if {[info exists placement_prepare_script]} {
+  source [file join [file dirname [info script]] $placement_prepare_script]
+}
+
 # First legalization
 # Moves the fenced registers into their boxes before repair, so that repair
 # buffers the die-switch nets from where the stages really stand.

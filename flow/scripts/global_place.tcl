@@ -34,6 +34,13 @@ foreach fence $fences {
   }
 }
 
+# Cells that a level places itself
+# A level's settings may name a script that places cells of its own before
+# the chains are stitched, such as the top's die-switch stages and repeaters.
+if {[info exists placement_prepare_script]} {
+  source [file join [file dirname [info script]] $placement_prepare_script]
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
