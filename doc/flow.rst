@@ -416,6 +416,25 @@ egress window. The global figure at the top counts the 600 um between the
 two die-switch stages before repair buffers it. The records give the paths
 and the fixes taken.
 
+At the top the die-switch bus is laid out bit by bit before the scan chains
+are stitched (``dsw_repeaters.tcl``), as the floorplan of the architecture
+plan has it: stage 1 in the west end column, stage 2 in the east end column
+and the bus on M6 over the partition row, with a repeater in each channel.
+The ports of each edge are spread evenly, in order of bit, over the 64 um
+stretch of their pin group on M4 and M6 in turn, so that bit b enters and
+leaves at one height. Both stages stand at their port's height, with the
+inverters and buffers between them and their ports beside them, and each
+bit gets a ``BUFx6f`` in the middle of each channel, 150 um apart. The
+inverter after stage 1 becomes an ``INVx4`` and drives the first 150 um. The
+nets from that inverter to stage 2 are marked dont-touch, so that repair
+leaves the chain as placed, and in detailed placement the cells beside
+stage 1 join its fence. Left to placement and repair, the repeaters stood in
+the strip's lowest rows and the stages stood in their columns in no order of
+their ports, whose 288 pins the pin placer had put into the upper 27 um of
+each stretch; a three-pass global route of the placed top then overflowed
+11,178 in the east column (run r09h). Laid out bit by bit it overflows 1,105,
+spread over M4 and M6 (run r11).
+
 Hold is repaired from the clock tree on (section 7).
 
 7 Clock trees and routing

@@ -145,6 +145,15 @@ set fences {
   {dsw_west u_dsw_pipe.west_stage* {1.08 1.08 8.098 68.85}}
   {dsw_east dsw_out*_reg {605.99 1.08 613.008 68.85}}
 }
+# Die-switch bus (dsw_repeaters.tcl): each bit at one height from port to
+# port, with a repeater in the middle of each channel, 150 um apart
+set placement_prepare_script dsw_repeaters.tcl
+set dsw_bits            288
+set dsw_ports           {dsw_in dsw_out}
+set dsw_stages          {{u_dsw_pipe.west_stage\[%d\]_reg} {dsw_out\[%d\]_reg}}
+set dsw_repeater_x      {156.06 307.044 458.028}
+set dsw_repeater_cell   BUFx6f_ASAP7_75t_R
+set dsw_driver_cell     {INVx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -179,6 +188,8 @@ set clock_trunk_block_drivers {
 }
 set clock_trunk_buffer       BUFx16f_ASAP7_75t_R
 set clock_trunk_delay_cell   BUFx4f_ASAP7_75t_R
+# Its delay at SS on a short net, which bounds each padding step
+set clock_trunk_delay_ps     20.0
 # Nets whose gate and register trees are balanced to each other: the clock
 # gates' tree reached them 340 ps ahead of the registers' tree
 set clock_trunk_branch_nets  {clk_core_tree clk_link_tree}
@@ -203,15 +214,6 @@ if {[info commands ::detailed_placement] ne "" && [info commands ::dpl_detailed_
     ::dpl_detailed_placement {*}$args
   }
 }
-# Die-switch bus (dsw_repeaters.tcl): each bit at one height from port to
-# port, with a repeater in the middle of each channel, 150 um apart
-set placement_prepare_script dsw_repeaters.tcl
-set dsw_bits            288
-set dsw_ports           {dsw_in dsw_out}
-set dsw_stages          {{u_dsw_pipe.west_stage\[%d\]_reg} {dsw_out\[%d\]_reg}}
-set dsw_repeater_x      {156.06 307.044 458.028}
-set dsw_repeater_cell   BUFx6f_ASAP7_75t_R
-set dsw_driver_cell     {INVx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 # Ports held by case analysis in the flow's SDC whose nets still need
 # buffering: the scan enable reaches every scan flop
 set repair_held_ports     {scan_en}

@@ -223,8 +223,12 @@ proc trunk_pad {label load_iterm sinks target} {
     estimate_parasitics -placement
     set last $mean
     set mean [trunk_mean_arrival $sinks]
-    set each [expr {max(1.0, ($mean - $last) / $step)}]
-    set step [expr {max(1, int(($target - $mean) / $each) - 1)}]
+    # Each round goes half the remaining way, at no less than the delay cell's
+    # nominal delay a buffer. Stepped from the measured gain alone, one branch
+    # took 4.4 ps from its first buffer and then 341 ps from the next 15,
+    # 270 ps past its target (run r11).
+    set each [expr {max($::clock_trunk_delay_ps, ($mean - $last) / $step)}]
+    set step [expr {max(1, int(($target - $mean) / $each / 2))}]
   }
   return $count
 }
@@ -304,7 +308,7 @@ proc trunk_balance_gates {} {
     lappend plan [list $gate $gate_sinks $inner]
   }
 
-  set each 15.0
+  set each $::clock_trunk_delay_ps
   set total 0
   for {set round 1} {$round <= 4} {incr round} {
     set padded {}
@@ -345,10 +349,10 @@ proc trunk_balance_gates {} {
       set gained [expr {$gained + [trunk_mean_arrival $gate_sinks] - $mean}]
       incr added $count
     }
-    set each [expr {max(5.0, $gained / $added)}]
+    set each [expr {max($::clock_trunk_delay_ps, $gained / $added)}]
   }
-  set early 0
-  set late 0
+  set early inf
+  set late -inf
   foreach entry $plan {
     set mean [trunk_mean_arrival [lindex $entry 1]]
     set early [expr {min($early, $mean - $target)}]
