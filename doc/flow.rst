@@ -246,8 +246,8 @@ cells, its SRAMs and the four partition outlines over its core area.
    =================================================== ==================
    Quantity                                            Value
    =================================================== ==================
-   Partition row: 9.018 + 4 x 140.94 + 3 x 10.044      611.928 um
-   + 9.018
+   Partition row: 9.288 + 4 x 140.94 + 3 x 9.828       611.928 um
+   + 9.396
    Own cell area after scan, first synthesis           14,009 um2
    Own cell area expected after repair (+10 %)         15,410 um2
    SRAMs                                               7,736 um2
@@ -259,7 +259,14 @@ cells, its SRAMs and the four partition outlines over its core area.
    Strip above the partition row                       125.28 um
    =================================================== ==================
 
-The channels are 10.044 um wide (186 sites) and the end columns 9.018 um. The
+The channels are 9.828 um wide (182 sites) and the end columns 9.288 and
+9.396 um. The partitions start at multiples of 0.432 um, the least common
+multiple of the site width and the M3 and M5 pitches, so that the partition's
+own tracks are the top's and every partition pin stands on a top track. At
+10.098 um (channels of 10.044 um, run r11) every partition pin stood half an
+M3 pitch or three eighths of an M5 pitch off the top's tracks, and the
+detailed router found no access to the ``clk_core`` pin of two partitions
+(``DRT-0073``). The
 strip is taller than the plan's 90 um because the top's own logic was about
 five times the planned area. With the current RTL the same die comes to about
 48 %, and the core can lose about 13 um of height at the next iteration.
@@ -275,15 +282,15 @@ places are given below (lower left corner in um).
    ========================================= =========== ========= ==============
    Instance                                  x           y         Orientation
    ========================================= =========== ========= ==============
-   ``u_channel0`` to ``u_channel3``          10.098 +    1.08      R0
-                                             150.984 k
-   ``u_staging.g_vault[0].u_sram.u_macro``   139.34      72.09     R0, pins west
-   ``u_staging.g_vault[1].u_sram.u_macro``   156.06      72.09     MY, pins east
-   ``u_staging.g_vault[2].u_sram.u_macro``   441.308     72.09     R0, pins west
-   ``u_staging.g_vault[3].u_sram.u_macro``   458.028     72.09     MY, pins east
-   ``u_index_buffer.g_bank[0]...u_macro``    278.684     114.75    MY, pins east
-   ``u_index_buffer.g_bank[1]...u_macro``    327.044     114.75    R0, pins west
-   ``u_descriptor_queue.u_sram.u_macro``     213.794     144.18    MY, pins east
+   ``u_channel0`` to ``u_channel3``          10.368 +    1.08      R0
+                                             150.768 k
+   ``u_staging.g_vault[0].u_sram.u_macro``   139.34      72.096    R0, pins west
+   ``u_staging.g_vault[1].u_sram.u_macro``   156.06      72.096    MY, pins east
+   ``u_staging.g_vault[2].u_sram.u_macro``   441.308     72.096    R0, pins west
+   ``u_staging.g_vault[3].u_sram.u_macro``   458.028     72.096    MY, pins east
+   ``u_index_buffer.g_bank[0]...u_macro``    278.684     114.768   MY, pins east
+   ``u_index_buffer.g_bank[1]...u_macro``    327.044     114.768   R0, pins west
+   ``u_descriptor_queue.u_sram.u_macro``     213.794     144.192   MY, pins east
    ========================================= =========== ========= ==============
 
 Each staging pair is centred over the channel between its two partitions, 3 um
@@ -292,7 +299,9 @@ regfiles face each other across the centre of the strip, where
 ``address_gen`` is placed. The descriptor SRAM stands 3 um under the north
 edge, west of the centre, by ``link_ingress``. A soft blockage 6 um wide runs
 along every SRAM pin edge, so that hold buffers can be legalized there later.
-Rows are cut 2 um around every macro.
+Rows are cut 2 um around every macro. The SRAMs' heights put their M4 pins on
+the top's M4 tracks (12 nm plus multiples of 48 nm); at the heights of run
+r11 every SRAM pin stood 6 to 18 nm off them.
 
 ``dsw_pipe`` stage 1 is fenced into the west end column and stage 2 into the
 east end column, both from 1.08 to 68.85 um in height. The second stage drives
@@ -434,6 +443,15 @@ their ports, whose 288 pins the pin placer had put into the upper 27 um of
 each stretch; a three-pass global route of the placed top then overflowed
 11,178 in the east column (run r09h). Laid out bit by bit it overflows 1,105,
 spread over M4 and M6 (run r11).
+
+Over a partition M6 is the only horizontal layer, and the global router gives
+a 0.57 um row that holds an M6 strap pair 3 tracks. In run r11 the bits
+whose height fell on a strap pair were routed round through the strip on M2,
+with about 215 ps of wire delay and 650 ps of slew a stretch, and the bus
+missed setup by up to 507 ps after global routing. The bus heights now
+leave out the strap bands on M6 with 0.1 um to spare
+(``dsw_strap_clearance``), and the bits are spread evenly over the rest of
+the stretch.
 
 Hold is repaired from the clock tree on (section 7).
 

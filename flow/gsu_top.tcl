@@ -24,7 +24,7 @@ set scan_chain_end_avoid *sync_stage1*
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Partition row: 9.018 + 4 x 140.94 + 3 x 10.044 + 9.018 = 611.928 um of
+# Partition row: 9.288 + 4 x 140.94 + 3 x 9.828 + 9.396 = 611.928 um of
 # core. Core height 193.05 um (715 rows) brings the top to 52 % by the plan's
 # definition. Die 614.088 x 195.21 um, 3.15 to 1.
 set site                asap7sc7p5t
@@ -66,25 +66,33 @@ set pin_corner_avoidance  2.0
 # {master {{x y orientation} ...}}, taken by instance name order. Staging
 # SRAM w is vault w's gather FIFO, so each pair sits over the channel between
 # its two partitions with both pin edges facing outwards.
+#
+# Every pin of a block must stand on one of the top's tracks. The partitions
+# start at multiples of 0.432 um, the least common multiple of the site width
+# and the M3 and M5 pitches, so that their own tracks are the top's. At
+# 10.098 um their pins stood half an M3 track off, and the router found no
+# way into the clk_core pin of two partitions (DRT-0073, run r11). The SRAMs'
+# M4 pins are brought onto the M4 tracks (12 nm plus multiples of 48 nm) by
+# a few nanometres in y.
 set macro_places {
   {gsu_channel {
-    {10.098  1.08 R0}
-    {161.082 1.08 R0}
-    {312.066 1.08 R0}
-    {463.05  1.08 R0}
+    {10.368  1.08 R0}
+    {161.136 1.08 R0}
+    {311.904 1.08 R0}
+    {462.672 1.08 R0}
   }}
   {fakeram_256x128 {
-    {139.34  72.09 R0}
-    {156.06  72.09 MY}
-    {441.308 72.09 R0}
-    {458.028 72.09 MY}
+    {139.34  72.096 R0}
+    {156.06  72.096 MY}
+    {441.308 72.096 R0}
+    {458.028 72.096 MY}
   }}
   {fakeregfile_128x64 {
-    {278.684 114.75 MY}
-    {327.044 114.75 R0}
+    {278.684 114.768 MY}
+    {327.044 114.768 R0}
   }}
   {fakeram7_64x256 {
-    {213.794 144.18 MY}
+    {213.794 144.192 MY}
   }}
 }
 set sram_pairs {
@@ -151,9 +159,11 @@ set placement_prepare_script dsw_repeaters.tcl
 set dsw_bits            288
 set dsw_ports           {dsw_in dsw_out}
 set dsw_stages          {{u_dsw_pipe.west_stage\[%d\]_reg} {dsw_out\[%d\]_reg}}
-set dsw_repeater_x      {156.06 307.044 458.028}
+set dsw_repeater_x      {156.222 306.99 457.758}
 set dsw_repeater_cell   BUFx6f_ASAP7_75t_R
 set dsw_driver_cell     {INVx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set dsw_bus_layer       M6
+set dsw_strap_clearance 0.1
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -22,6 +22,8 @@
 #   dsw_ports           {input output} port names without the index
 #   dsw_stages          {west east} register names, with %d for the bit
 #   dsw_repeater_x      centres of the repeaters, in microns, west to east
+#   dsw_bus_layer       layer that carries the bus over the partitions
+#   dsw_strap_clearance space kept from the power straps on it, in microns
 #   dsw_repeater_cell   repeater master
 #   dsw_driver_cell     {inverter buffer}: masters for the last cell beside
 #                       the west stage, which drives the first 150 um
@@ -82,18 +84,83 @@ proc dsw_place_ports {base} {
     }
   }
   set x [ord::dbu_to_microns [expr {$edge eq "left" ? [$::dsw_die xMin] : [$::dsw_die xMax]}]]
-  set pitch [expr {($to - $from) / $::dsw_bits}]
   set heights {}
-  for {set bit 0} {$bit < $::dsw_bits} {incr bit} {
+  set bit 0
+  foreach y [dsw_free_heights $from $to] {
     set layer [lindex $::pin_layers_horizontal [expr {$bit % [llength $::pin_layers_horizontal]}]]
     if {![dict exists $sizes $layer]} {
       error "die-switch bus: no port of $base* on $layer to take the shape from"
     }
-    set y [expr {$from + ($bit + 0.5) * $pitch}]
     place_pin -pin_name "$base\[$bit\]" -layer $layer -force_to_die_boundary \
       -location [list $x $y] -pin_size [dict get $sizes $layer]
     set box [[dsw_find_port "$base\[$bit\]"] getBBox]
     lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr bit
+  }
+  return $heights
+}
+
+# Heights for the bits, spread evenly over the stretch from..to less the
+# bands of the power straps on the bus layer. Over a partition the bus layer
+# is the only one across, and the global router gives a 0.57 um row with a
+# strap pair 3 of its tracks; bits in those rows were routed round through
+# the strip on M2 (run r11), 150 ps a stretch.
+proc dsw_free_heights {from to} {
+  set dbu $::dsw_dbu
+  set middle [expr {([$::dsw_die xMin] + [$::dsw_die xMax]) / 2}]
+  set clearance [expr {round($::dsw_strap_clearance * $dbu)}]
+  set bands {}
+  foreach net [$::dsw_block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $::dsw_bus_layer
+            || [$wire xMin] > $middle || [$wire xMax] < $middle} {
+          continue
+        }
+        lappend bands [list [expr {[$wire yMin] - $clearance}] [expr {[$wire yMax] + $clearance}]]
+      }
+    }
+  }
+  if {[llength $bands] == 0} {
+    error "die-switch bus: no strap on $::dsw_bus_layer across the die"
+  }
+  # Free stretches between the bands
+  set free {}
+  set start [expr {round($from * $dbu)}]
+  set end [expr {round($to * $dbu)}]
+  foreach band [lsort -integer -index 0 $bands] {
+    lassign $band low high
+    if {$low > $start} {
+      lappend free [list $start [expr {min($low, $end)}]]
+    }
+    set start [expr {max($start, $high)}]
+    if {$start >= $end} {
+      break
+    }
+  }
+  if {$start < $end} {
+    lappend free [list $start $end]
+  }
+  set length 0
+  foreach stretch $free {
+    incr length [expr {[lindex $stretch 1] - [lindex $stretch 0]}]
+  }
+  set pitch [expr {double($length) / $::dsw_bits}]
+  set heights {}
+  set offset [expr {$pitch / 2}]
+  foreach stretch $free {
+    lassign $stretch low high
+    while {$low + $offset < $high && [llength $heights] < $::dsw_bits} {
+      lappend heights [expr {($low + $offset) / $dbu}]
+      set offset [expr {$offset + $pitch}]
+    }
+    set offset [expr {$offset - ($high - $low)}]
+  }
+  if {[llength $heights] != $::dsw_bits} {
+    error "die-switch bus: [llength $heights] heights for $::dsw_bits bits"
   }
   return $heights
 }
