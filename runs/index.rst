@@ -49,6 +49,11 @@ asterisk means the working tree shortly after that commit.
    r09f gsu_top     208bdf4  global route    -271.8   -148,824   -28.7    363,512  n/a    8,268 hold cells, 50%
    r09g gsu_top     26d4b25  global route    -271.8   -148,824   -28.7    200,268  n/a    5,568 hold endpoints
    r09h gsu_top     bf5addd  tree            -271.8   -148,838   -28.7    11,178   n/a    6,003 hold cells; GR placed
+   r11a gsu_top     97d68ab* detail place    -147.8   -34,949    18.8     18,367   n/a    bus after stitching; GR placed
+   r11b gsu_top     97d68ab* detail place    -147.8   -34,949    18.5     17,592   n/a    bus before stitching; GR placed
+   r11c gsu_top     82c4364  detail place    -147.8   -34,949    18.8     1,105    n/a    ports spread; GR placed
+   r11d gsu_top     82c4364  tree, stopped   n/a      n/a        n/a      n/a      n/a    padding 270 ps past target
+   r11e gsu_top     f39f1e7* global route    -506.7   -341,561   -128.1   0        n/a    DRT-0073, off-track pins
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -82,4 +87,7 @@ The records are listed below.
                              balanced by delay buffers, clock-control flops
                              delayed, flow constraints for the link crossings,
                              fences removed after placement
+   r11_top_bus.rst           Die-switch bus laid out bit by bit, early clock
+                             gates delayed, trunk padding bounded, partitions
+                             and SRAMs moved onto the top's tracks
    ========================= =====================================================
