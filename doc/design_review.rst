@@ -125,4 +125,12 @@ the first RTL. Run names are those of the verification chapter, section 7.
         with the partition pins, send the vault nets            top's hold repair, and the vault ports are     11,178)
         across the partitions on M6                             moved under the partition pins once the
                                                                 partitions stand
+   D14  The die-switch stages and repeaters, left to   high     The bus is laid out bit by bit before the      runs r11a to r11e (overflow
+        placement and repair, crowd the east end                chains are stitched: ports in order of bit,    11,178 to 1,105; setup of the
+        column and the strip's lowest rows, and bits            stages at their ports' heights, held           bus -506.7 ps), run r12
+        on a strap row are routed round through the             repeaters in the channels, heights clear of
+        strip                                                   the M6 straps
+   D15  Block pins off the top's routing tracks leave  high     Partitions start at multiples of 0.432 um and  run r11e (DRT-0073), pin
+        the detailed router no access point                     the SRAMs' M4 pins stand on M4 tracks          access of run r12 (no pin
+                                                                                                               without access)
    ==== ============================================== ======== ============================================== ==============================
