@@ -777,15 +777,17 @@ The items below are not met or not yet run. Each stands in signoff/pending.
 
 * The chains exceed 1,000 flops at both levels (section 5).
 * The top's own logic is about 54,000 instances against a limit of 32,000.
-* The top is not routed in detail. Its first global route left overflow
-  over the partitions (run r09f). With the feedthrough buffers removed, the
-  vault ports out of hold repair and the vault pins in line with the
-  partition pins, a global route of the placed top left 11,178 overflow
-  after three passes (run r09h).
-* The top's setup misses by about 270 ps after the tree, on clock gate
-  enables whose gates are clocked about 300 ps ahead of their registers.
-* Insertion delay at the partition registers is about 690 ps at SS against
-  600 ps (section 7.1).
+* The top is not routed in detail. Its global routes of runs r11e and r12
+  end without overflow (section 6). Detailed routing of r11e stopped on
+  partition pins off the top's tracks (section 4.1); r12 passes pin access
+  and was still in detailed routing when its session closed.
+* The top's setup misses by 580 ps after global routing (run r12), on
+  clock-gate enable and index-buffer paths of about 900 ps of logic, some
+  lengthened by hold cells.
+* The die-switch stage-1 column is clocked late, so its ``dsw_in`` inputs
+  miss hold before repair (-199.7 ps at FF, run r12).
+* Insertion delay at the partition registers is 688.5 ps at SS against
+  600 ps, estimated in the tree stage (section 7.1, run r12).
 * The partition's final utilization is 65.3 % against 58 % (section 7.1).
 * The flow repairs both corners in one session, so its hold repair on the
   partition's ``clk_core`` and ``clk_vault`` crossings is pessimistic and

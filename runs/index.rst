@@ -54,6 +54,7 @@ asterisk means the working tree shortly after that commit.
    r11c gsu_top     82c4364  detail place    -147.8   -34,949    18.8     1,105    n/a    ports spread; GR placed
    r11d gsu_top     82c4364  tree, stopped   n/a      n/a        n/a      n/a      n/a    padding 270 ps past target
    r11e gsu_top     f39f1e7* global route    -506.7   -341,561   -128.1   0        n/a    DRT-0073, off-track pins
+   r12  gsu_top     42fe394  global route    -579.9   -563,095   -48.1    0        31,283 pin access clean; DRT pass 1
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -90,4 +91,6 @@ The records are listed below.
    r11_top_bus.rst           Die-switch bus laid out bit by bit, early clock
                              gates delayed, trunk padding bounded, partitions
                              and SRAMs moved onto the top's tracks
+   r12_top_tracks.rst        Blocks on the top's tracks pass pin access; the
+                             top routes globally without overflow
    ========================= =====================================================

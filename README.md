@@ -11,14 +11,15 @@ times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 **The design is not signed off.** The partition `gsu_channel` is carried
 through clock tree, routing, extraction and GDS, and its sign-off run ends
 SIGNOFF OPEN (run r08, 22 checks passed, open items in `signoff/pending`).
-The top `gsu_top` is placed on the routed partition's views and has its own
-clock trunk and tree (run r09f), but its global route left overflow over the
-partitions, so the top has no detailed routing, GDS or sign-off run. The RTL
+The top `gsu_top` is placed on the routed partition's views, has its own
+clock trunk and tree, and routes globally without overflow (run r12). Its
+detailed routing was still running when this session closed, so the top has
+no routed database, GDS or sign-off run. The RTL
 is frozen at commit d59f651: later RTL changes need a reason from a report,
 a review or a failing test. Every open item stands in `signoff/pending`, and
 `runs/index.rst` lists every run.
 
-![Placed top, run r09f](runs/gsu_top_placed.png)
+![Placed top, run r12 (flow/scripts/picture.py)](runs/gsu_top_placed.png)
 
 The routed partition of run r08 is in `runs/gsu_channel_routed.png`.
 
@@ -43,18 +44,18 @@ typical-only views and is an estimate.
 | Setup slack, partition | 0 | -57.6 ps at SS in sign-off, extracted (clk_core to clk_vault crossing with hold cells) | r08 | 05a3437 |
 | Hold slack, partition | 0 | -26.7 ps at FF in sign-off (gearbox stage links) | r08 | 05a3437 |
 | Router violations, partition | 0 | 0; sign-off DRC, LVS and routing pass | r08 | 05a3437 |
-| clk_core setup slack, top | 0 | -147.8 ps placed, -271.8 ps after the tree (clock gate enables), not routed | r09f | 208bdf4 |
+| clk_core setup slack, top | 0 | -147.3 ps placed, -315.9 ps after the tree, -579.9 ps after global routing (clock gate enables and index buffer), not routed | r12 | 42fe394 |
 | Partition utilization | 58% | 65.3% final (`check_floorplan.py --stage final`) | r08 | 05a3437 |
-| Top utilization | 52% | 50% after the tree (design area) | r09f | 208bdf4 |
+| Top utilization | 52% | 49% after global routing (design area) | r12 | 42fe394 |
 | Outline | about 3:1 | 614.1 x 195.2 um, 3.15:1 | r03b | 5d4c973 |
-| Channels between partitions | 12 um at most | 10.04 um | r03b | 5d4c973 |
+| Channels between partitions | 12 um at most | 9.828 um (settings; partitions on the top's tracks) | r12 | 42fe394 |
 | Routing layers | M5 partition, M7 top | M5, M7 (settings and pins) | check_floorplan | 3a96ec9 |
 | SLVT share | 25% at most | 0% (not loaded) | r05, r06 | 05fa664 |
 | Scan chains | 8 a level, 1,000 flops at most | 8, longest 1,221 (partition), 1,951 (top) | r08, r06a | 05a3437 |
 | Scan flush, final netlist | every chain | partition passes (8 chains); top not routed | `make scan-flush` | 58c41d1 |
 | Divider phase after reset and shift | one fixed phase | edge 5 for all five | `make fourstate-synth` | d59f651 |
 | Control outputs after reset | known | known from the end of the core reset | `make fourstate-synth` | d59f651 |
-| Insertion delay at partition flops | 600 ps | about 690 ps at SS, estimated from placement (trunk 290 ps, partition 406 ps) | r09f | 208bdf4 |
+| Insertion delay at partition flops | 600 ps | 688.5 ps at SS, estimated from placement in the tree stage (trunk about 290 ps, partition 406 ps) | r12 | 42fe394 |
 | Skew, crossing skew | 100 ps, 80 ps | not measured on a routed top | | |
 | Partition IR drop, power | 3% per rail | sign-off ir passes, 8.0 mW | sign-off r08 | 71b5813 |
 | Top IR drop | 3% per rail | not measured (top not routed) | | |
@@ -101,17 +102,22 @@ when the content of its inputs changes.
 
 The main ones are listed below. `signoff/pending` holds every row.
 
-- The top is not routed. Its first global route (r09f) left 363,512
-  overflow, mostly horizontal over the partitions, where M6 is the only
-  horizontal layer left to the top. Port buffers on the vault feedthroughs
-  (now removed before global routing), hold cells on the vault inputs (now
-  left to the partition) and vault pins out of line with the partition pins
-  (now moved under them) caused it. A global route of the placed top with
-  these changes left 11,178 overflow after three passes (r09h).
-- The top's setup misses by about 270 ps after the tree, on clock gate
-  enables whose gates are clocked about 300 ps ahead of their registers.
-- Insertion delay at the partition registers is about 690 ps at SS against
-  600 ps, since the partition's own tree takes 406 ps.
+- The top is not routed. Its global route overflowed over the partitions
+  (363,512 in r09f) until the vault feedthroughs lost their buffers, the
+  vault pins were put under the partition pins (11,178 in r09h) and the
+  die-switch bus was laid out bit by bit (1,105 after three passes, r11c);
+  the full global routes of r11e and r12 end without overflow. Detailed
+  routing of r11e stopped on partition pins off the top's tracks
+  (DRT-0073); r12, with the blocks on the tracks, passes pin access and was
+  still in detailed routing (31,283 violations after its first pass) when
+  the session closed. The next run resumes from r12's global-route
+  database.
+- The top's setup misses by 580 ps after global routing (r12), on clock-gate
+  enable and index-buffer paths of about 900 ps of logic, some lengthened by
+  hold cells. The die-switch stage-1 column is clocked late, which leaves
+  hold on the `dsw_in` inputs to hold repair.
+- Insertion delay at the partition registers is 688.5 ps at SS against
+  600 ps (r12, tree stage), since the partition's own tree takes 406 ps.
 - The partition is over its 58% utilization target (65.3%), mainly through
   hold cells on every input and on scan links between gated branches.
 - The partition's sign-off run (r08) leaves setup -57.6 ps at SS and hold
