@@ -36,7 +36,9 @@ proc trunk_new_buffer {name master_name net x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net
-  set out [odb::dbNet_create $block $name]
+  # The net takes a name of its own: a wire and a cell of one name stop
+  # every Verilog reader of the final netlist (run r12)
+  set out [odb::dbNet_create $block ${name}_clk]
   $out setSigType CLOCK
   [$inst findITerm Y] connect $out
   return $inst
