@@ -777,13 +777,15 @@ The items below are not met or not yet run. Each stands in signoff/pending.
 
 * The chains exceed 1,000 flops at both levels (section 5).
 * The top's own logic is about 54,000 instances against a limit of 32,000.
-* The top is not routed in detail. Its global routes of runs r11e and r12
-  end without overflow (section 6). Detailed routing of r11e stopped on
-  partition pins off the top's tracks (section 4.1); r12 passes pin access
-  and was still in detailed routing when its session closed.
-* The top's setup misses by 580 ps after global routing (run r12), on
-  clock-gate enable and index-buffer paths of about 900 ps of logic, some
-  lengthened by hold cells.
+* The top is not signed off. Its global routes of runs r11e and r12 end
+  without overflow (section 6). Detailed routing of r11e stopped on
+  partition pins off the top's tracks (section 4.1); r12 routed to GDS with
+  121 router violations left, and its sign-off run did not finish. Six
+  clock trunk buffers of r12 share their names with their nets, which stops
+  the Verilog readers of its netlist; the flow now names them apart.
+* The top's setup misses by 555 ps and its hold by 128 ps in the finish
+  stage's extracted report (run r12), on clock-gate enable and index-buffer
+  paths of about 900 ps of logic, some lengthened by hold cells.
 * The die-switch stage-1 column is clocked late, so its ``dsw_in`` inputs
   miss hold before repair (-199.7 ps at FF, run r12).
 * Insertion delay at the partition registers is 688.5 ps at SS against

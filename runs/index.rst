@@ -54,7 +54,7 @@ asterisk means the working tree shortly after that commit.
    r11c gsu_top     82c4364  detail place    -147.8   -34,949    18.8     1,105    n/a    ports spread; GR placed
    r11d gsu_top     82c4364  tree, stopped   n/a      n/a        n/a      n/a      n/a    padding 270 ps past target
    r11e gsu_top     f39f1e7* global route    -506.7   -341,561   -128.1   0        n/a    DRT-0073, off-track pins
-   r12  gsu_top     42fe394  global route    -579.9   -563,095   -48.1    0        31,283 pin access clean; DRT pass 1
+   r12  gsu_top     42fe394  final, GDS      -555.1   -540,369   -128.1   0        121    49.4% util.; no sign-off
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -92,5 +92,6 @@ The records are listed below.
                              gates delayed, trunk padding bounded, partitions
                              and SRAMs moved onto the top's tracks
    r12_top_tracks.rst        Blocks on the top's tracks pass pin access; the
-                             top routes globally without overflow
+                             first routed top and its GDS; trunk nets named
+                             apart from their buffers
    ========================= =====================================================

@@ -11,15 +11,18 @@ times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 **The design is not signed off.** The partition `gsu_channel` is carried
 through clock tree, routing, extraction and GDS, and its sign-off run ends
 SIGNOFF OPEN (run r08, 22 checks passed, open items in `signoff/pending`).
-The top `gsu_top` is placed on the routed partition's views, has its own
-clock trunk and tree, and routes globally without overflow (run r12). Its
-detailed routing was still running when this session closed, so the top has
-no routed database, GDS or sign-off run. The RTL
+The top `gsu_top` is built on the routed partition's views with its own
+clock trunk and tree, and was carried to GDS for the first time in run r12,
+with 121 router violations left and setup and hold misses. Its sign-off run
+did not finish before the session closed, so the top has no recorded
+sign-off run. The RTL
 is frozen at commit d59f651: later RTL changes need a reason from a report,
 a review or a failing test. Every open item stands in `signoff/pending`, and
 `runs/index.rst` lists every run.
 
-![Placed top, run r12 (flow/scripts/picture.py)](runs/gsu_top_placed.png)
+![Routed top, run r12 (flow/scripts/picture.py)](runs/gsu_top_routed.png)
+
+The placed top of run r12 is in `runs/gsu_top_placed.png`.
 
 The routed partition of run r08 is in `runs/gsu_channel_routed.png`.
 
@@ -44,19 +47,20 @@ typical-only views and is an estimate.
 | Setup slack, partition | 0 | -57.6 ps at SS in sign-off, extracted (clk_core to clk_vault crossing with hold cells) | r08 | 05a3437 |
 | Hold slack, partition | 0 | -26.7 ps at FF in sign-off (gearbox stage links) | r08 | 05a3437 |
 | Router violations, partition | 0 | 0; sign-off DRC, LVS and routing pass | r08 | 05a3437 |
-| clk_core setup slack, top | 0 | -147.3 ps placed, -315.9 ps after the tree, -579.9 ps after global routing (clock gate enables and index buffer), not routed | r12 | 42fe394 |
+| clk_core setup slack, top | 0 | -147.3 ps placed, -315.9 ps after the tree, -555.1 ps extracted after routing (clock gate enables and index buffer); hold -128.1 ps at FF | r12 | 42fe394 |
+| Router violations, top | 0 | 121 (72 shorts, 41 spacing) in the north centre of the strip | r12 | 42fe394 |
 | Partition utilization | 58% | 65.3% final (`check_floorplan.py --stage final`) | r08 | 05a3437 |
-| Top utilization | 52% | 49% after global routing (design area) | r12 | 42fe394 |
+| Top utilization | 52% | 49.4% final (`check_floorplan.py --stage final`) | r12 | 42fe394 |
 | Outline | about 3:1 | 614.1 x 195.2 um, 3.15:1 | r03b | 5d4c973 |
-| Channels between partitions | 12 um at most | 9.828 um (settings; partitions on the top's tracks) | r12 | 42fe394 |
+| Channels between partitions | 12 um at most | 9.828 um final | r12 | 42fe394 |
 | Routing layers | M5 partition, M7 top | M5, M7 (settings and pins) | check_floorplan | 3a96ec9 |
 | SLVT share | 25% at most | 0% (not loaded) | r05, r06 | 05fa664 |
 | Scan chains | 8 a level, 1,000 flops at most | 8, longest 1,221 (partition), 1,951 (top) | r08, r06a | 05a3437 |
-| Scan flush, final netlist | every chain | partition passes (8 chains); top not routed | `make scan-flush` | 58c41d1 |
+| Scan flush, final netlist | every chain | partition passes (8 chains); the top's netlist does not compile (trunk name clash, fixed in the flow) | `make scan-flush` | r12 |
 | Divider phase after reset and shift | one fixed phase | edge 5 for all five | `make fourstate-synth` | d59f651 |
 | Control outputs after reset | known | known from the end of the core reset | `make fourstate-synth` | d59f651 |
-| Insertion delay at partition flops | 600 ps | 688.5 ps at SS, estimated from placement in the tree stage (trunk about 290 ps, partition 406 ps) | r12 | 42fe394 |
-| Skew, crossing skew | 100 ps, 80 ps | not measured on a routed top | | |
+| Insertion delay at partition flops | 600 ps | 625.8 ps at SS in flat timing, 3,086 drivers unannotated (trunk name clash) | r12 | 42fe394 |
+| Skew, crossing skew | 100 ps, 80 ps | clk_core 774.7 ps (divider clear registers, D9), clk_vault 18 ps, crossings 153 to 279 ps at SS, same caveat | r12 | 42fe394 |
 | Partition IR drop, power | 3% per rail | sign-off ir passes, 8.0 mW | sign-off r08 | 71b5813 |
 | Top IR drop | 3% per rail | not measured (top not routed) | | |
 
@@ -102,16 +106,17 @@ when the content of its inputs changes.
 
 The main ones are listed below. `signoff/pending` holds every row.
 
-- The top is not routed. Its global route overflowed over the partitions
-  (363,512 in r09f) until the vault feedthroughs lost their buffers, the
-  vault pins were put under the partition pins (11,178 in r09h) and the
-  die-switch bus was laid out bit by bit (1,105 after three passes, r11c);
-  the full global routes of r11e and r12 end without overflow. Detailed
-  routing of r11e stopped on partition pins off the top's tracks
-  (DRT-0073); r12, with the blocks on the tracks, passes pin access and was
-  still in detailed routing (31,283 violations after its first pass) when
-  the session closed. The next run resumes from r12's global-route
-  database.
+- The top is routed to GDS once (r12) but not signed off. Its global route
+  overflowed over the partitions (363,512 in r09f) until the vault
+  feedthroughs lost their buffers, the vault pins were put under the
+  partition pins (11,178 in r09h) and the die-switch bus was laid out bit by
+  bit (1,105 after three passes, r11c). Detailed routing of r11e stopped on
+  partition pins off the top's tracks (DRT-0073); r12, with the blocks on
+  the tracks, routed with 121 violations left in the north centre of the
+  strip. Six clock trunk buffers of r12 share their names with their nets,
+  which stops every Verilog reader of its netlist and leaves 3,086 drivers
+  unannotated in flat timing; the flow now names them apart, and the top
+  reruns from its tree stage. Its sign-off run did not finish.
 - The top's setup misses by 580 ps after global routing (r12), on clock-gate
   enable and index-buffer paths of about 900 ps of logic, some lengthened by
   hold cells. The die-switch stage-1 column is clocked late, which leaves
