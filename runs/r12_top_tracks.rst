@@ -119,8 +119,12 @@ names the trunk nets apart from their buffers (commit e015c4f), which
 reruns the top from its tree stage.
 
 The sign-off run of ``signoff/gsu_top.toml`` had finished lock, design,
-bench, coverage, mutants, size, antenna and placement when the session
-closed; drc, lvs, timing and the rest had not reported, so the run is not
-recorded. Placement and antenna failed only because rows of
+bench, coverage, mutants, size, antenna, placement and lvs when the session
+closed; drc, timing and the rest had not reported, so the run is not
+recorded. Its lvs check found two shorts, VDD to ``link_req_data[133]`` to
+``[135]`` and VSS to ``link_req_data[136]`` to ``[138]``: link ports on the
+north edge stand on the supply straps there, where the router also left
+its violations. The top's pin placement has no strap keep-out yet, unlike
+the partition's (flow chapter, section 3.2). Placement and antenna failed only because rows of
 ``signoff/pending`` stood for them: their items passed (the kit has no
 antenna rules), and the rows are removed.

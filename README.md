@@ -116,7 +116,8 @@ The main ones are listed below. `signoff/pending` holds every row.
   strip. Six clock trunk buffers of r12 share their names with their nets,
   which stops every Verilog reader of its netlist and leaves 3,086 drivers
   unannotated in flat timing; the flow now names them apart, and the top
-  reruns from its tree stage. Its sign-off run did not finish.
+  reruns from its tree stage. Its sign-off run did not finish; its lvs
+  check found link ports on the north edge shorted to the supply straps.
 - The top's setup misses by 580 ps after global routing (r12), on clock-gate
   enable and index-buffer paths of about 900 ps of logic, some lengthened by
   hold cells. The die-switch stage-1 column is clocked late, which leaves
