@@ -44,6 +44,11 @@ it and saves its own.
    10 global_route  ``10_global_route``  Global routing, repair on its parasitics,
                                          incremental reroute
    11 detail_route  ``11_detail_route``  Detailed routing, antenna check
+   11 eco           ``11_eco.odb``       Top only: hold repair on the extracted routed
+                                         layout, new cells placed with all others
+                                         locked, touched nets routed again; off in the
+                                         flow (``eco_hold_repair``), when it passes the
+                                         routed database on
    12 finish        ``12_finish.odb``    Fillers, ``final.odb``, ``final.def``,
                                          ``final.v``, extraction to ``final.spef``,
                                          timing at both corners
@@ -57,8 +62,10 @@ Make decides from content. Each stage has a key file that holds the hashes of
 its script, its upstream database and the section of the settings that it
 reads, and the key is rewritten only when that text changes. A change to the
 pin settings therefore restarts the flow at stage 4. The constraints enter the
-keys of stages 7 to 12, from the first that times the design. OpenROAD runs
-with four threads in every stage except detailed routing, which takes eight.
+keys of stages 7 to 12, from the first that times the design. The thread
+count is fixed for each level, so that a run repeats exactly: the partition
+runs with four threads in every stage except detailed routing, which takes
+eight, and the top with eight in every stage (from run r13).
 
 The make targets are listed below.
 
@@ -329,6 +336,13 @@ edges and on M4 and M6 for the west and east edges.
    ``dsw_out``                                             East    2 to 66
    ``vaultN_*``, ``clk_vaultN_out``                        South   under partition N
    ======================================================= ======= ===============
+
+The grid's M5 straps reach the north and south edges in pairs from 2.52 um
+and every 5.4 um after, and its M7 straps in pairs from 2.936 um and every
+10.8 um after. The pin placer keeps 0.1 um either side of each pair free of
+pins (from run r13). In run r12 the pins stood where they fell: six link
+ports on M7 stood on a strap pair, the router left all its 121 violations
+around them, and the layout shorted them to VDD and VSS.
 
 4.4 Power grid
 --------------

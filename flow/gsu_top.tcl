@@ -59,6 +59,12 @@ set pin_layers_vertical   {M5 M7}
 set pin_layers_horizontal {M4 M6}
 set pin_min_distance      0.128
 set pin_corner_avoidance  2.0
+# {first span pitch margin} for each strap layer that reaches the edges: the
+# M5 pairs from 2.52 to 2.832 um and every 5.4 um after, the M7 pairs from
+# 2.936 to 3.608 um and every 10.8 um after. In run r12 the pins stood
+# where they fell, and six link ports on M7 straps were shorted to VDD and
+# VSS in the layout.
+set pin_strap_keepout     {{2.52 0.312 5.4 0.1} {2.936 0.672 10.8 0.1}}
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -288,6 +294,17 @@ set route_adjustments {
 # and cleared about one violation a pass, so the passes are capped and the
 # rest is left to the check
 set droute_end_iteration  6
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Hold repair on the routed layout's extracted parasitics (eco.tcl). Off in
+# the flow until a routed top has been signed off with it: a full detailed
+# route follows the repair, and its trials are recorded as runs of their own.
+set eco_hold_repair           0
+set eco_hold_margin_ps        5
+set eco_hold_buffer_percent   10
+set eco_droute_end_iteration  6
 
 # ----------------------------------------------------------------------------
 # Finish

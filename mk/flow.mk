@@ -6,11 +6,13 @@ FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
-FLOW_THREADS := 4
+# Threads are fixed for each level, so that a run repeats exactly: the
+# partition takes four in every stage but detailed routing, the top eight.
+FLOW_THREADS  := 4
 ROUTE_THREADS := 8
-OPENROAD     := openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
-$(foreach stage,2_scan 3_floorplan 4_pins 5_macros 6_pdn 7_global_place 8_detail_place 9_cts 10_global_route 12_finish abstract_placed abstract_placed_fast abstract_placed_typical abstract_early abstract_early_fast abstract_early_typical abstract_slow abstract_fast abstract_typical ci_func ci_shift,$(eval OPENROAD_$(stage) := $(OPENROAD)))
-OPENROAD_11_detail_route := openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit
+gsu_top_THREADS := 8
+level_threads = $(if $(filter 11_detail_route,$(2)),$(ROUTE_THREADS),$(or $($(1)_THREADS),$(FLOW_THREADS)))
+OPENROAD      = openroad -threads $(call level_threads,$(1),$(2)) -no_init -no_splash -exit
 YOSYS        := yosys -q
 PYTHON_FLOW  := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
@@ -62,7 +64,7 @@ BLOCK_VIEWS_FROM ?=
 block_view_dir = build/$(1)$(if $(BLOCK_VIEWS_FROM),/$(BLOCK_VIEWS_FROM))
 
 FLOW_STAGES := 2_scan 3_floorplan 4_pins 5_macros 6_pdn 7_global_place 8_detail_place \
-               9_cts 10_global_route 11_detail_route 12_finish
+               9_cts 10_global_route 11_detail_route 11_eco 12_finish
 
 # Settings section that each stage reads
 section_1_synth          := Synthesis
@@ -76,6 +78,7 @@ section_8_detail_place   := Placement
 section_9_cts            := Clock tree
 section_10_global_route  := Routing
 section_11_detail_route  := Detailed routing
+section_11_eco           := ECO
 section_12_finish        := Finish
 section_abstract         := Finish
 
@@ -89,6 +92,7 @@ script_8_detail_place    := detail_place
 script_9_cts             := cts
 script_10_global_route   := global_route
 script_11_detail_route   := detail_route
+script_11_eco            := eco
 script_12_finish         := finish
 
 upstream_2_scan          := 1_synth.v
@@ -101,7 +105,12 @@ upstream_8_detail_place  := 7_global_place.odb
 upstream_9_cts           := 8_detail_place.odb
 upstream_10_global_route := 9_cts.odb
 upstream_11_detail_route := 10_global_route.odb
+upstream_11_eco          := 11_detail_route.odb
 upstream_12_finish       := 11_detail_route.odb
+# A level may take a stage that the other skips: the top's hold ECO on the
+# routed database stands between detailed routing and the finish.
+gsu_top_upstream_12_finish := 11_eco.odb
+stage_upstream = $(or $($(1)_upstream_$(2)),$(upstream_$(2)))
 
 .PHONY: flow-always
 flow-always:
@@ -138,7 +147,8 @@ define run_openroad
 	FLOW_MACRO_LEF="$(foreach m,$($(1)_MACROS),$(KIT_LEF_DIR)/$(m).lef) $(foreach b,$($(1)_BLOCKS),$(FLOW_ROOT)/$(call block_view_dir,$(b))/abstract.lef)" \
 	FLOW_PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_STAGE=$(2) \
-	$(OPENROAD_$(2)) flow/scripts/$(3).tcl > build/$(1)/logs/$(2).log 2>&1 \
+	FLOW_UPSTREAM=$(basename $(call stage_upstream,$(1),$(2))) \
+	$(call OPENROAD,$(1),$(2)) flow/scripts/$(3).tcl > build/$(1)/logs/$(2).log 2>&1 \
 	  || { grep -v STA-1212 build/$(1)/logs/$(2).log | tail -20 ; exit 1 ; }
 endef
 
@@ -177,10 +187,10 @@ $$($(1)_OUT)/1_synth.v: $$($(1)_OUT)/1_synth.key
 	$(YOSYS) -l build/$(1)/logs/1_synth.log -c flow/scripts/synth.tcl > /dev/null
 
 $$($(1)_OUT)/%.key: flow-always $$($(1)_LIB_COPIES) $$($(1)_BLOCK_VIEWS)
-	$$(call write_key,flow/$(1).tcl,$$(section_$$*),$$($(1)_OUT)/$$(upstream_$$*) flow/scripts/$$(script_$$*).tcl $$($(1)_SCRIPTS_$$*) flow/scripts/common.tcl $$($(1)_BLOCK_VIEWS) $$(if $$(filter 7_% 8_% 9_% 10_% 11_% 12_%,$$*),$$(wildcard $$($(1)_SDC) $$($(1)_SDC_SOURCES))),$$($(1)_SDC))
+	$$(call write_key,flow/$(1).tcl,$$(section_$$*),$$($(1)_OUT)/$$(call stage_upstream,$(1),$$*) flow/scripts/$$(script_$$*).tcl $$($(1)_SCRIPTS_$$*) flow/scripts/common.tcl $$($(1)_BLOCK_VIEWS) $$(if $$(filter 7_% 8_% 9_% 10_% 11_% 12_%,$$*),$$(wildcard $$($(1)_SDC) $$($(1)_SDC_SOURCES))),$$($(1)_SDC))
 
 $(foreach stage,$(FLOW_STAGES),
-$$($(1)_OUT)/$(stage).key: $$($(1)_OUT)/$$(upstream_$(stage))
+$$($(1)_OUT)/$(stage).key: $$($(1)_OUT)/$$(call stage_upstream,$(1),$(stage))
 $$($(1)_OUT)/$(stage).odb: $$($(1)_OUT)/$(stage).key
 	$$(call run_openroad,$(1),$(stage),$$(script_$(stage))))
 

@@ -4,7 +4,8 @@
 
 source [file dirname [info script]]/common.tcl
 
-open_built_stage 11_detail_route
+# The routed database, or the ECO's where the level has one
+open_built_stage $::env(FLOW_UPSTREAM)
 
 # Fill
 # Plain fillers only, since decap cells added after routing can break the

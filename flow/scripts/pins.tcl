@@ -30,16 +30,24 @@ foreach group $pin_groups {
 # The grid stage later runs its straps to the top and bottom edges, and pins
 # placed under or between a strap pair were left shorted or too close to
 # them by the router (run r07), so those stretches of both edges are kept
-# free of pins.
+# free of pins. The setting is one {first span pitch margin} or a list of
+# them, one for each layer whose straps reach the edges: at the top, link
+# ports on the M7 straps were shorted to the supplies (run r12).
 set keepouts {}
 if {[info exists pin_strap_keepout]} {
-  lassign $pin_strap_keepout first span pitch margin
+  set strap_sets $pin_strap_keepout
+  if {[llength [lindex $strap_sets 0]] == 1} {
+    set strap_sets [list $strap_sets]
+  }
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-  for {set x $first} {$x < $width} {set x [expr {$x + $pitch}]} {
-    set from [format %.3f [expr {max(0.0, $x - $margin)}]]
-    set to [format %.3f [expr {min($width, $x + $span + $margin)}]]
-    foreach edge {top bottom} {
-      lappend keepouts -exclude $edge:$from-$to
+  foreach strap_set $strap_sets {
+    lassign $strap_set first span pitch margin
+    for {set x $first} {$x < $width} {set x [expr {$x + $pitch}]} {
+      set from [format %.3f [expr {max(0.0, $x - $margin)}]]
+      set to [format %.3f [expr {min($width, $x + $span + $margin)}]]
+      foreach edge {top bottom} {
+        lappend keepouts -exclude $edge:$from-$to
+      }
     }
   }
 }

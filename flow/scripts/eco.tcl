@@ -1,0 +1,107 @@
+# ============================================================================
+# eco.tcl : hold repair on the routed database, on extracted parasitics
+# ============================================================================
+# The flow repairs hold at the tree and at global routing on estimated
+# parasitics. On the extracted layout of run r12 the top still missed hold by
+# 128 ps at FF on 470 endpoints, most of them partition outputs into the
+# top's registers with setup slack to spare. This stage extracts the routed
+# layout, repairs hold on it, places the new cells with every other cell
+# locked, and routes again only the nets that the repair touched.
+
+source [file dirname [info script]]/common.tcl
+
+# With the repair off, the stage passes the routed database on unchanged
+if {!$eco_hold_repair} {
+  file copy -force $results/11_detail_route.odb $results/11_eco.odb
+  puts "eco: hold repair off, routed database passed on"
+  exit
+}
+
+open_built_stage 11_detail_route
+set block [ord::get_db_block]
+
+proc eco_extract {name} {
+  extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::results/$name.spef
+  read_spef -corner slow $::results/$name.spef
+  read_spef -corner fast $::results/$name.spef
+}
+
+proc eco_summary {label} {
+  set line [format "eco %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps), %d hold endpoints failing" \
+    $label [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::total_negative_slack -min] \
+    [sta::endpoint_violation_count min]]
+  puts $line
+  return $line
+}
+
+eco_extract 11_eco.before
+set summary [list [eco_summary "routed"]]
+
+# Cells as routed
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair
+# Setup is protected: a hold buffer that would break a setup check is not
+# inserted, so endpoints with no setup slack to give stay as misses.
+global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $max_utilization_percent \
+  -max_buffer_percent $eco_hold_buffer_percent
+
+# Placement of new and resized cells only
+set touched {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend touched $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: [llength $touched] new or resized cells"
+
+# Nets to route again: every net on a new or resized cell
+set nets {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+detailed_route -output_drc $results/reports/11_eco.drc.rpt -verbose 1 \
+  -droute_end_iter $eco_droute_end_iteration
+
+# Timing after the round
+eco_extract 11_eco.after
+lappend summary [eco_summary "repaired"]
+set file [open $results/reports/11_eco.txt w]
+puts $file [join $summary "\n"]
+puts $file "[llength $touched] new or resized cells, [dict size $nets] nets routed again"
+close $file
+file delete $results/11_eco.before.spef $results/11_eco.after.spef
+
+save_stage
