@@ -564,6 +564,22 @@ and reports timing at both corners. ``flow/scripts/stream.py`` merges the DEF
 with the kit's cell layouts, and at the top with the partition's GDS, and
 fails on any cell without a layout other than the SRAM abstracts.
 
+The top has a stage between detailed routing and the finish, ``11_eco``
+(``flow/scripts/eco.tcl``), for hold repair on the extracted routed layout.
+It extracts the routed database, repairs hold with setup protected, places
+the new and resized cells with every other cell locked, clears the wires of
+the nets on those cells and routes again. It is off in the flow
+(``eco_hold_repair`` in the ECO section of the top's settings), and the
+stage then passes the routed database on unchanged. On the routed database
+of run r12 its repair brought hold at FF from -128.1 ps to -17.5 ps; the
+repair reported 53 buffers and 3 resized cells, while the stage found 1,164
+cells new or changed in master (the difference was not traced). The
+detailed route that followed
+worked on the whole die, not on the 2,273 nets it was given, and stopped
+after its first pass, 29 minutes in with 32 GB, on 7,879 connectivity
+breaks (``checkConnectivity``). The stage stays off until a detailed route
+after the repair finishes clean.
+
 7.3 Views
 ---------
 

@@ -25,6 +25,39 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+# Crossings in the functional mode
+# The top's resets are asynchronous and enter their two-flop synchronizers
+# (clocks, resets and constraints chapter); the chain inputs are static in
+# this mode, where scan_en = 0 keeps every scan flop's SI unselected.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_clock_reset.noscan_core_reset_sync.sync_stage1_reg"]
+modes  = ["func"]
+reason = "asynchronous core reset into its synchronizer on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_link_n"]
+to     = ["u_clock_reset.u_link_reset_sync.sync_stage1_reg"]
+modes  = ["func"]
+reason = "asynchronous link reset into its synchronizer on clk_core"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_channel*.scan_in"]
+modes  = ["func"]
+reason = "scan chain inputs, static in the functional mode, where scan_en = 0 leaves every scan flop's SI unselected; shifting is tested by the scan flush"
+
+# Link framing
+# Packets are framed by their opcode and beat count, so the link's last-beat
+# flag is carried by the port list and read by nothing
+[[allow]]
+what   = "unread_input"
+names  = ["link_req_last"]
+reason = "link packets are framed by opcode and beat count; the last-beat flag is redundant and left unread"
+
 # Modes
 [[mode]]
 name = "func"

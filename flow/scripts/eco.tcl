@@ -12,7 +12,10 @@ source [file dirname [info script]]/common.tcl
 
 # With the repair off, the stage passes the routed database on unchanged
 if {!$eco_hold_repair} {
-  file copy -force $results/11_detail_route.odb $results/11_eco.odb
+  # A plain cp dates the copy now; Tcl's file copy keeps the routed
+  # database's date, older than this stage's key, and make would then run
+  # the stage again every time
+  exec cp $results/11_detail_route.odb $results/11_eco.odb
   puts "eco: hold repair off, routed database passed on"
   exit
 }
