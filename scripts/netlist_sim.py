@@ -30,7 +30,9 @@ EXPECTED_FIRST_EDGE = 6
 RESET_END_EDGE = 6
 
 COMPILE_SECONDS = 900
-RUN_SECONDS = 900
+# The top's flush shifts about 2,000 cycles through some 200,000 cells, and
+# took longer than 900 s beside a sign-off run (run r13); 40 cycles took 26 s
+RUN_SECONDS = 3600
 JOBS = 4
 
 FLOP = re.compile(r"^\s*((?:DFFHQN|SDFH)x\d_ASAP7_75t_[RL])\s+(\\\S+|\w+)\s*\(", re.M)
