@@ -133,4 +133,11 @@ the first RTL. Run names are those of the verification chapter, section 7.
    D15  Block pins off the top's routing tracks leave  high     Partitions start at multiples of 0.432 um and  run r11e (DRT-0073), pin
         the detailed router no access point                     the SRAMs' M4 pins stand on M4 tracks          access of run r12 (no pin
                                                                                                                without access)
+   D16  Top pins placed without regard to the straps   high     The pin stage keeps 0.1 um either side of each run r12 (LVS shorts, 121
+        that reach the north and south edges stand on           M5 and M7 strap pair free of pins at the top,  router violations), run r13
+        them, and the layout shorts them to the                 as at the partition                            (no router violation, sign-off
+        supplies                                                                                               lvs passes)
+   D17  A scan port held by case analysis is skipped   high     Open: ``scan_mode`` joins ``scan_en`` in the   run r13 (sign-off electrical,
+        by repair, so ``scan_mode`` reaches the clock           list of ports repaired with their case         1.75 ns of slew at the core
+        muxes' selects unbuffered                               analysis lifted, at the next run of the top    clock mux's select)
    ==== ============================================== ======== ============================================== ==============================

@@ -807,24 +807,32 @@ The items below are not met or not yet run. Each stands in signoff/pending.
 
 * The chains exceed 1,000 flops at both levels (section 5).
 * The top's own logic is about 54,000 instances against a limit of 32,000.
-* The top is not signed off. Its global routes of runs r11e and r12 end
-  without overflow (section 6). Detailed routing of r11e stopped on
-  partition pins off the top's tracks (section 4.1); r12 routed to GDS with
-  121 router violations left, and its sign-off run did not finish. Six
-  clock trunk buffers of r12 share their names with their nets, which stops
-  the Verilog readers of its netlist; the flow now names them apart.
-* The top's setup misses by 555 ps and its hold by 128 ps in the finish
-  stage's extracted report (run r12), on clock-gate enable and index-buffer
-  paths of about 900 ps of logic, some lengthened by hold cells.
+* The top is not signed off. Run r13 routed it with no router violation,
+  and its layout checks in sign-off (placement, macros, grid, routing, drc,
+  lvs) pass; its timing, clocks, slew and IR drop are open (run r13
+  record).
+* The top's setup misses by 464 ps and its hold by 43 ps in the finish
+  stage's extracted report (run r13), on clock-gate enable paths of the
+  index buffer of about 900 ps of logic; sign-off reads hold -230 ps at SS
+  on vault read-data ports wired to partition pins.
+* ``scan_mode`` is held by case analysis during the flow's repair, so it
+  reaches the core and link clock-mux selects unbuffered (1.75 ns of slew
+  at SS, run r13); it belongs in ``repair_held_ports`` beside ``scan_en``.
+  The die-switch repeaters on their dont-touch nets see up to 0.67 ns.
+* The top's static IR drop is 4.2 % against 2.2 %, worst at the index
+  buffer's register file (run r13).
+* The hold ECO after detailed routing (section 7.2) is off: its detailed
+  route on r12's database worked on the whole die and stopped on
+  connectivity breaks.
 * The die-switch stage-1 column is clocked late, so its ``dsw_in`` inputs
-  miss hold before repair (-199.7 ps at FF, run r12).
-* Insertion delay at the partition registers is 688.5 ps at SS against
-  600 ps, estimated in the tree stage (section 7.1, run r12).
+  miss hold before repair (-200.0 ps at FF, run r13).
+* Insertion delay at the partition registers is 833.4 ps at SS against
+  600 ps in flat timing (run r13).
 * The partition's final utilization is 65.3 % against 58 % (section 7.1).
 * The flow repairs both corners in one session, so its hold repair on the
   partition's ``clk_core`` and ``clk_vault`` crossings is pessimistic and
   costs setup there (run r08).
-* The flow has no repair stage after detailed routing, and repairs hold in
-  the functional mode only, so shift-mode hold on the scan inputs is left.
+* The flow repairs hold in the functional mode only, so shift-mode hold on
+  the scan inputs is left.
 * The SRAM views are the kit's typical ones, so SRAM timing is an estimate at
   every corner.

@@ -12,17 +12,19 @@ times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 through clock tree, routing, extraction and GDS, and its sign-off run ends
 SIGNOFF OPEN (run r08, 22 checks passed, open items in `signoff/pending`).
 The top `gsu_top` is built on the routed partition's views with its own
-clock trunk and tree, and was carried to GDS for the first time in run r12,
-with 121 router violations left and setup and hold misses. Its sign-off run
-did not finish before the session closed, so the top has no recorded
-sign-off run. The RTL
-is frozen at commit d59f651: later RTL changes need a reason from a report,
-a review or a failing test. Every open item stands in `signoff/pending`, and
-`runs/index.rst` lists every run.
+clock trunk and tree. Run r13 routed it with no router violation. Its
+sign-off command was run in parts (run record r13): the layout checks
+(placement, macros, grid, routing, drc, lvs) and the logic checks
+(structure, equiv, rtl, gatesim, crossings) pass, and size, IR drop, slack,
+clocks and electrical are open. A whole recorded run of the top had not
+finished at the close, so the top has no entry in `runs/signoff.csv`.
+The RTL is frozen at commit d59f651: later RTL changes need a reason from a
+report, a review or a failing test. Every open item stands in
+`signoff/pending`, and `runs/index.rst` lists every run.
 
-![Routed top, run r12 (flow/scripts/picture.py)](runs/gsu_top_routed.png)
+![Routed top, run r13 (flow/scripts/picture.py)](runs/gsu_top_routed.png)
 
-The placed top of run r12 is in `runs/gsu_top_placed.png`.
+The placed top of run r13 is in `runs/gsu_top_placed.png`.
 
 The routed partition of run r08 is in `runs/gsu_channel_routed.png`.
 
@@ -47,20 +49,20 @@ typical-only views and is an estimate.
 | Setup slack, partition | 0 | -57.6 ps at SS in sign-off, extracted (clk_core to clk_vault crossing with hold cells) | r08 | 05a3437 |
 | Hold slack, partition | 0 | -26.7 ps at FF in sign-off (gearbox stage links) | r08 | 05a3437 |
 | Router violations, partition | 0 | 0; sign-off DRC, LVS and routing pass | r08 | 05a3437 |
-| clk_core setup slack, top | 0 | -147.3 ps placed, -315.9 ps after the tree, -555.1 ps extracted after routing (clock gate enables and index buffer); hold -128.1 ps at FF | r12 | 42fe394 |
-| Router violations, top | 0 | 121 (72 shorts, 41 spacing) in the north centre of the strip | r12 | 42fe394 |
+| clk_core setup slack, top | 0 | -151.5 ps placed, -346.9 ps after the tree, -464.3 ps extracted after routing (clock gate enables of the index buffer); hold -42.8 ps at FF in the flow's report | r13 | 53e068e |
+| Router violations, top | 0 | 0; sign-off DRC, LVS and grid pass | r13 | 53e068e |
 | Partition utilization | 58% | 65.3% final (`check_floorplan.py --stage final`) | r08 | 05a3437 |
-| Top utilization | 52% | 49.4% final (`check_floorplan.py --stage final`) | r12 | 42fe394 |
+| Top utilization | 52% | 49.4% final (`check_floorplan.py --stage final`) | r13 | 53e068e |
 | Outline | about 3:1 | 614.1 x 195.2 um, 3.15:1 | r03b | 5d4c973 |
-| Channels between partitions | 12 um at most | 9.828 um final | r12 | 42fe394 |
+| Channels between partitions | 12 um at most | 9.828 um final | r13 | 53e068e |
 | Routing layers | M5 partition, M7 top | M5, M7 (settings and pins) | check_floorplan | 3a96ec9 |
 | SLVT share | 25% at most | 0% (not loaded) | r05, r06 | 05fa664 |
 | Scan chains | 8 a level, 1,000 flops at most | 8, longest 1,221 (partition), 1,951 (top) | r08, r06a | 05a3437 |
-| Scan flush, final netlist | every chain | partition passes (8 chains); the top's netlist does not compile (trunk name clash, fixed in the flow) | `make scan-flush` | r12 |
-| Divider phase after reset and shift | one fixed phase | edge 5 for all five | `make fourstate-synth` | d59f651 |
-| Control outputs after reset | known | known from the end of the core reset | `make fourstate-synth` | d59f651 |
-| Insertion delay at partition flops | 600 ps | 625.8 ps at SS in flat timing, 3,086 drivers unannotated (trunk name clash) | r12 | 42fe394 |
-| Skew, crossing skew | 100 ps, 80 ps | clk_core 774.7 ps (divider clear registers, D9), clk_vault 18 ps, crossings 153 to 279 ps at SS, same caveat | r12 | 42fe394 |
+| Scan flush, final netlist | every chain | passes: partition 8 chains, top 40 chains (699 to 1,951 flops) | `make scan-flush` | r13 |
+| Divider phase after reset and shift | one fixed phase | edge 6 for all five, final netlists | `make fourstate` | r13 |
+| Control outputs after reset | known | known from the end of the core reset, final netlists | `make fourstate` | r13 |
+| Insertion delay at partition flops | 600 ps | 833.4 ps at SS, 539.3 ps at FF in flat timing; clk_vault 1,032.1 ps at SS against 700 ps | r13 | 53e068e |
+| Skew, crossing skew | 100 ps, 80 ps | clk_core 596.6 ps (divider clear registers, D9), clk_vault 18 ps, clk_link 24 ps; crossings 129 to 261 ps at SS, 85 to 117 ps at FF | r13 | 53e068e |
 | Partition IR drop, power | 3% per rail | sign-off ir passes, 8.0 mW | sign-off r08 | 71b5813 |
 | Top IR drop | 3% per rail | not measured (top not routed) | | |
 
@@ -106,24 +108,23 @@ when the content of its inputs changes.
 
 The main ones are listed below. `signoff/pending` holds every row.
 
-- The top is routed to GDS once (r12) but not signed off. Its global route
-  overflowed over the partitions (363,512 in r09f) until the vault
-  feedthroughs lost their buffers, the vault pins were put under the
-  partition pins (11,178 in r09h) and the die-switch bus was laid out bit by
-  bit (1,105 after three passes, r11c). Detailed routing of r11e stopped on
-  partition pins off the top's tracks (DRT-0073); r12, with the blocks on
-  the tracks, routed with 121 violations left in the north centre of the
-  strip. Six clock trunk buffers of r12 share their names with their nets,
-  which stops every Verilog reader of its netlist and leaves 3,086 drivers
-  unannotated in flat timing; the flow now names them apart, and the top
-  reruns from its tree stage. Its sign-off run did not finish; its lvs
-  check found link ports on the north edge shorted to the supply straps.
-- The top's setup misses by 580 ps after global routing (r12), on clock-gate
-  enable and index-buffer paths of about 900 ps of logic, some lengthened by
-  hold cells. The die-switch stage-1 column is clocked late, which leaves
-  hold on the `dsw_in` inputs to hold repair.
-- Insertion delay at the partition registers is 688.5 ps at SS against
-  600 ps (r12, tree stage), since the partition's own tree takes 406 ps.
+- The top is routed to GDS with no router violation (r13), and its layout
+  checks in sign-off pass, but its timing is open. Setup misses by 464 ps
+  at SS on clock-gate enable paths of the index buffer of about 900 ps of
+  logic; hold misses by 43 ps at FF in the flow's report and by 230 ps at SS
+  in sign-off on the vault read-data ports, which are wired straight to
+  partition pins and left to the partition's own hold repair.
+- The trunk balances the top's and the partitions' registers at SS only.
+  In r12 the partition registers stood at 626 ps at SS and 349 ps at FF and
+  the top's at about 632 and 466 ps, so partition outputs into top
+  registers missed hold at FF by up to 128 ps. A hold ECO on the routed database is written
+  (`flow/scripts/eco.tcl`) but off: on r12 its repair reached -17.5 ps, and
+  the detailed route after it broke.
+- Insertion delay at the partition registers is 833.4 ps at SS against
+  600 ps, and clk_core skew 596.6 ps, in flat timing (r13).
+- `scan_mode` is held by case analysis during the flow's repair and reaches
+  the clock-mux selects unbuffered (1.75 ns of slew, r13); the top's IR drop
+  is 4.2 % against 2.2 %.
 - The partition is over its 58% utilization target (65.3%), mainly through
   hold cells on every input and on scan links between gated branches.
 - The partition's sign-off run (r08) leaves setup -57.6 ps at SS and hold
@@ -133,7 +134,6 @@ The main ones are listed below. `signoff/pending` holds every row.
   flow repairs both corners in one session, where a generated clock's
   latency mixes the corners, so its hold repair on the partition's
   clk_core and clk_vault crossings is pessimistic and costs setup there.
-- The flow has no repair stage after detailed routing.
 - The top's own logic is about three times its planned size and above the
   sign-off bar of 48,000 cells.
 - Eight chains a level cannot hold every scan flop within 1,000 flops.
