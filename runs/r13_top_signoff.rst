@@ -180,6 +180,12 @@ The timing checks' audits took most of the time: sdc, constrained,
 exceptions and clocks reported after 109 minutes. Lock, design, bench,
 coverage and mutants pass in CI on the same sources. A whole run with
 ``--record`` was started once the pending rows stood for these results.
+After 54 minutes it had reported lock, design, bench, coverage, mutants,
+structure, equiv, rtl, gatesim, crossings, placement, grid, drc, lvs,
+power, parasitics and corners as passed and size, slack and electrical as
+open, each as in the parts, with no failure outside the pending rows. Its
+macros, routing, ir and timing audits had not reported when the session
+closed, so it is not recorded.
 
 6 Open
 ======
