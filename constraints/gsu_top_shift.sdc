@@ -40,12 +40,31 @@ create_clock -name clk_core -period 1000 -waveform {0 500} [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold  10 [get_clocks clk_core]
 
-# scan_clk is asynchronous to clk_core. The paths between the unscanned
-# registers and the scan domain keep a one-cycle bound with no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks scan_clk]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks scan_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_core]
+# scan_clk is asynchronous to clk_core, and no path runs between the two in
+# this mode: the unscanned registers and the scan flops met only through the
+# partitions' functional clk_core arcs, which are cut below, and the bounds
+# that these paths had are gone with them.
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# Each partition is timed by one view for both modes: its functional view,
+# where every scan flop runs on clk_core, with the scan_clk arcs of its shift
+# view added. In this mode scan_mode is high at the partition's clock mux, so
+# every scan flop runs on scan_clk, and the partition's own shift view times
+# only div_clear and clk_vault_out on clk_core, which the held dividers still
+# use. The functional view's clk_core arcs to every other pin describe no
+# path in this mode, and are cut on each partition.
+set clk_core_pins {clk_core clk_vault scan_clk div_clear clk_vault_out}
+foreach partition {u_channel0 u_channel1 u_channel2 u_channel3} {
+  foreach pin [get_pins $partition/*] {
+    set name [string range [get_full_name $pin] [string length $partition/] end]
+    if {$name ni $clk_core_pins} {
+      set_disable_timing -from clk_core -to $name [get_cells $partition]
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -111,16 +130,14 @@ set_case_analysis 0 [get_ports $aligned_bits]
 # Resets and stopped clock ports
 # ----------------------------------------------------------------------------
 
-set static_inputs [get_ports {rst_core_n rst_link_n}]
+set static_inputs [get_ports {rst_core_n rst_link_n rst_vault*_n}]
 set_input_delay 0 -clock clk_core $static_inputs
 
-# The top's resets are asynchronous and enter synchronizers. They keep a
-# one-cycle bound with no hold check.
+# The top's resets are asynchronous and enter synchronizers; the vault
+# resets pass straight to the partitions' synchronizers, whose flops shift
+# on scan_clk in this mode. They keep a one-cycle bound with no hold check.
 set_max_delay 1000 -ignore_clock_latency -from $static_inputs
 set_false_path -hold -from $static_inputs
-
-# The vault resets pass straight to the partitions' synchronizers, whose
-# clk_vault is held low in this mode, so they reach no timed check here.
 
 set forwarded_outputs [get_ports {clk_link_out clk_vault*_out}]
 set_output_delay 0 -clock clk_core $forwarded_outputs

@@ -297,18 +297,22 @@ be static in each mode and may change only while ``scan_en`` is low.
 Each level has one SDC file for each mode, as listed below. The flow reads the
 functional file of its level. The sign-off configuration of each level names
 the functional file in its ``func`` mode and the shift file in its ``shift``
-mode. Every file stands alone.
+mode; at the top, sign-off's ``func`` mode also reads
+``constraints/gsu_top_func_views.sdc`` after the functional file, since it
+times the partitions on their views for both modes (flow chapter, section
+7.3), which the flow does not read. Every other file stands alone.
 
 .. table::
 
-   ============================================ =========== =======
+   ============================================ =========== ===============
    File                                         Level       Mode
-   ============================================ =========== =======
+   ============================================ =========== ===============
    ``constraints/gsu_channel_func.sdc``         gsu_channel func
    ``constraints/gsu_channel_shift.sdc``        gsu_channel shift
    ``constraints/gsu_top_func.sdc``             gsu_top     func
    ``constraints/gsu_top_shift.sdc``            gsu_top     shift
-   ============================================ =========== =======
+   ``constraints/gsu_top_func_views.sdc``       gsu_top     func (sign-off)
+   ============================================ =========== ===============
 
 Each file sets the units (ps and fF), the mode, each clock with its
 uncertainty, drivers and loads, derates and then the port budgets by
@@ -449,7 +453,13 @@ are summarized below.
                                                                               to the partition pins for ``rst_vaultN_n``
    Bound of 1 ns, no hold, on scan ports and ``scan_clk``    func             Static in functional mode
    Bound of 1 ns, no hold, on forwarded clock ports          top              Carry only their clocks
-   Bound of 1 ns, no hold, between clk_core and scan_clk     shift            Asynchronous clocks at the unscanned registers
+   ``set_disable_timing`` clk_core arcs of the partitions    top shift        The partitions' scan flops run on scan_clk in this mode;
+                                                                              ``div_clear`` and ``clk_vault_out`` keep theirs
+   Case analysis 0 on the partitions' ``scan_clk`` pins      top func views   ``scan_clk`` is static in this mode and its arcs describe
+                                                                              no path
+   Bound of 1 ns, no hold, between clk_core and scan_clk     partition shift  Asynchronous clocks at the unscanned registers; at the top
+                                                                              no path runs between them with the partitions' functional
+                                                                              arcs cut
    ========================================================= ================ ===========================================================
 
 There is no multicycle path, no clock group and no false path other than the

@@ -604,6 +604,29 @@ add the clock port's driver to every arc. CI has no routed partition, so it
 checks the top against views written from the placed partition at the slow
 corner (``make build/gsu_channel/placed/abstract.lef``).
 
+A timing view is written in one mode. In the functional view every scan flop
+of the partition runs on ``clk_core``, as its clock mux gives them with
+``scan_mode`` low, and ``scan_clk`` has no arc. Until run r15 the top's
+sign-off timed its shift mode on these views: ``scan_in`` into the
+partitions read a setup miss of 2.96 ns and ``scan_out`` an output setup
+miss of 3.15 ns at SS, on ``clk_core`` arcs that the partition does not have
+in that mode, and no path through a partition's chains on ``scan_clk`` was
+timed at all. The partition now also has shift views, written from its
+shift-mode constraints one corner a session (``build/gsu_channel/shift``),
+and ``scripts/merge_views.py`` writes for each corner a view for both modes
+(``build/gsu_channel/signoff_slow.lib`` and so on): the functional view
+with the shift view's ``scan_clk`` pin and every arc whose related pin is
+``scan_clk`` added, nothing else changed. The top's sign-off reads these;
+the flow keeps building the top on the functional views. In shift mode the
+top's constraints cut the functional ``clk_core`` arcs to every partition
+pin but ``div_clear`` and ``clk_vault_out``, the two that the shift view
+still times on ``clk_core``; in the functional mode a second constraints
+file, read by sign-off only (``constraints/gsu_top_func_views.sdc``), holds
+the partitions' ``scan_clk`` pins low. The script stops on views whose
+templates or cell differ, on a shift view without a ``scan_clk`` clock or
+arcs, and on a pin missing from the functional view; given the functional
+view twice it stopped with ``scan_clk is no clock there``.
+
 8 Checks
 ========
 

@@ -128,7 +128,8 @@ define write_key
 	@if cmp -s $@.new $@ ; then rm -f $@.new ; else mv $@.new $@ ; echo "key changed: $@" ; fi
 endef
 
-# $(1) level, $(2) stage, $(3) script, $(4) constraints if not the functional ones
+# $(1) level, $(2) stage, $(3) script, $(4) constraints if not the functional
+# ones, $(5) corner, $(6) source stage of views, $(7) subfolder of views
 define run_openroad
 	cd $(FLOW_ROOT) && \
 	FLOW_DESIGN=$(1) \
@@ -137,7 +138,7 @@ define run_openroad
 	FLOW_SDC="$(abspath $(if $(4),$(4),$($(1)_SDC)))" \
 	FLOW_CORNER=$(if $(5),$(5),slow) \
 	FLOW_ABSTRACT_FROM=$(if $(6),$(6),12_finish) \
-	FLOW_ABSTRACT_DIR=$(FLOW_ROOT)/build/$(1)$(if $(6),/$(if $(filter 8_detail_place,$(6)),placed,early)) \
+	FLOW_ABSTRACT_DIR=$(FLOW_ROOT)/build/$(1)$(if $(6),/$(if $(filter 8_detail_place,$(6)),placed,early))$(if $(7),/$(7)) \
 	FLOW_LIBERTY="$(addprefix $(FLOW_ROOT)/build/$(1)/lib/,$(kit_liberty_$(if $(5),$(5),slow)))" \
 	FLOW_MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(FLOW_ROOT)/build/$(1)/lib/$(m).lib) $(foreach b,$($(1)_BLOCKS),$(FLOW_ROOT)/$(call block_view_dir,$(b))/abstract_$(if $(5),$(5),slow).lib)" \
 	FLOW_FAST_LIBERTY="$(addprefix $(FLOW_ROOT)/build/$(1)/lib/,$(kit_liberty_fast))" \
@@ -263,8 +264,38 @@ $$($(1)_OUT)/final.png: $$($(1)_OUT)/12_finish.odb flow/scripts/picture.py
 	$(PYTHON_FLOW) flow/scripts/picture.py $(1) final
 endef
 
+# ----------------------------------------------------------------------------
+# Views of the partition for both modes
+# ----------------------------------------------------------------------------
+# A timing view is written in one mode. The partition's scan flops run on
+# clk_core in the functional mode and on scan_clk in shift mode, and the
+# functional view has no arc on scan_clk. The flow builds the top on the
+# functional views; sign-off times the top in both modes on views of each
+# corner that add the shift view's scan_clk arcs to the functional view
+# (scripts/merge_views.py), written one corner a session like the others.
+# $(1) level, $(2) folder of the views with its slash, empty for the routed
+# ones, $(3) source stage, $(4) its parasitics, $(5) log name tag,
+# $(6) source stage argument of run_openroad
+define mode_views
+build/$(1)/$(2)shift.key: flow-always build/$(1)/$(3).odb
+	$$(call write_key,flow/$(1).tcl,$$(section_abstract),build/$(1)/$(3).odb $(4) flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_SHIFT_SDC)),$$($(1)_SHIFT_SDC))
+
+$(foreach corner,slow fast typical,
+build/$(1)/$(2)shift/abstract_$(corner).lib: build/$(1)/$(2)shift.key
+	$$(call run_openroad,$(1),abstract$(5)_shift_$(corner),abstract,$$($(1)_SHIFT_SDC),$(corner),$(6),shift)
+
+build/$(1)/$(2)signoff_$(corner).lib: build/$(1)/$(2)abstract_$(corner).lib build/$(1)/$(2)shift/abstract_$(corner).lib scripts/merge_views.py
+	$(PYTHON_FLOW) scripts/merge_views.py build/$(1)/$(2)abstract_$(corner).lib build/$(1)/$(2)shift/abstract_$(corner).lib --out $$@
+)
+endef
+
 $(eval $(call level_rules,gsu_channel))
 $(eval $(call level_rules,gsu_top))
+$(eval $(call mode_views,gsu_channel,,12_finish,build/gsu_channel/final.spef,,))
+$(eval $(call mode_views,gsu_channel,placed/,8_detail_place,,_placed,8_detail_place))
+
+CHANNEL_SIGNOFF_VIEWS := $(foreach corner,slow fast typical,build/gsu_channel/signoff_$(corner).lib)
+CHANNEL_PLACED_SIGNOFF_VIEWS := $(foreach corner,slow fast typical,build/gsu_channel/placed/signoff_$(corner).lib)
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -23,7 +23,7 @@ ci-function:
 PLACED_VIEWS := -D channel_views=build/gsu_channel/placed
 
 ci-early: build/gsu_channel/7_global_place.odb build/gsu_channel/placed/abstract.lef \
-          build/gsu_channel/placed/abstract_fast.lib build/gsu_channel/placed/abstract_typical.lib build/gsu_top/1_synth.v
+          $(CHANNEL_PLACED_SIGNOFF_VIEWS) build/gsu_top/1_synth.v
 	$(SIGNOFF) run signoff/gsu_channel.toml --early build/gsu_channel/7_global_place.odb
 	$(SIGNOFF) run signoff/gsu_top.toml --early build/gsu_top/1_synth.v $(PLACED_VIEWS)
 
@@ -38,7 +38,7 @@ SIGNOFF_JOBS := 8
 SIGNOFF_INPUTS := \
   build/gsu_channel/final.gds build/gsu_channel/abstract.lef \
   build/gsu_channel/abstract_slow.lib build/gsu_channel/abstract_fast.lib build/gsu_channel/abstract_typical.lib \
-  build/gsu_top/final.gds
+  $(CHANNEL_SIGNOFF_VIEWS) build/gsu_top/final.gds
 
 .PHONY: signoff signoff-runs handoff
 
@@ -73,7 +73,14 @@ endef
 
 $(foreach level,gsu_channel gsu_top,$(eval $(call handoff_level,$(level))))
 
-handoff: $(HANDOFF)/gsu_channel/.done $(HANDOFF)/gsu_top/.done
+# The partition's shift views, and the views for both modes that the top's
+# sign-off reads
+$(HANDOFF)/gsu_channel/.modes: $(HANDOFF)/gsu_channel/.done $(CHANNEL_SIGNOFF_VIEWS)
+	$(foreach corner,slow fast typical,cp build/gsu_channel/shift/abstract_$(corner).lib $(@D)/gsu_channel_shift_$(corner).lib ;)
+	$(foreach corner,slow fast typical,cp build/gsu_channel/signoff_$(corner).lib $(@D)/gsu_channel_both_modes_$(corner).lib ;)
+	touch $@
+
+handoff: $(HANDOFF)/gsu_channel/.done $(HANDOFF)/gsu_channel/.modes $(HANDOFF)/gsu_top/.done
 
 # ----------------------------------------------------------------------------
 # IR-drop feed points

@@ -61,18 +61,21 @@ reason = "link packets are framed by opcode and beat count; the last-beat flag i
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/gsu_top_func.sdc"]
+sdc  = ["constraints/gsu_top_func.sdc", "constraints/gsu_top_func_views.sdc"]
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/gsu_top_shift.sdc"]
 
-# Partition, hardened once and placed four times
+# Partition, hardened once and placed four times. Its views for both modes:
+# the functional view of each corner with the shift view's scan_clk arcs
+# added (scripts/merge_views.py); the shift mode's SDC cuts the functional
+# clk_core arcs that its clock mux does not give in that mode.
 [[macro]]
 name = "gsu_channel"
 lef  = "$channel_views/abstract.lef"
 gds  = "build/gsu_channel/final.gds"
-lib  = { slow = "$channel_views/abstract_slow.lib", typical = "$channel_views/abstract_typical.lib", fast = "$channel_views/abstract_fast.lib" }
+lib  = { slow = "$channel_views/signoff_slow.lib", typical = "$channel_views/signoff_typical.lib", fast = "$channel_views/signoff_fast.lib" }
 
 # SRAMs
 [[macro]]
