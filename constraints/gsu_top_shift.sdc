@@ -40,10 +40,13 @@ create_clock -name clk_core -period 1000 -waveform {0 500} [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold  10 [get_clocks clk_core]
 
-# scan_clk is asynchronous to clk_core, and no path runs between the two in
-# this mode: the unscanned registers and the scan flops met only through the
-# partitions' functional clk_core arcs, which are cut below, and the bounds
-# that these paths had are gone with them.
+# scan_clk is asynchronous to clk_core. The paths from the unscanned
+# registers into the scan domain (the core reset and its hold delay into the
+# partitions' core_rst and the top's scan flops) keep a one-cycle bound with
+# no hold check. No path runs the other way once the partitions' functional
+# clk_core arcs are cut below.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks scan_clk]
 
 # ----------------------------------------------------------------------------
 # Partitions

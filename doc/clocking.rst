@@ -457,9 +457,9 @@ are summarized below.
                                                                               ``div_clear`` and ``clk_vault_out`` keep theirs
    Case analysis 0 on the partitions' ``scan_clk`` pins      top func views   ``scan_clk`` is static in this mode and its arcs describe
                                                                               no path
-   Bound of 1 ns, no hold, between clk_core and scan_clk     partition shift  Asynchronous clocks at the unscanned registers; at the top
-                                                                              no path runs between them with the partitions' functional
-                                                                              arcs cut
+   Bound of 1 ns, no hold, between clk_core and scan_clk     shift            Asynchronous clocks at the unscanned registers; at the top
+                                                                              only from clk_core to scan_clk, since no path runs the other
+                                                                              way with the partitions' functional arcs cut
    ========================================================= ================ ===========================================================
 
 There is no multicycle path, no clock group and no false path other than the
