@@ -211,6 +211,11 @@ set clock_trunk_delay_ps     20.0
 set clock_trunk_branch_nets  {clk_core_tree clk_link_tree}
 set clock_trunk_link_gate    u_clock_reset.u_link_clock_gate.u_icg
 set clock_trunk_link_pin     u_clock_reset.u_link_clock_mux.u_mux/B2
+# Shift mode: the link mux's scan input is padded until the link registers
+# take scan_clk with the core tree's registers (balance_scan_clock)
+set clock_trunk_scan_mode     scan_mode
+set clock_trunk_scan_clock    scan_clk
+set clock_trunk_scan_link_pin u_clock_reset.u_link_clock_mux.u_mux/A2
 # Forwarded clocks left out while the tree is built
 set cts_deferred_clocks   {clk_link_out}
 # Flat timing reads hold a few ps worse than the level alone

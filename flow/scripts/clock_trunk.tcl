@@ -439,6 +439,47 @@ proc balance_clock_trunk {} {
   puts [format "clock trunk: partition registers at %.1f ps, top clk_core registers at %.1f ps,\
     link registers at %.1f ps" [expr {[trunk_mean_arrival $pins] + $latency}] \
     [trunk_mean_arrival $core_sinks] [trunk_mean_arrival $link_sinks]]
+  if {[info exists ::clock_trunk_scan_link_pin]} {
+    balance_scan_clock $core_sinks $link_sinks
+  }
   detailed_placement
+  estimate_parasitics -placement
+}
+
+# Scan clock
+# In shift mode scan_clk takes both clock muxes' scan inputs, the link mux's
+# near the port and the core mux's across the die through wire buffers, and
+# the core tree below its mux is the deeper one. In the sign-off timing of
+# run r14 the link registers took scan_clk at 394 to 418 ps at SS and the
+# core tree's registers at 763 ps on average, and shift missed hold by up to
+# 451 ps on 1,727 endpoints. The port's net is first repaired as the stage
+# would repair it later, so that its wire buffers count. The session is then
+# put in shift mode for the measure: the generated clocks, which stop
+# scan_clk at the muxes' outputs, are deleted, scan_mode is held high and
+# scan_clk is a clock. The link mux's scan input is padded until the link
+# registers meet the core tree's average, and the functional constraints are
+# read again.
+proc balance_scan_clock {core_sinks link_sinks} {
+  global clock_trunk_scan_mode clock_trunk_scan_clock clock_trunk_scan_link_pin
+  repair_design -slew_margin $::slew_margin_percent -cap_margin $::cap_margin_percent
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      delete_clock $clock
+    }
+  }
+  unset_case_analysis [get_ports $clock_trunk_scan_mode]
+  set_case_analysis 1 [get_ports $clock_trunk_scan_mode]
+  create_clock -name trunk_scan -period 10000 [get_ports $clock_trunk_scan_clock]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set core [trunk_mean_arrival $core_sinks]
+  puts [format "clock trunk: in shift mode, top clk_core registers at %.1f ps, link registers at %.1f ps" \
+    $core [trunk_mean_arrival $link_sinks]]
+  trunk_pad scan [trunk_find_iterm $clock_trunk_scan_link_pin] $link_sinks $core
+  puts [format "clock trunk: in shift mode, top clk_core registers at %.1f ps, link registers at %.1f ps" \
+    [trunk_mean_arrival $core_sinks] [trunk_mean_arrival $link_sinks]]
+  delete_clock [get_clocks trunk_scan]
+  read_constraints
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
