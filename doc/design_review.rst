@@ -147,4 +147,16 @@ the first RTL. Run names are those of the verification chapter, section 7.
         congestion passes move the die-switch bus off           clear of the rows under strap pairs            against 242 um in r13; sign-
         M6 into the channels and the strip, where each                                                         off slew misses 976 to 426)
         stretch gains wire, delay and slew
+   D19  The partition's timing view is written in the  high     Shift views of the partition, one corner a     sign-off of the r14 layout on
+        functional mode alone, so the top's shift mode          session; the top's sign-off reads the          the new views, run r15 (shift
+        is timed on clk_core arcs that the partition            functional views with the shift views'         setup at SS from -2.96 ns on
+        does not have in that mode, and no path                 scan_clk arcs added, and each mode's           scan_in into the partitions to
+        through its chains on scan_clk is timed                 constraints cut the other mode's partition     -151 ps on div_clear; output
+                                                                arcs                                           setup in shift met)
+   D20  In shift mode scan_clk reaches the link tree   high     The tree stage pads the link clock mux's scan  sign-off run r15 (hold -451 ps
+        about 360 ps at SS before the core tree's               input until the link registers meet the core   at SS, 1,727 endpoints, 516
+        average, so shift paths from link registers             tree's average in shift mode                   output ports); run r16 at
+        into core registers, and the link outputs,              (balance_scan_clock). Open: the core tree's    global route (own timing: -505
+        miss hold                                               spread, which leaves misses the other way; no  to -172 ps)
+                                                                routed top has it yet
    ==== ============================================== ======== ============================================== ==============================

@@ -519,6 +519,23 @@ pins at about 300 ps, and the partition's own tree adds 405 ps, so the
 partition registers sit at about 710 ps against the 600 ps of the
 specification (run r09).
 
+In shift mode ``scan_clk`` takes both scan muxes' scan inputs, the link
+mux's near its port and the core mux's across the die through wire
+buffers, and the core tree below its mux is the deeper one: in the sign-off
+timing of r14 the link registers took ``scan_clk`` about 360 ps at SS
+before the core tree's registers on average, and shift missed hold by up to
+451 ps (design review D20). Since run r16 the trunk's balancing ends with
+``balance_scan_clock``: it repairs the port's net as the stage later would,
+puts the session in shift mode (the generated clocks deleted, since
+``clk_link`` at the link mux's output stops ``scan_clk`` there;
+``scan_mode`` held high; ``scan_clk`` a clock), pads the link mux's scan
+input with the same delay buffers until the link registers meet the core
+tree's average, and reads the functional constraints again. In r16 it
+placed 20 buffers, and at global route shift-mode hold at SS (own timing,
+placement parasitics) went from -505 ps and a total of -830.7 ns on 2,553
+endpoints in r14 to -172 ps and -133.2 ns on 2,058: the misses left run the
+other way, from the core tree's earlier registers into the link registers.
+
 The top's repair stages read ``gsu_top_flow.sdc``, which adds to the
 functional constraints a false path for hold between ``clk_link`` and
 ``clk_core``. With both corners in one session, the latency of a generated
@@ -590,8 +607,12 @@ cells new or changed in master (the difference was not traced). The
 detailed route that followed
 worked on the whole die, not on the 2,273 nets it was given, and stopped
 after its first pass, 29 minutes in with 32 GB, on 7,879 connectivity
-breaks (``checkConnectivity``). The stage stays off until a detailed route
-after the repair finishes clean.
+breaks (``checkConnectivity``). A chain of 18 delay buffers put in by the
+same steps on the routed database of r14 broke the same way (trial r14e,
+run record r15): the incremental global route, started on a database read
+from disk, gave the router guides for all 78,495 nets (869,586 guides), and its first
+pass reported 684,255 violations at 20 % of the die. The stage stays off
+until a detailed route after an edit finishes clean.
 
 7.3 Views
 ---------
@@ -843,10 +864,10 @@ The items below are not met or not yet run. Each stands in signoff/pending.
 
 * The chains exceed 1,000 flops at both levels (section 5).
 * The top's own logic is about 54,000 instances against a limit of 32,000.
-* The top is not signed off. Run r13 routed it with no router violation,
-  and its layout checks in sign-off (placement, macros, grid, routing, drc,
-  lvs) pass; its timing, clocks, slew and IR drop are open (run r13
-  record).
+* The top is not signed off. Run r14 routed it with no router violation,
+  and the whole sign-off run of that layout (run r15) passes the layout
+  checks (placement, macros, grid, routing, drc, lvs) and the constraint
+  checks; its timing, clocks, slew and IR drop are open (run r15 record).
 * The top's setup misses by 290 ps and its hold by 35 ps in the finish
   stage's extracted report (run r14; r13: 464 and 43 ps), on clock-gate
   enable paths of the index buffer of about 900 ps of logic; sign-off reads
@@ -857,10 +878,15 @@ The items below are not met or not yet run. Each stands in signoff/pending.
   its stretches off M6 in part, and its repeaters on their dont-touch nets
   see up to 0.56 ns (section 6).
 * The top's static IR drop is 4.2 % against 2.2 %, worst at the index
-  buffer's register file (run r13).
+  buffer's register file (run r15).
+* In shift mode the top misses hold by 451 ps at SS (run r15), with
+  ``scan_clk`` at the link tree about 360 ps before the core tree. The pad
+  of section 7.1 (run r16) leaves -172 ps at global route, from the core
+  tree's spread, and no routed top has it yet.
 * The hold ECO after detailed routing (section 7.2) is off: its detailed
   route on r12's database worked on the whole die and stopped on
-  connectivity breaks.
+  connectivity breaks, and a delay chain by the same steps on r14's broke
+  the same way.
 * The die-switch stage-1 column is clocked late, so its ``dsw_in`` inputs
   miss hold before repair (-200.0 ps at FF, run r13).
 * Insertion delay at the partition registers is 743.4 ps at SS against

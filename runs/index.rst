@@ -58,6 +58,9 @@ asterisk means the working tree shortly after that commit.
    r12e gsu_top     53e068e  ECO, stopped    -555.1   -540,369   -17.5    n/a      n/a    hold ECO on r12; route broke
    r13  gsu_top     53e068e  final, sign-off -464.3   -513,664   -42.8    0        0      49.4% util.; SIGNOFF OPEN
    r14  gsu_top     a4a34da  final, parts    -289.8   -207,466   -35.4    0        0      49.4% util.; bus on M6
+   r14e gsu_top     a4a34da* ECO, stopped    -289.8   -207,466   -35.4    n/a      n/a    delay chain; 684,255 router violations
+   r15  gsu_top     9796c0c  sign-off        -289.8   -207,466   -35.4    0        0      r14 layout, both-mode views
+   r16  gsu_top     27da196  global route    -345.6   -255,008   -49.6    0        n/a    scan_clk padded; DRT killed
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -101,4 +104,9 @@ The records are listed below.
                              sign-off run of the top; the hold ECO stays off
    r14_top_bus.rst           No M6 adjustment at the top, which keeps more of
                              the die-switch bus on M6; ``scan_mode`` repaired
+   r15_top_views.rst         The partition timed on views for both modes; the
+                             whole sign-off run of the r14 layout on them; a
+                             delay chain by ECO on the routed top stopped
+   r16_top_scan_clock.rst    scan_clk padded at the link clock mux in the tree
+                             stage; shift-mode hold at global route
    ========================= =====================================================

@@ -12,23 +12,27 @@ times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 through clock tree, routing, extraction and GDS, and its sign-off run ends
 SIGNOFF OPEN (run r08, 22 checks passed, open items in `signoff/pending`).
 The top `gsu_top` is built on the routed partition's views with its own
-clock trunk and tree. Run r13 routed it with no router violation, and its
-whole sign-off run ends SIGNOFF OPEN (run record r13, 23 checks passed;
-open: size, IR drop, slack, clocks, electrical, and levels, since the
-partition's own run is open). The layout checks (placement, macros, grid,
-routing, drc, lvs) and the logic checks (structure, equiv, rtl, gatesim,
-crossings) pass. Run r14 rebuilt the top from its clock tree with the
-current settings (no M6 adjustment in global routing, `scan_mode`
-repaired): setup at SS improved from -464 to -290 ps and the slew misses
-from 976 to 426 pins in sign-off. Its sign-off was run in parts only (run
-record r14); the whole recorded run is r13's.
+clock trunk and tree. Run r14 routed it with no router violation (no M6
+adjustment in global routing, `scan_mode` repaired), and run r15 is the
+whole recorded sign-off run of that layout, with the partition timed on
+views for both modes (design review D19): SIGNOFF OPEN (run record r15, 23
+checks passed; open: size, IR drop, slack, clocks, electrical, and levels,
+since the partition's own run is open). The layout checks (placement,
+macros, grid, routing, drc, lvs), the logic checks (structure, equiv, rtl,
+gatesim, crossings) and the constraint checks (sdc, constrained,
+exceptions) pass. Against r13's run, setup at SS improved from -464 to
+-290 ps, shift-mode setup from -2.98 ns (a view without `scan_clk` arcs) to
+-151 ps, and the slew misses from 976 to 426 pins. The flow at the head
+(run r16) also pads `scan_clk` at the link clock mux for shift-mode hold
+(design review D20); r16 reached global route only, so the built top and
+the recorded run are r14's layout.
 The RTL is frozen at commit d59f651: later RTL changes need a reason from a
 report, a review or a failing test. Every open item stands in
 `signoff/pending`, and `runs/index.rst` lists every run.
 
 ![Routed top, run r14 (flow/scripts/picture.py)](runs/gsu_top_r14_routed.png)
 
-The routed top of run r13, whose sign-off run is recorded, is in `runs/gsu_top_routed.png`.
+The routed top of run r14 above is the layout of the recorded sign-off run r15. The routed top of run r13 is in `runs/gsu_top_routed.png`.
 
 The placed top of run r13 is in `runs/gsu_top_placed.png`.
 
@@ -70,7 +74,9 @@ typical-only views and is an estimate.
 | Insertion delay at partition flops | 600 ps | 743.4 ps at SS, 466.1 ps at FF in flat timing; clk_vault 946.1 ps at SS against 700 ps | r14 | a4a34da |
 | Skew, crossing skew | 100 ps, 80 ps | clk_core 527.8 ps (divider clear registers, D9), clk_vault 18 ps, clk_link 27 ps; crossings 132 to 276 ps at SS, 92 to 123 ps at FF | r14 | a4a34da |
 | Partition IR drop, power | 3% per rail | sign-off ir passes, 8.0 mW | sign-off r08 | 71b5813 |
-| Top IR drop | 3% per rail | 4.23 % VDD, 4.16 % VSS at the index buffer's register file (sign-off bar 2.2 %, the top's share) | sign-off r13 | 7ea9f95 |
+| Top IR drop | 3% per rail | 4.21 % VDD, 4.14 % VSS at the index buffer's register file (sign-off bar 2.2 %, the top's share) | sign-off r15 | 9796c0c |
+| Shift-mode slack, top | 0 | setup -151.4 ps at SS (`div_clear`); hold -450.8 ps at SS, 1,727 endpoints, and output hold -201.0 ps on 516 link ports (scan_clk at the link tree about 360 ps early, D20) | sign-off r15 | 9796c0c |
+| Shift-mode hold at global route, top | 0 | -172.3 ps, 2,058 endpoints, with `scan_clk` padded at the link mux (r14: -504.9 ps, 2,553), own probe on placement parasitics | r16 | 27da196 |
 
 ## Use
 
@@ -106,7 +112,7 @@ when the content of its inputs changes.
 | `constraints/` | SDC of each level in `func` and `shift` mode |
 | `flow/` | Stage scripts and per-level settings |
 | `signoff/` | Locked limits, sign-off configurations, open items (`pending`) |
-| `scripts/` | Own checks: floorplan, netlist simulations |
+| `scripts/` | Own checks: floorplan, netlist simulations; the partition's timing views for both modes (`merge_views.py`) |
 | `doc/` | Specification, interface, chapters by unit, flow, verification, review, integration |
 | `runs/` | Run records and the layout picture |
 
@@ -128,9 +134,16 @@ The main ones are listed below. `signoff/pending` holds every row.
   the detailed route after it broke.
 - Insertion delay at the partition registers is 743.4 ps at SS against
   600 ps, and clk_core skew 527.8 ps, in flat timing (r14).
-- 426 pins miss the slew limit at SS in the top (r14), 290 of them on the
+- 426 pins miss the slew limit at SS in the top (r15), 290 of them on the
   die-switch bus, whose stretches the global router still moves off M6 in
-  part (design review D18); the top's IR drop is 4.2 % against 2.2 % (r13).
+  part (design review D18); the top's IR drop is 4.2 % against 2.2 % (r15);
+  port registers stand up to 136 ps from their clock's mean against 50 ps.
+- In shift mode the top misses hold by 451 ps at SS (r15): `scan_clk`
+  reaches the link tree about 360 ps before the core tree. The tree stage
+  now pads the link mux's scan input (r16, global route only: -172 ps left,
+  from the core tree's spread); no routed top has the pad yet, since its
+  detailed route ran out of memory beside the sign-off run. An ECO on the
+  routed top (r14e) broke in the router as the hold ECO of r12 did.
 - The partition is over its 58% utilization target (65.3%), mainly through
   hold cells on every input and on scan links between gated branches.
 - The partition's sign-off run (r08) leaves setup -57.6 ps at SS and hold
