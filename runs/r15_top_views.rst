@@ -7,8 +7,8 @@ Run r15: sign-off of the r14 top on partition views for both modes
 =====================================================================
 
 Run r15 is a whole recorded sign-off run of the top's r14 layout (flow of
-commit a4a34da, unchanged) with the sign-off configuration of commit
-f91e6de: the partition is timed on views for both modes, and the top's
+commit a4a34da, unchanged) with the sign-off configuration and constraints
+of commit 9796c0c: the partition is timed on views for both modes, and the top's
 constraints cut, in each mode, the partition arcs of the other mode. The
 section 3 trial, run r14e, is an ECO on the routed r14 database that was
 stopped; run r16 (its own record) puts a pad for the same purpose into the
@@ -50,7 +50,7 @@ early run passed sdc, constrained and exceptions.
 
 The bound from ``clk_core`` to ``scan_clk`` was at first removed as well,
 read from the same early report by its line numbers, which named the other
-pair. The first whole run with it removed was stopped after 60 minutes,
+pair. The first whole run with it removed was stopped after 45 minutes,
 when its slack check read shift setup -237 ps at SS on 678 endpoints: the
 unscanned core reset registers, on ``clk_core`` ahead of the scan mux,
 into the partitions' ``core_rst`` and the top's scan flops, timed as one
