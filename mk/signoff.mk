@@ -32,20 +32,40 @@ ci-early: build/gsu_channel/7_global_place.odb build/gsu_channel/placed/abstract
 # ----------------------------------------------------------------------------
 # Every level is rebuilt to GDS, each sign-off run and own check is made, and
 # the target fails at the end if any of them failed, so one miss does not
-# hide the others.
-SIGNOFF_JOBS := 8
+# hide the others. Each level's run is a target of its own, so that with
+# make -j2 the partition's run goes on beside the top's flow; the top's run
+# waits for the partition's, whose record its levels item reads. Jobs are
+# fixed a level: the partition's six beside the top's flow of eight threads.
+SIGNOFF_JOBS_gsu_channel := 6
+SIGNOFF_JOBS_gsu_top     := 8
+SIGNOFF_STATUS := build/signoff_status
 
-SIGNOFF_INPUTS := \
+CHANNEL_SIGNOFF_INPUTS := \
   build/gsu_channel/final.gds build/gsu_channel/abstract.lef \
   build/gsu_channel/abstract_slow.lib build/gsu_channel/abstract_fast.lib build/gsu_channel/abstract_typical.lib \
-  $(CHANNEL_SIGNOFF_VIEWS) build/gsu_top/final.gds
+  $(CHANNEL_SIGNOFF_VIEWS)
+SIGNOFF_INPUTS := $(CHANNEL_SIGNOFF_INPUTS) build/gsu_top/final.gds
 
-.PHONY: signoff signoff-runs handoff
+.PHONY: signoff signoff-gsu_channel signoff-gsu_top
 
-signoff: $(SIGNOFF_INPUTS)
+# A run's exit status is kept in a file, so that make goes on to the other
+# level and the own checks whatever the run's outcome
+signoff-gsu_channel: $(CHANNEL_SIGNOFF_INPUTS)
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rc=0 ; $(SIGNOFF) run signoff/gsu_channel.toml -j $(SIGNOFF_JOBS_gsu_channel) --record || rc=$$? ; \
+	  echo $$rc > $(SIGNOFF_STATUS)/gsu_channel.rc
+
+signoff-gsu_top: $(SIGNOFF_INPUTS) signoff-gsu_channel
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rc=0 ; $(SIGNOFF) run signoff/gsu_top.toml -j $(SIGNOFF_JOBS_gsu_top) --record || rc=$$? ; \
+	  echo $$rc > $(SIGNOFF_STATUS)/gsu_top.rc
+
+signoff: signoff-gsu_top
 	@status=0 ; \
 	for level in gsu_channel gsu_top ; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1 ; \
+	  rc=$$(cat $(SIGNOFF_STATUS)/$$level.rc 2>/dev/null || echo missing) ; \
+	  echo "signoff run of $$level: exit status $$rc" ; \
+	  [ "$$rc" = 0 ] || status=1 ; \
 	done ; \
 	$(MAKE) own-checks || status=1 ; \
 	$(MAKE) fourstate || status=1 ; \
