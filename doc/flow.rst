@@ -44,10 +44,11 @@ it and saves its own.
    10 global_route  ``10_global_route``  Global routing, repair on its parasitics,
                                          incremental reroute
    11 detail_route  ``11_detail_route``  Detailed routing, antenna check
-   11 eco           ``11_eco.odb``       Top only: hold repair on the extracted routed
-                                         layout, new cells placed with all others
-                                         locked, touched nets routed again; off in the
-                                         flow (``eco_hold_repair``), when it passes the
+   11 eco           ``11_eco.odb``       Hold repair on the extracted routed layout, new
+                                         cells placed with all others locked, every net
+                                         routed again from new guides; on in the
+                                         partition, off at the top
+                                         (``eco_hold_repair``), where it passes the
                                          routed database on
    12 finish        ``12_finish.odb``    Fillers, ``final.odb``, ``final.def``,
                                          ``final.v``, extraction to ``final.spef``,
@@ -594,25 +595,37 @@ and reports timing at both corners. ``flow/scripts/stream.py`` merges the DEF
 with the kit's cell layouts, and at the top with the partition's GDS, and
 fails on any cell without a layout other than the SRAM abstracts.
 
-The top has a stage between detailed routing and the finish, ``11_eco``
-(``flow/scripts/eco.tcl``), for hold repair on the extracted routed layout.
-It extracts the routed database, repairs hold with setup protected, places
-the new and resized cells with every other cell locked, clears the wires of
-the nets on those cells and routes again. It is off in the flow
-(``eco_hold_repair`` in the ECO section of the top's settings), and the
-stage then passes the routed database on unchanged. On the routed database
-of run r12 its repair brought hold at FF from -128.1 ps to -17.5 ps; the
-repair reported 53 buffers and 3 resized cells, while the stage found 1,164
-cells new or changed in master (the difference was not traced). The
-detailed route that followed
-worked on the whole die, not on the 2,273 nets it was given, and stopped
-after its first pass, 29 minutes in with 32 GB, on 7,879 connectivity
-breaks (``checkConnectivity``). A chain of 18 delay buffers put in by the
-same steps on the routed database of r14 broke the same way (trial r14e,
-run record r15): the incremental global route, started on a database read
-from disk, gave the router guides for all 78,495 nets (869,586 guides), and its first
-pass reported 684,255 violations at 20 % of the die. The stage stays off
-until a detailed route after an edit finishes clean.
+Both levels have a stage between detailed routing and the finish,
+``11_eco`` (``flow/scripts/eco.tcl``), for hold repair on the extracted
+routed layout. It extracts the routed database, repairs hold with setup
+protected, places the new and resized cells with every other cell locked,
+routes globally again and then routes every net in detail from the new
+guides. It is on in the partition and off at the top (``eco_hold_repair`` in
+the ECO section of each level's settings); where it is off, the stage passes
+the routed database on unchanged.
+
+The stage first cleared only the wires of the nets on new and resized cells.
+On the routed database of run r12 its repair brought hold at FF from
+-128.1 ps to -17.5 ps, and the detailed route that followed worked on the
+whole die and stopped after its first pass, 29 minutes in with 32 GB, on
+7,879 connectivity breaks. A chain of 18 delay buffers put in by the same
+steps on the routed database of r14 broke the same way (trial r14e, run
+record r15): the incremental global route, started on a database read from
+disk, has no routes of its own and gave the router guides for all 78,495
+nets (869,586 guides), and the router's first pass reported 684,255
+violations at 20 % of the die, the new routes against the old wires. The
+stage now clears the old wires of every net that the global router guided,
+so that the detailed route starts from the guides alone, as a full detailed
+route does. It saves the database ahead of its closing extraction, which
+drops the router's patches (run record r17, section 3).
+
+On the partition's routed database of run r17 (the layout of r08) the stage
+repaired hold at FF from -26.7 ps to -3.7 ps with 414 new or resized cells,
+setup from -57.6 ps to -56.3 ps, and the detailed route of all 31,717 nets
+ended with no violation in 40 minutes on four threads (the flow gives
+the stage eight). At the top the stage
+stays off until a trial of it there has finished: its detailed route is a
+full one, about an hour with eight threads and 26 GB.
 
 7.3 Views
 ---------
@@ -883,10 +896,11 @@ The items below are not met or not yet run. Each stands in signoff/pending.
   ``scan_clk`` at the link tree about 360 ps before the core tree. The pad
   of section 7.1 (run r16) leaves -172 ps at global route, from the core
   tree's spread, and no routed top has it yet.
-* The hold ECO after detailed routing (section 7.2) is off: its detailed
-  route on r12's database worked on the whole die and stopped on
-  connectivity breaks, and a delay chain by the same steps on r14's broke
-  the same way.
+* The hold ECO after detailed routing (section 7.2) is off at the top. It
+  broke there twice while it cleared only the changed nets' wires; with
+  every guided net's wires cleared it routed the partition clean (trial
+  r17f), but it has not been tried at the top, where its detailed route is
+  a full one of about an hour and 26 GB.
 * The die-switch stage-1 column is clocked late, so its ``dsw_in`` inputs
   miss hold before repair (-200.0 ps at FF, run r13).
 * Insertion delay at the partition registers is 743.4 ps at SS against

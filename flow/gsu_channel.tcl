@@ -147,6 +147,19 @@ set route_adjustments {
 set droute_end_iteration  8
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Hold repair on the routed layout's extracted parasitics (eco.tcl), followed
+# by a detailed route of every net from the new guides. On the routed layout
+# of r08 (rebuilt as r17) it took hold at FF from -26.7 ps to -3.7 ps with
+# setup kept, the route ended with no violation, and sign-off's functional
+# hold, routing and drc passed (trial r17f)
+set eco_hold_repair           1
+set eco_hold_margin_ps        5
+set eco_hold_buffer_percent   10
+set eco_droute_end_iteration  8
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 # Both flavours, since the rows hold RVT and LVT cells

@@ -7,11 +7,12 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
 # Threads are fixed for each level, so that a run repeats exactly: the
-# partition takes four in every stage but detailed routing, the top eight.
+# partition takes four in every stage but detailed routing and the ECO, whose
+# detailed route is a full one, the top eight.
 FLOW_THREADS  := 4
 ROUTE_THREADS := 8
 gsu_top_THREADS := 8
-level_threads = $(if $(filter 11_detail_route,$(2)),$(ROUTE_THREADS),$(or $($(1)_THREADS),$(FLOW_THREADS)))
+level_threads = $(if $(filter 11_detail_route 11_eco,$(2)),$(ROUTE_THREADS),$(or $($(1)_THREADS),$(FLOW_THREADS)))
 OPENROAD      = openroad -threads $(call level_threads,$(1),$(2)) -no_init -no_splash -exit
 YOSYS        := yosys -q
 PYTHON_FLOW  := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -107,8 +108,10 @@ upstream_10_global_route := 9_cts.odb
 upstream_11_detail_route := 10_global_route.odb
 upstream_11_eco          := 11_detail_route.odb
 upstream_12_finish       := 11_detail_route.odb
-# A level may take a stage that the other skips: the top's hold ECO on the
-# routed database stands between detailed routing and the finish.
+# Both levels take the hold ECO on the routed database between detailed
+# routing and the finish; a level whose settings turn it off passes the
+# routed database on.
+gsu_channel_upstream_12_finish := 11_eco.odb
 gsu_top_upstream_12_finish := 11_eco.odb
 stage_upstream = $(or $($(1)_upstream_$(2)),$(upstream_$(2)))
 

@@ -61,6 +61,9 @@ asterisk means the working tree shortly after that commit.
    r14e gsu_top     a4a34da* ECO, stopped    -289.8   -207,466   -35.4    n/a      n/a    delay chain; 684,255 router violations
    r15  gsu_top     9796c0c  sign-off        -289.8   -207,466   -35.4    0        0      r14 layout, both-mode views
    r16  gsu_top     27da196  global route    -345.6   -255,008   -49.6    0        n/a    scan_clk padded; DRT killed
+   r17  gsu_channel 83a2151  final, sign-off -57.6    -1,983     -26.7    0        0      clean checkout; = r08
+   r17e gsu_channel 83a2151* ECO, trial      -56.3    -1,953     -3.7     n/a      0      saved after extraction
+   r17f gsu_channel 83a2151* ECO, parts      -56.3    -1,953     -3.7     n/a      0      414 cells; routing, drc pass
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -109,4 +112,7 @@ The records are listed below.
                              delay chain by ECO on the routed top stopped
    r16_top_scan_clock.rst    scan_clk padded at the link clock mux in the tree
                              stage; shift-mode hold at global route
+   r17_clean_signoff.rst     ``make -j2 signoff`` from a clean checkout; the
+                             hold ECO on the routed partition, every guided
+                             net routed again
    ========================= =====================================================

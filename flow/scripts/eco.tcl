@@ -49,9 +49,15 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Setup is protected: a hold buffer that would break a setup check is not
-# inserted, so endpoints with no setup slack to give stay as misses.
+# Slew and capacitance first, where the level asks for it, on the extracted
+# wires: the routed partition of r08 left 16 pins over the slew limit at SS
+# that the estimates of the earlier stages had passed. Hold then, with setup
+# protected: a hold buffer that would break a setup check is not inserted,
+# so endpoints with no setup slack to give stay as misses.
 global_route -start_incremental
+if {[info exists eco_repair_design] && $eco_repair_design} {
+  repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $max_utilization_percent \
   -max_buffer_percent $eco_hold_buffer_percent
@@ -93,10 +99,39 @@ foreach net [dict values $nets] {
 }
 puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental
+
+# Global routing started on a database read from disk has no routes of its
+# own, so the incremental pass guides every net, and the detailed router
+# then routes each guided net again. Left in place, the old wires of those
+# nets stand as shorts against the new ones (trial r14e: 684,255 violations
+# in the first pass). The wires of every guided net are therefore cleared,
+# so that the router starts from the guides alone.
+set guided 0
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    continue
+  }
+  incr guided
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco: $guided nets guided, the old wires of $cleared of them cleared"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $results/reports/11_eco.drc.rpt -verbose 1 \
   -droute_end_iter $eco_droute_end_iteration
+
+# The database is saved ahead of extraction, which drops the router's
+# patches: saved after it, the first trial's layout failed sign-off's
+# routing rules on 15,404 M2 minimum-area shapes that the router had mended
+save_stage
 
 # Timing after the round
 eco_extract 11_eco.after
@@ -106,5 +141,3 @@ puts $file [join $summary "\n"]
 puts $file "[llength $touched] new or resized cells, [dict size $nets] nets routed again"
 close $file
 file delete $results/11_eco.before.spef $results/11_eco.after.spef
-
-save_stage

@@ -93,7 +93,7 @@ Debian.
 | `make place-channel`, `make place-top` | Synthesis, scan swap, floorplan, pins, macros, grid and placement of each level |
 | `make route-channel`, `make gds-channel`, `make abstract-channel` | The partition through clock tree, routing, fill and extraction, its GDS and its LEF and Liberty views (one corner a session) |
 | `make route-top`, `make gds-top` | The same for the top, on the partition's views (`BLOCK_VIEWS_FROM=early` takes the partition's global-route views) |
-| `make signoff` | Every level from RTL to GDS, `signoff run` of both levels, the own checks, the netlist simulations and the hand-off views; it fails at the end if any part failed |
+| `make -j2 signoff` | Every level from RTL to GDS, `signoff run` of both levels (`signoff-gsu_channel`, `signoff-gsu_top`; with `-j2` the partition's run goes on beside the top's flow), the own checks, the netlist simulations and the hand-off views; it fails at the end if any part failed |
 | `make handoff` | GDS, LEF, Liberty of three corners, netlist, SPEF and SDC of each level in `build/handoff` |
 | `make own-checks` | Own final checks: utilization by the specification's definition, SLVT share, channels, flat timing of the hierarchy at SS and FF with insertion delay, skew and crossing skew |
 | `make fourstate`, `make fourstate-synth`, `make scan-flush` | Own netlist checks on the final (or synthesized) netlists: four-state reset and divider phase, scan flush |
@@ -129,9 +129,13 @@ The main ones are listed below. `signoff/pending` holds every row.
 - The trunk balances the top's and the partitions' registers at SS only.
   In r12 the partition registers stood at 626 ps at SS and 349 ps at FF and
   the top's at about 632 and 466 ps, so partition outputs into top
-  registers missed hold at FF by up to 128 ps. A hold ECO on the routed database is written
-  (`flow/scripts/eco.tcl`) but off: on r12 its repair reached -17.5 ps, and
-  the detailed route after it broke.
+  registers missed hold at FF by up to 128 ps. The hold ECO on the routed
+  database (`flow/scripts/eco.tcl`) is off at the top: its detailed route
+  broke there on r12 and r14, while it cleared only the changed nets'
+  wires. Clearing every guided net's wires, it routed the partition clean
+  and met the partition's functional hold in sign-off (trial r17f, run
+  record r17); it is on in the partition from then on, and untried at the
+  top.
 - Insertion delay at the partition registers is 743.4 ps at SS against
   600 ps, and clk_core skew 527.8 ps, in flat timing (r14).
 - 426 pins miss the slew limit at SS in the top (r15), 290 of them on the
@@ -142,8 +146,9 @@ The main ones are listed below. `signoff/pending` holds every row.
   reaches the link tree about 360 ps before the core tree. The tree stage
   now pads the link mux's scan input (r16, global route only: -172 ps left,
   from the core tree's spread); no routed top has the pad yet, since its
-  detailed route ran out of memory beside the sign-off run. An ECO on the
-  routed top (r14e) broke in the router as the hold ECO of r12 did.
+  detailed route ran out of memory beside the sign-off run; run r17
+  routes it. An ECO on the routed top (r14e) broke in the router as the
+  hold ECO of r12 did.
 - The partition is over its 58% utilization target (65.3%), mainly through
   hold cells on every input and on scan links between gated branches.
 - The partition's sign-off run (r08) leaves setup -57.6 ps at SS and hold
