@@ -619,11 +619,16 @@ so that the detailed route starts from the guides alone, as a full detailed
 route does. It saves the database ahead of its closing extraction, which
 drops the router's patches (run record r17, section 3).
 
-On the partition's routed database of run r17 (the layout of r08) the stage
-repaired hold at FF from -26.7 ps to -3.7 ps with 414 new or resized cells,
-setup from -57.6 ps to -56.3 ps, and the detailed route of all 31,717 nets
-ended with no violation in 40 minutes on four threads (the flow gives
-the stage eight). At the top the stage
+Where the level's settings ask for it (``eco_repair_design``, on in the
+partition), the stage repairs slew and capacitance on the extracted wires
+ahead of the hold repair. On the partition's routed database of run r17
+(the layout of r08) the stage with both repairs changed 422 cells, and the
+detailed route of all 31,724 nets ended with no violation in 40 minutes on
+four threads (the flow gives the stage eight). Sign-off's parts then read
+setup -31.6 ps at SS against -57.6 ps, functional hold and the slew limit
+met, and routing, drc and lvs passing (trial r17g; with the hold repair
+alone, trial r17f, setup stayed at -56.3 ps and 21 pins missed the slew
+limit). At the top the stage
 stays off until a trial of it there has finished: its detailed route is a
 full one, about an hour with eight threads and 26 GB.
 
@@ -898,9 +903,9 @@ The items below are not met or not yet run. Each stands in signoff/pending.
   tree's spread, and no routed top has it yet.
 * The hold ECO after detailed routing (section 7.2) is off at the top. It
   broke there twice while it cleared only the changed nets' wires; with
-  every guided net's wires cleared it routed the partition clean (trial
-  r17f), but it has not been tried at the top, where its detailed route is
-  a full one of about an hour and 26 GB.
+  every guided net's wires cleared it routed the partition clean (trials
+  r17f and r17g), but it has not been tried at the top, where its detailed
+  route is a full one of about an hour and 26 GB.
 * The die-switch stage-1 column is clocked late, so its ``dsw_in`` inputs
   miss hold before repair (-200.0 ps at FF, run r13).
 * Insertion delay at the partition registers is 743.4 ps at SS against

@@ -149,12 +149,15 @@ set droute_end_iteration  8
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-# Hold repair on the routed layout's extracted parasitics (eco.tcl), followed
-# by a detailed route of every net from the new guides. On the routed layout
-# of r08 (rebuilt as r17) it took hold at FF from -26.7 ps to -3.7 ps with
-# setup kept, the route ended with no violation, and sign-off's functional
-# hold, routing and drc passed (trial r17f)
+# Slew and hold repair on the routed layout's extracted parasitics (eco.tcl),
+# followed by a detailed route of every net from the new guides. On the
+# routed layout of r08 (rebuilt as r17) it took sign-off's setup at SS from
+# -57.6 to -31.6 ps, met functional hold at every corner and the slew limit,
+# and the route ended with no violation; routing, drc and lvs passed (trial
+# r17g). Without the slew repair, hold was met but setup stayed at -56.3 ps
+# and 21 pins missed the slew limit (trial r17f).
 set eco_hold_repair           1
+set eco_repair_design         1
 set eco_hold_margin_ps        5
 set eco_hold_buffer_percent   10
 set eco_droute_end_iteration  8

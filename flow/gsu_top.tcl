@@ -315,10 +315,12 @@ set droute_end_iteration  6
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-# Hold repair on the routed layout's extracted parasitics (eco.tcl). Off in
-# the flow until a routed top has been signed off with it: a full detailed
-# route follows the repair, and its trials are recorded as runs of their own.
+# Hold repair on the routed layout's extracted parasitics (eco.tcl). Off at
+# the top until a trial there has finished: the partition's ECO routed clean
+# (trials r17f and r17g), but here the detailed route that follows is a full
+# one of about an hour and 26 GB.
 set eco_hold_repair           0
+set eco_repair_design         0
 set eco_hold_margin_ps        5
 set eco_hold_buffer_percent   10
 set eco_droute_end_iteration  6

@@ -64,6 +64,7 @@ asterisk means the working tree shortly after that commit.
    r17  gsu_channel 83a2151  final, sign-off -57.6    -1,983     -26.7    0        0      clean checkout; = r08
    r17e gsu_channel 83a2151* ECO, trial      -56.3    -1,953     -3.7     n/a      0      saved after extraction
    r17f gsu_channel 83a2151* ECO, parts      -56.3    -1,953     -3.7     n/a      0      414 cells; routing, drc pass
+   r17g gsu_channel 83a2151* ECO, parts      -21.8    -365       -2.6     n/a      0      slew repair too; slew met
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records

@@ -96,8 +96,8 @@ the path needs a shorter logic cone, not another clock-gate placement.
 The top's detailed route began at 2 hours 23 minutes into the run; it was
 still running when this version of the record was written.
 
-3 Trials r17e and r17f: the hold ECO on the routed partition
-============================================================
+3 Trials r17e to r17g: the ECO on the routed partition
+======================================================
 
 The ECO stage (``flow/scripts/eco.tcl``) had been tried only at the top,
 where its detailed route broke twice (runs r12e and r14e). Both trials here
@@ -134,23 +134,38 @@ slack,electrical,routing,drc,lvs,placement``):
 
 .. table::
 
-   ================================ ===================== =====================
-   Sign-off item                    r17 (r08 layout)      r17f (ECO)
-   ================================ ===================== =====================
-   setup/func/SS                    -57.6 ps, 147 ends    -56.3 ps, 117 ends
-   hold/func/SS, TT, FF             -5.9, -18.0, -26.7 ps met at all three
-   hold/shift/SS                    -55.9 ps, 29 ends     -44.4 ps, 15 ends
-   hold/shift/FF                    -39.1 ps, 198 ends    -39.9 ps, 54 ends
-   setup/shift/SS (div_clear, D9)   -2.608 ns             -2.601 ns
-   slew/func/SS                     16 pins over          21 pins over
-   routing, drc, lvs, placement     pass                  pass
-   ================================ ===================== =====================
+   ================================ ================= ================= =================
+   Sign-off item                    r17 (r08 layout)  r17f (hold)       r17g (slew, hold)
+   ================================ ================= ================= =================
+   setup/func/SS                    -57.6 ps, 147     -56.3 ps, 117     -31.6 ps, 126
+                                    ends              ends              ends
+   hold/func/SS, TT, FF             -5.9, -18.0,      met at all three  met at all three
+                                    -26.7 ps
+   hold/shift/SS                    -55.9 ps, 29 ends -44.4 ps, 15 ends -53.0 ps, 10 ends
+   hold/shift/FF                    -39.1 ps, 198     -39.9 ps, 54 ends -41.5 ps, 51 ends
+                                    ends
+   setup/shift/SS (div_clear, D9)   -2.608 ns         -2.601 ns         -2.608 ns
+   slew/func/SS and shift/SS        16 pins over      21 pins over      pass
+   port_buffers (clk_core, D9)      1 port            1 port            1 port
+   routing, drc, lvs, placement     pass              pass              pass
+   ================================ ================= ================= =================
 
-The stage is on in the partition's settings from this record on; the
-partition and with it the top are rebuilt by the next run. The slew pins
-are not repaired by the stage as tried here, and the shift-mode hold on
-the ``scan_in`` ports is left, since the stage repairs in the functional
-mode only.
+Trial r17g adds ``repair_design`` on the extracted wires ahead of the hold
+repair (``eco_repair_design``). It found 3 slew misses on those wires,
+inserted 2 buffers and resized 1 cell; with the hold repair the stage
+changed 422 cells and routed all 31,724 nets again with no violation left
+(39 minutes of detailed route on four threads). The flow's extracted report
+then read setup -21.8 ps (TNS -365.3 ps) and hold -2.6 ps; sign-off's
+parts read setup -31.6 ps at SS on 126 endpoints, now from the
+``cfg_bank_shift[4]`` port into ``bank_select[4]_reg``, functional hold and
+slew met, and routing, drc, lvs and placement passing. The old worst path,
+the vault reset synchronizer into ``vault_wr_data``, no longer leads.
+
+The stage is on in the partition's settings from this record on, with
+``repair_design`` (r17g); the partition and with it the top are rebuilt by
+the next run, whose thread count for the stage (eight) differs from the
+trials' four. The shift-mode hold on the ``scan_in`` ports is left, since
+the stage repairs in the functional mode only.
 
 4 Not done
 ==========

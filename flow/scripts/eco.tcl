@@ -1,12 +1,14 @@
 # ============================================================================
-# eco.tcl : hold repair on the routed database, on extracted parasitics
+# eco.tcl : slew and hold repair on the routed database, on extracted
+#           parasitics
 # ============================================================================
 # The flow repairs hold at the tree and at global routing on estimated
 # parasitics. On the extracted layout of run r12 the top still missed hold by
 # 128 ps at FF on 470 endpoints, most of them partition outputs into the
 # top's registers with setup slack to spare. This stage extracts the routed
-# layout, repairs hold on it, places the new cells with every other cell
-# locked, and routes again only the nets that the repair touched.
+# layout, repairs slew (where the level asks for it) and hold on it, places
+# the new cells with every other cell locked, routes globally again and then
+# routes every guided net in detail.
 
 source [file dirname [info script]]/common.tcl
 
@@ -55,7 +57,7 @@ foreach inst [$block getInsts] {
 # protected: a hold buffer that would break a setup check is not inserted,
 # so endpoints with no setup slack to give stay as misses.
 global_route -start_incremental
-if {[info exists eco_repair_design] && $eco_repair_design} {
+if {$eco_repair_design} {
   repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
 }
 unset_dont_use $hold_cells

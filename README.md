@@ -132,10 +132,11 @@ The main ones are listed below. `signoff/pending` holds every row.
   registers missed hold at FF by up to 128 ps. The hold ECO on the routed
   database (`flow/scripts/eco.tcl`) is off at the top: its detailed route
   broke there on r12 and r14, while it cleared only the changed nets'
-  wires. Clearing every guided net's wires, it routed the partition clean
-  and met the partition's functional hold in sign-off (trial r17f, run
-  record r17); it is on in the partition from then on, and untried at the
-  top.
+  wires. Clearing every guided net's wires, and with a slew repair ahead
+  of the hold repair, it routed the partition clean, met the partition's
+  functional hold and slew limit in sign-off and took its setup from
+  -57.6 to -31.6 ps (trial r17g, run record r17); it is on in the
+  partition from then on, and untried at the top.
 - Insertion delay at the partition registers is 743.4 ps at SS against
   600 ps, and clk_core skew 527.8 ps, in flat timing (r14).
 - 426 pins miss the slew limit at SS in the top (r15), 290 of them on the
