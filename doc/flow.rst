@@ -795,6 +795,8 @@ files are not changed.
    becomes ``-through``                             bound on the vault resets would be dropped
    Shift mode only: B2 to Y disabled on the         Taken from the partition's shift file, which the top's file
    partition's two clock muxes                      cannot name
+   Shift mode only: the cut of the partition        The flat partition has no such arcs, and its instance is no
+   model's ``clk_core`` arcs is left out            library cell: the line stopped both shift sessions (run r17)
    ================================================ ============================================================
 
 A driver that has loads but no parasitics fails the annotation item, and

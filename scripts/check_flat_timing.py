@@ -20,6 +20,8 @@ KIT_VTS = ["RVT", "LVT"]
 SRAMS = ["fakeram_256x128", "fakeregfile_128x64", "fakeram7_64x256"]
 DIVIDED = ["clk_link", "clk_vault0", "clk_vault1", "clk_vault2", "clk_vault3"]
 SESSION_TIMEOUT = 3600
+# The shift constraints' cut of the partition model's clk_core arcs
+VIEW_ARC_CUT = "set_disable_timing -from clk_core -to $name [get_cells $partition]"
 
 # Limits in ps, the specification's
 CORE_INSERTION = 600.0
@@ -55,7 +57,11 @@ def flat_constraints(constraints, mode, out):
     kept = []
     dropped = 0
     for line in lines:
-        if "partition_cells" in line:
+        # The derates on the partition's model, and in shift mode the cut of
+        # the model's functional clk_core arcs: in the flat netlist the
+        # partition's scan flops take scan_clk through its clock muxes, and a
+        # partition instance is no library cell to cut arcs on
+        if "partition_cells" in line or VIEW_ARC_CUT in line:
             dropped += 1
             continue
         kept.append(line.replace("-to [get_pins u_channel*/vault_rst_n]", "-through [get_pins u_channel*/vault_rst_n]"))
