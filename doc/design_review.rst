@@ -157,6 +157,8 @@ the first RTL. Run names are those of the verification chapter, section 7.
         about 360 ps at SS before the core tree's               input until the link registers meet the core   at SS, 1,727 endpoints, 516
         average, so shift paths from link registers             tree's average in shift mode                   output ports); run r16 at
         into core registers, and the link outputs,              (balance_scan_clock). Open: the core tree's    global route (own timing: -505
-        miss hold                                               spread, which leaves misses the other way; no  to -172 ps)
-                                                                routed top has it yet
+        miss hold                                               spread of about 260 ps, which leaves misses    to -172 ps); run r17 routed
+                                                                in both directions                             (sign-off hold -186 ps at SS,
+                                                                                                               output hold met at SS; flat
+                                                                                                               -83 ps)
    ==== ============================================== ======== ============================================== ==============================

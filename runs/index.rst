@@ -62,6 +62,7 @@ asterisk means the working tree shortly after that commit.
    r15  gsu_top     9796c0c  sign-off        -289.8   -207,466   -35.4    0        0      r14 layout, both-mode views
    r16  gsu_top     27da196  global route    -345.6   -255,008   -49.6    0        n/a    scan_clk padded; DRT killed
    r17  gsu_channel 83a2151  final, sign-off -57.6    -1,983     -26.7    0        0      clean checkout; = r08
+   r17  gsu_top     83a2151  final, sign-off -301.7   -212,471   -37.8    0        0      r16 flow routed; parts
    r17e gsu_channel 83a2151* ECO, trial      -56.3    -1,953     -3.7     n/a      0      saved after extraction
    r17f gsu_channel 83a2151* ECO, parts      -56.3    -1,953     -3.7     n/a      0      414 cells; routing, drc pass
    r17g gsu_channel 83a2151* ECO, parts      -21.8    -365       -2.6     n/a      0      slew repair too; slew met

@@ -93,8 +93,109 @@ the launching register's, which makes their enables the worst endpoints,
 but the held-word registers behind them miss by up to 253 ps as well, so
 the path needs a shorter logic cone, not another clock-gate placement.
 
-The top's detailed route began at 2 hours 23 minutes into the run; it was
-still running when this version of the record was written.
+The detailed route took 63 minutes on eight threads with up to 26.2 GB and
+ended with no violation after its fifth pass (29,205 after the first). The
+ECO stage is off at the top and passed the routed database on; fill,
+extraction and the GDS took four minutes more, so the top's GDS stood 3
+hours 35 minutes into the run. The finish stage's extracted report read
+setup -301.7 ps (TNS -212,471 ps) at SS and hold -37.8 ps at FF (r14:
+-289.8 ps and -35.4 ps), 49 % utilization. The layout picture is
+``runs/gsu_top_r17_routed.png``.
+
+2.1 Own checks
+--------------
+
+``make own-checks``, ``make fourstate``, ``make scan-flush`` and the final
+pictures were run by hand in the clone once the top's GDS stood, beside the
+top's sign-off run, so that their figures came before it ended.
+``check_floorplan.py --stage final`` passed all 46 checks of the partition
+and all 86 of the top (utilization 49.4 % against 52 %, channels 9.828 um
+against 12 um, SLVT 0 %), the partition's utilization (65.3 %) and the
+chain lengths reported as open. ``make fourstate`` passed: no unknown on a
+judged output from the end of the core reset on, and all five divided
+clocks rise first on ``clk_core`` edge 6 after reset and after scan shift.
+
+The flat timing of both netlists failed 19 of its 37 checks. Both shift
+sessions stopped on a line of the top's shift constraints, the cut of the
+partition model's ``clk_core`` arcs added in f91e6de, which names a
+partition instance that the flat netlist has as a hierarchy, not a library
+cell. The script now leaves that line out of its flat copy (commit
+119b00e), and its shift sessions on this run's netlists then read the
+figures in the last two rows below.
+
+.. table::
+
+   ========================================= ==================== ====================
+   Flat timing                               r17                  r14
+   ========================================= ==================== ====================
+   Setup WNS, function mode, SS / FF         -301.7 / +163.1 ps   -289.8 / +166.6 ps
+   Hold WNS, function mode, SS / FF          -120.8 / -105.1 ps   -118.9 / -94.4 ps
+   clk_core insertion at partition           728.0 / 447.0 ps     743.4 / 466.1 ps
+   registers, SS / FF (600 ps)
+   clk_vault insertion, SS / FF (700 ps)     938.5 / 520.5 ps     946.1 / 532.5 ps
+   clk_core skew, SS / FF (100 ps)           537.1 / 354.7 ps     527.8 / 344.1 ps
+   Crossing skew, SS / FF (80 ps)            132.1 to 275.9 /     132 to 276 /
+                                             98.3 to 122.7 ps     92 to 123 ps
+   Setup WNS, shift mode, SS / FF            -235.2 / +315.1 ps   -258.4 ps / n/a
+   Hold WNS, shift mode, SS / FF             -82.9 / -74.9 ps     -241.8 / -191.9 ps
+   ========================================= ==================== ====================
+
+The ``scan_clk`` pad at the link clock mux (design review D20) took
+shift-mode hold in flat timing from -241.8 to -82.9 ps at SS and from
+-191.9 to -74.9 ps at FF. The domains' own skew passes: clk_link 26.3 ps,
+each clk_vaultN 18.1 ps at SS.
+
+``make scan-flush`` passed on the final netlists: all 8 partition chains
+(699 to 1,221 flops) and all 40 top chains (699 to 1,951 flops), each with
+its expected length and inversion.
+
+2.2 Sign-off
+------------
+
+The top's whole sign-off run (``signoff run signoff/gsu_top.toml -j 8
+--record``) started 3 hours 35 minutes into the run, beside the own checks
+above. Its groups as they reported, against run r15 (the r14 layout, the
+same constraints and partition views):
+
+.. table::
+
+   ======================================= ========================= =========================
+   Sign-off item                           r17                       r15
+   ======================================= ========================= =========================
+   setup/func/SS                           -301.7 ps, 2,003 ends     -289.8 ps, 1,876 ends
+   output_setup/func/SS                    -140.7 ps (scan_out)      -150.9 ps
+   hold/func/SS, TT, FF (vault read data)  -229.9, -162.9, -128.3 ps -229.9, -162.9, -128.3 ps
+   setup/shift/SS (div_clear)              -90.1 ps, 2 ends          -151.4 ps, 4 ends
+   hold/shift/SS                           -186.4 ps, 1,542 ends     -450.8 ps, 1,727 ends
+   hold/shift/TT, FF                       -104.4, -119.6 ps         -363.6, -313.7 ps
+   output_hold/shift/SS, TT                met                       -201.0, -177.1 ps
+   output_hold/shift/FF                    -18.8 ps, 260 ports       -163.3 ps, 557 ports
+   slew/func/SS                            445 pins over             426 pins over
+   port_buffers                            2,924 ports               2,924 ports
+   ======================================= ========================= =========================
+
+Placement, macros, grid, lvs, drc, parasitics, corners, design, structure,
+bench, equiv, coverage, crossings, gatesim, mutants and rtl passed; size is
+open as before (own logic above the bar). The ``scan_clk`` pad took the
+worst shift-mode hold at SS from -450.8 to -186.4 ps and the link output
+ports' shift hold from -201.0 ps to met at SS and TT (-18.8 ps at FF, where
+the vault command ports behind the partitions now lead). The worst
+shift-mode hold path at SS now ends on a link response register
+(``u_link_egress.entry_data[1021]_reg`` to ``link_rsp_data[509]_reg``),
+while at FF it is still a link register into a core register
+(``link_beat_data[60]`` to ``entry_beat[60]``): the pad set the link
+registers at the core tree's mean in the tree stage's own measure, and the
+core tree's registers spread about 260 ps around it, so paths miss hold in
+both directions (design review D20). The slack figures at SS in
+function mode, the vault read-data hold (the partition view's hold
+requirement against the top's port budget, with no hold repair at the
+top's vault ports by design) and the slew misses, 290 of them on the
+die-switch bus in r15, are as before.
+
+Power passed as well. The groups that reported last in r15 (exceptions,
+clocks, constrained, sdc, ir and routing, after 2 hours 17 minutes to 2
+hours 40 minutes) had not reported when this record was last written; see
+section 4.
 
 3 Trials r17e to r17g: the ECO on the routed partition
 ======================================================
@@ -170,6 +271,15 @@ the stage repairs in the functional mode only.
 4 Not done
 ==========
 
-The top's detailed route, finish, GDS and whole sign-off run, the own
-checks, the netlist simulations and the hand-off views of this run had not
-finished when this version of the record was written.
+* The top's whole sign-off run had not ended when this record was last
+  written, six hours into the session, so its verdict, its figures in
+  ``runs/signoff.csv`` and the groups exceptions, clocks, constrained, sdc,
+  ir and routing of this layout are not recorded; r15's stand for them in
+  signoff/pending. ``make signoff`` therefore did not end either, and its
+  own checks, netlist simulations and hand-off views were run by hand
+  (section 2.1), not by the target; the hand-off views were not built.
+* The clone sat outside the project's usual place, so the lock check had
+  no lock to compare (N/A in both runs); CI compares it.
+* The ECO stage was not tried at the top.
+* The top's ``scan_clk`` pad leaves shift-mode hold misses both ways
+  (section 2.2); no shift-mode hold repair was tried.

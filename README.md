@@ -8,31 +8,35 @@ vault that owns it and returns gathered lines on a 512-bit response bus at
 32 GB/s. The partition `gsu_channel` serves one vault and is placed four
 times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 
-**The design is not signed off.** The partition `gsu_channel` is carried
-through clock tree, routing, extraction and GDS, and its sign-off run ends
-SIGNOFF OPEN (run r08, 22 checks passed, open items in `signoff/pending`).
-The top `gsu_top` is built on the routed partition's views with its own
-clock trunk and tree. Run r14 routed it with no router violation (no M6
-adjustment in global routing, `scan_mode` repaired), and run r15 is the
-whole recorded sign-off run of that layout, with the partition timed on
-views for both modes (design review D19): SIGNOFF OPEN (run record r15, 23
-checks passed; open: size, IR drop, slack, clocks, electrical, and levels,
-since the partition's own run is open). The layout checks (placement,
-macros, grid, routing, drc, lvs), the logic checks (structure, equiv, rtl,
-gatesim, crossings) and the constraint checks (sdc, constrained,
-exceptions) pass. Against r13's run, setup at SS improved from -464 to
--290 ps, shift-mode setup from -2.98 ns (a view without `scan_clk` arcs) to
--151 ps, and the slew misses from 976 to 426 pins. The flow at the head
-(run r16) also pads `scan_clk` at the link clock mux for shift-mode hold
-(design review D20); r16 reached global route only, so the built top and
-the recorded run are r14's layout.
+**The design is not signed off.** Run r17 rebuilt both levels from a
+clean checkout with `make -j2 signoff` (run record r17). The partition
+`gsu_channel` came out equal to run r08 and its sign-off run again ends
+SIGNOFF OPEN (21 checks passed; open: slack, clocks, electrical, sdc, each
+in `signoff/pending`). The top `gsu_top`, built on the routed partition's
+views with its own clock trunk and tree and the `scan_clk` pad at the link
+clock mux (design review D20), routed with no router violation; its whole
+sign-off run had not ended six hours into the session, and its parts so far
+read setup -302 ps at SS (index-buffer clock-gate enables behind the
+steer crossbar; after the tree, 1,207 of the 1,445 missing endpoints lay
+in the cone of one register), hold
+-230 ps at SS on the vault read-data ports (partition views against the
+top's port budget; flat timing reads -121 ps), shift-mode hold -186 ps at
+SS against -451 ps in run r15, and 445 slew pins; placement, macros, grid,
+lvs, drc, the logic checks, bench, coverage and mutants pass. The last
+whole sign-off run of the top is still run r15, on the r14 layout:
+SIGNOFF OPEN (run record r15, 23 checks passed; open: size, IR drop,
+slack, clocks, electrical, and levels, since the partition's own run is
+open). A hold and slew ECO on the routed partition now routes clean and
+meets the partition's functional hold and slew limit in sign-off (trial
+r17g); it is on in the partition's flow from then on, so the next run
+rebuilds both levels.
 The RTL is frozen at commit d59f651: later RTL changes need a reason from a
 report, a review or a failing test. Every open item stands in
 `signoff/pending`, and `runs/index.rst` lists every run.
 
-![Routed top, run r14 (flow/scripts/picture.py)](runs/gsu_top_r14_routed.png)
+![Routed top, run r17 (flow/scripts/picture.py)](runs/gsu_top_r17_routed.png)
 
-The routed top of run r14 above is the layout of the recorded sign-off run r15. The routed top of run r13 is in `runs/gsu_top_routed.png`.
+The routed top of run r17 is above. The routed top of run r14, the layout of the recorded sign-off run r15, is in `runs/gsu_top_r14_routed.png`, and that of run r13 in `runs/gsu_top_routed.png`.
 
 The placed top of run r13 is in `runs/gsu_top_placed.png`.
 
@@ -57,10 +61,10 @@ typical-only views and is an estimate.
 | Partition instances | about 21,000 | 21,105 after scan (depth 26) | r02b | 3a96ec9 |
 | Top own instances | about 16,000 (limit 32,000) | 54,104 | r03b | 5d4c973 |
 | Setup slack, partition | 0 | -57.6 ps at SS in sign-off, extracted (clk_core to clk_vault crossing with hold cells) | r08 | 05a3437 |
-| Hold slack, partition | 0 | -26.7 ps at FF in sign-off (gearbox stage links) | r08 | 05a3437 |
+| Hold slack, partition | 0 | -26.7 ps at FF in sign-off (gearbox stage links), the same rebuilt in r17; met at every corner with the routed-database ECO, setup then -31.6 ps (trial r17g) | r08, r17g | 05a3437, 83a2151 |
 | Router violations, partition | 0 | 0; sign-off DRC, LVS and routing pass | r08 | 05a3437 |
-| clk_core setup slack, top | 0 | -151.5 ps placed, -333.8 ps after the tree, -289.8 ps extracted after routing, the same in sign-off (clock gate enables of the index buffer); hold -35.4 ps at FF in the flow's report, -229.9 ps at SS in sign-off (vault read-data ports) | r14 | a4a34da |
-| Router violations, top | 0 | 0; sign-off drc, lvs, routing, placement and macros pass | r14 | a4a34da |
+| clk_core setup slack, top | 0 | -333.8 ps after the tree, -301.7 ps extracted after routing, the same in sign-off (clock-gate enables of the index buffer behind the steer crossbar); hold -37.8 ps at FF in the flow's report, -229.9 ps at SS in sign-off (vault read-data ports), -120.8 ps in flat timing | r17 | 83a2151 |
+| Router violations, top | 0 | 0; sign-off drc, lvs, placement and macros pass (routing: r14) | r17 | 83a2151 |
 | Partition utilization | 58% | 65.3% final (`check_floorplan.py --stage final`) | r08 | 05a3437 |
 | Top utilization | 52% | 49.4% final (`check_floorplan.py --stage final`) | r14 | a4a34da |
 | Outline | about 3:1 | 614.1 x 195.2 um, 3.15:1 | r03b | 5d4c973 |
@@ -68,14 +72,14 @@ typical-only views and is an estimate.
 | Routing layers | M5 partition, M7 top | M5, M7 (settings and pins) | check_floorplan | 3a96ec9 |
 | SLVT share | 25% at most | 0% (not loaded) | r05, r06 | 05fa664 |
 | Scan chains | 8 a level, 1,000 flops at most | 8, longest 1,221 (partition), 1,951 (top) | r08, r06a | 05a3437 |
-| Scan flush, final netlist | every chain | passes: partition 8 chains, top 40 chains (699 to 1,951 flops) | `make scan-flush` | r13 |
-| Divider phase after reset and shift | one fixed phase | edge 6 for all five, final netlists | `make fourstate` | r13 |
-| Control outputs after reset | known | known from the end of the core reset, final netlists | `make fourstate` | r13 |
-| Insertion delay at partition flops | 600 ps | 743.4 ps at SS, 466.1 ps at FF in flat timing; clk_vault 946.1 ps at SS against 700 ps | r14 | a4a34da |
-| Skew, crossing skew | 100 ps, 80 ps | clk_core 527.8 ps (divider clear registers, D9), clk_vault 18 ps, clk_link 27 ps; crossings 132 to 276 ps at SS, 92 to 123 ps at FF | r14 | a4a34da |
+| Scan flush, final netlist | every chain | passes: partition 8 chains, top 40 chains (699 to 1,951 flops) | `make scan-flush`, r17 | 83a2151 |
+| Divider phase after reset and shift | one fixed phase | edge 6 for all five, final netlists | `make fourstate`, r17 | 83a2151 |
+| Control outputs after reset | known | known from the end of the core reset, final netlists | `make fourstate`, r17 | 83a2151 |
+| Insertion delay at partition flops | 600 ps | 728.0 ps at SS, 447.0 ps at FF in flat timing; clk_vault 938.5 ps at SS against 700 ps | r17 | 83a2151 |
+| Skew, crossing skew | 100 ps, 80 ps | clk_core 537.1 ps (divider clear registers, D9), clk_vault 18.1 ps, clk_link 26.3 ps; crossings 132.1 to 275.9 ps at SS, 98.3 to 122.7 ps at FF | r17 | 83a2151 |
 | Partition IR drop, power | 3% per rail | sign-off ir passes, 8.0 mW | sign-off r08 | 71b5813 |
 | Top IR drop | 3% per rail | 4.21 % VDD, 4.14 % VSS at the index buffer's register file (sign-off bar 2.2 %, the top's share) | sign-off r15 | 9796c0c |
-| Shift-mode slack, top | 0 | setup -151.4 ps at SS (`div_clear`); hold -450.8 ps at SS, 1,727 endpoints, and output hold -201.0 ps on 516 link ports (scan_clk at the link tree about 360 ps early, D20) | sign-off r15 | 9796c0c |
+| Shift-mode slack, top | 0 | setup -90.1 ps at SS (`div_clear`); hold -186.4 ps at SS, 1,542 endpoints (r15: -450.8 ps), output hold met at SS and -18.8 ps at FF; flat timing hold -82.9 ps at SS (D20) | sign-off r17 | 83a2151 |
 | Shift-mode hold at global route, top | 0 | -172.3 ps, 2,058 endpoints, with `scan_clk` padded at the link mux (r14: -504.9 ps, 2,553), own probe on placement parasitics | r16 | 27da196 |
 
 ## Use
