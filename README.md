@@ -166,5 +166,8 @@ The main ones are listed below. `signoff/pending` holds every row.
 - The top's own logic is about three times its planned size and above the
   sign-off bar of 48,000 cells.
 - Eight chains a level cannot hold every scan flop within 1,000 flops.
-- `make signoff` has not been run from a clean checkout; its parts were run
-  one by one as the runs record.
+- `make -j2 signoff` from a clean checkout (run r17) built both levels to
+  GDS in 3 hours 35 minutes, with the partition's whole sign-off run beside
+  the top's flow, but the top's whole sign-off run takes about two hours
+  and forty minutes more and had not ended within the session; the own checks were run by
+  hand on its results, and the hand-off views were not built.
