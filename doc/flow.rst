@@ -639,7 +639,11 @@ The partition's abstract LEF and its timing models are written from the
 finished database and its SPEF, one corner in each OpenROAD session, since a
 session with several corners gives the fast model the slow clock-to-output
 delays. The constraints are read without ``set_driving_cell``, which would
-add the clock port's driver to every arc. CI has no routed partition, so it
+add the clock port's driver to every arc. They are each level's functional
+constraints (``VIEWS_SDC`` in ``mk/flow.mk``): for the top not its flow
+file, whose hold exceptions serve only its repair stages and which sources
+the functional file beside it, a file that the session's stripped copy
+could not find (``make handoff`` of run r17 stopped there). CI has no routed partition, so it
 checks the top against views written from the placed partition at the slow
 corner (``make build/gsu_channel/placed/abstract.lef``).
 

@@ -49,6 +49,11 @@ gsu_top_BLOCK_RTL    := $(gsu_channel_RTL)
 gsu_top_SDC          ?= constraints/gsu_top_flow.sdc
 gsu_top_SDC_SOURCES  := constraints/gsu_top_func.sdc
 gsu_top_SHIFT_SDC    ?= constraints/gsu_top_shift.sdc
+# Constraints of a level's timing views: the functional ones. The top's flow
+# file adds hold exceptions for its repair stages and sources the functional
+# file beside it, which a views session cannot find from its own copy.
+gsu_channel_VIEWS_SDC ?= $(gsu_channel_SDC)
+gsu_top_VIEWS_SDC    ?= constraints/gsu_top_func.sdc
 # Scripts that a stage of this level sources besides its own
 gsu_top_SCRIPTS_7_global_place := flow/scripts/dsw_repeaters.tcl
 gsu_top_SCRIPTS_8_detail_place := flow/scripts/dsw_repeaters.tcl
@@ -200,42 +205,42 @@ $$($(1)_OUT)/$(stage).odb: $$($(1)_OUT)/$(stage).key
 
 # Views of a hardened block, one corner a session
 $$($(1)_OUT)/abstract.key: flow-always $$($(1)_OUT)/12_finish.odb
-	$$(call write_key,flow/$(1).tcl,$$(section_abstract),$$($(1)_OUT)/12_finish.odb $$($(1)_OUT)/final.spef flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_SDC)),$$($(1)_SDC))
+	$$(call write_key,flow/$(1).tcl,$$(section_abstract),$$($(1)_OUT)/12_finish.odb $$($(1)_OUT)/final.spef flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_VIEWS_SDC)),$$($(1)_VIEWS_SDC))
 
 $$($(1)_OUT)/abstract.lef $$($(1)_OUT)/abstract_slow.lib &: $$($(1)_OUT)/abstract.key
-	$$(call run_openroad,$(1),abstract_slow,abstract,,slow)
+	$$(call run_openroad,$(1),abstract_slow,abstract,$$($(1)_VIEWS_SDC),slow)
 
 $$($(1)_OUT)/abstract_fast.lib: $$($(1)_OUT)/abstract.key
-	$$(call run_openroad,$(1),abstract_fast,abstract,,fast)
+	$$(call run_openroad,$(1),abstract_fast,abstract,$$($(1)_VIEWS_SDC),fast)
 
 $$($(1)_OUT)/abstract_typical.lib: $$($(1)_OUT)/abstract.key
-	$$(call run_openroad,$(1),abstract_typical,abstract,,typical)
+	$$(call run_openroad,$(1),abstract_typical,abstract,$$($(1)_VIEWS_SDC),typical)
 
 # Placed views for the early check of the level above, one corner a session
 $$($(1)_OUT)/placed.key_views: flow-always $$($(1)_OUT)/8_detail_place.odb
-	$$(call write_key,flow/$(1).tcl,$$(section_abstract),$$($(1)_OUT)/8_detail_place.odb flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_SDC)),$$($(1)_SDC))
+	$$(call write_key,flow/$(1).tcl,$$(section_abstract),$$($(1)_OUT)/8_detail_place.odb flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_VIEWS_SDC)),$$($(1)_VIEWS_SDC))
 
 $$($(1)_OUT)/placed/abstract.lef $$($(1)_OUT)/placed/abstract_slow.lib &: $$($(1)_OUT)/placed.key_views
-	$$(call run_openroad,$(1),abstract_placed,abstract,,slow,8_detail_place)
+	$$(call run_openroad,$(1),abstract_placed,abstract,$$($(1)_VIEWS_SDC),slow,8_detail_place)
 
 $$($(1)_OUT)/placed/abstract_fast.lib: $$($(1)_OUT)/placed.key_views
-	$$(call run_openroad,$(1),abstract_placed_fast,abstract,,fast,8_detail_place)
+	$$(call run_openroad,$(1),abstract_placed_fast,abstract,$$($(1)_VIEWS_SDC),fast,8_detail_place)
 
 $$($(1)_OUT)/placed/abstract_typical.lib: $$($(1)_OUT)/placed.key_views
-	$$(call run_openroad,$(1),abstract_placed_typical,abstract,,typical,8_detail_place)
+	$$(call run_openroad,$(1),abstract_placed_typical,abstract,$$($(1)_VIEWS_SDC),typical,8_detail_place)
 
 # Early views from the global-route database, with the built tree
 $$($(1)_OUT)/early.key_views: flow-always $$($(1)_OUT)/10_global_route.odb
-	$$(call write_key,flow/$(1).tcl,$$(section_abstract),$$($(1)_OUT)/10_global_route.odb flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_SDC)),$$($(1)_SDC))
+	$$(call write_key,flow/$(1).tcl,$$(section_abstract),$$($(1)_OUT)/10_global_route.odb flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_VIEWS_SDC)),$$($(1)_VIEWS_SDC))
 
 $$($(1)_OUT)/early/abstract.lef $$($(1)_OUT)/early/abstract_slow.lib &: $$($(1)_OUT)/early.key_views
-	$$(call run_openroad,$(1),abstract_early,abstract,,slow,10_global_route)
+	$$(call run_openroad,$(1),abstract_early,abstract,$$($(1)_VIEWS_SDC),slow,10_global_route)
 
 $$($(1)_OUT)/early/abstract_fast.lib: $$($(1)_OUT)/early.key_views
-	$$(call run_openroad,$(1),abstract_early_fast,abstract,,fast,10_global_route)
+	$$(call run_openroad,$(1),abstract_early_fast,abstract,$$($(1)_VIEWS_SDC),fast,10_global_route)
 
 $$($(1)_OUT)/early/abstract_typical.lib: $$($(1)_OUT)/early.key_views
-	$$(call run_openroad,$(1),abstract_early_typical,abstract,,typical,10_global_route)
+	$$(call run_openroad,$(1),abstract_early_typical,abstract,$$($(1)_VIEWS_SDC),typical,10_global_route)
 
 # GDS
 $$($(1)_OUT)/final.gds: $$($(1)_OUT)/12_finish.odb $(foreach b,$($(1)_BLOCKS),build/$(b)/final.gds)

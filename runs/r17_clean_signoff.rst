@@ -277,7 +277,14 @@ the stage repairs in the functional mode only.
   ir and routing of this layout are not recorded; r15's stand for them in
   signoff/pending. ``make signoff`` therefore did not end either, and its
   own checks, netlist simulations and hand-off views were run by hand
-  (section 2.1), not by the target; the hand-off views were not built.
+  (section 2.1), not by the target. ``make handoff``, run by hand too,
+  stopped at the top's views: ``abstract.tcl`` copies the constraints
+  without ``set_driving_cell`` into the views folder, and the top's flow
+  file sources the functional file beside it, which the copy could not
+  find. The views now take each level's functional constraints; with that
+  change the top's abstract LEF and slow view of this layout were written
+  by hand in 3 minutes, but the fast and typical views and the hand-off
+  folder were not built.
 * The clone sat outside the project's usual place, so the lock check had
   no lock to compare (N/A in both runs); CI compares it.
 * The ECO stage was not tried at the top.
