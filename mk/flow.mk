@@ -8,11 +8,13 @@ KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
 # Threads are fixed for each level, so that a run repeats exactly: the
 # partition takes four in every stage but detailed routing and the ECO, whose
-# detailed route is a full one, the top eight.
+# detailed route is a full one, eight there; the top eight, and twelve in
+# detailed routing, which runs after the partition's sign-off run has ended.
 FLOW_THREADS  := 4
 ROUTE_THREADS := 8
 gsu_top_THREADS := 8
-level_threads = $(if $(filter 11_detail_route 11_eco,$(2)),$(ROUTE_THREADS),$(or $($(1)_THREADS),$(FLOW_THREADS)))
+gsu_top_ROUTE_THREADS := 12
+level_threads = $(if $(filter 11_detail_route 11_eco,$(2)),$(or $($(1)_ROUTE_THREADS),$(ROUTE_THREADS)),$(or $($(1)_THREADS),$(FLOW_THREADS)))
 OPENROAD      = openroad -threads $(call level_threads,$(1),$(2)) -no_init -no_splash -exit
 YOSYS        := yosys -q
 PYTHON_FLOW  := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)

@@ -34,10 +34,12 @@ ci-early: build/gsu_channel/7_global_place.odb build/gsu_channel/placed/abstract
 # the target fails at the end if any of them failed, so one miss does not
 # hide the others. Each level's run is a target of its own, so that with
 # make -j2 the partition's run goes on beside the top's flow; the top's run
-# waits for the partition's, whose record its levels item reads. Jobs are
-# fixed a level: the partition's six beside the top's flow of eight threads.
+# waits for the partition's, whose record its levels item reads. The own
+# checks, the netlist simulations and the hand-off views are one target beside
+# the top's run. Jobs are fixed a level: the partition's six beside the top's
+# flow of eight threads, the top's ten beside the own checks.
 SIGNOFF_JOBS_gsu_channel := 6
-SIGNOFF_JOBS_gsu_top     := 8
+SIGNOFF_JOBS_gsu_top     := 10
 SIGNOFF_STATUS := build/signoff_status
 
 CHANNEL_SIGNOFF_INPUTS := \
@@ -46,7 +48,7 @@ CHANNEL_SIGNOFF_INPUTS := \
   $(CHANNEL_SIGNOFF_VIEWS)
 SIGNOFF_INPUTS := $(CHANNEL_SIGNOFF_INPUTS) build/gsu_top/final.gds
 
-.PHONY: signoff signoff-gsu_channel signoff-gsu_top
+.PHONY: signoff signoff-gsu_channel signoff-gsu_top signoff-own
 
 # A run's exit status is kept in a file, so that make goes on to the other
 # level and the own checks whatever the run's outcome
@@ -60,17 +62,22 @@ signoff-gsu_top: $(SIGNOFF_INPUTS) signoff-gsu_channel
 	@rc=0 ; $(SIGNOFF) run signoff/gsu_top.toml -j $(SIGNOFF_JOBS_gsu_top) --record || rc=$$? ; \
 	  echo $$rc > $(SIGNOFF_STATUS)/gsu_top.rc
 
-signoff: signoff-gsu_top
+signoff-own: $(SIGNOFF_INPUTS)
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rc=0 ; \
+	$(MAKE) own-checks || rc=1 ; \
+	$(MAKE) fourstate || rc=1 ; \
+	$(MAKE) scan-flush || rc=1 ; \
+	$(MAKE) handoff || rc=1 ; \
+	echo $$rc > $(SIGNOFF_STATUS)/own.rc
+
+signoff: signoff-gsu_top signoff-own
 	@status=0 ; \
-	for level in gsu_channel gsu_top ; do \
-	  rc=$$(cat $(SIGNOFF_STATUS)/$$level.rc 2>/dev/null || echo missing) ; \
-	  echo "signoff run of $$level: exit status $$rc" ; \
+	for part in gsu_channel gsu_top own ; do \
+	  rc=$$(cat $(SIGNOFF_STATUS)/$$part.rc 2>/dev/null || echo missing) ; \
+	  echo "signoff run or own checks $$part: exit status $$rc" ; \
 	  [ "$$rc" = 0 ] || status=1 ; \
 	done ; \
-	$(MAKE) own-checks || status=1 ; \
-	$(MAKE) fourstate || status=1 ; \
-	$(MAKE) scan-flush || status=1 ; \
-	$(MAKE) handoff || status=1 ; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
