@@ -298,7 +298,8 @@ reset_vault. The runs are listed below.
    config         Configuration beats between queued descriptors, including an
                   indexed gather followed by a new interleave, scatters and gathers
                   under different interleaves, clamped values
-   interleave64   Gathers at 64-byte interleave with a data check and a rate figure
+   interleave64   Gathers at 64-byte interleave with a data check and a rate figure,
+                  then a rate figure at 16-byte interleave
    busy           Busy times 1 to 8, 13 and 63 with bank shifts 3 and 7, on one bank,
                   two banks and unit stride, then 64 gathered elements and a scatter
                   of 40 on one bank of vault 0 at busy time 63, around a unit-stride
@@ -345,6 +346,7 @@ shows as wrong data, a hang or a lost rate.
    ================================================== ==========================
    Rate at 8-byte interleave (R1, R2)                 workload
    Rate and data at 64-byte interleave (R1)           interleave64
+   Rate at 16-byte interleave (R1)                    interleave64
    Lone element in a holding register (R3, C5)        strided, ordering
    Configuration behind queued descriptors (R4, C4)   config, ordering
    Four index returns in one cycle (R5, C7)           indexed, ordering
@@ -392,6 +394,10 @@ lines. With n lines in the window, first taken at cycle t0 and last at t1,
 the rate is ``64 * (n - 1) / ((t1 - t0) * period)`` bytes per ns, which is
 GB/s. The window of the workload run is lines 64 to 959 of a descriptor of
 1024 lines. The workload run fails when either figure is below 32 GB/s.
+The interleave64 run ends with a gather of 2,048 elements at a 16-byte
+interleave, whose window is lines 32 to 223; it fails when that figure is
+below 32 GB/s, since at a 16-byte interleave two consecutive lane groups
+still give each vault one element a cycle.
 
 The printed figures are listed below.
 
@@ -403,6 +409,7 @@ The printed figures are listed below.
    ``gather_gbps``   workload    32           8 bytes
    ``scatter_gbps``  workload    32           8 bytes
    ``gather64_gbps`` interleave  none         64 bytes, stated from this run
+   ``gather16_gbps`` interleave  32           16 bytes
    ================= =========== ============ ==============================
 
 9 Decisions where the specification is silent
@@ -497,7 +504,14 @@ The measured figures are listed below.
    ``gather_gbps``   32.00     32
    ``scatter_gbps``  32.00     32
    ``gather64_gbps`` 14.23     none
+   ``gather16_gbps`` 32.00     32
    ================= ========= ==========
+
+The 16-byte rate check was seen to fail. In a scratch copy of the steer
+crossbar with two group registers, each taking a new group only when empty at
+the start of the cycle, ``gather16_gbps`` read 21.30 GB/s (two groups every
+three cycles) and the interleave64 run failed; ``gather64_gbps`` fell from
+14.23 to 12.81 GB/s in that copy.
 
 The reset checks were seen to fail. On an earlier state of the RTL,
 reset_vault and reset_all stopped on a command beat at the fourth

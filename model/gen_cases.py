@@ -43,6 +43,7 @@ REQUEST_BEATS = 3
 FIGURE_GATHER = 1
 FIGURE_SCATTER = 2
 FIGURE_GATHER64 = 3
+FIGURE_GATHER16 = 4
 
 # Record sizes in bits
 REQUEST_BITS = 544
@@ -447,6 +448,14 @@ def run_interleave64(s):
                  figure_responses=window)
     s.scatter(region(19), 512, 8)
     s.gather(region(19), 512, 8)
+
+    # At a 16-byte interleave two consecutive lane groups have two lanes for
+    # each partition, and the rate is still one element per vault a cycle
+    s.configure(vault_shift=4)
+    count = 2048
+    lines = count * 8 // 64
+    window = set(range(32, lines - 32))
+    s.gather(region(40), count, 8, response_figure=FIGURE_GATHER16, figure_responses=window)
     s.end()
 
 

@@ -147,9 +147,9 @@ module gsu_tb_link (
   logic [5:0]   pending_bank_beats;
 
   // Figures, by number
-  longint       figure_first [4];
-  longint       figure_last [4];
-  int           figure_count [4];
+  longint       figure_first [5];
+  longint       figure_last [5];
+  int           figure_count [5];
 
   logic [63:0]  random_state;
   logic [63:0]  idle_state;
@@ -214,7 +214,7 @@ module gsu_tb_link (
     config_pending = 1'b0;
     pending_bank_shift = 5'd3;
     pending_bank_beats = 6'd2;
-    for (int f = 0; f < 4; f++) begin
+    for (int f = 0; f < 5; f++) begin
       figure_first[f] = 0;
       figure_last[f] = 0;
       figure_count[f] = 0;
@@ -613,7 +613,7 @@ module gsu_tb_link (
 
   // Rate over the marked window, in GB/s
   task automatic report_figures();
-    string names [4];
+    string names [5];
     real   rate;
     logic  below;
     below = 1'b0;
@@ -621,7 +621,8 @@ module gsu_tb_link (
     names[1] = "gather_gbps";
     names[2] = "scatter_gbps";
     names[3] = "gather64_gbps";
-    for (int f = 1; f < 4; f++) begin
+    names[4] = "gather16_gbps";
+    for (int f = 1; f < 5; f++) begin
       if (figure_count[f] < 2)
         continue;
       rate = 64.0 * real'(figure_count[f] - 1) / (real'(figure_last[f] - figure_first[f]) * period_ns);
