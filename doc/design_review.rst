@@ -83,7 +83,7 @@ the first RTL. Run names are those of the verification chapter, section 7.
         that have no return slot                                slot not covered by a credit exists
    D4   A core reset that stops the dividers at once   medium   div_clear rises only after the divided domains reset_core, reset_all
         leaves the link and vault domains unreset               have taken the core reset
-   D5   Four-port skid FIFOs before each partition and medium   steer_xbar holds waiting lanes in two lane-    indexed, hotbank, strided (all
+   D5   Four-port skid FIFOs before each partition and medium   steer_xbar holds waiting lanes in three lane-  indexed, hotbank, strided (all
         16-entry index write queues, sized for a four-          group registers and sends each partition its   twelve runs after the change)
         cycle pause window, made the request side               oldest lane; rsp_ready follows the registered
         about 47,000 cells                                      index pause directly, so the window is one

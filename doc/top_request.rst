@@ -207,20 +207,25 @@ widen the window to two cycles and the queues to 1 + 3 x 3 = 10 entries.
 
 The vault of a lane is ``address[v+1:v]`` and its vault address is
 ``{address[33:v+2], address[v-1:0]}``, where v is ``vault_shift``. A lane
-group is held whole in one of two group registers, each lane with its vault
-and a pending bit. Every cycle each partition sends its oldest pending lane,
-taken from the older group first and in lane order inside a group, so
-elements reach each partition in element order. A partition sends at most one
-lane a cycle into the wire stage register, and only against a partition
-credit. The credit count starts at ``QUEUE_DEPTH`` after ``core_rst`` and grows
-by one for each ``req_credit``.
+group is held whole in one of three group registers, each lane with its vault
+and a pending bit, and an age order of the registers records which group was
+taken first. Every cycle each partition sends its oldest pending lane, taken
+from the oldest group first and in lane order inside a group, so elements
+reach each partition in element order. A partition sends at most one lane a
+cycle into the wire stage register, and only against a partition credit. The
+credit count starts at ``QUEUE_DEPTH`` after ``core_rst`` and grows by one for
+each ``req_credit``.
 
-A new group is taken when at least one group register will hold no pending
-lane after the current cycle's sends. At a vault interleave of 8 bytes a group
-of 8-byte elements has one lane for each partition and leaves in one cycle.
-At 16 bytes two consecutive groups together have two lanes for each partition,
-so the two registers drain two groups every two cycles. Either way the full
-rate of four elements a cycle is kept.
+A new group is taken when at least one group register holds no pending lane
+at the start of the cycle, into the first such register, which becomes the
+youngest. The ready to address_gen thus depends on registers only and not on
+the current cycle's sends; a register that empties in one cycle takes a group
+in the next. At a vault interleave of 8 bytes a group of 8-byte elements has
+one lane for each partition and leaves in one cycle. At 16 bytes two
+consecutive groups together have two lanes for each partition and leave over
+two cycles, and the third register takes the group that arrives meanwhile.
+Either way the full rate of four elements a cycle is kept; the bench measures
+both (``gather_gbps`` and ``gather16_gbps``).
 
 Each group of data elements loads one set of order records, lane 0 oldest. The
 record register must be empty or accepted by ``order_ready`` in the same

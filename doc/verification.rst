@@ -511,7 +511,9 @@ The 16-byte rate check was seen to fail. In a scratch copy of the steer
 crossbar with two group registers, each taking a new group only when empty at
 the start of the cycle, ``gather16_gbps`` read 21.30 GB/s (two groups every
 three cycles) and the interleave64 run failed; ``gather64_gbps`` fell from
-14.23 to 12.81 GB/s in that copy.
+14.23 to 12.81 GB/s in that copy. The committed crossbar has a third group
+register for this reason (Nakhodka-GSU top, request side, section 2.7
+Steering).
 
 The reset checks were seen to fail. On an earlier state of the RTL,
 reset_vault and reset_all stopped on a command beat at the fourth

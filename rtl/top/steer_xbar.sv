@@ -89,87 +89,125 @@ module steer_xbar
   end
 
   // Group buffer
-  // Two lane groups are held, and each partition takes its oldest waiting
-  // lane every cycle. Lanes of one vault leave in element order because the
-  // older group is always served first.
-  localparam int GROUPS = 2;
+  // Three lane groups are held, and each partition takes its oldest waiting
+  // lane every cycle. Lanes of one vault leave in element order because an
+  // older group is always served first. A new group goes into a register
+  // that is empty at the start of the cycle, so that ready does not wait for
+  // this cycle's sends; the third register keeps the full rate while a
+  // register that empties in this cycle takes a group only in the next.
+  localparam int GROUPS = 3;
 
   logic [LANES-1:0]   pending [GROUPS];
   logic [1:0]         group_vault [GROUPS][LANES];
   logic [ENTRY_W-1:0] group_entry [GROUPS][LANES];
-  logic               older;
+  logic [GROUPS-1:0]  ahead [GROUPS];
+  logic [GROUPS-1:0]  held;
+  logic [GROUPS-1:0]  write_onehot;
   logic [4:0]         credit [VAULTS];
   logic [VAULTS-1:0]  send;
   logic [LANES-1:0]   sent [GROUPS];
   logic [LANES-1:0]   pending_after [GROUPS];
-  logic [GROUPS-1:0]  held_after;
-  logic               write_group;
   logic               order_free;
   logic               lane_transfer;
   logic               lane_has_data;
   logic [ENTRY_W-1:0] head_entry [VAULTS];
 
-  // Oldest waiting lane of each partition
+  // Oldest waiting lane of each partition. ahead[a][b] is set when group a
+  // was written ahead of group b; among held groups it is a total order.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       sent[g] = '0;
     end
     for (int p = 0; p < VAULTS; p++) begin
-      logic found;
-      logic [0:0] group;
-      logic [1:0] lane;
+      logic [LANES-1:0]  match [GROUPS];
+      logic [LANES-1:0]  first [GROUPS];
+      logic [LANES-1:0]  win [GROUPS];
+      logic [GROUPS-1:0] any;
+      logic              blocked;
 
-      found = 1'b0;
-      group = older;
-      lane  = 2'd0;
-      for (int age = 0; age < GROUPS; age++) begin
-        logic [0:0] g;
-
-        g = older ^ 1'(age);
+      for (int g = 0; g < GROUPS; g++) begin
         for (int k = 0; k < LANES; k++) begin
-          if (!found && pending[g][k] && (group_vault[g][k] == 2'(p))) begin
-            found = 1'b1;
-            group = g;
-            lane  = 2'(k);
+          match[g][k] = pending[g][k] && (group_vault[g][k] == 2'(p));
+        end
+        any[g] = match[g] != '0;
+        for (int k = 0; k < LANES; k++) begin
+          first[g][k] = match[g][k];
+          for (int j = 0; j < k; j++) begin
+            first[g][k] = first[g][k] && !match[g][j];
           end
         end
       end
+      for (int g = 0; g < GROUPS; g++) begin
+        blocked = 1'b0;
+        for (int o = 0; o < GROUPS; o++) begin
+          if (o != g) begin
+            blocked = blocked || (any[o] && ahead[o][g]);
+          end
+        end
+        win[g] = blocked ? '0 : first[g];
+      end
 
-      send[p]       = found && (credit[p] != 5'd0);
-      head_entry[p] = group_entry[group][lane];
-      if (send[p]) begin
-        sent[group][lane] = 1'b1;
+      send[p]       = (any != '0) && (credit[p] != 5'd0);
+      head_entry[p] = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int k = 0; k < LANES; k++) begin
+          head_entry[p] = head_entry[p] | ({ENTRY_W{win[g][k]}} & group_entry[g][k]);
+          if (win[g][k] && (credit[p] != 5'd0)) begin
+            sent[g][k] = 1'b1;
+          end
+        end
       end
     end
     for (int g = 0; g < GROUPS; g++) begin
       pending_after[g] = pending[g] & ~sent[g];
-      held_after[g]    = pending_after[g] != '0;
     end
   end
 
-  // A new group goes into the register that is free after this cycle. When
-  // the older group leaves, the pointer moves to the other register first.
-  assign write_group   = held_after[older] ? !older : older;
+  // The first register that is empty at the start of the cycle takes the
+  // new group
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      held[g] = pending[g] != '0;
+    end
+    write_onehot = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (!held[g]) begin
+        write_onehot = GROUPS'(1) << g;
+      end
+    end
+  end
+
   assign order_free    = (order_valid == 4'd0) || order_ready;
   assign lane_has_data = (lane_valid != 4'd0) && !lane_index;
-  assign lane_ready    = !rst && !(held_after[0] && held_after[1]) && (order_free || !lane_has_data);
+  assign lane_ready    = !rst && (held != '1) && (order_free || !lane_has_data);
   assign lane_transfer = (lane_valid != 4'd0) && lane_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending[0] <= '0;
-      pending[1] <= '0;
-      older      <= 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        pending[g] <= '0;
+        for (int o = 0; o < GROUPS; o++) begin
+          ahead[g][o] <= g < o;
+        end
+      end
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
-        if (lane_transfer && (write_group == 1'(g))) begin
+        if (lane_transfer && write_onehot[g]) begin
           pending[g] <= lane_valid;
         end else begin
           pending[g] <= pending_after[g];
         end
       end
-      if (!held_after[older] && held_after[!older]) begin
-        older <= !older;
+      // The written group becomes the youngest
+      if (lane_transfer) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          for (int o = 0; o < GROUPS; o++) begin
+            if (write_onehot[o] && (g != o)) begin
+              ahead[g][o] <= 1'b1;
+              ahead[o][g] <= 1'b0;
+            end
+          end
+        end
       end
     end
   end
@@ -181,7 +219,7 @@ module steer_xbar
 
     gsu_clock_gate u_group_gate (
       .clk         (clk),
-      .enable      (lane_transfer && (write_group == 1'(g))),
+      .enable      (lane_transfer && write_onehot[g]),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
@@ -248,7 +286,7 @@ module steer_xbar
   end
 
   // Drain status
-  assign idle = (req_valid == 4'd0) && (pending[0] == '0) && (pending[1] == '0);
+  assign idle = (req_valid == 4'd0) && (held == '0);
 
   // Checks
   always_ff @(posedge clk) begin
@@ -256,7 +294,14 @@ module steer_xbar
       for (int p = 0; p < VAULTS; p++) begin
         assert (credit[p] <= 5'(QUEUE_DEPTH)) else $error("steer_xbar credit %0d above queue depth", p);
       end
-      assert (!(lane_transfer && held_after[write_group])) else $error("steer_xbar write over a held group");
+      assert (!(lane_transfer && ((held & write_onehot) != '0))) else $error("steer_xbar write over a held group");
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int o = 0; o < GROUPS; o++) begin
+          if ((g != o) && held[g] && held[o]) begin
+            assert (ahead[g][o] != ahead[o][g]) else $error("steer_xbar group age order broken");
+          end
+        end
+      end
     end
   end
 

@@ -31,7 +31,12 @@ meets the partition's functional hold and slew limit in sign-off (trial
 r17g); it is on in the partition's flow from then on, so the next run
 rebuilds both levels.
 The RTL is frozen at commit d59f651: later RTL changes need a reason from a
-report, a review or a failing test. Every open item stands in
+report, a review or a failing test. One change since: the steer crossbar
+takes a new lane group only into a group register that is empty at the
+start of the cycle, with a third register to keep the full rate, because
+1,207 of the 1,445 endpoints that missed setup after the tree in run r17
+lay in the cone of its age register through the ready to address_gen
+(run record r18, trial r18a: tree-stage setup -136.3 ps against -333.8 ps). Every open item stands in
 `signoff/pending`, and `runs/index.rst` lists every run.
 
 ![Routed top, run r17 (flow/scripts/picture.py)](runs/gsu_top_r17_routed.png)
