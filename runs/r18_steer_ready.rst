@@ -61,16 +61,20 @@ placement; run r17 gives the tree stage.
    Synthesised cells (top)          55,389         54,451         n/a
    Global placement, clk_core WNS   -188.1 ps      -280.3 ps      n/a
    Global placement, TNS            -13,480 ps     -196,495 ps    n/a
-   Detailed placement, WNS, TNS     -174.8 ps,     n/a            n/a
-                                    -5,399 ps
+   Detailed placement, WNS, TNS     -174.8 ps,     -151.7 ps,     n/a
+                                    -5,399 ps      -42,603 ps
    Tree stage, setup WNS, TNS       -136.3 ps,     n/a            -333.8 ps,
                                     -6,123 ps                     -174,896 ps
    Tree stage, hold WNS             -53.6 ps       n/a            -38.5 ps
    ================================ ============== ============== ==============
 
-At global placement the worst ``clk_core`` paths of run r18 all start at
+At global placement the twenty worst ``clk_core`` paths of run r18 all start at
 ``u_steer_xbar.older_reg`` (the index buffer's ``present`` bits, -280.3 ps);
-in trial r18a none of the twenty worst does. After the tree, the worst path
+in trial r18a none of the twenty worst does. At detailed placement the
+trial's worst path is worse than r18's (-174.8 against -151.7 ps), from the
+index buffer's regfile read to ``lane_address`` registers, a path that does
+not pass through the crossbar and that the tree stage's repair closed. After
+the tree, the worst path
 of the trial runs from ``u_link_egress.head_offset[1]_reg`` to the egress
 window and ``ahead_fill`` registers (-136.3 ps), a cone of its own. The
 tree stage's hold figure is not comparable: the early views carry the
