@@ -66,7 +66,7 @@ asterisk means the working tree shortly after that commit.
    r17e gsu_channel 83a2151* ECO, trial      -56.3    -1,953     -3.7     n/a      0      saved after extraction
    r17f gsu_channel 83a2151* ECO, parts      -56.3    -1,953     -3.7     n/a      0      414 cells; routing, drc pass
    r17g gsu_channel 83a2151* ECO, parts      -21.8    -365       -2.6     n/a      0      slew repair too; slew met
-   r18a gsu_top     9df0b8f* tree, trial     -136.3   -6,123     -53.6    n/a      n/a    steer ready from registers
+   r18a gsu_top     9df0b8f* global route    -273.0   -21,103    -74.1    0        n/a    steer ready from registers
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records

@@ -50,8 +50,7 @@ Trial r18a took the top through the tree stage in a work tree with the
 change, on four threads, against early views (``BLOCK_VIEWS_FROM=early``) of
 the partition's global-route database from run r18 (commit 9df0b8f, the
 partition's RTL unchanged). Run r18 builds the same top without the change,
-on the routed partition's views, and serves as the reference at global
-placement; run r17 gives the tree stage.
+on the routed partition's views, and serves as the reference.
 
 .. table::
 
@@ -63,9 +62,15 @@ placement; run r17 gives the tree stage.
    Global placement, TNS            -13,480 ps     -196,495 ps    n/a
    Detailed placement, WNS, TNS     -174.8 ps,     -151.7 ps,     n/a
                                     -5,399 ps      -42,603 ps
-   Tree stage, setup WNS, TNS       -136.3 ps,     n/a            -333.8 ps,
-                                    -6,123 ps                     -174,896 ps
-   Tree stage, hold WNS             -53.6 ps       n/a            -38.5 ps
+   Tree stage, setup WNS, TNS       -136.3 ps,     -326.4 ps,     -333.8 ps,
+                                    -6,123 ps      -178,824 ps    -174,896 ps
+   Tree stage, hold WNS             -53.6 ps       -38.6 ps       -38.5 ps
+   Tree stage, hold buffers         5,884          125            n/a
+   Global route, setup WNS, TNS     -273.0 ps,     -338.2 ps,     -349.1 ps,
+                                    -21,103 ps     -240,689 ps    -261,710 ps
+   Global route, hold WNS           -74.1 ps       -64.5 ps       -59.7 ps
+   Global route, hold buffers,      1,339, 0       1,041, 0       1,309, 0
+   overflow
    ================================ ============== ============== ==============
 
 At global placement the twenty worst ``clk_core`` paths of run r18 all start at
@@ -78,8 +83,20 @@ the tree, the worst path
 of the trial runs from ``u_link_egress.head_offset[1]_reg`` to the egress
 window and ``ahead_fill`` registers (-136.3 ps), a cone of its own. The
 tree stage's hold figure is not comparable: the early views carry the
-partition's global-route clock latency, not the routed one.
+partition's global-route clock latency, not the routed one, and with them the
+tree stage found 5,757 hold endpoints and inserted 5,884 hold buffers,
+against 125 in run r18.
+
+At global route the worst path of both runs but for the crossbar's cone is
+on the die-switch bus: ``u_dsw_pipe.west_stage[179]_reg`` to
+``dsw_out[179]_reg`` at -273.0 ps in the trial (r18: bit 180 at -269.2 ps),
+with 320 to 500 ps of slew at the repeaters' inputs and the stage register
+clocked 162 ps after the output register (design review D18). In run r18
+the crossbar's cone still leads, at -338.2 ps on the index buffer's clock
+gates; the trial's setup TNS is a tenth of r18's.
 
 The change costs 938 cells (1.7 %) and 2.4 % of synthesised area at the top,
 whose own-logic size item is open already. It was judged at the tree stage
-and landed; the top is routed with it in the next run.
+and at global route and landed; the top is routed with it in the next run.
+The trial stopped at global route, since its detailed route would have run
+beside run r18's.
