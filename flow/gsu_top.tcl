@@ -309,8 +309,10 @@ set route_adjustments {
 # ----------------------------------------------------------------------------
 # The router's passes on the last few stubborn tiles took five minutes each
 # and cleared about one violation a pass, so the passes are capped and the
-# rest is left to the check
-set droute_end_iteration  6
+# rest is left to the check. Six passes left no violation in run r17 (eight
+# threads) but six in run r18 (twelve threads: four spacing, two shorts), so
+# the cap is twelve; the router stops earlier once it is clean.
+set droute_end_iteration  12
 
 # ----------------------------------------------------------------------------
 # ECO
