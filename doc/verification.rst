@@ -317,10 +317,12 @@ reset_vault. The runs are listed below.
                   at four offsets, then each while index fetches are outstanding in
                   that vault, then each again while index words of every vault are
                   returning, with the index vector at each of four word alignments,
-                  and resets of vaults 2 and 3 while the index buffer is full. In the
-                  last two parts every element lies in a vault other than the one
-                  under reset, and a scatter and a gather of one address queued behind
-                  a vault reset at 21 queue layouts, which must issue in order
+                  and resets of vaults 2 and 3 while the index buffer is full. In
+                  these two parts every element lies in a vault other than the one
+                  under reset. Then a scatter and a gather of one address queued
+                  behind a vault reset at 21 queue layouts, which must issue in
+                  order, and 64 resets of vault 1 under one-element gathers, which
+                  fail an element in the older half of every word of its gather FIFO
    reset_all      All resets together at their minimum lengths from a random state,
                   at each of four clk_core offsets against clk_vault0, then the link
                   and vault resets together at the same offsets (section 6)
@@ -371,13 +373,29 @@ busy time of 63 fill the queue of partition 0 with entries that cannot issue,
 so every credit of that partition is in use while the other vaults run. A
 subrequest sent without a credit would overflow the queue itself.
 
-In the last two parts of reset_vault, every element of the indexed gathers
-lies in a vault other than the one under reset. An element may therefore read
-zero only when its index word came from that vault, and a failure marked on
-any other index word fails the run. The index vector is placed at each of the
-four word alignments against the vaults, and the reset is triggered at a
-different point of the vector in each round, so the failed words fall into
-every index slot position and return port.
+In the third and fourth parts of reset_vault, every element of the indexed
+gathers lies in a vault other than the one under reset. An element may
+therefore read zero only when its index word came from that vault, and a
+failure marked on any other index word fails the run. The index vector is
+placed at each of the four word alignments against the vaults, and the reset
+is triggered at a different point of the vector in each round, so the failed
+words fall into every index slot position and return port.
+
+The last part of reset_vault passes a failed element through the older half of
+every word of the gather FIFO of vault 1. That FIFO joins two elements into a
+word and keeps an error bit for each of them in an array of 128 by 2 bits
+(Nakhodka-GSU top response path, section 3.1). Every gather of this part has
+one element in vault 1, so its response line holds that element alone and
+only its error bit can raise ``link_rsp_error``. Each round starts with a
+gather of four elements on one bank of vault 0 at a busy time of 32, which
+holds back the responses, so the vault 1 elements behind it are written to the
+FIFO instead of passing straight to the read-ahead. Vault 1 is reset 64 cycles
+after the round starts, and the four or five elements then in flight fail.
+Each round writes four words to the FIFO, and the older elements of two of
+them fail. Between the two halves of 32 rounds, a round with no reset writes
+two words, so the second half fails the other two words of every four. The
+response stream has no gaps or stalls in this part, so that the rounds repeat
+exactly.
 
 The hotbank run spreads its elements over bank 0 of all four vaults and sets
 the busy time to 3 (one vault beat). With every element in one bank, or at
@@ -461,7 +479,7 @@ specification leaves a point open.
 
 The runs were made on the RTL with Verilator 5.046 at ``+period_ns=1`` and
 ``+seed=1``. Their results are listed below. Run times are wall-clock seconds
-on one thread of a shared machine, 14.5 s for all twelve runs, which leaves a
+on one thread of a shared machine, 13.7 s for all twelve runs, which leaves a
 margin of more than two and a half times under the 40 s that the sign-off
 allows.
 
@@ -470,23 +488,23 @@ allows.
    ============== ======= ======= ============== ===========================================
    Run            Time s  Result  Simulated us   Note
    ============== ======= ======= ============== ===========================================
-   workload       0.73    pass    13
+   workload       0.86    pass    13
    strided        0.24    pass    3
-   indexed        1.05    pass    14
-   config         0.49    pass    7
-   interleave64   0.24    pass    3
-   busy           2.60    pass    39
-   hotbank        4.82    pass    78             A third of the total time
-   reset_core     0.21    pass    3
-   reset_link     0.11    pass    2
-   reset_vault    2.45    pass    35             231 failed elements, 6 failed scatters
-   reset_all      0.26    pass    3
-   ordering       1.87    pass    28
+   indexed        0.84    pass    14
+   config         0.44    pass    7
+   interleave64   0.26    pass    3
+   busy           2.44    pass    39
+   hotbank        4.18    pass    78             A third of the total time
+   reset_core     0.17    pass    3
+   reset_link     0.10    pass    2
+   reset_vault    2.52    pass    47             546 failed elements, 6 failed scatters
+   reset_all      0.22    pass    3
+   ordering       1.45    pass    28
    ============== ======= ======= ============== ===========================================
 
 The time limit of each setup marker is at least 20 us and at least two and a
-half times the simulated time of its run. All limits together come to 645 us,
-about 45 s of simulation, so a unit that slows down in every run can pass the
+half times the simulated time of its run. All limits together come to 685 us,
+about 48 s of simulation, so a unit that slows down in every run can pass the
 40 s budget before its limits end it. A unit that stops ends on the watchdog
 after 20,000 cycles, about 1.5 s.
 
@@ -540,12 +558,28 @@ are listed below.
    ============== ========= ======= ========== ==========
    Draw           Caught    Bar     Set aside  Equivalent
    ============== ========= ======= ========== ==========
-   All modules    27 of 30  26      1          0
+   All modules    29 of 30  26      1          0
    Control logic  20 of 20  14      0          1
    ============== ========= ======= ========== ==========
 
-Three mutants survive. None of them changes data at the ports in any run, and
-the reason for each is listed below.
+One mutant survives. It inverts the write clock of index regfile 0 and
+changes no data at the ports in any run. Both ports of the regfile share
+one clock, so the write lands half a cycle early with the same values. The
+model returns unknown data for a read of the word being written in either
+case.
+
+Until the last part of reset_vault was added, the same draw also left a mutant
+of the staging unit that never reads the error bit of the older element of one
+word of the vault 1 gather FIFO (the AND-OR read of Nakhodka-GSU top response
+path, section 3.1). No run had a response line whose only failed element was
+the older one of such a word. That part was written for it. In a scratch copy
+of the RTL with the mutation applied to one word of vault 1 at a time,
+reset_vault failed for each of the 128 words on a line that holds a failed
+element without ``link_rsp_error``, and the run without the new part passed
+for every word. The sign-off then caught the mutant on reset_vault.
+
+Earlier draws also left the two survivors listed below, with the reason why
+neither changes data at the ports.
 
 .. table::
 
@@ -559,10 +593,6 @@ the reason for each is listed below.
    Beat capture of link_ingress       The beat register is overwritten while link_req_valid is
    without link_req_valid             low, with random data in every gap of every run, and no
                                       run shows the difference at the ports
-   Write clock of index regfile 0     Both ports of the regfile share one clock, so the write
-   inverted                           lands half a cycle early with the same values. The model
-                                      returns unknown data for a read of the word being
-                                      written in either case
    ================================== ==========================================================
 
 The partition's draw (``signoff run signoff/gsu_channel.toml --only

@@ -529,8 +529,9 @@ def run_reset_core(s):
     # Vault resets of idle partitions, with every return slot at the head in
     # turn. Every return buffer starts at slot 0 after the power-on reset,
     # vault v first takes 13 * v elements, and each round adds one element to
-    # every vault. The testbench records at most 16 resets of a vault in one
-    # run, and reset_vault uses most of them, so these rounds stand here.
+    # every vault. The testbench records at most 128 resets of a vault in one
+    # run, and reset_vault uses most of those of vault 1, so these rounds
+    # stand here.
     rounds = RETURN_SLOTS // 4
     base = region(31)
     for vault in range(1, 4):
@@ -723,6 +724,35 @@ def run_reset_vault(s):
         s.barrier()
         for address in addresses:
             s.gather(address, 1, 8)
+
+    # Failed elements in every word of the vault 1 gather FIFO
+    # Each one-element gather has a response line of its own, so only the
+    # error bit of its element can flag that line. The slow line of vault 0
+    # holds back the responses, so the vault 1 elements behind it are written
+    # to the FIFO. A round moves the FIFO on by four words and fails the older
+    # element of two of them.
+    s.barrier()
+    s.setup(gap=0, stall=0, limit_us=120)
+    s.configure(busy=32)
+    base = region(90)
+    for half in range(2):
+
+        # Two words on without a reset, so the second half fails the other two
+        if half:
+            s.barrier()
+            s.gather(region(91), 4, 512)
+            for j in range(12):
+                s.gather(base + vault_word(1, j), 1, 8)
+        for k in range(32):
+            s.barrier()
+            s.cut(1 << 1)
+            s.reset(reset_vault(1), AFTER_DELAY, delay=64, align=0)
+            s.gather(region(91) + vault_word(0, k % 16), 4, 512)
+            for j in range(18):
+                s.gather(base + vault_word(1, j % 16, j // 16), 1, 8)
+            s.barrier()
+            s.cut(0)
+    s.configure()
     s.end()
 
 

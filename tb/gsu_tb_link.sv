@@ -47,7 +47,7 @@ module gsu_tb_link (
   localparam int REQUEST_MAX  = 8192;
   localparam int RESPONSE_MAX = 8192;
   localparam int PACKET_MAX   = 65536;
-  localparam int INTERVAL_MAX = 16;
+  localparam int INTERVAL_MAX = 128;
 
   // Marker actions
   localparam int SETUP   = 1;
