@@ -66,6 +66,8 @@ asterisk means the working tree shortly after that commit.
    r17e gsu_channel 83a2151* ECO, trial      -56.3    -1,953     -3.7     n/a      0      saved after extraction
    r17f gsu_channel 83a2151* ECO, parts      -56.3    -1,953     -3.7     n/a      0      414 cells; routing, drc pass
    r17g gsu_channel 83a2151* ECO, parts      -21.8    -365       -2.6     n/a      0      slew repair too; slew met
+   r18  gsu_channel 9df0b8f  final, sign-off -21.8    -365       -2.6     0        0      clean checkout; ECO on
+   r18  gsu_top     9df0b8f  final, sign-off -283.9   -170,092   -60.5    0        6      12 threads; 2 shorts
    r18a gsu_top     9df0b8f* global route    -273.0   -21,103    -74.1    0        n/a    steer ready from registers
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
@@ -118,6 +120,9 @@ The records are listed below.
    r17_clean_signoff.rst     ``make -j2 signoff`` from a clean checkout; the
                              hold ECO on the routed partition, every guided
                              net routed again
+   r18_clean_signoff.rst     ``make -j2 signoff`` from a clean checkout with the
+                             partition's ECO on; own checks and hand-off views
+                             beside the top's sign-off run
    r18_steer_ready.rst       The steer crossbar's ready from registers, with a
                              third group register for the full rate
    ========================= =====================================================

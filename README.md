@@ -8,40 +8,39 @@ vault that owns it and returns gathered lines on a 512-bit response bus at
 32 GB/s. The partition `gsu_channel` serves one vault and is placed four
 times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 
-**The design is not signed off.** Run r17 rebuilt both levels from a
-clean checkout with `make -j2 signoff` (run record r17). The partition
-`gsu_channel` came out equal to run r08 and its sign-off run again ends
+**The design is not signed off.** Run r18 rebuilt both levels from a
+clean checkout of commit 9df0b8f with one `make -j2 signoff` (run record
+r18): both levels to GDS in 3 hours 1 minute, then both sign-off runs, the
+own checks and the hand-off views in the same target. The partition
+`gsu_channel`, now with its hold and slew ECO on the routed database, ends
 SIGNOFF OPEN (21 checks passed; open: slack, clocks, electrical, sdc, each
-in `signoff/pending`). The top `gsu_top`, built on the routed partition's
-views with its own clock trunk and tree and the `scan_clk` pad at the link
-clock mux (design review D20), routed with no router violation; its whole
-sign-off run had not ended six hours into the session, and its parts so far
-read setup -302 ps at SS (index-buffer clock-gate enables behind the
-steer crossbar; after the tree, 1,207 of the 1,445 missing endpoints lay
-in the cone of one register), hold
--230 ps at SS on the vault read-data ports (partition views against the
-top's port budget; flat timing reads -121 ps), shift-mode hold -186 ps at
-SS against -451 ps in run r15, and 445 slew pins; placement, macros, grid,
-lvs, drc, the logic checks, bench, coverage and mutants pass. The last
-whole sign-off run of the top is still run r15, on the r14 layout:
-SIGNOFF OPEN (run record r15, 23 checks passed; open: size, IR drop,
-slack, clocks, electrical, and levels, since the partition's own run is
-open). A hold and slew ECO on the routed partition now routes clean and
-meets the partition's functional hold and slew limit in sign-off (trial
-r17g); it is on in the partition's flow from then on, so the next run
-rebuilds both levels.
+in `signoff/pending`): setup -31.6 ps at SS on configuration inputs
+through hold cells, functional hold and the slew limit met, shift-mode
+hold -53 ps on `scan_in`, and the dividers clocked from the port without a
+tree (design review D9). The top `gsu_top` routed with six router
+violations left after its capped passes on twelve threads, two of them
+shorts, so its lvs check fails; its other misses are setup -284 ps at SS
+(index-buffer clock-gate enables behind the steer crossbar), hold -231 ps
+at SS on the vault read-data ports (partition views against the top's port
+budget; flat timing reads -119 ps), shift-mode hold -181 ps at SS, 404 slew
+pins on the die-switch bus and elsewhere, and its size. The groups
+clocks, crossings, exceptions, constrained, sdc, ir and routing of the
+top's run had not reported when this was written.
+The top's router cap is now twelve passes. The steer crossbar change that
+followed run r18 takes the top's setup at global route from -338 to
+-273 ps and its TNS to a tenth (trial r18a); the next run routes it.
 The RTL is frozen at commit d59f651: later RTL changes need a reason from a
 report, a review or a failing test. One change since: the steer crossbar
 takes a new lane group only into a group register that is empty at the
 start of the cycle, with a third register to keep the full rate, because
 1,207 of the 1,445 endpoints that missed setup after the tree in run r17
 lay in the cone of its age register through the ready to address_gen
-(run record r18, trial r18a: tree-stage setup -136.3 ps against -333.8 ps). Every open item stands in
+(run record r18a: tree-stage setup -136.3 ps against -333.8 ps). Every open item stands in
 `signoff/pending`, and `runs/index.rst` lists every run.
 
-![Routed top, run r17 (flow/scripts/picture.py)](runs/gsu_top_r17_routed.png)
+![Routed top, run r18 (flow/scripts/picture.py)](runs/gsu_top_r18_routed.png)
 
-The routed top of run r17 is above. The routed top of run r14, the layout of the recorded sign-off run r15, is in `runs/gsu_top_r14_routed.png`, and that of run r13 in `runs/gsu_top_routed.png`.
+The routed top of run r18 is above. That of run r17 is in `runs/gsu_top_r17_routed.png`, that of run r14, the layout of sign-off run r15, in `runs/gsu_top_r14_routed.png`, and that of run r13 in `runs/gsu_top_routed.png`.
 
 The placed top of run r13 is in `runs/gsu_top_placed.png`.
 
@@ -129,50 +128,43 @@ when the content of its inputs changes.
 
 The main ones are listed below. `signoff/pending` holds every row.
 
-- The top is routed to GDS with no router violation (r13, r14), and its
-  layout checks in sign-off pass, but its timing is open. Setup misses by
-  290 ps at SS on clock-gate enable paths of the index buffer of about
-  900 ps of logic (r14); hold misses by 35 ps at FF in the flow's report and
-  by 230 ps at SS in sign-off on the vault read-data ports, which are wired
+- The top's detailed route of run r18, on twelve threads, left two shorts
+  and four spacing markers after its six capped passes, so sign-off's lvs
+  check fails; run r17 on eight threads had none after five. The cap is
+  now twelve passes, untried.
+- The top's timing is open (r18). Setup misses by 284 ps at SS on
+  clock-gate enables of the index buffer behind the steer crossbar's age
+  register; the crossbar change after r18 removes that cone (trial r18a,
+  -273 ps at global route), and the die-switch bus then leads. Hold misses
+  by 231 ps at SS in sign-off on the vault read-data ports, which are wired
   straight to partition pins and left to the partition's own hold repair.
-- The trunk balances the top's and the partitions' registers at SS only.
-  In r12 the partition registers stood at 626 ps at SS and 349 ps at FF and
-  the top's at about 632 and 466 ps, so partition outputs into top
-  registers missed hold at FF by up to 128 ps. The hold ECO on the routed
-  database (`flow/scripts/eco.tcl`) is off at the top: its detailed route
-  broke there on r12 and r14, while it cleared only the changed nets'
-  wires. Clearing every guided net's wires, and with a slew repair ahead
-  of the hold repair, it routed the partition clean, met the partition's
-  functional hold and slew limit in sign-off and took its setup from
-  -57.6 to -31.6 ps (trial r17g, run record r17); it is on in the
-  partition from then on, and untried at the top.
-- Insertion delay at the partition registers is 743.4 ps at SS against
-  600 ps, and clk_core skew 527.8 ps, in flat timing (r14).
-- 426 pins miss the slew limit at SS in the top (r15), 290 of them on the
+- The trunk balances the top's and the partitions' registers at SS only,
+  so partition outputs into top registers miss hold at FF. The hold ECO on
+  the routed database (`flow/scripts/eco.tcl`) is on in the partition
+  since r18 and untried at the top, whose full detailed route after it
+  takes about an hour and 27 GB.
+- In flat timing (r18) insertion at the partition registers is 741.5 ps on
+  clk_core and 945.0 ps on clk_vault at SS against 600 and 700 ps, clk_core
+  skew is 569.8 ps and crossing skew 134.9 to 277.0 ps against 80 ps.
+- 404 pins miss the slew limit at SS in the top (r18), most on the
   die-switch bus, whose stretches the global router still moves off M6 in
-  part (design review D18); the top's IR drop is 4.2 % against 2.2 % (r15);
-  port registers stand up to 136 ps from their clock's mean against 50 ps.
-- In shift mode the top misses hold by 451 ps at SS (r15): `scan_clk`
-  reaches the link tree about 360 ps before the core tree. The tree stage
-  now pads the link mux's scan input (r16, global route only: -172 ps left,
-  from the core tree's spread); no routed top has the pad yet, since its
-  detailed route ran out of memory beside the sign-off run; run r17
-  routes it. An ECO on the routed top (r14e) broke in the router as the
-  hold ECO of r12 did.
-- The partition is over its 58% utilization target (65.3%), mainly through
-  hold cells on every input and on scan links between gated branches.
-- The partition's sign-off run (r08) leaves setup -57.6 ps at SS and hold
-  -26.7 ps at FF, shift-mode hold on the scan inputs, 16 slew pins, and the
-  dividers clocked from the port without a tree (design review D9), which
-  also fails the port budget check of `div_clear` and `clk_vault_out`. The
-  flow repairs both corners in one session, where a generated clock's
-  latency mixes the corners, so its hold repair on the partition's
-  clk_core and clk_vault crossings is pessimistic and costs setup there.
-- The top's own logic is about three times its planned size and above the
-  sign-off bar of 48,000 cells.
+  part (design review D18). The top's IR drop was 4.2 % against 2.2 %
+  in run r15.
+- In shift mode the top misses hold by 181 ps at SS (r18) in both
+  directions between link and core registers: the `scan_clk` pad meets the
+  core tree's mean, while its registers spread about 260 ps (design review
+  D20).
+- The partition is over its 58% utilization target (65.8% with the ECO's
+  cells), mainly through hold cells on every input and on scan links.
+- The partition's sign-off run (r18) leaves setup -31.6 ps at SS on
+  configuration inputs through hold cells, shift-mode hold -53 ps on the
+  scan inputs, and the dividers clocked from the port without a tree
+  (design review D9), which also fails the port budget check of
+  `div_clear` and `clk_vault_out`.
+- The top's own logic is above the sign-off bar of 48,000 cells (54,430 in
+  r18, about 940 more with the crossbar's third group register).
 - Eight chains a level cannot hold every scan flop within 1,000 flops.
-- `make -j2 signoff` from a clean checkout (run r17) built both levels to
-  GDS in 3 hours 35 minutes, with the partition's whole sign-off run beside
-  the top's flow, but the top's whole sign-off run takes about two hours
-  and forty minutes more and had not ended within the session; the own checks were run by
-  hand on its results, and the hand-off views were not built.
+- `make -j2 signoff` from a clean checkout (run r18) ran from RTL to both
+  sign-off verdicts, the own checks and the hand-off views in one target,
+  within one session; the top's verdict cannot be OPEN because of the
+  router's shorts.
