@@ -65,8 +65,12 @@ reads, and the key is rewritten only when that text changes. A change to the
 pin settings therefore restarts the flow at stage 4. The constraints enter the
 keys of stages 7 to 12, from the first that times the design. The thread
 count is fixed for each level, so that a run repeats exactly: the partition
-runs with four threads in every stage except detailed routing, which takes
-eight, and the top with eight in every stage (from run r13).
+runs with four threads in every stage except detailed routing and the ECO,
+which take eight, and the top with eight in every stage but detailed
+routing, which takes twelve (from run r18; eight before). With ``make -j2
+signoff`` the partition's sign-off run (six jobs) goes on beside the top's
+flow, and the own checks, netlist simulations and hand-off views
+(``signoff-own``) beside the top's sign-off run (ten jobs).
 
 The make targets are listed below.
 
@@ -571,7 +575,8 @@ Global routing holds back part of each layer's tracks (M2 0.5, M3 0.35, M4
 up, and repairs slew, capacitance, setup and hold again on its parasitics,
 with an incremental reroute. The tree builder's non-default rule on the clock
 nets is removed first, because the incremental reroute stopped on it
-(``GRT-0228``). Detailed routing runs with eight threads. The kit's
+(``GRT-0228``). Detailed routing runs with eight threads in the partition
+and twelve at the top, with at most twelve passes there. The kit's
 technology LEF has no antenna rules, so the antenna check can only confirm
 that nothing is reported.
 
