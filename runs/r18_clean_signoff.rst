@@ -142,6 +142,9 @@ the partition without the ECO):
    slew/func/SS, TT, FF                    404, 184, 149 pins        445 pins at SS
    port_buffers                            2,924 ports               2,924 ports
    size (own cells)                        54,430                    54,430
+   port_skew/func/SS/clk_core              181.3 ps, 342 of 576      136 ps, 382 (r15)
+   clock slew at TT                        71.2 ps, 4 pins           82 ps, 3 pins (r15)
+   ir, VDD and VSS                         4.25 %, 4.18 %            4.21 %, 4.14 % (r15)
    lvs                                     2 shorts                  pass
    ======================================= ========================= =========================
 
@@ -155,7 +158,10 @@ The lvs check fails on the two shorts of section 2.1:
 The drc check passed (3 of 3 items): it runs the deck on a sample of the
 die's windows, and the four spacing markers of the router lie outside it.
 Design, structure, bench, equiv, coverage, gatesim, mutants, rtl, drc,
-power, parasitics, corners and grid passed.
+power, parasitics, corners, grid, exceptions (3 of 3), constrained (19 of
+19), sdc (23 of 23), crossings (5 of 5), placement and macros (19 of 19)
+passed. The clocks group reported 1 hour 50 minutes into the top's run, ir
+after 2 hours 9 minutes and macros after 2 hours 13 minutes.
 
 3 Own checks and hand-off
 =========================

@@ -148,8 +148,8 @@ The main ones are listed below. `signoff/pending` holds every row.
   skew is 569.8 ps and crossing skew 134.9 to 277.0 ps against 80 ps.
 - 404 pins miss the slew limit at SS in the top (r18), most on the
   die-switch bus, whose stretches the global router still moves off M6 in
-  part (design review D18). The top's IR drop was 4.2 % against 2.2 %
-  in run r15.
+  part (design review D18). The top's static IR drop is 4.25 % against
+  2.2 % (r18), at the index buffer's register file.
 - In shift mode the top misses hold by 181 ps at SS (r18) in both
   directions between link and core registers: the `scan_clk` pad meets the
   core tree's mean, while its registers spread about 260 ps (design review
