@@ -161,7 +161,21 @@ Design, structure, bench, equiv, coverage, gatesim, mutants, rtl, drc,
 power, parasitics, corners, grid, exceptions (3 of 3), constrained (19 of
 19), sdc (23 of 23), crossings (5 of 5), placement and macros (19 of 19)
 passed. The clocks group reported 1 hour 50 minutes into the top's run, ir
-after 2 hours 9 minutes and macros after 2 hours 13 minutes.
+after 2 hours 9 minutes, macros after 2 hours 13 minutes and routing, the
+last, after 2 hours 19 minutes. The routing check fails on the router's six
+markers, the two shorts and four spacing markers of section 2.1. The run
+ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gsu_top (not signed off): 20 passed; failed: routing, lvs;
+   open: size, ir, slack, clocks, electrical, levels
+
+Routing and lvs now have pending rows of their own, so that the next run's
+verdict shows the other items; the fix is the router cap of section 2.1.
+The whole ``make -j2 signoff`` took 5 hours 37 minutes and exited with
+status 1 (the top's run and the own checks failed). Its figures replace
+r17's in ``runs/signoff.csv``.
 
 3 Own checks and hand-off
 =========================
@@ -213,9 +227,7 @@ top's sign-off reads, in ``build/handoff``.
 4 Open
 ======
 
-* The top's groups placement, macros, crossings, clocks, exceptions,
-  constrained, sdc, ir and routing had not reported when this record was
-  last written, nor the run's verdict.
-* The top's router cap of twelve passes (commit 7f32b81) is untried.
+* The top's verdict is SIGNOFF FAIL on the router's markers (routing, lvs),
+  whose cap of twelve passes (commit 7f32b81) is untried.
 * This layout has the steer crossbar of the freeze; the change after it is
   measured only to global route (trial r18a).

@@ -11,7 +11,8 @@ times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 **The design is not signed off.** Run r18 rebuilt both levels from a
 clean checkout of commit 9df0b8f with one `make -j2 signoff` (run record
 r18): both levels to GDS in 3 hours 1 minute, then both sign-off runs, the
-own checks and the hand-off views in the same target. The partition
+own checks and the hand-off views in the same target, 5 hours 37 minutes
+in all. The partition
 `gsu_channel`, now with its hold and slew ECO on the routed database, ends
 SIGNOFF OPEN (21 checks passed; open: slack, clocks, electrical, sdc, each
 in `signoff/pending`): setup -31.6 ps at SS on configuration inputs
@@ -23,9 +24,9 @@ shorts, so its lvs check fails; its other misses are setup -284 ps at SS
 (index-buffer clock-gate enables behind the steer crossbar), hold -231 ps
 at SS on the vault read-data ports (partition views against the top's port
 budget; flat timing reads -119 ps), shift-mode hold -181 ps at SS, 404 slew
-pins on the die-switch bus and elsewhere, and its size. The groups
-clocks, crossings, exceptions, constrained, sdc, ir and routing of the
-top's run had not reported when this was written.
+pins on the die-switch bus and elsewhere, port skew, IR drop and its size,
+and its run ends `SIGNOFF FAIL gsu_top (not signed off): 20 passed; failed:
+routing, lvs; open: size, ir, slack, clocks, electrical, levels`.
 The top's router cap is now twelve passes. The steer crossbar change that
 followed run r18 takes the top's setup at global route from -338 to
 -273 ps and its TNS to a tenth (trial r18a); the next run routes it.
@@ -166,5 +167,5 @@ The main ones are listed below. `signoff/pending` holds every row.
 - Eight chains a level cannot hold every scan flop within 1,000 flops.
 - `make -j2 signoff` from a clean checkout (run r18) ran from RTL to both
   sign-off verdicts, the own checks and the hand-off views in one target,
-  within one session; the top's verdict cannot be OPEN because of the
-  router's shorts.
+  in 5 hours 37 minutes; the top's verdict is FAIL on the router's
+  markers (routing and lvs, now pending rows), not OPEN.
