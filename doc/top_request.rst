@@ -170,11 +170,13 @@ below the element size are cleared in steer_xbar.
 
 Slot s is kept in word ``s / 2`` of the even regfile for even s and of the odd
 regfile for odd s. Each regfile sits behind a 7-entry write queue that takes
-up to four returns a cycle and writes one word a cycle into the regfile. A
-present bit and a failed bit are kept in flops for each slot. Every slot
-lookup, whether for a return, a take or the head, goes through a predecoded
-one-hot select of 256 bits and an AND-OR. The select of the read pointer,
-shifted by one, serves the second head slot.
+up to four returns a cycle and writes one word a cycle into the regfile. Both
+ports of a regfile are clocked by the rising edge of ``clk_core``, and a word
+is written at the edge at which its queue entry drains. A present bit and a
+failed bit are kept in flops for each slot. Every slot lookup, whether for a
+return, a take or the head, goes through a predecoded one-hot select of 256
+bits and an AND-OR. The select of the read pointer, shifted by one, serves the
+second head slot.
 
 address_gen sees the next two slots on ``head_present``, which is registered
 and already includes the returns captured in the same cycle. When it takes a

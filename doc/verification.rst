@@ -22,14 +22,15 @@ The modules of the testbench are listed below.
 
 .. table::
 
-   ================= ======== =====================================================
-   Module            File     Function
-   ================= ======== =====================================================
-   ``gsu_tb``        tb/      Clocks, resets, reset markers, watchdog, end of run
-   ``gsu_tb_link``   tb/      Link controller model, request driver, line checker
-   ``gsu_tb_vault``  tb/      Vault controller model, four instances, memory
-   ``gsu_tb_dsw``    tb/      Die-switch bus stimulus and two-cycle check
-   ================= ======== =====================================================
+   ==================== ======== =====================================================
+   Module               File     Function
+   ==================== ======== =====================================================
+   ``gsu_tb``           tb/      Clocks, resets, reset markers, watchdog, end of run
+   ``gsu_tb_link``      tb/      Link controller model, request driver, line checker
+   ``gsu_tb_vault``     tb/      Vault controller model, four instances, memory
+   ``gsu_tb_dsw``       tb/      Die-switch bus stimulus and two-cycle check
+   ``gsu_channel_tb``   tb/      Partition alone, subrequest driver, return checker
+   ==================== ======== =====================================================
 
 Every model works on the falling edge of ``clk_core``. A rising edge of a
 forwarded clock is caught as an event and handled at the next falling edge.
@@ -43,6 +44,15 @@ delays. Reset inputs change a quarter period after a rising edge of
 No output is judged until the power-on reset has acted. The resets are
 held for 40 ``clk_core`` cycles, and the models start 48 cycles after the
 release.
+
+The SRAMs are simulated with the behavioural models in ``tb/models``. The
+regfile model returns unknown data for a read of the word written at the same
+edge, which holds only while its write and read clocks are one clock. At every
+falling edge of ``rclk`` it therefore compares the times of the last rising
+edges of ``wclk`` and ``rclk``, and raises an error if they differ. This check
+watches the pins of the macro inside the unit, not its ports. It holds the
+regfiles to the rising-edge write of Nakhodka-GSU top, request side, section
+2.6.
 
 2 Reference model
 =================
@@ -276,8 +286,9 @@ covered by rounds 1 to 4 and its release restarts the clocks in a fixed phase.
 
 Every run is one entry ``+test=NAME`` with ``+period_ns=1`` appended, started
 from the project root. ``make test`` builds the testbench with Verilator and
-runs all twelve runs, and ``make test-quick`` runs workload, strided and
-reset_vault. The runs are listed below.
+runs all twelve runs, then the two runs of the partition testbench (section
+8). ``make test-quick`` runs workload, strided and reset_vault. The runs are
+listed below.
 
 .. table::
 
@@ -338,8 +349,8 @@ reset_vault. The runs are listed below.
 The findings of the design review and the counterexamples of the ordering
 models that a top-level run can show are covered as listed below. Checks on
 internal depths (the index write queue, the index loop of seven cycles) are
-not made, because the testbench never reaches inside the unit. A fault there
-shows as wrong data, a hang or a lost rate.
+not made, because the testbench reaches inside the unit only through the SRAM
+models (section 1). A fault there shows as wrong data, a hang or a lost rate.
 
 .. table::
 
@@ -402,7 +413,79 @@ the busy time to 3 (one vault beat). With every element in one bank, or at
 the default busy time, its 65535 elements take up to eight times as long,
 which alone would pass the time budget of all runs together.
 
-8 Figures
+8 Partition testbench
+=====================
+
+The top masks the data of a write completion and of a failed element with
+``rsp_write`` and ``rsp_error`` of each partition, so a wrong flag there
+changes nothing at the unit's ports. ``gsu_channel_tb`` therefore places
+``gsu_channel`` alone, as ``dut``, and checks its return port against the
+rules of gsu_channel vault-channel partition, section 7.1. ``clk_vault_out``
+is looped straight back into ``clk_vault``, and one ``gsu_tb_vault`` without
+preload serves the vault ports with the protocol checks of section 3, at a
+bank spacing of ``ceil(busy / 4)`` beats. ``div_clear`` falls three cycles
+before ``core_rst``, as the top drives them, and ``vault_rst_n`` rises as
+``core_rst`` falls. The models start 48 cycles later.
+
+The driver holds ``QUEUE_DEPTH`` credits after reset and sends a subrequest
+only against a credit, in 85% of the cycles in which it holds one. While
+``req_valid`` is low every other request field carries random values. Each
+subrequest has a random tag and an address in the first 256 words of the
+vault, so one address is often reached again while earlier accesses to it are
+queued. The mix is listed below.
+
+.. table::
+
+   ========================= ======= ========================================
+   Subrequest                Share   Size
+   ========================= ======= ========================================
+   Read                      30%     8 bytes
+   Read                      20%     4 or 8 bytes
+   Index fetch               15%     8 bytes
+   Write                     25%     4 or 8 bytes, random data above bit 31
+                                     of a 4-byte write
+   ``req_error``             10%     Read or write, 4 or 8 bytes
+   ========================= ======= ========================================
+
+``rsp_ready`` is low in 20% of the cycles, and in 0.4% of the cycles a stall
+of 40 to 200 cycles begins, which fills the return buffer until no credit is
+left. The checker takes the returns in the order in which the subrequests were
+sent, and compares each one as listed below.
+
+1. ``rsp_tag``, ``rsp_write`` and ``rsp_index`` must equal the subrequest's.
+2. A subrequest with ``req_error`` must return ``rsp_error``.
+3. Any other subrequest may return ``rsp_error`` only when a vault reset was
+   asserted after it was sent, or while it was sent.
+4. A write and a failed element return zero data. A 4-byte read returns its
+   element in bits 31:0 with zero above, and an 8-byte read returns the word.
+
+Expected read data comes from the memory formula of section 4 and the writes
+sent before the read, in the order sent. Two accesses to one address share a
+bank and issue oldest first, so the vault sees them in that order. At the end
+of a run every credit must have come back, ``req_empty`` must be high and the
+vault must have taken reads and writes. No credit may be returned beyond
+``QUEUE_DEPTH``, and a watchdog fails the run when no return is taken for
+20,000 cycles.
+
+The runs are listed below. Each is named by ``+test=NAME``. ``make
+test-channel`` runs them alone. The sign-off configuration of the partition
+lists this testbench as an extra bench, which counts for its coverage and
+mutant checks but not at a release.
+
+.. table::
+
+   ============== ==================================================================
+   Run            Content
+   ============== ==================================================================
+   traffic        3,000 subrequests at bank shift 3 and busy time 8, the values
+                  after a core reset
+   vault_reset    3,000 subrequests at bank shift 4 and busy time 13, with eight
+                  vault resets of 32 cycles, 100 to 400 cycles apart. Writes go to
+                  words 8,192 and up, which are never read, because a write cut by
+                  a reset has no single outcome
+   ============== ==================================================================
+
+9 Figures
 =========
 
 Figures are measured over a window of lines inside one descriptor, so the
@@ -430,8 +513,8 @@ The printed figures are listed below.
    ``gather16_gbps`` interleave  32           16 bytes
    ================= =========== ============ ==============================
 
-9 Decisions where the specification is silent
-==============================================
+10 Decisions where the specification is silent
+===============================================
 
 The testbench takes the positions listed below where the interface
 specification leaves a point open.
@@ -474,7 +557,7 @@ specification leaves a point open.
    Unit of the figures                  GB/s, 10^9 bytes per second
    ==================================== =====================================================
 
-10 Results
+11 Results
 ==========
 
 The runs were made on the RTL with Verilator 5.046 at ``+period_ns=1`` and
@@ -507,6 +590,10 @@ half times the simulated time of its run. All limits together come to 685 us,
 about 48 s of simulation, so a unit that slows down in every run can pass the
 40 s budget before its limits end it. A unit that stops ends on the watchdog
 after 20,000 cycles, about 1.5 s.
+
+The two runs of the partition testbench passed in less than 0.1 s each.
+Traffic simulates 5 us, and vault_reset simulates 6 us, in which the resets
+failed 66 elements.
 
 The sign-off bench check (``signoff run signoff/gsu_top.toml --only bench``)
 builds the same testbench with random initial values. It accepted all twelve
@@ -550,23 +637,28 @@ reset, and the sign-off mutant that changes the clear value of the
 ``clk_link`` divider stops reset_link at that edge.
 
 The mutant check of the sign-off (``signoff run signoff/gsu_top.toml --only
-bench,mutants``) was run on the committed RTL with this testbench. Its results
-are listed below.
+bench,mutants``) was run on the RTL of the committed checkout with this
+testbench. Its results are listed below.
 
 .. table::
 
    ============== ========= ======= ========== ==========
    Draw           Caught    Bar     Set aside  Equivalent
    ============== ========= ======= ========== ==========
-   All modules    29 of 30  26      1          0
+   All modules    30 of 30  26      1          0
    Control logic  20 of 20  14      0          1
    ============== ========= ======= ========== ==========
 
-One mutant survives. It inverts the write clock of index regfile 0 and
-changes no data at the ports in any run. Both ports of the regfile share
-one clock, so the write lands half a cycle early with the same values. The
+The last survivor of this draw inverted the write clock of index regfile 0.
+It changes no data at the ports in any run. Both ports of the regfile share
+one clock, so the write lands half a cycle early with the same values, and the
 model returns unknown data for a read of the word being written in either
-case.
+case. The clock check of the regfile model (section 1) was written for it. In
+a scratch copy of the RTL with ``wclk`` inverted in the regfile wrapper,
+strided and indexed stopped at 1 ns on ``wclk rose at 0.000 and rclk at
+0.500`` in ``g_bank[0]``, and all twelve runs passed on the unmodified RTL
+with the check in place. The sign-off caught the mutant on reset_link with
+the same error.
 
 Until the last part of reset_vault was added, the same draw also left a mutant
 of the staging unit that never reads the error bit of the older element of one
@@ -597,15 +689,49 @@ neither changes data at the ports.
 
 The partition's draw (``signoff run signoff/gsu_channel.toml --only
 bench,mutants``) caught 24 of 30 before the busy, reset_core and reset_vault
-runs were extended as listed above, and 28 of 30 after (93.3 %, bar 85 %),
-with 18 of 20 in the control draw. Each new part was also run against the
-surviving mutant it was written for, and failed there. Two survivors of the
-full draw remain. One clears the write flag of a retired response
-(``rsp_write``), which the top reads only to zero the data of a write
-completion, and the partition already returns zero data for writes. The
-other drops a beat-write term that matters only if two lanes of one command
-beat carry the same return slot, which never happens. A bench of the
-partition alone would be needed to reach the first.
+runs were extended as listed above, and 28 of 30 after, with 18 of 20 in the
+control draw. Each new part was also run against the surviving mutant it was
+written for, and failed there. The draw was run again with the partition testbench of section
+8 in the configuration. Its results are listed below.
+
+.. table::
+
+   ============== ========= ======= ===================
+   Draw           Caught    Bar     By the top alone
+   ============== ========= ======= ===================
+   All modules    29 of 30  26      28 of 30
+   Control logic  18 of 20  14      17 of 20
+   ============== ========= ======= ===================
+
+The last column counts the mutants that a run of the top testbench caught,
+which is what binds at a release. The one control mutant that it leaves out
+was caught by vault_reset of the partition testbench first in this draw, and
+by reset_vault of the top testbench in earlier draws.
+
+The partition testbench was written for the survivor that clears the write
+flag of a retired response (``rsp_write``). The top reads that flag only to
+zero the data of a write completion, and the partition already returns zero
+data for writes. In a scratch copy of the RTL with the flag loaded as 0,
+traffic failed on its third return (``tag ff write 0``, expected write 1) and
+vault_reset on its first, and both runs pass on the unmodified RTL. The
+sign-off caught the mutant on traffic. A scratch copy that returns the upper
+half of a 4-byte read failed both runs on rule 4 of section 8, and one that
+fails every element at allocation failed both on rule 3.
+
+The other survivor drops the term that ORs the write flags of two lanes of one
+command beat that carry the same return slot. It is equivalent for every input
+that keeps to the credit rule. The four lanes of a beat are loaded in four
+different ``clk_core`` cycles, each with its own issued entry, and an entry
+issues once. A credit is returned only while a return slot is spare, so no two
+entries in flight hold the same slot, and with one matching lane the mutant
+gives the same flag. The partition testbench also passed both runs with it
+applied in a scratch copy.
+
+The two survivors of the control draw also lie in the return buffer. One
+drops the failure of the elements of a beat that is not sent, and the other
+marks a read lane as pending outside the cycle in which its beat is decided.
+The partition testbench passed both runs with the first applied in a scratch
+copy. Neither was examined further, and both lie within the bar.
 
 Coverage of lines and branches (at least 90 %) is judged by the sign-off's
 coverage check, which CI runs on every landing, and it passes (3 of 3 items,

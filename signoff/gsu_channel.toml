@@ -38,6 +38,14 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# Bench of the partition alone, which sees the return port fields that the
+# top masks or ignores
+[[extra_bench]]
+top       = "gsu_channel_tb"
+files     = ["tb/gsu_tb_vault.sv", "tb/gsu_channel_tb.sv"]
+plusargs  = ["+test=traffic", "+test=vault_reset"]
+timescale = "1ns/1ps"
+
 # Scan
 # The flow swaps every functional register for a scan flop and stitches the
 # chains by placement, so the scan ports are rewired after synthesis

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module gsu_tb_vault #(
-  parameter int VAULT = 0
+  parameter int VAULT   = 0,
+  parameter bit PRELOAD = 1'b1
 ) (
   input  logic         clk_core,
   input  logic         clk_vault,
@@ -75,20 +76,22 @@ module gsu_tb_vault #(
   string        cases_dir;
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("cases=%s", cases_dir))
-      cases_dir = "tests/cases";
-    $readmemh({cases_dir, "/", test_name, ".mem.hex"}, preload);
-    for (int i = 0; i < PRELOAD_MAX; i++) begin
-      if (preload[i][127])
-        break;
-      if (!preload[i][126]) begin
-        $display("BENCH FAIL vault %0d preload record %0d is malformed", VAULT, i);
-        $finish;
+    if (PRELOAD) begin
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      if (!$value$plusargs("cases=%s", cases_dir))
+        cases_dir = "tests/cases";
+      $readmemh({cases_dir, "/", test_name, ".mem.hex"}, preload);
+      for (int i = 0; i < PRELOAD_MAX; i++) begin
+        if (preload[i][127])
+          break;
+        if (!preload[i][126]) begin
+          $display("BENCH FAIL vault %0d preload record %0d is malformed", VAULT, i);
+          $finish;
+        end
+        if (preload[i][97:96] == 2'(VAULT))
+          words[preload[i][95:67]] = preload[i][63:0];
       end
-      if (preload[i][97:96] == 2'(VAULT))
-        words[preload[i][95:67]] = preload[i][63:0];
     end
   end
 

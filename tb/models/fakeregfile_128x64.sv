@@ -34,4 +34,26 @@ module fakeregfile_128x64 (
     end
   end
 
+  // One clock on both ports
+  // Both pins must rise in the same time step, so the rises are compared at
+  // the next falling edge of rclk, after every process of that step has run.
+  realtime write_rise;
+  realtime read_rise;
+
+  initial begin
+    write_rise = 0.0;
+    read_rise  = 0.0;
+  end
+
+  always @(posedge wclk)
+    write_rise = $realtime;
+
+  always @(posedge rclk)
+    read_rise = $realtime;
+
+  always @(negedge rclk) begin
+    if (write_rise != read_rise)
+      $error("fakeregfile_128x64 wclk rose at %0.3f and rclk at %0.3f", write_rise, read_rise);
+  end
+
 endmodule

@@ -97,7 +97,7 @@ Debian.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command of every landing (`.ci/run` calls it): lock, design, bench, mutants and coverage, the partition flow to global placement, the floorplan check and the early sign-off runs of both levels |
-| `make test` | Builds the testbench with Verilator and runs all twelve runs |
+| `make test` | Builds both testbenches with Verilator and runs the twelve runs of the top and the two of the partition |
 | `make model` | Runs the two Murphi ordering models (not in CI) |
 | `make place-channel`, `make place-top` | Synthesis, scan swap, floorplan, pins, macros, grid and placement of each level |
 | `make route-channel`, `make gds-channel`, `make abstract-channel` | The partition through clock tree, routing, fill and extraction, its GDS and its LEF and Liberty views (one corner a session) |
