@@ -59,9 +59,9 @@ typical-only views and is an estimate.
 | Gather throughput, 8-byte strided | 32 GB/s | 32.00 GB/s | bench workload | d59f651 |
 | Scatter throughput, 8-byte strided | 32 GB/s | 32.00 GB/s | bench workload | d59f651 |
 | Gather at 64-byte interleave | measured | 14.23 GB/s | bench interleave64 | d59f651 |
-| Bench runs | all pass | 12 of 12 | `make test` | d59f651 |
-| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | CI | a962744 |
-| Mutants, partition | 85% | 28 of 30 (93%), 18 of 20 | sign-off r08 | bd2074f |
+| Bench runs | all pass | 12 of 12, and 2 of 2 of the partition testbench | `make test` | a5dfab9 |
+| Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run signoff/gsu_top.toml --only bench,mutants` | a5dfab9 |
+| Mutants, partition | 85% | 29 of 30 (97%), 18 of 20 | `signoff run signoff/gsu_channel.toml --only bench,mutants` | a5dfab9 |
 | Coverage, lines and branches | 90% | passes (signoff coverage, 3 of 3 items) | CI | a962744 |
 | Partition instances | about 21,000 | 21,105 after scan (depth 26) | r02b | 3a96ec9 |
 | Top own instances | about 16,000 (limit 32,000) | 54,104 | r03b | 5d4c973 |
