@@ -117,9 +117,11 @@ the first RTL. Run names are those of the verification chapter, section 7.
                                                                 are delayed to the partitions' registers by
                                                                 buffers at the branch roots
    D12  With both corners in one session, a generated  high     The top's flow constraints leave the clk_link  run r09d (6,839 false misses),
-        clock's latency mixes them, so hold repair              crossings to sign-off for hold. The            partition sign-off r08 (setup
-        sees false misses on clk_link and clk_vault             partition's flow still repairs its clk_vault   on the crossings)
-        crossings                                               crossings in both corners
+        clock's latency mixes them, so hold repair              crossings out of the two-corner repairs, and a partition sign-off r08 (setup
+        sees false misses on clk_link and clk_vault             hold stage after the tree repairs them with    on the crossings), corner probe
+        crossings                                               the slow corner alone. The partition's flow    of r18 (-230 against -54 ps),
+                                                                still repairs its clk_vault crossings in both  trial r19b
+                                                                corners
    D13  Buffers and hold cells on the top's vault and  high     Feedthrough buffers are removed before global  runs r09f to r09h (global
         scan feedthroughs, and vault pins out of line           routing, the vault ports are left out of the   route overflow 363,512 to
         with the partition pins, send the vault nets            top's hold repair, and the vault ports are     11,178)

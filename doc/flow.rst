@@ -41,6 +41,8 @@ it and saves its own.
    9 cts            ``9_cts.odb``        Clock trees, dividers moved to the clock port, port
                                          delays read again on the built tree, setup and
                                          hold repair at SS and FF
+   9 hold (top)     ``9_hold.odb``       Hold repair with the slow corner alone, the
+                                         link crossings timed
    10 global_route  ``10_global_route``  Global routing, repair on its parasitics,
                                          incremental reroute
    11 detail_route  ``11_detail_route``  Detailed routing, antenna check
@@ -545,7 +547,16 @@ The top's repair stages read ``gsu_top_flow.sdc``, which adds to the
 functional constraints a false path for hold between ``clk_link`` and
 ``clk_core``. With both corners in one session, the latency of a generated
 clock mixes them, and hold repair found 6,839 false misses on these
-crossings. Sign-off loads one corner at a time and judges them.
+crossings. On the routed top of run r18, a session with both corners read
+hold at SS from ``link_beat_data`` into ``entry_beat`` as -230 ps, and one
+with the slow corner alone as -54 ps, the figure of sign-off. Sign-off
+found true misses on these crossings as well (-119 ps at SS, run r18), so
+the top has a hold stage after the tree (``hold.tcl``). It loads the slow
+corner alone, reads ``gsu_top_hold.sdc`` (the functional constraints with
+the vault port exceptions below, the crossings timed) and repairs hold with
+the same cells and margin. On the tree of run r19 it found 1,704 endpoints
+at up to -95.6 ps and inserted 1,553 hold cells, and setup stayed at
+-185.2 ps.
 
 The constraints are read again once the tree is built, so that every port
 delay counts from the mean register arrival of its clock, and timing is then

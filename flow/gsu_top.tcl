@@ -222,6 +222,8 @@ set cts_deferred_clocks   {clk_link_out}
 set hold_margin_ps        5
 set hold_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent   40
+# Constraints of the hold stage, with the link crossings timed
+set hold_sdc              constraints/gsu_top_hold.sdc
 # Hold repair puts buffers beside the die-switch registers, and their
 # columns between the die edge and the outer partitions have no room left
 # (DPL-0036 on 351 cells at the default reach). From the tree on, the

@@ -49,7 +49,7 @@ gsu_top_MACROS       := $(SRAM_MACROS)
 gsu_top_BLOCKS       := gsu_channel
 gsu_top_BLOCK_RTL    := $(gsu_channel_RTL)
 gsu_top_SDC          ?= constraints/gsu_top_flow.sdc
-gsu_top_SDC_SOURCES  := constraints/gsu_top_func.sdc
+gsu_top_SDC_SOURCES  := constraints/gsu_top_func.sdc constraints/gsu_top_hold.sdc
 gsu_top_SHIFT_SDC    ?= constraints/gsu_top_shift.sdc
 # Constraints of a level's timing views: the functional ones. The top's flow
 # file adds hold exceptions for its repair stages and sources the functional
@@ -72,7 +72,7 @@ BLOCK_VIEWS_FROM ?=
 block_view_dir = build/$(1)$(if $(BLOCK_VIEWS_FROM),/$(BLOCK_VIEWS_FROM))
 
 FLOW_STAGES := 2_scan 3_floorplan 4_pins 5_macros 6_pdn 7_global_place 8_detail_place \
-               9_cts 10_global_route 11_detail_route 11_eco 12_finish
+               9_cts 9_hold 10_global_route 11_detail_route 11_eco 12_finish
 
 # Settings section that each stage reads
 section_1_synth          := Synthesis
@@ -84,6 +84,7 @@ section_6_pdn            := Power grid
 section_7_global_place   := Placement
 section_8_detail_place   := Placement
 section_9_cts            := Clock tree
+section_9_hold           := Clock tree
 section_10_global_route  := Routing
 section_11_detail_route  := Detailed routing
 section_11_eco           := ECO
@@ -98,6 +99,7 @@ script_6_pdn             := pdn
 script_7_global_place    := global_place
 script_8_detail_place    := detail_place
 script_9_cts             := cts
+script_9_hold            := hold
 script_10_global_route   := global_route
 script_11_detail_route   := detail_route
 script_11_eco            := eco
@@ -111,6 +113,7 @@ upstream_6_pdn           := 5_macros.odb
 upstream_7_global_place  := 6_pdn.odb
 upstream_8_detail_place  := 7_global_place.odb
 upstream_9_cts           := 8_detail_place.odb
+upstream_9_hold          := 9_cts.odb
 upstream_10_global_route := 9_cts.odb
 upstream_11_detail_route := 10_global_route.odb
 upstream_11_eco          := 11_detail_route.odb
@@ -120,6 +123,9 @@ upstream_12_finish       := 11_detail_route.odb
 # routed database on.
 gsu_channel_upstream_12_finish := 11_eco.odb
 gsu_top_upstream_12_finish := 11_eco.odb
+# The top repairs hold once more after the tree with the slow corner alone
+# (hold.tcl).
+gsu_top_upstream_10_global_route := 9_hold.odb
 stage_upstream = $(or $($(1)_upstream_$(2)),$(upstream_$(2)))
 
 .PHONY: flow-always

@@ -70,6 +70,7 @@ asterisk means the working tree shortly after that commit.
    r18  gsu_top     9df0b8f  final, sign-off -283.9   -170,092   -60.5    0        6      12 threads; 2 shorts
    r18a gsu_top     9df0b8f* global route    -273.0   -21,103    -74.1    0        n/a    steer ready from registers
    r19a gsu_channel 8b22d3f* detail route    -125.4   -9,251     -165.6   3,899    7,127  vault read from the pin
+   r19b gsu_top     8b22d3f* global route    -208.7   -19,755    -76.7    0        n/a    hold stage, slow corner
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -129,4 +130,6 @@ The records are listed below.
    r19a_vault_hold.rst       Vault read hold counted from the clk_vault pin: the
                              views meet the top's hold, the hold cells overflow
                              the vault pin band; not landed
+   r19b_top_hold_stage.rst   A hold stage at the top after the tree, with the
+                             slow corner alone and the link crossings timed
    ========================= =====================================================

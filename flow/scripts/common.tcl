@@ -50,11 +50,14 @@ proc open_built_stage {upstream} {
   set_propagated_clock [all_clocks]
 }
 
-proc read_constraints {} {
-  if {![file exists $::env(FLOW_SDC)]} {
-    error "constraints $::env(FLOW_SDC) not found"
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(FLOW_SDC)
   }
-  read_sdc $::env(FLOW_SDC)
+  if {![file exists $sdc]} {
+    error "constraints $sdc not found"
+  }
+  read_sdc $sdc
   set_timing_derate -early [expr {1.0 - $::derate_percent / 100.0}]
   set_timing_derate -late  [expr {1.0 + $::derate_percent / 100.0}]
   source $::env(FLOW_PLATFORM_DIR)/setRC.tcl

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-open_built_stage 9_cts
+open_built_stage $::env(FLOW_UPSTREAM)
 
 # Layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
