@@ -69,6 +69,8 @@ asterisk means the working tree shortly after that commit.
    r18  gsu_channel 9df0b8f  final, sign-off -21.8    -365       -2.6     0        0      clean checkout; ECO on
    r18  gsu_top     9df0b8f  final, sign-off -283.9   -170,092   -60.5    0        6      12 threads; 2 shorts
    r18a gsu_top     9df0b8f* global route    -273.0   -21,103    -74.1    0        n/a    steer ready from registers
+   r19  gsu_channel 8b22d3f  final, sign-off -21.8    -365       -2.6     0        0      clean checkout; = r18
+   r19  gsu_top     8b22d3f  final, sign-off -138.4   -27,263    -69.8    0        0      steer change routed
    r19a gsu_channel 8b22d3f* detail route    -125.4   -9,251     -165.6   3,899    7,127  vault read from the pin
    r19b gsu_top     8b22d3f* global route    -208.7   -19,755    -76.7    0        n/a    hold stage, slow corner
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
@@ -127,6 +129,8 @@ The records are listed below.
                              beside the top's sign-off run
    r18_steer_ready.rst       The steer crossbar's ready from registers, with a
                              third group register for the full rate
+   r19_clean_signoff.rst     ``make -j2 signoff`` from a clean checkout with the
+                             steer crossbar change; the top routed clean
    r19a_vault_hold.rst       Vault read hold counted from the clk_vault pin: the
                              views meet the top's hold, the hold cells overflow
                              the vault pin band; not landed
