@@ -80,7 +80,14 @@ route against run r19's, from the same tree:
 The probe's last row reads both global-route databases with the slow corner
 alone, the functional constraints and placement parasitics. Its worst hold
 path overall is a vault read port in both (-230.3 ps), which the partition
-must answer (run record r19a). Setup differences at global route are within
+must answer (run record r19a). Read with the fast corner alone and the hold
+stage's constraints, r19's database misses hold on the same crossings by up
+to 80.3 ps (``link_beat_data[69]`` to ``entry_beat[69]``), and the trial's
+meets them: its worst hold path at FF is then ``dsw_in[89]`` into
+``u_dsw_pipe.west_stage[89]_reg`` (-46.4 ps), a miss of the die-switch
+inputs that global route's repair already leaves in both (RSZ-0064). Run
+r19's routed sign-off reads the crossing at -129.8 ps at FF, so the slow
+corner's cells cover FF too, and a fast-corner session was not added. Setup differences at global route are within
 the spread that a changed placement gives, and the die-switch bus still
 leads both.
 

@@ -4,12 +4,12 @@
 # A probe, not a flow stage. Run from the project's root with the flow's
 # environment of the finish stage (FLOW_SETTINGS, FLOW_RESULTS, FLOW_LIBERTY,
 # FLOW_MACRO_LIBERTY, FLOW_FAST_LIBERTY, FLOW_FAST_MACRO_LIBERTY) and:
-#   PROBE_CORNERS  "slow" or "slow fast"
+#   PROBE_CORNERS  "slow", "fast" or "slow fast"; the first is reported
 #   PROBE_SDC      constraints to read, e.g. constraints/gsu_top_func.sdc
 #   PROBE_ODB      database, by default 12_finish.odb of the level
 #   PROBE_SPEF     parasitics, by default final.spef of the level; "none"
 #                  estimates them from placement
-# It prints the worst hold paths and the worst slacks at the slow corner.
+# It prints the worst hold paths and the worst slacks at the first corner.
 
 source $::env(FLOW_SETTINGS)
 set corners $::env(PROBE_CORNERS)
@@ -48,9 +48,10 @@ if {$spef eq "none"} {
   }
 }
 
-report_checks -path_delay min -to [get_pins {link_rsp_data\[497\]_reg/D}] -corner slow \
+set corner [lindex $corners 0]
+report_checks -path_delay min -to [get_pins {link_rsp_data\[497\]_reg/D}] -corner $corner \
   -format full_clock_expanded
-report_checks -path_delay min -corner slow -group_path_count 5 -endpoint_path_count 1
+report_checks -path_delay min -corner $corner -group_path_count 5 -endpoint_path_count 1
 report_worst_slack -min
 report_worst_slack -max
 report_tns -min
