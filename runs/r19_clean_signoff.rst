@@ -82,5 +82,77 @@ routed top is ``runs/gsu_top_r19_routed.png``.
 ------------
 
 The top's whole sign-off run (``signoff run signoff/gsu_top.toml -j 10
---record``) started at 03:49 beside the own checks, and had not ended at
-the commit that adds this section.
+--record``) started at 03:49 beside the own checks and took 2 hours 28
+minutes. It ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN gsu_top (not signed off): 22 passed; open: size, ir, slack,
+   clocks, electrical, levels
+
+Routing, lvs and drc pass, and every failing item stands under a pending
+row. Its items against run r18:
+
+.. table::
+
+   ======================================= ========================= =========================
+   Sign-off item                           r19                       r18
+   ======================================= ========================= =========================
+   setup/func/SS                           -138.4 ps, 842 ends       -283.9 ps, 1,828 ends
+   output_setup/func/SS (scan_out)         -37.5 ps, 2 ends          -118.1 ps, 42 ends
+   hold/func/SS, TT (vault read data)      -230.6, -163.5 ps         -230.6, -163.5 ps
+   hold/func/FF                            -129.8 ps (link to core)  -128.7 ps (vault read)
+   setup/shift/SS (div_clear)              -44.2 ps, 1 end           -52.1 ps, 2 ends
+   hold/shift/SS, TT, FF                   -169.5, -175.6, -181.2 ps -180.8, -102.0, -110.3 ps
+   output_hold/shift/FF                    -45.0 ps, 1,085 ports     -22.4 ps, 336 ports
+   slew/func/SS, TT, FF                    514, 285, 248 pins        404, 184, 149 pins
+   port_buffers                            2,928 ports               2,924 ports
+   size (own cells)                        55,368                    54,430
+   port_skew/func/clk_core                 met at SS; 52.4 ps at TT, 181.3 ps at SS
+                                           60.5 ps at FF
+   clock slew at TT                        65.0 ps, 6 pins           71.2 ps, 4 pins
+   ir, VDD and VSS                         4.29 %, 4.22 %            4.25 %, 4.18 %
+   routing, lvs                            pass                      2 shorts, 4 spacing
+   ======================================= ========================= =========================
+
+The hold stage that followed this run (run record r19b) answers the
+functional link crossings at SS and FF at global route; the vault read
+ports wait for the partition (run record r19a), and shift mode for design
+review D20. The slew misses rose with the steer change's cells, and the
+worst stays on the die-switch repeaters (0.544 ns at SS). ``runs/r19_signoff.txt``
+holds the run's verdicts and failing items, and ``runs/signoff.csv`` its
+figures.
+
+3 Own checks and hand-off
+=========================
+
+The own checks ran beside the top's sign-off run (target ``signoff-own``).
+
+.. table::
+
+   ===================================== =============================================
+   Check                                 r19
+   ===================================== =============================================
+   Floorplan, partition                  46 checks, none failed; utilization 65.8 %
+                                         and seven chains of 1,221 flops are open
+   Floorplan, top                        86 checks, none failed; utilization 49.6 %;
+                                         chains of 2,008 flops open
+   Channel widths                        9.828 um against 12.0 um
+   SLVT share                            0.0 % at both levels
+   Flat timing, func SS                  setup -325.2 ps (``req_addr`` registers into
+                                         partition 3), hold -147.8 ps (link to core)
+   Flat timing, func FF                  setup +130.5 ps, hold -129.8 ps
+   Flat timing, shift SS, FF             setup -147.5 / +387.0 ps, hold -42.2 /
+                                         -86.2 ps
+   Insertion, SS (FF)                    clk_core 750.3 (473.8) ps, clk_vault 953.7
+                                         (540.3) ps
+   Skew, clk_core, SS (FF)               575.5 (314.4) ps
+   Crossing skew, SS (FF)                134.8 to 263.7 (114.8 to 121.3) ps
+   Four-state simulation                 pass, divided clocks at edge 6
+   Scan flush                            pass, 8 and 40 chains
+   ===================================== =============================================
+
+Flat timing fails 20 of its 43 checks, so ``signoff-own`` and the whole
+target exit with status 1. The hand-off views of both levels were built by
+make. The whole ``make -j2 signoff`` took 5 hours 23 minutes, from 00:54 to
+06:17, and both levels end SIGNOFF OPEN.

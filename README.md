@@ -8,40 +8,35 @@ vault that owns it and returns gathered lines on a 512-bit response bus at
 32 GB/s. The partition `gsu_channel` serves one vault and is placed four
 times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 
-**The design is not signed off.** Run r18 rebuilt both levels from a
-clean checkout of commit 9df0b8f with one `make -j2 signoff` (run record
-r18): both levels to GDS in 3 hours 1 minute, then both sign-off runs, the
-own checks and the hand-off views in the same target, 5 hours 37 minutes
-in all. The partition
-`gsu_channel`, now with its hold and slew ECO on the routed database, ends
-SIGNOFF OPEN (21 checks passed; open: slack, clocks, electrical, sdc, each
-in `signoff/pending`): setup -31.6 ps at SS on configuration inputs
-through hold cells, functional hold and the slew limit met, shift-mode
+**The design is not signed off.** Run r19 rebuilt both levels from a
+clean checkout of commit 8b22d3f with one `make -j2 signoff` (run record
+r19): both levels to GDS in 2 hours 55 minutes, then both sign-off runs, the
+own checks and the hand-off views in the same target. The partition
+`gsu_channel` repeats run r18 exactly and ends SIGNOFF OPEN (21 checks
+passed; open: slack, clocks, electrical, sdc, each in `signoff/pending`):
+setup -31.6 ps at SS on configuration inputs through hold cells, shift-mode
 hold -53 ps on `scan_in`, and the dividers clocked from the port without a
-tree (design review D9). The top `gsu_top` routed with six router
-violations left after its capped passes on twelve threads, two of them
-shorts, so its lvs check fails; its other misses are setup -284 ps at SS
-(index-buffer clock-gate enables behind the steer crossbar), hold -231 ps
-at SS on the vault read-data ports (partition views against the top's port
-budget; flat timing reads -119 ps), shift-mode hold -181 ps at SS, 404 slew
-pins on the die-switch bus and elsewhere, port skew, IR drop and its size,
-and its run ends `SIGNOFF FAIL gsu_top (not signed off): 20 passed; failed:
-routing, lvs; open: size, ir, slack, clocks, electrical, levels`.
-The top's router cap is now twelve passes. The steer crossbar change that
-followed run r18 takes the top's setup at global route from -338 to
--273 ps and its TNS to a tenth (trial r18a); the next run routes it.
+tree (design review D9). The top `gsu_top`, now with the steer crossbar
+change, routed with no router violation after six passes, and its lvs and
+drc checks pass. Its run ends `SIGNOFF OPEN gsu_top (not signed off): 22 passed; open: size, ir, slack, clocks, electrical, levels`. Setup after extraction is
+-138 ps at SS (r18: -284 ps) on the link egress window; hold misses by
+231 ps at SS on the vault read-data ports (design review D21) and by 130 ps
+at FF on the link-to-core crossings, which the hold stage added after the
+run repairs at global route (trial r19b); shift-mode hold misses by 181 ps
+(D20); 514 pins miss the slew limit, most on the die-switch bus; and
+port skew of 52.4 ps at TT and 60.5 ps at FF against 50 ps, IR drop (4.29 % VDD, 4.22 % VSS against 2.2 %) and the top's size stay open.
 The RTL is frozen at commit d59f651: later RTL changes need a reason from a
 report, a review or a failing test. One change since: the steer crossbar
 takes a new lane group only into a group register that is empty at the
 start of the cycle, with a third register to keep the full rate, because
 1,207 of the 1,445 endpoints that missed setup after the tree in run r17
 lay in the cone of its age register through the ready to address_gen
-(run record r18a: tree-stage setup -136.3 ps against -333.8 ps). Every open item stands in
+(run record r18a; routed in run r19). Every open item stands in
 `signoff/pending`, and `runs/index.rst` lists every run.
 
-![Routed top, run r18 (flow/scripts/picture.py)](runs/gsu_top_r18_routed.png)
+![Routed top, run r19 (flow/scripts/picture.py)](runs/gsu_top_r19_routed.png)
 
-The routed top of run r18 is above. That of run r17 is in `runs/gsu_top_r17_routed.png`, that of run r14, the layout of sign-off run r15, in `runs/gsu_top_r14_routed.png`, and that of run r13 in `runs/gsu_top_routed.png`.
+The routed top of run r19 is above. That of run r18 is in `runs/gsu_top_r18_routed.png`, that of run r17 in `runs/gsu_top_r17_routed.png`, that of run r14, the layout of sign-off run r15, in `runs/gsu_top_r14_routed.png`, and that of run r13 in `runs/gsu_top_routed.png`.
 
 The placed top of run r13 is in `runs/gsu_top_placed.png`.
 
@@ -68,23 +63,23 @@ typical-only views and is an estimate.
 | Setup slack, partition | 0 | -57.6 ps at SS in sign-off, extracted (clk_core to clk_vault crossing with hold cells) | r08 | 05a3437 |
 | Hold slack, partition | 0 | -26.7 ps at FF in sign-off (gearbox stage links), the same rebuilt in r17; met at every corner with the routed-database ECO, setup then -31.6 ps (trial r17g) | r08, r17g | 05a3437, 83a2151 |
 | Router violations, partition | 0 | 0; sign-off DRC, LVS and routing pass | r08 | 05a3437 |
-| clk_core setup slack, top | 0 | -333.8 ps after the tree, -301.7 ps extracted after routing, the same in sign-off (clock-gate enables of the index buffer behind the steer crossbar); hold -37.8 ps at FF in the flow's report, -229.9 ps at SS in sign-off (vault read-data ports), -120.8 ps in flat timing | r17 | 83a2151 |
-| Router violations, top | 0 | 0; sign-off drc, lvs, placement and macros pass (routing: r14) | r17 | 83a2151 |
+| clk_core setup slack, top | 0 | -185.2 ps after the tree, -138.4 ps extracted after routing and in sign-off (link egress window); hold -69.8 ps in the flow's report, -230.6 ps at SS in sign-off (vault read-data ports) and -129.8 ps at FF (link-to-core crossings), -147.8 ps in flat timing | r19 | 8b22d3f |
+| Router violations, top | 0 | 0 after six passes; sign-off drc and lvs pass | r19 | 8b22d3f |
 | Partition utilization | 58% | 65.3% final (`check_floorplan.py --stage final`) | r08 | 05a3437 |
-| Top utilization | 52% | 49.4% final (`check_floorplan.py --stage final`) | r14 | a4a34da |
+| Top utilization | 52% | 49.6% final (`check_floorplan.py --stage final`) | r19 | 8b22d3f |
 | Outline | about 3:1 | 614.1 x 195.2 um, 3.15:1 | r03b | 5d4c973 |
 | Channels between partitions | 12 um at most | 9.828 um final | r14 | a4a34da |
 | Routing layers | M5 partition, M7 top | M5, M7 (settings and pins) | check_floorplan | 3a96ec9 |
 | SLVT share | 25% at most | 0% (not loaded) | r05, r06 | 05fa664 |
-| Scan chains | 8 a level, 1,000 flops at most | 8, longest 1,221 (partition), 1,951 (top) | r08, r06a | 05a3437 |
-| Scan flush, final netlist | every chain | passes: partition 8 chains, top 40 chains (699 to 1,951 flops) | `make scan-flush`, r17 | 83a2151 |
-| Divider phase after reset and shift | one fixed phase | edge 6 for all five, final netlists | `make fourstate`, r17 | 83a2151 |
-| Control outputs after reset | known | known from the end of the core reset, final netlists | `make fourstate`, r17 | 83a2151 |
-| Insertion delay at partition flops | 600 ps | 728.0 ps at SS, 447.0 ps at FF in flat timing; clk_vault 938.5 ps at SS against 700 ps | r17 | 83a2151 |
-| Skew, crossing skew | 100 ps, 80 ps | clk_core 537.1 ps (divider clear registers, D9), clk_vault 18.1 ps, clk_link 26.3 ps; crossings 132.1 to 275.9 ps at SS, 98.3 to 122.7 ps at FF | r17 | 83a2151 |
+| Scan chains | 8 a level, 1,000 flops at most | 8, longest 1,221 (partition), 2,008 (top) | r19 | 8b22d3f |
+| Scan flush, final netlist | every chain | passes: partition 8 chains, top 40 chains (699 to 2,008 flops) | `make scan-flush`, r19 | 8b22d3f |
+| Divider phase after reset and shift | one fixed phase | edge 6 for all five, final netlists | `make fourstate`, r19 | 8b22d3f |
+| Control outputs after reset | known | known from the end of the core reset, final netlists | `make fourstate`, r19 | 8b22d3f |
+| Insertion delay at partition flops | 600 ps | 750.3 ps at SS, 473.8 ps at FF in flat timing; clk_vault 953.7 ps at SS (540.3 ps at FF) against 700 ps | r19 | 8b22d3f |
+| Skew, crossing skew | 100 ps, 80 ps | clk_core 575.5 ps (divider clear registers, D9), clk_vault 19.2 ps, clk_link 14.7 ps; crossings 134.8 to 263.7 ps at SS, 114.8 to 121.3 ps at FF | r19 | 8b22d3f |
 | Partition IR drop, power | 3% per rail | sign-off ir passes, 8.0 mW | sign-off r08 | 71b5813 |
-| Top IR drop | 3% per rail | 4.21 % VDD, 4.14 % VSS at the index buffer's register file (sign-off bar 2.2 %, the top's share) | sign-off r15 | 9796c0c |
-| Shift-mode slack, top | 0 | setup -90.1 ps at SS (`div_clear`); hold -186.4 ps at SS, 1,542 endpoints (r15: -450.8 ps), output hold met at SS and -18.8 ps at FF; flat timing hold -82.9 ps at SS (D20) | sign-off r17 | 83a2151 |
+| Top IR drop | 3% per rail | 4.29 % VDD, 4.22 % VSS at the index buffer's register file (sign-off bar 2.2 %, the top's share) | sign-off r19 | 8b22d3f |
+| Shift-mode slack, top | 0 | setup -44.2 ps at SS (`div_clear`); hold -169.5 ps at SS, 2,110 endpoints, -181.2 ps at FF; output hold -45.0 ps at FF on 1,085 vault command ports; flat timing hold -42.2 ps at SS, -86.2 ps at FF (D20) | sign-off r19 | 8b22d3f |
 | Shift-mode hold at global route, top | 0 | -172.3 ps, 2,058 endpoints, with `scan_clk` padded at the link mux (r14: -504.9 ps, 2,553), own probe on placement parasitics | r16 | 27da196 |
 
 ## Use
@@ -129,30 +124,30 @@ when the content of its inputs changes.
 
 The main ones are listed below. `signoff/pending` holds every row.
 
-- The top's detailed route of run r18, on twelve threads, left two shorts
-  and four spacing markers after its six capped passes, so sign-off's lvs
-  check fails; run r17 on eight threads had none after five. The cap is
-  now twelve passes, untried.
-- The top's timing is open (r18). Setup misses by 284 ps at SS on
-  clock-gate enables of the index buffer behind the steer crossbar's age
-  register; the crossbar change after r18 removes that cone (trial r18a,
-  -273 ps at global route), and the die-switch bus then leads. Hold misses
-  by 231 ps at SS in sign-off on the vault read-data ports, which are wired
-  straight to partition pins and left to the partition's own hold repair.
+- The top's timing is open (r19). Setup misses by 138 ps at SS from the
+  link egress offset register into its window; flat timing reads -325 ps
+  on `req_addr` paths from the top into partition 3, which the partition's
+  timing view does not show. Hold misses by 231 ps at SS in sign-off on the
+  vault read-data ports, whose hold cells the partition cannot place yet
+  (trial r19a overflowed global route along its vault edge, design review
+  D21). The link-to-core crossings miss hold by 130 ps at FF; the hold
+  stage after the tree, added after run r19, meets them at global route
+  (trial r19b) and is not yet routed.
 - The trunk balances the top's and the partitions' registers at SS only,
   so partition outputs into top registers miss hold at FF. The hold ECO on
   the routed database (`flow/scripts/eco.tcl`) is on in the partition
   since r18 and untried at the top, whose full detailed route after it
   takes about an hour and 27 GB.
-- In flat timing (r18) insertion at the partition registers is 741.5 ps on
-  clk_core and 945.0 ps on clk_vault at SS against 600 and 700 ps, clk_core
-  skew is 569.8 ps and crossing skew 134.9 to 277.0 ps against 80 ps.
-- 404 pins miss the slew limit at SS in the top (r18), most on the
-  die-switch bus, whose stretches the global router still moves off M6 in
-  part (design review D18). The top's static IR drop is 4.25 % against
-  2.2 % (r18), at the index buffer's register file.
-- In shift mode the top misses hold by 181 ps at SS (r18) in both
-  directions between link and core registers: the `scan_clk` pad meets the
+- In flat timing (r19) insertion at the partition registers is 750.3 ps on
+  clk_core and 953.7 ps on clk_vault at SS against 600 and 700 ps, clk_core
+  skew is 575.5 ps and crossing skew 134.8 to 263.7 ps against 80 ps; the
+  sign-off's clocks item reads {CLK}.
+- 514 pins miss the slew limit at SS in the top (r19; r18: 404), most on
+  the die-switch bus, whose stretches the global router still moves off M6
+  in part (design review D18). The top's static IR drop is 4.29 % on VDD and 4.22 % on VSS against
+  2.2 % (r19), at the index buffer's register file.
+- In shift mode the top misses hold by 170 ps at SS and 181 ps at FF (r19)
+  between link and core registers: the `scan_clk` pad meets the
   core tree's mean, while its registers spread about 260 ps (design review
   D20).
 - The partition is over its 58% utilization target (65.8% with the ECO's
@@ -162,10 +157,13 @@ The main ones are listed below. `signoff/pending` holds every row.
   scan inputs, and the dividers clocked from the port without a tree
   (design review D9), which also fails the port budget check of
   `div_clear` and `clk_vault_out`.
-- The top's own logic is above the sign-off bar of 48,000 cells (54,430 in
-  r18, about 940 more with the crossbar's third group register).
+- The top's own logic is above the sign-off bar of 48,000 cells (55,368 in
+  r19 with the crossbar's third group register).
 - Eight chains a level cannot hold every scan flop within 1,000 flops.
-- `make -j2 signoff` from a clean checkout (run r18) ran from RTL to both
+- `make -j2 signoff` from a clean checkout (run r19) ran from RTL to both
   sign-off verdicts, the own checks and the hand-off views in one target,
-  in 5 hours 37 minutes; the top's verdict is FAIL on the router's
-  markers (routing and lvs, now pending rows), not OPEN.
+  in 5 hours 23 minutes, and both levels end SIGNOFF OPEN. The clone's
+  `signoff/pending` was taken from the next commit once the top had routed
+  clean, because the routing and lvs rows written for run r18's markers
+  would have failed on a clean route (run record r19). The target exits
+  with status 1, since flat timing fails 20 of its 43 checks.
