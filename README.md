@@ -141,7 +141,8 @@ The main ones are listed below. `signoff/pending` holds every row.
 - In flat timing (r19) insertion at the partition registers is 750.3 ps on
   clk_core and 953.7 ps on clk_vault at SS against 600 and 700 ps, clk_core
   skew is 575.5 ps and crossing skew 134.8 to 263.7 ps against 80 ps; the
-  sign-off's clocks item reads {CLK}.
+  sign-off's clocks item reads port skew 52.4 ps at TT and 60.5 ps at FF
+  against 50 ps, and 6 clock pins at 65 ps of slew at TT.
 - 514 pins miss the slew limit at SS in the top (r19; r18: 404), most on
   the die-switch bus, whose stretches the global router still moves off M6
   in part (design review D18). The top's static IR drop is 4.29 % on VDD and 4.22 % on VSS against
@@ -152,7 +153,7 @@ The main ones are listed below. `signoff/pending` holds every row.
   D20).
 - The partition is over its 58% utilization target (65.8% with the ECO's
   cells), mainly through hold cells on every input and on scan links.
-- The partition's sign-off run (r18) leaves setup -31.6 ps at SS on
+- The partition's sign-off run (r19, as r18) leaves setup -31.6 ps at SS on
   configuration inputs through hold cells, shift-mode hold -53 ps on the
   scan inputs, and the dividers clocked from the port without a tree
   (design review D9), which also fails the port budget check of
