@@ -121,7 +121,8 @@ listed below with their paths in the partition.
    Instance and pin                                      Cell                 Function
    ===================================================== ==================== ==========================================
    ``u_vault_clock/noscan_count[1]``                     flop                 Divider output register
-   ``u_vault_clock/u_divider_buffer/Y``                  BUFx4_ASAP7_75t_R    Divided clock, drives ``clk_vault_out``
+   ``u_vault_clock/u_divider_buffer/Y``                  BUFx4_ASAP7_75t_R    Divided clock, drives ``clk_vault_out``;
+                                                                              resized to BUFx12f by the tree stage
    ``u_vault_clock/u_core_clock_mux/u_mux/Y``            AO22x2_ASAP7_75t_R   Root of every core-domain scan flop
    ``u_vault_clock/u_vault_clock_mux/u_mux/Y``           AO22x2_ASAP7_75t_R   Root of every vault-domain scan flop
    ``u_vault_clock/u_*_clock_mux/u_select_inv/A``        INVx2_ASAP7_75t_R    ``scan_mode`` select

@@ -103,10 +103,15 @@ the first RTL. Run names are those of the verification chapter, section 7.
         became scan flops, the R7 hazard again                  alone                                          the partition chains)
    D9   The tree builder balances the dividers to the  high     The partition's dividers and their clear       make own-checks (crossing skew
         leaves, so every divided clock starts one               registers are clocked from the clk_core port   per partition at both
-        insertion delay late and the 4:1 crossings              ahead of the tree, and their ports count from  corners), runs r05 and r09
-        miss the 80 ps crossing skew and hold at FF             the clock port. At the top the clock-control
-                                                                flops, the div_clear source among them, are
-                                                                delayed to the top's registers
+        insertion delay late and the 4:1 crossings              ahead of the tree, and their ports count from  corners), runs r05 and r09;
+        miss the 80 ps crossing skew and hold at FF             the clock port. At the top the clock-control   trial r20c at global route
+                                                                flops, the div_clear source among them, are    (partition 0: 70.4 ps at SS,
+                                                                delayed to the top's registers. The divider's  36.6 ps at FF; not yet
+                                                                port buffer and the tree builder's buffer      routed)
+                                                                chains on the vault mux output held the vault
+                                                                registers 220 ps after the core crossing
+                                                                registers (run r19), and the tree stage now
+                                                                removes both. Open until routed
    D10  Every input has a minimum delay of 0 against   medium   Hold cells on every input and on scan links,   run r05 (hold cells and
         the mean register arrival, so 5% derates on             the kit's delay cells released for hold;       utilization), make own-checks
         about 400 ps of latency ask about 90 ps of              partition utilization above 58% is listed      (utilization)

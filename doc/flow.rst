@@ -505,6 +505,20 @@ is removed while the tree is built, because a forwarded clock on a net that
 the tree also serves stops the tree builder, and it returns with the
 constraints.
 
+In the partition the divided clock leaves the divider through
+``u_divider_buffer``, runs through the top's loop and comes back to the
+vault clock mux. Placement put a BUFx2 port buffer on that net, and the
+tree builder gave the vault read gate, which stands alone on the mux
+output, two buffers of its own and then delayed the register tree by a
+chain of single buffers to match. The vault registers stood 220 ps after
+the core crossing registers at SS (run r19). The tree stage now removes
+the port buffer, resizes the divider buffer to BUFx12f, removes every
+buffer on the mux output that drives one cell once the tree stands, and
+drives the gate and the register tree from one BUFx16f beside the mux
+(``cts_divider_buffer``, ``cts_direct_gate_roots``). In trial r20c the
+crossing skew of partition 0 at global route fell from 260.3 to 70.4 ps at
+SS and from 120.4 to 36.6 ps at FF.
+
 At the top the clock port drives a trunk of its own (``clock_trunk.tcl``).
 One ``BUFx16f`` at the port feeds a repeater at the middle of the die and
 one over each pair of partitions, 75 to 150 um apart and clear of the SRAM

@@ -116,6 +116,9 @@ set cts_cluster_diameter  40
 # Registers clocked straight from the port: dividers and their clears
 set cts_root_port         clk_core
 set cts_root_sinks        {u_vault_clock.noscan_*}
+# Divided clock path: divider buffer and vault clock mux
+set cts_divider_buffer    {u_vault_clock.u_divider_buffer BUFx12f_ASAP7_75t_R}
+set cts_direct_gate_roots {u_vault_clock.u_vault_clock_mux.u_mux}
 # Forwarded clocks left out while the tree is built
 set cts_deferred_clocks   {}
 # Flat timing reads hold a few ps worse than the level alone

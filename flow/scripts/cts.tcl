@@ -26,6 +26,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Divided clock output
+# The port buffer that placement put on the divider output is removed, and
+# the divider's own buffer, resized, drives the port and the loop through the
+# top. The BUFx2 left 108 ps of slew at the vault clock mux in run r19's flat
+# timing at SS.
+if {[info exists cts_divider_buffer]} {
+  lassign $cts_divider_buffer buffer_name buffer_master
+  set buffer [$block findInst $buffer_name]
+  set port_buffers {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+  # remove_buffers with no cell strips every buffer of the design
+  if {[llength $port_buffers] > 0} {
+    remove_buffers [get_cells $port_buffers]
+  }
+  replace_cell [get_cells $buffer_name] $buffer_master
+}
+
 # Forwarded clocks on a net that the tree also serves stop the tree builder
 # (CTS-0114). They are removed here and come back when the constraints are
 # read again below.
@@ -49,6 +71,53 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels \
   {*}$tree_net_args
 repair_clock_nets
+
+# Vault clock mux output
+# The tree builder gives the clock gate that stands alone on the mux output
+# two buffers of its own, and then delays the register tree's root by a chain
+# of single buffers to match. Every buffer on the mux output that drives one
+# cell is removed, so the gate and the register tree hang on the mux again,
+# and one root buffer beside the mux drives both. In run r19 these chains
+# held the vault registers about 120 ps later at SS, and the mux drove them
+# with 143 ps of slew.
+proc single_load {inst} {
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  expr {$loads == 1}
+}
+
+if {[info exists cts_direct_gate_roots]} {
+  foreach mux_name $cts_direct_gate_roots {
+    set mux_net [[[$block findInst $mux_name] findITerm Y] getNet]
+    set removed {}
+    set changed 1
+    while {$changed} {
+      set changed 0
+      foreach iterm [$mux_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        if {[single_load $inst]} {
+          lappend removed [$inst getName]
+          remove_buffers [get_cells [$inst getName]]
+          set changed 1
+          break
+        }
+      }
+    }
+    puts "$mux_name: removed [join $removed {, }]"
+    set mux [$block findInst $mux_name]
+    lassign [$mux getLocation] x y
+    insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$mux_net getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name [string map {. _} $mux_name]_drive
+  }
+}
 
 set root_net [[$block findBTerm $cts_root_port] getNet]
 foreach inst $root_sinks {
