@@ -62,6 +62,13 @@ foreach n {0 1 2 3} {
     [get_pins u_channel$n/clk_vault_out]
   set_clock_uncertainty -setup 120 [get_clocks clk_vault$n]
   set_clock_uncertainty -hold  10  [get_clocks clk_vault$n]
+
+  # The vault controller runs on clk_vaultN_out, which the top delays until
+  # it reaches the port as the partition's vault registers take clk_vault
+  create_generated_clock -name clk_vault${n}_out -source [get_pins u_channel$n/clk_vault_out] \
+    -master_clock clk_vault$n -divide_by 1 [get_ports clk_vault${n}_out]
+  set_clock_uncertainty -setup 120 [get_clocks clk_vault${n}_out]
+  set_clock_uncertainty -hold  10  [get_clocks clk_vault${n}_out]
 }
 
 # ----------------------------------------------------------------------------
@@ -117,9 +124,13 @@ set_output_delay {*}$core_outside -min 0   [get_ports dsw_out*]
 # ----------------------------------------------------------------------------
 
 # The vault ports are wires to the partition pins, which hold the same
-# 1.6 ns budget against their own clk_vault
+# 1.6 ns budget against the mean arrival at their vault registers. At this
+# level the budget counts from the forwarded clock, which leaves the port at
+# that arrival. The partition's timing view hides its registers, so the mean
+# arrival of clk_vaultN here would be the view's clock pin, one tree
+# insertion early (design review D21).
 foreach n {0 1 2 3} {
-  set vault_outside [at_mean_arrival clk_vault$n]
+  set vault_outside [list -clock clk_vault${n}_out]
 
   set vault_inputs [get_ports vault${n}_rd_*]
   set_input_delay {*}$vault_outside -max 1600 $vault_inputs
@@ -175,11 +186,8 @@ set_false_path -hold -to $static_outputs
 # Forwarded clock ports
 # ----------------------------------------------------------------------------
 
+# These ports carry only their clocks, which are checked as generated clocks
+# above, so no data path ends on them. Each keeps an output delay so that no
+# port is left without one.
 set forwarded_outputs [get_ports {clk_link_out clk_vault*_out}]
 set_output_delay 0 -clock clk_core $forwarded_outputs
-
-# These ports carry only their clocks, which are checked as generated clocks
-# above. The path from clk_core keeps a one-cycle bound with no hold check so
-# that no port is left unconstrained.
-set_max_delay 1000 -ignore_clock_latency -to $forwarded_outputs
-set_false_path -hold -to $forwarded_outputs

@@ -168,10 +168,12 @@ the first RTL. Run names are those of the verification chapter, section 7.
                                                                 in both directions                             (sign-off hold -186 ps at SS,
                                                                                                                output hold met at SS; flat
                                                                                                                -83 ps)
-   D21  The vault takes its clock from the loop at     high     Open. Counting the partition's minimum delay   sign-off of the r18 partition
-        the clk_vault pin, one tree insertion ahead             of vault_rd_* from the clk_vault pin lets its  with the pin-counted minimum
-        of the partition's vault registers, while the           hold repair pad the read inputs, but the       (hold -268 ps at SS, 282
-        partition counts the read data from their               cells crowd the vault pin band: trial r19a     endpoints), trial r19a (views
-        mean arrival, so the top misses hold on every           overflowed global route (3,899) along the      meet hold, global route
-        read bit (-231 ps at SS, run r18)                       south edge. The cells need room there first    overflow 3,899)
+   D21  The vault takes its clock from the loop at     high     The top pads each clk_vaultN_out port buffer   trial r20a at global route
+        the clk_vault pin, one tree insertion ahead             until the port meets the partition registers'  (read hold +70 to +97 ps at
+        of the partition's vault registers, while the           arrival (pin plus the view's insertion), and   SS, +26 ps at FF; command
+        partition counts the read data from their               counts the vault budgets from clocks forwarded hold +64 ps at SS); trial
+        mean arrival, so the top misses hold on every           on the ports. Padding the read inputs in the   r19a (partition padding,
+        read bit (-231 ps at SS, run r18)                       partition instead overflowed global route      overflow 3,899); not yet
+                                                                along its south edge (trial r19a). Not yet     routed
+                                                                routed or signed off
    ==== ============================================== ======== ============================================== ==============================

@@ -540,6 +540,20 @@ pins at about 300 ps, and the partition's own tree adds 405 ps, so the
 partition registers sit at about 710 ps against the 600 ps of the
 specification (run r09).
 
+Each vault clock leaves the partition on ``clk_vault_out`` ahead of the
+partition's vault tree, and the top taps the loop for ``clk_vaultN_out``.
+Tapped there, the vault controller's clock led the partition's vault
+registers by the whole tree, and every read bit missed hold at the
+partition pins (-231 ps at SS in run r19, design review D21). The last step
+of the trunk's balancing, ``balance_forwarded_clocks``, pads the input of
+each port buffer with the same delay buffers, placed at the buffer in the
+channel, until its output reaches the ``clk_vault`` pin's arrival plus the
+insertion delay of the partition's slow view. The functional constraints
+create ``clk_vault0_out`` to ``clk_vault3_out`` on the ports and count the
+vault budgets from them. In trial r20a the step placed 10 or 11 buffers on
+each branch, and at global route hold stood at +64 to +97 ps at SS on both
+sides of the vault interfaces (+26 to +45 ps at FF).
+
 In shift mode ``scan_clk`` takes both scan muxes' scan inputs, the link
 mux's near its port and the core mux's across the die through wire
 buffers, and the core tree below its mux is the deeper one: in the sign-off

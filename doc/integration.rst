@@ -31,7 +31,11 @@ and are never committed themselves.
 ===================
 
 Each vault controller is clocked by ``clk_vaultN_out`` of its partition and
-must meet the vault interface of the interface specification, section 7. It
+must meet the vault interface of the interface specification, section 7.
+The top delays ``clk_vaultN_out`` so that its edge at the port stands with
+the partition's vault registers, and the 1.6 ns input and output budgets
+count from that edge at the port. The controller must therefore launch its
+read data no earlier than its own clock edge. It
 must take a command beat in every ``clk_vault`` cycle, execute the slots of a
 beat in slot order, and return each read beat exactly three ``clk_vault``
 cycles after its command beat, never stalled. It must enforce no bank timing

@@ -216,8 +216,16 @@ set clock_trunk_link_pin     u_clock_reset.u_link_clock_mux.u_mux/B2
 set clock_trunk_scan_mode     scan_mode
 set clock_trunk_scan_clock    scan_clk
 set clock_trunk_scan_link_pin u_clock_reset.u_link_clock_mux.u_mux/A2
+# Forwarded vault clocks and the partition pins whose registers they follow
+# (balance_forwarded_clocks)
+set clock_trunk_forwarded {
+  clk_vault0_out u_channel0/clk_vault
+  clk_vault1_out u_channel1/clk_vault
+  clk_vault2_out u_channel2/clk_vault
+  clk_vault3_out u_channel3/clk_vault
+}
 # Forwarded clocks left out while the tree is built
-set cts_deferred_clocks   {clk_link_out}
+set cts_deferred_clocks   {clk_link_out clk_vault0_out clk_vault1_out clk_vault2_out clk_vault3_out}
 # Flat timing reads hold a few ps worse than the level alone
 set hold_margin_ps        5
 set hold_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

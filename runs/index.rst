@@ -73,6 +73,7 @@ asterisk means the working tree shortly after that commit.
    r19  gsu_top     8b22d3f  final, sign-off -138.4   -27,263    -69.8    0        0      steer change routed
    r19a gsu_channel 8b22d3f* detail route    -125.4   -9,251     -165.6   3,899    7,127  vault read from the pin
    r19b gsu_top     8b22d3f* global route    -208.7   -19,755    -76.7    0        n/a    hold stage, slow corner
+   r20a gsu_top     14227d7* global route    -253.7   -21,516    -83.2    0        n/a    vault clocks forwarded
    r20c gsu_channel 14227d7* global route    -31.2    -1,127     -26.0    0        n/a    vault clock chains removed
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
@@ -137,6 +138,9 @@ The records are listed below.
                              the vault pin band; not landed
    r19b_top_hold_stage.rst   A hold stage at the top after the tree, with the
                              slow corner alone and the link crossings timed
+   r20a_vault_clock.rst      Vault clocks delayed at the top to the partition
+                             registers' arrival and forwarded at the ports:
+                             vault hold met on both sides at global route
    r20c_channel_clocks.rst   The divider drives the vault clock loop itself and
                              the vault clock mux feeds its gate and register
                              tree without buffer chains: crossing skew 70 ps

@@ -194,13 +194,16 @@ proc build_clock_trunk {} {
 
 # Pads a branch with delay buffers ahead of load_iterm until the mean arrival
 # of its sinks reaches the target, and returns the number of buffers. They
-# are placed at the net's driver, or at the load where a port drives it.
-proc trunk_pad {label load_iterm sinks target} {
+# are placed at the net's driver, at the load where a port drives it, or at
+# the instance given.
+proc trunk_pad {label load_iterm sinks target {place ""}} {
   global clock_trunk_delay_cell
-  set place [$load_iterm getInst]
-  foreach iterm [[$load_iterm getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set place [$iterm getInst]
+  if {$place eq ""} {
+    set place [$load_iterm getInst]
+    foreach iterm [[$load_iterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set place [$iterm getInst]
+      }
     }
   }
   lassign [$place getLocation] x y
@@ -439,11 +442,51 @@ proc balance_clock_trunk {} {
   puts [format "clock trunk: partition registers at %.1f ps, top clk_core registers at %.1f ps,\
     link registers at %.1f ps" [expr {[trunk_mean_arrival $pins] + $latency}] \
     [trunk_mean_arrival $core_sinks] [trunk_mean_arrival $link_sinks]]
+  if {[info exists ::clock_trunk_forwarded]} {
+    balance_forwarded_clocks
+  }
   if {[info exists ::clock_trunk_scan_link_pin]} {
     balance_scan_clock $core_sinks $link_sinks
   }
   detailed_placement
   estimate_parasitics -placement
+}
+
+# Forwarded divided clocks
+# A partition's divided clock leaves its clk_vault_out pin and comes back on
+# its clk_vault pin, ahead of the partition's own tree, and the top taps the
+# loop for the port. The port's buffer is delayed until the clock leaves the
+# port as the partition's registers take it (pin arrival plus the view's
+# insertion delay). Tapped straight from the loop, the port led the
+# registers by the whole tree, and every vault read bit missed hold at the
+# partition pins by up to 231 ps at SS (run r19).
+proc balance_forwarded_clocks {} {
+  global clock_trunk_forwarded
+  set block [ord::get_db_block]
+  foreach {port pin} $clock_trunk_forwarded {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "clock trunk: no port $port"
+    }
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      error "clock trunk: $port has no port buffer"
+    }
+    set block_pin [trunk_find_iterm $pin]
+    set latency [trunk_block_latency [[[$block_pin getInst] getMaster] getName] \
+      [[$block_pin getMTerm] getName]]
+    set target [expr {[trunk_mean_arrival [list $block_pin]] + $latency}]
+    set label [string map {_out ""} $port]
+    set count [trunk_pad $label [$driver findITerm A] [list [$driver findITerm Y]] $target $driver]
+    puts [format "clock trunk: %s at %.1f ps with %d delay buffers, %s plus %.1f ps at %.1f ps" \
+      $port [trunk_mean_arrival [list [$driver findITerm Y]]] $count $pin $latency \
+      [trunk_mean_arrival [list $block_pin]]]
+  }
 }
 
 # Scan clock
