@@ -75,6 +75,7 @@ asterisk means the working tree shortly after that commit.
    r19b gsu_top     8b22d3f* global route    -208.7   -19,755    -76.7    0        n/a    hold stage, slow corner
    r20a gsu_top     14227d7* global route    -253.7   -21,516    -83.2    0        n/a    vault clocks forwarded
    r20c gsu_channel 14227d7* global route    -31.2    -1,127     -26.0    0        n/a    vault clock chains removed
+   r20d gsu_top     b395bb2  global route    -242.3   -21,620    -84.1    0        n/a    r20a on r20c views (r20a)
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records

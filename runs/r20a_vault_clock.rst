@@ -116,7 +116,47 @@ the same path (``u_link_egress.window`` registers) within 0.4 ps. The
 vault clock paths have more than 1.3 ns of slack, and the path behind the
 two-corner figure was not traced.
 
-4 Not checked
+4 With the partition's new clock path
+=====================================
+
+Trial r20c changes the partition's vault clock path (run record r20c),
+and with it the view's ``clk_vault`` insertion: 188.9 to 245.2 ps at SS,
+against 299.4 to 340.8 ps in run r19. Trial r20d ran the same top
+stages from run r19's placed top on views of the r20c partition. That
+partition was taken through detailed route, fill and extraction but not
+through its ECO, which was stopped to leave memory to run r20's detailed
+route, so its views lack the ECO's hold cells. The tree stage then placed
+7 or 8 delay buffers on each vault clock branch:
+
+.. code-block:: text
+
+   clock trunk: clk_vault0_out at 685.4 ps with 7 delay buffers, u_channel0/clk_vault plus 245.2 ps at 445.3 ps
+   clock trunk: clk_vault3_out at 698.3 ps with 8 delay buffers, u_channel3/clk_vault plus 245.2 ps at 443.5 ps
+
+The probe read its global-route database as in section 3. The worst of the
+four vaults is given below.
+
+.. table::
+
+   ============================= ============ ============
+   Worst vault slack             SS           FF
+   ============================= ============ ============
+   Read data hold                +92.0 ps     +35.7 ps
+   Command and write hold        +47.8 ps     +20.2 ps
+   Read data setup               +1,874 ps    +2,098 ps
+   Command and write setup       +1,963 ps    +2,125 ps
+   ============================= ============ ============
+
+Global route ended at -242.3 ps (TNS -21,620 ps, hold -84.1 ps, 1,595 and
+735 hold cells, overflow 0). With the slow corner alone the probe reads a
+new worst path: ``u_clock_reset.noscan_div_clear_reg`` to
+``u_channel0/div_clear`` at -182.7 ps (+27.2 ps in trial r20a). Global
+route's hold repair put an HB4xp67 (158 ps at SS) on the register's output,
+ahead of every partition's ``div_clear``. The partition views' arcs of
+``div_clear`` are the same in both trials to 0.2 ps, and which endpoint
+the cell was placed for was not traced. This stands open for the next run.
+
+5 Not checked
 =============
 
 The trial was not routed in detail, and sign-off has not read it. The
