@@ -200,12 +200,24 @@ Clusters of 30 took 20 ps off the core insertion and cost setup, so they
 were dropped. A DFFHQNx3 divider register was slower than the DFFHQNx1 at
 this clock slew (140 against 129 ps to its output) and was not used.
 
-6 Not checked
+6 Routed without the ECO
+========================
+
+For the top's trial r20d the trial partition was then routed on four
+threads (passes from 13,200 to 2,487, 2,054, 122, 11 and no violation, 31
+minutes, peak 11.9 GB), filled and extracted, and its views were written.
+Its ECO was stopped after 34 minutes to leave memory to run r20's
+detailed route, so the finish stage read the routed database: setup -34.3 ps, TNS
+-673.3 ps and hold -25.4 ps, against run r19's -21.8 ps, -365.3 ps and
+-2.6 ps after its ECO. The views give ``clk_vault`` an insertion of 188.9
+to 245.2 ps at SS (r19: 299.4 to 340.8 ps).
+
+7 Not checked
 =============
 
-The trial stopped at global route. Detailed route, the ECO, the partition's
-sign-off (equivalence, electrical, clocks) and flat timing with the top were
-not run. The partition's timing views will change (the arc from
+The trial stopped at global route, and its routed form above lacks the
+ECO. The ECO, the partition's sign-off (equivalence, electrical, clocks)
+and flat timing with the top were not run. The partition's timing views will change (the arc from
 ``clk_core`` to ``clk_vault_out`` and the clk_vault insertion), so the top's
 tree and its vault read hold (design review D21) must be read again. The
 registers now stand about 125 ps closer to the ``clk_vault`` pin at SS,
