@@ -74,6 +74,7 @@ asterisk means the working tree shortly after that commit.
    r19a gsu_channel 8b22d3f* detail route    -125.4   -9,251     -165.6   3,899    7,127  vault read from the pin
    r19b gsu_top     8b22d3f* global route    -208.7   -19,755    -76.7    0        n/a    hold stage, slow corner
    r20a gsu_top     14227d7* global route    -253.7   -21,516    -83.2    0        n/a    vault clocks forwarded
+   r20b gsu_top     14227d7* pdn on r19      n/a      n/a        n/a      n/a      n/a    grid only; IR 2.07 %
    r20c gsu_channel 14227d7* global route    -31.2    -1,127     -26.0    0        n/a    vault clock chains removed
    r20d gsu_top     b395bb2  global route    -242.3   -21,620    -84.1    0        n/a    r20a on r20c views (r20a)
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
@@ -142,6 +143,9 @@ The records are listed below.
    r20a_vault_clock.rst      Vault clocks delayed at the top to the partition
                              registers' arrival and forwarded at the ports:
                              vault hold met on both sides at global route
+   r20b_top_ir.rst           The top's M6 and M7 straps at 0.544 um and M5
+                             straps over the SRAMs: static drop 2.07 % on
+                             r19's layout; not landed
    r20c_channel_clocks.rst   The divider drives the vault clock loop itself and
                              the vault clock mux feeds its gate and register
                              tree without buffer chains: crossing skew 70 ps
