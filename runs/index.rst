@@ -73,6 +73,8 @@ asterisk means the working tree shortly after that commit.
    r19  gsu_top     8b22d3f  final, sign-off -138.4   -27,263    -69.8    0        0      steer change routed
    r19a gsu_channel 8b22d3f* detail route    -125.4   -9,251     -165.6   3,899    7,127  vault read from the pin
    r19b gsu_top     8b22d3f* global route    -208.7   -19,755    -76.7    0        n/a    hold stage, slow corner
+   r20  gsu_channel 14227d7  final, sign-off -21.8    -365       -2.6     0        0      clean checkout; = r19
+   r20  gsu_top     14227d7  final, sign-off -138.2   -22,010    -56.4    0        0      hold stage routed
    r20a gsu_top     14227d7* global route    -253.7   -21,516    -83.2    0        n/a    vault clocks forwarded
    r20b gsu_top     14227d7* pdn on r19      n/a      n/a        n/a      n/a      n/a    grid only; IR 2.07 %
    r20c gsu_channel 14227d7* global route    -31.2    -1,127     -26.0    0        n/a    vault clock chains removed
@@ -140,6 +142,8 @@ The records are listed below.
                              the vault pin band; not landed
    r19b_top_hold_stage.rst   A hold stage at the top after the tree, with the
                              slow corner alone and the link crossings timed
+   r20_clean_signoff.rst     ``make -j2 signoff`` from a clean checkout with the
+                             top's hold stage; both levels SIGNOFF OPEN
    r20a_vault_clock.rst      Vault clocks delayed at the top to the partition
                              registers' arrival and forwarded at the ports:
                              vault hold met on both sides at global route

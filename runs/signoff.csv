@@ -20,16 +20,16 @@ gsu_top,bench_gather16_gbps,32
 gsu_top,bench_gather64_gbps,14.23
 gsu_top,bench_gather_gbps,32
 gsu_top,bench_scatter_gbps,32
-gsu_top,cell_area_um2,12298.1
+gsu_top,cell_area_um2,12452.8
 gsu_top,core_area_um2,118133
 gsu_top,die_area_um2,119876
 gsu_top,excepted_endpoints,3400
 gsu_top,exceptions,24
-gsu_top,hold_slack_ns,-0.230552
+gsu_top,hold_slack_ns,-0.230544
 gsu_top,max_delays_ns,1
 gsu_top,period_ns,1
-gsu_top,power_mw,110.258
-gsu_top,setup_slack_ns,-0.138402
+gsu_top,power_mw,110.049
+gsu_top,setup_slack_ns,-0.138221
 gsu_top,synth_cells,55378
 gsu_top,timed_endpoints,69758
-gsu_top,wire_length_um,1.09174e+06
+gsu_top,wire_length_um,1.08814e+06
