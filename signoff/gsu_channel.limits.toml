@@ -49,3 +49,8 @@ input_ns  = [0.0, 1.6]
 output_ns = [0.0, 1.6]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
+
+# Outline at RTL freeze: the die that 58% utilization gives
+[[goal]]
+figure = "die_area_um2"
+max    = 10850

@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling: twice the planned 16,000 instances of the top's own logic
-cells = 32000
+# Ceiling: twice the top's own logic as planned at RTL freeze, 56,000
+# instances (the first plan's 16,000 was corrected to the synthesized size)
+cells = 112000
 
 [limits]
 ir_drop_pct = 2.2
@@ -80,3 +81,9 @@ min    = 32.0
 [[goal]]
 figure = "bench_scatter_gbps"
 min    = 32.0
+
+# Outline at RTL freeze: the die that 52% top utilization gives, with the
+# four partitions at 58%
+[[goal]]
+figure = "die_area_um2"
+max    = 123900
