@@ -94,7 +94,9 @@ The make targets are listed below.
                       the hand-off views
    handoff            ``build/handoff``: GDS, LEF, Liberty, netlist, SPEF and SDC
                       of each level
-   flow-pictures      ``placed.png`` of both levels
+   flow-pictures      ``placed.png`` of both levels, cells coloured by unit
+   final-pictures     ``final.png`` of the top, with the die-switch bus and
+                      the clock trunk
    ci-flow            The partition through global placement, its checks in both modes
                       and the floorplan check
    check-floorplan    The floorplan check of both placed levels

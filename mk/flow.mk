@@ -18,6 +18,8 @@ level_threads = $(if $(filter 11_detail_route 11_eco,$(2)),$(or $($(1)_ROUTE_THR
 OPENROAD      = openroad -threads $(call level_threads,$(1),$(2)) -no_init -no_splash -exit
 YOSYS        := yosys -q
 PYTHON_FLOW  := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+# The pictures read the odb, and OpenROAD's Python also holds KLayout
+PICTURE      := openroad -python -threads 1 -no_splash -exit flow/scripts/picture.py
 
 # ----------------------------------------------------------------------------
 # Kit views
@@ -271,13 +273,12 @@ $$($(1)_OUT)/ci.pass: $$($(1)_OUT)/ci.key
 	touch $$@
 
 $$($(1)_OUT)/placed.key: flow-always $$($(1)_OUT)/8_detail_place.odb
-	$$(call write_key,flow/$(1).tcl,Placement,$$($(1)_OUT)/8_detail_place.def flow/scripts/picture.py,)
+	$$(call write_key,flow/$(1).tcl,Placement,$$($(1)_OUT)/8_detail_place.odb flow/scripts/picture.py,)
 
 $$($(1)_OUT)/placed.png: $$($(1)_OUT)/placed.key
-	$(PYTHON_FLOW) flow/scripts/picture.py $(1)
-
-$$($(1)_OUT)/final.png: $$($(1)_OUT)/12_finish.odb flow/scripts/picture.py
-	$(PYTHON_FLOW) flow/scripts/picture.py $(1) final
+	@mkdir -p build/$(1)/logs
+	cd $(FLOW_ROOT) && $(PICTURE) $(1) placed > build/$(1)/logs/picture_placed.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/picture_placed.log ; exit 1 ; }
 endef
 
 # ----------------------------------------------------------------------------
@@ -310,6 +311,15 @@ $(eval $(call level_rules,gsu_top))
 $(eval $(call mode_views,gsu_channel,,12_finish,build/gsu_channel/final.spef,,))
 $(eval $(call mode_views,gsu_channel,placed/,8_detail_place,,_placed,8_detail_place))
 
+# Routed picture of the top, with the die-switch bus and the clock trunk
+build/gsu_top/final.key: flow-always build/gsu_top/12_finish.odb
+	$(call write_key,flow/gsu_top.tcl,$(section_12_finish),build/gsu_top/12_finish.odb flow/scripts/picture.py,)
+
+build/gsu_top/final.png: build/gsu_top/final.key
+	@mkdir -p build/gsu_top/logs
+	cd $(FLOW_ROOT) && $(PICTURE) gsu_top final > build/gsu_top/logs/picture_final.log 2>&1 \
+	  || { tail -20 build/gsu_top/logs/picture_final.log ; exit 1 ; }
+
 CHANNEL_SIGNOFF_VIEWS := $(foreach corner,slow fast typical,build/gsu_channel/signoff_$(corner).lib)
 CHANNEL_PLACED_SIGNOFF_VIEWS := $(foreach corner,slow fast typical,build/gsu_channel/placed/signoff_$(corner).lib)
 
@@ -328,7 +338,7 @@ gds-top: build/gsu_top/final.gds
 synth-top: build/gsu_top/2_scan.odb
 place-top: build/gsu_top/8_detail_place.odb
 flow-pictures: build/gsu_channel/placed.png build/gsu_top/placed.png
-final-pictures: build/gsu_channel/final.png build/gsu_top/final.png
+final-pictures: build/gsu_top/final.png
 
 ci-flow: build/gsu_channel/ci.pass
 

@@ -59,7 +59,10 @@ The flow's figures against run r19 are given below.
    Utilization                             50 %           50 %
    ======================================= ============== ==============
 
-The routed top is ``runs/gsu_top_r20_routed.png``.
+The routed top of run r20 is ``runs/gsu_top_r20_routed.png``, with the
+die-switch bus and the clock trunk drawn over the placement. The placed
+levels of run r20, with their cells coloured by unit, are
+``runs/gsu_top_r20_placed.png`` and ``runs/gsu_channel_r20_placed.png``.
 
 2.2 Sign-off
 ------------
