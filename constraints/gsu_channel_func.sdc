@@ -8,8 +8,8 @@ set_units -time ps -capacitance fF
 # Mode
 # ----------------------------------------------------------------------------
 
-# Both test controls are low, which selects the functional clock at every
-# scan mux and closes the clock gates' test enables
+# Both test controls are low, which selects the divider at the vault clock
+# mux and closes the clock gates' test enables
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -60,7 +60,7 @@ set_timing_derate -late  1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 
-set top_inputs [get_ports {core_rst req_valid req_write req_size req_index req_error req_addr* req_data* req_tag* rsp_ready cfg_*}]
+set top_inputs [get_ports {core_rst div_clear req_valid req_write req_size req_index req_error req_addr* req_data* req_tag* rsp_ready cfg_*}]
 set_input_delay {*}$core_outside -max 600 $top_inputs
 set_input_delay {*}$core_outside -min 0   $top_inputs
 
@@ -69,19 +69,13 @@ set_output_delay {*}$core_outside -max 500 $top_outputs
 set_output_delay {*}$core_outside -min 0   $top_outputs
 
 # ----------------------------------------------------------------------------
-# Divider ports on clk_core
+# Divided clock output
 # ----------------------------------------------------------------------------
-
-# The divider and its clear register are clocked from the clk_core port ahead
-# of the tree, and the top's div_clear source is clocked ahead of its tree
-# too. These two ports count from the clock port, not from the mean register
-# arrival.
-set_input_delay -clock clk_core -max 600 [get_ports div_clear]
-set_input_delay -clock clk_core -min 0   [get_ports div_clear]
 
 # The divider output is timed as a clk_core output, so that the timing model
 # carries the arc from clk_core to clk_vault_out from which the top derives
-# clk_vaultN
+# clk_vaultN. The divider sits behind the root buffer at the clk_core pin,
+# not on the tree, so this port counts from the clock's edge at the pin.
 set_output_delay -clock clk_core -max 500 [get_ports clk_vault_out]
 set_output_delay -clock clk_core -min 0   [get_ports clk_vault_out]
 
@@ -103,12 +97,11 @@ set_output_delay {*}$vault_outside -min 0    $vault_outputs
 # Vault reset and scan ports
 # ----------------------------------------------------------------------------
 
-set static_inputs [get_ports {vault_rst_n scan_clk scan_in*}]
+set static_inputs [get_ports {vault_rst_n scan_in*}]
 set_input_delay 0 -clock clk_core $static_inputs
 
-# vault_rst_n is asynchronous and enters a synchronizer, and scan_clk and the
-# chain inputs are static in this mode. They keep a one-cycle bound with no
-# hold check.
+# vault_rst_n is asynchronous and enters a synchronizer, and the chain inputs
+# are static in this mode. They keep a one-cycle bound with no hold check.
 set_max_delay 1000 -ignore_clock_latency -from $static_inputs
 set_false_path -hold -from $static_inputs
 

@@ -8,8 +8,8 @@ set_units -time ps -capacitance fF
 # Mode
 # ----------------------------------------------------------------------------
 
-# Both test controls are low, which selects the functional clock at every
-# scan mux and closes the clock gates' test enables
+# Both test controls are low, which selects clk_core at the root scan mux and
+# closes the clock gates' test enables
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -26,24 +26,25 @@ set_clock_uncertainty -hold  10 [get_clocks clk_core]
 # ----------------------------------------------------------------------------
 
 set link_gate [get_pins u_clock_reset.u_link_clock_gate.u_icg/GCLK]
-set link_mux  [get_pins u_clock_reset.u_link_clock_mux.u_mux/Y]
+set link_buffer [get_pins u_clock_reset.u_link_clock_buffer/Y]
 
-# The divide-by-2 register enables a clock gate on clk_core, so clk_link is
-# high in the first half of every other clk_core cycle. A clock generated
-# straight from the port onto the gate output takes its latency through the
-# enable register as well, which put clk_link 570 ps late at SS. The gate
-# output therefore carries a combinational copy of clk_core, and clk_link is
-# divided from it at the scan mux output. A generated clock on the divider
-# register would stop the clock tree builder.
+# The divide-by-2 register enables a clock gate on the muxed clk_core root,
+# so clk_link is high in the first half of every other clk_core cycle. A
+# clock generated straight from the port onto the gate output takes its
+# latency through the enable register as well, which put clk_link 570 ps late
+# at SS. The gate output therefore carries a combinational copy of clk_core,
+# and clk_link is divided from it at the output of the buffer behind the
+# gate. A generated clock on the divider register would stop the clock tree
+# builder.
 create_generated_clock -name clk_link_gate -combinational -source [get_ports clk_core] $link_gate
 set_clock_uncertainty -setup 60 [get_clocks clk_link_gate]
 set_clock_uncertainty -hold  10 [get_clocks clk_link_gate]
-create_generated_clock -name clk_link -source $link_gate -master_clock clk_link_gate -edges {1 2 5} $link_mux
+create_generated_clock -name clk_link -source $link_gate -master_clock clk_link_gate -edges {1 2 5} $link_buffer
 set_clock_uncertainty -setup 60 [get_clocks clk_link]
 set_clock_uncertainty -hold  10 [get_clocks clk_link]
 
 # clk_link is forwarded to the link controller on its own port, which the
-# gate output drives ahead of the scan mux
+# buffer behind the gate drives
 create_generated_clock -name clk_link_out -source $link_gate -master_clock clk_link_gate -edges {1 2 5} \
   [get_ports clk_link_out]
 set_clock_uncertainty -setup 60 [get_clocks clk_link_out]

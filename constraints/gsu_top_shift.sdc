@@ -14,59 +14,28 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # The timer's clock network ignores the constant select of the AND-OR clock
-# muxes and would put clk_core on every scan flop. Cut the functional input.
-set_disable_timing -from B2 -to Y [get_cells {u_clock_reset.u_core_clock_mux.u_mux u_clock_reset.u_link_clock_mux.u_mux}]
-
-# Each partition's divider is held cleared while scan_mode is high, so its
-# clk_vault_out, looped back into its clk_vault pin, stays low in this mode
-set_case_analysis 0 [get_pins {u_channel0/clk_vault u_channel1/clk_vault u_channel2/clk_vault u_channel3/clk_vault}]
+# mux and would put clk_core on every register. Cut the functional input.
+set_disable_timing -from B2 -to Y [get_cells u_clock_reset.u_core_clock_mux.u_mux]
 
 # ----------------------------------------------------------------------------
 # scan_clk
 # ----------------------------------------------------------------------------
 
+# scan_clk enters at the root mux ahead of the trunk and clocks every
+# register of both levels through the functional tree. The link clock gate is
+# held open by scan_mode, and the dividers are held cleared by div_clear.
 create_clock -name scan_clk -period 10000 -waveform {0 5000} [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold  10  [get_clocks scan_clk]
 
-# ----------------------------------------------------------------------------
-# clk_core
-# ----------------------------------------------------------------------------
-
-# clk_core keeps running during shift. It clocks only the unscanned reset and
-# scan_mode synchronizers, the div_clear registers and the dividers, which
-# are held cleared in this mode.
-create_clock -name clk_core -period 1000 -waveform {0 500} [get_ports clk_core]
-set_clock_uncertainty -setup 30 [get_clocks clk_core]
-set_clock_uncertainty -hold  10 [get_clocks clk_core]
-
-# scan_clk is asynchronous to clk_core. The paths from the unscanned
-# registers into the scan domain (the core reset and its hold delay into the
-# partitions' core_rst and the top's scan flops) keep a one-cycle bound with
-# no hold check. No path runs the other way once the partitions' functional
-# clk_core arcs are cut below.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks scan_clk]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks scan_clk]
-
-# ----------------------------------------------------------------------------
-# Partitions
-# ----------------------------------------------------------------------------
-
-# Each partition is timed by one view for both modes: its functional view,
-# where every scan flop runs on clk_core, with the scan_clk arcs of its shift
-# view added. In this mode scan_mode is high at the partition's clock mux, so
-# every scan flop runs on scan_clk, and the partition's own shift view times
-# only div_clear and clk_vault_out on clk_core, which the held dividers still
-# use. The functional view's clk_core arcs to every other pin describe no
-# path in this mode, and are cut on each partition.
-set clk_core_pins {clk_core clk_vault scan_clk div_clear clk_vault_out}
-foreach partition {u_channel0 u_channel1 u_channel2 u_channel3} {
-  foreach pin [get_pins $partition/*] {
-    set name [string range [get_full_name $pin] [string length $partition/] end]
-    if {$name ni $clk_core_pins} {
-      set_disable_timing -from clk_core -to $name [get_cells $partition]
-    }
-  }
+# Each partition puts scan_clk on clk_vault_out through the delay cell that
+# stands in for its divider, and the top loops it back into the partition's
+# clk_vault pin and out on clk_vaultN_out, as in the functional mode
+foreach n {0 1 2 3} {
+  create_generated_clock -name scan_clk_vault$n -source [get_ports scan_clk] -divide_by 1 \
+    [get_pins u_channel$n/clk_vault_out]
+  set_clock_uncertainty -setup 300 [get_clocks scan_clk_vault$n]
+  set_clock_uncertainty -hold  10  [get_clocks scan_clk_vault$n]
 }
 
 # ----------------------------------------------------------------------------
@@ -109,7 +78,9 @@ set_output_delay {*}$scan_outside -min 0    [get_ports scan_out*]
 
 # Every functional register shifts on scan_clk in this mode, so the functional
 # ports take the scan budget and keep their hold checks
-set functional_inputs [get_ports {link_req_valid link_req_data* link_req_last link_rsp_ready dsw_in* vault*_rd_*}]
+# clk_core is deselected at the root mux in this mode and reaches no
+# register. It takes the same budget so that no port is left without one.
+set functional_inputs [get_ports {clk_core link_req_valid link_req_data* link_req_last link_rsp_ready dsw_in* vault*_rd_*}]
 set_input_delay {*}$scan_outside -max 3000 $functional_inputs
 set_input_delay {*}$scan_outside -min 0    $functional_inputs
 
@@ -130,11 +101,11 @@ foreach n {0 1 2 3} {
 set_case_analysis 0 [get_ports $aligned_bits]
 
 # ----------------------------------------------------------------------------
-# Resets and stopped clock ports
+# Resets and forwarded clock ports
 # ----------------------------------------------------------------------------
 
 set static_inputs [get_ports {rst_core_n rst_link_n rst_vault*_n}]
-set_input_delay 0 -clock clk_core $static_inputs
+set_input_delay 0 -clock scan_clk $static_inputs
 
 # The top's resets are asynchronous and enter synchronizers; the vault
 # resets pass straight to the partitions' synchronizers, whose flops shift
@@ -142,10 +113,12 @@ set_input_delay 0 -clock clk_core $static_inputs
 set_max_delay 1000 -ignore_clock_latency -from $static_inputs
 set_false_path -hold -from $static_inputs
 
-set forwarded_outputs [get_ports {clk_link_out clk_vault*_out}]
-set_output_delay 0 -clock clk_core $forwarded_outputs
 
-# The dividers are held cleared in this mode, so the forwarded clocks stand
-# low. They keep a one-cycle bound with no hold check.
+set forwarded_outputs [get_ports {clk_link_out clk_vault*_out}]
+set_output_delay 0 -clock scan_clk $forwarded_outputs
+
+# The forwarded ports carry scan_clk in this mode and no data path ends on
+# them. Each keeps an output delay so that no port is left without one, with
+# a one-cycle bound and no hold check.
 set_max_delay 1000 -ignore_clock_latency -to $forwarded_outputs
 set_false_path -hold -to $forwarded_outputs

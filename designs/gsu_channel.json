@@ -28,11 +28,6 @@
       "port": "clk_vault",
       "period_ns": 4.0,
       "target_ns": 4.0
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": null,
-      "target_ns": 10.0
     }
   ],
   "reset": {

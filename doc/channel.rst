@@ -47,16 +47,15 @@ specification and the others follow its section 11.
    ========================= ===== ========== ==================================================
    Port                      Dir   Clock      Function
    ========================= ===== ========== ==================================================
-   ``clk_core``              in    ..         Core clock, 1.0 GHz
+   ``clk_core``              in    ..         Core clock, 1.0 GHz, ``scan_clk`` in shift mode
    ``clk_vault``             in    ..         Vault clock, ``clk_vault_out`` looped back by the top
-   ``scan_clk``              in    ..         Scan shift clock
    ``core_rst``              in    clk_core   Synchronized core reset, active high
    ``div_clear``             in    clk_core   Divider clear from the top's source register
    ``vault_rst_n``           in    async      Vault reset, active low
-   ``scan_mode``             in    static     Selects ``scan_clk`` for every scan flop
+   ``scan_mode``             in    static     Selects the shift path of the vault clock
    ``scan_en``               in    scan_clk   Shift enable, also the test enable of every clock gate
-   ``scan_in[7:0]``          in    scan_clk   Chain inputs, stitched by the flow
-   ``scan_out[7:0]``         out   scan_clk   Chain outputs, tied to zero in the RTL
+   ``scan_in[9:0]``          in    scan_clk   Chain inputs, stitched by the flow
+   ``scan_out[9:0]``         out   scan_clk   Chain outputs, tied to zero in the RTL
    ``req_valid``             in    clk_core   Subrequest valid, at most one a cycle
    ``req_write``             in    clk_core   Write
    ``req_size``              in    clk_core   0 for 4 bytes, 1 for 8 bytes
@@ -100,42 +99,53 @@ head.
 3 Clocks and vault phase
 ========================
 
-3.1 Divider and scan muxes
---------------------------
+3.1 Divider and vault clock mux
+-------------------------------
 
-The divider is a two-bit counter clocked by the raw ``clk_core`` port ahead of
-any scan mux. It is cleared by exactly one register that samples ``div_clear``,
-the same single stage that the top uses for its ``clk_link`` divider, so all
-five dividers of the unit leave the clear on one ``clk_core`` edge. Bit 1 of the
-counter is the divided clock. It rises on the second ``clk_core`` edge after the
-clear register falls and then every fourth edge. It leaves through a fixed
-buffer cell so that the constraints can define the generated clock on a pin
-that synthesis keeps.
+The divider is a two-bit counter clocked by one root buffer at the
+``clk_core`` pin, ahead of the core tree. ``div_clear`` is first captured by a
+port register on the core tree, so the port meets its budget like every other
+input, and then by the divider's clear register behind the root buffer. The
+top's ``clk_link`` divider has the same two registers, so all five dividers of
+the unit leave the clear on one ``clk_core`` edge. Bit 1 of the counter is the
+divided clock. It rises on the second ``clk_core`` edge after the clear
+register falls and then every fourth edge.
 
-Each domain is clocked through its own scan mux. The clock instances are
-listed below with their paths in the partition.
+The divided clock passes the vault clock mux and leaves through a fixed
+buffer cell, so that the constraints can define the generated clock on a pin
+that synthesis keeps. In shift mode the mux takes the root buffer's output
+through a delay cell that stands in for the divider's clock-to-output, so the
+vault tree takes ``scan_clk`` through the same port, loop and tree as in the
+functional mode. The core domain has no clock mux, since the top selects
+``scan_clk`` at its root. The clock instances are listed below with their
+paths in the partition.
 
 .. table::
 
-   ===================================================== ==================== ==========================================
-   Instance and pin                                      Cell                 Function
-   ===================================================== ==================== ==========================================
-   ``u_vault_clock/noscan_count[1]``                     flop                 Divider output register
-   ``u_vault_clock/u_divider_buffer/Y``                  BUFx4_ASAP7_75t_R    Divided clock, drives ``clk_vault_out``;
-                                                                              resized to BUFx12f by the tree stage
-   ``u_vault_clock/u_core_clock_mux/u_mux/Y``            AO22x2_ASAP7_75t_R   Root of every core-domain scan flop
-   ``u_vault_clock/u_vault_clock_mux/u_mux/Y``           AO22x2_ASAP7_75t_R   Root of every vault-domain scan flop
-   ``u_vault_clock/u_*_clock_mux/u_select_inv/A``        INVx2_ASAP7_75t_R    ``scan_mode`` select
-   ===================================================== ==================== ==========================================
+   =========================================== =================== =============================================================================
+   Instance and pin                            Cell                Function
+   =========================================== =================== =============================================================================
+   ``u_vault_clock/noscan_port_clear``         flop                ``div_clear`` port register, on the core tree
+   ``u_vault_clock/u_divider_root_buffer/Y``   BUFx12f_ASAP7_75t_R Root buffer of the divider, fed from the ``clk_core`` pin ahead of the tree
+   ``u_vault_clock/noscan_divider_clear``      flop                Divider clear register
+   ``u_vault_clock/noscan_count[1]``           flop                Divider output register
+   ``u_vault_clock/u_scan_clock_delay/Y``      HB3xp67_ASAP7_75t_R Shift-mode vault clock, in place of the divider's clock-to-output
+   ``u_vault_clock/u_vault_clock_mux/u_mux/Y`` AO22x2_ASAP7_75t_R  Selects the divider or, in shift mode, the delay cell
+   ``u_vault_clock/u_divider_buffer/Y``        BUFx4_ASAP7_75t_R   Divided clock, drives ``clk_vault_out``; resized to BUFx12f by the tree stage
+   ``clk_vault`` port                                              Root of every vault-domain register
+   ``clk_core`` port                                               Root of every core-domain register
+   =========================================== =================== =============================================================================
 
-The registers that are not scanned are ``u_vault_clock/noscan_clear`` and
-``u_vault_clock/noscan_count[1:0]``. Both are clocked by the raw ``clk_core``.
+The registers that are not scanned are ``u_vault_clock/noscan_port_clear``,
+``u_vault_clock/noscan_phase_clear``, ``u_vault_clock/noscan_divider_clear``
+and ``u_vault_clock/noscan_count[1:0]``.
 
 3.2 Vault phase
 ---------------
 
 The core side keeps a scanned copy of the divider, ``vault_phase``, which is
-cleared by the same clear register and runs one count behind the divider.
+cleared by ``noscan_phase_clear``, a copy of the divider's clear register on
+the core tree, and runs one count behind the divider.
 Phase 0 is the ``clk_core`` cycle that ends on a rising ``clk_vault`` edge.
 Every crossing between the domains is a plain synchronous path timed in one
 ``clk_core`` cycle, with no multicycle path and no synchronizer. The phase tells
@@ -376,9 +386,10 @@ two edges above.
 9 Test and clock gating
 =======================
 
-Every register is a scan flop except the two divider registers of section 3.1.
+Every register is a scan flop except the four clear and divider registers of
+section 3.1.
 ``scan_in`` is not read and ``scan_out`` is tied to zero in the RTL, because the
-flow stitches the eight chains. Wide registers that load rarely are clocked
+flow stitches the ten chains. Wide registers that load rarely are clocked
 through ``gsu_clock_gate`` with ``scan_en`` on the test enable. The gates are
 listed below.
 

@@ -9,29 +9,37 @@ Nakhodka-GSU clocks, resets and constraints
 1 Design
 ========
 
-Every clock of the unit is derived from the ``clk_core`` port at 1.0 GHz. The
-top divides it by 2 for ``clk_link`` in ``clock_reset``, and each partition
-divides it by 4 for its ``clk_vault`` in ``vault_clock``. The dividers run on
-``clk_core`` ahead of the scan clock muxes, are never scanned and are cleared
-together by ``div_clear``, so every divided edge falls on a known ``clk_core``
-edge. Crossings between ``clk_core`` and a divided clock are ordinary
-synchronous paths of one ``clk_core`` cycle, with no synchronizer and no
-multicycle path. ``scan_clk`` is asynchronous and is used only in scan shift.
+Every clock of the unit is derived from the ``clk_core`` port at 1.0 GHz. In
+scan shift ``scan_clk`` takes its place at one clock mux, at the top's clock
+root ahead of the trunk, so both modes clock every register through the same
+trees. The top divides the muxed root by 2 for ``clk_link`` in
+``clock_reset``, and each partition divides its ``clk_core`` pin by 4 for its
+``clk_vault`` in ``vault_clock``. The dividers are never scanned and are
+cleared together by ``div_clear``, so every divided edge falls on a known
+``clk_core`` edge. Crossings between ``clk_core`` and a divided clock are
+ordinary synchronous paths of one ``clk_core`` cycle, with no synchronizer and
+no multicycle path. ``scan_clk`` is asynchronous and is used only in scan
+shift.
 
 The clocks are listed below with their SDC names.
 
 .. table::
 
-   ============== ========= ========== ================================================ ============
-   Clock          Period    High time  Defined on                                       Level, mode
-   ============== ========= ========== ================================================ ============
-   clk_core       1000 ps   500 ps     Port ``clk_core``                                Both, both
-   clk_link       2000 ps   500 ps     ``u_clock_reset.u_link_clock_gate.u_icg/GCLK``   Top, func
-   clk_link_out   2000 ps   500 ps     Port ``clk_link_out``                            Top, func
-   clk_vault0..3  4000 ps   2000 ps    ``u_channelN/clk_vault_out``                     Top, func
-   clk_vault      4000 ps   2000 ps    Port ``clk_vault``                               Partition, func
-   scan_clk       10000 ps  5000 ps    Port ``scan_clk``                                Both, shift
-   ============== ========= ========== ================================================ ============
+   ================== ======== ========= ============================================== ================
+   Clock              Period   High time Defined on                                     Level, mode
+   ================== ======== ========= ============================================== ================
+   clk_core           1000 ps  500 ps    Port ``clk_core``                              Both, func
+   clk_link_gate      1000 ps  500 ps    ``u_clock_reset.u_link_clock_gate.u_icg/GCLK`` Top, func
+   clk_link           2000 ps  500 ps    ``u_clock_reset.u_link_clock_buffer/Y``        Top, func
+   clk_link_out       2000 ps  500 ps    Port ``clk_link_out``                          Top, func
+   clk_vault0..3      4000 ps  2000 ps   ``u_channelN/clk_vault_out``                   Top, func
+   clk_vault0..3_out  4000 ps  2000 ps   Port ``clk_vaultN_out``                        Top, func
+   clk_vault          4000 ps  2000 ps   Port ``clk_vault``                             Partition, func
+   scan_clk           10000 ps 5000 ps   Port ``scan_clk``                              Top, shift
+   scan_clk_vault0..3 10000 ps 5000 ps   ``u_channelN/clk_vault_out``                   Top, shift
+   scan_clk           10000 ps 5000 ps   Port ``clk_core``                              Partition, shift
+   scan_clk_vault     10000 ps 5000 ps   Port ``clk_vault``                             Partition, shift
+   ================== ======== ========= ============================================== ================
 
 2 Clock structure
 =================
@@ -39,30 +47,38 @@ The clocks are listed below with their SDC names.
 2.1 Top
 -------
 
-The link divider is a register that toggles on every ``clk_core`` edge and
-enables an integrated clock gate on ``clk_core``. ``clk_link`` is the gate
+``u_clock_reset.u_core_clock_mux`` selects ``clk_core`` or, while
+``scan_mode`` is high, ``scan_clk``. Its output ``clk_core_tree`` is the
+root of the top's trunk to the four partition ``clk_core`` pins and of the
+top's own tree. Every register of the top, the clock-control registers
+included, is clocked from this root.
+
+The link divider is a register on the muxed root that toggles on every edge
+and enables an integrated clock gate on the root. ``clk_link`` is the gate
 output, so it is high during the first half of every other ``clk_core`` cycle
 (25% duty). The gate is used in place of the register output for two reasons.
 The clock tree builder stops on a generated clock defined on a register
 output, and a clock taken from a register output reaches its flops one
 simulation step after ``clk_core``, which makes every core-to-link crossing
-race in zero-delay RTL and netlist simulation. The same gate output drives
-``clk_link_out``, so the link controller sees the same waveform.
-
-``clk_core_tree`` and ``clk_link_tree`` are the outputs of the two scan clock
-muxes. Every scanned flop of the top is clocked by one of them. The cells that
-the flow and the constraints name are listed below.
+race in zero-delay RTL and netlist simulation. In shift mode ``scan_mode``
+holds the gate's test enable high, so the link registers take the muxed root
+through the same gate and tree as in the functional mode. The buffer behind
+the gate drives the link tree and ``clk_link_out``, so the link controller
+sees the same waveform. The cells that the flow and the constraints name are
+listed below.
 
 .. table::
 
    ================================================ ======================================================
    Pin                                              Function
    ================================================ ======================================================
-   ``u_clock_reset.u_link_clock_gate.u_icg/GCLK``   ``clk_link`` source, tap for ``clk_link_out``
-   ``u_clock_reset.u_core_clock_mux.u_mux/Y``       Root of the top's ``clk_core`` tree (``clk_core_tree``)
-   ``u_clock_reset.u_link_clock_mux.u_mux/Y``       Root of the ``clk_link`` tree (``clk_link_tree``)
+   ``u_clock_reset.u_core_clock_mux.u_mux/Y``       Root scan clock mux, root of the trunk and the top's
+                                                    tree (``clk_core_tree``)
+   ``u_clock_reset.u_link_clock_gate.u_icg/GCLK``   Combinational copy of the root, master of ``clk_link``
+   ``u_clock_reset.u_link_clock_buffer/Y``          ``clk_link`` source, root of the link tree
+                                                    (``clk_link_tree``) and tap for ``clk_link_out``
    ``u_channelN/clk_vault_out``                     ``clk_vaultN`` source, looped to ``u_channelN/clk_vault``
-   ``u_channelN/clk_core``                          Raw ``clk_core`` into partition N, ahead of its muxes
+   ``u_channelN/clk_core``                          Muxed root into partition N, through the trunk
    ================================================ ======================================================
 
 The names are those of the flat netlist, in which hierarchy levels are joined
@@ -71,43 +87,56 @@ by dots.
 2.2 Partition
 -------------
 
-The partition's divide-by-4 counter runs on its raw ``clk_core`` pin and
-leaves through ``u_vault_clock.u_divider_buffer`` on ``clk_vault_out``. The top
-returns it on the ``clk_vault`` port, which feeds the vault clock mux. The
-partition's clock roots are ``u_vault_clock.u_core_clock_mux.u_mux/Y`` and
-``u_vault_clock.u_vault_clock_mux.u_mux/Y``.
+The partition's ``clk_core`` pin carries the top's muxed root in both modes.
+It feeds the partition's core tree and one root buffer,
+``u_vault_clock.u_divider_root_buffer``, which clocks the divide-by-4 counter
+and its clear register close to the pin. The divider output passes the vault
+clock mux and leaves through ``u_vault_clock.u_divider_buffer`` on
+``clk_vault_out``. In shift mode the mux takes the root buffer's output
+through ``u_vault_clock.u_scan_clock_delay`` instead, an HB3xp67 delay cell
+that stands in for the divider's clock-to-output (about 71 ps against 82 ps
+at SS), so both modes pass the same port, loop and vault tree and the vault
+registers keep their offset from the core registers. The top returns the
+clock on the ``clk_vault`` port, which is the root of the vault tree.
 
 2.3 Unscanned registers
 -----------------------
 
-The registers listed below are clocked by the raw ``clk_core`` and are left
-off the scan chains. Their names contain ``noscan_``, and no other register
-name does.
+The registers listed below are left off the scan chains. Their names contain
+``noscan_``, and no other register name does. Every one of them is clocked
+from the muxed root, those of the partition from its ``clk_core`` pin.
 
 .. table::
 
-   ================================== ========= =================================================
-   Register                           Level     Function
-   ================================== ========= =================================================
-   ``noscan_core_reset_sync``         Top       Two-stage synchronizer of ``rst_core_n``
-   ``noscan_scan_mode_sync``          Top       Two-stage synchronizer of ``scan_mode``
-   ``noscan_clear_delay[7:0]``        Top       Delays the synchronized core reset for ``div_clear``
-                                                and for the hold of ``core_rst``
-   ``noscan_div_clear``               Top       ``div_clear`` source, sent to all four partitions
-   ``noscan_link_div_clear``          Top       Clear register of the link divider
-   ``noscan_link_divider``            Top       Link divide-by-2
-   ``u_vault_clock.noscan_clear``     Partition Clear register of the vault divider
-   ``u_vault_clock.noscan_count``     Partition Vault divide-by-4
-   ================================== ========= =================================================
+   ====================================== ========= =====================================================================================
+   Register                               Level     Function
+   ====================================== ========= =====================================================================================
+   ``noscan_core_reset_sync``             Top       Two-stage synchronizer of ``rst_core_n``
+   ``noscan_scan_mode_sync``              Top       Two-stage synchronizer of ``scan_mode``
+   ``noscan_clear_delay[7:0]``            Top       Delays the synchronized core reset for ``div_clear`` and for the hold of ``core_rst``
+   ``noscan_div_clear``                   Top       ``div_clear`` source, sent to all four partitions
+   ``noscan_link_port_clear``             Top       Copy of the partitions' ``div_clear`` port register
+   ``noscan_link_divider_clear``          Top       Clear register of the link divider
+   ``noscan_link_divider``                Top       Link divide-by-2
+   ``u_vault_clock.noscan_port_clear``    Partition ``div_clear`` port register, on the core tree
+   ``u_vault_clock.noscan_phase_clear``   Partition Core-side copy of the divider clear, for the phase count
+   ``u_vault_clock.noscan_divider_clear`` Partition Clear register of the vault divider, behind the root buffer
+   ``u_vault_clock.noscan_count``         Partition Vault divide-by-4, behind the root buffer
+   ====================================== ========= =====================================================================================
+
+The dividers and the clear register beside each are clock-generation
+registers. Their outputs are clocks, so they are left out of the ``clk_core``
+skew figure of flat timing. Every other register counts, the port registers
+included.
 
 3 Divider phase
 ===============
 
-``div_clear`` passes through exactly one register in front of each of the five
-dividers. The link divider is held at 0 while its clear register is high, and
-the vault counter is held at 0 while its clear register is high. All five
-therefore restart on the same ``clk_core`` edge, after a core reset and after
-``scan_mode`` falls alike.
+``div_clear`` passes through exactly two registers in front of each of the
+five dividers: the port register on the core tree, then the clear register at
+the divider. The top's link divider has the same pair. Each divider is held at
+0 while its clear register is high, so all five restart on the same
+``clk_core`` edge, after a core reset and after ``scan_mode`` falls alike.
 
 The edges after a release are listed below. Edge 0 is the ``clk_core`` edge
 at which ``div_clear`` falls.
@@ -118,13 +147,14 @@ at which ``div_clear`` falls.
    Edge   Event
    ====== ==============================================================
    0      ``div_clear`` falls
-   1      The five divider clear registers fall
-   3      First rising edge of ``clk_link`` and of every ``clk_vaultN``
-   5, 7   Further rising edges of ``clk_link``
-   7      Second rising edge of every ``clk_vaultN``
+   1      The five port registers fall
+   2      The five divider clear registers fall
+   4      First rising edge of ``clk_link`` and of every ``clk_vaultN``
+   6, 8   Further rising edges of ``clk_link``
+   8      Second rising edge of every ``clk_vaultN``
    ====== ==============================================================
 
-Counted from edge 1, at which the dividers' own clear registers fall,
+Counted from edge 2, at which the dividers' own clear registers fall,
 ``clk_link`` rises on every even edge and ``clk_vaultN`` on edges 2, 6, 10 and
 so on, as the interface specification states in section 3. Every
 ``clk_vaultN`` edge coincides with a ``clk_link`` edge.
@@ -132,7 +162,9 @@ so on, as the interface specification states in section 3. Every
 ``link_phase`` is a scanned copy of the link divider on ``clk_core_tree``. It
 is high in the ``clk_core`` cycle that ends with a rising ``clk_link`` edge, so
 the core side of each crossing knows the edge at which a link register loads.
-It is low while ``div_clear`` is high.
+It is low while the link divider's clear register is high. The partition's
+``vault_phase`` counter is restarted by ``noscan_phase_clear``, which takes
+the port register on the same edge as the divider's clear register.
 
 4 Resets
 ========
@@ -148,21 +180,23 @@ high and synchronous.
    ================= ================= ==================================================================
    Signal            Clock             Behaviour
    ================= ================= ==================================================================
-   ``core_rst``      raw clk_core      ``rst_core_n`` through two stages, held four cycles longer on
+   ``core_rst``      clk_core_tree     ``rst_core_n`` through two stages, held five cycles longer on
                                        release, sent to every top unit and to the partitions' ``core_rst``
-   ``div_clear``     raw clk_core      Set nine cycles after ``core_rst`` rises or three cycles after
+   ``div_clear``     clk_core_tree     Set nine cycles after ``core_rst`` rises or three cycles after
                                        ``scan_mode`` rises, cleared one cycle after the synchronized
                                        ``rst_core_n`` and ``scan_mode`` are both released
    ``link_rst``      clk_link_tree     Link domain reset, changes only on ``clk_link`` edges
-   ``link_rst_core`` clk_core_tree     Copy of ``link_rst`` for the core side, set at once by
-                                       ``core_rst`` and ``div_clear``, cleared on the edge that clears
+   ``link_rst_core`` clk_core_tree     Copy of ``link_rst`` for the core side, set at once by the
+                                       core reset request and ``div_clear``, cleared on the edge that clears
                                        ``link_rst``
    ================= ================= ==================================================================
 
 ``rst_link_n`` is synchronized on ``clk_core_tree`` by a two-stage
-synchronizer that ``core_rst`` presets. A counter on ``clk_core_tree`` counts
-``clk_link`` edges, using ``link_phase``, and is cleared while the
-synchronized link reset, ``core_rst`` or ``div_clear`` is high. ``link_rst``
+synchronizer that the synchronized core reset request (the output of
+``noscan_core_reset_sync``, ahead of the hold of ``core_rst``) presets. A
+counter on ``clk_core_tree`` counts ``clk_link`` edges, using
+``link_phase``, and is cleared while the synchronized link reset, the
+synchronized core reset request or ``div_clear`` is high. ``link_rst``
 and ``link_rst_core`` are released together on the fourth ``clk_link`` edge
 after the count starts. Because the link reset is built on the core side and
 crosses as a synchronous path, the link domain leaves reset on a known edge.
@@ -185,10 +219,11 @@ values from before the reset. The sequence is given below, counted in
    0      ``core_rst`` rises, two or three edges after ``rst_core_n`` falls
    1      ``link_rst_core`` and the partitions' vault hold registers are set
    5      Latest edge at which link registers are reset by ``link_rst``
-   9      Latest edge at which vault registers are reset, in the partition's current
-          structure (hold register, ``vault_reset`` register, then the registers)
+   5      Latest edge at which vault registers are reset, on the first ``clk_vault``
+          edge after the vault hold register is set
    9      ``div_clear`` rises
-   10, 11 The divider clear registers rise and the divided clocks stop low
+   10, 11 The port registers and then the divider clear registers rise
+   12     The divided clocks stop low
    ====== ===========================================================================
 
 Every ``clk_core`` register with a reset is cleared on the first edge of
@@ -206,21 +241,21 @@ synchronizer output, and the sequence of section 3 follows.
    ====== ===========================================================================
    1      Synchronizer output falls
    2      ``div_clear`` falls
-   5      First rising edge of ``clk_link`` and of every ``clk_vaultN``, ``link_rst``
+   6      First rising edge of ``clk_link`` and of every ``clk_vaultN``, ``link_rst``
           loaded high, vault registers reset by the vault hold, ``core_rst`` falls
-   7, 9   Link registers are reset by ``link_rst``
-   11     Link registers are reset once more, then ``link_rst`` and ``link_rst_core``
+   8, 10  Link registers are reset by ``link_rst``
+   12     Link registers are reset once more, then ``link_rst`` and ``link_rst_core``
           fall
-   13     First ``clk_link`` edge on which the link domain runs
+   14     First ``clk_link`` edge on which the link domain runs
    ====== ===========================================================================
 
-``core_rst`` is held for four cycles after the synchronizer output falls, so
+``core_rst`` is held for five cycles after the synchronizer output falls, so
 the core reset ends on the edge on which every divided clock first rises. The
 link and vault domains therefore take that edge while the whole unit is still
 in reset. The hold matters after power-up, when every register starts
 undefined. The dividers are defined only once ``div_clear`` has stopped them,
 and the divided clocks then stay low until the release, so the link and vault
-domains take no defined edge before edge 5. A four-state simulation cannot
+domains take no defined edge before edge 6. A four-state simulation cannot
 show the dividers running earlier, because with every input static a register
 that starts unknown either stays unknown or settles to one constant value. The
 link reset count and the ``link_rst_core`` preset follow the synchronizer
@@ -262,9 +297,9 @@ reset falls. At the specified 16 ns the link domain sees the reset on at least
 eight of its edges, which clears its registers and gives the core side time
 to empty the scatter buffer and drop partial response lines.
 
-In the partition's current structure, the vault reset passes a capture, a
-two-stage synchronizer and the ``vault_reset`` register, so the internal reset
-follows the pin about four ``clk_vault`` cycles late at both ends. The
+In the partition, the vault reset passes a two-stage synchronizer, and
+``vault_reset`` is taken straight from its output, so the internal reset
+follows the pin two ``clk_vault`` edges late at both ends. The
 partition stops commands and ignores read beats while it is held. The read
 beat of the last command arrives three cycles after that command, so it falls
 inside the internal reset whenever the pin is held for three cycles plus one
@@ -282,14 +317,26 @@ test inputs.
    Mode   ``scan_mode`` ``scan_en`` Clocks
    ====== ============= =========== ===================================================================
    func   0             0           ``clk_core`` and the divided clocks, ``scan_clk`` static
-   shift  1             1           ``scan_clk`` on every scan flop, ``clk_core`` on the unscanned ones
+   shift  1             1           ``scan_clk`` on every register through the root mux and the
+                                    functional trees, the dividers held cleared
    ====== ============= =========== ===================================================================
 
-``scan_mode`` switches the clock muxes directly and sets ``div_clear`` through
-its synchronizer, so the dividers are cleared during shift. When
-``scan_mode`` falls the dividers restart in the phase of section 3, because
-the registers that decide the phase are not on the chains. ``scan_mode`` must
-be static in each mode and may change only while ``scan_en`` is low.
+``scan_mode`` switches the root mux and the partitions' vault clock muxes
+directly, and sets ``div_clear`` through its synchronizer on the muxed root.
+``scan_clk`` therefore raises ``div_clear`` on its third edge after
+``scan_mode`` rises, whether or not ``clk_core`` runs during test, and the
+dividers are cleared from the fifth edge on. In shift mode the partitions'
+dividers are clocked by ``scan_clk`` but held clear, so no shift can leave
+them in another state. When ``scan_mode`` falls, ``div_clear`` is held for the
+synchronizer's two ``clk_core`` edges and one more, and the dividers restart
+in the phase of section 3, because the registers that decide the phase are
+not on the chains. ``scan_mode`` must be static in each mode and may change
+only while ``scan_clk`` is stopped low. When it falls, ``clk_core`` must be
+stopped low as well, because the AND-OR root mux would otherwise start a
+short ``clk_core`` pulse on every register if ``clk_core`` is high at the
+switch. When it rises, ``clk_core`` may run: the switch can at most end one
+``clk_core`` high phase early, the shift that follows replaces every scanned
+register, and ``div_clear`` clears the dividers.
 
 6 Constraint files
 ==================
@@ -297,10 +344,10 @@ be static in each mode and may change only while ``scan_en`` is low.
 Each level has one SDC file for each mode, as listed below. The flow reads the
 functional file of its level. The sign-off configuration of each level names
 the functional file in its ``func`` mode and the shift file in its ``shift``
-mode; at the top, sign-off's ``func`` mode also reads
-``constraints/gsu_top_func_views.sdc`` after the functional file, since it
-times the partitions on their views for both modes (flow chapter, section
-7.3), which the flow does not read. Every other file stands alone.
+mode. Each file stands alone. The top's sign-off times the partitions in
+both modes on their functional views with the chain input pins of their
+shift views (flow chapter, section 7.3), because in shift mode ``scan_clk``
+reaches each partition on its ``clk_core`` pin and passes the same trees.
 
 .. table::
 
@@ -311,7 +358,6 @@ times the partitions on their views for both modes (flow chapter, section
    ``constraints/gsu_channel_shift.sdc``        gsu_channel shift
    ``constraints/gsu_top_func.sdc``             gsu_top     func
    ``constraints/gsu_top_shift.sdc``            gsu_top     shift
-   ``constraints/gsu_top_func_views.sdc``       gsu_top     func (sign-off)
    ============================================ =========== ===============
 
 Each file sets the units (ps and fF), the mode, each clock with its
@@ -330,30 +376,31 @@ listed below.
 
 .. table::
 
-   ============== ============ =========== ======
-   Clock          Setup        Hold        Mode
-   ============== ============ =========== ======
-   clk_core       30 ps        10 ps       both
-   clk_link       60 ps        10 ps       func
-   clk_link_out   60 ps        10 ps       func
-   clk_vault      120 ps       10 ps       func
-   clk_vault0..3  120 ps       10 ps       func
-   scan_clk       300 ps       10 ps       shift
-   ============== ============ =========== ======
+   ============================================ ====== ===== =====
+   Clock                                        Setup  Hold  Mode
+   ============================================ ====== ===== =====
+   clk_core                                     30 ps  10 ps func
+   clk_link, clk_link_gate, clk_link_out        60 ps  10 ps func
+   clk_vault, clk_vault0..3, clk_vault0..3_out  120 ps 10 ps func
+   scan_clk, scan_clk_vault, scan_clk_vault0..3 300 ps 10 ps shift
+   ============================================ ====== ===== =====
 
-In the partition, ``clk_vault`` is a primary clock on its port with 120 ps of
-source latency. This stands for the divider register, the divider buffer and
-the loop through the top, which put the vault clock about 120 ps behind
-``clk_core`` at the slow corner before either tree. It lets the partition's
-repair see the late vault clock on the crossings. The figure is an estimate
-until flat timing of the placed top replaces it.
+In the partition, ``clk_vault`` is a primary clock on its port with source
+latency. This stands for the root buffer, the divider register, the divider
+buffer and the loop through the top, which put the vault clock behind the
+``clk_core`` pin before either tree. It lets the partition's repair see the
+late vault clock on the crossings. In shift mode ``scan_clk_vault`` on the
+same port carries the same latency, because the delay cell stands in for the
+divider.
 
-At the top, ``clk_link`` is generated on the gate output with the edges 1, 2
-and 5 of ``clk_core``. Each ``clk_vaultN`` is generated on the partition's
+At the top, ``clk_link`` is generated on the buffer behind the gate with the
+edges 1, 2 and 5 of ``clk_core``, from the combinational copy of the root on
+the gate output. Each ``clk_vaultN`` is generated on the partition's
 ``clk_vault_out`` pin as ``clk_core`` divided by 4, through the partition
 timing model's arc from ``clk_core`` to ``clk_vault_out``. The partition's
 functional file times ``clk_vault_out`` as a ``clk_core`` output so that the
-model carries that arc.
+model carries that arc. In shift mode each ``scan_clk_vaultN`` is generated
+on the same pin from ``scan_clk`` divided by 1, through the same arc.
 
 8 Port budgets
 ==============
@@ -401,7 +448,8 @@ limits. The others are derived from the top's floorplan in section 9.
 9 Derivation of the partition budgets
 =====================================
 
-The top is 468 x 150 um with the four 105 x 60 um partitions in a row along
+At the first cut the top was 468 x 150 um with the four 105 x 60 um
+partitions in a row along
 its south edge, 9 um end columns and 10 um channels. The request side units
 (``steer_xbar``, ``config_regs``, ``descriptor_engine``) sit at the centre of
 the strip above them, near x = 234 um and y = 105 um, and ``clock_reset`` sits
@@ -442,57 +490,42 @@ are summarized below.
 
 .. table::
 
-   ========================================================= ================ ===========================================================
-   Exception                                                 Files            Reason
-   ========================================================= ================ ===========================================================
-   Case analysis on ``scan_mode`` and ``scan_en``            all              Selects the mode
-   Case analysis 0 on bits 1:0 of each ``vaultN_cmd_addr``   top              Tied low in the partitions, so their models have no arc
-   ``set_disable_timing`` B2 to Y on the clock muxes         shift            The timer's clock network ignores the mux's constant select
-   Source latency 120 ps on ``clk_vault``                    partition func   The divider and loop ahead of the vault tree
-   Bound of 1 ns, no hold, on the resets                     all              Asynchronous inputs into synchronizers, at the top bounded
-                                                                              to the partition pins for ``rst_vaultN_n``
-   Bound of 1 ns, no hold, on scan ports and ``scan_clk``    func             Static in functional mode
-   Bound of 1 ns, no hold, on forwarded clock ports          top              Carry only their clocks
-   ``set_disable_timing`` clk_core arcs of the partitions    top shift        The partitions' scan flops run on scan_clk in this mode;
-                                                                              ``div_clear`` and ``clk_vault_out`` keep theirs
-   Case analysis 0 on the partitions' ``scan_clk`` pins      top func views   ``scan_clk`` is static in this mode and its arcs describe
-                                                                              no path
-   Bound of 1 ns, no hold, between clk_core and scan_clk     shift            Asynchronous clocks at the unscanned registers; at the top
-                                                                              only from clk_core to scan_clk, since no path runs the other
-                                                                              way with the partitions' functional arcs cut
-   ========================================================= ================ ===========================================================
+   ================================================================ ========= =====================================================================================================
+   Exception                                                        Files     Reason
+   ================================================================ ========= =====================================================================================================
+   Case analysis on ``scan_mode`` and ``scan_en``                   all       Selects the mode
+   Case analysis 0 on bits 1:0 of each ``vaultN_cmd_addr``          top       Tied low in the partitions, so their models have no arc
+   ``set_disable_timing`` B2 to Y on the root and vault clock muxes shift     The timer's clock network ignores the mux's constant select
+   Source latency on ``clk_vault`` and ``scan_clk_vault``           partition The root buffer, divider and loop ahead of the vault tree
+   Bound of 1 ns, no hold, on the resets                            all       Asynchronous inputs into synchronizers, at the top bounded to the partition pins for ``rst_vaultN_n``
+   Bound of 1 ns, no hold, on scan ports and ``scan_clk``           func      Static in functional mode
+   Bound of 1 ns, no hold, on forwarded clock ports                 top shift Carry only ``scan_clk``
+   ================================================================ ========= =====================================================================================================
 
 There is no multicycle path, no clock group and no false path other than the
-hold halves of these bounds.
+hold halves of these bounds. The two clocks of the earlier structure, which
+met only at the unscanned registers in shift mode, are gone, and with them
+the bound between ``clk_core`` and ``scan_clk``.
 
 11 Checks
 =========
 
-The constraint files were read by OpenSTA on netlists synthesized from the
-current RTL against the slow-corner Liberty, with the partition as its own
-timing model at the top. The results of ``check_setup -verbose`` are listed
-below.
-
-.. table::
-
-   =========== ======= ======================================================================
-   Level       Mode    Result
-   =========== ======= ======================================================================
-   gsu_channel func    Clean
-   gsu_top     func    Clean, with ideal and with propagated clocks
-   gsu_channel shift   102 registers behind clock gates reported unconstrained
-   gsu_top     shift   217 registers behind clock gates and 32 partition ``scan_out`` bits
-                       reported unconstrained
-   =========== ======= ======================================================================
+The constraint files of the current clock structure were read by OpenSTA in
+two ways. ``make ci-flow`` read both partition files on the placed partition
+(``check_setup`` with no unconstrained endpoint in either mode, with
+``scan_en`` left free in shift mode), and the sign-off's early run read both
+files of each level, the top on its synthesized netlist with the placed
+partition's views (sdc, constrained and exceptions passed at both levels).
 
 OpenSTA passes no clock edge through a clock gate whose test enable is held
-at 1, so in shift mode it reports the gated registers as unconstrained. The
-sign-off times them. With ``scan_en`` left free the partition is clean and
-the top reports only the 32 ``scan_out`` bits, which the partitions tie low
-until their chains are stitched. A misspelt port name in the top's functional
-file was reported as unmatched and left 288 ports unconstrained, as expected.
+at 1, so in shift mode it reports the registers behind every gate as
+unconstrained, and with the new structure the link registers join them,
+since ``scan_mode`` holds the link gate open. The sign-off times them. The
+flow's own shift check releases ``scan_en``, which clears every gate but the
+link gate. A combinational clock defined on the buffer behind the link gate
+in shift mode did not give the link registers a clock in OpenSTA either, so
+the shift constraints leave it out.
 
-The phase after a core reset and after shift, the reset sequence of section 4
-and the SRAM models were simulated in Icarus, and the reset bench also passes
-in Verilator. No layout has been timed with these files yet. The 120 ps source latency and the wire figures of
-section 9 are estimates until flat timing of the placed top is run.
+The phase after a core reset and after shift and the reset sequence of
+section 4 are simulated at gate level by the netlist simulations of the
+verification chapter.

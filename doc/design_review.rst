@@ -177,3 +177,107 @@ the first RTL. Run names are those of the verification chapter, section 7.
                                                                 along its south edge (trial r19a). Not yet     routed
                                                                 routed or signed off
    ==== ============================================== ======== ============================================== ==============================
+
+2 Revision after the first full pass
+====================================
+
+The first full pass (run r20) showed misses whose cause lay in the plan. The
+plan was revised as listed below (rows P1 to P7), and the revision was
+reviewed once more, against the requirements alone, which gave rows R14 to
+R16.
+
+.. table::
+
+   ==== ============================================== ======== ============================================== ==============================
+   ID   Failing case                                   Severity Fix                                            Covered by
+   ==== ============================================== ======== ============================================== ==============================
+   P1   scan_clk entered at separate muxes (top core,  high     One scan mux at the top's clk_core root ahead  make test; early sign-off runs
+        top link, partition core, partition vault), so          of the trunk; the partitions lose scan_clk and of both levels; sign-off shift
+        in shift mode the trees spread about 260 ps             their clk_core pin carries it in shift mode;   setup and hold at SS, TT and
+        and hold missed by up to 103 ps at FF on about          the link gate is held open by scan_mode        FF and flat timing in shift
+        2,000 endpoints (run r20)                                                                              not yet run
+   P2   The partition's dividers and div_clear         high     div_clear taken by a port register on the core make test (first divided edge
+        register were clocked from the clk_core port            tree, then by the clear register behind one    6); early sign-off sdc at both
+        ahead of the tree: div_clear register 352 ps            root buffer; the link divider has the matching levels; four-state netlist
+        from the mean, clk_core skew 559.5 ps,                  pair; dividers and clear registers left out of simulation and partition sign-
+        partition clocks and sdc items failing (run             the skew figure with the reason written        off not yet run
+        r20)
+   P3   Partition input minimum delays of 0 forced     high     Minimum input budgets derived from the top's   trial r21h; partition sign-off
+        hold cells on every input: 65.8% utilization            launching registers at FF, less trunk skew     slack and utilization check
+        against 58%, setup -31.6 ps through hold cells                                                         not yet run
+        (run r20)
+   P4   A uniform wider top grid met IR (2.07%, trial  high     Top grid by region: wider straps and M5 straps trial r21g; sign-off ir and
+        r20b) but took M6 tracks over the partition             over the SRAMs in the strip, narrow M6 over    electrical not yet run
+        row from the die-switch bus                             the partition row
+   P5   Flat insertion 751.7 ps on clk_core and 970.3  high     Latency budget at SS: trunk 250 ps (four pins  trial r21c; own insertion and
+        ps on clk_vault against 600 and 700 ps; die-            within 20 ps), partition pin to flops 330 ps;  skew scripts and sign-off
+        switch port registers 57.6 to 71.2 ps from the          die-switch registers on their own branches     clocks not yet run
+        mean against 50 ps (run r20)
+   P6   Eight chains a level held up to 1,221 flops in medium   10 chains a partition and 16 at the top on     check_floorplan.py on the
+        the partition and 2,008 in the top against              scan ports [55:0]                              placed partition (longest
+        1,000                                                                                                  chain below 1,000); the top
+                                                                                                               and the scan flush of final
+                                                                                                               netlists not yet run
+   P7   The top's own logic synthesized to 55,378      medium   Planned size 56,000, cell ceiling 112,000;     probe r21u (cells by unit);
+        cells against the planned 16,000, and the               outline goals on die_area_um2 at 52% and 58%   sign-off size and goals not
+        function needs them                                                                                    yet run
+   R14  The tester stops clk_core and raises           high     Synchronizers, hold-off count and div_clear    four-state netlist simulation
+        scan_mode; a synchronizer on raw clk_core               source on the muxed root                       of shift entry with clk_core
+        never samples it, and the partition dividers                                                           stopped and running (trial
+        count the shift edges                                                                                  r21n)
+   R15  The partition's clk_vault port clock carries   high     Source latency measured on the last routed     flat timing latency comparison
+        no or a stale source latency, so its crossings          layout at each corner; the loop buffered once  (trial r21f); not yet on a
+        are balanced as if the vault tree started with          at a fixed place; flat timing compares and     routed layout of this
+        the core tree                                           fails above 10 ps                              structure
+   R16  In shift the vault mux took the clk_core pin   medium   Scan selection ahead of clk_vault_out through  sign-off hold in shift at FF
+        directly, skipping the divider and loop, so             an HB3xp67 delay cell matched to the divider's and flat timing in shift not
+        vault leaves came 38 to 100 ps early and about          clock-to-output                                yet run
+        1,160 vault-to-core paths would miss hold
+   ==== ============================================== ======== ============================================== ==============================
+
+The change that carries P1, P2, P6, R14 and R16 into the RTL, constraints
+and flow was reviewed before it landed by a reviewer who had only the
+specification and the change. The findings are listed below with the fix
+taken.
+
+.. table::
+
+   ==== ============================================== ======== ============================================== ==============================
+   ID   Failing case                                   Severity Fix                                            Covered by
+   ==== ============================================== ======== ============================================== ==============================
+   V1   The link gate's test enable is scan_mode, held medium   None in the constraints: a combinational clock sign-off shift timing of the
+        at 1 in shift, and OpenSTA passes no edge               on the buffer behind the gate gave them no     top (not yet run)
+        through a gate held open, so the flow's shift           clock in OpenSTA either. The sign-off times
+        check and flat timing leave the link registers          gates held open; the limit is written in the
+        untimed                                                 clock chapter, section 11
+   V2   With the partition's shift views gone, the     medium   The top's sign-off views take the scan_in pins merge of the placed
+        top's shift mode reads the functional view,             from the partition's shift view                partition's views; sign-off
+        which has no hold arc on scan_in, so no chain           (scripts/merge_views.py), which stops without  shift hold not yet run
+        link into a partition is checked for hold               a hold arc
+   V3   scan_mode falling while clk_core is high       medium   The interface specification requires clk_core  four-state scenarios exit
+        starts a short clk_core pulse at the AND-OR             stopped low while scan_mode falls              shift with clk_core stopped
+        root mux, on every register                                                                            (trial r21n)
+   V4   vault_hold could be set by core_rst on a       medium   vault_hold is set by core_rst only off phase   make test (reset_core,
+        clk_vault edge, so zero-delay simulation                0, at most one cycle later                     reset_all)
+        showed the vault domain the reset one vault
+        edge early
+   V5   The clock chapter described a vault_reset      low      Chapter corrected: latest vault reset edge 5,  document
+        register that the RTL does not have                     vault reset two clk_vault edges behind the pin
+   V6   The clock chapter named core_rst where the     low      Chapter corrected                              document
+        link reset logic uses the synchronized core
+        reset request
+   V7   The specification said every clock gate has SE low      Text corrected for the link gate and the link  document
+        on scan_en and every divider is tapped near             divider
+        its clock entry
+   V8   Sixteen top chains could exceed 1,000 flops if low      The link registers share the root mux with the check_floorplan.py on the
+        the link tree took a chain of its own                   core registers, so the stitcher sees one tree  placed top (not yet run)
+                                                                of about 15,100 flops for 16 chains (about 943
+                                                                each); the pending row stays until a placed
+                                                                top shows it
+   V9   A synchronizer's second stage named after its  low      The net is named ``noscan_scan_mode_request``, check_floorplan.py (no
+        output net would lose the ``noscan_`` prefix            and run r20's netlist kept the prefix on both  excluded flop scanned, every
+        and be scanned                                          stages                                         other flop scanned)
+   V10  The top's scan pin group appeared to run past  low      None needed: the group ends at 476 um of a 614 document
+        the die edge                                            um edge; the 468 um die of the clock chapter
+                                                                was the first cut, now marked so
+   ==== ============================================== ======== ============================================== ==============================

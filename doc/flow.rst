@@ -218,11 +218,10 @@ south edges, as given below. Positions count from the west end of the edge.
    Ports                                                   Edge    Span (um)
    ======================================================= ======= ===============
    ``req_*``                                               North   50 to 68
-   ``clk_core``, ``scan_clk``, ``core_rst``,               North   68 to 73
-   ``div_clear``, ``vault_rst_n``, ``scan_mode``,
-   ``scan_en``
+   ``clk_core``, ``core_rst``, ``div_clear``,              North   68 to 73
+   ``vault_rst_n``, ``scan_mode``, ``scan_en``
    ``rsp_*``                                               North   73 to 87
-   ``cfg_*``, ``scan_in``, ``scan_out``                    North   87 to 91
+   ``cfg_*``, ``scan_in``, ``scan_out``                    North   87 to 94
    ``vault_cmd_*``, ``vault_wr_*``                         South   4 to 69.5
    ``clk_vault``, ``clk_vault_out``                        South   69.5 to 71.5
    ``vault_rd_*``                                          South   71.5 to 137
@@ -340,7 +339,7 @@ edges and on M4 and M6 for the west and east edges.
    ``clk_core``, ``scan_clk``, ``rst_*``, ``scan_mode``,    North   300 to 314
    ``scan_en``, ``clk_link_out``
    ``link_rsp_*``                                          North   314 to 454
-   ``scan_in``, ``scan_out``                               North   454 to 470
+   ``scan_in``, ``scan_out``                               North   454 to 476
    ``dsw_in``                                              West    2 to 66
    ``dsw_out``                                             East    2 to 66
    ``vaultN_*``, ``clk_vaultN_out``                        South   under partition N
@@ -521,19 +520,22 @@ drives the gate and the register tree from one BUFx16f beside the mux
 crossing skew of partition 0 at global route fell from 260.3 to 70.4 ps at
 SS and from 120.4 to 36.6 ps at FF.
 
-At the top the clock port drives a trunk of its own (``clock_trunk.tcl``).
-One ``BUFx16f`` at the port feeds a repeater at the middle of the die and
-one over each pair of partitions, 75 to 150 um apart and clear of the SRAM
-columns, which drive the four partition clock pins. A second buffer at the
-port feeds the scan muxes, the link clock gate and the clock-control flops,
-and the tree builder builds only the nets below it. Once the trees stand,
-``BUFx4f`` delay buffers go in at the roots of the earlier branches until
-the mean arrivals meet at SS: the inner partition pins to the outer ones,
-the clock gates' tree to the registers' tree on each scan mux output (the
-tree builder balances the two apart, and they stood 55 ps apart), the top's
-registers to the partitions' registers (pin arrival plus the insertion delay
-of the partition's timing view), and the clock-control flops and the link
-registers to the top's registers. Left at the port, the clock-control flops
+At the top the root scan clock mux drives a trunk of its own
+(``clock_trunk.tcl``). The tree stage moves the mux beside the clock port,
+where one ``BUFx16f`` feeds a repeater at the middle of the die and one over
+each pair of partitions, 75 to 150 um apart and clear of the SRAM columns,
+which drive the four partition clock pins. A second buffer beside the mux
+feeds the top's own network, the link clock gate and the clock-control flops
+included, and the tree builder builds that net and the nets below it. Once
+the trees stand, ``BUFx4f`` delay buffers go in at the roots of the earlier
+branches until the mean arrivals meet at SS: the inner partition pins to the
+outer ones, the clock gates' tree to the registers' tree on the top
+buffer's net and the link tree (the tree builder balances the two apart,
+and they stood 55 ps apart), the top's registers to the partitions'
+registers (pin arrival plus the insertion delay of the partition's timing
+view), and the link registers to the top's registers. Until the
+clock-control flops joined the tree with the new clock structure, they hung
+on the port's own net and needed a branch of their own: left there, they
 launched ``core_rst`` about 400 ps ahead of the registers that take it, and
 hold repair found 9,053 endpoints.
 
@@ -556,22 +558,17 @@ vault budgets from them. In trial r20a the step placed 10 or 11 buffers on
 each branch, and at global route hold stood at +64 to +97 ps at SS on both
 sides of the vault interfaces (+26 to +45 ps at FF).
 
-In shift mode ``scan_clk`` takes both scan muxes' scan inputs, the link
-mux's near its port and the core mux's across the die through wire
-buffers, and the core tree below its mux is the deeper one: in the sign-off
-timing of r14 the link registers took ``scan_clk`` about 360 ps at SS
-before the core tree's registers on average, and shift missed hold by up to
-451 ps (design review D20). Since run r16 the trunk's balancing ends with
-``balance_scan_clock``: it repairs the port's net as the stage later would,
-puts the session in shift mode (the generated clocks deleted, since
-``clk_link`` at the link mux's output stops ``scan_clk`` there;
-``scan_mode`` held high; ``scan_clk`` a clock), pads the link mux's scan
-input with the same delay buffers until the link registers meet the core
-tree's average, and reads the functional constraints again. In r16 it
-placed 20 buffers, and at global route shift-mode hold at SS (own timing,
-placement parasitics) went from -505 ps and a total of -830.7 ns on 2,553
-endpoints in r14 to -172 ps and -133.2 ns on 2,058: the misses left run the
-other way, from the core tree's earlier registers into the link registers.
+In shift mode ``scan_clk`` enters at the root mux, so every register of
+both levels takes it through its functional tree and trunk, and shift-mode
+skew equals functional skew. Until the new clock structure, ``scan_clk`` took
+separate scan muxes at the top's core and link trees and at each
+partition's core and vault trees. In the sign-off timing of r14 the link
+registers took it about 360 ps at SS before the core tree's registers, and
+shift missed hold by up to 451 ps (design review D20). A pad on the link
+mux's scan input (``balance_scan_clock``, runs r16 to r20) left the core
+tree's spread of about 260 ps, and run r20 still missed shift hold by 103 ps
+at FF on about 2,000 endpoints. The pad and the link mux are gone: in shift
+mode ``scan_mode`` holds the link clock gate's test enable high.
 
 The top's repair stages read ``gsu_top_flow.sdc``, which adds to the
 functional constraints a false path for hold between ``clk_link`` and
@@ -693,28 +690,22 @@ could not find (``make handoff`` of run r17 stopped there). CI has no routed par
 checks the top against views written from the placed partition at the slow
 corner (``make build/gsu_channel/placed/abstract.lef``).
 
-A timing view is written in one mode. In the functional view every scan flop
-of the partition runs on ``clk_core``, as its clock mux gives them with
-``scan_mode`` low, and ``scan_clk`` has no arc. Until run r15 the top's
-sign-off timed its shift mode on these views: ``scan_in`` into the
-partitions read a setup miss of 2.96 ns and ``scan_out`` an output setup
-miss of 3.15 ns at SS, on ``clk_core`` arcs that the partition does not have
-in that mode, and no path through a partition's chains on ``scan_clk`` was
-timed at all. The partition now also has shift views, written from its
-shift-mode constraints one corner a session (``build/gsu_channel/shift``),
-and ``scripts/merge_views.py`` writes for each corner a view for both modes
-(``build/gsu_channel/signoff_slow.lib`` and so on): the functional view
-with the shift view's ``scan_clk`` pin and every arc whose related pin is
-``scan_clk`` added, nothing else changed. The top's sign-off reads these;
-the flow keeps building the top on the functional views. In shift mode the
-top's constraints cut the functional ``clk_core`` arcs to every partition
-pin but ``div_clear`` and ``clk_vault_out``, the two that the shift view
-still times on ``clk_core``; in the functional mode a second constraints
-file, read by sign-off only (``constraints/gsu_top_func_views.sdc``), holds
-the partitions' ``scan_clk`` pins low. The script stops on views whose
-templates or cell differ, on a shift view without a ``scan_clk`` clock or
-arcs, and on a pin missing from the functional view; given the functional
-view twice it stopped with ``scan_clk is no clock there``.
+A timing view is written in one mode. Until the new clock structure the
+partition's scan flops ran on ``clk_core`` in the functional mode and on a
+``scan_clk`` port of their own in shift mode, and the top's sign-off read
+views that added the shift view's ``scan_clk`` arcs to the functional view
+(runs r15 to r20). The partition now has no ``scan_clk`` port. In shift mode
+``scan_clk`` reaches it on its ``clk_core`` pin and passes the same trees and
+vault loop, so the functional view's arcs hold in both modes, except at the
+chain inputs: the functional constraints bound ``scan_in`` as a static input
+with no hold check, so that view has only a setup arc there, and the top's
+shift mode would not check hold on the chain links into the partitions.
+``scripts/merge_views.py`` therefore writes for each corner the functional
+view with the ``scan_in`` pins of the shift view, which carry setup and
+hold arcs (``build/gsu_channel/signoff_slow.lib`` and so on), and stops on a
+shift view without those pins or without a hold arc on one of them. The
+top's sign-off reads these views in both modes, and the flow builds the top
+on the functional views.
 
 8 Checks
 ========

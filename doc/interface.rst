@@ -36,10 +36,10 @@ unit.
    ``rst_core_n``                   in    async       Core reset, whole unit, active low
    ``rst_link_n``                   in    async       Link domain reset, active low
    ``rst_vault0_n`` .. ``3``        in    async       Vault domain reset of partition N
-   ``scan_mode``                    in    static      Selects ``scan_clk`` for every scan flop
+   ``scan_mode``                    in    static      Selects ``scan_clk`` at the clock root
    ``scan_en``                      in    scan_clk    Shift enable
-   ``scan_in[39:0]``                in    scan_clk    Chain inputs
-   ``scan_out[39:0]``               out   scan_clk    Chain outputs
+   ``scan_in[55:0]``                in    scan_clk    Chain inputs
+   ``scan_out[55:0]``               out   scan_clk    Chain outputs
    ``clk_link_out``                 out   ..          Forwarded ``clk_link``, 500 MHz
    ``link_req_valid``               in    clk_link    Request beat valid
    ``link_req_ready``               out   clk_link    Request beat accepted
@@ -78,10 +78,15 @@ The clocks are listed below.
 After ``rst_core_n`` is released, and after ``scan_mode`` falls, the divided
 clocks start in one fixed phase, the same for all five dividers. Counting the
 ``clk_core`` rising edge at which the released input is first sampled as edge
-0, ``clk_link_out`` first rises at edge 5 and then at every second edge, and
-every ``clk_vaultN_out`` first rises at edge 5 and then at every fourth edge.
-After ``rst_core_n`` is released, edge 5 is also the edge on which the core
+0, ``clk_link_out`` first rises at edge 6 and then at every second edge, and
+every ``clk_vaultN_out`` first rises at edge 6 and then at every fourth edge.
+After ``rst_core_n`` is released, edge 6 is also the edge on which the core
 reset ends.
+
+The test controller changes ``scan_mode`` only while ``scan_clk`` is stopped
+low. ``scan_mode`` falls only while ``clk_core`` is stopped low as well, and
+``clk_core`` starts again once it has settled. ``clk_core`` may run while
+``scan_mode`` rises.
 
 Every valid/ready interface transfers a beat at a rising edge of its clock on
 which both valid and ready are high. A source holds valid and data stable until
@@ -349,7 +354,7 @@ beats of the three ``clk_vaultN`` edges that follow the fall of
 Every domain is cleared, and every descriptor and response in the unit is
 discarded. No command beat is sent after the edge given in section 9.1.
 
-The core reset ends on edge 5 of section 3, on which the divided clocks first
+The core reset ends on edge 6 of section 3, on which the divided clocks first
 rise, and the link and vault domains take that edge in reset. From that edge
 on the outputs listed below are defined (0 or 1), after power-up as well as
 after a reset in operation. After power-up they can be undefined before it,
@@ -386,16 +391,15 @@ registered in the partition.
    ========================= ===== ========== ==========================================================
    Port                      Dir   Clock      Function
    ========================= ===== ========== ==========================================================
-   ``clk_core``              in    ..         Core clock
+   ``clk_core``              in    ..         Core clock, ``scan_clk`` in shift mode
    ``clk_vault``             in    ..         Vault clock, from ``clk_vault_out`` through the top
-   ``scan_clk``              in    ..         Scan clock
    ``core_rst``              in    clk_core   Synchronized core reset, active high
    ``div_clear``             in    clk_core   Divider clear, from the top's source register
    ``vault_rst_n``           in    async      Vault reset of this partition
    ``scan_mode``             in    static     Scan clock select
    ``scan_en``               in    scan_clk   Shift enable
-   ``scan_in[7:0]``          in    scan_clk   Chain inputs
-   ``scan_out[7:0]``         out   scan_clk   Chain outputs
+   ``scan_in[9:0]``          in    scan_clk   Chain inputs
+   ``scan_out[9:0]``         out   scan_clk   Chain outputs
    ``req_valid``             in    clk_core   Subrequest valid, one per cycle at most
    ``req_write``             in    clk_core   Write
    ``req_size``              in    clk_core   0 for 4 bytes, 1 for 8 bytes

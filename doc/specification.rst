@@ -167,13 +167,17 @@ The clocks are listed below with their SDC names.
    clk_core     1.0 ns    Port ``clk_core``                                Both
    clk_link     2.0 ns    Divide-by-2 of ``clk_core`` in ``clock_reset``   gsu_top
    clk_vault    4.0 ns    Divide-by-4 of ``clk_core`` in ``vault_clock``   gsu_channel
-   scan_clk     10.0 ns   Port ``scan_clk``, asynchronous                  Both
+   scan_clk     10.0 ns   Port ``scan_clk``, asynchronous, muxed onto the  Both
+                          ``clk_core`` root
    ============ ========= ================================================ ===========
 
 At the top the vault clocks are named ``clk_vault0`` to ``clk_vault3``. There
 are two timing modes. In ``func``, ``scan_mode`` and ``scan_en`` are held at 0
 and the functional clocks run. In ``shift``, both are held at 1 and
-``scan_clk`` clocks every scan flop through the scan clock muxes.
+``scan_clk`` clocks every register of both levels through one mux at the
+top's clock root, ahead of the trunk, so shift-mode skew equals functional
+skew. The partition has no ``scan_clk`` port: its ``clk_core`` pin carries
+``scan_clk`` in shift mode.
 
 Crossings between ``clk_core`` and the divided clocks are timed as
 synchronous paths with no synchronizers. All five dividers are cleared by
@@ -242,10 +246,13 @@ clocks. Skew within each domain, across both levels, must be at most 100 ps.
 Skew between ``clk_core`` and each divided clock at the crossing registers
 must be at most 80 ps, and is reported per partition at both corners.
 
-The top tree runs from the north-centre port to the four partition
-``clk_core`` pins by a balanced trunk, and the top's own flops are balanced to
-the partitions' mean arrival. Each divider is tapped near its level's clock
-entry, so its clock's tree can be balanced to the ``clk_core`` leaves. Hold on
+The top tree runs from the north-centre port, through the root scan clock
+mux, to the four partition ``clk_core`` pins by a balanced trunk, and the
+top's own flops are balanced to the partitions' mean arrival. Each
+partition's divider is tapped behind one root buffer at its ``clk_core`` pin,
+so its vault tree can be balanced to the ``clk_core`` leaves. The top's link
+divider only enables the link clock gate, whose output copies the muxed root,
+so it stands on the top's balanced tree. Hold on
 the 4:1 crossings at the fast corner is met by that balance, with hold
 buffers only for the remainder.
 
@@ -254,12 +261,15 @@ buffers only for the remainder.
 
 Every functional flop is a scan flop, except the clock-control flops: the
 core reset synchronizer, the ``scan_mode`` synchronizer, the ``div_clear``
-registers and the dividers. Their names begin with ``noscan_``. The partition
-has 8 chains and the top 8 chains of its own, at most 1,000 flops each,
-stitched by placement. The top's ``scan_in[7:0]`` and ``scan_out[7:0]`` serve
-its own chains, and bits ``8k+8`` to ``8k+15`` serve partition k. A lockup
+registers and the dividers. Their names contain ``noscan_``. The partition
+has 10 chains and the top 16 chains of its own, at most 1,000 flops each,
+stitched by placement (run r20 counted 9,245 scan flops in the partition and
+15,087 in the top). The top's ``scan_in[15:0]`` and ``scan_out[15:0]`` serve
+its own chains, and bits ``10k+16`` to ``10k+25`` serve partition k. A lockup
 latch is inserted where a chain moves from one clock tree to another. Clock
-gates are ``ICGx1_ASAP7_75t_R`` with SE on ``scan_en``.
+gates are ``ICGx1_ASAP7_75t_R`` with SE on ``scan_en``, except the link clock
+gate, whose SE takes ``scan_mode`` so that it passes the muxed root in shift
+mode.
 
 10 Targets
 ==========

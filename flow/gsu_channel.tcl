@@ -16,7 +16,7 @@ set synth_port_buffer   {BUFx2_ASAP7_75t_R A Y}
 # Scan
 # ----------------------------------------------------------------------------
 set scan_exclude        *noscan_*
-set scan_chains         8
+set scan_chains         10
 set scan_chain_limit    1000
 set scan_lockup_cell    DLLx1_ASAP7_75t_R
 set scan_chain_end_avoid *sync_stage1*
@@ -43,10 +43,10 @@ set max_routing_layer   M5
 # ----------------------------------------------------------------------------
 # {ports edge from to}, in microns along the edge from its lower end
 set pin_groups {
-  {{clk_core scan_clk core_rst div_clear vault_rst_n scan_mode scan_en} top 68.0 73.0}
+  {{clk_core core_rst div_clear vault_rst_n scan_mode scan_en}          top 68.0 73.0}
   {{req_*}                                                top 50.0 68.0}
   {{rsp_*}                                                top 73.0 87.0}
-  {{cfg_* scan_in* scan_out*}                             top 87.0 91.0}
+  {{cfg_* scan_in* scan_out*}                             top 87.0 94.0}
   {{clk_vault clk_vault_out}                              bottom 69.5 71.5}
   {{vault_cmd_* vault_wr_strb*}                           bottom 4.0 69.5}
   {{vault_wr_data*}                                       bottom 4.0 69.5}
@@ -103,7 +103,7 @@ set slew_margin_percent     10
 set cap_margin_percent      10
 set setup_margin_ps         0
 set max_utilization_percent 70
-set abstract_clock_ports    {clk_core clk_vault scan_clk}
+set abstract_clock_ports    {clk_core clk_vault}
 set fences                  {}
 
 # ----------------------------------------------------------------------------
@@ -113,12 +113,12 @@ set cts_root_buffer       BUFx16f_ASAP7_75t_R
 set cts_buffers           {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set cts_cluster_size      20
 set cts_cluster_diameter  40
-# Registers clocked straight from the port: dividers and their clears
+# {instance pin} fed straight from the port: the dividers' root buffer
 set cts_root_port         clk_core
-set cts_root_sinks        {u_vault_clock.noscan_*}
-# Divided clock path: divider buffer and vault clock mux
+set cts_root_sinks        {u_vault_clock.u_divider_root_buffer A}
+# Divided clock path: divider buffer, and the vault tree's root port
 set cts_divider_buffer    {u_vault_clock.u_divider_buffer BUFx12f_ASAP7_75t_R}
-set cts_direct_gate_roots {u_vault_clock.u_vault_clock_mux.u_mux}
+set cts_direct_gate_roots {clk_vault}
 # Forwarded clocks left out while the tree is built
 set cts_deferred_clocks   {}
 # Flat timing reads hold a few ps worse than the level alone

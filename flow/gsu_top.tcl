@@ -16,7 +16,7 @@ set synth_port_buffer   {BUFx2_ASAP7_75t_R A Y}
 # Scan
 # ----------------------------------------------------------------------------
 set scan_exclude        *noscan_*
-set scan_chains         8
+set scan_chains         16
 set scan_chain_limit    1000
 set scan_lockup_cell    DLLx1_ASAP7_75t_R
 set scan_chain_end_avoid *sync_stage1*
@@ -47,7 +47,7 @@ set pin_groups {
   {{link_req_*}                                                   top 160.0 300.0}
   {{clk_core scan_clk rst_* scan_mode scan_en clk_link_out}        top 300.0 314.0}
   {{link_rsp_*}                                                   top 314.0 454.0}
-  {{scan_in* scan_out*}                                           top 454.0 470.0}
+  {{scan_in* scan_out*}                                           top 454.0 476.0}
   {{dsw_in*}                                                      left 2.0 66.0}
   {{dsw_out*}                                                     right 2.0 66.0}
   {{vault0_* clk_vault0_out}                                      bottom 11.0 150.0}
@@ -182,16 +182,18 @@ set cts_cluster_diameter  40
 # other clock-control flops take the top's register latency (clock_trunk.tcl)
 set cts_root_port         clk_core
 set cts_root_sinks        {}
-# Trunk of the top's own (clock_trunk.tcl). The port drives a repeater trunk
-# to the four partition clock pins and one buffer for the top's network,
-# and whichever is earlier is then delayed to the other. A BUFx16f stage
+# Trunk of the top's own (clock_trunk.tcl). The scan clock mux at the root,
+# beside the port, drives a repeater trunk to the four partition clock pins
+# and one buffer for the top's network, and whichever is earlier is then
+# delayed to the other. A BUFx16f stage
 # takes about 45 ps at SS, and 55 um segments gave the outer pins 337 ps, so
 # the repeaters stand 75 to 150 um apart, clear of the SRAM columns. The
 # inner pins are delayed to the outer ones.
 set clock_trunk              clk_core
+set clock_trunk_root         u_clock_reset.u_core_clock_mux.u_mux
 # {name parent x y}, in microns
 set clock_trunk_tree {
-  {clk_trunk_blocks   port              307.4 192.0}
+  {clk_trunk_blocks   root              307.4 192.0}
   {clk_trunk_centre   clk_trunk_blocks  307.4  76.0}
   {clk_trunk_west     clk_trunk_centre  232.0  76.0}
   {clk_trunk_east     clk_trunk_centre  383.0  76.0}
@@ -208,14 +210,9 @@ set clock_trunk_delay_cell   BUFx4f_ASAP7_75t_R
 set clock_trunk_delay_ps     20.0
 # Nets whose gate and register trees are balanced to each other: the clock
 # gates' tree reached them 340 ps ahead of the registers' tree
-set clock_trunk_branch_nets  {clk_core_tree clk_link_tree}
+set clock_trunk_branch_nets  {clk_trunk_top_clk clk_link_tree}
 set clock_trunk_link_gate    u_clock_reset.u_link_clock_gate.u_icg
-set clock_trunk_link_pin     u_clock_reset.u_link_clock_mux.u_mux/B2
-# Shift mode: the link mux's scan input is padded until the link registers
-# take scan_clk with the core tree's registers (balance_scan_clock)
-set clock_trunk_scan_mode     scan_mode
-set clock_trunk_scan_clock    scan_clk
-set clock_trunk_scan_link_pin u_clock_reset.u_link_clock_mux.u_mux/A2
+set clock_trunk_link_pin     u_clock_reset.u_link_clock_buffer/A
 # Forwarded vault clocks and the partition pins whose registers they follow
 # (balance_forwarded_clocks)
 set clock_trunk_forwarded {

@@ -157,6 +157,7 @@ define run_openroad
 	FLOW_CORNER=$(if $(5),$(5),slow) \
 	FLOW_ABSTRACT_FROM=$(if $(6),$(6),12_finish) \
 	FLOW_ABSTRACT_DIR=$(FLOW_ROOT)/build/$(1)$(if $(6),/$(if $(filter 8_detail_place,$(6)),placed,early))$(if $(7),/$(7)) \
+	FLOW_VIEW_MODE=$(if $(7),$(7),func) \
 	FLOW_LIBERTY="$(addprefix $(FLOW_ROOT)/build/$(1)/lib/,$(kit_liberty_$(if $(5),$(5),slow)))" \
 	FLOW_MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(FLOW_ROOT)/build/$(1)/lib/$(m).lib) $(foreach b,$($(1)_BLOCKS),$(FLOW_ROOT)/$(call block_view_dir,$(b))/abstract_$(if $(5),$(5),slow).lib)" \
 	FLOW_FAST_LIBERTY="$(addprefix $(FLOW_ROOT)/build/$(1)/lib/,$(kit_liberty_fast))" \
@@ -284,12 +285,13 @@ endef
 # ----------------------------------------------------------------------------
 # Views of the partition for both modes
 # ----------------------------------------------------------------------------
-# A timing view is written in one mode. The partition's scan flops run on
-# clk_core in the functional mode and on scan_clk in shift mode, and the
-# functional view has no arc on scan_clk. The flow builds the top on the
-# functional views; sign-off times the top in both modes on views of each
-# corner that add the shift view's scan_clk arcs to the functional view
-# (scripts/merge_views.py), written one corner a session like the others.
+# A timing view is written in one mode. Both modes clock the partition from
+# its clk_core pin through the same trees, but the functional view has no
+# hold arc on the chain inputs, which its constraints bound as static. The
+# flow builds the top on the functional views; sign-off times the top in
+# both modes on views of each corner that take the chain input pins from the
+# shift view (scripts/merge_views.py), written one corner a session like the
+# others.
 # $(1) level, $(2) folder of the views with its slash, empty for the routed
 # ones, $(3) source stage, $(4) its parasitics, $(5) log name tag,
 # $(6) source stage argument of run_openroad

@@ -416,15 +416,10 @@ def check_chains(settings, facts, report):
     limit = int(settings["scan_chain_limit"])
     lockup = settings["scan_lockup_cell"]
     instances = {record[1]: record for record in facts["inst"]}
-    # Flops clocked from clk_core ahead of the scan muxes stay off the chains
-    # whatever synthesis named them
-    raw_clock = {record[1] for record in facts.get("plain", []) if record[2] == "port:clk_core"}
     plain_flops = [name for name, record in instances.items()
-                   if record[2].startswith("DFFHQN") and not fnmatch.fnmatchcase(name, exclude)
-                   and name not in raw_clock]
-    report.check(not plain_flops, "every flop outside %s and off the raw clk_core is a scan flop (%d are not%s)"
+                   if record[2].startswith("DFFHQN") and not fnmatch.fnmatchcase(name, exclude)]
+    report.check(not plain_flops, "every flop outside %s is a scan flop (%d are not%s)"
                  % (exclude, len(plain_flops), ", first " + plain_flops[0] if plain_flops else ""))
-    report.note("%d flops on the raw clk_core kept off the chains" % len(raw_clock))
     scanned_excluded = [name for name, record in instances.items()
                         if record[2].startswith("SDFH") and fnmatch.fnmatchcase(name, exclude)]
     report.check(not scanned_excluded, "no %s flop is scanned (%d are)" % (exclude, len(scanned_excluded)))

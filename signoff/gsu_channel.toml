@@ -75,19 +75,18 @@ sdc  = ["constraints/gsu_channel_shift.sdc"]
 # Port budgets derived from the top's floorplan (clocks, resets and
 # constraints chapter, section 9)
 [[timing.port]]
-name      = ["req_*", "rsp_*", "cfg_*", "core_rst"]
+name      = ["req_*", "rsp_*", "cfg_*", "core_rst", "div_clear"]
 modes     = ["func"]
 input_ns  = [0.0, 0.6]
 output_ns = [0.0, 0.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
-# Divider clear and output, whose registers are clocked from the clk_core port
-# ahead of the tree
+# Divider output, behind the root buffer at the clk_core pin ahead of the
+# tree, timed from the clock's edge at the pin in both modes
 [[timing.port]]
-name      = ["div_clear", "clk_vault_out"]
-modes     = ["func"]
-input_ns  = [0.0, 0.6]
+name      = ["clk_vault_out"]
+modes     = ["func", "shift"]
 output_ns = [0.0, 0.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
@@ -95,7 +94,7 @@ load_ff   = 5
 # Clock inputs
 [[timing.port]]
 name   = ["clk_core", "clk_vault"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 
 # Static and asynchronous ports, bounded by set_max_delay
@@ -108,7 +107,7 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
-name      = ["vault_rst_n", "clk_vault", "clk_vault_out"]
+name      = ["vault_rst_n"]
 modes     = ["shift"]
 input_ns  = [0.0, 0.0]
 output_ns = [0.0, 0.0]

@@ -61,16 +61,17 @@ reason = "link packets are framed by opcode and beat count; the last-beat flag i
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/gsu_top_func.sdc", "constraints/gsu_top_func_views.sdc"]
+sdc  = ["constraints/gsu_top_func.sdc"]
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/gsu_top_shift.sdc"]
 
-# Partition, hardened once and placed four times. Its views for both modes:
-# the functional view of each corner with the shift view's scan_clk arcs
-# added (scripts/merge_views.py); the shift mode's SDC cuts the functional
-# clk_core arcs that its clock mux does not give in that mode.
+# Partition, hardened once and placed four times. In shift mode scan_clk
+# reaches it on its clk_core pin and passes the same trees and vault loop, so
+# its views for both modes are the functional views of each corner with the
+# chain input pins of the shift view (scripts/merge_views.py), which carry
+# their hold arcs.
 [[macro]]
 name = "gsu_channel"
 lef  = "$channel_views/abstract.lef"
@@ -115,7 +116,7 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
-name      = ["rst_*", "clk_core", "clk_link_out", "clk_vault*_out"]
+name      = ["rst_*", "clk_link_out", "clk_vault*_out"]
 modes     = ["shift"]
 input_ns  = [0.0, 0.0]
 output_ns = [0.0, 0.0]

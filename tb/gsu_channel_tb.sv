@@ -20,14 +20,13 @@ module gsu_channel_tb;
   // Clocks, resets and test inputs
   logic          clk_core;
   logic          clk_vault;
-  logic          scan_clk;
   logic          core_rst;
   logic          div_clear;
   logic          vault_rst_n;
   logic          scan_mode;
   logic          scan_en;
-  logic [7:0]    scan_in;
-  logic [7:0]    scan_out;
+  logic [9:0]    scan_in;
+  logic [9:0]    scan_out;
 
   // Subrequests and returns
   logic          req_valid;
@@ -144,7 +143,6 @@ module gsu_channel_tb;
     cfg_bank_shift = reset_run ? 5'd4 : gsu_pkg::BANK_SHIFT_RESET;
     cfg_busy = reset_run ? 6'd13 : gsu_pkg::BUSY_RESET;
 
-    scan_clk = 1'b0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     clk_core = 1'b0;
@@ -154,7 +152,7 @@ module gsu_channel_tb;
     end
   end
 
-  // The divider clear falls three cycles ahead of core_rst, as the top
+  // The divider clear falls four cycles ahead of core_rst, as the top
   // drives them, so core_rst falls on the first clk_vault edge
   initial begin
     started = 1'b0;
@@ -165,7 +163,7 @@ module gsu_channel_tb;
     resets_done = 1'b0;
     repeat (VAULT_RESET_CYCLES + 8) @(negedge clk_core);
     div_clear = 1'b0;
-    repeat (3) @(negedge clk_core);
+    repeat (4) @(negedge clk_core);
     core_rst = 1'b0;
     vault_rst_n = 1'b1;
     repeat (48) @(negedge clk_core);
@@ -355,7 +353,7 @@ module gsu_channel_tb;
       else
         idle_request();
       drive_ready();
-      scan_in = 8'($urandom);
+      scan_in = 10'($urandom);
     end
 
     // Outputs a quarter period before the rising edge

@@ -26,8 +26,8 @@ module gsu_tb;
   logic [3:0]    rst_vault_n;
   logic          scan_mode;
   logic          scan_en;
-  logic [39:0]   scan_in;
-  logic [39:0]   scan_out;
+  logic [55:0]   scan_in;
+  logic [55:0]   scan_out;
   logic          clk_link_out;
 
   // Link
@@ -251,7 +251,7 @@ module gsu_tb;
 
   // Chain inputs carry noise, because shift is never enabled in these runs
   always @(negedge clk_core)
-    scan_in = 40'({$urandom, $urandom});
+    scan_in = 56'({$urandom, $urandom});
 
   // ==========================================================================
   // Resets
@@ -381,8 +381,8 @@ module gsu_tb;
 
   // Divided clock edges are numbered by time from edge 0, the clk_core edge at which rst_core_n
   // is first seen high, because without delays they rise in the same time step as clk_core.
-  localparam int LINK_FIRST_EDGE  = 5;
-  localparam int VAULT_FIRST_EDGE = 5;
+  localparam int LINK_FIRST_EDGE  = 6;
+  localparam int VAULT_FIRST_EDGE = 6;
 
   logic          core_released;
   realtime       release_time;

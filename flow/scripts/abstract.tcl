@@ -27,6 +27,17 @@ close $model_sdc
 
 set ::clock_tree_built 1
 read_sdc $views/abstract.sdc
+
+# Shift views
+# With scan_en held at 1, OpenSTA passes no clock edge through a clock gate,
+# so a chain that starts behind a gate would get no arc on its scan_in pin.
+# The shift view releases scan_en and times it as a scan_clk input, as the
+# flow's shift check does. The top takes only its scan_in pins
+# (scripts/merge_views.py), whose arcs are the chains' own.
+if {$::env(FLOW_VIEW_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock scan_clk [get_ports scan_en]
+}
 source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
 if {$source eq "12_finish"} {
   set_propagated_clock [all_clocks]

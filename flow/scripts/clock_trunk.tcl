@@ -4,10 +4,11 @@
 
 # Left to itself, the tree builder put the partition clock pins and the top's
 # clock network on one net and balanced the top's registers to the
-# partitions' insertion delay, about 800 ps behind the port. The port here
-# drives one buffer for the four partition pins and one for the rest, and
-# the rest is then delayed by buffers until the top's registers meet the
-# partitions' registers (pin arrival plus the view's insertion delay).
+# partitions' insertion delay, about 800 ps behind the port. The root here
+# (the scan clock mux beside the port) drives one buffer for the four
+# partition pins and one for the rest, and the rest is then delayed by
+# buffers until the top's registers meet the partitions' registers (pin
+# arrival plus the view's insertion delay).
 
 # ----------------------------------------------------------------------------
 # Network helpers
@@ -126,15 +127,18 @@ proc trunk_block_latency {master pin} {
 # ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
-# Builds the repeater trunk to the partition clock pins and splits the port's
+# Builds the repeater trunk to the partition clock pins and splits the root's
 # net. Returns every clock net below the top's own network buffer, as one
 # string of names, which is the form the tree builder's -clk_nets reads.
 proc build_clock_trunk {} {
-  global clock_trunk clock_trunk_tree clock_trunk_block_drivers clock_trunk_buffer
+  global clock_trunk_root clock_trunk_tree clock_trunk_block_drivers clock_trunk_buffer
   set block [ord::get_db_block]
-  set bterm [$block findBTerm $clock_trunk]
-  set port_net [$bterm getNet]
-  set port_loads [$port_net getITerms]
+  set root [$block findInst $clock_trunk_root]
+  if {$root eq "NULL"} {
+    error "clock trunk: no root $clock_trunk_root"
+  }
+  set root_net [[$root findITerm Y] getNet]
+  set root_loads [$root_net getITerms]
 
   # Fences
   # The die-switch columns are fenced for placement only. Hold repair puts
@@ -148,11 +152,17 @@ proc build_clock_trunk {} {
     odb::dbRegion_destroy $region
   }
 
+  # Root at the clock port
+  # The scan clock mux is moved beside the trunk's first repeater, so that
+  # both clocks reach the trunk by the same short wire
+  lassign [lindex $clock_trunk_tree 0] root_name parent x y
+  $root setLocation [ord::microns_to_dbu [expr {$x - 2.0}]] [ord::microns_to_dbu $y]
+
   # Repeaters to the partitions
   foreach entry $clock_trunk_tree {
     lassign $entry name parent x y
-    if {$parent eq "port"} {
-      set net $port_net
+    if {$parent eq "root"} {
+      set net $root_net
     } else {
       set net [[[$block findInst $parent] findITerm Y] getNet]
     }
@@ -167,26 +177,20 @@ proc build_clock_trunk {} {
 
   # The top's own network
   lassign [lindex $clock_trunk_tree 0] root_name parent x y
-  set top_buffer [trunk_new_buffer clk_trunk_top $clock_trunk_buffer $port_net \
+  set top_buffer [trunk_new_buffer clk_trunk_top $clock_trunk_buffer $root_net \
     [ord::microns_to_dbu [expr {$x + 2.0}]] [ord::microns_to_dbu $y]]
   set top_net [[$top_buffer findITerm Y] getNet]
-  foreach iterm $port_loads {
-    if {[$iterm isOutputSignal] || [$iterm getNet] ne $port_net} {
+  foreach iterm $root_loads {
+    if {[$iterm isOutputSignal] || [$iterm getNet] ne $root_net} {
       continue
     }
     $iterm disconnect
     $iterm connect $top_net
   }
 
-  # The top buffer drives the scan muxes, the link gate and the clock-control
-  # flops nearby, and is left out of the tree builder's nets
+  # The tree builder gets the top buffer's net and every clock net below it
   lassign [trunk_walk $top_net {}] nets sinks
-  set names {}
-  foreach net $nets {
-    if {$net ne $top_net} {
-      lappend names [$net getName]
-    }
-  }
+  set names [lmap net $nets {$net getName}]
   puts "clock trunk: [expr {[llength $clock_trunk_block_drivers] / 2}] block pins,\
     [llength $sinks] sinks on [llength $nets] nets below clk_trunk_top"
   return [join $names " "]
@@ -397,31 +401,12 @@ proc balance_clock_trunk {} {
     [[$first getMTerm] getName]]
   set blocks [expr {[trunk_mean_arrival $pins] + $latency}]
 
-  # Clock-control flops
-  # The flops on the top buffer's own net (synchronizers, clear delay,
-  # dividers and the div_clear source) move to a branch of their own. Left
-  # there, they launched core_rst and the link reset about 400 ps ahead of
-  # the registers that take them, which left 9,053 hold endpoints.
+  # The top's clk_core registers, the link gate's branch left out, and
+  # whichever of the two branches is earlier delayed to the other. The
+  # clock-control flops (synchronizers, clear delay, div_clear source and the
+  # link divider) are on the muxed root's tree with every other register.
   set top_buffer [$block findInst clk_trunk_top]
   set top_net [[$top_buffer findITerm Y] getNet]
-  lassign [$top_buffer getLocation] x y
-  set control [trunk_new_buffer clk_trunk_control $::clock_trunk_buffer $top_net $x $y]
-  set control_net [[$control findITerm Y] getNet]
-  set control_sinks {}
-  foreach iterm [$top_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || $inst eq $control
-        || ([$inst findITerm Q] eq "NULL" && [$inst findITerm QN] eq "NULL")} {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $control_net
-    lappend control_sinks $iterm
-  }
-  estimate_parasitics -placement
-
-  # The top's clk_core registers, the link gate's branch left out, and
-  # whichever of the two branches is earlier delayed to the other
   lassign [trunk_walk $top_net [list $clock_trunk_link_gate]] nets core_sinks
   set core [trunk_mean_arrival $core_sinks]
   puts [format "clock trunk: partition registers at %.1f ps (pins plus %.1f ps), top registers at %.1f ps" \
@@ -433,8 +418,7 @@ proc balance_clock_trunk {} {
     trunk_pad blocks [$root findITerm A] $pins [expr {$core - $latency}]
   }
 
-  # Clock-control flops and link registers against the top's registers
-  trunk_pad control [$control findITerm A] $control_sinks [trunk_mean_arrival $core_sinks]
+  # Link registers against the top's registers
   set gate_out [[[$block findInst $clock_trunk_link_gate] findITerm GCLK] getNet]
   lassign [trunk_walk $gate_out {}] nets link_sinks
   trunk_pad link [trunk_find_iterm $clock_trunk_link_pin] $link_sinks [trunk_mean_arrival $core_sinks]
@@ -444,9 +428,6 @@ proc balance_clock_trunk {} {
     [trunk_mean_arrival $core_sinks] [trunk_mean_arrival $link_sinks]]
   if {[info exists ::clock_trunk_forwarded]} {
     balance_forwarded_clocks
-  }
-  if {[info exists ::clock_trunk_scan_link_pin]} {
-    balance_scan_clock $core_sinks $link_sinks
   }
   detailed_placement
   estimate_parasitics -placement
@@ -487,42 +468,4 @@ proc balance_forwarded_clocks {} {
       $port [trunk_mean_arrival [list [$driver findITerm Y]]] $count $pin $latency \
       [trunk_mean_arrival [list $block_pin]]]
   }
-}
-
-# Scan clock
-# In shift mode scan_clk takes both clock muxes' scan inputs, the link mux's
-# near the port and the core mux's across the die through wire buffers, and
-# the core tree below its mux is the deeper one. In the sign-off timing of
-# run r14 the link registers took scan_clk at 394 to 418 ps at SS and the
-# core tree's registers at 763 ps on average, and shift missed hold by up to
-# 451 ps on 1,727 endpoints. The port's net is first repaired as the stage
-# would repair it later, so that its wire buffers count. The session is then
-# put in shift mode for the measure: the generated clocks, which stop
-# scan_clk at the muxes' outputs, are deleted, scan_mode is held high and
-# scan_clk is a clock. The link mux's scan input is padded until the link
-# registers meet the core tree's average, and the functional constraints are
-# read again.
-proc balance_scan_clock {core_sinks link_sinks} {
-  global clock_trunk_scan_mode clock_trunk_scan_clock clock_trunk_scan_link_pin
-  repair_design -slew_margin $::slew_margin_percent -cap_margin $::cap_margin_percent
-  foreach clock [all_clocks] {
-    if {[get_property $clock is_generated]} {
-      delete_clock $clock
-    }
-  }
-  unset_case_analysis [get_ports $clock_trunk_scan_mode]
-  set_case_analysis 1 [get_ports $clock_trunk_scan_mode]
-  create_clock -name trunk_scan -period 10000 [get_ports $clock_trunk_scan_clock]
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set core [trunk_mean_arrival $core_sinks]
-  puts [format "clock trunk: in shift mode, top clk_core registers at %.1f ps, link registers at %.1f ps" \
-    $core [trunk_mean_arrival $link_sinks]]
-  trunk_pad scan [trunk_find_iterm $clock_trunk_scan_link_pin] $link_sinks $core
-  puts [format "clock trunk: in shift mode, top clk_core registers at %.1f ps, link registers at %.1f ps" \
-    [trunk_mean_arrival $core_sinks] [trunk_mean_arrival $link_sinks]]
-  delete_clock [get_clocks trunk_scan]
-  read_constraints
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
 }

@@ -9,21 +9,21 @@ read_db $results/8_detail_place.odb
 read_constraints
 
 # Divider clocks
-# The dividers and their clear registers are clocked from the clock port
-# itself, ahead of the tree. The tree builder would balance them to the
-# leaves, and the divided clocks would then start a whole insertion delay
-# late and arrive at the crossing registers after clk_core. Their clock pins
-# are taken off the net while the tree is built and put on the port's net
-# after it.
+# Each divider sits behind one root buffer at the clock port, ahead of the
+# tree. The tree builder would balance that buffer to the leaves, and the
+# divided clocks would then start a whole insertion delay late and arrive at
+# the crossing registers after clk_core. The buffer's input is taken off the
+# net while the tree is built and put back on the port's net after it.
 set block [ord::get_db_block]
 set root_sinks {}
-foreach inst [$block getInsts] {
-  foreach pattern $cts_root_sinks {
-    if {[string match $pattern [$inst getName]]} {
-      [$inst findITerm CLK] disconnect
-      lappend root_sinks $inst
-    }
+foreach {name pin} $cts_root_sinks {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: no root sink $name"
   }
+  set iterm [$inst findITerm $pin]
+  $iterm disconnect
+  lappend root_sinks $iterm
 }
 
 # Divided clock output
@@ -72,13 +72,14 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   {*}$tree_net_args
 repair_clock_nets
 
-# Vault clock mux output
-# The tree builder gives the clock gate that stands alone on the mux output
-# two buffers of its own, and then delays the register tree's root by a chain
-# of single buffers to match. Every buffer on the mux output that drives one
-# cell is removed, so the gate and the register tree hang on the mux again,
-# and one root buffer beside the mux drives both. In run r19 these chains
-# held the vault registers about 120 ps later at SS, and the mux drove them
+# Vault clock root
+# The tree builder gives the clock gate that stands alone on the vault
+# clock's root net two buffers of its own, and then delays the register
+# tree's root by a chain of single buffers to match. Every buffer on the root
+# net that drives one cell is removed, so the gate and the register tree hang
+# on the root again, and one root buffer beside the root's driver (a cell, or
+# the pin of a port) drives both. In run r19 these chains held the vault
+# registers about 120 ps later at SS, and the mux then at the root drove them
 # with 143 ps of slew.
 proc single_load {inst} {
   set loads 0
@@ -91,13 +92,24 @@ proc single_load {inst} {
 }
 
 if {[info exists cts_direct_gate_roots]} {
-  foreach mux_name $cts_direct_gate_roots {
-    set mux_net [[[$block findInst $mux_name] findITerm Y] getNet]
+  foreach root_name $cts_direct_gate_roots {
+    set root_inst [$block findInst $root_name]
+    if {$root_inst ne "NULL"} {
+      set gate_root_net [[$root_inst findITerm Y] getNet]
+      lassign [$root_inst getLocation] x y
+    } else {
+      set bterm [$block findBTerm $root_name]
+      if {$bterm eq "NULL"} {
+        error "cts: no gate root $root_name"
+      }
+      set gate_root_net [$bterm getNet]
+      lassign [$bterm getFirstPinLocation] found x y
+    }
     set removed {}
     set changed 1
     while {$changed} {
       set changed 0
-      foreach iterm [$mux_net getITerms] {
+      foreach iterm [$gate_root_net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
           continue
@@ -110,19 +122,17 @@ if {[info exists cts_direct_gate_roots]} {
         }
       }
     }
-    puts "$mux_name: removed [join $removed {, }]"
-    set mux [$block findInst $mux_name]
-    lassign [$mux getLocation] x y
-    insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$mux_net getName]] \
+    puts "$root_name: removed [join $removed {, }]"
+    insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$gate_root_net getName]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name [string map {. _} $mux_name]_drive
+      -buffer_name [string map {. _} $root_name]_drive
   }
 }
 
 set root_net [[$block findBTerm $cts_root_port] getNet]
-foreach inst $root_sinks {
-  [$inst findITerm CLK] connect $root_net
-  puts "[$inst getName] clocked from $cts_root_port"
+foreach iterm $root_sinks {
+  $iterm connect $root_net
+  puts "[[$iterm getInst] getName] clocked from $cts_root_port"
 }
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -19,26 +19,9 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Clock-control flops
-# Synthesis names a flop after the net it drives, so a noscan_ register that
-# drives a port loses its prefix. A flop clocked by clk_core through buffers
-# alone sits ahead of the scan muxes and is kept off the chains as well.
-proc on_raw_core_clock {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "clk_core"} {
-        return 1
-      }
-    }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm A] getNet]
-      }
-    }
-    set net $next
-  }
-  return 0
-}
+# Only flops named noscan_ stay off the chains. Synthesis names a flop after
+# the net it drives, so the RTL keeps that name with an attribute where such
+# a flop drives a port.
 
 # Swap
 # SDFH has CLK, D and QN like DFFHQN, plus SE and SI. swapMaster needs equal
@@ -52,7 +35,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[string match $scan_exclude $name] || [on_raw_core_clock [[$inst findITerm CLK] getNet]]} {
+  if {[string match $scan_exclude $name]} {
     lappend kept $name
     continue
   }

@@ -8,7 +8,6 @@ module gsu_channel #(
   // Clocks, resets and test
   input  logic         clk_core,
   input  logic         clk_vault,
-  input  logic         scan_clk,
   input  logic         core_rst,
   input  logic         div_clear,
   input  logic         vault_rst_n,
@@ -16,9 +15,9 @@ module gsu_channel #(
   input  logic         scan_en,
   // Chains are stitched by the flow, so the scan inputs have no reader here.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]   scan_in,
+  input  logic [9:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]   scan_out,
+  output logic [9:0]   scan_out,
 
   // Subrequests from the top
   input  logic         req_valid,
@@ -64,7 +63,6 @@ module gsu_channel #(
   localparam int RETURN_DEPTH = QUEUE_DEPTH + 26;
   localparam int SPARE_RESET  = RETURN_DEPTH - QUEUE_DEPTH;
 
-  logic                        core_clock;
   logic                        vault_clock;
   logic [1:0]                  vault_phase;
   logic                        vault_reset;
@@ -119,13 +117,11 @@ module gsu_channel #(
   vault_clock u_vault_clock (
     .clk_core           (clk_core),
     .clk_vault          (clk_vault),
-    .scan_clk           (scan_clk),
     .scan_mode          (scan_mode),
     .div_clear          (div_clear),
     .core_rst           (core_rst),
     .vault_rst_n        (vault_rst_n),
     .clk_vault_out      (clk_vault_out),
-    .core_domain_clock  (core_clock),
     .vault_domain_clock (vault_clock),
     .vault_phase        (vault_phase),
     .vault_reset        (vault_reset),
@@ -133,7 +129,7 @@ module gsu_channel #(
   );
 
   // Input register
-  always_ff @(posedge core_clock) begin
+  always_ff @(posedge clk_core) begin
     if (core_rst) begin
       request_valid <= 1'b0;
     end else begin
@@ -141,7 +137,7 @@ module gsu_channel #(
     end
   end
 
-  always_ff @(posedge core_clock) begin
+  always_ff @(posedge clk_core) begin
     request_write <= req_write;
     request_size  <= req_size;
     request_index <= req_index;
@@ -155,7 +151,7 @@ module gsu_channel #(
   // Bank select
   // The shift is decoded as it enters, so the bank is an AND-OR of the
   // address and not a barrel shift in front of the same-bank compare.
-  always_ff @(posedge core_clock) begin
+  always_ff @(posedge clk_core) begin
     bank_select <= 32'd1 << cfg_bank_shift;
   end
 
@@ -171,7 +167,7 @@ module gsu_channel #(
   request_queue #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_request_queue (
-    .clk          (core_clock),
+    .clk          (clk_core),
     .reset        (core_rst),
     .scan_en      (scan_en),
     .alloc_valid  (queue_alloc),
@@ -196,7 +192,7 @@ module gsu_channel #(
   bank_table #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_bank_table (
-    .clk          (core_clock),
+    .clk          (clk_core),
     .reset        (core_rst),
     .busy_cycles  (busy_cycles),
     .entry_bank   (entry_bank),
@@ -211,7 +207,7 @@ module gsu_channel #(
   issue_pick #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_issue_pick (
-    .clk          (core_clock),
+    .clk          (clk_core),
     .reset        (core_rst),
     .entry_valid  (entry_valid),
     .bank_blocked (bank_blocked),
@@ -225,7 +221,7 @@ module gsu_channel #(
 
   // Vault beats
   vault_gearbox u_vault_gearbox (
-    .core_clock      (core_clock),
+    .core_clock      (clk_core),
     .vault_clock     (vault_clock),
     .core_reset      (core_rst),
     .vault_reset     (vault_reset),
@@ -265,7 +261,7 @@ module gsu_channel #(
   return_buffer #(
     .RETURN_DEPTH (RETURN_DEPTH)
   ) u_return_buffer (
-    .clk          (core_clock),
+    .clk          (clk_core),
     .reset        (core_rst),
     .scan_en      (scan_en),
     .alloc_valid  (request_valid),
@@ -300,7 +296,7 @@ module gsu_channel #(
   // always finds a slot even when rsp_ready is held low.
   assign credit_next = owed_credits != 6'd0 && spare_slots != 6'd0;
 
-  always_ff @(posedge core_clock) begin
+  always_ff @(posedge clk_core) begin
     if (core_rst) begin
       owed_credits <= 6'd0;
       spare_slots  <= 6'(SPARE_RESET);
@@ -313,7 +309,7 @@ module gsu_channel #(
   end
 
   // Empty flag
-  always_ff @(posedge core_clock) begin
+  always_ff @(posedge clk_core) begin
     if (core_rst) begin
       req_empty <= 1'b1;
     end else begin

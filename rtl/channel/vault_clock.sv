@@ -1,67 +1,97 @@
 // ============================================================================
-// vault_clock.sv : vault clock divider, scan muxes and vault reset
+// vault_clock.sv : vault clock divider, scan selection and vault reset
 // ============================================================================
 
 module vault_clock (
   input  logic       clk_core,
   input  logic       clk_vault,
-  input  logic       scan_clk,
   input  logic       scan_mode,
   input  logic       div_clear,
   input  logic       core_rst,
   input  logic       vault_rst_n,
   output logic       clk_vault_out,
-  output logic       core_domain_clock,
   output logic       vault_domain_clock,
   output logic [1:0] vault_phase,
   output logic       vault_reset,
   output logic       vault_down
 );
 
-  logic       noscan_clear;
+  logic       noscan_port_clear;
+  logic       noscan_phase_clear;
+  logic       divider_clock;
+  logic       noscan_divider_clear;
   logic [1:0] noscan_count;
+  logic       scan_vault_clock;
+  logic       vault_clock_source;
   logic       vault_hold;
   logic       vault_rst_n_sync;
 
-  // Divider on the raw core clock
+  // div_clear port register
+  // Taken on the balanced core tree, so the port meets its budget and port
+  // skew like every other input
   always_ff @(posedge clk_core) begin
-    noscan_clear <= div_clear;
+    noscan_port_clear <= div_clear;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (noscan_clear) begin
+  // Divider behind one root buffer
+  // The divider is clocked close to the clk_core pin, so that the vault tree
+  // can be balanced to the core leaves. The flow keeps this buffer out of the
+  // core tree.
+  BUFx12f_ASAP7_75t_R u_divider_root_buffer (
+    .A (clk_core),
+    .Y (divider_clock)
+  );
+
+  always_ff @(posedge divider_clock) begin
+    noscan_divider_clear <= noscan_port_clear;
+  end
+
+  always_ff @(posedge divider_clock) begin
+    if (noscan_divider_clear) begin
       noscan_count <= 2'd0;
     end else begin
       noscan_count <= noscan_count + 2'd1;
     end
   end
 
-  // The divided clock leaves through a fixed cell so that the constraints
-  // can define it on a pin that survives synthesis.
-  BUFx4_ASAP7_75t_R u_divider_buffer (
-    .A (noscan_count[1]),
-    .Y (clk_vault_out)
-  );
-
-  // Scan clock muxes
-  gsu_clock_mux u_core_clock_mux (
-    .clk_func    (clk_core),
-    .clk_scan    (scan_clk),
-    .select_scan (scan_mode),
-    .clk_out     (core_domain_clock)
+  // Shift-mode vault clock
+  // In shift mode the root-buffered clock replaces the divider output ahead
+  // of clk_vault_out, so both modes use the same loop and vault tree. The
+  // delay cell stands in for the divider's clock-to-output (about 71 ps
+  // against 82 ps at SS), which keeps the vault leaves at their functional
+  // offset from the core leaves.
+  HB3xp67_ASAP7_75t_R u_scan_clock_delay (
+    .A (divider_clock),
+    .Y (scan_vault_clock)
   );
 
   gsu_clock_mux u_vault_clock_mux (
-    .clk_func    (clk_vault),
-    .clk_scan    (scan_clk),
+    .clk_func    (noscan_count[1]),
+    .clk_scan    (scan_vault_clock),
     .select_scan (scan_mode),
-    .clk_out     (vault_domain_clock)
+    .clk_out     (vault_clock_source)
   );
+
+  // The divided clock leaves through a fixed cell so that the constraints
+  // can define it on a pin that survives synthesis.
+  BUFx4_ASAP7_75t_R u_divider_buffer (
+    .A (vault_clock_source),
+    .Y (clk_vault_out)
+  );
+
+  assign vault_domain_clock = clk_vault;
+
+  // Core-side copy of the divider clear
+  // It takes the port register on the same edge as the divider's own clear,
+  // so the phase count below restarts with the divider.
+  always_ff @(posedge clk_core) begin
+    noscan_phase_clear <= noscan_port_clear;
+  end
 
   // Phase 0 is the core cycle that ends on a rising clk_vault edge. The
   // counter is a scanned copy of the divider that runs one count behind it.
-  always_ff @(posedge core_domain_clock) begin
-    if (noscan_clear) begin
+  always_ff @(posedge clk_core) begin
+    if (noscan_phase_clear) begin
       vault_phase <= 2'd3;
     end else begin
       vault_phase <= vault_phase + 2'd1;
@@ -71,10 +101,11 @@ module vault_clock (
   // Vault reset hold from the core side
   // The hold stays up until one core cycle after the first clk_vault edge
   // that follows the restart of the divider, because the vault domain cannot
-  // see it while its clock stops. Releasing it off the clk_vault edge keeps
-  // the crossing free of same-edge changes.
-  always_ff @(posedge core_domain_clock) begin
-    if (core_rst || noscan_clear) begin
+  // see it while its clock stops. It is set and released off the clk_vault
+  // edge, so the crossing sees no same-edge change: a core reset that arrives
+  // in phase 0 sets it one cycle later.
+  always_ff @(posedge clk_core) begin
+    if ((core_rst && (vault_phase != 2'd0)) || noscan_phase_clear) begin
       vault_hold <= 1'b1;
     end else if (vault_phase == 2'd1) begin
       vault_hold <= 1'b0;
@@ -97,7 +128,7 @@ module vault_clock (
   assign vault_reset = vault_hold || !vault_rst_n_sync;
 
   // Vault reset seen from the core
-  always_ff @(posedge core_domain_clock) begin
+  always_ff @(posedge clk_core) begin
     if (core_rst) begin
       vault_down <= 1'b1;
     end else begin

@@ -16,8 +16,8 @@ module gsu_top
   input  logic         rst_vault3_n,
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out,
+  input  logic [55:0]  scan_in,
+  output logic [55:0]  scan_out,
 
   // Link request
   output logic         clk_link_out,
@@ -110,7 +110,6 @@ module gsu_top
     .clk_core      (clk_core),
     .scan_clk      (scan_clk),
     .scan_mode     (scan_mode),
-    .scan_en       (scan_en),
     .rst_core_n    (rst_core_n),
     .rst_link_n    (rst_link_n),
     .clk_core_tree (clk_core_tree),
@@ -506,22 +505,21 @@ module gsu_top
 
   // The top's own chains are stitched by the flow, which connects these bits
   logic unused_scan_in;
-  assign unused_scan_in = ^scan_in[7:0];
-  assign scan_out[7:0]  = '0;
+  assign unused_scan_in = ^scan_in[15:0];
+  assign scan_out[15:0] = '0;
 
   // Each partition's divided clock leaves on clk_vault_out and comes back on
   // its clk_vault input through this short loop, tapped for the port.
   gsu_channel u_channel0 (
-    .clk_core        (clk_core),
+    .clk_core        (clk_core_tree),
     .clk_vault       (clk_vault0_out),
-    .scan_clk        (scan_clk),
     .core_rst        (core_rst),
     .div_clear       (div_clear),
     .vault_rst_n     (rst_vault0_n),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[15:8]),
-    .scan_out        (scan_out[15:8]),
+    .scan_in         (scan_in[25:16]),
+    .scan_out        (scan_out[25:16]),
     .req_valid       (req_valid[0]),
     .req_write       (req_write[0]),
     .req_size        (req_size[0]),
@@ -555,16 +553,15 @@ module gsu_top
   );
 
   gsu_channel u_channel1 (
-    .clk_core        (clk_core),
+    .clk_core        (clk_core_tree),
     .clk_vault       (clk_vault1_out),
-    .scan_clk        (scan_clk),
     .core_rst        (core_rst),
     .div_clear       (div_clear),
     .vault_rst_n     (rst_vault1_n),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[23:16]),
-    .scan_out        (scan_out[23:16]),
+    .scan_in         (scan_in[35:26]),
+    .scan_out        (scan_out[35:26]),
     .req_valid       (req_valid[1]),
     .req_write       (req_write[1]),
     .req_size        (req_size[1]),
@@ -598,16 +595,15 @@ module gsu_top
   );
 
   gsu_channel u_channel2 (
-    .clk_core        (clk_core),
+    .clk_core        (clk_core_tree),
     .clk_vault       (clk_vault2_out),
-    .scan_clk        (scan_clk),
     .core_rst        (core_rst),
     .div_clear       (div_clear),
     .vault_rst_n     (rst_vault2_n),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[31:24]),
-    .scan_out        (scan_out[31:24]),
+    .scan_in         (scan_in[45:36]),
+    .scan_out        (scan_out[45:36]),
     .req_valid       (req_valid[2]),
     .req_write       (req_write[2]),
     .req_size        (req_size[2]),
@@ -641,16 +637,15 @@ module gsu_top
   );
 
   gsu_channel u_channel3 (
-    .clk_core        (clk_core),
+    .clk_core        (clk_core_tree),
     .clk_vault       (clk_vault3_out),
-    .scan_clk        (scan_clk),
     .core_rst        (core_rst),
     .div_clear       (div_clear),
     .vault_rst_n     (rst_vault3_n),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[39:32]),
-    .scan_out        (scan_out[39:32]),
+    .scan_in         (scan_in[55:46]),
+    .scan_out        (scan_out[55:46]),
     .req_valid       (req_valid[3]),
     .req_write       (req_write[3]),
     .req_size        (req_size[3]),
