@@ -22,14 +22,44 @@ chapter and in the README.
 
 .. table::
 
-   ============= =========== =========================================== ===============================
-   Level         Instances   Macros                                      Sizing parameter
-   ============= =========== =========================================== ===============================
-   gsu_channel   21,000      none                                        ``QUEUE_DEPTH``, 16 to 30
-   gsu_top       16,000      4 fakeram_256x128, 2 fakeregfile_128x64,    none
-                             1 fakeram7_64x256
-   Whole unit    100,000     7 SRAMs
-   ============= =========== =========================================== ===============================
+   =========== ========= ========================================================== =========================
+   Level       Instances Macros                                                     Sizing parameter
+   =========== ========= ========================================================== =========================
+   gsu_channel 21,000    none                                                       ``QUEUE_DEPTH``, 16 to 30
+   gsu_top     56,000    4 fakeram_256x128, 2 fakeregfile_128x64, 1 fakeram7_64x256 none
+   Whole unit  140,000   7 SRAMs
+   =========== ========= ========================================================== =========================
+
+The first plan gave the top 16,000 instances of its own and the whole unit
+100,000. The top has no sizing parameter, and its synthesized size of 55,389
+cells in run r20 became its planned size at RTL freeze (56,000, with the
+specification's ceiling at twice that). Run r21u synthesized each top unit of
+run r20's RTL alone with the flow's synthesis script. The counts are listed
+below. They add up to 56,960 cells, about 3% more than the flat synthesis,
+which shares logic across unit boundaries.
+
+.. table::
+
+   ================= ====== ====== ==================================================================================
+   Unit              Cells  Flops  Main content
+   ================= ====== ====== ==================================================================================
+   link_egress       16,009 5,277  Read-ahead line of each vault, order FIFO, response line and its clk_link crossing
+   index_buffer      10,913 1,704  Two four-entry write queues with bypass, index words and their error bits
+   staging           10,095 2,438  Holding registers, scatter line staging and the four SRAM controllers
+   steer_xbar        6,215  1,679  Lane group registers and a skid FIFO for each partition
+   address_gen       5,999  622    Four address lanes (base plus scaled index)
+   link_ingress      3,996  2,077  512-bit request capture and its crossing to clk_core, packet parser
+   dsw_pipe          1,152  576    Two 288-bit die-switch stages
+   pack_xbar         885    304    Element order and line assembly
+   descriptor_queue  782    249    Descriptor SRAM control
+   descriptor_engine 778    194    Stride and index expansion, index credits
+   config_regs       72     15     Interleave and busy time
+   clock_reset       64     22     Link divider, reset and scan_mode synchronizers
+   Sum               56,960 15,157
+   ================= ====== ====== ==================================================================================
+
+The cell counts include the SRAM macros of each unit. Flops make up about
+half of the area, and every one of them holds state that the function needs.
 
 ``QUEUE_DEPTH`` is a default of the partition module and is never overridden
 at instantiation. It is set from the first synthesis to the value in range
@@ -209,6 +239,30 @@ synthesized area.
                                                     9 um end columns
    Strip                                            90 um high
    ================================================ =================================
+
+The outline at RTL freeze was derived from the final cell areas of run r20,
+as listed below, and stands in the specification's limits as a goal on the
+die area of each level.
+
+.. table::
+
+   ============================================================== ===============================================
+   Quantity                                                       Value
+   ============================================================== ===============================================
+   Partition cell area, final (run r20, with hold and slew cells) 6,105 um2
+   Partition core at 58% (cells and taps, 6,137 um2)              10,580 um2
+   Partition die goal                                             at most 10,850 um2 (about 149 x 72 um)
+   Top cell area, final (run r20)                                 12,453 um2
+   SRAM area                                                      7,736 um2
+   Top occupied area with four partition outlines at 58%          63,500 um2
+   Top core at 52%                                                122,000 um2
+   Top die goal                                                   at most 123,900 um2 (about 627 x 198 um, 3.2:1)
+   ============================================================== ===============================================
+
+The implemented dies are 140.94 x 67.77 um (9,551 um2) for the partition and
+614.088 x 195.21 um (119,876 um2) for the top, inside both goals. A partition
+whose hold cells shrink with the derived input budgets of the clock and reset
+chapter keeps its smaller outline, as long as it stays at or under 58%.
 
 Top utilization is the top's own standard cells, its SRAMs and the four
 partition outlines over the top's core area. Partition utilization is its

@@ -79,6 +79,7 @@ asterisk means the working tree shortly after that commit.
    r20b gsu_top     14227d7* pdn on r19      n/a      n/a        n/a      n/a      n/a    grid only; IR 2.07 %
    r20c gsu_channel 14227d7* global route    -31.2    -1,127     -26.0    0        n/a    vault clock chains removed
    r20d gsu_top     b395bb2  global route    -242.3   -21,620    -84.1    0        n/a    r20a on r20c views (r20a)
+   r21u gsu_top     14227d7  synthesis       n/a      n/a        n/a      n/a      n/a    56,960 over 12 units
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -153,4 +154,6 @@ The records are listed below.
    r20c_channel_clocks.rst   The divider drives the vault clock loop itself and
                              the vault clock mux feeds its gate and register
                              tree without buffer chains: crossing skew 70 ps
+   r21u_unit_synthesis.rst   The top's units synthesized alone (56,960 cells):
+                             planned size corrected to 56,000
    ========================= =====================================================

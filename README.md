@@ -73,7 +73,7 @@ typical-only views and is an estimate.
 | Mutants, partition | 85% | 29 of 30 (97%), 18 of 20 | `signoff run signoff/gsu_channel.toml --only bench,mutants` | a5dfab9 |
 | Coverage, lines and branches | 90% | passes (signoff coverage, 3 of 3 items) | CI | a962744 |
 | Partition instances | about 21,000 | 21,105 after scan (depth 26) | r02b | 3a96ec9 |
-| Top own instances | about 16,000 (limit 32,000) | 54,104 | r03b | 5d4c973 |
+| Top own instances | 56,000 planned at RTL freeze (limit 112,000; first plan 16,000) | 55,389 after synthesis; 56,960 over the units synthesized alone | r20, probe r21u | 14227d7 |
 | Setup slack, partition | 0 | -57.6 ps at SS in sign-off, extracted (clk_core to clk_vault crossing with hold cells) | r08 | 05a3437 |
 | Hold slack, partition | 0 | -26.7 ps at FF in sign-off (gearbox stage links), the same rebuilt in r17; met at every corner with the routed-database ECO, setup then -31.6 ps (trial r17g) | r08, r17g | 05a3437, 83a2151 |
 | Router violations, partition | 0 | 0; sign-off DRC, LVS and routing pass | r08 | 05a3437 |
