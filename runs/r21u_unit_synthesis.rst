@@ -63,5 +63,13 @@ alone (15,157) come to about the first plan's whole count.
 
 The planned size was corrected to 56,000 cells, with the ceiling at twice
 that (112,000), and the size table of the specification gives the breakdown.
-No check of the sign-off was run here. The size item of the sign-off closes
-only in a run of the top against the new ceiling.
+``signoff run signoff/gsu_top.toml --only size`` on the synthesized netlist
+of commit 6723b69, the new clock structure, read the figure below and failed
+only on the pending row, which holds a miss that no longer fails:
+
+.. code-block:: text
+
+   fail pending/*: nothing fails under the pending row gsu_top:size: remove the row
+   figures: synth_cells=55531
+
+The row was removed.
