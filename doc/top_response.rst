@@ -175,10 +175,14 @@ returns end, so no access waits forever.
 The order FIFO holds 256 element order records of 3 bits (vault and last
 mark). Record n is stored in bank n mod 4, so four records can be written and
 four read in every cycle. The two rows at the head are copied in a window
-register that the merge reads. The row two past the head, which refills the
-window, is read through a one-hot row pointer that moves with the head.
-``order_ready`` is a register that is high when at least four records are
-free after the current edge.
+register, and the four records from the head are copied once more in
+``lane_record``, which the merge reads. The row two past the head, which
+refills the window, is read through a row pointer that moves with the head.
+The pointer is held as two one-hot parts of eight bits (row / 8 and row mod
+8), and each row is selected by the AND of one bit of each. The head is held
+as a row and a one-hot offset, and the number of records held has a register
+of its own. ``order_ready`` is a register that is high when at least four
+records are free after the current edge.
 
 The depth covers the time from steering to the merge at four elements a
 cycle. With a round trip of up to 64 ``clk_core`` cycles, 256 records keep the
@@ -209,7 +213,8 @@ read-ahead is kept in half n mod 2, so the two elements of a push or of a
 take always lie in different halves. Each entry is loaded through its own
 clock gate. Each merge lane takes its element from the eight half heads of the
 four vaults through one AND-OR under a one-hot select, which combines the
-choice of vault with the choice of first or second element.
+choice of vault with the choice of first or second element. The fill and the
+head pointer of each read-ahead are updated as section 4.6 describes.
 
 4.4 Merge
 ---------
@@ -259,6 +264,74 @@ three ``clk_core`` cycles.
 The line register keeps its valid bit through the first ``clk_link`` cycle in
 which ``link_rst`` is high, so ``link_rsp_valid`` is the register masked by
 ``link_rst``. No line is offered while the link domain is in reset.
+
+4.6 Pick timing
+---------------
+
+The first merge stage and the state that it reads form a loop of one
+``clk_core`` cycle. The pick, which is the number of records taken and the
+number of elements taken from each vault, is known only at the end of that
+cycle. Every register that the pick updates therefore loads one of a few
+values that were formed from registers and from this cycle's writes and
+pushes, and the pick only selects among them. These registers are listed
+below.
+
+.. table::
+
+   ========================= ====================== ==============================================
+   Register                  Selected by            Values formed in advance
+   ========================= ====================== ==============================================
+   ``lane_record``           Take count, 0 to 4     The eight records from the head, with this
+                                                    cycle's bank writes
+   ``window``                Move to the next row   The two head rows, or the second row and the
+                                                    refill row, with this cycle's bank writes
+   Head row, one-hot offset, Move to the next row,  Row plus one, offset rotated by 0 to 4,
+   refill pointer            take count             refill pointer moved on by one row
+   Order fill                Take count             Fill with this cycle's records, less 0 to 4
+   ``ahead_count``,          Pop count, 0 to 2      Fill with this cycle's push less 0 to 2, head
+   ``ahead_head``                                   plus 0 to 2
+   ========================= ====================== ==============================================
+
+The merge picks exactly as section 4.4 states, so the function at the ports is
+unchanged. In trial r21e the top testbench passed all twelve runs at the rates
+of run r20, and its runs caught every drawn mutant (30 of 30, and 20 of 20 in
+control logic). Before this arrangement the lanes read the window through the
+binary head offset, and sign-off of run r20 read -138.2 ps at SS from
+``u_link_egress.head_offset[0]_reg`` to the ``ahead_fill`` registers, through
+about 30 cells. In that run the clock tree launched the offset register
+137 ps after it clocked the capturing register.
+
+Trial r21e synthesized link_egress alone with the top's synthesis settings,
+once from the RTL of run r20 and once from the present RTL, and timed both
+netlists at SS with ideal clocks at 1 ns, 30 ps of setup uncertainty and no
+wire load. It also synthesized the whole top both ways with the flow's own
+synthesis script and timed the paths that start at the order FIFO's pointer,
+fill, window and lane registers in the same way. The synchronous resets were
+left out there, because their unbuffered fanout hides every other path. Its
+results are listed below.
+
+.. table::
+
+   ============================================= ============= =============
+   Figure (trial r21e)                           RTL of r20    Present RTL
+   ============================================= ============= =============
+   link_egress, worst slack into ``window``      -319.2 ps     +272.1 ps
+   Cells on that path                            18            9
+   link_egress, worst slack into ``ahead_fill``  -132.9 ps     +272.0 ps
+   Cells on that path                            19            13
+   link_egress, cells                            15,973        16,688
+   link_egress, flops                            5,277         5,250
+   link_egress, cell area                        2,695.8 um2   2,714.2 um2
+   gsu_top, worst slack from the order FIFO      -377.3 ps     +63.5 ps
+   Cells on that path                            24            13
+   gsu_top, cells                                55,389        55,482
+   ============================================= ============= =============
+
+The same link_egress netlists, placed and buffered to a fanout of 16 with the
+wire load still left out, read -293.4 and -119.9 ps into ``window`` and
+``ahead_fill`` before and +214.2 and +267.8 ps after. The worst endpoint of
+the first stage is then a ``head_row`` register at +204.7 ps. These figures
+are estimates, because the new RTL has not yet been placed and routed.
 
 5 Resets
 ========

@@ -52,7 +52,9 @@ module link_egress
   assign unused_order_write = ^order_write;
 
   // Merge results used by the FIFOs below
+  logic       lane_take [4];
   logic [2:0] taken;
+  logic [4:0] taken_onehot;
   logic [1:0] ahead_pop [VAULTS];
   logic       resp_load;
   logic       line_pop;
@@ -63,16 +65,19 @@ module link_egress
 
   // Record n is kept in bank n mod 4, so four records can be written and
   // four read in one cycle with one port on each bank. The two rows at the
-  // head are held in a window register, which the merge reads directly.
+  // head are held in a window register, and the four records from the head
+  // in lane_record, which the merge reads directly.
   logic [2:0] order_store [4][ORDER_ROWS];
   logic [2:0] window [8];
   logic [2:0] window_next [8];
-  logic [8:0] order_head;
-  logic [8:0] order_tail;
-  logic [8:0] order_tail_next;
-  logic [8:0] order_fill;
   logic [5:0] head_row;
-  logic [1:0] head_offset;
+  logic [3:0] head_onehot;
+  logic [3:0] head_onehot_next;
+  logic [7:0] order_tail;
+  logic [7:0] order_tail_next;
+  logic [8:0] order_fill;
+  logic [8:0] order_fill_pushed;
+  logic [8:0] order_fill_next;
   logic       row_advance;
   logic       order_accept;
   logic [2:0] order_arrivals;
@@ -81,13 +86,33 @@ module link_egress
   logic [5:0] bank_row [4];
   logic [2:0] bank_record [4];
 
-  assign head_row       = order_head[7:2];
-  assign head_offset    = order_head[1:0];
-  assign order_fill     = order_tail - order_head;
-  assign order_accept   = order_ready && (order_valid != 4'd0);
-  assign order_arrivals = 3'(order_valid[0]) + 3'(order_valid[1]) + 3'(order_valid[2]) + 3'(order_valid[3]);
-  assign order_tail_next = order_tail + (order_accept ? 9'(order_arrivals) : 9'd0);
-  assign row_advance    = (3'(head_offset) + taken) >= 3'd4;
+  assign order_accept      = order_ready && (order_valid != 4'd0);
+  assign order_arrivals    = 3'(order_valid[0]) + 3'(order_valid[1]) + 3'(order_valid[2]) + 3'(order_valid[3]);
+  assign order_tail_next   = order_tail + (order_accept ? 8'(order_arrivals) : 8'd0);
+  assign order_fill_pushed = order_fill + (order_accept ? 9'(order_arrivals) : 9'd0);
+
+  // Head step
+  // The take count arrives late in the cycle, so the head is kept as a row
+  // and a one-hot offset, the fill has its own register, and the count only
+  // selects among results formed in advance. The head moves to the next row
+  // when the takes, a prefix of the lanes, reach lane 3 - offset.
+  always_comb begin
+    row_advance      = 1'b0;
+    head_onehot_next = '0;
+    for (int o = 0; o < 4; o++) begin
+      row_advance = row_advance || (head_onehot[o] && lane_take[3 - o]);
+      for (int t = 0; t <= 4; t++) begin
+        head_onehot_next[(o + t) % 4] = head_onehot_next[(o + t) % 4] || (head_onehot[o] && taken_onehot[t]);
+      end
+    end
+  end
+
+  always_comb begin
+    order_fill_next = '0;
+    for (int t = 0; t <= 4; t++) begin
+      order_fill_next = order_fill_next | ({9{taken_onehot[t]}} & (order_fill_pushed - 9'(t)));
+    end
+  end
 
   // Bank writes
   always_comb begin
@@ -110,16 +135,23 @@ module link_egress
   end
 
   // Refill row
-  // The row two past the head is read through a one-hot row pointer, which
-  // moves by at most one row in a cycle.
-  logic [ORDER_ROWS-1:0] refill_row;
-  logic [2:0]            refill_record [4];
+  // The row two past the head is read through a row pointer held as two
+  // one-hot halves (row / 8 and row mod 8), which moves by at most one row in
+  // a cycle. Split this way, the late row_advance loads 16 pointer flops
+  // instead of 64.
+  logic [7:0] refill_high;
+  logic [7:0] refill_low;
+  logic [2:0] refill_record [4];
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
-      refill_row <= ORDER_ROWS'(4);
+      refill_high <= 8'b0000_0001;
+      refill_low  <= 8'b0000_0100;
     end else if (row_advance) begin
-      refill_row <= {refill_row[ORDER_ROWS-2:0], refill_row[ORDER_ROWS-1]};
+      refill_low <= {refill_low[6:0], refill_low[7]};
+      if (refill_low[7]) begin
+        refill_high <= {refill_high[6:0], refill_high[7]};
+      end
     end
   end
 
@@ -127,29 +159,55 @@ module link_egress
     for (int b = 0; b < 4; b++) begin
       refill_record[b] = '0;
       for (int r = 0; r < ORDER_ROWS; r++) begin
-        refill_record[b] = refill_record[b] | ({3{refill_row[r]}} & order_store[b][r]);
+        refill_record[b] = refill_record[b] | ({3{refill_high[r / 8] && refill_low[r % 8]}} & order_store[b][r]);
       end
     end
   end
 
-  // Head window
-  // A record written in this cycle to a row of the window is taken into the
-  // window as well, because the window copied that row earlier.
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int j = 0; j < 2; j++) begin
-        logic [5:0] row;
-        logic [2:0] kept;
+  // Head rows
+  // The window and the refill row are read as they stand after this cycle's
+  // bank writes, because the window copied its rows before those writes.
+  logic [2:0] row_records [12];
+  logic [2:0] head_records [8];
+  logic [2:0] lane_record [4];
+  logic [2:0] lane_record_next [4];
 
-        row = head_row + 6'(j) + 6'(row_advance);
-        if (!row_advance) begin
-          kept = window[4*j + b];
-        end else if (j == 0) begin
-          kept = window[4 + b];
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (bank_write[b] && (bank_row[b] == head_row + 6'(j))) begin
+          row_records[4*j + b] = bank_record[b];
+        end else if (j < 2) begin
+          row_records[4*j + b] = window[4*j + b];
         end else begin
-          kept = refill_record[b];
+          row_records[4*j + b] = refill_record[b];
         end
-        window_next[4*j + b] = (bank_write[b] && (bank_row[b] == row)) ? bank_record[b] : kept;
+      end
+    end
+  end
+
+  // Records from the head, through the one-hot offset
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      head_records[i] = '0;
+      for (int o = 0; o < 4; o++) begin
+        head_records[i] = head_records[i] | ({3{head_onehot[o]}} & row_records[o + i]);
+      end
+    end
+  end
+
+  // Window and lane records
+  // lane_record equals the window read at the head offset. Its next value
+  // is taken from records already aligned to the head, so no offset select
+  // follows the merge's pick.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      window_next[i] = row_advance ? row_records[4 + i] : row_records[i];
+    end
+    for (int k = 0; k < 4; k++) begin
+      lane_record_next[k] = '0;
+      for (int t = 0; t <= 4; t++) begin
+        lane_record_next[k] = lane_record_next[k] | ({3{taken_onehot[t]}} & head_records[t + k]);
       end
     end
   end
@@ -158,17 +216,26 @@ module link_egress
     for (int i = 0; i < 8; i++) begin
       window[i] <= window_next[i];
     end
+    for (int k = 0; k < 4; k++) begin
+      lane_record[k] <= lane_record_next[k];
+    end
   end
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
-      order_head  <= '0;
+      head_row    <= '0;
+      head_onehot <= 4'b0001;
       order_tail  <= '0;
+      order_fill  <= '0;
       order_ready <= 1'b0;
     end else begin
-      order_head  <= order_head + 9'(taken);
+      if (row_advance) begin
+        head_row <= head_row + 6'd1;
+      end
+      head_onehot <= head_onehot_next;
       order_tail  <= order_tail_next;
-      order_ready <= (order_tail_next - order_head) <= 9'(ORDER_DEPTH - 4);
+      order_fill  <= order_fill_next;
+      order_ready <= order_fill_pushed <= 9'(ORDER_DEPTH - 4);
     end
   end
 
@@ -277,6 +344,8 @@ module link_egress
   for (genvar w = 0; w < VAULTS; w++) begin : g_ahead
 
     logic [1:0]  push;
+    logic [3:0]  count_option [3];
+    logic [2:0]  head_option [3];
     logic [64:0] push_older;
     logic [64:0] push_newer;
     logic [2:0]  tail_next;
@@ -343,14 +412,33 @@ module link_egress
     assign ahead_half[w][0] = half_head[0];
     assign ahead_half[w][1] = half_head[1];
 
+    // Fill and head after each pop count
+    // The pop count is known only at the end of the merge's pick, so it
+    // selects among results formed from the registers and the push. It is
+    // at most two, so bit 1 alone marks a pop of two.
+    always_comb begin
+      for (int p = 0; p < 3; p++) begin
+        count_option[p] = ahead_count[w] + 4'(push) - 4'(p);
+        head_option[p]  = ahead_head[w] + 3'(p);
+      end
+    end
+
     always_ff @(posedge clk_core) begin
       if (core_rst) begin
         ahead_count[w] <= '0;
         ahead_head[w]  <= '0;
         ahead_tail[w]  <= '0;
       end else begin
-        ahead_count[w] <= ahead_count[w] + 4'(push) - 4'(ahead_pop[w]);
-        ahead_head[w]  <= ahead_head[w] + 3'(ahead_pop[w]);
+        if (ahead_pop[w][1]) begin
+          ahead_count[w] <= count_option[2];
+          ahead_head[w]  <= head_option[2];
+        end else if (ahead_pop[w][0]) begin
+          ahead_count[w] <= count_option[1];
+          ahead_head[w]  <= head_option[1];
+        end else begin
+          ahead_count[w] <= count_option[0];
+          ahead_head[w]  <= head_option[0];
+        end
         ahead_tail[w]  <= ahead_tail[w] + 3'(push);
       end
     end
@@ -389,7 +477,6 @@ module link_egress
   logic [1:0]  lane_rank [4];
   logic        lane_ready [4];
   logic        lane_room [4];
-  logic        lane_take [4];
   logic [64:0] lane_element [4];
 
   logic        writes_line;
@@ -413,11 +500,8 @@ module link_egress
   // Lane records
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic [2:0] record;
-
-      record          = window[3'(head_offset) + 3'(k)];
-      lane_vault[k]   = record[1:0];
-      lane_last[k]    = record[2];
+      lane_vault[k]   = lane_record[k][1:0];
+      lane_last[k]    = lane_record[k][2];
       lane_present[k] = order_fill > 9'(k);
       lane_rank[k]    = 2'd0;
       for (int j = 0; j < k; j++) begin
@@ -428,13 +512,17 @@ module link_egress
 
   // Element availability
   // A vault gives at most its two head elements in one cycle.
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      logic [3:0] count;
+  logic [VAULTS-1:0] vault_has_one;
+  logic [VAULTS-1:0] vault_has_two;
 
-      count         = ahead_count[lane_vault[k]];
-      lane_ready[k] = ((lane_rank[k] == 2'd0) && (count != 4'd0)) ||
-                      ((lane_rank[k] == 2'd1) && (count >= 4'd2));
+  always_comb begin
+    for (int w = 0; w < VAULTS; w++) begin
+      vault_has_one[w] = ahead_count[w] != 4'd0;
+      vault_has_two[w] = ahead_count[w] >= 4'd2;
+    end
+    for (int k = 0; k < 4; k++) begin
+      lane_ready[k] = ((lane_rank[k] == 2'd0) && vault_has_one[lane_vault[k]]) ||
+                      ((lane_rank[k] == 2'd1) && vault_has_two[lane_vault[k]]);
       lane_room[k]  = !writes_line || ((5'(line_position) + 5'(k)) < line_elements);
     end
   end
@@ -461,15 +549,21 @@ module link_egress
     logic open;
 
     open      = active && output_open;
-    taken     = 3'd0;
     took_last = 1'b0;
     for (int k = 0; k < 4; k++) begin
       lane_take[k] = open && lane_present[k] && lane_ready[k] && lane_room[k];
       open         = lane_take[k] && !lane_last[k];
-      taken        = taken + 3'(lane_take[k]);
       took_last    = took_last || (lane_take[k] && lane_last[k]);
     end
   end
+
+  // Take count, from the prefix of taken lanes
+  assign taken_onehot[0] = !lane_take[0];
+  assign taken_onehot[1] = lane_take[0] && !lane_take[1];
+  assign taken_onehot[2] = lane_take[1] && !lane_take[2];
+  assign taken_onehot[3] = lane_take[2] && !lane_take[3];
+  assign taken_onehot[4] = lane_take[3];
+  assign taken           = {taken_onehot[4], taken_onehot[2] || taken_onehot[3], taken_onehot[1] || taken_onehot[3]};
 
   always_comb begin
     for (int w = 0; w < VAULTS; w++) begin
