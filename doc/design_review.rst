@@ -281,3 +281,30 @@ taken.
         the die edge                                            um edge; the 468 um die of the clock chapter
                                                                 was the first cut, now marked so
    ==== ============================================== ======== ============================================== ==============================
+
+The change of the link egress merge pick (run r20's top setup item) was
+reviewed before it landed by a reviewer who had only the specification and
+the change. The reviewer ran the old and new module side by side under
+random traffic, stalls and resets (40 seeds of 200,000 cycles) with no
+mismatch, and found no fault in the RTL. The findings in the documents are
+listed below.
+
+.. table::
+
+   ==== ============================================== ======== ============================================== ==============================
+   ID   Failing case                                   Severity Fix                                            Covered by
+   ==== ============================================== ======== ============================================== ==============================
+   E1   The response chapter said order_ready counts   low      Text corrected; the RTL keeps the pick off     document
+        the free records after the edge, while the RTL          that path
+        leaves this cycle's takes out
+   E2   The pick-timing section claimed that every     low      Text limited to the order FIFO and the read-   document
+        register updated by the pick selects among              ahead
+        values formed in advance, but the line
+        position, line end and line credit still add
+        the take count
+   E3   The register names of the r20 path             low      Text says so                                   document
+        (head_offset, ahead_fill) are names that
+        synthesis took from the nets they drive
+   E4   The size table's order FIFO and link_egress    low      Text gives the new counts of trial r21e        document
+        flop counts predate the change
+   ==== ============================================== ======== ============================================== ==============================

@@ -182,7 +182,8 @@ The pointer is held as two one-hot parts of eight bits (row / 8 and row mod
 8), and each row is selected by the AND of one bit of each. The head is held
 as a row and a one-hot offset, and the number of records held has a register
 of its own. ``order_ready`` is a register that is high when at least four
-records are free after the current edge.
+records are free after the current edge, counting this cycle's arrivals but
+not its takes, so that the late pick stays off its path.
 
 The depth covers the time from steering to the merge at four elements a
 cycle. With a round trip of up to 64 ``clk_core`` cycles, 256 records keep the
@@ -271,10 +272,12 @@ which ``link_rst`` is high, so ``link_rsp_valid`` is the register masked by
 The first merge stage and the state that it reads form a loop of one
 ``clk_core`` cycle. The pick, which is the number of records taken and the
 number of elements taken from each vault, is known only at the end of that
-cycle. Every register that the pick updates therefore loads one of a few
-values that were formed from registers and from this cycle's writes and
-pushes, and the pick only selects among them. These registers are listed
-below.
+cycle. Every register of the order FIFO and the read-ahead that the pick
+updates therefore loads one of a few values that were formed from registers
+and from this cycle's writes and pushes, and the pick only selects among
+them. These registers are listed below. The line position, the line end and
+the line credit still add the take count, on paths that met timing in run
+r20.
 
 .. table::
 
@@ -297,7 +300,9 @@ unchanged. In trial r21e the top testbench passed all twelve runs at the rates
 of run r20, and its runs caught every drawn mutant (30 of 30, and 20 of 20 in
 control logic). Before this arrangement the lanes read the window through the
 binary head offset, and sign-off of run r20 read -138.2 ps at SS from
-``u_link_egress.head_offset[0]_reg`` to the ``ahead_fill`` registers, through
+``u_link_egress.head_offset[0]_reg`` (bit 0 of the order FIFO head, named by
+synthesis after the offset it drives) to the ``ahead_fill`` registers (the
+read-ahead counts, named after the port they drive), through
 about 30 cells. In that run the clock tree launched the offset register
 137 ps after it clocked the capturing register.
 
@@ -411,9 +416,10 @@ The interface specification leaves the points listed below to the design.
 ======
 
 A trial synthesis of each unit alone to the RVT cells of the slow corner, with
-the SRAMs as black boxes and ABC at a 1 ns target, gives the counts listed
-below. They are taken before scan insertion, buffering and placement, and are
-estimates.
+the SRAMs as black boxes and ABC at a 1 ns target, gave the counts listed
+below before the pick change of section 4.6, which brings the order FIFO from
+856 to 820 flops and link_egress to 5,250 flops (trial r21e). They are taken
+before scan insertion, buffering and placement, and are estimates.
 
 .. table::
 
