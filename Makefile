@@ -37,3 +37,4 @@ help:
 	@echo "make fourstate     own four-state simulation of the final netlists"
 	@echo "make fourstate-synth  the same on the synthesized netlists"
 	@echo "make scan-flush    own scan flush of the final netlists"
+	@echo "make fourstate-placed, scan-flush-placed  the same on the placed netlists"

@@ -4,7 +4,7 @@
 
 NETLIST_SIM   := $(if $(PYTHON),$(PYTHON),python3) scripts/netlist_sim.py
 
-.PHONY: fourstate fourstate-synth scan-flush
+.PHONY: fourstate fourstate-synth fourstate-placed scan-flush scan-flush-placed
 
 # Final netlists
 # The finish stage writes final.v beside 12_finish.odb and final.odb, with
@@ -20,3 +20,14 @@ scan-flush: build/gsu_channel/12_finish.odb build/gsu_top/12_finish.odb
 # Synthesized netlists, for RTL changes ahead of a layout
 fourstate-synth: build/gsu_top/1_synth.v build/gsu_channel/1_synth.v
 	$(NETLIST_SIM) fourstate --top-netlist build/gsu_top/1_synth.v --channel-netlist build/gsu_channel/1_synth.v
+
+# Stitched netlists after detailed placement, written from each level's
+# 8_detail_place.odb. These targets name no prerequisite, because a rebuild of
+# the top's placement would ask for the routed partition views. The databases
+# come from make place-channel place-top BLOCK_VIEWS_FROM=placed, and the
+# script fails where one is missing.
+fourstate-placed:
+	$(NETLIST_SIM) fourstate --stage 8_detail_place
+
+scan-flush-placed:
+	$(NETLIST_SIM) scan-flush --stage 8_detail_place

@@ -19,24 +19,40 @@ SRAM_MODELS = [ROOT / "tb" / "models" / f"{name}.sv"
                for name in ("fakeram_256x128", "fakeregfile_128x64", "fakeram7_64x256")]
 
 # First rising edge of every divided clock, counted in clk_core rising edges
-# from the falling edge on which rst_core_n or scan_mode is released: two
-# synchronizer stages, the div_clear source, the divider clear register and
-# two counts of the divider.
-EXPECTED_FIRST_EDGE = 6
+# from the falling edge on which rst_core_n or scan_mode is released. Edge 1
+# is the edge at which the released input is first sampled, edge 0 of the
+# interface specification (section 3), where the divided clocks first rise on
+# edge 6. The release passes two synchronizer stages (edges 1 and 2), the
+# div_clear source (3), the port register (4) and the divider clear register
+# (5), and the dividers then take two counts (6 and 7).
+EXPECTED_FIRST_EDGE = 7
 
 # The core reset is held until that same edge, so the link and vault domains
 # take their first clock edge while the whole unit is still in reset. Output
 # ports are judged from the edge on which core_rst is seen low.
-RESET_END_EDGE = 6
+RESET_END_EDGE = EXPECTED_FIRST_EDGE
+
+# scan_clk edge after the rise of scan_mode on which every partition sees
+# div_clear high: two synchronizer stages and the div_clear source, all on the
+# muxed root
+CLEAR_SCAN_EDGE = 3
+
+# Clock-control registers kept off the chains. The top has the two
+# synchronizers (2 flops each), the eight-stage clear delay, the div_clear
+# source, the link port register, the link divider clear and the link divider.
+# Each partition has its port register, the phase clear, the divider clear
+# and the two divider bits.
+UNSCANNED = {"gsu_top": 16, "gsu_channel": 5}
+DIVIDER_BUFFER = "u_vault_clock.u_divider_root_buffer"
 
 COMPILE_SECONDS = 900
-# The top's flush shifts about 2,000 cycles through some 200,000 cells, and
-# took longer than 900 s beside a sign-off run (run r13); 40 cycles took 26 s
+# The top's flush took longer than 900 s beside a sign-off run (run r13), and
+# 1,014 cycles through the placed unit took about 11 minutes (trial r21n)
 RUN_SECONDS = 3600
 JOBS = 4
 
 FLOP = re.compile(r"^\s*((?:DFFHQN|SDFH)x\d_ASAP7_75t_[RL])\s+(\\\S+|\w+)\s*\(", re.M)
-CHANNEL = re.compile(r"^\s*gsu_channel\s+(\\\S+|\w+)\s*\(", re.M)
+CHANNEL = re.compile(r"^\s*(gsu_channel\w*)\s+(\\\S+|\w+)\s*\(", re.M)
 
 failed = False
 
@@ -87,6 +103,10 @@ def prepare_cells():
     return sorted(cells.glob("*.v")), ""
 
 
+def work_folder(check, args):
+    return SCRATCH / "_".join([check] + [part for part in (args.stage, args.inject) if part])
+
+
 def need(paths):
     missing = [str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
                for path in paths if not path.exists()]
@@ -109,7 +129,7 @@ def cell_block(text, name):
 
 
 def inject_link_clear_register(text):
-    start, end = cell_block(text, r"\u_clock_reset.noscan_link_div_clear_reg")
+    start, end = cell_block(text, r"\u_clock_reset.noscan_link_divider_clear_reg")
     block = text[start:end]
     clock = re.search(r"\.CLK\(([^)]*)\)", block).group(1)
     data = re.search(r"\.D\(([^)]*)\)", block).group(1)
@@ -129,6 +149,44 @@ def inject_open_output(text):
     start = text.rfind(");", 0, port) + 2
     block = re.sub(r"\.(\w+)\(([^)]*)\)", r".\1(open_port_input)", text[start:port], count=1)
     return text[:start] + block + text[port:]
+
+
+BYPASSED_PARTITION = "u_channel2"
+BYPASSED_REGISTER = r"\u_vault_clock.noscan_divider_clear_reg"
+
+
+def inject_clear_bypass(top_text, channel_text):
+    # One partition gets its own copy of the module, in which the divider
+    # clear register is a wire from D to Q. Its QN becomes an inverter.
+    match = re.search(r"^module gsu_channel\b.*?^endmodule\b", channel_text, re.M | re.S)
+    if match is None:
+        raise SystemExit("module gsu_channel not found in the partition netlist")
+    module = match.group(0)
+    start, end = cell_block(module, BYPASSED_REGISTER)
+    block = module[start:end]
+    data = re.search(r"\.D\(([^)]*)\)", block).group(1)
+    output = re.search(r"\.QN\(([^)]*)\)", block).group(1)
+    wire = f"  INVx1_ASAP7_75t_R clear_bypass_inverter (\n    .A({data}),\n    .Y({output})\n  );"
+    copy = module[:start] + wire + module[end:]
+    copy = re.sub(r"^module gsu_channel\b", "module gsu_channel_bypass", copy, count=1, flags=re.M)
+    instance = re.compile(rf"^(\s*)gsu_channel(\s+{BYPASSED_PARTITION}\s*\()", re.M)
+    if not instance.search(top_text):
+        raise SystemExit(f"{BYPASSED_PARTITION} not found in the top netlist")
+    return instance.sub(r"\1gsu_channel_bypass\2", top_text, count=1), channel_text + "\n" + copy + "\n"
+
+
+def inject_raw_clock_sync(text):
+    # The scan_mode synchronizer is clocked by the clk_core port, ahead of the
+    # root mux
+    count = 0
+    for name in [name for _, name in FLOP.findall(text) if "noscan_scan_mode_sync" in name]:
+        start, end = cell_block(text, name.strip())
+        block = re.sub(r"\.CLK\(([^)]*)\)", ".CLK(clk_core)", text[start:end])
+        text = text[:start] + block + text[end:]
+        count += 1
+    if count != 2:
+        raise SystemExit(f"{count} scan_mode synchronizer flops found, 2 expected")
+    return text
 
 
 def verilog_name(name):
@@ -152,81 +210,133 @@ def scan_input(text, name):
 
 
 # ----------------------------------------------------------------------------
+# Clock-control registers
+# ----------------------------------------------------------------------------
+
+BUFFER = re.compile(r"^\s*(?:BUF|HB)\w*_ASAP7_75t_[RL]\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+FLOP_PINS = re.compile(r"^\s*((?:DFFHQN|SDFH)x\d_ASAP7_75t_[RL])\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+
+
+def flops_of(text):
+    flops = {}
+    for master, name, pins in FLOP_PINS.findall(text):
+        connections = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^)]*)\)", pins))
+        flops[name.strip()] = (master, connections)
+    return flops
+
+
+# A flop is a clock-control register when it is named noscan_ or is clocked
+# through the partition's divider root buffer, which is the scan swap's rule.
+# Synthesis can name a divider bit after the mux input that it drives.
+def clock_control(text):
+    drivers = {}
+    for name, pins in BUFFER.findall(text):
+        connections = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^)]*)\)", pins))
+        if "A" in connections and "Y" in connections:
+            drivers[connections["Y"]] = (plain(name.strip()), connections["A"])
+    flops = flops_of(text)
+    chosen = {}
+    for name, (master, connections) in flops.items():
+        behind_buffer = False
+        net = connections.get("CLK")
+        seen = set()
+        while net in drivers and net not in seen:
+            seen.add(net)
+            buffer, net = drivers[net]
+            if buffer == DIVIDER_BUFFER:
+                behind_buffer = True
+                break
+        if "noscan_" in name or behind_buffer:
+            chosen[name] = behind_buffer
+    return flops, chosen
+
+
+def unscanned_registers(levels):
+    problems = []
+    notes = []
+    for level, text in levels:
+        flops, chosen = clock_control(text)
+        stitched = any(master.startswith("SDFH") for master, _ in flops.values())
+        if len(chosen) != UNSCANNED[level]:
+            problems.append(f"{level} has {len(chosen)} clock-control flops, {UNSCANNED[level]} expected")
+        scanned = [name for name in chosen if flops[name][0].startswith("SDFH")]
+        if scanned:
+            problems.append(f"{level} clock-control flop {plain(scanned[0])} is a scan flop")
+        if stitched:
+            plain_flops = [name for name, (master, _) in flops.items()
+                           if master.startswith("DFFHQN") and name not in chosen]
+            if plain_flops:
+                problems.append(f"{level} has {len(plain_flops)} other flops left unscanned, "
+                                f"such as {plain(plain_flops[0])}")
+            notes.append(f"{level} {len(chosen)} kept, {len(flops) - len(chosen)} scanned")
+        else:
+            notes.append(f"{level} {len(chosen)} kept, not yet stitched")
+    verdict("fourstate unscanned registers", not problems,
+            ", ".join(notes) if not problems else "; ".join(problems[:6]))
+
+
+# Registers printed at the end of each shift, with the value that a held
+# clear gives: every clear register high, every divider bit low
+def held_value(name, behind_buffer):
+    if re.search(r"noscan_(div|port|phase|divider|link_port|link_divider)_clear", name):
+        return 1
+    if behind_buffer or "noscan_link_divider_reg" in name:
+        return 0
+    return None
+
+
+# ----------------------------------------------------------------------------
 # Four-state simulation
 # ----------------------------------------------------------------------------
 
-def state_include(top_text, channel_text, path):
-    top_flops = [name for _, name in FLOP.findall(top_text)]
-    channel_flops = [name for _, name in FLOP.findall(channel_text)]
-    channels = CHANNEL.findall(top_text)
-    paths = [f"dut.{name}" for name in top_flops]
-    for channel in channels:
-        paths += [f"dut.{channel}.{name}" for name in channel_flops]
-    scanned = [p for p in paths if "noscan_" not in p]
-    noscan = [p for p in paths if "noscan_" in p]
+def state_include(top_text, channel_texts, path):
+    _, top_control = clock_control(top_text)
+    module_flops = {}
+    for module, text in channel_texts.items():
+        module_flops[module] = clock_control(text)
+    channels = [(module, name.strip()) for module, name in CHANNEL.findall(top_text)]
+    paths = [(f"dut.{name} ", name in top_control, top_control.get(name, False), name)
+             for name in flops_of(top_text)]
+    for module, channel in channels:
+        flops, control = module_flops[module]
+        paths += [(f"dut.{channel_path(channel)}.{name} ", name in control, control.get(name, False),
+                   f"{plain(channel)}.{name}") for name in flops]
+    scanned = [p for p, kept, _, _ in paths if not kept]
+    noscan = [p for p, kept, _, _ in paths if kept]
 
     lines = []
     for kind, group in (("scanned", scanned), ("noscan", noscan)):
         width = 32 * ((len(group) + 31) // 32)
         lines.append(f"logic [{width - 1}:0] {kind}_bits;")
         lines.append(f"task automatic hold_{kind}_flops;")
-        lines += [f"  force {p} .int_fwire_d = {kind}_bits[{i}];" for i, p in enumerate(group)]
+        lines += [f"  force {p}.int_fwire_d = {kind}_bits[{i}];" for i, p in enumerate(group)]
         lines.append("endtask")
         lines.append(f"task automatic free_{kind}_flops;")
-        lines += [f"  release {p} .int_fwire_d;" for p in group]
+        lines += [f"  release {p}.int_fwire_d;" for p in group]
         lines.append("endtask")
     lines.append("task automatic randomize_state_bits;")
     for kind, group in (("scanned", scanned), ("noscan", noscan)):
         width = 32 * ((len(group) + 31) // 32)
         lines.append(f"  for (int i = 0; i < {width}; i += 32) {kind}_bits[i +: 32] = $random(seed);")
     lines.append("endtask")
+    held = []
+    lines.append("task automatic report_clock_control;")
+    for p, kept, behind_buffer, label in paths:
+        value = held_value(label, behind_buffer) if kept else None
+        if value is not None:
+            held.append(label)
+            lines.append(f'  $display("HELD %s {plain(label)} %b {value}", event_name, ~{p}.QN);')
+    lines.append("endtask")
     if channels:
-        lines.append(f"`define FOURSTATE_CORE_RESET dut.{channel_path(channels[0])}.core_rst")
+        lines.append(f"`define FOURSTATE_CORE_RESET dut.{channel_path(channels[0][1])}.core_rst")
+        clears = ", ".join(f"dut.{channel_path(name)}.div_clear" for _, name in channels)
+        lines.append(f"`define FOURSTATE_DIV_CLEAR {{{clears}}}")
     path.write_text("\n".join(lines) + "\n")
-    return len(scanned), noscan, channels
+    return len(scanned), noscan, channels, held
 
 
 def channel_path(name):
     return name + " " if name.startswith("\\") else name
-
-
-BUFFER = re.compile(r"^\s*(?:BUF|HB)\w*_ASAP7_75t_[RL]\s+(?:\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
-
-
-# Clock tree and repair buffers are followed back to the net that feeds them
-def buffer_sources(text):
-    sources = {}
-    for pins in BUFFER.findall(text):
-        connections = dict(re.findall(r"\.(\w+)\(([^)]*)\)", pins))
-        if "A" in connections and "Y" in connections:
-            sources[connections["Y"].strip()] = connections["A"].strip()
-    return sources
-
-
-def clock_root(net, sources):
-    seen = set()
-    while net in sources and net not in seen:
-        seen.add(net)
-        net = sources[net]
-    return net
-
-
-# The registers that decide the divider phase run on the raw clk_core and
-# must stay off the chains, which the scan swap decides by the noscan_ name.
-def unscanned_names(top, top_text, channel, channel_text):
-    problems = []
-    for path, text in ((top, top_text), (channel, channel_text)):
-        sources = buffer_sources(text)
-        for name, clock in re.findall(r"^\s*(?:DFFHQN|SDFH)x\d_ASAP7_75t_[RL]\s+(\\\S+|\w+)\s*\(\s*"
-                                      r"\.CLK\(([^)]*)\)", text, re.M):
-            raw = clock_root(clock.strip(), sources) == "clk_core"
-            if raw and "noscan_" not in name:
-                problems.append(f"{path.name} {name.strip()} is on the raw clk_core without the noscan_ name")
-            if "noscan_" in name and not raw:
-                problems.append(f"{path.name} {name.strip()} is named noscan_ but clocked by {clock.strip()}")
-    verdict("fourstate unscanned registers", not problems,
-            "every flop on the raw clk_core is named noscan_, and only those" if not problems
-            else "; ".join(problems[:6]))
 
 
 FOURSTATE_RUNS = [
@@ -238,14 +348,38 @@ FOURSTATE_RUNS = [
     (19, False, 5, 31),
 ]
 
+# Releases of each run, in the order in which the testbench makes them
+EVENTS = {
+    "start": "after power-up reset",
+    "shift": "after shift with clk_core running",
+    "stopped": "after shift with clk_core stopped",
+    "reset": "after reset in operation",
+}
+
+
+def stage_netlists(args, work):
+    if args.stage is None:
+        return ROOT / args.top_netlist, ROOT / args.channel_netlist, []
+    databases = [ROOT / "build" / level / f"{args.stage}.odb" for level in ("gsu_top", "gsu_channel")]
+    missing = need(databases)
+    if missing:
+        return None, None, missing
+    written = []
+    for level, database in zip(("gsu_top", "gsu_channel"), databases):
+        target = work / f"{level}.v"
+        if not write_netlist(database, target, work / f"{level}_write.log"):
+            return None, None, [f"netlist of {database.relative_to(ROOT)}"]
+        written.append(target)
+    return written[0], written[1], []
+
 
 def fourstate(args):
-    work = SCRATCH / ("fourstate" + (f"_{args.inject}" if args.inject else ""))
+    work = work_folder("fourstate", args)
     work.mkdir(parents=True, exist_ok=True)
-    top = ROOT / args.top_netlist
-    channel = ROOT / args.channel_netlist
     bench = TESTS / "gsu_fourstate_tb.sv"
-    missing = need([top, channel, bench] + SRAM_MODELS)
+    top, channel, missing = stage_netlists(args, work)
+    if not missing:
+        missing = need([top, channel, bench] + SRAM_MODELS)
     if missing:
         verdict("fourstate", False, "missing " + ", ".join(missing))
         return
@@ -256,17 +390,25 @@ def fourstate(args):
 
     top_text = top.read_text()
     channel_text = channel.read_text()
+    unscanned_registers([("gsu_top", top_text), ("gsu_channel", channel_text)])
+
     if args.inject == "link-clear-register":
         top_text = inject_link_clear_register(top_text)
     elif args.inject == "open-output":
         top_text = inject_open_output(top_text)
+    elif args.inject == "clear-bypass":
+        top_text, channel_text = inject_clear_bypass(top_text, channel_text)
+    elif args.inject == "raw-clock-sync":
+        top_text = inject_raw_clock_sync(top_text)
     if args.inject:
-        top = work / "gsu_top.v"
+        top = work / "gsu_top_edited.v"
         top.write_text(top_text)
+        channel = work / "gsu_channel_edited.v"
+        channel.write_text(channel_text)
+    modules = {match.group(1): match.group(0) for match in
+               re.finditer(r"^module (gsu_channel\w*)\b.*?^endmodule\b", channel_text, re.M | re.S)}
 
-    unscanned_names(top, top_text, channel, channel_text)
-
-    scanned, noscan, channels = state_include(top_text, channel_text, work / "gsu_fourstate_state.svh")
+    scanned, noscan, channels, held = state_include(top_text, modules, work / "gsu_fourstate_state.svh")
     print(f"netlists {top.relative_to(ROOT)} and {channel.relative_to(ROOT)}, "
           f"{len(channels)} partitions, {scanned} scanned flops, {len(noscan)} unscanned", flush=True)
     if len(channels) != 4 or scanned == 0:
@@ -290,35 +432,41 @@ def fourstate(args):
         result = run(["vvp", "-n", str(binary)] + plusargs, RUN_SECONDS, log)
         return settings, log, result
 
-    with ThreadPoolExecutor(max_workers=JOBS) as pool:
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(simulate, FOURSTATE_RUNS))
 
-    events = ("start", "shift", "reset")
     unknown = []
     reset_ends = []
     incomplete = []
-    phases = {event: [] for event in events}
-    steady = {event: [] for event in events}
+    phases = {event: [] for event in EVENTS}
+    steady = {event: [] for event in EVENTS}
+    clears = {event: [] for event in ("shift", "stopped")}
     print(f"{'run':<5}{'reset':>7}{'start':>8}{'shift':>7}   first rising edge of clk_link_out and clk_vault0..3_out")
-    print(f"{'':<27}   {'after start':<14}{'after shift':<14}{'after reset':<14}unknown outputs")
+    print(f"{'':<27}   " + "".join(f"{'after ' + event:<16}" for event in EVENTS) + "unknown outputs")
     for (reset_cycles, random_start, seed, scan_cycles), log, result in results:
         text = log.read_text()
         if result is None or result.returncode != 0 or "FOURSTATE " not in text:
             incomplete.append(f"run {seed} ({log.relative_to(ROOT)})")
             continue
-        firsts = {event: {} for event in events}
+        firsts = {event: {} for event in EVENTS}
         for event, clock, first in re.findall(r"^PHASE (\w+) (\w+) first (\w+)", text, re.M):
             firsts[event][clock] = first
-        for event in events:
+        for event in EVENTS:
             phases[event].append((seed, firsts[event]))
         for event, clock, message in re.findall(r"^STEADY (\w+) (\w+) (.*)$", text, re.M):
             steady[event].append(f"run {seed} {clock} {message}")
         for event, edge in re.findall(r"^RESET_END (\w+) (?:edge )?(\w+)$", text, re.M):
             reset_ends.append((seed, event, edge))
+        for event, edge, edges, state, core_edges in re.findall(
+                r"^CLEAR (\w+) scan_clk edge (-?\d+) of (\d+),\s+(\w+), clk_core edges (\d+)$", text, re.M):
+            wrong = [f"{name} {value}" for name, value, due in
+                     re.findall(rf"^HELD {event} (\S+) (\w) (\d)$", text, re.M) if value != due]
+            count = len(re.findall(rf"^HELD {event} ", text, re.M))
+            clears[event].append((seed, int(edge), int(edges), state, int(core_edges), wrong, count))
         run_unknown = re.findall(r"^UNKNOWN (\w+) (\w+) edges (\d+) to (\d+)$", text, re.M)
         unknown += [(random_start, event, f"run {seed} after {event} {port} at edges {first} to {last}")
                     for event, port, first, last in run_unknown]
-        row = "".join(f"{','.join(firsts[event].get(c, '-') for c in clock_names()):<14}" for event in events)
+        row = "".join(f"{','.join(firsts[event].get(c, '-') for c in clock_names()):<16}" for event in EVENTS)
         print(f"{seed:<5}{reset_cycles:>7}{'random' if random_start else 'X':>8}{scan_cycles:>7}   {row}{len(run_unknown)}")
 
     if incomplete:
@@ -339,21 +487,46 @@ def fourstate(args):
             f"core_rst falls on clk_core edge {RESET_END_EDGE} in {len(reset_ends)} releases" if complete and not late
             else f"{len(reset_ends)} of {2 * len(FOURSTATE_RUNS)} releases seen, expected edge {RESET_END_EDGE}; "
             + "; ".join(late[:6]))
-    for chosen, label in ((("start", "reset"), "fourstate phase after reset"),
-                          (("shift",), "fourstate phase after scan shift")):
-        found = [firsts for event in chosen for _, firsts in phases[event]]
+
+    # div_clear in shift, raised by scan_clk and held with every divider
+    for event in clears:
+        faults = []
+        for seed, edge, edges, state, core_edges, wrong, count in clears[event]:
+            if edge < 0:
+                faults.append(f"run {seed} div_clear never high in {edges} scan_clk edges")
+            elif edge != CLEAR_SCAN_EDGE or state != "held":
+                faults.append(f"run {seed} div_clear high from scan_clk edge {edge}, {state}")
+            if event == "stopped" and core_edges != 0:
+                faults.append(f"run {seed} {core_edges} clk_core edges during the shift")
+            if count != len(held):
+                faults.append(f"run {seed} {count} of {len(held)} clock-control registers printed")
+            if wrong:
+                faults.append(f"run {seed} not held clear: " + ", ".join(wrong[:3]))
+        complete = len(clears[event]) == len(FOURSTATE_RUNS) and not incomplete
+        verdict(f"fourstate div_clear {EVENTS[event].replace('after ', 'in ')}", complete and not faults,
+                f"every partition sees div_clear from scan_clk edge {CLEAR_SCAN_EDGE} to the end of the shift, "
+                f"{len(held)} clear and divider registers held, in {len(clears[event])} shifts"
+                + (", with no clk_core edge" if event == "stopped" else "")
+                if complete and not faults else "; ".join(faults[:4]) or "no result")
+
+    for event, label in EVENTS.items():
+        found = [firsts for _, firsts in phases[event]]
         values = {first for firsts in found for first in firsts.values()}
-        faults = [fault for event in chosen for fault in steady[event]]
+        faults = steady[event]
         complete = found and all(len(firsts) == 5 for firsts in found) and not incomplete
         ok = bool(complete) and values == {str(EXPECTED_FIRST_EDGE)} and not faults
         if ok:
             detail = (f"all five divided clocks rise first on clk_core edge {EXPECTED_FIRST_EDGE} "
                       f"in {len(found)} releases, then every 2 and 4 edges")
         else:
+            seen = sorted({f"{clock} {first}" for firsts in found for clock, first in firsts.items()
+                           if first != str(EXPECTED_FIRST_EDGE)})
             detail = f"first edges seen {sorted(values)}, expected {EXPECTED_FIRST_EDGE}"
+            if seen:
+                detail += " (" + ", ".join(seen[:5]) + ")"
             if faults:
                 detail += "; " + "; ".join(faults[:4])
-        verdict(label, ok, detail)
+        verdict(f"fourstate phase {label}", ok, detail)
 
 
 def clock_names():
@@ -406,6 +579,11 @@ def membership(level, text, chains):
     unscanned = [name for name in listed if "noscan_" in name]
     if unscanned:
         problems.append(f"unscanned register {unscanned[0]} on a chain")
+    all_flops, control = clock_control(text)
+    left_off = [plain(name) for name, (master, _) in all_flops.items()
+                if master.startswith("DFFHQN") and name not in control]
+    if left_off:
+        problems.append(f"{len(left_off)} flops neither scanned nor clock-control, such as {left_off[0]}")
     for index in sorted(chains):
         port = re.escape(f"scan_out[{index}]")
         drivers = len(re.findall(rf"\.(?:Y|QN|Q|L|H|GCLK)\({port}\)", text))
@@ -447,7 +625,7 @@ def analyse_flush(level, text, expected):
 
 
 def flush(args, level, chains_by_port, netlists, bench, top_module):
-    work = SCRATCH / ("scan_flush" + (f"_{args.inject}" if args.inject else ""))
+    work = work_folder("scan_flush", args)
     cells, problem = prepare_cells()
     if cells is None:
         verdict(f"scan flush {level}", False, problem)
@@ -469,10 +647,14 @@ def flush(args, level, chains_by_port, netlists, bench, top_module):
     analyse_flush(level, log.read_text(), {port: len(chain) for port, chain in chains_by_port.items()})
 
 
+TOP_CHAINS = 16
+PARTITION_CHAINS = 10
+
+
 def scan_flush(args):
-    work = SCRATCH / ("scan_flush" + (f"_{args.inject}" if args.inject else ""))
+    work = work_folder("scan_flush", args)
     work.mkdir(parents=True, exist_ok=True)
-    stage = args.stage
+    stage = args.stage or "final"
 
     # Partition alone
     channel_db = ROOT / "build" / "gsu_channel" / f"{stage}.odb"
@@ -494,7 +676,7 @@ def scan_flush(args):
             membership("gsu_channel", channel_text, chains)
             flush(args, "gsu_channel", chains, [channel_v], TESTS / "gsu_channel_scan_tb.sv", "gsu_channel_scan_tb")
 
-    # Whole unit, top chains on scan_in[7:0] and partition k on bits 8k+8 to 8k+15
+    # Whole unit, top chains on scan_in[15:0] and partition k on bits 10k+16 to 10k+25
     top_db = ROOT / "build" / "gsu_top" / f"{stage}.odb"
     top_tsv = ROOT / "build" / "gsu_top" / "scan_chains.tsv"
     missing = need([top_db, top_tsv, TESTS / "gsu_top_scan_tb.sv"])
@@ -514,7 +696,7 @@ def scan_flush(args):
     ports = dict(top_chains)
     for partition in range(4):
         for index, chain in channel_chains.items():
-            ports[8 + 8 * partition + index] = chain
+            ports[TOP_CHAINS + PARTITION_CHAINS * partition + index] = chain
     flush(args, "gsu_top", ports, [top_v, work / "gsu_channel.v"], TESTS / "gsu_top_scan_tb.sv", "gsu_top_scan_tb")
 
 
@@ -527,13 +709,17 @@ def main():
     parser.add_argument("check", choices=["fourstate", "scan-flush"])
     parser.add_argument("--top-netlist", default="build/gsu_top/final.v")
     parser.add_argument("--channel-netlist", default="build/gsu_channel/final.v")
-    parser.add_argument("--stage", default="final", help="stitched database for the scan flush")
+    parser.add_argument("--stage", help="database stage to write the netlists from, final for the scan flush "
+                                         "if not given; the four-state run then takes the two netlist options")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--inject", choices=["link-clear-register", "open-output", "short-chain"],
+    parser.add_argument("--jobs", type=int, default=JOBS, help="four-state runs at a time")
+    parser.add_argument("--inject", choices=["link-clear-register", "clear-bypass", "raw-clock-sync", "open-output",
+                                             "short-chain"],
                         help="edit a scratch copy of the netlist so that a check must fail")
     args = parser.parse_args()
 
-    for tool in ("iverilog", "vvp") + (("openroad",) if args.check == "scan-flush" else ()):
+    needs_openroad = args.check == "scan-flush" or args.stage is not None
+    for tool in ("iverilog", "vvp") + (("openroad",) if needs_openroad else ()):
         if shutil.which(tool) is None:
             verdict(args.check, False, f"{tool} not installed")
             return 1

@@ -6,10 +6,9 @@
 
 module gsu_channel_scan_tb;
 
-  localparam int CHAINS     = 8;
+  localparam int CHAINS     = 10;
   localparam int MAX_CYCLES = 4096;
 
-  logic              clk_core = 1'b0;
   logic              scan_clk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
@@ -30,10 +29,11 @@ module gsu_channel_scan_tb;
   wire  [255:0]      vault_wr_data;
   wire  [31:0]       vault_wr_strb;
 
+  // The partition's clk_core pin carries the top's muxed root, which is
+  // scan_clk in shift mode.
   gsu_channel dut (
-    .clk_core        (clk_core),
+    .clk_core        (scan_clk),
     .clk_vault       (clk_vault_out),
-    .scan_clk        (scan_clk),
     .core_rst        (1'b1),
     .div_clear       (1'b1),
     .vault_rst_n     (1'b0),
@@ -72,8 +72,6 @@ module gsu_channel_scan_tb;
     .vault_rd_tag    (24'd0),
     .clk_vault_out   (clk_vault_out)
   );
-
-  always #0.5 clk_core = ~clk_core;
 
   int                shift_cycles = 1300;
   int                seed = 1;

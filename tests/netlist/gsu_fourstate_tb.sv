@@ -20,8 +20,8 @@ module gsu_fourstate_tb;
   logic          rst_vault3_n = 1'b1;
   logic          scan_mode = 1'b0;
   logic          scan_en = 1'b0;
-  logic [39:0]   scan_in = '0;
-  wire  [39:0]   scan_out;
+  logic [55:0]   scan_in = '0;
+  wire  [55:0]   scan_out;
 
   // Link
   wire           clk_link_out;
@@ -123,7 +123,10 @@ module gsu_fourstate_tb;
     .vault3_rd_tag    (vault_rd_tag)
   );
 
-  always #0.5 clk_core = ~clk_core;
+  // clk_core stops low while core_running is cleared, as a tester stops it
+  bit     core_running = 1'b1;
+
+  always #0.5 clk_core = core_running & ~clk_core;
 
   // Run settings
   int     reset_cycles = 16;
@@ -136,7 +139,9 @@ module gsu_fourstate_tb;
   // Flop state control
   // The included file is written by the run script from the netlists. It
   // declares the bit vectors and the tasks that hold and free the data input
-  // of every flop, and names the core reset input of partition 0.
+  // of every flop, a task that prints the clock-control registers, and names
+  // the core reset input of partition 0 and the div_clear input of every
+  // partition.
   `include "gsu_fourstate_state.svh"
 
   // Edge count since the last release
@@ -261,6 +266,12 @@ module gsu_fourstate_tb;
       rise_count[c] = 0;
     end
     reset_end_edge = -1;
+    // Rises that scan_clk made while clk_core was stopped are dropped here,
+    // because no falling clk_core edge has cleared them.
+    link_rose = 1'b0;
+    for (int v = 0; v < 4; v++) begin
+      vault_rose[v] = 1'b0;
+    end
     core_edges = 0;
     observing = 1'b1;
     repeat (WINDOW_EDGES) @(negedge clk_core);
@@ -312,11 +323,14 @@ module gsu_fourstate_tb;
   endtask
 
   // Random state
-  // Every flop takes a random value through its held data input, the scanned
-  // ones on one scan_clk pulse and the unscanned ones on one clk_core edge.
+  // Every flop takes a random value through its held data input on one
+  // scan_clk pulse. All of them sit behind the root scan mux, the
+  // clock-control registers included. clk_core is stopped low meanwhile, so
+  // that scan_mode changes with both mux inputs low.
   task automatic load_random_state;
+    core_running = 1'b0;
+    #0.1;
     scan_mode = 1'b1;
-    scan_en = 1'b1;
     randomize_state_bits();
     hold_scanned_flops();
     hold_noscan_flops();
@@ -324,39 +338,78 @@ module gsu_fourstate_tb;
     scan_clk = 1'b1;
     #0.1;
     scan_clk = 1'b0;
-    @(posedge clk_core);
-    #0.2;
+    #0.1;
     free_scanned_flops();
     free_noscan_flops();
-    @(negedge clk_core);
-    #0.1;
-    scan_en = 1'b0;
-    #0.1;
     scan_mode = 1'b0;
+    #0.1;
+    core_running = 1'b1;
   endtask
+
+  // clk_core edges during a shift
+  int     shift_core_edges = 0;
+  bit     in_shift = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (in_shift) begin
+      shift_core_edges <= shift_core_edges + 1;
+    end
+  end
 
   // Scan shift with random chain contents
   // The scanned flops are held to fresh random values in every scan_clk
   // cycle, which stands for any chain data. Icarus evaluates the value of a
   // force once, so the force is issued again after each draw. scan_mode
-  // changes only while both clocks are low, so the clock muxes make no edge
-  // of their own.
-  task automatic shift_random;
+  // changes only while scan_clk is stopped low, and clk_core is low at that
+  // moment as well, so the root mux makes no edge of its own. With
+  // stop_core set, clk_core stops before scan_mode rises and restarts after
+  // it falls, so only scan_clk clocks the unit in between.
+  task automatic shift_random(input bit stop_core);
+    int  scan_edges;
+    int  clear_edge;
+    bit  clear_dropped;
     @(negedge clk_core);
+    if (stop_core) begin
+      core_running = 1'b0;
+    end
+    #0.2;
+    shift_core_edges = 0;
+    in_shift = 1'b1;
     scan_mode = 1'b1;
-    repeat (4) @(negedge clk_core);
-    scan_en = 1'b1;
+    #5 scan_en = 1'b1;
+    scan_edges = 0;
+    clear_edge = -1;
+    clear_dropped = 1'b0;
     repeat (scan_cycles) begin
       randomize_state_bits();
       hold_scanned_flops();
       scan_in = {$random(seed), $random(seed)};
       #5 scan_clk = 1'b1;
-      #5 scan_clk = 1'b0;
+      scan_edges = scan_edges + 1;
+      #5;
+      if (`FOURSTATE_DIV_CLEAR === '1) begin
+        if (clear_edge < 0) begin
+          clear_edge = scan_edges;
+        end
+      end else if (clear_edge >= 0) begin
+        clear_dropped = 1'b1;
+      end
+      scan_clk = 1'b0;
     end
     free_scanned_flops();
+    $display("CLEAR %s scan_clk edge %0d of %0d, %s, clk_core edges %0d", event_name, clear_edge,
+             scan_edges, clear_dropped ? "dropped" : "held", shift_core_edges);
+    report_clock_control();
     #5 scan_en = 1'b0;
-    repeat (4) @(negedge clk_core);
-    scan_mode = 1'b0;
+    if (stop_core) begin
+      #5 scan_mode = 1'b0;
+      in_shift = 1'b0;
+      #1 core_running = 1'b1;
+    end else begin
+      repeat (4) @(negedge clk_core);
+      scan_mode = 1'b0;
+      in_shift = 1'b0;
+    end
   endtask
 
   // Sequence
@@ -373,16 +426,23 @@ module gsu_fourstate_tb;
       load_random_state();
     end
 
+    // Core reset from power-up
     repeat (reset_cycles) @(posedge clk_core);
     @(negedge clk_core);
     rst_core_n = 1'b1;
     observe("start", 1'b1);
 
-    // Outputs are not judged after the shift, because the unit leaves it
-    // with random state and SRAM contents that only a reset defines.
-    shift_random();
+    // Outputs are not judged after a shift, because the unit leaves it with
+    // random state and SRAM contents that only a reset defines.
+    event_name = "shift";
+    shift_random(1'b0);
     observe("shift", 1'b0);
 
+    event_name = "stopped";
+    shift_random(1'b1);
+    observe("stopped", 1'b0);
+
+    // Core reset in operation, from the state that the shifts left
     @(negedge clk_core);
     rst_core_n = 1'b0;
     repeat (reset_cycles) @(posedge clk_core);

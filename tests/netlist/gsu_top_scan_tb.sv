@@ -6,7 +6,7 @@
 
 module gsu_top_scan_tb;
 
-  localparam int CHAINS     = 40;
+  localparam int CHAINS     = 56;
   localparam int MAX_CYCLES = 4096;
 
   // Clocks, resets and test
@@ -20,8 +20,8 @@ module gsu_top_scan_tb;
   logic          rst_vault3_n = 1'b1;
   logic          scan_mode = 1'b1;
   logic          scan_en = 1'b1;
-  logic [39:0]   scan_in = '0;
-  wire  [39:0]   scan_out;
+  logic [55:0]   scan_in = '0;
+  wire  [55:0]   scan_out;
 
   // Link
   wire           clk_link_out;
@@ -123,6 +123,7 @@ module gsu_top_scan_tb;
     .vault3_rd_tag    (vault_rd_tag)
   );
 
+  // clk_core keeps running, and the root scan mux must keep it off the trees
   always #0.5 clk_core = ~clk_core;
 
   int                shift_cycles = 1300;
