@@ -10,43 +10,55 @@ Nakhodka-GSU netlist simulations
 ========
 
 Two gate-level simulations in Icarus cover what the sign-off command does not
-run. The four-state simulation starts the whole unit from unknown state,
-releases the core reset and the scan mode, and checks that every output is
-known and that the five divided clocks start in one fixed phase. The scan
-flush shifts a random pattern through every chain of the stitched netlist and
-checks the length and inversion of each chain.
+run. The four-state simulation starts the whole unit from unknown state and
+takes it through two core resets and two scan shifts. After each release it
+checks that the five divided clocks start in one fixed phase, and after each
+reset that every output is known. The scan flush shifts a random pattern
+through every chain of the stitched netlists and checks the length and
+inversion of each chain.
 
 Both are run by ``scripts/netlist_sim.py``, which prints one ``PASS`` or
 ``FAIL`` line per check and exits non-zero on any failure, missing file,
-compile error or time-out. The make targets are listed below.
+compile error or time-out. The make targets are listed below. The run times
+are those of trial r21n on four cores. The placed four-state run took three
+simulations at a time beside the flush, and the synthesized one four at a
+time beside the top's placement.
 
 .. table::
 
-   ==================== ================================================== ====================
-   Target               Netlists                                           Run time
-   ==================== ================================================== ====================
-   ``fourstate``        ``build/gsu_top/final.v`` with four copies of      about 2 minutes
-                        ``build/gsu_channel/final.v``
-   ``fourstate-synth``  The same from each level's ``1_synth.v``, for      about 2 minutes
-                        RTL changes ahead of a layout
-   ``scan-flush``       Written from each level's ``final.odb``, with      2 minutes for the
-                        each level's ``scan_chains.tsv``                   partition, about 10
-                                                                           for the unit
-   ==================== ================================================== ====================
+   ====================== ================================================== ====================
+   Target                 Netlists                                           Run time
+   ====================== ================================================== ====================
+   ``fourstate``          ``build/gsu_top/final.v`` with four copies of      not yet run on the
+                          ``build/gsu_channel/final.v``                      new clock structure
+   ``fourstate-synth``    The same from each level's ``1_synth.v``, for      2 min 18 s
+                          RTL changes ahead of a layout
+   ``fourstate-placed``   Written from each level's ``8_detail_place.odb``   5 min 40 s
+   ``scan-flush``         Written from each level's ``final.odb``, with      not yet run on the
+                          each level's ``scan_chains.tsv``                   new clock structure
+   ``scan-flush-placed``  Written from each level's ``8_detail_place.odb``   13 min 11 s
+   ====================== ================================================== ====================
+
+The unit's flush of 1,014 ``scan_clk`` cycles takes about 11 minutes of the
+13, and the partition's about 2.
+
+The placed targets name no prerequisite, because a rebuild of the top's
+placement would ask for the routed partition views. Their databases are built
+by ``make place-channel place-top BLOCK_VIEWS_FROM=placed``, which takes the
+partition's views from its detailed placement.
 
 The top netlist holds ``gsu_channel`` as a black box, so the partition's
-netlist is linked under ``u_channel0`` to ``u_channel3``. For the scan flush
-the script writes each database out as Verilog with OpenROAD into
-``build/netlist_sim``. The standard cells are the kit's Verilog models, read
-from ``$FLOW_HOME`` at run time, and the three SRAMs are the models in
+netlist is linked under ``u_channel0`` to ``u_channel3``. Where a target
+starts from a database, the script writes it out as Verilog with OpenROAD
+into ``build/netlist_sim``. The standard cells are the kit's Verilog models,
+read from ``$FLOW_HOME`` at run time, and the three SRAMs are the models in
 ``tb/models``. The kit has models of the RVT cells only, so the script makes
 LVT copies in its scratch folder by renaming the modules.
 
 The kit's models have no delay outside their specify blocks, which Icarus
 does not apply. The scratch copy adds 10 ps to every flop and latch output,
 so that no flop behind a clock mux or clock gate can capture a value that was
-launched on the same edge by a flop ahead of it. A run without the delay gave
-the same phases, so the delay guards the result rather than changing it.
+launched on the same edge by a flop ahead of it.
 
 2 Four-state simulation
 =======================
@@ -55,31 +67,42 @@ the same phases, so the delay guards the result rather than changing it.
 ------------
 
 ``clk_core`` runs at 1 ns from time 0. Every register starts unknown, or, in
-the runs marked random, takes a random value through its data input before
-the reset. ``rst_link_n`` and every ``rst_vaultN_n`` stay high, so the core
-reset alone must bring up every domain. The valid inputs are low,
-``link_rsp_ready`` is high, ``dsw_in`` holds a random constant and the vault
-read inputs are zero.
+the runs marked random, takes a random value through its data input on one
+``scan_clk`` pulse before the reset. ``rst_link_n`` and every
+``rst_vaultN_n`` stay high, so the core reset alone must bring up every
+domain. The valid inputs are low, ``link_rsp_ready`` is high, ``dsw_in`` holds
+a random constant and the vault read inputs are zero.
 
-Each run makes three releases, and each release is followed by 64
-``clk_core`` edges of observation.
+Each run makes the four releases listed below in this order, and each release
+is followed by 64 ``clk_core`` edges of observation.
 
-1. Start. ``rst_core_n`` is low from time 0 for the run's reset length and
-   rises on a falling ``clk_core`` edge.
-2. Shift. ``scan_mode`` rises on a falling ``clk_core`` edge and ``scan_en``
-   four cycles later. ``scan_clk`` then runs at 10 ns for the run's number of
-   cycles, and every scanned flop takes a fresh random value in each cycle.
-   ``scan_en`` falls, and ``scan_mode`` falls four cycles later on a falling
-   ``clk_core`` edge.
-3. Reset. ``rst_core_n`` is low again for the run's reset length, from the
-   state that the shift left, and rises on a falling ``clk_core`` edge.
+.. table::
 
-The synthesized netlist has no chains, so the random chain contents are
-forced on the data input of each scanned flop inside the cell model. A flop
-counts as scanned unless its name contains ``noscan_``, which is the rule of
-the flow's scan swap, and the unscanned ones are never forced during the
-shift. Icarus evaluates the value of a force once, so the testbench issues the
-force again after each draw. The runs are listed below.
+   ========= ================================== ==================================================================
+   Release   Scenario                           Stimulus
+   ========= ================================== ==================================================================
+   start     Core reset from power-up           ``rst_core_n`` is low from time 0 for the run's reset length and
+                                                rises on a falling ``clk_core`` edge
+   shift     Scan shift, ``clk_core`` running   ``scan_mode`` rises on a falling ``clk_core`` edge and ``scan_en``
+                                                5 ns later. ``scan_clk`` runs at 10 ns for the run's number of
+                                                cycles. ``scan_en`` falls, and ``scan_mode`` falls four cycles
+                                                later on a falling ``clk_core`` edge.
+   stopped   Scan shift, ``clk_core`` stopped   ``clk_core`` stops low on a falling edge before ``scan_mode``
+                                                rises, so only ``scan_clk`` clocks the unit during the shift.
+                                                ``clk_core`` restarts 1 ns after ``scan_mode`` falls.
+   reset     Core reset in operation            ``rst_core_n`` is low again for the run's reset length, from the
+                                                state that the shifts left, and rises on a falling ``clk_core``
+                                                edge
+   ========= ================================== ==================================================================
+
+``scan_mode`` changes only while ``scan_clk`` is stopped low, as the test
+controller must change it, and ``clk_core`` is low at that moment as well. In
+each shift every scanned flop takes a fresh random value in every
+``scan_clk`` cycle, forced on the data input inside the cell model, which
+stands for any chain contents. A flop counts as scanned unless it is a
+clock-control register (section 2.4), and those are never forced during a
+shift. Icarus evaluates the value of a force once, so the testbench issues
+the force again after each draw. The runs are listed below.
 
 .. table::
 
@@ -97,8 +120,10 @@ force again after each draw. The runs are listed below.
 -----------------
 
 Edges are counted as rising ``clk_core`` edges after the falling edge on which
-``rst_core_n`` or ``scan_mode`` is released. The sequence that sets the first
-divided edge is listed below.
+``rst_core_n`` or ``scan_mode`` is released, or after the restart of
+``clk_core``. Edge 1 is the edge at which the released input is first
+sampled, which the interface specification counts as edge 0 (section 3). The
+sequence that sets the first divided edge is listed below.
 
 .. table::
 
@@ -106,26 +131,42 @@ divided edge is listed below.
    Edge   Event
    ====== ======================================================================
    1      The first synchronizer stage takes the release
-   2      ``core_rst``, or the synchronized ``scan_mode``, falls
+   2      The synchronized ``rst_core_n`` or ``scan_mode`` falls
    3      ``div_clear`` falls
-   4      The five divider clear registers fall
-   5      The link divider sets and every vault counter reaches 1
-   6      First rising edge of ``clk_link_out`` and of every ``clk_vaultN_out``
+   4      The four partition port registers and ``noscan_link_port_clear`` fall
+   5      The five divider clear registers fall
+   6      The link divider sets and every vault counter reaches 1
+   7      First rising edge of ``clk_link_out`` and of every ``clk_vaultN_out``
    ====== ======================================================================
 
-The interface specification requires a fixed edge count without giving it.
-This design gives edge 6 after both kinds of release, and that value is the
-pass rule. After every release of every run, each of the five clocks must
-rise first on edge 6, and then ``clk_link_out`` on every second edge and each
-``clk_vaultN_out`` on every fourth edge up to edge 64, with no edge missing or
-added.
+Edge 7 is the specification's edge 6, and it is the pass rule. After every
+release of every run, each of the five clocks must rise first on edge 7, and
+then ``clk_link_out`` on every second edge and each ``clk_vaultN_out`` on
+every fourth edge up to edge 64, with no edge missing or added. The core
+reset must end on the same edge, seen as ``core_rst`` low at partition 0.
 
-2.3 Known outputs
+2.3 div_clear in shift
+----------------------
+
+In both shifts the testbench reads the ``div_clear`` input of all four
+partitions just before each falling ``scan_clk`` edge. The two synchronizer
+stages and the ``div_clear`` source run on the muxed root, so all four must
+be high from the third ``scan_clk`` edge after ``scan_mode`` rises to the end
+of the shift. At the end of the shift, before ``scan_en`` falls, the
+testbench prints the 24 clear and divider registers of the unit: in the top
+``noscan_div_clear``, ``noscan_link_port_clear``, ``noscan_link_divider_clear``
+and ``noscan_link_divider``, and in each partition its port register, phase
+clear, divider clear and both divider bits. Every clear register must read 1
+and every divider bit 0. In the shift with ``clk_core`` stopped the
+testbench also counts ``clk_core`` edges, which must be zero, so
+``div_clear`` is shown to be raised by ``scan_clk`` alone.
+
+2.4 Known outputs
 -----------------
 
 Every output of ``gsu_top`` is sampled at each falling ``clk_core`` edge from
-the release to edge 64, after the start and reset releases. The rule for each
-group of ports is listed below.
+the end of the core reset to edge 64, after the start and reset releases. The
+rule for each group of ports is listed below.
 
 .. table::
 
@@ -138,40 +179,44 @@ group of ports is listed below.
    ``link_rsp_error``
    ``vaultN_cmd_*``, ``vaultN_wr_*``                  Every cycle
    ``dsw_out``                                        Every cycle
-   ``scan_out``                                       Every cycle
    ================================================== ===========================================
 
 The response line fields follow ``link_rsp_valid`` because between lines they
 carry the staging read path, which the SRAM model sets to X in every cycle
 without a read. The vault command ports are judged in every cycle because the
-interface specification requires empty slots to carry zero. Outputs are not
-judged after the shift, since the unit leaves it with random state and SRAM
-contents that only a reset defines.
+interface specification requires empty slots to carry zero. ``scan_out`` is
+left to the scan flush, because a stitched chain ends on a data register
+without a reset. Outputs are not judged after a shift, since the unit leaves
+it with random state and SRAM contents that only a reset defines.
 
 The outputs are judged in two checks. The start releases of the runs from
 unknown state form one, and every other release forms the other. Any X or Z
 on a judged port fails its check.
 
-2.4 Unscanned registers
+2.5 Unscanned registers
 -----------------------
 
-Before the runs, the script reads the clock pin of every flop in both
-synthesized netlists. A flop clocked directly by the raw ``clk_core`` must be
-named ``noscan_``, and a flop named ``noscan_`` must be clocked by it.
-Otherwise the scan swap puts a phase register on a chain, or leaves a scanned
-one off.
+Before the runs, the script finds the clock-control registers of each level
+by name (``noscan_``), and also by their clock: a flop clocked through
+``u_vault_clock.u_divider_root_buffer`` is a divider register. Synthesis
+would name the divider's high bit after the vault clock mux input that it
+drives, and the RTL keeps its own name with an attribute. The top must have
+16 clock-control registers and the partition 5. None may be a scan flop, and on a
+stitched netlist every other flop must be one.
 
 3 Scan flush
 ============
 
-``scan_mode`` and ``scan_en`` are high from time 0, every register starts
-unknown and ``clk_core`` runs. ``scan_clk`` runs at 10 ns for the longest
-chain plus 64 cycles. Each chain input takes a new random bit while
-``scan_clk`` is low, and each chain output is read just before the rising
-edge. The partition is flushed alone through its 8 chains. The unit is
-flushed with the top's stitched netlist and four copies of the partition's,
-through 40 chains, with the top's own on ``scan_in[7:0]`` and partition k on
-bits 8k+8 to 8k+15.
+``scan_mode`` and ``scan_en`` are high from time 0 and every register starts
+unknown. ``scan_clk`` runs at 10 ns for the longest chain plus 64 cycles.
+Each chain input takes a new random bit while ``scan_clk`` is low, and each
+chain output is read just before the rising edge. The partition is flushed
+alone through its 10 chains, with ``scan_clk`` on its ``clk_core`` pin, which
+carries the top's muxed root. The unit is flushed with the top's stitched
+netlist and four copies of the partition's, through 56 chains, with the top's
+own on ``scan_in[15:0]`` and partition k on bits 10k+16 to 10k+25. In the
+unit's flush ``clk_core`` keeps running at 1 ns, so the root mux must keep it
+off every tree.
 
 Each level is judged by the two checks listed below.
 
@@ -181,7 +226,8 @@ Each level is judged by the two checks listed below.
    Check                 Pass rule
    ===================== ===========================================================================
    ``scan chains``       Every scan flop of the netlist is listed on exactly one chain, no
-                         ``noscan_`` register is listed, and every chain output port has one driver
+                         ``noscan_`` register is listed, every flop but the clock-control registers
+                         of section 2.5 is a scan flop, and every chain output port has one driver
    ``scan flush``        Every chain output equals its input delayed by the number of flops that
                          the listing gives, inverted when that number is odd, in every cycle after
                          the delay
@@ -194,91 +240,127 @@ and polarity, so a failure reports the length that was found.
 4 Results
 =========
 
-4.1 Synthesized netlists
-------------------------
+4.1 Trial r21n
+--------------
 
-The results of ``make fourstate-synth`` on the netlists synthesized from the
-RTL with the core reset hold (``clock_reset``), and of the scan flush on a
-partition placed from the same commit, are listed below. The core reset is
-held four cycles past the synchronized release, so it ends on the edge on
-which every divided clock first rises (edge 6 in the testbench's count, edge 5
-in the interface specification's), and outputs are judged from that edge.
+Trial r21n ran every check on the new clock structure, with one scan mux at
+the top's root and 10 and 16 chains, on two sets of netlists: the
+synthesized ones and the stitched ones after detailed placement. The
+partition and the top were placed with ``make place-channel place-top
+BLOCK_VIEWS_FROM=placed`` on four threads in 20 minutes, from the partition's
+scan swap to the top's detailed placement. The final netlists of this
+structure did not exist yet, so ``make fourstate`` and ``make scan-flush``
+were not run. The commands are listed below.
+
+.. code-block:: text
+
+   python3 scripts/netlist_sim.py fourstate --top-netlist build/gsu_top/1_synth.v --channel-netlist build/gsu_channel/1_synth.v
+   python3 scripts/netlist_sim.py fourstate --stage 8_detail_place --jobs 3
+   python3 scripts/netlist_sim.py scan-flush --stage 8_detail_place
+
+The results are listed below. Every check that a netlist allows passed on
+both sets.
 
 .. table::
 
-   ============================================= ====== ===============================================
-   Check                                         Result Figures
-   ============================================= ====== ===============================================
-   ``fourstate unscanned registers``             PASS   ``noscan_`` names kept by synthesis
-   ``fourstate outputs known, start from X``     PASS   Known from the end of the core reset
-   ``fourstate outputs known, other releases``   PASS   8 releases
-   ``fourstate reset end``                       PASS   Edge 6 in 10 of 10 releases
-   ``fourstate phase after reset``               PASS   Edge 6 for all five clocks in 10 releases
-   ``fourstate phase after scan shift``          PASS   Edge 6 for all five clocks in 5 releases
-   ``scan chains``, ``scan flush gsu_channel``   PASS   8 chains, 699 to 1,221 flops, placed partition
-   ============================================= ====== ===============================================
+   ============================================================ ========= ======== ====================================================
+   Check                                                        Synthesis Placed   Figures, placed netlists
+   ============================================================ ========= ======== ====================================================
+   ``fourstate unscanned registers``                            PASS      PASS     16 kept and 15,086 scanned at the top, 5 kept and
+                                                                                   9,245 scanned in the partition
+   ``fourstate outputs known, start from X``                    PASS      PASS     Known from the end of the core reset
+   ``fourstate outputs known, other releases``                  PASS      PASS     8 releases
+   ``fourstate core reset end``                                 PASS      PASS     Edge 7 in 10 of 10 releases
+   ``fourstate div_clear in shift with clk_core running``       PASS      PASS     High from ``scan_clk`` edge 3, 24 registers held,
+                                                                                   5 shifts
+   ``fourstate div_clear in shift with clk_core stopped``       PASS      PASS     The same, with no ``clk_core`` edge in the shift
+   ``fourstate phase after power-up reset``                     PASS      PASS     Edge 7 for all five clocks in 5 releases
+   ``fourstate phase after shift with clk_core running``        PASS      PASS     Edge 7 for all five clocks in 5 releases
+   ``fourstate phase after shift with clk_core stopped``        PASS      PASS     Edge 7 for all five clocks in 5 releases
+   ``fourstate phase after reset in operation``                 PASS      PASS     Edge 7 for all five clocks in 5 releases
+   ``scan chains gsu_channel``                                  n/a       PASS     9,245 scan flops on 10 chains
+   ``scan flush gsu_channel``                                   n/a       PASS     10 chains of 699 to 950 flops
+   ``scan chains gsu_top``                                      n/a       PASS     15,086 scan flops on 16 chains
+   ``scan flush gsu_top``                                       n/a       PASS     56 chains of 699 to 950 flops
+   ============================================================ ========= ======== ====================================================
 
-Before the hold, from a start with every register unknown, the link and
-vault control outputs were unknown through the core reset and on edges 1 to
-5 after its release, because the dividers have no reset of their own and the
-divided domains saw no defined clock edge during the reset. Synthesis had
-also renamed the second stage of the core reset synchronizer and the
-``div_clear`` source after the nets that they drive, so they lost
-``noscan_`` and became scan flops. The names are now kept.
+Every divided clock now starts one edge later than in the structure before,
+on edge 7 in the testbench's count, because ``div_clear`` passes a port
+register in front of each divider's clear register. The core reset is held
+five cycles past the synchronized release and ends on the same edge.
 
-The ``scan_out`` ports are no longer judged by the four-state run, because a
-stitched chain ends on a data register without a reset. The scan flush covers
-them. The stitching now removes the tie cell and port buffer that drove each
-``scan_out`` port in the synthesized netlist.
+The first placement of this structure kept 1,385 of the partition's 9,250
+flops off the chains, with 7,865 scan flops. The scan swap still kept every
+flop clocked from the ``clk_core`` port through buffers alone, and the
+partition's whole core tree now hangs on that pin. The ``scan chains``
+check then compared the listing with the scan flops alone and could not see
+flops that were never scanned. The scan swap now keeps only the flops of
+section 2.5, and the ``scan chains`` and ``fourstate unscanned registers``
+checks require every other flop of a stitched netlist to be a scan flop.
 
 4.2 Bad inputs
 --------------
 
-Each check was run once on a netlist edited in the scratch folder, with the
-results listed below. The edits are made by ``scripts/netlist_sim.py`` with
-the ``--inject`` option named in the first column.
+Each check was seen to fail on a netlist edited in the scratch folder. The
+edits are made by ``scripts/netlist_sim.py`` with the ``--inject`` option,
+and those of trial r21n were made on the placed netlists, with the results
+listed below. Every other check of these runs passed.
 
 .. table::
 
-   ======================== ============================================== ======================================================
-   Edit                     Check                                          Result
-   ======================== ============================================== ======================================================
-   ``link-clear-register``  Both ``fourstate phase`` checks                FAIL in every release, ``clk_link_out`` first rises
-                                                                           on edge 7 and the four vault clocks on edge 6
-   ``open-output``          ``fourstate outputs known, other releases``    FAIL, ``link_req_ready`` unknown from edge 14
-   ``short-chain``          ``scan flush gsu_channel``                     FAIL, chain 3 seen with length 1153, inverted, where
-                                                                           1154, true was listed
-   ======================== ============================================== ======================================================
+   ======================== ====================================================== ====================================================
+   Edit                     Check                                                  Result
+   ======================== ====================================================== ====================================================
+   ``clear-bypass``         All four ``fourstate phase`` checks                    FAIL in every release, ``clk_vault2_out`` first
+                                                                                   rises on edge 6 and the other four clocks on edge 7
+   ``raw-clock-sync``       Both ``fourstate div_clear`` checks and ``fourstate    FAIL. With ``clk_core`` stopped ``div_clear`` never
+                            phase after shift with clk_core stopped``              rises and the clocks restart on edges 1 to 3. With
+                                                                                   ``clk_core`` running it rises on ``scan_clk`` edge 1
+   ``short-chain``          ``scan flush gsu_channel``, ``scan flush gsu_top``     FAIL, chain 3 seen with length 949, inverted, where
+                                                                                   950, true was listed, and the unit's chains 19, 29,
+                                                                                   39 and 49 alike
+   ======================== ====================================================== ====================================================
 
-The ``link-clear-register`` edit passes the link divider's clear through one
-more register, and ``open-output`` leaves the first input of the cell that
-drives ``link_req_ready`` open. The ``short-chain`` edit connects the scan
-input of the eleventh flop of chain 3 to the scan input of the tenth. It was
-run on the copy with the extra port buffers removed, because the flow's
-netlist fails the flush on every chain already. The start from unknown state
-already fails, so it needs no edit. The ``fourstate unscanned registers`` and
-``scan chains`` checks were seen to fail on the flow's own netlists, and
-``scan chains`` also on a listing that was rewritten after the netlist was
-taken.
+The ``clear-bypass`` edit gives ``u_channel2`` its own copy of the partition
+module, in which ``u_vault_clock.noscan_divider_clear_reg`` is replaced by a
+wire from its D to its Q, so that partition's ``div_clear`` path is one
+register shorter. The failing line was:
+
+.. code-block:: text
+
+   FAIL fourstate phase after power-up reset: first edges seen ['6', '7'], expected 7 (clk_vault2_out 6)
+
+The ``raw-clock-sync`` edit clocks the two ``noscan_scan_mode_sync`` flops
+from the ``clk_core`` port ahead of the root mux, which is the structure in
+which a tester that stops ``clk_core`` leaves ``div_clear`` low. The
+``short-chain`` edit connects the scan input of the eleventh flop of chain 3
+to the scan input of the tenth, in the partition netlist that both flushes
+read. The ``link-clear-register`` and ``open-output`` edits were not run in
+trial r21n. The start from unknown state already fails a netlist whose
+outputs are not reset, so it needs no edit.
 
 5 Limits
 ========
 
 The simulations leave the following uncovered.
 
-1. Timing. Apart from the 10 ps outputs, every cell has zero delay, and the
-   synthesized netlist has no clock tree, so skew between the divided clocks
-   and ``clk_core`` is not simulated.
+1. Timing. Apart from the 10 ps outputs, every cell has zero delay, and
+   neither set of netlists has a clock tree, so skew between the divided
+   clocks and ``clk_core`` is not simulated.
 2. Real chain shifting in the four-state run. The random contents are forced
-   into the flops because the synthesized netlist has no chains. Capture
+   into the flops, and the real chains are covered by the flush. Capture
    cycles with ``scan_en`` low in scan mode are not run.
-3. Later layouts. The scan flush reads the global placement database. Clock
-   tree, repair and routing netlists are not flushed.
+3. Later layouts. Trial r21n read the detailed placement. Clock tree, repair
+   and routing netlists, and the final netlists that the make targets read,
+   have not been simulated with this structure.
 4. The link and vault resets alone, traffic, and outputs under load. The RTL
    testbench covers them. The rule on the response line fields is never
    exercised, because no line is valid in these runs.
 5. Power-up behaviour. The unknown start only bounds it, and the random start
    tries three states.
-6. A listing written while the flow is rerunning. The script takes the
+6. A restart of ``clk_core`` before ``scan_mode`` falls. The root mux still
+   selects ``scan_clk`` then, so the exit matches that of the shift with
+   ``clk_core`` running.
+7. A listing written while the flow is rerunning. The script takes the
    database and ``scan_chains.tsv`` as they stand, and a rerun between the
    two reads shows as a ``scan chains`` failure.

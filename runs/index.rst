@@ -80,6 +80,8 @@ asterisk means the working tree shortly after that commit.
    r20c gsu_channel 14227d7* global route    -31.2    -1,127     -26.0    0        n/a    vault clock chains removed
    r20d gsu_top     b395bb2  global route    -242.3   -21,620    -84.1    0        n/a    r20a on r20c views (r20a)
    r21u gsu_top     14227d7  synthesis       n/a      n/a        n/a      n/a      n/a    56,960 over 12 units
+   r21n gsu_channel 8b118cc  detail place    +2.3     0          n/a      n/a      n/a    52% util.; 9,245 scan flops
+   r21n gsu_top     8b118cc  detail place    -183.4   -4,372     n/a      n/a      n/a    49% util.; netlist sims
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -156,4 +158,7 @@ The records are listed below.
                              tree without buffer chains: crossing skew 70 ps
    r21u_unit_synthesis.rst   The top's units synthesized alone (56,960 cells):
                              planned size corrected to 56,000
+   r21n_netlist_sims.rst     The scan swap keeps off only the ``noscan_`` flops
+                             and the divider's; four-state runs and scan flush
+                             of the placed root-mux structure pass
    ========================= =====================================================

@@ -20,7 +20,10 @@ module vault_clock (
   logic       noscan_phase_clear;
   logic       divider_clock;
   logic       noscan_divider_clear;
-  logic [1:0] noscan_count;
+  // Synthesis names a flop after the net that it drives. The attribute keeps
+  // the divider's own name rather than that of the mux input, so the scan
+  // swap leaves it off the chains by name.
+  (* keep *) logic [1:0] noscan_count;
   logic       scan_vault_clock;
   logic       vault_clock_source;
   logic       vault_hold;
