@@ -768,12 +768,14 @@ folder.
    check-final-top         ``check_floorplan.py gsu_top``              As above, and the channel widths
                            ``--stage final``
    check-flat-timing       ``check_flat_timing.py``, which runs        Setup and hold in both modes at the slow and
-                           ``flat_timing.tcl`` in ``sta``              fast corners, annotation, insertion delay,
-                                                                       skew, crossing skew, clock-path slew
+                           ``flat_timing.tcl`` and                     fast corners, annotation, insertion delay,
+                           ``view_timing.tcl`` in ``sta``              skew, crossing skew, vault clock latency,
+                                                                       views against flat timing, clock-path slew
    ======================= =========================================== =============================================
 
-The items are listed below with their limits. Every figure is the
-specification's, and slack, warnings and annotation must be clean.
+The items are listed below with their limits. The clock limits are the
+specification's, the two 10 ps limits the plan's, and slack, warnings and
+annotation must be clean.
 
 .. table::
 
@@ -792,9 +794,14 @@ specification's, and slack, warnings and annotation must be clean.
    clk_vault0..3 insertion delay                        700 ps      flat_insertion_vault_CORNER
    Skew within clk_core, clk_link and each clk_vaultN   100 ps      flat_skew_CLOCK_CORNER
    Skew between clk_core and a divided clock            80 ps       flat_crossing_CLOCK_CORNER
+   clk_vault latency in the partition's constraints     10 ps       flat_latency_CORNER
+   against flat timing, SS, TT and FF
+   View-based slack against flat slack at partition     10 ps       flat_views_MODE_CORNER
+   pins, each mode and corner
+   Registers on scan_clk that its edge reaches          all         flat_shift_clocked_CORNER
    ==================================================== =========== =====================================
 
-8.1 Utilization, channels and SLVT
+9.1 Utilization, channels and SLVT
 ----------------------------------
 
 Utilization is read from ``final.odb``. The partition's figure is its
@@ -808,17 +815,18 @@ A channel is the gap between the outlines of two neighbouring partitions,
 which must stand side by side. The SLVT share counts instances of the
 ``_SL`` masters among all standard cells except taps and fillers.
 
-8.2 Flat timing
+9.2 Flat timing
 ---------------
 
-One ``sta`` session is run for each corner and mode, with the two corners of a
-mode in parallel. The slow corner reads the SS Liberty and the fast corner the
-FF Liberty, RVT and LVT, with the SRAMs' own views. The session links
+One ``sta`` session is run for each corner and mode, two sessions at a time.
+The slow corner reads the SS Liberty and the fast corner the FF Liberty, RVT
+and LVT, with the SRAMs' own views. The session links
 ``build/gsu_top/final.v`` with ``build/gsu_channel/final.v``, so that the
 partition's netlist stands under each ``u_channelN``, reads the top's SPEF and
 the partition's SPEF once for each copy (``read_spef -path u_channelN``), sets
 ``::clock_tree_built`` and reads a copy of the top's constraints with
-propagated clocks.
+propagated clocks. A functional session at the typical corner reads only the
+vault clock latency (section 9.3).
 
 The copy is written to ``build/checks/flat/gsu_top_MODE_flat.sdc`` and
 differs from the committed file in the points listed below. The committed
@@ -834,8 +842,9 @@ files are not changed.
                                                     other cell.
    ``-to [get_pins u_channel*/vault_rst_n]``        A partition pin is no endpoint in the flat netlist, so the
    becomes ``-through``                             bound on the vault resets would be dropped
-   Shift mode only: B2 to Y disabled on the         Taken from the partition's shift file, which the top's file
-   partition's two clock muxes                      cannot name
+   Shift mode only: the ``set_disable_timing``      The top's file cannot name the partition's cells. Each cut
+   lines of the partition's shift file, for each    is copied with the instance name in front, whatever cells
+   partition                                        it names.
    Shift mode only: the cut of the partition        The flat partition has no such arcs, and its instance is no
    model's ``clk_core`` arcs is left out            library cell: the line stopped both shift sessions (run r17)
    ================================================ ============================================================
@@ -848,23 +857,172 @@ so that a SPEF or constraint that names a missing object cannot pass.
 The clock figures come from the functional sessions. The arrival at a
 register is the late arrival of the rising edge at its clock pin, less the
 clock's own edge time, with the 5 % late derate. A generated clock carries its
-latency from the ``clk_core`` port. Clock gates are not sinks. The divider
-registers that feed a generated clock's source are tapped near the clock
-entry on purpose and are left out of the skew, and the report names them.
-Insertion delay is the latest arrival at a partition register of the clock.
-Skew within a domain is the spread of arrivals over the domain's registers at
-both levels. Crossing registers are the capture registers of the paths from a
-register on one clock to a register on the other, and the registers in their
-fan-in on the launching clock. The crossing skew of partition N is the
-largest difference between a ``clk_core`` crossing register and a
-``clk_vaultN`` crossing register, either way round. The skew between
-``clk_core`` and ``clk_link`` at the top is found in the same way.
+latency from the ``clk_core`` port. Clock gates are not sinks. Insertion delay
+is the latest arrival at a partition register of the clock. Skew within a
+domain is the spread of arrivals over the domain's registers at both levels.
+Crossing registers are the capture registers of the paths from a register on
+one clock to a register on the other, and the registers in their fan-in on
+the launching clock. The crossing skew of partition N is the largest
+difference between a ``clk_core`` crossing register and a ``clk_vaultN``
+crossing register, either way round. The skew between ``clk_core`` and
+``clk_link`` at the top is found in the same way.
+
+The dividers and the clear register beside each are clock-generation
+registers. Their outputs are clocks, so they are left out of the
+``clk_core`` skew, and the report lists them. They are found by the names
+below, which the script matches in the form before and after the
+``div_clear`` port registers were added. Every other register counts, the
+port registers included. A level whose registers of either kind are not
+found, and a register in the fan-in of a generated clock's source that
+matches no name, fail the skew item.
+
+.. table::
+
+   ========== ================================================ ===================================
+   Level      Clock-generation registers                       Name before the port registers
+   ========== ================================================ ===================================
+   Partition  ``u_vault_clock.noscan_count[1:0]_reg``          the same
+   Partition  ``u_vault_clock.noscan_divider_clear_reg``       ``u_vault_clock.noscan_clear_reg``
+   Top        ``u_clock_reset.noscan_link_divider_reg``        the same
+   Top        ``u_clock_reset.noscan_link_divider_clear_reg``  ``noscan_link_div_clear_reg``
+   ========== ================================================ ===================================
+
+In shift mode only setup and hold slack are judged. The insertion, skew and
+crossing targets are stated for the functional clocks, and in shift mode
+``scan_clk`` takes every scan flop of both levels through the same trees, so
+its spread is printed but not judged. The timer passes no rising edge
+through a clock gate whose test enable is held at 1, so the registers behind
+the gates have no ``scan_clk`` arrival and their shift paths are not timed.
+The item ``flat_shift_clocked_CORNER`` fails while any register on
+``scan_clk`` is left so. In run r20 it failed at both corners with 11,951 of
+52,074 registers reached.
 
 No committed constraint file sets ``set_max_transition -clock_path``, so
 the script says so and measures no clock-path slew. It fails if a file
 gains such a limit, because it has no measurement for it.
 
-8.3 Runs
+9.3 Vault clock latency
+-----------------------
+
+The partition's functional constraints give ``clk_vault`` a source latency
+that stands for the path from its ``clk_core`` pin to its ``clk_vault`` pin:
+the root buffer, the divider's clock-to-output, its wire to the south edge
+and the loop through the top. ``scripts/vault_latency.py`` measures that path
+on the last routed layout, in flat functional sessions at SS, TT and FF, late
+and early, for each of the four partitions, and writes
+``constraints/gsu_channel_vault_latency.sdc``, which the functional
+constraints source. A hierarchical pin has no arrival of its own in the
+timer, so each pin is read at the earliest cell input on the net inside it.
+The file holds one figure a corner, the middle of the four partitions'
+range, so that none is further from it than half the spread.
+
+Sign-off, the views and the flat sessions time one corner a session, and
+the file takes that corner's figures (``SIGNOFF_ROLE`` or ``FLOW_CORNER``).
+The flow's stages after the tree load the slow and fast corners in one
+session, where one latency serves both, so they take the slow corner's late
+figure and the fast corner's early one. The vault clock is then never
+earlier or later than it can be at either corner. The cost is pessimism on
+the 4:1 crossings into the vault domain: with the figures of run r20, setup
+at SS sees the vault clock 124 ps earlier than it is (112.6 against
+237.0 ps) and hold at FF 145 ps later (275.9 against 131.3 ps). A session
+that gives each corner its own constraints (one mode for each scene) would
+remove it.
+
+Flat timing reads the partition's functional constraints as Tcl at each
+corner, with every timing command stubbed, so that it finds the latency that
+sign-off would set. It compares that figure with the flat delay of each
+partition, late and early, and fails above 10 ps (``flat_latency_CORNER``).
+The figures of run r20 are listed below in ps, late and early. Against the
+hand-set 120 ps that r20's constraints carried, every comparison failed, by
+14.9 to 179.9 ps.
+
+.. table::
+
+   =========== =============== =============== ===============
+   Partition   SS              TT              FF
+   =========== =============== =============== ===============
+   u_channel0  299.9, 258.6    202.3, 174.7    143.7, 123.7
+   u_channel1  251.9, 215.4    166.4, 142.2    119.0, 101.4
+   u_channel2  252.0, 215.5    166.8, 142.5    119.5, 101.8
+   u_channel3  281.8, 242.6    189.6, 163.4    134.9, 115.9
+   =========== =============== =============== ===============
+
+The spread between partitions, 48 ps at SS, comes from the top's trunk,
+whose slew at the partitions' ``clk_core`` pins was 261 ps at partition 0,
+53 ps at partition 1 and 215 ps at partition 3 (run r20, SS). The divider is
+clocked straight from the pin, and its clock-to-output follows that slew.
+One figure a corner therefore misses two partitions by up to 24 ps at SS,
+and the comparison can pass only when the trunk drives the four pins alike.
+
+9.4 Views against flat timing
+-----------------------------
+
+The top's sign-off times the partitions on their views
+(``signoff_CORNER.lib``). For each mode and corner a second session
+(``scripts/view_timing.tcl``) times the top in the same way: its own netlist
+and SPEF, the partitions by their views, and the committed constraints read
+from the project's root with sign-off's corner variables. The worst setup
+and hold slack through every partition pin is read in both sessions. An
+input of a view is itself a check, so its own slack is read there, and in
+flat timing the slack on the cells that the pin feeds inside the partition.
+An output is read on the cells that it feeds outside the partition in both.
+Clock pins, and the static and asynchronous ports (``scan_*``,
+``vault_rst_n``), whose 1 ns bound ends at the pin in the views and at the
+partition's flops in flat timing, are left out. The largest difference,
+view slack less flat slack, fails above 10 ps either way
+(``flat_views_MODE_CORNER``). The report gives the largest difference for
+each pin group, and ``build/checks/flat/views_MODE_CORNER.tsv`` every pin.
+A pin that is timed in one session and not in the other fails as well.
+
+Run r20 failed in every mode and corner. Flat timing at SS reads -252.5 ps
+on ``req_addr`` paths from the top into partition 3, which the view-based
+timing reads as +47.4 ps. The path is compared below. Both sessions give the
+same arrival at the pin, 1206.0 ps, behind an ``INVx3_ASAP7_75t_R`` that
+drives 77.9 fF of wire, so the edge at the pin is 956 ps long.
+
+.. table::
+
+   ======================================================== ================ ================
+   ``req_addr[102]_reg`` to ``u_channel3/req_addr[6]``, SS  View-based       Flat
+   ======================================================== ================ ================
+   Arrival at the pin                                       1206.0 ps        1206.1 ps
+   Slew at the pin                                          956.4 ps         956.5 ps
+   First cell behind the pin (``HB4xp67_ASAP7_75t_R``)                       398.4 ps
+   Pin to ``request_addr[6]_reg/D``                                          572.8 ps
+   Setup at the pin, from the view (fall)                   -58.2 ps
+   Slack                                                    +47.4 ps         -252.5 ps
+   ======================================================== ================ ================
+
+The view's checks are single values, written by ``write_timing_model`` at
+the slew that the session puts on the input, and ``abstract.tcl`` strips
+the driving cells, so every check was taken at an ideal edge. Written at the
+pin's 956 ps, the same check of ``req_addr[6]`` reads +233.4 ps, which
+accounts for 292 ps of the 300 ps (a session on r20's routed partition). The hold buffers that repair placed behind
+the inputs are the most slew-sensitive cells on these paths. The view is
+blind to two more effects: the slew at its ``clk_core`` pin, which moves the
+same check by 39 ps at 200 ps of slew, and the 5 % derates inside the
+partition, which ``write_timing_model`` leaves out. With r20's own
+constraints, which count the vault budgets from the mean arrival of
+``clk_vaultN`` (the view's clock pin, design review D21), the vault pin
+groups differ by 355 to 379 ps. With the forwarded vault clocks of the
+current constraints they read 4 to 54 ps. The largest differences of run
+r20 are listed below by group, view slack less flat slack, with r20's
+constraints.
+
+.. table::
+
+   ======================= =============== =============== =============== ===============
+   Pin group               Setup SS        Hold SS         Setup FF        Hold FF
+   ======================= =============== =============== =============== ===============
+   ``req_addr``            +300.0 ps       -194.5 ps       +182.7 ps       -84.4 ps
+   ``req_data``            +206.6 ps       -122.0 ps       +129.9 ps       -60.2 ps
+   ``cfg_busy``            +170.4 ps       -105.9 ps       +105.5 ps       -50.8 ps
+   ``rsp_data``            +50.8 ps        +24.9 ps        +26.6 ps        +13.7 ps
+   ``vault_rd_data``       +379.3 ps       -272.1 ps       +197.2 ps       -143.5 ps
+   ``vault_wr_data``       -351.2 ps       +321.7 ps       -183.1 ps       +168.0 ps
+   ======================= =============== =============== =============== ===============
+
+9.5 Runs
 --------
 
 The final files did not exist when the scripts were written. They were run on

@@ -13,8 +13,9 @@ FINAL_TOP     := $(addprefix $(CHECKS_BUILD)/gsu_top/,final.odb final.def final.
 
 # Only files that the final stage writes as a side product are named, and no
 # rule makes them, so a missing one stops make and no stage is rerun. The
-# partition's abstract views are not read by these checks and are left out,
-# because their rules would rerun the abstract stage.
+# partition's views, which flat timing compares against, are left out,
+# because their rules would rerun the abstract stage. A missing view fails
+# the check instead.
 own-checks: check-final-channel check-final-top check-flat-timing
 
 check-final-channel: $(FINAL_CHANNEL)

@@ -6,6 +6,7 @@ set build   $::env(CHECK_BUILD)
 set out     $::env(CHECK_OUT)
 set corner  $::env(CHECK_CORNER)
 set mode    $::env(CHECK_MODE)
+set items   $::env(CHECK_ITEMS)
 set figures [open $out/flat_${mode}_$corner.tsv w]
 
 # Netlists and parasitics
@@ -54,6 +55,53 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
+set partitions [get_cells -quiet -filter "is_hierarchical==1" u_channel*]
+puts $figures "partitions\t[llength $partitions]"
+
+# Vault clock latency
+# Delay from each partition's clk_core pin to its clk_vault pin, late and
+# early. A hierarchical pin has no arrival of its own, so each is read at the
+# earliest cell input on the net inside it, which only a short stub of the
+# partition's own wire separates from the pin.
+proc inside_arrival {pin property} {
+  set earliest ""
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]] -filter "direction==input"] {
+    set time [get_property $load $property]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+      continue
+    }
+    if {$earliest eq "" || $time < $earliest} {
+      set earliest $time
+    }
+  }
+  return $earliest
+}
+
+if {$mode eq "func"} {
+  foreach partition $partitions {
+    set name [get_full_name $partition]
+    set core_pin  [get_pins -quiet $name/clk_core]
+    set vault_pin [get_pins -quiet $name/clk_vault]
+    set record [list latency $name]
+    foreach property {arrival_max_rise arrival_min_rise} {
+      set core  [expr {$core_pin  eq "" ? "" : [inside_arrival $core_pin $property]}]
+      set vault [expr {$vault_pin eq "" ? "" : [inside_arrival $vault_pin $property]}]
+      if {$core eq "" || $vault eq ""} {
+        lappend record missing
+      } else {
+        lappend record [expr {$vault - $core}]
+      }
+    }
+    puts $figures [join $record "\t"]
+  }
+}
+
+if {$items eq "latency"} {
+  puts $figures "end\t$corner"
+  close $figures
+  exit
+}
+
 # Slack
 puts $figures "setup_wns\t[sta::worst_slack -max]"
 puts $figures "setup_tns\t[sta::total_negative_slack -max]"
@@ -64,15 +112,35 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $out/flat_${mode}_$corner.hold.rpt
 
-if {$mode ne "func"} {
-  puts $figures "end\t$corner"
-  close $figures
-  exit
+# Interface pins
+# Worst slack of the paths through each partition pin, read on the cells
+# that the pin feeds: inside the partition for an input, outside it for an
+# output. Every path through those cells passes the pin.
+foreach partition $partitions {
+  foreach pin [get_pins -quiet [get_full_name $partition]/*] {
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+      set net [get_nets -quiet [get_full_name $pin]]
+      set ports {}
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+      set ports [get_ports -quiet -of_objects $net -filter "direction==output"]
+    }
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction==input && is_hierarchical==0"] $ports]
+    set setup Inf
+    set hold  Inf
+    foreach load $loads {
+      set setup [expr {min($setup, [get_property $load slack_max])}]
+      set hold  [expr {min($hold, [get_property $load slack_min])}]
+    }
+    puts $figures "pin\t[get_full_name $pin]\t$direction\t$setup\t$hold"
+  }
 }
 
 # Clock arrivals
 # Late arrival of the rising edge at every register clock pin, less the
-# clock's own edge time. Clock gates are not sinks and are left out.
+# clock's own edge time. Clock gates are not sinks and are left out. In shift
+# mode they show which registers scan_clk reaches.
 set divided {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -90,10 +158,16 @@ foreach clock [all_clocks] {
   }
 }
 
+if {$mode ne "func"} {
+  puts $figures "end\t$corner"
+  close $figures
+  exit
+}
+
 # Dividers
-# Registers that feed a generated clock's source cell are tapped near the
-# clock entry on purpose, so they are written out to be left out of the skew.
-# A source on a partition pin is traced from the pin itself.
+# Registers that feed a generated clock's source cell, written out so that
+# the judge can hold its list of clock-generation registers against them. A
+# source on a partition pin is traced from the pin itself.
 foreach name $divided {
   foreach source [get_property [get_clocks $name] sources] {
     if {[get_property $source is_hierarchical]} {
