@@ -26,8 +26,11 @@ PARTITIONS = ["u_channel0", "u_channel1", "u_channel2", "u_channel3"]
 SESSION_TIMEOUT = 3600
 # The shift constraints' cut of the partition model's clk_core arcs
 VIEW_ARC_CUT = "set_disable_timing -from clk_core -to $name [get_cells $partition]"
-# Constraint files of the top as sign-off reads them, by mode
+# Constraint files of the top as sign-off reads them, by mode. Runs before
+# the root scan mux also read a functional-mode file on the views, which
+# held the partitions' scan_clk pins low.
 VIEW_SDC = {"func": ["gsu_top_func.sdc", "gsu_top_func_views.sdc"], "shift": ["gsu_top_shift.sdc"]}
+VIEW_SDC_REQUIRED = {"gsu_top_func.sdc", "gsu_top_shift.sdc"}
 # Partition pins left out of the view comparison: clocks, which have no
 # slack of their own, and the static and asynchronous ports, whose bound of
 # 1 ns ends at the pin in the views and at the partition's flops in flat
@@ -183,7 +186,9 @@ def run_view_session(build, views, constraints, out, mode, corner):
         "CHECK_MODE": mode,
         "CHECK_CORNER": corner,
         "CHECK_ROOT": os.path.dirname(os.path.abspath(constraints)),
-        "CHECK_SDC": " ".join(os.path.join(os.path.abspath(constraints), name) for name in VIEW_SDC[mode]),
+        "CHECK_SDC": " ".join(os.path.join(os.path.abspath(constraints), name) for name in VIEW_SDC[mode]
+                              if name in VIEW_SDC_REQUIRED
+                              or os.path.exists(os.path.join(constraints, name))),
         "CHECK_SDC_VARS": "SIGNOFF_CORNER %s SIGNOFF_ROLE %s SIGNOFF_MODE %s" % (CORNERS[corner], corner, mode),
         "CHECK_LIBERTY": " ".join(liberty_files(build, corner) + [view_liberty(views, corner)]),
     })
