@@ -32,10 +32,14 @@ create_clock -name clk_vault -period 4000 -waveform {0 2000} [get_ports clk_vaul
 set_clock_uncertainty -setup 120 [get_clocks clk_vault]
 set_clock_uncertainty -hold  10  [get_clocks clk_vault]
 
-# The divider and the loop through the top put about 120 ps at the slow corner
-# ahead of the clk_vault tree. Keeping it as source latency lets repair see the
-# late vault clock at the crossings.
-set_clock_latency -source 120 [get_clocks clk_vault]
+# The divider and the loop through the top put the vault clock behind
+# clk_core ahead of either tree. Keeping that delay as source latency lets
+# repair see the late vault clock at the crossings. It is measured for each
+# corner in flat timing of the last routed layout and read from a generated
+# file, by its path from the project's root, since the views read a copy of
+# this file from their own folder.
+set vault_clock clk_vault
+source constraints/gsu_channel_vault_latency.sdc
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

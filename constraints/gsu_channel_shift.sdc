@@ -34,11 +34,13 @@ set_clock_uncertainty -hold  10  [get_clocks scan_clk]
 # The delay cell beside the divider puts scan_clk on clk_vault_out, and it
 # returns through the top's loop on the clk_vault port into the vault tree.
 # Its source latency is that of the functional vault clock, because the cell
-# stands in for the divider's clock-to-output.
+# stands in for the divider's clock-to-output, and is read from the same
+# generated file.
 create_clock -name scan_clk_vault -period 10000 -waveform {0 5000} [get_ports clk_vault]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk_vault]
 set_clock_uncertainty -hold  10  [get_clocks scan_clk_vault]
-set_clock_latency -source 120 [get_clocks scan_clk_vault]
+set vault_clock scan_clk_vault
+source constraints/gsu_channel_vault_latency.sdc
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

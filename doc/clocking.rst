@@ -385,13 +385,31 @@ listed below.
    scan_clk, scan_clk_vault, scan_clk_vault0..3 300 ps 10 ps shift
    ============================================ ====== ===== =====
 
-In the partition, ``clk_vault`` is a primary clock on its port with source
-latency. This stands for the root buffer, the divider register, the divider
-buffer and the loop through the top, which put the vault clock behind the
-``clk_core`` pin before either tree. It lets the partition's repair see the
-late vault clock on the crossings. In shift mode ``scan_clk_vault`` on the
-same port carries the same latency, because the delay cell stands in for the
-divider.
+In the partition, ``clk_vault`` is a primary clock on its port with a source
+latency for each corner, late and early, which
+``constraints/gsu_channel_vault_latency.sdc`` sets. It stands for the path
+from the ``clk_core`` pin to the ``clk_vault`` pin: the root buffer, the
+divider register, its wire to the south edge and the loop through the top,
+which put the vault clock behind ``clk_core`` before either tree. It lets the
+partition's repair see the late vault clock on the crossings. In shift mode
+``scan_clk_vault`` on the same port carries the same latency, because the
+delay cell stands in for the divider.
+``scripts/vault_latency.py`` writes the file from flat timing of the last
+routed layout, and flat timing fails when a partition's delay differs from
+it by more than 10 ps (flow chapter, section 9.3). The figures written from
+run r20 are listed below.
+
+.. table::
+
+   ====== ============ ============
+   Corner Late         Early
+   ====== ============ ============
+   SS     275.9 ps     237.0 ps
+   TT     184.4 ps     158.4 ps
+   FF     131.3 ps     112.6 ps
+   ====== ============ ============
+
+The hand-set 120 ps that run r20 was built with was 132 to 180 ps short at SS.
 
 At the top, ``clk_link`` is generated on the buffer behind the gate with the
 edges 1, 2 and 5 of ``clk_core``, from the combinational copy of the root on
@@ -490,17 +508,20 @@ are summarized below.
 
 .. table::
 
-   ================================================================ ========= =====================================================================================================
-   Exception                                                        Files     Reason
-   ================================================================ ========= =====================================================================================================
-   Case analysis on ``scan_mode`` and ``scan_en``                   all       Selects the mode
-   Case analysis 0 on bits 1:0 of each ``vaultN_cmd_addr``          top       Tied low in the partitions, so their models have no arc
-   ``set_disable_timing`` B2 to Y on the root and vault clock muxes shift     The timer's clock network ignores the mux's constant select
-   Source latency on ``clk_vault`` and ``scan_clk_vault``           partition The root buffer, divider and loop ahead of the vault tree
-   Bound of 1 ns, no hold, on the resets                            all       Asynchronous inputs into synchronizers, at the top bounded to the partition pins for ``rst_vaultN_n``
-   Bound of 1 ns, no hold, on scan ports and ``scan_clk``           func      Static in functional mode
-   Bound of 1 ns, no hold, on forwarded clock ports                 top shift Carry only ``scan_clk``
-   ================================================================ ========= =====================================================================================================
+   ============================================================ ========= ============================================================
+   Exception                                                    Files     Reason
+   ============================================================ ========= ============================================================
+   Case analysis on ``scan_mode`` and ``scan_en``               all       Selects the mode
+   Case analysis 0 on bits 1:0 of each ``vaultN_cmd_addr``      top       Tied low in the partitions, so their models have no arc
+   ``set_disable_timing`` B2 to Y on the root and vault clock   shift     The timer's clock network ignores the mux's constant select
+   muxes
+   Source latency on ``clk_vault`` and ``scan_clk_vault``, late partition The root buffer, divider and loop ahead of the vault tree,
+   and early                                                              one pair a corner, measured in flat timing
+   Bound of 1 ns, no hold, on the resets                        all       Asynchronous inputs into synchronizers, at the top bounded
+                                                                          to the partition pins for ``rst_vaultN_n``
+   Bound of 1 ns, no hold, on scan ports and ``scan_clk``       func      Static in functional mode
+   Bound of 1 ns, no hold, on forwarded clock ports             top shift Carry only ``scan_clk``
+   ============================================================ ========= ============================================================
 
 There is no multicycle path, no clock group and no false path other than the
 hold halves of these bounds. The two clocks of the earlier structure, which
@@ -528,4 +549,5 @@ the shift constraints leave it out.
 
 The phase after a core reset and after shift and the reset sequence of
 section 4 are simulated at gate level by the netlist simulations of the
-verification chapter.
+verification chapter. The wire figures of section 9 are estimates,
+and the vault clock latency is measured (section 7).

@@ -951,8 +951,11 @@ The spread between partitions, 48 ps at SS, comes from the top's trunk,
 whose slew at the partitions' ``clk_core`` pins was 261 ps at partition 0,
 53 ps at partition 1 and 215 ps at partition 3 (run r20, SS). The divider is
 clocked straight from the pin, and its clock-to-output follows that slew.
-One figure a corner therefore misses two partitions by up to 24 ps at SS,
-and the comparison can pass only when the trunk drives the four pins alike.
+One figure a corner therefore cannot meet all four. With the figures that
+the script wrote from run r20 (clocking chapter, section 7), partitions 0
+to 2 still fail, by up to 24.0 ps at SS, 18.0 ps at TT and 12.4 ps at FF,
+and partition 3 passes. The comparison can pass only when the trunk drives
+the four pins alike.
 
 9.4 Views against flat timing
 -----------------------------

@@ -44,6 +44,7 @@ gsu_channel_MACROS   :=
 gsu_channel_BLOCKS   :=
 gsu_channel_BLOCK_RTL :=
 gsu_channel_SDC      ?= constraints/gsu_channel_func.sdc
+gsu_channel_SDC_SOURCES := constraints/gsu_channel_vault_latency.sdc
 gsu_channel_SHIFT_SDC ?= constraints/gsu_channel_shift.sdc
 
 gsu_top_RTL          := rtl/gsu_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/top/*.sv)
@@ -58,6 +59,9 @@ gsu_top_SHIFT_SDC    ?= constraints/gsu_top_shift.sdc
 # file beside it, which a views session cannot find from its own copy.
 gsu_channel_VIEWS_SDC ?= $(gsu_channel_SDC)
 gsu_top_VIEWS_SDC    ?= constraints/gsu_top_func.sdc
+# Files that the views' constraints source
+gsu_channel_VIEWS_SOURCES := $(gsu_channel_SDC_SOURCES)
+gsu_top_VIEWS_SOURCES :=
 # Scripts that a stage of this level sources besides its own
 gsu_top_SCRIPTS_7_global_place := flow/scripts/dsw_repeaters.tcl
 gsu_top_SCRIPTS_8_detail_place := flow/scripts/dsw_repeaters.tcl
@@ -216,7 +220,7 @@ $$($(1)_OUT)/$(stage).odb: $$($(1)_OUT)/$(stage).key
 
 # Views of a hardened block, one corner a session
 $$($(1)_OUT)/abstract.key: flow-always $$($(1)_OUT)/12_finish.odb
-	$$(call write_key,flow/$(1).tcl,$$(section_abstract),$$($(1)_OUT)/12_finish.odb $$($(1)_OUT)/final.spef flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_VIEWS_SDC)),$$($(1)_VIEWS_SDC))
+	$$(call write_key,flow/$(1).tcl,$$(section_abstract),$$($(1)_OUT)/12_finish.odb $$($(1)_OUT)/final.spef flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_VIEWS_SDC) $$($(1)_VIEWS_SOURCES)),$$($(1)_VIEWS_SDC))
 
 $$($(1)_OUT)/abstract.lef $$($(1)_OUT)/abstract_slow.lib &: $$($(1)_OUT)/abstract.key
 	$$(call run_openroad,$(1),abstract_slow,abstract,$$($(1)_VIEWS_SDC),slow)
@@ -229,7 +233,7 @@ $$($(1)_OUT)/abstract_typical.lib: $$($(1)_OUT)/abstract.key
 
 # Placed views for the early check of the level above, one corner a session
 $$($(1)_OUT)/placed.key_views: flow-always $$($(1)_OUT)/8_detail_place.odb
-	$$(call write_key,flow/$(1).tcl,$$(section_abstract),$$($(1)_OUT)/8_detail_place.odb flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_VIEWS_SDC)),$$($(1)_VIEWS_SDC))
+	$$(call write_key,flow/$(1).tcl,$$(section_abstract),$$($(1)_OUT)/8_detail_place.odb flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_VIEWS_SDC) $$($(1)_VIEWS_SOURCES)),$$($(1)_VIEWS_SDC))
 
 $$($(1)_OUT)/placed/abstract.lef $$($(1)_OUT)/placed/abstract_slow.lib &: $$($(1)_OUT)/placed.key_views
 	$$(call run_openroad,$(1),abstract_placed,abstract,$$($(1)_VIEWS_SDC),slow,8_detail_place)
@@ -242,7 +246,7 @@ $$($(1)_OUT)/placed/abstract_typical.lib: $$($(1)_OUT)/placed.key_views
 
 # Early views from the global-route database, with the built tree
 $$($(1)_OUT)/early.key_views: flow-always $$($(1)_OUT)/10_global_route.odb
-	$$(call write_key,flow/$(1).tcl,$$(section_abstract),$$($(1)_OUT)/10_global_route.odb flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_VIEWS_SDC)),$$($(1)_VIEWS_SDC))
+	$$(call write_key,flow/$(1).tcl,$$(section_abstract),$$($(1)_OUT)/10_global_route.odb flow/scripts/abstract.tcl flow/scripts/common.tcl $$(wildcard $$($(1)_VIEWS_SDC) $$($(1)_VIEWS_SOURCES)),$$($(1)_VIEWS_SDC))
 
 $$($(1)_OUT)/early/abstract.lef $$($(1)_OUT)/early/abstract_slow.lib &: $$($(1)_OUT)/early.key_views
 	$$(call run_openroad,$(1),abstract_early,abstract,$$($(1)_VIEWS_SDC),slow,10_global_route)

@@ -95,6 +95,7 @@ $(HANDOFF)/$(1)/.done: build/$(1)/final.gds build/$(1)/abstract.lef build/$(1)/a
 	cp build/$(1)/final.v $$(@D)/$(1).v
 	cp build/$(1)/final.spef $$(@D)/$(1).spef
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $$(@D)/
+	$$(if $$($(1)_VIEWS_SOURCES),mkdir -p $$(@D)/constraints && cp $$($(1)_VIEWS_SOURCES) $$(@D)/constraints/)
 	touch $$@
 endef
 

@@ -53,8 +53,9 @@ if {{[info exists ::SIGNOFF_ROLE]}} {{
   error "gsu_channel_vault_latency.sdc: no corner is set for the clk_vault latency"
 }}
 
-set_clock_latency -source -late  $vault_late  [get_clocks clk_vault]
-set_clock_latency -source -early $vault_early [get_clocks clk_vault]
+# The including file names the clock on the clk_vault port in vault_clock
+set_clock_latency -source -late  $vault_late  [get_clocks $vault_clock]
+set_clock_latency -source -early $vault_early [get_clocks $vault_clock]
 """
 
 

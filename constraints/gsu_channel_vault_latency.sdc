@@ -1,0 +1,46 @@
+# ============================================================================
+# gsu_channel_vault_latency.sdc : clk_vault latency, written by vault_latency.py
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Measured latency
+# ----------------------------------------------------------------------------
+
+# Delay from the clk_core pin to the clk_vault pin in flat timing of run
+# r20, in ps: root buffer, divider, its wire to the south edge and the loop
+# through the top. Each figure is the middle of the four partitions' range.
+#
+#   corner   late range       early range
+#   slow     251.9 to 299.9   215.4 to 258.6
+#   typical  166.4 to 202.3   142.2 to 174.7
+#   fast     119.0 to 143.7   101.4 to 123.7
+set vault_latency {
+  slow     {late  275.9 early  237.0}
+  typical  {late  184.4 early  158.4}
+  fast     {late  131.3 early  112.6}
+}
+
+# ----------------------------------------------------------------------------
+# Corner
+# ----------------------------------------------------------------------------
+
+# Sign-off and the views time one corner a session. The flow's stages after
+# the tree load the slow and fast corners together and get the slow corner's
+# late figure and the fast corner's early one, so that neither corner sees
+# the vault clock earlier or later than it can be.
+if {[info exists ::SIGNOFF_ROLE]} {
+  set vault_late  [dict get $vault_latency $::SIGNOFF_ROLE late]
+  set vault_early [dict get $vault_latency $::SIGNOFF_ROLE early]
+} elseif {[llength [get_scenes]] > 1} {
+  set vault_late  [dict get $vault_latency slow late]
+  set vault_early [dict get $vault_latency fast early]
+} elseif {[info exists ::env(FLOW_CORNER)]} {
+  set vault_late  [dict get $vault_latency $::env(FLOW_CORNER) late]
+  set vault_early [dict get $vault_latency $::env(FLOW_CORNER) early]
+} else {
+  error "gsu_channel_vault_latency.sdc: no corner is set for the clk_vault latency"
+}
+
+# The including file names the clock on the clk_vault port in vault_clock
+set_clock_latency -source -late  $vault_late  [get_clocks $vault_clock]
+set_clock_latency -source -early $vault_early [get_clocks $vault_clock]
