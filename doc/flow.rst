@@ -707,6 +707,19 @@ shift view without those pins or without a hold arc on one of them. The
 top's sign-off reads these views in both modes, and the flow builds the top
 on the functional views.
 
+``write_timing_model`` gives every arc of a view one value, taken at the
+slews that the session puts on the ports, and the level above reads that
+value at whatever slew it drives. The views are therefore written at a grid
+of clock slews (5, 100, 200 and 400 ps) and data slews (5, 80, 160, 320, 640
+and 1280 ps), 24 models a corner, which ``abstract.tcl`` merges. Checks
+become tables of the clock pin's and the data pin's slew, clocked outputs
+tables of the clock slew and the load, the clock tree insertion a table of
+the clock slew, and combinational arcs tables of the data slew and the
+load. The merge stops when two models differ in anything but their values.
+One corner took 5.5 minutes on run r20's routed partition. The models still
+carry no derates, which ``write_timing_model`` leaves out, and one
+clock-to-output table, which hold reads at its late value.
+
 8 Checks
 ========
 
@@ -1024,6 +1037,32 @@ constraints.
    ``vault_rd_data``       +379.3 ps       -272.1 ps       +197.2 ps       -143.5 ps
    ``vault_wr_data``       -351.2 ps       +321.7 ps       -183.1 ps       +168.0 ps
    ======================= =============== =============== =============== ===============
+
+Views written by the current ``abstract.tcl`` from r20's routed partition
+(section 7.3) were compared at SS in the functional mode, with r20's
+constraints, as listed below. The input groups come to within 50 ps and the
+outputs' setup to within 2.4 ps. What remains is the partition's own 5 %
+derates, which the views lack, on the inputs' setup and hold, and the
+single clock-to-output table on the outputs' hold. The vault groups keep
+the difference of r20's constraints.
+
+.. table::
+
+   ======================= =============== =============== =============== ===============
+   Pin group, SS           Setup, r20      Setup, tables   Hold, r20       Hold, tables
+                           views                           views
+   ======================= =============== =============== =============== ===============
+   ``req_addr``            +300.0 ps       +49.1 ps        -194.5 ps       +44.3 ps
+   ``req_data``            +206.6 ps       +45.4 ps        -122.0 ps       +42.2 ps
+   ``cfg_busy``            +170.4 ps       +39.4 ps        -105.9 ps       +40.3 ps
+   ``div_clear``           +100.3 ps       +13.2 ps        -52.9 ps        +15.0 ps
+   ``rsp_data``            +50.8 ps        -2.4 ps         +24.9 ps        +37.0 ps
+   ``rsp_valid``           +50.5 ps        -1.5 ps         +25.3 ps        +78.6 ps
+   ======================= =============== =============== =============== ===============
+
+A copy of the table views with every ``rsp_*`` clock-to-output made 40 ps
+short, as a view from an older layout can be, moved the ``rsp_data`` setup
+difference from -2.4 to +43.5 ps, and the report showed it in that group.
 
 9.5 Runs
 --------

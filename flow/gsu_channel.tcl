@@ -104,6 +104,10 @@ set cap_margin_percent      10
 set setup_margin_ps         0
 set max_utilization_percent 70
 set abstract_clock_ports    {clk_core clk_vault}
+# Timing views as tables of the clock and data slews at the ports (ps), as
+# the top drives them (abstract.tcl)
+set abstract_clock_slews    {5 100 200 400}
+set abstract_data_slews     {5 80 160 320 640 1280}
 set fences                  {}
 
 # ----------------------------------------------------------------------------

@@ -153,6 +153,9 @@ set cap_margin_percent      10
 set setup_margin_ps         0
 set max_utilization_percent 70
 set abstract_clock_ports    {clk_core scan_clk}
+# The top's views serve hand-off alone, at the session's slews
+set abstract_clock_slews    {}
+set abstract_data_slews     {}
 # Die-switch stages in the end columns, clear of the partitions' halos. The
 # second stage drives the ports directly, so synthesis names it after them.
 set fences {
