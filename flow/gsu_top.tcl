@@ -211,9 +211,11 @@ set clock_trunk_buffer       BUFx16f_ASAP7_75t_R
 set clock_trunk_delay_cell   BUFx4f_ASAP7_75t_R
 # Its delay at SS on a short net, which bounds each padding step
 set clock_trunk_delay_ps     20.0
-# Nets whose gate and register trees are balanced to each other: the clock
-# gates' tree reached them 340 ps ahead of the registers' tree
-set clock_trunk_branch_nets  {clk_trunk_top_clk clk_link_tree}
+# Nets whose gate and register trees are balanced to each other, by name or
+# by their driver's pin (the link buffer's net takes the name of the port it
+# drives): the clock gates' tree reached them 340 ps ahead of the registers'
+# tree
+set clock_trunk_branch_nets  {clk_trunk_top_clk u_clock_reset.u_link_clock_buffer/Y}
 set clock_trunk_link_gate    u_clock_reset.u_link_clock_gate.u_icg
 set clock_trunk_link_pin     u_clock_reset.u_link_clock_buffer/A
 # Forwarded vault clocks and the partition pins whose registers they follow

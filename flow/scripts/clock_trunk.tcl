@@ -247,7 +247,11 @@ proc trunk_pad {label load_iterm sinks target {place ""}} {
 # the net is delayed to the latest one.
 proc trunk_balance_branches {net_name} {
   set block [ord::get_db_block]
-  set net [$block findNet $net_name]
+  if {[string first / $net_name] >= 0} {
+    set net [[trunk_find_iterm $net_name] getNet]
+  } else {
+    set net [$block findNet $net_name]
+  }
   if {$net eq "NULL"} {
     error "clock trunk: no net $net_name"
   }
@@ -268,7 +272,7 @@ proc trunk_balance_branches {net_name} {
   set index 0
   foreach branch $branches {
     lassign $branch load sinks
-    trunk_pad [string map {. _ \\ "" [ _ ] _} $net_name]_$index $load $sinks $latest
+    trunk_pad [string map {. _ \\ "" [ _ ] _ / _} $net_name]_$index $load $sinks $latest
     incr index
   }
 }
