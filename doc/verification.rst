@@ -12,9 +12,10 @@ Nakhodka-GSU verification
 The top-level testbench ``gsu_tb`` places ``gsu_top`` once, as ``dut``, with
 its default parameters. It drives ``clk_core`` itself and runs its link and
 vault models on the clocks that the unit forwards (``clk_link_out`` and
-``clk_vault0_out`` to ``clk_vault3_out``). ``scan_mode``, ``scan_en`` and
-``scan_clk`` are held at 0, and ``scan_in`` carries random values, which the
-unit must ignore while shift is disabled. Every run reads its request stream
+``clk_vault0_out`` to ``clk_vault3_out``). ``scan_en`` is held at 0,
+``scan_in`` carries random values and ``scan_clk`` runs at 100 MHz, all of
+which the unit must ignore while ``scan_mode`` is low. ``scan_mode`` is high
+only in the scan rounds of section 6. Every run reads its request stream
 and expected lines from vector files, which the Python reference model writes,
 so the expected data comes from the model and never from the RTL.
 
@@ -42,8 +43,8 @@ delays. Reset inputs change a quarter period after a rising edge of
 ``+period_ns`` argument (1.0 ns by default).
 
 No output is judged until the power-on reset has acted. The resets are
-held for 40 ``clk_core`` cycles, and the models start 48 cycles after the
-release.
+held for 40 ``clk_core`` cycles. The two scan rounds of section 6 follow, and
+the models start 48 cycles after the second one ends.
 
 The SRAMs are simulated with the behavioural models in ``tb/models``. The
 regfile model returns unknown data for a read of the word written at the same
@@ -202,7 +203,9 @@ offered, so a beat is offered in the first cycle after the reset ends.
 
 ``gsu_tb_dsw`` drives a new random value onto ``dsw_in`` every cycle and
 checks from the third cycle on that ``dsw_out`` equals the value driven two
-rising edges earlier. It runs through every reset of every run.
+rising edges earlier. It runs through every reset of every run, and starts
+again after each scan round, which disturbs the bus (interface specification,
+section 10).
 
 A run passes when every record has been matched, every reset marker has been
 served and the last line printed is ``BENCH PASS``. That line is printed an
@@ -256,20 +259,21 @@ random mix of gathers and scatters under a random interleave and busy time.
    ========= =============================== ==================================================
 
 After every release of ``rst_core_n``, at power-on and at each later core
-reset, the testbench times every rising edge of ``clk_link_out`` and of
-``clk_vault0_out`` to ``clk_vault3_out`` against ``clk_core``. Edge 0 is the
-``clk_core`` rising edge at which ``rst_core_n`` is first sampled high. The edge
-numbers measured on the RTL, which every run now requires, are listed below.
-Any other number fails the run. Edges while ``rst_core_n`` is low are not
-checked.
+reset, and after every scan exit, the testbench times every rising edge of
+``clk_link_out`` and of ``clk_vault0_out`` to ``clk_vault3_out`` against
+``clk_core``. Edge 0 is the ``clk_core`` rising edge at which ``rst_core_n`` is
+first sampled high, or ``scan_mode`` first sampled low. The edge numbers of
+the interface specification, section 3, which every run requires, are listed
+below. Any other number fails the run. Edges while ``rst_core_n`` or
+``scan_mode`` is asserted are not checked.
 
 .. table::
 
    ============================== ============== ===================================
    Clock                          First edge     Later edges
    ============================== ============== ===================================
-   ``clk_link_out``               5              7, 9, 11 and every second edge on
-   ``clk_vault0_out`` to ``3``    5              9, 13, 17 and every fourth edge on
+   ``clk_link_out``               6              8, 10, 12 and every second edge on
+   ``clk_vault0_out`` to ``3``    6              10, 14, 18 and every fourth edge on
    ============================== ============== ===================================
 
 In a simulation without delays a divided clock rises in the same time step as
@@ -280,6 +284,27 @@ The runs of single resets are aligned as well. In reset_vault, vault N is reset
 first at offset N + 1, and in reset_link the two resets fall at offsets 1 and
 2. The core reset alone is not aligned, because its assertion offsets are
 covered by rounds 1 to 4 and its release restarts the clocks in a fixed phase.
+
+Every run makes two scan rounds from the idle unit after the power-on reset,
+before any traffic. The rules of the interface specification, section 3, are
+kept. ``scan_clk`` is stopped low while ``scan_mode`` changes, and
+``clk_core`` is stopped low before ``scan_mode`` falls and is started again
+two periods later. The two rounds are listed below.
+
+.. table::
+
+   ======= ================ ================ ==========================
+   Round   ``clk_core`` at  ``scan_clk``     ``scan_en``
+           the entry        pulses
+   ======= ================ ================ ==========================
+   1       Stopped low      23               0
+   2       Running, high    14               0
+   ======= ================ ================ ==========================
+
+After each exit every divided clock must rise on exactly the edges of the
+phase table up to edge 40, and until the models start the idle unit must
+send no response line, no command beat and no lane data or strobes. Every run
+then passes with no core reset after the exit.
 
 7 Runs
 ======
@@ -368,6 +393,8 @@ models (section 1). A fault there shows as wrong data, a hang or a lost rate.
                                                       reset_vault, reset_all
    Die-switch bus through a core reset (R10)          every run
    Divider phase after every core reset (R6, R7)      every run
+   Divider phase after a scan exit (R7, R14)          every run
+   ``scan_clk`` running while ``scan_mode`` is low    every run
    Bank spacing for every busy time up to 8 (C1, C2)  busy
    Credit held while returns are stalled (C3)         ordering, busy
    Index write queues under bunched returns (R5)      indexed
@@ -547,8 +574,18 @@ specification leaves a point open.
                                         until every earlier descriptor has completed
    Bank timers across a reset           Forgotten by the controller model once the window
                                         of the core or vault reset has closed
-   Count of the fixed divider phase     Measured on the RTL and required in every run
-                                        (section 6)
+   Scan clock in the functional mode    Runs at 100 MHz in every run. The unit must ignore
+                                        it, because ``scan_mode`` selects the root clock
+   Pulses of a scan round               At least five, because the clock chapter clears
+                                        the dividers from the fifth ``scan_clk`` edge after
+                                        ``scan_mode`` rises
+   Shift enable in a scan round         Held low, so no register takes chain data and a
+                                        netlist leaves the round in the state of the RTL
+   State after a scan exit              The unit was idle at the entry, so the traffic
+                                        that follows must pass with no core reset. The
+                                        link and vault domains are not judged in their
+                                        first edges after the exit, because the
+                                        specification gives them no outcome there
    Inputs while not valid               Random, on the link request bus, the read beat
                                         and the scan chain inputs
    Upper half of a 4-byte read lane     Driven with the inverted element

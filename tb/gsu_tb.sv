@@ -18,6 +18,10 @@ module gsu_tb;
   localparam int LINK_RESET_CYCLES  = 16;
   localparam int VAULT_RESET_CYCLES = 32;
 
+  // scan_clk pulses of the scan rounds, 3 and 2 mod 4
+  localparam int SCAN_PULSES_FIRST  = 23;
+  localparam int SCAN_PULSES_SECOND = 14;
+
   // Clocks, resets and test inputs
   logic          clk_core;
   logic          scan_clk;
@@ -80,6 +84,9 @@ module gsu_tb;
   int            read_commands [4];
   int            write_commands [4];
   longint        dsw_checked;
+  logic          core_clock_enable;
+  logic          scan_clock_enable;
+  logic          idle_check;
 
   // ==========================================================================
   // Design under test
@@ -223,6 +230,7 @@ module gsu_tb;
 
   gsu_tb_dsw u_dsw (
     .clk_core            (clk_core),
+    .scan_mode           (scan_mode),
     .seed                (seed),
     .dsw_in              (dsw_in),
     .dsw_out             (dsw_out),
@@ -233,23 +241,41 @@ module gsu_tb;
   // Clocks
   // ==========================================================================
 
+  // clk_core stops low and restarts on its own grid
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 32'd1;
-    scan_clk = 1'b0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+    core_clock_enable = 1'b1;
     clk_core = 1'b0;
     forever begin
       #(period_ns / 2.0);
-      clk_core = ~clk_core;
+      if (clk_core || core_clock_enable)
+        clk_core = ~clk_core;
     end
   end
 
-  // Chain inputs carry noise, because shift is never enabled in these runs
+  // scan_clk runs at 100 MHz in every run, also while scan_mode is low, where the unit must ignore
+  // it. Its edges are offset from every clk_core edge and sampling point.
+  localparam real SCAN_PERIOD_NS = 10.0;
+  localparam real SCAN_OFFSET_NS = 0.3;
+
+  initial begin
+    scan_clock_enable = 1'b1;
+    scan_clk = 1'b0;
+    #(SCAN_OFFSET_NS);
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      if (scan_clk || scan_clock_enable)
+        scan_clk = ~scan_clk;
+    end
+  end
+
+  // Chain inputs carry noise, because shift is never enabled
   always @(negedge clk_core)
     scan_in = 56'({$urandom, $urandom});
 
@@ -347,40 +373,13 @@ module gsu_tb;
     reset_completions++;
   endtask
 
-  initial begin
-    started = 1'b0;
-    reset_fired = 0;
-    reset_completions = 0;
-    range_arm = '0;
-    range_low = '0;
-    range_high = '0;
-    rst_core_n = 1'b0;
-    rst_link_n = 1'b0;
-    rst_vault_n = '0;
-
-    // Power-on reset, then judge outputs only once it has acted
-    repeat (VAULT_RESET_CYCLES + 8) @(posedge clk_core);
-    #(period_ns / 4.0);
-    rst_core_n = 1'b1;
-    rst_link_n = 1'b1;
-    rst_vault_n = '1;
-    repeat (48) @(posedge clk_core);
-    started = 1'b1;
-
-    // Reset markers from the request stream
-    forever begin
-      while (reset_requests == reset_fired)
-        @(posedge clk_core);
-      serve_reset(reset_marker);
-    end
-  end
-
   // ==========================================================================
   // Divided clock phase
   // ==========================================================================
 
   // Divided clock edges are numbered by time from edge 0, the clk_core edge at which rst_core_n
-  // is first seen high, because without delays they rise in the same time step as clk_core.
+  // or a fallen scan_mode is first seen, because without delays they rise in the same time step
+  // as clk_core.
   localparam int LINK_FIRST_EDGE  = 6;
   localparam int VAULT_FIRST_EDGE = 6;
 
@@ -399,8 +398,12 @@ module gsu_tb;
       vault_edges_seen[v] = 0;
   end
 
+  // A scan exit restarts the count like a core reset release
+  always @(posedge scan_mode)
+    core_released = 1'b0;
+
   always @(posedge clk_core) begin
-    if (!rst_core_n)
+    if (!rst_core_n || scan_mode)
       core_released = 1'b0;
     else if (!core_released) begin
       core_released = 1'b1;
@@ -421,11 +424,11 @@ module gsu_tb;
       $display("BENCH phase %s edge %0d at clk_core edge %0d after release %0d", name, seen, number,
                release_count);
     if (number < first || (number - first) % divide != 0)
-      fail($sformatf("%s rising edge at clk_core edge %0d after the core reset release, expected %0d plus a multiple of %0d",
-                     name, number, first, divide));
+      fail($sformatf("%s rising edge at clk_core edge %0d after release %0d, expected %0d plus a multiple of %0d",
+                     name, number, release_count, first, divide));
     if (seen == 0 && number != first)
-      fail($sformatf("first %s rising edge at clk_core edge %0d after the core reset release, expected %0d",
-                     name, number, first));
+      fail($sformatf("first %s rising edge at clk_core edge %0d after release %0d, expected %0d",
+                     name, number, release_count, first));
   endtask
 
   always @(posedge clk_link_out) begin
@@ -442,6 +445,126 @@ module gsu_tb;
                     VAULT_FIRST_EDGE, 4);
         vault_edges_seen[v]++;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Scan mode entry and exit
+  // ==========================================================================
+
+  // Edge of the scan exit up to which the divided clock edges are counted
+  localparam int EXIT_COUNT_EDGE = 40;
+
+  task automatic stop_core_clock();
+    core_clock_enable = 1'b0;
+    if (clk_core)
+      @(negedge clk_core);
+    #(period_ns);
+  endtask
+
+  task automatic stop_scan_clock();
+    scan_clock_enable = 1'b0;
+    if (scan_clk)
+      @(negedge scan_clk);
+    #(SCAN_PERIOD_NS / 4.0);
+  endtask
+
+  // scan_mode changes only while scan_clk is stopped low, and falls only while clk_core is stopped
+  // low as well. scan_en stays low, so no register takes chain data and a netlist leaves scan mode
+  // in the same state as the RTL, which has no chains.
+  task automatic scan_round(int pulses, logic core_running);
+    int expected;
+
+    // Entry, with clk_core stopped, or running and high at the switch
+    stop_scan_clock();
+    if (core_running) begin
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+    end else begin
+      stop_core_clock();
+    end
+    scan_mode = 1'b1;
+    $display("BENCH scan_mode raised at %0.2f ns with clk_core %s", $realtime, core_running ? "running" : "stopped");
+
+    // scan_clk pulses
+    #(SCAN_PERIOD_NS / 4.0);
+    scan_clock_enable = 1'b1;
+    repeat (pulses) @(posedge scan_clk);
+    stop_scan_clock();
+    if (core_running)
+      stop_core_clock();
+
+    // Exit, then restart clk_core once scan_mode has settled
+    scan_mode = 1'b0;
+    $display("BENCH scan_mode lowered at %0.2f ns after %0d scan_clk pulses", $realtime, pulses);
+    #(2.0 * period_ns);
+    core_clock_enable = 1'b1;
+    scan_clock_enable = 1'b1;
+
+    // Every divided edge up to the count edge, none missing
+    @(posedge clk_core);
+    repeat (EXIT_COUNT_EDGE) @(posedge clk_core);
+    #(period_ns / 4.0);
+    expected = (EXIT_COUNT_EDGE - LINK_FIRST_EDGE) / 2 + 1;
+    if (link_edges_seen != expected)
+      fail($sformatf("clk_link_out rose %0d times up to edge %0d of the scan exit, expected %0d", link_edges_seen,
+                     EXIT_COUNT_EDGE, expected));
+    expected = (EXIT_COUNT_EDGE - VAULT_FIRST_EDGE) / 4 + 1;
+    for (int v = 0; v < 4; v++)
+      if (vault_edges_seen[v] != expected)
+        fail($sformatf("clk_vault%0d_out rose %0d times up to edge %0d of the scan exit, expected %0d", v,
+                       vault_edges_seen[v], EXIT_COUNT_EDGE, expected));
+  endtask
+
+  // An idle unit sends no response line and no command beat
+  always @(posedge clk_core) begin
+    if (idle_check && !scan_mode) begin
+      if (link_rsp_valid !== 1'b0)
+        fail($sformatf("link_rsp_valid is %b in the idle unit around a scan round", link_rsp_valid));
+      for (int v = 0; v < 4; v++)
+        if (vault_cmd_valid[v] !== 4'd0 || vault_wr_data[v] !== '0 || vault_wr_strb[v] !== '0)
+          fail($sformatf("vault%0d_cmd_valid is %b, with strobes %h, in the idle unit around a scan round", v,
+                         vault_cmd_valid[v], vault_wr_strb[v]));
+    end
+  end
+
+  // ==========================================================================
+  // Run sequence
+  // ==========================================================================
+
+  initial begin
+    started = 1'b0;
+    reset_fired = 0;
+    reset_completions = 0;
+    range_arm = '0;
+    range_low = '0;
+    range_high = '0;
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    rst_vault_n = '0;
+
+    // Power-on reset, then judge outputs only once it has acted
+    idle_check = 1'b0;
+    repeat (VAULT_RESET_CYCLES + 8) @(posedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_n = 1'b1;
+    rst_link_n = 1'b1;
+    rst_vault_n = '1;
+    repeat (24) @(posedge clk_core);
+
+    // Scan rounds from the idle unit, before any traffic
+    idle_check = 1'b1;
+    scan_round(SCAN_PULSES_FIRST, 1'b0);
+    scan_round(SCAN_PULSES_SECOND, 1'b1);
+    idle_check = 1'b0;
+    repeat (48) @(posedge clk_core);
+    started = 1'b1;
+
+    // Reset markers from the request stream
+    forever begin
+      while (reset_requests == reset_fired)
+        @(posedge clk_core);
+      serve_reset(reset_marker);
     end
   end
 

@@ -4,6 +4,7 @@
 
 module gsu_tb_dsw (
   input  logic         clk_core,
+  input  logic         scan_mode,
   input  logic [31:0]  seed,
   output logic [287:0] dsw_in,
   input  logic [287:0] dsw_out,
@@ -33,9 +34,15 @@ module gsu_tb_dsw (
     return value ^ (value << 17);
   endfunction
 
+  // A scan round disturbs the bus, so the check starts again after it
+  always @(posedge scan_mode)
+    cycles = 1;
+
   always @(negedge clk_core) begin
     if (cycles == 0)
       state = state ^ {32'd0, seed};
+    if (scan_mode)
+      cycles = 1;
 
     // Output after two rising edges
     if (cycles >= 3) begin
