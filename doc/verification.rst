@@ -697,6 +697,20 @@ strided and indexed stopped at 1 ns on ``wclk rose at 0.000 and rclk at
 with the check in place. The sign-off caught the mutant on reset_link with
 the same error.
 
+With the root scan clock mux and the scan rounds (commit c2c7299 and the RTL
+before it), the sign-off's draw caught 29 of 30 mutants of all modules and
+20 of 20 of the control logic, with lines at 99.85% and branches at 99.79%.
+The one survivor is listed as a miss. It holds ``noscan_phase_clear`` at 0
+in the condition that sets the partition's vault hold, so after an exit from
+scan mode the vault domain is no longer held in reset until its first edge.
+From an idle unit the vault domain is in its reset state already, and no run
+sees a difference at the ports. A run that shows it needs traffic in flight
+at the entry to scan mode or chain contents in the vault registers, and the
+specification defines no outcome for either. Three probes with scan_en high
+and random register values, read beats in the first vault cycles after the
+exit and scan rounds between transfers passed on the RTL and on the mutant
+alike.
+
 Until the last part of reset_vault was added, the same draw also left a mutant
 of the staging unit that never reads the error bit of the older element of one
 word of the vault 1 gather FIFO (the AND-OR read of Nakhodka-GSU top response
