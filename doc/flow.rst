@@ -339,7 +339,9 @@ edges and on M4 and M6 for the west and east edges.
    ``clk_core``, ``scan_clk``, ``rst_*``, ``scan_mode``,    North   300 to 314
    ``scan_en``, ``clk_link_out``
    ``link_rsp_*``                                          North   314 to 454
-   ``scan_in``, ``scan_out``                               North   454 to 476
+   ``scan_in``, ``scan_out`` bits 0 to 15                  North   454 to 476
+   ``scan_in``, ``scan_out`` bits 16 to 25, 26 to 35       North   86 to 110, 124 to 148
+   ``scan_in``, ``scan_out`` bits 36 to 45, 46 to 55       North   478 to 502, 540 to 564
    ``dsw_in``                                              West    2 to 66
    ``dsw_out``                                             East    2 to 66
    ``vaultN_*``, ``clk_vaultN_out``                        South   under partition N

@@ -47,13 +47,25 @@ set pin_groups {
   {{link_req_*}                                                   top 160.0 300.0}
   {{clk_core scan_clk rst_* scan_mode scan_en clk_link_out}        top 300.0 314.0}
   {{link_rsp_*}                                                   top 314.0 454.0}
-  {{scan_in* scan_out*}                                           top 454.0 476.0}
   {{dsw_in*}                                                      left 2.0 66.0}
   {{dsw_out*}                                                     right 2.0 66.0}
   {{vault0_* clk_vault0_out}                                      bottom 11.0 150.0}
   {{vault1_* clk_vault1_out}                                      bottom 162.0 301.0}
   {{vault2_* clk_vault2_out}                                      bottom 313.0 452.0}
   {{vault3_* clk_vault3_out}                                      bottom 464.0 603.0}
+}
+# Scan ports by chain: the top's own chains (bits 0 to 15) beside the link
+# response pins, and each partition's ten on the north edge nearest its own
+# scan pins, so that the chain wires stay short. At x = 454 um for every
+# chain, partition 0's scan_out[16] missed its 1 ns bound in the functional
+# mode by 82 ps through 440 ps of wire (trial r21a).
+# {first bit, chains, from, to}
+foreach {first count from to} {0 16 454.0 476.0  16 10 86.0 110.0  26 10 124.0 148.0  36 10 478.0 502.0  46 10 540.0 564.0} {
+  set bits {}
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
+    lappend bits scan_in\[$bit\] scan_out\[$bit\]
+  }
+  lappend pin_groups [list $bits top $from $to]
 }
 set pin_layers_vertical   {M5 M7}
 set pin_layers_horizontal {M4 M6}
@@ -185,6 +197,9 @@ set cts_cluster_diameter  40
 # other clock-control flops take the top's register latency (clock_trunk.tcl)
 set cts_root_port         clk_core
 set cts_root_sinks        {}
+# The buffer behind the link clock gate drives the link tree and the
+# clk_link_out port, resized once the port buffer is taken off
+set cts_divider_buffer    {u_clock_reset.u_link_clock_buffer BUFx16f_ASAP7_75t_R}
 # Trunk of the top's own (clock_trunk.tcl). The scan clock mux at the root,
 # beside the port, drives a repeater trunk to the four partition clock pins
 # and one buffer for the top's network, and whichever is earlier is then
@@ -215,7 +230,7 @@ set clock_trunk_delay_ps     20.0
 # by their driver's pin (the link buffer's net takes the name of the port it
 # drives): the clock gates' tree reached them 340 ps ahead of the registers'
 # tree
-set clock_trunk_branch_nets  {clk_trunk_top_clk u_clock_reset.u_link_clock_buffer/Y}
+set clock_trunk_branch_nets  {clk_trunk_core_clk u_clock_reset.u_link_clock_buffer/Y}
 set clock_trunk_link_gate    u_clock_reset.u_link_clock_gate.u_icg
 set clock_trunk_link_pin     u_clock_reset.u_link_clock_buffer/A
 # Forwarded vault clocks and the partition pins whose registers they follow
