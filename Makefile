@@ -34,6 +34,7 @@ help:
 	@echo "make signoff       every level from RTL to GDS, sign-off runs, own checks, hand-off"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
 	@echo "make own-checks    own final checks: floorplan, flat timing, clocks"
+	@echo "make input-budgets partition input minimums measured on the final layouts"
 	@echo "make fourstate     own four-state simulation of the final netlists"
 	@echo "make fourstate-synth  the same on the synthesized netlists"
 	@echo "make scan-flush    own scan flush of the final netlists"

@@ -64,9 +64,23 @@ set_timing_derate -late  1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 
-set top_inputs [get_ports {core_rst div_clear req_valid req_write req_size req_index req_error req_addr* req_data* req_tag* rsp_ready cfg_*}]
+set request_inputs [get_ports {req_valid req_write req_size req_index req_error req_addr* req_data* req_tag*}]
+set top_inputs [concat $request_inputs [get_ports {rsp_ready cfg_* core_rst div_clear}]]
 set_input_delay {*}$core_outside -max 600 $top_inputs
-set_input_delay {*}$core_outside -min 0   $top_inputs
+
+# Minimum input delays
+# Each is the earliest arrival at the group's pins in flat timing of run r20
+# at FF, counted from the partition's mean register arrival, less 20 ps for
+# the trunk window (clocking chapter, section 9.2). The request inputs arrive
+# 5.6 ps ahead of that mean and keep 0, which the early arrival of the
+# reference register already covers.
+set_input_delay {*}$core_outside -min 0   $request_inputs
+set_input_delay {*}$core_outside -min 79  [get_ports rsp_ready]
+set_input_delay {*}$core_outside -min 37  [get_ports cfg_*]
+set_input_delay {*}$core_outside -min 116 [get_ports core_rst]
+# div_clear came from a port-clocked register until the root scan mux, so run
+# r20 gives no figure for it, and it keeps 0
+set_input_delay {*}$core_outside -min 0   [get_ports div_clear]
 
 set top_outputs [get_ports {req_credit req_empty rsp_valid rsp_write rsp_index rsp_error rsp_data* rsp_tag*}]
 set_output_delay {*}$core_outside -max 500 $top_outputs
@@ -101,13 +115,23 @@ set_output_delay {*}$vault_outside -min 0    $vault_outputs
 # Vault reset and scan ports
 # ----------------------------------------------------------------------------
 
-set static_inputs [get_ports {vault_rst_n scan_in*}]
+set static_inputs [get_ports vault_rst_n]
 set_input_delay 0 -clock clk_core $static_inputs
 
-# vault_rst_n is asynchronous and enters a synchronizer, and the chain inputs
-# are static in this mode. They keep a one-cycle bound with no hold check.
+# vault_rst_n is asynchronous and enters a synchronizer. It keeps a one-cycle
+# bound with no hold check.
 set_max_delay 1000 -ignore_clock_latency -from $static_inputs
 set_false_path -hold -from $static_inputs
+
+# The chain inputs are static in this mode, but they keep their shift-mode
+# minimum and hold check here, because the flow repairs hold in this mode
+# alone and the chains shift through the same trees. Left without it, the
+# chain heads on late gated branches missed hold in shift (run r20). Their
+# one-cycle bound stands for setup.
+set chain_inputs [get_ports scan_in*]
+set_input_delay {*}$core_outside -max 0   $chain_inputs
+set_input_delay {*}$core_outside -min -11 $chain_inputs
+set_max_delay 1000 -ignore_clock_latency -from $chain_inputs
 
 set static_outputs [get_ports {scan_out*}]
 set_output_delay 0 -clock clk_core $static_outputs

@@ -65,8 +65,10 @@ set_timing_derate -late  1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 
+# The chain inputs' minimum comes from the top's launch (clocking chapter,
+# section 9.2)
 set_input_delay  {*}$scan_outside -max 3000 [get_ports scan_in*]
-set_input_delay  {*}$scan_outside -min 0    [get_ports scan_in*]
+set_input_delay  {*}$scan_outside -min -11  [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0    [get_ports scan_out*]
 
@@ -76,9 +78,19 @@ set_output_delay {*}$scan_outside -min 0    [get_ports scan_out*]
 
 # Every functional register shifts on scan_clk in this mode, so the functional
 # ports take the scan budget and keep their hold checks
-set functional_inputs [get_ports {core_rst div_clear req_valid req_write req_size req_index req_error req_addr* req_data* req_tag* rsp_ready cfg_*}]
+set request_inputs [get_ports {req_valid req_write req_size req_index req_error req_addr* req_data* req_tag*}]
+set functional_inputs [concat $request_inputs [get_ports {rsp_ready cfg_* core_rst div_clear}]]
 set_input_delay {*}$scan_outside -max 3000 $functional_inputs
-set_input_delay {*}$scan_outside -min 0    $functional_inputs
+
+# Minimum input delays
+# The top's scan flops shift through the trees that clock them in the
+# functional mode, and core_rst stands still during shift, so the functional
+# minimums hold here as well (clocking chapter, section 9.2)
+set_input_delay {*}$scan_outside -min 0   $request_inputs
+set_input_delay {*}$scan_outside -min 79  [get_ports rsp_ready]
+set_input_delay {*}$scan_outside -min 37  [get_ports cfg_*]
+set_input_delay {*}$scan_outside -min 116 [get_ports core_rst]
+set_input_delay {*}$scan_outside -min 0   [get_ports div_clear]
 
 set functional_outputs [get_ports {req_credit req_empty rsp_valid rsp_write rsp_index rsp_error rsp_data* rsp_tag*}]
 set_output_delay {*}$scan_outside -max 3000 $functional_outputs

@@ -449,26 +449,36 @@ shift mode the functional ports are held to the same 3 ns against
 -------------
 
 The partition budgets are listed below. Only ``vault_*`` is fixed by the
-limits. The others are derived from the top's floorplan in section 9.
+limits. The maximum delays are derived from the top's floorplan in section
+9.1, and the minimum input delays from the top's launch in section 9.2. The
+minimum input delays are the same in both modes, and every other minimum,
+outputs included, is 0.
 
 .. table::
 
-   =================================================== ========== ======== ========
-   Ports                                               Clock      Input    Output
-   =================================================== ========== ======== ========
-   ``req_*`` in, ``rsp_ready``, ``cfg_*``              clk_core   600 ps
-   ``core_rst``, ``div_clear``                         clk_core   600 ps
-   ``req_credit``, ``req_empty``, ``rsp_*`` out        clk_core            500 ps
-   ``clk_vault_out``                                   clk_core            500 ps
-   ``vault_rd_*`` in, ``vault_cmd_*``, ``vault_wr_*``  clk_vault  1600 ps  1600 ps
-   =================================================== ========== ======== ========
+   =================================================== ========== ======== ========= ========
+   Ports                                               Clock      Input    Input min Output
+   =================================================== ========== ======== ========= ========
+   ``req_*`` in                                        clk_core   600 ps   0 ps
+   ``rsp_ready``                                       clk_core   600 ps   79 ps
+   ``cfg_*``                                           clk_core   600 ps   37 ps
+   ``core_rst``                                        clk_core   600 ps   116 ps
+   ``div_clear``                                       clk_core   600 ps   0 ps
+   ``req_credit``, ``req_empty``, ``rsp_*`` out        clk_core                      500 ps
+   ``clk_vault_out``                                   clk_core                      500 ps
+   ``vault_rd_*`` in, ``vault_cmd_*``, ``vault_wr_*``  clk_vault  1600 ps  0 ps      1600 ps
+   ``scan_in``, ``scan_out`` (shift)                   scan_clk   3000 ps  -11 ps    3000 ps
+   =================================================== ========== ======== ========= ========
 
 9 Derivation of the partition budgets
 =====================================
 
+9.1 Maximum delays
+------------------
+
 At the first cut the top was 468 x 150 um with the four 105 x 60 um
-partitions in a row along
-its south edge, 9 um end columns and 10 um channels. The request side units
+partitions in a row along its south edge, 9 um end columns and 10 um
+channels. The request side units
 (``steer_xbar``, ``config_regs``, ``descriptor_engine``) sit at the centre of
 the strip above them, near x = 234 um and y = 105 um, and ``clock_reset`` sits
 by the ``clk_core`` port at the centre of the north edge. Each partition's
@@ -500,6 +510,74 @@ longest input and 182 ps on the longest output, and the partition at least
 270 ps on either. The top's wire stage (cycle 6 of the index loop) carries the
 whole crossing of the strip.
 
+9.2 Minimum input delays
+------------------------
+
+A minimum input delay of 0 asks the partition to hold each input until its
+latest register has taken the edge, as if the top's register launched at the
+partition's mean clock arrival with no delay to the pin. The top supplies part
+of that hold itself, so each group's minimum is taken from the routed
+hierarchy. It is the earliest arrival at any pin of the group in flat timing
+at FF, counted from that partition's mean register arrival, less 20 ps. The
+arrival is the top register's early clock arrival, its clock-to-output and the
+wire to the pin, so it already holds the trunk skew between the top's register
+and the partition's registers. The 20 ps margin is the window within which the
+latency budget holds the four partition pins to each other (Nakhodka-GSU
+architecture plan, section 6), because a shared input such as ``cfg_*`` meets
+the latest of them. ``scripts/input_budgets.py`` (``make input-budgets``)
+measures the arrivals on a routed build of both levels. The figures of run r20
+at FF are listed below, with the pin that gives each minimum. The script's
+whole table is kept in ``runs/r21h_input_budgets.txt``.
+
+.. table::
+
+   ============= ================================== ============ ============ ========= =========
+   Group         Earliest pin, launched by          Launch less  Launch to    Offset    Minimum
+                                                    mean         pin
+   ============= ================================== ============ ============ ========= =========
+   ``req_*``     ``req_tag[6]`` of partition 0,     -55.8 ps     50.2 ps      -5.6 ps   0 ps
+                 ``req_tag[6]_reg``
+   ``rsp_ready`` partition 2, ``index_ret_pause``   -20.1 ps     120.0 ps     99.9 ps   79 ps
+   ``cfg_*``     ``cfg_bank_shift[2]`` of partition -18.0 ps     75.4 ps      57.4 ps   37 ps
+                 1, ``cfg_bank_shift[2]_reg``
+   ``core_rst``  partition 1,                       -31.4 ps     167.6 ps     136.2 ps  116 ps
+                 ``noscan_clear_delay[3]``
+   ============= ================================== ============ ============ ========= =========
+
+At SS every offset is larger (35.3, 190.9, 84.4 and 305.1 ps), so the fast
+corner sets the minimums. The top's ``req_*`` registers stand about 56 ps
+ahead of the partition's mean, and their offset of -5.6 ps would give a
+minimum of -26 ps. That minimum is not used. The partition's own timing starts
+each input from the early arrival of the reference register, which stood 17.8
+ps ahead of the mean at FF on run r20's routed partition, so a minimum of 0
+already covers the offset with 12 ps to spare. A minimum of -26 ps added hold
+cells to the request inputs whose delay doubles at SS, and the request inputs
+then missed setup by 51.6 ps against the 600 ps budget (run record r21h). The
+``core_rst`` figure holds while the core reset registers stay on the top's
+balanced control branch, as in run r20. Clocked from the scan mux output ahead
+of the trunk, they would launch about one insertion delay earlier, and the
+minimum must then be measured again.
+
+Once ``scan_clk`` enters at the top's ``clk_core`` root (Nakhodka-GSU
+architecture plan, section 3), each top register shifts through the tree that
+clocks it in the functional mode, and ``core_rst`` stands still during shift,
+so the functional minimums stand in the shift file as well. The chain inputs
+come from the top's ``scan_in`` ports, whose own minimum is 0 against the
+top's mean arrival. Their offset in run r20 was 9.9 ps at FF (``scan_in[4]``
+of partition 3, 37.9 ps from the top's port to the pin), so they take 9.9 ps
+less 20 ps, rounded down to -11 ps, in both files. At SS the offset was -16.8
+ps, because the top's reference register, from which the port delay counts,
+stood 67 ps ahead of the partition's mean there. The partition's own reference
+stood 36.8 ps ahead of its mean at SS, which covers it. In run r20 six of the
+eight chains of each partition started on registers behind clock gates, which
+flat timing in shift mode does not reach, so the chain figures rest on chains
+4 and 5.
+
+The chain heads are stitched by placement and often land on late gated
+branches. The flow repairs hold in the functional mode alone, so the
+functional file keeps the chain inputs' minimum and hold check, and the tree
+and global route stages pad the chain heads as they do every scan link.
+
 10 Exceptions
 =============
 
@@ -508,20 +586,22 @@ are summarized below.
 
 .. table::
 
-   ============================================================ ========= ============================================================
-   Exception                                                    Files     Reason
-   ============================================================ ========= ============================================================
-   Case analysis on ``scan_mode`` and ``scan_en``               all       Selects the mode
-   Case analysis 0 on bits 1:0 of each ``vaultN_cmd_addr``      top       Tied low in the partitions, so their models have no arc
-   ``set_disable_timing`` B2 to Y on the root and vault clock   shift     The timer's clock network ignores the mux's constant select
+   ============================================================ ============== ============================================================
+   Exception                                                    Files          Reason
+   ============================================================ ============== ============================================================
+   Case analysis on ``scan_mode`` and ``scan_en``               all            Selects the mode
+   Case analysis 0 on bits 1:0 of each ``vaultN_cmd_addr``      top            Tied low in the partitions, so their models have no arc
+   ``set_disable_timing`` B2 to Y on the root and vault clock   shift          The timer's clock network ignores the mux's constant select
    muxes
-   Source latency on ``clk_vault`` and ``scan_clk_vault``, late partition The root buffer, divider and loop ahead of the vault tree,
-   and early                                                              one pair a corner, measured in flat timing
-   Bound of 1 ns, no hold, on the resets                        all       Asynchronous inputs into synchronizers, at the top bounded
-                                                                          to the partition pins for ``rst_vaultN_n``
-   Bound of 1 ns, no hold, on scan ports and ``scan_clk``       func      Static in functional mode
-   Bound of 1 ns, no hold, on forwarded clock ports             top shift Carry only ``scan_clk``
-   ============================================================ ========= ============================================================
+   Source latency on ``clk_vault`` and ``scan_clk_vault``, late partition      The root buffer, divider and loop ahead of the vault tree,
+   and early                                                                   one pair a corner, measured in flat timing
+   Bound of 1 ns, no hold, on the resets                        all            Asynchronous inputs into synchronizers, at the top bounded
+                                                                               to the partition pins for ``rst_vaultN_n``
+   Bound of 1 ns, no hold, on ``scan_out`` and ``scan_clk``     func           Static in functional mode
+   Bound of 1 ns on ``scan_in``, hold kept                      partition func Static, but the flow repairs the chain heads in this mode
+                                                                               alone (section 9.2)
+   Bound of 1 ns, no hold, on forwarded clock ports             top shift      Carry only ``scan_clk``
+   ============================================================ ============== ============================================================
 
 There is no multicycle path, no clock group and no false path other than the
 hold halves of these bounds. The two clocks of the earlier structure, which

@@ -112,10 +112,17 @@ the first RTL. Run names are those of the verification chapter, section 7.
                                                                 registers 220 ps after the core crossing
                                                                 registers (run r19), and the tree stage now
                                                                 removes both. Open until routed
-   D10  Every input has a minimum delay of 0 against   medium   Hold cells on every input and on scan links,   run r05 (hold cells and
-        the mean register arrival, so 5% derates on             the kit's delay cells released for hold;       utilization), make own-checks
-        about 400 ps of latency ask about 90 ps of              partition utilization above 58% is listed      (utilization)
-        hold delay per input bit at SS
+   D10  Every input has a minimum delay of 0 against   medium   Minimum input delays derived from the top's    run r05 (hold cells and
+        the mean register arrival, so 5% derates on             launch at FF less 20 ps: 79 ps on rsp_ready,   utilization), trial r21h (hold
+        about 400 ps of latency ask about 90 ps of              37 ps on cfg_*, 116 ps on core_rst; req_*      cells by origin, chain heads),
+        hold delay per input bit at SS                          keeps 0, since its inputs arrive 5.6 ps ahead  make input-budgets, make
+                                                                of the partition's mean, which the early       own-checks (utilization)
+                                                                reference register covers. The chain inputs
+                                                                keep their hold check in the functional file,
+                                                                so the flow pads the chain heads. Most hold
+                                                                cells sit on scan links (4,926 of 5,954 at
+                                                                global route, trial r21h), so utilization
+                                                                above 58% stays listed
    D11  The stock tree balances the top's registers to high     A trunk of the top's own reaches the four      run r09 (clock trunk lines of
         the partitions' insertion delay and leaves              partition pins, and the top's registers, clock the tree stage), make own-
         them about 800 ps behind the port                       gates, clock-control flops and link registers  checks

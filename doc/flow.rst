@@ -206,6 +206,14 @@ legalization, against 47.4 % for the scan netlist alone (4,420 um2). Repair
 and taps have so far added 2.5 % of cell area. The clock tree and hold repair are still
 to come.
 
+The outline no longer reaches the specification's 58 %. At global route of
+trial r21h the partition held 6,056.7 um2 of cells in its 9,327.3 um2 core
+(64.9 %), and 5,449 um2 (58.4 %) without its hold cells. An outline of
+149.094 x 72.09 um (2,761 sites by 267 rows, 10,748 um2) placed the same
+netlist at 57.5 % at global route (run record r21h). It lengthens the top's
+partition row by 32.6 um, so it is taken up together with the top's
+floorplan.
+
 3.2 Pins
 --------
 
@@ -602,10 +610,17 @@ picoseconds worse than a level alone. The kit's delay cells ``HB1xp67`` to
 ``HB4xp67`` are kept out of synthesis and setup repair and released for hold,
 where one cell replaces three or four buffers.
 
-Most hold cells sit on two kinds of path. Every input has a minimum input
-delay of 0 against the mean register arrival, so with 5 % derates on about
-400 ps of latency each input needs about 90 ps of delay at SS. Scan links run
-between flops on different clock gates, with up to 56 ps of skew at FF.
+Most hold cells sit on scan links, which run between flops on different
+clock gates, with up to 56 ps of skew at FF. At global route of trial r21h
+the partition held 5,954 hold cells, 4,926 of them ``HB4xp67`` cells on 4,917
+scan links, 402 on the vault read inputs, 163 on the request inputs and 6 on
+``cfg_*`` (``runs/probes/hold_cell_census.tcl``). On the trial's tree
+database with its hold cells taken out, 4,247 of the 9,245 scan links missed
+the 5 ps margin, 1,715 of them by less than the margin itself
+(``runs/probes/link_slack_probe.tcl``). The minimum input delays from the
+top are derived from its launch (clocking chapter, section 9.2), and the
+chain inputs keep their hold check in the functional file, so the tree stage
+pads the chain heads.
 
 7.2 Routing
 -----------

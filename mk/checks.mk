@@ -9,7 +9,7 @@ CHECKS_OUT    ?= build/checks
 FINAL_CHANNEL := $(addprefix $(CHECKS_BUILD)/gsu_channel/,final.odb final.def final.v final.spef)
 FINAL_TOP     := $(addprefix $(CHECKS_BUILD)/gsu_top/,final.odb final.def final.v final.spef)
 
-.PHONY: own-checks check-final-channel check-final-top check-flat-timing
+.PHONY: own-checks check-final-channel check-final-top check-flat-timing input-budgets
 
 # Only files that the final stage writes as a side product are named, and no
 # rule makes them, so a missing one stops make and no stage is rerun. The
@@ -28,3 +28,9 @@ check-final-top: $(FINAL_TOP)
 
 check-flat-timing: $(FINAL_CHANNEL) $(FINAL_TOP)
 	$(CHECKS_PYTHON) scripts/check_flat_timing.py --build $(CHECKS_BUILD) --out $(CHECKS_OUT)
+
+# The partition's minimum input delays are measured again on the final
+# layouts of both levels. It stays out of own-checks, because its four flat
+# sessions take about 20 minutes, two at a time, and 3.5 GB each.
+input-budgets: $(FINAL_CHANNEL) $(FINAL_TOP)
+	$(CHECKS_PYTHON) scripts/input_budgets.py --build $(CHECKS_BUILD) --out $(CHECKS_OUT)/budgets

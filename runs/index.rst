@@ -82,6 +82,8 @@ asterisk means the working tree shortly after that commit.
    r21u gsu_top     14227d7  synthesis       n/a      n/a        n/a      n/a      n/a    56,960 over 12 units
    r21n gsu_channel 8b118cc  detail place    +2.3     0          n/a      n/a      n/a    52% util.; 9,245 scan flops
    r21n gsu_top     8b118cc  detail place    -183.4   -4,372     n/a      n/a      n/a    49% util.; netlist sims
+   r21h gsu_channel eddb9db* global route    -20.4    -587       -16.1    0        n/a    64.9% util.; minimums
+   r21h gsu_channel eddb9db* global route    -37.9    -1,882     -17.9    0        n/a    57.5% util.; 149x72 um
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -161,4 +163,8 @@ The records are listed below.
    r21n_netlist_sims.rst     The scan swap keeps off only the ``noscan_`` flops
                              and the divider's; four-state runs and scan flush
                              of the placed root-mux structure pass
+   r21h_input_hold.rst       Minimum input delays from the top's launch, chain
+                             inputs keep hold in the functional file; scan links
+                             hold most hold cells, and 58 % needs a 149 x 72 um
+                             outline
    ========================= =====================================================

@@ -73,9 +73,29 @@ name = "shift"
 sdc  = ["constraints/gsu_channel_shift.sdc"]
 
 # Port budgets derived from the top's floorplan (clocks, resets and
-# constraints chapter, section 9)
+# constraints chapter, section 9). The minimum input delays of rsp_ready,
+# cfg_* and core_rst are derived from the top's launch (section 9.2) and
+# stand in both modes, so each has an entry of its own ahead of the others.
 [[timing.port]]
-name      = ["req_*", "rsp_*", "cfg_*", "core_rst", "div_clear"]
+name      = ["rsp_ready"]
+modes     = ["func"]
+input_ns  = [0.079, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["cfg_*"]
+modes     = ["func"]
+input_ns  = [0.037, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["core_rst"]
+modes     = ["func"]
+input_ns  = [0.116, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["req_*", "rsp_*", "div_clear"]
 modes     = ["func"]
 input_ns  = [0.0, 0.6]
 output_ns = [0.0, 0.5]
@@ -113,6 +133,24 @@ input_ns  = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
+
+[[timing.port]]
+name      = ["rsp_ready"]
+modes     = ["shift"]
+input_ns  = [0.079, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["cfg_*"]
+modes     = ["shift"]
+input_ns  = [0.037, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["core_rst"]
+modes     = ["shift"]
+input_ns  = [0.116, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
 
 # Scan shift, every other port against scan_clk
 [[timing.port]]
