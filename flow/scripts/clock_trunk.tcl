@@ -188,9 +188,24 @@ proc build_clock_trunk {} {
     $iterm connect $top_net
   }
 
-  # The tree builder gets the top buffer's net and every clock net below it
+  # The link clock gate stays on the top buffer's net, near the root, since
+  # its output is a clock of its own with a tree below it. Every other load
+  # moves to one more buffer, whose net the tree builder gets with every
+  # clock net below it. Left among the leaves, the gate put the link
+  # registers 430 ps behind the core registers (trial r21a).
+  set core_buffer [trunk_new_buffer clk_trunk_core $clock_trunk_buffer $top_net \
+    [ord::microns_to_dbu [expr {$x + 4.0}]] [ord::microns_to_dbu $y]]
+  set core_net [[$core_buffer findITerm Y] getNet]
+  foreach iterm [$top_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || $inst eq $core_buffer || [$inst getName] eq $::clock_trunk_link_gate} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $core_net
+  }
   lassign [trunk_walk $top_net {}] nets sinks
-  set names [lmap net $nets {$net getName}]
+  set names [lmap net [lrange $nets 1 end] {$net getName}]
   puts "clock trunk: [expr {[llength $clock_trunk_block_drivers] / 2}] block pins,\
     [llength $sinks] sinks on [llength $nets] nets below clk_trunk_top"
   return [join $names " "]
