@@ -84,6 +84,7 @@ asterisk means the working tree shortly after that commit.
    r21n gsu_top     8b118cc  detail place    -183.4   -4,372     n/a      n/a      n/a    49% util.; netlist sims
    r21h gsu_channel eddb9db* global route    -20.4    -587       -16.1    0        n/a    64.9% util.; minimums
    r21h gsu_channel eddb9db* global route    -37.9    -1,882     -17.9    0        n/a    57.5% util.; 149x72 um
+   r21a gsu_top     5287071* global route    -266.0   -11,776    -87.7    0        n/a    root scan mux; trunk 411 ps
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -163,6 +164,9 @@ The records are listed below.
    r21n_netlist_sims.rst     The scan swap keeps off only the ``noscan_`` flops
                              and the divider's; four-state runs and scan flush
                              of the placed root-mux structure pass
+   r21a_clock_root_trial.rst The top on the root scan mux: link gate kept at the
+                             root, link branch named by its pin; trunk and
+                             die-switch skew left to trial r21c
    r21h_input_hold.rst       Minimum input delays from the top's launch, chain
                              inputs keep hold in the functional file; scan links
                              hold most hold cells, and 58 % needs a 149 x 72 um
