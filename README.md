@@ -8,53 +8,42 @@ vault that owns it and returns gathered lines on a 512-bit response bus at
 32 GB/s. The partition `gsu_channel` serves one vault and is placed four
 times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 
-**The design is not signed off.** Run r20 rebuilt both levels from a
-clean checkout of commit 14227d7 with one `make -j2 signoff` (run record
-r20), with the top's hold stage after the tree: both levels to GDS in
-3 hours 21 minutes, then both sign-off runs, the own checks and the
-hand-off views in the same target. The partition `gsu_channel` repeats run
-r19 exactly and ends SIGNOFF OPEN (21 checks passed; open: slack, clocks,
-electrical, sdc, each in `signoff/pending`): setup -31.6 ps at SS on
-configuration inputs through hold cells, shift-mode hold -53 ps on
-`scan_in`, and the dividers clocked from the port without a tree (design
-review D9). The top `gsu_top` routed with no router violation after six
-passes. Its run ends `SIGNOFF OPEN gsu_top (not signed off): 22 passed; open: size, ir, slack, clocks, electrical, levels`, and routing, lvs and drc pass.
-Setup after extraction is -138 ps at SS on the link egress window; hold
-misses by 231 ps at SS on the vault read-data ports (design review D21)
-and by 45 ps at SS and 78 ps at FF on the link-to-core crossings (r19:
-148 and 130 ps in flat timing); shift-mode hold misses by 103 ps at FF
-(r19: 181 ps, D20); 440 pins miss the slew limit, most on the die-switch
-bus; port skew of 57.6 to 71.2 ps against 50 ps on the die-switch
-registers, IR drop (4.29 % VDD, 4.22 % VSS against 2.2 %) and the top's
-size stay open.
+**The design is not signed off.** The last full run, r20, rebuilt both
+levels from a clean checkout of commit 14227d7 with one `make -j2 signoff`
+(run record r20) and ended SIGNOFF OPEN at both levels: the partition
+`gsu_channel` with 21 checks passed (open: slack, clocks, electrical, sdc),
+the top `gsu_top` with 22 (open: size, ir, slack, clocks, electrical,
+levels). Every open item stands in `signoff/pending`, and `runs/index.rst`
+lists every run.
 
-Two flow changes landed after run r20 had started, and neither has been
-routed yet. The top now forwards each vault clock at the partition
-registers' arrival, and at global route vault hold stands at +70 ps or
-more at SS and +26 ps or more at FF on both sides of the interface (trial
-r20a, design review D21). The partition's tree stage now drives the vault
-clock loop from the divider itself and feeds the vault tree without the
-tree builder's buffer chains, which takes partition 0's crossing skew at
-global route from 260 to 70 ps at SS and from 120 to 37 ps at FF (trial
-r20c, D9). The two together (trial r20d) meet vault hold at global route,
-and leave a setup miss of 183 ps at SS on `div_clear` behind a hold cell,
-which flat timing of run r20 shows as well (-217 ps).
-The RTL is frozen at commit d59f651: later RTL changes need a reason from a
-report, a review or a failing test. One change since: the steer crossbar
-takes a new lane group only into a group register that is empty at the
-start of the cycle, with a third register to keep the full rate, because
-1,207 of the 1,445 endpoints that missed setup after the tree in run r17
-lay in the cone of its age register through the ready to address_gen
-(run record r18a; routed in run r19). Every open item stands in
-`signoff/pending`, and `runs/index.rst` lists every run.
+Since r20 the clock structure was revised and has not yet been through a
+full run. One scan clock mux at the top's `clk_core` root, ahead of the
+trunk, now clocks every register of both levels in both modes, so
+shift-mode skew equals functional skew (design review P1; r20 missed shift
+hold by 103 ps at FF). The partition has no `scan_clk` port: its vault
+clock takes the root-buffered pin through a delay cell ahead of
+`clk_vault_out` in shift mode. `div_clear` reaches each divider through a
+port register on the balanced tree and a clear register behind one root
+buffer (P2), and the synchronizers and the `div_clear` source run on the
+muxed root, so `scan_clk` clears the dividers whether or not `clk_core`
+runs (R14). The chains are 10 a partition and 16 at the top on scan ports
+`[55:0]`, at most 950 flops each once placed. The link egress merge pick now
+selects among values formed in advance (r20 setup -138 ps at SS on that
+path; +272 ps on the unit alone after synthesis, trial r21e). The
+partition's `clk_vault` carries a measured source latency for each corner,
+and flat timing compares it with the flat delay and the top's view-based
+slack with the flat slack. The top's planned size was corrected to 56,000
+cells (probe r21u), which the sign-off's size check now passes. Each RTL
+change was reviewed before it landed (design review, rows V1 to V10 and E1
+to E4), and the four-state and scan flush netlist simulations pass on the
+placed netlists (trial r21n).
 
-![Routed top, run r20 (flow/scripts/picture.py)](runs/gsu_top_r20_routed.png)
+![Placed top of run r20, cells coloured by unit (flow/scripts/picture.py)](runs/gsu_top_r20_placed.png)
 
-The routed top of run r20 is above. That of run r19 is in `runs/gsu_top_r19_routed.png`, that of run r18 in `runs/gsu_top_r18_routed.png`, that of run r17 in `runs/gsu_top_r17_routed.png`, that of run r14, the layout of sign-off run r15, in `runs/gsu_top_r14_routed.png`, and that of run r13 in `runs/gsu_top_routed.png`.
-
-The placed top of run r13 is in `runs/gsu_top_placed.png`.
-
-The routed partition of run r08 is in `runs/gsu_channel_routed.png`.
+The placed top of run r20 is above, with its cells coloured by unit. The
+routed top of run r20, with the die-switch bus and the clock trunk, is in
+`runs/gsu_top_r20_routed.png`, and the placed partition of run r20 in
+`runs/gsu_channel_r20_placed.png`.
 
 ## Targets and results
 
@@ -68,12 +57,12 @@ typical-only views and is an estimate.
 | Gather throughput, 8-byte strided | 32 GB/s | 32.00 GB/s | bench workload | d59f651 |
 | Scatter throughput, 8-byte strided | 32 GB/s | 32.00 GB/s | bench workload | d59f651 |
 | Gather at 64-byte interleave | measured | 14.23 GB/s | bench interleave64 | d59f651 |
-| Bench runs | all pass | 12 of 12, and 2 of 2 of the partition testbench | `make test` | a5dfab9 |
-| Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run signoff/gsu_top.toml --only bench,mutants` | a5dfab9 |
+| Bench runs | all pass | 12 of 12 with two scan rounds and a free-running scan_clk each, and 2 of 2 of the partition testbench | `make test` | c2c7299 |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor: the vault hold after scan exit, listed in the verification chapter) | `signoff run signoff/gsu_top.toml --only bench,mutants` | 8f91f94 |
 | Mutants, partition | 85% | 29 of 30 (97%), 18 of 20 | `signoff run signoff/gsu_channel.toml --only bench,mutants` | a5dfab9 |
 | Coverage, lines and branches | 90% | passes (signoff coverage, 3 of 3 items) | CI | a962744 |
 | Partition instances | about 21,000 | 21,105 after scan (depth 26) | r02b | 3a96ec9 |
-| Top own instances | 56,000 planned at RTL freeze (limit 112,000; first plan 16,000) | 55,389 after synthesis; 56,960 over the units synthesized alone | r20, probe r21u | 14227d7 |
+| Top own instances | 56,000 planned at RTL freeze (limit 112,000; first plan 16,000) | 55,531 after synthesis, sign-off size passes (r20: 55,389; 56,960 over the units synthesized alone, probe r21u) | `signoff run --only size` | 6723b69 |
 | Setup slack, partition | 0 | -57.6 ps at SS in sign-off, extracted (clk_core to clk_vault crossing with hold cells) | r08 | 05a3437 |
 | Hold slack, partition | 0 | -26.7 ps at FF in sign-off (gearbox stage links), the same rebuilt in r17; met at every corner with the routed-database ECO, setup then -31.6 ps (trial r17g) | r08, r17g | 05a3437, 83a2151 |
 | Router violations, partition | 0 | 0; sign-off DRC, LVS and routing pass | r08 | 05a3437 |
@@ -86,9 +75,9 @@ typical-only views and is an estimate.
 | Channels between partitions | 12 um at most | 9.828 um final | r14 | a4a34da |
 | Routing layers | M5 partition, M7 top | M5, M7 (settings and pins) | check_floorplan | 3a96ec9 |
 | SLVT share | 25% at most | 0% (not loaded) | r05, r06 | 05fa664 |
-| Scan chains | 8 a level, 1,000 flops at most | 8, longest 1,221 (partition), 2,008 (top) | r20 | 14227d7 |
-| Scan flush, final netlist | every chain | passes: partition 8 chains, top 40 chains (699 to 2,008 flops) | `make scan-flush`, r20 | 14227d7 |
-| Divider phase after reset and shift | one fixed phase | edge 6 for all five, final netlists | `make fourstate`, r20 | 14227d7 |
+| Scan chains | 10 a partition and 16 at the top, 1,000 flops at most | 10, longest 950 (partition); 16, longest 942 (top), placed | r21n, r21a | 6723b69 |
+| Scan flush, final netlist | every chain | passes on the placed netlists: partition 10 chains, unit 56 chains (699 to 950 flops); final netlists not yet run | `make scan-flush-placed`, r21n | 6723b69 |
+| Divider phase after reset and shift | one fixed phase | edge 6 (interface specification) for all five after power-up and in-operation resets and after shift with clk_core running and stopped, placed netlists; a copy with one clear register bypassed fails | `make fourstate-placed`, r21n | 6723b69 |
 | Control outputs after reset | known | known from the end of the core reset, final netlists | `make fourstate`, r20 | 14227d7 |
 | Insertion delay at partition flops | 600 ps | 751.7 ps at SS, 475.1 ps at FF in flat timing; clk_vault 970.3 ps at SS (549.2 ps at FF) against 700 ps; clk_vault 735.9 ps at SS in trial r20c at global route | r20, r20c | 14227d7 |
 | Skew, crossing skew | 100 ps, 80 ps | clk_core 559.5 ps (divider clear registers, D9), clk_vault 19.2 ps, clk_link 31.2 ps; crossings 134.4 to 278.9 ps at SS, 116.6 to 123.9 ps at FF; partition 0 in trial r20c at global route 70.4 ps at SS, 36.6 ps at FF (own probe) | r20, r20c | 14227d7 |
@@ -131,7 +120,7 @@ when the content of its inputs changes.
 | `constraints/` | SDC of each level in `func` and `shift` mode |
 | `flow/` | Stage scripts and per-level settings |
 | `signoff/` | Locked limits, sign-off configurations, open items (`pending`) |
-| `scripts/` | Own checks: floorplan, netlist simulations; the partition's timing views for both modes (`merge_views.py`) |
+| `scripts/` | Own checks: floorplan, netlist simulations, flat timing; the partition's timing views for both modes (`merge_views.py`), its vault clock latency (`vault_latency.py`) and input budgets (`input_budgets.py`) |
 | `doc/` | Specification, interface, chapters by unit, flow, verification, review, integration |
 | `runs/` | Run records and the layout picture |
 
@@ -139,52 +128,39 @@ when the content of its inputs changes.
 
 The main ones are listed below. `signoff/pending` holds every row.
 
-- The top's timing is open (r20). Setup misses by 138 ps at SS from the
-  link egress offset register into its window; flat timing reads -253 ps
-  on `req_addr` paths from the top into partition 3, which the partition's
-  timing view does not show, and -217 ps on `div_clear` into the
-  partitions' port-clocked clear registers behind a hold cell. Hold misses
-  by 231 ps at SS in sign-off on the vault read-data ports (design review
-  D21); the forwarded vault clocks landed after the run meet it at global
-  route (trials r20a and r20d) and are not yet routed. The link-to-core
-  crossings still miss hold by 45 ps at SS and 78 ps at FF after the hold
-  stage (r19: 148 and 130 ps in flat timing).
-- The trunk balances the top's and the partitions' registers at SS only,
-  so partition outputs into top registers miss hold at FF. The hold ECO on
-  the routed database (`flow/scripts/eco.tcl`) is on in the partition
-  since r18 and untried at the top, whose full detailed route after it
-  takes about an hour and 28 GB.
-- In flat timing (r20) insertion at the partition registers is 751.7 ps on
-  clk_core and 970.3 ps on clk_vault at SS against 600 and 700 ps, clk_core
-  skew is 559.5 ps and crossing skew 134.4 to 278.9 ps against 80 ps. The
-  partition's new vault clock path (trial r20c, landed, not yet routed)
-  brings partition 0's crossing skew at global route to 70.4 ps at SS and
-  its clk_vault insertion to 735.9 ps. The sign-off's clocks item reads
-  port skew of 57.6, 67.8 and 71.2 ps at SS, TT and FF against 50 ps on
-  the die-switch registers; clock pin slew is met.
-- 440 pins miss the slew limit at SS in the top (r20; r19: 514), most on
-  the die-switch bus, whose stretches the global router still moves off M6
-  in part (design review D18), and one pin exceeds its capacitance limit
-  by 0.4 fF. The top's static IR drop is 4.29 % on VDD and 4.22 % on VSS
-  against 2.2 % (r20, as r19), at the index buffer's register file. Wider
-  M6 and M7 straps with M5 straps over each SRAM read 2.07 % on r19's
-  layout (trial r20b, not landed, not yet placed or routed).
-- In shift mode the top misses hold by 63 ps at SS and 103 ps at FF (r20;
-  r19: 170 and 181 ps), most on the link-to-core crossings and on the
-  index return registers behind partition 1: the `scan_clk` pad meets the
-  core tree's mean, while its registers spread about 260 ps (design review
-  D20).
-- The partition is over its 58% utilization target (65.8% with the ECO's
-  cells), mainly through hold cells on every input and on scan links.
-- The partition's sign-off run (r20, as r19) leaves setup -31.6 ps at SS on
-  configuration inputs through hold cells, shift-mode hold -53 ps on the
-  scan inputs, and the dividers clocked from the port without a tree
-  (design review D9), which also fails the port budget check of
-  `div_clear` and `clk_vault_out`.
-- The top's own logic is above the sign-off bar of 48,000 cells (55,368
-  in runs r19 and r20, with the crossbar's third group register).
-- Eight chains a level cannot hold every scan flop within 1,000 flops.
-- `make -j2 signoff` from a clean checkout (run r20) ran from RTL to both
-  sign-off verdicts, the own checks and the hand-off views in one target,
-  in 5 hours 55 minutes, and both levels end SIGNOFF OPEN. The target exits with
-  status 1, since flat timing fails 20 of its 43 checks.
+- No full run has been made of the new clock structure, the egress pick
+  change and the derived input budgets. The next `make -j2 signoff` from a
+  clean checkout decides the pending rows of r20 that these were made for;
+  a row whose miss is gone then fails and must be removed.
+- Clock latency (design review P5): in trial r21a the trunk reaches the
+  partition pins at up to 411 ps at SS against the plan's 250 ps, the
+  partition's tree adds 364 ps against 330 ps, and the top's registers are
+  balanced to about 750 ps against the 600 ps target. Setup at global route
+  is -266 ps at SS from the index buffer into the address lanes and on the
+  die-switch bus, and hold -87.7 ps on the die-switch inputs, from the skew
+  of the trunk and the die-switch branches (trial r21c works on it).
+- The partition cannot reach 58 % utilization in its outline: with the
+  derived minimum input delays it stands at 64.9 % at global route (trial
+  r21h), most of the hold cells sit on scan links, and it would stand at
+  58.4 % with none. A 149.094 x 72.09 um outline placed at 57.5 %, but it
+  lengthens the top's partition row by 32.6 um, and the outline has not
+  been re-derived.
+- The partition's timing views differ from flat timing by up to about
+  50 ps on the request inputs even with the views written as tables of the
+  clock and data slews (from +300 ps in run r20), because the model leaves
+  out the partition's derates; flat timing fails above 10 ps.
+- The partition's `clk_vault` source latency is measured for each corner
+  on run r20's layout (the old structure); flat timing of r20 still differs
+  by up to 24 ps at SS, since the four partitions see different slews at
+  their `clk_core` pins. In the flow's two-corner stages the envelope of
+  the corners is pessimistic by about 124 ps for setup at SS and 145 ps for
+  hold at FF on crossings into the vault domain.
+- The top's static IR drop (4.29 % VDD, 4.22 % VSS against 2.2 %, r20) and
+  the die-switch bus slew (440 pins at SS, r20) wait for the grid by region
+  and the bus tracks (trial r21g).
+- One mutant of the sign-off's draw survives (29 of 30, above the bar):
+  the vault hold not set by the divider clear after an exit from scan mode,
+  which no port shows from an idle unit (verification chapter).
+- The partition's sign-off items of design review D9 (clocks, sdc,
+  electrical) were made for the old structure, and the new one is meant to
+  clear them, but it has not been run on a routed layout.
