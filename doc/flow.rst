@@ -355,8 +355,8 @@ edges and on M4 and M6 for the west and east edges.
    ``vaultN_*``, ``clk_vaultN_out``                        South   under partition N
    ======================================================= ======= ===============
 
-The grid's M5 straps reach the north and south edges in pairs from 2.52 um
-and every 5.4 um after, and its M7 straps in pairs from 2.936 um and every
+The grid's M5 straps reach the north and south edges in pairs from 2.424 um
+and every 5.4 um after, and its M7 straps in pairs from 2.808 um and every
 10.8 um after. The pin placer keeps 0.1 um either side of each pair free of
 pins (from run r13). In run r12 the pins stood where they fell: six link
 ports on M7 stood on a strap pair, the router left all its 121 violations
@@ -365,16 +365,68 @@ around them, and the layout shorted them to VDD and VSS.
 4.4 Power grid
 --------------
 
-The top grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
-0.288 um on a 5.4 um pitch, and M7 straps of 0.288 um on a 10.8 um pitch. The
-M5 straps stop at the partitions, whose own M5 straps the M6 straps join
-through a macro grid. The SRAMs' M4 pins join the M5 straps. Vias from M6 to
-M7 use a cut pitch of 0.078 um to keep the deck's V6 spacing. Nothing is drawn
-above M7, and the supply pins are on the M7 straps.
+The top's grid is designed by region. M1 and M2 rails follow the rows. M5
+straps of 0.312 um on a 5.4 um pitch run from edge to edge where no block
+stands, and M7 straps of 0.544 um on a 10.8 um pitch cross the whole die and
+carry the supply pins. Nothing is drawn above M7. The M6 straps are drawn in
+two bands, given below. The row band ends at the partitions' top edge
+(``grid_row_cells``), and the strip band is the rest of the core above it.
+
+.. table::
+
+   ============== ============================ ================================
+   Band           M6 straps                    Current drawn there
+   ============== ============================ ================================
+   Strip          0.544 um, 5.4 um pitch       SRAMs and the top's own logic
+   Partition row  0.288 um, 5.4 um pitch,      Partitions through their M5
+                  offset 2.106 um              pins, the end columns and the
+                                               channels
+   ============== ============================ ================================
+
+Each SRAM has a macro grid of its own: M5 straps of 0.216 um on a 1.08 um
+pitch join its M4 pins and the strip's M6 straps, and the core's M5 straps
+give way around the SRAM and its 2 um halo. The partitions' M5 straps, which
+are their supply pins, are joined by the row's M6 straps through a second
+macro grid. Vias from M6 to M7 use a cut pitch of 0.078 um to keep the
+deck's V6 spacing.
 
 The supply is fed where the die grid lands on the M7 straps, on a 40 um pitch.
 The pdn stage writes these points, one for each net and landing, to
-``build/gsu_top/supply_sources.tsv`` for the IR-drop analysis.
+``build/gsu_top/supply_sources.tsv`` for the IR-drop analysis, and
+``make power-sources`` turns them into ``signoff/gsu_top.sources.toml``.
+
+The widths were chosen with the calibration of run record r20b: the grid was
+rebuilt by ``pdn.tcl`` on run r20's routed top, and OpenROAD's
+``analyze_power_grid`` was run by hand with the instance powers, layer
+resistances and feed points of r20's ir step. On r20's own grid the probe
+reads the 4.29 % of sign-off once each feed box is 0.6 um tall, so that it
+holds a node of the strap. Its figures for VDD are given below (trial
+r21g), and VSS reads within 0.07 points of them.
+
+.. table::
+
+   ==== ============================================== ======== ========== ==========
+   No.  Grid (probe, VDD)                              Worst    Register   West end
+                                                                file       column
+   ==== ============================================== ======== ========== ==========
+   1    r20: M5 0.12, M6 0.288, M7 0.288 um            4.29 %   30.0 mV    17.0 mV
+   2    M7 and the strip's M6 0.544 um, SRAM M5        2.72 %   14.5 mV    19.0 mV
+        0.12 um, row M6 0.16 um
+   3    2 with row M6 0.288 um                         2.07 %   14.5 mV    14.0 mV
+   4    3 with M5 0.216 um                             2.00 %   14.0 mV    13.3 mV
+   5    3 with M5 0.312 um                             1.94 %   13.6 mV    12.9 mV
+   6    5 with SRAM M5 0.216 um                        1.89 %   13.3 mV    12.9 mV
+   7    6 with row M6 0.544 um at 10.8 um pitch        2.00 %   13.3 mV    14.0 mV
+   8    6 with row M6 0.16 um and M7 at 5.4 um pitch   2.18 %   13.4 mV    15.3 mV
+   9    6 with row M6 at offset 2.106 um (chosen)      1.90 %   13.3 mV    13.0 mV
+   ==== ============================================== ======== ========== ==========
+
+The stage-1 column at the west edge draws 2.8 mW in 7 um by 68 um and is
+20 um from its nearest landings, which reach it only over M6 across
+partition 0. The row's straps therefore stay at 0.288 um, since the kit's
+width table has nothing between 0.16 and 0.288 um. The strip's drop falls
+with wider M5, M6 and M7 straps, and the register file's own part with its
+own M5 straps. Sign-off's own figures for the chosen grid are in run record r21g.
 
 5 Scan
 ======
@@ -463,7 +515,7 @@ plan has it: stage 1 in the west end column, stage 2 in the east end column
 and the bus on M6 over the partition row, with a repeater in each channel.
 The ports of each edge are spread evenly, in order of bit, over the 64 um
 stretch of their pin group on M4 and M6 in turn, so that bit b enters and
-leaves at one height. Both stages stand at their port's height, with the
+leaves at one height. Both stages stand in the bit's row (below), with the
 inverters and buffers between them and their ports beside them, and each
 bit gets a ``BUFx6f`` in the middle of each channel, 150 um apart. The
 inverter after stage 1 becomes an ``INVx4`` and drives the first 150 um. The
@@ -476,25 +528,59 @@ each stretch; a three-pass global route of the placed top then overflowed
 11,178 in the east column (run r09h). Laid out bit by bit it overflows 1,105,
 spread over M4 and M6 (run r11).
 
-Over a partition M6 is the only horizontal layer, and the global router gives
-a 0.57 um row that holds an M6 strap pair 3 tracks. In run r11 the bits
-whose height fell on a strap pair were routed round through the strip on M2,
-with about 215 ps of wire delay and 650 ps of slew a stretch, and the bus
-missed setup by up to 507 ps after global routing. The bus heights now
-leave out the strap bands on M6 with 0.1 um to spare
-(``dsw_strap_clearance``), and the bits are spread evenly over the rest of
-the stretch.
+Over a partition M6 is the only horizontal layer. In run r11 the bits whose
+height fell on a strap pair were routed round through the strip on M2, with
+about 215 ps of wire delay and 650 ps of slew a stretch. The heights then
+left out the strap bands with 0.1 um to spare (``dsw_strap_clearance``) and
+spread the bits evenly over the rest of the stretch, and M6 is not adjusted
+at the top (section 7.2, run r14 record).
 
-That did not keep the bus on M6. The global router halves a layer's capacity
-over a block that obstructs the layer below it, as room for stacked vias.
-Over the partitions, where M1 to M5 are obstructed, a 0.57 um gcell row then
-keeps 4 of its 8 or 9 M6 tracks, and 3 once the 0.15 adjustment is taken as
-well, while the bus needs 3.3 a row. In run r13 the router's congestion
-passes moved the stretches off M6 into the channels and the strip (856 of
-the 864 had less than four fifths of their global route on M6), and 705 of
-the top's 976 slew misses at SS in sign-off were on the bus. M6 is therefore not adjusted at the top (section 7.2). Probes of the
-r13 tree with ``runs/probes/bus_route_probe.tcl`` compare the settings
-(run r14 record).
+That did not keep the bus on M6. The global router takes M6 for a
+transition layer, because its default via is wide for its pitch, and halves
+its capacity in every tile over a block's M5 obstruction. A 0.57 um tile row
+over a partition therefore keeps 4 of its 9 M6 tracks, and a row that a
+strap touches keeps 0 to 3. Spread evenly, up to 4 bits fell into rows left
+0 to 2, and the router's pattern and congestion passes took the free layers
+below the partitions and in the strip. After global route of run r20, 432
+of the 1,152 stretches ran at least 95 % of their span on M6 over the
+partition row with no guide outside it, and 440 pins missed the slew limit
+at SS in sign-off.
+
+Since trial r21g every bit is given a tile row (``dsw_bus_rows``). The rows
+are the router's tiles (``dsw_gcell``) within the partitions' height
+(``dsw_band``) that no M6 strap touches, and each takes bits in order of bit
+and in proportion to half of its tracks. The row straps' offset of 2.106 um
+leaves 93 such rows with room for 372 bits, so most rows carry 3 bits and
+9 carry 4. Both stages, the cells between them and the ports, and the three
+repeaters of a bit stand in a cell row inside its tile row. The repeaters of
+one cell row stand side by side about the channel's middle, on its sites,
+and are fixed and held there, so that the legalizer moves the port buffers
+around them. The ports keep their even spread in order of bit and reach
+their row within a few microns inside the end columns.
+
+Rows alone did not keep the bus on M6 either: with them, 384 of the 1,152
+stretches kept their span there (trial r21g). After each global route of
+the stage the bus therefore takes the routes of its rows, which serve as
+its guides (``route_replace_script``): each stretch rises from its driver's
+pin to M6 in the driver's tile, runs along its tile row and drops to its
+load's pin, with a jog on M5 beside a cell in an end column that stands in
+another row than its repeater. The stage writes the router's segments, puts
+the bus's routes in place of the router's and reads them back, so that the
+parasitic estimate, the repair and the stage's report see them, and writes
+the same routes as the bus's guides, which detailed routing follows. The
+rows hold at most 4 bits, the router's own capacity over a partition, so
+the routes take no more than the router grants.
+
+Guides were chosen over pre-routes and reserved tracks. A net that already
+has wires is left out of global routing and gets no parasitics from its
+estimate, so a pre-routed bus would go unseen by the stage's repair and
+report, and its via stacks down to every repeater would be drawn by hand. A
+routing blockage holds tracks back from every net, the bus included.
+``runs/probes/bus_guide_probe.tcl`` measures each stretch's M6 over the
+partition row and the router's M6 use there, and
+``runs/probes/bus_electrical_probe.tcl`` counts the pins over their slew
+and capacitance limits at SS, TT and FF after global route (run record
+r21g).
 
 Hold is repaired from the clock tree on (section 7).
 
@@ -630,7 +716,8 @@ Global routing holds back part of each layer's tracks (M2 0.5, M3 0.35, M4
 up, and repairs slew, capacitance, setup and hold again on its parasitics,
 with an incremental reroute. The tree builder's non-default rule on the clock
 nets is removed first, because the incremental reroute stopped on it
-(``GRT-0228``). Detailed routing runs with eight threads in the partition
+(``GRT-0228``). At the top the die-switch bus takes the routes of its
+rows after each global route (section 6). Detailed routing runs with eight threads in the partition
 and twelve at the top, with at most twelve passes there. The kit's
 technology LEF has no antenna rules, so the antenna check can only confirm
 that nothing is reported.
@@ -1150,13 +1237,13 @@ The items below are not met or not yet run. Each stands in signoff/pending.
   stage's extracted report (run r14; r13: 464 and 43 ps), on clock-gate
   enable paths of the index buffer of about 900 ps of logic; sign-off reads
   hold -230 ps at SS on vault read-data ports wired to partition pins.
-* 426 pins miss the slew limit at SS in the top (run r14, against 976 in
-  r13 before ``scan_mode`` was repaired and M6 left unadjusted), 290 of
-  them on the die-switch bus: the global router still moves about half of
-  its stretches off M6 in part, and its repeaters on their dont-touch nets
-  see up to 0.56 ns (section 6).
-* The top's static IR drop is 4.2 % against 2.2 %, worst at the index
-  buffer's register file (run r15).
+* 440 pins miss the slew limit at SS in the top (run r20), most of them on
+  the die-switch bus, whose stretches the global router moved off M6. With
+  the bus in its rows and on its own routes (section 6) no bus pin misses
+  at global route (trial r21g), and it has not been routed in detail.
+* The top's static drop is 4.29 % against 2.2 % on run r20's layout. The
+  grid by region (section 4.4) reads 1.89 % on the same layout (trial
+  r21g), and no layout has been routed with it yet.
 * In shift mode the top misses hold by 451 ps at SS (run r15), with
   ``scan_clk`` at the link tree about 360 ps before the core tree. The pad
   of section 7.1 (run r16) leaves -172 ps at global route, from the core

@@ -79,9 +79,9 @@ set tap_distance        25
 set rail_width          0.018
 set rail_pitch          0.54
 set grid_pin_layer      M5
-# {layer width spacing pitch offset}
+# {band layer width spacing pitch offset}
 set grid_straps {
-  {M5 0.12 0.072 5.4 1.5}
+  {core M5 0.12 0.072 5.4 1.5}
 }
 set grid_connects {
   {M1 M2}

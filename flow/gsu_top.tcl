@@ -72,11 +72,11 @@ set pin_layers_horizontal {M4 M6}
 set pin_min_distance      0.128
 set pin_corner_avoidance  2.0
 # {first span pitch margin} for each strap layer that reaches the edges: the
-# M5 pairs from 2.52 to 2.832 um and every 5.4 um after, the M7 pairs from
-# 2.936 to 3.608 um and every 10.8 um after. In run r12 the pins stood
+# M5 pairs from 2.424 to 3.12 um and every 5.4 um after, the M7 pairs from
+# 2.808 to 3.992 um and every 10.8 um after. In run r12 the pins stood
 # where they fell, and six link ports on M7 straps were shorted to VDD and
 # VSS in the layout.
-set pin_strap_keepout     {{2.52 0.312 5.4 0.1} {2.936 0.672 10.8 0.1}}
+set pin_strap_keepout     {{2.424 0.696 5.4 0.1} {2.808 1.184 10.8 0.1}}
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -131,11 +131,20 @@ set tap_distance        25
 set rail_width          0.018
 set rail_pitch          0.54
 set grid_pin_layer      M7
-# {layer width spacing pitch offset}
+set grid_row_cells      {gsu_channel}
+# {band layer width spacing pitch offset}. The strip's straps are the widest
+# of the kit's width table, where the SRAMs and the top's logic draw their
+# current. Over the partition row M6 is the die-switch bus's only layer
+# across, and its straps keep the r20 width of 0.288 um: at 0.16 um the
+# stage-1 column at the west edge, 20 um from its nearest landing, dropped
+# 19.0 mV (2.72 %) in the probe of trial r21g. Their offset leaves 93 of the
+# global router's 118 tile rows over the partitions clear of them, against
+# 89 at the strip's offset (dsw_repeaters.tcl).
 set grid_straps {
-  {M5 0.12  0.072 5.4  1.5}
-  {M6 0.288 0.096 5.4  0.513}
-  {M7 0.288 0.096 10.8 2.0}
+  {core  M5 0.312 0.072 5.4  1.5}
+  {row   M6 0.288 0.096 5.4  2.106}
+  {strip M6 0.544 0.096 5.4  0.513}
+  {core  M7 0.544 0.096 10.8 2.0}
 }
 # {lower upper cut_pitch}. Vias from M6 to M7 are spaced out to the deck's
 # V6 spacing, which the default arrays break.
@@ -145,10 +154,13 @@ set grid_connects {
   {M5 M6}
   {M6 M7 0.078}
 }
-# {name cells lower upper}
+# {name cells connections straps}. Each SRAM gets M5 straps of its own that
+# join its M4 pins to the strip's M6 straps, and the core's M5 straps give
+# way around it.
 set macro_grids {
-  {sram_grid  {fakeram_256x128 fakeregfile_128x64 fakeram7_64x256} M4 M5}
-  {block_grid {gsu_channel} M5 M6}
+  {sram_grid  {fakeram_256x128 fakeregfile_128x64 fakeram7_64x256} {{M4 M5} {M5 M6}}
+    {{M5 0.216 0.072 1.08 0.54}}}
+  {block_grid {gsu_channel} {{M5 M6}} {}}
 }
 set supply_feed_pitch   40.0
 
@@ -174,8 +186,10 @@ set fences {
   {dsw_west u_dsw_pipe.west_stage* {1.08 1.08 8.098 68.85}}
   {dsw_east dsw_out*_reg {605.99 1.08 613.008 68.85}}
 }
-# Die-switch bus (dsw_repeaters.tcl): each bit at one height from port to
-# port, with a repeater in the middle of each channel, 150 um apart
+# Die-switch bus (dsw_repeaters.tcl): each bit in one row from stage to
+# stage, with a repeater in the middle of each channel, 150 um apart. The
+# rows are the global router's tiles (15 M2 tracks) within the partitions'
+# height that no M6 strap touches.
 set placement_prepare_script dsw_repeaters.tcl
 set dsw_bits            288
 set dsw_ports           {dsw_in dsw_out}
@@ -185,6 +199,8 @@ set dsw_repeater_cell   BUFx6f_ASAP7_75t_R
 set dsw_driver_cell     {INVx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set dsw_bus_layer       M6
 set dsw_strap_clearance 0.1
+set dsw_gcell           0.57
+set dsw_band            {1.08 68.85}
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -330,6 +346,9 @@ set route_adjustments {
   {M6 0.0}
   {M7 0.15}
 }
+# The die-switch bus takes the routes of its rows after each global route
+# (dsw_repeaters.tcl)
+set route_replace_script  dsw_repeaters.tcl
 
 # ----------------------------------------------------------------------------
 # Detailed routing

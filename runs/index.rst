@@ -85,6 +85,7 @@ asterisk means the working tree shortly after that commit.
    r21h gsu_channel eddb9db* global route    -20.4    -587       -16.1    0        n/a    64.9% util.; minimums
    r21h gsu_channel eddb9db* global route    -37.9    -1,882     -17.9    0        n/a    57.5% util.; 149x72 um
    r21a gsu_top     5287071* global route    -266.0   -11,776    -87.7    0        n/a    root scan mux; trunk 411 ps
+   r21g gsu_top     eddb9db* global route    -177.5   -9,593     -97.2    0        n/a    grid by region, IR 1.89 %; bus on M6
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -171,4 +172,8 @@ The records are listed below.
                              inputs keep hold in the functional file; scan links
                              hold most hold cells, and 58 % needs a 149 x 72 um
                              outline
+   r21g_grid_dsw.rst         The top grid by region (static drop 1.89 % on
+                             r20's layout) and the die-switch bus in tile rows
+                             with routes of its own: every stretch on M6 and no
+                             bus pin over its slew limit at global route
    ========================= =====================================================

@@ -24,9 +24,20 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Level's own routes
+# A level's settings may name a script that replaces the router's routes of
+# some nets after each global route, such as the top's die-switch bus.
+set level_routes ""
+if {[info exists route_replace_script]} {
+  set level_routes [file join [file dirname [info script]] $route_replace_script]
+}
+
 # Routing
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $results/reports/10_global_route.congestion.rpt
+if {$level_routes ne ""} {
+  source $level_routes
+}
 
 # Repair
 estimate_parasitics -global_routing
@@ -42,6 +53,9 @@ check_placement -verbose
 # Routing after repair
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $results/reports/10_global_route.repaired.rpt
+if {$level_routes ne ""} {
+  source $level_routes
+}
 
 # Timing on global-route parasitics
 estimate_parasitics -global_routing
