@@ -82,7 +82,7 @@ typical-only views and is an estimate.
 | Insertion delay at partition flops | 600 ps | 751.7 ps at SS, 475.1 ps at FF in flat timing; clk_vault 970.3 ps at SS (549.2 ps at FF) against 700 ps; clk_vault 735.9 ps at SS in trial r20c at global route | r20, r20c | 14227d7 |
 | Skew, crossing skew | 100 ps, 80 ps | clk_core 559.5 ps (divider clear registers, D9), clk_vault 19.2 ps, clk_link 31.2 ps; crossings 134.4 to 278.9 ps at SS, 116.6 to 123.9 ps at FF; partition 0 in trial r20c at global route 70.4 ps at SS, 36.6 ps at FF (own probe) | r20, r20c | 14227d7 |
 | Partition IR drop, power | 3% per rail | sign-off ir passes, 8.0 mW | sign-off r08 | 71b5813 |
-| Top IR drop | 3% per rail | 4.29 % VDD, 4.22 % VSS at the index buffer's register file (sign-off bar 2.2 %, the top's share); 2.06 % and 2.07 % with the trial grid of r20b on r19's layout | sign-off r20, r20b | 14227d7 |
+| Top IR drop | 3% per rail | 4.29 % VDD, 4.22 % VSS at the index buffer's register file (sign-off bar 2.2 %, the top's share); 1.89 % on each rail with the grid by region rebuilt on r20's layout | sign-off r20, trial r21g | 14227d7, 14f45e4 |
 | Shift-mode slack, top | 0 | setup -116.9 ps at SS (`div_clear`); hold -63.3 ps at SS, 873 endpoints, -103.3 ps at FF; output hold -41.8 ps at FF on 574 vault command ports; flat timing setup -217.2 ps, hold -77.2 ps at SS, -109.9 ps at FF (D20) | sign-off r20 | 14227d7 |
 | Shift-mode hold at global route, top | 0 | -172.3 ps, 2,058 endpoints, with `scan_clk` padded at the link mux (r14: -504.9 ps, 2,553), own probe on placement parasitics | r16 | 27da196 |
 
@@ -155,9 +155,13 @@ The main ones are listed below. `signoff/pending` holds every row.
   their `clk_core` pins. In the flow's two-corner stages the envelope of
   the corners is pessimistic by about 124 ps for setup at SS and 145 ps for
   hold at FF on crossings into the vault domain.
-- The top's static IR drop (4.29 % VDD, 4.22 % VSS against 2.2 %, r20) and
-  the die-switch bus slew (440 pins at SS, r20) wait for the grid by region
-  and the bus tracks (trial r21g).
+- The top's grid by region and the die-switch bus in its own tile rows
+  (trial r21g, landed) read 1.89 % static drop on each rail in the
+  sign-off's ir check on r20's layout (r20: 4.29 % and 4.22 % against
+  2.2 %), and at global route every bus stretch stays on M6 with no bus pin
+  over the slew limit at SS, TT or FF (r20: 440 pins at SS after routing).
+  Neither has been routed in detail, 57 other pins miss slew at SS at global
+  route, and die-switch input hold reads -97.2 ps at FF there.
 - One mutant of the sign-off's draw survives (29 of 30, above the bar):
   the vault hold not set by the divider clear after an exit from scan mode,
   which no port shows from an idle unit (verification chapter).
