@@ -136,6 +136,11 @@ paths in the partition.
    ``clk_core`` port                                               Root of every core-domain register
    =========================================== =================== =============================================================================
 
+The tree stage gives the root buffer, the divider output register, the
+inverter behind it, the mux and the divider buffer their LVT twins, which
+takes the path to ``clk_vault_out`` from about 230 to 180 ps at SS (clocks
+chapter, section 2.2).
+
 The registers that are not scanned are ``u_vault_clock/noscan_port_clear``,
 ``u_vault_clock/noscan_phase_clear``, ``u_vault_clock/noscan_divider_clear``
 and ``u_vault_clock/noscan_count[1:0]``.

@@ -94,10 +94,18 @@ and its clear register close to the pin. The divider output passes the vault
 clock mux and leaves through ``u_vault_clock.u_divider_buffer`` on
 ``clk_vault_out``. In shift mode the mux takes the root buffer's output
 through ``u_vault_clock.u_scan_clock_delay`` instead, an HB3xp67 delay cell
-that stands in for the divider's clock-to-output (about 71 ps against 82 ps
-at SS), so both modes pass the same port, loop and vault tree and the vault
-registers keep their offset from the core registers. The top returns the
-clock on the ``clk_vault`` port, which is the root of the vault tree.
+that stands in for the divider's clock-to-output, so both modes pass the same
+port, loop and vault tree and the vault registers keep their offset from the
+core registers. The delay cell takes about 71 ps at SS, against 77 ps for the
+divider register and the inverter behind it. The top returns the clock on
+the ``clk_vault`` port, which is the root of the vault tree.
+
+The layout gives every cell from the root buffer to ``clk_vault_out`` its LVT
+twin (the root buffer, the divider output register, its inverter, the vault
+clock mux and the divider buffer). In RVT that path took about 230 ps at SS
+ahead of the vault tree, while the core tree starts at the pin, and the vault
+registers could not come within the crossing skew of the core registers. In
+LVT it takes 180 ps at SS and 104 ps at FF (run r21c).
 
 2.3 Unscanned registers
 -----------------------

@@ -590,55 +590,70 @@ Hold is repaired from the clock tree on (section 7).
 7.1 Clock trees
 ---------------
 
-The tree stage builds one tree for each clock net below a scan mux or a clock
+The tree stage builds one tree for each clock net below the root or a clock
 gate, with ``BUFx16f`` at the root, ``BUFx8`` to ``BUFx16f`` in the tree,
 clusters of 20 sinks within 40 um and balanced levels. Clock wires are
-estimated on M5. The dividers, the divider clear registers and, at the top,
-the ``div_clear`` source are clocked from the ``clk_core`` port itself. Their
-clock pins are taken off the net while the tree is built and put on the
-port's net after it. Balanced to the leaves, they would start every divided
-clock a whole insertion delay late (run r05). At the top, ``clk_link_out``
-is removed while the tree is built, because a forwarded clock on a net that
-the tree also serves stops the tree builder, and it returns with the
-constraints.
+estimated on M5. The partition's divider and its clear register hang on one
+root buffer, which is taken off the ``clk_core`` port's net while the tree
+is built and put back on it after. Balanced to the leaves, it would start
+the divided clock a whole insertion delay late (run r05). At the top,
+``clk_link_out`` and the forwarded vault clocks are removed while the tree
+is built, because a forwarded clock on a net that the tree also serves stops
+the tree builder, and they return with the constraints.
+
+The tree builder balances the branches below each clock gate against the
+register tree with whole root buffers, from its own estimate of their delays
+and before the tree is legalized. In the partition its branches spread from
+257 to 320 ps at SS (run r21c). The tree stage removes those delay buffers
+and pads every branch below a root to the latest one from the measured
+arrivals (``clock_balance.tcl``): a clock gate ahead of its clock pin, an
+SRAM ahead of a strong buffer at its clock pin, and a register subtree ahead
+of its load on the root net, with ``BUFx4f`` delay buffers. The latest
+branches that together hold fewer than one register in twenty set no target.
+A gate with gates behind it is padded for the latest of its registers and
+theirs, and a last pass pads every leaf buffer that drives registers alone
+and is still early. The partition's clock nets route from M4, because on M3
+the global routes spread the core registers from 293 to 378 ps at SS
+against 293 to 341 ps from M4 (run r21c).
 
 In the partition the divided clock leaves the divider through
-``u_divider_buffer``, runs through the top's loop and comes back to the
-vault clock mux. Placement put a BUFx2 port buffer on that net, and the
-tree builder gave the vault read gate, which stands alone on the mux
-output, two buffers of its own and then delayed the register tree by a
-chain of single buffers to match. The vault registers stood 220 ps after
-the core crossing registers at SS (run r19). The tree stage now removes
-the port buffer, resizes the divider buffer to BUFx12f, removes every
-buffer on the mux output that drives one cell once the tree stands, and
-drives the gate and the register tree from one BUFx16f beside the mux
-(``cts_divider_buffer``, ``cts_direct_gate_roots``). In trial r20c the
-crossing skew of partition 0 at global route fell from 260.3 to 70.4 ps at
-SS and from 120.4 to 36.6 ps at FF.
+``u_divider_buffer`` on ``clk_vault_out`` and comes back through the top's
+loop on the ``clk_vault`` port, the root of the vault tree. The tree stage
+removes the BUFx2 port buffer that placement puts on the divider output and
+resizes the divider buffer to BUFx12f (run r20c). The tree builder gives the
+vault read gate, which stands alone on the root, two buffers of its own and
+delays the register tree by a chain of single buffers. The tree stage
+removes every buffer on the root net that drives one cell, so that the gate
+and the register tree hang on the port (``cts_direct_gate_roots``). The path
+from the ``clk_core`` pin to ``clk_vault_out`` took about 230 ps at SS in
+RVT, while the core tree starts at the pin, so the vault registers could not
+come within the crossing skew of the core registers. Every cell on the
+timing path to that port takes its LVT twin (``cts_divider_port``), which
+gives 180 ps at SS and 104 ps at FF (run r21c).
 
-At the top the root scan clock mux drives a trunk of its own
-(``clock_trunk.tcl``). The tree stage moves the mux beside the clock port,
-where one ``BUFx16f`` feeds a repeater at the middle of the die and one over
-each pair of partitions, 75 to 150 um apart and clear of the SRAM columns,
-which drive the four partition clock pins. A second buffer beside the mux
-feeds the top's own network, the link clock gate and the clock-control flops
-included, and the tree builder builds that net and the nets below it. Once
-the trees stand, ``BUFx4f`` delay buffers go in at the roots of the earlier
-branches until the mean arrivals meet at SS: the inner partition pins to the
-outer ones, the clock gates' tree to the registers' tree on the top
-buffer's net and the link tree (the tree builder balances the two apart,
-and they stood 55 ps apart), the top's registers to the partitions'
+At the top the clock port drives a trunk of its own (``clock_trunk.tcl``).
+The root scan mux stands beside the port and drives three buffers: one for
+the repeaters to the partitions, one for a branch of three repeaters to each
+die-switch column, and one for the top's own network. The repeaters stand
+75 to 150 um apart and clear of the SRAM columns, and each partition pin has
+a buffer of its own just above it, because the pin carries about 16 fF of the
+partition's net. The tree builder builds the top's tree and one tree for each
+die-switch column below its branch. Once the trees stand, the top's tree is
+balanced as the partition's is, and ``BUFx4f`` delay buffers then go in
+until the mean arrivals meet at SS: the inner partition pins to the outer
+ones, whichever is earlier of the top's registers and the partitions'
 registers (pin arrival plus the insertion delay of the partition's timing
-view), and the link registers to the top's registers. Until the
-clock-control flops joined the tree with the new clock structure, they hung
-on the port's own net and needed a branch of their own: left there, they
-launched ``core_rst`` about 400 ps ahead of the registers that take it, and
-hold repair found 9,053 endpoints.
-
-A BUFx16f stage takes about 45 ps at SS. The trunk reaches the partition
-pins at about 300 ps, and the partition's own tree adds 405 ps, so the
-partition registers sit at about 710 ps against the 600 ps of the
-specification (run r09).
+view) to the other, the link registers to the top's registers, and each
+die-switch column to the partitions' registers. The trunk, its cells
+legalized before the tree is built, is held in place, because the tree
+builder moved the buffer that drives the top's network to the middle of the
+die. The mux, the trunk, the top's tree and its delay buffers take LVT
+cells. At the flow's M5 estimate the RVT trunk reached the outer partition
+pins at 366 ps and the inner ones at 310 ps at SS, and the LVT trunk at 289
+and 242 ps (run r21c). The buffer behind the link clock gate drives the link
+tree and the ``clk_link_out`` port; the port buffer that placement put there
+is removed and the gate's buffer takes an LVT ``BUFx16f``
+(``cts_divider_buffer``).
 
 Each vault clock leaves the partition on ``clk_vault_out`` ahead of the
 partition's vault tree, and the top taps the loop for ``clk_vaultN_out``.
@@ -712,8 +727,8 @@ pads the chain heads.
 -----------
 
 Global routing holds back part of each layer's tracks (M2 0.5, M3 0.35, M4
-0.2, M5 0.15, and at the top none of M6 and 0.15 of M7), routes clock nets from M3
-up, and repairs slew, capacitance, setup and hold again on its parasitics,
+0.2, M5 0.15, and at the top none of M6 and 0.15 of M7), routes clock nets from M4
+up in the partition and from M3 at the top, and repairs slew, capacitance, setup and hold again on its parasitics,
 with an incremental reroute. The tree builder's non-default rule on the clock
 nets is removed first, because the incremental reroute stopped on it
 (``GRT-0228``). At the top the die-switch bus takes the routes of its

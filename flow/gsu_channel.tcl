@@ -123,6 +123,14 @@ set cts_root_sinks        {u_vault_clock.u_divider_root_buffer A}
 # Divided clock path: divider buffer, and the vault tree's root port
 set cts_divider_buffer    {u_vault_clock.u_divider_buffer BUFx12f_ASAP7_75t_R}
 set cts_direct_gate_roots {clk_vault}
+# Divider path cells to LVT, found from the path to this port
+set cts_divider_port      clk_vault_out
+# Roots whose gate branches and register subtrees are padded to the latest
+# (clock_balance.tcl), each a port that carries the clock of its own name
+set cts_balanced_roots    {clk_core clk_vault}
+set clock_delay_cell      BUFx4f_ASAP7_75t_R
+# Its delay at SS on a short net, which bounds each padding step
+set clock_delay_ps        20.0
 # Forwarded clocks left out while the tree is built
 set cts_deferred_clocks   {}
 # Flat timing reads hold a few ps worse than the level alone
@@ -136,7 +144,11 @@ set repair_held_ports     {scan_en}
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set min_clock_layer       M3
+# Clock nets from M4: on M3 they took its 36 ohm/um, where the tree is built
+# for the 19 ohm/um of M5, and on global routes the clk_core registers spread
+# from 293 to 378 ps at SS, against 293 to 341 ps from M4, with no overflow
+# either way (trial r21c)
+set min_clock_layer       M4
 # {layer adjustment}: share of each layer's tracks held back from global routing
 set route_adjustments {
   {M2 0.5}

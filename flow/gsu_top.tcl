@@ -205,8 +205,12 @@ set dsw_band            {1.08 68.85}
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set cts_root_buffer       BUFx16f_ASAP7_75t_R
-set cts_buffers           {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+# The tree spans the die from the port at the north edge, and in RVT its
+# registers that no gate drives took the clock at 686 ps at SS, 20 ps after
+# the partitions' registers (pins plus the view's insertion delay), so the
+# trunk had to be padded to them (trial r21c). The tree takes LVT buffers.
+set cts_root_buffer       BUFx16f_ASAP7_75t_L
+set cts_buffers           {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size      20
 set cts_cluster_diameter  40
 # No cell is clocked straight from the port. The div_clear source and the
@@ -215,38 +219,57 @@ set cts_root_port         clk_core
 set cts_root_sinks        {}
 # The buffer behind the link clock gate drives the link tree and the
 # clk_link_out port, resized once the port buffer is taken off
-set cts_divider_buffer    {u_clock_reset.u_link_clock_buffer BUFx16f_ASAP7_75t_R}
+set cts_divider_buffer    {u_clock_reset.u_link_clock_buffer BUFx16f_ASAP7_75t_L}
 # Trunk of the top's own (clock_trunk.tcl). The scan clock mux at the root,
-# beside the port, drives a repeater trunk to the four partition clock pins
-# and one buffer for the top's network, and whichever is earlier is then
-# delayed to the other. A BUFx16f stage
-# takes about 45 ps at SS, and 55 um segments gave the outer pins 337 ps, so
-# the repeaters stand 75 to 150 um apart, clear of the SRAM columns. The
-# inner pins are delayed to the outer ones.
+# beside the port, drives a repeater trunk to the four partition clock pins,
+# a branch for each die-switch column, and one buffer for the top's network.
+# Every partition pin has a buffer of its own just above it. The repeaters
+# stand clear of the SRAM columns and their halos. The trunk's wires are
+# estimated on M5 like every clock wire, and its cells in RVT reached the
+# outer pins at 366 ps and the inner ones at 310 ps at SS. The mux and the
+# repeaters take LVT, which gave 289 and 242 ps (probes of the r21c
+# placement, with the same repeater places).
 set clock_trunk              clk_core
 set clock_trunk_root         u_clock_reset.u_core_clock_mux.u_mux
+set clock_trunk_root_master  AO22x2_ASAP7_75t_L
 # {name parent x y}, in microns
 set clock_trunk_tree {
   {clk_trunk_blocks   root              307.4 192.0}
   {clk_trunk_centre   clk_trunk_blocks  307.4  76.0}
   {clk_trunk_west     clk_trunk_centre  232.0  76.0}
   {clk_trunk_east     clk_trunk_centre  383.0  76.0}
+  {clk_trunk_dsw      root              309.4 186.0}
+  {clk_trunk_dsw_w1   clk_trunk_dsw     200.0 120.0}
+  {clk_trunk_dsw_w2   clk_trunk_dsw_w1  100.0  76.0}
+  {clk_trunk_dsw_west clk_trunk_dsw_w2    4.6  72.0}
+  {clk_trunk_dsw_e1   clk_trunk_dsw     415.0 120.0}
+  {clk_trunk_dsw_e2   clk_trunk_dsw_e1  515.0  76.0}
+  {clk_trunk_dsw_east clk_trunk_dsw_e2  609.5  72.0}
 }
+# {pin driver}: the trunk buffer that feeds each partition pin's own buffer
 set clock_trunk_block_drivers {
   u_channel0/clk_core  clk_trunk_west
   u_channel1/clk_core  clk_trunk_west
   u_channel2/clk_core  clk_trunk_east
   u_channel3/clk_core  clk_trunk_east
 }
-set clock_trunk_buffer       BUFx16f_ASAP7_75t_R
-set clock_trunk_delay_cell   BUFx4f_ASAP7_75t_R
+# Height of the pin buffers above the pins, clear of the partitions' halo
+set clock_trunk_pin_offset   2.5
+# {register pattern, driver}: the die-switch stages at the west and east
+# edges, whose ports must be taken within 50 ps of their mean arrival
+set clock_trunk_register_drivers {
+  u_dsw_pipe.west_stage*  clk_trunk_dsw_west
+  dsw_out*_reg            clk_trunk_dsw_east
+}
+set clock_trunk_buffer       BUFx16f_ASAP7_75t_L
+# Delay buffers in LVT like the tree they pad. In RVT the inner partition
+# pins, padded to the outer ones at SS, stood 22 ps ahead of them at FF
+# (trial r21c).
+set clock_delay_cell         BUFx4f_ASAP7_75t_L
 # Its delay at SS on a short net, which bounds each padding step
-set clock_trunk_delay_ps     20.0
-# Nets whose gate and register trees are balanced to each other, by name or
-# by their driver's pin (the link buffer's net takes the name of the port it
-# drives): the clock gates' tree reached them 340 ps ahead of the registers'
-# tree
-set clock_trunk_branch_nets  {clk_trunk_core_clk u_clock_reset.u_link_clock_buffer/Y}
+set clock_delay_ps           16.0
+# Buffer at each SRAM clock pin, ahead of which the SRAM's delay goes
+set clock_block_buffer       BUFx16f_ASAP7_75t_L
 set clock_trunk_link_gate    u_clock_reset.u_link_clock_gate.u_icg
 set clock_trunk_link_pin     u_clock_reset.u_link_clock_buffer/A
 # Forwarded vault clocks and the partition pins whose registers they follow

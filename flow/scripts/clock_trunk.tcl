@@ -6,9 +6,9 @@
 # clock network on one net and balanced the top's registers to the
 # partitions' insertion delay, about 800 ps behind the port. The root here
 # (the scan clock mux beside the port) drives one buffer for the four
-# partition pins and one for the rest, and the rest is then delayed by
-# buffers until the top's registers meet the partitions' registers (pin
-# arrival plus the view's insertion delay).
+# partition pins, one for the die-switch columns and one for the rest, and
+# the earlier of the top's registers and the partitions' registers (pin
+# arrival plus the view's insertion delay) is then delayed to the other.
 
 # ----------------------------------------------------------------------------
 # Network helpers
@@ -45,64 +45,6 @@ proc trunk_new_buffer {name master_name net x y} {
   return $inst
 }
 
-# Register and macro clock pins below a net, and the nets on the way. A
-# clock gate is followed through its gated output and any other cell through
-# its outputs; a cell with a Q or QN output, or a block, ends the walk.
-proc trunk_walk {net skip_insts} {
-  set nets {}
-  set sinks {}
-  set todo [list $net]
-  while {[llength $todo] > 0} {
-    set net [lindex $todo 0]
-    set todo [lrange $todo 1 end]
-    if {$net in $nets} {
-      continue
-    }
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[$inst getName] in $skip_insts} {
-        continue
-      }
-      set master [$inst getMaster]
-      if {[$master isBlock] || [$inst findITerm Q] ne "NULL" || [$inst findITerm QN] ne "NULL"} {
-        lappend sinks $iterm
-        continue
-      }
-      if {[string match ICG* [$master getName]]} {
-        if {[[$iterm getMTerm] getName] ne "CLK"} {
-          continue
-        }
-        set outputs [list [$inst findITerm GCLK]]
-      } else {
-        set outputs {}
-        foreach other [$inst getITerms] {
-          if {[$other isOutputSignal]} {
-            lappend outputs $other
-          }
-        }
-      }
-      foreach output $outputs {
-        if {[$output getNet] ne "NULL"} {
-          lappend todo [$output getNet]
-        }
-      }
-    }
-  }
-  return [list $nets $sinks]
-}
-
-proc trunk_mean_arrival {iterms} {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $iterms]}]
-}
-
 # Insertion delay of a block's clock pin in its slow timing view
 proc trunk_block_latency {master pin} {
   foreach liberty $::env(FLOW_MACRO_LIBERTY) {
@@ -132,6 +74,7 @@ proc trunk_block_latency {master pin} {
 # string of names, which is the form the tree builder's -clk_nets reads.
 proc build_clock_trunk {} {
   global clock_trunk_root clock_trunk_tree clock_trunk_block_drivers clock_trunk_buffer
+  global clock_trunk_pin_offset clock_trunk_register_drivers clock_trunk_root_master
   set block [ord::get_db_block]
   set root [$block findInst $clock_trunk_root]
   if {$root eq "NULL"} {
@@ -157,6 +100,7 @@ proc build_clock_trunk {} {
   # both clocks reach the trunk by the same short wire
   lassign [lindex $clock_trunk_tree 0] root_name parent x y
   $root setLocation [ord::microns_to_dbu [expr {$x - 2.0}]] [ord::microns_to_dbu $y]
+  replace_cell [get_cells $clock_trunk_root] $clock_trunk_root_master
 
   # Repeaters to the partitions
   foreach entry $clock_trunk_tree {
@@ -169,10 +113,40 @@ proc build_clock_trunk {} {
     trunk_new_buffer $name $clock_trunk_buffer $net \
       [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   }
+
+  # One buffer at each partition pin
+  # A partition's clk_core pin carries about 16 fF of its own clock net.
+  # Driven from a repeater that it shared with the neighbouring pin, 150 um
+  # away, each outer pin took 83 ps longer than the inner one (run r20).
+  set index 0
   foreach {pin driver} $clock_trunk_block_drivers {
     set iterm [trunk_find_iterm $pin]
+    lassign [$iterm getAvgXY] found x y
     $iterm disconnect
-    $iterm connect [[[$block findInst $driver] findITerm Y] getNet]
+    set buffer [trunk_new_buffer clk_trunk_pin$index $clock_trunk_buffer \
+      [[[$block findInst $driver] findITerm Y] getNet] $x \
+      [expr {$y + [ord::microns_to_dbu $clock_trunk_pin_offset]}]]
+    $iterm connect [[$buffer findITerm Y] getNet]
+    incr index
+  }
+
+  # Register columns
+  # Registers whose names match a pattern take the clock from a trunk branch
+  # of their own, and the tree builder builds their tree below its end.
+  set column_nets {}
+  foreach {pattern driver} $clock_trunk_register_drivers {
+    set net [[[$block findInst $driver] findITerm Y] getNet]
+    set count 0
+    foreach iterm $root_loads {
+      if {[$iterm getNet] eq $root_net && [[$iterm getMTerm] getName] eq "CLK"
+          && [string match $pattern [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        $iterm connect $net
+        incr count
+      }
+    }
+    puts "clock trunk: $count registers $pattern on $driver"
+    lappend column_nets [$net getName]
   }
 
   # The top's own network
@@ -188,217 +162,54 @@ proc build_clock_trunk {} {
     $iterm connect $top_net
   }
 
-  # The link clock gate stays on the top buffer's net, near the root, since
-  # its output is a clock of its own with a tree below it. Every other load
-  # moves to one more buffer, whose net the tree builder gets with every
-  # clock net below it. Left among the leaves, the gate put the link
-  # registers 430 ps behind the core registers (trial r21a).
-  set core_buffer [trunk_new_buffer clk_trunk_core $clock_trunk_buffer $top_net \
-    [ord::microns_to_dbu [expr {$x + 4.0}]] [ord::microns_to_dbu $y]]
-  set core_net [[$core_buffer findITerm Y] getNet]
-  foreach iterm [$top_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || $inst eq $core_buffer || [$inst getName] eq $::clock_trunk_link_gate} {
-      continue
+  # The trunk stands before the tree is built
+  # The tree builder moved clk_trunk_top, the driver of the net that it was
+  # given, 62 um to the middle of the top's registers, and the root mux's
+  # weak output then drove that wire. The partition pins moved by 34 ps once
+  # a delay buffer stood between the two (trial r21c). The trunk, the mux and
+  # the pin buffers are legalized here, held in place, and put back where
+  # they stand once the tree is built (restore_clock_trunk).
+  detailed_placement
+  set ::clock_trunk_places {}
+  foreach inst [concat [list $root] [$block getInsts]] {
+    if {$inst eq $root || [string match clk_trunk_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      dict set ::clock_trunk_places [$inst getName] [$inst getLocation]
     }
-    $iterm disconnect
-    $iterm connect $core_net
   }
-  lassign [trunk_walk $top_net {}] nets sinks
-  set names [lmap net [lrange $nets 1 end] {$net getName}]
+
+  # The tree builder gets the top buffer's net and every clock net below it,
+  # and the register columns' nets
+  lassign [clock_walk $top_net {}] nets sinks
+  set names [concat [lmap net $nets {$net getName}] $column_nets]
   puts "clock trunk: [expr {[llength $clock_trunk_block_drivers] / 2}] block pins,\
     [llength $sinks] sinks on [llength $nets] nets below clk_trunk_top"
   return [join $names " "]
 }
 
-# Pads a branch with delay buffers ahead of load_iterm until the mean arrival
-# of its sinks reaches the target, and returns the number of buffers. They
-# are placed at the net's driver, at the load where a port drives it, or at
-# the instance given.
-proc trunk_pad {label load_iterm sinks target {place ""}} {
-  global clock_trunk_delay_cell
-  if {$place eq ""} {
-    set place [$load_iterm getInst]
-    foreach iterm [[$load_iterm getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set place [$iterm getInst]
-      }
-    }
-  }
-  lassign [$place getLocation] x y
-  set count 0
-  set step 1
-  set mean [trunk_mean_arrival $sinks]
-  while {1} {
-    puts [format "clock trunk: %s at %.1f ps, target %.1f ps, %d delay buffers" \
-      $label $mean $target $count]
-    if {$target - $mean < 8.0 || $count >= 60} {
-      break
-    }
-    # Several buffers a round, from the delay that the last round gave
-    for {set i 0} {$i < $step} {incr i} {
-      incr count
-      set name clk_trunk_${label}_delay$count
-      insert_buffer -buffer_cell $clock_trunk_delay_cell \
-        -load_pins [list [sta::find_pin [$load_iterm getName]]] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name $name -net_name $name
-    }
-    estimate_parasitics -placement
-    set last $mean
-    set mean [trunk_mean_arrival $sinks]
-    # Each round goes half the remaining way, at no less than the delay cell's
-    # nominal delay a buffer. Stepped from the measured gain alone, one branch
-    # took 4.4 ps from its first buffer and then 341 ps from the next 15,
-    # 270 ps past its target (run r11).
-    set each [expr {max($::clock_trunk_delay_ps, ($mean - $last) / $step)}]
-    set step [expr {max(1, int(($target - $mean) / $each / 2))}]
-  }
-  return $count
-}
-
-# The tree builder gives the clock gates and SRAMs on a net a tree of their
-# own, which it does not balance with the registers' tree. Each branch of
-# the net is delayed to the latest one.
-proc trunk_balance_branches {net_name} {
+proc restore_clock_trunk {} {
   set block [ord::get_db_block]
-  if {[string first / $net_name] >= 0} {
-    set net [[trunk_find_iterm $net_name] getNet]
-  } else {
-    set net [$block findNet $net_name]
-  }
-  if {$net eq "NULL"} {
-    error "clock trunk: no net $net_name"
-  }
-  set branches {}
-  set latest 0.0
-  foreach load [$net getITerms] {
-    set output [[$load getInst] findITerm Y]
-    if {[$load isOutputSignal] || $output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
+  set moved 0
+  dict for {name place} $::clock_trunk_places {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] ne $place} {
+      $inst setLocation {*}$place
+      incr moved
     }
-    lassign [trunk_walk [$output getNet] {}] nets sinks
-    if {[llength $sinks] == 0} {
-      continue
-    }
-    lappend branches [list $load $sinks]
-    set latest [expr {max($latest, [trunk_mean_arrival $sinks])}]
+    $inst setPlacementStatus FIRM
   }
-  set index 0
-  foreach branch $branches {
-    lassign $branch load sinks
-    trunk_pad [string map {. _ \\ "" [ _ ] _ / _} $net_name]_$index $load $sinks $latest
-    incr index
-  }
-}
-
-# The tree builder balances the clock gates' pins, not the registers behind
-# them: in run r09h the mean arrival behind the 111 top gates spread from
-# 534 to 734 ps, against 613 ps at the registers that no gate drives. Each
-# gate whose registers are early by more than a step is delayed ahead of its
-# clock pin, all gates in one round and then again from the new arrivals.
-# A gate behind another gate waits until the outer one is settled.
-proc trunk_balance_gates {} {
-  global clock_trunk_link_gate clock_trunk_delay_cell
-  set block [ord::get_db_block]
-  set top_net [[[$block findInst clk_trunk_top] findITerm Y] getNet]
-  lassign [trunk_walk $top_net [list $clock_trunk_link_gate]] nets sinks
-  set gates {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"
-          && [$inst getName] ne $clock_trunk_link_gate} {
-        lappend gates $inst
-      }
-    }
-  }
-  set gates [lsort -unique $gates]
-  set gate_names [lmap gate $gates {$gate getName}]
-  lassign [trunk_walk $top_net [concat [list $clock_trunk_link_gate] $gate_names]] nets ungated
-  set target [trunk_mean_arrival $ungated]
-
-  # Registers and inner gates behind each gate
-  set plan {}
-  foreach gate $gates {
-    lassign [trunk_walk [[$gate findITerm GCLK] getNet] {}] gate_nets gate_sinks
-    if {[llength $gate_sinks] == 0} {
-      continue
-    }
-    set inner {}
-    foreach net $gate_nets {
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getInst] getName] in $gate_names && [[$iterm getMTerm] getName] eq "CLK"} {
-          lappend inner [[$iterm getInst] getName]
-        }
-      }
-    }
-    lappend plan [list $gate $gate_sinks $inner]
-  }
-
-  set each $::clock_trunk_delay_ps
-  set total 0
-  for {set round 1} {$round <= 4} {incr round} {
-    set padded {}
-    set moved {}
-    foreach entry $plan {
-      lassign $entry gate gate_sinks inner
-      if {[$gate getName] in $moved} {
-        continue
-      }
-      set mean [trunk_mean_arrival $gate_sinks]
-      set count [expr {min(12, int(($target - $mean) / $each))}]
-      if {$count < 1} {
-        continue
-      }
-      set load [$gate findITerm CLK]
-      lassign [$gate getLocation] x y
-      for {set i 0} {$i < $count} {incr i} {
-        incr total
-        set name clk_trunk_gate_delay$total
-        insert_buffer -buffer_cell $clock_trunk_delay_cell \
-          -load_pins [list [sta::find_pin [$load getName]]] \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name $name -net_name $name
-      }
-      lappend padded [list $gate_sinks $mean $count]
-      set moved [concat $moved $inner]
-    }
-    puts [format "clock trunk: gate round %d, %d gates delayed toward %.1f ps" \
-      $round [llength $padded] $target]
-    if {[llength $padded] == 0} {
-      break
-    }
-    estimate_parasitics -placement
-    set gained 0.0
-    set added 0
-    foreach entry $padded {
-      lassign $entry gate_sinks mean count
-      set gained [expr {$gained + [trunk_mean_arrival $gate_sinks] - $mean}]
-      incr added $count
-    }
-    set each [expr {max($::clock_trunk_delay_ps, $gained / $added)}]
-  }
-  set early inf
-  set late -inf
-  foreach entry $plan {
-    set mean [trunk_mean_arrival [lindex $entry 1]]
-    set early [expr {min($early, $mean - $target)}]
-    set late [expr {max($late, $mean - $target)}]
-  }
-  puts [format "clock trunk: %d gate delay buffers; registers behind gates from %.1f to %.1f ps\
-    of the ungated registers' %.1f ps" $total $early $late $target]
+  puts "clock trunk: $moved trunk cells put back after the tree"
 }
 
 proc balance_clock_trunk {} {
   global clock_trunk_block_drivers clock_trunk_link_pin clock_trunk_link_gate
-  global clock_trunk_branch_nets
+  global clock_trunk_register_drivers
   set block [ord::get_db_block]
+  set top_buffer [$block findInst clk_trunk_top]
+  set top_net [[$top_buffer findITerm Y] getNet]
 
-  foreach net_name $clock_trunk_branch_nets {
-    trunk_balance_branches $net_name
-  }
-  trunk_balance_gates
+  # The top's own tree, its gates, blocks and register subtrees to the latest
+  clock_balance_root trunk_top $top_net {}
 
   # Partition pins to the latest of them
   set pins {}
@@ -406,11 +217,11 @@ proc balance_clock_trunk {} {
   foreach {name driver} $clock_trunk_block_drivers {
     set iterm [trunk_find_iterm $name]
     lappend pins $iterm
-    set latest [expr {max($latest, [trunk_mean_arrival [list $iterm]])}]
+    set latest [expr {max($latest, [clock_mean_arrival [list $iterm]])}]
   }
   set index 0
   foreach iterm $pins {
-    trunk_pad block$index $iterm [list $iterm] $latest
+    clock_pad trunk_block$index $iterm [list $iterm] $latest
     incr index
   }
 
@@ -418,33 +229,43 @@ proc balance_clock_trunk {} {
   set first [lindex $pins 0]
   set latency [trunk_block_latency [[[$first getInst] getMaster] getName] \
     [[$first getMTerm] getName]]
-  set blocks [expr {[trunk_mean_arrival $pins] + $latency}]
+  set blocks [expr {[clock_mean_arrival $pins] + $latency}]
 
   # The top's clk_core registers, the link gate's branch left out, and
   # whichever of the two branches is earlier delayed to the other. The
   # clock-control flops (synchronizers, clear delay, div_clear source and the
   # link divider) are on the muxed root's tree with every other register.
-  set top_buffer [$block findInst clk_trunk_top]
-  set top_net [[$top_buffer findITerm Y] getNet]
-  lassign [trunk_walk $top_net [list $clock_trunk_link_gate]] nets core_sinks
-  set core [trunk_mean_arrival $core_sinks]
+  lassign [clock_walk $top_net [list $clock_trunk_link_gate]] nets core_sinks
+  set core [clock_mean_arrival $core_sinks]
   puts [format "clock trunk: partition registers at %.1f ps (pins plus %.1f ps), top registers at %.1f ps" \
     $blocks $latency $core]
   if {$core < $blocks} {
-    trunk_pad core [$top_buffer findITerm A] $core_sinks $blocks
+    clock_pad trunk_core [$top_buffer findITerm A] $core_sinks $blocks
   } else {
     set root [$block findInst [lindex [lindex $::clock_trunk_tree 0] 0]]
-    trunk_pad blocks [$root findITerm A] $pins [expr {$core - $latency}]
+    clock_pad trunk_blocks [$root findITerm A] $pins [expr {$core - $latency}]
   }
 
   # Link registers against the top's registers
   set gate_out [[[$block findInst $clock_trunk_link_gate] findITerm GCLK] getNet]
-  lassign [trunk_walk $gate_out {}] nets link_sinks
-  trunk_pad link [trunk_find_iterm $clock_trunk_link_pin] $link_sinks [trunk_mean_arrival $core_sinks]
+  lassign [clock_walk $gate_out {}] nets link_sinks
+  clock_pad trunk_link [trunk_find_iterm $clock_trunk_link_pin] $link_sinks [clock_mean_arrival $core_sinks]
+
+  # Register columns to the partition registers
+  set blocks [expr {[clock_mean_arrival $pins] + $latency}]
+  set columns {}
+  foreach {pattern driver} $clock_trunk_register_drivers {
+    set column_buffer [$block findInst $driver]
+    lassign [clock_walk [[$column_buffer findITerm Y] getNet] {}] nets column_sinks
+    clock_pad trunk_[string map {clk_trunk_ ""} $driver] [$column_buffer findITerm A] $column_sinks $blocks
+    lappend columns $driver [clock_mean_arrival $column_sinks]
+  }
 
   puts [format "clock trunk: partition registers at %.1f ps, top clk_core registers at %.1f ps,\
-    link registers at %.1f ps" [expr {[trunk_mean_arrival $pins] + $latency}] \
-    [trunk_mean_arrival $core_sinks] [trunk_mean_arrival $link_sinks]]
+    link registers at %.1f ps" $blocks [clock_mean_arrival $core_sinks] [clock_mean_arrival $link_sinks]]
+  foreach {driver arrival} $columns {
+    puts [format "clock trunk: registers on %s at %.1f ps" $driver $arrival]
+  }
   if {[info exists ::clock_trunk_forwarded]} {
     balance_forwarded_clocks
   }
@@ -480,11 +301,11 @@ proc balance_forwarded_clocks {} {
     set block_pin [trunk_find_iterm $pin]
     set latency [trunk_block_latency [[[$block_pin getInst] getMaster] getName] \
       [[$block_pin getMTerm] getName]]
-    set target [expr {[trunk_mean_arrival [list $block_pin]] + $latency}]
+    set target [expr {[clock_mean_arrival [list $block_pin]] + $latency}]
     set label [string map {_out ""} $port]
-    set count [trunk_pad $label [$driver findITerm A] [list [$driver findITerm Y]] $target $driver]
+    set count [clock_pad trunk_$label [$driver findITerm A] [list [$driver findITerm Y]] $target $driver]
     puts [format "clock trunk: %s at %.1f ps with %d delay buffers, %s plus %.1f ps at %.1f ps" \
-      $port [trunk_mean_arrival [list [$driver findITerm Y]]] $count $pin $latency \
-      [trunk_mean_arrival [list $block_pin]]]
+      $port [clock_mean_arrival [list [$driver findITerm Y]]] $count $pin $latency \
+      [clock_mean_arrival [list $block_pin]]]
   }
 }

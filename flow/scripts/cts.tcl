@@ -3,28 +3,12 @@
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/clock_balance.tcl
 
 read_corner_libraries
 read_db $results/8_detail_place.odb
 read_constraints
-
-# Divider clocks
-# Each divider sits behind one root buffer at the clock port, ahead of the
-# tree. The tree builder would balance that buffer to the leaves, and the
-# divided clocks would then start a whole insertion delay late and arrive at
-# the crossing registers after clk_core. The buffer's input is taken off the
-# net while the tree is built and put back on the port's net after it.
 set block [ord::get_db_block]
-set root_sinks {}
-foreach {name pin} $cts_root_sinks {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "cts: no root sink $name"
-  }
-  set iterm [$inst findITerm $pin]
-  $iterm disconnect
-  lappend root_sinks $iterm
-}
 
 # Divided clock output
 # The port buffer that placement put on the divider output is removed, and
@@ -46,6 +30,49 @@ if {[info exists cts_divider_buffer]} {
     remove_buffers [get_cells $port_buffers]
   }
   replace_cell [get_cells $buffer_name] $buffer_master
+}
+
+# Divider path in LVT
+# The vault tree starts behind the root buffer, the divider's clock-to-output,
+# the vault clock mux and the divider buffer, about 230 ps at SS in RVT, while
+# the core tree starts at the pin. The vault registers then arrived 100 ps or
+# more after the core registers at SS, against 80 ps of crossing skew, with
+# the core tree already at its 330 ps budget. Every cell on that path takes
+# its LVT twin, which gave about 180 ps at SS and 104 ps at FF (run r21c).
+if {[info exists cts_divider_port]} {
+  estimate_parasitics -placement
+  set divider_cells [lmap {name pin} $cts_root_sinks {set name}]
+  set path [lindex [find_timing_paths -to [get_ports $cts_divider_port] -path_delay max] 0]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port]} {
+      lappend divider_cells [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  foreach name [lsort -unique $divider_cells] {
+    set master [get_property [get_cells $name] ref_name]
+    if {[string match *_ASAP7_75t_R $master]} {
+      replace_cell [get_cells $name] [string map {_75t_R _75t_L} $master]
+      puts "$name: $master to LVT"
+    }
+  }
+}
+
+# Divider clocks
+# Each divider sits behind one root buffer at the clock port, ahead of the
+# tree. The tree builder would balance that buffer to the leaves, and the
+# divided clocks would then start a whole insertion delay late and arrive at
+# the crossing registers after clk_core. The buffer's input is taken off the
+# net while the tree is built and put back on the port's net after it.
+set root_sinks {}
+foreach {name pin} $cts_root_sinks {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: no root sink $name"
+  }
+  set iterm [$inst findITerm $pin]
+  $iterm disconnect
+  lappend root_sinks $iterm
 }
 
 # Forwarded clocks on a net that the tree also serves stop the tree builder
@@ -71,16 +98,23 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels \
   {*}$tree_net_args
 repair_clock_nets
+if {[info exists clock_trunk]} {
+  restore_clock_trunk
+}
+if {[info exists cts_balanced_roots] || [info exists clock_trunk]} {
+  clock_drop_delay_buffers
+}
 
 # Vault clock root
 # The tree builder gives the clock gate that stands alone on the vault
 # clock's root net two buffers of its own, and then delays the register
 # tree's root by a chain of single buffers to match. Every buffer on the root
 # net that drives one cell is removed, so the gate and the register tree hang
-# on the root again, and one root buffer beside the root's driver (a cell, or
-# the pin of a port) drives both. In run r19 these chains held the vault
-# registers about 120 ps later at SS, and the mux then at the root drove them
-# with 143 ps of slew.
+# on the root again. In run r19 these chains held the vault registers about
+# 120 ps later at SS. The root is now the clk_vault port, which the divider
+# buffer drives through the top's loop, so no root buffer is put back: the
+# one that stood there in place of the weak vault clock mux of run r19 put
+# 33 ps ahead of every vault register at SS (run r21c).
 proc single_load {inst} {
   set loads 0
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -96,14 +130,12 @@ if {[info exists cts_direct_gate_roots]} {
     set root_inst [$block findInst $root_name]
     if {$root_inst ne "NULL"} {
       set gate_root_net [[$root_inst findITerm Y] getNet]
-      lassign [$root_inst getLocation] x y
     } else {
       set bterm [$block findBTerm $root_name]
       if {$bterm eq "NULL"} {
         error "cts: no gate root $root_name"
       }
       set gate_root_net [$bterm getNet]
-      lassign [$bterm getFirstPinLocation] found x y
     }
     set removed {}
     set changed 1
@@ -123,9 +155,6 @@ if {[info exists cts_direct_gate_roots]} {
       }
     }
     puts "$root_name: removed [join $removed {, }]"
-    insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$gate_root_net getName]] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name [string map {. _} $root_name]_drive
   }
 }
 
@@ -139,6 +168,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if {[info exists clock_trunk]} {
   balance_clock_trunk
+}
+if {[info exists cts_balanced_roots]} {
+  set skipped [lmap {name pin} $cts_root_sinks {set name}]
+  foreach root $cts_balanced_roots {
+    clock_balance_root $root [[$block findBTerm $root] getNet] $skipped
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach root $cts_balanced_roots {
+    clock_report_root $root [[$block findBTerm $root] getNet] $skipped
+  }
+  if {[info exists cts_divider_port]} {
+    set path [lindex [find_timing_paths -to [get_ports $cts_divider_port] -path_delay max] 0]
+    puts [format "clock tree: %s at %.1f ps" $cts_divider_port \
+      [get_property [lindex [get_property $path points] end] arrival]]
+  }
 }
 report_clock_skew -digits 1 > $results/reports/9_cts.skew.rpt
 report_clock_latency -digits 1 >> $results/reports/9_cts.skew.rpt
