@@ -86,6 +86,8 @@ asterisk means the working tree shortly after that commit.
    r21h gsu_channel eddb9db* global route    -37.9    -1,882     -17.9    0        n/a    57.5% util.; 149x72 um
    r21a gsu_top     5287071* global route    -266.0   -11,776    -87.7    0        n/a    root scan mux; trunk 411 ps
    r21g gsu_top     eddb9db* global route    -177.5   -9,593     -97.2    0        n/a    grid by region, IR 1.89 %; bus on M6
+   r21c gsu_channel 648a7b6* global route    -11.6    -106       -25.3    0        n/a    core 282 to 324 ps
+   r21c gsu_top     648a7b6* global route    -247.9   -18,053    -5.6     0        n/a    trunk 280 to 284 ps
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -176,4 +178,8 @@ The records are listed below.
                              r20's layout) and the die-switch bus in tile rows
                              with routes of its own: every stretch on M6 and no
                              bus pin over its slew limit at global route
+   r21c_clock_latency.rst    Trees padded from measured arrivals, divider path,
+                             trunk and top tree in LVT, a buffer at each
+                             partition pin, die-switch branches; trunk and
+                             flat insertion still over budget
    ========================= =====================================================
