@@ -136,6 +136,18 @@ Flops are mapped to the RVT DFFHQN cells. DFFHQx4 and every other flop
 without a scan twin are on the do-not-use list, as are the weak ``xp`` cells,
 SDF and ICG. ABC maps the logic for a 1000 ps target from RVT and LVT. SLVT is
 not loaded, so its share is 0 % at both levels, against a limit of 25 %.
+ABC's default script maps by area wherever a path stays under the target in
+its own view, and it does not see an SRAM's clock-to-output. At the top it
+took the four 34-bit prefix adders of the lane addresses, which take the
+index words straight from the register file (218 ps of clock-to-output at
+SS), to a ripple chain of twelve ``OA211`` stages: -242.9 ps at SS at global
+route in trial r21c. The top therefore maps the logic of the files named in
+``synth_delay_sources`` (``gsu_prefix_adder.sv``) first on its own, found by
+the cells' source attribute, with a script of delay mapping alone
+(``&nf -D 100``), and the rest as before. After synthesis, with ideal
+clocks and no wires at SS, the worst path from the register file reads
++202.6 ps against -101.8 ps, for 124 more cells (55,632) and 29 um2 (probe
+r21i, ``runs/probes/synth_path_probe.tcl``).
 Before flop mapping, ``splitnets`` and ``rename -wire`` name each flop after
 the bit that it drives (``request_addr[29]_reg``), so that equivalence can
 pair registers by name.

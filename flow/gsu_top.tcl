@@ -11,6 +11,13 @@ set synth_dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF
 set synth_tie_high      {TIEHIx1_ASAP7_75t_R H}
 set synth_tie_low       {TIELOx1_ASAP7_75t_R L}
 set synth_port_buffer   {BUFx2_ASAP7_75t_R A Y}
+# RTL files whose logic is mapped by delay alone ahead of the rest
+# (synth.tcl): the lane address adders, which take the index words straight
+# from the register file. Mapped with the rest, the worst of them read
+# -101.8 ps at SS with ideal clocks and no wires after synthesis; mapped
+# alone, +202.6 ps, for 124 more cells and 29 um2 (probe r21i).
+set synth_delay_sources   {gsu_prefix_adder.sv}
+set synth_delay_target_ps 100
 
 # ----------------------------------------------------------------------------
 # Scan

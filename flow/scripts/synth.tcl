@@ -58,6 +58,19 @@ set abc_libraries {}
 foreach liberty $::env(FLOW_LIBERTY) {
   lappend abc_libraries -liberty $liberty
 }
+# The default script, with the clock period as its delay target, maps by
+# area wherever a path stays under the period in its own view. It took the
+# top's 34-bit prefix adders behind the index buffer's register file to a
+# ripple chain of twelve OA211 stages, blind to the register file's 218 ps
+# of clock-to-output at SS (trial r21c: -242.9 ps at SS at global route).
+# Logic from the RTL files named in synth_delay_sources is mapped first on
+# its own, by delay alone and with a target below any path it holds.
+if {[info exists synth_delay_sources]} {
+  foreach source $synth_delay_sources {
+    yosys abc -script "+strash;&get,-n;&nf,-D,$synth_delay_target_ps;&put" \
+      {*}$abc_libraries {*}$dont_use_options a:src=*$source*
+  }
+}
 yosys abc -D $clock_period_ps {*}$abc_libraries {*}$dont_use_options
 yosys opt_clean -purge
 
