@@ -25,14 +25,19 @@ set vault_latency {
 # ----------------------------------------------------------------------------
 
 # Sign-off and the views time one corner a session. The flow's stages after
-# the tree load the slow and fast corners together and get the slow corner's
-# late figure and the fast corner's early one, so that neither corner sees
-# the vault clock earlier or later than it can be.
+# the tree load the slow and fast corners together, where one latency serves
+# both, and take the fast corner's figures so that hold is repaired at FF
+# against the vault clock's own arrival there. The slow corner's late figure
+# with the fast corner's early one put the vault clock 145 ps late at FF,
+# and the tree stage then held each crossing into the vault domain with
+# about 1.2 ns of hold cells at SS (run r21: setup -541 ps, 70 %
+# utilization, global route overflow). At SS the flow sees the vault clock
+# up to 145 ps early, which sign-off does not.
 if {[info exists ::SIGNOFF_ROLE]} {
   set vault_late  [dict get $vault_latency $::SIGNOFF_ROLE late]
   set vault_early [dict get $vault_latency $::SIGNOFF_ROLE early]
 } elseif {[llength [get_scenes]] > 1} {
-  set vault_late  [dict get $vault_latency slow late]
+  set vault_late  [dict get $vault_latency fast late]
   set vault_early [dict get $vault_latency fast early]
 } elseif {[info exists ::env(FLOW_CORNER)]} {
   set vault_late  [dict get $vault_latency $::env(FLOW_CORNER) late]
