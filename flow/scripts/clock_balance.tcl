@@ -293,7 +293,7 @@ proc clock_balance_root {label root_net skip_insts} {
       if {$count < 1 || $name in $moved} {
         continue
       }
-      set mean [clock_mean_arrival $own]
+      set mean [dict get $means $name]
       lassign [$load getAvgXY] found x y
       for {set i 0} {$i < $count} {incr i} {
         incr total
@@ -338,8 +338,9 @@ proc clock_balance_root {label root_net skip_insts} {
       dict lappend leaves [$leaf getName] $iterm
     }
   }
-  set padded 0
-  set leaf_total 0
+  # Every count is taken before any buffer goes in, since each arrival read
+  # after an insertion times the design again, once a leaf
+  set plan {}
   dict for {name registers} $leaves {
     set leaf [[ord::get_db_block] findInst $name]
     set loads [lmap iterm [[[$leaf getFirstOutput] getNet] getITerms] {
@@ -350,9 +351,13 @@ proc clock_balance_root {label root_net skip_insts} {
       continue
     }
     set count [expr {min(12, int(($target - [clock_mean_arrival $registers]) / $each + 0.5))}]
-    if {$count < 1} {
-      continue
+    if {$count >= 1} {
+      lappend plan $leaf $count
     }
+  }
+  set padded 0
+  set leaf_total 0
+  foreach {leaf count} $plan {
     set load [$leaf findITerm A]
     lassign [$load getAvgXY] found x y
     for {set i 0} {$i < $count} {incr i} {
