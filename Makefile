@@ -33,6 +33,7 @@ help:
 	@echo "make gds-top       both levels to GDS"
 	@echo "make signoff       every level from RTL to GDS, sign-off runs, own checks, hand-off"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
+	@echo "make handoff-table HANDOFF_RUN=NAME  the README's table of the hand-off files"
 	@echo "make own-checks    own final checks: floorplan, flat timing, clocks"
 	@echo "make input-budgets partition input minimums measured on the final layouts"
 	@echo "make fourstate     own four-state simulation of the final netlists"

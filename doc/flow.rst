@@ -93,7 +93,9 @@ The make targets are listed below.
    signoff            Both levels to GDS, the sign-off runs, the own checks and
                       the hand-off views
    handoff            ``build/handoff``: GDS, LEF, Liberty, netlist, SPEF and SDC
-                      of each level
+                      of each level (section 9.6)
+   handoff-table      ``build/handoff/table.md``, the README's table of the
+                      hand-off files, for ``HANDOFF_RUN=NAME``
    flow-pictures      ``placed.png`` of both levels, cells coloured by unit
    final-pictures     ``final.png`` of the top, with the die-switch bus and
                       the clock trunk
@@ -1248,6 +1250,144 @@ which gave 8 warnings in each session. A copy of the constraints with a
 clock-path limit added (``--constraints``) failed the clock-path slew item. On the development copies the 8 ``scan_out`` drivers of the top were
 only partly annotated, because the stitched ``scan_out`` ports keep their old
 drivers, as signoff/pending records.
+
+9.6 Hand-off views
+------------------
+
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL``
+from its final database. They are listed below.
+
+.. table::
+
+   ======================================== =====================================================
+   File                                     Content
+   ======================================== =====================================================
+   ``LEVEL.gds``                            Final layout, the top with the partitions merged
+   ``LEVEL.lef``                            Abstract for placement at the level above
+   ``LEVEL_CORNER.lib``                     Functional timing model of each corner (slow,
+                                            typical, fast), one corner a session (section 7.3)
+   ``gsu_channel_shift_CORNER.lib``         Partition timing model in shift mode
+   ``gsu_channel_both_modes_CORNER.lib``    Partition model that the top's sign-off reads in
+                                            both modes
+   ``LEVEL.v``                              Final netlist, scan chains stitched
+   ``LEVEL.spef``                           Extracted parasitics, which serve every corner,
+                                            since ASAP7 has one rule set
+   ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``  Stand-alone constraints of each mode
+   ``.done``                                Commit of the checkout that wrote the files
+   ======================================== =====================================================
+
+The working constraints are written for the project's own sessions. They
+source the sign-off command's port budget helper, and the partition's also
+source the generated vault latency file (section 9.3), which takes its corner
+from ``SIGNOFF_ROLE`` or ``FLOW_CORNER``. Every port budget counts from the
+mean clock arrival of the routed tree (``at_mean_arrival``). An integrator's
+session has none of these, so ``scripts/handoff_sdc.py`` writes the hand-off
+file of each level and mode from the working one.
+
+The script reads the final database and SPEF in one OpenROAD session for
+each corner (``scripts/handoff_sdc.tcl``), with the files that
+``signoff/LEVEL.toml`` names for the mode, read as sign-off reads them: from
+the project's root, after the helper, with ``SIGNOFF_CORNER``,
+``SIGNOFF_ROLE`` and ``SIGNOFF_MODE`` set, and with every clock propagated.
+The session logs each SDC command with its line and its text after variable
+substitution, and the arrival at the reference pin of each port delay. The
+working file is then copied with its comments, and only what it computes is
+replaced, as shown below.
+
+.. table::
+
+   ========================================= =====================================================
+   Working file                              Hand-off file
+   ========================================= =====================================================
+   ``source /opt/signoff/sdc.tcl``           Left out
+   ``set V [at_mean_arrival CLOCK]``         A comment that names the reference register and
+                                             gives the clock's mean, late and early arrival at
+                                             each corner
+   ``set_input_delay {*}$V -max B``          ``-clock CLOCK`` and, at each corner, B plus the
+                                             register's arrival, late for ``-max`` and early for
+                                             ``-min``
+   ``set_output_delay {*}$V -max B``         The same, with the arrival taken from B
+   ``source`` of a project file              Its first comment, and its commands as they ran
+   A variable that no later line reads       Left out, its comment moved to the next line
+   ========================================= =====================================================
+
+A value that differs by corner is written as ``[dict get {slow ... typical
+... fast ...} $::timing_corner]``, and the file stops unless the reader has
+set ``timing_corner`` to ``slow``, ``typical`` or ``fast`` before reading it.
+One file for each mode therefore serves the three Liberty corners. The
+arrival is counted from the clock's source pin, because the timer adds the
+source latency of a clock on a port, and the path from the master of a
+generated clock, to any delay without a reference pin. The timer takes a
+reference pin's arrival on the delay's own side at outputs as well as at
+inputs. The values are written to 0.000001 ps. Written to 0.0001 ps on run
+r20's layout, they gave the top's shift-mode hold TNS at TT 0.085 ps apart,
+most of it from the 1,776 failing vault output bits, which share one value.
+
+OpenSTA's ``write_sdc`` is not used. It writes the state of one corner,
+leaves out every comment, and with them the written reasons that sign-off
+wants beside each exception, and writes each port bit and pin on a line of
+its own. For the partition's functional mode, sign-off's copy of it in run
+r20 has 2,911 lines against the 121 of the file that it read. It also keeps
+the reference pins. Resolving the working file's text keeps the file that
+the team reviews, with the objects named as they are there.
+
+After writing a file the script reads it in a session at each corner and
+compares setup and hold WNS and TNS with the working file's. The hand-off
+fails where a WNS differs by more than 0.1 ps, or a TNS by more than 0.1 ps
+or 0.001 ps for each failing endpoint, whichever is larger, and the
+endpoints that differ most are printed. The TNS bound grows because each
+endpoint can differ by a few units of the timer's single precision, which
+is about 0.0001 ps at 1 ns. On run r20's layout the four files took about
+20 minutes on two threads, half of it the comparison, which
+``HANDOFF_COMPARE=`` leaves out.
+
+``scripts/check_handoff_sdc.py`` then fails a file that calls ``source``,
+``read_sdc`` or ``include``, names an absolute path, or calls a command that
+is neither SDC nor Tcl nor defined in the file. It runs each
+file at every corner in a safe Tcl interpreter that holds stubs of the SDC
+commands, so a variable that the file does not set stops it too. Given the
+working ``constraints/gsu_channel_func.sdc`` it fails with 7 faults, among
+them ``source`` at lines 42 and 64, the path ``/opt/signoff/sdc.tcl`` and
+``at_mean_arrival`` at lines 65 and 104.
+
+``make handoff-table HANDOFF_RUN=NAME`` writes ``build/handoff/table.md``
+(``scripts/handoff_table.py``), a table of every hand-off file with its size,
+the run and the commit in its level's stamp, for the README to take in.
+
+The script was run on the finished layout of run r20 with the constraints of
+commit c85836a, at SS, TT and FF, two sessions at a time on one thread each.
+Run r20 has the older clock structure, so two parts of these constraints do
+not match its netlist. The top's functional file names the buffer behind
+the link clock gate (``u_clock_reset.u_link_clock_buffer/Y``), which r20
+lacks, and its sessions read a copy that names r20's link clock mux output
+(``u_clock_reset.u_link_clock_mux.u_mux/Y``) instead. In shift mode the
+partition's ``scan_clk`` on its ``clk_core`` port reaches only r20's 3
+divider registers, because r20's scan flops ran on a ``scan_clk`` port of
+their own, and ``scan_clk_vault`` reaches none, so that comparison covers few
+paths. r20's own constraints were run as well, on the same layout. The
+largest difference between the two readings, over setup and hold WNS and
+TNS, is given below in ps. Each is within 0.1 ps.
+
+.. table::
+
+   ============= ====== ==================== ========== ========== ==========
+   Level         Mode   Constraints          SS         TT         FF
+   ============= ====== ==================== ========== ========== ==========
+   gsu_channel   func   commit c85836a       0.0145     0.0000     0.0001
+   gsu_channel   shift  commit c85836a       0.0000     0.0000     0.0000
+   gsu_top       func   commit c85836a       0.0000     0.0000     0.0000
+   gsu_top       shift  commit c85836a       0.0000     0.0000     0.0000
+   gsu_channel   func   run r20's own        0.0143     0.0000     0.0000
+   gsu_channel   shift  run r20's own        0.0000     0.0000     0.0000
+   gsu_top       shift  run r20's own        0.0000     0.0000     0.0000
+   ============= ====== ==================== ========== ========== ==========
+
+r20's own functional file of the top could not be written. It counts each
+vault interface from ``at_mean_arrival clk_vault$n`` inside a loop, which the
+script does not unroll, so it stops there with the line number. r20's own
+shift file of the top was written but fails the check, because its cut of
+the partition views' arcs calls OpenSTA's ``get_full_name``, which is not an
+SDC command. The files of commit c85836a pass it.
 
 10 Open items
 =============

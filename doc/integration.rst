@@ -45,6 +45,12 @@ those trials rest on global-route parasitics, and figures of run r20 describe
 a layout that the next full run will replace. SRAM timing rests on the kit's
 typical-only views and is an estimate at every corner.
 
+Each SDC file of the hand-off stands alone. Its clock latencies and port
+delays are written out for the slow, typical and fast corners, and the
+corner is chosen by the Tcl variable ``timing_corner``, which must be set to
+``slow``, ``typical`` or ``fast`` before the file is read (flow chapter,
+section 9.6).
+
 2 Pins
 ======
 
@@ -103,10 +109,11 @@ the partition's west corner.
 =============
 
 The budgets at the top's ports are listed below. The minimum delays are 0.
-Each budget counts from the mean arrival of its clock at the unit's port
-registers, as the sign-off command's SDC helper (``at_mean_arrival`` in
-``/opt/signoff/sdc.tcl``, which both SDC files source) reads it on the built
-tree. The constraints drive every input, the clocks included, with
+Each budget counts from the mean arrival of its clock at the unit's
+registers on the built tree. The working constraints find that arrival with
+the sign-off command's SDC helper, and the hand-off files carry it as a
+number for each corner, with the reference register named in a comment. The
+constraints drive every input, the clocks included, with
 ``BUFx4_ASAP7_75t_R`` and load every output with 5 fF.
 
 .. table::

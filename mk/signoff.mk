@@ -83,20 +83,36 @@ signoff: signoff-gsu_top signoff-own
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-HANDOFF := build/handoff
+HANDOFF      := build/handoff
+HANDOFF_WORK := build/handoff_work
+# Name of the run whose layout is handed off, for the constraints' text and
+# the README's table
+HANDOFF_RUN  ?=
+# Each written constraint file is timed at every corner against the working
+# one, two sessions at a time. HANDOFF_COMPARE= leaves that out.
+HANDOFF_COMPARE ?= --compare
+# The top's constraints are read on the partition views that its sign-off
+# reads
+gsu_top_HANDOFF_VIEWS := $(CHANNEL_SIGNOFF_VIEWS)
 
+# The constraints are written stand-alone from the working files of each
+# mode, then checked to read no other file and call nothing they do not
+# define. The stamp holds the commit that made the level's files.
 define handoff_level
 $(HANDOFF)/$(1)/.done: build/$(1)/final.gds build/$(1)/abstract.lef build/$(1)/abstract_slow.lib \
-                       build/$(1)/abstract_fast.lib build/$(1)/abstract_typical.lib
+                       build/$(1)/abstract_fast.lib build/$(1)/abstract_typical.lib \
+                       $$($(1)_HANDOFF_VIEWS) signoff/$(1).toml $$(wildcard constraints/$(1)_*.sdc) \
+                       scripts/handoff_sdc.py scripts/handoff_sdc.tcl scripts/check_handoff_sdc.py
 	@mkdir -p $$(@D)
 	cp build/$(1)/final.gds $$(@D)/$(1).gds
 	cp build/$(1)/abstract.lef $$(@D)/$(1).lef
 	$$(foreach corner,slow fast typical,cp build/$(1)/abstract_$$(corner).lib $$(@D)/$(1)_$$(corner).lib ;)
 	cp build/$(1)/final.v $$(@D)/$(1).v
 	cp build/$(1)/final.spef $$(@D)/$(1).spef
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $$(@D)/
-	$$(if $$($(1)_VIEWS_SOURCES),mkdir -p $$(@D)/constraints && cp $$($(1)_VIEWS_SOURCES) $$(@D)/constraints/)
-	touch $$@
+	$$(foreach mode,func shift,$(PYTHON_FLOW) scripts/handoff_sdc.py $(1) $$(mode) --out $$(@D)/$(1)_$$(mode).sdc \
+	  --work $(HANDOFF_WORK)/$(1) $$(if $(HANDOFF_RUN),--run $(HANDOFF_RUN)) $(HANDOFF_COMPARE) ;)
+	$(PYTHON_FLOW) scripts/check_handoff_sdc.py $$(@D)/$(1)_func.sdc $$(@D)/$(1)_shift.sdc
+	{ git rev-parse --short=7 HEAD 2>/dev/null || echo unknown ; } > $$@
 endef
 
 $(foreach level,gsu_channel gsu_top,$(eval $(call handoff_level,$(level))))
@@ -108,7 +124,14 @@ $(HANDOFF)/gsu_channel/.modes: $(HANDOFF)/gsu_channel/.done $(CHANNEL_SIGNOFF_VI
 	$(foreach corner,slow fast typical,cp build/gsu_channel/signoff_$(corner).lib $(@D)/gsu_channel_both_modes_$(corner).lib ;)
 	touch $@
 
+.PHONY: handoff handoff-table
+
 handoff: $(HANDOFF)/gsu_channel/.done $(HANDOFF)/gsu_channel/.modes $(HANDOFF)/gsu_top/.done
+
+# The README's hand-off table, written for the README to take in by hand
+handoff-table: handoff
+	@[ -n "$(HANDOFF_RUN)" ] || { echo "make handoff-table needs HANDOFF_RUN=NAME" ; exit 1 ; }
+	$(PYTHON_FLOW) scripts/handoff_table.py --run $(HANDOFF_RUN) --out $(HANDOFF)/table.md
 
 # ----------------------------------------------------------------------------
 # IR-drop feed points
