@@ -185,6 +185,39 @@ if {[info exists cts_balanced_roots]} {
       [get_property [lindex [get_property $path points] end] arrival]]
   }
 }
+
+# Registers clocked late
+# Registers that take a late input through deep logic get delay buffers at
+# their own clock pins, within the port skew limit, once every branch stands
+# balanced
+if {[info exists cts_late_registers]} {
+  set late_index 0
+  foreach {pattern count} $cts_late_registers {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      lassign [$clock_pin getAvgXY] ok x y
+      for {set i 0} {$i < $count} {incr i} {
+        set name clk_late_delay[incr late_index]
+        insert_buffer -buffer_cell $clock_delay_cell \
+          -load_pins [list [sta::find_pin [$clock_pin getName]]] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name $name -net_name $name
+      }
+      incr found
+    }
+    if {$found == 0} {
+      error "cts: no register matches $pattern"
+    }
+    puts "clock tree: $found registers $pattern clocked $count delay buffers late"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_clock_skew -digits 1 > $results/reports/9_cts.skew.rpt
 report_clock_latency -digits 1 >> $results/reports/9_cts.skew.rpt
 
