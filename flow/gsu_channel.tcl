@@ -139,6 +139,13 @@ set clock_delay_ps        20.0
 set cts_late_registers    {u_return_buffer.failed*_reg 2 spare_slots*_reg 2}
 # Forwarded clocks left out while the tree is built
 set cts_deferred_clocks   {}
+# Scan chains re-ordered by clock leaf once the tree is balanced
+# (scan_order.tcl). Each tree level below the net that two neighbouring
+# leaves share counts as 4 um of distance in choosing the next leaf, which
+# took the scan links under the hold margin from 1,216 to 347 for 17 % more
+# scan wire on the partition's tree before repair (trial r21s).
+set scan_leaf_order       1
+set scan_leaf_level_um    4.0
 # Flat timing reads hold a few ps worse than the level alone
 set hold_margin_ps        5
 set hold_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

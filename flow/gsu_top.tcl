@@ -289,6 +289,11 @@ set clock_trunk_forwarded {
 }
 # Forwarded clocks left out while the tree is built
 set cts_deferred_clocks   {clk_link_out clk_vault0_out clk_vault1_out clk_vault2_out clk_vault3_out}
+# Scan chains re-ordered by clock leaf once the tree is balanced
+# (scan_order.tcl), with the partition's weight of 4 um for each tree level
+# below the net that two neighbouring leaves share
+set scan_leaf_order       1
+set scan_leaf_level_um    4.0
 # Flat timing reads hold a few ps worse than the level alone
 set hold_margin_ps        5
 set hold_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -65,8 +65,8 @@ gsu_top_VIEWS_SOURCES :=
 # Scripts that a stage of this level sources besides its own
 gsu_top_SCRIPTS_7_global_place := flow/scripts/dsw_repeaters.tcl
 gsu_top_SCRIPTS_8_detail_place := flow/scripts/dsw_repeaters.tcl
-gsu_channel_SCRIPTS_9_cts := flow/scripts/clock_balance.tcl
-gsu_top_SCRIPTS_9_cts := flow/scripts/clock_trunk.tcl flow/scripts/clock_balance.tcl
+gsu_channel_SCRIPTS_9_cts := flow/scripts/clock_balance.tcl flow/scripts/scan_order.tcl
+gsu_top_SCRIPTS_9_cts := flow/scripts/clock_trunk.tcl flow/scripts/clock_balance.tcl flow/scripts/scan_order.tcl
 gsu_top_SCRIPTS_10_global_route := flow/scripts/dsw_repeaters.tcl
 
 # Trial depths only: the default of QUEUE_DEPTH stays in the package.

@@ -12,8 +12,9 @@ NETLIST_SIM   := $(if $(PYTHON),$(PYTHON),python3) scripts/netlist_sim.py
 fourstate: build/gsu_top/12_finish.odb build/gsu_channel/12_finish.odb
 	$(NETLIST_SIM) fourstate --top-netlist build/gsu_top/final.v --channel-netlist build/gsu_channel/final.v
 
-# The chains are listed at global placement. Clock tree and repair keep their
-# order and may only add buffers on the scan nets.
+# The chains are listed at global placement and again by the tree stage,
+# which re-orders them by clock leaf. Repair after the tree keeps their order
+# and may only add buffers on the scan nets.
 scan-flush: build/gsu_channel/12_finish.odb build/gsu_top/12_finish.odb
 	$(NETLIST_SIM) scan-flush --stage final
 

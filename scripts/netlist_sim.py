@@ -543,6 +543,14 @@ def plain(name):
     return name.replace("\\", "")
 
 
+# The tree stage re-orders the chains and lists them again, so a placed
+# netlist is judged by the listing of global placement
+def chain_listing(level, stage):
+    number = stage.split("_")[0]
+    placed = number.isdigit() and int(number) < 9
+    return ROOT / "build" / level / ("scan_chains_placed.tsv" if placed else "scan_chains.tsv")
+
+
 def read_chains(path):
     chains = {}
     for line in path.read_text().splitlines():
@@ -658,7 +666,7 @@ def scan_flush(args):
 
     # Partition alone
     channel_db = ROOT / "build" / "gsu_channel" / f"{stage}.odb"
-    channel_tsv = ROOT / "build" / "gsu_channel" / "scan_chains.tsv"
+    channel_tsv = chain_listing("gsu_channel", stage)
     channel_text = None
     missing = need([channel_db, channel_tsv, TESTS / "gsu_channel_scan_tb.sv"] + SRAM_MODELS)
     if missing:
@@ -678,7 +686,7 @@ def scan_flush(args):
 
     # Whole unit, top chains on scan_in[15:0] and partition k on bits 10k+16 to 10k+25
     top_db = ROOT / "build" / "gsu_top" / f"{stage}.odb"
-    top_tsv = ROOT / "build" / "gsu_top" / "scan_chains.tsv"
+    top_tsv = chain_listing("gsu_top", stage)
     missing = need([top_db, top_tsv, TESTS / "gsu_top_scan_tb.sv"])
     if missing:
         verdict("scan flush gsu_top", False, "missing " + ", ".join(missing))

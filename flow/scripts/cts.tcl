@@ -221,6 +221,14 @@ if {[info exists cts_late_registers]} {
 report_clock_skew -digits 1 > $results/reports/9_cts.skew.rpt
 report_clock_latency -digits 1 >> $results/reports/9_cts.skew.rpt
 
+# Scan chains by clock leaf
+# The chains were stitched by location before the tree existed, so most scan
+# links joined flops on different leaves and needed hold cells for the skew
+# between them. With the tree balanced, each chain now takes the flops of one
+# leaf in a row (scan_leaf_order). The listing is written from the netlist in
+# either case, so that it matches this stage's database.
+source [file dirname [info script]]/scan_order.tcl
+
 # Port budgets
 # The SDC is read again with the tree built, so that every port delay counts
 # from the mean register arrival of its clock.

@@ -45,74 +45,6 @@ if {[info exists placement_prepare_script]} {
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Clock tree of a flop: the first driver on its clock path that is neither a
-# buffer nor a clock gate, which is a scan clock mux or a port.
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return "open"
-  }
-  set key [$net getName]
-  if {![info exists ::clock_roots($key)]} {
-    set ::clock_roots($key) [trace_clock_root $net]
-  }
-  return $::clock_roots($key)
-}
-
-# Clock nets have thousands of loads, so each net is traced once
-proc trace_clock_root {net} {
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return "port [$net getName]"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return [$inst getName]
-    }
-  }
-  return "open"
-}
-
-# Port names may carry escaped brackets, whichever way the netlist was written
-proc find_port {name} {
-  foreach bterm [$::block getBTerms] {
-    if {[string map {\\ ""} [$bterm getName]] eq $name} {
-      return $bterm
-    }
-  }
-  error "scan port $name not found"
-}
-
-proc port_net {name} {
-  set bterm [find_port $name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
-proc output_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block "[$inst getName]_$pin"]
-    [$inst findITerm $pin] connect $net
-  }
-  return $net
-}
-
 # Scan flops by clock tree
 set domains {}
 foreach inst [$block getInsts] {
@@ -253,6 +185,7 @@ foreach chain $chains {
 }
 close $listing
 close $report
+file copy -force $results/scan_chains.tsv $results/scan_chains_placed.tsv
 
 # Port buffers
 # Every data port gets a buffer of its own once the chains have rewired the
