@@ -38,9 +38,10 @@ it and saves its own.
                                          stitched by location, timing report
    8 detail_place   ``8_detail_place``   ``repair_design``, ``repair_timing``, fences,
                                          legalization, timing report, DEF
-   9 cts            ``9_cts.odb``        Clock trees, dividers moved to the clock port, port
-                                         delays read again on the built tree, setup and
-                                         hold repair at SS and FF
+   9 cts            ``9_cts.odb``        Clock trees, dividers moved to the clock port,
+                                         scan chains ordered by clock leaf, port delays
+                                         read again on the built tree, setup and hold
+                                         repair at SS and FF
    9 hold (top)     ``9_hold.odb``       Hold repair with the slow corner alone, the
                                          link crossings timed
    10 global_route  ``10_global_route``  Global routing, repair on its parasitics,
@@ -445,6 +446,9 @@ own M5 straps. Sign-off's own figures for the chosen grid are in run record r21g
 5 Scan
 ======
 
+5.1 Stitching
+-------------
+
 The scan swap rebuilds every DFFHQN flop as the SDFH flop of the same drive
 and threshold, because ``swapMaster`` needs equal pin lists. Flops whose names
 contain ``noscan_`` keep their DFFHQN. SE goes to ``scan_en``. SDFH has only
@@ -452,38 +456,88 @@ QN, so each chain inverts at every flop.
 
 After global placement the flops are grouped by clock tree, the first driver
 on the clock path that is neither a buffer nor a clock gate. Each tree gets a
-share of the eight chains in proportion to its flops, and its flops are cut
+share of the level's chains in proportion to its flops, and its flops are cut
 into vertical stripes of equal count and walked in bands of one row height,
-alternating direction. Neighbours on a chain often hang on different clock
-gates, so scan links see the skew between gated branches and take hold
-cells. Keeping each clock gate's flops together was tried and given up,
-because the flops of a gated register are spread over the partition and the
-chain wires overflowed global routing (run r05).
+alternating direction. Keeping each clock gate's flops together at this
+point was tried and given up, because the flops of a gated register are
+spread over the partition and the chain wires overflowed global routing
+(run r05).
 
 A ``DLLx1`` lockup latch is put between two flops of different trees, which
 happens only when a level has more trees than chains. No chain ends on a
 synchronizer's first stage: such a flop trades places with the nearest flop
 before it. ``scan_in[k]`` starts chain k and ``scan_out[k]`` ends it. The
 synthesized netlist ties each scan output low through a port buffer, and the
-stitching removes that buffer and its tie cell. At the top, chains 0 to 7
-are the top's own.
+stitching removes that buffer and its tie cell. At the top, chains 0 to 15
+are the top's own. The chains are listed in ``scan_chains.tsv`` (chain,
+position, flop, clock tree), and global placement keeps its listing as
+``scan_chains_placed.tsv`` as well, which the scan flush of the placed
+netlists reads.
 
-The chains of the placed partition are given below.
+The chains of the placed partition are given below (trial r21s).
 
 .. table::
 
    ======== ======= ============================
    Chain    Flops   Clock tree
    ======== ======= ============================
-   0 to 5   1,154   ``clk_core`` scan mux
-   6        1,149   ``clk_core`` scan mux
-   7        699     ``clk_vault`` scan mux
+   0 to 7   950     ``clk_core`` port
+   8        947     ``clk_core`` port
+   9        699     ``clk_vault`` port
    ======== ======= ============================
 
-Eight chains of at most 1,000 flops hold 8,000 flops, and the partition has
-8,772 at depth 24 (9,222 at 26), so seven chains exceed the limit. The top has
-14,619 scan flops for its own eight chains, 2,265 on the longest. Both levels need more
-chains or fewer flops.
+The partition holds 9,246 scan flops on its 10 chains. The top held 15,086
+on its own 16 chains in trial r21n.
+
+5.2 Order by clock leaf
+-----------------------
+
+When the chains are stitched the clock tree does not exist yet, so
+neighbours on a chain hang on different leaves of it. A scan link between
+two leaves sees their skew and, at both corners, the derates on both
+branches below the net that they share, and most such links need hold
+cells. On the partition's balanced tree of trial r21s, 7,674 of the 9,236
+scan links joined two leaves, and with the hold cells taken out 5,339 scan
+inputs missed the 5 ps hold margin: 5,332 links between two leaves and 7
+chain heads. No link within one leaf missed it (18.8 ps at worst).
+
+The tree stage therefore orders each chain by leaf once the tree is built
+and balanced, ahead of the port budgets and every repair
+(``scan_order.tcl``, switched by ``scan_leaf_order``, on at both levels).
+Each chain is traced from its scan input port, and each stretch between
+lockup latches is ordered on its own. Its first and last flops stay in
+place, so the scan ports, the lockup latches and the chain end rule are left
+as stitched. The flops of the first flop's leaf come next, nearest first,
+and then the leaf that has a flop nearest to the last one placed, until the
+stretch ends on the leaf of its last flop. Each tree level between a
+candidate leaf and the net that it shares with the last leaf counts as 4 um
+more (``scan_leaf_level_um``), so that a chain moves to a sibling leaf before
+a distant branch. The SI pins are then rewired, buffers that placement
+repair had put on a scan link and that drive nothing are removed, and the
+stage writes ``scan_chains.tsv`` and ``reports/scan_chains.txt`` again from
+its netlist, with each chain's leaf changes and link length before and
+after. With the switch off the listing is written in the stitched order.
+
+The effect on the partition's tree stage is given below (trial r21s, with
+the tree stage of the same placement without the step as reference).
+
+.. table::
+
+   ======================================== ============= =============
+   Figure, tree stage                       Stitched      By leaf
+   ======================================== ============= =============
+   Scan links between two leaves            7,674         1,705
+   Scan link length, cell to cell           11.5 mm       42.6 mm
+   Scan inputs under the 5 ps hold margin   5,339         343
+   Hold cells                               10,133        5,114
+   Scan links padded                        5,393         349
+   Utilization                              69.6 %        64.1 %
+   ======================================== ============= =============
+
+The leaves are sparse, about 10 flops over 13 by 10 um, and interleaved with
+their neighbours, so a chain that keeps each leaf together is almost four
+times as long. The run record r21s gives the global route figures and the
+orders that were tried.
 
 6 Placement
 ===========
@@ -725,17 +779,15 @@ picoseconds worse than a level alone. The kit's delay cells ``HB1xp67`` to
 ``HB4xp67`` are kept out of synthesis and setup repair and released for hold,
 where one cell replaces three or four buffers.
 
-Most hold cells sit on scan links, which run between flops on different
-clock gates, with up to 56 ps of skew at FF. At global route of trial r21h
-the partition held 5,954 hold cells, 4,926 of them ``HB4xp67`` cells on 4,917
-scan links, 402 on the vault read inputs, 163 on the request inputs and 6 on
-``cfg_*`` (``runs/probes/hold_cell_census.tcl``). On the trial's tree
-database with its hold cells taken out, 4,247 of the 9,245 scan links missed
-the 5 ps margin, 1,715 of them by less than the margin itself
-(``runs/probes/link_slack_probe.tcl``). The minimum input delays from the
-top are derived from its launch (clocking chapter, section 9.2), and the
-chain inputs keep their hold check in the functional file, so the tree stage
-pads the chain heads.
+Until trial r21s most hold cells sat on scan links, between flops on
+different clock leaves. With the chains ordered by leaf (section 5.2), the
+partition's scan links held 467 of its 5,353 hold cells at global route in
+trial r21s (``runs/probes/hold_cell_census.tcl``). Of the rest, 1,402 are on
+the vault read inputs, 2,526 on register and logic data paths, 829 between
+logic and output ports and 120 on the request inputs. The minimum input
+delays from the top are derived from its launch (clocking chapter, section
+9.2), and the chain inputs keep their hold check in the functional file, so
+the tree stage pads the chain heads.
 
 7.2 Routing
 -----------
@@ -1394,7 +1446,10 @@ SDC command. The files of commit c85836a pass it.
 
 The items below are not met or not yet run. Each stands in signoff/pending.
 
-* The chains exceed 1,000 flops at both levels (section 5).
+* The partition overflows in global routing on commit c85836a, by 31,661
+  at the first route with the chains as placed and by 33,273 after repair
+  with the chains by leaf (trial r21s), and its setup misses by 518.5 ps on
+  the crossings into the vault port registers.
 * The top's own logic is about 54,000 instances against a limit of 32,000.
 * The top is not signed off. Run r14 routed it with no router violation,
   and the whole sign-off run of that layout (run r15) passes the layout
@@ -1425,6 +1480,8 @@ The items below are not met or not yet run. Each stands in signoff/pending.
 * Insertion delay at the partition registers is 743.4 ps at SS against
   600 ps in flat timing (run r14).
 * The partition's final utilization is 65.3 % against 58 % (section 7.1).
+  With the chains by leaf it reads 65.2 % at global route, and 59.4 % with
+  no hold cell at all (trial r21s).
 * The flow repairs both corners in one session, so its hold repair on the
   partition's ``clk_core`` and ``clk_vault`` crossings is pessimistic and
   costs setup there (run r08).

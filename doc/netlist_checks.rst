@@ -36,7 +36,8 @@ time beside the top's placement.
    ``fourstate-placed``   Written from each level's ``8_detail_place.odb``   5 min 40 s
    ``scan-flush``         Written from each level's ``final.odb``, with      not yet run on the
                           each level's ``scan_chains.tsv``                   new clock structure
-   ``scan-flush-placed``  Written from each level's ``8_detail_place.odb``   13 min 11 s
+   ``scan-flush-placed``  Written from each level's ``8_detail_place.odb``,  13 min 11 s
+                          with each level's ``scan_chains_placed.tsv``
    ====================== ================================================== ====================
 
 The unit's flush of 1,014 ``scan_clk`` cycles takes about 11 minutes of the

@@ -88,6 +88,8 @@ asterisk means the working tree shortly after that commit.
    r21g gsu_top     eddb9db* global route    -177.5   -9,593     -97.2    0        n/a    grid by region, IR 1.89 %; bus on M6
    r21c gsu_channel 648a7b6* global route    -11.6    -106       -25.3    0        n/a    core 282 to 324 ps
    r21c gsu_top     648a7b6* global route    -247.9   -18,053    -5.6     0        n/a    trunk 280 to 284 ps
+   r21s gsu_channel cd351f4* tree            -541.0   -48,720    -42.3    n/a      n/a    69.6% util.; chains as placed, global route stopped
+   r21s gsu_channel cd351f4  global route    -518.5   -31,275    -67.6    33,273   n/a    65.2% util.; chains by clock leaf
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -182,4 +184,8 @@ The records are listed below.
                              trunk and top tree in LVT, a buffer at each
                              partition pin, die-switch branches; trunk and
                              flat insertion still over budget
+   r21s_scan_order.rst       Scan chains ordered by clock leaf after the tree:
+                             tree-stage hold cells 10,133 to 5,114 and the
+                             partition through global route, chains 3.7 times
+                             longer; both runs overflow
    ========================= =====================================================
