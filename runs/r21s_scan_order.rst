@@ -29,6 +29,15 @@ missed it. A link between two leaves sees
 their skew and the 5% derates on both branches below the net that they
 share, about a tenth of the delay below that net.
 
+Commit c85836a is the commit of run r21, whose partition constraints gave
+the flow's two-corner sessions the slow corner's late ``clk_vault`` latency
+with the fast corner's early one. That put about 1.2 ns of hold cells on
+every crossing into the vault domain, and the setup, utilization and
+overflow figures below carry it on both sides of the comparison (commit
+ef20a8f changed it). The leaf changes and the scan-link figures do not
+depend on it: run r23, with the fast corner's latency in the flow, placed
+6,497 hold cells at the tree stage against 10,133 here.
+
 2 Change
 ========
 
