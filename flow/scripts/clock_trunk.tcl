@@ -45,8 +45,10 @@ proc trunk_new_buffer {name master_name net x y} {
   return $inst
 }
 
-# Insertion delay of a block's clock pin in its slow timing view
-proc trunk_block_latency {master pin} {
+# Insertion delay of a block's clock pin in its slow timing view, at the
+# slew that the pin sees (ps). The partition's views give it as a table of
+# the pin's slew (trial r21c read a view of one value).
+proc trunk_block_latency {master pin slew} {
   foreach liberty $::env(FLOW_MACRO_LIBERTY) {
     set file [open $liberty]
     set text [read $file]
@@ -58,12 +60,38 @@ proc trunk_block_latency {master pin} {
     set start [string first "pin(\"$pin\")" $text $cell]
     set arc [string first max_clock_tree_path $text $start]
     if {$start < 0 || $arc < 0
-        || ![regexp -start $arc {values\("([0-9.]+)"\)} $text -> value]} {
+        || ![regexp -start $arc {cell_rise\((\w*)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
       error "clock trunk: no insertion delay for $master/$pin in $liberty"
     }
-    return $value
+    set values [lmap value [split $values ,] {string trim $value}]
+    if {[llength $values] == 1} {
+      return [lindex $values 0]
+    }
+    set table [string first "lu_table_template($template)" $text]
+    set first [string first "index_1(\"" $text $table]
+    set end [string first "\")" $text $first]
+    set index [string range $text [expr {$first + 9}] [expr {$end - 1}]]
+    if {$table < 0 || $first < 0 || [llength [split $index ,]] != [llength $values]} {
+      error "clock trunk: no slew index for $master/$pin in $liberty"
+    }
+    set index [lmap value [split $index ,] {string trim $value}]
+    set last [expr {[llength $index] - 1}]
+    set slew [expr {min(max($slew, [lindex $index 0]), [lindex $index $last])}]
+    for {set i 0} {$i < $last} {incr i} {
+      if {$slew <= [lindex $index [expr {$i + 1}]]} {
+        break
+      }
+    }
+    set low [lindex $index $i]
+    set high [lindex $index [expr {$i + 1}]]
+    set share [expr {($slew - $low) / ($high - $low)}]
+    return [expr {[lindex $values $i] + $share * ([lindex $values [expr {$i + 1}]] - [lindex $values $i])}]
   }
   error "clock trunk: no timing view of $master"
+}
+
+proc trunk_pin_slew {iterm} {
+  return [get_property [sta::find_pin [$iterm getName]] slew_max_rise]
 }
 
 # ----------------------------------------------------------------------------
@@ -228,7 +256,7 @@ proc balance_clock_trunk {} {
   # Partition registers: pin arrival plus the view's insertion delay
   set first [lindex $pins 0]
   set latency [trunk_block_latency [[[$first getInst] getMaster] getName] \
-    [[$first getMTerm] getName]]
+    [[$first getMTerm] getName] [trunk_pin_slew $first]]
   set blocks [expr {[clock_mean_arrival $pins] + $latency}]
 
   # The top's clk_core registers, the link gate's branch left out, and
@@ -300,7 +328,7 @@ proc balance_forwarded_clocks {} {
     }
     set block_pin [trunk_find_iterm $pin]
     set latency [trunk_block_latency [[[$block_pin getInst] getMaster] getName] \
-      [[$block_pin getMTerm] getName]]
+      [[$block_pin getMTerm] getName] [trunk_pin_slew $block_pin]]
     set target [expr {[clock_mean_arrival [list $block_pin]] + $latency}]
     set label [string map {_out ""} $port]
     set count [clock_pad trunk_$label [$driver findITerm A] [list [$driver findITerm Y]] $target $driver]
