@@ -682,7 +682,19 @@ A gate with gates behind it is padded for the latest of its registers and
 theirs, and a last pass pads every leaf buffer that drives registers alone
 and is still early. The partition's clock nets route from M4, because on M3
 the global routes spread the core registers from 293 to 378 ps at SS
-against 293 to 341 ps from M4 (run r21c).
+against 293 to 341 ps from M4 (run r21c). Each count is taken from one
+timing state before the buffers of a round go in, because an arrival read
+after an insertion times the whole design again, and the top's tree stage
+took about two hours that way (run record r23, section 3).
+
+Once the branches stand balanced, the registers named in
+``cts_late_registers`` take delay buffers at their own clock pins. In the
+partition these are the return buffer's failed flags and spare slot count,
+which take ``rsp_ready`` 600 ps after the mean clock edge through eight
+cells and a fanout of 25 and missed setup by 14.7 ps at SS in sign-off of run
+r23. One buffer each gave -18.2 ps at global route against -30.3 ps (trial
+r23l), so they take two, about 40 ps at SS. Whether they then stay within
+the sign-off's port skew limit has not yet been run.
 
 In the partition the divided clock leaves the divider through
 ``u_divider_buffer`` on ``clk_vault_out`` and comes back through the top's
