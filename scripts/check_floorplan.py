@@ -114,9 +114,11 @@ def read_settings(path):
     interpreter = tkinter.Tcl()
     interpreter.eval("source {%s}" % path)
     settings = {}
+    # Values are taken as strings: getvar hands back a list built by lappend
+    # as nested tuples, whose text no longer splits into the list's elements
     for name in interpreter.splitlist(interpreter.eval("info vars")):
         if interpreter.eval("array exists %s" % name) == "0":
-            settings[name] = interpreter.getvar(name)
+            settings[name] = interpreter.eval("set {%s}" % name)
     settings["_tcl"] = interpreter
     return settings
 
@@ -331,8 +333,10 @@ def check_pins(settings, facts, report):
         patterns, edge, start, end = settings["_tcl"].splitlist(group)
         patterns = [str(pattern) for pattern in settings["_tcl"].splitlist(patterns)]
         start, end = float(start), float(end)
+        # A bus bit is named exactly, since fnmatch reads its brackets as a set
         members = [port for port in signal_ports
-                   if any(fnmatch.fnmatchcase(port, pattern) or fnmatch.fnmatchcase(port.split("[")[0], pattern)
+                   if any(port == pattern or fnmatch.fnmatchcase(port, pattern)
+                          or fnmatch.fnmatchcase(port.split("[")[0], pattern)
                           for pattern in patterns)]
         members = [port for port in members if port not in claimed]
         claimed.update(members)
