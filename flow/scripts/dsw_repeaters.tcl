@@ -409,8 +409,12 @@ proc dsw_route {net pins} {
     [lreverse [dsw_stack $repeater_x $repeater_y $repeater_layer $bus]]]
 }
 
-# The router's point of each pin of a net: of the points of its route, the
-# one nearest the pin, on the lowest layer that the route reaches there
+# The router's point of each pin of a net: of the points of its route
+# within two tiles of the pin, the one whose via stack reaches lowest, and
+# of those the nearest, on the lowest layer that the route reaches there.
+# The nearest point alone missed a stage whose pin straddles a tile edge:
+# the router had taken the pin into the tile below, and read_segments
+# stopped on GRT-0263 (trial r21o, bit 129).
 proc dsw_pins {net lines} {
   set tech [ord::get_db_tech]
   set lowest [dict create]
@@ -428,11 +432,22 @@ proc dsw_pins {net lines} {
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach [expr {2 * round($::dsw_gcell * $::dsw_dbu)}]
     set best ""
     dict for {point level} $lowest {
       lassign $point x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
+      if {$best eq ""} {
+        set best [list $distance $x $y $level]
+        continue
+      }
+      lassign $best best_distance best_x best_y best_level
+      set near [expr {$distance <= $reach}]
+      set best_near [expr {$best_distance <= $reach}]
+      if {($near && !$best_near)
+          || ($near == $best_near && $near && ($level < $best_level
+              || ($level == $best_level && $distance < $best_distance)))
+          || (!$near && !$best_near && $distance < $best_distance)} {
         set best [list $distance $x $y $level]
       }
     }
