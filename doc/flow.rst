@@ -192,42 +192,43 @@ Most of the excess is in ``link_egress`` and ``staging``.
 3.1 Outline
 -----------
 
-The partition outline is derived below from the synthesis at depth 26.
-Utilization is the standard cell area over the core area.
+The partition outline is sized from its cell area at global route, because
+the tree stage and hold repair add most of the growth after placement.
+Utilization is the standard cell area, taps included, over the core area.
+The outline is derived below.
 
 .. table::
 
-   =================================================== ==================
+   =================================================== ====================
    Quantity                                            Value
-   =================================================== ==================
-   Cell area after synthesis                           4,002 um2
-   Scan swap, 9,222 flops at 0.0729 um2 each           +672 um2
-   Cell area after scan                                4,675 um2
-   Clock tree and repair, as planned                   +16 %
-   Cell area expected after repair                     5,423 um2
-   Core area at 58 %                                   9,350 um2
-   Core chosen, 2,590 sites by 247 rows                139.86 x 66.69 um
+   =================================================== ====================
+   Cell area at global route (trial r21c)              5,936 um2
+   Growth margin after global route (1.5 %)            +87 um2
+   Cell area to be held at 58 %                        6,023 um2
+   Core area at 58 %                                   10,384 um2
+   Core chosen, 2,708 sites by 263 rows                146.232 x 71.01 um
    Core margin, two rows on every side                 0.54 um
-   Die                                                 140.94 x 67.77 um
-   =================================================== ==================
+   Die, 2,728 sites by 267 rows                        147.312 x 72.09 um
+   Die area (goal at most 10,850 um2)                  10,619.7 um2
+   =================================================== ====================
 
-The core is 2.1 times as wide as it is high, rather than the plan's 1.75,
-because the width sets the partition row of the top and the height sets its
-die height. The wider outline keeps the top at about 3 to 1 (section 4.1) and
-gives the 733 vault pins 137 um of south edge.
+The margin is twice the growth of run r20 from global route to the final
+database (43.1 um2). The core keeps about the aspect of the first outline,
+2.1 to 1, because its width sets the top's partition row and its height the
+top's die height. The top's die goal bounds the outline as well: four partitions
+of this size leave the top at 51.9 % (section 4.1), and the 149.094 x
+72.09 um outline of trial r21h would leave it at 52.4 %.
 
-At depth 24 the placed partition uses 48.6 % of its core after repair and
-legalization, against 47.4 % for the scan netlist alone (4,420 um2). Repair
-and taps have so far added 2.5 % of cell area. The clock tree and hold repair are still
-to come.
+The outline at RTL freeze, 140.94 x 67.77 um, was sized from synthesis with
+16 % of growth for the tree and repair. The tree, repair and hold cells
+added 25 %, and run r20 ended at 65.8 %. Even with no hold cell at all the
+cells of trial r21h filled 58.4 % of that core at global route.
 
-The outline no longer reaches the specification's 58 %. At global route of
-trial r21h the partition held 6,056.7 um2 of cells in its 9,327.3 um2 core
-(64.9 %), and 5,449 um2 (58.4 %) without its hold cells. An outline of
-149.094 x 72.09 um (2,761 sites by 267 rows, 10,748 um2) placed the same
-netlist at 57.5 % at global route (run record r21h). It lengthens the top's
-partition row by 32.6 um, so it is taken up together with the top's
-floorplan.
+The current flow does not yet fit the outline. Trial r21o placed the
+partition at 47.0 %, and the tree and global route stages took it to 59.2 %
+and 59.7 % (6,203 um2), 180 um2 over what the core holds at 58 %. Its 7,137
+hold cells take 728 um2, 5,946 of them on scan links (run record r21o). Run
+r23 held 6,173 um2 at global route in the first outline.
 
 3.2 Pins
 --------
@@ -240,19 +241,20 @@ south edges, as given below. Positions count from the west end of the edge.
    ======================================================= ======= ===============
    Ports                                                   Edge    Span (um)
    ======================================================= ======= ===============
-   ``req_*``                                               North   50 to 68
-   ``clk_core``, ``core_rst``, ``div_clear``,              North   68 to 73
+   ``req_*``                                               North   53.2 to 71.2
+   ``clk_core``, ``core_rst``, ``div_clear``,              North   71.2 to 76.2
    ``vault_rst_n``, ``scan_mode``, ``scan_en``
-   ``rsp_*``                                               North   73 to 87
-   ``cfg_*``, ``scan_in``, ``scan_out``                    North   87 to 94
-   ``vault_cmd_*``, ``vault_wr_*``                         South   4 to 69.5
-   ``clk_vault``, ``clk_vault_out``                        South   69.5 to 71.5
-   ``vault_rd_*``                                          South   71.5 to 137
+   ``rsp_*``                                               North   76.2 to 90.2
+   ``cfg_*``, ``scan_in``, ``scan_out``                    North   90.2 to 97.2
+   ``vault_cmd_*``, ``vault_wr_*``                         South   4 to 72.7
+   ``clk_vault``, ``clk_vault_out``                        South   72.7 to 74.7
+   ``vault_rd_*``                                          South   74.7 to 143.4
    ======================================================= ======= ===============
 
 The north group sits at the middle of the edge, under the top's steering and
-pack logic. The divided clock leaves and returns at the middle of the south
-edge, where the top closes the loop with a short wire and taps it for
+pack logic, and the south groups stop about 4 um short of either corner.
+The divided clock leaves and returns at the middle of the south edge, where
+the top closes the loop with a short wire and taps it for
 ``clk_vaultN_out``. Signals route on M2 to M5.
 
 Pins stand at least four M5 tracks (0.192 um) apart. At two tracks the
@@ -277,37 +279,44 @@ stand every 25 um in each row, which keeps every cell within 30 um of one.
 -----------
 
 The top's outline is derived below. Top utilization is the top's own standard
-cells, its SRAMs and the four partition outlines over its core area.
+cells, taps included, its SRAMs and the four partition outlines over its core
+area.
 
 .. table::
 
-   =================================================== ==================
+   =================================================== ====================
    Quantity                                            Value
-   =================================================== ==================
-   Partition row: 9.288 + 4 x 140.94 + 3 x 9.828       611.928 um
+   =================================================== ====================
+   Partition row: 9.288 + 4 x 147.312 + 3 x 9.936      637.74 um
    + 9.396
-   Own cell area after scan, first synthesis           14,009 um2
-   Own cell area expected after repair (+10 %)         15,410 um2
+   Own cell area at global route (trial r21c), with    13,145 um2
+   the lane adders of probe r21i
    SRAMs                                               7,736 um2
-   Partition outlines, 4 x 140.94 x 67.77              38,206 um2
-   Core area at 52 %                                   118,000 um2
-   Core height, 715 rows                               193.05 um
-   Die                                                 614.088 x 195.21 um
-   Aspect ratio                                        3.15 to 1
-   Strip above the partition row                       125.28 um
-   =================================================== ==================
+   Partition outlines, 4 x 147.312 x 72.09             42,479 um2
+   Occupied area                                       63,360 um2
+   Core area at 52 %                                   121,846 um2
+   Core height, 709 rows                               191.43 um
+   Core area chosen                                    122,083 um2, 51.9 %
+   Die (goal at most 123,900 um2)                      639.9 x 193.59 um,
+                                                       123,878 um2
+   Aspect ratio                                        3.31 to 1
+   Strip above the partition row                       119.34 um
+   =================================================== ====================
 
-The channels are 9.828 um wide (182 sites) and the end columns 9.288 and
-9.396 um. The partitions start at multiples of 0.432 um, the least common
-multiple of the site width and the M3 and M5 pitches, so that the partition's
-own tracks are the top's and every partition pin stands on a top track. At
-10.098 um (channels of 10.044 um, run r11) every partition pin stood half an
-M3 pitch or three eighths of an M5 pitch off the top's tracks, and the
-detailed router found no access to the ``clk_core`` pin of two partitions
-(``DRT-0073``). The
+The core height is the most that the die goal allows with this partition
+row, so the top's own cells can grow by only about 120 um2 before the top
+passes 52 %. In trial r21o they came to 13,304 um2 at global route, and the
+top stood at 52.0 % (52.03 %). The channels are 9.936 um wide (184 sites) and the end columns
+9.288 and 9.396 um. The partitions start at multiples of 0.432 um, the least
+common multiple of the site width and the M3 and M5 pitches, so that the
+partition's own tracks are the top's and every partition pin stands on a top
+track. The partition pitch is therefore 157.248 um (364 x 0.432 um), and the
+channel takes what the partition width leaves of it. At 10.098 um (channels
+of 10.044 um, run r11) every partition pin stood half an M3 pitch or three
+eighths of an M5 pitch off the top's tracks, and the detailed router found
+no access to the ``clk_core`` pin of two partitions (``DRT-0073``). The
 strip is taller than the plan's 90 um because the top's own logic was about
-five times the planned area. With the current RTL the same die comes to about
-48 %, and the core can lose about 13 um of height at the next iteration.
+five times the planned area.
 
 4.2 Macros
 ----------
@@ -321,28 +330,29 @@ places are given below (lower left corner in um).
    Instance                                  x           y         Orientation
    ========================================= =========== ========= ==============
    ``u_channel0`` to ``u_channel3``          10.368 +    1.08      R0
-                                             150.768 k
-   ``u_staging.g_vault[0].u_sram.u_macro``   139.34      72.096    R0, pins west
-   ``u_staging.g_vault[1].u_sram.u_macro``   156.06      72.096    MY, pins east
-   ``u_staging.g_vault[2].u_sram.u_macro``   441.308     72.096    R0, pins west
-   ``u_staging.g_vault[3].u_sram.u_macro``   458.028     72.096    MY, pins east
-   ``u_index_buffer.g_bank[0]...u_macro``    278.684     114.768   MY, pins east
-   ``u_index_buffer.g_bank[1]...u_macro``    327.044     114.768   R0, pins west
-   ``u_descriptor_queue.u_sram.u_macro``     213.794     144.192   MY, pins east
+                                             157.248 k
+   ``u_staging.g_vault[0].u_sram.u_macro``   145.82      76.416    R0, pins west
+   ``u_staging.g_vault[1].u_sram.u_macro``   162.54      76.416    MY, pins east
+   ``u_staging.g_vault[2].u_sram.u_macro``   460.748     76.416    R0, pins west
+   ``u_staging.g_vault[3].u_sram.u_macro``   477.468     76.416    MY, pins east
+   ``u_index_buffer.g_bank[0]...u_macro``    291.59      116.016   MY, pins east
+   ``u_index_buffer.g_bank[1]...u_macro``    339.95      116.016   R0, pins west
+   ``u_descriptor_queue.u_sram.u_macro``     226.7       142.56    MY, pins east
    ========================================= =========== ========= ==============
 
 Each staging pair is centred over the channel between its two partitions, 3 um
 above the partition row, with both pin edges facing outwards. The two
-regfiles face each other across the centre of the strip, where
-``address_gen`` is placed. The descriptor SRAM stands 3 um under the north
-edge, west of the centre, by ``link_ingress``. A soft blockage 6 um wide runs
-along every SRAM pin edge, so that hold buffers can be legalized there later.
+regfiles face each other 40 um apart across the centre of the die, halfway
+up the strip, where ``address_gen`` is placed. The descriptor SRAM stands
+3 um under the north edge, 93 um west of the centre, by ``link_ingress``. A
+soft blockage 6 um wide runs along every SRAM pin edge, so that hold buffers
+can be legalized there later.
 Rows are cut 2 um around every macro. The SRAMs' heights put their M4 pins on
 the top's M4 tracks (12 nm plus multiples of 48 nm); at the heights of run
 r11 every SRAM pin stood 6 to 18 nm off them.
 
 ``dsw_pipe`` stage 1 is fenced into the west end column and stage 2 into the
-east end column, both from 1.08 to 68.85 um in height. The second stage drives
+east end column, both from 1.08 to 73.17 um in height. The second stage drives
 ``dsw_out`` directly, so synthesis names its flops ``dsw_out[N]_reg``. The
 fences are applied before legalization only, because global placement with
 these narrow regions diverged (GPL-0305).
@@ -358,15 +368,15 @@ edges and on M4 and M6 for the west and east edges.
    ======================================================= ======= ===============
    Ports                                                   Edge    Span (um)
    ======================================================= ======= ===============
-   ``link_req_*``                                          North   160 to 300
-   ``clk_core``, ``scan_clk``, ``rst_*``, ``scan_mode``,    North   300 to 314
+   ``link_req_*``                                          North   173 to 313
+   ``clk_core``, ``scan_clk``, ``rst_*``, ``scan_mode``,    North   313 to 327
    ``scan_en``, ``clk_link_out``
-   ``link_rsp_*``                                          North   314 to 454
-   ``scan_in``, ``scan_out`` bits 0 to 15                  North   454 to 476
-   ``scan_in``, ``scan_out`` bits 16 to 25, 26 to 35       North   86 to 110, 124 to 148
-   ``scan_in``, ``scan_out`` bits 36 to 45, 46 to 55       North   478 to 502, 540 to 564
-   ``dsw_in``                                              West    2 to 66
-   ``dsw_out``                                             East    2 to 66
+   ``link_rsp_*``                                          North   327 to 467
+   ``scan_in``, ``scan_out`` bits 0 to 15                  North   467 to 489
+   ``scan_in``, ``scan_out`` bits 16 to 25, 26 to 35       North   89 to 113, 137 to 161
+   ``scan_in``, ``scan_out`` bits 36 to 45, 46 to 55       North   491 to 515, 563 to 587
+   ``dsw_in``                                              West    2 to 70.3
+   ``dsw_out``                                             East    2 to 70.3
    ``vaultN_*``, ``clk_vaultN_out``                        South   under partition N
    ======================================================= ======= ===============
 
@@ -581,12 +591,12 @@ At the top the die-switch bus is laid out bit by bit before the scan chains
 are stitched (``dsw_repeaters.tcl``), as the floorplan of the architecture
 plan has it: stage 1 in the west end column, stage 2 in the east end column
 and the bus on M6 over the partition row, with a repeater in each channel.
-The ports of each edge are spread evenly, in order of bit, over the 64 um
+The ports of each edge are spread evenly, in order of bit, over the 68.3 um
 stretch of their pin group on M4 and M6 in turn, so that bit b enters and
 leaves at one height. Both stages stand in the bit's row (below), with the
 inverters and buffers between them and their ports beside them, and each
-bit gets a ``BUFx6f`` in the middle of each channel, 150 um apart. The
-inverter after stage 1 becomes an ``INVx4`` and drives the first 150 um. The
+bit gets a ``BUFx6f`` in the middle of each channel, 157 um apart. The
+inverter after stage 1 becomes an ``INVx4`` and drives the first 158 um. The
 nets from that inverter to stage 2 are marked dont-touch, so that repair
 leaves the chain as placed, and in detailed placement the cells beside
 stage 1 join its fence. Left to placement and repair, the repeaters stood in
@@ -617,9 +627,11 @@ at SS in sign-off.
 Since trial r21g every bit is given a tile row (``dsw_bus_rows``). The rows
 are the router's tiles (``dsw_gcell``) within the partitions' height
 (``dsw_band``) that no M6 strap touches, and each takes bits in order of bit
-and in proportion to half of its tracks. The row straps' offset of 2.106 um
-leaves 93 such rows with room for 372 bits, so most rows carry 3 bits and
-9 carry 4. Both stages, the cells between them and the ports, and the three
+and in proportion to half of its tracks. Over partitions 72.09 um high, the
+row straps' offset of 2.106 um leaves 100 of the 126 tile rows free, with
+room for 400 bits, so 88 rows carry 3 bits and 12 carry 2 (93 of 118 rows
+over the first outline, with 9 rows of 4 bits). No other offset frees more
+rows. Both stages, the cells between them and the ports, and the three
 repeaters of a bit stand in a cell row inside its tile row. The repeaters of
 one cell row stand side by side about the channel's middle, on its sites,
 and are fixed and held there, so that the legalizer moves the port buffers
@@ -635,9 +647,13 @@ load's pin, with a jog on M5 beside a cell in an end column that stands in
 another row than its repeater. The stage writes the router's segments, puts
 the bus's routes in place of the router's and reads them back, so that the
 parasitic estimate, the repair and the stage's report see them, and writes
-the same routes as the bus's guides, which detailed routing follows. The
-rows hold at most 4 bits, the router's own capacity over a partition, so
-the routes take no more than the router grants.
+the same routes as the bus's guides, which detailed routing follows. Each
+stretch starts and ends where the router's own route reaches lowest within
+two tiles of the pin, because the router may take a pin that straddles a
+tile edge into the neighbouring tile, and the route of the nearest tile
+then missed it (``GRT-0263`` on one east stage, trial r21o). The rows
+hold at most 4 bits, the router's own capacity over a partition, so the
+routes take no more than the router grants.
 
 Guides were chosen over pre-routes and reserved tracks. A net that already
 has wires is left out of global routing and gets no parasitics from its
@@ -715,7 +731,7 @@ At the top the clock port drives a trunk of its own (``clock_trunk.tcl``).
 The root scan mux stands beside the port and drives three buffers: one for
 the repeaters to the partitions, one for a branch of three repeaters to each
 die-switch column, and one for the top's own network. The repeaters stand
-75 to 150 um apart and clear of the SRAM columns, and each partition pin has
+79 to 157 um apart and clear of the SRAM columns, and each partition pin has
 a buffer of its own just above it, because the pin carries about 16 fF of the
 partition's net. The tree builder builds the top's tree and one tree for each
 die-switch column below its branch. Once the trees stand, the top's tree is
@@ -1491,9 +1507,11 @@ The items below are not met or not yet run. Each stands in signoff/pending.
   miss hold before repair (-200.0 ps at FF, run r13).
 * Insertion delay at the partition registers is 743.4 ps at SS against
   600 ps in flat timing (run r14).
-* The partition's final utilization is 65.3 % against 58 % (section 7.1).
-  With the chains by leaf it reads 65.2 % at global route, and 59.4 % with
-  no hold cell at all (trial r21s).
+* The partition's final utilization was 65.8 % against 58 % in run r20.
+  With the chains by leaf it read 65.2 % at global route in the first
+  outline, and 59.4 % with no hold cell at all (trial r21s). In the outline
+  of section 3.1 it reads 59.7 % at global route (trial r21o), and about
+  2,200 of its 7,137 hold cells must go before it ends at 58 %.
 * The flow repairs both corners in one session, so its hold repair on the
   partition's ``clk_core`` and ``clk_vault`` crossings is pessimistic and
   costs setup there (run r08).

@@ -10,8 +10,8 @@ Nakhodka-GSU integration notes
 ========
 
 Nakhodka-GSU reaches chip integration as one hard block, ``gsu_top``, of
-614.088 x 195.21 um. Its layout holds the four ``gsu_channel`` partitions of
-140.94 x 67.77 um in a row along its south edge and the shared logic and
+639.9 x 193.59 um. Its layout holds the four ``gsu_channel`` partitions of
+147.312 x 72.09 um in a row along its south edge and the shared logic and
 seven SRAMs in the strip above them. The chip places ``gsu_top`` alone. The
 partition's views are handed over as well, because the top can be timed
 flat or on them.
@@ -64,21 +64,24 @@ supply strap pair.
    ============================================================= ======= ============ ==================================
    Ports                                                         Edge    Span (um)    Layers
    ============================================================= ======= ============ ==================================
-   ``link_req_*``                                                North   160 to 300   M5, M7
-   ``clk_core``, ``scan_clk``, ``rst_*``, ``scan_mode``,          North   300 to 314   M5, M7
+   ``link_req_*``                                                North   173 to 313   M5, M7
+   ``clk_core``, ``scan_clk``, ``rst_*``, ``scan_mode``,          North   313 to 327   M5, M7
    ``scan_en``, ``clk_link_out``
-   ``link_rsp_*``                                                North   314 to 454   M5, M7
-   ``scan_in[15:0]``, ``scan_out[15:0]`` (top chains)            North   454 to 476   M5, M7
-   ``scan_in``, ``scan_out`` bits 16 to 25 (partition 0)         North   86 to 110    M5, M7
-   ``scan_in``, ``scan_out`` bits 26 to 35 (partition 1)         North   124 to 148   M5, M7
-   ``scan_in``, ``scan_out`` bits 36 to 45 (partition 2)         North   478 to 502   M5, M7
-   ``scan_in``, ``scan_out`` bits 46 to 55 (partition 3)         North   540 to 564   M5, M7
-   ``dsw_in[287:0]``                                             West    2 to 66      M4 and M6 in turn, in bit order
-   ``dsw_out[287:0]``                                            East    2 to 66      M4 and M6 in turn, in bit order
-   ``vault0_*``, ``clk_vault0_out``                              South   11 to 150    M5, under partition 0's pins
-   ``vault1_*``, ``clk_vault1_out``                              South   162 to 301   M5, under partition 1's pins
-   ``vault2_*``, ``clk_vault2_out``                              South   313 to 452   M5, under partition 2's pins
-   ``vault3_*``, ``clk_vault3_out``                              South   464 to 603   M5, under partition 3's pins
+   ``link_rsp_*``                                                North   327 to 467   M5, M7
+   ``scan_in[15:0]``, ``scan_out[15:0]`` (top chains)            North   467 to 489   M5, M7
+   ``scan_in``, ``scan_out`` bits 16 to 25 (partition 0)         North   89 to 113    M5, M7
+   ``scan_in``, ``scan_out`` bits 26 to 35 (partition 1)         North   137 to 161   M5, M7
+   ``scan_in``, ``scan_out`` bits 36 to 45 (partition 2)         North   491 to 515   M5, M7
+   ``scan_in``, ``scan_out`` bits 46 to 55 (partition 3)         North   563 to 587   M5, M7
+   ``dsw_in[287:0]``                                             West    2 to 70.3    M4 and M6 in turn, in bit order
+   ``dsw_out[287:0]``                                            East    2 to 70.3    M4 and M6 in turn, in bit order
+   ``vault0_*``, ``clk_vault0_out``                              South   11 to 156.4  M5, under partition 0's pins
+   ``vault1_*``, ``clk_vault1_out``                              South   168.2 to     M5, under partition 1's pins
+                                                                         313.6
+   ``vault2_*``, ``clk_vault2_out``                              South   325.5 to     M5, under partition 2's pins
+                                                                         470.9
+   ``vault3_*``, ``clk_vault3_out``                              South   482.7 to     M5, under partition 3's pins
+                                                                         628.1
    ============================================================= ======= ============ ==================================
 
 The vault ports and the partitions' scan ports are wires to the partition
@@ -95,14 +98,14 @@ the partition's west corner.
    =============================================================== ======= ===============
    Ports                                                           Edge    Span (um)
    =============================================================== ======= ===============
-   ``req_*``                                                       North   50 to 68
-   ``clk_core``, ``core_rst``, ``div_clear``, ``vault_rst_n``,     North   68 to 73
+   ``req_*``                                                       North   53.2 to 71.2
+   ``clk_core``, ``core_rst``, ``div_clear``, ``vault_rst_n``,     North   71.2 to 76.2
    ``scan_mode``, ``scan_en``
-   ``rsp_*``                                                       North   73 to 87
-   ``cfg_*``, ``scan_in[9:0]``, ``scan_out[9:0]``                  North   87 to 94
-   ``vault_cmd_*``, ``vault_wr_*``                                 South   4 to 69.5
-   ``clk_vault``, ``clk_vault_out``                                South   69.5 to 71.5
-   ``vault_rd_*``                                                  South   71.5 to 137
+   ``rsp_*``                                                       North   76.2 to 90.2
+   ``cfg_*``, ``scan_in[9:0]``, ``scan_out[9:0]``                  North   90.2 to 97.2
+   ``vault_cmd_*``, ``vault_wr_*``                                 South   4 to 72.7
+   ``clk_vault``, ``clk_vault_out``                                South   72.7 to 74.7
+   ``vault_rd_*``                                                  South   74.7 to 143.4
    =============================================================== ======= ===============
 
 3 Port timing
@@ -414,16 +417,16 @@ straps.
    M7     Whole die                  0.544 um 10.8 um, pairs     Top supply pins, fed by the die's grid
    ====== ========================== ======== ================== ==============================================
 
-The IR analysis takes the supply from 75 landings of each net on the M7
+The IR analysis takes the supply from 80 landings of each net on the M7
 straps, on a 40 um pitch. They stand in five rows at y = 20 to 180 um and in
-15 columns from x = 24.68 um (VSS) and 25.32 um (VDD) to 575.48 um and
-576.12 um, as ``signoff/gsu_top.sources.toml`` lists them. A die grid that
+16 columns from x = 24.68 um (VSS) and 25.32 um (VDD) to 618.68 um and
+619.32 um, as ``signoff/gsu_top.sources.toml`` lists them. A die grid that
 lands elsewhere needs the analysis to be run again with its own points.
 
 In the sign-off's power check of run r20, with the workload's activity at
 the typical corner (0.70 V), the whole unit drew 110.0 mW, the four
 partitions' 8.0 mW each included. That is 157 mA on VDD and back on VSS, or
-about 2.1 mA a landing on average. Each partition takes its 11.4 mA through
+about 2.0 mA a landing on average. Each partition takes its 11.4 mA through
 its M5 pins.
 
 The specification's static drop limit of 3 % per rail is shared between the
@@ -463,9 +466,9 @@ east-west layer that the partitions leave to the top, with a ``BUFx6f``
 repeater in the middle of each of the three channels. The top's own
 horizontal buses use the strip's M6, and over the partition row the bus is
 given the M6 tracks that the supply straps leave free (the straps cover
-16.2 % of them, trial r21g). Each bit takes one of the 93 tile rows of
-the global router that no M6 strap touches, three bits to a row in most rows
-and four in nine, and the flow gives each of the 1,152 stretches the route of
+16.2 % of them, trial r21g). Each bit takes one of the 100 tile rows of
+the global router that no M6 strap touches, three bits to a row in 88 rows
+and two in the other 12, and the flow gives each of the 1,152 stretches the route of
 its row as its guide (*Nakhodka-GSU physical implementation*, section 6).
 
 The bus figures at global route are listed below.
@@ -522,10 +525,10 @@ them stand in signoff/pending with their figures.
 * The die-switch bus has not been routed in detail, its inputs missed hold by
   97.2 ps at FF at global route in trial r21g, and 57 pins of the top, none
   of them on the bus, were over the slew limit at SS there.
-* The partition's final utilization was 65.8 % in run r20 against 58 %. A
-  149.094 x 72.09 um outline met it at global route in trial r21h, and it
-  would lengthen the top's partition row by 32.6 um, so the top's outline
-  can still grow.
+* The partition's final utilization was 65.8 % in run r20 against 58 %. In
+  its present outline it reads 59.7 % at global route (trial r21o), and the
+  outline cannot grow without taking the top past 52 % or its die goal, so
+  the partition's hold cells must fall instead.
 * The four-state simulation and the scan flush have run on the placed
   netlists of the current structure only (trial r21n).
 * In shift mode the timer passes no clock edge through a clock gate whose

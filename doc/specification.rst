@@ -259,10 +259,34 @@ die area of each level.
    Top die goal                                                   at most 123,900 um2 (about 627 x 198 um, 3.2:1)
    ============================================================== ===============================================
 
-The implemented dies are 140.94 x 67.77 um (9,551 um2) for the partition and
-614.088 x 195.21 um (119,876 um2) for the top, inside both goals. A partition
-whose hold cells shrink with the derived input budgets of the clock and reset
-chapter keeps its smaller outline, as long as it stays at or under 58%.
+The first implemented partition, 140.94 x 67.77 um, ended at 65.8% (run
+r20), and its cells would fill 58.4% of its core at global route even with
+no hold cell (trial r21h). The implemented outline of both levels is
+therefore derived again below, from the partition's cell area at global
+route with a growth margin of 1.5%, twice the growth of run r20 from global
+route to the final layout. The top's die goal bounds the partition too,
+because the partition row sets the top's width.
+
+.. table::
+
+   ============================================================== ===============================================
+   Quantity                                                       Value
+   ============================================================== ===============================================
+   Partition cell area at global route (trial r21c)               5,936 um2
+   Partition cell area with the growth margin                     6,023 um2
+   Partition core at 58%                                          10,384 um2 (146.232 x 71.01 um)
+   Partition die, 2,728 sites by 267 rows                         147.312 x 72.09 um = 10,620 um2
+   Partition row (two end columns, four partitions, three         637.74 um
+   channels of 9.936 um)
+   Top cell area at global route (trial r21c, with probe r21i)    13,145 um2
+   Top occupied area (own cells, SRAMs, four partition outlines)  63,360 um2
+   Top core, 709 rows                                             637.74 x 191.43 um = 122,083 um2 (51.9%)
+   Top die                                                        639.9 x 193.59 um = 123,878 um2 (3.31:1)
+   ============================================================== ===============================================
+
+Both dies are inside their goals. The top's core is the tallest that its
+goal allows with this row, so an outline with a larger growth margin would
+take the top past 52%.
 
 Top utilization is the top's own standard cells, its SRAMs and the four
 partition outlines over the top's core area. Partition utilization is its

@@ -24,10 +24,10 @@ set scan_chain_end_avoid *sync_stage1*
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Die 2610 sites by 251 rows, core inset by two rows on every side
+# Die 2728 sites by 267 rows, core inset by two rows on every side
 set site                asap7sc7p5t
-set die_width           140.94
-set die_height          67.77
+set die_width           147.312
+set die_height          72.09
 set core_margin         0.54
 set utilization_target  58.0
 # Placed utilization: scan, tree and repair must still fit under the target
@@ -43,14 +43,14 @@ set max_routing_layer   M5
 # ----------------------------------------------------------------------------
 # {ports edge from to}, in microns along the edge from its lower end
 set pin_groups {
-  {{clk_core core_rst div_clear vault_rst_n scan_mode scan_en}          top 68.0 73.0}
-  {{req_*}                                                top 50.0 68.0}
-  {{rsp_*}                                                top 73.0 87.0}
-  {{cfg_* scan_in* scan_out*}                             top 87.0 94.0}
-  {{clk_vault clk_vault_out}                              bottom 69.5 71.5}
-  {{vault_cmd_* vault_wr_strb*}                           bottom 4.0 69.5}
-  {{vault_wr_data*}                                       bottom 4.0 69.5}
-  {{vault_rd_*}                                           bottom 71.5 137.0}
+  {{clk_core core_rst div_clear vault_rst_n scan_mode scan_en}          top 71.2 76.2}
+  {{req_*}                                                top 53.2 71.2}
+  {{rsp_*}                                                top 76.2 90.2}
+  {{cfg_* scan_in* scan_out*}                             top 90.2 97.2}
+  {{clk_vault clk_vault_out}                              bottom 72.7 74.7}
+  {{vault_cmd_* vault_wr_strb*}                           bottom 4.0 72.7}
+  {{vault_wr_data*}                                       bottom 4.0 72.7}
+  {{vault_rd_*}                                           bottom 74.7 143.4}
 }
 set pin_layers_vertical   {M5 M3}
 set pin_layers_horizontal {M4}

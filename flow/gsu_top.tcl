@@ -31,12 +31,13 @@ set scan_chain_end_avoid *sync_stage1*
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Partition row: 9.288 + 4 x 140.94 + 3 x 9.828 + 9.396 = 611.928 um of
-# core. Core height 193.05 um (715 rows) brings the top to 52 % by the plan's
-# definition. Die 614.088 x 195.21 um, 3.15 to 1.
+# Partition row: 9.288 + 4 x 147.312 + 3 x 9.936 + 9.396 = 637.74 um of
+# core. Core height 191.43 um (709 rows) is the most that the die goal of
+# 123,900 um2 allows, and brings the top to 52 % by the plan's definition.
+# Die 639.9 x 193.59 um, 3.31 to 1.
 set site                asap7sc7p5t
-set die_width           614.088
-set die_height          195.21
+set die_width           639.9
+set die_height          193.59
 set core_margin         1.08
 set utilization_target  52.0
 set utilization_band    {47.0 55.0}
@@ -51,15 +52,15 @@ set max_routing_layer   M7
 # ----------------------------------------------------------------------------
 # {ports edge from to}, in microns along the edge from its lower end
 set pin_groups {
-  {{link_req_*}                                                   top 160.0 300.0}
-  {{clk_core scan_clk rst_* scan_mode scan_en clk_link_out}        top 300.0 314.0}
-  {{link_rsp_*}                                                   top 314.0 454.0}
-  {{dsw_in*}                                                      left 2.0 66.0}
-  {{dsw_out*}                                                     right 2.0 66.0}
-  {{vault0_* clk_vault0_out}                                      bottom 11.0 150.0}
-  {{vault1_* clk_vault1_out}                                      bottom 162.0 301.0}
-  {{vault2_* clk_vault2_out}                                      bottom 313.0 452.0}
-  {{vault3_* clk_vault3_out}                                      bottom 464.0 603.0}
+  {{link_req_*}                                                   top 173.0 313.0}
+  {{clk_core scan_clk rst_* scan_mode scan_en clk_link_out}        top 313.0 327.0}
+  {{link_rsp_*}                                                   top 327.0 467.0}
+  {{dsw_in*}                                                      left 2.0 70.3}
+  {{dsw_out*}                                                     right 2.0 70.3}
+  {{vault0_* clk_vault0_out}                                      bottom 11.0 156.4}
+  {{vault1_* clk_vault1_out}                                      bottom 168.2 313.6}
+  {{vault2_* clk_vault2_out}                                      bottom 325.5 470.9}
+  {{vault3_* clk_vault3_out}                                      bottom 482.7 628.1}
 }
 # Scan ports by chain: the top's own chains (bits 0 to 15) beside the link
 # response pins, and each partition's ten on the north edge nearest its own
@@ -67,7 +68,7 @@ set pin_groups {
 # chain, partition 0's scan_out[16] missed its 1 ns bound in the functional
 # mode by 82 ps through 440 ps of wire (trial r21a).
 # {first bit, chains, from, to}
-foreach {first count from to} {0 16 454.0 476.0  16 10 86.0 110.0  26 10 124.0 148.0  36 10 478.0 502.0  46 10 540.0 564.0} {
+foreach {first count from to} {0 16 467.0 489.0  16 10 89.0 113.0  26 10 137.0 161.0  36 10 491.0 515.0  46 10 563.0 587.0} {
   set bits {}
   for {set bit $first} {$bit < $first + $count} {incr bit} {
     lappend bits scan_in\[$bit\] scan_out\[$bit\]
@@ -102,22 +103,22 @@ set pin_strap_keepout     {{2.424 0.696 5.4 0.1} {2.808 1.184 10.8 0.1}}
 set macro_places {
   {gsu_channel {
     {10.368  1.08 R0}
-    {161.136 1.08 R0}
-    {311.904 1.08 R0}
-    {462.672 1.08 R0}
+    {167.616 1.08 R0}
+    {324.864 1.08 R0}
+    {482.112 1.08 R0}
   }}
   {fakeram_256x128 {
-    {139.34  72.096 R0}
-    {156.06  72.096 MY}
-    {441.308 72.096 R0}
-    {458.028 72.096 MY}
+    {145.82  76.416 R0}
+    {162.54  76.416 MY}
+    {460.748 76.416 R0}
+    {477.468 76.416 MY}
   }}
   {fakeregfile_128x64 {
-    {278.684 114.768 MY}
-    {327.044 114.768 R0}
+    {291.59  116.016 MY}
+    {339.95  116.016 R0}
   }}
   {fakeram7_64x256 {
-    {213.794 144.192 MY}
+    {226.7   142.56 MY}
   }}
 }
 set sram_pairs {
@@ -144,9 +145,9 @@ set grid_row_cells      {gsu_channel}
 # current. Over the partition row M6 is the die-switch bus's only layer
 # across, and its straps keep the r20 width of 0.288 um: at 0.16 um the
 # stage-1 column at the west edge, 20 um from its nearest landing, dropped
-# 19.0 mV (2.72 %) in the probe of trial r21g. Their offset leaves 93 of the
-# global router's 118 tile rows over the partitions clear of them, against
-# 89 at the strip's offset (dsw_repeaters.tcl).
+# 19.0 mV (2.72 %) in the probe of trial r21g. Their offset leaves 100 of
+# the global router's 126 tile rows over the partitions clear of them,
+# against 95 at the strip's offset (dsw_repeaters.tcl).
 set grid_straps {
   {core  M5 0.312 0.072 5.4  1.5}
   {row   M6 0.288 0.096 5.4  2.106}
@@ -190,24 +191,24 @@ set abstract_data_slews     {}
 # Die-switch stages in the end columns, clear of the partitions' halos. The
 # second stage drives the ports directly, so synthesis names it after them.
 set fences {
-  {dsw_west u_dsw_pipe.west_stage* {1.08 1.08 8.098 68.85}}
-  {dsw_east dsw_out*_reg {605.99 1.08 613.008 68.85}}
+  {dsw_west u_dsw_pipe.west_stage* {1.08 1.08 8.098 73.17}}
+  {dsw_east dsw_out*_reg {631.802 1.08 638.82 73.17}}
 }
 # Die-switch bus (dsw_repeaters.tcl): each bit in one row from stage to
-# stage, with a repeater in the middle of each channel, 150 um apart. The
+# stage, with a repeater in the middle of each channel, 157 um apart. The
 # rows are the global router's tiles (15 M2 tracks) within the partitions'
 # height that no M6 strap touches.
 set placement_prepare_script dsw_repeaters.tcl
 set dsw_bits            288
 set dsw_ports           {dsw_in dsw_out}
 set dsw_stages          {{u_dsw_pipe.west_stage\[%d\]_reg} {dsw_out\[%d\]_reg}}
-set dsw_repeater_x      {156.222 306.99 457.758}
+set dsw_repeater_x      {162.648 319.896 477.144}
 set dsw_repeater_cell   BUFx6f_ASAP7_75t_R
 set dsw_driver_cell     {INVx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set dsw_bus_layer       M6
 set dsw_strap_clearance 0.1
 set dsw_gcell           0.57
-set dsw_band            {1.08 68.85}
+set dsw_band            {1.08 73.17}
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -235,23 +236,26 @@ set cts_divider_buffer    {u_clock_reset.u_link_clock_buffer BUFx16f_ASAP7_75t_L
 # estimated on M5 like every clock wire, and its cells in RVT reached the
 # outer pins at 366 ps and the inner ones at 310 ps at SS. The mux and the
 # repeaters take LVT, which gave 289 and 242 ps (probes of the r21c
-# placement, with the same repeater places).
+# placement, on the first outline).
 set clock_trunk              clk_core
 set clock_trunk_root         u_clock_reset.u_core_clock_mux.u_mux
 set clock_trunk_root_master  AO22x2_ASAP7_75t_L
-# {name parent x y}, in microns
+# {name parent x y}, in microns. The trunk runs down the die's centre line
+# to 7 um above the partitions, and each side buffer stands over the clock
+# pin of partition 1 or 2. Each die-switch branch ends 3 um above the top of
+# its end column.
 set clock_trunk_tree {
-  {clk_trunk_blocks   root              307.4 192.0}
-  {clk_trunk_centre   clk_trunk_blocks  307.4  76.0}
-  {clk_trunk_west     clk_trunk_centre  232.0  76.0}
-  {clk_trunk_east     clk_trunk_centre  383.0  76.0}
-  {clk_trunk_dsw      root              309.4 186.0}
-  {clk_trunk_dsw_w1   clk_trunk_dsw     200.0 120.0}
-  {clk_trunk_dsw_w2   clk_trunk_dsw_w1  100.0  76.0}
-  {clk_trunk_dsw_west clk_trunk_dsw_w2    4.6  72.0}
-  {clk_trunk_dsw_e1   clk_trunk_dsw     415.0 120.0}
-  {clk_trunk_dsw_e2   clk_trunk_dsw_e1  515.0  76.0}
-  {clk_trunk_dsw_east clk_trunk_dsw_e2  609.5  72.0}
+  {clk_trunk_blocks   root              320.3  190.38}
+  {clk_trunk_centre   clk_trunk_blocks  320.3   80.32}
+  {clk_trunk_west     clk_trunk_centre  241.7   80.32}
+  {clk_trunk_east     clk_trunk_centre  398.9   80.32}
+  {clk_trunk_dsw      root              322.3  184.38}
+  {clk_trunk_dsw_w1   clk_trunk_dsw     212.9  121.4}
+  {clk_trunk_dsw_w2   clk_trunk_dsw_w1  106.3   80.32}
+  {clk_trunk_dsw_west clk_trunk_dsw_w2    4.6   76.32}
+  {clk_trunk_dsw_e1   clk_trunk_dsw     427.7  121.4}
+  {clk_trunk_dsw_e2   clk_trunk_dsw_e1  534.4   80.32}
+  {clk_trunk_dsw_east clk_trunk_dsw_e2  635.31  76.32}
 }
 # {pin driver}: the trunk buffer that feeds each partition pin's own buffer
 set clock_trunk_block_drivers {

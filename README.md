@@ -139,12 +139,12 @@ The main ones are listed below. `signoff/pending` holds every row.
   is -266 ps at SS from the index buffer into the address lanes and on the
   die-switch bus, and hold -87.7 ps on the die-switch inputs, from the skew
   of the trunk and the die-switch branches (trial r21c works on it).
-- The partition cannot reach 58 % utilization in its outline: with the
-  derived minimum input delays it stands at 64.9 % at global route (trial
-  r21h), most of the hold cells sit on scan links, and it would stand at
-  58.4 % with none. A 149.094 x 72.09 um outline placed at 57.5 %, but it
-  lengthens the top's partition row by 32.6 um, and the outline has not
-  been re-derived.
+- The partition does not yet reach 58 % utilization. Its outline is now
+  147.312 x 72.09 um and the top's 639.9 x 193.59 um, the largest partition
+  with which the top stays at 52 % inside its die goal. In it the partition
+  stands at 59.7 % at global route (trial r21o), with 7,137 hold cells
+  (728 um2), 5,946 of them on scan links, and about 2,200 of them must go
+  before it ends at 58 %.
 - The partition's timing views differ from flat timing by up to about
   50 ps on the request inputs even with the views written as tables of the
   clock and data slews (from +300 ps in run r20), because the model leaves
