@@ -90,6 +90,8 @@ asterisk means the working tree shortly after that commit.
    r21c gsu_top     648a7b6* global route    -247.9   -18,053    -5.6     0        n/a    trunk 280 to 284 ps
    r21s gsu_channel cd351f4* tree            -541.0   -48,720    -42.3    n/a      n/a    69.6% util.; chains as placed, global route stopped
    r21s gsu_channel cd351f4  global route    -518.5   -31,275    -67.6    33,273   n/a    65.2% util.; chains by clock leaf
+   r21o gsu_channel c7328b0* global route    -43.8    -4,156     -23.3    0        n/a    59.7% util.; 147x72 um
+   r21o gsu_top     79b1207* global route    -95.4    -3,400     -56.9    0        n/a    52.0% util.; 640x194 um
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -188,4 +190,8 @@ The records are listed below.
                              tree-stage hold cells 10,133 to 5,114 and the
                              partition through global route, chains 3.7 times
                              longer; both runs overflow
+   r21o_outline.rst          Partition outline 147.312 x 72.09 um and the top's
+                             floorplan derived for it (639.9 x 193.59 um); at
+                             global route the top at 52.0 % and the partition
+                             at 59.7 %, over by its hold cells
    ========================= =====================================================
