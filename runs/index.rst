@@ -89,7 +89,7 @@ asterisk means the working tree shortly after that commit.
    r21c gsu_channel 648a7b6* global route    -11.6    -106       -25.3    0        n/a    core 282 to 324 ps
    r21c gsu_top     648a7b6* global route    -247.9   -18,053    -5.6     0        n/a    trunk 280 to 284 ps
    r21s gsu_channel 53c564a* tree            -541.0   -48,720    -42.3    n/a      n/a    69.6% util.; chains as placed, global route stopped
-   r21s gsu_channel 53c564a  global route    -518.5   -31,275    -67.6    33,273   n/a    65.2% util.; chains by clock leaf
+   r21s gsu_channel 53c564a* global route    -518.5   -31,275    -67.6    33,273   n/a    65.2% util.; chains by clock leaf
    r21o gsu_channel c7328b0* global route    -43.8    -4,156     -23.3    0        n/a    59.7% util.; 147x72 um
    r21o gsu_top     79b1207* global route    -95.4    -3,400     -56.9    0        n/a    52.0% util.; 640x194 um
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
