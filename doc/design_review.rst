@@ -199,20 +199,27 @@ R16.
    ID   Failing case                                   Severity Fix                                            Covered by
    ==== ============================================== ======== ============================================== ==============================
    P1   scan_clk entered at separate muxes (top core,  high     One scan mux at the top's clk_core root ahead  make test; early sign-off runs
-        top link, partition core, partition vault), so          of the trunk; the partitions lose scan_clk and of both levels; sign-off shift
-        in shift mode the trees spread about 260 ps             their clk_core pin carries it in shift mode;   setup and hold at SS, TT and
-        and hold missed by up to 103 ps at FF on about          the link gate is held open by scan_mode        FF and flat timing in shift
-        2,000 endpoints (run r20)                                                                              not yet run
+        top link, partition core, partition vault), so          of the trunk; the partitions lose scan_clk and of both levels; partition
+        in shift mode the trees spread about 260 ps             their clk_core pin carries it in shift mode;   sign-off of run r23: shift
+        and hold missed by up to 103 ps at FF on about          the link gate is held open by scan_mode        setup passes at every corner
+        2,000 endpoints (run r20)                                                                              and shift hold at FF, one
+                                                                                                               vault crossing misses hold at
+                                                                                                               SS and TT as in func; top and
+                                                                                                               flat timing not yet run
    P2   The partition's dividers and div_clear         high     div_clear taken by a port register on the core make test (first divided edge
         register were clocked from the clk_core port            tree, then by the clear register behind one    6); early sign-off sdc at both
-        ahead of the tree: div_clear register 352 ps            root buffer; the link divider has the matching levels; four-state netlist
-        from the mean, clk_core skew 559.5 ps,                  pair; dividers and clear registers left out of simulation and partition sign-
-        partition clocks and sdc items failing (run             the skew figure with the reason written        off not yet run
-        r20)
+        ahead of the tree: div_clear register 352 ps            root buffer; the link divider has the matching levels; partition sign-off of
+        from the mean, clk_core skew 559.5 ps,                  pair; dividers and clear registers left out of run r23: clocks, electrical
+        partition clocks and sdc items failing (run             the skew figure with the reason written        and sdc pass; four-state
+        r20)                                                                                                   simulation of final netlists
+                                                                                                               not yet run
    P3   Partition input minimum delays of 0 forced     high     Minimum input budgets derived from the top's   trial r21h; partition sign-off
-        hold cells on every input: 65.8% utilization            launching registers at FF, less trunk skew     slack and utilization check
-        against 58%, setup -31.6 ps through hold cells                                                         not yet run
-        (run r20)
+        hold cells on every input: 65.8% utilization            launching registers at FF, less trunk skew     of run r23: setup -14.7 ps at
+        against 58%, setup -31.6 ps through hold cells                                                         SS on rsp_ready (late
+        (run r20)                                                                                              registers since), utilization
+                                                                                                               66.5 % (outline and scan order
+                                                                                                               since, trial r23m at global
+                                                                                                               route: 54 %)
    P4   A uniform wider top grid met IR (2.07%, trial  high     Top grid by region: wider straps and M5 straps trial r21g; sign-off ir and
         r20b) but took M6 tracks over the partition             over the SRAMs in the strip, narrow M6 over    electrical not yet run
         row from the die-switch bus                             the partition row
@@ -221,8 +228,8 @@ R16.
         switch port registers 57.6 to 71.2 ps from the          die-switch registers on their own branches     clocks not yet run
         mean against 50 ps (run r20)
    P6   Eight chains a level held up to 1,221 flops in medium   10 chains a partition and 16 at the top on     check_floorplan.py on the
-        the partition and 2,008 in the top against              scan ports [55:0]                              placed partition (longest
-        1,000                                                                                                  chain below 1,000); the top
+        the partition and 2,008 in the top against              scan ports [55:0]                              final partition of run r23 (10
+        1,000                                                                                                  chains, longest 950); the top
                                                                                                                and the scan flush of final
                                                                                                                netlists not yet run
    P7   The top's own logic synthesized to 55,378      medium   Planned size 56,000, cell ceiling 112,000;     probe r21u (cells by unit);
