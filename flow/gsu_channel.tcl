@@ -131,12 +131,14 @@ set cts_balanced_roots    {clk_core clk_vault}
 set clock_delay_cell      BUFx4f_ASAP7_75t_R
 # Its delay at SS on a short net, which bounds each padding step
 set clock_delay_ps        20.0
-# The return buffer's failed flags and the spare slot count take rsp_ready,
-# which arrives 600 ps after the mean clock edge, through eight cells and a
-# fanout of 25. They missed setup by up to 14.7 ps at SS in sign-off of run
-# r23 (-30.3 ps at global route). One delay buffer at each clock pin gave
-# -18.2 ps at global route (trial r23l), so they take two.
-set cts_late_registers    {u_return_buffer.failed*_reg 2 spare_slots*_reg 2}
+# The return buffer's failed flags, the spare slot count and the response
+# registers take rsp_ready, which arrives 600 ps after the mean clock edge,
+# through up to eight cells and a fanout of 25. The flags and the count
+# missed setup by up to 14.7 ps at SS in sign-off of run r23 (-30.3 ps at
+# global route), and one delay buffer each gave -18.2 ps (trial r23l). With
+# two, the response registers were next (-23.8 ps), and with them late as
+# well global route read -16.9 ps (trial r23m).
+set cts_late_registers    {u_return_buffer.failed*_reg 2 spare_slots*_reg 2 rsp_*_reg 2}
 # Forwarded clocks left out while the tree is built
 set cts_deferred_clocks   {}
 # Scan chains re-ordered by clock leaf once the tree is balanced

@@ -92,6 +92,12 @@ asterisk means the working tree shortly after that commit.
    r21s gsu_channel 53c564a* global route    -518.5   -31,275    -67.6    33,273   n/a    65.2% util.; chains by clock leaf
    r21o gsu_channel c7328b0* global route    -43.8    -4,156     -23.3    0        n/a    59.7% util.; 147x72 um
    r21o gsu_top     79b1207* global route    -95.4    -3,400     -56.9    0        n/a    52.0% util.; 640x194 um
+   r21  gsu_channel c85836a  tree            -541.0   -48,716    -42.3    n/a      n/a    70% util.; vault latency envelope
+   r22  gsu_channel ef20a8f  global route    -27.1    -679       -19.5    0        n/a    66% util.; stopped in routing
+   r23  gsu_channel 79b1207  sign-off        -14.7    -122       -10.3    0        0      66.5% final; OPEN slack
+   r23l gsu_channel 79b1207* global route    -18.2    -530       -55.4    0        n/a    66% util.; late flags
+   r23m gsu_channel 1876695* global route    -16.9    -457       -8.1     0        n/a    55% util.; outline, scan order
+   r23  gsu_top     79b1207* tree            -37.9    -196       -18.0    n/a      n/a    50% util.; lane adders by delay
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -194,4 +200,11 @@ The records are listed below.
                              floorplan derived for it (639.9 x 193.59 um); at
                              global route the top at 52.0 % and the partition
                              at 59.7 %, over by its hold cells
+   r23_full_run.rst          Runs r21 to r23 of the root scan mux structure: the
+                             vault latency envelope, the tree stage's speed, the
+                             partition signed off with two open items, the top
+                             stopped on the view format
+   r23m_partition_trials.rst Late response registers, outline and scan order
+                             together: 1,589 hold cells and 55 % at global
+                             route
    ========================= =====================================================
