@@ -2,9 +2,9 @@
 .. r23m_partition_trials.rst : trials r23l and r23m, partition to global route
 .. ===========================================================================
 
-====================================================================
+=====================================================================
 Trials r23l and r23m: late response registers, outline and scan order
-====================================================================
+=====================================================================
 
 1 Reason
 ========
