@@ -8,35 +8,40 @@ vault that owns it and returns gathered lines on a 512-bit response bus at
 32 GB/s. The partition `gsu_channel` serves one vault and is placed four
 times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 
-**The design is not signed off.** The last full run, r20, rebuilt both
-levels from a clean checkout of commit 14227d7 with one `make -j2 signoff`
-(run record r20) and ended SIGNOFF OPEN at both levels: the partition
-`gsu_channel` with 21 checks passed (open: slack, clocks, electrical, sdc),
-the top `gsu_top` with 22 (open: size, ir, slack, clocks, electrical,
-levels). Every open item stands in `signoff/pending`, and `runs/index.rst`
-lists every run.
+**The design is not signed off.** The last full run of the current clock
+structure, r23, rebuilt both levels from a clean checkout of commit 79b1207
+with one `make -j2 signoff` (run record r23). Its partition sign-off ended
+SIGNOFF FAIL only on three pending rows under which nothing failed any
+more (clocks, electrical, sdc; since removed) and OPEN on slack: setup
+-14.7 ps at SS on 20 endpoints behind `rsp_ready`, hold -10.3 ps at SS on
+one crossing into the vault domain. Every other group of the partition
+passed, drc, lvs, ir, power, equivalence, gate-level simulation, bench,
+coverage and mutants among them. The top's tree stage stopped on the
+partition view's table format, and the top was run again from its tree
+stage in the same clone; it has not been routed in detail or signed off.
+The last full run of both levels to the end is r20 (commit 14227d7, the
+older clock structure), which ended SIGNOFF OPEN at both levels. Every open
+item stands in `signoff/pending`, and `runs/index.rst` lists every run.
 
-Since r20 the clock structure was revised and has not yet been through a
-full run. One scan clock mux at the top's `clk_core` root, ahead of the
-trunk, now clocks every register of both levels in both modes, so
-shift-mode skew equals functional skew (design review P1; r20 missed shift
-hold by 103 ps at FF). The partition has no `scan_clk` port: its vault
-clock takes the root-buffered pin through a delay cell ahead of
+The clock structure has one scan clock mux at the top's `clk_core` root,
+ahead of the trunk, so every register of both levels takes the same tree
+in both modes (design review P1). The partition has no `scan_clk` port:
+its vault clock takes the root-buffered pin through a delay cell ahead of
 `clk_vault_out` in shift mode. `div_clear` reaches each divider through a
 port register on the balanced tree and a clear register behind one root
 buffer (P2), and the synchronizers and the `div_clear` source run on the
-muxed root, so `scan_clk` clears the dividers whether or not `clk_core`
-runs (R14). The chains are 10 a partition and 16 at the top on scan ports
-`[55:0]`, at most 950 flops each once placed. The link egress merge pick now
-selects among values formed in advance (r20 setup -138 ps at SS on that
-path; +272 ps on the unit alone after synthesis, trial r21e). The
-partition's `clk_vault` carries a measured source latency for each corner,
-and flat timing compares it with the flat delay and the top's view-based
-slack with the flat slack. The top's planned size was corrected to 56,000
-cells (probe r21u), which the sign-off's size check now passes. Each RTL
-change was reviewed before it landed (design review, rows V1 to V10 and E1
-to E4), and the four-state and scan flush netlist simulations pass on the
-placed netlists (trial r21n).
+muxed root (R14). The trees are padded from measured arrivals, with the
+trunk, the top's tree and the divider path in LVT (trial r21c). The chains
+are 10 a partition and 16 at the top on scan ports `[55:0]`, ordered by
+clock leaf after the tree (trial r21s). The link egress merge pick selects
+among values formed in advance (trial r21e), and the top's lane address
+adders are mapped by delay in synthesis (probe r21i: the top's tree stage
+of r23 reads -37.9 ps at SS against -242.9 ps at global route in trial
+r21c). Since r23 the partition's outline is 147.312 x 72.09 um and the
+top's 639.9 x 193.59 um (trial r21o), and with the scan order and the late
+response registers the partition stands at 55 % at global route against
+its 58 % goal (trial r23m; r23 ended at 66.5 %). Each RTL change was
+reviewed before it landed (design review, rows V1 to V10 and E1 to E4).
 
 ![Placed top of run r20, cells coloured by unit (flow/scripts/picture.py)](runs/gsu_top_r20_placed.png)
 
@@ -61,17 +66,17 @@ typical-only views and is an estimate.
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor: the vault hold after scan exit, listed in the verification chapter) | `signoff run signoff/gsu_top.toml --only bench,mutants` | 8f91f94 |
 | Mutants, partition | 85% | 29 of 30 (97%), 18 of 20 | `signoff run signoff/gsu_channel.toml --only bench,mutants` | a5dfab9 |
 | Coverage, lines and branches | 90% | passes (signoff coverage, 3 of 3 items) | CI | a962744 |
-| Partition instances | about 21,000 | 21,105 after scan (depth 26) | r02b | 3a96ec9 |
+| Partition instances | about 21,000 | 21,135 after synthesis, 6,206 um2 of cells final | r23 | 79b1207 |
 | Top own instances | 56,000 planned at RTL freeze (limit 112,000; first plan 16,000) | 55,531 after synthesis, sign-off size passes (r20: 55,389; 56,960 over the units synthesized alone, probe r21u) | `signoff run --only size` | 6723b69 |
-| Setup slack, partition | 0 | -57.6 ps at SS in sign-off, extracted (clk_core to clk_vault crossing with hold cells) | r08 | 05a3437 |
-| Hold slack, partition | 0 | -26.7 ps at FF in sign-off (gearbox stage links), the same rebuilt in r17; met at every corner with the routed-database ECO, setup then -31.6 ps (trial r17g) | r08, r17g | 05a3437, 83a2151 |
-| Router violations, partition | 0 | 0; sign-off DRC, LVS and routing pass | r08 | 05a3437 |
-| clk_core setup slack, top | 0 | -185.2 ps after the tree, -138.2 ps extracted after routing and in sign-off (link egress window); hold -56.4 ps in the flow's report, -230.5 ps at SS and -128.7 ps at FF in sign-off (vault read-data ports), link-to-core crossings -45.3 ps at SS and -78.1 ps at FF; flat timing setup -252.5 ps, hold -66.0 ps at SS | r20 | 14227d7 |
+| Setup slack, partition | 0 | -14.7 ps at SS in sign-off, 20 endpoints behind `rsp_ready` (flow at global route -30.3 ps; -16.9 ps with the late registers, trial r23m) | r23, r23m | 79b1207, 1876695 |
+| Hold slack, partition | 0 | -10.3 ps at SS and -2.5 ps at TT in sign-off on one crossing into the vault domain, timed against the vault latency of r20's layout; met at FF | r23 | 79b1207 |
+| Router violations, partition | 0 | 0; sign-off drc, lvs and routing pass | r23 | 79b1207 |
+| clk_core setup slack, top | 0 | -37.9 ps at SS after the tree (stride multiple and accumulator in the address generator), hold -18.0 ps (die-switch inputs), not yet routed (r23); r20, the older structure: -138.2 ps extracted after routing and in sign-off, hold -230.5 ps at SS in sign-off | r23, r20 | 79b1207*, 14227d7 |
 | Router violations, top | 0 | 0 after six passes; sign-off drc and lvs pass | r20 | 14227d7 |
 | Vault port hold, top | 0 | read data +70.0 ps at SS, +26.3 ps at FF; command and write data +63.9 ps at SS, +29.9 ps at FF, with forwarded vault clocks at global route (own probe; r20 sign-off: -230.5 ps at SS) | r20a | b395bb2 |
-| Partition utilization | 58% | 65.3% final (`check_floorplan.py --stage final`) | r08 | 05a3437 |
+| Partition utilization | 58% | 66.5% final in 140.94 x 67.77 um (r23); 55% at global route in 147.312 x 72.09 um with the chains ordered by leaf (trial r23m) | r23, r23m | 79b1207, 1876695 |
 | Top utilization | 52% | 49.7% final (`check_floorplan.py --stage final`) | r20 | 14227d7 |
-| Outline | about 3:1 | 614.1 x 195.2 um, 3.15:1 | r03b | 5d4c973 |
+| Outline | about 3:1 | 639.9 x 193.59 um, 3.31:1, within the die goal of 123,900 um2 (derived, trial r21o; r23 ran in 614.1 x 195.2 um) | r21o | d249b2f |
 | Channels between partitions | 12 um at most | 9.828 um final | r14 | a4a34da |
 | Routing layers | M5 partition, M7 top | M5, M7 (settings and pins) | check_floorplan | 3a96ec9 |
 | SLVT share | 25% at most | 0% (not loaded) | r05, r06 | 05fa664 |
@@ -79,9 +84,9 @@ typical-only views and is an estimate.
 | Scan flush, final netlist | every chain | passes on the placed netlists: partition 10 chains, unit 56 chains (699 to 950 flops); final netlists not yet run | `make scan-flush-placed`, r21n | 6723b69 |
 | Divider phase after reset and shift | one fixed phase | edge 6 (interface specification) for all five after power-up and in-operation resets and after shift with clk_core running and stopped, placed netlists; a copy with one clear register bypassed fails | `make fourstate-placed`, r21n | 6723b69 |
 | Control outputs after reset | known | known from the end of the core reset, final netlists | `make fourstate`, r20 | 14227d7 |
-| Insertion delay at partition flops | 600 ps | 751.7 ps at SS, 475.1 ps at FF in flat timing; clk_vault 970.3 ps at SS (549.2 ps at FF) against 700 ps; clk_vault 735.9 ps at SS in trial r20c at global route | r20, r20c | 14227d7 |
+| Insertion delay at partition flops | 600 ps | 654.4 ps at SS after the top's tree stage (trunk to the partition pins about 289 ps, the partition view's 370 ps), flow estimate; r20 flat timing 751.7 ps at SS, clk_vault 970.3 ps | r23, r20 | 79b1207*, 14227d7 |
 | Skew, crossing skew | 100 ps, 80 ps | clk_core 559.5 ps (divider clear registers, D9), clk_vault 19.2 ps, clk_link 31.2 ps; crossings 134.4 to 278.9 ps at SS, 116.6 to 123.9 ps at FF; partition 0 in trial r20c at global route 70.4 ps at SS, 36.6 ps at FF (own probe) | r20, r20c | 14227d7 |
-| Partition IR drop, power | 3% per rail | sign-off ir passes, 8.0 mW | sign-off r08 | 71b5813 |
+| Partition IR drop, power | 3% per rail | sign-off ir passes, 8.13 mW | r23 | 79b1207 |
 | Top IR drop | 3% per rail | 4.29 % VDD, 4.22 % VSS at the index buffer's register file (sign-off bar 2.2 %, the top's share); 1.89 % on each rail with the grid by region rebuilt on r20's layout | sign-off r20, trial r21g | 14227d7, 14f45e4 |
 | Shift-mode slack, top | 0 | setup -116.9 ps at SS (`div_clear`); hold -63.3 ps at SS, 873 endpoints, -103.3 ps at FF; output hold -41.8 ps at FF on 574 vault command ports; flat timing setup -217.2 ps, hold -77.2 ps at SS, -109.9 ps at FF (D20) | sign-off r20 | 14227d7 |
 | Shift-mode hold at global route, top | 0 | -172.3 ps, 2,058 endpoints, with `scan_clk` padded at the link mux (r14: -504.9 ps, 2,553), own probe on placement parasitics | r16 | 27da196 |
@@ -128,43 +133,32 @@ when the content of its inputs changes.
 
 The main ones are listed below. `signoff/pending` holds every row.
 
-- No full run has been made of the new clock structure, the egress pick
-  change and the derived input budgets. The next `make -j2 signoff` from a
-  clean checkout decides the pending rows of r20 that these were made for;
-  a row whose miss is gone then fails and must be removed.
-- Clock latency (design review P5): in trial r21a the trunk reaches the
-  partition pins at up to 411 ps at SS against the plan's 250 ps, the
-  partition's tree adds 364 ps against 330 ps, and the top's registers are
-  balanced to about 750 ps against the 600 ps target. Setup at global route
-  is -266 ps at SS from the index buffer into the address lanes and on the
-  die-switch bus, and hold -87.7 ps on the die-switch inputs, from the skew
-  of the trunk and the die-switch branches (trial r21c works on it).
-- The partition does not yet reach 58 % utilization. Its outline is now
-  147.312 x 72.09 um and the top's 639.9 x 193.59 um, the largest partition
-  with which the top stays at 52 % inside its die goal. In it the partition
-  stands at 59.7 % at global route (trial r21o), with 7,137 hold cells
-  (728 um2), 5,946 of them on scan links, and about 2,200 of them must go
-  before it ends at 58 %.
+- The top of the current clock structure has not been routed in detail or
+  signed off. In run r23 its tree stage stopped on the partition view's
+  table format (the trunk now reads the table), and its first global route
+  stopped on a die-switch stretch whose pin straddles a router tile edge
+  (found and fixed in trial r21o, commit 35b9baf). Both fixes are in main,
+  and the next full run decides the top's pending rows.
+- Partition slack: setup -14.7 ps at SS behind `rsp_ready` in sign-off of
+  r23. The flags, spare count and response registers behind it are now
+  clocked two delay buffers late, which read -16.9 ps at global route in
+  trial r23m (r23: -30.3 ps); hold -10.3 ps at SS on a crossing into the
+  vault domain, timed against the `clk_vault` latency of r20's layout,
+  which must be measured again on the next final layout.
+- Partition utilization: 66.5 % final in r23. The derived outline and the
+  scan order by clock leaf read 55 % at global route in trial r23m; not yet
+  routed.
+- Clock latency (design review P5): the trunk reaches the partition pins
+  at about 289 ps at SS against 250 ps, the partition view adds 370 ps
+  against 330 ps, and the top's registers are balanced to about 655 ps
+  against the 600 ps target (run r23, tree stage). Three attempts (the root
+  mux trunk of r21a, the measured padding and LVT of r21c, and r23) have
+  not met it.
 - The partition's timing views differ from flat timing by up to about
-  50 ps on the request inputs even with the views written as tables of the
-  clock and data slews (from +300 ps in run r20), because the model leaves
-  out the partition's derates; flat timing fails above 10 ps.
-- The partition's `clk_vault` source latency is measured for each corner
-  on run r20's layout (the old structure); flat timing of r20 still differs
-  by up to 24 ps at SS, since the four partitions see different slews at
-  their `clk_core` pins. In the flow's two-corner stages the envelope of
-  the corners is pessimistic by about 124 ps for setup at SS and 145 ps for
-  hold at FF on crossings into the vault domain.
-- The top's grid by region and the die-switch bus in its own tile rows
-  (trial r21g, landed) read 1.89 % static drop on each rail in the
-  sign-off's ir check on r20's layout (r20: 4.29 % and 4.22 % against
-  2.2 %), and at global route every bus stretch stays on M6 with no bus pin
-  over the slew limit at SS, TT or FF (r20: 440 pins at SS after routing).
-  Neither has been routed in detail, 57 other pins miss slew at SS at global
-  route, and die-switch input hold reads -97.2 ps at FF there.
+  50 ps on the request inputs, because the model leaves out the
+  partition's derates; flat timing fails above 10 ps.
 - One mutant of the sign-off's draw survives (29 of 30, above the bar):
   the vault hold not set by the divider clear after an exit from scan mode,
   which no port shows from an idle unit (verification chapter).
-- The partition's sign-off items of design review D9 (clocks, sdc,
-  electrical) were made for the old structure, and the new one is meant to
-  clear them, but it has not been run on a routed layout.
+- The top's grid by region and the die-switch bus rows read 1.89 % static
+  drop on r20's layout (trial r21g) and have not been routed in detail.
