@@ -66,12 +66,25 @@ proc clock_mean_arrival {iterms} {
 # ----------------------------------------------------------------------------
 # Delay padding
 # ----------------------------------------------------------------------------
+# Delay buffers ahead of a load pin at one place, named from the prefix and
+# the caller's counter
+proc clock_insert_delays {load_iterm count x y prefix counter} {
+  upvar 1 $counter total
+  for {set i 0} {$i < $count} {incr i} {
+    incr total
+    set name $prefix$total
+    insert_buffer -buffer_cell $::clock_delay_cell \
+      -load_pins [list [sta::find_pin [$load_iterm getName]]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name $name
+  }
+}
+
 # Pads a branch with delay buffers ahead of load_iterm until the mean arrival
 # of its sinks reaches the target, and returns the number of buffers. They
 # are placed at the net's driver, at the load where a port drives it, or at
 # the instance given.
 proc clock_pad {label load_iterm sinks target {place ""}} {
-  global clock_delay_cell
   if {$place eq ""} {
     set place [$load_iterm getInst]
     foreach iterm [[$load_iterm getNet] getITerms] {
@@ -93,14 +106,7 @@ proc clock_pad {label load_iterm sinks target {place ""}} {
       break
     }
     # Several buffers a round, from the delay that the last round gave
-    for {set i 0} {$i < $step} {incr i} {
-      incr count
-      set name clk_${label}_delay$count
-      insert_buffer -buffer_cell $clock_delay_cell \
-        -load_pins [list [sta::find_pin [$load_iterm getName]]] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name $name -net_name $name
-    }
+    clock_insert_delays $load_iterm $step $x $y clk_${label}_delay count
     estimate_parasitics -placement
     set last $mean
     set mean [clock_mean_arrival $sinks]
@@ -173,7 +179,6 @@ proc clock_gate_branches {net skip_insts} {
 }
 
 proc clock_balance_root {label root_net skip_insts} {
-  global clock_delay_cell
   lassign [clock_gate_branches $root_net $skip_insts] gate_names branches
 
   # Blocks that no gate drives are padded ahead of their own clock pins,
@@ -295,14 +300,7 @@ proc clock_balance_root {label root_net skip_insts} {
       }
       set mean [dict get $means $name]
       lassign [$load getAvgXY] found x y
-      for {set i 0} {$i < $count} {incr i} {
-        incr total
-        set buffer clk_${label}_gate_delay$total
-        insert_buffer -buffer_cell $clock_delay_cell \
-          -load_pins [list [sta::find_pin [$load getName]]] \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name $buffer -net_name $buffer
-      }
+      clock_insert_delays $load $count $x $y clk_${label}_gate_delay total
       lappend padded [list $own $mean $count]
     }
     puts [format "clock balance: %s, round %d, %d gates and blocks delayed toward %.1f ps" \
@@ -360,14 +358,7 @@ proc clock_balance_root {label root_net skip_insts} {
   foreach {leaf count} $plan {
     set load [$leaf findITerm A]
     lassign [$load getAvgXY] found x y
-    for {set i 0} {$i < $count} {incr i} {
-      incr leaf_total
-      set buffer clk_${label}_leaf_delay$leaf_total
-      insert_buffer -buffer_cell $clock_delay_cell \
-        -load_pins [list [sta::find_pin [$load getName]]] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name $buffer -net_name $buffer
-    }
+    clock_insert_delays $load $count $x $y clk_${label}_leaf_delay leaf_total
     incr padded
   }
   if {$padded > 0} {

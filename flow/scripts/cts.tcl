@@ -200,13 +200,7 @@ if {[info exists cts_late_registers]} {
       }
       set clock_pin [$inst findITerm CLK]
       lassign [$clock_pin getAvgXY] ok x y
-      for {set i 0} {$i < $count} {incr i} {
-        set name clk_late_delay[incr late_index]
-        insert_buffer -buffer_cell $clock_delay_cell \
-          -load_pins [list [sta::find_pin [$clock_pin getName]]] \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name $name -net_name $name
-      }
+      clock_insert_delays $clock_pin $count $x $y clk_late_delay late_index
       incr found
     }
     if {$found == 0} {
