@@ -150,7 +150,13 @@ the cells' source attribute, with a script of delay mapping alone
 (``&nf -D 100``), and the rest as before. After synthesis, with ideal
 clocks and no wires at SS, the worst path from the register file reads
 +202.6 ps against -101.8 ps, for 124 more cells (55,632) and 29 um2 (probe
-r21i, ``runs/probes/synth_path_probe.tcl``).
+r21i, ``runs/probes/synth_path_probe.tcl``). At the top's global route of
+run r23 the address generator's stride and accumulator adders led (-68.8
+and -62.2 ps at SS), so ``address_gen.sv`` is mapped by delay as well:
++483.9 and +453.9 ps after synthesis against +52.0 and +84.5 ps, for 1,901
+more cells (57,533) and 117 um2 (probe r23a). The steering crossbar was
+tried the same way and lost 60 ps on its worst path into the request
+ports, whose delay is mostly wire, so it stays with the rest.
 Before flop mapping, ``splitnets`` and ``rename -wire`` name each flop after
 the bit that it drives (``request_addr[29]_reg``), so that equivalence can
 pair registers by name.

@@ -12,11 +12,15 @@ set synth_tie_high      {TIEHIx1_ASAP7_75t_R H}
 set synth_tie_low       {TIELOx1_ASAP7_75t_R L}
 set synth_port_buffer   {BUFx2_ASAP7_75t_R A Y}
 # RTL files whose logic is mapped by delay alone ahead of the rest
-# (synth.tcl): the lane address adders, which take the index words straight
-# from the register file. Mapped with the rest, the worst of them read
-# -101.8 ps at SS with ideal clocks and no wires after synthesis; mapped
-# alone, +202.6 ps, for 124 more cells and 29 um2 (probe r21i).
-set synth_delay_sources   {gsu_prefix_adder.sv}
+# (synth.tcl). The lane address adders take the index words straight from
+# the register file: mapped with the rest, the worst of them read -101.8 ps
+# at SS with ideal clocks and no wires after synthesis, and mapped alone
+# +202.6 ps, for 124 more cells and 29 um2 (probe r21i). The address
+# generator's stride and accumulator adders then led the top's global route
+# of run r23 (-68.8 and -62.2 ps at SS); mapped alone they read +483.9 and
+# +453.9 ps after synthesis against +52.0 and +84.5 ps, for 1,901 more
+# cells and 117 um2 (probe r23a).
+set synth_delay_sources   {gsu_prefix_adder.sv address_gen.sv}
 set synth_delay_target_ps 100
 
 # ----------------------------------------------------------------------------
