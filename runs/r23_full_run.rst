@@ -177,3 +177,60 @@ r21c's view still had. The trunk now interpolates the view's
 this view). The clone took that one file, ``flow/scripts/clock_trunk.tcl``
 of commit bf9391a, and make ran again from the top's tree stage, which is
 the only stage that reads it.
+
+5.1 Tree and global route
+-------------------------
+
+The top's tree stage, run again at 23:17, took 22 minutes, and global route
+ran on the partition's final views of r23. Its first route stopped on a
+die-switch stretch whose register pin straddles a router tile edge:
+
+.. code-block:: text
+
+   [ERROR GRT-0263] Pin(s) _51559_/Y not covered in net u_dsw_pipe.west_stage\[55\].
+
+The bus stage of commit 35b9baf (found in trial r21o) ends each stretch at
+the route point within two tiles of its pin whose via stack reaches lowest.
+That file was copied into the clone and the global-route stage run again by
+its command line, because ``dsw_repeaters.tcl`` is also an input of the
+placement stages and make would have placed the top again. The figures are
+listed below with the flow's report at SS and FF.
+
+.. table::
+
+   ======================================= ================ ================
+   Figure                                  r23              r21c (trial)
+   ======================================= ================ ================
+   Tree: hold cells                        45               9,014
+   Tree: setup WNS, TNS                    -37.9, -195.6 ps n/a
+   Hold stage: hold cells, hold WNS        203, +5.1 ps     105
+   Global route: overflow                  0                0
+   Global route: setup WNS, TNS            -68.8, -1,395 ps -247.9,
+                                                            -18,053 ps
+   Global route: hold WNS                  -13.8 ps         -5.6 ps
+   Die-switch stretches in their rows      1,152 of 1,152   n/a
+   Utilization                             50 %             n/a
+   ======================================= ================ ================
+
+At SS on placement parasitics the tree put the partition registers at
+654.4 ps (trunk to the pins about 289 ps and the view's 370.0 ps at the
+pin's slew), the top's ``clk_core`` registers at 662.6 ps, the link
+registers at 657.2 ps and the two die-switch columns at 660.9 and 658.7 ps,
+and each forwarded vault clock at its port 669 to 680 ps after
+``clk_core``. The index loop of trial r21c no longer shows. The worst
+setup paths at global route are the address generator's stride and
+accumulator adders (-68.8 and -62.2 ps), which synthesis now maps by delay
+(probe r23a), then ``index_ret_tag`` into ``head_present`` (-46.1 ps) and
+the steering crossbar into the request ports (-43.8 ps).
+
+6 Not run
+=========
+
+The top's detailed route was started from this global route in the same
+way; nothing after it in this record depends on it. The top's ECO, finish,
+sign-off, the own checks (flat timing with its insertion, skew, crossing,
+latency and view comparisons, the floorplan check of the final top), the
+netlist simulations of the final netlists and the hand-off were not run for
+r23, and ``scripts/vault_latency.py`` was not run, since it needs the final
+layouts of both levels. The ``runs/signoff.csv`` rows of the partition are
+r23's and those of the top still r20's.
