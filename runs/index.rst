@@ -98,6 +98,7 @@ asterisk means the working tree shortly after that commit.
    r23l gsu_channel 79b1207* global route    -18.2    -530       -55.4    0        n/a    66% util.; late flags
    r23m gsu_channel 1876695* global route    -16.9    -457       -8.1     0        n/a    55% util.; outline, scan order
    r23  gsu_top     79b1207* tree            -37.9    -196       -18.0    n/a      n/a    50% util.; lane adders by delay
+   r23  gsu_top     79b1207* global route    -68.8    -1,395     -13.8    0        n/a    50% util.; bus in its rows
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records

@@ -43,12 +43,14 @@ response registers the partition stands at 55 % at global route against
 its 58 % goal (trial r23m; r23 ended at 66.5 %). Each RTL change was
 reviewed before it landed (design review, rows V1 to V10 and E1 to E4).
 
-![Placed top of run r20, cells coloured by unit (flow/scripts/picture.py)](runs/gsu_top_r20_placed.png)
+![Placed top of run r23, cells coloured by unit (flow/scripts/picture.py)](runs/gsu_top_r23_placed.png)
 
-The placed top of run r20 is above, with its cells coloured by unit. The
-routed top of run r20, with the die-switch bus and the clock trunk, is in
-`runs/gsu_top_r20_routed.png`, and the placed partition of run r20 in
-`runs/gsu_channel_r20_placed.png`.
+The placed top of run r23 is above, with its cells coloured by unit, in the
+outline of 614.1 x 195.2 um that r23 still had. The placed partition of
+trial r23m, in the derived outline of 147.312 x 72.09 um, is in
+`runs/gsu_channel_r23m_placed.png`, and the routed top of run r20 (older
+clock structure), with the die-switch bus and the clock trunk, in
+`runs/gsu_top_r20_routed.png`.
 
 ## Targets and results
 
