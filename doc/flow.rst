@@ -1151,14 +1151,16 @@ range, so that none is further from it than half the spread.
 Sign-off, the views and the flat sessions time one corner a session, and
 the file takes that corner's figures (``SIGNOFF_ROLE`` or ``FLOW_CORNER``).
 The flow's stages after the tree load the slow and fast corners in one
-session, where one latency serves both, so they take the slow corner's late
-figure and the fast corner's early one. The vault clock is then never
-earlier or later than it can be at either corner. The cost is pessimism on
-the 4:1 crossings into the vault domain: with the figures of run r20, setup
-at SS sees the vault clock 124 ps earlier than it is (112.6 against
-237.0 ps) and hold at FF 145 ps later (275.9 against 131.3 ps). A session
-that gives each corner its own constraints (one mode for each scene) would
-remove it.
+session, where one latency serves both, and they take the fast corner's
+figures, so that hold is repaired at FF against the vault clock's own
+arrival there. The slow corner's late figure with the fast corner's early
+one, used before, put the vault clock 145 ps late at FF (275.9 against
+131.3 ps with the figures of run r20), and the tree stage of run r21 held
+every crossing into the vault domain with about 1.2 ns of hold cells at SS
+(run record r23, section 2). At SS the flow now sees the vault clock up to
+145 ps early on the 4:1 crossings, which sign-off, one corner a session,
+does not. A session that gives each corner its own constraints (one mode
+for each scene) would remove both.
 
 Flat timing reads the partition's functional constraints as Tcl at each
 corner, with every timing command stubbed, so that it finds the latency that
