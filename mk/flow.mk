@@ -8,12 +8,14 @@ KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
 # Threads are fixed for each level, so that a run repeats exactly: the
 # partition takes four in every stage but detailed routing and the ECO, whose
-# detailed route is a full one, eight there; the top eight, and twelve in
-# detailed routing, which runs after the partition's sign-off run has ended.
+# detailed route is a full one, eight there; the top eight in every stage.
+# On twelve threads the top's detailed route of run r23 grew from 29.5 GB
+# to 49 GB in its late passes, with 33 violations left, and was killed for
+# memory.
 FLOW_THREADS  := 4
 ROUTE_THREADS := 8
 gsu_top_THREADS := 8
-gsu_top_ROUTE_THREADS := 12
+gsu_top_ROUTE_THREADS := 8
 level_threads = $(if $(filter 11_detail_route 11_eco,$(2)),$(or $($(1)_ROUTE_THREADS),$(ROUTE_THREADS)),$(or $($(1)_THREADS),$(FLOW_THREADS)))
 OPENROAD      = openroad -threads $(call level_threads,$(1),$(2)) -no_init -no_splash -exit
 YOSYS        := yosys -q

@@ -227,7 +227,16 @@ the steering crossbar into the request ports (-43.8 ps).
 =========
 
 The top's detailed route was started from this global route in the same
-way; nothing after it in this record depends on it. The top's ECO, finish,
+way, on twelve threads. Its passes read 35,068, 8,493, 7,903, 514, 59, 35
+and 33 violations at 24 to 29.5 GB, and in the next pass it grew to 49 GB
+and was killed for memory:
+
+.. code-block:: text
+
+   Out of memory: Killed process 11461 (openroad.bin) total-vm:50422880kB, anon-rss:48970864kB
+
+Run r20's route peaked at 27.7 GB on twelve threads. The top now routes on
+eight threads (``gsu_top_ROUTE_THREADS`` in ``mk/flow.mk``). The top's ECO, finish,
 sign-off, the own checks (flat timing with its insertion, skew, crossing,
 latency and view comparisons, the floorplan check of the final top), the
 netlist simulations of the final netlists and the hand-off were not run for
