@@ -69,11 +69,13 @@ pin settings therefore restarts the flow at stage 4. The constraints enter the
 keys of stages 7 to 12, from the first that times the design. The thread
 count is fixed for each level, so that a run repeats exactly: the partition
 runs with four threads in every stage except detailed routing and the ECO,
-which take eight, and the top with eight in every stage but detailed
-routing, which takes twelve (from run r18; eight before). With ``make -j2
+which take eight, and the top with eight in every stage. The top's
+detailed route took twelve from run r18 to run r23, where it grew to 49 GB
+in its late passes and was killed for memory. With ``make -j2
 signoff`` the partition's sign-off run (six jobs) goes on beside the top's
 flow, and the own checks, netlist simulations and hand-off views
-(``signoff-own``) beside the top's sign-off run (ten jobs).
+(``signoff-own``) beside the top's sign-off run (ten jobs, fourteen in
+runs r21 to r23 by ``SIGNOFF_JOBS_gsu_top=14`` on the command line).
 
 The make targets are listed below.
 
@@ -832,8 +834,8 @@ up in the partition and from M3 at the top, and repairs slew, capacitance, setup
 with an incremental reroute. The tree builder's non-default rule on the clock
 nets is removed first, because the incremental reroute stopped on it
 (``GRT-0228``). At the top the die-switch bus takes the routes of its
-rows after each global route (section 6). Detailed routing runs with eight threads in the partition
-and twelve at the top, with at most twelve passes there. The kit's
+rows after each global route (section 6). Detailed routing runs with eight threads at both
+levels, with at most twelve passes at the top. The kit's
 technology LEF has no antenna rules, so the antenna check can only confirm
 that nothing is reported.
 
