@@ -9,16 +9,20 @@ vault that owns it and returns gathered lines on a 512-bit response bus at
 times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 
 **The design is not signed off.** The last full run of the current clock
-structure, r23, rebuilt both levels from a clean checkout of commit 79b1207
-with one `make -j2 signoff` (run record r23). Its partition sign-off ended
+structure, r23, started from a clean checkout of commit 79b1207 with one
+`make -j2 signoff` (run record r23). Its partition sign-off ended
 SIGNOFF FAIL only on three pending rows under which nothing failed any
 more (clocks, electrical, sdc; since removed) and OPEN on slack: setup
 -14.7 ps at SS on 20 endpoints behind `rsp_ready`, hold -10.3 ps at SS on
 one crossing into the vault domain. Every other group of the partition
 passed, drc, lvs, ir, power, equivalence, gate-level simulation, bench,
 coverage and mutants among them. The top's tree stage stopped on the
-partition view's table format, and the top was run again from its tree
-stage in the same clone; it has not been routed in detail or signed off.
+partition view's table format, and the top was run on from its tree stage
+in the same clone with the two fixes it needed (the view reader and a
+die-switch route at a tile edge). Its global route read setup -68.8 ps at
+SS with no overflow, and its detailed route was killed for memory at 49 GB
+on twelve threads with 33 violations left, so the top of this structure
+has not been routed or signed off (the top now routes on eight threads).
 The last full run of both levels to the end is r20 (commit 14227d7, the
 older clock structure), which ended SIGNOFF OPEN at both levels. Every open
 item stands in `signoff/pending`, and `runs/index.rst` lists every run.
