@@ -143,8 +143,10 @@ The main ones are listed below. `signoff/pending` holds every row.
   signed off. In run r23 its tree stage stopped on the partition view's
   table format (the trunk now reads the table), and its first global route
   stopped on a die-switch stretch whose pin straddles a router tile edge
-  (found and fixed in trial r21o, commit 35b9baf). Both fixes are in main,
-  and the next full run decides the top's pending rows.
+  (found and fixed in trial r21o, commit 35b9baf). Its detailed route, on
+  twelve threads, was killed for memory at 49 GB with 33 violations left;
+  the top now routes on eight. The next full run decides the top's pending
+  rows, and the top has no ECO stage yet for what the route leaves.
 - Partition slack: setup -14.7 ps at SS behind `rsp_ready` in sign-off of
   r23. The flags, spare count and response registers behind it are now
   clocked two delay buffers late, which read -16.9 ps at global route in
