@@ -203,7 +203,7 @@ The records are listed below.
                              at 59.7 %, over by its hold cells
    r23_full_run.rst          Runs r21 to r23 of the root scan mux structure: the
                              vault latency envelope, the tree stage's speed, the
-                             partition signed off with two open items, the top
+                             partition through sign-off with two open items, the top
                              stopped on the view format
    r23m_partition_trials.rst Late response registers, outline and scan order
                              together: 1,589 hold cells and 55 % at global

@@ -25,7 +25,7 @@ a fault that its own logs showed, and the fix went into the next run.
                                                 vault domain (section 2)
    r22  ef20a8f  partition detailed route       Stopped to take the tree stage's speed fix
                                                 (section 3); partition figures equal r23's
-   r23  79b1207  partition signed off, top      The top's tree stage stopped on the partition
+   r23  79b1207  partition sign-off run, top    The top's tree stage stopped on the partition
                  from the tree stage again      view's table format (section 5) and was run
                                                 again in the same clone with the reader of
                                                 commit bf9391a
