@@ -24,7 +24,8 @@ a fault that its own logs showed, and the fix went into the next run.
                                                 1.2 ns of hold cells on each crossing into the
                                                 vault domain (section 2)
    r22  ef20a8f  partition detailed route       Stopped to take the tree stage's speed fix
-                                                (section 3); partition figures equal r23's
+                                                (section 3); partition tree stage equal to
+                                                r23's, global route -27.1 ps (r23: -30.3 ps)
    r23  79b1207  partition sign-off run, top    The top's tree stage stopped on the partition
                  from the tree stage again      view's table format (section 5) and was run
                                                 again in the same clone with the reader of
