@@ -71,9 +71,10 @@ stage of trial r21c had run about two hours. In the gate rounds of
 before it had been padded, and in the leaf pass each leaf's count was read
 after the last leaf's buffers went in, so the timer updated the design
 once a gate and once a leaf. Commit 79b1207 takes every count from one
-timing state, which gives the same buffers: the partition's tree stage of
-run r23 printed every figure of run r22's unchanged, and the top's balance
-of 124 branches, 1,819 gate and 135 leaf delay buffers took 13 minutes.
+timing state. The partition's tree stage of run r23 printed every figure
+of run r22's unchanged, and the top's balance of 124 branches, 1,819 gate
+and 135 leaf delay buffers took 13 minutes. The two partitions' global
+routes then read -30.3 and -27.1 ps, a difference that was not traced.
 
 4 Run r23: partition
 ====================
