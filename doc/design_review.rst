@@ -209,10 +209,12 @@ R16.
    P2   The partition's dividers and div_clear         high     div_clear taken by a port register on the core make test (first divided edge
         register were clocked from the clk_core port            tree, then by the clear register behind one    6); early sign-off sdc at both
         ahead of the tree: div_clear register 352 ps            root buffer; the link divider has the matching levels; partition sign-off of
-        from the mean, clk_core skew 559.5 ps,                  pair; dividers and clear registers left out of run r23: clocks, electrical
-        partition clocks and sdc items failing (run             the skew figure with the reason written        and sdc pass; four-state
-        r20)                                                                                                   simulation of final netlists
-                                                                                                               not yet run
+        from the mean, clk_core skew 559.5 ps,                  pair; dividers and clear registers left out of run r23: clocks and electrical
+        partition clocks and sdc items failing (run             the skew figure with the reason written        pass, sdc open on
+        r20)                                                                                                   clk_vault_out, whose budget
+                                                                                                               counts from the pin edge;
+                                                                                                               four-state simulation of final
+                                                                                                               netlists not yet run
    P3   Partition input minimum delays of 0 forced     high     Minimum input budgets derived from the top's   trial r21h; partition sign-off
         hold cells on every input: 65.8% utilization            launching registers at FF, less trunk skew     of run r23: setup -14.7 ps at
         against 58%, setup -31.6 ps through hold cells                                                         SS on rsp_ready (late

@@ -125,9 +125,12 @@ The partition's whole sign-off run ended:
 The dividers behind one root buffer and the ``div_clear`` port register on
 the tree (design review D9, P2) cleared clocks and electrical, so both rows
 were removed. The ``clk_vault_out`` budget counts from the clock's edge at
-the pin, as its path starts ahead of the tree, and the sign-off entry now
-says so (``against = "pin"``): ``signoff run --only sdc`` on this layout then
-passed every item but the stale row, which was removed as well.
+the pin, as its path starts ahead of the tree. Judged against the pin edge
+(``against = "pin"`` in the project's sign-off file), ``signoff run --only
+sdc`` on this layout passed every item, but that entry moves a locked
+budget and the lock check refuses it (``fail against: 1 files that are not
+locked set timing.port.against``), so it was taken out again and the sdc
+row stays open.
 
 The setup misses are the return buffer's failed flags and spare slot count,
 which take ``rsp_ready`` 600 ps after the mean clock edge through eight

@@ -108,7 +108,6 @@ load_ff   = 5
 name      = ["clk_vault_out"]
 modes     = ["func", "shift"]
 output_ns = [0.0, 0.5]
-against   = "pin"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 

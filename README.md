@@ -11,10 +11,11 @@ times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 **The design is not signed off.** The last full run of the current clock
 structure, r23, started from a clean checkout of commit 79b1207 with one
 `make -j2 signoff` (run record r23). Its partition sign-off ended
-SIGNOFF FAIL only on three pending rows under which nothing failed any
-more (clocks, electrical, sdc; since removed) and OPEN on slack: setup
--14.7 ps at SS on 20 endpoints behind `rsp_ready`, hold -10.3 ps at SS on
-one crossing into the vault domain. Every other group of the partition
+SIGNOFF FAIL only on two pending rows under which nothing failed any more
+(clocks, electrical; since removed) and OPEN on slack (setup -14.7 ps at SS
+on 20 endpoints behind `rsp_ready`, hold -10.3 ps at SS on one crossing
+into the vault domain) and on sdc (the `clk_vault_out` budget counts from
+the clock's edge at the pin). Every other group of the partition
 passed, drc, lvs, ir, power, equivalence, gate-level simulation, bench,
 coverage and mutants among them. The top's tree stage stopped on the
 partition view's table format, and the top was run on from its tree stage
