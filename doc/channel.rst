@@ -73,8 +73,8 @@ specification and the others follow its section 11.
    ``rsp_error``             out   clk_core   The element failed
    ``rsp_data[63:0]``        out   clk_core   Read data, zero for writes and failed elements
    ``rsp_tag[7:0]``          out   clk_core   Tag of the subrequest
-   ``cfg_bank_shift[4:0]``   in    clk_core   Bank shift, stable while ``req_empty`` is low
-   ``cfg_busy[5:0]``         in    clk_core   Bank busy time in clk_core cycles
+   ``cfg_bank_shift[4:0]``   in    clk_core   Bank shift, registered with each subrequest
+   ``cfg_busy[5:0]``         in    clk_core   Bank busy time in clk_core cycles, read at each grant
    ``vault_cmd_valid[3:0]``  out   clk_vault  Slot k holds a command
    ``vault_cmd_write[3:0]``  out   clk_vault  Slot k is a write
    ``vault_cmd_size[3:0]``   out   clk_vault  Slot k size
@@ -187,18 +187,21 @@ each credit returned, at most one a cycle.
 A credit is returned only while the return buffer has a slot that is neither
 in use nor covered by a credit the top already holds. The partition counts
 these spare slots from ``RETURN_DEPTH - QUEUE_DEPTH`` after reset, adds one at
-each retirement and takes one at each credit. A subrequest sent against a
+each retirement, when the head slot is copied into the return register, and
+takes one at each credit. A subrequest sent against a
 credit therefore always finds a return slot, even while ``rsp_ready`` is held
-low. At full rate with ``rsp_ready`` high no credit is held back.
+low, so with ``rsp_ready`` held low ``RETURN_DEPTH + 1`` subrequests can be
+outstanding. At full rate with ``rsp_ready`` high no credit is held back.
 
 4.3 Empty flag
 --------------
 
 ``req_empty`` is a register. It is low in the cycle after ``req_valid`` is high,
 and stays low while the input register or any queue entry is valid. It rises
-two cycles after the last entry issues. ``cfg_bank_shift`` and ``cfg_busy`` are
-registered and are used only by later subrequests, so a change while
-``req_empty`` is high is safe.
+two cycles after the last entry issues. ``cfg_bank_shift`` is registered on
+the same edge as a subrequest and applies from that subrequest on.
+``cfg_busy`` is read at each grant, as sampled on the edge that begins the
+grant's cycle, so it may change at any time.
 
 5 Issue pick and bank timing
 ============================
@@ -316,7 +319,8 @@ values that arrived with the subrequest.
 7.2 Depth
 ---------
 
-A read with no bank wait and no stall moves through the steps listed below. The
+A read with no bank wait and no stall moves through the steps listed below,
+the first being the cycle in which ``req_valid`` is high. The
 wait for the command edge and the unpack of its lane always add up to five
 cycles, so ``rsp_valid`` is high exactly 27 cycles after ``req_valid``.
 

@@ -332,7 +332,8 @@ Each vault controller must be reset together with ``rst_vaultN_n``, from the
 same pin. The unit counts the command beats of the three ``clk_vaultN`` edges
 that follow the fall of ``rst_vaultN_n`` as sent, so the controller must
 execute them, and its reset path must be at least as slow as the unit's
-two-stage synchronizer. No read beat from before the controller's reset may
+two-stage synchronizer. Its own reset takes effect on the third of those edges
+or later, while ``rst_vaultN_n`` is still low. No read beat from before the controller's reset may
 arrive after it. A core reset alone needs no reset of the controllers. The
 unit sends no command beat after the fourth ``clk_vaultN`` edge that follows
 the fall of ``rst_core_n``, and it ignores the read beats still pending while

@@ -127,8 +127,8 @@ The index vector is read from the vaults as 8-byte words. Word k lies at
 i is word i. A 4-byte index i is the low half of word i/2 for even i and the
 high half for odd i. Element i has the address ``base + index_i * size``.
 
-A header with a reserved opcode, or with a count of 0, is a one-beat packet
-that is dropped with no response and no vault access.
+A header with a reserved opcode, or a gather or scatter header with a count
+of 0, is a one-beat packet that is dropped with no response and no vault access.
 
 4.2 Packet lengths
 ------------------
@@ -142,7 +142,7 @@ scatter lies in data line ``j / E`` at byte offset ``(j mod E) * size``, where
 ----------------------
 
 A configuration beat sets the fields listed below. A value outside its range is
-clamped to the nearest end of the range.
+clamped to the nearest end of the range. Bits 31:16 are ignored.
 
 .. table::
 
@@ -169,6 +169,9 @@ the vault address.
 
 The bank busy time that is enforced is ``B = ceil(busy / 4)`` vault beats. Two
 commands to one bank of one vault are sent at least B command beats apart.
+Across a configuration change, each command is spaced from later ones by the
+busy time of its own descriptor, between commands whose bank bits, each taken
+with the bank shift of its own descriptor, are equal.
 
 6 Responses
 ===========
@@ -324,7 +327,9 @@ No port accepts a transfer while the logic behind it is in reset.
 ``link_req_ready`` is low while the core or link domain is in reset. No command
 beat is sent, and read beats are ignored, while a vault domain is in reset. The
 link and vault domains leave a core reset at least three of their own clock
-edges after the divided clocks restart.
+edges after the divided clocks restart. After a core reset the first request
+beat can be taken on edge 16 of section 3, and the first command beat is the
+one loaded on edge 18.
 
 9.2 Link reset alone
 --------------------
@@ -346,7 +351,8 @@ write fails if its command beat was not sent before the reset. Elements still
 queued wait and are sent after the reset ends. The vault controller must be
 reset together with its ``rst_vaultN_n``, and must still execute the command
 beats of the three ``clk_vaultN`` edges that follow the fall of
-``rst_vaultN_n``.
+``rst_vaultN_n``. Its own reset takes effect on the third of those edges or
+later, while ``rst_vaultN_n`` is still low.
 
 9.4 Core reset
 --------------
