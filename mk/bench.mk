@@ -21,7 +21,14 @@ CHANNEL_BINARY  := $(CHANNEL_OBJ)/Vgsu_channel_tb
 CHANNEL_RTL     := rtl/gsu_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/channel/*.sv) \
                    $(wildcard tb/models/*.v) $(wildcard tb/models/*.sv)
 CHANNEL_SOURCES := tb/gsu_tb_vault.sv tb/gsu_channel_tb.sv
-CHANNEL_RUNS    := traffic vault_reset
+CHANNEL_RUNS    := traffic vault_reset divider
+
+# Power-up bench, which sets clock-control and port registers inside the unit
+# and so stays outside the sign-off benches
+POWERUP_OBJ     := $(BENCH_DIR)/powerup_obj
+POWERUP_BINARY  := $(POWERUP_OBJ)/Vgsu_powerup_tb
+POWERUP_SOURCES := tb/gsu_powerup_tb.sv
+POWERUP_RUNS    := powerup
 
 .PHONY: test test-quick test-channel bench-build bench-cases bench-cases-check
 
@@ -34,13 +41,16 @@ define verilate
 	  || (tail -40 $(4); exit 1)
 endef
 
-bench-build: $(BENCH_BINARY) $(CHANNEL_BINARY)
+bench-build: $(BENCH_BINARY) $(CHANNEL_BINARY) $(POWERUP_BINARY)
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES)
 	$(call verilate,gsu_tb,$(BENCH_OBJ),$(BENCH_RTL) $(BENCH_SOURCES),$(BENCH_DIR)/build.log)
 
 $(CHANNEL_BINARY): $(CHANNEL_RTL) $(CHANNEL_SOURCES)
 	$(call verilate,gsu_channel_tb,$(CHANNEL_OBJ),$(CHANNEL_RTL) $(CHANNEL_SOURCES),$(BENCH_DIR)/channel_build.log)
+
+$(POWERUP_BINARY): $(BENCH_RTL) $(POWERUP_SOURCES)
+	$(call verilate,gsu_powerup_tb,$(POWERUP_OBJ),$(BENCH_RTL) $(POWERUP_SOURCES),$(BENCH_DIR)/powerup_build.log)
 
 # Vectors
 bench-cases:
@@ -76,10 +86,11 @@ define bench_verdict
 	@if [ -f $(BENCH_DIR)/logs/failed ]; then rm -f $(BENCH_DIR)/logs/failed; exit 1; fi
 endef
 
-test: bench-cases-check $(BENCH_BINARY) $(CHANNEL_BINARY)
+test: bench-cases-check $(BENCH_BINARY) $(CHANNEL_BINARY) $(POWERUP_BINARY)
 	@rm -f $(BENCH_DIR)/logs/failed
 	$(call bench_run,$(BENCH_RUNS),$(BENCH_BINARY),)
 	$(call bench_run,$(CHANNEL_RUNS),$(CHANNEL_BINARY),channel_)
+	$(call bench_run,$(POWERUP_RUNS),$(POWERUP_BINARY),)
 	$(call bench_verdict)
 
 test-quick: $(BENCH_BINARY)

@@ -43,7 +43,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[extra_bench]]
 top       = "gsu_channel_tb"
 files     = ["tb/gsu_tb_vault.sv", "tb/gsu_channel_tb.sv"]
-plusargs  = ["+test=traffic", "+test=vault_reset"]
+plusargs  = ["+test=traffic", "+test=vault_reset", "+test=divider"]
 timescale = "1ns/1ps"
 
 # Scan

@@ -72,6 +72,7 @@ module gsu_channel_tb;
   logic          started;
   int            vault_resets;
   logic          resets_done;
+  logic          divider_run;
 
   // ==========================================================================
   // Design under test
@@ -133,9 +134,10 @@ module gsu_channel_tb;
       seed = 1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "traffic";
-    if (test_name != "traffic" && test_name != "vault_reset")
+    if (test_name != "traffic" && test_name != "vault_reset" && test_name != "divider")
       fail({"unknown test ", test_name});
     reset_run = test_name == "vault_reset";
+    divider_run = test_name == "divider";
     void'($urandom(seed));
 
     // The bank shift and busy time are those after a core reset in the
@@ -167,6 +169,13 @@ module gsu_channel_tb;
     core_rst = 1'b0;
     vault_rst_n = 1'b1;
     repeat (48) @(negedge clk_core);
+    if (divider_run) begin
+      divider_stops();
+      $display("BENCH divider stops %0d restarts checked %0d", DIVIDER_STOPS, restarts_checked);
+      #(period_ns / 8.0);
+      $display("BENCH PASS");
+      $finish;
+    end
     started = 1'b1;
 
     // Vault resets in mid-traffic, each applied a quarter period after a
@@ -183,6 +192,102 @@ module gsu_channel_tb;
       end
     end
     resets_done = 1'b1;
+  end
+
+  // ==========================================================================
+  // Divider stops
+  // ==========================================================================
+
+  // The divider run drives core_rst and div_clear as the top does in a core reset: div_clear rises
+  // nine cycles after core_rst, and falls four cycles ahead of it. Each stop starts in a random
+  // phase of clk_vault, and every fourth follows the release after 2, 6, 10 or 14 cycles, where
+  // the top raises div_clear again at once.
+  localparam int DIVIDER_STOPS = 64;
+
+  int            restarts_checked;
+  int            edges_after_clear;
+  logic          restart_pending;
+
+  task automatic divider_stops();
+    restarts_checked = 0;
+    for (int stop = 0; stop < DIVIDER_STOPS; stop++) begin
+      if (stop % 4 == 3) begin
+        repeat (2 + 4 * ((stop / 4) % 4)) @(negedge clk_core);
+        core_rst = 1'b1;
+        div_clear = 1'b1;
+      end else begin
+        repeat ($urandom_range(40, 12)) @(negedge clk_core);
+        core_rst = 1'b1;
+        repeat (9) @(negedge clk_core);
+        div_clear = 1'b1;
+      end
+      repeat ($urandom_range(20, 8)) @(negedge clk_core);
+      div_clear = 1'b0;
+      restart_pending = 1'b1;
+      edges_after_clear = 0;
+      repeat (4) @(negedge clk_core);
+      core_rst = 1'b0;
+    end
+    repeat (16) @(negedge clk_core);
+  endtask
+
+  // The divided clock rises first on the fourth clk_core edge after div_clear falls: port
+  // register, clear register, then two counts.
+  initial begin
+    restart_pending = 1'b0;
+    edges_after_clear = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (restart_pending) begin
+      edges_after_clear++;
+      if (edges_after_clear > 4)
+        fail("clk_vault did not restart on the fourth clk_core edge after div_clear fell");
+    end
+  end
+
+  always @(posedge clk_vault) begin
+    if (restart_pending) begin
+      if (edges_after_clear != 4)
+        fail($sformatf("clk_vault restarted on clk_core edge %0d after div_clear fell, expected 4",
+                       edges_after_clear));
+      restart_pending = 1'b0;
+      restarts_checked++;
+    end
+  end
+
+  // Every high and low phase of clk_vault lasts at least two clk_core cycles, from the first
+  // release of div_clear on
+  localparam real WIDTH_MARGIN_NS = 0.001;
+
+  realtime       width_start_time;
+  realtime       vault_rise_time;
+  realtime       vault_fall_time;
+
+  initial begin
+    width_start_time = -1.0;
+    vault_rise_time = -1.0;
+    vault_fall_time = -1.0;
+  end
+
+  always @(negedge div_clear)
+    if (width_start_time < 0.0)
+      width_start_time = $realtime;
+
+  always @(posedge clk_vault) begin
+    if (width_start_time >= 0.0 && vault_fall_time >= width_start_time
+        && $realtime - vault_fall_time < 2.0 * period_ns - WIDTH_MARGIN_NS)
+      fail($sformatf("clk_vault low phase of %0.3f ns from %0.3f ns", $realtime - vault_fall_time,
+                     vault_fall_time));
+    vault_rise_time = $realtime;
+  end
+
+  always @(negedge clk_vault) begin
+    if (width_start_time >= 0.0 && vault_rise_time >= width_start_time
+        && $realtime - vault_rise_time < 2.0 * period_ns - WIDTH_MARGIN_NS)
+      fail($sformatf("clk_vault high phase of %0.3f ns from %0.3f ns", $realtime - vault_rise_time,
+                     vault_rise_time));
+    vault_fall_time = $realtime;
   end
 
   // ==========================================================================

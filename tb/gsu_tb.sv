@@ -449,6 +449,71 @@ module gsu_tb;
   end
 
   // ==========================================================================
+  // Divided clock waveform
+  // ==========================================================================
+
+  // A high phase of clk_vaultN_out lasts at least two clk_core cycles, also where a core reset
+  // stops the divider, and a low phase at least two. clk_link_out is high for half a cycle and low
+  // for at least one and a half. Phases that begin before the first release of rst_core_n, or
+  // overlap a change of scan_mode, are not judged, because the forwarded clocks change source there.
+  localparam real WIDTH_MARGIN_NS = 0.001;
+
+  realtime       scan_change_time;
+  realtime       width_start_time;
+  realtime       link_rise_time;
+  realtime       link_fall_time;
+  realtime       vault_rise_time [4];
+  realtime       vault_fall_time [4];
+
+  initial begin
+    scan_change_time = 0.0;
+    width_start_time = -1.0;
+    link_rise_time = -1.0;
+    link_fall_time = -1.0;
+    for (int v = 0; v < 4; v++) begin
+      vault_rise_time[v] = -1.0;
+      vault_fall_time[v] = -1.0;
+    end
+  end
+
+  always @(scan_mode)
+    scan_change_time = $realtime;
+
+  always @(posedge rst_core_n)
+    if (width_start_time < 0.0)
+      width_start_time = $realtime;
+
+  task automatic check_width(string name, string level, realtime start, realtime shortest);
+    if (scan_mode || width_start_time < 0.0 || start < width_start_time || start < scan_change_time)
+      return;
+    if ($realtime - start < shortest - WIDTH_MARGIN_NS)
+      fail($sformatf("%s %s phase of %0.3f ns from %0.3f ns, expected at least %0.3f ns", name, level,
+                     $realtime - start, start, shortest));
+  endtask
+
+  always @(posedge clk_link_out) begin
+    check_width("clk_link_out", "low", link_fall_time, 1.5 * period_ns);
+    link_rise_time = $realtime;
+  end
+
+  always @(negedge clk_link_out) begin
+    check_width("clk_link_out", "high", link_rise_time, 0.5 * period_ns);
+    link_fall_time = $realtime;
+  end
+
+  for (genvar v = 0; v < 4; v++) begin : g_width
+    always @(posedge clk_vault_out[v]) begin
+      check_width($sformatf("clk_vault%0d_out", v), "low", vault_fall_time[v], 2.0 * period_ns);
+      vault_rise_time[v] = $realtime;
+    end
+
+    always @(negedge clk_vault_out[v]) begin
+      check_width($sformatf("clk_vault%0d_out", v), "high", vault_rise_time[v], 2.0 * period_ns);
+      vault_fall_time[v] = $realtime;
+    end
+  end
+
+  // ==========================================================================
   // Scan mode entry and exit
   // ==========================================================================
 
