@@ -69,6 +69,7 @@ module gsu_channel #(
   logic                        vault_down;
   logic [3:0]                  command_valid;
   logic [3:0]                  command_write;
+  logic                        vault_quiet;
 
   logic                        request_valid;
   logic                        request_write;
@@ -121,6 +122,7 @@ module gsu_channel #(
     .div_clear          (div_clear),
     .core_rst           (core_rst),
     .vault_rst_n        (vault_rst_n),
+    .vault_quiet        (vault_quiet),
     .clk_vault_out      (clk_vault_out),
     .vault_domain_clock (vault_clock),
     .vault_phase        (vault_phase),
@@ -256,6 +258,10 @@ module gsu_channel #(
 
   assign vault_cmd_valid = command_valid;
   assign vault_cmd_write = command_write;
+
+  // Empty command beat, for the divider clear
+  assign vault_quiet = !(|{command_valid, command_write, vault_cmd_size, vault_cmd_addr, vault_cmd_tag,
+                           vault_wr_data, vault_wr_strb});
 
   // Returns
   return_buffer #(

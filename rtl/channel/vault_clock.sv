@@ -9,6 +9,7 @@ module vault_clock (
   input  logic       div_clear,
   input  logic       core_rst,
   input  logic       vault_rst_n,
+  input  logic       vault_quiet,
   output logic       clk_vault_out,
   output logic       vault_domain_clock,
   output logic [1:0] vault_phase,
@@ -45,12 +46,20 @@ module vault_clock (
     .Y (divider_clock)
   );
 
+  // Divider clear
+  // The clear is taken only while the command register is empty, so the
+  // vault domain is reset on its own edges before its clock stops, also from
+  // power-up. While core_rst is low the clear holds on its own, which keeps
+  // it through the exit from scan shift, where the chains leave the command
+  // register full.
   always_ff @(posedge divider_clock) begin
-    noscan_divider_clear <= noscan_port_clear;
+    noscan_divider_clear <= noscan_port_clear & (vault_quiet | scan_mode | (noscan_divider_clear & !core_rst));
   end
 
+  // The count is cleared only while the divided clock is low, so a high
+  // phase in progress runs to its end and the clock stops low after it.
   always_ff @(posedge divider_clock) begin
-    if (noscan_divider_clear) begin
+    if (noscan_divider_clear && !noscan_count[1]) begin
       noscan_count <= 2'd0;
     end else begin
       noscan_count <= noscan_count + 2'd1;
@@ -85,10 +94,10 @@ module vault_clock (
   assign vault_domain_clock = clk_vault;
 
   // Core-side copy of the divider clear
-  // It takes the port register on the same edge as the divider's own clear,
-  // so the phase count below restarts with the divider.
+  // It takes the same inputs on the same edge as the divider's own clear, so
+  // the phase count below restarts with the divider.
   always_ff @(posedge clk_core) begin
-    noscan_phase_clear <= noscan_port_clear;
+    noscan_phase_clear <= noscan_port_clear & (vault_quiet | scan_mode | (noscan_phase_clear & !core_rst));
   end
 
   // Phase 0 is the core cycle that ends on a rising clk_vault edge. The

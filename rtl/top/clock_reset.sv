@@ -8,6 +8,7 @@ module clock_reset (
   input  logic scan_mode,
   input  logic rst_core_n,
   input  logic rst_link_n,
+  input  logic link_quiet,
   output logic clk_core_tree,
   output logic clk_link_tree,
   output logic clk_link_out,
@@ -81,8 +82,6 @@ module clock_reset (
   // Core reset hold
   // core_rst is held for five cycles after the synchronized release, so the
   // core reset ends on the edge on which every divided clock first rises.
-  // From power-up the dividers are undefined until div_clear stops them, so
-  // no earlier edge can reset the link and vault domains.
   assign core_rst = noscan_core_reset_request | (|noscan_clear_delay[4:0]);
 
   assign div_clear = noscan_div_clear;
@@ -95,8 +94,13 @@ module clock_reset (
     noscan_link_port_clear <= noscan_div_clear;
   end
 
+  // The clear is taken only while both link ports are quiet, so the link
+  // domain is reset on its own edges before its clock stops, also from
+  // power-up. While core_rst is low the clear holds on its own, which keeps
+  // it through the exit from scan shift.
   always_ff @(posedge clk_core_tree) begin
-    noscan_link_divider_clear <= noscan_link_port_clear;
+    noscan_link_divider_clear <= noscan_link_port_clear &
+                                 (link_quiet | noscan_scan_mode_request | (noscan_link_divider_clear & !core_rst));
   end
 
   always_ff @(posedge clk_core_tree) begin

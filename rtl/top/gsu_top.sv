@@ -105,6 +105,7 @@ module gsu_top
   logic link_rst_core;
   logic div_clear;
   logic link_phase;
+  logic link_quiet;
 
   clock_reset u_clock_reset (
     .clk_core      (clk_core),
@@ -112,6 +113,7 @@ module gsu_top
     .scan_mode     (scan_mode),
     .rst_core_n    (rst_core_n),
     .rst_link_n    (rst_link_n),
+    .link_quiet    (link_quiet),
     .clk_core_tree (clk_core_tree),
     .clk_link_tree (clk_link_tree),
     .clk_link_out  (clk_link_out),
@@ -496,6 +498,9 @@ module gsu_top
   // Link control ports
   assign link_req_ready = ingress_ready;
   assign link_rsp_valid = egress_valid;
+
+  // Quiet link ports, for the link divider clear
+  assign link_quiet = !ingress_ready && !egress_valid;
   assign link_rsp_last  = egress_last & link_rsp_valid;
   assign link_rsp_error = egress_error & link_rsp_valid;
 
