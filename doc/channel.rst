@@ -357,13 +357,16 @@ sees the hold on that edge and is then reset on the next two edges, so it
 leaves reset on the third ``clk_vault`` edge after the clear register falls.
 The first command beat is loaded on the fourth.
 
-The vault domain sees no clock edge while the divider is cleared, so after a
-power-up its registers, and the vault ports that they drive, are unknown until
-the first ``clk_vault`` edge after the restart. In hardware the divider runs
-and the domain takes its reset while the clock runs. A core-side hold on the
-vault ports was tried and removed, because a path from a ``clk_core`` register
-to ports timed against ``clk_vault`` cannot meet the 1600 ps output budget in
-one cycle.
+The vault domain sees no clock edge while the divider is cleared. The clear
+register therefore takes the clear only while the command register holds an
+empty beat (every ``vault_cmd_*`` and ``vault_wr_*`` bit low), outside scan
+mode. After power-up the divider runs until the vault domain has loaded an
+empty beat under the vault hold, so the vault ports are quiet before the clock
+stops. A clear register that is high stays high while ``core_rst`` is low,
+which keeps the clear through a scan exit, where the chains leave the command
+register full. The quiet beat comes from ``clk_vault`` registers, so the vault
+ports keep no path from a ``clk_core`` register and their 1600 ps output
+budget.
 
 8.2 Vault reset
 ---------------

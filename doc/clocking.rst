@@ -144,7 +144,17 @@ included.
 five dividers: the port register on the core tree, then the clear register at
 the divider. The top's link divider has the same pair. Each divider is held at
 0 while its clear register is high, so all five restart on the same
-``clk_core`` edge, after a core reset and after ``scan_mode`` falls alike.
+``clk_core`` edge, after a core reset and after ``scan_mode`` falls alike. A
+vault divider whose output is high when its clear register rises finishes
+that high phase first.
+
+A clear register takes the clear only while the ports of the domain that its
+divider clocks are quiet: ``link_req_ready`` and ``link_rsp_valid`` low for
+the link divider, and every ``vault_cmd_*`` and ``vault_wr_*`` bit low for a
+vault divider. In scan mode it takes the clear at once, and while
+``core_rst`` is low a clear register that is high stays high, so the clear is
+kept through a scan exit. The partition's ``noscan_phase_clear`` takes the
+same inputs as its divider clear register.
 
 The edges after a release are listed below. Edge 0 is the ``clk_core`` edge
 at which ``div_clear`` falls.
@@ -231,7 +241,8 @@ values from before the reset. The sequence is given below, counted in
           edge after the vault hold register is set
    9      ``div_clear`` rises
    10, 11 The port registers and then the divider clear registers rise
-   12     The divided clocks stop low
+   12     The divided clocks stop low, except a ``clk_vaultN`` that rose on edge 11
+   13     A ``clk_vaultN`` that rose on edge 11 falls and stops low
    ====== ===========================================================================
 
 Every ``clk_core`` register with a reset is cleared on the first edge of
@@ -260,14 +271,16 @@ synchronizer output, and the sequence of section 3 follows.
 ``core_rst`` is held for five cycles after the synchronizer output falls, so
 the core reset ends on the edge on which every divided clock first rises. The
 link and vault domains therefore take that edge while the whole unit is still
-in reset. The hold matters after power-up, when every register starts
-undefined. The dividers are defined only once ``div_clear`` has stopped them,
-and the divided clocks then stay low until the release, so the link and vault
-domains take no defined edge before edge 6. A four-state simulation cannot
-show the dividers running earlier, because with every input static a register
-that starts unknown either stays unknown or settles to one constant value. The
-link reset count and the ``link_rst_core`` preset follow the synchronizer
-output rather than ``core_rst``, so the link ports keep their release timing.
+in reset. The link reset count and the ``link_rst_core`` preset follow the
+synchronizer output rather than ``core_rst``, so the link ports keep their
+release timing.
+
+After power-up the clear registers can start high with the ports of their
+domains offering a transfer. Such a clear register falls on the first edge of
+``core_rst``, and its divider runs until its domain has been reset on its own
+edges, so the ports are quiet before the clock stops. In the power-up state
+of the testbench this takes two ``clk_link`` edges and one ``clk_vaultN``
+edge, all inside the window of the interface specification, section 9.1.
 
 4.3 Minimum reset lengths
 -------------------------

@@ -177,7 +177,8 @@ not yet been simulated.
 
 Both forwarded clocks stop low while the dividers are cleared. In a core
 reset they stop 12 ``clk_core`` edges after the synchronized core reset
-rises and stay low until edge 6 of the release (*Nakhodka-GSU clocks, resets
+rises, or 13 for a ``clk_vaultN_out`` that rose on edge 11, so every high
+phase is whole, and stay low until edge 6 of the release (*Nakhodka-GSU clocks, resets
 and constraints*, section 4.2). In shift mode the forwarded ports carry
 ``scan_clk``, because ``scan_mode`` holds the link clock gate open and each
 partition's vault clock mux takes its ``clk_core`` pin through a delay cell in

@@ -355,10 +355,11 @@ Every domain is cleared, and every descriptor and response in the unit is
 discarded. No command beat is sent after the edge given in section 9.1.
 
 The core reset ends on edge 6 of section 3, on which the divided clocks first
-rise, and the link and vault domains take that edge in reset. From that edge
-on the outputs listed below are defined (0 or 1), after power-up as well as
-after a reset in operation. After power-up they can be undefined before it,
-because the divided clocks make no defined edge until the core reset ends.
+rise, and the link and vault domains take that edge in reset. After power-up
+the divided clocks run until the link and vault domains have been reset on
+their own edges, and then stop low until the release. The outputs listed
+below are therefore defined (0 or 1) from the end of the window of section
+9.1 on, after power-up as well as after a reset in operation.
 
 .. table::
 

@@ -42,13 +42,13 @@ ports are wires to the partition pins. The partitions take the port
 ``scan_out[7:0]`` is tied to zero in the RTL and the flow connects the top's
 own chains. ``link_req_last`` is not read.
 
-The link domain sees no clock edge while the dividers are cleared, so after a
-power-up its registers, and ``link_req_ready`` and ``link_rsp_valid`` with
-them, are unknown until the third ``clk_link`` edge after the clocks restart.
-A hold register on ``clk_core_tree`` that masked both ports was tried and
-removed, because its path to ports timed against ``clk_link`` with a 900 ps
-output delay missed by 249 ps after placement. ``link_rsp_last`` and
-``link_rsp_error`` are masked with ``link_rsp_valid``.
+The link domain sees no clock edge while the dividers are cleared, so the link
+divider's clear register takes the clear only while ``link_req_ready`` and
+``link_rsp_valid`` are both low, outside scan mode. After power-up the link
+clock therefore runs until ``link_rst`` has masked both ports, and stops only
+then. Both ports stay driven by ``clk_link_tree`` registers alone, so they keep
+their 900 ps output budget. ``link_rsp_last`` and ``link_rsp_error`` are
+masked with ``link_rsp_valid``.
 
 2 Return ports
 ==============
@@ -408,8 +408,9 @@ The interface specification leaves the points listed below to the design.
    its release                           ``link_rst_core`` is high is discarded
    ``link_rsp_last`` and                 Low whenever ``link_rsp_valid`` is low
    ``link_rsp_error`` between lines
-   Link control ports from power-up      Low from the third cycle of the first core reset,
-                                         although the link domain has seen no clock edge
+   Link control ports from power-up      Low from the first ``clk_link`` edge of the first
+                                         core reset, because the link clock stops only once
+                                         both are low
    ===================================== ===================================================
 
 8 Size

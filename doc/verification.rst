@@ -311,9 +311,9 @@ then passes with no core reset after the exit.
 
 Every run is one entry ``+test=NAME`` with ``+period_ns=1`` appended, started
 from the project root. ``make test`` builds the testbench with Verilator and
-runs all twelve runs, then the two runs of the partition testbench (section
-8). ``make test-quick`` runs workload, strided and reset_vault. The runs are
-listed below.
+runs all twelve runs, then the three runs of the partition testbench (section
+8) and the power-up bench. ``make test-quick`` runs workload, strided and
+reset_vault. The runs are listed below.
 
 .. table::
 
@@ -510,7 +510,25 @@ mutant checks but not at a release.
                   vault resets of 32 cycles, 100 to 400 cycles apart. Writes go to
                   words 8,192 and up, which are never read, because a write cut by
                   a reset has no single outcome
+   divider        64 divider stops with no traffic, driven as the top drives
+                  ``core_rst`` and ``div_clear``, in random phases of ``clk_vault``
+                  and 2, 6, 10 and 14 cycles after a release. Each restart must
+                  come on the fourth ``clk_core`` edge after ``div_clear`` falls
    ============== ==================================================================
+
+In every run each high and low phase of ``clk_vault`` must last at least two
+``clk_core`` cycles. In the top testbench the same holds for every
+``clk_vaultN_out``, and ``clk_link_out`` must be high for half a cycle and low
+for at least one and a half.
+
+The power-up bench (``tb/gsu_powerup_tb.sv``) starts the clock-control
+registers with every divider cleared and the link and vault port registers
+offering transfers, then holds ``rst_core_n`` low for 20 cycles with
+``link_req_valid`` and ``link_rsp_ready`` high. Every forwarded clock edge
+after the window of the interface specification, section 9.1, and each of the
+three edges after the release, must find both link ports low and every command
+beat empty. The bench sets registers inside the unit, so the sign-off does not
+run it.
 
 9 Figures
 =========
@@ -628,9 +646,9 @@ about 48 s of simulation, so a unit that slows down in every run can pass the
 40 s budget before its limits end it. A unit that stops ends on the watchdog
 after 20,000 cycles, about 1.5 s.
 
-The two runs of the partition testbench passed in less than 0.1 s each.
-Traffic simulates 5 us, and vault_reset simulates 6 us, in which the resets
-failed 66 elements.
+The three runs of the partition testbench and the power-up bench passed in
+less than 0.1 s each. Traffic simulates 5 us, and vault_reset simulates 6 us,
+in which the resets failed 66 elements.
 
 The sign-off bench check (``signoff run signoff/gsu_top.toml --only bench``)
 builds the same testbench with random initial values. It accepted all twelve
