@@ -20,6 +20,9 @@ BARRIER = 2
 RESET = 3
 RESUME = 4
 END = 5
+HOLD = 6
+WATCH = 7
+TALLY = 8
 
 # Reset masks
 RESET_CORE = 1
@@ -94,10 +97,11 @@ class Stream:
         self.marker(BARRIER, [])
 
     def reset(self, mask, trigger=AFTER_DELAY, delay=0, align=None, vault=0,
-              low=0, high=0, vault_cycles=32):
+              low=0, high=0, vault_cycles=32, settle=0):
         offset = 0 if align is None else 0x80 | align
         self.marker(RESET, [(8, mask), (16, trigger), (24, offset), (32, delay),
-                            (64, low), (96, high), (128, vault), (160, vault_cycles)])
+                            (64, low), (96, high), (128, vault), (160, vault_cycles),
+                            (192, settle)])
 
     def resume(self):
         self.marker(RESUME, [])
@@ -105,14 +109,23 @@ class Stream:
     def end(self):
         self.marker(END, [])
 
+    def hold(self, edges):
+        self.marker(HOLD, [(32, edges)])
+
+    def watch(self, low, high):
+        self.marker(WATCH, [(64, low), (96, high)])
+
+    def tally(self):
+        self.marker(TALLY, [])
+
     def packet(self, beats, figure=0, figure_lines=None, response_figure=0,
-               figure_responses=None):
+               figure_responses=None, watched=False):
         number = self.model.packet_number
         for k, beat in enumerate(beats):
             flag = 0
             if figure and k > 0 and (figure_lines is None or (k - 1) in figure_lines):
                 flag = figure
-            self.requests.append((0, number, beat, k == 0, (k == len(beats) - 1, flag)))
+            self.requests.append((0, number, beat, k == 0, (k == len(beats) - 1, flag, watched and k == 0)))
         lines = self.model.packet(beats)
         for k, line in enumerate(lines):
             if response_figure and (figure_responses is None or k in figure_responses):
@@ -178,8 +191,9 @@ class Stream:
         with open(path + ".req.hex", "w") as out:
             out.write(header)
             for kind, number, data, first, extra in self.requests:
-                last, flag = extra if kind == 0 else (0, 0)
+                last, flag, watched = extra if kind == 0 else (0, 0, 0)
                 record = data | (int(first) << 512) | (int(last) << 513) | (flag << 514)
+                record |= int(watched) << 518
                 record |= kind << 520
                 record |= (number & 0xFFFF) << 528
                 out.write("%0*x\n" % (REQUEST_BITS // 4, record))
@@ -609,6 +623,64 @@ def run_reset_link(s):
     s.gather(region(30), 512, 8)
     s.gather(region(30) + 0x10000, 512, 8)
     s.gather(region(29), 100, 8)
+
+    # Whole packets taken in the window of the reset, in each clk_core cycle
+    # of clk_vault0. A configuration beat taken at the second clk_link edge
+    # after the fall applies to the gather after the reset, whose vault
+    # differs between shifts 3 and 4. A one-line scatter taken at the first
+    # and second edges may be written or not, and its line must not reach the
+    # scatter sent after the reset.
+    base = region(92)
+    for offset in range(4):
+        shift = 4 if offset % 2 == 0 else 3
+        s.barrier()
+        s.reset(RESET_LINK, AFTER_DELAY, align=offset)
+        s.hold(1)
+        s.configure(vault_shift=shift)
+        s.resume()
+        s.gather(base + 0x1000 * offset + 8, 1, 8)
+
+        s.barrier()
+        s.cut(0xF)
+        s.reset(RESET_LINK, AFTER_DELAY, align=offset)
+        s.hold(0)
+        s.scatter(base + 0x100000 + 0x1000 * offset, 8, 8)
+        s.resume()
+        s.cut(0)
+        s.scatter(base + 0x200000 + 0x1000 * offset, 8, 8)
+        s.gather(base + 0x100000 + 0x1000 * offset, 8, 8)
+        s.gather(base + 0x200000 + 0x1000 * offset, 8, 8)
+
+    # Link reset while a full descriptor queue holds the request bus back and
+    # the last three packets taken wait in link_ingress. The response bus is
+    # held, so a long gather fills the queue, and 69 packets follow it. The
+    # reset falls 100 cycles after the last of them, a configuration beat.
+    # Every gather taken must still read its elements, and the configuration
+    # must apply to the gathers after the reset. The gathers that are never
+    # taken read nothing.
+    watched = region(94)
+    s.barrier()
+    s.watch(watched >> 2, region(95) >> 2)
+    s.setup(gap=0, stall=100, limit_us=40)
+    s.reset(RESET_LINK, REQUEST_BEATS, delay=70, settle=100, align=0)
+    s.gather(region(93), 4000, 8)
+    for k in range(68):
+        s.gather(watched + 0x100 * k, 1 + k % 4, 8, watched=True)
+    s.configure(vault_shift=4)
+    for k in range(4):
+        s.gather(watched + 0x10000 + 0x100 * k, 1 + k, 8, watched=True)
+    s.resume()
+    s.setup(gap=10, stall=60, limit_us=40)
+
+    # The first element of a region has one vault and vault address under
+    # every shift, so this gather passes whether or not the configuration
+    # applied. It follows the configuration, which waits for every earlier
+    # element to leave its queue.
+    s.gather(region(95), 1, 8)
+    s.barrier()
+    s.tally()
+    s.gather(region(95) + 8, 1, 8)
+    s.configure()
     s.end()
 
 

@@ -113,6 +113,9 @@ module gsu_channel_tb;
     .range_low         (32'd0),
     .range_high        (32'd0),
     .range_hit         (range_hit),
+    .watch_low         (32'd0),
+    .watch_high        (32'd0),
+    .watch_reads       (),
     .read_commands     (read_commands),
     .write_commands    (write_commands)
   );

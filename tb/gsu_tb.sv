@@ -83,6 +83,10 @@ module gsu_tb;
   logic [3:0]    range_hit;
   int            read_commands [4];
   int            write_commands [4];
+  logic [31:0]   watch_low;
+  logic [31:0]   watch_high;
+  int            watch_reads [4];
+  int            watch_total;
   longint        dsw_checked;
   logic          core_clock_enable;
   logic          scan_clock_enable;
@@ -193,6 +197,9 @@ module gsu_tb;
     .reset_completions   (reset_completions),
     .section_beats       (section_beats),
     .section_lines       (section_lines),
+    .watch_low           (watch_low),
+    .watch_high          (watch_high),
+    .watch_reads         (watch_total),
     .limit_us            (limit_us),
     .done                (done)
   );
@@ -223,10 +230,15 @@ module gsu_tb;
       .range_low         (range_low),
       .range_high        (range_high),
       .range_hit         (range_hit[v]),
+      .watch_low         (watch_low),
+      .watch_high        (watch_high),
+      .watch_reads       (watch_reads[v]),
       .read_commands     (read_commands[v]),
       .write_commands    (write_commands[v])
     );
   end
+
+  assign watch_total = watch_reads[0] + watch_reads[1] + watch_reads[2] + watch_reads[3];
 
   gsu_tb_dsw u_dsw (
     .clk_core            (clk_core),
@@ -328,6 +340,9 @@ module gsu_tb;
       default:
         fail($sformatf("unknown reset trigger %0d", trigger));
     endcase
+
+    // Settling time after the trigger
+    repeat (int'(marker[223:192])) @(posedge clk_core);
 
     // Phase against clk_vault0 and clk_link
     if (marker[31]) begin

@@ -37,6 +37,11 @@ module gsu_tb_link (
   output int           section_beats,
   output int           section_lines,
 
+  // Reads counted in a window of vault addresses
+  output logic [31:0]  watch_low,
+  output logic [31:0]  watch_high,
+  input  int           watch_reads,
+
   output int           limit_us,
   output logic         done
 );
@@ -55,6 +60,9 @@ module gsu_tb_link (
   localparam int RESET   = 3;
   localparam int RESUME  = 4;
   localparam int END     = 5;
+  localparam int HOLD    = 6;
+  localparam int WATCH   = 7;
+  localparam int TALLY   = 8;
 
   // Last clk_link edge after a reset input falls at which a port can still transfer
   localparam int CORE_WINDOW_EDGES = 4;
@@ -132,6 +140,10 @@ module gsu_tb_link (
   longint       interval_release [4][INTERVAL_MAX];
   int           section_packet;
 
+  // Reads owed to the watched window
+  int           watch_base;
+  int           watch_expected;
+
   // Values held at the last rising edge
   logic         sampled_rst_core_n;
   logic         sampled_rst_link_n;
@@ -204,6 +216,10 @@ module gsu_tb_link (
       end
     end
     section_packet = 0;
+    watch_low = '0;
+    watch_high = '0;
+    watch_base = 0;
+    watch_expected = 0;
     sampled_rst_core_n = 1'b1;
     sampled_rst_link_n = 1'b1;
     sampled_ready = 1'b0;
@@ -381,6 +397,8 @@ module gsu_tb_link (
     if (record[512]) begin
       header_cycle[record_packet(request_index)] = cycle;
       last_header_packet = record_packet(request_index);
+      if (record[518])
+        watch_expected += int'(record[31:16]);
 
       // Configuration seen on the bus, enforced loosely until the unit drains
       if (record[3:0] == 4'hF) begin
@@ -447,6 +465,28 @@ module gsu_tb_link (
         END: begin
           ended = 1'b1;
           return;
+        end
+
+        // Beats after a hold marker wait for a number of clk_link edges after rst_link_n falls
+        HOLD: begin
+          if (reset_fired != reset_requests || link_edges < int'(data[63:32]))
+            return;
+        end
+        WATCH: begin
+          watch_low = data[95:64];
+          watch_high = data[127:96];
+          watch_base = watch_reads;
+          watch_expected = 0;
+        end
+
+        // Every element of a watched gather that was taken is read once
+        TALLY: begin
+          if (!idle())
+            return;
+          $display("BENCH watched reads %0d, expected %0d", watch_reads - watch_base, watch_expected);
+          if (watch_reads - watch_base != watch_expected)
+            fail($sformatf("%0d reads in the watched window, expected %0d from the watched gathers taken",
+                           watch_reads - watch_base, watch_expected));
         end
         default:
           fail($sformatf("unknown marker %h", data[7:0]));

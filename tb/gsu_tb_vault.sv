@@ -37,6 +37,11 @@ module gsu_tb_vault #(
   input  logic [31:0]  range_high,
   output logic         range_hit,
 
+  // Reads counted in a window of vault addresses
+  input  logic [31:0]  watch_low,
+  input  logic [31:0]  watch_high,
+  output int           watch_reads,
+
   output int           read_commands,
   output int           write_commands
 );
@@ -158,6 +163,7 @@ module gsu_tb_vault #(
     range_hit = 1'b0;
     read_commands = 0;
     write_commands = 0;
+    watch_reads = 0;
   end
 
   task automatic fail(string reason);
@@ -252,6 +258,8 @@ module gsu_tb_vault #(
         reads = 1'b1;
         if (range_arm && address >= range_low && address < range_high)
           range_hit = 1'b1;
+        if (address >= watch_low && address < watch_high)
+          watch_reads++;
 
         // The upper half of a 4-byte lane carries the inverted element, which the unit must ignore
         if (sampled_size[k]) begin
