@@ -629,8 +629,11 @@ def run_reset_link(s):
     # after the fall applies to the gather after the reset, whose vault
     # differs between shifts 3 and 4. A one-line scatter taken at the first
     # and second edges may be written or not, and its line must not reach the
-    # scatter sent after the reset.
+    # scatter sent after the reset. The request bus has no gaps here, so that
+    # each beat is offered in the cycle that the hold marker allows.
     base = region(92)
+    s.barrier()
+    s.setup(gap=0, stall=60, limit_us=40)
     for offset in range(4):
         shift = 4 if offset % 2 == 0 else 3
         s.barrier()
