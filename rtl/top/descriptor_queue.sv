@@ -11,6 +11,7 @@ module descriptor_queue (
   input  logic         header_valid,
   output logic         header_ready,
   input  logic [161:0] header_data,
+  input  logic         header_stale,
 
   output logic         descriptor_valid,
   input  logic         descriptor_ready,
@@ -76,7 +77,8 @@ module descriptor_queue (
 
   // Stale marks
   // Every descriptor held here while the link domain is in reset counts as
-  // received before that reset, so its response is discarded.
+  // received before that reset, so its response is discarded. A header
+  // that waited in link_ingress through the reset brings its mark along.
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_stale        <= '0;
@@ -85,7 +87,7 @@ module descriptor_queue (
       if (link_rst_core) begin
         entry_stale <= '1;
       end else if (write_now) begin
-        entry_stale[write_pointer] <= 1'b0;
+        entry_stale[write_pointer] <= header_stale;
       end
       read_pending_stale <= entry_stale[read_pointer] || link_rst_core;
     end

@@ -135,6 +135,7 @@ module gsu_top
   logic         header_valid;
   logic         header_ready;
   logic [161:0] header_data;
+  logic         header_stale;
 
   logic         scatter_in_valid;
   logic         scatter_in_ready;
@@ -239,6 +240,7 @@ module gsu_top
     .header_valid     (header_valid),
     .header_ready     (header_ready),
     .header_data      (header_data),
+    .header_stale     (header_stale),
     .scatter_in_valid (scatter_in_valid),
     .scatter_in_ready (scatter_in_ready),
     .scatter_in_data  (scatter_in_data)
@@ -252,6 +254,7 @@ module gsu_top
     .header_valid     (header_valid),
     .header_ready     (header_ready),
     .header_data      (header_data),
+    .header_stale     (header_stale),
     .descriptor_valid (descriptor_valid),
     .descriptor_ready (descriptor_ready),
     .descriptor_data  (descriptor_data),

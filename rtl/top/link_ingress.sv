@@ -20,6 +20,7 @@ module link_ingress
   output logic         header_valid,
   input  logic         header_ready,
   output logic [161:0] header_data,
+  output logic         header_stale,
 
   output logic         scatter_in_valid,
   input  logic         scatter_in_ready,
@@ -61,7 +62,10 @@ module link_ingress
 
   // Packet parse
   // The beat is read in the clk_core cycle after the clk_link edge that
-  // loaded it, so the crossing is a one-cycle path with link_phase low.
+  // loaded it, so the crossing is a one-cycle path with link_phase low. A
+  // beat taken on the edge at which the link reset takes effect is read in
+  // the first cycle of that reset. It is still framed by the parser, which
+  // that reset clears on the same edge, and kept with a stale mark.
   logic         capture;
   logic [3:0]   beat_opcode;
   logic         beat_size;
@@ -74,7 +78,7 @@ module link_ingress
   logic         beat_is_data;
   logic         beat_is_header;
 
-  assign capture        = link_beat_valid && !link_phase && !link_rst_core && !core_rst;
+  assign capture        = link_beat_valid && !link_phase && !core_rst;
   assign beat_opcode    = link_beat_data[3:0];
   assign beat_size      = link_beat_data[4];
   assign beat_count     = link_beat_data[31:16];
@@ -115,12 +119,14 @@ module link_ingress
   // head is picked by a one-hot read pointer.
   logic [FIFO_DEPTH-1:0] entry_header;
   logic [FIFO_DEPTH-1:0] entry_data;
+  logic [FIFO_DEPTH-1:0] entry_stale;
   logic [511:0]          entry_beat [FIFO_DEPTH];
   logic [FIFO_DEPTH-1:0] entry_valid;
   logic [FIFO_DEPTH-1:0] read_onehot;
   logic [FIFO_DEPTH-1:0] write_onehot;
   logic                  head_header;
   logic                  head_data;
+  logic                  head_stale;
   logic                  push;
   logic                  pop;
   logic [1:0]            occupancy;
@@ -128,8 +134,12 @@ module link_ingress
   assign entry_valid = entry_header | entry_data;
   assign head_header = |(entry_header & read_onehot);
   assign head_data   = |(entry_data & read_onehot);
+  assign head_stale  = |(entry_stale & read_onehot);
   assign push        = capture && (beat_is_data || beat_is_header);
-  assign pop         = (head_header && header_ready) || (head_data && scatter_in_ready);
+
+  // A stale data line is dropped at the head, because staging empties its
+  // scatter buffer in the link reset and the stale scatter takes no line.
+  assign pop = (head_header && header_ready) || (head_data && (scatter_in_ready || head_stale));
 
   always_comb begin
     occupancy = 2'd0;
@@ -138,10 +148,13 @@ module link_ingress
     end
   end
 
+  // Every beat held while the link domain is in reset was taken before
+  // that reset, so it stays and is marked stale.
   always_ff @(posedge clk_core) begin
-    if (core_rst || link_rst_core) begin
+    if (core_rst) begin
       entry_header  <= '0;
       entry_data    <= '0;
+      entry_stale   <= '0;
       read_onehot   <= FIFO_DEPTH'(1);
       write_onehot  <= FIFO_DEPTH'(1);
     end else begin
@@ -149,9 +162,15 @@ module link_ingress
         if (push && write_onehot[i]) begin
           entry_header[i] <= !beat_is_data;
           entry_data[i]   <= beat_is_data;
-        end else if (pop && read_onehot[i]) begin
-          entry_header[i] <= 1'b0;
-          entry_data[i]   <= 1'b0;
+          entry_stale[i]  <= link_rst_core;
+        end else begin
+          if (pop && read_onehot[i]) begin
+            entry_header[i] <= 1'b0;
+            entry_data[i]   <= 1'b0;
+          end
+          if (link_rst_core) begin
+            entry_stale[i] <= 1'b1;
+          end
         end
       end
       if (push) begin
@@ -216,7 +235,8 @@ module link_ingress
   // Outputs
   assign header_valid     = head_header;
   assign header_data      = head_beat[161:0];
-  assign scatter_in_valid = head_data;
+  assign header_stale     = head_stale;
+  assign scatter_in_valid = head_data && !head_stale;
   assign scatter_in_data  = head_beat;
 
 endmodule
