@@ -278,21 +278,27 @@ unit testbench measures the loop from the return register to the wire stage.
 
 While ``link_rst_core`` is high the units act as listed below.
 
-* link_ingress empties its beat FIFO and clears its parser, so the partly
-  received packet is dropped. Its capture registers are cleared by
-  ``link_rst``.
+* link_ingress clears its parser, so the partly received packet is dropped,
+  and marks every beat in its beat FIFO stale. The beat taken on the
+  ``clk_link`` edge at which the reset takes effect is copied in the first
+  cycle of the reset, framed by the parser on the edge that clears it, and
+  written with the stale mark. A stale header passes to descriptor_queue with
+  ``header_stale``, and a stale data line is dropped at the head of the FIFO.
+  The capture registers are cleared by ``link_rst``.
 * descriptor_queue marks every held descriptor stale, together with its output
-  register.
+  register. A header that arrives with ``header_stale``, during the reset or
+  after it, keeps its mark.
 * descriptor_engine marks the descriptor that it holds stale.
 * address_gen marks a running scatter job stale. Its remaining elements are sent
   with ``req_error`` set and no data, and no further scatter line is taken. A
   scatter job that is handed over later carries the stale mark of its
   descriptor on ``job_stale`` and runs the same way, because its lines were
-  emptied from the scatter buffer with the reset.
+  emptied from the scatter buffer with the reset or dropped by link_ingress.
 * ``scatter_out_ready`` stays low while staging empties the scatter buffer.
 
 A stale gather runs normally, and its response record carries
-``resp_discard``. A stale scatter that has not sent its response record is
+``resp_discard``. A stale configuration is applied like any other. A stale
+scatter that has not sent its response record is
 dropped with no record and no element. A scatter whose record was sent finishes
 with failed elements, so link_egress receives a complete run of order records.
 
@@ -328,6 +334,7 @@ below.
    ``header_valid``             out   Header beat to descriptor_queue
    ``header_ready``             in    Header beat taken
    ``header_data[161:0]``       out   Header fields
+   ``header_stale``             out   Header taken before a link reset
    ``scatter_in_valid``         out   Scatter line to staging
    ``scatter_in_ready``         in    Scatter line taken
    ``scatter_in_data[511:0]``   out   Scatter line
@@ -346,6 +353,7 @@ The ports of descriptor_queue are listed below.
    ``header_valid``             in    Header beat from link_ingress
    ``header_ready``             out   Room for a header
    ``header_data[161:0]``       in    Header fields
+   ``header_stale``             in    Header taken before a link reset
    ``descriptor_valid``         out   Descriptor ready for the engine
    ``descriptor_ready``         in    Descriptor taken
    ``descriptor_data[161:0]``   out   Header fields
@@ -500,10 +508,6 @@ occupies the p-th slice.
 The interface specification leaves the points below open. They are settled
 here.
 
-* A packet counts as received when its last beat leaves link_ingress. A
-  packet whose beats are still in the capture register or beat FIFO when the
-  link reset takes effect is dropped with the partly received one. These beats
-  were accepted at most a few cycles before the synchronized reset.
 * ``link_req_last`` is not read, and gsu_top leaves it unconnected.
 * ``resp_discard`` can rise while ``resp_valid`` waits for ``resp_ready``, in
   the cycle after ``link_rst_core`` rises. link_egress must use its value at
@@ -564,18 +568,19 @@ current RTL. All figures are estimates until the flow has timed the top.
    ================== ============== ============== ===========
    Unit               Cells before   Cells now      Flops now
    ================== ============== ============== ===========
-   link_ingress       5,848          2,807          2,077
+   link_ingress       5,848          2,824          2,080
    config_regs        67             67             15
-   descriptor_queue   588            588            249
+   descriptor_queue   588            666            249
    descriptor_engine  610            610            194
    index_buffer       12,403         10,421         1,704
    address_gen        6,730          5,330          621
    steer_xbar         5,295          5,295          1,280
-   Request side       31,541         25,118         6,140
+   Request side       31,541         25,213         6,143
    ================== ============== ============== ===========
 
 The savings come from the changes listed below, measured one after another in
-the same synthesis.
+the same synthesis. Apart from them, the stale marks of section 4.1 add 17
+cells and 3 flops to link_ingress and 78 cells to descriptor_queue.
 
 .. table::
 

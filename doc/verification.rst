@@ -81,7 +81,8 @@ copies.
    File              Record   Content
    ================= ======== ==================================================
    ``NAME.req.hex``  544 bit  Request beats with packet number, first and last
-                              flags and figure window, and control markers
+                              flags, figure window and watched flag, and control
+                              markers
    ``NAME.rsp.hex``  1152 bit Expected line, alternative line, vault of every
                               element and of its index word, figure window
    ``NAME.mem.hex``  128 bit  Words preloaded into the vault models
@@ -91,7 +92,17 @@ The request stream carries markers between packets. A setup marker sets the
 link gap and stall rates and the run's time limit. A barrier holds the driver
 until every line of the packets sent so far has arrived. A reset marker hands a
 reset to ``gsu_tb``, with its trigger and phase, and a resume marker is where
-the driver continues after a core or link reset.
+the driver continues after a core or link reset. A hold marker keeps the beats
+after it back until the reset has been asserted and a given number of
+``clk_link`` edges have passed since ``rst_link_n`` fell.
+
+A watch marker names a window of vault addresses, in which the vault models
+count the read slots that they execute. A tally marker waits like a barrier,
+and then requires that count to equal the elements of the watched gathers
+whose headers were taken since the watch marker. A gather is watched when its
+header carries the watched flag, and only watched gathers may read in the
+window. The count shows that a gather whose response lines a link reset
+discards still makes its reads (interface specification, section 9.2).
 
 3 Vault controller model
 ========================
@@ -233,10 +244,10 @@ section 9.1, counted in ``clk_core`` cycles. These lengths are listed below.
 
 A reset marker fires after a delay in cycles, after a given number of response
 lines of its section, after a given number of request beats, or when a vault
-takes a read in a given address range. It can also be aligned to the divided
-clocks. The reset inputs then change a quarter period after the first, second,
-third or fourth ``clk_core`` rising edge that follows a rising edge of
-``clk_vault0``. Every vault clock has the phase of ``clk_vault0``, and the four
+takes a read in a given address range, and can then wait a further number of
+cycles. It can also be aligned to the divided clocks. The reset inputs then
+change a quarter period after the first, second, third or fourth ``clk_core``
+rising edge that follows a rising edge of ``clk_vault0``. Every vault clock has the phase of ``clk_vault0``, and the four
 offsets fall in both ``clk_core`` cycles of a ``clk_link`` cycle. The minimum
 lengths are whole ``clk_vault`` cycles, so a reset released while the divided
 clocks run is released at the offset of its assertion.
@@ -281,9 +292,11 @@ the ``clk_core`` edge that makes it. Its edge is therefore numbered from the
 time since edge 0 and not from the order of events in that step.
 
 The runs of single resets are aligned as well. In reset_vault, vault N is reset
-first at offset N + 1, and in reset_link the two resets fall at offsets 1 and
-2. The core reset alone is not aligned, because its assertion offsets are
-covered by rounds 1 to 4 and its release restarts the clocks in a fixed phase.
+first at offset N + 1. In reset_link the first two resets fall at offsets 1
+and 2, the eight resets of the window part at each offset twice, and the
+last one at offset 1. The core reset alone is not aligned, because its
+assertion offsets are covered by rounds 1 to 4 and its release restarts the
+clocks in a fixed phase.
 
 Every run makes two scan rounds from the idle unit after the power-on reset,
 before any traffic. The rules of the interface specification, section 3, are
@@ -348,7 +361,16 @@ listed below.
                   received, then 13 resets of idle vaults, so that each of the 52
                   return slots is at the head of its buffer once
    reset_link     Link reset while a gather response is half sent, and again in the
-                  middle of a scatter packet, in both clk_core cycles of clk_link
+                  middle of a scatter packet, in both clk_core cycles of clk_link.
+                  Then, at each offset against clk_vault0, a configuration beat
+                  taken at the second clk_link edge after rst_link_n falls, which
+                  must apply to the gather after the reset, and a one-line scatter
+                  taken whole in the window, whose line must not reach the scatter
+                  after the reset. Last, a reset while a held response bus keeps
+                  the descriptor queue full and the last three packets taken (two
+                  gathers and a configuration beat) wait in link_ingress. Every
+                  gather taken must make its reads, counted by a tally, and the
+                  configuration must apply after the reset
    reset_vault    Each vault reset alone in mid-traffic with traffic queued behind it,
                   at four offsets, then each while index fetches are outstanding in
                   that vault, then each again while index words of every vault are
@@ -599,7 +621,7 @@ specification leaves a point open.
 
 The runs were made on the RTL with Verilator 5.046 at ``+period_ns=1`` and
 ``+seed=1``. Their results are listed below. Run times are wall-clock seconds
-on one thread of a shared machine, 13.7 s for all twelve runs, which leaves a
+on one thread of a shared machine, 14.0 s for all twelve runs, which leaves a
 margin of more than two and a half times under the 40 s that the sign-off
 allows.
 
@@ -616,15 +638,15 @@ allows.
    busy           2.44    pass    39
    hotbank        4.18    pass    78             A third of the total time
    reset_core     0.17    pass    3
-   reset_link     0.10    pass    2
+   reset_link     0.37    pass    4
    reset_vault    2.52    pass    47             546 failed elements, 6 failed scatters
    reset_all      0.22    pass    3
    ordering       1.45    pass    28
    ============== ======= ======= ============== ===========================================
 
 The time limit of each setup marker is at least 20 us and at least two and a
-half times the simulated time of its run. All limits together come to 685 us,
-about 48 s of simulation, so a unit that slows down in every run can pass the
+half times the simulated time of its run. All limits together come to 705 us,
+about 49 s of simulation, so a unit that slows down in every run can pass the
 40 s budget before its limits end it. A unit that stops ends on the watchdog
 after 20,000 cycles, about 1.5 s.
 
@@ -667,6 +689,13 @@ edge and on a command beat at the first ``clk_vault`` edge after the reset
 input fell. With the exit rule lengthened to 60 edges, they fail on a command
 beat or a request beat taken at the sixth or seventh edge after the clocks
 restart.
+
+The window and queue parts of reset_link were seen to fail on an earlier RTL
+whose link_ingress emptied its beat FIFO in a link reset. The gather after the
+reset read the word of vault shift 3 at every offset, and with the window part
+left out the tally counted 163 of 170 reads. A scratch copy of the current RTL
+that passes stale data lines on to staging fails the run at the read-back of
+the scatter sent after the reset.
 
 The divider phase check was seen to fail. With the first edge expected at 0,
 every run stops at the first edge of ``clk_link_out`` after the power-on
