@@ -98,8 +98,11 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Link request and response on clk_link
 # ----------------------------------------------------------------------------
 
+# The link controller clocks both buses with clk_link_out, so the budgets
+# count from that clock at its port. The flow delays the port's buffer until
+# the clock leaves it as the link registers take clk_link.
 source /opt/signoff/sdc.tcl
-set link_outside [at_mean_arrival clk_link]
+set link_outside [list -clock clk_link_out]
 
 set link_inputs [get_ports {link_req_valid link_req_data* link_req_last link_rsp_ready}]
 set_input_delay {*}$link_outside -max 900 $link_inputs

@@ -76,7 +76,7 @@ listed below.
                                                     tree (``clk_core_tree``)
    ``u_clock_reset.u_link_clock_gate.u_icg/GCLK``   Combinational copy of the root, master of ``clk_link``
    ``u_clock_reset.u_link_clock_buffer/Y``          ``clk_link`` source, root of the link tree
-                                                    (``clk_link_tree``) and tap for ``clk_link_out``
+                                                    (``clk_link_tree``) and of the ``clk_link_out`` buffer
    ``u_channelN/clk_vault_out``                     ``clk_vaultN`` source, looped to ``u_channelN/clk_vault``
    ``u_channelN/clk_core``                          Muxed root into partition N, through the trunk
    ================================================ ======================================================
@@ -455,7 +455,7 @@ below. The minimum delays are 0 throughout.
    ================= ======================================================= ============ ======== ========
    Interface         Ports                                                   Clock        Input    Output
    ================= ======================================================= ============ ======== ========
-   Link              ``link_req_*``, ``link_rsp_*``                          clk_link     900 ps   900 ps
+   Link              ``link_req_*``, ``link_rsp_*``                          clk_link_out 900 ps   900 ps
    Die-switch        ``dsw_in``, ``dsw_out``                                 clk_core     550 ps   550 ps
    Vault N           ``vaultN_rd_*`` in, ``vaultN_cmd_*``, ``vaultN_wr_*``   clk_vaultN   1600 ps  1600 ps
    Scan (shift)      ``scan_in``, ``scan_out``                               scan_clk     3000 ps  3000 ps

@@ -42,17 +42,19 @@ it and saves its own.
                                          scan chains ordered by clock leaf, port delays
                                          read again on the built tree, setup and hold
                                          repair at SS and FF
-   9 hold (top)     ``9_hold.odb``       Hold repair with the slow corner alone, the
-                                         link crossings timed
+   9 hold           ``9_hold.odb``       Hold repair with the slow corner alone and its
+                                         own latencies, the link crossings timed
+   9 hold_fast      ``9_hold_fast.odb``  The same with the fast corner alone, FF setup
+                                         slack kept above 400 ps
    10 global_route  ``10_global_route``  Global routing, repair on its parasitics,
                                          incremental reroute
    11 detail_route  ``11_detail_route``  Detailed routing, antenna check
-   11 eco           ``11_eco.odb``       Hold repair on the extracted routed layout, new
-                                         cells placed with all others locked, every net
-                                         routed again from new guides; on in the
-                                         partition, off at the top
-                                         (``eco_hold_repair``), where it passes the
-                                         routed database on
+   11 eco           ``11_eco.odb``       Slew and hold repair on the extracted routed
+                                         layout with the slow corner alone, new cells
+                                         placed with all others locked, their nets'
+                                         wires cleared
+   11 eco_fast      ``11_eco_fast.odb``  Hold repair with the fast corner alone, then every
+                                         net routed again from new guides
    12 finish        ``12_finish.odb``    Fillers, ``final.odb``, ``final.def``,
                                          ``final.v``, extraction to ``final.spef``,
                                          timing at both corners
@@ -757,7 +759,10 @@ pins at 366 ps and the inner ones at 310 ps at SS, and the LVT trunk at 289
 and 242 ps (run r21c). The buffer behind the link clock gate drives the link
 tree and the ``clk_link_out`` port; the port buffer that placement put there
 is removed and the gate's buffer takes an LVT ``BUFx16f``
-(``cts_divider_buffer``).
+(``cts_divider_buffer``). After the tree the port gets a buffer of its own
+beside it, padded with delay buffers until its output arrives with the mean
+``clk_link`` arrival at the link registers, from which the link port budgets
+count (``clock_trunk_link_port``).
 
 Each vault clock leaves the partition on ``clk_vault_out`` ahead of the
 partition's vault tree, and the top taps the loop for ``clk_vaultN_out``.
@@ -798,7 +803,16 @@ corner alone, reads ``gsu_top_hold.sdc`` (the functional constraints with
 the vault port exceptions below, the crossings timed) and repairs hold with
 the same cells and margin. On the tree of run r19 it found 1,704 endpoints
 at up to -95.6 ps and inserted 1,553 hold cells, and setup stayed at
--185.2 ps.
+-185.2 ps. Repaired at SS alone, these crossings still missed hold in
+sign-off of run r20 by 45.3 ps at SS and 78.1 ps at FF, so the stage now
+runs once for each corner (``9_hold`` and ``9_hold_fast``), in the partition
+too, whose sessions with both corners give ``clk_vault`` the fast corner's
+latency at SS as well (section 9.3). A session at FF alone sees FF setup
+only. A path that meets setup at SS with nothing to spare still has about
+450 ps of FF setup slack at 1 ns, so the fast stage keeps 400 ps of it
+(``hold_setup_margin_ps``). On the tree of a clean run of commit 00d44fc the
+partition's slow stage repaired 23 endpoints (hold -0.6 to +5.2 ps) and its
+fast stage 61 endpoints with 27 cells, setup unchanged at -18.4 ps at SS.
 
 The constraints are read again once the tree is built, so that every port
 delay counts from the mean register arrival of its clock, and timing is then
@@ -859,14 +873,16 @@ and reports timing at both corners. ``flow/scripts/stream.py`` merges the DEF
 with the kit's cell layouts, and at the top with the partition's GDS, and
 fails on any cell without a layout other than the SRAM abstracts.
 
-Both levels have a stage between detailed routing and the finish,
-``11_eco`` (``flow/scripts/eco.tcl``), for hold repair on the extracted
-routed layout. It extracts the routed database, repairs hold with setup
-protected, places the new and resized cells with every other cell locked,
-routes globally again and then routes every net in detail from the new
-guides. It is on in the partition and off at the top (``eco_hold_repair`` in
-the ECO section of each level's settings); where it is off, the stage passes
-the routed database on unchanged.
+Both levels have two stages between detailed routing and the finish,
+``11_eco`` and ``11_eco_fast`` (``flow/scripts/eco.tcl``), for hold repair
+on the extracted routed layout, each with one corner loaded and the hold
+stage's constraints. Each extracts its database and repairs hold with setup
+protected, and places the new and resized cells with every other cell
+locked. The slow stage clears the wires of the nets it touched and passes
+the database on. The fast stage then routes globally again and routes every
+net in detail from the new guides, so the layout is routed once for both
+corners. A corner left out of ``eco_corners`` (ECO section of each level's
+settings) passes its database on unchanged.
 
 The stage first cleared only the wires of the nets on new and resized cells.
 On the routed database of run r12 its repair brought hold at FF from
@@ -892,9 +908,8 @@ four threads (the flow gives the stage eight). Sign-off's parts then read
 setup -31.6 ps at SS against -57.6 ps, functional hold and the slew limit
 met, and routing, drc and lvs passing (trial r17g; with the hold repair
 alone, trial r17f, setup stayed at -56.3 ps and 21 pins missed the slew
-limit). At the top the stage
-stays off until a trial of it there has finished: its detailed route is a
-full one, about an hour with eight threads and 26 GB.
+limit). At the top the detailed route is a full one, about an hour with
+eight threads and 26 GB.
 
 7.3 Views
 ---------
@@ -1159,10 +1174,14 @@ arrival there. The slow corner's late figure with the fast corner's early
 one, used before, put the vault clock 145 ps late at FF (275.9 against
 131.3 ps with the figures of run r20), and the tree stage of run r21 held
 every crossing into the vault domain with about 1.2 ns of hold cells at SS
-(run record r23, section 2). At SS the flow now sees the vault clock up to
-145 ps early on the 4:1 crossings, which sign-off, one corner a session,
-does not. A session that gives each corner its own constraints (one mode
-for each scene) would remove both.
+(run record r23, section 2). In those sessions the vault clock stands up to
+145 ps early at SS, which hid a hold miss of 10.3 ps into the vault domain
+until sign-off (run r23). The hold stages and the ECO therefore load one
+corner a session and take its own figures (section 7.1). A probe that gave
+each corner its own constraints in one session, as one mode for each scene,
+read each corner's latency correctly, but the port budgets that the
+sign-off helper derives from the tree were not found there, so the flow
+does not use it.
 
 Flat timing reads the partition's functional constraints as Tcl at each
 corner, with every timing command stubbed, so that it finds the latency that

@@ -124,14 +124,15 @@ constraints drive every input, the clocks included, with
    ============ ===================================================== ================== ========= =========
    Interface    Ports                                                 Clock              Input     Output
    ============ ===================================================== ================== ========= =========
-   Link         ``link_req_*``, ``link_rsp_*``                        clk_link           900 ps    900 ps
+   Link         ``link_req_*``, ``link_rsp_*``                        clk_link_out       900 ps    900 ps
    Die-switch   ``dsw_in``, ``dsw_out``                               clk_core           550 ps    550 ps
    Vault N      ``vaultN_rd_*`` in, ``vaultN_cmd_*``, ``vaultN_wr_*`` clk_vaultN_out     1600 ps   1600 ps
                 out
    Scan         ``scan_in``, ``scan_out``, shift mode                 scan_clk           3000 ps   3000 ps
    ============ ===================================================== ================== ========= =========
 
-The vault budgets count from ``clk_vaultN_out`` at its port (section 4.3).
+The vault and link budgets count from ``clk_vaultN_out`` and ``clk_link_out``
+at their ports (sections 4.3 and 4.4).
 The scan budget is the project's own, and in shift mode every functional port
 is held to the same 3 ns against ``scan_clk``. The resets carry a 1 ns bound
 with no hold check in both modes, and so do ``scan_clk``, ``scan_in`` and
@@ -152,8 +153,8 @@ The clocks at the top's ports are listed below with their SDC names.
    ================== ===== ========= ========= ==========================================================
    ``clk_core``       in    1000 ps   500 ps    The chip's 1.0 GHz clock, on the north edge
    ``scan_clk``       in    10000 ps  5000 ps   The test controller, asynchronous, used in shift mode only
-   ``clk_link_out``   out   2000 ps   500 ps    The buffer behind the link clock gate, at the root of the
-                                                link tree
+   ``clk_link_out``   out   2000 ps   500 ps    The root of the link tree, delayed to the link registers'
+                                                arrival
    ``clk_vaultN_out`` out   4000 ps   2000 ps   The loop from partition N's ``clk_vault_out`` to its
                                                 ``clk_vault`` pin, delayed to the vault registers' arrival
    ================== ===== ========= ========= ==========================================================
@@ -246,12 +247,13 @@ and +20.2 ps at FF. Before the clocks were forwarded, sign-off of run r20 read
 4.4 Forwarded link clock
 ------------------------
 
-``clk_link_out`` is taken from the buffer that also drives the link tree, and
-it is not delayed to the link registers as the vault clocks are. The link
-budgets count from the mean ``clk_link`` arrival at the link registers, 633.9
-ps after the ``clk_core`` port at SS in trial r21c. The offset between that
-arrival and ``clk_link_out`` at its port is not yet measured, and the link
-controller's timing must allow for it.
+``clk_link_out`` has a buffer of its own beside the port, on the root net of
+the link tree. The top pads it with delay buffers until its output arrives
+with the mean ``clk_link`` arrival at the link registers, so the edge at the
+port stands with the link registers at SS, as the vault clocks do. The link
+budgets of section 3 count from that edge, so the link controller must
+launch its request data no earlier than its own clock edge at the port. No
+run has yet measured the port's arrival on a routed layout.
 
 4.5 Vault clock latency in the partition's constraints
 ------------------------------------------------------

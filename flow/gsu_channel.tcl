@@ -152,6 +152,12 @@ set scan_leaf_level_um    4.0
 set hold_margin_ps        5
 set hold_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent   40
+# Hold stages after the tree, one corner a session (hold.tcl, eco.tcl). A
+# session at FF alone sees FF setup only, where a path that meets setup at
+# SS with nothing to spare still has about 450 ps, so hold cells there keep
+# 400 ps of FF setup slack.
+set hold_corners          {slow fast}
+set hold_setup_margin_ps  {slow 0 fast 400}
 # Ports held by case analysis in the flow's SDC whose nets still need
 # buffering: the scan enable reaches every scan flop
 set repair_held_ports     {scan_en}
@@ -184,13 +190,14 @@ set droute_end_iteration  8
 # ECO
 # ----------------------------------------------------------------------------
 # Slew and hold repair on the routed layout's extracted parasitics (eco.tcl),
-# followed by a detailed route of every net from the new guides. On the
+# at SS and then at FF, followed by one detailed route of every net from the
+# new guides. On the
 # routed layout of r08 (rebuilt as r17) it took sign-off's setup at SS from
 # -57.6 to -31.6 ps, met functional hold at every corner and the slew limit,
 # and the route ended with no violation; routing, drc and lvs passed (trial
 # r17g). Without the slew repair, hold was met but setup stayed at -56.3 ps
 # and 21 pins missed the slew limit (trial r17f).
-set eco_hold_repair           1
+set eco_corners               {slow fast}
 set eco_repair_design         1
 set eco_hold_margin_ps        5
 set eco_hold_buffer_percent   10

@@ -287,6 +287,8 @@ set clock_delay_ps           16.0
 set clock_block_buffer       BUFx16f_ASAP7_75t_L
 set clock_trunk_link_gate    u_clock_reset.u_link_clock_gate.u_icg
 set clock_trunk_link_pin     u_clock_reset.u_link_clock_buffer/A
+# Port and cell of the forwarded link clock's own buffer (forward_link_clock)
+set clock_trunk_link_port    {clk_link_out BUFx4f_ASAP7_75t_L}
 # Forwarded vault clocks and the partition pins whose registers they follow
 # (balance_forwarded_clocks)
 set clock_trunk_forwarded {
@@ -306,6 +308,12 @@ set scan_leaf_level_um    4.0
 set hold_margin_ps        5
 set hold_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent   40
+# Hold stages after the tree, one corner a session (hold.tcl, eco.tcl). A
+# session at FF alone sees FF setup only, where a path that meets setup at
+# SS with nothing to spare still has about 450 ps, so hold cells there keep
+# 400 ps of FF setup slack.
+set hold_corners          {slow fast}
+set hold_setup_margin_ps  {slow 0 fast 400}
 # Constraints of the hold stage, with the link crossings timed
 set hold_sdc              constraints/gsu_top_hold.sdc
 # Hold repair puts buffers beside the die-switch registers, and their
@@ -406,11 +414,12 @@ set droute_end_iteration  12
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-# Hold repair on the routed layout's extracted parasitics (eco.tcl). Off at
-# the top until a trial there has finished: the partition's ECO routed clean
-# (trials r17f and r17g), but here the detailed route that follows is a full
-# one of about an hour and 26 GB.
-set eco_hold_repair           0
+# Hold repair on the routed layout's extracted parasitics (eco.tcl), at SS
+# and then at FF, and one detailed route of every net from the new guides
+# (about an hour and 26 GB here). Repaired before routing alone, at SS, the
+# link crossings of run r20 still missed hold in sign-off by 45.3 ps at SS
+# and 78.1 ps at FF.
+set eco_corners               {slow fast}
 set eco_repair_design         0
 set eco_hold_margin_ps        5
 set eco_hold_buffer_percent   10

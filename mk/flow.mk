@@ -16,7 +16,7 @@ FLOW_THREADS  := 4
 ROUTE_THREADS := 8
 gsu_top_THREADS := 8
 gsu_top_ROUTE_THREADS := 8
-level_threads = $(if $(filter 11_detail_route 11_eco,$(2)),$(or $($(1)_ROUTE_THREADS),$(ROUTE_THREADS)),$(or $($(1)_THREADS),$(FLOW_THREADS)))
+level_threads = $(if $(filter 11_detail_route 11_eco 11_eco_fast,$(2)),$(or $($(1)_ROUTE_THREADS),$(ROUTE_THREADS)),$(or $($(1)_THREADS),$(FLOW_THREADS)))
 OPENROAD      = openroad -threads $(call level_threads,$(1),$(2)) -no_init -no_splash -exit
 YOSYS        := yosys -q
 PYTHON_FLOW  := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -82,7 +82,7 @@ BLOCK_VIEWS_FROM ?=
 block_view_dir = build/$(1)$(if $(BLOCK_VIEWS_FROM),/$(BLOCK_VIEWS_FROM))
 
 FLOW_STAGES := 2_scan 3_floorplan 4_pins 5_macros 6_pdn 7_global_place 8_detail_place \
-               9_cts 9_hold 10_global_route 11_detail_route 11_eco 12_finish
+               9_cts 9_hold 9_hold_fast 10_global_route 11_detail_route 11_eco 11_eco_fast 12_finish
 
 # Settings section that each stage reads
 section_1_synth          := Synthesis
@@ -95,9 +95,11 @@ section_7_global_place   := Placement
 section_8_detail_place   := Placement
 section_9_cts            := Clock tree
 section_9_hold           := Clock tree
+section_9_hold_fast      := Clock tree
 section_10_global_route  := Routing
 section_11_detail_route  := Detailed routing
 section_11_eco           := ECO
+section_11_eco_fast      := ECO
 section_12_finish        := Finish
 section_abstract         := Finish
 
@@ -110,9 +112,11 @@ script_7_global_place    := global_place
 script_8_detail_place    := detail_place
 script_9_cts             := cts
 script_9_hold            := hold
+script_9_hold_fast       := hold
 script_10_global_route   := global_route
 script_11_detail_route   := detail_route
 script_11_eco            := eco
+script_11_eco_fast       := eco
 script_12_finish         := finish
 
 upstream_2_scan          := 1_synth.v
@@ -124,19 +128,21 @@ upstream_7_global_place  := 6_pdn.odb
 upstream_8_detail_place  := 7_global_place.odb
 upstream_9_cts           := 8_detail_place.odb
 upstream_9_hold          := 9_cts.odb
-upstream_10_global_route := 9_cts.odb
+upstream_9_hold_fast     := 9_hold.odb
+upstream_10_global_route := 9_hold_fast.odb
 upstream_11_detail_route := 10_global_route.odb
 upstream_11_eco          := 11_detail_route.odb
-upstream_12_finish       := 11_detail_route.odb
-# Both levels take the hold ECO on the routed database between detailed
-# routing and the finish; a level whose settings turn it off passes the
-# routed database on.
-gsu_channel_upstream_12_finish := 11_eco.odb
-gsu_top_upstream_12_finish := 11_eco.odb
-# The top repairs hold once more after the tree with the slow corner alone
-# (hold.tcl).
-gsu_top_upstream_10_global_route := 9_hold.odb
+upstream_11_eco_fast     := 11_eco.odb
+upstream_12_finish       := 11_eco_fast.odb
 stage_upstream = $(or $($(1)_upstream_$(2)),$(upstream_$(2)))
+# Hold is repaired after the tree and on the routed database once for each
+# corner, in a session that loads that corner alone, so that every clock
+# takes its own latency there (hold.tcl, eco.tcl). A stage whose corner a
+# level's settings leave out passes the database on.
+corner_9_hold            := slow
+corner_9_hold_fast       := fast
+corner_11_eco            := slow
+corner_11_eco_fast       := fast
 
 .PHONY: flow-always
 flow-always:
@@ -215,12 +221,12 @@ $$($(1)_OUT)/1_synth.v: $$($(1)_OUT)/1_synth.key
 	$(YOSYS) -l build/$(1)/logs/1_synth.log -c flow/scripts/synth.tcl > /dev/null
 
 $$($(1)_OUT)/%.key: flow-always $$($(1)_LIB_COPIES) $$($(1)_BLOCK_VIEWS)
-	$$(call write_key,flow/$(1).tcl,$$(section_$$*),$$($(1)_OUT)/$$(call stage_upstream,$(1),$$*) flow/scripts/$$(script_$$*).tcl $$($(1)_SCRIPTS_$$*) flow/scripts/common.tcl $$($(1)_BLOCK_VIEWS) $$(if $$(filter 7_% 8_% 9_% 10_% 11_% 12_%,$$*),$$(wildcard $$($(1)_SDC) $$($(1)_SDC_SOURCES))),$$($(1)_SDC))
+	$$(call write_key,flow/$(1).tcl,$$(section_$$*),$$($(1)_OUT)/$$(call stage_upstream,$(1),$$*) flow/scripts/$$(script_$$*).tcl $$($(1)_SCRIPTS_$$*) flow/scripts/common.tcl $$($(1)_BLOCK_VIEWS) $$(if $$(filter 7_% 8_% 9_% 10_% 11_% 12_%,$$*),$$(wildcard $$($(1)_SDC) $$($(1)_SDC_SOURCES))),$$($(1)_SDC) $$(corner_$$*))
 
 $(foreach stage,$(FLOW_STAGES),
 $$($(1)_OUT)/$(stage).key: $$($(1)_OUT)/$$(call stage_upstream,$(1),$(stage))
 $$($(1)_OUT)/$(stage).odb: $$($(1)_OUT)/$(stage).key
-	$$(call run_openroad,$(1),$(stage),$$(script_$(stage))))
+	$$(call run_openroad,$(1),$(stage),$$(script_$(stage)),,$$(corner_$(stage))))
 
 # Views of a hardened block, one corner a session
 $$($(1)_OUT)/abstract.key: flow-always $$($(1)_OUT)/12_finish.odb

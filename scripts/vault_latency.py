@@ -44,7 +44,9 @@ set vault_latency {{
 # and the tree stage then held each crossing into the vault domain with
 # about 1.2 ns of hold cells at SS (run r21: setup -541 ps, 70 %
 # utilization, global route overflow). At SS the flow sees the vault clock
-# up to 145 ps early, which sign-off does not.
+# up to 145 ps early, which hides hold misses into the vault domain there.
+# The hold stages and the ECO therefore load one corner a session and take
+# that corner's own figures.
 if {{[info exists ::SIGNOFF_ROLE]}} {{
   set vault_late  [dict get $vault_latency $::SIGNOFF_ROLE late]
   set vault_early [dict get $vault_latency $::SIGNOFF_ROLE early]

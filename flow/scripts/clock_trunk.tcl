@@ -278,6 +278,9 @@ proc balance_clock_trunk {} {
   set gate_out [[[$block findInst $clock_trunk_link_gate] findITerm GCLK] getNet]
   lassign [clock_walk $gate_out {}] nets link_sinks
   clock_pad trunk_link [trunk_find_iterm $clock_trunk_link_pin] $link_sinks [clock_mean_arrival $core_sinks]
+  if {[info exists ::clock_trunk_link_port]} {
+    forward_link_clock $link_sinks
+  }
 
   # Register columns to the partition registers
   set blocks [expr {[clock_mean_arrival $pins] + $latency}]
@@ -299,6 +302,34 @@ proc balance_clock_trunk {} {
   }
   detailed_placement
   estimate_parasitics -placement
+}
+
+# Forwarded link clock
+# clk_link_out hangs on the link tree's root net, one tree insertion ahead of
+# the link registers, and the link port budgets count from it. It gets a
+# buffer of its own beside the port, delayed until the clock leaves it as
+# the link registers take clk_link.
+proc forward_link_clock {link_sinks} {
+  lassign $::clock_trunk_link_port port master
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "clock trunk: no port $port"
+  }
+  set root_net [$bterm getNet]
+  set box [lindex [$bterm getBPins] 0]
+  set box [$box getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
+  set buffer [trunk_new_buffer ${port}_buffer $master $root_net $x $y]
+  set port_net [[$buffer findITerm Y] getNet]
+  $bterm connect $port_net
+  estimate_parasitics -placement
+  set target [clock_mean_arrival $link_sinks]
+  set count [clock_pad trunk_link_out [$buffer findITerm A] [list [$buffer findITerm Y]] $target $buffer]
+  puts [format "clock trunk: %s at %.1f ps with %d delay buffers, link registers at %.1f ps" \
+    $port [clock_mean_arrival [list [$buffer findITerm Y]]] $count $target]
 }
 
 # Forwarded divided clocks

@@ -1,6 +1,5 @@
 # ============================================================================
-# eco.tcl : slew and hold repair on the routed database, on extracted
-#           parasitics
+# eco.tcl : slew and hold repair on the routed database at one corner
 # ============================================================================
 # The flow repairs hold at the tree and at global routing on estimated
 # parasitics. On the extracted layout of run r12 the top still missed hold by
@@ -12,24 +11,38 @@
 
 source [file dirname [info script]]/common.tcl
 
-# With the repair off, the stage passes the routed database on unchanged
-if {!$eco_hold_repair} {
-  # A plain cp dates the copy now; Tcl's file copy keeps the routed
+# A corner that the level's settings leave out passes the database on
+# unchanged
+set corner $::env(FLOW_CORNER)
+set upstream $::env(FLOW_UPSTREAM)
+if {$corner ni $eco_corners} {
+  # A plain cp dates the copy now; Tcl's file copy keeps the upstream
   # database's date, older than this stage's key, and make would then run
   # the stage again every time
-  exec cp $results/11_detail_route.odb $results/11_eco.odb
-  puts "eco: hold repair off, routed database passed on"
+  exec cp $results/$upstream.odb $results/$stage.odb
+  puts "eco: no repair at the $corner corner, database passed on"
   exit
 }
 
-open_built_stage 11_detail_route
+# One corner
+# Each corner is repaired in a session of its own, so that every clock takes
+# that corner's latency (hold.tcl), with the hold stage's constraints
+read_libraries
+read_db $results/$upstream.odb
+set ::clock_tree_built 1
+read_constraints [expr {[info exists hold_sdc] ? $hold_sdc : ""}]
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# The last corner's session routes what every corner changed. An earlier one
+# places its cells and clears the wires of the nets it touched, which the
+# next one's extraction then sees as pins alone, a little early for hold.
+set eco_route [expr {$corner eq [lindex $eco_corners end]}]
 
 proc eco_extract {name} {
   extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::results/$name.spef
-  read_spef -corner slow $::results/$name.spef
-  read_spef -corner fast $::results/$name.spef
+  read_spef $::results/$name.spef
 }
 
 proc eco_summary {label} {
@@ -41,7 +54,7 @@ proc eco_summary {label} {
   return $line
 }
 
-eco_extract 11_eco.before
+eco_extract $stage.before
 set summary [list [eco_summary "routed"]]
 
 # Cells as routed
@@ -56,13 +69,15 @@ foreach inst [$block getInsts] {
 # that the estimates of the earlier stages had passed. Hold then, with setup
 # protected: a hold buffer that would break a setup check is not inserted,
 # so endpoints with no setup slack to give stay as misses.
-global_route -start_incremental
-if {$eco_repair_design} {
+if {$eco_route} {
+  global_route -start_incremental
+}
+if {$eco_repair_design && $corner eq "slow"} {
   repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
 }
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $max_utilization_percent \
-  -max_buffer_percent $eco_hold_buffer_percent
+  -max_buffer_percent $eco_hold_buffer_percent -setup_margin [dict get $hold_setup_margin_ps $corner]
 
 # Placement of new and resized cells only
 set touched {}
@@ -100,6 +115,16 @@ foreach net [dict values $nets] {
   }
 }
 puts "eco: [dict size $nets] nets to route again"
+if {!$eco_route} {
+  save_stage
+  lappend summary [eco_summary "repaired, not yet routed"]
+  set file [open $results/reports/$stage.txt w]
+  puts $file [join $summary "\n"]
+  puts $file "[llength $touched] new or resized cells, [dict size $nets] nets cleared for the next session to route"
+  close $file
+  file delete $results/$stage.before.spef
+  exit
+}
 global_route -end_incremental
 
 # Global routing started on a database read from disk has no routes of its
@@ -127,7 +152,7 @@ foreach net [$block getNets] {
 puts "eco: $guided nets guided, the old wires of $cleared of them cleared"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $results/reports/11_eco.drc.rpt -verbose 1 \
+detailed_route -output_drc $results/reports/$stage.drc.rpt -verbose 1 \
   -droute_end_iter $eco_droute_end_iteration
 
 # The database is saved ahead of extraction, which drops the router's
@@ -136,10 +161,10 @@ detailed_route -output_drc $results/reports/11_eco.drc.rpt -verbose 1 \
 save_stage
 
 # Timing after the round
-eco_extract 11_eco.after
+eco_extract $stage.after
 lappend summary [eco_summary "repaired"]
-set file [open $results/reports/11_eco.txt w]
+set file [open $results/reports/$stage.txt w]
 puts $file [join $summary "\n"]
 puts $file "[llength $touched] new or resized cells, [dict size $nets] nets routed again"
 close $file
-file delete $results/11_eco.before.spef $results/11_eco.after.spef
+file delete $results/$stage.before.spef $results/$stage.after.spef
