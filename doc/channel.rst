@@ -368,7 +368,9 @@ mode. After power-up the divider runs until the vault domain has loaded an
 empty beat under the vault hold, so the vault ports are quiet before the clock
 stops. A clear register that is high stays high while ``core_rst`` is low,
 which keeps the clear through a scan exit, where the chains leave the command
-register full. The quiet beat comes from ``clk_vault`` registers, so the vault
+register full. The clear registers read ``core_rst`` through the register
+``noscan_core_reset``, since the pin's 600 ps budget leaves too little time
+for the clear register behind the root buffer. The quiet beat comes from ``clk_vault`` registers, so the vault
 ports keep no path from a ``clk_core`` register and their 1600 ps output
 budget.
 

@@ -324,3 +324,31 @@ listed below.
    E4   The size table's order FIFO and link_egress    low      Text gives the new counts of trial r21e        document
         flop counts predate the change
    ==== ============================================== ======== ============================================== ==============================
+
+The unit was then run against its documents from its ports alone. The faults
+found are listed below with the fix taken.
+
+.. table::
+
+   ==== ============================================== ======== ============================================== ==============================
+   ID   Failing case                                   Severity Fix                                            Covered by
+   ==== ============================================== ======== ============================================== ==============================
+   F1   A core reset in one phase of four cut a vault  high     The divider clear acts only while the count's  make test (channel divider,
+        clock high phase to 1000 ps at the stop, and            bit 1 is low, so a high phase in progress      forwarded clock width checks
+        both the controller and the vault registers             ends first                                     in both testbenches)
+        took the short edge
+   F2   A link reset dropped whole packets waiting in  high     Beats in the capture register and beat FIFO    make test (reset_link, parts
+        link_ingress, so a configuration beat or a              are kept and marked stale; stale headers go    for a configuration taken in
+        gather transferred before the reset was lost            on, stale data lines are dropped               the reset window and for
+                                                                                                               packets held by a full queue)
+   F3   From a power-up state with the clear           high     A divider enters its clear only once the ports make test (powerup, a bench
+        registers set, the dividers stopped before              of its domain are quiet, so each domain takes  that sets the power-up state)
+        the link and vault domains took any edge, so            its reset on its own edges first
+        the ports offered power-up values on edge 6
+   F4   Hold was repaired at SS only on the link       high     Hold stages and the routed-layout ECO run once run r24 (not yet signed off)
+        crossings, and against the fast corner's                for each corner with that corner alone loaded
+        clk_vault latency at SS in the partition
+   F5   The link port budgets counted from the mean    medium   clk_link_out gets a port buffer padded to the  run r24 (not yet signed off)
+        link register arrival, while clk_link_out               link registers' mean arrival, and the link
+        left one link tree insertion earlier                    budgets count from clk_link_out
+   ==== ============================================== ======== ============================================== ==============================

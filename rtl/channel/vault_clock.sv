@@ -29,6 +29,7 @@ module vault_clock (
   logic       vault_clock_source;
   logic       vault_hold;
   logic       vault_rst_n_sync;
+  logic       noscan_core_reset;
 
   // div_clear port register
   // Taken on the balanced core tree, so the port meets its budget and port
@@ -46,14 +47,21 @@ module vault_clock (
     .Y (divider_clock)
   );
 
+  // Core reset at the clear registers
+  // core_rst reaches the pin 600 ps after the mean core edge, too late for
+  // the clear register behind the root buffer, so it is registered first
+  always_ff @(posedge clk_core) begin
+    noscan_core_reset <= core_rst;
+  end
+
   // Divider clear
   // The clear is taken only while the command register is empty, so the
   // vault domain is reset on its own edges before its clock stops, also from
-  // power-up. While core_rst is low the clear holds on its own, which keeps
+  // power-up. Outside a core reset the clear holds on its own, which keeps
   // it through the exit from scan shift, where the chains leave the command
   // register full.
   always_ff @(posedge divider_clock) begin
-    noscan_divider_clear <= noscan_port_clear & (vault_quiet | scan_mode | (noscan_divider_clear & !core_rst));
+    noscan_divider_clear <= noscan_port_clear & (vault_quiet | scan_mode | (noscan_divider_clear & !noscan_core_reset));
   end
 
   // The count is cleared only while the divided clock is low, so a high
@@ -97,7 +105,7 @@ module vault_clock (
   // It takes the same inputs on the same edge as the divider's own clear, so
   // the phase count below restarts with the divider.
   always_ff @(posedge clk_core) begin
-    noscan_phase_clear <= noscan_port_clear & (vault_quiet | scan_mode | (noscan_phase_clear & !core_rst));
+    noscan_phase_clear <= noscan_port_clear & (vault_quiet | scan_mode | (noscan_phase_clear & !noscan_core_reset));
   end
 
   // Phase 0 is the core cycle that ends on a rising clk_vault edge. The
