@@ -289,30 +289,72 @@ def held_value(name, behind_buffer):
 # Four-state simulation
 # ----------------------------------------------------------------------------
 
+# Registers that start random in the unknown start, beside the
+# clock-control registers. Each divider clear reads link_quiet or vault_quiet,
+# which are known only while the registers behind link_req_ready,
+# link_rsp_valid and every vault_cmd_* and vault_wr_* bit are. A vault clock
+# edge can come before the core reset reaches beat_valid and the vault reset
+# hold and synchronizer, which decide whether a command beat is empty, so
+# those start random too. Each group gives its exact count, or none where
+# synthesis trims constant bits.
+POWER_UP_GROUPS = {
+    "gsu_top": [
+        ("link port", r"link_rst_reg|u_link_ingress\.link_ready_reg_reg|u_link_egress\.line_valid_reg", 3),
+    ],
+    "gsu_channel": [
+        ("vault command", r"vault_(cmd|wr)_\w+\[\d+\]_reg", None),
+        ("beat decision", r"(\S+\.)?beat_valid\[\d\]_reg|u_vault_clock\.u_vault_reset_sync\.\w+_reg", 7),
+    ],
+}
+
+
+def power_up_registers(level, flops):
+    chosen = set()
+    problems = []
+    for group, pattern, count in POWER_UP_GROUPS[level]:
+        found = {name for name in flops if re.fullmatch(pattern, plain(name))}
+        if (count is not None and len(found) != count) or not found:
+            problems.append(f"{level} has {len(found)} {group} registers" + (f", {count} expected" if count else ""))
+        chosen |= found
+    return chosen, problems
+
+
 def state_include(top_text, channel_texts, path):
-    _, top_control = clock_control(top_text)
+    top_flops, top_control = clock_control(top_text)
+    top_ports, problems = power_up_registers("gsu_top", top_flops)
     module_flops = {}
     for module, text in channel_texts.items():
-        module_flops[module] = clock_control(text)
+        flops, control = clock_control(text)
+        ports, module_problems = power_up_registers("gsu_channel", flops)
+        module_flops[module] = (flops, control, ports)
+        problems += module_problems
     channels = [(module, name.strip()) for module, name in CHANNEL.findall(top_text)]
-    paths = [(f"dut.{name} ", name in top_control, top_control.get(name, False), name)
-             for name in flops_of(top_text)]
+    paths = [(f"dut.{name} ", name in top_control, top_control.get(name, False), name, name in top_ports)
+             for name in top_flops]
     for module, channel in channels:
-        flops, control = module_flops[module]
+        flops, control, ports = module_flops[module]
         paths += [(f"dut.{channel_path(channel)}.{name} ", name in control, control.get(name, False),
-                   f"{plain(channel)}.{name}") for name in flops]
-    scanned = [p for p, kept, _, _ in paths if not kept]
-    noscan = [p for p, kept, _, _ in paths if kept]
+                   f"{plain(channel)}.{name}", name in ports) for name in flops]
+    scanned = [(p, port) for p, kept, _, _, port in paths if not kept]
+    noscan = [(p, True) for p, kept, _, _, _ in paths if kept]
+    port_counts = {"gsu_top": len(top_ports)}
+    port_counts.update({module: len(ports) for module, (_, _, ports) in module_flops.items()})
 
+    # The unknown start holds the clock-control and power-up registers to
+    # random values and every other flop to X.
     lines = []
     for kind, group in (("scanned", scanned), ("noscan", noscan)):
         width = 32 * ((len(group) + 31) // 32)
         lines.append(f"logic [{width - 1}:0] {kind}_bits;")
         lines.append(f"task automatic hold_{kind}_flops;")
-        lines += [f"  force {p}.int_fwire_d = {kind}_bits[{i}];" for i, p in enumerate(group)]
+        lines += [f"  force {p}.int_fwire_d = {kind}_bits[{i}];" for i, (p, _) in enumerate(group)]
+        lines.append("endtask")
+        lines.append(f"task automatic hold_{kind}_powerup;")
+        lines += [f"  force {p}.int_fwire_d = {f'{kind}_bits[{i}]' if known else chr(39) + 'x'};"
+                  for i, (p, known) in enumerate(group)]
         lines.append("endtask")
         lines.append(f"task automatic free_{kind}_flops;")
-        lines += [f"  release {p}.int_fwire_d;" for p in group]
+        lines += [f"  release {p}.int_fwire_d;" for p, _ in group]
         lines.append("endtask")
     lines.append("task automatic randomize_state_bits;")
     for kind, group in (("scanned", scanned), ("noscan", noscan)):
@@ -321,7 +363,7 @@ def state_include(top_text, channel_texts, path):
     lines.append("endtask")
     held = []
     lines.append("task automatic report_clock_control;")
-    for p, kept, behind_buffer, label in paths:
+    for p, kept, behind_buffer, label, _ in paths:
         value = held_value(label, behind_buffer) if kept else None
         if value is not None:
             held.append(label)
@@ -332,7 +374,7 @@ def state_include(top_text, channel_texts, path):
         clears = ", ".join(f"dut.{channel_path(name)}.div_clear" for _, name in channels)
         lines.append(f"`define FOURSTATE_DIV_CLEAR {{{clears}}}")
     path.write_text("\n".join(lines) + "\n")
-    return len(scanned), noscan, channels, held
+    return len(scanned), noscan, channels, held, port_counts, problems
 
 
 def channel_path(name):
@@ -346,6 +388,8 @@ FOURSTATE_RUNS = [
     (23, True, 3, 40),
     (37, True, 4, 13),
     (19, False, 5, 31),
+    (27, False, 6, 20),
+    (16, False, 7, 36),
 ]
 
 # Releases of each run, in the order in which the testbench makes them
@@ -408,11 +452,16 @@ def fourstate(args):
     modules = {match.group(1): match.group(0) for match in
                re.finditer(r"^module (gsu_channel\w*)\b.*?^endmodule\b", channel_text, re.M | re.S)}
 
-    scanned, noscan, channels, held = state_include(top_text, modules, work / "gsu_fourstate_state.svh")
+    scanned, noscan, channels, held, port_counts, problems = state_include(top_text, modules,
+                                                                           work / "gsu_fourstate_state.svh")
     print(f"netlists {top.relative_to(ROOT)} and {channel.relative_to(ROOT)}, "
-          f"{len(channels)} partitions, {scanned} scanned flops, {len(noscan)} unscanned", flush=True)
+          f"{len(channels)} partitions, {scanned} scanned flops, {len(noscan)} unscanned, power-up registers "
+          + ", ".join(f"{module} {count}" for module, count in port_counts.items()), flush=True)
     if len(channels) != 4 or scanned == 0:
         verdict("fourstate", False, "the top netlist does not hold four partitions with flops")
+        return
+    if problems:
+        verdict("fourstate", False, "power-up registers not found: " + "; ".join(problems))
         return
 
     binary = work / "fourstate.vvp"
@@ -467,13 +516,14 @@ def fourstate(args):
         unknown += [(random_start, event, f"run {seed} after {event} {port} at edges {first} to {last}")
                     for event, port, first, last in run_unknown]
         row = "".join(f"{','.join(firsts[event].get(c, '-') for c in clock_names()):<16}" for event in EVENTS)
-        print(f"{seed:<5}{reset_cycles:>7}{'random' if random_start else 'X':>8}{scan_cycles:>7}   {row}{len(run_unknown)}")
+        print(f"{seed:<5}{reset_cycles:>7}{'random' if random_start else 'unknown':>8}{scan_cycles:>7}   "
+              f"{row}{len(run_unknown)}")
 
     if incomplete:
         verdict("fourstate runs", False, "no result from " + ", ".join(incomplete))
     # A start from X and a start from random state are judged apart, because
     # only the first shows what the divided domains do before their clocks run.
-    for label, from_x in (("fourstate outputs known, start from X", True),
+    for label, from_x in (("fourstate outputs known, start from unknown state", True),
                           ("fourstate outputs known, other releases", False)):
         found = [line for random_start, event, line in unknown
                  if (not random_start and event == "start") == from_x]

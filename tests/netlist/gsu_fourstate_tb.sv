@@ -322,27 +322,37 @@ module gsu_fourstate_tb;
     end
   endtask
 
-  // Random state
-  // Every flop takes a random value through its held data input on one
+  // Start state
+  // Every flop takes its start value through its held data input on one
   // scan_clk pulse. All of them sit behind the root scan mux, the
   // clock-control registers included. clk_core is stopped low meanwhile, so
-  // that scan_mode changes with both mux inputs low.
-  task automatic load_random_state;
+  // that scan_mode changes with both mux inputs low. In the unknown start
+  // only the clock-control and power-up registers take random values, and
+  // every other flop takes X.
+  // The data inputs stay held until scan_mode has fallen. A vault clock mux
+  // whose divider bit starts high makes a rising edge then, which must not
+  // load the vault domain from logic that no reset has reached.
+  task automatic load_start_state(input bit all_random);
     core_running = 1'b0;
     #0.1;
     scan_mode = 1'b1;
     randomize_state_bits();
-    hold_scanned_flops();
-    hold_noscan_flops();
+    if (all_random) begin
+      hold_scanned_flops();
+      hold_noscan_flops();
+    end else begin
+      hold_scanned_powerup();
+      hold_noscan_powerup();
+    end
     #0.1;
     scan_clk = 1'b1;
     #0.1;
     scan_clk = 1'b0;
     #0.1;
-    free_scanned_flops();
-    free_noscan_flops();
     scan_mode = 1'b0;
     #0.1;
+    free_scanned_flops();
+    free_noscan_flops();
     core_running = 1'b1;
   endtask
 
@@ -422,9 +432,7 @@ module gsu_fourstate_tb;
     $display("RUN reset_cycles %0d scan_cycles %0d seed %0d start %s", reset_cycles, scan_cycles,
              seed, random_start ? "random" : "unknown");
 
-    if (random_start) begin
-      load_random_state();
-    end
+    load_start_state(random_start);
 
     // Core reset from power-up
     repeat (reset_cycles) @(posedge clk_core);
