@@ -10,8 +10,8 @@ Nakhodka-GSU netlist simulations
 ========
 
 Two gate-level simulations in Icarus cover what the sign-off command does not
-run. The four-state simulation starts the whole unit from unknown state and
-takes it through two core resets and two scan shifts. After each release it
+run. The four-state simulation starts the whole unit from unknown or random
+state and takes it through two core resets and two scan shifts. After each release it
 checks that the five divided clocks start in one fixed phase, and after each
 reset that every output is known. The scan flush shifts a random pattern
 through every chain of the stitched netlists and checks the length and
@@ -67,11 +67,45 @@ launched on the same edge by a flop ahead of it.
 2.1 Stimulus
 ------------
 
-``clk_core`` runs at 1 ns from time 0. Every register starts unknown, or, in
-the runs marked random, takes a random value through its data input on one
-``scan_clk`` pulse before the reset. ``rst_link_n`` and every
-``rst_vaultN_n`` stay high, so the core reset alone must bring up every
-domain. The valid inputs are low, ``link_rsp_ready`` is high, ``dsw_in`` holds
+``clk_core`` runs at 1 ns from time 0. Before the reset every flop takes its
+start value through its data input on one ``scan_clk`` pulse. In the runs
+marked random every register takes a random value. In the runs marked
+unknown the registers listed below take random values and every other
+register takes X. The data inputs stay held until ``scan_mode`` has fallen,
+because a vault clock mux whose divider bit starts high makes a rising edge
+then. ``rst_link_n`` and every ``rst_vaultN_n`` stay high, so the core reset
+alone must bring up every domain.
+
+The registers that start random in the unknown runs are listed below. The
+script finds them by name and fails when a group is missing or a fixed count
+differs.
+
+.. table::
+
+   =========== ================================================================ ==========
+   Level       Registers                                                        Count
+   =========== ================================================================ ==========
+   gsu_top     Clock-control registers (section 2.5)                            16
+   gsu_top     ``link_rst``, ``u_link_ingress.link_ready_reg`` and              3
+               ``u_link_egress.line_valid``, behind ``link_req_ready`` and
+               ``link_rsp_valid``
+   gsu_channel Clock-control registers (section 2.5)                            5
+   gsu_channel Command register, every ``vault_cmd_*`` and ``vault_wr_*`` bit   all found
+   gsu_channel ``beat_valid``, the vault reset hold and both stages of the      7
+               vault reset synchronizer
+   =========== ================================================================ ==========
+
+These are the registers that the dividers read before the core reset can act
+on them. Each divider clear register takes the clear only while the ports of
+its own domain are quiet, and the partition's count is cleared only while its
+bit 1 is low. From X the clear, the count and the port registers therefore
+keep one another unknown, and the divided clock never runs from a known
+state, although every 0 and 1 state leaves that loop within two edges. A vault
+clock edge can also come before the core reset reaches ``beat_valid`` and the
+vault reset hold, and an unknown command beat would then close the same loop,
+so the registers that decide an empty beat start random as well. The reset of
+these registers is shown only from 0 and 1 values, and every other register
+must still be brought from X to a known value. The valid inputs are low, ``link_rsp_ready`` is high, ``dsw_in`` holds
 a random constant and the vault read inputs are zero.
 
 Each run makes the four releases listed below in this order, and each release
@@ -115,6 +149,8 @@ the force again after each draw. The runs are listed below.
    3     23            random      40
    4     37            random      13
    5     19            unknown     31
+   6     27            unknown     20
+   7     16            unknown     36
    ===== ============= =========== ============
 
 2.2 Divider phase
@@ -340,6 +376,37 @@ read. The ``link-clear-register`` and ``open-output`` edits were not run in
 trial r21n. The start from unknown state already fails a netlist whose
 outputs are not reset, so it needs no edit.
 
+4.3 Synthesized netlists with quiet-gated divider clears
+---------------------------------------------------------
+
+With the divider clears that wait for quiet ports, ``make fourstate-synth``
+was run on four cores with the stimulus of section 2.1. Every check passed in
+1 min 44 s, with 3 power-up registers found at the top and 423 in the
+partition. Before the unknown start held those registers random, runs 1 and
+5 failed eight checks, because the partition counts and command registers
+stayed X through every later release and the link clock was X after the
+start. The first failing lines were:
+
+.. code-block:: text
+
+   FAIL fourstate outputs known, start from X: 70 unknown, run 1 after start clk_link_out at edges 7 to 64; ...
+   FAIL fourstate div_clear in shift with clk_core running: run 1 not held clear: u_channel0.u_vault_clock.noscan_count[0]_reg x, ...
+   FAIL fourstate phase after power-up reset: first edges seen ['1', '7', 'none'], expected 7 (clk_link_out 1, clk_vault0_out none, ...
+
+The ``clear-bypass`` and ``open-output`` edits were run on the same netlists
+and failed as listed below. Every other check of these runs passed.
+
+.. table::
+
+   ================ ====================================================== =================================================
+   Edit             Check                                                  Result
+   ================ ====================================================== =================================================
+   ``clear-bypass`` All four ``fourstate phase`` checks                    FAIL in every release, ``clk_vault2_out`` first
+                                                                           rises on edge 6
+   ``open-output``  Both ``fourstate outputs known`` checks                FAIL, ``link_req_ready`` unknown from edge 15
+                                                                           after every start and reset release
+   ================ ====================================================== =================================================
+
 5 Limits
 ========
 
@@ -357,8 +424,9 @@ The simulations leave the following uncovered.
 4. The link and vault resets alone, traffic, and outputs under load. The RTL
    testbench covers them. The rule on the response line fields is never
    exercised, because no line is valid in these runs.
-5. Power-up behaviour. The unknown start only bounds it, and the random start
-   tries three states.
+5. Power-up behaviour. The unknown start leaves the registers of section 2.1
+   random, so their own reset is shown from 0 and 1 values only. The random
+   start tries three states and the unknown start four.
 6. A restart of ``clk_core`` before ``scan_mode`` falls. The root mux still
    selects ``scan_clk`` then, so the exit matches that of the shift with
    ``clk_core`` running.
