@@ -128,6 +128,7 @@ from the muxed root, those of the partition from its ``clk_core`` pin.
    ``noscan_link_divider``                Top       Link divide-by-2
    ``u_vault_clock.noscan_port_clear``    Partition ``div_clear`` port register, on the core tree
    ``u_vault_clock.noscan_phase_clear``   Partition Core-side copy of the divider clear, for the phase count
+   ``u_vault_clock.noscan_core_reset``    Partition ``core_rst`` registered for the two clear registers
    ``u_vault_clock.noscan_divider_clear`` Partition Clear register of the vault divider, behind the root buffer
    ``u_vault_clock.noscan_count``         Partition Vault divide-by-4, behind the root buffer
    ====================================== ========= =====================================================================================

@@ -374,7 +374,7 @@ The scan flops have only an inverted output, so each chain inverts at every
 flop, and a chain of odd length comes out inverted. A ``DLLx1`` lockup latch
 stands where a chain moves from one clock tree to another. The clock-control
 registers, whose names contain ``noscan_``, are left off the chains, 16 in
-the top and 5 in each partition (trial r21n). The scan flush on the placed
+the top and 6 in each partition. The scan flush on the placed
 netlists of trial r21n passed all 56 chains with their lengths and
 inversions. The final netlists of the current structure have not yet been
 flushed.

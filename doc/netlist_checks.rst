@@ -238,7 +238,7 @@ by name (``noscan_``), and also by their clock: a flop clocked through
 ``u_vault_clock.u_divider_root_buffer`` is a divider register. Synthesis
 would name the divider's high bit after the vault clock mux input that it
 drives, and the RTL keeps its own name with an attribute. The top must have
-16 clock-control registers and the partition 5. None may be a scan flop, and on a
+16 clock-control registers and the partition 6. None may be a scan flop, and on a
 stitched netlist every other flop must be one.
 
 3 Scan flush

@@ -42,7 +42,7 @@ CLEAR_SCAN_EDGE = 3
 # source, the link port register, the link divider clear and the link divider.
 # Each partition has its port register, the phase clear, the divider clear
 # and the two divider bits.
-UNSCANNED = {"gsu_top": 16, "gsu_channel": 5}
+UNSCANNED = {"gsu_top": 16, "gsu_channel": 6}
 DIVIDER_BUFFER = "u_vault_clock.u_divider_root_buffer"
 
 COMPILE_SECONDS = 900
