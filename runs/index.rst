@@ -98,6 +98,7 @@ asterisk means the working tree shortly after that commit.
    r23l gsu_channel 79b1207* global route    -18.2    -530       -55.4    0        n/a    66% util.; late flags
    r23m gsu_channel 1876695* global route    -16.9    -457       -8.1     0        n/a    55% util.; outline, scan order
    r23  gsu_top     79b1207* tree            -37.9    -196       -18.0    n/a      n/a    50% util.; lane adders by delay
+   r24a gsu_channel 75c3c19* ECO             +148.0   0          +2.7     n/a      0      hold at each corner alone; FF figures
    r23  gsu_top     79b1207* global route    -68.8    -1,395     -13.8    0        n/a    50% util.; bus in its rows
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
@@ -208,4 +209,8 @@ The records are listed below.
    r23m_partition_trials.rst Late response registers, outline and scan order
                              together: 1,589 hold cells and 55 % at global
                              route
+   r24a_corner_hold.rst      Hold stages and the routed-layout ECO once for each
+                             corner alone: the slow ECO finds the vault crossing
+                             (-12.5 ps), the fast one routes clean; one session
+                             with two modes not used
    ========================= =====================================================
