@@ -45,8 +45,23 @@ of r23 reads -37.9 ps at SS against -242.9 ps at global route in trial
 r21c). Since r23 the partition's outline is 147.312 x 72.09 um and the
 top's 639.9 x 193.59 um (trial r21o), and with the scan order and the late
 response registers the partition stands at 55 % at global route against
-its 58 % goal (trial r23m; r23 ended at 66.5 %). Each RTL change was
-reviewed before it landed (design review, rows V1 to V10 and E1 to E4).
+its 58 % goal (trial r23m; r23 ended at 66.5 %). The RTL changes up to
+r23 were reviewed before they landed (design review, rows V1 to V10 and E1
+to E4).
+
+Five faults found by running the unit against its documents from its ports
+are mended at their cause (design review, rows F1 to F5). A vault divider
+finishes its 2000 ps high phase before it stops, and every divider enters
+its clear only once the ports of its own domain are quiet, so the link and
+vault domains take their reset on their own edges from power-up as well. A
+link reset keeps the whole packets that wait in `link_ingress`, marked as
+received before the reset. Hold is repaired after the tree and on the
+routed layout once for each corner, with that corner alone loaded and its
+own clock latencies (trial r24a), and `clk_link_out` leaves through a port
+buffer padded to the link registers' mean arrival, from which the link
+port budgets now count. The tests of the three RTL faults (`channel
+divider`, `reset_link`, `powerup`) failed on the RTL before the mends and
+pass after them. These mends were not reviewed separately.
 
 ![Placed top of run r23, cells coloured by unit (flow/scripts/picture.py)](runs/gsu_top_r23_placed.png)
 
@@ -69,7 +84,7 @@ typical-only views and is an estimate.
 | Gather throughput, 8-byte strided | 32 GB/s | 32.00 GB/s | bench workload | d59f651 |
 | Scatter throughput, 8-byte strided | 32 GB/s | 32.00 GB/s | bench workload | d59f651 |
 | Gather at 64-byte interleave | measured | 14.23 GB/s | bench interleave64 | d59f651 |
-| Bench runs | all pass | 12 of 12 with two scan rounds and a free-running scan_clk each, and 2 of 2 of the partition testbench | `make test` | c2c7299 |
+| Bench runs | all pass | 12 of 12 with two scan rounds and a free-running scan_clk each, 3 of 3 of the partition testbench and the power-up bench | `make test` | dc69bde |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor: the vault hold after scan exit, listed in the verification chapter) | `signoff run signoff/gsu_top.toml --only bench,mutants` | 8f91f94 |
 | Mutants, partition | 85% | 29 of 30 (97%), 18 of 20 | `signoff run signoff/gsu_channel.toml --only bench,mutants` | a5dfab9 |
 | Coverage, lines and branches | 90% | passes (signoff coverage, 3 of 3 items) | CI | a962744 |
@@ -108,7 +123,7 @@ Debian.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command of every landing (`.ci/run` calls it): lock, design, bench, mutants and coverage, the partition flow to global placement, the floorplan check and the early sign-off runs of both levels |
-| `make test` | Builds both testbenches with Verilator and runs the twelve runs of the top and the two of the partition |
+| `make test` | Builds the testbenches with Verilator and runs the twelve runs of the top, the three of the partition and the power-up bench |
 | `make model` | Runs the two Murphi ordering models (not in CI) |
 | `make place-channel`, `make place-top` | Synthesis, scan swap, floorplan, pins, macros, grid and placement of each level |
 | `make route-channel`, `make gds-channel`, `make abstract-channel` | The partition through clock tree, routing, fill and extraction, its GDS and its LEF and Liberty views (one corner a session) |
