@@ -3,19 +3,19 @@ gsu_channel,bench_gather16_gbps,32
 gsu_channel,bench_gather64_gbps,14.23
 gsu_channel,bench_gather_gbps,32
 gsu_channel,bench_scatter_gbps,32
-gsu_channel,cell_area_um2,6173.35
-gsu_channel,core_area_um2,9327.26
-gsu_channel,die_area_um2,9551.5
+gsu_channel,cell_area_um2,5674.71
+gsu_channel,core_area_um2,10383.9
+gsu_channel,die_area_um2,10619.7
 gsu_channel,excepted_endpoints,34
 gsu_channel,exceptions,12
-gsu_channel,hold_slack_ns,-0.010326
+gsu_channel,hold_slack_ns,0.002984
 gsu_channel,max_delays_ns,1
 gsu_channel,period_ns,1
-gsu_channel,power_mw,8.13382
-gsu_channel,setup_slack_ns,-0.014697
-gsu_channel,synth_cells,21135
-gsu_channel,timed_endpoints,38330
-gsu_channel,wire_length_um,241333
+gsu_channel,power_mw,8.80352
+gsu_channel,setup_slack_ns,-0.036662
+gsu_channel,synth_cells,21352
+gsu_channel,timed_endpoints,38332
+gsu_channel,wire_length_um,235702
 gsu_top,bench_gather16_gbps,32
 gsu_top,bench_gather64_gbps,14.23
 gsu_top,bench_gather_gbps,32
