@@ -99,6 +99,8 @@ asterisk means the working tree shortly after that commit.
    r23m gsu_channel 1876695* global route    -16.9    -457       -8.1     0        n/a    55% util.; outline, scan order
    r23  gsu_top     79b1207* tree            -37.9    -196       -18.0    n/a      n/a    50% util.; lane adders by delay
    r24a gsu_channel 75c3c19* ECO             +148.0   0          +2.7     n/a      0      hold at each corner alone; FF figures
+   r24  gsu_channel dc69bde  sign-off        -36.7    -781       +3.0     0        0      55.0% final; OPEN slack, sdc; FAIL clocks
+   r24  gsu_top     dc69bde  tree            -384.4   -71,992    -220.2   n/a      n/a    false link port hold cells; rerun
    r23  gsu_top     79b1207* global route    -68.8    -1,395     -13.8    0        n/a    50% util.; bus in its rows
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
@@ -209,6 +211,10 @@ The records are listed below.
    r23m_partition_trials.rst Late response registers, outline and scan order
                              together: 1,589 hold cells and 55 % at global
                              route
+   r24_full_run.rst          Both levels with the five port-level mends: the
+                             partition's sign-off run meets hold at every corner
+                             and setup -36.7 ps on the empty-beat test; link port
+                             hold left to the one-corner stages at the top
    r24a_corner_hold.rst      Hold stages and the routed-layout ECO once for each
                              corner alone: the slow ECO finds the vault crossing
                              (-12.5 ps), the fast one routes clean; one session

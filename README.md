@@ -8,25 +8,24 @@ vault that owns it and returns gathered lines on a 512-bit response bus at
 32 GB/s. The partition `gsu_channel` serves one vault and is placed four
 times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 
-**The design is not signed off.** The last full run of the current clock
-structure, r23, started from a clean checkout of commit 79b1207 with one
-`make -j2 signoff` (run record r23). Its partition sign-off ended
-SIGNOFF FAIL only on two pending rows under which nothing failed any more
-(clocks, electrical; since removed) and OPEN on slack (setup -14.7 ps at SS
-on 20 endpoints behind `rsp_ready`, hold -10.3 ps at SS on one crossing
-into the vault domain) and on sdc (the `clk_vault_out` budget counts from
-the clock's edge at the pin). Every other group of the partition
-passed, drc, lvs, ir, power, equivalence, gate-level simulation, bench,
-coverage and mutants among them. The top's tree stage stopped on the
-partition view's table format, and the top was run on from its tree stage
-in the same clone with the two fixes it needed (the view reader and a
-die-switch route at a tile edge). Its global route read setup -68.8 ps at
-SS with no overflow, and its detailed route was killed for memory at 49 GB
-on twelve threads with 33 violations left, so the top of this structure
-has not been routed or signed off (the top now routes on eight threads).
-The last full run of both levels to the end is r20 (commit 14227d7, the
-older clock structure), which ended SIGNOFF OPEN at both levels. Every open
-item stands in `signoff/pending`, and `runs/index.rst` lists every run.
+**The design is not signed off.** Run r24 laid out both levels with the
+five port-level mends below, as one `make -j2 signoff` from a clean
+checkout (run record r24). The partition, at commit dc69bde, ended
+SIGNOFF FAIL on clocks (six late response registers stand 55.3 ps from
+their clock's mean against 50 ps, now a pending row) and OPEN on slack
+(setup -36.7 ps at SS on the empty-beat test into the divider clear, and
+-20.4 ps behind `rsp_ready`) and on sdc (the `clk_vault_out` budget). Hold
+is met at SS, TT and FF in both modes, the utilization is 55.0 %, and every
+other group passed, drc, lvs, ir, power, equivalence, gate-level
+simulation, bench, coverage and mutants among them. The top's first pass
+put false hold cells on the link inputs in its tree stage (-384.4 ps of
+setup there); the flow's constraints now leave link port hold to the
+one-corner hold stages (commit 868b57a), and the top is being run again
+from its placement on the same partition. The top of the current clock
+structure has not yet been routed or signed off. The last full run of both
+levels to the end is r20 (commit 14227d7, the older clock structure), which
+ended SIGNOFF OPEN at both levels. Every open item stands in
+`signoff/pending`, and `runs/index.rst` lists every run.
 
 The clock structure has one scan clock mux at the top's `clk_core` root,
 ahead of the trunk, so every register of both levels takes the same tree
@@ -88,15 +87,15 @@ typical-only views and is an estimate.
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor: the vault hold after scan exit, listed in the verification chapter) | `signoff run signoff/gsu_top.toml --only bench,mutants` | 8f91f94 |
 | Mutants, partition | 85% | 29 of 30 (97%), 18 of 20 | `signoff run signoff/gsu_channel.toml --only bench,mutants` | a5dfab9 |
 | Coverage, lines and branches | 90% | passes (signoff coverage, 3 of 3 items) | CI | a962744 |
-| Partition instances | about 21,000 | 21,135 after synthesis, 6,206 um2 of cells final | r23 | 79b1207 |
+| Partition instances | about 21,000 | 21,352 after synthesis, 5,675 um2 of cells final | r24 | dc69bde |
 | Top own instances | 56,000 planned at RTL freeze (limit 112,000; first plan 16,000) | 55,531 after synthesis, sign-off size passes (r20: 55,389; 56,960 over the units synthesized alone, probe r21u) | `signoff run --only size` | 6723b69 |
-| Setup slack, partition | 0 | -14.7 ps at SS in sign-off, 20 endpoints behind `rsp_ready` (flow at global route -30.3 ps; -16.9 ps with the late registers, trial r23m) | r23, r23m | 79b1207, 1876695 |
-| Hold slack, partition | 0 | -10.3 ps at SS and -2.5 ps at TT in sign-off on one crossing into the vault domain, timed against the vault latency of r20's layout; met at FF | r23 | 79b1207 |
-| Router violations, partition | 0 | 0; sign-off drc, lvs and routing pass | r23 | 79b1207 |
+| Setup slack, partition | 0 | -36.7 ps at SS in sign-off, 90 endpoints: the empty-beat test into the divider clear (vault registers into the clear register behind the root buffer), then -20.4 ps behind `rsp_ready`; met at TT and FF | r24 | dc69bde |
+| Hold slack, partition | 0 | met in sign-off at SS, TT and FF in both modes (+3.0 ps worst, TT), with hold repaired at each corner alone (r23: -10.3 ps at SS) | r24 | dc69bde |
+| Router violations, partition | 0 | 0 after the ECO's route; sign-off drc, lvs and routing pass | r24 | dc69bde |
 | clk_core setup slack, top | 0 | -37.9 ps at SS after the tree (stride multiple and accumulator in the address generator), hold -18.0 ps (die-switch inputs), not yet routed (r23); r20, the older structure: -138.2 ps extracted after routing and in sign-off, hold -230.5 ps at SS in sign-off | r23, r20 | 79b1207*, 14227d7 |
 | Router violations, top | 0 | 0 after six passes; sign-off drc and lvs pass | r20 | 14227d7 |
 | Vault port hold, top | 0 | read data +70.0 ps at SS, +26.3 ps at FF; command and write data +63.9 ps at SS, +29.9 ps at FF, with forwarded vault clocks at global route (own probe; r20 sign-off: -230.5 ps at SS) | r20a | b395bb2 |
-| Partition utilization | 58% | 66.5% final in 140.94 x 67.77 um (r23); 55% at global route in 147.312 x 72.09 um with the chains ordered by leaf (trial r23m) | r23, r23m | 79b1207, 1876695 |
+| Partition utilization | 58% | 55.0% final in 147.312 x 72.09 um (own floorplan check and sign-off) | r24 | dc69bde |
 | Top utilization | 52% | 49.7% final (`check_floorplan.py --stage final`) | r20 | 14227d7 |
 | Outline | about 3:1 | 639.9 x 193.59 um, 3.31:1, within the die goal of 123,900 um2 (derived, trial r21o; r23 ran in 614.1 x 195.2 um) | r21o | d249b2f |
 | Channels between partitions | 12 um at most | 9.828 um final | r14 | a4a34da |
@@ -108,7 +107,7 @@ typical-only views and is an estimate.
 | Control outputs after reset | known | known from the end of the core reset, final netlists | `make fourstate`, r20 | 14227d7 |
 | Insertion delay at partition flops | 600 ps | 654.4 ps at SS after the top's tree stage (trunk to the partition pins about 289 ps, the partition view's 370 ps), flow estimate; r20 flat timing 751.7 ps at SS, clk_vault 970.3 ps | r23, r20 | 79b1207*, 14227d7 |
 | Skew, crossing skew | 100 ps, 80 ps | clk_core 559.5 ps (divider clear registers, D9), clk_vault 19.2 ps, clk_link 31.2 ps; crossings 134.4 to 278.9 ps at SS, 116.6 to 123.9 ps at FF; partition 0 in trial r20c at global route 70.4 ps at SS, 36.6 ps at FF (own probe) | r20, r20c | 14227d7 |
-| Partition IR drop, power | 3% per rail | sign-off ir passes, 8.13 mW | r23 | 79b1207 |
+| Partition IR drop, power | 3% per rail | sign-off ir passes, 8.80 mW | r24 | dc69bde |
 | Top IR drop | 3% per rail | 4.29 % VDD, 4.22 % VSS at the index buffer's register file (sign-off bar 2.2 %, the top's share); 1.89 % on each rail with the grid by region rebuilt on r20's layout | sign-off r20, trial r21g | 14227d7, 14f45e4 |
 | Shift-mode slack, top | 0 | setup -116.9 ps at SS (`div_clear`); hold -63.3 ps at SS, 873 endpoints, -103.3 ps at FF; output hold -41.8 ps at FF on 574 vault command ports; flat timing setup -217.2 ps, hold -77.2 ps at SS, -109.9 ps at FF (D20) | sign-off r20 | 14227d7 |
 | Shift-mode hold at global route, top | 0 | -172.3 ps, 2,058 endpoints, with `scan_clk` padded at the link mux (r14: -504.9 ps, 2,553), own probe on placement parasitics | r16 | 27da196 |
@@ -156,22 +155,21 @@ when the content of its inputs changes.
 The main ones are listed below. `signoff/pending` holds every row.
 
 - The top of the current clock structure has not been routed in detail or
-  signed off. In run r23 its tree stage stopped on the partition view's
-  table format (the trunk now reads the table), and its first global route
-  stopped on a die-switch stretch whose pin straddles a router tile edge
-  (found and fixed in trial r21o, commit 35b9baf). Its detailed route, on
-  twelve threads, was killed for memory at 49 GB with 33 violations left;
-  the top now routes on eight. The next full run decides the top's pending
-  rows, and the top has no ECO stage yet for what the route leaves.
-- Partition slack: setup -14.7 ps at SS behind `rsp_ready` in sign-off of
-  r23. The flags, spare count and response registers behind it are now
-  clocked two delay buffers late, which read -16.9 ps at global route in
-  trial r23m (r23: -30.3 ps); hold -10.3 ps at SS on a crossing into the
-  vault domain, timed against the `clk_vault` latency of r20's layout,
-  which must be measured again on the next final layout.
-- Partition utilization: 66.5 % final in r23. The derived outline and the
-  scan order by clock leaf read 55 % at global route in trial r23m; not yet
-  routed.
+  signed off. Run r24's first top pass stopped in global route after its
+  tree stage had put false hold cells on the link inputs; the second pass,
+  with link port hold left to the one-corner stages, is running. The top's
+  hold ECO is now on at both corners, and its detailed route is a full one
+  of about an hour (flow chapter, section 7.2).
+- Partition slack in r24: setup -36.7 ps at SS on the empty-beat test into
+  the divider clear, which no stage repairs because the two-corner sessions
+  give `clk_vault` the FF latency at SS and the SS-alone stages repair hold
+  only; then -20.4 ps behind `rsp_ready` on the `done` and `read_pending`
+  flags.
+- Partition clocks in r24: the response registers that the flow clocks two
+  delay buffers late are also `rsp_*` port registers, and six stand 55.3 ps
+  from the mean against 50 ps.
+- The `clk_vault` latency in the partition's constraints is still r20's and
+  must be measured again on the next final layout of both levels.
 - Clock latency (design review P5): the trunk reaches the partition pins
   at about 289 ps at SS against 250 ps, the partition view adds 370 ps
   against 330 ps, and the top's registers are balanced to about 655 ps
