@@ -101,6 +101,7 @@ asterisk means the working tree shortly after that commit.
    r24a gsu_channel 75c3c19* ECO             +148.0   0          +2.7     n/a      0      hold at each corner alone; FF figures
    r24  gsu_channel dc69bde  sign-off        -36.7    -781       +3.0     0        0      55.0% final; OPEN slack, sdc; FAIL clocks
    r24  gsu_top     dc69bde  tree            -384.4   -71,992    -220.2   n/a      n/a    false link port hold cells; rerun
+   r24  gsu_top     868b57a  global route    -64.0    -2,977     -38.9    0        n/a    second pass; link groups met
    r23  gsu_top     79b1207* global route    -68.8    -1,395     -13.8    0        n/a    50% util.; bus in its rows
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 

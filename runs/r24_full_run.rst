@@ -111,4 +111,41 @@ The second pass is recorded in section 4.
 4 Top, second pass
 ==================
 
-Not yet finished when this record was written.
+The top was placed again from 18:43 at commit 868b57a, on the same
+partition views. Its figures are listed below, setup at SS unless marked.
+
+.. table::
+
+   ================================= ============ ============ ============================
+   Stage                             Setup        Hold         Cells
+   ================================= ============ ============ ============================
+   8_detail_place (ideal clocks)     -105.0 ps    n/a
+   9_cts (both corners)              -12.6 ps     -25.4 ps     2,582 hold cells
+   9_hold (SS alone)                 -21.0 ps     +5.0 ps SS   587 hold cells, 690 endpoints
+   9_hold_fast (FF alone)            +246.2 ps FF -27.0 ps FF  405 hold cells, 1,116 endpoints
+   10_global_route (both corners)    -64.0 ps     -38.9 ps     overflow 0
+   ================================= ============ ============ ============================
+
+The tree stage padded ``clk_link_out`` to 653.4 ps against the link
+registers' mean arrival of 658.0 ps, and the partition registers, the top's
+``clk_core`` registers and the link registers stand at 657.8, 661.2 and
+658.0 ps (flow estimate at SS). At global route the link groups meet setup
+(``clk_link`` +36.3 ps, ``clk_link_out`` +290.9 ps), and the worst paths
+run from the index buffer's read pointer into its held words (-64.0 ps) and
+from the index register file into the lane addresses (-56.2 ps).
+
+The fast hold stage left the die-switch inputs at -27.0 ps at FF
+(RSZ-0064): their 550 ps budget leaves less than the stage's 400 ps of FF
+setup slack, so it inserted no hold cell there. The two-corner global route
+reads its hold figure with the link crossings and ports cut.
+
+Detailed routing started at 19:29. The routed-layout ECO at both corners,
+the finish and the top's sign-off had not run when this record was last
+written, and nothing of the top is signed off.
+
+5 Not run
+=========
+
+The own checks, the netlist simulations and the hand-off views of r24 have
+not run. The ``clk_vault`` latency file was not regenerated, since that
+needs the final layout of both levels.

@@ -20,9 +20,11 @@ other group passed, drc, lvs, ir, power, equivalence, gate-level
 simulation, bench, coverage and mutants among them. The top's first pass
 put false hold cells on the link inputs in its tree stage (-384.4 ps of
 setup there); the flow's constraints now leave link port hold to the
-one-corner hold stages (commit 868b57a), and the top is being run again
-from its placement on the same partition. The top of the current clock
-structure has not yet been routed or signed off. The last full run of both
+one-corner hold stages (commit 868b57a), and the top was run again from
+its placement on the same partition: at global route it reads setup
+-64.0 ps at SS (the index buffer's held words) with no overflow, and the
+link groups meet setup. The top of the current clock structure has not yet
+been routed or signed off. The last full run of both
 levels to the end is r20 (commit 14227d7, the older clock structure), which
 ended SIGNOFF OPEN at both levels. Every open item stands in
 `signoff/pending`, and `runs/index.rst` lists every run.
@@ -62,13 +64,11 @@ port budgets now count. The tests of the three RTL faults (`channel
 divider`, `reset_link`, `powerup`) failed on the RTL before the mends and
 pass after them. These mends were not reviewed separately.
 
-![Placed top of run r23, cells coloured by unit (flow/scripts/picture.py)](runs/gsu_top_r23_placed.png)
+![Placed top of run r24, second pass, cells coloured by unit (flow/scripts/picture.py)](runs/gsu_top_r24_placed.png)
 
-The placed top of run r23 is above, with its cells coloured by unit, in the
-outline of 614.1 x 195.2 um that r23 still had. The placed partition of
-trial r23m, in the derived outline of 147.312 x 72.09 um, is in
-`runs/gsu_channel_r23m_placed.png`, and the routed top of run r20 (older
-clock structure), with the die-switch bus and the clock trunk, in
+The placed top of run r24's second pass is above, with its cells coloured
+by unit, in the outline of 639.9 x 193.59 um. The routed top of run r20
+(older clock structure), with the die-switch bus and the clock trunk, is in
 `runs/gsu_top_r20_routed.png`.
 
 ## Targets and results
@@ -92,7 +92,7 @@ typical-only views and is an estimate.
 | Setup slack, partition | 0 | -36.7 ps at SS in sign-off, 90 endpoints: the empty-beat test into the divider clear (vault registers into the clear register behind the root buffer), then -20.4 ps behind `rsp_ready`; met at TT and FF | r24 | dc69bde |
 | Hold slack, partition | 0 | met in sign-off at SS, TT and FF in both modes (+3.0 ps worst, TT), with hold repaired at each corner alone (r23: -10.3 ps at SS) | r24 | dc69bde |
 | Router violations, partition | 0 | 0 after the ECO's route; sign-off drc, lvs and routing pass | r24 | dc69bde |
-| clk_core setup slack, top | 0 | -37.9 ps at SS after the tree (stride multiple and accumulator in the address generator), hold -18.0 ps (die-switch inputs), not yet routed (r23); r20, the older structure: -138.2 ps extracted after routing and in sign-off, hold -230.5 ps at SS in sign-off | r23, r20 | 79b1207*, 14227d7 |
+| clk_core setup slack, top | 0 | -64.0 ps at SS at global route (index buffer read pointer into its held words; the index register file into the lane addresses -56.2 ps), -12.6 ps after the tree, not yet routed (r24, second pass); r20, the older structure: -138.2 ps extracted after routing and in sign-off, hold -230.5 ps at SS in sign-off | r24, r20 | 868b57a, 14227d7 |
 | Router violations, top | 0 | 0 after six passes; sign-off drc and lvs pass | r20 | 14227d7 |
 | Vault port hold, top | 0 | read data +70.0 ps at SS, +26.3 ps at FF; command and write data +63.9 ps at SS, +29.9 ps at FF, with forwarded vault clocks at global route (own probe; r20 sign-off: -230.5 ps at SS) | r20a | b395bb2 |
 | Partition utilization | 58% | 55.0% final in 147.312 x 72.09 um (own floorplan check and sign-off) | r24 | dc69bde |
@@ -157,7 +157,10 @@ The main ones are listed below. `signoff/pending` holds every row.
 - The top of the current clock structure has not been routed in detail or
   signed off. Run r24's first top pass stopped in global route after its
   tree stage had put false hold cells on the link inputs; the second pass,
-  with link port hold left to the one-corner stages, is running. The top's
+  with link port hold left to the one-corner stages, reached global route
+  with setup -64.0 ps at SS and no overflow, and its fast hold stage left
+  the die-switch inputs at -27.0 ps at FF, where their 550 ps budget leaves
+  less FF setup slack than the stage's 400 ps guard. The top's
   hold ECO is now on at both corners, and its detailed route is a full one
   of about an hour (flow chapter, section 7.2).
 - Partition slack in r24: setup -36.7 ps at SS on the empty-beat test into
