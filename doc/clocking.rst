@@ -487,10 +487,21 @@ outputs included, is 0.
    ``core_rst``                                        clk_core   600 ps   116 ps
    ``div_clear``                                       clk_core   600 ps   0 ps
    ``req_credit``, ``req_empty``, ``rsp_*`` out        clk_core                      500 ps
-   ``clk_vault_out``                                   clk_core                      500 ps
+   ``clk_vault_out``                                   clk_core                      see below
    ``vault_rd_*`` in, ``vault_cmd_*``, ``vault_wr_*``  clk_vault  1600 ps  0 ps      1600 ps
    ``scan_in``, ``scan_out`` (shift)                   scan_clk   3000 ps  -11 ps    3000 ps
    =================================================== ========== ======== ========= ========
+
+``clk_vault_out`` leaves the divider behind the root buffer at the
+``clk_core`` pin, ahead of the tree. Its SDC times it within 0 to 500 ps of
+the clock's edge at the pin, so that the partition's timing model carries the
+arc from which the top derives ``clk_vaultN``. Sign-off counts port budgets
+from the mean clock arrival at the registers, about 340 ps after the pin edge
+at SS, so the partition's budget for this port is a window of 500 ps either
+side of the mean arrival: the divided clock changes within half a
+``clk_core`` period of the registers' edge. Runs r23 and r24 read the
+pin-edge minimum of 0 as 335 and 337 ps against the mean, over a budget that
+had been written as 0.
 
 9 Derivation of the partition budgets
 =====================================

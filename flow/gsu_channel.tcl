@@ -137,8 +137,12 @@ set clock_delay_ps        20.0
 # missed setup by up to 14.7 ps at SS in sign-off of run r23 (-30.3 ps at
 # global route), and one delay buffer each gave -18.2 ps (trial r23l). With
 # two, the response registers were next (-23.8 ps), and with them late as
-# well global route read -16.9 ps (trial r23m).
-set cts_late_registers    {u_return_buffer.failed*_reg 2 spare_slots*_reg 2 rsp_*_reg 2}
+# well global route read -16.9 ps (trial r23m). The response registers are
+# also the rsp_* port registers, and two buffers put six of them 55.3 ps
+# from the mean arrival in sign-off of run r24, over the 50 ps that port
+# registers may stand from it; they take one, and the one-corner setup
+# repair at SS (setup_repair_corners) takes the rest.
+set cts_late_registers    {u_return_buffer.failed*_reg 2 spare_slots*_reg 2 rsp_*_reg 1}
 # Forwarded clocks left out while the tree is built
 set cts_deferred_clocks   {}
 # Scan chains re-ordered by clock leaf once the tree is balanced
@@ -158,6 +162,9 @@ set hold_buffer_percent   40
 # 400 ps of FF setup slack.
 set hold_corners          {slow fast}
 set hold_setup_margin_ps  {slow 0 fast 400}
+# Corners whose one-corner sessions (hold and ECO) repair setup as well,
+# with that corner's own clock latencies, ahead of hold
+set setup_repair_corners  {slow}
 # Ports held by case analysis in the flow's SDC whose nets still need
 # buffering: the scan enable reaches every scan flop
 set repair_held_ports     {scan_en}

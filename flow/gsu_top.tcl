@@ -314,6 +314,9 @@ set hold_buffer_percent   40
 # 400 ps of FF setup slack.
 set hold_corners          {slow fast}
 set hold_setup_margin_ps  {slow 0 fast 400}
+# Corners whose one-corner sessions (hold and ECO) repair setup as well,
+# with that corner's own clock latencies, ahead of hold
+set setup_repair_corners  {slow}
 # Constraints of the hold stage, with the link crossings timed
 set hold_sdc              constraints/gsu_top_hold.sdc
 # Hold repair puts buffers beside the die-switch registers, and their

@@ -103,11 +103,17 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 # Divider output, behind the root buffer at the clk_core pin ahead of the
-# tree, timed from the clock's edge at the pin in both modes
+# tree. The SDC times it from the clock's edge at the pin in both modes,
+# within [0, 0.5] ns of that edge. Port budgets count from the mean clock
+# arrival at the registers, which the tree puts about 0.34 ns after the pin
+# edge at SS, so the budget is the window that the design needs there: the
+# divided clock changes within half a clk_core period of the mean arrival
+# (clocks, resets and constraints chapter, section 8.2). Runs r23 and r24
+# read a minimum of 0 against the pin edge as 0.34 ns against the mean.
 [[timing.port]]
 name      = ["clk_vault_out"]
 modes     = ["func", "shift"]
-output_ns = [0.0, 0.5]
+output_ns = [0.5, 0.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 

@@ -75,6 +75,12 @@ if {$eco_route} {
 if {$eco_repair_design && $corner eq "slow"} {
   repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
 }
+# Setup at the corners that the settings name, with this corner's own
+# latencies (hold.tcl), ahead of hold
+if {$corner in $setup_repair_corners} {
+  repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization_percent \
+    -skip_last_gasp
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $max_utilization_percent \
   -max_buffer_percent $eco_hold_buffer_percent -setup_margin [dict get $hold_setup_margin_ps $corner]

@@ -25,6 +25,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair
+# Setup first, at the corners that the settings name: the two-corner stages
+# give a divided clock one corner's latency at both, so a crossing launched
+# late in the vault domain looks 145 ps early at SS there, and the
+# partition's empty-beat test into the divider clear was never repaired in
+# run r24 (-36.7 ps at SS in sign-off). This session times it with SS's own
+# latency.
+if {$corner in $setup_repair_corners} {
+  repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization_percent \
+    -skip_last_gasp
+}
 # Setup is seen at this corner only. At the fast corner a path that meets
 # setup at SS with no slack to spare still has several hundred ps at FF, so
 # hold cells there keep the setup margin that the settings give for it.
