@@ -311,9 +311,14 @@ set hold_buffer_percent   40
 # Hold stages after the tree, one corner a session (hold.tcl, eco.tcl). A
 # session at FF alone sees FF setup only, where a path that meets setup at
 # SS with nothing to spare still has about 450 ps, so hold cells there keep
-# 400 ps of FF setup slack.
+# FF setup slack. The die-switch inputs' 550 ps budget leaves them less
+# than 400 ps at FF, and the fast hold stage of run r24 left them 27.0 ps
+# short of hold at FF with a guard of 400 ps. At 300 ps, a port path with
+# the die-switch budget keeps about twice that less the budget's remainder
+# at SS (150 ps or more), and a register path that keeps 300 ps at FF has
+# failed SS already.
 set hold_corners          {slow fast}
-set hold_setup_margin_ps  {slow 0 fast 400}
+set hold_setup_margin_ps  {slow 0 fast 300}
 # Corners whose one-corner sessions (hold and ECO) repair setup as well,
 # with that corner's own clock latencies, ahead of hold
 set setup_repair_corners  {slow}
