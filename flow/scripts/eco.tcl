@@ -76,10 +76,14 @@ if {$eco_repair_design && $corner eq "slow"} {
   repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
 }
 # Setup at the corners that the settings name, with this corner's own
-# latencies (hold.tcl), ahead of hold
+# latencies (hold.tcl), ahead of hold. On the routed layout only cells are
+# sized or swapped in threshold voltage: the rebuffering move crashed in the
+# global router's pin lookup on this database (run r25, signal 11 in
+# GlobalRouter::getPinGridPositions), and pin swaps, clones and removed
+# buffers change connections that the reroute below does not follow.
 if {$corner in $setup_repair_corners} {
   repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization_percent \
-    -skip_last_gasp
+    -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 }
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $max_utilization_percent \
