@@ -69,7 +69,13 @@ foreach inst [$block getInsts] {
 # that the estimates of the earlier stages had passed. Hold then, with setup
 # protected: a hold buffer that would break a setup check is not inserted,
 # so endpoints with no setup slack to give stay as misses.
-if {$eco_route} {
+# The global router follows every change from here. Setup repair needs it in
+# a session that does not route as well: resizing a cell with no incremental
+# global route open crashed in its callback (run r25, signal 11 in
+# GlobalRouter::addDirtyNet from dbInst::swapMaster). A session that does not
+# route leaves it open and saves, so its guides are made again by the next.
+set setup_repair [expr {$corner in $setup_repair_corners}]
+if {$eco_route || $setup_repair} {
   global_route -start_incremental
 }
 if {$eco_repair_design && $corner eq "slow"} {
@@ -79,9 +85,10 @@ if {$eco_repair_design && $corner eq "slow"} {
 # latencies (hold.tcl), ahead of hold. On the routed layout only cells are
 # sized or swapped in threshold voltage: the rebuffering move crashed in the
 # global router's pin lookup on this database (run r25, signal 11 in
-# GlobalRouter::getPinGridPositions), and pin swaps, clones and removed
-# buffers change connections that the reroute below does not follow.
-if {$corner in $setup_repair_corners} {
+# GlobalRouter::getPinGridPositions, before the incremental route was opened
+# here), and pin swaps, clones and removed buffers change connections that
+# the reroute below does not follow.
+if {$setup_repair} {
   repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization_percent \
     -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 }
