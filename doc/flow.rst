@@ -42,15 +42,16 @@ it and saves its own.
                                          scan chains ordered by clock leaf, port delays
                                          read again on the built tree, setup and hold
                                          repair at SS and FF
-   9 hold           ``9_hold.odb``       Hold repair with the slow corner alone and its
-                                         own latencies, the link crossings timed
-   9 hold_fast      ``9_hold_fast.odb``  The same with the fast corner alone, FF setup
-                                         slack kept above 400 ps
+   9 hold           ``9_hold.odb``       Setup and hold repair with the slow corner alone
+                                         and its own latencies, the link crossings timed
+   9 hold_fast      ``9_hold_fast.odb``  Hold repair with the fast corner alone, FF setup
+                                         slack kept above 400 ps (top: 300 ps)
    10 global_route  ``10_global_route``  Global routing, repair on its parasitics,
                                          incremental reroute
    11 detail_route  ``11_detail_route``  Detailed routing, antenna check
-   11 eco           ``11_eco.odb``       Slew and hold repair on the extracted routed
-                                         layout with the slow corner alone, new cells
+   11 eco           ``11_eco.odb``       Slew, setup (sizing) and hold repair on the
+                                         extracted routed layout with the slow corner
+                                         alone, new cells
                                          placed with all others locked, their nets'
                                          wires cleared
    11 eco_fast      ``11_eco_fast.odb``  Hold repair with the fast corner alone, then every
@@ -813,6 +814,19 @@ only. A path that meets setup at SS with nothing to spare still has about
 (``hold_setup_margin_ps``). On the tree of a clean run of commit 00d44fc the
 partition's slow stage repaired 23 endpoints (hold -0.6 to +5.2 ps) and its
 fast stage 61 endpoints with 27 cells, setup unchanged at -18.4 ps at SS.
+The top's die-switch inputs, with a 550 ps budget, have less than 400 ps of
+FF setup slack, and run r24's fast stage left them 27.0 ps short of hold at
+FF, so the top's fast stages keep 300 ps. A port path with that budget then
+keeps 150 ps or more at SS, and a register path with 300 ps at FF has failed
+SS already.
+
+The slow stage repairs setup before hold (``setup_repair_corners``). The
+sessions with both corners give ``clk_vault`` one latency at both, so a path
+launched late in the partition's vault domain looks 145 ps early at SS
+there. Run r24 left the vault command register's empty-beat test into the
+divider clear at -36.7 ps at SS in sign-off, and no stage had repaired it.
+With the repair in the slow stage, run r25's partition read +1.9 ps of
+setup at SS after it, against -12.4 ps after the tree.
 
 The constraints are read again once the tree is built, so that every port
 delay counts from the mean register arrival of its clock, and timing is then
@@ -878,7 +892,13 @@ Both levels have two stages between detailed routing and the finish,
 on the extracted routed layout, each with one corner loaded and the hold
 stage's constraints. Each extracts its database and repairs hold with setup
 protected, and places the new and resized cells with every other cell
-locked. The slow stage clears the wires of the nets it touched and passes
+locked. The slow stage repairs setup first by sizing and threshold voltage
+swaps alone, with the incremental global route opened ahead of it: resizing
+with none open crashed in the router's callback, and rebuffering crashed in
+its pin lookup (run r25). Pin swaps, clones and removed buffers change
+connections that the reroute of the touched nets would not follow. On the
+routed partition of run r25 it took setup at SS from -25.7 to -3.2 ps with
+six cells resized. The slow stage clears the wires of the nets it touched and passes
 the database on. The fast stage then routes globally again and routes every
 net in detail from the new guides, so the layout is routed once for both
 corners. A corner left out of ``eco_corners`` (ECO section of each level's

@@ -141,8 +141,12 @@ set clock_delay_ps        20.0
 # also the rsp_* port registers, and two buffers put six of them 55.3 ps
 # from the mean arrival in sign-off of run r24, over the 50 ps that port
 # registers may stand from it; they take one, and the one-corner setup
-# repair at SS (setup_repair_corners) takes the rest.
-set cts_late_registers    {u_return_buffer.failed*_reg 2 spare_slots*_reg 2 rsp_*_reg 1}
+# repair at SS (setup_repair_corners) takes the rest. The return buffer's
+# done and read_pending flags also take rsp_ready; sign-off of run r25 read
+# them at -25.3 ps at SS, clocked 66 ps ahead of the mean arrival, after
+# sizing had given all it could, so they take two buffers as well.
+set cts_late_registers    {u_return_buffer.failed*_reg 2 spare_slots*_reg 2 rsp_*_reg 1
+                           u_return_buffer.done*_reg 2 u_return_buffer.read_pending*_reg 2}
 # Forwarded clocks left out while the tree is built
 set cts_deferred_clocks   {}
 # Scan chains re-ordered by clock leaf once the tree is balanced
