@@ -102,6 +102,9 @@ asterisk means the working tree shortly after that commit.
    r24  gsu_channel dc69bde  sign-off        -36.7    -781       +3.0     0        0      55.0% final; OPEN slack, sdc; FAIL clocks
    r24  gsu_top     dc69bde  tree            -384.4   -71,992    -220.2   n/a      n/a    false link port hold cells; rerun
    r24  gsu_top     868b57a  global route    -64.0    -2,977     -38.9    0        n/a    second pass; link groups met
+   r25  gsu_channel ecf2185  sign-off        -25.3    -780       met      0        0      55% final; OPEN slack; stale rows
+   r25c gsu_channel 9658d69  ECO             -0.1     -0.1       +4.4     n/a      0      late done flags; SS, FF ECO
+   r25  gsu_top     ecf2185  global route    -67.0    -1,147     -33.6    0        n/a    SS setup repair; FF dsw_in -22.9
    r23  gsu_top     79b1207* global route    -68.8    -1,395     -13.8    0        n/a    50% util.; bus in its rows
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
@@ -216,6 +219,10 @@ The records are listed below.
                              partition's sign-off run meets hold at every corner
                              and setup -36.7 ps on the empty-beat test; link port
                              hold left to the one-corner stages at the top
+   r25_full_run.rst          Setup repair in the one-corner stages: the partition's
+                             sign-off passes clocks and sdc, setup -25.3 ps on the
+                             done flags behind rsp_ready; trial r25c with late
+                             flags; the top to detailed routing
    r24a_corner_hold.rst      Hold stages and the routed-layout ECO once for each
                              corner alone: the slow ECO finds the vault crossing
                              (-12.5 ps), the fast one routes clean; one session

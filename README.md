@@ -8,26 +8,26 @@ vault that owns it and returns gathered lines on a 512-bit response bus at
 32 GB/s. The partition `gsu_channel` serves one vault and is placed four
 times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 
-**The design is not signed off.** Run r24 laid out both levels with the
-five port-level mends below, as one `make -j2 signoff` from a clean
-checkout (run record r24). The partition, at commit dc69bde, ended
-SIGNOFF FAIL on clocks (six late response registers stand 55.3 ps from
-their clock's mean against 50 ps, now a pending row) and OPEN on slack
-(setup -36.7 ps at SS on the empty-beat test into the divider clear, and
--20.4 ps behind `rsp_ready`) and on sdc (the `clk_vault_out` budget). Hold
-is met at SS, TT and FF in both modes, the utilization is 55.0 %, and every
-other group passed, drc, lvs, ir, power, equivalence, gate-level
-simulation, bench, coverage and mutants among them. The top's first pass
-put false hold cells on the link inputs in its tree stage (-384.4 ps of
-setup there); the flow's constraints now leave link port hold to the
-one-corner hold stages (commit 868b57a), and the top was run again from
-its placement on the same partition: at global route it reads setup
--64.0 ps at SS (the index buffer's held words) with no overflow, and the
-link groups meet setup. The top of the current clock structure has not yet
-been routed or signed off. The last full run of both
-levels to the end is r20 (commit 14227d7, the older clock structure), which
-ended SIGNOFF OPEN at both levels. Every open item stands in
-`signoff/pending`, and `runs/index.rst` lists every run.
+**The design is not signed off.** Run r25 laid out both levels again from
+a clean checkout, with setup repaired in the one-corner stages at SS as
+well as hold (run record r25). The partition's sign-off (flow at commit
+ecf2185) passes clocks and sdc and every other group but slack, drc, lvs,
+ir, power, equivalence, gate-level simulation, bench, coverage and mutants
+among them; its verdict was FAIL only because two pending rows from r24 no
+longer matched anything (removed since). Hold is met at SS, TT and FF in
+both modes, and setup misses by 25.3 ps at SS on the paths from
+`rsp_ready` into the return buffer's `done` and `read_pending` flags,
+which were clocked 66 ps early. Those flags now take late clock buffers
+(commit 4607c8e): trial r25c with them reads -0.1 ps at SS after the slow
+ECO, and its sign-off had not reported when this was written. The top,
+placed on r25's partition, reached global route with no overflow and setup
+-67.0 ps at SS (+3.5 ps after the slow hold stage), and its detailed route
+was running; the die-switch inputs stay 22.9 ps short of hold at FF after
+the fast hold stage. The top of the current clock structure has not yet
+been routed or signed off. The last full run of both levels to the end is
+r20 (commit 14227d7, the older clock structure), which ended SIGNOFF OPEN
+at both levels. Every open item stands in `signoff/pending`, and
+`runs/index.rst` lists every run.
 
 The clock structure has one scan clock mux at the top's `clk_core` root,
 ahead of the trunk, so every register of both levels takes the same tree
@@ -89,13 +89,13 @@ typical-only views and is an estimate.
 | Coverage, lines and branches | 90% | passes (signoff coverage, 3 of 3 items) | CI | a962744 |
 | Partition instances | about 21,000 | 21,352 after synthesis, 5,675 um2 of cells final | r24 | dc69bde |
 | Top own instances | 56,000 planned at RTL freeze (limit 112,000; first plan 16,000) | 55,531 after synthesis, sign-off size passes (r20: 55,389; 56,960 over the units synthesized alone, probe r21u) | `signoff run --only size` | 6723b69 |
-| Setup slack, partition | 0 | -36.7 ps at SS in sign-off, 90 endpoints: the empty-beat test into the divider clear (vault registers into the clear register behind the root buffer), then -20.4 ps behind `rsp_ready`; met at TT and FF | r24 | dc69bde |
-| Hold slack, partition | 0 | met in sign-off at SS, TT and FF in both modes (+3.0 ps worst, TT), with hold repaired at each corner alone (r23: -10.3 ps at SS) | r24 | dc69bde |
-| Router violations, partition | 0 | 0 after the ECO's route; sign-off drc, lvs and routing pass | r24 | dc69bde |
-| clk_core setup slack, top | 0 | -64.0 ps at SS at global route (index buffer read pointer into its held words; the index register file into the lane addresses -56.2 ps), -12.6 ps after the tree, not yet routed (r24, second pass); r20, the older structure: -138.2 ps extracted after routing and in sign-off, hold -230.5 ps at SS in sign-off | r24, r20 | 868b57a, 14227d7 |
+| Setup slack, partition | 0 | -25.3 ps at SS in sign-off, 101 endpoints, `rsp_ready` into the `done` and `read_pending` flags (r24: -36.7 ps on the empty-beat test into the divider clear, now repaired at SS); met at TT and FF; trial r25c with late flags: -0.1 ps at SS after the slow ECO, not signed off | r25, r25c | ecf2185, 9658d69 |
+| Hold slack, partition | 0 | met in sign-off at SS, TT and FF in both modes, with hold repaired at each corner alone (r23: -10.3 ps at SS) | r25 | ecf2185 |
+| Router violations, partition | 0 | 0 after the ECO's route; sign-off drc, lvs and routing pass | r25 | ecf2185 |
+| clk_core setup slack, top | 0 | r25: -67.0 ps at SS at global route, overflow 0, +3.5 ps after the slow hold stage; r24: -64.0 ps at SS at global route (index buffer read pointer into its held words; the index register file into the lane addresses -56.2 ps), -12.6 ps after the tree, not yet routed (r24, second pass); r20, the older structure: -138.2 ps extracted after routing and in sign-off, hold -230.5 ps at SS in sign-off | r24, r20 | 868b57a, 14227d7 |
 | Router violations, top | 0 | 0 after six passes; sign-off drc and lvs pass | r20 | 14227d7 |
 | Vault port hold, top | 0 | read data +70.0 ps at SS, +26.3 ps at FF; command and write data +63.9 ps at SS, +29.9 ps at FF, with forwarded vault clocks at global route (own probe; r20 sign-off: -230.5 ps at SS) | r20a | b395bb2 |
-| Partition utilization | 58% | 55.0% final in 147.312 x 72.09 um (own floorplan check and sign-off) | r24 | dc69bde |
+| Partition utilization | 58% | 55% final in 147.312 x 72.09 um (flow report; r24: 55.0% by the own floorplan check and sign-off) | r25, r24 | ecf2185, dc69bde |
 | Top utilization | 52% | 49.7% final (`check_floorplan.py --stage final`) | r20 | 14227d7 |
 | Outline | about 3:1 | 639.9 x 193.59 um, 3.31:1, within the die goal of 123,900 um2 (derived, trial r21o; r23 ran in 614.1 x 195.2 um) | r21o | d249b2f |
 | Channels between partitions | 12 um at most | 9.828 um final | r14 | a4a34da |
@@ -155,22 +155,17 @@ when the content of its inputs changes.
 The main ones are listed below. `signoff/pending` holds every row.
 
 - The top of the current clock structure has not been routed in detail or
-  signed off. Run r24's first top pass stopped in global route after its
-  tree stage had put false hold cells on the link inputs; the second pass,
-  with link port hold left to the one-corner stages, reached global route
-  with setup -64.0 ps at SS and no overflow, and its fast hold stage left
-  the die-switch inputs at -27.0 ps at FF, where their 550 ps budget leaves
-  less FF setup slack than the stage's 400 ps guard. The top's
-  hold ECO is now on at both corners, and its detailed route is a full one
-  of about an hour (flow chapter, section 7.2).
-- Partition slack in r24: setup -36.7 ps at SS on the empty-beat test into
-  the divider clear, which no stage repairs because the two-corner sessions
-  give `clk_vault` the FF latency at SS and the SS-alone stages repair hold
-  only; then -20.4 ps behind `rsp_ready` on the `done` and `read_pending`
-  flags.
-- Partition clocks in r24: the response registers that the flow clocks two
-  delay buffers late are also `rsp_*` port registers, and six stand 55.3 ps
-  from the mean against 50 ps.
+  signed off. Run r25's top reached global route with setup -67.0 ps at SS
+  and no overflow, and its detailed route was running at this landing; its
+  ECO at both corners reroutes every net (about an hour), and a whole run
+  of both levels with sign-off takes longer than one working session.
+- The top's fast hold stage leaves the die-switch inputs 22.9 ps short of
+  hold at FF (r24: 27.0 ps with a 400 ps guard); lowering the guard to
+  300 ps did not clear them, and the cause has not been read further.
+- Partition setup: -25.3 ps at SS in r25's sign-off behind `rsp_ready`;
+  the late `done` and `read_pending` flags of trial r25c are not yet
+  signed off. The slow ECO repairs on the routed layout, but the fast ECO
+  then routes every net again, so sign-off reads another routing.
 - The `clk_vault` latency in the partition's constraints is still r20's and
   must be measured again on the next final layout of both levels.
 - Clock latency (design review P5): the trunk reaches the partition pins
