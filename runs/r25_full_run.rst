@@ -113,9 +113,12 @@ marked.
 Against r25, the tree stage gained 12.1 ps and global route 7.4 ps of
 setup. The routed layout read -35.6 ps at SS before the slow ECO and
 -0.1 ps after it; the fast ECO's full reroute follows, so sign-off reads
-another routing. The views were being written and the sign-off run had
-not reported when this record was last written, so the partition is not
-signed off with this change.
+another routing. Its sign-off run's slack group then read setup
+-12.2 ps at SS, 45 endpoints, TNS -270 ps, from ``core_rst`` into
+``issue_select[10]_reg``: the paths behind ``rsp_ready`` no longer lead.
+The paths from ``core_rst`` were not read further, and the rest of that
+run had not reported when this record was last written, so the partition
+is not signed off with this change.
 
 4 Top
 =====

@@ -19,7 +19,8 @@ both modes, and setup misses by 25.3 ps at SS on the paths from
 `rsp_ready` into the return buffer's `done` and `read_pending` flags,
 which were clocked 66 ps early. Those flags now take late clock buffers
 (commit 4607c8e): trial r25c with them reads -0.1 ps at SS after the slow
-ECO, and its sign-off had not reported when this was written. The top,
+ECO, and its sign-off reads -12.2 ps at SS from `core_rst` into
+`issue_select`, the `rsp_ready` paths no longer leading. The top,
 placed on r25's partition, reached global route with no overflow and setup
 -67.0 ps at SS (+3.5 ps after the slow hold stage), and its detailed route
 was running; the die-switch inputs stay 22.9 ps short of hold at FF after
@@ -89,7 +90,7 @@ typical-only views and is an estimate.
 | Coverage, lines and branches | 90% | passes (signoff coverage, 3 of 3 items) | CI | a962744 |
 | Partition instances | about 21,000 | 21,352 after synthesis, 5,675 um2 of cells final | r24 | dc69bde |
 | Top own instances | 56,000 planned at RTL freeze (limit 112,000; first plan 16,000) | 55,531 after synthesis, sign-off size passes (r20: 55,389; 56,960 over the units synthesized alone, probe r21u) | `signoff run --only size` | 6723b69 |
-| Setup slack, partition | 0 | -25.3 ps at SS in sign-off, 101 endpoints, `rsp_ready` into the `done` and `read_pending` flags (r24: -36.7 ps on the empty-beat test into the divider clear, now repaired at SS); met at TT and FF; trial r25c with late flags: -0.1 ps at SS after the slow ECO, not signed off | r25, r25c | ecf2185, 9658d69 |
+| Setup slack, partition | 0 | -25.3 ps at SS in sign-off, 101 endpoints, `rsp_ready` into the `done` and `read_pending` flags (r24: -36.7 ps on the empty-beat test into the divider clear, now repaired at SS); met at TT and FF; trial r25c with late flags: -12.2 ps at SS in its sign-off slack group (`core_rst` into `issue_select`), not signed off | r25, r25c | ecf2185, 9658d69 |
 | Hold slack, partition | 0 | met in sign-off at SS, TT and FF in both modes, with hold repaired at each corner alone (r23: -10.3 ps at SS) | r25 | ecf2185 |
 | Router violations, partition | 0 | 0 after the ECO's route; sign-off drc, lvs and routing pass | r25 | ecf2185 |
 | clk_core setup slack, top | 0 | r25: -67.0 ps at SS at global route, overflow 0, +3.5 ps after the slow hold stage; r24: -64.0 ps at SS at global route (index buffer read pointer into its held words; the index register file into the lane addresses -56.2 ps), -12.6 ps after the tree, not yet routed (r24, second pass); r20, the older structure: -138.2 ps extracted after routing and in sign-off, hold -230.5 ps at SS in sign-off | r24, r20 | 868b57a, 14227d7 |
