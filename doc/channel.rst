@@ -141,9 +141,9 @@ inverter behind it, the mux and the divider buffer their LVT twins, which
 takes the path to ``clk_vault_out`` from about 230 to 180 ps at SS (clocks
 chapter, section 2.2).
 
-The registers that are not scanned are ``u_vault_clock/noscan_port_clear``,
-``u_vault_clock/noscan_phase_clear``, ``u_vault_clock/noscan_divider_clear``
-and ``u_vault_clock/noscan_count[1:0]``.
+The registers that are not scanned are ``u_vault_clock/noscan_core_reset``,
+``u_vault_clock/noscan_port_clear``, ``u_vault_clock/noscan_phase_clear``,
+``u_vault_clock/noscan_divider_clear`` and ``u_vault_clock/noscan_count[1:0]``.
 
 3.2 Vault phase
 ---------------
@@ -400,8 +400,8 @@ two edges above.
 9 Test and clock gating
 =======================
 
-Every register is a scan flop except the four clear and divider registers of
-section 3.1.
+Every register is a scan flop except the clock-control registers of section
+3.1.
 ``scan_in`` is not read and ``scan_out`` is tied to zero in the RTL, because the
 flow stitches the ten chains. Wide registers that load rarely are clocked
 through ``gsu_clock_gate`` with ``scan_en`` on the test enable. The gates are

@@ -317,8 +317,7 @@ first descriptor received after it, so the link controller must drop its
 record of the earlier requests (interface specification, section 9.2).
 
 A scan shift leaves every scanned register holding test data, so
-``rst_core_n`` must be applied after a scan test and before functional
-traffic.
+``rst_core_n`` is applied after a scan test as section 7 gives.
 
 6 Vault and link controllers
 ============================
@@ -389,6 +388,8 @@ specification, section 3, and clock and reset chapter, section 5):
   an AND-OR cell and would otherwise pass a short ``clk_core`` pulse to every
   register.
 * ``clk_core`` may run while ``scan_mode`` rises.
+* After a scan test, ``rst_core_n`` is held low for at least 16 ``clk_core``
+  cycles after ``scan_mode`` falls, before functional traffic.
 
 ``scan_clk`` raises ``div_clear`` on its third edge after ``scan_mode`` rises,
 whether or not ``clk_core`` runs, and the dividers are held cleared from the

@@ -86,7 +86,8 @@ reset ends.
 The test controller changes ``scan_mode`` only while ``scan_clk`` is stopped
 low. ``scan_mode`` falls only while ``clk_core`` is stopped low as well, and
 ``clk_core`` starts again once it has settled. ``clk_core`` may run while
-``scan_mode`` rises.
+``scan_mode`` rises. After a scan test, ``rst_core_n`` is held low for at least
+16 ``clk_core`` cycles after ``scan_mode`` falls, before functional traffic.
 
 Every valid/ready interface transfers a beat at a rising edge of its clock on
 which both valid and ready are high. A source holds valid and data stable until
@@ -424,8 +425,8 @@ registered in the partition.
    ``rsp_error``             out   clk_core   The element failed
    ``rsp_data[63:0]``        out   clk_core   Read data, 4-byte data in bits 31:0
    ``rsp_tag[7:0]``          out   clk_core   Tag of the subrequest
-   ``cfg_bank_shift[4:0]``   in    clk_core   Bank shift, stable while ``req_empty`` is low
-   ``cfg_busy[5:0]``         in    clk_core   Bank busy time in clk_core cycles
+   ``cfg_bank_shift[4:0]``   in    clk_core   Bank shift, registered with each subrequest
+   ``cfg_busy[5:0]``         in    clk_core   Bank busy time in clk_core cycles, read at each grant
    ``vault_*``               ..    clk_vault  Section 7
    ``clk_vault_out``         out   ..         Divided clock
    ========================= ===== ========== ==========================================================
