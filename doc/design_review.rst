@@ -88,10 +88,10 @@ the first RTL. Run names are those of the verification chapter, section 7.
         cycle pause window, made the request side               oldest lane; rsp_ready follows the registered
         about 47,000 cells                                      index pause directly, so the window is one
                                                                 cycle and each write queue holds seven words
-   D6   From an all-unknown start the dividers cannot  medium   ``core_rst`` is held four cycles past the      make fourstate (outputs known
-        run from a known state during a core reset, so          synchronized release, so the core reset ends   from the end of the core reset,
-        the link and vault control ports are unknown            on the first divided clock edge, which every   which it measures)
-        for five cycles after it ends                           domain takes in reset. A core-side hold on the
+   D6   From an all-unknown start the dividers cannot  medium   ``core_rst`` is held four cycles past the      make fourstate-synth: runs 1 to 7
+        run from a known state during a core reset, so          synchronized release, so the core reset ends   known from the end of the core
+        the link and vault control ports are unknown            on the first divided clock edge, which every   reset; run 8, from all X, misses
+        for five cycles after it ends                           domain takes in reset. A core-side hold on the (signoff/pending)
                                                                 ports, tried first, missed the link (900 ps)
                                                                 and vault (1600 ps) output budgets
    D7   9,245 partition scan flops and 14,600 top scan medium   None yet; more chains need wider scan ports or check_floorplan.py (listed in

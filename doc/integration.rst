@@ -172,9 +172,9 @@ released input is first sampled as edge 0, ``clk_link_out`` and every
 ``clk_vaultN_out`` first rise on edge 6, and then on every second and every
 fourth edge, so each vault clock edge falls on a link clock edge
 (*Nakhodka-GSU interface specification*, section 3). The four-state netlist
-simulation showed this phase after every release on the placed netlists of
-the current structure (trial r21n). The final netlists of that structure have
-not yet been simulated.
+simulation shows this phase after every release on the synthesized netlists
+of run r26 when the registers of section 5 start at 0 or 1. The final
+netlists have not yet been simulated.
 
 Both forwarded clocks stop low while the dividers are cleared. In a core
 reset they stop 12 ``clk_core`` edges after the synchronized core reset
@@ -309,6 +309,19 @@ No port accepts a transfer while the logic behind it is in reset, and
 ``link_req_ready`` is low while the core or the link domain is in reset. The
 link and vault domains leave a core reset at least three of their own clock
 edges after the divided clocks restart.
+
+A four-state simulation of the unit must start the following registers at 0
+or 1, since from X they never become known: every clock-control register
+(``noscan_`` in its name, 16 at the top and 6 in each partition);
+``link_rst``, ``u_link_ingress.link_ready_reg`` and
+``u_link_egress.line_valid`` at the top; and in each partition every
+``vault_cmd_*`` and ``vault_wr_*`` register, ``beat_valid``, and
+``u_vault_clock.u_vault_reset_sync``. Each divider clear waits for quiet ports,
+and those ports are reset only on the divided clock that the clear holds. From
+all X, ``clk_vaultN_out`` and the vault command ports stay unknown through
+every later reset and scan shift, and ``clk_link_out``, ``link_req_ready`` and
+``link_rsp_valid`` until the first scan shift. Every 0 and 1 start leaves that
+loop within two ``clk_core`` edges.
 
 A link reset alone clears the packet parser, the partly received packet and
 the partly sent response line. Every descriptor received before it loses its
@@ -534,8 +547,9 @@ them stand in signoff/pending with their figures.
   its present outline it reads 59.7 % at global route (trial r21o), and the
   outline cannot grow without taking the top past 52 % or its die goal, so
   the partition's hold cells must fall instead.
-* The four-state simulation and the scan flush have run on the placed
-  netlists of the current structure only (trial r21n).
+* The four-state simulation has run on the synthesized netlists of run r26
+  and the scan flush on the placed netlists of trial r21n, neither on final
+  netlists. From an all-X start the four-state simulation misses (section 5).
 * In shift mode the timer passes no clock edge through a clock gate whose
   test enable is held at 1, so flat timing reached 11,951 of 52,074 registers
   on ``scan_clk`` in run r20. The sign-off times them.

@@ -71,7 +71,7 @@ launched on the same edge by a flop ahead of it.
 start value through its data input on one ``scan_clk`` pulse. In the runs
 marked random every register takes a random value. In the runs marked
 unknown the registers listed below take random values and every other
-register takes X. The data inputs stay held until ``scan_mode`` has fallen,
+register takes X. In the run marked all X every register takes X. The data inputs stay held until ``scan_mode`` has fallen,
 because a vault clock mux whose divider bit starts high makes a rising edge
 then. ``rst_link_n`` and every ``rst_vaultN_n`` stay high, so the core reset
 alone must bring up every domain.
@@ -105,8 +105,10 @@ clock edge can also come before the core reset reaches ``beat_valid`` and the
 vault reset hold, and an unknown command beat would then close the same loop,
 so the registers that decide an empty beat start random as well. The reset of
 these registers is shown only from 0 and 1 values, and every other register
-must still be brought from X to a known value. The valid inputs are low, ``link_rsp_ready`` is high, ``dsw_in`` holds
-a random constant and the vault read inputs are zero.
+must still be brought from X to a known value. Run 8 starts every register at
+X and shows that loop (section 4.3). The valid inputs are low,
+``link_rsp_ready`` is high, ``dsw_in`` holds a random constant and the vault
+read inputs are zero.
 
 Each run makes the four releases listed below in this order, and each release
 is followed by 64 ``clk_core`` edges of observation.
@@ -151,6 +153,7 @@ the force again after each draw. The runs are listed below.
    5     19            unknown     31
    6     27            unknown     20
    7     16            unknown     36
+   8     20            all X       24
    ===== ============= =========== ============
 
 2.2 Divider phase
@@ -226,8 +229,8 @@ left to the scan flush, because a stitched chain ends on a data register
 without a reset. Outputs are not judged after a shift, since the unit leaves
 it with random state and SRAM contents that only a reset defines.
 
-The outputs are judged in two checks. The start releases of the runs from
-unknown state form one, and every other release forms the other. Any X or Z
+The outputs are judged in three checks: the start release of the all-X run,
+the start releases of the unknown runs, and every other release. Any X or Z
 on a judged port fails its check.
 
 2.5 Unscanned registers
@@ -379,22 +382,26 @@ outputs are not reset, so it needs no edit.
 4.3 Synthesized netlists with quiet-gated divider clears
 ---------------------------------------------------------
 
-With the divider clears that wait for quiet ports, ``make fourstate-synth``
-was run on four cores with the stimulus of section 2.1. Every check passed in
-1 min 44 s, with 3 power-up registers found at the top and 423 in the
-partition. Before the unknown start held those registers random, runs 1 and
-5 failed eight checks, because the partition counts and command registers
-stayed X through every later release and the link clock was X after the
-start. The first failing lines were:
+``make fourstate-synth`` ran on the synthesized netlists of run r26 on four
+cores in 2 min 17 s, with the stimulus of section 2.1, 3 power-up registers
+found at the top and 423 in each partition. Runs 1 to 7 met every check. Run
+8, from all X, fails eight of the eleven checks, and ``signoff/pending`` lists it: every
+partition's divider count and divider clear stay X, so ``clk_vaultN_out`` and
+every ``vaultN_cmd_*`` and ``vaultN_wr_*`` port stay unknown after every
+release, the two shifts included, since no shift loads the unscanned count.
+``clk_link_out``, ``link_req_ready`` and ``link_rsp_valid`` stay unknown after
+the start and are known after the first shift. The first failing lines were:
 
 .. code-block:: text
 
-   FAIL fourstate outputs known, start from X: 70 unknown, run 1 after start clk_link_out at edges 7 to 64; ...
-   FAIL fourstate div_clear in shift with clk_core running: run 1 not held clear: u_channel0.u_vault_clock.noscan_count[0]_reg x, ...
+   FAIL fourstate outputs known, start from all-X state: 35 unknown, run 8 after start clk_link_out at edges 7 to 64; ...
+   FAIL fourstate outputs known, other releases: 32 unknown, run 8 after reset clk_vault0_out at edges 7 to 64; ...
+   FAIL fourstate div_clear in shift with clk_core running: run 8 not held clear: u_channel0.u_vault_clock.noscan_count[0]_reg x, ...
    FAIL fourstate phase after power-up reset: first edges seen ['1', '7', 'none'], expected 7 (clk_link_out 1, clk_vault0_out none, ...
 
 The ``clear-bypass`` and ``open-output`` edits were run on the same netlists
-and failed as listed below. Every other check of these runs passed.
+and failed in runs 1 to 7 as listed below. Apart from run 8's misses, every
+other check of these runs passed.
 
 .. table::
 

@@ -353,6 +353,9 @@ def state_include(top_text, channel_texts, path):
         lines += [f"  force {p}.int_fwire_d = {f'{kind}_bits[{i}]' if known else chr(39) + 'x'};"
                   for i, (p, known) in enumerate(group)]
         lines.append("endtask")
+        lines.append(f"task automatic hold_{kind}_unknown;")
+        lines += [f"  force {p}.int_fwire_d = {chr(39)}x;" for p, _ in group]
+        lines.append("endtask")
         lines.append(f"task automatic free_{kind}_flops;")
         lines += [f"  release {p}.int_fwire_d;" for p, _ in group]
         lines.append("endtask")
@@ -382,14 +385,15 @@ def channel_path(name):
 
 
 FOURSTATE_RUNS = [
-    # reset cycles, random start, seed, scan cycles
-    (16, False, 1, 24),
-    (16, True, 2, 24),
-    (23, True, 3, 40),
-    (37, True, 4, 13),
-    (19, False, 5, 31),
-    (27, False, 6, 20),
-    (16, False, 7, 36),
+    # reset cycles, start, seed, scan cycles
+    (16, "unknown", 1, 24),
+    (16, "random", 2, 24),
+    (23, "random", 3, 40),
+    (37, "random", 4, 13),
+    (19, "unknown", 5, 31),
+    (27, "unknown", 6, 20),
+    (16, "unknown", 7, 36),
+    (20, "all X", 8, 24),
 ]
 
 # Releases of each run, in the order in which the testbench makes them
@@ -473,10 +477,12 @@ def fourstate(args):
         return
 
     def simulate(settings):
-        reset_cycles, random_start, seed, scan_cycles = settings
+        reset_cycles, start, seed, scan_cycles = settings
         plusargs = [f"+reset_cycles={reset_cycles}", f"+seed={seed}", f"+scan_cycles={scan_cycles}"]
-        if random_start:
+        if start == "random":
             plusargs.append("+random_start")
+        elif start == "all X":
+            plusargs.append("+all_x_start")
         log = work / f"run_{seed}.log"
         result = run(["vvp", "-n", str(binary)] + plusargs, RUN_SECONDS, log)
         return settings, log, result
@@ -492,7 +498,7 @@ def fourstate(args):
     clears = {event: [] for event in ("shift", "stopped")}
     print(f"{'run':<5}{'reset':>7}{'start':>8}{'shift':>7}   first rising edge of clk_link_out and clk_vault0..3_out")
     print(f"{'':<27}   " + "".join(f"{'after ' + event:<16}" for event in EVENTS) + "unknown outputs")
-    for (reset_cycles, random_start, seed, scan_cycles), log, result in results:
+    for (reset_cycles, start, seed, scan_cycles), log, result in results:
         text = log.read_text()
         if result is None or result.returncode != 0 or "FOURSTATE " not in text:
             incomplete.append(f"run {seed} ({log.relative_to(ROOT)})")
@@ -513,20 +519,23 @@ def fourstate(args):
             count = len(re.findall(rf"^HELD {event} ", text, re.M))
             clears[event].append((seed, int(edge), int(edges), state, int(core_edges), wrong, count))
         run_unknown = re.findall(r"^UNKNOWN (\w+) (\w+) edges (\d+) to (\d+)$", text, re.M)
-        unknown += [(random_start, event, f"run {seed} after {event} {port} at edges {first} to {last}")
+        unknown += [(start, event, f"run {seed} after {event} {port} at edges {first} to {last}")
                     for event, port, first, last in run_unknown]
         row = "".join(f"{','.join(firsts[event].get(c, '-') for c in clock_names()):<16}" for event in EVENTS)
-        print(f"{seed:<5}{reset_cycles:>7}{'random' if random_start else 'unknown':>8}{scan_cycles:>7}   "
+        print(f"{seed:<5}{reset_cycles:>7}{start:>8}{scan_cycles:>7}   "
               f"{row}{len(run_unknown)}")
 
     if incomplete:
         verdict("fourstate runs", False, "no result from " + ", ".join(incomplete))
     # A start from X and a start from random state are judged apart, because
     # only the first shows what the divided domains do before their clocks run.
-    for label, from_x in (("fourstate outputs known, start from unknown state", True),
-                          ("fourstate outputs known, other releases", False)):
-        found = [line for random_start, event, line in unknown
-                 if (not random_start and event == "start") == from_x]
+    # The all-X start holds every register unknown, the clock-control and
+    # power-up registers too.
+    for label, kinds in (("fourstate outputs known, start from all-X state", ("all X",)),
+                         ("fourstate outputs known, start from unknown state", ("unknown",)),
+                         ("fourstate outputs known, other releases", ())):
+        found = [line for start, event, line in unknown
+                 if (event == "start" and start in kinds) or (not kinds and (event != "start" or start == "random"))]
         verdict(label, not found and not incomplete,
                 "no X or Z on any judged output from the end of the core reset on" if not found
                 else f"{len(found)} unknown, " + "; ".join(found[:8]))

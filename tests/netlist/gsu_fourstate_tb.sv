@@ -133,6 +133,7 @@ module gsu_fourstate_tb;
   int     scan_cycles  = 24;
   int     seed         = 1;
   bit     random_start = 1'b0;
+  bit     all_x_start = 1'b0;
   string  event_name   = "none";
   int     failures     = 0;
 
@@ -328,11 +329,11 @@ module gsu_fourstate_tb;
   // clock-control registers included. clk_core is stopped low meanwhile, so
   // that scan_mode changes with both mux inputs low. In the unknown start
   // only the clock-control and power-up registers take random values, and
-  // every other flop takes X.
+  // every other flop takes X. In the all-X start every flop takes X.
   // The data inputs stay held until scan_mode has fallen. A vault clock mux
   // whose divider bit starts high makes a rising edge then, which must not
   // load the vault domain from logic that no reset has reached.
-  task automatic load_start_state(input bit all_random);
+  task automatic load_start_state(input bit all_random, input bit all_x);
     core_running = 1'b0;
     #0.1;
     scan_mode = 1'b1;
@@ -340,6 +341,9 @@ module gsu_fourstate_tb;
     if (all_random) begin
       hold_scanned_flops();
       hold_noscan_flops();
+    end else if (all_x) begin
+      hold_scanned_unknown();
+      hold_noscan_unknown();
     end else begin
       hold_scanned_powerup();
       hold_noscan_powerup();
@@ -428,11 +432,12 @@ module gsu_fourstate_tb;
     void'($value$plusargs("scan_cycles=%d", scan_cycles));
     void'($value$plusargs("seed=%d", seed));
     random_start = $test$plusargs("random_start");
+    all_x_start = $test$plusargs("all_x_start");
     dsw_in = {9{$random(seed)}};
     $display("RUN reset_cycles %0d scan_cycles %0d seed %0d start %s", reset_cycles, scan_cycles,
-             seed, random_start ? "random" : "unknown");
+             seed, random_start ? "random" : all_x_start ? "all_X" : "unknown");
 
-    load_start_state(random_start);
+    load_start_state(random_start, all_x_start);
 
     // Core reset from power-up
     repeat (reset_cycles) @(posedge clk_core);

@@ -104,8 +104,8 @@ typical-only views and is an estimate.
 | SLVT share | 25% at most | 0% (not loaded) | r05, r06 | 05fa664 |
 | Scan chains | 10 a partition and 16 at the top, 1,000 flops at most | 10, longest 950 (partition); 16, longest 942 (top), placed | r21n, r21a | 6723b69 |
 | Scan flush, final netlist | every chain | passes on the placed netlists: partition 10 chains, unit 56 chains (699 to 950 flops); final netlists not yet run | `make scan-flush-placed`, r21n | 6723b69 |
-| Divider phase after reset and shift | one fixed phase | edge 6 (interface specification) for all five after power-up and in-operation resets and after shift with clk_core running and stopped, placed netlists; a copy with one clear register bypassed fails | `make fourstate-placed`, r21n | 6723b69 |
-| Control outputs after reset | known | known from the end of the core reset, final netlists | `make fourstate`, r20 | 14227d7 |
+| Divider phase after reset and shift | one fixed phase | edge 6 (interface specification) for all five after power-up and in-operation resets and after shift with clk_core running and stopped in runs 1 to 7, whose clock-control, link port and vault command registers start at 0 or 1, synthesized netlists; **miss**: from an all-X start (run 8) the vault clocks stay unknown in every release and the link clock until the first shift (signoff/pending); final netlists not yet run | `make fourstate-synth`, r26 | 81f32c3 |
+| Control outputs after reset | known | known from the end of the core reset in runs 1 to 7, synthesized netlists; **miss**: from an all-X start (run 8) clk_vaultN_out and the vault command ports stay unknown after every reset, and clk_link_out, link_req_ready and link_rsp_valid after the power-up reset (signoff/pending); final netlists not yet run | `make fourstate-synth`, r26 | 81f32c3 |
 | Insertion delay at partition flops | 600 ps | 654.4 ps at SS after the top's tree stage (trunk to the partition pins about 289 ps, the partition view's 370 ps), flow estimate; r20 flat timing 751.7 ps at SS, clk_vault 970.3 ps | r23, r20 | 79b1207*, 14227d7 |
 | Skew, crossing skew | 100 ps, 80 ps | clk_core 559.5 ps (divider clear registers, D9), clk_vault 19.2 ps, clk_link 31.2 ps; crossings 134.4 to 278.9 ps at SS, 116.6 to 123.9 ps at FF; partition 0 in trial r20c at global route 70.4 ps at SS, 36.6 ps at FF (own probe) | r20, r20c | 14227d7 |
 | Partition IR drop, power | 3% per rail | sign-off ir passes, 8.80 mW | r24 | dc69bde |
@@ -167,6 +167,12 @@ The main ones are listed below. `signoff/pending` holds every row.
   the late `done` and `read_pending` flags of trial r25c are not yet
   signed off. The slow ECO repairs on the routed layout, but the fast ECO
   then routes every net again, so sign-off reads another routing.
+- From an all-X start the four-state check misses (`make fourstate-synth`,
+  run 8): each partition's divider count and clear never leave X, so the
+  vault clocks and command ports stay unknown after every reset and shift,
+  and the link clock and link control ports until the first shift. The
+  integration notes (section 5) list the registers that a four-state
+  simulation must start at 0 or 1.
 - The `clk_vault` latency in the partition's constraints is still r20's and
   must be measured again on the next final layout of both levels.
 - Clock latency (design review P5): the trunk reaches the partition pins
