@@ -426,12 +426,14 @@ set droute_end_iteration  12
 # and then at FF, and one detailed route of every net from the new guides
 # (about an hour and 26 GB here). Repaired before routing alone, at SS, the
 # link crossings of run r20 still missed hold in sign-off by 45.3 ps at SS
-# and 78.1 ps at FF.
+# and 78.1 ps at FF. The route takes the detailed route's cap of twelve
+# passes: six left 35 spacing violations to the supply straps on M3 in run
+# r26, where the router was still clearing them.
 set eco_corners               {slow fast}
 set eco_repair_design         0
 set eco_hold_margin_ps        5
 set eco_hold_buffer_percent   10
-set eco_droute_end_iteration  6
+set eco_droute_end_iteration  12
 
 # ----------------------------------------------------------------------------
 # Finish
