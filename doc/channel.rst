@@ -213,8 +213,8 @@ An entry is ready when it is valid, its bank is free and the vault domain is
 out of reset. issue_pick grants the oldest ready entry through an age matrix
 of one bit for each pair of entries. The grant is one-hot and the granted entry
 is freed at the end of the cycle. Readiness depends only on the bank, so two
-entries of one bank always issue oldest first and accesses to one address keep
-their order.
+entries of one bank always issue oldest first, and accesses to one address keep
+their order while cfg_bank_shift is unchanged.
 
 5.2 Bank busy time
 ------------------

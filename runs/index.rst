@@ -106,6 +106,8 @@ asterisk means the working tree shortly after that commit.
    r25c gsu_channel 9658d69  ECO             -0.1     -0.1       +4.4     n/a      0      late done flags; SS, FF ECO
    r25  gsu_top     ecf2185  global route    -67.0    -1,147     -33.6    0        n/a    SS setup repair; FF dsw_in -22.9
    r23  gsu_top     79b1207* global route    -68.8    -1,395     -13.8    0        n/a    50% util.; bus in its rows
+   r26  gsu_channel 81f32c3  sign-off        -13.0    -163       +1.6     0        0      55% final; OPEN slack; FAIL clocks
+   r26  gsu_top     81f32c3  ECO, fast       -9.4     n/a        -0.7     0        35     eco route at six passes; redone
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -223,6 +225,12 @@ The records are listed below.
                              sign-off passes clocks and sdc, setup -25.3 ps on the
                              done flags behind rsp_ready; trial r25c with late
                              flags; the top to detailed routing
+   r26_full_run.rst          Both levels with the divider, link and power-up
+                             mends: the partition's sign-off misses setup by
+                             13.0 ps into the divider clear and port skew by
+                             6.0 ps on the late flags; four-state run 8 from
+                             all X fails; the top's ECO route takes twelve
+                             passes
    r24a_corner_hold.rst      Hold stages and the routed-layout ECO once for each
                              corner alone: the slow ECO finds the vault crossing
                              (-12.5 ps), the fast one routes clean; one session
