@@ -78,6 +78,9 @@ which stand 56.0 ps after the mean arrival; at TT (37.1 ps) and FF
 (29 of 30) and coverage at 100 % of lines and branches among them; the
 power figure is 9.10 mW at TT on the workload test, the static drop
 0.25 %. Both misses are listed in ``signoff/pending`` since commit f90b3a2.
+The second sign-off run, at that commit on the same layout, read the same
+figures and ended ``SIGNOFF OPEN gsu_channel (not signed off): 24 passed;
+open: slack, clocks`` (``runs/r26_channel_signoff.txt``).
 
 3 Four-state runs on the synthesized netlists
 =============================================
@@ -153,6 +156,6 @@ fast ECO stages ran again from the routed database.
 =============================
 
 The resumed ``make -j2 signoff`` ran the partition's sign-off again at
-commit f90b3a2, with its two pending rows, beside the top's ECO stages.
-The top's sign-off, the own checks and the hand-off views follow the top's
+commit f90b3a2, with its two pending rows, beside the top's ECO stages
+(section 2). The top's sign-off, the own checks and the hand-off views follow the top's
 final stage. None of them had reported when this record was written.
