@@ -8,27 +8,22 @@ vault that owns it and returns gathered lines on a 512-bit response bus at
 32 GB/s. The partition `gsu_channel` serves one vault and is placed four
 times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 
-**The design is not signed off.** Run r25 laid out both levels again from
-a clean checkout, with setup repaired in the one-corner stages at SS as
-well as hold (run record r25). The partition's sign-off (flow at commit
-ecf2185) passes clocks and sdc and every other group but slack, drc, lvs,
-ir, power, equivalence, gate-level simulation, bench, coverage and mutants
-among them; its verdict was FAIL only because two pending rows from r24 no
-longer matched anything (removed since). Hold is met at SS, TT and FF in
-both modes, and setup misses by 25.3 ps at SS on the paths from
-`rsp_ready` into the return buffer's `done` and `read_pending` flags,
-which were clocked 66 ps early. Those flags now take late clock buffers
-(commit 4607c8e): trial r25c with them reads -0.1 ps at SS after the slow
-ECO, and its sign-off reads -12.2 ps at SS from `core_rst` into
-`issue_select`, the `rsp_ready` paths no longer leading. The top,
-placed on r25's partition, reached global route with no overflow and setup
--67.0 ps at SS (+3.5 ps after the slow hold stage), and its detailed route
-was running; the die-switch inputs stay 22.9 ps short of hold at FF after
-the fast hold stage. The top of the current clock structure has not yet
-been routed or signed off. The last full run of both levels to the end is
-r20 (commit 14227d7, the older clock structure), which ended SIGNOFF OPEN
-at both levels. Every open item stands in `signoff/pending`, and
-`runs/index.rst` lists every run.
+**The design is not signed off.** Run r26 laid out both levels once with
+the five mends below, from a clean checkout of commit 81f32c3 (run record
+r26). The partition's sign-off ends SIGNOFF OPEN with every group passing
+but two listed misses: setup at SS by 13.0 ps on 42 endpoints, worst from
+the vault write-data registers through the quiet command-register test into
+the divider clear register, and port register skew at SS, 56.0 ps against
+50 ps, on the return buffer's late-clocked `done` and `read_pending` flags.
+Hold is met at SS, TT and FF in both modes. The top, placed on r26's
+partition, reached global route with no overflow and setup -69.2 ps at SS;
+its detailed route ended with no violation, and its fast ECO routes every
+net again with twelve router passes, since six left 35 spacing violations
+(commit f90b3a2). The top's sign-off of r26 had not reported when this was
+written; the last top sign-off is r20 (commit 14227d7, the older clock
+structure), which ended SIGNOFF OPEN. Four-state run 8, which starts every
+register at X, fails (below). Every open item stands in `signoff/pending`,
+and `runs/index.rst` lists every run.
 
 The clock structure has one scan clock mux at the top's `clk_core` root,
 ahead of the trunk, so every register of both levels takes the same tree
@@ -86,17 +81,17 @@ typical-only views and is an estimate.
 | Gather at 64-byte interleave | measured | 14.23 GB/s | bench interleave64 | d59f651 |
 | Bench runs | all pass | 12 of 12 with two scan rounds and a free-running scan_clk each, 3 of 3 of the partition testbench and the power-up bench | `make test` | dc69bde |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor: the vault hold after scan exit, listed in the verification chapter) | `signoff run signoff/gsu_top.toml --only bench,mutants` | 8f91f94 |
-| Mutants, partition | 85% | 29 of 30 (97%), 18 of 20 | `signoff run signoff/gsu_channel.toml --only bench,mutants` | a5dfab9 |
+| Mutants, partition | 85% | 29 of 30 (97%), 18 of 20 (sign-off mutants) | r26 sign-off | f90b3a2 |
 | Coverage, lines and branches | 90% | passes (signoff coverage, 3 of 3 items) | CI | a962744 |
-| Partition instances | about 21,000 | 21,352 after synthesis, 5,675 um2 of cells final | r24 | dc69bde |
+| Partition instances | about 21,000 | 21,352 after synthesis, 5,687 um2 of cells final | r26 | 81f32c3 |
 | Top own instances | 56,000 planned at RTL freeze (limit 112,000; first plan 16,000) | 55,531 after synthesis, sign-off size passes (r20: 55,389; 56,960 over the units synthesized alone, probe r21u) | `signoff run --only size` | 6723b69 |
-| Setup slack, partition | 0 | -25.3 ps at SS in sign-off, 101 endpoints, `rsp_ready` into the `done` and `read_pending` flags (r24: -36.7 ps on the empty-beat test into the divider clear, now repaired at SS); met at TT and FF; trial r25c with late flags: -12.2 ps at SS in its sign-off slack group (`core_rst` into `issue_select`), not signed off | r25, r25c | ecf2185, 9658d69 |
-| Hold slack, partition | 0 | met in sign-off at SS, TT and FF in both modes, with hold repaired at each corner alone (r23: -10.3 ps at SS) | r25 | ecf2185 |
-| Router violations, partition | 0 | 0 after the ECO's route; sign-off drc, lvs and routing pass | r25 | ecf2185 |
+| Setup slack, partition | 0 | **miss**: -13.0 ps at SS in sign-off, 42 endpoints, TNS -163 ps: the vault write-data registers through the quiet command-register test into the divider clear register, then `rsp_ready` into the `done` flags (-9.6 ps) and `core_rst` into the read mask (-8.7 ps); met at TT and FF (r25: -25.3 ps at SS) | r26 | 81f32c3 |
+| Hold slack, partition | 0 | met in sign-off at SS (+1.6 ps), TT and FF in both modes, with hold repaired at each corner alone | r26 | 81f32c3 |
+| Router violations, partition | 0 | 0 after the ECO's route; sign-off drc, lvs and routing pass | r26 | 81f32c3 |
 | clk_core setup slack, top | 0 | r25: -67.0 ps at SS at global route, overflow 0, +3.5 ps after the slow hold stage; r24: -64.0 ps at SS at global route (index buffer read pointer into its held words; the index register file into the lane addresses -56.2 ps), -12.6 ps after the tree, not yet routed (r24, second pass); r20, the older structure: -138.2 ps extracted after routing and in sign-off, hold -230.5 ps at SS in sign-off | r24, r20 | 868b57a, 14227d7 |
 | Router violations, top | 0 | 0 after six passes; sign-off drc and lvs pass | r20 | 14227d7 |
 | Vault port hold, top | 0 | read data +70.0 ps at SS, +26.3 ps at FF; command and write data +63.9 ps at SS, +29.9 ps at FF, with forwarded vault clocks at global route (own probe; r20 sign-off: -230.5 ps at SS) | r20a | b395bb2 |
-| Partition utilization | 58% | 55% final in 147.312 x 72.09 um (flow report; r24: 55.0% by the own floorplan check and sign-off) | r25, r24 | ecf2185, dc69bde |
+| Partition utilization | 58% | 55% final in 147.312 x 72.09 um (sign-off cell and core area, 5,687 of 10,384 um2) | r26 | 81f32c3 |
 | Top utilization | 52% | 49.7% final (`check_floorplan.py --stage final`) | r20 | 14227d7 |
 | Outline | about 3:1 | 639.9 x 193.59 um, 3.31:1, within the die goal of 123,900 um2 (derived, trial r21o; r23 ran in 614.1 x 195.2 um) | r21o | d249b2f |
 | Channels between partitions | 12 um at most | 9.828 um final | r14 | a4a34da |
@@ -108,7 +103,8 @@ typical-only views and is an estimate.
 | Control outputs after reset | known | known from the end of the core reset in runs 1 to 7, synthesized netlists; **miss**: from an all-X start (run 8) clk_vaultN_out and the vault command ports stay unknown after every reset, and clk_link_out, link_req_ready and link_rsp_valid after the power-up reset (signoff/pending); final netlists not yet run | `make fourstate-synth`, r26 | 81f32c3 |
 | Insertion delay at partition flops | 600 ps | 654.4 ps at SS after the top's tree stage (trunk to the partition pins about 289 ps, the partition view's 370 ps), flow estimate; r20 flat timing 751.7 ps at SS, clk_vault 970.3 ps | r23, r20 | 79b1207*, 14227d7 |
 | Skew, crossing skew | 100 ps, 80 ps | clk_core 559.5 ps (divider clear registers, D9), clk_vault 19.2 ps, clk_link 31.2 ps; crossings 134.4 to 278.9 ps at SS, 116.6 to 123.9 ps at FF; partition 0 in trial r20c at global route 70.4 ps at SS, 36.6 ps at FF (own probe) | r20, r20c | 14227d7 |
-| Partition IR drop, power | 3% per rail | sign-off ir passes, 8.80 mW | r24 | dc69bde |
+| Port register skew, partition | 50 ps | **miss**: 56.0 ps at SS in sign-off (the return buffer's `done` and `read_pending` flags with two late clock buffers, 41 of 630 port registers over), 37.1 ps at TT, 24.8 ps at FF | r26 | 81f32c3 |
+| Partition IR drop, power | 3% per rail | sign-off ir passes (0.25 % on VSS), 9.10 mW at TT on the workload test | r26 | 81f32c3 |
 | Top IR drop | 3% per rail | 4.29 % VDD, 4.22 % VSS at the index buffer's register file (sign-off bar 2.2 %, the top's share); 1.89 % on each rail with the grid by region rebuilt on r20's layout | sign-off r20, trial r21g | 14227d7, 14f45e4 |
 | Shift-mode slack, top | 0 | setup -116.9 ps at SS (`div_clear`); hold -63.3 ps at SS, 873 endpoints, -103.3 ps at FF; output hold -41.8 ps at FF on 574 vault command ports; flat timing setup -217.2 ps, hold -77.2 ps at SS, -109.9 ps at FF (D20) | sign-off r20 | 14227d7 |
 | Shift-mode hold at global route, top | 0 | -172.3 ps, 2,058 endpoints, with `scan_clk` padded at the link mux (r14: -504.9 ps, 2,553), own probe on placement parasitics | r16 | 27da196 |
