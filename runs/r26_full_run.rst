@@ -128,7 +128,8 @@ below, setup at SS unless marked.
    11_eco (SS alone), routed         -103.8 ps    -9.8 ps SS   4 hold endpoints
    11_eco (SS alone), repaired       -9.4 ps      +5.0 ps SS   429 new or resized cells
    11_eco_fast (FF alone), routed    +223.0 ps FF -21.8 ps FF  351 hold endpoints
-   11_eco_fast (FF alone), repaired               -0.7 ps FF   690 hold cells (RSZ-0064)
+   11_eco_fast (FF alone), repaired  +222.7 ps FF +0.8 ps FF   690 hold cells, 3 router violations
+   12_finish (both corners)          -84.8 ps     -15.8 ps     clk_core -6.7 ps, clk_link -84.8 ps
    ================================= ============ ============ ============================
 
 The fast hold stage left the die-switch inputs short of hold at FF:
@@ -150,7 +151,25 @@ after 163 and 42 in the two passes before: the router was still clearing
 them when the cap stopped it. Its timing after the route was not measured,
 since the session ended during extraction. Commit f90b3a2 gives the ECO
 route the detailed route's cap of twelve passes, and the top's slow and
-fast ECO stages ran again from the routed database.
+fast ECO stages ran again from the routed database with the same figures
+up to the route. The twelve passes took 1 h 38 min beside the partition's
+sign-off and ended at 3 violations, all M3 spacing between a signal wire
+and a VSS strap over areas of 6 x 1 nm; the passes read 35, 35, 5, 3, 3
+and 3 from the sixth on; the hold repair at FF reached +0.8 ps on the extracted layout
+before the route. The table's row of the fast ECO gives that repair; the
+row of the final stage is the extracted timing of the routed layout.
+
+In the final stage, ``clk_core`` misses setup at SS by 6.7 ps, from the
+index buffer's register file through the lane address adders into
+``lane_address[33]_reg``, whose clock arrives 81.5 ps before the
+register file's. The worst path is a ``clk_core`` to ``clk_link``
+crossing, -84.8 ps at SS: ``u_link_egress.read_entry_reg`` drives the
+response line's select through three placement buffers of fanout 52, 35
+and 41 and a hold cell of 119.4 ps into ``link_rsp_data[62]_reg``. The
+hold cells on this crossing were put in by the FF hold repair, which keeps
+300 ps of FF setup slack and does not time SS. ``clk_link_out`` has
++282.2 ps at SS against its port budgets. The routed top is pictured in
+``runs/gsu_top_r26_routed.png`` (``flow/scripts/picture.py``).
 
 5 Sign-off of the resumed run
 =============================

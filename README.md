@@ -17,9 +17,11 @@ the divider clear register, and port register skew at SS, 56.0 ps against
 50 ps, on the return buffer's late-clocked `done` and `read_pending` flags.
 Hold is met at SS, TT and FF in both modes. The top, placed on r26's
 partition, reached global route with no overflow and setup -69.2 ps at SS;
-its detailed route ended with no violation, and its fast ECO routes every
-net again with twelve router passes, since six left 35 spacing violations
-(commit f90b3a2). The top's sign-off of r26 had not reported when this was
+its detailed route ended with no violation, and its fast ECO routed every
+net again with twelve router passes (commit f90b3a2; six had left 35),
+ending at 3 M3 spacing violations to a VSS strap. Its extracted timing
+reads setup -6.7 ps on `clk_core` and -84.8 ps on the `clk_core` to
+`clk_link` crossing of the link egress, and hold -15.8 ps, at SS. The top's sign-off of r26 had not reported when this was
 written; the last top sign-off is r20 (commit 14227d7, the older clock
 structure), which ended SIGNOFF OPEN. Four-state run 8, which starts every
 register at X, fails (below). Every open item stands in `signoff/pending`,
@@ -60,12 +62,12 @@ port budgets now count. The tests of the three RTL faults (`channel
 divider`, `reset_link`, `powerup`) failed on the RTL before the mends and
 pass after them. These mends were not reviewed separately.
 
-![Placed top of run r24, second pass, cells coloured by unit (flow/scripts/picture.py)](runs/gsu_top_r24_placed.png)
+![Routed top of run r26, die-switch bus and clock trunk (flow/scripts/picture.py)](runs/gsu_top_r26_routed.png)
 
-The placed top of run r24's second pass is above, with its cells coloured
-by unit, in the outline of 639.9 x 193.59 um. The routed top of run r20
-(older clock structure), with the die-switch bus and the clock trunk, is in
-`runs/gsu_top_r20_routed.png`.
+The routed top of run r26 is above, in the outline of 639.9 x 193.59 um,
+with the die-switch bus, its cells and the clock trunk marked. The placed
+top of run r24's second pass, with its cells coloured by unit, is in
+`runs/gsu_top_r24_placed.png`.
 
 ## Targets and results
 
