@@ -21,7 +21,8 @@ its detailed route ended with no violation, and its fast ECO routed every
 net again with twelve router passes (commit f90b3a2; six had left 35),
 ending at 3 M3 spacing violations to a VSS strap. Its extracted timing
 reads setup -6.7 ps on `clk_core` and -84.8 ps on the `clk_core` to
-`clk_link` crossing of the link egress, and hold -15.8 ps, at SS. The top's sign-off of r26 had not reported when this was
+`clk_link` crossing of the link egress at SS, and hold -15.8 ps with both
+corners loaded. The top's sign-off of r26 had not reported when this was
 written; the last top sign-off is r20 (commit 14227d7, the older clock
 structure), which ended SIGNOFF OPEN. Four-state run 8, which starts every
 register at X, fails (below). Every open item stands in `signoff/pending`,
