@@ -14,6 +14,27 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
+# Nets named after a port they do not carry
+# A Verilog netlist joins a net to the port of its name. Where the flow
+# moved a port onto a new net and the old net kept the port's name, the
+# written netlist tied both nets to the port: run r26's final netlist drove
+# clk_link_out from the link tree's root and from its own port buffer, in a
+# loop through that buffer's delay cells, and every gate-level run saw no
+# clk_link_out edge. Such a net takes the suffix _net; the layout and the
+# database's connections stay as they are.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$bterm getNet] ne $net} {
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      error "finish: net ${name}_net exists, $name cannot take its name"
+    }
+    $net rename ${name}_net
+    puts "finish: net $name, which does not carry port $name, renamed ${name}_net"
+  }
+}
+
 # Final views
 # They are written ahead of extraction, which drops the router's patches.
 save_stage
