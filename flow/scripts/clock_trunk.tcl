@@ -317,6 +317,12 @@ proc forward_link_clock {link_sinks} {
     error "clock trunk: no port $port"
   }
   set root_net [$bterm getNet]
+  # The root net gives up the port, and with it the port's name: keeping it,
+  # the written netlist tied the root net and the buffer's net to the port
+  # (run r26)
+  if {[$root_net getName] eq $port} {
+    $root_net rename ${port}_root
+  }
   set box [lindex [$bterm getBPins] 0]
   set box [$box getBBox]
   set core [$block getCoreArea]
