@@ -108,6 +108,8 @@ asterisk means the working tree shortly after that commit.
    r23  gsu_top     79b1207* global route    -68.8    -1,395     -13.8    0        n/a    50% util.; bus in its rows
    r26  gsu_channel 81f32c3  sign-off        -13.0    -163       +1.6     0        0      55% final; OPEN slack; FAIL clocks
    r26  gsu_top     81f32c3  ECO, fast       -9.4     n/a        -0.7     0        35     eco route at six passes; redone
+   r26  gsu_channel f90b3a2  sign-off        -13.0    -163       +1.6     0        0      rows added; SIGNOFF OPEN
+   r26  gsu_top     be7610a  sign-off, parts -6.7     -67        -12.7    0        3      51.7% final; slack, electrical OPEN
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -230,7 +232,9 @@ The records are listed below.
                              13.0 ps into the divider clear and port skew by
                              6.0 ps on the late flags; four-state run 8 from
                              all X fails; the top's ECO route takes twelve
-                             passes
+                             passes; a net that keeps a moved port's name is
+                             renamed at finish; the top's sign-off in part,
+                             the divider's high bit found on a scan chain
    r24a_corner_hold.rst      Hold stages and the routed-layout ECO once for each
                              corner alone: the slow ECO finds the vault crossing
                              (-12.5 ps), the fast one routes clean; one session

@@ -176,5 +176,87 @@ hold cells on this crossing were put in by the FF hold repair, which keeps
 
 The resumed ``make -j2 signoff`` ran the partition's sign-off again at
 commit f90b3a2, with its two pending rows, beside the top's ECO stages
-(section 2). The top's sign-off, the own checks and the hand-off views follow the top's
-final stage. None of them had reported when this record was written.
+(section 2). The top's first sign-off run, on the final stage of that
+commit, was stopped after 46 minutes, once these groups had reported:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 7 items passed
+           fail loop: 1 combinational loops not listed under [[allow]] what = "loop": (clk_link_out_buffer, clk_trunk_link_out_delay1025436, ...)
+           fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": clk_link_out
+   FAIL  equiv        3 of 7 items passed
+           fail outputs: 1 of 2617 outputs differ from the synthesised netlist: clk_link_out
+   FAIL  gatesim      12 of 24 items passed
+           fail final/test=workload: ... clk_link_out rose 0 times up to edge 40 of the scan exit, expected 18
+   FAIL  rtl          3 of 7 items passed
+
+Size, design, bench, coverage, mutants, placement, grid, drc, crossings and
+lvs had passed; drc passed with the three router violations of the fast
+ECO in the layout. The tree stage moves ``clk_link_out`` from the link
+tree's root net onto its padded port buffer, and the root net kept the
+port's name. The database holds two nets, but the written netlist joined
+both to the port, so the port had two drivers and a loop through the
+buffer's delay cells, and 1,031 link registers had another clock in the
+equivalence checks. Commit be7610a renames, in the finish stage, a net that
+bears the name of a port it does not carry (``clk_link_out_net`` here; the
+partition has none), and commit a95f423 gives the root net a name of its
+own in the tree stage for the next layout. Both levels' finish stages ran
+again at be7610a; the partition's views came out with the same content, so
+no stage of the top before its finish stage ran again. The final netlist
+now drives ``clk_link_out`` from ``clk_link_out_buffer`` alone.
+
+The partition's third sign-off run read the same figures as the second.
+The top's second sign-off run started at 18:28; by 19:55 these groups had
+reported (``runs/r26_top_signoff.txt``):
+
+.. code-block:: text
+
+   PASS size, design, structure, bench, equiv, coverage, placement, gatesim, rtl,
+        mutants, grid, crossings, drc, lvs, parasitics, corners
+   OPEN electrical: slew 56 pins over at SS (35 TT, 31 FF), worst _85767_/B 0.4997 ns;
+        2963 ports meet logic with no buffer
+   OPEN slack: setup/func/SS -6.7 ps (24 endpoints, index register file into lane_address[33]_reg)
+               hold/func/FF  -12.7 ps (64 endpoints, dsw_in[120] into u_dsw_pipe.west_stage[120]_reg)
+               hold/shift/SS -11.2 ps (39), TT -10.9 ps (136), FF -26.7 ps (615, vault0_rd_data[0] into the partition pin)
+
+Clocks, sdc, constrained, exceptions, routing, power, ir, macros and levels
+had not reported: one timing audit session, shift mode at SS, had run for
+40 minutes. The run's verdict is therefore not known, and the top is not
+signed off. The functional setup at TT and FF, functional hold at SS and
+TT, shift setup and every output budget passed in the slack group; the
+``clk_core`` to ``clk_link`` crossing that the flow's final stage read at
+-84.8 ps is not among the failing endpoints. Sign-off's drc passed with the
+fast ECO's three router violations in the layout.
+
+The own checks ran beside it on the final netlists:
+
+- ``check_floorplan.py``: both levels pass (partition 55.1 %, top 51.7 %).
+- Flat timing of the hierarchy: setup -6.7 ps at SS, hold +11.5 ps at SS
+  and -32.6 ps at FF (TNS -3.66 ns); ``clk_core`` insertion 706.7 ps at
+  SS at the partition registers against 600 ps; skew ``clk_core`` 426.0 ps
+  and ``clk_link`` 157.2 ps at SS; crossing skew 173.3 ps to ``clk_link``
+  and 340.3 to 341.4 ps to each ``clk_vault`` at SS; the partition views
+  read up to 38.1 ps of setup and 114.8 ps of hold more than flat timing at
+  SS. The check also finds one divider register in each partition where it
+  expects two (below).
+- Four-state runs on the final netlists: the partition's vault divider high
+  bit is a scan flop. Synthesis names it
+  ``u_vault_clock.u_vault_clock_mux.clk_func_reg`` since the divider mend
+  of commit efff58a, the ``keep`` attribute on ``noscan_count`` no longer
+  carrying its name to the flop, and the scan swap keeps off only
+  ``noscan_`` flops. With it on a chain, the shifts of runs 1 to 4 leave it
+  at 1 where ``div_clear`` must hold it clear, one to four vault clocks of
+  each of runs 1 to 7 rise first on edge 1 after a shift with ``clk_core``
+  running, and vault 1's clock and command ports are unknown after the
+  start of run 3. The phase after a shift with ``clk_core`` stopped and
+  after a reset in operation holds. Run 8 fails as on the synthesized
+  netlists. This was not seen before the layout: the four-state runs on the
+  synthesized netlists precede the scan swap, and no placed-netlist run was
+  made.
+- Scan flush on the final netlists passes: 10 partition chains and 56 unit
+  chains of 699 to 950 flops.
+- Hand-off views of both levels were written, and their constraints stand
+  alone and time as the working files do at every corner.
+
+The r26 layout keeps the scanned divider bit; the misses stand in
+``signoff/pending``.

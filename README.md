@@ -9,24 +9,25 @@ vault that owns it and returns gathered lines on a 512-bit response bus at
 times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 
 **The design is not signed off.** Run r26 laid out both levels once with
-the five mends below, from a clean checkout of commit 81f32c3 (run record
-r26). The partition's sign-off ends SIGNOFF OPEN with every group passing
-but two listed misses: setup at SS by 13.0 ps on 42 endpoints, worst from
-the vault write-data registers through the quiet command-register test into
-the divider clear register, and port register skew at SS, 56.0 ps against
-50 ps, on the return buffer's late-clocked `done` and `read_pending` flags.
-Hold is met at SS, TT and FF in both modes. The top, placed on r26's
-partition, reached global route with no overflow and setup -69.2 ps at SS;
-its detailed route ended with no violation, and its fast ECO routed every
-net again with twelve router passes (commit f90b3a2; six had left 35),
-ending at 3 M3 spacing violations to a VSS strap. Its extracted timing
-reads setup -6.7 ps on `clk_core` and -84.8 ps on the `clk_core` to
-`clk_link` crossing of the link egress at SS, and hold -15.8 ps with both
-corners loaded. The top's sign-off of r26 had not reported when this was
-written; the last top sign-off is r20 (commit 14227d7, the older clock
-structure), which ended SIGNOFF OPEN. Four-state run 8, which starts every
-register at X, fails (below). Every open item stands in `signoff/pending`,
-and `runs/index.rst` lists every run.
+the five mends below, from a clean checkout of commit 81f32c3, the top's
+ECO route at commit f90b3a2 and the final stage of both levels at commit
+be7610a (run record r26). The partition's sign-off ends SIGNOFF OPEN, every
+group passing but two listed misses at SS: setup by 13.0 ps on 42
+endpoints, worst from the vault write-data registers through the quiet
+command-register test into the divider clear register, and port register
+skew, 56.0 ps against 50 ps, on the return buffer's late-clocked `done` and
+`read_pending` flags; hold is met at SS, TT and FF in both modes. The
+top's sign-off had not finished when this was written: size, design,
+structure, bench, equivalence, coverage, gate-level simulation, rtl,
+mutants, placement, grid, crossings, drc, lvs, parasitics and corners pass;
+slack is open at setup -6.7 ps at SS, hold -12.7 ps at FF on the die-switch
+inputs and shift-mode hold up to -26.7 ps at FF, and electrical on 56 slew
+pins at SS; clocks, sdc, constraints, exceptions, routing, power, IR drop
+and levels had not reported. The own checks on the final netlists found
+the partition's vault divider high bit on a scan chain, which breaks the
+divider phase after a shift (below), and flat timing misses insertion,
+skew and crossing skew as before. Every open item stands in
+`signoff/pending`, and `runs/index.rst` lists every run.
 
 The clock structure has one scan clock mux at the top's `clk_core` root,
 ahead of the trunk, so every register of both levels takes the same tree
@@ -91,25 +92,25 @@ typical-only views and is an estimate.
 | Setup slack, partition | 0 | **miss**: -13.0 ps at SS in sign-off, 42 endpoints, TNS -163 ps: the vault write-data registers through the quiet command-register test into the divider clear register, then `rsp_ready` into the `done` flags (-9.6 ps) and `core_rst` into the read mask (-8.7 ps); met at TT and FF (r25: -25.3 ps at SS) | r26 | 81f32c3 |
 | Hold slack, partition | 0 | met in sign-off at SS (+1.6 ps), TT and FF in both modes, with hold repaired at each corner alone | r26 | 81f32c3 |
 | Router violations, partition | 0 | 0 after the ECO's route; sign-off drc, lvs and routing pass | r26 | 81f32c3 |
-| clk_core setup slack, top | 0 | r25: -67.0 ps at SS at global route, overflow 0, +3.5 ps after the slow hold stage; r24: -64.0 ps at SS at global route (index buffer read pointer into its held words; the index register file into the lane addresses -56.2 ps), -12.6 ps after the tree, not yet routed (r24, second pass); r20, the older structure: -138.2 ps extracted after routing and in sign-off, hold -230.5 ps at SS in sign-off | r24, r20 | 868b57a, 14227d7 |
-| Router violations, top | 0 | 0 after six passes; sign-off drc and lvs pass | r20 | 14227d7 |
+| Setup and hold slack, top | 0 | **miss**: setup -6.7 ps at SS in sign-off, 24 endpoints (index register file through the lane address adders); hold -12.7 ps at FF on 64 die-switch inputs; shift-mode hold -11.2 ps at SS, -10.9 ps at TT, -26.7 ps at FF (615 endpoints, vault read data into the partition pins); every other setup, hold and output budget met, the link ports against `clk_link_out` included (r20, the older structure: setup -138.2 ps, hold -230.5 ps at SS) | r26 sign-off | 81f32c3, be7610a |
+| Router violations, top | 0 | 3 M3 spacing violations to a VSS strap left by the ECO's router after twelve passes; sign-off drc, lvs and routing pass | r26 | f90b3a2 |
 | Vault port hold, top | 0 | read data +70.0 ps at SS, +26.3 ps at FF; command and write data +63.9 ps at SS, +29.9 ps at FF, with forwarded vault clocks at global route (own probe; r20 sign-off: -230.5 ps at SS) | r20a | b395bb2 |
 | Partition utilization | 58% | 55% final in 147.312 x 72.09 um (sign-off cell and core area, 5,687 of 10,384 um2) | r26 | 81f32c3 |
-| Top utilization | 52% | 49.7% final (`check_floorplan.py --stage final`) | r20 | 14227d7 |
+| Top utilization | 52% | 51.7% final (`check_floorplan.py --stage final`) | r26 | 81f32c3 |
 | Outline | about 3:1 | 639.9 x 193.59 um, 3.31:1, within the die goal of 123,900 um2 (derived, trial r21o; r23 ran in 614.1 x 195.2 um) | r21o | d249b2f |
 | Channels between partitions | 12 um at most | 9.828 um final | r14 | a4a34da |
 | Routing layers | M5 partition, M7 top | M5, M7 (settings and pins) | check_floorplan | 3a96ec9 |
 | SLVT share | 25% at most | 0% (not loaded) | r05, r06 | 05fa664 |
 | Scan chains | 10 a partition and 16 at the top, 1,000 flops at most | 10, longest 950 (partition); 16, longest 942 (top), placed | r21n, r21a | 6723b69 |
-| Scan flush, final netlist | every chain | passes on the placed netlists: partition 10 chains, unit 56 chains (699 to 950 flops); final netlists not yet run | `make scan-flush-placed`, r21n | 6723b69 |
-| Divider phase after reset and shift | one fixed phase | edge 6 (interface specification) for all five after power-up and in-operation resets and after shift with clk_core running and stopped in runs 1 to 7, whose clock-control, link port and vault command registers start at 0 or 1, synthesized netlists; **miss**: from an all-X start (run 8) the vault clocks stay unknown in every release and the link clock until the first shift (signoff/pending); final netlists not yet run | `make fourstate-synth`, r26 | 81f32c3 |
-| Control outputs after reset | known | known from the end of the core reset in runs 1 to 7, synthesized netlists; **miss**: from an all-X start (run 8) clk_vaultN_out and the vault command ports stay unknown after every reset, and clk_link_out, link_req_ready and link_rsp_valid after the power-up reset (signoff/pending); final netlists not yet run | `make fourstate-synth`, r26 | 81f32c3 |
-| Insertion delay at partition flops | 600 ps | 654.4 ps at SS after the top's tree stage (trunk to the partition pins about 289 ps, the partition view's 370 ps), flow estimate; r20 flat timing 751.7 ps at SS, clk_vault 970.3 ps | r23, r20 | 79b1207*, 14227d7 |
-| Skew, crossing skew | 100 ps, 80 ps | clk_core 559.5 ps (divider clear registers, D9), clk_vault 19.2 ps, clk_link 31.2 ps; crossings 134.4 to 278.9 ps at SS, 116.6 to 123.9 ps at FF; partition 0 in trial r20c at global route 70.4 ps at SS, 36.6 ps at FF (own probe) | r20, r20c | 14227d7 |
+| Scan flush, final netlist | every chain | passes on the final netlists: partition 10 chains, unit 56 chains (699 to 950 flops), each with its expected length and inversion | `make scan-flush`, r26 | be7610a |
+| Divider phase after reset and shift | one fixed phase | edge 7 after power-up and in-operation resets and after shift with clk_core running and stopped in runs 1 to 7 on the synthesized netlists; **miss** on the final netlists: the vault divider's high bit is a scan flop there (signoff/pending), so after a shift with clk_core running one to four vault clocks of each run rise first on edge 1, and div_clear in shift does not hold it clear; **miss**: from an all-X start (run 8) the vault clocks stay unknown in every release on the synthesized netlists and the link clock until the first shift (signoff/pending) | `make fourstate-synth`, `make fourstate`, r26 | 81f32c3, be7610a |
+| Control outputs after reset | known | known from the end of the core reset in runs 1 to 7 on the synthesized netlists; **miss** on the final netlists: vault 1's clock and command ports unknown after the start of run 3 (the scanned divider bit); **miss**: from an all-X start (run 8) clk_vaultN_out and the vault command ports stay unknown after every reset on the synthesized netlists, and clk_link_out, link_req_ready and link_rsp_valid after the power-up reset (signoff/pending) | `make fourstate-synth`, `make fourstate`, r26 | 81f32c3, be7610a |
+| Insertion delay at partition flops | 600 ps | **miss**: 706.7 ps at SS at the partition's `done` flags in the own flat timing (443.7 ps at FF); clk_vault 690.7 ps at SS against 700 ps | `make own-checks`, r26 | be7610a |
+| Skew, crossing skew | 100 ps, 80 ps | **miss** in the own flat timing at SS: clk_core 426.0 ps (the scanned divider bit counted as a register), clk_link 157.2 ps, clk_vault 9.0 to 9.3 ps; crossings clk_core to clk_link 173.3 ps and clk_core to each clk_vault 340.3 to 341.4 ps (at FF 136.0 and 188.5 to 189.1 ps) | `make own-checks`, r26 | be7610a |
 | Port register skew, partition | 50 ps | **miss**: 56.0 ps at SS in sign-off (the return buffer's `done` and `read_pending` flags with two late clock buffers, 41 of 630 port registers over), 37.1 ps at TT, 24.8 ps at FF | r26 | 81f32c3 |
 | Partition IR drop, power | 3% per rail | sign-off ir passes (0.25 % on VSS), 9.10 mW at TT on the workload test | r26 | 81f32c3 |
 | Top IR drop | 3% per rail | 4.29 % VDD, 4.22 % VSS at the index buffer's register file (sign-off bar 2.2 %, the top's share); 1.89 % on each rail with the grid by region rebuilt on r20's layout | sign-off r20, trial r21g | 14227d7, 14f45e4 |
-| Shift-mode slack, top | 0 | setup -116.9 ps at SS (`div_clear`); hold -63.3 ps at SS, 873 endpoints, -103.3 ps at FF; output hold -41.8 ps at FF on 574 vault command ports; flat timing setup -217.2 ps, hold -77.2 ps at SS, -109.9 ps at FF (D20) | sign-off r20 | 14227d7 |
+| Shift-mode slack, top | 0 | **miss**: setup met; hold -11.2 ps at SS (39 endpoints), -10.9 ps at TT and -26.7 ps at FF (615 endpoints) in sign-off | r26 sign-off | be7610a |
 | Shift-mode hold at global route, top | 0 | -172.3 ps, 2,058 endpoints, with `scan_clk` padded at the link mux (r14: -504.9 ps, 2,553), own probe on placement parasitics | r16 | 27da196 |
 
 ## Use
