@@ -60,7 +60,10 @@ received before the reset. Hold is repaired after the tree and on the
 routed layout once for each corner, with that corner alone loaded and its
 own clock latencies (trial r24a), and `clk_link_out` leaves through a port
 buffer padded to the link registers' mean arrival, from which the link
-port budgets now count. The tests of the three RTL faults (`channel
+port budgets now count. Since commit a95f423 the tree stage names the
+link tree's root net `clk_link_out_root` when the port moves to that
+buffer; no layout has run it yet, and in r26 the finish stage renamed the
+net instead (commit be7610a). The tests of the three RTL faults (`channel
 divider`, `reset_link`, `powerup`) failed on the RTL before the mends and
 pass after them. These mends were not reviewed separately.
 
