@@ -101,7 +101,9 @@ set row_band                1.08
 set derate_percent          5
 set slew_margin_percent     10
 set cap_margin_percent      10
-set setup_margin_ps         0
+# Setup is repaired 15 ps past zero: in run r26 the slow ECO read +0.1 ps on
+# its own extraction and sign-off read -13.0 ps at SS on the same layout
+set setup_margin_ps         15
 set max_utilization_percent 70
 set abstract_clock_ports    {clk_core clk_vault}
 # Timing views as tables of the clock and data slews at the ports (ps), as
@@ -144,9 +146,18 @@ set clock_delay_ps        20.0
 # repair at SS (setup_repair_corners) takes the rest. The return buffer's
 # done and read_pending flags also take rsp_ready; sign-off of run r25 read
 # them at -25.3 ps at SS, clocked 66 ps ahead of the mean arrival, after
-# sizing had given all it could, so they take two buffers as well.
+# sizing had given all it could, so they take two buffers as well. The
+# vault divider's clear register takes the quiet test of the command
+# register, an OR of 420 vault-domain port registers clocked at the vault
+# leaves about 490 ps into the cycle, and missed setup by 13.0 ps at SS in
+# sign-off of run r26, clocked behind the root buffer alone at 53 ps. Two
+# buffers move it later: its own load is the divider beside it, which takes
+# the root clock with about 800 ps to spare, and each register that it
+# takes from is clocked at least 280 ps after it, so hold into it keeps a
+# wide margin.
 set cts_late_registers    {u_return_buffer.failed*_reg 2 spare_slots*_reg 2 rsp_*_reg 1
-                           u_return_buffer.done*_reg 2 u_return_buffer.read_pending*_reg 2}
+                           u_return_buffer.done*_reg 2 u_return_buffer.read_pending*_reg 2
+                           u_vault_clock.noscan_divider_clear_reg 2}
 # Forwarded clocks left out while the tree is built
 set cts_deferred_clocks   {}
 # Scan chains re-ordered by clock leaf once the tree is balanced

@@ -93,6 +93,49 @@ foreach bterm [$block getBTerms] {
     puts $out "output\t$name\t[driver_of [$bterm getNet]]"
   }
 }
+# Flops that a clock comes from
+# Walks back from every clock pin of a register, a latch and a clock gate,
+# and from every output port named clk_*, through the cells that drive
+# them: a clock gate through its clock input alone, any other cell through
+# all its inputs. A flop met on the way makes a clock; a port or a block
+# ends the walk.
+set todo {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { continue }
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} { lappend todo [$clock getNet] }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [string match clk_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend todo [$bterm getNet]
+  }
+}
+set seen [dict create]
+set sources [dict create]
+while {[llength $todo] > 0} {
+  set net [lindex $todo end]
+  set todo [lrange $todo 0 end-1]
+  if {[dict exists $seen [$net getId]]} { continue }
+  dict set seen [$net getId] 1
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} { continue }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} { continue }
+    if {[$inst findITerm QN] ne "NULL" || [$inst findITerm Q] ne "NULL"} {
+      dict set sources [plain [$inst getName]] [$master getName]
+      continue
+    }
+    set inputs [expr {[string match ICG* [$master getName]] ? [list [$inst findITerm CLK]] : [$inst getITerms]}]
+    foreach input $inputs {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend todo [$input getNet] }
+    }
+  }
+}
+dict for {name master} $sources {
+  puts $out "clock_source\t$name\t$master"
+}
 foreach net [$block getNets] {
   if {![$net isSpecial]} { continue }
   set layers {}
@@ -427,6 +470,17 @@ def check_chains(settings, facts, report):
     scanned_excluded = [name for name, record in instances.items()
                         if record[2].startswith("SDFH") and fnmatch.fnmatchcase(name, exclude)]
     report.check(not scanned_excluded, "no %s flop is scanned (%d are)" % (exclude, len(scanned_excluded)))
+    # A flop that a clock comes from is a divider or a clock select: it stays
+    # off the chains, and its name says so, since the scan swap and the
+    # clock checks find it by name
+    sources = sorted(record[1] for record in facts.get("clock_source", []))
+    report.check(bool(sources), "flops that a clock comes from found (%d)" % len(sources))
+    unnamed = [name for name in sources if not fnmatch.fnmatchcase(name, exclude)]
+    report.check(not unnamed, "every flop that a clock comes from is named %s (%d are not%s)"
+                 % (exclude, len(unnamed), ", first " + unnamed[0] if unnamed else ""))
+    scanned_sources = [name for name in sources if instances[name][2].startswith("SDFH")]
+    report.check(not scanned_sources, "no flop that a clock comes from is scanned (%d are%s)"
+                 % (len(scanned_sources), ", first " + scanned_sources[0] if scanned_sources else ""))
     scan = {record[1]: record for record in facts.get("scan", [])}
     next_of = {}
     for name, record in scan.items():

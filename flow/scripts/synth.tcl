@@ -31,6 +31,16 @@ foreach parameter $::env(FLOW_PARAMETERS) {
 yosys read_slang {*}$slang_options {*}$::env(FLOW_RTL)
 yosys hierarchy -check -top $design
 
+# Kept names
+# A wire with the keep attribute names the flop that drives it. Flattening
+# joins it to the port wires of the modules that it feeds, and the name
+# chosen for the joined net prefers a whole one-bit wire to one bit of a
+# wider one, so the partition's divider high bit took the name of the clock
+# mux's input, u_vault_clock_mux.clk_func, and the scan swap put it on a
+# chain (run r26). Kept wires are split to bits before flattening, and the
+# attribute then decides.
+yosys splitnets {w:* a:keep %i}
+
 # Generic synthesis
 yosys synth -top $design -flatten -noabc
 yosys memory_map
