@@ -94,30 +94,30 @@ foreach bterm [$block getBTerms] {
   }
 }
 # Flops that a clock comes from
-# Walks back from every clock pin of a register, a latch and a clock gate,
-# and from every output port named clk_*, through the cells that drive
-# them: a clock gate through its clock input alone, any other cell through
-# all its inputs. A flop met on the way makes a clock; a port or a block
-# ends the walk.
+# Walks back from every clock pin of a register, a latch and a clock gate
+# through the cells that drive it, a clock gate through its clock input
+# alone; and from every output port named clk_* through every input, since
+# a gate that makes a forwarded clock is enabled by a divider. A flop met on
+# the way makes a clock; a port or a block ends the walk.
 set todo {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} { continue }
   set clock [$inst findITerm CLK]
-  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} { lappend todo [$clock getNet] }
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} { lappend todo [list [$clock getNet] 0] }
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "OUTPUT" && [string match clk_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-    lappend todo [$bterm getNet]
+    lappend todo [list [$bterm getNet] 1]
   }
 }
 set seen [dict create]
 set sources [dict create]
 while {[llength $todo] > 0} {
-  set net [lindex $todo end]
+  lassign [lindex $todo end] net forwarded
   set todo [lrange $todo 0 end-1]
-  if {[dict exists $seen [$net getId]]} { continue }
-  dict set seen [$net getId] 1
+  if {[dict exists $seen [$net getId],$forwarded]} { continue }
+  dict set seen [$net getId],$forwarded 1
   foreach driver [$net getITerms] {
     if {![$driver isOutputSignal]} { continue }
     set inst [$driver getInst]
@@ -127,9 +127,13 @@ while {[llength $todo] > 0} {
       dict set sources [plain [$inst getName]] [$master getName]
       continue
     }
-    set inputs [expr {[string match ICG* [$master getName]] ? [list [$inst findITerm CLK]] : [$inst getITerms]}]
+    if {[string match ICG* [$master getName]] && !$forwarded} {
+      set inputs [list [$inst findITerm CLK]]
+    } else {
+      set inputs [$inst getITerms]
+    }
     foreach input $inputs {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend todo [$input getNet] }
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend todo [list [$input getNet] $forwarded] }
     }
   }
 }

@@ -39,7 +39,7 @@ yosys hierarchy -check -top $design
 # mux's input, u_vault_clock_mux.clk_func, and the scan swap put it on a
 # chain (run r26). Kept wires are split to bits before flattening, and the
 # attribute then decides.
-yosys splitnets {w:* a:keep %i}
+yosys splitnets w:* a:keep %i
 
 # Generic synthesis
 yosys synth -top $design -flatten -noabc
