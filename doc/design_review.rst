@@ -351,4 +351,10 @@ found are listed below with the fix taken.
    F5   The link port budgets counted from the mean    medium   clk_link_out gets a port buffer padded to the  run r24 (not yet signed off)
         link register arrival, while clk_link_out               link registers' mean arrival, and the link
         left one link tree insertion earlier                    budgets count from clk_link_out
+   F6   Synthesis named the vault divider's high bit   high     Kept wires are split to bits before            check_floorplan.py (each flop
+        after the clock mux input (clk_func_reg), so            flattening, so the flop is named               that makes a clock: ``noscan_``
+        the scan swap put it on a chain; after a shift          noscan_count[1]_reg and stays off the chains   and unscanned; fails on run
+        with clk_core running the vault phase was                                                              r26's placement); four-state
+        wrong (run r26, four-state runs on the final                                                           runs on run r27's final
+        netlists)                                                                                              netlists (not yet run)
    ==== ============================================== ======== ============================================== ==============================

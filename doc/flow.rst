@@ -720,8 +720,18 @@ partition these are the return buffer's failed flags and spare slot count,
 which take ``rsp_ready`` 600 ps after the mean clock edge through eight
 cells and a fanout of 25 and missed setup by 14.7 ps at SS in sign-off of run
 r23. One buffer each gave -18.2 ps at global route against -30.3 ps (trial
-r23l), so they take two, about 40 ps at SS. Whether they then stay within
-the sign-off's port skew limit has not yet been run.
+r23l), so they take two, about 40 ps at SS. The done and read_pending
+flags take two as well since run r26, and the response registers one. The
+vault divider's clear register, clocked behind the root buffer alone, takes
+two against the quiet test of the command register, an OR of 420 vault-domain
+port registers that missed setup by 13.0 ps at SS in sign-off of run r26. Its
+only load is the divider beside it, which has about 800 ps to spare, and the
+registers that it takes from are clocked at least 280 ps after it. The
+partition's repair stages also keep 15 ps of setup margin (``setup_margin_ps``),
+because run r26's slow ECO read +0.1 ps on its own extraction where sign-off
+read -13.0 ps. With both, the first partition of run r27 read -2.8 ps at SS
+in sign-off, on three input paths, and its late flags stood up to 53.5 ps
+from the mean port register arrival against 50 ps (run record r27, section 2).
 
 In the partition the divided clock leaves the divider through
 ``u_divider_buffer`` on ``clk_vault_out`` and comes back through the top's
@@ -999,7 +1009,17 @@ hold buffer rows, every pin against its edge, span and layers, every macro
 against its planned place and orientation, the staging pairs' pin edges, the
 routing and supply layers against the level's limits, and the scan chains.
 Each chain is traced from ``scan_in[k]`` through the SI pins to
-``scan_out[k]``.
+``scan_out[k]``. The check also walks back from every clock pin of a register,
+a latch and a clock gate, a gate through its clock input alone, and from
+every ``clk_*`` output through every input, a clock gate's enable included;
+each flop met on the way makes a clock and must be named ``noscan_`` and
+left off the chains, since the scan swap and the clock checks find these
+flops by name. It fails on run r26's placed partition, where synthesis had
+named the vault divider's high bit ``u_vault_clock_mux.clk_func_reg`` after
+the clock mux input, and on the first placement of run r27, whose synthesis
+passed the kept-wire selection as one word and split nothing. Synthesis now
+splits wires with the keep attribute to bits before flattening, and the
+attribute then gives the flop its name.
 
 Both checks were seen to fail on bad input. A constraints file without the
 ``rsp_valid`` output delay and with a false path from a missing port gave 86

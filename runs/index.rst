@@ -110,6 +110,8 @@ asterisk means the working tree shortly after that commit.
    r26  gsu_top     81f32c3  ECO, fast       -9.4     n/a        -0.7     0        35     eco route at six passes; redone
    r26  gsu_channel f90b3a2  sign-off        -13.0    -163       +1.6     0        0      rows added; SIGNOFF OPEN
    r26  gsu_top     be7610a  sign-off, parts -6.7     -67        -12.7    0        3      51.7% final; slack, electrical OPEN
+   r27a gsu_channel 6815e4c  sign-off        -2.8     -3.8       met      0        0      55.1% final; OPEN slack, clocks
+   r27a gsu_top     6815e4c  global route    -104.3   -5,538     -30.7    0        n/a    FF dsw_in -33.0; stopped
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -235,6 +237,11 @@ The records are listed below.
                              passes; a net that keeps a moved port's name is
                              renamed at finish; the top's sign-off in part,
                              the divider's high bit found on a scan chain
+   r27_full_run.rst          Both levels with the divider's high bit off the
+                             chains: the first partition's sign-off misses
+                             setup by 2.8 ps and port skew by 3.5 ps, the
+                             clock-source check fails on its placement and
+                             passes on the second start's; in progress
    r24a_corner_hold.rst      Hold stages and the routed-layout ECO once for each
                              corner alone: the slow ECO finds the vault crossing
                              (-12.5 ps), the fast one routes clean; one session

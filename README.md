@@ -29,6 +29,16 @@ divider phase after a shift (below), and flat timing misses insertion,
 skew and crossing skew as before. Every open item stands in
 `signoff/pending`, and `runs/index.rst` lists every run.
 
+Run r27 was running at this landing: it lays out both levels again with
+the divider's high bit named `noscan_count[1]_reg` and kept off the chains
+(commit 4407988), the partition's setup repaired 15 ps past zero and its
+divider clear register clocked two delay buffers late. Its first partition
+(commit 6815e4c, whose divider bit was still scanned) read setup -2.8 ps on
+three input paths and port skew 53.5 ps on five late flags at SS in
+sign-off, every other group passing; the second start's placement passes
+the new clock-source check (run record r27). Neither level of r27 has a
+routed result in this repository yet, so the figures below stay r26's.
+
 The clock structure has one scan clock mux at the top's `clk_core` root,
 ahead of the trunk, so every register of both levels takes the same tree
 in both modes (design review P1). The partition has no `scan_clk` port:
@@ -62,8 +72,8 @@ own clock latencies (trial r24a), and `clk_link_out` leaves through a port
 buffer padded to the link registers' mean arrival, from which the link
 port budgets now count. Since commit a95f423 the tree stage names the
 link tree's root net `clk_link_out_root` when the port moves to that
-buffer; no layout has run it yet, and in r26 the finish stage renamed the
-net instead (commit be7610a). The tests of the three RTL faults (`channel
+buffer; run r27 runs it, and in r26 the finish stage renamed the net
+instead (commit be7610a). The tests of the three RTL faults (`channel
 divider`, `reset_link`, `powerup`) failed on the RTL before the mends and
 pass after them. These mends were not reviewed separately.
 
@@ -158,18 +168,21 @@ when the content of its inputs changes.
 
 The main ones are listed below. `signoff/pending` holds every row.
 
-- The top of the current clock structure has not been routed in detail or
-  signed off. Run r25's top reached global route with setup -67.0 ps at SS
-  and no overflow, and its detailed route was running at this landing; its
-  ECO at both corners reroutes every net (about an hour), and a whole run
+- Neither level is signed off. Run r26's top sign-off did not reach a
+  verdict, and run r27's layout was running at this landing; a whole run
   of both levels with sign-off takes longer than one working session.
-- The top's fast hold stage leaves the die-switch inputs 22.9 ps short of
-  hold at FF (r24: 27.0 ps with a 400 ps guard); lowering the guard to
-  300 ps did not clear them, and the cause has not been read further.
-- Partition setup: -25.3 ps at SS in r25's sign-off behind `rsp_ready`;
-  the late `done` and `read_pending` flags of trial r25c are not yet
-  signed off. The slow ECO repairs on the routed layout, but the fast ECO
-  then routes every net again, so sign-off reads another routing.
+- The top's fast hold stage leaves the die-switch inputs short of hold at
+  FF: 35.0 ps in r26 and 33.0 ps in r27's first start, where the repair
+  stops at its FF setup guard (RSZ-0064); r26's sign-off read -12.7 ps.
+  The cause has not been read further.
+- Partition setup and port skew at SS: r27's first partition misses setup
+  by 2.8 ps on three input paths 600 ps after the mean arrival and port
+  skew by 3.5 ps on the late `read_pending` flags, which the paths from
+  `rsp_ready` need (the `done` flags meet setup by 2.5 ps with them).
+- The partition's divider high bit was scanned in r26's layout
+  (`fourstate_final_divider_scanned`); the synthesis mend and the
+  clock-source check of `check_floorplan.py` are in, and the four-state
+  check on the final netlists of a layout with them has not been run.
 - From an all-X start the four-state check misses (`make fourstate-synth`,
   run 8): each partition's divider count and clear never leave X, so the
   vault clocks and command ports stay unknown after every reset and shift,
