@@ -66,7 +66,17 @@ route when the run was stopped. Its figures, setup at SS:
 
 The fast hold stage again leaves the die-switch inputs short at FF
 (``dsw_in[227]`` into ``u_dsw_pipe.west_stage[227]_reg``, -33.0 ps), as in
-r26 (-35.0 ps). At global route the worst path runs from
+r26 (-35.0 ps). The path report gives the cause: at FF the input counts
+from the mean clock arrival, 322.1 ps, and the west stage takes its clock at
+426.5 ps, 104.4 ps later, so the input path needs 122.6 ps with uncertainty
+and the hold time and has 89.6 ps (one hold cell and three buffers). The
+tree stage pads each die-switch column to the partitions' registers at SS;
+the columns' branches run to the die's edges, and their wire delay does not
+shrink with the cells at FF, so at FF they stand well after the mean. The
+repair stops at its FF setup guard of 300 ps (RSZ-0064), because the
+die-switch inputs' 550 ps budget leaves them less than that. Balancing the
+columns at FF as well, or a tree for them with less wire, is the next step;
+neither has been tried. At global route the worst path runs from
 ``u_steer_xbar.g_group[2].vault_held[4]_reg``, clocked at 696.9 ps, to
 ``req_data[197]_reg``, clocked at 614.4 ps, through two placement buffers
 of fanout 15 and 28 and a wire of 141 ps with a 428 ps slew (-104.3 ps,

@@ -174,7 +174,10 @@ The main ones are listed below. `signoff/pending` holds every row.
 - The top's fast hold stage leaves the die-switch inputs short of hold at
   FF: 35.0 ps in r26 and 33.0 ps in r27's first start, where the repair
   stops at its FF setup guard (RSZ-0064); r26's sign-off read -12.7 ps.
-  The cause has not been read further.
+  At FF the west stage takes its clock 104.4 ps after the mean arrival
+  from which the inputs count, because the die-switch columns are padded
+  at SS and their long branches keep their wire delay at FF (run record
+  r27, section 2).
 - Partition setup and port skew at SS: r27's first partition misses setup
   by 2.8 ps on three input paths 600 ps after the mean arrival and port
   skew by 3.5 ps on the late `read_pending` flags, which the paths from
