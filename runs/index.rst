@@ -112,6 +112,7 @@ asterisk means the working tree shortly after that commit.
    r26  gsu_top     be7610a  sign-off, parts -6.7     -67        -12.7    0        3      51.7% final; slack, electrical OPEN
    r27a gsu_channel 6815e4c  sign-off        -2.8     -3.8       met      0        0      55.1% final; OPEN slack, clocks
    r27a gsu_top     6815e4c  global route    -104.3   -5,538     -30.7    0        n/a    FF dsw_in -33.0; stopped
+   r27  gsu_channel 4407988  sign-off        -1.0     -1.3       met      0        0      55.1% final; OPEN slack, clocks
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records

@@ -100,5 +100,39 @@ checks, the clock-source ones among them:
    PASS every flop that a clock comes from is named *noscan_* (0 are not)
    PASS no flop that a clock comes from is scanned (0 are)
 
-The run had not reached the partition's routing when this record was
-written.
+The partition took an hour again. Its figures, setup at SS unless marked:
+
+.. table::
+
+   ================================= ============ ============ ============================
+   Stage                             Setup        Hold         Cells
+   ================================= ============ ============ ============================
+   9_hold_fast (FF alone)            +186.3 ps FF -2.2 ps FF
+   10_global_route (both corners)    +10.4 ps     -3.1 ps
+   11_eco (SS alone), routed         -2.9 ps      -21.5 ps SS  19 hold endpoints
+   11_eco (SS alone), repaired       +16.5 ps     +5.1 ps SS   34 new or resized cells
+   11_eco_fast (FF alone), repaired  +175.7 ps FF +3.1 ps FF   52 cells, 104 nets routed again
+   ================================= ============ ============ ============================
+
+Its sign-off ended ``SIGNOFF OPEN gsu_channel (not signed off): 24 passed;
+open: slack, clocks`` (``runs/r27_channel_signoff.txt``):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.000988 ns (at least 0), req_addr[21] to request_addr[21]_reg/D; 2 of 18632 endpoints miss, by 0.001319 ns in all
+   fail port_skew/func/SS/clk_core: 0.058729 ns (at most 0.05), u_return_buffer.failed[14]_reg/CLK at 0.4001, mean 0.3414; 156 of 630 port registers over
+
+Setup now misses by 1.0 ps on two request inputs (``req_addr[21]``, ``req_data[29]``), 600 ps after the mean
+arrival. The port skew is worse than in the first partition (53.5 ps on
+five registers): 156 port registers stand more than 50 ps after the mean,
+the return buffer's flags with two late delay buffers among them, which
+the paths from ``rsp_ready`` need. Every other group passed, the power
+figure at 9.12 mW, utilization 55.1 % and mutants 96.7 %. The late flags
+cannot keep both setup and port skew with whole delay buffers; the next
+step is to derive the ``rsp_ready`` and ``req_*`` input budgets from the
+top's flat timing of this layout, as the architecture's derived budgets
+allow, which has not been done.
+
+The top started from these views at 01:47 and was in placement when this
+record was written; its stages stay in the build folder for the next
+session, and the top has no result of this run here.

@@ -35,9 +35,12 @@ the divider's high bit named `noscan_count[1]_reg` and kept off the chains
 divider clear register clocked two delay buffers late. Its first partition
 (commit 6815e4c, whose divider bit was still scanned) read setup -2.8 ps on
 three input paths and port skew 53.5 ps on five late flags at SS in
-sign-off, every other group passing; the second start's placement passes
-the new clock-source check (run record r27). Neither level of r27 has a
-routed result in this repository yet, so the figures below stay r26's.
+sign-off, every other group passing. The second start's placement passes
+the new clock-source check, and its partition's sign-off ends SIGNOFF OPEN
+on setup -1.0 ps at SS on two request inputs and port skew 58.7 ps on 156
+port registers, the late-clocked return buffer flags among them (run
+record r27). The top of r27 was in placement at this landing, so the top's
+figures below stay r26's.
 
 The clock structure has one scan clock mux at the top's `clk_core` root,
 ahead of the trunk, so every register of both levels takes the same tree
@@ -102,8 +105,8 @@ typical-only views and is an estimate.
 | Coverage, lines and branches | 90% | passes (signoff coverage, 3 of 3 items) | CI | a962744 |
 | Partition instances | about 21,000 | 21,352 after synthesis, 5,687 um2 of cells final | r26 | 81f32c3 |
 | Top own instances | 56,000 planned at RTL freeze (limit 112,000; first plan 16,000) | 55,531 after synthesis, sign-off size passes (r20: 55,389; 56,960 over the units synthesized alone, probe r21u) | `signoff run --only size` | 6723b69 |
-| Setup slack, partition | 0 | **miss**: -13.0 ps at SS in sign-off, 42 endpoints, TNS -163 ps: the vault write-data registers through the quiet command-register test into the divider clear register, then `rsp_ready` into the `done` flags (-9.6 ps) and `core_rst` into the read mask (-8.7 ps); met at TT and FF (r25: -25.3 ps at SS) | r26 | 81f32c3 |
-| Hold slack, partition | 0 | met in sign-off at SS (+1.6 ps), TT and FF in both modes, with hold repaired at each corner alone | r26 | 81f32c3 |
+| Setup slack, partition | 0 | **miss**: -1.0 ps at SS in sign-off, 2 endpoints, TNS -1.3 ps, from `req_addr[21]` and `req_data[29]` into their request registers; met at TT and FF (r26: -13.0 ps into the divider clear register) | r27 | 4407988 |
+| Hold slack, partition | 0 | met in sign-off at SS, TT and FF in both modes, with hold repaired at each corner alone | r27 | 4407988 |
 | Router violations, partition | 0 | 0 after the ECO's route; sign-off drc, lvs and routing pass | r26 | 81f32c3 |
 | Setup and hold slack, top | 0 | **miss**: setup -6.7 ps at SS in sign-off, 24 endpoints (index register file through the lane address adders); hold -12.7 ps at FF on 64 die-switch inputs; shift-mode hold -11.2 ps at SS, -10.9 ps at TT, -26.7 ps at FF (615 endpoints, vault read data into the partition pins); every other setup, hold and output budget met, the link ports against `clk_link_out` included (r20, the older structure: setup -138.2 ps, hold -230.5 ps at SS) | r26 sign-off | 81f32c3, be7610a |
 | Router violations, top | 0 | 3 M3 spacing violations to a VSS strap left by the ECO's router after twelve passes; sign-off drc, lvs and routing pass | r26 | f90b3a2 |
@@ -120,7 +123,7 @@ typical-only views and is an estimate.
 | Control outputs after reset | known | known from the end of the core reset in runs 1 to 7 on the synthesized netlists; **miss** on the final netlists: vault 1's clock and command ports unknown after the start of run 3 (the scanned divider bit); **miss**: from an all-X start (run 8) clk_vaultN_out and the vault command ports stay unknown after every reset on the synthesized netlists, and clk_link_out, link_req_ready and link_rsp_valid after the power-up reset (signoff/pending) | `make fourstate-synth`, `make fourstate`, r26 | 81f32c3, be7610a |
 | Insertion delay at partition flops | 600 ps | **miss**: 706.7 ps at SS at the partition's `done` flags in the own flat timing (443.7 ps at FF); clk_vault 690.7 ps at SS against 700 ps | `make own-checks`, r26 | be7610a |
 | Skew, crossing skew | 100 ps, 80 ps | **miss** in the own flat timing at SS: clk_core 426.0 ps (the scanned divider bit counted as a register), clk_link 157.2 ps, clk_vault 9.0 to 9.3 ps; crossings clk_core to clk_link 173.3 ps and clk_core to each clk_vault 340.3 to 341.4 ps (at FF 136.0 and 188.5 to 189.1 ps) | `make own-checks`, r26 | be7610a |
-| Port register skew, partition | 50 ps | **miss**: 56.0 ps at SS in sign-off (the return buffer's `done` and `read_pending` flags with two late clock buffers, 41 of 630 port registers over), 37.1 ps at TT, 24.8 ps at FF | r26 | 81f32c3 |
+| Port register skew, partition | 50 ps | **miss**: 58.7 ps at SS in sign-off, 156 of 630 port registers over, the return buffer's flags with two late clock buffers among them; met at TT and FF in r26 (r27a: 53.5 ps on 5 registers; r26: 56.0 ps) | r27 | 4407988 |
 | Partition IR drop, power | 3% per rail | sign-off ir passes (0.25 % on VSS), 9.10 mW at TT on the workload test | r26 | 81f32c3 |
 | Top IR drop | 3% per rail | 4.29 % VDD, 4.22 % VSS at the index buffer's register file (sign-off bar 2.2 %, the top's share); 1.89 % on each rail with the grid by region rebuilt on r20's layout | sign-off r20, trial r21g | 14227d7, 14f45e4 |
 | Shift-mode slack, top | 0 | **miss**: setup met; hold -11.2 ps at SS (39 endpoints), -10.9 ps at TT and -26.7 ps at FF (615 endpoints) in sign-off | r26 sign-off | be7610a |
@@ -178,10 +181,13 @@ The main ones are listed below. `signoff/pending` holds every row.
   from which the inputs count, because the die-switch columns are padded
   at SS and their long branches keep their wire delay at FF (run record
   r27, section 2).
-- Partition setup and port skew at SS: r27's first partition misses setup
-  by 2.8 ps on three input paths 600 ps after the mean arrival and port
-  skew by 3.5 ps on the late `read_pending` flags, which the paths from
-  `rsp_ready` need (the `done` flags meet setup by 2.5 ps with them).
+- Partition setup and port skew at SS: r27's partition misses setup by
+  1.0 ps on two request inputs 600 ps after the mean arrival and port skew
+  by 8.7 ps (156 port registers over) with the return buffer's flags two
+  delay buffers late, which the paths from `rsp_ready` need (its first
+  start: -2.8 ps, 53.5 ps on 5 registers). The input budgets of `req_*`
+  and `rsp_*` are derived ones and have not been derived again from the
+  top's flat timing.
 - The partition's divider high bit was scanned in r26's layout
   (`fourstate_final_divider_scanned`); the synthesis mend and the
   clock-source check of `check_floorplan.py` are in, and the four-state
