@@ -6,18 +6,20 @@
 # Measured latency
 # ----------------------------------------------------------------------------
 
-# Delay from the clk_core pin to the clk_vault pin in flat timing of run
-# r20, in ps: root buffer, divider, its wire to the south edge and the loop
-# through the top. Each figure is the middle of the four partitions' range.
+# Delay from the clk_core pin to the clk_vault pin, in ps, in flat timing of
+# run r28's top at its tree stage, on wires estimated from the placement.
+# The path holds the root buffer, the divider, its wire to the south edge
+# and the loop through the top. Each figure is the middle of the four
+# partitions' range.
 #
 #   corner   late range       early range
-#   slow     251.9 to 299.9   215.4 to 258.6
-#   typical  166.4 to 202.3   142.2 to 174.7
-#   fast     119.0 to 143.7   101.4 to 123.7
+#   slow     197.0 to 201.4   159.7 to 162.9
+#   typical  142.0 to 144.2   115.6 to 117.2
+#   fast     111.4 to 112.7    91.0 to  91.9
 set vault_latency {
-  slow     {late  275.9 early  237.0}
-  typical  {late  184.4 early  158.4}
-  fast     {late  131.3 early  112.6}
+  slow     {late  199.2 early  161.3}
+  typical  {late  143.1 early  116.4}
+  fast     {late  112.1 early   91.4}
 }
 
 # ----------------------------------------------------------------------------

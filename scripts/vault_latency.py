@@ -22,9 +22,11 @@ TEMPLATE = """\
 # Measured latency
 # ----------------------------------------------------------------------------
 
-# Delay from the clk_core pin to the clk_vault pin in flat timing of run
-# {run}, in ps: root buffer, divider, its wire to the south edge and the loop
-# through the top. Each figure is the middle of the four partitions' range.
+# Delay from the clk_core pin to the clk_vault pin, in ps, in flat timing of
+# {run}.
+# The path holds the root buffer, the divider, its wire to the south edge
+# and the loop through the top. Each figure is the middle of the four
+# partitions' range.
 #
 #   corner   late range       early range
 {ranges}
@@ -68,7 +70,7 @@ set_clock_latency -source -early $vault_early [get_clocks $vault_clock]
 
 def main():
     parser = argparse.ArgumentParser(description="Measure the partition's clk_vault source latency in flat timing.")
-    parser.add_argument("--run", required=True, help="name of the run whose layout is measured, for the file's text")
+    parser.add_argument("--run", required=True, help="the run and stage whose layout is measured, for the file's text")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks"))
     parser.add_argument("--constraints", default=os.path.join(ROOT, "constraints"))
