@@ -247,19 +247,35 @@ set clock_trunk_root_master  AO22x2_ASAP7_75t_L
 # {name parent x y}, in microns. The trunk runs down the die's centre line
 # to 7 um above the partitions, and each side buffer stands over the clock
 # pin of partition 1 or 2. Each die-switch branch ends 3 um above the top of
-# its end column.
+# its end column, with a repeater every 37 to 71 um of Manhattan distance,
+# clear of the SRAMs and their halos. With three repeaters on each branch,
+# 102 to 172 um apart, the wires from the root to the west column took
+# 160 ps at FF, which do not shrink with the cells: padded at SS to the
+# partition registers, the west stage took its clock 105.6 ps after the mean
+# arrival at FF, and the inputs missed hold there by 34.2 ps after the fast
+# hold stage (run r28, dsw_in[209]).
 set clock_trunk_tree {
   {clk_trunk_blocks   root              320.3  190.38}
   {clk_trunk_centre   clk_trunk_blocks  320.3   80.32}
   {clk_trunk_west     clk_trunk_centre  241.7   80.32}
   {clk_trunk_east     clk_trunk_centre  398.9   80.32}
   {clk_trunk_dsw      root              322.3  184.38}
-  {clk_trunk_dsw_w1   clk_trunk_dsw     212.9  121.4}
-  {clk_trunk_dsw_w2   clk_trunk_dsw_w1  106.3   80.32}
-  {clk_trunk_dsw_west clk_trunk_dsw_w2    4.6   76.32}
-  {clk_trunk_dsw_e1   clk_trunk_dsw     427.7  121.4}
-  {clk_trunk_dsw_e2   clk_trunk_dsw_e1  534.4   80.32}
-  {clk_trunk_dsw_east clk_trunk_dsw_e2  635.31  76.32}
+  {clk_trunk_dsw_w1a  clk_trunk_dsw     286.0  166.0}
+  {clk_trunk_dsw_w1b  clk_trunk_dsw_w1a 248.0  133.0}
+  {clk_trunk_dsw_w1   clk_trunk_dsw_w1b 212.9  121.4}
+  {clk_trunk_dsw_w2a  clk_trunk_dsw_w1  190.0  100.0}
+  {clk_trunk_dsw_w2b  clk_trunk_dsw_w2a 135.0   88.0}
+  {clk_trunk_dsw_w2   clk_trunk_dsw_w2b 106.3   80.32}
+  {clk_trunk_dsw_w3   clk_trunk_dsw_w2   55.5   78.32}
+  {clk_trunk_dsw_west clk_trunk_dsw_w3    4.6   76.32}
+  {clk_trunk_dsw_e1a  clk_trunk_dsw     354.0  166.0}
+  {clk_trunk_dsw_e1b  clk_trunk_dsw_e1a 392.0  133.0}
+  {clk_trunk_dsw_e1   clk_trunk_dsw_e1b 427.7  121.4}
+  {clk_trunk_dsw_e2a  clk_trunk_dsw_e1  450.0  100.0}
+  {clk_trunk_dsw_e2b  clk_trunk_dsw_e2a 505.0   88.0}
+  {clk_trunk_dsw_e2   clk_trunk_dsw_e2b 534.4   80.32}
+  {clk_trunk_dsw_e3   clk_trunk_dsw_e2  585.0   78.32}
+  {clk_trunk_dsw_east clk_trunk_dsw_e3  635.31  76.32}
 }
 # {pin driver}: the trunk buffer that feeds each partition pin's own buffer
 set clock_trunk_block_drivers {
