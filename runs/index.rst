@@ -113,6 +113,11 @@ asterisk means the working tree shortly after that commit.
    r27a gsu_channel 6815e4c  sign-off        -2.8     -3.8       met      0        0      55.1% final; OPEN slack, clocks
    r27a gsu_top     6815e4c  global route    -104.3   -5,538     -30.7    0        n/a    FF dsw_in -33.0; stopped
    r27  gsu_channel 4407988  sign-off        -1.0     -1.3       met      0        0      55.1% final; OPEN slack, clocks
+   r28  gsu_channel 13db046  sign-off        +5.1     0          +2.5     0        0      r20 latency; FAIL stale row; clocks
+   r28  gsu_top     13db046  global route    -158.3   -1,976     -23.7    0        n/a    FF dsw_in -34.2; stopped
+   t28  gsu_top     9fc2c9b* hold, FF        +230.9   0          -6.8     n/a      n/a    dsw repeaters; FF dsw_in -6.8
+   r29  gsu_channel c0e4a6e  sign-off        -3.4     -10.4      +3.4     0        0      new latency; OPEN slack, clocks
+   r29  gsu_top     c0e4a6e  global route    -42.2    -1,219     -9.1     0        n/a    FF dsw_in -24.0; routing
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -243,6 +248,10 @@ The records are listed below.
                              setup by 2.8 ps and port skew by 3.5 ps, the
                              clock-source check fails on its placement and
                              passes on the second start's; in progress
+   r28_full_run.rst          Runs r28 and r29: the divider mend passes four-state
+                             runs 1 to 7 on placed netlists; clk_vault latency
+                             measured again (77 ps earlier at SS); die-switch
+                             trunk repeaters (trial t28); r29 in progress
    r24a_corner_hold.rst      Hold stages and the routed-layout ECO once for each
                              corner alone: the slow ECO finds the vault crossing
                              (-12.5 ps), the fast one routes clean; one session
