@@ -416,20 +416,21 @@ which put the vault clock behind ``clk_core`` before either tree. It lets the
 partition's repair see the late vault clock on the crossings. In shift mode
 ``scan_clk_vault`` on the same port carries the same latency, because the
 delay cell stands in for the divider.
-``scripts/vault_latency.py`` writes the file from flat timing of the last
-routed layout, and flat timing fails when a partition's delay differs from
-it by more than 10 ps (flow chapter, section 9.3). The figures written from
-run r20 are listed below.
+``scripts/vault_latency.py`` writes the file from flat timing of a layout
+of both levels, and flat timing fails when a partition's delay differs from
+it by more than 10 ps (flow chapter, section 9.3). The figures in use were
+written from run r28's top at its tree stage, on wires estimated from the
+placement; those of run r20, used up to run r28, are beside them.
 
 .. table::
 
-   ====== ============ ============
-   Corner Late         Early
-   ====== ============ ============
-   SS     275.9 ps     237.0 ps
-   TT     184.4 ps     158.4 ps
-   FF     131.3 ps     112.6 ps
-   ====== ============ ============
+   ====== ============ ============ ============ ============
+   Corner Late         Early        Late, r20    Early, r20
+   ====== ============ ============ ============ ============
+   SS     199.2 ps     161.3 ps     275.9 ps     237.0 ps
+   TT     143.1 ps     116.4 ps     184.4 ps     158.4 ps
+   FF     112.1 ps     91.4 ps      131.3 ps     112.6 ps
+   ====== ============ ============ ============ ============
 
 The hand-set 120 ps that run r20 was built with was 132 to 180 ps short at SS.
 

@@ -241,10 +241,11 @@ R16.
         scan_mode; a synchronizer on raw clk_core               source on the muxed root                       of shift entry with clk_core
         never samples it, and the partition dividers                                                           stopped and running (trial
         count the shift edges                                                                                  r21n)
-   R15  The partition's clk_vault port clock carries   high     Source latency measured on the last routed     flat timing latency comparison
-        no or a stale source latency, so its crossings          layout at each corner; the loop buffered once  (trial r21f); not yet on a
-        are balanced as if the vault tree started with          at a fixed place; flat timing compares and     routed layout of this
-        the core tree                                           fails above 10 ps                              structure
+   R15  The partition's clk_vault port clock carries   high     Source latency measured on a layout of both    flat timing latency comparison
+        no or a stale source latency, so its crossings          levels at each corner; the loop buffered once  (trial r21f); measured again
+        are balanced as if the vault tree started with          at a fixed place; flat timing compares and     at run r28's top tree stage
+        the core tree                                           fails above 10 ps                              (77 ps earlier at SS); not
+                                                                                                               yet on a final layout
    R16  In shift the vault mux took the clk_core pin   medium   Scan selection ahead of clk_vault_out through  sign-off hold in shift at FF
         directly, skipping the divider and loop, so             an HB3xp67 delay cell matched to the divider's and flat timing in shift not
         vault leaves came 38 to 100 ps early and about          clock-to-output                                yet run

@@ -1197,13 +1197,22 @@ The partition's functional constraints give ``clk_vault`` a source latency
 that stands for the path from its ``clk_core`` pin to its ``clk_vault`` pin:
 the root buffer, the divider's clock-to-output, its wire to the south edge
 and the loop through the top. ``scripts/vault_latency.py`` measures that path
-on the last routed layout, in flat functional sessions at SS, TT and FF, late
+on a layout of both levels, in flat functional sessions at SS, TT and FF, late
 and early, for each of the four partitions, and writes
 ``constraints/gsu_channel_vault_latency.sdc``, which the functional
 constraints source. A hierarchical pin has no arrival of its own in the
 timer, so each pin is read at the earliest cell input on the net inside it.
 The file holds one figure a corner, the middle of the four partitions'
 range, so that none is further from it than half the spread.
+
+The path is set by the partition's layout and the top's loop, so the
+figures can be read once the top's tree is built.
+``runs/probes/stage_netlist_probe.tcl`` writes the netlist of the top's
+tree stage with the parasitics that the flow estimates from the placement,
+as a build folder that the script reads with the partition's final
+netlist and extracted parasitics. The figures in use come from run r28's
+top at its tree stage in that way; flat timing of the final layout
+compares them with the extracted path.
 
 Sign-off, the views and the flat sessions time one corner a session, and
 the file takes that corner's figures (``SIGNOFF_ROLE`` or ``FLOW_CORNER``).

@@ -29,18 +29,23 @@ divider phase after a shift (below), and flat timing misses insertion,
 skew and crossing skew as before. Every open item stands in
 `signoff/pending`, and `runs/index.rst` lists every run.
 
-Run r27 was running at this landing: it lays out both levels again with
-the divider's high bit named `noscan_count[1]_reg` and kept off the chains
-(commit 4407988), the partition's setup repaired 15 ps past zero and its
-divider clear register clocked two delay buffers late. Its first partition
-(commit 6815e4c, whose divider bit was still scanned) read setup -2.8 ps on
-three input paths and port skew 53.5 ps on five late flags at SS in
-sign-off, every other group passing. The second start's placement passes
-the new clock-source check, and its partition's sign-off ends SIGNOFF OPEN
-on setup -1.0 ps at SS on two request inputs and port skew 58.7 ps on 156
-port registers, the late-clocked return buffer flags among them (run
-record r27). The top of r27 was in placement at this landing, so the top's
-figures below stay r26's.
+Run r26 is the last layout of both levels that finished. Run r28 (commit
+13db046) laid out the partition again with the divider's high bit named
+`noscan_count[1]_reg` and kept off the chains (commit 4407988), and on
+its placed netlists and the top's `make fourstate-placed` passes runs 1 to
+7: every divided clock rises first on edge 7 after each reset and shift.
+Flat timing of r28's top at its tree stage measured the partition's
+`clk_vault` latency again: 199.2 ps late and 161.3 ps early at SS, 112.1
+and 91.4 ps at FF, against r20's 275.9, 237.0, 131.3 and 112.6 ps, which the
+partition's hold repair and views had used (commit c0e4a6e). Run r29 lays
+out both levels on the new figures; its partition's sign-off ends SIGNOFF
+OPEN on setup -3.4 ps at SS on six request inputs and port skew 58.2 ps on
+65 port registers, hold met at every corner in both modes, and its top was
+in detailed routing at this landing (run record r28). The top's figures
+below stay r26's. Commit 9fc2c9b adds repeaters on the die-switch clock
+branches, whose wires put the west stage 105.6 ps after the mean arrival
+at FF; a trial of the tree and hold stages with it (t28) took that to 69.6
+ps, and no layout has taken it past the hold stages.
 
 The clock structure has one scan clock mux at the top's `clk_core` root,
 ahead of the trunk, so every register of both levels takes the same tree
@@ -75,7 +80,7 @@ own clock latencies (trial r24a), and `clk_link_out` leaves through a port
 buffer padded to the link registers' mean arrival, from which the link
 port budgets now count. Since commit a95f423 the tree stage names the
 link tree's root net `clk_link_out_root` when the port moves to that
-buffer; run r27 runs it, and in r26 the finish stage renamed the net
+buffer; runs r28 and r29 run it, and in r26 the finish stage renamed the net
 instead (commit be7610a). The tests of the three RTL faults (`channel
 divider`, `reset_link`, `powerup`) failed on the RTL before the mends and
 pass after them. These mends were not reviewed separately.
@@ -105,10 +110,10 @@ typical-only views and is an estimate.
 | Coverage, lines and branches | 90% | passes (signoff coverage, 3 of 3 items) | CI | a962744 |
 | Partition instances | about 21,000 | 21,352 after synthesis, 5,687 um2 of cells final | r26 | 81f32c3 |
 | Top own instances | 56,000 planned at RTL freeze (limit 112,000; first plan 16,000) | 55,531 after synthesis, sign-off size passes (r20: 55,389; 56,960 over the units synthesized alone, probe r21u) | `signoff run --only size` | 6723b69 |
-| Setup slack, partition | 0 | **miss**: -1.0 ps at SS in sign-off, 2 endpoints, TNS -1.3 ps, from `req_addr[21]` and `req_data[29]` into their request registers; met at TT and FF (r26: -13.0 ps into the divider clear register) | r27 | 4407988 |
-| Hold slack, partition | 0 | met in sign-off at SS, TT and FF in both modes, with hold repaired at each corner alone | r27 | 4407988 |
+| Setup slack, partition | 0 | **miss**: -3.4 ps at SS in sign-off, 6 endpoints, TNS -10.4 ps, from `req_data[31]` into its request register, on the `clk_vault` latency measured again; met at TT and FF (r28 on r20's latency: +5.1 ps; r27: -1.0 ps) | r29 | c0e4a6e |
+| Hold slack, partition | 0 | met in sign-off at SS, TT and FF in both modes (+3.4 ps), with hold repaired at each corner alone | r29 | c0e4a6e |
 | Router violations, partition | 0 | 0 after the ECO's route; sign-off drc, lvs and routing pass | r26 | 81f32c3 |
-| Setup and hold slack, top | 0 | **miss**: setup -6.7 ps at SS in sign-off, 24 endpoints (index register file through the lane address adders); hold -12.7 ps at FF on 64 die-switch inputs; shift-mode hold -11.2 ps at SS, -10.9 ps at TT, -26.7 ps at FF (615 endpoints, vault read data into the partition pins); every other setup, hold and output budget met, the link ports against `clk_link_out` included (r20, the older structure: setup -138.2 ps, hold -230.5 ps at SS) | r26 sign-off | 81f32c3, be7610a |
+| Setup and hold slack, top | 0 | **miss**: setup -6.7 ps at SS in sign-off, 24 endpoints (index register file through the lane address adders); hold -12.7 ps at FF on 64 die-switch inputs; shift-mode hold -11.2 ps at SS, -10.9 ps at TT, -26.7 ps at FF (615 endpoints, vault read data into the partition pins); the own flat timing of the same final netlists read hold -32.6 ps at FF, TNS -3.66 ns, whose paths were not kept and whose cause is not established (signoff/pending); every other setup, hold and output budget met, the link ports against `clk_link_out` included (r20, the older structure: setup -138.2 ps, hold -230.5 ps at SS) | r26 sign-off | 81f32c3, be7610a |
 | Router violations, top | 0 | 3 M3 spacing violations to a VSS strap left by the ECO's router after twelve passes; sign-off drc, lvs and routing pass | r26 | f90b3a2 |
 | Vault port hold, top | 0 | read data +70.0 ps at SS, +26.3 ps at FF; command and write data +63.9 ps at SS, +29.9 ps at FF, with forwarded vault clocks at global route (own probe; r20 sign-off: -230.5 ps at SS) | r20a | b395bb2 |
 | Partition utilization | 58% | 55% final in 147.312 x 72.09 um (sign-off cell and core area, 5,687 of 10,384 um2) | r26 | 81f32c3 |
@@ -119,11 +124,11 @@ typical-only views and is an estimate.
 | SLVT share | 25% at most | 0% (not loaded) | r05, r06 | 05fa664 |
 | Scan chains | 10 a partition and 16 at the top, 1,000 flops at most | 10, longest 950 (partition); 16, longest 942 (top), placed | r21n, r21a | 6723b69 |
 | Scan flush, final netlist | every chain | passes on the final netlists: partition 10 chains, unit 56 chains (699 to 950 flops), each with its expected length and inversion | `make scan-flush`, r26 | be7610a |
-| Divider phase after reset and shift | one fixed phase | edge 7 after power-up and in-operation resets and after shift with clk_core running and stopped in runs 1 to 7 on the synthesized netlists; **miss** on the final netlists: the vault divider's high bit is a scan flop there (signoff/pending), so after a shift with clk_core running one to four vault clocks of each run rise first on edge 1, and div_clear in shift does not hold it clear; **miss**: from an all-X start (run 8) the vault clocks stay unknown in every release on the synthesized netlists and the link clock until the first shift (signoff/pending) | `make fourstate-synth`, `make fourstate`, r26 | 81f32c3, be7610a |
-| Control outputs after reset | known | known from the end of the core reset in runs 1 to 7 on the synthesized netlists; **miss** on the final netlists: vault 1's clock and command ports unknown after the start of run 3 (the scanned divider bit); **miss**: from an all-X start (run 8) clk_vaultN_out and the vault command ports stay unknown after every reset on the synthesized netlists, and clk_link_out, link_req_ready and link_rsp_valid after the power-up reset (signoff/pending) | `make fourstate-synth`, `make fourstate`, r26 | 81f32c3, be7610a |
+| Divider phase after reset and shift | one fixed phase | edge 7 after power-up and in-operation resets and after shift with clk_core running and stopped in runs 1 to 7 on the synthesized netlists and on run r28's placed netlists of both levels, with the high bit off the chains; **miss** on r26's final netlists: the vault divider's high bit is a scan flop there (signoff/pending), so after a shift with clk_core running one to four vault clocks of each run rise first on edge 1, and div_clear in shift does not hold it clear; **miss**: from an all-X start (run 8) the vault clocks stay unknown in every release on the synthesized netlists and the link clock until the first shift (signoff/pending) | `make fourstate-synth`, `make fourstate-placed` (r28), `make fourstate` (r26) | 81f32c3, 13db046, be7610a |
+| Control outputs after reset | known | known from the end of the core reset in runs 1 to 7 on the synthesized netlists and on run r28's placed netlists; **miss** on r26's final netlists: vault 1's clock and command ports unknown after the start of run 3 (the scanned divider bit); **miss**: from an all-X start (run 8) clk_vaultN_out and the vault command ports stay unknown after every reset on the synthesized netlists, and clk_link_out, link_req_ready and link_rsp_valid after the power-up reset (signoff/pending) | `make fourstate-synth`, `make fourstate-placed` (r28), `make fourstate` (r26) | 81f32c3, 13db046, be7610a |
 | Insertion delay at partition flops | 600 ps | **miss**: 706.7 ps at SS at the partition's `done` flags in the own flat timing (443.7 ps at FF); clk_vault 690.7 ps at SS against 700 ps | `make own-checks`, r26 | be7610a |
 | Skew, crossing skew | 100 ps, 80 ps | **miss** in the own flat timing at SS: clk_core 426.0 ps (the scanned divider bit counted as a register), clk_link 157.2 ps, clk_vault 9.0 to 9.3 ps; crossings clk_core to clk_link 173.3 ps and clk_core to each clk_vault 340.3 to 341.4 ps (at FF 136.0 and 188.5 to 189.1 ps) | `make own-checks`, r26 | be7610a |
-| Port register skew, partition | 50 ps | **miss**: 58.7 ps at SS in sign-off, 156 of 630 port registers over, the return buffer's flags with two late clock buffers among them; met at TT and FF in r26 (r27a: 53.5 ps on 5 registers; r26: 56.0 ps) | r27 | 4407988 |
+| Port register skew, partition | 50 ps | **miss**: 58.2 ps at SS in sign-off, 65 of 630 port registers over, the return buffer's flags with two late clock buffers among them; met at TT and FF (r28: 52.3 ps on 48; r27: 58.7 ps on 156) | r29 | c0e4a6e |
 | Partition IR drop, power | 3% per rail | sign-off ir passes (0.25 % on VSS), 9.10 mW at TT on the workload test | r26 | 81f32c3 |
 | Top IR drop | 3% per rail | 4.29 % VDD, 4.22 % VSS at the index buffer's register file (sign-off bar 2.2 %, the top's share); 1.89 % on each rail with the grid by region rebuilt on r20's layout | sign-off r20, trial r21g | 14227d7, 14f45e4 |
 | Shift-mode slack, top | 0 | **miss**: setup met; hold -11.2 ps at SS (39 endpoints), -10.9 ps at TT and -26.7 ps at FF (615 endpoints) in sign-off | r26 sign-off | be7610a |
@@ -172,26 +177,35 @@ when the content of its inputs changes.
 The main ones are listed below. `signoff/pending` holds every row.
 
 - Neither level is signed off. Run r26's top sign-off did not reach a
-  verdict, and run r27's layout was running at this landing; a whole run
-  of both levels with sign-off takes longer than one working session.
+  verdict, and run r29's top was in detailed routing at this landing; a
+  whole run of both levels with sign-off takes longer than one working
+  session.
 - The top's fast hold stage leaves the die-switch inputs short of hold at
-  FF: 35.0 ps in r26 and 33.0 ps in r27's first start, where the repair
-  stops at its FF setup guard (RSZ-0064); r26's sign-off read -12.7 ps.
-  At FF the west stage takes its clock 104.4 ps after the mean arrival
-  from which the inputs count, because the die-switch columns are padded
-  at SS and their long branches keep their wire delay at FF (run record
-  r27, section 2).
-- Partition setup and port skew at SS: r27's partition misses setup by
-  1.0 ps on two request inputs 600 ps after the mean arrival and port skew
-  by 8.7 ps (156 port registers over) with the return buffer's flags two
-  delay buffers late, which the paths from `rsp_ready` need (its first
-  start: -2.8 ps, 53.5 ps on 5 registers). The input budgets of `req_*`
-  and `rsp_*` are derived ones and have not been derived again from the
-  top's flat timing.
+  FF: 34.2 ps in r28 and 24.0 ps in r29, where the repair stops at its FF
+  setup guard (RSZ-0064); r26's sign-off read -12.7 ps. At FF the west
+  stage takes its clock about 105 ps after the mean arrival from which the
+  inputs count: the trunk's wires to the west column take 160 ps there,
+  which does not shrink with the cells, and the column is padded at SS
+  (run record r28, section 2.3). Commit 9fc2c9b adds repeaters on both
+  die-switch branches; trial t28 took the west stage to 69.6 ps after the
+  mean and the miss after the fast stage to 6.8 ps. No layout has taken it
+  past the hold stages, and r29 runs without it.
+- The own flat timing of r26's final netlists read hold -32.6 ps at FF
+  (TNS -3.66 ns) against sign-off's -12.7 ps; its paths were not kept.
+  The partition's `clk_vault` latency was r20's, 19 to 21 ps later at FF
+  than the path measures now; r29 runs on the new figures, which rest on
+  estimated top wires until flat timing of r29's final layout compares
+  them.
+- Partition setup and port skew at SS: r29's partition misses setup by
+  3.4 ps on six request inputs 600 ps after the mean arrival and port skew
+  by 8.2 ps (65 port registers over) with the return buffer's flags two
+  delay buffers late, which the paths from `rsp_ready` need. The input
+  budgets of `req_*` and `rsp_*` are derived ones and have not been
+  derived again from the top's flat timing.
 - The partition's divider high bit was scanned in r26's layout
-  (`fourstate_final_divider_scanned`); the synthesis mend and the
-  clock-source check of `check_floorplan.py` are in, and the four-state
-  check on the final netlists of a layout with them has not been run.
+  (`fourstate_final_divider_scanned`); with the synthesis mend, r28's
+  placed netlists pass four-state runs 1 to 7, and the check on the final
+  netlists of a layout with the mend has not been run.
 - From an all-X start the four-state check misses (`make fourstate-synth`,
   run 8): each partition's divider count and clear never leave X, so the
   vault clocks and command ports stay unknown after every reset and shift,
