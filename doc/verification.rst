@@ -66,7 +66,8 @@ memory in 4-byte halves. A gather returns its lines, and a scatter writes its
 elements in element order and returns its status line.
 
 A scatter that a reset may cut is written with its previous contents kept as
-an alternative. A later read of that half accepts either value. The model
+an alternative, together with the scatter's packet number. A later read of that
+half accepts either value. The model
 refuses a second cut write to one half and an index word that may have been
 cut, because neither has a single outcome that the testbench could check.
 
@@ -83,8 +84,10 @@ copies.
    ``NAME.req.hex``  544 bit  Request beats with packet number, first and last
                               flags, figure window and watched flag, and control
                               markers
-   ``NAME.rsp.hex``  1152 bit Expected line, alternative line, vault of every
-                              element and of its index word, figure window
+   ``NAME.rsp.hex``  1184 bit Expected line, alternative line, vault of every
+                              element and of its index word, figure window,
+                              packet number of the cut scatter that the
+                              alternatives come from
    ``NAME.mem.hex``  128 bit  Words preloaded into the vault models
    ================= ======== ==================================================
 
@@ -190,7 +193,10 @@ with the next expected record in the order listed below.
 1. A scatter status line must equal the record, with ``link_rsp_last`` set.
 2. Every gather element must equal the expected value, or the alternative
    value where a cut scatter wrote it, and bytes beyond the last element must
-   be zero.
+   be zero. The alternative is refused when that scatter's status line arrived
+   without ``link_rsp_error``, because every element of it must then have
+   been written. The generator refuses a line whose alternatives come from two
+   scatters.
 3. An element may read zero only when a reset of its vault, or of the vault of
    its index word, was asserted after its descriptor's header was taken and
    before the line arrived.
@@ -433,6 +439,12 @@ busy time of 63 fill the queue of partition 0 with entries that cannot issue,
 so every credit of that partition is in use while the other vaults run. A
 subrequest sent without a credit would overflow the queue itself.
 
+In the first part of reset_vault, the vault reset lands among scatters of 150
+elements, so write beats that are built but not yet sent when the vault goes
+down fail, and their scatters end with ``link_rsp_error``. The gathers after
+the barrier read every element back, and rule 2 of section 5 ties each old
+value that they read to the error flag of the scatter that left it.
+
 In the third and fourth parts of reset_vault, every element of the indexed
 gathers lies in a vault other than the one under reset. An element may
 therefore read zero only when its index word came from that vault, and a
@@ -609,7 +621,9 @@ specification leaves a point open.
                                         the restart
    Error flag of a cut scatter          Accepted whenever a reset of a vault of the scatter
                                         overlaps it, because the ports do not show which
-                                        issued writes were left unsent
+                                        issued writes were left unsent. Without it, the
+                                        read-back of every element must return the
+                                        scatter's data
    Bank spacing across a configuration  The smaller of the old and new busy times applies
                                         until every earlier descriptor has completed
    Bank timers across a reset           Forgotten by the controller model once the window
@@ -829,7 +843,18 @@ The two survivors of the control draw also lie in the return buffer. One
 drops the failure of the elements of a beat that is not sent, and the other
 marks a read lane as pending outside the cycle in which its beat is decided.
 The partition testbench passed both runs with the first applied in a scratch
-copy. Neither was examined further, and both lie within the bar.
+copy. The second was not examined further, and it lies within the bar.
+
+The first survivor, in the form that fails a beat that is not sent only when
+one return slot has both a read and a write lane in it, also passed every run
+of the top testbench while a cut scatter's error flag was accepted without
+looking at its data. No slot ever has both, so an unsent write is then
+completed without failure and without being written, and only the read-back
+shows it. The check of rule 2 in section 5 was written for it. In a scratch
+copy of the RTL with that change, reset_vault failed at 1953.50 ns (packet
+23 element 1 reads e3ce07edd21fff51, not written by scatter 16, whose status
+line has no link_rsp_error), and all twelve runs passed on the unmodified RTL
+with the check in place.
 
 Coverage of lines and branches (at least 90 %) is judged by the sign-off's
 coverage check, which CI runs on every landing, and it passes (3 of 3 items,

@@ -50,7 +50,7 @@ FIGURE_GATHER16 = 4
 
 # Record sizes in bits
 REQUEST_BITS = 544
-RESPONSE_BITS = 1152
+RESPONSE_BITS = 1184
 PRELOAD_BITS = 128
 
 # Address regions
@@ -202,7 +202,7 @@ class Stream:
             out.write(header)
             for line in self.responses:
                 out.write("%0*x\n" % (RESPONSE_BITS // 4, response_record(line)))
-            out.write("%0*x\n" % (RESPONSE_BITS // 4, 1 << 1151))
+            out.write("%0*x\n" % (RESPONSE_BITS // 4, 1 << (RESPONSE_BITS - 1)))
         with open(path + ".mem.hex", "w") as out:
             out.write(header)
             for vault, vault_address, word in self.preloads:
@@ -216,12 +216,16 @@ def response_record(line):
     record |= gm.line_data(line, alternative=True) << 512
     codes = 0
     alternatives = 0
+    cut_packets = set()
     words = line.size // 4
     for j, element in enumerate(line.elements):
         index_vault = element.index_vault or 0
         codes |= (element.vault | (index_vault << 2)) << (4 * j)
         if element.alternative is not None:
             alternatives |= ((1 << words) - 1) << (words * j)
+            cut_packets.add(element.cut_packet)
+    if len(cut_packets) > 1:
+        raise ValueError("packet %d has a line read from %d cut scatters" % (line.packet, len(cut_packets)))
     record |= codes << 1024
     record |= (line.packet & 0xFFFF) << 1088
     record |= alternatives << 1104
@@ -233,6 +237,9 @@ def response_record(line):
     record |= line.vaults << 1128
     record |= line.index_vaults << 1132
     record |= len(line.elements) << 1140
+    if cut_packets:
+        record |= (cut_packets.pop() & 0xFFFF) << 1152
+        record |= 1 << 1168
     return record
 
 

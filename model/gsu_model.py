@@ -62,12 +62,14 @@ class Memory:
     """Sparse vault memory, kept in 4-byte halves.
 
     A half written by a scatter that a reset may cut keeps its previous
-    value as an alternative, and a later read accepts either.
+    value as an alternative, with the packet number of that scatter, and a
+    later read accepts either.
     """
 
     def __init__(self):
         self.halves = {}
         self.alternatives = {}
+        self.cut_by = {}
 
     def read_half(self, vault, vault_address):
         word = vault_address >> 3
@@ -79,17 +81,24 @@ class Memory:
             value = (initial_word(vault, word) >> (32 * upper)) & HALF_MASK
         return value, self.alternatives.get(key)
 
-    def write_half(self, vault, vault_address, value, may_be_cut):
+    def cut_scatter(self, vault, vault_address):
+        word = vault_address >> 3
+        upper = (vault_address >> 2) & 1
+        return self.cut_by.get((vault, word, upper))
+
+    def write_half(self, vault, vault_address, value, cut_packet=None):
         word = vault_address >> 3
         upper = (vault_address >> 2) & 1
         key = (vault, word, upper)
         old, old_alternative = self.read_half(vault, vault_address)
-        if may_be_cut:
+        if cut_packet is not None:
             if old_alternative is not None:
                 raise ValueError("a second cut write to %r" % (key,))
             self.alternatives[key] = old
+            self.cut_by[key] = cut_packet
         else:
             self.alternatives.pop(key, None)
+            self.cut_by.pop(key, None)
         self.halves[key] = value & HALF_MASK
 
     def preload(self, vault, vault_address, value):
@@ -104,6 +113,9 @@ class Memory:
         value = low | (high << 32)
         if low_alternative is None and high_alternative is None:
             return value, None
+        if low_alternative is not None and high_alternative is not None:
+            if self.cut_scatter(vault, vault_address) != self.cut_scatter(vault, vault_address + 4):
+                raise ValueError("halves of one word cut by two scatters")
         if low_alternative is None:
             low_alternative = low
         if high_alternative is None:
@@ -159,11 +171,12 @@ def scatter_lines(size, values):
 class Element:
     """One element of a descriptor as the bench needs to judge it."""
 
-    def __init__(self, value, alternative, vault, index_vault):
+    def __init__(self, value, alternative, vault, index_vault, cut_packet=None):
         self.value = value
         self.alternative = alternative
         self.vault = vault
         self.index_vault = index_vault
+        self.cut_packet = cut_packet
 
 
 class Response:
@@ -235,19 +248,25 @@ class Model:
         elements = []
         for j, (address, index_vault) in enumerate(self.element_addresses(header)):
             vault, vault_address = self.config.locate(address & aligned)
+            cut_packet = None
             if header.opcode in GATHERS:
                 value, alternative = self.memory.read(vault, vault_address, size)
+                if alternative is not None:
+                    cut_packet = self.memory.cut_scatter(vault, vault_address)
+                    if cut_packet is None:
+                        cut_packet = self.memory.cut_scatter(vault, vault_address + 4)
             else:
                 line = beats[1 + j // per_line]
                 value = (line >> (8 * size * (j % per_line))) & ((1 << (8 * size)) - 1)
                 cut = self.cut_vaults >> vault & 1
                 if index_vault is not None:
                     cut |= self.cut_vaults >> index_vault & 1
-                self.memory.write_half(vault, vault_address, value, cut)
+                writer = number if cut else None
+                self.memory.write_half(vault, vault_address, value, writer)
                 if size == 8:
-                    self.memory.write_half(vault, vault_address + 4, value >> 32, cut)
+                    self.memory.write_half(vault, vault_address + 4, value >> 32, writer)
                 alternative = None
-            elements.append(Element(value, alternative, vault, index_vault))
+            elements.append(Element(value, alternative, vault, index_vault, cut_packet))
 
         if header.opcode in SCATTERS:
             status = header.opcode | (header.count << 16)

@@ -71,12 +71,17 @@ module gsu_tb_link (
   // Edges after the clock restarts from a core reset with no transfer
   localparam int CORE_EXIT_EDGES = 3;
 
+  // Outcome of a scatter's status line
+  localparam logic [1:0] STATUS_NOT_SEEN = 2'd0;
+  localparam logic [1:0] STATUS_CLEAN    = 2'd1;
+  localparam logic [1:0] STATUS_ERROR    = 2'd2;
+
   // Longest stretch in clk_core cycles with no transfer on either bus
   localparam int STALL_CYCLES = 20000;
 
   // Vectors
   logic [543:0]  requests [REQUEST_MAX];
-  logic [1151:0] responses [RESPONSE_MAX];
+  logic [1183:0] responses [RESPONSE_MAX];
   string         test_name;
   string         cases_dir;
 
@@ -90,7 +95,7 @@ module gsu_tb_link (
     for (int i = 0; i < RESPONSE_MAX; i++)
       responses[i] = '0;
     requests[0][527:520] = 8'hFF;
-    responses[0][1151] = 1'b1;
+    responses[0][1183] = 1'b1;
     $readmemh({cases_dir, "/", test_name, ".req.hex"}, requests);
     $readmemh({cases_dir, "/", test_name, ".rsp.hex"}, responses);
     if (requests[0][527:520] != 8'd1) begin
@@ -123,6 +128,7 @@ module gsu_tb_link (
   int           lines_checked;
   int           elements_failed;
   int           status_failed;
+  logic [1:0]   status_outcome [PACKET_MAX];
 
   // Reset tracking
   longint       cycle;
@@ -198,6 +204,8 @@ module gsu_tb_link (
     lines_checked = 0;
     elements_failed = 0;
     status_failed = 0;
+    for (int i = 0; i < PACKET_MAX; i++)
+      status_outcome[i] = STATUS_NOT_SEEN;
     cycle = 0;
     link_edge = 1'b0;
     in_reset = 1'b0;
@@ -280,7 +288,7 @@ module gsu_tb_link (
   endfunction
 
   function automatic logic response_end(int index);
-    return responses[index][1151];
+    return responses[index][1183];
   endfunction
 
   // An element of a packet may fail if a reset of its vault overlaps the packet's life
@@ -302,7 +310,7 @@ module gsu_tb_link (
 
   // Response line
   task automatic check_line(logic [511:0] data, logic last, logic error);
-    logic [1151:0] expected;
+    logic [1183:0] expected;
     int            packet;
     int            count;
     int            width;
@@ -339,6 +347,7 @@ module gsu_tb_link (
           fail($sformatf("packet %0d status line has link_rsp_error with no vault reset", packet));
         status_failed++;
       end
+      status_outcome[packet] = error ? STATUS_ERROR : STATUS_CLEAN;
     end else begin
 
       // Gather line, element by element
@@ -357,8 +366,16 @@ module gsu_tb_link (
         alternative_allowed = expected[1104 + j * width / 32];
         vault = int'(expected[1024 + 4 * j +: 2]);
         index_vault = int'(expected[1026 + 4 * j +: 2]);
-        if (got == value || (alternative_allowed && got == alternative))
+        if (got == value)
           continue;
+
+        // A cut scatter that reported no error must have written every element
+        if (alternative_allowed && got == alternative) begin
+          if (expected[1168] && status_outcome[int'(expected[1167:1152])] == STATUS_CLEAN)
+            fail($sformatf("packet %0d element %0d reads %h, not written by scatter %0d, whose status line has no link_rsp_error",
+                           packet, j, got, int'(expected[1167:1152])));
+          continue;
+        end
         if (got == 0 && (may_fail(packet, vault) || (expected[1123] && may_fail(packet, index_vault)))) begin
           failed++;
           continue;
