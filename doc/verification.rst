@@ -853,8 +853,8 @@ completed without failure and without being written, and only the read-back
 shows it. The check of rule 2 in section 5 was written for it. In a scratch
 copy of the RTL with that change, reset_vault failed at 1953.50 ns (packet
 23 element 1 reads e3ce07edd21fff51, not written by scatter 16, whose status
-line has no link_rsp_error), and all twelve runs passed on the unmodified RTL
-with the check in place.
+line has no link_rsp_error) while the other eleven runs passed, and all
+twelve runs passed on the unmodified RTL with the check in place.
 
 Coverage of lines and branches (at least 90 %) is judged by the sign-off's
 coverage check, which CI runs on every landing, and it passes (3 of 3 items,

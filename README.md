@@ -104,7 +104,7 @@ typical-only views and is an estimate.
 | Gather throughput, 8-byte strided | 32 GB/s | 32.00 GB/s | bench workload | d59f651 |
 | Scatter throughput, 8-byte strided | 32 GB/s | 32.00 GB/s | bench workload | d59f651 |
 | Gather at 64-byte interleave | measured | 14.23 GB/s | bench interleave64 | d59f651 |
-| Bench runs | all pass | 12 of 12 with two scan rounds and a free-running scan_clk each, 3 of 3 of the partition testbench and the power-up bench | `make test` | dc69bde |
+| Bench runs | all pass | 12 of 12 with two scan rounds and a free-running scan_clk each, 3 of 3 of the partition testbench and the power-up bench | `make test` | 9a71a86 |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor: the vault hold after scan exit, listed in the verification chapter) | `signoff run signoff/gsu_top.toml --only bench,mutants` | 8f91f94 |
 | Mutants, partition | 85% | 29 of 30 (97%), 18 of 20 (sign-off mutants) | r26 sign-off | f90b3a2 |
 | Coverage, lines and branches | 90% | passes (signoff coverage, 3 of 3 items) | CI | a962744 |
@@ -212,8 +212,9 @@ The main ones are listed below. `signoff/pending` holds every row.
   and the link clock and link control ports until the first shift. The
   integration notes (section 5) list the registers that a four-state
   simulation must start at 0 or 1.
-- The `clk_vault` latency in the partition's constraints is still r20's and
-  must be measured again on the next final layout of both levels.
+- The `clk_vault` latency in the partition's constraints was measured on
+  r28's top at its tree stage, on wires estimated from the placement, and
+  must be compared with flat timing of the next final layout of both levels.
 - Clock latency (design review P5): the trunk reaches the partition pins
   at about 289 ps at SS against 250 ps, the partition view adds 370 ps
   against 330 ps, and the top's registers are balanced to about 655 ps
