@@ -117,7 +117,7 @@ asterisk means the working tree shortly after that commit.
    r28  gsu_top     13db046  global route    -158.3   -1,976     -23.7    0        n/a    FF dsw_in -34.2; stopped
    t28  gsu_top     9fc2c9b* hold, FF        +230.9   0          -6.8     n/a      n/a    dsw repeaters; FF dsw_in -6.8
    r29  gsu_channel c0e4a6e  sign-off        -3.4     -10.4      +3.4     0        0      new latency; OPEN slack, clocks
-   r29  gsu_top     c0e4a6e  global route    -42.2    -1,219     -9.1     0        n/a    FF dsw_in -24.0; routing
+   r29  gsu_top     c0e4a6e  global route    -42.2    -1,219     -9.1     0        n/a    FF dsw_in -24.0; unfinished
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -247,11 +247,11 @@ The records are listed below.
                              chains: the first partition's sign-off misses
                              setup by 2.8 ps and port skew by 3.5 ps, the
                              clock-source check fails on its placement and
-                             passes on the second start's; in progress
+                             passes on the second start's; did not finish
    r28_full_run.rst          Runs r28 and r29: the divider mend passes four-state
                              runs 1 to 7 on placed netlists; clk_vault latency
                              measured again (77 ps earlier at SS); die-switch
-                             trunk repeaters (trial t28); r29 in progress
+                             trunk repeaters (trial t28); neither finished
    r24a_corner_hold.rst      Hold stages and the routed-layout ECO once for each
                              corner alone: the slow ECO finds the vault crossing
                              (-12.5 ps), the fast one routes clean; one session

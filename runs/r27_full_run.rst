@@ -2,9 +2,9 @@
 .. r27_full_run.rst : run r27, both levels with the divider's scan exclusion
 .. ===========================================================================
 
-======================================================================
-Run r27: both levels with the divider bit off the chains, in progress
-======================================================================
+=========================================================================
+Run r27: both levels with the divider bit off the chains, did not finish
+=========================================================================
 
 1 Reason
 ========
@@ -134,5 +134,6 @@ top's flat timing of this layout, as the architecture's derived budgets
 allow, which has not been done.
 
 The top started from these views at 01:47 and was in placement when this
-record was written; its stages stay in the build folder for the next
-session, and the top has no result of this run here.
+record was written. The run did not finish: its build folder was lost with
+the machine before the top had a result, and the top has no result of this
+run.

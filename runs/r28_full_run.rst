@@ -17,8 +17,9 @@ only), to bring the divider mend (the high bit named
 and to read the top's hold at FF. Its tree stage gave the first measurement
 of the partition's ``clk_vault`` latency on the present clock structure,
 which moved the figures that the partition's per-corner hold repair uses
-by up to 77 ps, so run r29 lays out both levels again on them. Run r29 had
-not finished at this landing.
+by up to 77 ps, so run r29 lays out both levels again on them. Neither run
+finished: r28 was stopped in the top's detailed route, and r29 ended in it
+with its session (section 3).
 
 2 Run r28 (commit 13db046)
 ==========================
@@ -177,7 +178,8 @@ stages, setup at SS unless marked:
 
 The fast hold stage leaves ``dsw_in[245]`` into its west stage at -24.0 ps,
 the cause of section 2.3. At global route the worst hold endpoint is the
-staging SRAM of vault 1 (-9.1 ps). The top was in detailed routing at this
-landing; its ECO, final stage, sign-off, ``make fourstate`` and the own
-checks on the final netlists have not run, and the build folder is left
-for the next session to resume.
+staging SRAM of vault 1 (-9.1 ps). Run r29 did not finish: its session
+ended during the top's detailed route, and the build folder was lost with
+the machine before a later session could resume it. The top's ECO, final
+stage and sign-off, ``make fourstate`` and the own checks on its final
+netlists never ran.

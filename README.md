@@ -8,44 +8,31 @@ vault that owns it and returns gathered lines on a 512-bit response bus at
 32 GB/s. The partition `gsu_channel` serves one vault and is placed four
 times under the top `gsu_top`, which holds the shared logic and seven SRAMs.
 
-**The design is not signed off.** Run r26 laid out both levels once with
-the five mends below, from a clean checkout of commit 81f32c3, the top's
-ECO route at commit f90b3a2 and the final stage of both levels at commit
-be7610a (run record r26). The partition's sign-off ends SIGNOFF OPEN, every
-group passing but two listed misses at SS: setup by 13.0 ps on 42
-endpoints, worst from the vault write-data registers through the quiet
-command-register test into the divider clear register, and port register
-skew, 56.0 ps against 50 ps, on the return buffer's late-clocked `done` and
-`read_pending` flags; hold is met at SS, TT and FF in both modes. The
-top's sign-off had not finished when this was written: size, design,
-structure, bench, equivalence, coverage, gate-level simulation, rtl,
-mutants, placement, grid, crossings, drc, lvs, parasitics and corners pass;
-slack is open at setup -6.7 ps at SS, hold -12.7 ps at FF on the die-switch
-inputs and shift-mode hold up to -26.7 ps at FF, and electrical on 56 slew
-pins at SS; clocks, sdc, constraints, exceptions, routing, power, IR drop
-and levels had not reported. The own checks on the final netlists found
-the partition's vault divider high bit on a scan chain, which breaks the
-divider phase after a shift (below), and flat timing misses insertion,
-skew and crossing skew as before. Every open item stands in
-`signoff/pending`, and `runs/index.rst` lists every run.
+**The design is not signed off.** The last layout of the top that
+finished is run r26: both levels from a clean checkout of commit 81f32c3,
+the top's ECO route at commit f90b3a2 and the final stage of both levels at
+commit be7610a (run record r26). The top's sign-off of r26 did not reach a
+verdict: size, design, structure, bench, equivalence, coverage, gate-level
+simulation, rtl, mutants, placement, grid, crossings, drc, lvs, parasitics
+and corners pass; slack is open at setup -6.7 ps at SS, hold -12.7 ps at FF
+on the die-switch inputs and shift-mode hold up to -26.7 ps at FF, and
+electrical on 56 slew pins at SS; clocks, sdc, constraints, exceptions,
+routing, power, IR drop and levels had not reported. The own checks on
+r26's final netlists find the partition's vault divider high bit on a scan
+chain, which breaks the divider phase after a shift (below), and flat
+timing misses insertion, skew and crossing skew.
 
-Run r26 is the last layout of both levels that finished. Run r28 (commit
-13db046) laid out the partition again with the divider's high bit named
-`noscan_count[1]_reg` and kept off the chains (commit 4407988), and on
-its placed netlists and the top's `make fourstate-placed` passes runs 1 to
-7: every divided clock rises first on edge 7 after each reset and shift.
-Flat timing of r28's top at its tree stage measured the partition's
-`clk_vault` latency again: 199.2 ps late and 161.3 ps early at SS, 112.1
-and 91.4 ps at FF, against r20's 275.9, 237.0, 131.3 and 112.6 ps, which the
-partition's hold repair and views had used (commit c0e4a6e). Run r29 lays
-out both levels on the new figures; its partition's sign-off ends SIGNOFF
-OPEN on setup -3.4 ps at SS on six request inputs and port skew 58.2 ps on
-65 port registers, hold met at every corner in both modes, and its top was
-in detailed routing at this landing (run record r28). The top's figures
-below stay r26's. Commit 9fc2c9b adds repeaters on the die-switch clock
-branches, whose wires put the west stage 105.6 ps after the mean arrival
-at FF; a trial of the tree and hold stages with it (t28) took that to 69.6
-ps, and no layout has taken it past the hold stages.
+The runs after r26 did not finish a top. The last partition layout that
+finished is run r29's (commit c0e4a6e), with the divider's high bit named
+`noscan_count[1]_reg` and kept off the chains (commit 4407988) and the
+`clk_vault` latency measured on r28's top: its sign-off ends SIGNOFF OPEN
+on setup -3.4 ps at SS on six request inputs and port skew 58.2 ps on 65
+port registers, hold met at every corner in both modes. Run r29's top ended
+in detailed routing with its session, and its build folder was lost (run
+record r28). Run r30 lays out both levels from a clean checkout of commit
+02cc784, the first with the die-switch trunk repeaters of commit 9fc2c9b,
+and had not finished at this landing. The partition's figures below are
+r29's and the top's r26's.
 
 The clock structure has one scan clock mux at the top's `clk_core` root,
 ahead of the trunk, so every register of both levels takes the same tree
@@ -78,10 +65,10 @@ received before the reset. Hold is repaired after the tree and on the
 routed layout once for each corner, with that corner alone loaded and its
 own clock latencies (trial r24a), and `clk_link_out` leaves through a port
 buffer padded to the link registers' mean arrival, from which the link
-port budgets now count. Since commit a95f423 the tree stage names the
-link tree's root net `clk_link_out_root` when the port moves to that
-buffer; runs r28 and r29 run it, and in r26 the finish stage renamed the net
-instead (commit be7610a). The tests of the three RTL faults (`channel
+port budgets now count. The tree stage names the link tree's root net
+`clk_link_out_root` when the port moves to that buffer (commit a95f423);
+r26's layout predates it, and its finish stage renamed the net instead
+(commit be7610a). The tests of the three RTL faults (`channel
 divider`, `reset_link`, `powerup`) failed on the RTL before the mends and
 pass after them. These mends were not reviewed separately.
 
@@ -177,9 +164,9 @@ when the content of its inputs changes.
 The main ones are listed below. `signoff/pending` holds every row.
 
 - Neither level is signed off. Run r26's top sign-off did not reach a
-  verdict, and run r29's top was in detailed routing at this landing; a
-  whole run of both levels with sign-off takes longer than one working
-  session.
+  verdict, runs r27 to r29 did not finish a top, and run r30 had not
+  finished at this landing; a whole run of both levels with sign-off takes
+  longer than one working session.
 - The top's fast hold stage leaves the die-switch inputs short of hold at
   FF: 34.2 ps in r28 and 24.0 ps in r29, where the repair stops at its FF
   setup guard (RSZ-0064); r26's sign-off read -12.7 ps. At FF the west
@@ -189,13 +176,12 @@ The main ones are listed below. `signoff/pending` holds every row.
   (run record r28, section 2.3). Commit 9fc2c9b adds repeaters on both
   die-switch branches; trial t28 took the west stage to 69.6 ps after the
   mean and the miss after the fast stage to 6.8 ps. No layout has taken it
-  past the hold stages, and r29 runs without it.
+  past the hold stages; r29 ran without it, and r30 is the first layout
+  with it.
 - The own flat timing of r26's final netlists read hold -32.6 ps at FF
   (TNS -3.66 ns) against sign-off's -12.7 ps; its paths were not kept.
   The partition's `clk_vault` latency was r20's, 19 to 21 ps later at FF
-  than the path measures now; r29 runs on the new figures, which rest on
-  estimated top wires until flat timing of r29's final layout compares
-  them.
+  than the path measures now; r29 and r30 run on the new figures.
 - Partition setup and port skew at SS: r29's partition misses setup by
   3.4 ps on six request inputs 600 ps after the mean arrival and port skew
   by 8.2 ps (65 port registers over) with the return buffer's flags two
