@@ -118,6 +118,7 @@ asterisk means the working tree shortly after that commit.
    t28  gsu_top     9fc2c9b* hold, FF        +230.9   0          -6.8     n/a      n/a    dsw repeaters; FF dsw_in -6.8
    r29  gsu_channel c0e4a6e  sign-off        -3.4     -10.4      +3.4     0        0      new latency; OPEN slack, clocks
    r29  gsu_top     c0e4a6e  global route    -42.2    -1,219     -9.1     0        n/a    FF dsw_in -24.0; unfinished
+   r30  gsu_channel 02cc784  sign-off        -2.0     -2.0       +4.1     0        0      54.5% final; OPEN slack, clocks
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -252,6 +253,10 @@ The records are listed below.
                              runs 1 to 7 on placed netlists; clk_vault latency
                              measured again (77 ps earlier at SS); die-switch
                              trunk repeaters (trial t28); neither finished
+   r30_full_run.rst          Both levels with the divider mend, the measured
+                             vault latency and the die-switch trunk: the
+                             partition's sign-off misses setup by 2.0 ps and
+                             port skew by 12.8 ps; the top in progress
    r24a_corner_hold.rst      Hold stages and the routed-layout ECO once for each
                              corner alone: the slow ECO finds the vault crossing
                              (-12.5 ps), the fast one routes clean; one session

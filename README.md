@@ -22,17 +22,17 @@ r26's final netlists find the partition's vault divider high bit on a scan
 chain, which breaks the divider phase after a shift (below), and flat
 timing misses insertion, skew and crossing skew.
 
-The runs after r26 did not finish a top. The last partition layout that
-finished is run r29's (commit c0e4a6e), with the divider's high bit named
-`noscan_count[1]_reg` and kept off the chains (commit 4407988) and the
-`clk_vault` latency measured on r28's top: its sign-off ends SIGNOFF OPEN
-on setup -3.4 ps at SS on six request inputs and port skew 58.2 ps on 65
-port registers, hold met at every corner in both modes. Run r29's top ended
-in detailed routing with its session, and its build folder was lost (run
-record r28). Run r30 lays out both levels from a clean checkout of commit
-02cc784, the first with the die-switch trunk repeaters of commit 9fc2c9b,
-and had not finished at this landing. The partition's figures below are
-r29's and the top's r26's.
+The runs after r26 did not finish a top: runs r27 to r29 were stopped or
+ended with their sessions before the top's final stage, and their build
+folders were lost (run records r27 and r28). Run r30 lays out both levels
+from a clean checkout of commit 02cc784, with the divider's high bit named
+`noscan_count[1]_reg` and kept off the chains (commit 4407988), the
+`clk_vault` latency measured on r28's top and the die-switch trunk
+repeaters of commit 9fc2c9b. Its partition's sign-off ends SIGNOFF OPEN on
+setup -2.0 ps at SS on one request input and port skew 62.8 ps on 59 port
+registers, hold met at every corner in both modes; its top had not
+finished at this landing (run record r30). The partition's figures below
+are r30's and the top's r26's.
 
 The clock structure has one scan clock mux at the top's `clk_core` root,
 ahead of the trunk, so every register of both levels takes the same tree
@@ -93,17 +93,17 @@ typical-only views and is an estimate.
 | Gather at 64-byte interleave | measured | 14.23 GB/s | bench interleave64 | d59f651 |
 | Bench runs | all pass | 12 of 12 with two scan rounds and a free-running scan_clk each, 3 of 3 of the partition testbench and the power-up bench | `make test` | 9a71a86 |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor: the vault hold after scan exit, listed in the verification chapter) | `signoff run signoff/gsu_top.toml --only bench,mutants` | 8f91f94 |
-| Mutants, partition | 85% | 29 of 30 (97%), 18 of 20 (sign-off mutants) | r26 sign-off | f90b3a2 |
+| Mutants, partition | 85% | 29 of 30 (97%), 18 of 20 (sign-off mutants) | r30 sign-off | 02cc784 |
 | Coverage, lines and branches | 90% | passes (signoff coverage, 3 of 3 items) | CI | a962744 |
-| Partition instances | about 21,000 | 21,352 after synthesis, 5,687 um2 of cells final | r26 | 81f32c3 |
+| Partition instances | about 21,000 | 21,352 after synthesis, 5,658 um2 of cells final | r30 | 02cc784 |
 | Top own instances | 56,000 planned at RTL freeze (limit 112,000; first plan 16,000) | 55,531 after synthesis, sign-off size passes (r20: 55,389; 56,960 over the units synthesized alone, probe r21u) | `signoff run --only size` | 6723b69 |
-| Setup slack, partition | 0 | **miss**: -3.4 ps at SS in sign-off, 6 endpoints, TNS -10.4 ps, from `req_data[31]` into its request register, on the `clk_vault` latency measured again; met at TT and FF (r28 on r20's latency: +5.1 ps; r27: -1.0 ps) | r29 | c0e4a6e |
-| Hold slack, partition | 0 | met in sign-off at SS, TT and FF in both modes (+3.4 ps), with hold repaired at each corner alone | r29 | c0e4a6e |
-| Router violations, partition | 0 | 0 after the ECO's route; sign-off drc, lvs and routing pass | r26 | 81f32c3 |
+| Setup slack, partition | 0 | **miss**: -2.0 ps at SS in sign-off, 1 endpoint, from `req_data[47]` into its request register; met at TT (+107.2 ps) and FF (+159.8 ps) | r30 | 02cc784 |
+| Hold slack, partition | 0 | met in sign-off at SS, TT and FF in both modes (+4.1 ps at FF), with hold repaired at each corner alone | r30 | 02cc784 |
+| Router violations, partition | 0 | 0 after the ECO's route; sign-off drc, lvs and routing pass | r30 | 02cc784 |
 | Setup and hold slack, top | 0 | **miss**: setup -6.7 ps at SS in sign-off, 24 endpoints (index register file through the lane address adders); hold -12.7 ps at FF on 64 die-switch inputs; shift-mode hold -11.2 ps at SS, -10.9 ps at TT, -26.7 ps at FF (615 endpoints, vault read data into the partition pins); the own flat timing of the same final netlists read hold -32.6 ps at FF, TNS -3.66 ns, whose paths were not kept and whose cause is not established (signoff/pending); every other setup, hold and output budget met, the link ports against `clk_link_out` included (r20, the older structure: setup -138.2 ps, hold -230.5 ps at SS) | r26 sign-off | 81f32c3, be7610a |
 | Router violations, top | 0 | 3 M3 spacing violations to a VSS strap left by the ECO's router after twelve passes; sign-off drc, lvs and routing pass | r26 | f90b3a2 |
 | Vault port hold, top | 0 | read data +70.0 ps at SS, +26.3 ps at FF; command and write data +63.9 ps at SS, +29.9 ps at FF, with forwarded vault clocks at global route (own probe; r20 sign-off: -230.5 ps at SS) | r20a | b395bb2 |
-| Partition utilization | 58% | 55% final in 147.312 x 72.09 um (sign-off cell and core area, 5,687 of 10,384 um2) | r26 | 81f32c3 |
+| Partition utilization | 58% | 54.5% final in 147.312 x 72.09 um (sign-off cell and core area, 5,658 of 10,384 um2) | r30 | 02cc784 |
 | Top utilization | 52% | 51.7% final (`check_floorplan.py --stage final`) | r26 | 81f32c3 |
 | Outline | about 3:1 | 639.9 x 193.59 um, 3.31:1, within the die goal of 123,900 um2 (derived, trial r21o; r23 ran in 614.1 x 195.2 um) | r21o | d249b2f |
 | Channels between partitions | 12 um at most | 9.828 um final | r14 | a4a34da |
@@ -115,8 +115,8 @@ typical-only views and is an estimate.
 | Control outputs after reset | known | known from the end of the core reset in runs 1 to 7 on the synthesized netlists and on run r28's placed netlists; **miss** on r26's final netlists: vault 1's clock and command ports unknown after the start of run 3 (the scanned divider bit); **miss**: from an all-X start (run 8) clk_vaultN_out and the vault command ports stay unknown after every reset on the synthesized netlists, and clk_link_out, link_req_ready and link_rsp_valid after the power-up reset (signoff/pending) | `make fourstate-synth`, `make fourstate-placed` (r28), `make fourstate` (r26) | 81f32c3, 13db046, be7610a |
 | Insertion delay at partition flops | 600 ps | **miss**: 706.7 ps at SS at the partition's `done` flags in the own flat timing (443.7 ps at FF); clk_vault 690.7 ps at SS against 700 ps | `make own-checks`, r26 | be7610a |
 | Skew, crossing skew | 100 ps, 80 ps | **miss** in the own flat timing at SS: clk_core 426.0 ps (the scanned divider bit counted as a register), clk_link 157.2 ps, clk_vault 9.0 to 9.3 ps; crossings clk_core to clk_link 173.3 ps and clk_core to each clk_vault 340.3 to 341.4 ps (at FF 136.0 and 188.5 to 189.1 ps) | `make own-checks`, r26 | be7610a |
-| Port register skew, partition | 50 ps | **miss**: 58.2 ps at SS in sign-off, 65 of 630 port registers over, the return buffer's flags with two late clock buffers among them; met at TT and FF (r28: 52.3 ps on 48; r27: 58.7 ps on 156) | r29 | c0e4a6e |
-| Partition IR drop, power | 3% per rail | sign-off ir passes (0.25 % on VSS), 9.10 mW at TT on the workload test | r26 | 81f32c3 |
+| Port register skew, partition | 50 ps | **miss**: 62.8 ps at SS in sign-off, 59 of 630 port registers over, the return buffer's flags with two late clock buffers among them; met at TT (44.2 ps) and FF (31.8 ps) | r30 | 02cc784 |
+| Partition IR drop, power | 3% per rail | sign-off ir passes (0.25 % on VSS, 0.23 % on VDD), 9.10 mW at TT on the workload test | r30 | 02cc784 |
 | Top IR drop | 3% per rail | 4.29 % VDD, 4.22 % VSS at the index buffer's register file (sign-off bar 2.2 %, the top's share); 1.89 % on each rail with the grid by region rebuilt on r20's layout | sign-off r20, trial r21g | 14227d7, 14f45e4 |
 | Shift-mode slack, top | 0 | **miss**: setup met; hold -11.2 ps at SS (39 endpoints), -10.9 ps at TT and -26.7 ps at FF (615 endpoints) in sign-off | r26 sign-off | be7610a |
 | Shift-mode hold at global route, top | 0 | -172.3 ps, 2,058 endpoints, with `scan_clk` padded at the link mux (r14: -504.9 ps, 2,553), own probe on placement parasitics | r16 | 27da196 |
@@ -182,9 +182,9 @@ The main ones are listed below. `signoff/pending` holds every row.
   (TNS -3.66 ns) against sign-off's -12.7 ps; its paths were not kept.
   The partition's `clk_vault` latency was r20's, 19 to 21 ps later at FF
   than the path measures now; r29 and r30 run on the new figures.
-- Partition setup and port skew at SS: r29's partition misses setup by
-  3.4 ps on six request inputs 600 ps after the mean arrival and port skew
-  by 8.2 ps (65 port registers over) with the return buffer's flags two
+- Partition setup and port skew at SS: r30's partition misses setup by
+  2.0 ps on one request input 600 ps after the mean arrival and port skew
+  by 12.8 ps (59 port registers over) with the return buffer's flags two
   delay buffers late, which the paths from `rsp_ready` need. The input
   budgets of `req_*` and `rsp_*` are derived ones and have not been
   derived again from the top's flat timing.
