@@ -117,8 +117,9 @@ asterisk means the working tree shortly after that commit.
    r28  gsu_top     13db046  global route    -158.3   -1,976     -23.7    0        n/a    FF dsw_in -34.2; stopped
    t28  gsu_top     9fc2c9b* hold, FF        +230.9   0          -6.8     n/a      n/a    dsw repeaters; FF dsw_in -6.8
    r29  gsu_channel c0e4a6e  sign-off        -3.4     -10.4      +3.4     0        0      new latency; OPEN slack, clocks
-   r29  gsu_top     c0e4a6e  global route    -42.2    -1,219     -9.1     0        n/a    FF dsw_in -24.0; unfinished
+   r29  gsu_top     c0e4a6e  global route    -42.2    -1,219     -9.1     0        n/a    FF dsw_in -24.0; did not finish
    r30  gsu_channel 02cc784  sign-off        -2.0     -2.0       +4.1     0        0      54.5% final; OPEN slack, clocks
+   r30  gsu_top     02cc784  global route    -56.7    -848       -18.7    0        n/a    FF dsw_in -15.1; did not finish
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -256,7 +257,9 @@ The records are listed below.
    r30_full_run.rst          Both levels with the divider mend, the measured
                              vault latency and the die-switch trunk: the
                              partition's sign-off misses setup by 2.0 ps and
-                             port skew by 12.8 ps; the top in progress
+                             port skew by 12.8 ps; the top did not finish
+   r31_full_run.rst          Both levels again from a clean checkout with r30's
+                             flow
    r24a_corner_hold.rst      Hold stages and the routed-layout ECO once for each
                              corner alone: the slow ECO finds the vault crossing
                              (-12.5 ps), the fast one routes clean; one session

@@ -64,5 +64,32 @@ port registers; the cause of the difference was not looked for.
 3 Top
 =====
 
-The top's stages from placement on had not finished at this landing; the
-build folder is left for the next session to resume.
+The top's stages, setup at SS unless marked, from the flow's own reports:
+
+.. table::
+
+   ================================= ============ ============ ============================
+   Stage                             Setup        Hold         Notes
+   ================================= ============ ============ ============================
+   7_global_place (ideal clocks)     -657.5 ps    n/a          51 % utilization
+   8_detail_place (ideal clocks)     -87.6 ps     n/a          51 %
+   9_cts (both corners)              -4.0 ps      -13.6 ps     43 hold cells, 52 %
+   9_hold (SS alone, setup first)    +0.3 ps      +5.2 ps SS   594 hold cells
+   9_hold_fast (FF alone)            +239.6 ps FF -15.1 ps FF  395 hold cells (RSZ-0064)
+   10_global_route (both corners)    -56.7 ps     -18.7 ps     546 hold cells, no overflow
+   ================================= ============ ============ ============================
+
+The fast hold stage leaves ``u_dsw_pipe.west_stage[206]_reg`` at -15.1 ps
+at FF, where the repair stops at its setup guard (RSZ-0064): the
+die-switch inputs into the west stage, as in r29 (-24.0 ps without the
+trunk repeaters); trial t28 read -6.8 ps with them. At global route the
+worst setup path runs from ``u_steer_xbar.g_group[1].vault_held[5]_reg``
+into ``req_data[80]_reg`` (-56.7 ps, TNS -847.5 ps), and global routing
+ends with no overflow (1,274,652 um of wire).
+
+The top did not finish. Its detailed route started at about 08:50 and was
+at 90 % of its first pass with 24,947 violations at 09:24, when the working
+session ended and the run with it; the machine was replaced before the next
+session, and the build folder was lost. No final netlist of the top was
+made, so ``make fourstate``, the own checks and the top's sign-off did not
+run on this layout. Run r31 lays out both levels again.

@@ -22,17 +22,17 @@ r26's final netlists find the partition's vault divider high bit on a scan
 chain, which breaks the divider phase after a shift (below), and flat
 timing misses insertion, skew and crossing skew.
 
-The runs after r26 did not finish a top: runs r27 to r29 were stopped or
+The runs after r26 did not finish a top: runs r27 to r30 were stopped or
 ended with their sessions before the top's final stage, and their build
-folders were lost (run records r27 and r28). Run r30 lays out both levels
-from a clean checkout of commit 02cc784, with the divider's high bit named
-`noscan_count[1]_reg` and kept off the chains (commit 4407988), the
-`clk_vault` latency measured on r28's top and the die-switch trunk
-repeaters of commit 9fc2c9b. Its partition's sign-off ends SIGNOFF OPEN on
-setup -2.0 ps at SS on one request input and port skew 62.8 ps on 59 port
-registers, hold met at every corner in both modes; its top had not
-finished at this landing (run record r30). The partition's figures below
-are r30's and the top's r26's.
+folders were lost (run records r27, r28 and r30). Run r30's partition
+finished, with the divider's high bit named `noscan_count[1]_reg` and kept
+off the chains (commit 4407988), the `clk_vault` latency measured on r28's
+top and the die-switch trunk repeaters of commit 9fc2c9b; its sign-off
+ended SIGNOFF OPEN on setup -2.0 ps at SS on one request input and port
+skew 62.8 ps on 59 port registers, hold met at every corner in both modes.
+Run r31 lays out both levels again from a clean checkout of commit
+b4da6bf, whose flow is r30's (run record r31). The partition's figures
+below are r30's and the top's r26's.
 
 The clock structure has one scan clock mux at the top's `clk_core` root,
 ahead of the trunk, so every register of both levels takes the same tree
@@ -164,9 +164,11 @@ when the content of its inputs changes.
 The main ones are listed below. `signoff/pending` holds every row.
 
 - Neither level is signed off. Run r26's top sign-off did not reach a
-  verdict, runs r27 to r29 did not finish a top, and run r30 had not
-  finished at this landing; a whole run of both levels with sign-off takes
-  longer than one working session.
+  verdict, and runs r27 to r30 did not finish a top; a whole run of both
+  levels with sign-off takes longer than one working session: in r30 the
+  partition took 1 h 41 min and the top about 2 h from placement to global
+  route, and in r26 the top's detailed route took 1 h 11 min and its ECO
+  route 1 h 38 min, ahead of the finish stage and both sign-offs.
 - The top's fast hold stage leaves the die-switch inputs short of hold at
   FF: 34.2 ps in r28 and 24.0 ps in r29, where the repair stops at its FF
   setup guard (RSZ-0064); r26's sign-off read -12.7 ps. At FF the west
@@ -175,13 +177,13 @@ The main ones are listed below. `signoff/pending` holds every row.
   which does not shrink with the cells, and the column is padded at SS
   (run record r28, section 2.3). Commit 9fc2c9b adds repeaters on both
   die-switch branches; trial t28 took the west stage to 69.6 ps after the
-  mean and the miss after the fast stage to 6.8 ps. No layout has taken it
-  past the hold stages; r29 ran without it, and r30 is the first layout
-  with it.
+  mean and the miss after the fast stage to 6.8 ps. Run r30, the first
+  layout with them, left -15.1 ps at FF after the fast stage (run record
+  r30); no layout with them has been routed.
 - The own flat timing of r26's final netlists read hold -32.6 ps at FF
   (TNS -3.66 ns) against sign-off's -12.7 ps; its paths were not kept.
   The partition's `clk_vault` latency was r20's, 19 to 21 ps later at FF
-  than the path measures now; r29 and r30 run on the new figures.
+  than the path measures now; r29 to r31 run on the new figures.
 - Partition setup and port skew at SS: r30's partition misses setup by
   2.0 ps on one request input 600 ps after the mean arrival and port skew
   by 12.8 ps (59 port registers over) with the return buffer's flags two
