@@ -120,6 +120,7 @@ asterisk means the working tree shortly after that commit.
    r29  gsu_top     c0e4a6e  global route    -42.2    -1,219     -9.1     0        n/a    FF dsw_in -24.0; did not finish
    r30  gsu_channel 02cc784  sign-off        -2.0     -2.0       +4.1     0        0      54.5% final; OPEN slack, clocks
    r30  gsu_top     02cc784  global route    -56.7    -848       -18.7    0        n/a    FF dsw_in -15.1; did not finish
+   r31  gsu_channel b4da6bf  sign-off        -5.2     -8.5       +2.6     0        0      54.7% final; OPEN slack, clocks
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -259,7 +260,8 @@ The records are listed below.
                              partition's sign-off misses setup by 2.0 ps and
                              port skew by 12.8 ps; the top did not finish
    r31_full_run.rst          Both levels again from a clean checkout with r30's
-                             flow
+                             flow: the partition's sign-off misses setup by
+                             5.2 ps and port skew by 6.0 ps
    r24a_corner_hold.rst      Hold stages and the routed-layout ECO once for each
                              corner alone: the slow ECO finds the vault crossing
                              (-12.5 ps), the fast one routes clean; one session

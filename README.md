@@ -24,15 +24,15 @@ timing misses insertion, skew and crossing skew.
 
 The runs after r26 did not finish a top: runs r27 to r30 were stopped or
 ended with their sessions before the top's final stage, and their build
-folders were lost (run records r27, r28 and r30). Run r30's partition
-finished, with the divider's high bit named `noscan_count[1]_reg` and kept
-off the chains (commit 4407988), the `clk_vault` latency measured on r28's
-top and the die-switch trunk repeaters of commit 9fc2c9b; its sign-off
-ended SIGNOFF OPEN on setup -2.0 ps at SS on one request input and port
-skew 62.8 ps on 59 port registers, hold met at every corner in both modes.
-Run r31 lays out both levels again from a clean checkout of commit
-b4da6bf, whose flow is r30's (run record r31). The partition's figures
-below are r30's and the top's r26's.
+folders were lost (run records r27, r28 and r30). Run r31 lays out both
+levels again from a clean checkout of commit b4da6bf, whose design and
+flow are r30's: the divider's high bit named `noscan_count[1]_reg` and
+kept off the chains (commit 4407988), the `clk_vault` latency measured on
+r28's top and the die-switch trunk repeaters of commit 9fc2c9b. Its
+partition's sign-off ends SIGNOFF OPEN on setup -5.2 ps at SS on two
+request inputs and port skew 56.0 ps on 42 port registers, hold met at
+every corner in both modes (run record r31). The partition's figures
+below are r31's and the top's r26's.
 
 The clock structure has one scan clock mux at the top's `clk_core` root,
 ahead of the trunk, so every register of both levels takes the same tree
@@ -93,17 +93,17 @@ typical-only views and is an estimate.
 | Gather at 64-byte interleave | measured | 14.23 GB/s | bench interleave64 | d59f651 |
 | Bench runs | all pass | 12 of 12 with two scan rounds and a free-running scan_clk each, 3 of 3 of the partition testbench and the power-up bench | `make test` | 9a71a86 |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor: the vault hold after scan exit, listed in the verification chapter) | `signoff run signoff/gsu_top.toml --only bench,mutants` | 8f91f94 |
-| Mutants, partition | 85% | 29 of 30 (97%), 18 of 20 (sign-off mutants) | r30 sign-off | 02cc784 |
+| Mutants, partition | 85% | 29 of 30 (97%), 18 of 20 (sign-off mutants) | r31 sign-off | b4da6bf |
 | Coverage, lines and branches | 90% | passes (signoff coverage, 3 of 3 items) | CI | a962744 |
-| Partition instances | about 21,000 | 21,352 after synthesis, 5,658 um2 of cells final | r30 | 02cc784 |
+| Partition instances | about 21,000 | 21,352 after synthesis, 5,681 um2 of cells final | r31 | b4da6bf |
 | Top own instances | 56,000 planned at RTL freeze (limit 112,000; first plan 16,000) | 55,531 after synthesis, sign-off size passes (r20: 55,389; 56,960 over the units synthesized alone, probe r21u) | `signoff run --only size` | 6723b69 |
-| Setup slack, partition | 0 | **miss**: -2.0 ps at SS in sign-off, 1 endpoint, from `req_data[47]` into its request register; met at TT (+107.2 ps) and FF (+159.8 ps) | r30 | 02cc784 |
-| Hold slack, partition | 0 | met in sign-off at SS, TT and FF in both modes (+4.1 ps at FF), with hold repaired at each corner alone | r30 | 02cc784 |
-| Router violations, partition | 0 | 0 after the ECO's route; sign-off drc, lvs and routing pass | r30 | 02cc784 |
+| Setup slack, partition | 0 | **miss**: -5.2 ps at SS in sign-off, 2 endpoints (TNS -8.5 ps), from `req_data[30]` into its request register; met at TT (+106.6 ps) and FF (+160.9 ps) | r31 | b4da6bf |
+| Hold slack, partition | 0 | met in sign-off at SS, TT and FF in both modes (+2.6 ps at FF), with hold repaired at each corner alone | r31 | b4da6bf |
+| Router violations, partition | 0 | 0 after the ECO's route; sign-off drc, lvs and routing pass | r31 | b4da6bf |
 | Setup and hold slack, top | 0 | **miss**: setup -6.7 ps at SS in sign-off, 24 endpoints (index register file through the lane address adders); hold -12.7 ps at FF on 64 die-switch inputs; shift-mode hold -11.2 ps at SS, -10.9 ps at TT, -26.7 ps at FF (615 endpoints, vault read data into the partition pins); the own flat timing of the same final netlists read hold -32.6 ps at FF, TNS -3.66 ns, whose paths were not kept and whose cause is not established (signoff/pending); every other setup, hold and output budget met, the link ports against `clk_link_out` included (r20, the older structure: setup -138.2 ps, hold -230.5 ps at SS) | r26 sign-off | 81f32c3, be7610a |
 | Router violations, top | 0 | 3 M3 spacing violations to a VSS strap left by the ECO's router after twelve passes; sign-off drc, lvs and routing pass | r26 | f90b3a2 |
 | Vault port hold, top | 0 | read data +70.0 ps at SS, +26.3 ps at FF; command and write data +63.9 ps at SS, +29.9 ps at FF, with forwarded vault clocks at global route (own probe; r20 sign-off: -230.5 ps at SS) | r20a | b395bb2 |
-| Partition utilization | 58% | 54.5% final in 147.312 x 72.09 um (sign-off cell and core area, 5,658 of 10,384 um2) | r30 | 02cc784 |
+| Partition utilization | 58% | 54.7% final in 147.312 x 72.09 um (sign-off cell and core area, 5,681 of 10,384 um2) | r31 | b4da6bf |
 | Top utilization | 52% | 51.7% final (`check_floorplan.py --stage final`) | r26 | 81f32c3 |
 | Outline | about 3:1 | 639.9 x 193.59 um, 3.31:1, within the die goal of 123,900 um2 (derived, trial r21o; r23 ran in 614.1 x 195.2 um) | r21o | d249b2f |
 | Channels between partitions | 12 um at most | 9.828 um final | r14 | a4a34da |
@@ -115,8 +115,8 @@ typical-only views and is an estimate.
 | Control outputs after reset | known | known from the end of the core reset in runs 1 to 7 on the synthesized netlists and on run r28's placed netlists; **miss** on r26's final netlists: vault 1's clock and command ports unknown after the start of run 3 (the scanned divider bit); **miss**: from an all-X start (run 8) clk_vaultN_out and the vault command ports stay unknown after every reset on the synthesized netlists, and clk_link_out, link_req_ready and link_rsp_valid after the power-up reset (signoff/pending) | `make fourstate-synth`, `make fourstate-placed` (r28), `make fourstate` (r26) | 81f32c3, 13db046, be7610a |
 | Insertion delay at partition flops | 600 ps | **miss**: 706.7 ps at SS at the partition's `done` flags in the own flat timing (443.7 ps at FF); clk_vault 690.7 ps at SS against 700 ps | `make own-checks`, r26 | be7610a |
 | Skew, crossing skew | 100 ps, 80 ps | **miss** in the own flat timing at SS: clk_core 426.0 ps (the scanned divider bit counted as a register), clk_link 157.2 ps, clk_vault 9.0 to 9.3 ps; crossings clk_core to clk_link 173.3 ps and clk_core to each clk_vault 340.3 to 341.4 ps (at FF 136.0 and 188.5 to 189.1 ps) | `make own-checks`, r26 | be7610a |
-| Port register skew, partition | 50 ps | **miss**: 62.8 ps at SS in sign-off, 59 of 630 port registers over, the return buffer's flags with two late clock buffers among them; met at TT (44.2 ps) and FF (31.8 ps) | r30 | 02cc784 |
-| Partition IR drop, power | 3% per rail | sign-off ir passes (0.25 % on VSS, 0.23 % on VDD), 9.10 mW at TT on the workload test | r30 | 02cc784 |
+| Port register skew, partition | 50 ps | **miss**: 56.0 ps at SS in sign-off, 42 of 630 port registers over, the return buffer's `done` flags the latest; met at TT (37.3 ps) and FF (27.1 ps) | r31 | b4da6bf |
+| Partition IR drop, power | 3% per rail | sign-off ir passes (0.25 % on VSS, 0.23 % on VDD), 9.11 mW at TT on the workload test | r31 | b4da6bf |
 | Top IR drop | 3% per rail | 4.29 % VDD, 4.22 % VSS at the index buffer's register file (sign-off bar 2.2 %, the top's share); 1.89 % on each rail with the grid by region rebuilt on r20's layout | sign-off r20, trial r21g | 14227d7, 14f45e4 |
 | Shift-mode slack, top | 0 | **miss**: setup met; hold -11.2 ps at SS (39 endpoints), -10.9 ps at TT and -26.7 ps at FF (615 endpoints) in sign-off | r26 sign-off | be7610a |
 | Shift-mode hold at global route, top | 0 | -172.3 ps, 2,058 endpoints, with `scan_clk` padded at the link mux (r14: -504.9 ps, 2,553), own probe on placement parasitics | r16 | 27da196 |
@@ -184,10 +184,12 @@ The main ones are listed below. `signoff/pending` holds every row.
   (TNS -3.66 ns) against sign-off's -12.7 ps; its paths were not kept.
   The partition's `clk_vault` latency was r20's, 19 to 21 ps later at FF
   than the path measures now; r29 to r31 run on the new figures.
-- Partition setup and port skew at SS: r30's partition misses setup by
-  2.0 ps on one request input 600 ps after the mean arrival and port skew
-  by 12.8 ps (59 port registers over) with the return buffer's flags two
-  delay buffers late, which the paths from `rsp_ready` need. The input
+- Partition setup and port skew at SS: r31's partition misses setup by
+  5.2 ps on two request inputs and port skew by 6.0 ps (42 port registers
+  over), the return buffer's `done` flags the latest; in r30, from the same
+  flow, they were 2.0 ps and 12.8 ps, with the return buffer's flags two
+  delay buffers late, which the paths from `rsp_ready` need. The two runs
+  part at the partition's global route (run record r31). The input
   budgets of `req_*` and `rsp_*` are derived ones and have not been
   derived again from the top's flat timing.
 - The partition's divider high bit was scanned in r26's layout
