@@ -121,6 +121,7 @@ asterisk means the working tree shortly after that commit.
    r30  gsu_channel 02cc784  sign-off        -2.0     -2.0       +4.1     0        0      54.5% final; OPEN slack, clocks
    r30  gsu_top     02cc784  global route    -56.7    -848       -18.7    0        n/a    FF dsw_in -15.1; did not finish
    r31  gsu_channel b4da6bf  sign-off        -5.2     -8.5       +2.6     0        0      54.7% final; OPEN slack, clocks
+   r31  gsu_top     b4da6bf  global route    -55.3    -1,743     -28.5    0        n/a    FF dsw_in -5.2; stopped in route
    ==== =========== ======== =============== ======== ========== ======== ======== ====== ======================
 
 2 Records
@@ -261,7 +262,9 @@ The records are listed below.
                              port skew by 12.8 ps; the top did not finish
    r31_full_run.rst          Both levels again from a clean checkout with r30's
                              flow: the partition's sign-off misses setup by
-                             5.2 ps and port skew by 6.0 ps
+                             5.2 ps and port skew by 6.0 ps; four-state run 4
+                             fails on the placed netlists (clock-gated
+                             registers load X); the top stopped in its route
    r24a_corner_hold.rst      Hold stages and the routed-layout ECO once for each
                              corner alone: the slow ECO finds the vault crossing
                              (-12.5 ps), the fast one routes clean; one session

@@ -69,4 +69,94 @@ reads -5.2 ps. The sign-off took 29 min beside the top's placement.
 3 Top
 =====
 
-The top had not started its placement when this record was written.
+The top's synthesis took 2 min beside the partition; its placement
+started on the partition's views at 08:41. The flow's own figures, setup
+at SS unless marked:
+
+.. table::
+
+   ================================= ============ ============ ============================
+   Stage                             Setup        Hold         Notes
+   ================================= ============ ============ ============================
+   7_global_place (ideal clocks)     -657.5 ps    n/a          51 % utilization
+   8_detail_place (ideal clocks)     -103.1 ps    n/a          51 %
+   9_cts (both corners)              +2.0 ps      -10.4 ps     524 hold cells (RSZ-0064), 52 %
+   9_hold (SS alone, setup first)    +0.7 ps      +5.1 ps SS   632 hold cells
+   9_hold_fast (FF alone)            +226.2 ps FF -5.2 ps FF   375 hold cells (RSZ-0064)
+   10_global_route (both corners)    -55.3 ps     -28.5 ps     440 hold cells, no overflow
+   ================================= ============ ============ ============================
+
+The fast hold stage leaves the die-switch inputs short at FF by 5.2 ps:
+``dsw_in[250]`` reaches ``u_dsw_pipe.west_stage[250]_reg`` at 420.9 ps
+through a hold cell, a wire buffer and a placement buffer, and the west
+stage takes its clock at 408.3 ps, 70.9 ps after the inputs' launch, where
+the repair stops at its setup guard (RSZ-0064). Run r30 read -15.1 ps here with the same repeaters,
+and trial t28 -6.8 ps. At global
+route the worst setup path runs from
+``u_steer_xbar.g_group[0].vault_held[0]_reg`` into ``req_data[174]_reg``
+(-55.3 ps, TNS -1,743.1 ps), and the worst hold path from
+``u_staging.g_vault[1].hold_data[42]_reg`` into the staging SRAM of vault
+1 (-28.5 ps); global routing ends with no overflow (1,276,651 um of wire)
+at 10:23.
+
+``make check-floorplan`` on the detailed placement of both levels passes
+(partition 54 checks, top 113, none failed), among them that no flop that
+makes a clock is scanned and that each is named ``noscan_``.
+
+The top's detailed route started at 10:23 on eight threads; its first pass
+ended after 53 min with 36,151 violations.
+
+4 Four-state runs on the placed netlists
+========================================
+
+``make fourstate-placed`` ran on r31's detailed placement of both levels
+(8 min, beside the top's detailed route). The unscanned-register check
+passes (16 kept at the top and 6 in the partition, the divider's two count
+bits among them). Runs 1 to 3 and 5 to 7 meet every check; run 8, the
+all-X start, fails as listed (``fourstate_all_x_start``); run 4 fails:
+
+.. code-block:: text
+
+   run    reset   start  shift   first rising edge of clk_link_out and clk_vault0..3_out
+   4         37  random     13   7,none,7,7,7    7,1,7,7,7       7,none,7,7,7    7,none,7,7,7    16
+
+In run 4 (a random start) vault 0's clock does not rise after the
+power-up reset, the shift with ``clk_core`` stopped and the reset in
+operation, rises once after the shift with ``clk_core`` running, and vault
+0's command and write ports are unknown from the start. Run 4 passed on
+r28's placed netlists.
+
+A probe (``runs/probes/fourstate_cone_probe.py``, which lists the unknown
+registers in a register's input cone at given times) read run 4 of u_channel0:
+
+- The divider clear's D pin is unknown from 2.01 ns: the port clear is 1,
+  the core reset register is 1, so the clear follows ``vault_quiet``, which
+  is unknown. The count's bit 1 is low at that edge, so the count becomes
+  unknown and, since it is cleared only while bit 1 is low, stays unknown.
+- ``vault_quiet`` is unknown because 103 of vault 0's command and
+  write-data registers (``vault_cmd_addr[66]`` to ``[95]``, 64
+  ``vault_wr_data`` bits, six tag bits and one each of size, write and
+  strobe) take unknown values on the first vault edge.
+- Their source, ``u_vault_gearbox.build_addr[66]_reg`` and the other build
+  registers of slot 2, is unknown from 215 ps, right after the start state
+  is loaded, and so is its clock pin: the build registers take
+  ``clk_core`` through the clock gate ``g_build[2].u_build_gate``, whose
+  enable is unknown when the testbench gives the load edge with
+  ``scan_en`` low, so the gated registers load X and not the random
+  value. The probe found 53 registers of the request queue and the gearbox
+  in that cone unknown from 215 ps to 515 ps.
+
+This is the mechanism of ``fourstate_all_x_start`` reached from a random
+start: whether a run fails depends on which registers the random draw
+makes known, which changes with the netlist. The random start does not
+load the registers behind clock gates. Neither the testbench nor the RTL
+was changed at this landing.
+
+5 State at this landing
+=======================
+
+The top's detailed route was still running when the run was stopped with
+this landing's session, so the top did not finish in this session; its
+build folder holds the saved databases up to the global route.
+``make fourstate``, the own checks and the top's sign-off have not run on
+r31.

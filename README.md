@@ -31,8 +31,12 @@ kept off the chains (commit 4407988), the `clk_vault` latency measured on
 r28's top and the die-switch trunk repeaters of commit 9fc2c9b. Its
 partition's sign-off ends SIGNOFF OPEN on setup -5.2 ps at SS on two
 request inputs and port skew 56.0 ps on 42 port registers, hold met at
-every corner in both modes (run record r31). The partition's figures
-below are r31's and the top's r26's.
+every corner in both modes. Its top reached detailed routing and was
+stopped with this landing's session, so it did not finish in this
+session; its build folder holds the databases up to the top's global
+route (run record r31). On r31's placed netlists the four-state run 4
+fails (below). The partition's figures below are r31's and the top's
+r26's.
 
 The clock structure has one scan clock mux at the top's `clk_core` root,
 ahead of the trunk, so every register of both levels takes the same tree
@@ -111,8 +115,8 @@ typical-only views and is an estimate.
 | SLVT share | 25% at most | 0% (not loaded) | r05, r06 | 05fa664 |
 | Scan chains | 10 a partition and 16 at the top, 1,000 flops at most | 10, longest 950 (partition); 16, longest 942 (top), placed | r21n, r21a | 6723b69 |
 | Scan flush, final netlist | every chain | passes on the final netlists: partition 10 chains, unit 56 chains (699 to 950 flops), each with its expected length and inversion | `make scan-flush`, r26 | be7610a |
-| Divider phase after reset and shift | one fixed phase | edge 7 after power-up and in-operation resets and after shift with clk_core running and stopped in runs 1 to 7 on the synthesized netlists and on run r28's placed netlists of both levels, with the high bit off the chains; **miss** on r26's final netlists: the vault divider's high bit is a scan flop there (signoff/pending), so after a shift with clk_core running one to four vault clocks of each run rise first on edge 1, and div_clear in shift does not hold it clear; **miss**: from an all-X start (run 8) the vault clocks stay unknown in every release on the synthesized netlists and the link clock until the first shift (signoff/pending) | `make fourstate-synth`, `make fourstate-placed` (r28), `make fourstate` (r26) | 81f32c3, 13db046, be7610a |
-| Control outputs after reset | known | known from the end of the core reset in runs 1 to 7 on the synthesized netlists and on run r28's placed netlists; **miss** on r26's final netlists: vault 1's clock and command ports unknown after the start of run 3 (the scanned divider bit); **miss**: from an all-X start (run 8) clk_vaultN_out and the vault command ports stay unknown after every reset on the synthesized netlists, and clk_link_out, link_req_ready and link_rsp_valid after the power-up reset (signoff/pending) | `make fourstate-synth`, `make fourstate-placed` (r28), `make fourstate` (r26) | 81f32c3, 13db046, be7610a |
+| Divider phase after reset and shift | one fixed phase | edge 7 after power-up and in-operation resets and after shift with clk_core running and stopped in runs 1 to 7 on the synthesized netlists and on run r28's placed netlists of both levels, with the high bit off the chains; **miss** on run r31's placed netlists in run 4 (random start): vault 0's divider count unknown from the start, so its clock does not rise after the power-up reset, the shift with clk_core stopped and the reset in operation, and rises once after the shift with clk_core running (runs 1 to 3 and 5 to 7 pass there); **miss** on r26's final netlists: the vault divider's high bit is a scan flop there (signoff/pending), so after a shift with clk_core running one to four vault clocks of each run rise first on edge 1, and div_clear in shift does not hold it clear; **miss**: from an all-X start (run 8) the vault clocks stay unknown in every release on the synthesized netlists and the link clock until the first shift (signoff/pending) | `make fourstate-synth`, `make fourstate-placed` (r28, r31), `make fourstate` (r26) | 81f32c3, 13db046, b4da6bf, be7610a |
+| Control outputs after reset | known | known from the end of the core reset in runs 1 to 7 on the synthesized netlists and on run r28's placed netlists; **miss** on run r31's placed netlists: vault 0's clock and command ports unknown from the start of run 4 (the divider count unknown); **miss** on r26's final netlists: vault 1's clock and command ports unknown after the start of run 3 (the scanned divider bit); **miss**: from an all-X start (run 8) clk_vaultN_out and the vault command ports stay unknown after every reset on the synthesized netlists, and clk_link_out, link_req_ready and link_rsp_valid after the power-up reset (signoff/pending) | `make fourstate-synth`, `make fourstate-placed` (r28, r31), `make fourstate` (r26) | 81f32c3, 13db046, b4da6bf, be7610a |
 | Insertion delay at partition flops | 600 ps | **miss**: 706.7 ps at SS at the partition's `done` flags in the own flat timing (443.7 ps at FF); clk_vault 690.7 ps at SS against 700 ps | `make own-checks`, r26 | be7610a |
 | Skew, crossing skew | 100 ps, 80 ps | **miss** in the own flat timing at SS: clk_core 426.0 ps (the scanned divider bit counted as a register), clk_link 157.2 ps, clk_vault 9.0 to 9.3 ps; crossings clk_core to clk_link 173.3 ps and clk_core to each clk_vault 340.3 to 341.4 ps (at FF 136.0 and 188.5 to 189.1 ps) | `make own-checks`, r26 | be7610a |
 | Port register skew, partition | 50 ps | **miss**: 56.0 ps at SS in sign-off, 42 of 630 port registers over, the return buffer's `done` flags the latest; met at TT (37.3 ps) and FF (27.1 ps) | r31 | b4da6bf |
@@ -164,7 +168,8 @@ when the content of its inputs changes.
 The main ones are listed below. `signoff/pending` holds every row.
 
 - Neither level is signed off. Run r26's top sign-off did not reach a
-  verdict, and runs r27 to r30 did not finish a top; a whole run of both
+  verdict, runs r27 to r30 did not finish a top, and run r31's top was
+  stopped in its detailed route with this landing's session; a whole run of both
   levels with sign-off takes longer than one working session: in r30 the
   partition took 1 h 41 min and the top about 2 h from placement to global
   route, and in r26 the top's detailed route took 1 h 11 min and its ECO
@@ -177,9 +182,10 @@ The main ones are listed below. `signoff/pending` holds every row.
   which does not shrink with the cells, and the column is padded at SS
   (run record r28, section 2.3). Commit 9fc2c9b adds repeaters on both
   die-switch branches; trial t28 took the west stage to 69.6 ps after the
-  mean and the miss after the fast stage to 6.8 ps. Run r30, the first
-  layout with them, left -15.1 ps at FF after the fast stage (run record
-  r30); no layout with them has been routed.
+  mean and the miss after the fast stage to 6.8 ps. With them the fast
+  stage left -15.1 ps at FF in r30 and -5.2 ps in r31 (the west stage
+  clocked 70.9 ps after the inputs' launch); no layout with them has been
+  routed.
 - The own flat timing of r26's final netlists read hold -32.6 ps at FF
   (TNS -3.66 ns) against sign-off's -12.7 ps; its paths were not kept.
   The partition's `clk_vault` latency was r20's, 19 to 21 ps later at FF
@@ -195,7 +201,16 @@ The main ones are listed below. `signoff/pending` holds every row.
 - The partition's divider high bit was scanned in r26's layout
   (`fourstate_final_divider_scanned`); with the synthesis mend, r28's
   placed netlists pass four-state runs 1 to 7, and the check on the final
-  netlists of a layout with the mend has not been run.
+  netlists of a layout with the mend has not been run. On r31's placed
+  netlists run 4 (a random start) fails: vault 0's divider clear reads
+  `vault_quiet` unknown while the count's bit 1 is low, so the count
+  goes unknown for good, the mechanism of the all-X miss. The unknown
+  command bits come from the gearbox's build registers, which sit behind
+  clock gates whose enables are unknown when the testbench loads the
+  start state with `scan_en` low, so they load X and not a random value
+  (run record r31, section 4). Whether a random start fails depends on
+  which registers its draw makes known, so the same run may fail on the
+  final netlists of any layout.
 - From an all-X start the four-state check misses (`make fourstate-synth`,
   run 8): each partition's divider count and clear never leave X, so the
   vault clocks and command ports stay unknown after every reset and shift,
