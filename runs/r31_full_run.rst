@@ -99,6 +99,12 @@ route the worst setup path runs from
 1 (-28.5 ps); global routing ends with no overflow (1,276,651 um of wire)
 at 10:23.
 
+The top's detailed placement is pictured in ``runs/gsu_top_r31_placed.png``
+(``make build/gsu_top/placed.png``, ``flow/scripts/picture.py``): the units
+above the four partitions, the staging SRAMs in two pairs at either side
+of the shared logic, the
+die-switch columns between the partitions.
+
 ``make check-floorplan`` on the detailed placement of both levels passes
 (partition 54 checks, top 113, none failed), among them that no flop that
 makes a clock is scanned and that each is named ``noscan_``.
