@@ -110,7 +110,8 @@ die-switch columns between the partitions.
 makes a clock is scanned and that each is named ``noscan_``.
 
 The top's detailed route started at 10:23 on eight threads; its first pass
-ended after 53 min with 36,151 violations.
+ended after 53 min with 36,151 violations, and its second pass was at 40 %
+with 25,180 violations at 11:53 (25.5 GB in use).
 
 4 Four-state runs on the placed netlists
 ========================================
